@@ -341,6 +341,9 @@ class Design:
                 self._endpoint(cell_name, "RST", "SCLK", "reset")
                 if kind == "ODDRX2F":
                     self.clock_of(cell_name, "ECLK")
+            elif kind == "DCCA" and self._drives_data(cell_name):
+                # a global buffer on a data net, such as the core reset
+                self.comb[netlist.pin_bit(cell_name, "CLKO")] = [netlist.pin_bit(cell_name, "CLKI")]
             elif kind in CLOCK_CELLS:
                 for pin, direction in directions.items():
                     if direction == "input" and (kind, pin) in CLOCK_CONTROL_PINS:
@@ -404,6 +407,23 @@ class Design:
                 port, enable = pad(netlist.pin_bit(cell_name, "Q"))
                 if port:
                     self.io_alias[(cell_name, "DI")] = (f"{port}$tr_io$IOL", "TSDATA0" if enable else "TXDATA0")
+
+    def _drives_data(self, cell_name):
+        """True when a buffer's input comes from a register through inverters, not from a clock."""
+        netlist = self.netlist
+        bit = netlist.pin_bit(cell_name, "CLKI")
+        while bit in netlist.driver:
+            driver, _, _ = netlist.driver[bit]
+            cell = netlist.cells[driver]
+            if cell["type"] == "TRELLIS_FF":
+                return True
+            if cell["type"] != "LUT4":
+                return False
+            used, _ = lut_inputs(cell)
+            if len(used) != 1:
+                return False
+            bit = netlist.pin_bit(driver, used[0])
+        return False
 
     def _endpoint(self, cell_name, pin, clock_pin, role):
         for bit in self.netlist.pin_bits(cell_name, pin):

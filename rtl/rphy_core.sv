@@ -58,6 +58,8 @@ module rphy_core
 
     // resets
     logic       core_reset_n;
+    logic       core_reset_local_n;
+    logic       core_reset;
     logic       gtx_reset_n;
     logic [3:0] rx_reset_n;
     logic       sram_reset_n;
@@ -77,13 +79,22 @@ module rphy_core
         .link_sclk,
         .soft_reset,
         .rx_stopped,
-        .core_reset_n,
+        .core_reset_n    (core_reset_local_n),
         .gtx_reset_n,
         .rx_reset_n,
         .sram_reset_n,
         .link_reset_n,
         .domain_in_reset
     );
+
+    // The core reset reaches about 15,000 flip-flops across the die, so it is driven onto a global
+    // line instead of the fabric routing. Yosys folds the two inversions into the flip-flops.
+    DCCA core_reset_buffer (
+        .CLKI (~core_reset_local_n),
+        .CE   (1'b1),
+        .CLKO (core_reset)
+    );
+    assign core_reset_n = ~core_reset;
 
     logic [15:0] now_us;
 

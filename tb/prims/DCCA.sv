@@ -6,8 +6,9 @@ module DCCA (
     output logic CLKO
 );
 
-    // The enable is taken while the clock is low, so the output never shortens a pulse.
-    logic enable = 1'b0;
+    // The enable is taken while the clock is low, so the output never shortens a pulse. It starts
+    // set, as a buffer whose CE is tied high passes its input from configuration on.
+    logic enable = 1'b1;
 
     always @(negedge CLKI)
         enable <= CE;
