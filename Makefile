@@ -38,7 +38,7 @@ PNR_KEY  := $(shell $(KEY) '=$(SYNTH_KEY)' $(LPF) '=$(DEVICE) $(PLACER) $(ROUTER
 PNR_BASE := $(OUT)/pnr/$(PNR_KEY)
 TIMING    = python3 flow/timing_report.py --lpf $(LPF) --netlist $(SYNTH_DIR)/synth.json --top $(TOP)
 
-.PHONY: lint test synth pack pins crossings units pnr ooc full model bitstream
+.PHONY: lint test synth depth pack pins crossings units pnr ooc full model bitstream
 .PHONY: full-pnr full-checks full-rate full-coverage full-netlist full-icarus
 
 lint:
@@ -55,6 +55,10 @@ $(SYNTH_DIR)/done:
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p '$(call synth_script,$(FILES),$(TOP),$(@D))'
 	touch $@
+
+# deepest register-to-register logic, since nextpnr names no path before routing
+depth: $(SYNTH_DIR)/done
+	python3 flow/logic_depth.py --netlist $(SYNTH_DIR)/synth.json --top $(TOP) --count 40
 
 # Pack only: reads the netlist and constraints, places the I/O on their sites and packs
 # logic, RAM, PLL and gearing cells for the device, without placement or routing.
