@@ -7,6 +7,8 @@ import re
 import sys
 
 UNITS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "units.tsv")
+# a unit's clock port, the design clock it stands for when the names differ, and the target in MHz
+CLOCK_ITEM = re.compile(r"^(\w+)(?:\((\w+)\))?=([0-9]+(?:\.[0-9]+)?)$")
 FREQUENCY = re.compile(r'^FREQUENCY\s+(?:PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s*MHZ\s*;$', re.IGNORECASE)
 
 
@@ -25,15 +27,18 @@ def read_units(path=UNITS):
                 raise UnitError(f"{path}:{number}: need unit, top, files and clocks, tab separated")
             name, top, files, clocks = fields
             targets = {}
+            sources = {}
             for item in clocks.split():
-                clock, _, value = item.partition("=")
-                try:
-                    targets[clock] = float(value)
-                except ValueError:
+                match = CLOCK_ITEM.match(item)
+                if not match:
                     raise UnitError(f"{path}:{number}: unparsed clock target {item}")
+                port, source, value = match.groups()
+                targets[port] = float(value)
+                sources[port] = source or port
             if not targets:
                 raise UnitError(f"{path}:{number}: no clocks")
-            units[name] = {"top": top, "files": files.split(), "clocks": targets, "line": number}
+            units[name] = {"top": top, "files": files.split(), "clocks": targets, "sources": sources,
+                           "line": number}
     return units
 
 
@@ -70,13 +75,14 @@ def check(lpf):
                 raise UnitError(f"{lpf}: unparsed line: {line}")
     problems = []
     for name, entry in read_units().items():
-        for clock, target in entry["clocks"].items():
+        for port, target in entry["clocks"].items():
+            clock = entry["sources"][port]
             if clock not in clocks:
                 problems.append(f"{name}: clock {clock} has no FREQUENCY in {lpf}")
                 continue
             floor = math.floor(clocks[clock] * 4 / 3)
             verdict = "ok" if target >= floor else "TOO LOW"
-            print(f"{name:<10}{clock:<20}{clocks[clock]:>10.2f}{target:>10.2f}  at least {floor}  {verdict}")
+            print(f"{name:<16}{clock:<20}{clocks[clock]:>10.2f}{target:>10.2f}  at least {floor}  {verdict}")
             if target < floor:
                 problems.append(f"{name}: {clock} target {target:g} MHz is below {floor} MHz")
     for problem in problems:
