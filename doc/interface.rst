@@ -380,7 +380,8 @@ Register bus
 The port is the only master. Every request is one ``core_clk`` cycle, and the next one comes at
 least nine SCLK periods later (the first two reads of a read frame) and otherwise 32, so two
 requests never overlap. The unit that owns
-the address acknowledges within 16 cycles. A request that no unit acknowledges within 32 cycles
+the address acknowledges within 16 cycles of seeing the request, and the bus's register stages add
+three cycles in all, so the port sees the acknowledge within 19. A request that no unit acknowledges within 32 cycles
 completes as a timeout: a read returns 0xDEADBEEF, a write is lost, BUS_ERRORS counts one and
 IRQ_STATUS bit 12 is set. The address still steps.
 
@@ -1268,8 +1269,9 @@ one address or resource.
        read during the reset shows it (RESET_STATUS, a framer's STATUS in hunt, a link's STATUS
        with the FIFO held)
    * - Soft reset of the core domain while a bus request is in flight
-     - The only request in flight is the SOFT_RESET write itself. It is acknowledged one cycle
-       before the reset asserts, so it completes. Any later word of the same frame is lost. If
+     - The only request in flight is the SOFT_RESET write itself. It takes effect, and the core
+       reset then clears the port while the acknowledge is still in the bus's register stages, so
+       the port never counts it as a timeout. Any later word of the same frame is lost. If
        CS_n is still low when the port leaves reset, the port takes the next SCLK edges as a new
        frame, so the write must be the last word of its frame, followed by CS_n rising with no
        further SCLK edge

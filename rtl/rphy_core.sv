@@ -111,20 +111,59 @@ module rphy_core
     logic        bus_rd;
     logic        bus_timeout;
 
-    localparam int BUS_UNITS = 10;
+    localparam int BUS_UNITS = 9;
 
+    logic [BUS_UNITS-1:0][15:0] unit_addr;
+    logic [BUS_UNITS-1:0][31:0] unit_wdata;
+    logic [BUS_UNITS-1:0]       unit_wr;
+    logic [BUS_UNITS-1:0]       unit_rd;
     logic [BUS_UNITS-1:0][31:0] unit_rdata;
     logic [BUS_UNITS-1:0]       unit_ack;
+    logic [BUS_UNITS-1:0][31:0] unit_rdata_q;
+    logic [BUS_UNITS-1:0]       unit_ack_q;
     logic [31:0]                bus_rdata;
     logic                       bus_ack;
 
-    always_comb begin
-        bus_rdata = '0;
-        for (int unit = 0; unit < BUS_UNITS; unit++)
-            bus_rdata = bus_rdata | unit_rdata[unit];
+    // The bus reaches every unit across the die, so each unit gets its own register stage each way.
+    // The copies are kept, or Yosys would merge them back into one register that drives every unit.
+    // A request and its answer take three cycles more, well inside the port's 32-cycle timeout.
+    for (genvar unit = 0; unit < BUS_UNITS; unit++) begin : g_bus_stage
+        (* keep *) always_ff @(posedge core_clk or negedge core_reset_n) begin
+            if (!core_reset_n) begin
+                unit_wr[unit]    <= 1'b0;
+                unit_rd[unit]    <= 1'b0;
+                unit_ack_q[unit] <= 1'b0;
+            end else begin
+                unit_wr[unit]    <= bus_wr;
+                unit_rd[unit]    <= bus_rd;
+                unit_ack_q[unit] <= unit_ack[unit];
+            end
+        end
+
+        (* keep *) always_ff @(posedge core_clk) begin
+            unit_addr[unit]    <= bus_addr;
+            unit_wdata[unit]   <= bus_wdata;
+            unit_rdata_q[unit] <= unit_rdata[unit];
+        end
     end
 
-    assign bus_ack = |unit_ack;
+    logic [31:0] answer;
+
+    always_comb begin
+        answer = '0;
+        for (int unit = 0; unit < BUS_UNITS; unit++)
+            answer = answer | unit_rdata_q[unit];
+    end
+
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            bus_rdata <= '0;
+            bus_ack   <= 1'b0;
+        end else begin
+            bus_rdata <= answer;
+            bus_ack   <= |unit_ack_q;
+        end
+    end
 
     spi_port spi (
         .clk     (core_clk),
@@ -167,10 +206,10 @@ module rphy_core
     global_regs global_registers (
         .clk             (core_clk),
         .reset_n         (core_reset_n),
-        .bus_addr,
-        .bus_wdata,
-        .bus_wr,
-        .bus_rd,
+        .bus_addr        (unit_addr[0]),
+        .bus_wdata       (unit_wdata[0]),
+        .bus_wr          (unit_wr[0]),
+        .bus_rd          (unit_rd[0]),
         .bus_rdata       (unit_rdata[0]),
         .bus_ack         (unit_ack[0]),
         .bus_timeout,
@@ -217,10 +256,10 @@ module rphy_core
         .rx_stopped,
         .link_up,
         .now_us,
-        .bus_addr,
-        .bus_wdata,
-        .bus_wr,
-        .bus_rd,
+        .bus_addr        (unit_addr[1]),
+        .bus_wdata       (unit_wdata[1]),
+        .bus_wr          (unit_wr[1]),
+        .bus_rd          (unit_rd[1]),
         .bus_rdata       (unit_rdata[1]),
         .bus_ack         (unit_ack[1]),
         .wr_valid,
@@ -427,10 +466,10 @@ module rphy_core
     reorder_regs reorder_window (
         .clk       (core_clk),
         .reset_n   (core_reset_n),
-        .bus_addr,
-        .bus_wdata,
-        .bus_wr,
-        .bus_rd,
+        .bus_addr  (unit_addr[2]),
+        .bus_wdata (unit_wdata[2]),
+        .bus_wr    (unit_wr[2]),
+        .bus_rd    (unit_rd[2]),
         .bus_rdata (unit_rdata[2]),
         .bus_ack   (unit_ack[2]),
         .cfg_we,
@@ -506,10 +545,10 @@ module rphy_core
         .qd_arrival,
         .pool_used,
         .pool_high,
-        .bus_addr,
-        .bus_wdata,
-        .bus_wr,
-        .bus_rd,
+        .bus_addr        (unit_addr[3]),
+        .bus_wdata       (unit_wdata[3]),
+        .bus_wr          (unit_wr[3]),
+        .bus_rd          (unit_rd[3]),
         .bus_rdata       (unit_rdata[3]),
         .bus_ack         (unit_ack[3])
     );
@@ -566,10 +605,10 @@ module rphy_core
             .symbol          (symbol[c]),
             .consumed        (consumed[c]),
             .flush_done      (flush_done[c]),
-            .bus_addr,
-            .bus_wdata,
-            .bus_wr,
-            .bus_rd,
+            .bus_addr        (unit_addr[4 + c]),
+            .bus_wdata       (unit_wdata[4 + c]),
+            .bus_wr          (unit_wr[4 + c]),
+            .bus_rd          (unit_rd[4 + c]),
             .bus_rdata       (unit_rdata[4 + c]),
             .bus_ack         (unit_ack[4 + c])
         );
@@ -587,10 +626,10 @@ module rphy_core
             .symbol        (symbol[c]),
             .consumed      (consumed[c]),
             .flush_done    (flush_done[c]),
-            .bus_addr,
-            .bus_wdata,
-            .bus_wr,
-            .bus_rd,
+            .bus_addr      (unit_addr[6 + c]),
+            .bus_wdata     (unit_wdata[6 + c]),
+            .bus_wr        (unit_wr[6 + c]),
+            .bus_rd        (unit_rd[6 + c]),
             .bus_rdata     (unit_rdata[6 + c]),
             .bus_ack       (unit_ack[6 + c]),
             .asic_reset_n  (asic_reset_n[c]),
@@ -614,17 +653,17 @@ module rphy_core
         .q       (sram_side_ack_sync)
     );
 
-    assign sram_window = (bus_addr[15:8] == 8'h0C);
+    assign sram_window = (unit_addr[8][15:8] == 8'h0C);
 
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             unit_rdata[8] <= '0;
             unit_ack[8]   <= 1'b0;
         end else begin
-            unit_ack[8]   <= sram_window && (bus_wr || bus_rd);
+            unit_ack[8]   <= sram_window && (unit_wr[8] || unit_rd[8]);
             unit_rdata[8] <= '0;
-            if (sram_window && bus_rd) begin
-                case (bus_addr[7:0])
+            if (sram_window && unit_rd[8]) begin
+                case (unit_addr[8][7:0])
                     8'h00:   unit_rdata[8] <= {16'd0, dropped_writes};
                     8'h01:   unit_rdata[8] <= {retired_count_b, retired_count_a};
                     8'h02:   unit_rdata[8] <= {29'd0, reorder_init_busy, sram_side_ack_sync, sram_core_rst_ack};
@@ -634,8 +673,6 @@ module rphy_core
         end
     end
 
-    // latency monitor window, not built yet
-    assign unit_rdata[9] = '0;
-    assign unit_ack[9]   = 1'b0;
+    // The latency monitor window (0x9000 to 0x9FFF) is not built yet, so nobody answers there.
 
 endmodule

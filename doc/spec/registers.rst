@@ -44,6 +44,10 @@ The SPI port drives one bus that every unit sees: ``bus_addr``, ``bus_wdata`` an
 cycles, and every other unit drives zero, so the answers are ORed. A request that nobody acknowledges within
 32 cycles reads as 0xDEADBEEF and increments the bus error count.
 
+The bus spans the die, so each unit takes the request through a register stage of its own and returns its
+answer through one, and the ORed answer is registered once more at the port. A unit that answers in 16
+cycles is therefore seen by the port after 19, inside the timeout.
+
 .. list-table:: Windows (32-bit word addresses)
    :header-rows: 1
 
