@@ -221,10 +221,15 @@ crossing resets                 each domain's reset asserted at both sides      
 ==============================  ==================================================  =========
 
 The bundled data is held in the source for at least two destination cycles before the
-synchronized request moves, so every bit is settled when it is loaded. The FIFO holds 2.3 full
-codewords, so the builder can write the next codeword while one is sent. A two-word register
-stage on its read side lets the FIFO be read from a flop rather than from the formatter's
-decisions.
+synchronized request moves, so every bit is settled when it is loaded.
+
+The FIFO holds 2.3 full codewords, so the builder can write the next codeword while one is sent.
+It is built from two DP16KD block RAMs in 512 x 36 pseudo dual-port mode (``afifo`` with
+``OUTPUT_REGISTER`` set), and each RAM's output register is in use, so read data leaves the RAM about
+0.8 ns after the ``link_sclk`` edge instead of about 5 ns. The RAM's read latch and its output
+register are the FIFO's two prefetch words, and ``FIFO_DEPTH`` must stay 512, the RAM's depth at
+36 bits. A two-word register stage on its read side lets the FIFO be read from a flop rather
+than from the formatter's decisions.
 
 The formatter's own read strobe is also built from flops. A burst reads its head word in its
 first header slot, one cycle after the start, and its data words in fixed slots that are known a

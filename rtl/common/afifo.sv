@@ -5,9 +5,10 @@
 // pointer and let go. Pointers are never reset asynchronously, so the Gray
 // value seen by the far side changes only while that side is held.
 module afifo #(
-  parameter int    WIDTH = 72,
-  parameter int    DEPTH = 1024,
-  parameter string STYLE = "block"
+  parameter int    WIDTH           = 72,
+  parameter int    DEPTH           = 1024,
+  parameter string STYLE           = "block",
+  parameter bit    OUTPUT_REGISTER = 1'b0
 ) (
   input  logic                   wr_clk,
   input  logic                   wr_reset_n,
@@ -88,20 +89,107 @@ module afifo #(
   logic [AW-1:0]    mem_waddr, mem_raddr;
   logic             mem_we, mem_re;
   logic [WIDTH-1:0] mem_q;
+  logic             q_move;
 
   generate
-    if (STYLE == "block") begin : g_block
+    if (STYLE == "block" && OUTPUT_REGISTER) begin : g_block_outreg
+      // Block RAM with its output register in use, which cuts the clock-to-output time from
+      // about 5 ns to under 1 ns. The RAM's read latch and output register are the two
+      // prefetch words, so rd_data comes straight from the block. Each DP16KD is a 512 x 36
+      // pseudo dual port, and its read side, DOA included, runs on CLKB. The register is a
+      // parameter of its own rather than a STYLE value, because Icarus fails on a compare
+      // with a string longer than the parameter's value.
+      localparam int BLOCKS = (WIDTH + 35) / 36;
+
+      logic [36*BLOCKS-1:0] write_word;
+      logic [36*BLOCKS-1:0] read_word;
+
+      initial
+        if (DEPTH != 512)
+          $fatal(1, "%m: the block RAM output register needs DEPTH 512, not %0d", DEPTH);
+
+      assign write_word = (36 * BLOCKS)'(wr_data);
+      assign mem_q      = read_word[WIDTH-1:0];
+      assign rd_data    = mem_q;
+
+      for (genvar b = 0; b < BLOCKS; b++) begin : g_ram
+        logic [35:0] din;
+        logic [35:0] dout;
+        logic [8:0]  waddr;
+        logic [8:0]  raddr;
+
+        assign din                   = write_word[36*b +: 36];
+        assign read_word[36*b +: 36] = dout;
+        assign waddr                 = 9'(mem_waddr);
+        assign raddr                 = 9'(mem_raddr);
+
+        DP16KD #(
+          .DATA_WIDTH_A (36),
+          .DATA_WIDTH_B (36),
+          .REGMODE_A    ("OUTREG"),
+          .REGMODE_B    ("OUTREG"),
+          .RESETMODE    ("SYNC"),
+          .CSDECODE_A   ("0b000"),
+          .CSDECODE_B   ("0b000"),
+          .WRITEMODE_A  ("NORMAL"),
+          .WRITEMODE_B  ("NORMAL"),
+          .GSR          ("DISABLED")
+        ) ram (
+          .CLKA  (wr_clk),
+          .CEA   (mem_we),
+          .WEA   (1'b1),
+          .OCEA  (1'b0),
+          .RSTA  (1'b0),
+          .CSA2  (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+          .ADA13 (waddr[8]), .ADA12 (waddr[7]), .ADA11 (waddr[6]), .ADA10 (waddr[5]), .ADA9 (waddr[4]),
+          .ADA8  (waddr[3]), .ADA7  (waddr[2]), .ADA6  (waddr[1]), .ADA5  (waddr[0]), .ADA4 (1'b0),
+          .ADA3  (1'b1), .ADA2 (1'b1), .ADA1 (1'b1), .ADA0 (1'b1),
+          .DIA17 (din[17]), .DIA16 (din[16]), .DIA15 (din[15]), .DIA14 (din[14]), .DIA13 (din[13]),
+          .DIA12 (din[12]), .DIA11 (din[11]), .DIA10 (din[10]), .DIA9  (din[9]),  .DIA8  (din[8]),
+          .DIA7  (din[7]),  .DIA6  (din[6]),  .DIA5  (din[5]),  .DIA4  (din[4]),  .DIA3  (din[3]),
+          .DIA2  (din[2]),  .DIA1  (din[1]),  .DIA0  (din[0]),
+          .DIB17 (din[35]), .DIB16 (din[34]), .DIB15 (din[33]), .DIB14 (din[32]), .DIB13 (din[31]),
+          .DIB12 (din[30]), .DIB11 (din[29]), .DIB10 (din[28]), .DIB9  (din[27]), .DIB8  (din[26]),
+          .DIB7  (din[25]), .DIB6  (din[24]), .DIB5  (din[23]), .DIB4  (din[22]), .DIB3  (din[21]),
+          .DIB2  (din[20]), .DIB1  (din[19]), .DIB0  (din[18]),
+          .CLKB  (rd_clk),
+          .CEB   (mem_re),
+          .WEB   (1'b0),
+          .OCEB  (q_move),
+          .RSTB  (1'b0),
+          .CSB2  (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+          .ADB13 (raddr[8]), .ADB12 (raddr[7]), .ADB11 (raddr[6]), .ADB10 (raddr[5]), .ADB9 (raddr[4]),
+          .ADB8  (raddr[3]), .ADB7  (raddr[2]), .ADB6  (raddr[1]), .ADB5  (raddr[0]), .ADB4 (1'b0),
+          .ADB3  (1'b0), .ADB2 (1'b0), .ADB1 (1'b0), .ADB0 (1'b0),
+          .DOA17 (dout[17]), .DOA16 (dout[16]), .DOA15 (dout[15]), .DOA14 (dout[14]), .DOA13 (dout[13]),
+          .DOA12 (dout[12]), .DOA11 (dout[11]), .DOA10 (dout[10]), .DOA9  (dout[9]),  .DOA8  (dout[8]),
+          .DOA7  (dout[7]),  .DOA6  (dout[6]),  .DOA5  (dout[5]),  .DOA4  (dout[4]),  .DOA3  (dout[3]),
+          .DOA2  (dout[2]),  .DOA1  (dout[1]),  .DOA0  (dout[0]),
+          .DOB17 (dout[35]), .DOB16 (dout[34]), .DOB15 (dout[33]), .DOB14 (dout[32]), .DOB13 (dout[31]),
+          .DOB12 (dout[30]), .DOB11 (dout[29]), .DOB10 (dout[28]), .DOB9  (dout[27]), .DOB8  (dout[26]),
+          .DOB7  (dout[25]), .DOB6  (dout[24]), .DOB5  (dout[23]), .DOB4  (dout[22]), .DOB3  (dout[21]),
+          .DOB2  (dout[20]), .DOB1  (dout[19]), .DOB0  (dout[18])
+        );
+      end
+    end else if (STYLE == "block") begin : g_block
       (* ram_style = "block" *) logic [WIDTH-1:0] mem [DEPTH];
       always_ff @(posedge wr_clk)
         if (mem_we) mem[mem_waddr] <= wr_data;
       always_ff @(posedge rd_clk)
         if (mem_re) mem_q <= mem[mem_raddr];
+      always_ff @(posedge rd_clk)
+        if (q_move) rd_data <= mem_q;
     end else begin : g_distributed
+      initial
+        if (OUTPUT_REGISTER)
+          $fatal(1, "%m: an output register needs STYLE block");
       (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [DEPTH];
       always_ff @(posedge wr_clk)
         if (mem_we) mem[mem_waddr] <= wr_data;
       always_ff @(posedge rd_clk)
         if (mem_re) mem_q <= mem[mem_raddr];
+      always_ff @(posedge rd_clk)
+        if (q_move) rd_data <= mem_q;
     end
   endgenerate
 
@@ -148,19 +236,36 @@ module afifo #(
     end
 
   // read pointer and prefetch
-  // The memory output register and rd_data form a two-word prefetch, so a
-  // word can leave on every cycle. As on the write side, the next pointer's
-  // Gray code is a register of its own.
+  // The memory's read register (q) and rd_data form a two-word prefetch, so a
+  // word can leave on every cycle. With the output register both words are
+  // inside the block RAM. As on the write side, the next pointer's Gray code is a register
+  // of its own.
   logic [AW:0] rd_bin, rd_gray_step, rd_taken;
   logic [AW:0] wr_gray_sync1, wr_gray_sync2, wr_bin_seen;
   logic        mem_ready, q_valid, out_valid;
-  logic        q_move, out_take;
+  logic        out_take;
 
   assign out_take  = out_valid && rd_ready && !rd_held;
   assign q_move    = q_valid && (!out_valid || out_take);
   assign mem_re    = mem_ready && !rd_held && (!q_valid || q_move);
   assign mem_raddr = rd_bin[AW-1:0];
   assign rd_valid  = out_valid && !rd_held;
+
+  // Each pair of pointer bits is compared in a LUT of its own, kept apart so that
+  // ABC cannot fold the two compares and the read strobe into one long chain.
+  localparam int PAIRS = (AW + 2) / 2;
+
+  logic [2*PAIRS-1:0]          here_gray, step_gray, seen_gray;
+  (* keep *) logic [PAIRS-1:0] here_differs, step_differs;
+
+  assign here_gray = (2 * PAIRS)'(rd_gray);
+  assign step_gray = (2 * PAIRS)'(rd_gray_step);
+  assign seen_gray = (2 * PAIRS)'(wr_gray_sync2);
+
+  for (genvar i = 0; i < PAIRS; i++) begin : g_compare
+    assign here_differs[i] = |(here_gray[2*i +: 2] ^ seen_gray[2*i +: 2]);
+    assign step_differs[i] = |(step_gray[2*i +: 2] ^ seen_gray[2*i +: 2]);
+  end
 
   always_ff @(posedge rd_clk) begin
     wr_gray_sync1 <= wr_gray;
@@ -180,7 +285,6 @@ module afifo #(
       rd_taken <= '0;
     else if (out_take)
       rd_taken <= rd_taken + 1'b1;
-    if (q_move) rd_data <= mem_q;
   end
 
   always_ff @(posedge rd_clk or negedge rd_reset_n)
@@ -195,7 +299,7 @@ module afifo #(
       out_valid <= 1'b0;
       rd_count  <= '0;
     end else begin
-      mem_ready <= mem_re ? |(rd_gray_step ^ wr_gray_sync2) : |(rd_gray ^ wr_gray_sync2);
+      mem_ready <= mem_re ? |step_differs : |here_differs;
       if (mem_re) q_valid <= 1'b1;
       else if (q_move) q_valid <= 1'b0;
       if (q_move) out_valid <= 1'b1;

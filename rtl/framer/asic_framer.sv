@@ -56,9 +56,10 @@ module asic_framer
   // The FIFO's reset status outputs and the settings strobes are not needed here.
   /* verilator lint_off PINCONNECTEMPTY */
   afifo #(
-    .WIDTH (72),
-    .DEPTH (FIFO_DEPTH),
-    .STYLE ("block")
+    .WIDTH           (72),
+    .DEPTH           (FIFO_DEPTH),
+    .STYLE           ("block"),
+    .OUTPUT_REGISTER (1'b1)
   ) framer_fifo (
     .wr_clk     (core_clk),
     .wr_reset_n (core_reset_n),

@@ -326,8 +326,40 @@ module framer_tx
     end
   end
 
+  // CRC shift
+  // Each bit of the shifted CRC takes up to ten old bits. They are XORed in kept
+  // groups of four, because ABC otherwise maps the whole sum as one chain of six
+  // LUTs in series, which sets the link clock's limit.
+  function automatic logic [31:0] shift_group(input logic [4:0] bit_index, input int group);
+    logic [31:0] column, mask;
+    int          count;
+    mask  = '0;
+    count = 0;
+    for (int i = 0; i < 32; i++) begin
+      column = crc32_word(32'h1 << i, 16'h0);
+      if (column[bit_index]) begin
+        if (count / 4 == group)
+          mask[i] = 1'b1;
+        count++;
+      end
+    end
+    return mask;
+  endfunction
+
+  logic [31:0]                 crc;
+  (* keep *) logic [2:0][31:0] crc_groups;
+  logic [31:0]                 crc_shifted;
+
+  for (genvar j = 0; j < 32; j++) begin : g_shift
+    for (genvar g = 0; g < 3; g++) begin : g_group
+      localparam logic [31:0] MASK = shift_group(5'(j), g);
+      assign crc_groups[g][j] = ^(crc & MASK);
+    end
+  end
+
+  assign crc_shifted = crc_groups[0] ^ crc_groups[1] ^ crc_groups[2];
+
   // CRC and output word
-  logic [31:0] crc;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -340,7 +372,7 @@ module framer_tx
           word <= crc_word;
         end
         SLOT_DATA: begin
-          crc  <= crc32_word(crc, 16'h0) ^ crc_term;
+          crc  <= crc_shifted ^ crc_term;
           word <= crc_word;
         end
         SLOT_CRC_LOW:

@@ -6,7 +6,7 @@ RTL   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/framer/framer_pkg.sv $(ROOT)/rtl/sy
          $(ROOT)/rtl/framer/framer_rx.sv $(ROOT)/rtl/framer/framer_sync.sv $(ROOT)/rtl/framer/framer_tx.sv \
          $(ROOT)/rtl/framer/framer_link.sv $(ROOT)/rtl/framer/framer_regs.sv $(ROOT)/rtl/framer/framer_phy.sv \
          $(ROOT)/rtl/framer/asic_framer.sv
-TB    := ecp5_io_sim.sv asic_model_pkg.sv asic_model.sv tb_framer.sv
+TB    := ecp5_io_sim.sv $(ROOT)/tb/prims/DP16KD.sv asic_model_pkg.sv asic_model.sv tb_framer.sv
 
 .PHONY: sim sim-break icarus lint ooc
 
@@ -34,7 +34,7 @@ icarus: $(RTL) $(TB)
 # is left out of the unused-parameter check because other units use its sizes.
 lint:
 	verilator --lint-only -Wall --top-module asic_framer -Wno-UNUSEDPARAM lint.vlt $(RTL) \
-	  $$(yosys-config --datdir)/ecp5/cells_bb.v
+	  $$(yosys-config --datdir)/ecp5/cells_bb.v $(ROOT)/flow/ecp5_cells.v
 
 # Out-of-context timing: the I/O gearing is replaced by ooc_phy_stub.sv, because no
 # I/O cell exists out of context. SEEDS runs side by side, one thread each.
@@ -45,7 +45,7 @@ OOC_RTL := $(filter-out %/framer_phy.sv,$(RTL)) ooc_phy_stub.sv
 ooc:
 	mkdir -p $(OOC)
 	TMPDIR=/tmp yosys -q -l $(OOC)/synth.log -p "read_slang --empty-blackboxes \
-	  $$(yosys-config --datdir)/ecp5/cells_bb.v $(OOC_RTL) --top asic_framer; \
+	  $$(yosys-config --datdir)/ecp5/cells_bb.v $(ROOT)/flow/ecp5_cells.v $(OOC_RTL) --top asic_framer; \
 	  synth_ecp5 -nowidelut -top asic_framer -json $(OOC)/asic_framer.json"
 	for s in $(SEEDS); do \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \

@@ -9,10 +9,9 @@ there are no I/O cells, so the ODDRX2F and DELAYG wrapper `framer_phy` is replac
 formatter's output register into the gearing is therefore not timed here. It is one flop to an
 IOLOGIC input in the full design.
 
-The target is met on one seed of three. `core_clk` closes with room on every seed, and
-`link_sclk` reaches 160.5, 166.4 and 162.2 MHz on seeds 1 to 3 (run 12 below), 28% to 33% above
-the 125 MHz that the link runs at. What holds the other two seeds is the block RAM's own output
-delay, described at the end.
+The target is met on all three seeds since run 14 (last section). Up to run 12 it was met on one
+seed of three, with `link_sclk` at 160.5, 166.4 and 162.2 MHz on seeds 1 to 3, held by the block
+RAM's own output delay.
 
 ```
 pnr1.log: Max frequency for clock  'core_clk': 197.71 MHz (PASS at 100.00 MHz)
@@ -108,3 +107,50 @@ Size after synthesis in run 12: 1,517 LUT4, 262 CCU2C, 1,490 flip-flops and 2 DP
 
 Not checked: hold (nextpnr reports none, but out of context the clock trees are ideal), the
 gearing path, and the netlist smoke test of the changed FIFO.
+
+## Third round: block RAM output register
+
+The framer FIFO now instantiates its two DP16KD itself, in 512 x 36 pseudo dual-port mode with
+`REGMODE_A` and `REGMODE_B` set to `OUTREG` (`afifo` with `OUTPUT_REGISTER` set). The RAM's read
+latch and its output register take the place of the inferred RAM's output and the fabric
+`rd_data` register, so the read side keeps its two prefetch words and its enables. `CEB` is the
+old read strobe and `OCEB` the old `rd_data` load. The framer's bench log is identical to the one
+before the change, word for word and picosecond for picosecond. The declaration of DP16KD is in
+`flow/ecp5_cells.v`, because the installed `cells_bb.v` has none, and `tb/prims/DP16KD.sv` models
+it for the benches. The ingress FIFOs keep the inferred RAM.
+
+Run 13 took the RAM off the critical path and showed the next two, each six LUTs in series as
+ABC maps them: the formatter's CRC register (seed 1, 6.03 ns) and the FIFO's `mem_ready`, which
+compares both read pointers with the synchronized write pointer and picks one with the read
+strobe (seed 2, 6.09 ns). Both are now split with `keep` wires. The CRC shift of each bit is XORed
+in groups of at most four old bits, and each pair of pointer bits is compared in a LUT of its
+own. After run 14 the worst paths are the Gray decode of the write pointer (seed 2) and the
+formatter's word generation (seeds 1 and 3), at 1.3 to 1.7 ns of logic and 4.0 ns of routing.
+
+```
+pnr1.log: Info: Max frequency for clock  'core_clk': 180.44 MHz (PASS at 100.00 MHz)
+pnr1.log: Info: Max frequency for clock 'link_sclk': 190.04 MHz (PASS at 166.00 MHz)
+pnr2.log: Info: Max frequency for clock  'core_clk': 185.22 MHz (PASS at 100.00 MHz)
+pnr2.log: Info: Max frequency for clock 'link_sclk': 174.92 MHz (PASS at 166.00 MHz)
+pnr3.log: Info: Max frequency for clock  'core_clk': 170.77 MHz (PASS at 100.00 MHz)
+pnr3.log: Info: Max frequency for clock 'link_sclk': 173.10 MHz (PASS at 166.00 MHz)
+```
+
+| Run | Change | link_sclk seeds 1, 2, 3 | core_clk seeds 1, 2, 3 |
+|---|---|---|---|
+| 12 | inferred RAM, no output register | 160.5, 166.4, 162.2 MHz | 197.7, 198.9, 182.2 MHz |
+| 13 | DP16KD with `OUTREG` | 165.9, 164.3, 184.9 MHz | 164.6, 167.8, 157.3 MHz |
+| 14 | CRC and pointer compares split | 190.0, 174.9, 173.1 MHz | 180.4, 185.2, 170.8 MHz |
+
+Size after synthesis in run 14: 1,518 LUT4, 262 CCU2C, 1,424 flip-flops and 2 DP16KD. The 72
+`rd_data` flip-flops went into the RAM.
+
+Checked after run 14: `make sim`, `make icarus` (40 checks pass in both) and `make sim-break`
+(fails as it must) in `tb/framer`, its Verilator lint, and the FIFO's own bench from `tb/ingress`
+with depth 512, width 72 and 40 and the output register on, in Verilator and Icarus (all nine
+tests pass, the corrupted run fails). `make synth` and `make crossings` of the whole design pass
+with the committed crossing table, the framer FIFO still counted as two FIFO RAM reads a channel. That last run used a copy of the bench with a longer fill
+wait, because the committed bench waits 100 cycles for a 16-word FIFO. The model's behaviour of
+the pseudo dual port (both halves read on `CLKB`, `DOA` carrying bits 17 to 0) follows nextpnr's
+timing and packing of the cell and was not checked on a device. Hold, the gearing path and the
+netlist smoke test are still not checked.
