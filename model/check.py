@@ -9,7 +9,7 @@ check fails and 2 when an input cannot be read or parsed.
 import argparse
 import sys
 
-from . import builder, dutlog, predict, registers, reorder, scenario as scenario_module
+from . import builder, dutlog, predict, registers, reorder, resets, scenario as scenario_module
 from .builder import INFO_BYTES, STUFF
 
 
@@ -256,8 +256,28 @@ def check_symbols(channel, log, prediction, report):
         report.unchecked += len(symbols) - position
 
 
-def check_events(channel, log, report):
+def check_events(channel, log, report, prediction=None):
+    """ASIC errors fail, except those a reset of the channel's link or of the core must cause: one
+    burst cut short (a CRC error) just after the reset, and underruns until the framer locks again,
+    since the ASIC uses up its queue while nothing can be sent."""
+    cuts = []
+    outages = []
+    if prediction is not None:
+        for reset in prediction.plan.resets:
+            if reset.domain == resets.CORE or reset.domain == resets.LINK[0] + channel:
+                cuts.append([reset.start_us - 1.0, reset.start_us + resets.CRC_ERROR_US, 1])
+                outages.append((reset.start_us, reset.recovered_us + 50.0))
     for time, kind, where in log.events:
+        time_us = time / 1e6
+        if kind == "crc_error":
+            cut = next((c for c in cuts if c[0] <= time_us <= c[1] and c[2] > 0), None)
+            if cut is not None:
+                cut[2] -= 1
+                report.note(f"{where}: channel {channel} burst cut by a reset")
+                continue
+        elif kind == "underrun" and any(start <= time_us <= end for start, end in outages):
+            report.note(f"{where}: channel {channel} underrun while the link is reset")
+            continue
         if kind in ("crc_error", "overflow", "underrun"):
             report.check(False, f"{where}: channel {channel} ASIC model reports {kind}")
 
@@ -306,6 +326,7 @@ def predicted_counters(prediction):
                 continue
             low = value - edge if name in LINK_EDGE_LOW else value
             high = value + edge if name in LINK_EDGE_HIGH else value
+            high += prediction.reset_slack.get(name, [0] * 4)[link]
             counters[registers.link_counter(link, name)] = (f"link {link} {name}", max(low, 0), high)
 
     # Frames released around a timing outage may be flushed, and their pieces dropped.
@@ -326,6 +347,22 @@ def predicted_counters(prediction):
     for name in READ_DMA_PREDICTED:
         value = sum(prediction.egress.counters[channel][name] for channel in range(2))
         counters[registers.READ_DMA_COUNTERS[name]] = (f"read DMA {name.replace('_', ' ')}", value, value + slack)
+
+    # packets a reset may cut short or discard, at most one per release near it
+    aborts = resets.abort_spans(prediction.plan.resets)
+    cut = sum(1 for r in prediction.releases if any(a <= r.time_us <= b for a, b in aborts))
+    counters[registers.READ_DMA_COUNTERS["aborted"]] = ("read DMA aborted", 0, cut)
+    for channel in range(2):
+        down = [(a - predict.OUTAGE_BEFORE_US, b + predict.OUTAGE_AFTER_US) for a, b in prediction.outages[channel]
+                if a > 0.0]
+        mine = [r for r in prediction.releases if prediction.config.pw[r.pw].channel == channel]
+        near = sum(1 for r in mine if any(a <= r.time_us <= b for a, b in down))
+        aborted = sum(1 for r in mine if any(a <= r.time_us <= b for a, b in aborts))
+        counters[registers.profile_buffer(channel, registers.BUFFER_COUNTERS["aborted"])] = (
+            f"channel {channel} profile buffer aborted", 0, aborted)
+        counters.setdefault(registers.READ_DMA_COUNTERS["down_discards"], ("read DMA down discards", 0, 0))
+        name, low, high = counters[registers.READ_DMA_COUNTERS["down_discards"]]
+        counters[registers.READ_DMA_COUNTERS["down_discards"]] = (name, 0, high + near)
     return counters
 
 
@@ -351,6 +388,94 @@ def check_counters(logs, prediction, report):
         report.check(False, f"{reads[address][1]}: register {address:04x} was read but the scenario does not ask for it")
 
 
+SOFT_RESET_US = (0.2, 1.0)
+RX_RESTART_US = (100.0, 110.0)
+ID_VALUE = 0x52504859
+LINK_READY_PS = 1_000_000
+
+
+def link_event_near(scenario, link, time_us):
+    """An RX domain is held by the hardware from a link going down until its clock is back."""
+    down = None
+    for event in sorted(scenario.events, key=lambda e: e.time):
+        if event.kind == "LINK" and event.args[0] == link:
+            if event.args[1] == "down":
+                down = event.time / 1000.0
+            elif down is not None:
+                if down <= time_us <= event.time / 1000.0 + 200.0:
+                    return True
+                down = None
+    return down is not None and time_us >= down
+
+
+def check_resets(logs, prediction, report):
+    """Each SOFT_RESET write resets its domain once and no other, and each FIRST line of the
+    scenario finds its access on the domain's port within its bound after the release."""
+    plan = prediction.plan
+    scenario = prediction.scenario
+    for reset in plan.resets:
+        where = f"SOFT_RESET write at {reset.written_ns} ns, domain {reset.name}"
+        if not reset.logged:
+            report.check(False, f"{where}: the bench saw no reset of the domain")
+            continue
+        length = reset.end_us - reset.start_us
+        report.check(SOFT_RESET_US[0] <= length <= SOFT_RESET_US[1],
+                     f"{where}: held {length:.3f} us, expected {SOFT_RESET_US[0]} to {SOFT_RESET_US[1]}")
+    for core, record in plan.implied:
+        held = record[3] / 1e6 - core.end_us
+        report.check(RX_RESTART_US[0] <= held <= RX_RESTART_US[1],
+                     f"{record[4]}: {resets.DOMAINS[record[1]]} released {held:.1f} us after the core, expected "
+                     f"{RX_RESTART_US[0]:.0f} to {RX_RESTART_US[1]:.0f}")
+    for record in plan.unmatched:
+        if record[1] in resets.RX and link_event_near(scenario, record[1] - resets.RX[0], record[2] / 1e6):
+            report.note(f"{record[4]}: {resets.DOMAINS[record[1]]} held while its link was down")
+            continue
+        report.check(False, f"{record[4]}: domain {resets.DOMAINS[record[1]]} was reset and no SOFT_RESET "
+                            f"write asked for it")
+
+    released = {(pw, seq) for _, pw, seq, _, _ in logs.releases}
+    for time, name, bound in scenario.firsts:
+        reset = next((r for r in plan.resets if r.written_ns == time and r.name == name), None)
+        where = f"FIRST {time} {name}"
+        if reset is None:
+            report.check(False, f"{where}: no SOFT_RESET write of the domain at that time")
+            continue
+        first = reset.first
+        if first is None:
+            report.check(False, f"{where}: no access on the domain's port after the release")
+            continue
+        delay, extra, place = first[2], first[3], first[4]
+        problems = []
+        if delay < 0 or delay > bound * 1000:
+            problems.append(f"{delay} ps after the release, bound {bound} ns")
+        if reset.domain == resets.CORE:
+            if len(extra) != 2 or int(extra[1], 16) != ID_VALUE:
+                problems.append(f"ID reads {extra[1:] and extra[1]}")
+        elif reset.domain in resets.RX:
+            link = reset.domain - resets.RX[0]
+            start_ns = int(extra[0]) / 1000.0
+            packet = min((p for p in scenario.packets if p.link == link and p.sent),
+                         key=lambda p: abs(p.time - start_ns), default=None)
+            if packet is None or abs(packet.time - start_ns) > 20.0:
+                problems.append(f"no packet of the scenario starts at {start_ns:.0f} ns on link {link}")
+            else:
+                pw = prediction.config.pw_of_session(packet.session)
+                if (pw, packet.seq) not in released:
+                    problems.append(f"packet {packet.index} (pseudowire {pw} seq {packet.seq}) starting "
+                                    f"{delay} ps after the release was never released")
+        elif reset.domain == resets.SRAM:
+            if len(extra) != 2 or extra[1] != "1":
+                problems.append("no write was waiting at the release")
+            elif int(extra[0]) < 0:
+                problems.append("no SRAM operation after the release")
+        elif reset.domain in resets.LINK:
+            if len(extra) != 2 or not 0 <= int(extra[0]) <= LINK_READY_PS:
+                problems.append(f"the framer FIFO showed ready {extra[:1]} ps after the release, bound "
+                                f"{LINK_READY_PS} ps")
+        report.check(not problems, f"{place}: {where}: first access {delay} ps after the release; "
+                                   + "; ".join(problems))
+
+
 def run(scenario_path, log_paths, verbose=False, margin_us=30.0):
     report = Report(verbose)
     scenario = scenario_module.read(scenario_path)
@@ -359,7 +484,8 @@ def run(scenario_path, log_paths, verbose=False, margin_us=30.0):
     logged = {}
     for time, pw, seq, _, _ in logs.releases:
         logged.setdefault(pw, []).append((seq, time / 1e6))
-    prediction = predict.predict(scenario, released, margin_us, logged)
+    bench = {"resets": logs.resets, "firsts": logs.firsts, "locks": logs.locks}
+    prediction = predict.predict(scenario, released, margin_us, logged, bench)
 
     for pw, seq, reason in prediction.oracle.unanswered:
         report.check(False, f"pseudowire {pw} seq {seq}: {reason}; the release log is needed to decide")
@@ -372,10 +498,11 @@ def run(scenario_path, log_paths, verbose=False, margin_us=30.0):
                 report.check(False, f"channel {channel} carries frames but no ASIC log was given")
             continue
         log = logs.channels[channel]
-        check_events(channel, log, report)
+        check_events(channel, log, report, prediction)
         check_codewords(channel, log, prediction, report)
         check_symbols(channel, log, prediction, report)
     check_counters(logs, prediction, report)
+    check_resets(logs, prediction, report)
     return report
 
 

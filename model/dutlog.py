@@ -52,6 +52,8 @@ class Logs:
     reads: list = field(default_factory=list)
     releases: list = field(default_factory=list)
     locks: list = field(default_factory=list)
+    resets: list = field(default_factory=list)
+    firsts: list = field(default_factory=list)
 
 
 def number(text, base=10):
@@ -92,6 +94,11 @@ def read_one(logs, path):
                 logs.releases.append((time, number(args[0]), number(args[1]), number(args[2]), where))
             elif kind == "lock" and len(args) == 2:
                 logs.locks.append((time, number(args[0]), number(args[1]), where))
+            elif kind == "rst" and len(args) == 3:
+                logs.resets.append((time, number(args[0]), number(args[1]), number(args[2]), where))
+            elif kind == "first" and len(args) >= 2:
+                logs.firsts.append((time, number(args[0]), number(args[1]), list(args[2:]),
+                                    where))
             elif kind in ("channel", "cw", "symbol", "flush", "crc_error", "overflow", "underrun"):
                 if channel_log is None:
                     if kind == "channel" and len(args) == 1:

@@ -12,7 +12,7 @@ a simulator; it is no second implementation of the RTL.
 import sys
 import zlib
 
-from . import builder, check, predict, scenario as scenario_module
+from . import builder, check, dutlog, predict, resets, scenario as scenario_module
 from .builder import DATA_BYTES
 
 FIRST_SYMBOL = 17
@@ -124,8 +124,60 @@ def write_registers(prediction, path):
         lines.append(f"{time * 1000} rd {address:04x} {low:08x}")
     for release in sorted(prediction.releases, key=lambda r: (r.time_us, r.pw)):
         lines.append(f"{int(release.time_us * 1_000_000)} rel {release.pw} {release.seq} {release.gap}")
+    lines += reset_records(prediction)
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+
+def with_resets(prediction):
+    """The prediction again, from the reset records that this emulation writes, so that its
+    counters and releases agree with them."""
+    records = reset_records(prediction)
+    if not records:
+        return prediction
+    logs = dutlog.Logs()
+    for number, line in enumerate(records):
+        words = line.split()
+        if words[1] == "rst":
+            logs.resets.append((int(words[0]), int(words[2]), int(words[3]), int(words[4]), f"emulated {number}"))
+        else:
+            logs.firsts.append((int(words[0]), int(words[2]), int(words[3]), words[4:], f"emulated {number}"))
+    bench = {"resets": logs.resets, "firsts": logs.firsts, "locks": logs.locks}
+    return predict.predict(prediction.scenario, bench=bench)
+
+
+def reset_records(prediction):
+    """The bench's records of each reset at its nominal span, with a first access at the release
+    (for an RX domain, the first packet of its link that starts after it)."""
+    lines = []
+    scenario = prediction.scenario
+    for reset in prediction.plan.resets:
+        start, end = int(reset.start_us * 1e6), int(reset.end_us * 1e6)
+        if reset.domain in resets.RX:
+            # a frame placed at the release marks the edge, 6 ns after it is due
+            link = reset.domain - resets.RX[0]
+            near = [p for p in scenario.packets if p.link == link and p.sent and abs(p.time * 1000 - end) < 2_000_000]
+            if near:
+                end = min(near, key=lambda p: abs(p.time * 1000 - end)).time * 1000 + 6000
+        lines.append(f"{end} rst {reset.domain} {start} {end}")
+        if reset.domain == resets.CORE:
+            for domain in resets.RX:
+                lines.append(f"{end + 100_500_000} rst {domain} {start} {end + 100_500_000}")
+            lines.append(f"{end + 6_000_000} first 0 0 0000 52504859")
+        elif reset.domain == resets.GTX:
+            lines.append(f"{end} first 1 0 0")
+        elif reset.domain in resets.RX:
+            link = reset.domain - resets.RX[0]
+            later = [p for p in scenario.packets if p.link == link and p.sent and p.time * 1000 >= end - 20_000]
+            if later:
+                packet = min(later, key=lambda p: p.time)
+                sampled = max(packet.time * 1000 + 6000, end)
+                lines.append(f"{sampled} first {reset.domain} {sampled - end} {sampled} 0")
+        elif reset.domain == resets.SRAM:
+            lines.append(f"{end} first 6 0 0 1")
+        else:
+            lines.append(f"{end + 100_000_000} first {reset.domain} 0 0 100000000")
+    return lines
 
 
 def main(argv=None):
@@ -133,7 +185,7 @@ def main(argv=None):
     if len(argv) != 2:
         print(__doc__.strip())
         return 2
-    prediction = predict.predict(scenario_module.read(argv[0]))
+    prediction = with_resets(predict.predict(scenario_module.read(argv[0])))
     for channel in range(2):
         write_channel(prediction, channel, f"{argv[1]}.asic{channel}.log")
     write_registers(prediction, f"{argv[1]}.regs.log")

@@ -8,6 +8,7 @@ import random
 import sys
 
 from . import registers as regs
+from . import resets
 from . import scenario as scenario_module
 from .scenario import Event, Packet, Scenario, Segment
 
@@ -19,6 +20,7 @@ START_NS = 500_000
 JUMP_LIMIT = 1024
 READ_DMA_READS = ("aged_records", "overflow", "first_dropped", "flow_disabled", "orphaned", "gap_records")
 BUFFER_READS = ("frames", "disabled", "length", "open", "malformed", "first_dropped", "pool_overflow")
+WATER = 0x03
 
 
 class Case:
@@ -33,6 +35,10 @@ class Case:
         self.profiles = [set(), set()]
         self.loads = {}
         self.busy = [[] for _ in range(4)]
+        self.water = {}
+        self.tail_ns = 1_000_000
+        self.reconfigure = []
+        self.extra_reads = []
 
     # configuration
     def reg(self, address, data, name, time=0):
@@ -55,12 +61,14 @@ class Case:
                 loads.append(max(1, top - rng.choice((0, 0, 1, 2)) - (profile % 4)))
         return loads
 
-    def configure(self):
+    def configure(self, time=0, maps=True):
         """Every write the image needs before frames flow, in an order the host may use as it is.
 
         A pseudowire's lookup is enabled last, after its flow map and reorder entry. The reorder entry
         is staged by its low word and committed by its high word. Maps are written while their
-        profiles are still disabled in the builder, which enables them last."""
+        profiles are still disabled in the builder, which enables them last. After a core reset the
+        maps are kept, so a later configuration leaves them out."""
+        first = len(self.scenario.registers)
         for link in range(4):
             mac = 0x020000000010 + link
             self.reg(regs.ingress(link, regs.MAC_HIGH), mac >> 32, f"link {link} MAC high")
@@ -102,7 +110,14 @@ class Case:
             mask = sum(1 << p for p in profiles)
             self.reg(regs.builder(channel, regs.FILL_PROFILE), min(profiles), f"channel {channel} fill profile")
             self.reg(regs.builder(channel, regs.ENABLE), mask, f"channel {channel} profile enables")
-        self.scenario.registers = [r if r[3] else r[:3] for r in self.scenario.registers]
+        for link, water in sorted(self.water.items()):
+            self.reg(regs.ingress(link, WATER), water, f"link {link} water marks")
+        added = self.scenario.registers[first:]
+        if not maps:
+            added = [r for r in added if not regs.MAP_BASE <= r[1] < regs.MAP_BASE + 2 * regs.MAP_CHANNEL_STRIDE]
+        added = [(time, address, data, name) for _, address, data, name in added]
+        self.scenario.registers[first:] = added
+        self.scenario.registers = [r if len(r) < 4 or r[3] else r[:3] for r in self.scenario.registers]
 
     def asic_defaults(self):
         for channel in range(2):
@@ -221,6 +236,8 @@ class Case:
 
     def finish(self, directory):
         self.configure()
+        for time in self.reconfigure:
+            self.configure(time, maps=False)
         self.asic_defaults()
         automatic = [p for p in self.scenario.packets if p.seq is None]
         for packet in sorted(automatic, key=lambda p: p.nominal):
@@ -228,7 +245,7 @@ class Case:
         self.scenario.packets.sort(key=lambda p: p.time)
         last = max([p.time for p in self.scenario.packets] + [e.time for e in self.scenario.events])
         hold = max(h for _, _, h, _ in self.pws.values())
-        end = max(last + 1000 * hold, self.drained()) + 1_000_000
+        end = max(last + 1000 * hold, self.drained()) + self.tail_ns
         self.scenario.end = end
         for pw in sorted(self.pws):
             for name in regs.REORDER_COUNTERS:
@@ -242,6 +259,8 @@ class Case:
         for channel in range(2):
             for name in BUFFER_READS:
                 self.scenario.reads.append((end, regs.profile_buffer(channel, regs.BUFFER_COUNTERS[name])))
+        for address in self.extra_reads:
+            self.scenario.reads.append((end, address))
         for index, packet in enumerate(self.scenario.packets):
             packet.index = index
         self.scenario.fill_payloads()
@@ -480,9 +499,150 @@ def timing_loss(directory):
     return case.finish(directory)
 
 
+# domain resets
+RESET_NS = START_NS + 700_000
+RESET_GAP_NS = 40_000
+SECOND_RESET_NS = 400_000
+TRAFFIC_NS = 1_300_000
+RESET_TAIL_NS = 400_000
+RESET_READS = (regs.READ_DMA_COUNTERS["aborted"], regs.READ_DMA_COUNTERS["down_discards"],
+               regs.profile_buffer(0, regs.BUFFER_COUNTERS["aborted"]),
+               regs.profile_buffer(1, regs.BUFFER_COUNTERS["aborted"]))
+
+# The bench's release edge of the second RX reset of each RX case, in ns from the origin. The frame
+# that tests the first cycle after the reset is due 6 ns before it, so that the PHY model puts its
+# first byte on the wire at the falling RXC edge before and the receiver samples it on the release
+# edge itself. A change that moves the release needs these measured again (the FIRST check fails).
+RX_RELEASE_NS = {0: 1_600_222.807, 1: 1_600_221.972, 2: 1_600_217.377, 3: 1_600_219.430}
+
+
+def reset_case(name, summary):
+    case = Case(name, summary)
+    case.pseudowire(0, 0, {0: 0})
+    case.pseudowire(9, 1, {0: 1})
+    case.extra_reads += list(RESET_READS)
+    case.tail_ns = RESET_TAIL_NS
+    return case
+
+
+def steady(case, avoid=()):
+    """Both pseudowires from the start for TRAFFIC_NS, a packet every 40 us each, round-robin over the
+    links. A packet that would fall on a link inside one of the `avoid` spans (link, start, end)
+    goes on the next link instead."""
+    count = TRAFFIC_NS // RESET_GAP_NS
+    for n, pw in enumerate((0, 9)):
+        frames = [case.frame(size) for size in case.frame_sizes(2 * count)]
+        packets = case.pack(frames)[:count]
+        time = START_NS + n * RESET_GAP_NS // 2
+        for k, segments in enumerate(packets):
+            link = (k + n) % 4
+            while any(link == a and start <= time <= end for a, start, end in avoid):
+                link = (link + 1) % 4
+            case.send(time, link, pw, 0, segments, seq="auto").nominal = time
+            time += RESET_GAP_NS
+
+
+def burst(case, link, pw, start, end):
+    """Back-to-back 1,460-byte packets on one link, which with the SRAM throttled fill its FIFO."""
+    time = start
+    while time < end:
+        frames = [case.frame(1456)]
+        packet = case.send(time, link, pw, 0, case.pack(frames)[0], seq="auto")
+        packet.nominal = time
+        time = packet.time + case.line_ns(packet.segments) + 96
+
+
+def soft_reset(case, domain, time, bound=None):
+    case.reg(resets.SOFT_RESET, 1 << domain, f"soft reset of {resets.DOMAINS[domain]}", time=time)
+    if bound is not None:
+        case.scenario.firsts.append((time, resets.DOMAINS[domain], bound))
+
+
+def reset_core(directory):
+    case = reset_case("reset_core",
+                      "The core domain is reset in mid-traffic, and the host reads ID with CS_n falling in the first "
+                      "core cycle after the reset ends. The host writes the configuration again 150 us later, after "
+                      "the reorder engine has cleared its RAMs, leaving out the maps, which the reset keeps. Frames "
+                      "from the reset until the channels run again may be lost, and every one after must arrive.")
+    steady(case)
+    soft_reset(case, resets.CORE, RESET_NS, bound=14)
+    case.reconfigure.append(RESET_NS + 150_000)
+    return case.finish(directory)
+
+
+def reset_gtx(directory):
+    case = reset_case("reset_gtx",
+                      "The RGMII transmit domain is reset while link 0's FIFO is above its high water mark of 32 words "
+                      "(the SRAM throttled to one cycle in ten under a burst), so a PAUSE frame must start as soon as "
+                      "the request is synchronized again after the release. The traffic must not notice.")
+    case.water[0] = (16 << 16) | 32
+    at = RESET_NS - resets.SPI_WRITE_NS
+    case.event(RESET_NS - 40_000, "THROTTLE", 9)
+    case.event(RESET_NS + 25_000, "THROTTLE", 0)
+    burst(case, 0, 0, RESET_NS - 40_000, RESET_NS + 20_000)
+    steady(case, avoid=[(0, RESET_NS - 60_000, RESET_NS + 30_000)])
+    soft_reset(case, resets.GTX, at, bound=64)
+    return case.finish(directory)
+
+
+def reset_sram(directory):
+    case = reset_case("reset_sram",
+                      "The SRAM domain is reset while the SRAM is throttled to one cycle in ten under a burst on link 1, "
+                      "so writes are queued and reads are in flight. Frames written or read around the reset may be "
+                      "lost, the first write waiting at the release must be taken as soon as the handshake ends, "
+                      "and every later frame must arrive.")
+    at = RESET_NS - resets.SPI_WRITE_NS
+    case.event(RESET_NS - 40_000, "THROTTLE", 9)
+    case.event(RESET_NS + 20_000, "THROTTLE", 0)
+    burst(case, 1, 0, RESET_NS - 40_000, RESET_NS + 15_000)
+    steady(case, avoid=[(1, RESET_NS - 60_000, RESET_NS + 25_000)])
+    soft_reset(case, resets.SRAM, at, bound=200)
+    return case.finish(directory)
+
+
+def reset_rx(directory, link):
+    name = f"reset_rx{link}"
+    case = reset_case(name,
+                      f"RX domain {link} is reset twice in mid-traffic. The first reset cuts a 1,460-byte frame on "
+                      f"link {link} while its FIFO holds a backlog (the SRAM throttled under a burst). The second "
+                      f"comes with a frame whose first byte is sampled on the release edge itself. Frames of link "
+                      f"{link} from the FIFO's depth before the first reset to its release may be lost, the frame "
+                      f"at the second release must arrive, and so must every frame of the other links.")
+    first = RESET_NS - resets.SPI_WRITE_NS
+    second = first + SECOND_RESET_NS
+    case.event(RESET_NS - 40_000, "THROTTLE", 9)
+    case.event(RESET_NS + 20_000, "THROTTLE", 0)
+    burst(case, link, 0, RESET_NS - 40_000, RESET_NS + 6_000)
+    release = RX_RELEASE_NS[link] or second + resets.SPI_WRITE_NS + resets.RESET_NS
+    timed = case.pack([case.frame(200)])[0]
+    due = round(release - 6)
+    case.send(due, link, 9, 0, timed, seq="auto").nominal = due
+    steady(case, avoid=[(link, RESET_NS - 60_000, RESET_NS + 20_000),
+                        (link, second - 40_000, second + 40_000)])
+    soft_reset(case, resets.RX[link], first)
+    soft_reset(case, resets.RX[link], second, bound=4)
+    return case.finish(directory)
+
+
+def reset_link(directory, channel):
+    name = f"reset_link{channel}"
+    case = reset_case(name,
+                      f"ASIC link domain {channel} is reset in mid-traffic. Channel {channel} loses timing, its framer "
+                      f"FIFO is emptied, and it flushes the ASIC and locks again. The lanes must carry idle pairs "
+                      f"from the first link cycles after the release and the framer FIFO must be ready once its "
+                      f"handshake ends. Channel {1 - channel} must not notice.")
+    steady(case)
+    soft_reset(case, resets.LINK[channel], RESET_NS - resets.SPI_WRITE_NS, bound=100)
+    return case.finish(directory)
+
+
+RESET_CASES = (reset_core, reset_gtx, reset_sram) + tuple(
+    (lambda directory, link=link: reset_rx(directory, link)) for link in range(4)) + tuple(
+    (lambda directory, channel=channel: reset_link(directory, channel)) for channel in range(2))
+
 CASES = (in_order, out_of_order, lost_duplicate_late, bad_frames, split_frames, two_flows, profiles_both_channels,
          codewords_span_symbols, small_behind_large, middle_lost, gap_drops_all_flows, link_down_up, asic_stall,
-         timing_loss)
+         timing_loss) + RESET_CASES
 
 
 def main(argv=None):

@@ -2,12 +2,16 @@
 
 from dataclasses import dataclass
 
-from . import registers, wire
+from . import registers, resets, wire
 
 LINK_RECOVERY_NS = 100_000
 HEADER_TAGS = {"mac": "RX_MAC", "ipsum": "RX_IP_CHECKSUM", "udp": "RX_UDP_PORT", "ipopt": "RX_IP_HEADER"}
 SUMMARY = ("good", "fcs", "header", "session", "table", "aborted")
 MAX_PAYLOAD = 1460
+
+# counters a frame may step while the host writes the configuration again after a core reset: the
+# link's MAC and the session entries are back at their reset values until then
+RECONFIGURED = ("RX_MAC", "DMA_SESSION")
 
 
 @dataclass
@@ -71,13 +75,22 @@ def classify(packet, config):
     return "good", ("RX_GOOD", "DMA_GOOD")
 
 
-def walk(scenario, config, margin_ns=20_000):
+def walk(scenario, config, margin_ns=20_000, reset_windows=None, count_from_ns=None, slack=None):
     """Deliveries in arrival order, the summary counters, the link counters by register name and
     the number of uncertain frames per link.
 
     A frame within the margin of a link going down or coming back is uncertain, and its link
     counters are stepped as if it arrived whole. The checker widens the ranges by the number of
-    uncertain frames."""
+    uncertain frames.
+
+    reset_windows: per link, the spans of resets.link_windows. A frame that a reset loses is not
+    delivered but may still be counted as cut, aborted or received while the link was down, so it
+    widens the ranges too. count_from_ns: a core reset clears the counters, so only frames that end
+    after it are counted. config may be a list of (start_ns, Config), one per core epoch, and each
+    packet is then looked up in the configuration of its time. slack: a dict that collects, per
+    counter of RECONFIGURED and per link, the frames that may meet the reset configuration after a
+    core reset."""
+    epochs = config if isinstance(config, list) else [(0, config)]
     summary = [{name: 0 for name in SUMMARY} for _ in range(4)]
     counters = [{name: 0 for name in registers.LINK_COUNTERS} for _ in range(4)]
     edge = [0] * 4
@@ -86,6 +99,7 @@ def walk(scenario, config, margin_ns=20_000):
     for packet in scenario.packets:
         if not packet.sent:
             continue
+        config = [c for start, c in epochs if start <= packet.time][-1]
         frame = wire.ethernet_frame(packet, config)
         start, end = packet.time, packet.time + wire.wire_ns(frame)
         uncertain = False
@@ -98,11 +112,24 @@ def walk(scenario, config, margin_ns=20_000):
                     uncertain = True
         if dropped:
             continue
-        edge[packet.link] += uncertain
-        kind, steps = classify(packet, config)
-        summary[packet.link][kind] += 1
-        for name in steps:
-            counters[packet.link][name] += 1
+        counted = count_from_ns is None or end >= count_from_ns
+        fate = resets.frame_fate(reset_windows[packet.link], start, end) if reset_windows else None
+        if fate == "lost":
+            edge[packet.link] += counted
+            continue
+        if fate == "maybe":
+            uncertain = True
+            if slack is not None and count_from_ns is not None and counted:
+                for name in RECONFIGURED:
+                    slack.setdefault(name, [0] * 4)[packet.link] += 1
+        if counted:
+            edge[packet.link] += uncertain
+            kind, steps = classify(packet, config)
+            summary[packet.link][kind] += 1
+            for name in steps:
+                counters[packet.link][name] += 1
+        else:
+            kind, _ = classify(packet, config)
         if kind == "good":
             pw = config.pw_of_session(packet.session)
             deliveries.append(Delivery(packet, pw, end / 1000.0, packet.segments, uncertain))

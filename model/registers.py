@@ -41,6 +41,8 @@ READ_DMA_COUNTERS = {
     "gap_records": 0x0D08,
     "gaps": 0x0D09,
     "tag_errors": 0x0D0A,
+    "down_discards": 0x0D0B,
+    "aborted": 0x0D0C,
 }
 
 # profile buffers, offsets in each channel's window
@@ -58,6 +60,8 @@ BUFFER_COUNTERS = {
     "first_dropped": 0x045,
     "pool_overflow": 0x046,
     "packets": 0x047,
+    "flushed": 0x048,
+    "aborted": 0x049,
 }
 
 # codeword builders, offsets in each channel's window
@@ -192,6 +196,42 @@ def decode(registers):
                 continue
         apply(config, staged, address, data)
     return config
+
+
+def decode_epochs(registers, cuts_ns):
+    """Configurations per core epoch, as (start_ns, Config). cuts_ns are the times of the writes
+    that reset the core. A core reset returns every register to its reset value but keeps the maps,
+    SESSION_ID and FLOW_PROFILE, so the writes after it build on those."""
+    cuts = sorted(cuts_ns)
+    epochs = []
+    config = Config()
+    staged = [0]
+    start = 0
+    for time, address, data, *_ in sorted(registers, key=lambda r: r[0]):
+        while cuts and time > cuts[0]:
+            epochs.append((start, config))
+            config = kept(config)
+            staged = [0]
+            start = cuts.pop(0)
+        if time > 0:
+            config.late_writes.append((time, address, data))
+            if address == THROTTLE:
+                continue
+        apply(config, staged, address, data)
+    epochs.append((start, config))
+    for cut in cuts:
+        config = kept(config)
+        epochs.append((cut, config))
+    return epochs
+
+
+def kept(config):
+    """The configuration a core reset leaves."""
+    fresh = Config()
+    fresh.session = list(config.session)
+    fresh.flow_profile = [list(row) for row in config.flow_profile]
+    fresh.maps = [[list(loads) for loads in channel] for channel in config.maps]
+    return fresh
 
 
 def apply(config, staged, address, data):

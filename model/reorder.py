@@ -194,7 +194,7 @@ class Pseudowire:
             return False
         return delivery.arrival_us > self.timer + self.cfg.hold - self.margin
 
-    def run(self, deliveries):
+    def run(self, deliveries, until=float("inf")):
         pending = list(deliveries)
         while pending:
             delivery = pending[0]
@@ -210,7 +210,7 @@ class Pseudowire:
                 self.declare_lost()
                 self.release_run(delivery.arrival_us)
             self.arrive(delivery, delivery.arrival_us)
-        self.expire_until(float("inf"), pending)
+        self.expire_until(until, pending)
         self.result.held = len(self.window)
         return self.result
 
@@ -231,7 +231,8 @@ def stall_spans(scenario, channel):
     return spans
 
 
-def run(scenario, config, deliveries, oracle, margin_us=30.0):
+def run(scenario, config, deliveries, oracle, margin_us=30.0, until=float("inf")):
+    """until: a core reset at this time (us) ends the run, and whatever the windows hold is lost."""
     results = {}
     stalls = [stall_spans(scenario, channel) for channel in range(2)]
     for pw in range(64):
@@ -239,5 +240,5 @@ def run(scenario, config, deliveries, oracle, margin_us=30.0):
         if not mine and not config.pw[pw].enable:
             continue
         engine = Pseudowire(pw, config, oracle, margin_us, stalls[config.pw[pw].channel])
-        results[pw] = engine.run(mine)
+        results[pw] = engine.run(mine, until)
     return results

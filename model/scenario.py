@@ -7,6 +7,7 @@ TEXT_FLAG = {text: flags for flags, text in FLAG_TEXT.items()}
 
 PACKET_TAGS = ("-", "lost", "dup", "late", "fcs", "table", "session", "mac", "ipsum", "udp", "ipopt")
 ASIC_ACTIONS = ("symbol", "consume", "stall", "resume", "timing_loss", "timing_regain", "reset")
+RESET_DOMAINS = ("core", "gtx", "rx0", "rx1", "rx2", "rx3", "sram", "link0", "link1")
 
 
 class ScenarioError(Exception):
@@ -91,6 +92,7 @@ class Scenario:
     packets: list = field(default_factory=list)
     events: list = field(default_factory=list)
     reads: list = field(default_factory=list)
+    firsts: list = field(default_factory=list)
     end: int = 0
 
     def frame_data(self, frame_id):
@@ -183,6 +185,10 @@ def parse_line(scenario, line):
         scenario.events.append(Event(parse_int(line[1]), "THROTTLE", [parse_int(line[2])]))
     elif kind == "READ":
         scenario.reads.append((parse_int(line[1]), parse_int(line[2], 16)))
+    elif kind == "FIRST":
+        if line[2] not in RESET_DOMAINS:
+            raise ScenarioError(f"unknown reset domain {line[2]!r}")
+        scenario.firsts.append((parse_int(line[1]), line[2], parse_int(line[3])))
     elif kind == "END":
         scenario.end = parse_int(line[1])
     else:
@@ -207,6 +213,8 @@ def write(scenario, path, generator):
     for event in scenario.events:
         lines.append((event.time, 0, " ".join([event.kind, str(event.time)] + [str(a) for a in event.args])))
     out += [text for _, _, text in sorted(lines, key=lambda item: (item[0], item[1]))]
+    for time, domain, bound in scenario.firsts:
+        out.append(f"FIRST {time} {domain} {bound}")
     for time, address in scenario.reads:
         out.append(f"READ {time} {address:04x}")
     out.append(f"END {scenario.end}")

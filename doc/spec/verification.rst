@@ -194,7 +194,10 @@ Logs
      - the same with the origin subtracted and a ``channel`` line first, which the checker reads
    * - ``host.log``
      - ``time rd address data`` per register read, and ``time rel pw seq gap`` per release of the
-       reorder engine when the core has one, in ps from the origin
+       reorder engine when the core has one, in ps from the origin. With the core's hierarchy it
+       also holds ``time rst domain asserted released`` for every domain reset after the origin,
+       ``time first domain delay ...`` for the first access after each release (below) and
+       ``time lock channel state`` for every change of ``timing_locked``
    * - ``bench.log``
      - the events as played, the origin, per-link and per-bank summaries, bench errors, and the
        final line ``bench N errors``
@@ -285,6 +288,69 @@ Scenarios
      - timing loss and regain
    * - ``bad_frames``
      - bad FCS, segment table, session, MAC, IP checksum and UDP port
+   * - ``reset_core``, ``reset_gtx``, ``reset_rx0`` to ``reset_rx3``, ``reset_sram``,
+       ``reset_link0``, ``reset_link1``
+     - a reset of each domain alone in mid-traffic, and an access in the first cycle after it ends
+
+Domain resets
+-------------
+
+A reset scenario writes one SOFT_RESET bit over SPI in mid-traffic, at 1.2 ms, while both
+channels carry a pseudowire each over all four links. The bench watches every domain's reset net
+inside the core and logs when it is asserted and released. The checker expects exactly the resets
+that the scenario asks for (and, after a core reset, the four RX domains held for another 100 us),
+each held for 0.2 to 1.0 us. While a domain is held, the bench reports an error for any transfer
+that a port facing it takes: the SRAM port's writes, read requests and read data, the framer FIFO's
+words and the link FIFO's words from the fifth core cycle of the reset on, since the request needs
+a few cycles to reach the core's side, and TX_CTL high or MISO not low from the third.
+
+The reference model predicts the loss from the bench's own record of the reset, so its windows
+are exact to the nanosecond where the domain's edge decides. A frame on the line while its RX
+domain is held is lost. A frame that ended less than 66 us (the link FIFO filled at line rate)
+before an RX or SRAM reset may be lost with the FIFO or the write DMA's open and queued frames. A
+packet whose read ran within 30 us of an SRAM reset may be cut short, and so may every frame that
+a cut packet leaves without its head. A link reset is a loss of timing from the reset to the
+framer's lock, and a core reset is one for both channels up to the lock after the host has written
+the configuration again. The model then starts from the reset state, so sequence numbers
+resynchronize with a gap, every counter counts from zero, and a frame may meet the reset MAC or an
+invalid session until the host writes them. The release log decides which of the uncertain packets
+made it, and every other frame must arrive in order. One burst cut short by the reset (a CRC error
+in the ASIC model) and underruns until the framer locks again are accepted on a reset channel.
+
+The first access after each reset is placed as close to the release as the port allows, and each
+scenario's ``FIRST`` line gives the bound that the checker applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - First access
+     - Bound
+   * - core
+     - the host drops CS_n in the same time step as the release, so the port samples it in its first
+       cycle, and reads ID
+     - 14 ns, and ID must read 0x52504859
+   * - gtx
+     - link 0's FIFO is held above its high water mark (32 words) by a burst while the SRAM idles nine
+       cycles in ten, so a PAUSE frame is due at the release
+     - 64 ns (eight cycles) to the rise of TX_CTL, since the request from the core passes the
+       transmitter's synchronizer again after the release
+   * - RX
+     - a frame is due 6 ns before the release edge measured on this bench, so that its first byte
+       is sampled on that edge. The frame must arrive
+     - 4 ns from the release edge to the frame's first sampling edge
+   * - SRAM
+     - a burst keeps a write waiting at the release, and the port must take it once its handshake
+       ends
+     - 200 ns to the first write taken
+   * - link
+     - the builder writes nothing until the framer locks again, so the bench logs the first lane
+       activity, the framer FIFO's ready and the first word it takes
+     - 100 ns to the first lane activity, and 1 us to the framer FIFO's ready
+
+The RX cases are placed from a measured release edge. A change that moves the release (for example
+in the SPI port or the reset controller) moves the frame off the first cycle, the ``FIRST`` check
+fails, and the edge must be measured again in ``model/gen.py``.
 
 Speed
 -----
@@ -301,10 +367,9 @@ SRAM models' per-cycle delayed assignments take about a quarter of the time. Ica
 Not covered yet
 ---------------
 
-* No scenario resets a single domain in mid-traffic, and none makes an access in the first cycle
-  after a reset ends. The bench can pulse any domain through ``SOFT_RESET`` from a ``REG`` line,
-  but the model ignores writes after time 0, and a first-cycle access at the pins needs the bench
-  to see the domain's reset release, which it can only do once the core's hierarchy is fixed.
+* The board reset is not played in mid-traffic, since the event file has no action for it.
+* The first access after a link reset is the framer's idle pairs. A codeword cannot be offered in
+  the first cycle, because the builder writes nothing until the framer has locked again.
 * ASIC resets, spoiled return messages and wild consumed counts are played by the bench but no
   scenario uses them, and the scenario format has no action for the last two.
 * Lane skew between the ASIC lanes is not put on the board here. The framer unit bench covers it.

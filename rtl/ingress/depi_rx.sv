@@ -575,26 +575,38 @@ module depi_rx
   // counter events to the core, at least eight cycles apart
   // Frames shorter than eight bytes can arrive faster than the toggle
   // crosses. Their events are merged, so such bursts are undercounted.
-  logic [2:0] event_gap;
-  logic       event_waiting;
+  // The toggle and its code are left out of the domain reset, since a toggle cleared by a reset
+  // of this domain alone would reach the core as one more event. Every register here starts at
+  // its reset value, as after configuration, so no cycle before the first reset can flip it.
+  logic       event_fire;
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] event_gap = '0;
+  logic       event_waiting = 1'b0;
+  logic       toggle = 1'b0;
+  logic [4:0] code = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign event_fire = event_waiting && event_gap == 3'd0;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      event_toggle  <= 1'b0;
-      event_code    <= '0;
       event_gap     <= '0;
       event_waiting <= 1'b0;
     end else begin
       if (event_gap != 3'd0) event_gap <= event_gap - 1'b1;
-      if (event_new && !event_waiting) begin
-        event_waiting <= 1'b1;
-        event_code    <= event_new_code;
-      end
-      if (event_waiting && event_gap == 3'd0) begin
-        event_toggle  <= !event_toggle;
+      if (event_new && !event_waiting) event_waiting <= 1'b1;
+      if (event_fire) begin
         event_waiting <= 1'b0;
         event_gap     <= 3'd7;
       end
     end
+
+  always_ff @(posedge clk) begin
+    if (event_new && !event_waiting) code <= event_new_code;
+    if (event_fire) toggle <= !toggle;
+  end
+
+  assign event_toggle = toggle;
+  assign event_code   = code;
 
 endmodule

@@ -175,7 +175,8 @@ module tb_top;
 
     always @(posedge `SRAM_SCOPE.core_clk) begin
         logic [18:0] address;
-        if (`SRAM_SCOPE.core_rst) begin
+        // An SRAM reset drops every read in flight, and the port says so with sram_flush.
+        if (`SRAM_SCOPE.core_rst || `SRAM_SCOPE.sram_flush) begin
             pending_reads.delete();
         end else begin
             if (`SRAM_SCOPE.rdata_valid && `SRAM_SCOPE.rdata_ready && pending_reads.size() > 0) begin
@@ -196,6 +197,187 @@ module tb_top;
                 pending_reads.push_back(`SRAM_SCOPE.rd_addr);
         end
     end
+`endif
+
+    // domain resets
+    // Every reset of one domain after the origin is logged with its assertion and release at the
+    // domain's own reset net, and so is the first access after the release on the port that the
+    // domain serves. While a domain is held, no port facing it may take a transfer. The ports of
+    // the core allow a few cycles for the reset request to reach them.
+`ifdef BUS_SCOPE
+`define CORE_SCOPE tb_top.dut.core
+    localparam int GRACE_CYCLES = 4;
+
+    wire [8:0] domain_n = {`CORE_SCOPE.link_reset_n, `CORE_SCOPE.sram_reset_n, `CORE_SCOPE.rx_reset_n,
+                           `CORE_SCOPE.gtx_reset_n, `CORE_SCOPE.core_reset_n};
+    longint  reset_asserted [0:8];
+    realtime reset_released [0:8];
+    int      reset_releases [0:8];
+    int      held_cycles [0:8];
+
+    initial
+        for (int d = 0; d < 9; d++) begin
+            reset_asserted[d] = 0;
+            reset_released[d] = 0;
+            reset_releases[d] = 0;
+            held_cycles[d]    = 0;
+        end
+
+    for (genvar d = 0; d < 9; d++) begin : g_reset_watch
+        always @(negedge domain_n[d])
+            if (start)
+                reset_asserted[d] = stamp();
+
+        always @(posedge domain_n[d])
+            if (start) begin
+                reset_released[d] = $realtime;
+                reset_releases[d]++;
+                $fdisplay(host_log, "%0d rst %0d %0d %0d", stamp(), d, reset_asserted[d], stamp());
+            end
+    end
+
+    // ports facing a domain in reset
+    always @(posedge `CORE_SCOPE.core_clk) begin
+        for (int d = 0; d < 9; d++)
+            held_cycles[d] = domain_n[d] ? 0 : held_cycles[d] + 1;
+        if (start) begin
+            if (held_cycles[6] > GRACE_CYCLES && ((`CORE_SCOPE.wr_valid && `CORE_SCOPE.wr_ready) ||
+                                                  (`CORE_SCOPE.rd_valid && `CORE_SCOPE.rd_ready) ||
+                                                  (`CORE_SCOPE.rdata_valid && `CORE_SCOPE.rdata_ready)))
+                bench_error("the SRAM port took a transfer while the SRAM domain is in reset");
+            for (int c = 0; c < 2; c++)
+                if (held_cycles[7 + c] > GRACE_CYCLES && `CORE_SCOPE.fw_valid[c] && `CORE_SCOPE.fw_ready[c])
+                    bench_error($sformatf("framer %0d took a word while link domain %0d is in reset", c, c));
+            for (int i = 0; i < 4; i++)
+                if (held_cycles[2 + i] > GRACE_CYCLES && `CORE_SCOPE.links.lf_valid[i] && `CORE_SCOPE.links.lf_ready[i])
+                    bench_error($sformatf("link FIFO %0d gave a word while RX domain %0d is in reset", i, i));
+            if (held_cycles[1] > 2 && rgmii_tx_ctl != 4'h0)
+                bench_error($sformatf("TX_CTL %b while the gtx domain is in reset", rgmii_tx_ctl));
+            if (held_cycles[0] > 2 && spi_miso !== 1'b0)
+                bench_error("MISO is not low while the core domain is in reset");
+        end
+    end
+
+    // gtx: the first frame on any TX_CTL after the release
+    logic gtx_waiting = 1'b0;
+
+    always @(posedge domain_n[1])
+        if (start)
+            gtx_waiting = 1'b1;
+
+    for (genvar k = 0; k < 4; k++) begin : g_tx_watch
+        always @(posedge rgmii_tx_ctl[k])
+            if (gtx_waiting && domain_n[1]) begin
+                gtx_waiting = 1'b0;
+                $fdisplay(host_log, "%0d first 1 %0d %0d", stamp(), longint'(($realtime - reset_released[1]) * 1000.0), k);
+            end
+    end
+
+    // RX: the first frame whose first byte is sampled at or after the release edge
+    // The release happens on an RXC edge, so the byte sampled there is the first the parser sees.
+    logic [3:0] rx_waiting = 4'h0;
+    logic [3:0] rx_busy = 4'h0;
+    logic [3:0] ctl_now = 4'h0;
+    logic [3:0] ctl_before = 4'h0;
+
+    task automatic rx_first(input int i);
+        rx_waiting[i] = 1'b0;
+        $fdisplay(host_log, "%0d first %0d %0d %0d %0d", stamp(), 2 + i,
+                  longint'(($realtime - reset_released[2 + i]) * 1000.0), stamp(), rx_busy[i]);
+    endtask
+
+    for (genvar i = 0; i < 4; i++) begin : g_rx_watch
+        always @(posedge rgmii_rxc[i]) begin
+            ctl_before[i] = ctl_now[i];
+            ctl_now[i]    = rgmii_rx_ctl[i];
+            if (rx_waiting[i] && domain_n[2 + i] && ctl_now[i] && !ctl_before[i])
+                rx_first(i);
+        end
+
+        always @(posedge domain_n[2 + i])
+            if (start) begin
+                rx_waiting[i] = 1'b1;
+                rx_busy[i]    = ctl_now[i] && ctl_before[i];
+                if (ctl_now[i] && !ctl_before[i])
+                    rx_first(i);
+            end
+    end
+
+    // SRAM: the first write that the core port takes and the first operation issued
+    logic    sram_waiting = 1'b0;
+    logic    sram_pending = 1'b0;
+    longint  sram_accept_ps = -1;
+
+    always @(posedge domain_n[6])
+        if (start) begin
+            sram_waiting   = 1'b1;
+            sram_pending   = `CORE_SCOPE.wr_valid;
+            sram_accept_ps = -1;
+        end
+
+    always @(posedge `CORE_SCOPE.core_clk)
+        if (sram_waiting && sram_accept_ps < 0 && `CORE_SCOPE.wr_valid && `CORE_SCOPE.wr_ready)
+            sram_accept_ps = longint'(($realtime - reset_released[6]) * 1000.0);
+
+    always @(posedge `CORE_SCOPE.sram_clk)
+        if (sram_waiting && domain_n[6] && `CORE_SCOPE.op_valid) begin
+            sram_waiting = 1'b0;
+            $fdisplay(host_log, "%0d first 6 %0d %0d %0d", stamp(), sram_accept_ps,
+                      longint'(($realtime - reset_released[6]) * 1000.0), sram_pending);
+        end
+
+    // link: lanes back, framer FIFO ready and the first word it takes
+    logic [1:0] link_waiting = 2'b00;
+    longint     link_lane_ps [0:1];
+    longint     link_ready_ps [0:1];
+
+    for (genvar c = 0; c < 2; c++) begin : g_link_watch
+        wire [3:0] lanes = (c == 0) ? asic0_lane : asic1_lane;
+
+        always @(posedge domain_n[7 + c])
+            if (start) begin
+                link_waiting[c]  = 1'b1;
+                link_lane_ps[c]  = -1;
+                link_ready_ps[c] = -1;
+            end
+
+        always @(lanes)
+            if (link_waiting[c] && domain_n[7 + c] && link_lane_ps[c] < 0 && lanes != 4'h0)
+                link_lane_ps[c] = longint'(($realtime - reset_released[7 + c]) * 1000.0);
+
+        always @(posedge `CORE_SCOPE.core_clk)
+            if (link_waiting[c] && domain_n[7 + c]) begin
+                if (link_ready_ps[c] < 0 && `CORE_SCOPE.fw_ready[c])
+                    link_ready_ps[c] = longint'(($realtime - reset_released[7 + c]) * 1000.0);
+                if (`CORE_SCOPE.fw_valid[c] && `CORE_SCOPE.fw_ready[c]) begin
+                    link_waiting[c] = 1'b0;
+                    $fdisplay(host_log, "%0d first %0d %0d %0d %0d", stamp(), 7 + c, link_lane_ps[c],
+                              link_ready_ps[c], longint'(($realtime - reset_released[7 + c]) * 1000.0));
+                end
+            end
+
+        always @(`CORE_SCOPE.timing_locked[c])
+            if (start)
+                $fdisplay(host_log, "%0d lock %0d %0d", stamp(), c, `CORE_SCOPE.timing_locked[c]);
+    end
+
+    // core: the host reads ID with CS_n falling in the first core cycle after the release
+    longint first_cs_ps = -1;
+
+    task automatic first_core_read(input int releases_before);
+        wait (reset_releases[0] > releases_before);
+        spi_read(16'h0000, 1);
+        $fdisplay(host_log, "%0d first 0 %0d 0000 %08x", stamp(), first_cs_ps, read_words[0]);
+    endtask
+
+    always @(negedge spi_cs_n)
+        first_cs_ps = longint'(($realtime - reset_released[0]) * 1000.0);
+`else
+    int reset_releases [0:8];
+
+    task automatic first_core_read(input int releases_before);
+        bench_error("a core reset needs the core's hierarchy to see its release");
+    endtask
 `endif
 
     // host operations
@@ -294,6 +476,10 @@ module tb_top;
     endtask
 `endif
 
+    int          core_releases;
+    logic        core_soft_reset;
+    logic [31:0] written_word;
+
     task automatic host_operation(input logic [7:0] which);
         case (which)
             "W": begin
@@ -302,11 +488,21 @@ module tb_top;
                     void'($fscanf(host_file, "%h", op_word));
                     write_words.push_back(op_word);
                 end
-                if (bus_config && !start)
+                if (bus_config && !start) begin
                     foreach (write_words[k])
                         bus_write(op_address + 16'(k), write_words[k]);
-                else
+                end else begin
+                    core_releases = reset_releases[0];
+                    core_soft_reset = 1'b0;
+                    foreach (write_words[k]) begin
+                        written_word = write_words[k];
+                        if (op_address + 16'(k) == 16'h0003 && written_word[0])
+                            core_soft_reset = 1'b1;
+                    end
                     spi_write(op_address);
+                    if (start && core_soft_reset)
+                        first_core_read(core_releases);
+                end
             end
             "R": begin
                 spi_read(op_address, op_count);

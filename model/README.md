@@ -130,7 +130,8 @@ until a unit section says otherwise.
 9. A `flush` record in the ASIC log starts a new walk. The first codeword after it must be the
    first codeword of the first descriptor with has_first, at subcarrier 0.
 10. The model takes the configuration from the time-0 writes and ignores later writes except the
-    throttle. A scenario changes no map, table or enable during traffic.
+    throttle, SOFT_RESET and the writes after a core reset, which build the next epoch's
+    configuration. A scenario changes no map, table or enable during traffic.
 11. Timing margins: a reorder decision within 30 us of its deadline may go either way, a packet
     within 20 us of a link going down or coming back may be lost, and a link carries traffic
     again 100 us after it comes up. An undecided case needs the `rel` log, or its check fails.
@@ -141,6 +142,33 @@ until a unit section says otherwise.
     regains room after a backlog releases its waiting pseudowires in its own turn). When a release
     log is given and a pseudowire's logged sequence numbers are the model's, the model takes the
     logged release times for it. Order within a pseudowire is checked against the model as before.
+14. Resets. A frame on the line while its RX domain is held is lost even when the parser could still
+    find its SFD after the release, and is counted at most once, as RX_CUT, RX_LINK_DOWN or RX_ERROR.
+    A frame whose first byte is sampled on the release edge or later must be taken. After a core
+    reset, a frame may meet the reset MAC (RX_MAC) or an invalid session (DMA_SESSION) until the
+    host has written them again.
+
+## Domain resets
+
+A `REG` write to SOFT_RESET (0x0003) after time 0 resets the domains of its set bits. `FIRST time
+domain bound` asks the checker for the first access on the domain's port after the reset written
+at `time`, within `bound` ns of the release (domains `core`, `gtx`, `rx0` to `rx3`, `sram`, `link0`,
+`link1`). The model takes each reset's span from the bench's `rst` record in the register log
+(`time rst domain asserted_ps released_ps`), or a nominal span without one, and the first access
+from its `first` record (`time first domain delay_ps ...`). `model/resets.py` holds the rules.
+
+| Domain | What the model lets the reset cost |
+|---|---|
+| core | every packet from 66 us before the reset until both framers lock after the host has written the configuration again may be lost; a new epoch then starts from the reset state with the configuration written after the reset (maps, SESSION_ID and FLOW_PROFILE kept), and only its counters can be read |
+| gtx | nothing |
+| RX i | a frame of link i on the line while the domain is held is lost; one that ended up to 66 us before may be lost with the link FIFO; one whose first byte comes at or after the release is taken |
+| SRAM | a frame of any link that ends from 66 us before the reset to 5 us after its release may be lost at the write DMA; a frame with a packet released within 30 us of the reset, or spanning that time, may be cut short by the read DMA |
+| link c | channel c has no timing from the reset until its framer locks again, as for a timing loss |
+
+The checker also expects exactly the requested resets (and the four RX domains that a core reset
+holds for 100 us, or one whose link is down), each held 0.2 to 1 us, accepts one CRC error within
+10 us of a core or link reset and underruns until the channel locks again, and widens every
+counter by the frames a reset may have cost.
 
 ## Known limits
 
