@@ -72,6 +72,14 @@ module profile_buffer
     logic [5:0] word;       // 0..32, where 32 means the page is used up
   } pos_t;
 
+  typedef struct packed {
+    pos_t        pos;
+    logic [2:0]  lane;
+    logic [11:0] rem;
+    logic [15:0] arr;
+    logic        start;
+  } head_t;
+
   typedef enum logic [2:0] {P_HEAD, P_PREFIX, P_TABLE, P_SETUP, P_DATA, P_SKIP} pstate_e;
   typedef enum logic [2:0] {W_IDLE, W_FLUSH, W_HEADER, W_ROLLBACK, W_REFUND} wstate_e;
   typedef enum logic [1:0] {R_IDLE, R_START, R_RUN, R_HWAIT} rstate_e;
@@ -112,10 +120,13 @@ module profile_buffer
   // ---------------------------------------------------------------------------------------------
 
   // free list and links
-  (* ram_style = "distributed" *)
+  (* ram_style = "block", no_rw_check *)
   logic [7:0]  free_mem [PAGES];
+  (* ram_style = "block", no_rw_check *)
   logic [7:0]  next_mem [PAGES];
-  logic [7:0]  free_rd, free_wr, free_head;
+  logic [7:0]  free_rd, free_wr, free_head, free_rd_next, free_q, free_fwd_q;
+  logic        free_fwd_hit;
+  logic [7:0]  next_raddr, next_q, rb_addr, rb_next_q;
   logic [8:0]  free_count;
   logic        free_pop, free_push;
   logic [7:0]  spare_page;         // popped ahead of the writer's next allocation
@@ -137,16 +148,29 @@ module profile_buffer
   // configuration and accounting
   logic [PROFILES-1:0]      prof_enable;
   logic [PROFILES-1:0]      prof_on;       // enabled here and active in the builder
-  logic [PROFILES-1:0][8:0] prof_quota;
+  (* ram_style = "distributed" *)
+  logic [8:0]               quota_mem [PROFILES];
+  logic [PROFILES-1:0]      quota_set;
+  logic [8:0]               quota_res, quota_bus, quota_q;
+  logic [3:0]               room_prof_q;
   logic [8:0]               watermark;
-  logic [PROFILES-1:0][8:0] held;
-  logic [PROFILES-1:0][9:0] prof_res;
+  (* ram_style = "distributed" *)
+  logic [8:0]               writer_held [PROFILES];
+  (* ram_style = "distributed" *)
+  logic [9:0]               writer_res  [PROFILES];
+  (* ram_style = "distributed" *)
+  logic [8:0]               freed       [PROFILES];
+  (* ram_style = "distributed" *)
+  logic [9:0]               taken       [PROFILES];
+  logic [8:0]               held_check, held_bus;
+  logic [9:0]               res_check;
+  logic [8:0]               held_q;
+  logic [9:0]               res_q;
   logic [9:0]               pool_res;
   logic                     ok_q;
   logic [3:0]               ok_prof_q;
   logic [2:0]               take_guard;
   logic                     pool_room;
-  logic [PROFILES-1:0]      prof_room;
   logic [8:0]               free_count_d;
   logic signed [10:0]       a_res_delta;
   logic signed [1:0]        a_held_delta;
@@ -168,12 +192,13 @@ module profile_buffer
   logic signed [13:0] tbl_left;    // payload bytes beyond the table read so far and its next entry
   logic [11:0] seg_rem;
   logic        seg_keep, seg_close, open_pend, wopen;
-  (* ram_style = "distributed" *)
+  (* ram_style = "block", no_rw_check *)
   logic [13:0] tbl_mem [256];      // joined ok, length ok, end bit, length
   logic        tbl_we;
-  logic [13:0] tbl_entry, ent_cur_q, ent_next_q, t_checked;
+  logic [13:0] tbl_entry, entry_q, entry_first_q, t_checked;
+  logic [7:0]  tbl_raddr;
+  logic        seg_first;
   logic [7:0]  seg_next;
-  logic        seg_adv;
   logic        pstep;
   logic [3:0]  pre_take, seg_take, pre_rem4, seg_rem4;
   logic        pre_done, pre_beat, seg_done, seg_beat;
@@ -183,7 +208,7 @@ module profile_buffer
   logic        ev_disabled, ev_length, ev_open, ev_malformed, ev_first, ev_packet, ev_overflow;
   logic        ev_aborted, ev_drained;
 
-  pos_t        head_of_frame;
+  logic [7:0]  head_of_frame;
 
   // writer command
   logic        wc_valid, wc_ready;
@@ -196,7 +221,10 @@ module profile_buffer
 
   // writer
   wstate_e      wstate;
-  pos_t         tail [PROFILES];
+  (* ram_style = "distributed" *)
+  pos_t         tail_mem [PROFILES];
+  pos_t         tail_rd;
+  logic [3:0]   tail_raddr;
   pos_t         w_pos, w_slot;
   logic [7:0]   w_start_page;
   logic [63:0]  w_acc;
@@ -210,7 +238,7 @@ module profile_buffer
   logic [10:0]  w_net;
   logic [7:0]   rb_cur;
   logic [4:0]   rb_left;
-  logic         rb_first;
+  logic         rb_first, rb_fetch;
   logic         w_accept;
   pos_t         slot_base, slot_new, pos0, waddr_pos;
   logic         slot_alloc, data_alloc, write_now, open_broken, flush_alloc;
@@ -227,13 +255,31 @@ module profile_buffer
   logic [7:0]   head_page_q;
 
   // queue heads, shared by writer and reader
-  pos_t        hpos  [PROFILES];
-  logic [2:0]  hlane [PROFILES];
-  logic [11:0] hrem  [PROFILES];
+  (* ram_style = "distributed" *)
+  head_t       head_mem [PROFILES];
+  (* ram_style = "distributed" *)
+  logic [7:0]  head_page_mem [PROFILES];
+  head_t       head_rd, head_wdata;
+  logic        head_we;
+  logic [3:0]  head_waddr;
   logic [15:0] harr  [PROFILES];
   logic        hstart[PROFILES];
-  logic [12:0] frames[PROFILES];
+  (* ram_style = "distributed" *)
+  logic [12:0] frames_in [PROFILES];
+  (* ram_style = "distributed" *)
+  logic [12:0] frames_out[PROFILES];
+  logic [12:0] frames_in_com, frames_in_r, frames_out_r, frames_r;
+  logic [PROFILES-1:0] queued;
+  logic        init_table;
+  logic [3:0]  init_index;
   logic [16:0] qbytes[PROFILES];
+  (* ram_style = "distributed" *)
+  logic [16:0] bytes_in [PROFILES];
+  (* ram_style = "distributed" *)
+  logic [16:0] bytes_out[PROFILES];
+  logic [16:0] bytes_in_sel, bytes_out_sel;
+  logic [16:0] in_com, out_com, in_acc, out_acc, in_new, out_new, bytes_com, bytes_acc, bytes_sel, bytes_bus;
+  logic        same_prof;
   logic        com_q, fin_q, acc_q;
   logic [3:0]  com_prof, fin_prof, acc_prof;
   logic [11:0] com_len;
@@ -250,6 +296,8 @@ module profile_buffer
   logic        r_start;
   logic        r_follow;
   logic [3:0]  r_take, r_room, r_rem4, r_left4;
+  logic [11:0] rem_less_left, rem_less_room, r_rem_next;
+  logic [10:0] left_less_rem, left_less_room, r_left_next;
   logic        r_word_end;
   logic        r_frame_end, r_cmd_end;
   logic [12:0] r_frames_next;
@@ -281,15 +329,23 @@ module profile_buffer
   logic [100:0] out_din, out_dout;
 
   // registers
-  logic [31:0] cnt_frames, cnt_disabled, cnt_length, cnt_open, cnt_malformed, cnt_first, cnt_overflow,
-               cnt_packets, cnt_flushed, cnt_aborted;
+  localparam int COUNTERS = 10;
+  logic [15:0][1:0] count_event;
+  logic [15:0][4:0] pending;
+  (* ram_style = "distributed" *)
+  logic [31:0]      count_mem [16];
+  logic [3:0]       flush_index;
+  logic [31:0]      count_bus;
   logic        in_window;
   logic [9:0]  offset;
 
   // ---------------------------------------------------------------------------------------------
   // Free page list and page links
   // ---------------------------------------------------------------------------------------------
-  assign free_head = free_mem[free_rd];
+  // The list is read a cycle ahead from the pointer's next value. A page pushed into the word being
+  // read is taken from the push, since the block returns the old word then.
+  assign free_rd_next = free_rd + {7'd0, free_pop};
+  assign free_head    = free_fwd_hit ? free_fwd_q : free_q;
 
   // The writer allocates from a page popped in advance, so its decision never reaches the list
   // pointers. Allocations are at least two cycles apart, which leaves a cycle to refill it.
@@ -305,6 +361,12 @@ module profile_buffer
   end
 
 `ifndef SYNTHESIS
+  // The checks of the distributed and block RAM timing start at the first reset, because the state
+  // they look at means nothing before it.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk or posedge rst) if (rst) checks_on <= 1'b1;
+
   always @(posedge clk)
     if ((w_alloc_want || (wstate == W_FLUSH && flush_alloc)) && !spare_valid && free_count != 9'd0)
       $error("profile_buffer: allocation before the spare page was refilled");
@@ -327,8 +389,32 @@ module profile_buffer
 
   always_ff @(posedge clk) begin
     if (free_push) free_mem[free_wr] <= free_push_page;
-    if (link_we_q) next_mem[link_from_q] <= link_to_q;
+    free_q       <= free_mem[free_rd_next];
+    free_fwd_hit <= free_push && free_wr == free_rd_next;
+    free_fwd_q   <= free_push_page;
   end
+
+  // The reader's copy of the links is read from the page it will stand on in the next cycle, so the
+  // link is ready when it reaches the end of that page. The rollback walk has a copy of its own.
+  assign next_raddr = rstate == R_START ? head_rd.pos.page : r_pos.page;
+  assign rb_addr    = rb_first ? w_start_page : rb_cur;
+
+  always_ff @(posedge clk) begin
+    if (link_we_q) next_mem[link_from_q] <= link_to_q;
+    next_q    <= next_mem[next_raddr];
+    rb_next_q <= next_mem[rb_addr];
+  end
+
+`ifndef SYNTHESIS
+  logic [7:0] next_raddr_q;
+  logic       next_hit_q;
+  always @(posedge clk) begin
+    next_raddr_q <= next_raddr;
+    next_hit_q   <= link_we_q && link_from_q == next_raddr;
+    if (checks_on && rstate == R_RUN && r_follow && (next_raddr_q != r_pos.page || next_hit_q))
+      $error("profile_buffer: page link followed before it was read");
+  end
+`endif
 
   // Link writes land one cycle late. A link is first followed well after its frame commits.
   always_ff @(posedge clk or posedge rst) begin
@@ -393,21 +479,26 @@ module profile_buffer
     .empty(fate_empty), .full(fate_full), .count(fate_count)
   );
 
-  // The room of the pool and of every profile is worked out a cycle ahead, and the check picks the
-  // profile the read DMA presents and is registered, so res_ok follows a change of res_prof one cycle
-  // late.
+  // The pages of the profile the read DMA presents are picked and added up in one cycle and checked
+  // against its quota in the next, so res_ok follows a change of res_prof two cycles late. The pool's
+  // room is registered alongside, so both parts of the check come from the same cycle's counts.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      pool_room <= 1'b0;
-      prof_room <= '0;
-      ok_q      <= 1'b0;
-      ok_prof_q <= '0;
+      pool_room   <= 1'b0;
+      held_q      <= '0;
+      res_q       <= '0;
+      quota_q     <= '0;
+      room_prof_q <= '0;
+      ok_q        <= 1'b0;
+      ok_prof_q   <= '0;
     end else begin
-      pool_room <= 11'(free_count_d) >= 11'(pool_res) + RES;
-      for (int p = 0; p < PROFILES; p++)
-        prof_room[p] <= 11'(prof_quota[p]) >= 11'(held[p]) + 11'(prof_res[p]) + RES;
-      ok_prof_q <= res_prof;
-      ok_q      <= !prof_on[res_prof] || (pool_room && prof_room[res_prof]);
+      pool_room   <= 11'(free_count_d) >= 11'(pool_res) + RES;
+      held_q      <= held_check;
+      res_q       <= res_check;
+      quota_q     <= quota_res;
+      room_prof_q <= res_prof;
+      ok_prof_q   <= room_prof_q;
+      ok_q        <= !prof_on[room_prof_q] || (pool_room && 11'(quota_q) >= 11'(held_q) + 11'(res_q) + RES);
     end
   end
 
@@ -448,19 +539,33 @@ module profile_buffer
     if (rst) begin
       take_guard <= '0;
       pool_res   <= '0;
-      prof_res   <= '0;
-      for (int p = 0; p < PROFILES; p++) held[p] <= 9'd1;
     end else begin
       take_guard <= fate_push ? 3'd4 : (take_guard != 3'd0 ? take_guard - 3'd1 : 3'd0);
       pool_res   <= pool_res + a_res_delta[9:0] + (a_take ? RES[9:0] : 10'd0);
-      for (int p = 0; p < PROFILES; p++) begin
-        prof_res[p] <= prof_res[p] + ((a_prof == 4'(p)) ? a_res_delta[9:0] : 10'd0)
-                                   + ((a_take && a_take_prof == 4'(p)) ? RES[9:0] : 10'd0);
-        held[p]     <= held[p] + ((a_prof == 4'(p)) ? 9'(a_held_delta) : 9'd0)
-                               - {8'd0, a_rfree && a_rprof == 4'(p)};
-      end
     end
   end
+
+  // Pages per profile
+  // A profile's pages held and reserved are split into running counts by source, the writer, the
+  // reader's frees and the takes, so each count has one write port and lives in distributed RAM. A
+  // profile holds one page more than its counts show, its tail page from reset.
+  always_ff @(posedge clk) begin
+    if (init_table) begin
+      writer_held[init_index] <= '0;
+      writer_res[init_index]  <= '0;
+    end else begin
+      writer_held[a_prof] <= writer_held[a_prof] + 9'(a_held_delta);
+      writer_res[a_prof]  <= writer_res[a_prof] + a_res_delta[9:0];
+    end
+    if (init_table || a_rfree)
+      freed[init_table ? init_index : a_rprof] <= init_table ? 9'd0 : freed[a_rprof] + 9'd1;
+    if (init_table || a_take)
+      taken[init_table ? init_index : a_take_prof] <= init_table ? 10'd0 : taken[a_take_prof] + RES[9:0];
+  end
+
+  assign held_check = 9'd1 + writer_held[res_prof] - freed[res_prof];
+  assign res_check  = writer_res[res_prof] + taken[res_prof];
+  assign held_bus   = 9'd1 + writer_held[offset[3:0]] - freed[offset[3:0]];
 
   assign pool_used = 9'(PAGES) - free_count - {8'd0, spare_valid};
   assign pool_high = pool_used > watermark;
@@ -468,27 +573,22 @@ module profile_buffer
   // ---------------------------------------------------------------------------------------------
   // Parser
   // ---------------------------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (tbl_we) tbl_mem[tbl_n[7:0]] <= t_checked;
-  end
-  // The entries of this and the next segment are read into registers every cycle, so the set-up step
-  // starts from a register. An entry written in the same cycle is taken from the write.
-  // The length checks are stored with each entry when it is parsed.
+  // The set-up step of segment s takes its entry from block RAM, read in the cycle before from the
+  // index that segment will have. The first entry can be written in the last cycle of the table, which
+  // the block would not return yet, so it is also kept in a register. The length checks are stored with
+  // each entry.
   assign t_checked = {{1'b0, info.prefix_len} + {1'b0, t_entry[10:0]} <= 12'(MAX_FRAME),
                       t_entry[10:0] >= 11'(MIN_FRAME) && t_entry[10:0] <= 11'(MAX_FRAME),
                       t_entry[14], t_entry[10:0]};
+  assign tbl_raddr = (pstep && pstate == P_DATA && seg_done) ? seg_next : seg[7:0];
 
   always_ff @(posedge clk) begin
-    ent_cur_q  <= (tbl_we && tbl_n[7:0] == seg[7:0]) ? t_checked : tbl_mem[seg[7:0]];
-    ent_next_q <= tbl_mem[seg_next];
+    if (tbl_we) tbl_mem[tbl_n[7:0]] <= t_checked;
+    entry_q <= tbl_mem[tbl_raddr];
+    if (tbl_we && tbl_n == 9'd0) entry_first_q <= t_checked;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) seg_adv <= 1'b0;
-    else     seg_adv <= pstep && pstate == P_DATA && seg_done;
-  end
-
-  assign tbl_entry = seg_adv ? ent_next_q : ent_cur_q;
+  assign tbl_entry = seg_first ? entry_first_q : entry_q;
 
   assign pstep    = (!wc_valid || wc_ready) && init_done && (pstate == P_SETUP || bv);
   assign pb_ready = init_done && (!bv || bconsume);
@@ -574,6 +674,7 @@ module profile_buffer
       tbl_left     <= '0;
       n_eff        <= '0;
       seg          <= '0;
+      seg_first    <= 1'b1;
       seg_next     <= 8'd1;
       seg_rem      <= '0;
       seg_keep     <= 1'b0;
@@ -619,7 +720,7 @@ module profile_buffer
         wc_cnt   <= '0;
         wc_bytes <= '0;
         wc_prof  <= info.profile;
-        wc_tail  <= (commit && w_fprof == info.profile) ? w_pos : tail[info.profile];
+        wc_tail  <= (commit && w_fprof == tail_raddr) ? w_pos : tail_rd;
         wc_arr   <= info.arrival;
         wc_fate  <= fate;
 
@@ -648,9 +749,10 @@ module profile_buffer
               tbl_n     <= '0;
               tbl_left  <= $signed({3'b0, hdr.payload_len}) - 14'sd2;
               seg       <= '0;
+              seg_first <= 1'b1;
               seg_next  <= 8'd1;
               wc_prof   <= hdr.profile;
-              wc_tail   <= (commit && w_fprof == hdr.profile) ? w_pos : tail[hdr.profile];
+              wc_tail   <= (commit && w_fprof == tail_raddr) ? w_pos : tail_rd;
               wc_arr    <= hdr.arrival;
               wc_fate   <= hdr_fate;
               wopen     <= 1'b0;
@@ -766,6 +868,7 @@ module profile_buffer
               ev_open  <= seg_keep && !seg_close;
               wopen    <= 1'b0;
               seg      <= seg + 9'd1;
+              seg_first <= 1'b0;
               seg_next <= seg_next + 8'd1;
               if (last_beat) begin
                 wc_end       <= 1'b1;
@@ -832,7 +935,7 @@ module profile_buffer
     counts_busy = com_q || fin_q || busy_d || wb || wb_d || w_fresh;
   end
 
-  assign head_of_frame = hpos[w_fprof];
+  assign head_of_frame = head_page_mem[w_fprof];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -843,9 +946,9 @@ module profile_buffer
       w_fresh     <= 1'b0;
       head_page_q <= '0;
     end else begin
-      empty_q     <= frames[w_fprof] == 13'd0;
-      drop_q      <= w_slot.page != head_of_frame.page;
-      head_page_q <= head_of_frame.page;
+      empty_q     <= !queued[w_fprof];
+      drop_q      <= w_slot.page != head_of_frame;
+      head_page_q <= head_of_frame;
       busy_d      <= com_q || fin_q;
       wb_d        <= wb;
       w_fresh     <= w_accept && wc_open;
@@ -853,7 +956,7 @@ module profile_buffer
   end
 
   // the writer frees a page only when the reader leaves the push port idle
-  assign writer_free      = (wstate == W_ROLLBACK && !rb_first && rb_left != 0) ||
+  assign writer_free      = (wstate == W_ROLLBACK && !rb_first && !rb_fetch && rb_left != 0) ||
                             (wstate == W_HEADER && !w_broken && !counts_busy && direct_set && drop_q);
   assign writer_free_page = wstate == W_ROLLBACK ? rb_cur : head_page_q;
 
@@ -910,7 +1013,7 @@ module profile_buffer
         end
       end
       W_ROLLBACK: begin
-        w_unalloc = !rb_first && rb_left != 0 && !reader_free;
+        w_unalloc = !rb_first && !rb_fetch && rb_left != 0 && !reader_free;
       end
       W_REFUND: begin
         w_refund = 1'b1;
@@ -939,8 +1042,8 @@ module profile_buffer
       rb_cur       <= '0;
       rb_left      <= '0;
       rb_first     <= 1'b0;
+      rb_fetch     <= 1'b0;
       ev_overflow  <= 1'b0;
-      for (int p = 0; p < PROFILES; p++) tail[p] <= page_start(8'(p));
     end else begin
       ev_overflow <= 1'b0;
       if (w_alloc)   w_net <= w_net + 11'd1;
@@ -1018,7 +1121,6 @@ module profile_buffer
             w_broken <= 1'b0;
             wstate   <= W_ROLLBACK;
           end else if (commit) begin
-            tail[w_fprof] <= w_pos;
             w_pages       <= '0;
             if (w_end_pend) wstate <= W_REFUND;
             else            wstate <= W_IDLE;
@@ -1026,17 +1128,21 @@ module profile_buffer
         end
 
         W_ROLLBACK: begin
+          // Every link takes a cycle to come out of the block, so a page is freed every other
+          // cycle. The first link is read a cycle late, after any link write still on its way.
           if (rb_first) begin
-            // the first link is read a cycle late, after any link write still on its way
-            rb_cur   <= next_mem[w_start_page];
             rb_first <= 1'b0;
+            rb_fetch <= 1'b1;
+          end else if (rb_fetch) begin
+            rb_cur   <= rb_next_q;
+            rb_fetch <= 1'b0;
           end else if (rb_left == 0) begin
             w_pages <= '0;
             if (w_end_pend) wstate <= W_REFUND;
             else            wstate <= W_IDLE;
           end else if (w_unalloc) begin
-            rb_cur  <= next_mem[rb_cur];
-            rb_left <= rb_left - 5'd1;
+            rb_left  <= rb_left - 5'd1;
+            rb_fetch <= 1'b1;
           end
         end
 
@@ -1062,7 +1168,8 @@ module profile_buffer
   assign r_sel       = chan_down ? drain_prof : cmd_prof;
 
   // While the channel is down the reader takes every queue down itself and throws the data away. The
-  // choice is registered, and a queue found empty by then costs one idle command.
+  // choice is registered and looks at the frame counts, so a queue found empty by then, or one whose
+  // last frame is still being read, costs one idle command.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       drain_any  <= 1'b0;
@@ -1071,7 +1178,7 @@ module profile_buffer
       drain_any  <= 1'b0;
       drain_prof <= '0;
       for (int p = PROFILES - 1; p >= 0; p--)
-        if (qbytes[p] != 17'd0) begin
+        if (queued[p]) begin
           drain_any  <= 1'b1;
           drain_prof <= 4'(p);
         end
@@ -1092,7 +1199,15 @@ module profile_buffer
     r_cmd_end   = r_left4 <= r_room && r_left4 <= r_rem4;
     r_word_end  = r_room <= r_rem4 && r_room <= r_left4;
     r_take      = r_frame_end ? r_rem4 : (r_cmd_end ? r_left4 : r_room);
-    r_frames_next = frames[r_prof] - 13'd1 + {12'd0, commit && w_fprof == r_prof}
+    // The counts left are worked out for every limit side by side and picked afterwards, which keeps
+    // the compares off the carry chains. The limit that is reached leaves its own count at zero.
+    rem_less_left  = r_rem - 12'(r_left4);
+    rem_less_room  = r_rem - 12'(r_room);
+    left_less_rem  = r_left - 11'(r_rem4);
+    left_less_room = r_left - 11'(r_room);
+    r_rem_next     = r_frame_end ? 12'd0 : (r_cmd_end ? rem_less_left : rem_less_room);
+    r_left_next    = r_frame_end ? left_less_rem : (r_cmd_end ? 11'd0 : left_less_room);
+    r_frames_next = frames_r - 13'd1 + {12'd0, commit && w_fprof == r_prof}
                                          + {12'd0, com_q && com_prof == r_prof};
   end
 
@@ -1132,8 +1247,8 @@ module profile_buffer
           if (r_accept || drain_start) begin
             r_prof  <= r_sel;
             r_req   <= r_accept ? cmd_bytes : 11'h7FF;
-            r_qsel  <= qbytes[r_sel];
-            r_qzero <= qbytes[r_sel] == 17'd0 || (r_accept && cmd_bytes == 11'd0);
+            r_qsel  <= bytes_sel;
+            r_qzero <= bytes_in_sel == bytes_out_sel || (r_accept && cmd_bytes == 11'd0);
             r_drain <= !r_accept;
             rstate  <= R_START;
           end
@@ -1141,11 +1256,11 @@ module profile_buffer
 
         R_START: begin
           r_left  <= r_cmd_len;
-          r_pos   <= hpos[r_prof];
-          r_lane  <= hlane[r_prof];
-          r_rem   <= hrem[r_prof];
-          r_arr   <= harr[r_prof];
-          r_start <= hstart[r_prof];
+          r_pos   <= head_rd.pos;
+          r_lane  <= head_rd.lane;
+          r_rem   <= head_rd.rem;
+          r_arr   <= head_rd.arr;
+          r_start <= head_rd.start;
           if (r_qzero) begin
             // nothing queued: one empty closing beat
             m1.valid <= !r_drain;
@@ -1158,7 +1273,7 @@ module profile_buffer
 
         R_RUN: begin
           if (r_follow) begin
-            r_pos <= page_start(next_mem[r_pos.page]);
+            r_pos <= page_start(next_q);
           end else if (r_issue_hdr) begin
             m1.valid  <= 1'b1;
             m1.header <= 1'b1;
@@ -1173,8 +1288,8 @@ module profile_buffer
             m1.last  <= r_cmd_end;
             m1.arr   <= r_arr;
             r_start  <= 1'b0;
-            r_left   <= r_left - 11'(r_take);
-            r_rem    <= r_rem - 12'(r_take);
+            r_left   <= r_left_next;
+            r_rem    <= r_rem_next;
             if (r_frame_end || r_word_end) begin
               r_pos  <= pos_inc(r_at);
               r_lane <= '0;
@@ -1213,12 +1328,8 @@ module profile_buffer
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int p = 0; p < PROFILES; p++) begin
-        hpos[p]   <= page_start(8'(p));
-        hlane[p]  <= '0;
-        hrem[p]   <= '0;
         harr[p]   <= '0;
         hstart[p] <= 1'b0;
-        frames[p] <= '0;
         qbytes[p] <= '0;
       end
       com_q    <= 1'b0;
@@ -1240,38 +1351,127 @@ module profile_buffer
       acc_prof <= r_prof;
       acc_len  <= r_cmd_len;
       for (int p = 0; p < PROFILES; p++) begin
-        logic [12:0] f;
-        logic [16:0] q;
-        f = frames[p];
-        q = qbytes[p];
-        if (com_q && com_prof == 4'(p)) begin
-          f = f + 13'd1;
-          q = q + {5'd0, com_len};
+        if (com_q && com_prof == 4'(p))      qbytes[p] <= bytes_com;
+        else if (acc_q && acc_prof == 4'(p)) qbytes[p] <= bytes_acc;
+      end
+
+      for (int p = 0; p < PROFILES; p++) begin
+        if (head_we && head_waddr == 4'(p)) begin
+          harr[p]   <= head_wdata.arr;
+          hstart[p] <= head_wdata.start;
         end
-        if (fin_q && fin_prof == 4'(p)) f = f - 13'd1;
-        if (acc_q && acc_prof == 4'(p)) q = q - {6'd0, acc_len};
-        frames[p] <= f;
-        qbytes[p] <= q;
-      end
-
-      if (wb) begin
-        hpos[r_prof]   <= r_pos;
-        hlane[r_prof]  <= r_lane;
-        hrem[r_prof]   <= r_rem;
-        harr[r_prof]   <= r_arr;
-        hstart[r_prof] <= r_start;
-      end
-
-      // a frame landing in an empty queue becomes its head at once
-      if (commit && direct_set) begin
-        hpos[w_fprof]   <= pos_inc(w_slot);
-        hlane[w_fprof]  <= '0;
-        hrem[w_fprof]   <= w_len;
-        harr[w_fprof]   <= w_arr;
-        hstart[w_fprof] <= 1'b1;
       end
     end
   end
+
+  // Frame counts
+  // A queue's frame count is the difference of two running counts, of frames committed and of frames
+  // read, so each has a single write port and lives in distributed RAM. Only the flag of a non-empty
+  // queue is kept in registers, for the builder. A frame is finished only in a command of the reader,
+  // so fin_prof is r_prof whenever fin_q is set.
+  assign init_table    = !init_done && init_page < 8'(2 * PROFILES);
+  assign init_index    = init_page[3:0];
+  assign frames_in_com = frames_in[com_prof];
+  assign frames_in_r   = frames_in[r_prof];
+  assign frames_out_r  = frames_out[r_prof];
+  assign frames_r      = frames_in_r - frames_out_r;
+
+  always_ff @(posedge clk) begin
+    if (init_table || com_q)
+      frames_in[init_table ? init_index : com_prof] <= init_table ? 13'd0 : frames_in_com + 13'd1;
+    if (init_table || fin_q)
+      frames_out[init_table ? init_index : r_prof] <= init_table ? 13'd0 : frames_out_r + 13'd1;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      queued <= '0;
+    end else begin
+      for (int p = 0; p < PROFILES; p++) begin
+        if (com_q && com_prof == 4'(p))      queued[p] <= 1'b1;
+        else if (fin_q && r_prof == 4'(p))   queued[p] <= frames_r != 13'd1;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (checks_on && fin_q && fin_prof != r_prof) $error("profile_buffer: frame finished outside its command");
+`endif
+
+  // Byte counts
+  // The bytes queued are kept the same way, as running counts of bytes committed and bytes taken by
+  // commands. The builder's registered counts are loaded from them for the one or two queues that
+  // change in a cycle.
+  assign in_com    = bytes_in[com_prof];
+  assign out_com   = bytes_out[com_prof];
+  assign in_acc    = bytes_in[acc_prof];
+  assign out_acc   = bytes_out[acc_prof];
+  assign in_new    = in_com + {5'd0, com_len};
+  assign out_new   = out_acc + {6'd0, acc_len};
+  assign same_prof = com_q && acc_q && com_prof == acc_prof;
+  assign bytes_com = in_new - (same_prof ? out_new : out_com);
+  assign bytes_acc = (same_prof ? in_new : in_acc) - out_new;
+  assign bytes_in_sel  = bytes_in[r_sel];
+  assign bytes_out_sel = bytes_out[r_sel];
+  assign bytes_sel     = bytes_in_sel - bytes_out_sel;
+  assign bytes_bus = bytes_in[offset[3:0]] - bytes_out[offset[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (init_table || com_q)
+      bytes_in[init_table ? init_index : com_prof] <= init_table ? 17'd0 : in_new;
+    if (init_table || acc_q)
+      bytes_out[init_table ? init_index : acc_prof] <= init_table ? 17'd0 : out_new;
+  end
+
+  // Queue heads and tails
+  // Each has one write port, so both live in distributed RAM, and the arrival and start flag of every
+  // head are also kept in registers for the builder. Both tables are written with their reset values
+  // while the free list fills. The reader's write-back never meets a commit, since a commit waits for
+  // settled counts.
+  always_comb begin
+    head_we    = 1'b0;
+    head_waddr = w_fprof;
+    head_wdata = '0;
+    if (!init_done) begin
+      head_we        = init_page < 8'(2 * PROFILES);
+      head_waddr     = init_page[3:0];
+      head_wdata.pos = page_start({4'd0, init_page[3:0]});
+    end else if (wb) begin
+      head_we    = 1'b1;
+      head_waddr = r_prof;
+      head_wdata = {r_pos, r_lane, r_rem, r_arr, r_start};
+    end else if (commit && direct_set) begin
+      // a frame landing in an empty queue becomes its head at once
+      head_we    = 1'b1;
+      head_wdata = {pos_inc(w_slot), 3'd0, w_len, w_arr, 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_we) begin
+      head_mem[head_waddr]      <= head_wdata;
+      head_page_mem[head_waddr] <= head_wdata.pos.page;
+    end
+    if (!init_done && init_page < 8'(2 * PROFILES))
+      tail_mem[init_page[3:0]] <= page_start({4'd0, init_page[3:0]});
+    else if (commit)
+      tail_mem[w_fprof] <= w_pos;
+  end
+
+  assign head_rd    = head_mem[r_prof];
+  assign tail_raddr = (pstate == P_HEAD && bfirst) ? hdr.profile : info.profile;
+  assign tail_rd    = tail_mem[tail_raddr];
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (checks_on && r_issue_data &&
+        (r_rem_next != r_rem - 12'(r_take) || r_left_next != r_left - 11'(r_take)))
+      $error("profile_buffer: piece counts disagree with the piece size");
+
+  always @(posedge clk)
+    if (checks_on && wb && commit && direct_set) $error("profile_buffer: head write-back met a commit");
+`endif
 
   // read pipeline: m1 is in the RAM, m2 in its output register, m3 normalised
   always_ff @(posedge clk or posedge rst) begin
@@ -1352,79 +1552,91 @@ module profile_buffer
   for (genvar p = 0; p < PROFILES; p++) begin : g_status
     assign q_bytes[p]       = qbytes[p];
     assign q_time[p]        = harr[p];
-    assign q_frame_start[p] = hstart[p] && frames[p] != 13'd0;
+    assign q_frame_start[p] = hstart[p] && queued[p];
   end
 
   // ---------------------------------------------------------------------------------------------
   // Registers and counters
   // ---------------------------------------------------------------------------------------------
+  // Event counters
+  // Each counter collects its events in a short pending count, and one counter a cycle adds its
+  // pending count into distributed RAM. A read adds the pending count back, so it is exact. Every
+  // counter is visited once in ten cycles and gains at most two events a cycle, so five bits hold it.
+  always_comb begin
+    count_event    = '0;
+    count_event[0] = {1'b0, commit};
+    count_event[1] = {1'b0, ev_disabled && !pkt_down};
+    count_event[2] = {1'b0, ev_length};
+    count_event[3] = {1'b0, ev_open};
+    count_event[4] = {1'b0, ev_malformed};
+    count_event[5] = {1'b0, ev_first};
+    count_event[6] = {1'b0, ev_overflow};
+    count_event[7] = {1'b0, ev_packet};
+    count_event[8] = 2'(ev_disabled && pkt_down) + 2'(ev_drained);
+    count_event[9] = {1'b0, ev_aborted};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pending     <= '0;
+      flush_index <= '0;
+    end else begin
+      flush_index <= (flush_index == 4'(COUNTERS - 1)) ? 4'd0 : flush_index + 4'd1;
+      for (int i = 0; i < 16; i++)
+        pending[i] <= ((flush_index == 4'(i)) ? 5'd0 : pending[i]) + 5'(count_event[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_table) count_mem[init_index] <= '0;
+    else            count_mem[flush_index] <= count_mem[flush_index] + 32'(pending[flush_index]);
+  end
+
+  assign count_bus = count_mem[offset[3:0]] + 32'(pending[offset[3:0]]);
+
+  // Quotas sit in distributed RAM, which has no reset, so a quota not yet written reads as its reset
+  // value of 64 pages.
+  always_ff @(posedge clk) begin
+    if (bus_wr && in_window && offset < 10'h010) quota_mem[offset[3:0]] <= bus_wdata[24:16];
+  end
+
+  assign quota_res = quota_set[res_prof] ? quota_mem[res_prof] : 9'd64;
+  assign quota_bus = quota_set[offset[3:0]] ? quota_mem[offset[3:0]] : 9'd64;
+
   assign in_window = bus_addr[15:10] == REG_BASE[15:10];
   assign offset    = bus_addr[9:0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       prof_enable   <= '0;
-      for (int p = 0; p < PROFILES; p++) prof_quota[p] <= 9'd64;
+      quota_set     <= '0;
       watermark     <= 9'd128;
       bus_ack       <= 1'b0;
       bus_rdata     <= '0;
-      cnt_frames    <= '0;
-      cnt_disabled  <= '0;
-      cnt_length    <= '0;
-      cnt_open      <= '0;
-      cnt_malformed <= '0;
-      cnt_first     <= '0;
-      cnt_overflow  <= '0;
-      cnt_packets   <= '0;
-      cnt_flushed   <= '0;
-      cnt_aborted   <= '0;
       ev_drained    <= 1'b0;
       prof_on       <= '0;
     end else begin
       prof_on    <= prof_enable & profile_active;
       ev_drained <= r_finish && r_drain;
-      cnt_flushed <= cnt_flushed + {31'd0, ev_disabled && pkt_down} + {31'd0, ev_drained};
-      if (ev_aborted)   cnt_aborted   <= cnt_aborted + 32'd1;
-      if (commit)       cnt_frames    <= cnt_frames + 32'd1;
-      if (ev_disabled && !pkt_down) cnt_disabled <= cnt_disabled + 32'd1;
-      if (ev_length)    cnt_length    <= cnt_length + 32'd1;
-      if (ev_open)      cnt_open      <= cnt_open + 32'd1;
-      if (ev_malformed) cnt_malformed <= cnt_malformed + 32'd1;
-      if (ev_first)     cnt_first     <= cnt_first + 32'd1;
-      if (ev_overflow)  cnt_overflow  <= cnt_overflow + 32'd1;
-      if (ev_packet)    cnt_packets   <= cnt_packets + 32'd1;
 
       bus_ack   <= (bus_wr || bus_rd) && in_window;
       bus_rdata <= '0;
       if (bus_wr && in_window) begin
         if (offset < 10'h010) begin
           prof_enable[offset[3:0]] <= bus_wdata[0];
-          prof_quota[offset[3:0]]  <= bus_wdata[24:16];
+          quota_set[offset[3:0]]   <= 1'b1;
         end
         if (offset == 10'h010) watermark <= bus_wdata[8:0];
       end
       if (bus_rd && in_window) begin
         if (offset < 10'h010)
-          bus_rdata <= {7'd0, prof_quota[offset[3:0]], 15'd0, prof_enable[offset[3:0]]};
+          bus_rdata <= {7'd0, quota_bus, 15'd0, prof_enable[offset[3:0]]};
         else if (offset == 10'h010) bus_rdata <= {23'd0, watermark};
         else if (offset == 10'h011) bus_rdata <= {6'd0, pool_res, 7'd0, free_count + {8'd0, spare_valid}};
-        else if (offset[9:4] == 6'h02) bus_rdata <= {15'd0, qbytes[offset[3:0]]};
-        else if (offset[9:4] == 6'h03) bus_rdata <= {23'd0, held[offset[3:0]]};
-        else begin
-          case (offset)
-            10'h040: bus_rdata <= cnt_frames;
-            10'h041: bus_rdata <= cnt_disabled;
-            10'h042: bus_rdata <= cnt_length;
-            10'h043: bus_rdata <= cnt_open;
-            10'h044: bus_rdata <= cnt_malformed;
-            10'h045: bus_rdata <= cnt_first;
-            10'h046: bus_rdata <= cnt_overflow;
-            10'h047: bus_rdata <= cnt_packets;
-            10'h048: bus_rdata <= cnt_flushed;
-            10'h049: bus_rdata <= cnt_aborted;
-            default: bus_rdata <= '0;
-          endcase
-        end
+        // the tables behind these read as their reset values while they are being cleared
+        else if (offset[9:4] == 6'h02 && !init_table) bus_rdata <= {15'd0, bytes_bus};
+        else if (offset[9:4] == 6'h03) bus_rdata <= {23'd0, init_table ? 9'd1 : held_bus};
+        else if (offset[9:4] == 6'h04 && offset[3:0] < 4'(COUNTERS) && !init_table) bus_rdata <= count_bus;
       end
     end
   end

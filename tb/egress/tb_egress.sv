@@ -704,8 +704,8 @@ module tb_egress;
 
     if ($test$plusargs("dump")) begin
       $display("q_bytes[0][8]=%0d frames=%0d held=%0d pool_res=%0d prof_res=%0d free=%0d pstate=%0d wstate=%0d rstate=%0d",
-               q_bytes[0][8], dut.g_pb[0].pb.frames[8], dut.g_pb[0].pb.held[8], dut.g_pb[0].pb.pool_res,
-               dut.g_pb[0].pb.prof_res[8], dut.g_pb[0].pb.free_count, dut.g_pb[0].pb.pstate, dut.g_pb[0].pb.wstate,
+               q_bytes[0][8], dut.g_pb[0].pb.frames_in[8] - dut.g_pb[0].pb.frames_out[8], 9'(1 + dut.g_pb[0].pb.writer_held[8] - dut.g_pb[0].pb.freed[8]), dut.g_pb[0].pb.pool_res,
+               10'(dut.g_pb[0].pb.writer_res[8] + dut.g_pb[0].pb.taken[8]), dut.g_pb[0].pb.free_count, dut.g_pb[0].pb.pstate, dut.g_pb[0].pb.wstate,
                dut.g_pb[0].pb.rstate);
       $display("dma cstate0=%0d qcount0=%0d jbusy=%b credit0=%0d", dut.dma.cstate[0], dut.dma.q_count[0], dut.dma.j_busy, dut.dma.credit[0]);
       for (int a = 'h40; a < 'h48; a++) begin

@@ -1,0 +1,128 @@
+# Profile buffer area
+
+The full image did not route, and a hierarchical synthesis of it showed each of the two profile buffers
+at 9,347 LUT4, 1,203 CCU2C and 251 DPR16X4. Counting a carry cell as two logic cells and a distributed
+RAM as about 6.6 (its slices and write port), that is about 13,400 cells per buffer, where the
+customer's table allows about 3,000 LUTs. The buffer was reworked to about 5,600 such cells. It does the
+same job: every queue, profile, page, counter and check keeps its full size and count.
+
+## Cause
+
+Most of the logic sat in state kept per profile in flip-flops. Each of the sixteen queue heads, tails,
+frame counts, byte counts, page counts and reservations had its own next-state adder, and each was read
+through 16:1 multiplexers on two to four ports. Without wide LUTs a 16:1 multiplexer costs about 13 LUT4
+per bit, against about 1.7 logic cells per bit for a 16-deep distributed RAM that is written from one
+port. The segment table (256 x 14, two read ports) and the free and link lists (256 x 8) were forced
+into distributed RAM, which took 224 of the 251 DPR16X4 cells and their output multiplexers.
+
+## Fix
+
+The steps below were taken in order, and the unit bench passed after each one.
+
+1. The segment table, the free list and the page links moved to block RAM. Every read is issued a cycle
+   ahead from the index its user will have in the next cycle. The free list reads from its pointer's
+   next value, and a page pushed into the word being read is taken from the push. The reader's copy of
+   the links reads from the page it will stand on, which the simulation checks when the link is
+   followed. The rollback walk of a discarded frame has its own copy and frees a page every other cycle.
+2. The queue heads and tails have one write port each (the reader's write-back never meets a commit,
+   which the simulation checks), so they moved to distributed RAM. The head arrival and start flag stay
+   in registers as well, for the builder's outputs.
+3. The reservation check reads the pages and quota of the profile on ``res_prof`` alone, and compares
+   them a cycle later, instead of registering the room of all sixteen profiles.
+4. Counts with two writers in one cycle were split into running counts by source, each with one write
+   port in distributed RAM, and a count is the difference of its parts. Frames are counted as committed
+   and read, bytes as committed and commanded, and pages as taken by the writer, freed by the reader and
+   reserved by takes. Registers are kept only where the builder sees all sixteen profiles at once
+   (``q_bytes`` and the non-empty flag), and they are loaded from the running counts for the one or two
+   queues that change in a cycle.
+5. The ten event counters collect events in 5-bit pending counts, and one counter a cycle adds its
+   pending count into distributed RAM. A register read adds the pending count back, so it is exact.
+   While the channel is down, the reader picks the queue to drain by its non-empty flag.
+
+| Step | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | Cells |
+|---|---|---|---|---|---|---|
+| Before | 9,347 | 1,203 | 251 | 3,619 | 32 | 13,400 |
+| 1, tables in block RAM | 8,667 | 1,207 | 27 | 3,622 | 37 | 11,260 |
+| 2, heads and tails | 6,211 | 1,207 | 45 | 2,934 | 37 | 8,920 |
+| 3, reservation check | 6,089 | 1,046 | 51 | 2,814 | 37 | 8,520 |
+| 4, frame counts | 5,482 | 843 | 63 | 2,622 | 37 | 7,580 |
+| 4, byte counts | 4,865 | 609 | 103 | 2,622 | 37 | 6,760 |
+| 4, page counts | 3,934 | 479 | 133 | 2,326 | 37 | 5,770 |
+| 5, event counters | 3,798 | 381 | 149 | 2,060 | 37 | 5,540 |
+| Timing fixes below | 3,840 | 396 | 149 | 2,063 | 36 | 5,620 |
+
+Counts are from ``synth_ecp5 -nowidelut`` of the unit alone.
+
+## Timing
+
+The unit was synthesized and placed alone, against a 100 MHz clock:
+
+```
+yosys -p "read_slang rtl/rphy_pkg.sv rtl/egress/egress_fifo.sv rtl/egress/profile_buffer.sv \
+          --top profile_buffer; synth_ecp5 -nowidelut -top profile_buffer -json pb.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --threads 1 \
+             --freq 100 --seed N --json pb.json
+```
+
+The version before the change reached 97.75, 94.51 and 91.79 MHz on seeds 1 to 3. After step 5 it
+reached 93.20, 91.74 and 94.63 MHz. Seed 2 was limited by the drain choice through the byte-count lookup
+and a 17-bit subtraction into the zero test of a new command, and seed 3 by the segment table's block
+RAM (5.05 ns clock-to-out) through the entry select into the parser's state. The zero test now compares
+the two running counts for equality. The segment table has one read port, which reads the next segment's
+entry in the cycle its data step ends, and the first entry of a packet is also kept in a register. That
+took the entry select off the block RAM output and saved a block RAM, and the three seeds reached
+100.56, 104.45 and 101.47 MHz.
+
+Making the register reads return reset values while the tables are cleared moved the placement, and seed
+2 fell to 94.98 MHz on the reader's piece size, where three compares chose the amount taken before two
+carry chains subtracted it. The reader now subtracts every limit side by side and picks the results
+afterwards (the limit reached leaves its own count at zero), and the simulation checks each result
+against the plain subtraction. From the seed 1 log of the final version:
+
+```
+Info: Max frequency for clock 'clk': 100.69 MHz (PASS at 100.00 MHz)
+Info:               DP16KD:      36/    208    17%
+Info:           TRELLIS_FF:    2063/  83640     2%
+Info:         TRELLIS_COMB:    5844/  83640     6%
+Info:         TRELLIS_RAMW:     149/  10455     1%
+```
+
+| Version | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB |
+|---|---|---|---|---|
+| Before | 97.75 MHz | 94.51 MHz | 91.79 MHz | 13,993 |
+| After step 5 | 93.20 MHz | 91.74 MHz | 94.63 MHz | |
+| Entry and zero test | 100.56 MHz | 104.45 MHz | 101.47 MHz | 5,781 |
+| Reset values on reads | 102.09 MHz | 94.98 MHz | 99.75 MHz | |
+| Final, piece counts side by side | 100.69 MHz | 102.31 MHz | 101.77 MHz | 5,844 |
+
+The paths that now limit run from the parser's beat registers through the piece size and byte mask into
+the writer, with about 70% of the delay in routing.
+
+## Behaviour at the ports
+
+``res_ok`` now stays low for two cycles after ``res_prof`` changes instead of one, and still stays low
+for four cycles after a take. The read DMA waits on ``res_ok`` only, so this costs a cycle when the
+queue head changes profile. The tables in distributed RAM have no reset and are cleared in the first 16
+of the 240 cycles in which the free list fills. Register reads in those cycles return the reset values.
+
+## Checks
+
+The unit bench (``tb/egress/run.sh``, 38 checks) passed after every step, and its planted bad packet
+still fails it. The final version passed all fourteen scenarios of the top-level bench's CI list, the
+four-state check after reset in Icarus, ``make lint`` (no unwaived warning, waiver list unchanged) and
+``verilator --lint-only -Wall`` on the unit. The simulation now checks four things the RAM timing relies
+on: a page link is read before the reader follows it, the reader's write-back never meets a commit, a
+frame is finished only inside the reader's command, and the piece counts match a plain subtraction. Each
+check was seen to stop the unit bench on a copy of the design with a fault planted for it.
+
+## Not checked
+
+Hold time is not reported by nextpnr-ecp5 in this flow. Paths through the ports, among them ``res_prof``
+into the distributed RAM reads of the reservation check, were not timed out of context. The full image
+was not synthesized or routed again in this run, so the effect on its congestion is not measured. Line
+coverage of the new code was not measured. ``make ooc UNIT=profile_buffer`` does not time this unit,
+because its clock port is ``clk`` and the constraint names ``core_clk``, so nextpnr ignores the
+constraint and the report shows the clock as missing. The figures above come from nextpnr run directly
+with ``--freq 100``. The unit stays above the target of about 5,000 cells. Most of what is left is in
+the byte shifters of the parser, writer and reader, the registered byte counts the builder reads, and
+the 16-entry output FIFO.
