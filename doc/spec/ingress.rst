@@ -299,7 +299,9 @@ is tagged with the index after its last write. A scanner visits one link per cyc
 of its queue, and hands it to the reorder engine once both ``retired_count_a`` and ``retired_count_b``
 have reached the tag, that is, when ``(retired - tag) mod 2^16 < 2^15`` for both banks. A read of the
 packet can therefore never overtake its own write. The done queue holds 16 frames per link, and a link's
-end word waits while its queue is full.
+end word waits while its queue is full. The descriptor register on the arrival port takes a new frame only
+while it is empty, so the reorder engine's ready reaches nothing but that register's valid flag. The port
+then hands over at most one descriptor every two cycles (37.5 M/s), far more than four links can deliver.
 
 .. list-table:: Descriptor fields on the arrival port
    :header-rows: 1
@@ -329,10 +331,13 @@ Session table
 -------------
 
 The session table holds 64 entries, one per pseudowire, each with a 32-bit session ID and a valid bit, and
-the flow map of each pseudowire. A lookup compares the key with every entry in one cycle, byte by byte, and
-answers four cycles after the request with a hit flag and the lowest matching valid entry. The flow map
+the flow map of each pseudowire. A lookup compares the key with every entry in one cycle and answers four
+cycles after the request with a hit flag and the lowest matching valid entry. The lowest match is found in
+two registered steps, first within each group of eight entries and then among the groups. The flow map
 gives each pseudowire and flow a 4-bit profile and an enable bit. The read DMA reads it through
-``flowmap_pw``, ``flowmap_flow``, and gets ``flowmap_profile`` and ``flowmap_enable`` one cycle later.
+``flowmap_pw``, ``flowmap_flow``, and gets ``flowmap_profile`` and ``flowmap_enable`` one cycle later. A
+register read is answered two cycles after the request, because the request is registered before the
+table is read.
 
 .. list-table:: Session table registers (words)
    :header-rows: 1

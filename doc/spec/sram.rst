@@ -161,6 +161,14 @@ operation is issued, but never split it between the banks. The two retired
 counts are carried by separate Gray synchronizers and may differ for a core
 cycle or two, which is why the write DMA checks both.
 
+In the core each count is decoded from Gray code in two steps of one LUT each.
+The first step, registered, takes the XOR of every bit with the bits above it
+in its nibble, and the second adds the parity of the higher nibbles. A count
+therefore reaches ``retired_count_a`` or ``retired_count_b`` one core cycle
+later than a single decode would. A late count only holds a descriptor back,
+and at an SRAM reset it can count a write that retired in that cycle as
+dropped, never the reverse.
+
 Flow control and sizes
 ----------------------
 
@@ -171,6 +179,12 @@ write             16      83      distributed RAM
 read request      16      23      distributed RAM
 read data         16      68      distributed RAM
 ================= ======= ======= ================================================
+
+The full flags of the write and read-request FIFOs are registered. Each is
+worked out for both outcomes of the cycle's write against the far pointer of
+that cycle, which can only have moved on since, so the flag errs towards full
+and never lets a write through into a full FIFO. ``wr_ready`` and ``rd_ready``
+are therefore only two LUT levels from registers.
 
 A read request is accepted only while the core holds a free entry of the
 read-data FIFO, and the entry is returned when the word is delivered. The FIFO
@@ -338,4 +352,4 @@ banks in lockstep, no model error            pass
 ============================================ ===================================
 
 The same test run with a flow-through model (read data one cycle early) fails
-six of its twelve checks. The test runs in Verilator and in Icarus.
+seven of its fourteen checks. The test runs in Verilator and in Icarus.

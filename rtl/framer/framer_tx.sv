@@ -335,11 +335,11 @@ module framer_tx
     int          count;
     mask  = '0;
     count = 0;
-    for (int i = 0; i < 32; i++) begin
-      column = crc32_word(32'h1 << i, 16'h0);
+    for (int source = 0; source < 32; source++) begin
+      column = crc32_word(32'h1 << source, 16'h0);
       if (column[bit_index]) begin
         if (count / 4 == group)
-          mask[i] = 1'b1;
+          mask[source] = 1'b1;
         count++;
       end
     end

@@ -41,22 +41,18 @@ module depi_rx
   end
 
   // time base, Gray code from the core
-  function automatic logic now_rx_next(input logic [15:0] gray, input int bit_index);
-    logic value;
-    value = 1'b0;
-    for (int i = 15; i >= 0; i--)
-      if (i >= bit_index) value ^= gray[i];
-    return value;
-  endfunction
-
-  logic [15:0] now_sync1, now_sync2, now_rx;
+  // The decode takes two registered steps of one LUT each: the XOR of each
+  // bit with the bits above it in its nibble, then the parity of the higher
+  // nibbles. A single step would be mapped as a chain of XORs.
+  logic [15:0] now_sync1, now_sync2, now_partial, now_rx;
 
   always_ff @(posedge clk) begin
     now_sync1 <= now_gray;
     now_sync2 <= now_sync1;
-    now_rx[15] <= now_sync2[15];
-    for (int i = 14; i >= 0; i--)
-      now_rx[i] <= now_rx_next(now_sync2, i);
+    for (int i = 0; i < 16; i++)
+      now_partial[i] <= ^(now_sync2[4*(i/4) +: 4] >> (i % 4));
+    for (int i = 0; i < 16; i++)
+      now_rx[i] <= ^(now_partial & (16'h1111 << (4*(i/4) + 4) | 16'(1) << i));
   end
 
   // framing
@@ -83,11 +79,12 @@ module depi_rx
   logic [17:0] eth_at;
   logic [39:0] ip_at;
   logic [15:0] ip_length;
-  logic        fail, length_wrong, payload_one, segments_none;
+  logic        fail_ethernet, fail_ip, fail_upper, length_wrong, payload_one, segments_none;
   logic [7:0]  segments_less;
   logic [12:0] unclaimed_start;
   counter_e    fail_code;
   logic [7:0]  prev;
+  logic        prev_08, prev_81, prev_06, prev_low_zero, prev_udp;
   logic [15:0] pair;
   logic        drop;
   counter_e    drop_reason;
@@ -99,6 +96,10 @@ module depi_rx
   logic [7:0]  segments;
 
   assign pair = {prev, rx_byte};
+
+  logic pair_0800, pair_8100;
+  assign pair_0800 = prev_08 && rx_byte == 8'h00;
+  assign pair_8100 = prev_81 && rx_byte == 8'h00;
 
   // payload and segment table
   logic        head_sent, overflow, cut;
@@ -257,7 +258,9 @@ module depi_rx
       eth_at      <= '0;
       ip_at       <= '0;
       ip_length   <= '0;
-      fail        <= 1'b0;
+      fail_ethernet <= 1'b0;
+      fail_ip       <= 1'b0;
+      fail_upper    <= 1'b0;
       fail_code   <= CNT_RX_LENGTH;
       length_wrong <= 1'b0;
       payload_one  <= 1'b0;
@@ -265,6 +268,11 @@ module depi_rx
       segments_less <= '0;
       unclaimed_start <= '0;
       prev        <= '0;
+      prev_08       <= 1'b0;
+      prev_81       <= 1'b0;
+      prev_06       <= 1'b0;
+      prev_low_zero <= 1'b0;
+      prev_udp      <= 1'b0;
       drop        <= 1'b0;
       drop_reason <= CNT_RX_LENGTH;
       ip_total    <= '0;
@@ -378,6 +386,13 @@ module depi_rx
       if (in_frame) begin
         crc  <= crc32_byte(crc, rx_byte);
         prev <= rx_byte;
+        // The high byte of each 16-bit field compare is registered with it,
+        // so a check on the pair looks at one byte and one flag.
+        prev_08       <= rx_byte == 8'h08;
+        prev_81       <= rx_byte == 8'h81;
+        prev_06       <= rx_byte == UDP_L2TP[15:8];
+        prev_low_zero <= rx_byte[5:0] == 6'd0;
+        prev_udp      <= rx_byte == udp_expect[15:8];
         if (frame_len != 11'h7FF) frame_len <= frame_len + 1'b1;
         if (frame_len == 11'd63) long_enough <= 1'b1;
         if (frame_len == 11'd1522) too_long <= 1'b1;
@@ -411,22 +426,22 @@ module depi_rx
           unclaimed_start <= {2'b00, payload_len} - {4'b0000, segments, 1'b0};
         end
         if ((eth_at[13] || (vlan && eth_at[17])) && !drop) begin
-          if (pair == 16'h8100 && !vlan) vlan <= 1'b1;
-          else if (pair == 16'h0800) ip_at <= 40'd1;
+          if (pair_8100 && !vlan) vlan <= 1'b1;
+          else if (pair_0800) ip_at <= 40'd1;
         end
 
         // Each check is registered as it happens and sets the drop flag a
         // cycle later, which still lands before the last header byte. The
         // reason follows from the byte's position alone.
-        fail <= (|eth_at[5:0] && rx_byte != mac_left[47:40])
-                || ((eth_at[13] || (vlan && eth_at[17])) && !(pair == 16'h0800 || (pair == 16'h8100 && !vlan)))
-                || (ip_at[0] && rx_byte != 8'h45) || (ip_at[7] && pair[13:0] != 14'd0)
-                || (ip_at[9] && rx_byte != 8'd17)
-                || (ip_at[5] && length_wrong) || (ip_at[25] && pair != udp_expect)
-                || (ip_at[20] && !(checksum[15:0] == 16'hFFFF || (checksum[15:0] == 16'hFFFE && checksum[16])))
-                || (ip_at[23] && pair != UDP_L2TP)
-                || (ip_at[28] && rx_byte[7]) || (ip_at[29] && rx_byte[3:0] != 4'd3)
-                || (ip_at[36] && (rx_byte[7] || !rx_byte[6]));
+        fail_ethernet <= (|eth_at[5:0] && rx_byte != mac_left[47:40])
+                         || ((eth_at[13] || (vlan && eth_at[17])) && !(pair_0800 || (pair_8100 && !vlan)));
+        fail_ip <= (ip_at[0] && rx_byte != 8'h45) || (ip_at[7] && !(prev_low_zero && rx_byte == 8'd0))
+                   || (ip_at[9] && rx_byte != 8'd17) || (ip_at[5] && length_wrong)
+                   || (ip_at[20] && !(checksum[15:0] == 16'hFFFF || (checksum[15:0] == 16'hFFFE && checksum[16])));
+        fail_upper <= (ip_at[25] && !(prev_udp && rx_byte == udp_expect[7:0]))
+                      || (ip_at[23] && !(prev_06 && rx_byte == UDP_L2TP[7:0]))
+                      || (ip_at[28] && rx_byte[7]) || (ip_at[29] && rx_byte[3:0] != 4'd3)
+                      || (ip_at[36] && (rx_byte[7] || !rx_byte[6]));
 
         if (|eth_at[5:0]) fail_code <= CNT_RX_MAC;
         else if (eth_at[13] || (vlan && eth_at[17])) fail_code <= CNT_RX_ETHERTYPE;
@@ -437,10 +452,12 @@ module depi_rx
         else if (ip_at[28] || ip_at[29]) fail_code <= CNT_RX_L2TP;
         else fail_code <= CNT_RX_DEPI;
       end else begin
-        fail <= 1'b0;
+        fail_ethernet <= 1'b0;
+        fail_ip       <= 1'b0;
+        fail_upper    <= 1'b0;
       end
 
-      if (fail && !drop) begin
+      if ((fail_ethernet || fail_ip || fail_upper) && !drop) begin
         drop        <= 1'b1;
         drop_reason <= fail_code;
       end

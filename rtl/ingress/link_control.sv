@@ -54,13 +54,33 @@ module link_control
   localparam logic [5:0] REG_WATER    = 6'h03;
   localparam logic [5:0] REG_STATUS   = 6'h04;
 
+  // The bus is registered on entry, so its decode starts from our own
+  // registers. Writes and reads take effect a cycle later.
+  logic        write_q, read_q;
+  logic [15:0] addr_q;
+  logic [31:0] wdata_q;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      write_q <= 1'b0;
+      read_q  <= 1'b0;
+    end else begin
+      write_q <= bus_wr;
+      read_q  <= bus_rd;
+    end
+
+  always_ff @(posedge clk) begin
+    addr_q  <= bus_addr;
+    wdata_q <= bus_wdata;
+  end
+
   logic       in_window;
   logic [5:0] offset;
   logic       counter_addr;
 
   // offsets 0x30 to 0x3F are left to the MDIO master
-  assign in_window    = bus_addr[15:6] == BASE[15:6] && bus_addr[5:4] != 2'b11;
-  assign offset       = bus_addr[5:0];
+  assign in_window    = addr_q[15:6] == BASE[15:6] && addr_q[5:4] != 2'b11;
+  assign offset       = addr_q[5:0];
   assign counter_addr = offset[5:4] == 2'b01 || offset[5:4] == 2'b10;
 
   // RXC loss detector
@@ -120,18 +140,18 @@ module link_control
       high_water    <= 11'd512;
       low_water     <= 11'd256;
       config_toggle <= 1'b0;
-    end else if (bus_wr && in_window) begin
+    end else if (write_q && in_window) begin
       case (offset)
-        REG_MAC_HIGH: mac[47:32] <= bus_wdata[15:0];
-        REG_MAC_LOW:  mac[31:0]  <= bus_wdata;
+        REG_MAC_HIGH: mac[47:32] <= wdata_q[15:0];
+        REG_MAC_LOW:  mac[31:0]  <= wdata_q;
         REG_CONTROL: begin
-          pause_enable  <= bus_wdata[0];
-          ignore_inband <= bus_wdata[1];
-          quanta        <= bus_wdata[31:16];
+          pause_enable  <= wdata_q[0];
+          ignore_inband <= wdata_q[1];
+          quanta        <= wdata_q[31:16];
         end
         REG_WATER: begin
-          high_water <= bus_wdata[10:0];
-          low_water  <= bus_wdata[26:16];
+          high_water <= wdata_q[10:0];
+          low_water  <= wdata_q[26:16];
         end
         default: ;
       endcase
@@ -271,10 +291,10 @@ module link_control
     end else begin
       bus_ack   <= 1'b0;
       bus_rdata <= '0;
-      if (bus_rd && in_window && counter_addr) begin
+      if (read_q && in_window && counter_addr) begin
         read_waiting <= 1'b1;
         read_code    <= {offset[5], offset[3:0]};
-      end else if (bus_rd && in_window) begin
+      end else if (read_q && in_window) begin
         bus_ack <= 1'b1;
         case (offset)
           REG_MAC_HIGH: bus_rdata <= {16'd0, mac[47:32]};
@@ -284,7 +304,7 @@ module link_control
           REG_STATUS:   bus_rdata <= status;
           default:      bus_rdata <= '0;
         endcase
-      end else if (bus_wr && in_window) begin
+      end else if (write_q && in_window) begin
         bus_ack <= 1'b1;
       end
       if (read_slot) read_waiting <= 1'b0;

@@ -7,9 +7,7 @@ module mdio_master #(
   input  logic        reset_n,
 
   input  logic [15:0] bus_addr,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] bus_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        bus_wr,
   input  logic        bus_rd,
   output logic [31:0] bus_rdata,
@@ -23,10 +21,32 @@ module mdio_master #(
   // MDC at no more than 2.5 MHz
   localparam int HALF = (CORE_MHZ + 4) / 5;
 
+  // The bus is registered on entry, so its decode starts from our own
+  // registers. Writes and reads take effect a cycle later.
+  logic        write_q, read_q;
+  logic [15:0] addr_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] wdata_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      write_q <= 1'b0;
+      read_q  <= 1'b0;
+    end else begin
+      write_q <= bus_wr;
+      read_q  <= bus_rd;
+    end
+
+  always_ff @(posedge clk) begin
+    addr_q  <= bus_addr;
+    wdata_q <= bus_wdata;
+  end
+
   logic command_addr, control_addr;
 
-  assign command_addr = bus_addr == BASE;
-  assign control_addr = bus_addr == BASE + 16'd1;
+  assign command_addr = addr_q == BASE;
+  assign control_addr = addr_q == BASE + 16'd1;
 
   // pad
   logic mdio_out, mdio_drive, mdio_pin, mdio_meta, mdio_in;
@@ -60,19 +80,19 @@ module mdio_master #(
       mdio_drive <= 1'b0;
       phy_reset  <= 1'b0;
     end else begin
-      if (bus_wr && control_addr) phy_reset <= bus_wdata[0];
+      if (write_q && control_addr) phy_reset <= wdata_q[0];
 
       if (!busy) begin
         mdc        <= 1'b0;
         mdio_drive <= 1'b0;
-        if (bus_wr && command_addr && (bus_wdata[27:26] == 2'b01 || bus_wdata[27:26] == 2'b10)) begin
+        if (write_q && command_addr && (wdata_q[27:26] == 2'b01 || wdata_q[27:26] == 2'b10)) begin
           busy       <= 1'b1;
-          reading    <= bus_wdata[27:26] == 2'b10;
+          reading    <= wdata_q[27:26] == 2'b10;
           tick       <= '0;
           bit_index  <= 7'd1;
           mdio_out   <= 1'b1;
           mdio_drive <= 1'b1;
-          frame      <= {31'h7FFF_FFFF, 2'b01, bus_wdata[27:16], 2'b10, bus_wdata[15:0], 1'b0};
+          frame      <= {31'h7FFF_FFFF, 2'b01, wdata_q[27:16], 2'b10, wdata_q[15:0], 1'b0};
         end
       end else if (tick != $bits(tick)'(HALF - 1)) begin
         tick <= tick + 1'b1;
@@ -105,10 +125,10 @@ module mdio_master #(
       bus_ack   <= 1'b0;
       bus_rdata <= '0;
     end else begin
-      bus_ack   <= (bus_rd || bus_wr) && (command_addr || control_addr);
+      bus_ack   <= (read_q || write_q) && (command_addr || control_addr);
       bus_rdata <= '0;
-      if (bus_rd && command_addr) bus_rdata <= {busy, 15'd0, read_data};
-      if (bus_rd && control_addr) bus_rdata <= {31'd0, phy_reset};
+      if (read_q && command_addr) bus_rdata <= {busy, 15'd0, read_data};
+      if (read_q && control_addr) bus_rdata <= {31'd0, phy_reset};
     end
 
 endmodule

@@ -1,7 +1,7 @@
 // Session table: a 64-entry CAM from L2TPv3 session ID to pseudowire, and
 // the flow map from pseudowire and flow to profile. The CAM compares a key
-// against every entry in one cycle, split into byte compares, and answers
-// four cycles after the request. The lowest matching valid entry wins. The
+// against every entry in one cycle and answers four cycles after the
+// request. The lowest matching valid entry wins. The
 // flow map has a read port for the read DMA with one cycle of latency.
 module session_table #(
   parameter logic [15:0] BASE = 16'h0200
@@ -94,28 +94,66 @@ module session_table #(
   end
 
   // host reads
+  // The request is registered before the table read, so the register bus
+  // reaches only the decode. The answer comes two cycles after the request.
+  logic       read_q, access_q;
+  logic [1:0] read_group;
+  logic [5:0] read_index;
+
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      bus_ack   <= 1'b0;
-      bus_rdata <= '0;
+      read_q     <= 1'b0;
+      access_q   <= 1'b0;
+      read_group <= '0;
+      read_index <= '0;
+      bus_ack    <= 1'b0;
+      bus_rdata  <= '0;
     end else begin
-      bus_ack   <= (bus_rd || bus_wr) && in_window;
-      bus_rdata <= '0;
-      if (bus_rd && in_window && !bus_addr[8])
-        case (group)
-          2'd0: bus_rdata <= shadow[index];
-          2'd1: bus_rdata <= {31'd0, valid[index]};
-          2'd2: bus_rdata <= profile[index];
-          2'd3: bus_rdata <= {24'd0, enable[index]};
+      read_q     <= bus_rd && in_window && !bus_addr[8];
+      access_q   <= (bus_rd || bus_wr) && in_window;
+      read_group <= group;
+      read_index <= index;
+      bus_ack    <= access_q;
+      bus_rdata  <= '0;
+      if (read_q)
+        case (read_group)
+          2'd0: bus_rdata <= shadow[read_index];
+          2'd1: bus_rdata <= {31'd0, valid[read_index]};
+          2'd2: bus_rdata <= profile[read_index];
+          2'd3: bus_rdata <= {24'd0, enable[read_index]};
         endcase
     end
 
   // lookup pipeline
+  // Stage 1 compares the key with every entry. The lowest matching entry is
+  // then found in two steps: each group of eight entries reduces its hits to
+  // a flag and a local index in stage 2, and the result stage picks the
+  // lowest group with a hit. The outcome is that of one 64-way priority
+  // encode.
+  localparam int GROUPS = ENTRIES / 8;
+
   logic               stage0_valid, stage1_valid, stage2_valid;
   logic [1:0]         stage0_tag, stage1_tag, stage2_tag;
   logic [31:0]        stage0_key;
-  logic [3:0]         byte_match [ENTRIES];
-  logic [ENTRIES-1:0] stage1_live, stage2_hit;
+  logic [ENTRIES-1:0] stage1_hit;
+  logic [GROUPS-1:0]  group_hit;
+  logic [2:0]         group_index [GROUPS];
+  logic [GROUPS-1:0]  first_group;
+  logic [2:0]         first_index;
+
+  // lowest group with a hit, one-hot, and its local index as an AND-OR
+  assign first_group = group_hit & ~(group_hit - 1'b1);
+
+  // lowest set bit of eight; the top bit is never needed, as seven clear
+  // bits below it already give 7
+  function automatic logic [2:0] lowest8(input logic [6:0] hits);
+    logic [2:0] position;
+    position[2] = !(|hits[3:0]);
+    position[1] = position[2] ? !(|hits[5:4]) : !(|hits[1:0]);
+    position[0] = position[2] ? (position[1] ? !hits[6] : !hits[4])
+                              : (position[1] ? !hits[2] : !hits[0]);
+    return position;
+  endfunction
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -137,17 +175,22 @@ module session_table #(
     stage2_tag <= stage1_tag;
     result_tag <= stage2_tag;
 
-    for (int e = 0; e < ENTRIES; e++) begin
-      for (int b = 0; b < 4; b++)
-        byte_match[e][b] <= key[e][8*b +: 8] == stage0_key[8*b +: 8];
-      stage1_live[e] <= valid[e];
-      stage2_hit[e]  <= &byte_match[e] && stage1_live[e];
+    for (int e = 0; e < ENTRIES; e++)
+      stage1_hit[e] <= key[e] == stage0_key && valid[e];
+
+    for (int g = 0; g < GROUPS; g++) begin
+      group_hit[g]   <= |stage1_hit[8*g +: 8];
+      group_index[g] <= lowest8(stage1_hit[8*g +: 7]);
     end
 
-    result_hit <= |stage2_hit;
-    result_pw  <= '0;
-    for (int e = ENTRIES - 1; e >= 0; e--)
-      if (stage2_hit[e]) result_pw <= 6'(e);
+    result_hit <= |group_hit;
+    result_pw  <= {|group_hit ? lowest8(group_hit[6:0]) : 3'd0, first_index};
+  end
+
+  always_comb begin
+    first_index = '0;
+    for (int g = 0; g < GROUPS; g++)
+      first_index = first_index | ({3{first_group[g]}} & group_index[g]);
   end
 
 endmodule

@@ -142,8 +142,10 @@ module write_dma
     end
 
   // arbiter
-  logic       b_valid;
+  // Stage B's link is kept one-hot as well, so each link's bookkeeping
+  // looks at its own skid and flag and never through a link multiplexer.
   logic [1:0] b_link;
+  logic [3:0] b_hot;
   logic [3:0] eligible, grant;
   logic [1:0] last_grant;
 
@@ -151,7 +153,7 @@ module write_dma
     lf_kind_e kind;
     assign kind = skid_word0[i].kind;
     always_comb begin
-      eligible[i] = skid_count[i] != 2'd0 && !lf_held[i] && !(b_valid && b_link == 2'(i));
+      eligible[i] = skid_count[i] != 2'd0 && !lf_held[i] && !b_hot[i];
       case (kind)
         LF_HEAD: eligible[i] = eligible[i] && !lookup_busy[i];
         LF_DATA: eligible[i] = eligible[i] && out_space;
@@ -161,15 +163,19 @@ module write_dma
     end
   end
 
-  always_comb begin
-    grant = '0;
-    for (int step = 4; step >= 1; step--) begin
-      logic [1:0] candidate;
-      candidate = last_grant + 2'(step);
-      if (eligible[candidate]) grant = 4'b0001 << candidate;
+  // round robin: the link after the last grant comes first
+  always_comb
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] ahead;
+      logic       passed;
+      ahead  = '0;
+      passed = 1'b0;
+      for (int step = 1; step < 4; step++) begin
+        if (2'(i - step) == last_grant) passed = 1'b1;
+        if (!passed) ahead[2'(i - step)] = 1'b1;
+      end
+      grant[i] = eligible[i] && !(|(eligible & ahead));
     end
-  end
-
 
   // stage B: one word per cycle
   // The byte count of a data word is not kept, because the descriptor
@@ -185,28 +191,33 @@ module write_dma
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      b_valid    <= 1'b0;
+      b_hot      <= '0;
       b_link     <= '0;
       last_grant <= 2'd3;
     end else begin
-      b_valid <= |grant;
-      for (int i = 0; i < 4; i++)
-        if (grant[i]) begin
-          b_link     <= 2'(i);
-          last_grant <= 2'(i);
-        end
+      b_hot <= grant;
+      if (|grant) begin
+        b_link     <= {grant[2] || grant[3], grant[1] || grant[3]};
+        last_grant <= {grant[2] || grant[3], grant[1] || grant[3]};
+      end
     end
 
   assign b_word = skid_word0[b_link];
 
+  // stage B's word kind, per link
+  logic [3:0] b_head_hot, b_data_hot, b_end_hot;
+
   for (genvar i = 0; i < 4; i++) begin : g_pop
-    assign skid_pop[i] = b_valid && b_link == 2'(i);
+    assign skid_pop[i]   = b_hot[i];
+    assign b_head_hot[i] = b_hot[i] && skid_word0[i].kind == LF_HEAD;
+    assign b_data_hot[i] = b_hot[i] && skid_word0[i].kind == LF_DATA;
+    assign b_end_hot[i]  = b_hot[i] && skid_word0[i].kind == LF_END;
   end
 
-  assign lookup_valid = b_valid && b_word.kind == LF_HEAD;
+  assign lookup_valid = |b_head_hot;
   assign lookup_key   = b_head.session;
   assign lookup_tag   = b_link;
-  assign out_push     = b_valid && b_word.kind == LF_DATA;
+  assign out_push     = |b_data_hot;
   assign out_new      = {b_link, ring_ptr[b_link], b_word.body};
 
   // done queues, one LUT RAM for all links
@@ -228,8 +239,20 @@ module write_dma
     new_desc.last_off   = b_end.last_off;
   end
 
-  assign enqueue = b_valid && b_word.kind == LF_END && frame_open[b_link] && !doomed[b_link]
-                   && !sram_flush && b_end.status == END_GOOD && hit[b_link];
+  logic [3:0]        enqueue_hot;
+  end_status_e [3:0] skid_status;
+
+  for (genvar i = 0; i < 4; i++) begin : g_enqueue
+    /* verilator lint_off UNUSEDSIGNAL */
+    lf_end_t word_end;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign word_end       = lf_end_t'(skid_word0[i].body);
+    assign skid_status[i] = word_end.status;
+    assign enqueue_hot[i] = b_end_hot[i] && frame_open[i] && !doomed[i] && !sram_flush
+                            && skid_status[i] == END_GOOD && hit[i];
+  end
+
+  assign enqueue = |enqueue_hot;
   assign new_entry = {pw[b_link], seq[b_link], new_desc, last_tag[b_link]};
 
   logic [QUEUE_LOG2-1:0] b_tail;
@@ -239,87 +262,93 @@ module write_dma
   always_ff @(posedge clk)
     if (enqueue) queue[{b_link, b_tail}] <= new_entry;
 
-  // frame bookkeeping
+  // frame bookkeeping, one block per link
   always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) begin
-      frame_open  <= '0;
-      doomed      <= '0;
-      lookup_busy <= '0;
-      hit         <= '0;
-      pw          <= '0;
-      seq         <= '0;
-      flow        <= '0;
-      ring_ptr    <= '0;
-      start_ptr   <= '0;
-      last_tag    <= '0;
-      queue_tail  <= '0;
-      write_index <= '0;
-      end_event   <= '0;
-      end_code    <= '0;
-    end else begin
-      end_event <= '0;
+    if (!reset_n) write_index <= '0;
+    else if (out_push) write_index <= write_index + 1'b1;
 
-      if (result_valid) begin
-        lookup_busy[result_tag] <= 1'b0;
-        hit[result_tag]         <= result_hit;
-        pw[result_tag]          <= result_pw;
-      end
+  for (genvar i = 0; i < 4; i++) begin : g_frame
+    /* verilator lint_off UNUSEDSIGNAL */
+    lf_head_t word_head;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-      if (b_valid) begin
-        case (b_word.kind)
-          LF_HEAD: begin
-            lookup_busy[b_link] <= 1'b1;
-            frame_open[b_link]  <= 1'b1;
-            doomed[b_link]      <= 1'b0;
-            seq[b_link]         <= b_head.seq;
-            flow[b_link]        <= b_head.flow;
-            start_ptr[b_link]   <= ring_ptr[b_link];
-            if (frame_open[b_link]) begin
-              end_event[b_link] <= 1'b1;
-              end_code[b_link]  <= CNT_DMA_ABORTED;
-            end
-          end
-          LF_DATA: begin
-            ring_ptr[b_link] <= ring_ptr[b_link] + 1'b1;
-            write_index      <= write_index + 1'b1;
-            last_tag[b_link] <= write_index + 1'b1;
-          end
-          LF_END: begin
-            frame_open[b_link] <= 1'b0;
-            // A queued frame is counted when it leaves the queue.
-            if (frame_open[b_link] && !enqueue) begin
-              end_event[b_link] <= 1'b1;
-              if (doomed[b_link] || sram_flush || b_end.status == END_ABORTED)
-                end_code[b_link] <= CNT_DMA_ABORTED;
-              else if (b_end.status != END_GOOD)
-                end_code[b_link] <= CNT_DMA_BAD;
-              else
-                end_code[b_link] <= CNT_DMA_SESSION;
-            end
-          end
-          default: ;
-        endcase
-      end
+    assign word_head = lf_head_t'(skid_word0[i].body);
 
-      if (enqueue) queue_tail[b_link] <= queue_tail[b_link] + 1'b1;
+    always_ff @(posedge clk or negedge reset_n)
+      if (!reset_n) begin
+        frame_open[i]  <= 1'b0;
+        doomed[i]      <= 1'b0;
+        lookup_busy[i] <= 1'b0;
+        hit[i]         <= 1'b0;
+        pw[i]          <= '0;
+        seq[i]         <= '0;
+        flow[i]        <= '0;
+        ring_ptr[i]    <= '0;
+        start_ptr[i]   <= '0;
+        last_tag[i]    <= '0;
+        queue_tail[i]  <= '0;
+        end_event[i]   <= 1'b0;
+        end_code[i]    <= '0;
+      end else begin
+        end_event[i] <= 1'b0;
 
-      // A reset of the SRAM side drops the writes it had not retired, so every
-      // open frame is finished as aborted.
-      if (sram_flush) doomed <= '1;
+        if (result_valid && result_tag == 2'(i)) begin
+          lookup_busy[i] <= 1'b0;
+          hit[i]         <= result_hit;
+          pw[i]          <= result_pw;
+        end
 
-      // A reset of a link FIFO takes the rest of the open frame with it.
-      for (int i = 0; i < 4; i++)
-        if (lf_held[i] && !held_last[i]) begin
-          if (frame_open[i] && !(b_valid && b_link == 2'(i) && b_word.kind == LF_END)) begin
+        if (b_head_hot[i]) begin
+          lookup_busy[i] <= 1'b1;
+          frame_open[i]  <= 1'b1;
+          doomed[i]      <= 1'b0;
+          seq[i]         <= word_head.seq;
+          flow[i]        <= word_head.flow;
+          start_ptr[i]   <= ring_ptr[i];
+          if (frame_open[i]) begin
             end_event[i] <= 1'b1;
             end_code[i]  <= CNT_DMA_ABORTED;
-          end else if (b_valid && b_link == 2'(i) && b_word.kind == LF_HEAD) begin
+          end
+        end
+
+        if (b_data_hot[i]) begin
+          ring_ptr[i] <= ring_ptr[i] + 1'b1;
+          last_tag[i] <= write_index + 1'b1;
+        end
+
+        if (b_end_hot[i]) begin
+          frame_open[i] <= 1'b0;
+          // A queued frame is counted when it leaves the queue.
+          if (frame_open[i] && !enqueue_hot[i]) begin
+            end_event[i] <= 1'b1;
+            if (doomed[i] || sram_flush || skid_status[i] == END_ABORTED)
+              end_code[i] <= CNT_DMA_ABORTED;
+            else if (skid_status[i] != END_GOOD)
+              end_code[i] <= CNT_DMA_BAD;
+            else
+              end_code[i] <= CNT_DMA_SESSION;
+          end
+        end
+
+        if (enqueue_hot[i]) queue_tail[i] <= queue_tail[i] + 1'b1;
+
+        // A reset of the SRAM side drops the writes it had not retired, so every
+        // open frame is finished as aborted.
+        if (sram_flush) doomed[i] <= 1'b1;
+
+        // A reset of a link FIFO takes the rest of the open frame with it.
+        if (lf_held[i] && !held_last[i]) begin
+          if (frame_open[i] && !b_end_hot[i]) begin
+            end_event[i] <= 1'b1;
+            end_code[i]  <= CNT_DMA_ABORTED;
+          end else if (b_head_hot[i]) begin
             end_event[i] <= 1'b1;
             end_code[i]  <= CNT_DMA_ABORTED;
           end
           frame_open[i] <= 1'b0;
         end
-    end
+      end
+  end
 
   // release scanner
   // One link per cycle: the first stage reads the link's oldest entry, the
@@ -355,7 +384,10 @@ module write_dma
   assign margin_a      = retired_count_a - check_entry[15:0];
   assign margin_b      = retired_count_b - check_entry[15:0];
   assign check_retired = !margin_a[15] && !margin_b[15];
-  assign out_free      = !arr_valid || arr_ready;
+  // A new descriptor is taken only into an empty output register, so the
+  // reorder engine's ready, which is deep in its issue logic, only clears
+  // arr_valid. A handover then takes two cycles, far above the arrival rate.
+  assign out_free      = !arr_valid;
   assign check_drop    = check_valid && dropping[check_link];
   assign check_take    = check_valid && !dropping[check_link] && check_retired && out_free && !sram_flush;
 

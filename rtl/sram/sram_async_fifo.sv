@@ -33,10 +33,23 @@ module sram_async_fifo #(
     pointer_t read_bin, read_gray, write_gray_sync;
 
     // write side
-    wire full = write_gray == {~read_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_sync[DEPTH_LOG2-2:0]};
-    assign write_ready = !full && !write_hold;
+    // The full flag is registered like the read side's flag, against the far
+    // pointer of this cycle. That pointer can only have moved on since, so
+    // the flag errs towards full.
+    logic full;
+    pointer_t write_bin_ahead, write_gray_ahead, read_gray_limit;
+    wire pointer_t write_bin_after = write_bin_ahead + 1'b1;
+
+    assign read_gray_limit = {~read_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1], read_gray_sync[DEPTH_LOG2-2:0]};
+
+    // A reserved FIFO is never written while full, and its ready only feeds
+    // the bench's check, which must see the exact state.
+    if (RESERVED) begin : g_exact
+        assign write_ready = write_gray != read_gray_limit && !write_hold;
+    end else begin : g_registered
+        assign write_ready = !full && !write_hold;
+    end
     wire write_take = RESERVED ? write_valid : write_valid && !write_hold && !full;
-    wire pointer_t write_bin_next = write_bin + 1'b1;
 
     always_ff @(posedge write_clk) begin
         if (write_take)
@@ -45,11 +58,19 @@ module sram_async_fifo #(
 
     always_ff @(posedge write_clk) begin
         if (write_clear) begin
-            write_bin  <= '0;
-            write_gray <= '0;
-        end else if (write_take) begin
-            write_bin  <= write_bin_next;
-            write_gray <= write_bin_next ^ (write_bin_next >> 1);
+            write_bin        <= '0;
+            write_gray       <= '0;
+            write_bin_ahead  <= pointer_t'(1);
+            write_gray_ahead <= pointer_t'(1);
+            full             <= 1'b0;
+        end else begin
+            if (write_take) begin
+                write_bin        <= write_bin_ahead;
+                write_gray       <= write_gray_ahead;
+                write_bin_ahead  <= write_bin_after;
+                write_gray_ahead <= write_bin_after ^ (write_bin_after >> 1);
+            end
+            full <= write_take ? write_gray_ahead == read_gray_limit : write_gray == read_gray_limit;
         end
     end
 
@@ -93,4 +114,5 @@ module sram_async_fifo #(
     assign read_data = mem[read_bin[DEPTH_LOG2-1:0]];
 
     wire unused_read_bin = read_bin[DEPTH_LOG2];
+    wire unused_write_bin = write_bin[DEPTH_LOG2];
 endmodule

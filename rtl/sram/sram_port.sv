@@ -140,13 +140,21 @@ module sram_port #(
     wire [RDATA_DEPTH_LOG2:0] free_taken = free_entries + rdata_take - 1'b1;
     wire request_take_core = rd_valid && rd_ready;
 
+    // The flag is taken from compares on the count alone, so no adder sits
+    // between the handshakes and the flag.
+    wire free_none = free_entries == '0;
+    wire free_one  = free_entries == 1;
+
     always_ff @(posedge core_clk) begin
         if (core_clear) begin
             free_entries <= RDATA_DEPTH[RDATA_DEPTH_LOG2:0];
             credit       <= 1'b1;
         end else begin
             free_entries <= request_take_core ? free_taken : free_kept;
-            credit       <= request_take_core ? free_taken != 0 : free_kept != 0;
+            if (request_take_core)
+                credit <= rdata_take ? !free_none : !free_one;
+            else
+                credit <= !free_none || rdata_take;
         end
     end
 
@@ -266,13 +274,38 @@ module sram_port #(
     sram_sync #(.WIDTH(16)) retired_a_sync (.clk(core_clk), .clear(core_clear), .d(retired_gray_a), .q(retired_gray_a_core));
     sram_sync #(.WIDTH(16)) retired_b_sync (.clk(core_clk), .clear(core_clear), .d(retired_gray_b), .q(retired_gray_b_core));
 
-    function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
+    // The Gray decode takes two steps of one LUT each, the first registered:
+    // the XOR of each bit with the bits above it in its nibble, then the
+    // parity of the higher nibbles. A single step would be mapped as a chain
+    // of sixteen XORs. The extra cycle only delays the counts, which is safe.
+    logic [15:0] retired_partial_a, retired_partial_b;
+
+    function automatic logic [15:0] nibble_suffix(input logic [15:0] gray);
+        logic [15:0] partial;
+        for (int i = 0; i < 16; i++)
+            partial[i] = ^(gray[4*(i/4) +: 4] >> (i % 4));
+        return partial;
+    endfunction
+
+    function automatic logic [15:0] gray_to_binary(input logic [15:0] partial);
         logic [15:0] binary;
-        binary[15] = gray[15];
-        for (int i = 14; i >= 0; i--)
-            binary[i] = binary[i+1] ^ gray[i];
+        for (int i = 0; i < 16; i++) begin
+            binary[i] = partial[i];
+            for (int n = i / 4 + 1; n < 4; n++)
+                binary[i] ^= partial[4*n];
+        end
         return binary;
     endfunction
+
+    always_ff @(posedge core_clk) begin
+        if (core_clear) begin
+            retired_partial_a <= '0;
+            retired_partial_b <= '0;
+        end else begin
+            retired_partial_a <= nibble_suffix(retired_gray_a_core);
+            retired_partial_b <= nibble_suffix(retired_gray_b_core);
+        end
+    end
 
     // retired-count rebase
     // While the core side is held, both counts read as the number of words
@@ -299,8 +332,8 @@ module sram_port #(
             retired_count_a <= writes_accepted;
             retired_count_b <= writes_accepted;
         end else begin
-            retired_count_a <= retired_base + gray_to_binary(retired_gray_a_core);
-            retired_count_b <= retired_base + gray_to_binary(retired_gray_b_core);
+            retired_count_a <= retired_base + gray_to_binary(retired_partial_a);
+            retired_count_b <= retired_base + gray_to_binary(retired_partial_b);
         end
     end
 
