@@ -45,11 +45,21 @@ run: $(BUILD)/obj/Vtb_top
 		--timeout $(TIMEOUT) --list ci.list
 
 # The long scenarios are generated here, with the model's scenario builder, and never committed.
-FULL    := full_rate_2g8 full_rate_burst
+FULL    := full_rate_2g8 full_rate_burst full_rate_2g8_70 full_rate_burst_70
+
+# Each channel must deliver 1.4 Gb/s of frame bytes, less 1.5%: the PSP segment headers take 0.2%
+# of the payload, and the rate is taken between the first and last codeword, about 1% longer than
+# the 2 ms of traffic.
+RATE_MIN ?= 1.38
 
 full-rate: $(BUILD)/obj/Vtb_top $(BUILD)/cases/smoke_short.scn
 	python3 run.py --sim $(BUILD)/obj/Vtb_top --out $(BUILD)/full --jobs $(JOBS) --seed $(SEED) --rate \
 		--timeout 36000 $(foreach case,$(FULL),"$(BUILD)/cases/$(case).scn +bus_config")
+	for case in $(FULL); do \
+		awk -v least=$(RATE_MIN) -v name=$$case '{ for (i = 1; i < NF; i++) if ($$(i + 1) == "Gb/s") { n++; if ($$i + 0 < least) low++ } } \
+			END { if (n != 2 || low) { print "FAIL " name ": a channel below " least " Gb/s or without a rate"; exit 1 } \
+			print "rate " name ": " $$0 }' $(BUILD)/full/$$case/rate.log || exit 1; \
+	done
 
 # coverage
 $(BUILD)/cov/Vtb_top: $(RTL) $(PRIMS) $(MODELS) $(BENCH) $(ROOT)/rtl/files.f
@@ -87,9 +97,9 @@ icarus: $(BUILD)/icarus/tb_top.vvp $(BUILD)/cases/smoke_short.scn
 	python3 run.py --icarus --sim "vvp -n $(BUILD)/icarus/tb_top.vvp" --out $(BUILD)/icarus/runs --jobs 1 \
 		--timeout 7200 $(SMOKE)
 
-# synthesized netlist with the Yosys ECP5 cell models, taken from the installed Yosys
+# synthesized netlist, on the installed Yosys's cell models and the bench's own I/O cell and block RAM
 netlist-smoke: $(BUILD)/cases/smoke_short.scn
-	test -n "$(NETLIST)" || (echo "FAIL set NETLIST to the write_verilog output of synth_ecp5"; exit 1)
+	test -n "$(NETLIST)" || (echo "FAIL set NETLIST to the synth_ecp5 netlist, JSON or Verilog"; exit 1)
 	test -f "$(NETLIST)" || (echo "FAIL no netlist $(NETLIST)"; exit 1)
 	python3 netlist.py --netlist $(abspath $(NETLIST)) --build $(BUILD)/netlist --root $(ROOT)
 	python3 run.py --sim $(BUILD)/netlist/obj/Vtb_top --out $(BUILD)/netlist/runs --jobs 1 --seed $(SEED) \

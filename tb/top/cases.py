@@ -9,6 +9,7 @@ after the last packet, for the four-state and netlist runs.
 full_rate_2g8: two pseudowires, one per channel, each carrying 1.4 Gb/s of PSP payload in
 1,460-byte packets spread round-robin over all four links, for 2 ms, on 4,096 subcarriers.
 full_rate_burst: the same with a 100 us burst at line rate on all four links in the middle.
+full_rate_2g8_70 and full_rate_burst_70: the same two with the SRAM throttled to 70% efficiency.
 latency_<k>p_<rate>, written only when "latency" is given: channel 0 carries 1.4 or 0.5 Gb/s of
 DOCSIS frames, in order, from pseudowires spread over all four links, into k equally loaded
 profiles (1, 2, 4 or 16) on the densest map the ASIC link carries, for 1.5 ms at 1.4 Gb/s
@@ -28,6 +29,16 @@ CHANNEL_RATE = 1.4e9
 RUN_NS = 2_000_000
 BURST_NS = 100_000
 
+# Both channels get one profile of 8 bits on all 4,096 subcarriers: 32,768 coded bits a 20 us
+# symbol, so the ASIC takes a codeword every 9,887 ns and a channel carries 1.438 Gb/s of data,
+# 2.7% above the offered 1.4 Gb/s. The generator's random maps would give each channel a rate of
+# its own, below 1.4 Gb/s on some.
+FULL_RATE_SUBCARRIERS = 4096
+FULL_RATE_LOAD = 8
+
+# Three idle cycles in every ten leave the SRAM the 70% efficiency that its budget assumes.
+THROTTLE_70 = 3
+
 
 def sustained(case, start, duration):
     """Both channels at 1.4 Gb/s; returns the time after the last packet."""
@@ -41,30 +52,56 @@ def sustained(case, start, duration):
     return end
 
 
-def full_rate(directory):
-    case = gen.Case("full_rate_2g8", "Two pseudowires at 1.4 Gb/s each over four links for 2 ms: 2.8 Gb/s "
-                                     "through the SRAM, both channels full.", subcarriers=4096)
+def full_rate_channels(case, throttle):
     case.pseudowire(0, 0, {0: 0})
     case.pseudowire(9, 1, {0: 0})
+    for channel in range(2):
+        case.loads[(channel, 0)] = [FULL_RATE_LOAD] * FULL_RATE_SUBCARRIERS
+    if throttle:
+        case.event(0, "THROTTLE", throttle)
+
+
+def full_rate(directory, throttle=0):
+    case = gen.Case("full_rate_2g8" + ("_70" if throttle else ""),
+                    "Two pseudowires at 1.4 Gb/s each over four links for 2 ms: 2.8 Gb/s through the SRAM, "
+                    "both channels full" + (", the SRAM at 70% efficiency." if throttle else "."),
+                    subcarriers=FULL_RATE_SUBCARRIERS)
+    full_rate_channels(case, throttle)
     sustained(case, gen.START_NS, RUN_NS)
     return case.finish(directory)
 
 
-def full_rate_burst(directory):
-    case = gen.Case("full_rate_burst", "As full_rate_2g8, with 100 us at line rate on all four links after 1 ms: "
-                                       "the excess waits in the link FIFOs and no PAUSE is needed.",
-                    subcarriers=4096)
-    case.pseudowire(0, 0, {0: 0})
-    case.pseudowire(9, 1, {0: 0})
+def full_rate_burst(directory, throttle=0):
+    case = gen.Case("full_rate_burst" + ("_70" if throttle else ""),
+                    "As full_rate_2g8, with all four links at line rate for 100 us after 1 ms: the excess waits "
+                    "in the link FIFOs and no PAUSE is needed" + (", the SRAM at 70% efficiency." if throttle else "."),
+                    subcarriers=FULL_RATE_SUBCARRIERS)
+    full_rate_channels(case, throttle)
     sustained(case, gen.START_NS, RUN_NS)
-    line_gap = (gen.MAX_PAYLOAD + 2 + 78) * 8 + 96
+
+    # Extra frames fill the gaps between the sustained packets, so each link is busy for the whole
+    # burst. A burst sent after them instead would wait for the end of the sustained traffic, 1 ms
+    # behind its own sequence numbers. The extra frames go on pseudowires of their own, because a
+    # whole frame put between the two packets of a split frame orphans its head.
+    case.pseudowire(1, 0, {0: 0})
+    case.pseudowire(10, 1, {0: 0})
     burst_start = gen.START_NS + RUN_NS // 2
+    burst_end = burst_start + BURST_NS
     for link in range(4):
-        pw = 0 if link < 2 else 9
-        frames = [case.frame(1456) for _ in range(BURST_NS // line_gap)]
-        for k, segments in enumerate(case.pack(frames)):
-            case.send(burst_start + k * line_gap, link, pw, 0, segments, seq="auto").nominal = \
-                burst_start + k * line_gap + link
+        pw = 1 if link < 2 else 10
+        time = burst_start
+        for busy_start, busy_end in sorted(case.busy[link]) + [(burst_end, burst_end)]:
+            free_until = min(busy_start, burst_end)
+            while True:
+                length = min(gen.MAX_PAYLOAD - 2, (free_until - time - 96) // 8 - 80)
+                if length < 64:
+                    break
+                segments = case.pack([case.frame(length)])[0]
+                case.send(time, link, pw, 0, segments, seq="auto")
+                time += case.line_ns(segments) + 96
+            time = max(time, busy_end)
+            if time >= burst_end:
+                break
     return case.finish(directory)
 
 
@@ -147,6 +184,8 @@ def main(argv):
         return 0
     for make in (smoke_short, full_rate, full_rate_burst):
         print(make(directory))
+    for make in (full_rate, full_rate_burst):
+        print(make(directory, THROTTLE_70))
     return 0
 
 
