@@ -1307,7 +1307,8 @@ a core reset and a board reset.
    * - ``sram_*_ce_n``, ``we_n``, ``adv_ld_n``, ``oe_n``, ``bw_n``
      - high
    * - ``sram_*_dq``
-     - released from the next ``sram_clk_capture`` edge
+     - released by the third ``sram_clk_capture`` edge of the reset, after any write data already
+       in the pipeline
    * - ``sram_*_addr``
      - not defined
    * - ``asic*_lane``, ``asic*_clk``
@@ -1351,8 +1352,9 @@ defined once that clock runs again.
    * - ``gtx_clk``
      - TX_CTL and TXD go low within one ``gtx_clk`` cycle, cutting any PAUSE frame short on the
        wire. TXC keeps running
-     - A link still above high water sends a new PAUSE from the first cycle, with the MAC and
-       quanta taken at release
+     - A link still above high water sends a new PAUSE within seven ``gtx_clk`` cycles of the
+       release, once its own reset register and the request's synchronizer have passed it, with the
+       MAC and quanta taken at release
    * - ``rgmii_rxc[i]``
      - The link's parser drops the frame in flight (RX_CUT), the link FIFO is emptied through its
        handshake and the write DMA closes a started frame as aborted (DMA_ABORTED). The in-band

@@ -142,7 +142,12 @@ started is dropped on the RX side (``RX_CUT``) and closed as aborted by the writ
 
 Counter events cross into the core as a toggle with a code that stays steady until the next event. The
 parser spaces them at least eight cycles apart, so a run of frames shorter than eight bytes merges its
-events and is undercounted.
+events and is undercounted. The toggle and its code are left out of the RX domain's reset, because a
+toggle cleared by a reset of that domain alone would reach the core as one more event.
+
+A frame on the line while its RX domain is held is lost and counted once at most (``RX_CUT``,
+``RX_LINK_DOWN`` or ``RX_ERROR``), and a frame whose first byte is sampled on the release edge or later
+is received.
 
 PAUSE transmitter
 -----------------

@@ -167,7 +167,8 @@ host can reset the core domain itself. An RX domain is also held in reset while 
 its RXC stopped, and leaves it on its own clock after RXC has been stable for 100 us.
 
 Configuration lives in the core domain. It survives every reset except a board reset and a core reset, so no
-link or timing event needs the host. A core reset also resets the SPI port, so the host must wait for
+link or timing event needs the host. A core reset keeps the maps, SESSION_ID and FLOW_PROFILE, which sit in
+RAM, and returns every other register to its reset value. A core reset also resets the SPI port, so the host must wait for
 RESET_STATUS bit 0 to clear, about 1 us, and then reconfigure. The reorder engine clears its RAMs for about
 110 us after a core reset, and the SPI port must not write its table until then.
 

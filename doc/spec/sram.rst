@@ -323,7 +323,9 @@ The DQ pins of a bank spread along most of one edge of the device (about 117
 columns on the top edge, 80 rows on the right). Every data bit has its own chain
 of registers from the issue register to its pin, so the placer can spread them.
 The release flag fans out through four group registers, one per eight DQ bits,
-and then one register per pin. This assumes that DQ bits are assigned to pins in
+and then one register per pin. The reset stops at the first release register
+for the same reason, so a reset releases the pins two cycles later, after any
+write data already on its way. This assumes that DQ bits are assigned to pins in
 order along the edge. Every register in ``sram_bank`` is kept by synthesis,
 because the two banks and the per-pin copies hold identical values that must not
 be merged.

@@ -195,10 +195,18 @@ module ingress_link
   );
 
   // PAUSE transmitter
+  // Each link releases its transmitter from a kept register of its own, so the gtx reset leaves the
+  // reset controller on one short route a link instead of reaching every transmitter register.
+  logic tx_reset_n;
+
+  (* keep *) always_ff @(posedge gtx_clk or negedge gtx_reset_n)
+    if (!gtx_reset_n) tx_reset_n <= 1'b0;
+    else              tx_reset_n <= 1'b1;
+
   rgmii_tx transmitter (
     .gtx_clk       (gtx_clk),
     .gtx_clk90     (gtx_clk90),
-    .gtx_reset_n   (gtx_reset_n),
+    .gtx_reset_n   (tx_reset_n),
     .pause_request (pause_request),
     .config_toggle (config_toggle),
     .config_mac    (mac),

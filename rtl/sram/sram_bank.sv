@@ -96,16 +96,17 @@ module sram_bank (
     // release flag fan-out
     // The flag goes through one register per group of eight pins and then one
     // per pin, because the DQ pins spread along most of one edge of the device
-    // and a single register cannot reach them all in a cycle.
+    // and a single register cannot reach them all in a cycle. For the same
+    // reason the reset stops at near_release: a reset releases the pins two
+    // cycles later, after any write data already on its way, as in normal
+    // operation. The copies start released after configuration.
     for (genvar g = 0; g < 4; g++) begin : dq_group
-        logic release_1;
+        /* verilator lint_off PROCASSINIT */
+        logic release_1 = 1'b1;
+        /* verilator lint_on PROCASSINIT */
 
-        (* keep *) always_ff @(posedge clk) begin
-            if (rst)
-                release_1 <= 1'b1;
-            else
-                release_1 <= near_release;
-        end
+        (* keep *) always_ff @(posedge clk)
+            release_1 <= near_release;
     end
 
     // DQ output, enable and capture registers
@@ -116,14 +117,12 @@ module sram_bank (
     logic [31:0] capture_io;
 
     for (genvar i = 0; i < 32; i++) begin : dq_pin
-        logic release_2;
+        /* verilator lint_off PROCASSINIT */
+        logic release_2 = 1'b1;
+        /* verilator lint_on PROCASSINIT */
 
-        (* keep *) always_ff @(posedge clk) begin
-            if (rst)
-                release_2 <= 1'b1;
-            else
-                release_2 <= dq_group[i / 8].release_1;
-        end
+        (* keep *) always_ff @(posedge clk)
+            release_2 <= dq_group[i / 8].release_1;
 
         (* syn_useioff *) logic out_io;
         (* syn_useioff *) logic release_io;
