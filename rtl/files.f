@@ -27,6 +27,7 @@ rtl/sram/sram_port.sv
 rtl/sram/sram_bank.sv
 rtl/reorder/reorder_engine.sv
 rtl/egress/egress_fifo.sv
+rtl/egress/egress_skid.sv
 rtl/egress/read_dma.sv
 rtl/egress/profile_buffer.sv
 rtl/egress/egress.sv

@@ -75,7 +75,10 @@ a long stall is not made young by the 16-bit wrap.
 The choice runs through a seven-stage pipeline, so a pick is taken only once the packer and the
 walk have both been idle for eight cycles. The count starts again at every symbol tick, because
 the active set may change there, and every decision of the pick is then taken from registers
-that already show the new set.
+that already show the new set. The queue state (``q_bytes``, ``q_time``) and the wait of every
+head are registered before the first stage, so they are a cycle older than the active set. That
+is safe because a profile's bytes only fall through the builder's own command, whose read-in ends
+well before the next pick.
 
 A profile with less than a full codeword sends a shortened codeword of exactly the bytes it has
 queued. It has L = D + 2 information bytes for D data bytes and 8L + 1,968 coded bits. A
@@ -111,16 +114,16 @@ Step                                                        Time
 =========================================================  =========
 Consumption seen, at most two return messages of 1.28 us    2.57 us
 and one cycle to register the count
-Pick waits for the read-in of the codeword in progress      3.16 us
-(224 words, settling and emit pipeline, 237 cycles)
+Pick waits for the read-in of the codeword in progress      3.17 us
+(224 words, settling and emit pipeline, 238 cycles)
 Transfer of a full codeword (1,792 framed bytes, 2.0 Gb/s)  7.17 us
 Framer FIFO crossing, gearing, ASIC input (estimate)         0.62 us
-Total, default fill time                                    13.53 us
+Total, default fill time                                    13.55 us
 =========================================================  =========
 
-The register holds this time in core cycles (1,015). The builder turns it into subcarriers as
+The register holds this time in core cycles (1,016). The builder turns it into subcarriers as
 fill time x N_sc / symbol period, by shift and subtract, whenever the registers change. With
-3,800 subcarriers and 1,570 cycles a symbol this gives 2,456 subcarriers.
+3,800 subcarriers and 1,570 cycles a symbol this gives 2,459 subcarriers.
 
 A codeword that is already on the link ahead of the fill does not lengthen this loop, because on
 any map the link can carry, a codeword lasts at least as long in the ASIC as its transfer takes.
@@ -132,14 +135,14 @@ others. When the held span is below the threshold, the fourth is stuffed to full
 information bytes, the bytes after the data set to 0xFF). Whenever six codewords are outstanding,
 at least three are then full length and at least two of those are among the five newest. On the
 densest map the link allows (46,700 bits a symbol at 20.94 us, see below) a full codeword lasts
-16,200 / 46,700 x 20.94 = 7.26 us, so the held span is at least 14.5 us, above the 13.53 us
+16,200 / 46,700 x 20.94 = 7.26 us, so the held span is at least 14.5 us, above the 13.55 us
 threshold. The ASIC cannot run dry while the builder waits for credit.
 
 For example, take the case of three full codewords held and three profiles timing out with one
 70-byte frame each, on the densest map. The three shortened codewords (2,544 coded bits, 1.14 us
 each) are sent, which makes six outstanding with a held span of two full codewords and three
 short ones, 17.9 us. After the first full codeword is used the held span is 10.6 us, so a fill is
-sent at once and arrives within 13.53 us, while the ASIC still has 17.9 us of codewords to use.
+sent at once and arrives within 13.55 us, while the ASIC still has 17.9 us of codewords to use.
 
 The credit base is taken only from a flush answer. After timing regain (and after a reset of the
 link domain, which the framer reports as a loss of timing) the builder sends ``FW_FLUSH``, waits
@@ -175,6 +178,10 @@ the previous codeword and the next 7 are a whole frame, has info_len 14, header 
 data words: lanes 0 to 7 hold 0x80, 0x05 and data bytes 0 to 5, and the second word holds data
 bytes 6 to 11 and two lanes of 0xFF.
 
+The queue data beats pass a two-entry register stage before the packer, so ``qd_ready`` is a
+register and no logic of the builder lies between ``qd_valid`` and a register. The stage adds one
+cycle to the read-in. ``cmd_valid`` and ``chan_down`` are registers as well.
+
 The packer needs the whole codeword before it knows the header, so it reads a codeword into one
 of two 256-word slots (two EBRs) and sends it while the next one fills. Fill and stuffing bytes
 are inserted on the way out.
@@ -198,7 +205,9 @@ descriptor can reach the framer ahead of the codeword that crosses the end of it
 
 The walk is a seven-stage pipeline (map read, two registers that merge the sixteen maps' read
 words, mask and pair sums, prefix sums, compare, end). The end of a codeword is acted on in the
-stage after the compare. The words behind it in the pipeline are then dropped and the next
+stage after the compare. Loads are never negative, so the nine compares form a thermometer code
+that is set from the end lane up, and the end stage decodes the lane from it directly (the
+simulation checks the code). The words behind it in the pipeline are then dropped and the next
 codeword's walk starts from its own first word, which costs about 17 cycles a codeword including
 the scheduler's settling time of eight cycles. Per symbol the walk therefore needs ceil(N_sc / 9)
 words plus this restart for each codeword that starts in the symbol and up to eight cycles for
@@ -309,7 +318,7 @@ Offset  Name            Bits  Reset    Use
 0x03    WATERMARK       9     128      pages, at most 256
 0x04    SUBCARRIERS     13    3,800    N_sc, held to 1..4,096, taken at each walk symbol
 0x05    SYMBOL_PERIOD   16    1,570    core cycles, used for the fill threshold only
-0x06    FILL_TIME       16    1,015    core cycles (13.53 us)
+0x06    FILL_TIME       16    1,016    core cycles (13.55 us)
 0x07    FILL_PROFILE    4     0
 0x08    RESTART_LEAD    4     2        symbols, at least 1
 0x09    STATUS          32    (ro)     [2:0] state, [11:8] outstanding, [14:12] shortened

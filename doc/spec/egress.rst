@@ -41,6 +41,14 @@ The head of a queue moves on in one of three ways:
 A head that cannot reserve waits, and only its own channel waits. The channel takes its next
 reservation only when the previous packet's reads have all been issued.
 
+The reservation takes a cycle of its own. A head found ready and not due for discard moves the channel
+into a reserving state, and ``res_take`` is then ``res_ok`` gated by that state, so the take depends on
+the profile buffer through one gate only. ``res_prof`` is a register that follows the queue head a
+cycle late, and the profile buffer holds ``res_ok`` low in the cycle it changes. A head that ages while
+it waits in the reserving state is still taken if ``res_ok`` comes in the same cycle, and otherwise it
+goes back to be discarded. ``chan_down[c]`` is registered before the read DMA uses it, so a discard for
+a channel that went down starts a cycle late.
+
 Age-out
 ~~~~~~~
 
@@ -114,16 +122,26 @@ Reads
 
 A job is the header beat followed by up to five runs: the prefix chunks, then the payload. Each run
 covers the 64-bit words from its first to its last byte, and addresses wrap inside the link's 1 MB ring
-(``addr[18:17]`` is the link). The issuer alternates between the two channels' jobs, one request a
-cycle. A channel may issue only while it has credit, which counts the free places in its own 32-beat
-output FIFO less the beats already requested. Read data return in request order, and ``rd_tag[0]``
-names the channel, so each channel keeps its own list of runs and takes only the words tagged with its
-number. A stalled profile buffer therefore holds back only its own channel's requests, and read data
-are never refused for the other channel's sake.
+(``addr[18:17]`` is the link). Each channel issues its header beats and sets up its runs on its own,
+since they only touch its own FIFOs, and the word requests of the two channels alternate on the SRAM
+port, one request a cycle. A channel may issue only while it has credit, which counts the free places
+in its own 32-beat output FIFO less the beats already requested. Read data return in request order, and
+``rd_tag[0]`` names the channel, so each channel keeps its own list of runs and takes only the words
+tagged with its number. A stalled profile buffer therefore holds back only its own channel's requests,
+and read data are never refused for the other channel's sake.
 
 Each returned word becomes one beat. The first word of a run has ``pb_lo`` set to the run's byte
 offset in the word, the last has ``pb_cnt`` cut to the run's end, and ``pb_last`` marks the last word of
 the payload. The header beat carries ``pkt_info_t``.
+
+The requests to the SRAM port, the words that come back and the beats to each profile buffer pass a
+two-entry register stage on the read DMA's side. Each stage drives valid from its first register and
+ready from the state of its second, so no valid or ready runs combinationally between the read DMA and
+the SRAM port or a profile buffer. The request stage replaces the request register and adds no delay.
+The other two add a cycle each, so a word reaches its profile buffer two cycles (26.7 ns) later than
+it would without them. The read-data stage never holds a word for long, because every word requested
+has its place in the output FIFO. For the same reason the output FIFO is never found full when a beat
+arrives, which the simulation checks.
 
 Profile buffer
 --------------
@@ -265,12 +283,13 @@ SRAM reset
 
 A reset of the SRAM domain alone drops every read request accepted but not yet delivered, and
 ``sram_flush`` pulses once, after the SRAM port has shown not-ready for two cycles. The read DMA then
-cancels its pending request and marks every run in its run FIFOs as dead. A dead run, and every later
-run of a job that had already set up a data run, returns one empty beat per word with ``pb_abort``
-set instead of data. Each beat was charged a credit when it was issued, so the credits come back
-through the output FIFO as usual, and nothing waits for a word that will not come. A job that had only
-issued its header beat reads its data normally once the SRAM side is back, since the words in the
-SRAM array survive the reset.
+empties its request and read-data stages and marks every run not yet returned as dead, except a run
+whose last word is returned in the cycle of the pulse. A run set up in that cycle for a job that had
+already read is made an abort run at once. A dead run, and every later run of a job that had already
+set up a data run, returns one empty beat per word with ``pb_abort`` set instead of data. Each beat was
+charged a credit when it was issued, so the credits come back through the output FIFO as usual, and
+nothing waits for a word that will not come. A job that had only issued its header beat reads its data
+normally once the SRAM side is back, since the words in the SRAM array survive the reset.
 
 The last beat of an aborted packet carries ``pb_last`` and ``pb_abort``. It marks the packet's
 pseudowire as having a gap and is counted in ``ABORTED``. The profile buffer drops the open frame at

@@ -82,7 +82,6 @@ module builder_packer
   logic        finish;
 
   assign ready     = read_state == READ_IDLE && !slot_full[write_slot] && !clear;
-  assign cmd_valid = read_state == READ_COMMAND;
   assign cmd_prof  = filling.profile;
   assign cmd_bytes = filling.length;
   assign qd_ready  = read_state == READ_DATA || clear;
@@ -106,6 +105,7 @@ module builder_packer
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       read_state <= READ_IDLE;
+      cmd_valid  <= 1'b0;
       write_slot <= 1'b0;
       filling    <= '0;
       beat       <= '0;
@@ -114,6 +114,7 @@ module builder_packer
       end_seen   <= 1'b0;
     end else if (clear) begin
       read_state <= READ_IDLE;
+      cmd_valid  <= 1'b0;
       write_slot <= 1'b0;
     end else begin
       case (read_state)
@@ -130,11 +131,18 @@ module builder_packer
             carry            <= '0;
             start_seen       <= 1'b0;
             end_seen         <= 1'b0;
-            if (job_fill) write_slot <= !write_slot;
-            else          read_state <= READ_COMMAND;
+            if (job_fill) begin
+              write_slot <= !write_slot;
+            end else begin
+              read_state <= READ_COMMAND;
+              cmd_valid  <= 1'b1;
+            end
           end
         READ_COMMAND:
-          if (cmd_ready) read_state <= READ_DATA;
+          if (cmd_ready) begin
+            read_state <= READ_DATA;
+            cmd_valid  <= 1'b0;
+          end
         READ_DATA:
           if (qd_valid) begin
             beat  <= beat + 8'd1;

@@ -148,20 +148,24 @@ module builder_placement
     quad_4567 <= 6'(5'(load[4]) + 5'(load[5])) + 6'(5'(load[6]) + 5'(load[7]));
   end
 
-  // prefix sums
+  // Prefix sums, and the lanes before the word's last one. The sums are a bit wider than nine
+  // loads of 12 need, so that a word of unclamped loads (a map RAM never written) still sums
+  // exactly and the compares below stay a thermometer code.
   tag_t       sum_tag;
-  logic [8:0][6:0] prefix;
+  logic [8:0][7:0] prefix;
+  logic [7:0] below_high;
 
   always_ff @(posedge core_clk) begin
-    prefix[0] <= 7'(load_even[0]);
-    prefix[1] <= 7'(pair_01);
-    prefix[2] <= 7'(pair_01) + 7'(load_even[1]);
-    prefix[3] <= 7'(quad_0123);
-    prefix[4] <= 7'(quad_0123) + 7'(load_even[2]);
-    prefix[5] <= 7'(quad_0123) + 7'(pair_45);
-    prefix[6] <= 7'(quad_0123) + 7'(pair_45) + 7'(load_even[3]);
-    prefix[7] <= 7'(quad_0123) + 7'(quad_4567);
-    prefix[8] <= 7'(quad_0123) + 7'(quad_4567) + 7'(load_even[4]);
+    for (int i = 0; i < 8; i++) below_high[i] <= 4'(i) < mask_tag.high;
+    prefix[0] <= 8'(load_even[0]);
+    prefix[1] <= 8'(pair_01);
+    prefix[2] <= 8'(pair_01) + 8'(load_even[1]);
+    prefix[3] <= 8'(quad_0123);
+    prefix[4] <= 8'(quad_0123) + 8'(load_even[2]);
+    prefix[5] <= 8'(quad_0123) + 8'(pair_45);
+    prefix[6] <= 8'(quad_0123) + 8'(pair_45) + 8'(load_even[3]);
+    prefix[7] <= 8'(quad_0123) + 8'(quad_4567);
+    prefix[8] <= 8'(quad_0123) + 8'(quad_4567) + 8'(load_even[4]);
   end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -202,34 +206,57 @@ module builder_placement
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]  end_hit;
   logic [3:0]  end_lane;
+  logic        end_early;
   logic        symbol_end;
 
   assign compare_valid = sum_tag.valid && !kill;
 
   always_comb
     for (int i = 0; i < 9; i++)
-      hit[i] = compare_valid && remaining[13:7] == 7'd0 && prefix[i] >= remaining[6:0];
+      hit[i] = compare_valid && remaining[13:8] == 6'd0 && prefix[i] >= remaining[7:0];
 
+  // Loads are never negative, so the prefix sums never fall and the hits form a thermometer code
+  // that is set from the end lane up. The last lane alone tells whether the codeword ends, and a hit
+  // before the word's last lane tells that it ends before the symbol does.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      end_tag <= '0;
-      end_hit <= '0;
-      kill    <= 1'b0;
+      end_tag   <= '0;
+      end_hit   <= '0;
+      end_early <= 1'b0;
+      kill      <= 1'b0;
     end else begin
       end_tag       <= sum_tag;
       end_tag.valid <= compare_valid && !clear;
       end_hit       <= hit;
-      kill          <= |hit && !clear;
+      end_early     <= |(hit[7:0] & below_high);
+      kill          <= hit[8] && !clear;
     end
   end
 
+  // end lane of the thermometer code, 8 when nothing hit
   always_comb begin
-    end_lane = 4'd8;
-    for (int i = 8; i >= 0; i--)
-      if (end_hit[i]) end_lane = 4'(i);
+    end_lane[3] = !end_hit[7];
+    end_lane[2] = !end_hit[3] && end_hit[7];
+    end_lane[1] = (!end_hit[1] && end_hit[3]) || (!end_hit[5] && end_hit[7]);
+    end_lane[0] = (!end_hit[0] && end_hit[1]) || (!end_hit[2] && end_hit[3]) ||
+                  (!end_hit[4] && end_hit[5]) || (!end_hit[6] && end_hit[7]);
   end
 
-  assign symbol_end = end_tag.valid && end_tag.last && (!kill || end_lane == end_tag.high);
+`ifndef SYNTHESIS
+  // checked only once a reset has been seen, because the registers start with random values
+  bit reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge core_clk or negedge core_reset_n)
+    if (!core_reset_n) reset_seen <= 1'b1;
+
+  always @(posedge core_clk)
+    if (reset_seen)
+      for (int i = 0; i < 8; i++)
+        if (end_hit[i] && !end_hit[i+1])
+          $error("builder_placement: end hits are not a thermometer code (%b)", end_hit);
+`endif
+
+  assign symbol_end = end_tag.valid && end_tag.last && !end_early;
 
   // The span adds whole words and the lanes after the end are taken off afterwards, which keeps
   // the end lane out of the adder path.

@@ -56,6 +56,20 @@ module builder_scheduler
   localparam int SHORT_LIMIT = 3;
   localparam int SETTLE      = 8;
 
+  // The queue state of the profile buffer and the wait of each head are registered before any
+  // use, so the paths from the profile buffer and the time base end in this first register.
+  logic [PROFILES-1:0][16:0] queued_bytes;
+  logic [PROFILES-1:0][15:0] queued_time;
+  logic [PROFILES-1:0][15:0] waited;
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < PROFILES; p++) begin
+      queued_bytes[p] <= q_bytes[p];
+      queued_time[p]  <= q_time[p];
+      waited[p]       <= now_us - q_time[p];
+    end
+  end
+
   // stage 1: per-profile state
   logic [PROFILES-1:0]       full;
   logic [PROFILES-1:0]       timed_out;
@@ -81,7 +95,7 @@ module builder_scheduler
 
   always_comb
     for (int p = 0; p < PROFILES; p++)
-      holds_full[p] = at_least(q_bytes[p], 17'(CW_DATA_BYTES));
+      holds_full[p] = at_least(queued_bytes[p], 17'(CW_DATA_BYTES));
 
   // Ages are kept sticky once they pass half the 16-bit range, so a head that waits through a
   // long ASIC stall still reads as old after now_us wraps.
@@ -97,9 +111,9 @@ module builder_scheduler
     end else begin
       for (int p = 0; p < PROFILES; p++) begin
         logic        queued;
-        logic [15:0] waited;
-        queued = q_bytes[p] != 17'd0 && active[p] && !clear;
-        waited = now_us - q_time[p];
+        logic [15:0] head_wait;
+        queued    = queued_bytes[p] != 17'd0 && active[p] && !clear;
+        head_wait = waited[p];
         full[p] <= queued && holds_full[p];
         live[p] <= queued;
         if (!queued || picked[p]) begin
@@ -107,9 +121,9 @@ module builder_scheduler
           over_age[p]  <= 1'b0;
           very_old[p]  <= 1'b0;
         end else begin
-          if (waited >= close_timeout) timed_out[p] <= 1'b1;
-          if (waited >= age_limit)     over_age[p]  <= 1'b1;
-          if (waited[15])              very_old[p]  <= 1'b1;
+          if (head_wait >= close_timeout) timed_out[p] <= 1'b1;
+          if (head_wait >= age_limit)     over_age[p]  <= 1'b1;
+          if (head_wait[15])              very_old[p]  <= 1'b1;
         end
       end
       any_full <= 1'b0;
@@ -121,9 +135,9 @@ module builder_scheduler
 
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < PROFILES; p++) begin
-      age[p]     <= very_old[p] ? 16'hFFFF : now_us - q_time[p];
-      bytes[p]   <= holds_full[p] ? 11'(CW_DATA_BYTES) : 11'(q_bytes[p]);
-      arrival[p] <= q_time[p];
+      age[p]     <= very_old[p] ? 16'hFFFF : waited[p];
+      bytes[p]   <= holds_full[p] ? 11'(CW_DATA_BYTES) : 11'(queued_bytes[p]);
+      arrival[p] <= queued_time[p];
     end
   end
 

@@ -104,24 +104,26 @@ module codeword_builder
   logic [7:0]     asic_symbol;
   logic           drained;
 
-  assign clear         = state != CHANNEL_RUN;
-  assign chan_down     = state != CHANNEL_RUN;
+  assign clear         = chan_down;
   assign flush_request = state == CHANNEL_FLUSH;
   assign rebase        = state == CHANNEL_FLUSH_WAIT && flush_done;
   assign restart       = state == CHANNEL_SYNC && symbol_tick && enable != '0;
 
   // The flush request is sent again after four symbols without an answer, because the
-  // request or its answer can be lost on the link.
+  // request or its answer can be lost on the link. chan_down is a register of its own that
+  // follows the state exactly, so the units that take it see no logic of ours.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       state          <= CHANNEL_DOWN;
+      chan_down      <= 1'b1;
       retry_ticks    <= '0;
       asic_symbol    <= '0;
       profile_active <= '0;
     end else begin
       if (symbol_tick) asic_symbol <= symbol;
       if (!timing_locked) begin
-        state <= CHANNEL_DOWN;
+        state     <= CHANNEL_DOWN;
+        chan_down <= 1'b1;
       end else begin
         case (state)
           CHANNEL_DOWN:
@@ -143,6 +145,7 @@ module codeword_builder
           CHANNEL_SYNC:
             if (symbol_tick && enable != '0) begin
               state          <= CHANNEL_RUN;
+              chan_down      <= 1'b0;
               profile_active <= enable;
             end
 
@@ -151,10 +154,15 @@ module codeword_builder
           CHANNEL_RUN:
             if (symbol_tick) begin
               profile_active <= enable;
-              if (enable == '0 && profile_active == '0 && drained) state <= CHANNEL_FLUSH;
+              if (enable == '0 && profile_active == '0 && drained) begin
+                state     <= CHANNEL_FLUSH;
+                chan_down <= 1'b1;
+              end
             end
-          default:
-            state <= CHANNEL_DOWN;
+          default: begin
+            state     <= CHANNEL_DOWN;
+            chan_down <= 1'b1;
+          end
         endcase
       end
     end
@@ -195,16 +203,22 @@ module codeword_builder
   assign accept  = packer_ready && !walk_busy && !walk_done;
   assign drained = accept && outstanding == 4'd0;
 
-  always_comb begin
-    locked = enable | profile_active;
-    if (walk_busy) locked[walk_profile] = 1'b1;
+  // The lock is registered. A walk only starts on a profile that is already active, and a map
+  // write checks the lock many cycles into its access, so the cycle of delay opens no window.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      locked <= '0;
+    end else begin
+      locked <= enable | profile_active;
+      if (walk_busy) locked[walk_profile] <= 1'b1;
+    end
   end
 
   builder_scheduler scheduler (
     .core_clk          (core_clk),
     .core_reset_n      (core_reset_n),
     .clear             (clear),
-    .run               (state == CHANNEL_RUN),
+    .run               (!chan_down),
     .now_us            (now_us),
     .q_bytes           (q_bytes),
     .q_time            (q_time),
@@ -239,6 +253,50 @@ module codeword_builder
     .threshold         (threshold)
   );
 
+  // Queue data stage. The beats from the profile buffer pass two registers before the packer, so
+  // qd_ready is a register and the packer sees only registered beats. The stage is emptied while
+  // the packer is cleared, which keeps qd_ready high then.
+  typedef struct packed {
+    logic [63:0] data;
+    logic [3:0]  count;
+    logic [7:0]  starts;
+    logic [7:0]  ends;
+    logic        last;
+    logic [15:0] arrival;
+  } beat_t;
+
+  beat_t beat_in;
+  beat_t beat;
+  beat_t beat_skid;
+  logic  beat_valid;
+  logic  beat_skid_valid;
+  logic  beat_ready;
+  logic  beat_advance;
+
+  assign beat_in      = '{qd_data, qd_cnt, qd_fs, qd_fe, qd_last, qd_arrival};
+  assign qd_ready     = !beat_skid_valid;
+  assign beat_advance = beat_ready || !beat_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (beat_advance) beat <= beat_skid_valid ? beat_skid : beat_in;
+    if (!beat_skid_valid && !beat_advance) beat_skid <= beat_in;
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      beat_valid      <= 1'b0;
+      beat_skid_valid <= 1'b0;
+    end else if (state == CHANNEL_DOWN) begin
+      beat_valid      <= 1'b0;
+      beat_skid_valid <= 1'b0;
+    end else if (beat_advance) begin
+      beat_valid      <= beat_skid_valid || qd_valid;
+      beat_skid_valid <= 1'b0;
+    end else if (qd_valid && !beat_skid_valid) begin
+      beat_skid_valid <= 1'b1;
+    end
+  end
+
   builder_packer packer (
     .core_clk      (core_clk),
     .core_reset_n  (core_reset_n),
@@ -255,14 +313,14 @@ module codeword_builder
     .cmd_ready     (cmd_ready),
     .cmd_prof      (cmd_prof),
     .cmd_bytes     (cmd_bytes),
-    .qd_valid      (qd_valid),
-    .qd_ready      (qd_ready),
-    .qd_data       (qd_data),
-    .qd_cnt        (qd_cnt),
-    .qd_fs         (qd_fs),
-    .qd_fe         (qd_fe),
-    .qd_last       (qd_last),
-    .qd_arrival    (qd_arrival),
+    .qd_valid      (beat_valid),
+    .qd_ready      (beat_ready),
+    .qd_data       (beat.data),
+    .qd_cnt        (beat.count),
+    .qd_fs         (beat.starts),
+    .qd_fe         (beat.ends),
+    .qd_last       (beat.last),
+    .qd_arrival    (beat.arrival),
     .desc_valid    (desc_valid),
     .desc_ready    (desc_ready),
     .desc          (desc),
@@ -335,10 +393,14 @@ module codeword_builder
   end
 
   // register access
+  // A read is decoded in one cycle and answered in the next, so the bus address from the core's
+  // register stage only reaches the window decode before a register.
   logic        reg_hit;
   logic [9:0]  offset;
   logic [31:0] reg_rdata;
   logic        reg_ack;
+  logic        read_pending;
+  logic [9:0]  read_offset;
 
   assign reg_hit = bus_addr[15:10] == REG_BASE[15:10];
   assign offset  = bus_addr[9:0];
@@ -351,14 +413,18 @@ module codeword_builder
       watermark     <= 9'd128;
       subcarriers   <= 13'd3800;
       symbol_period <= 16'd1570;
-      fill_time     <= 16'd1015;
+      fill_time     <= 16'd1016;
       fill_profile  <= '0;
       restart_lead  <= 4'd2;
       reg_ack       <= 1'b0;
       reg_rdata     <= '0;
+      read_pending  <= 1'b0;
+      read_offset   <= '0;
     end else begin
-      reg_ack   <= (bus_wr || bus_rd) && reg_hit;
-      reg_rdata <= '0;
+      reg_ack      <= (bus_wr && reg_hit) || read_pending;
+      read_pending <= bus_rd && reg_hit;
+      read_offset  <= offset;
+      reg_rdata    <= '0;
       if (bus_wr && reg_hit) begin
         case (offset)
           REG_ENABLE:        enable        <= bus_wdata[15:0];
@@ -374,8 +440,8 @@ module codeword_builder
           default: ;
         endcase
       end
-      if (bus_rd && reg_hit) begin
-        case (offset)
+      if (read_pending) begin
+        case (read_offset)
           REG_ENABLE:        reg_rdata <= 32'(enable);
           REG_CLOSE_TIMEOUT: reg_rdata <= 32'(close_timeout);
           REG_AGE_LIMIT:     reg_rdata <= 32'(age_limit);
@@ -389,8 +455,8 @@ module codeword_builder
           REG_THRESHOLD:     reg_rdata <= 32'(threshold);
           REG_HELD:          reg_rdata <= 32'(held);
           default:
-            if (offset >= REG_COUNTERS && offset < REG_COUNTERS + 10'(COUNTERS))
-              reg_rdata <= counter[offset[2:0]];
+            if (read_offset >= REG_COUNTERS && read_offset < REG_COUNTERS + 10'(COUNTERS))
+              reg_rdata <= counter[read_offset[2:0]];
         endcase
       end
     end

@@ -1,11 +1,13 @@
 // Read DMA of both channels.
-// Released packets wait in a two-deep queue per channel. The head of a queue reserves pool pages in its
+// Released packets wait in a short queue per channel. The head of a queue reserves pool pages in its
 // channel's profile buffer, then a single record engine joins it with its fragment record (held leading
 // fragments in SRAM, keyed by pseudowire and flow) and turns it into a job of up to five reads. The
 // issuer interleaves the two channels' jobs on the SRAM read port under a credit per channel, so read
 // data never waits on a stalled channel, and the return side splits the in-order data back into beats.
 // When the SRAM side drops the reads in flight, the runs they belong to are finished with empty abort
 // beats instead of data, so the profile buffer ends the packet and nothing waits for the lost words.
+// Every stream to or from another unit passes a register stage on this side, so no valid or ready
+// goes through this unit combinationally.
 // Fields of the shared word formats, register data bits and FIFO status outputs that this unit does
 // not need are left unused on purpose.
 /* verilator lint_off UNUSEDSIGNAL */
@@ -91,6 +93,8 @@ module read_dma
     logic [3:0]  first_cnt;   // bytes in the first word
     logic [3:0]  last_cnt;    // bytes in the last word, when there are two or more
     logic [8:0]  words;
+    logic        one_word;
+    logic        two_words;
     logic        last;
   } run_t;
 
@@ -98,6 +102,8 @@ module read_dma
     logic [18:0] addr;        // first word
     logic [2:0]  lo;
     logic [8:0]  words;
+    logic        one_word;
+    logic        two_words;
     logic [3:0]  first_cnt;
     logic [3:0]  last_cnt;
   } jrun_t;
@@ -105,11 +111,27 @@ module read_dma
   localparam int JRUN_BITS = $bits(jrun_t);
   localparam int LIST_BITS = (CHUNKS + 1) * JRUN_BITS;
 
-  typedef enum logic [1:0] {C_IDLE, C_COMMIT, C_WAIT} cstate_e;
+  typedef enum logic [1:0] {C_IDLE, C_RESERVE, C_COMMIT, C_WAIT} cstate_e;
   typedef enum logic [2:0] {E_INIT, E_IDLE, E_READ, E_DECIDE, E_WRITE} estate_e;
 
   function automatic logic [18:0] ring_add(logic [18:0] word, logic [10:0] words);
     return {word[18:17], word[16:0] + {6'd0, words}};
+  endfunction
+
+  // Each run's word count and edge byte counts are worked out when the record is decided, so the
+  // issuer only takes the head of a per-channel list.
+  function automatic jrun_t make_run(chunk_t c);
+    jrun_t      r;
+    logic [3:0] tail;
+    r.addr  = c.addr[21:3];
+    r.lo    = c.addr[2:0];
+    r.words = 9'((12'(c.addr[2:0]) + {1'b0, c.len} + 12'd7) >> 3);
+    tail    = 4'(12'(c.addr[2:0]) + {1'b0, c.len}) & 4'd7;
+    r.one_word  = r.words == 9'd1;
+    r.two_words = r.words == 9'd2;
+    r.first_cnt = r.one_word ? 4'(c.len) : 4'd8 - {1'b0, c.addr[2:0]};
+    r.last_cnt  = (tail == 4'd0) ? 4'd8 : tail;
+    return r;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -123,11 +145,13 @@ module read_dma
   logic       q_en   [2][QUEUE];
   logic [QUEUE-1:0] q_pv   [2];
   logic [QUEUE-1:0] q_aged [2];
+  logic [15:0]      q_age  [2][QUEUE];
   logic [1:0][1:0]  q_head, q_tail;
   logic [1:0][2:0]  q_count;
   logic [1:0]       q_push;
-  logic             lk_valid, lk_ch;
-  logic [1:0]       lk_slot;
+  logic             lk_valid, lk_ch, seen_valid, seen_ch;
+  logic [1:0]       lk_slot, seen_slot;
+  logic [1:0]       down;
   logic [1:0] q_pop;
   release_t   head [2];
   logic [1:0][8:0] head_key;
@@ -136,16 +160,26 @@ module read_dma
   // channel sequencers
   cstate_e    cstate [2];
   logic [1:0] commit_req, commit_grant, commit_done;
+  logic [1:0][3:0] head_prof;
+  // The head's profile and pseudowire (one-hot) follow the head a cycle late. A head is granted a
+  // cycle after it arrives at the soonest, so both describe it by then.
+  logic [1:0][PSEUDOWIRES-1:0] head_pw_hot;
 
   // fragment records
+  // The read that an operation uses is taken at the end of E_IDLE and the write lands at the end of
+  // E_WRITE, so they never meet and no collision logic is built around the block RAM.
+  (* no_rw_check *)
   frag_rec_t  rec_mem [RECORDS];
   frag_rec_t  rec_q, rec_q2, rec_wdata;
+  logic [15:0] rec_age;
   logic [8:0] rec_raddr, rec_waddr;
   logic       rec_we;
   logic [7:0]             valid_mem [PSEUDOWIRES];   // one bit per flow
   logic [7:0]             e_vword, valid_wdata;
   logic [5:0]             init_pw;
   logic [PSEUDOWIRES-1:0] pw_mark;
+  logic [3:0]             mark_set;
+  logic [3:0][5:0]        mark_pw;
 
   // record engine
   estate_e    estate;
@@ -155,14 +189,13 @@ module read_dma
   logic       e_en;
   logic [8:0] e_idx, scan_idx;
   logic       e_have, e_gap, e_lone, e_valid;
+  logic [PSEUDOWIRES-1:0] e_pw_hot;   // the operation's pseudowire, one-hot
   logic [7:0] e_flows;
   chunk_t     e_tail;
   logic       d_valid_set, d_valid_clear, d_gap_clear, d_job;
   pkt_info_t  d_info;
-  frag_rec_t  d_prefix;
-  logic       d_use_prefix;
-  logic [18:0] d_pay_addr;
-  logic [10:0] d_pay_len;
+  logic [LIST_BITS-1:0] d_list;     // prefix chunks, then the payload
+  logic [2:0]  d_left;
   logic ev_released, ev_aged_record, ev_overflow, ev_first, ev_disabled, ev_orphan, ev_gap;
   logic [3:0] ev_gap_records;
 
@@ -177,23 +210,31 @@ module read_dma
   logic [1:0]   j_fake;             // the job lost reads to an SRAM reset and ends with abort beats
   logic [18:0]  j_word   [2];
   logic [8:0]   j_words  [2];
-  jrun_t        cur_run;
+  jrun_t [1:0]  cur_run;
+  logic [18:0]  run_addr [2];
+  logic [8:0]   run_words [2];
 
   // issuer
   logic [1:0][5:0] credit;
-  logic [1:0] cand, credit_ok, hdr_room;
-  logic       pick, pick_ok, last_pick;
-  logic       issue_hdr, issue_setup, issue_word;
-  logic       rd_load;
+  logic [1:0] credit_ok, hdr_room;
+  logic [1:0] can_hdr, can_setup, can_word;
+  logic [1:0] go_hdr, go_setup, go_word;
+  logic       pick, last_pick;
+  logic       issue_word;
+  logic       request_room;
+  logic [1:0] rdata_take;
+  logic       rdata_held;
+  logic [63:0] rdata_word;
+  logic [3:0]  rdata_word_tag;
   logic [1:0] run_push, run_pop, run_empty, run_full, ret_take;
-  run_t       run_din;
+  run_t [1:0] run_din;
   logic [5:0] run_count [2];
   logic [1:0] hdr_push, hdr_pop, hdr_empty, hdr_full;
   pkt_info_t  hdr_dout [2];
   logic [2:0] hdr_count [2];
 
   // return side
-  logic [1:0]  out_push, out_pop, out_empty, out_full;
+  logic [1:0]  out_push, out_pop, out_empty, out_full, beat_room;
   logic [73:0] out_dout [2];
   logic [1:0][5:0] dead;            // runs at the head of the run FIFO whose reads were dropped
   logic [1:0]      dead_any;
@@ -224,16 +265,16 @@ module read_dma
     assign head[c]      = q_rel[c][q_head[c]];
   end
 
-  // A slot's age is judged one cycle behind its contents. The slot is not used before its profile
-  // arrives, which takes the same cycle.
+  // A slot's age is taken in one cycle and compared in the next, so its flag follows the contents by
+  // two cycles. The slot is marked present one cycle after its profile arrives, which is when the flag
+  // first describes it.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
       for (int k = 0; k < QUEUE; k++) begin
-        release_t    r;
-        logic [15:0] age;
-        r   = q_rel[c][k];
-        age = now_us - r.desc.arrival;
-        q_aged[c][k] <= age > ageout;
+        release_t r;
+        r = q_rel[c][k];
+        q_age[c][k]  <= now_us - r.desc.arrival;
+        q_aged[c][k] <= q_age[c][k] > ageout;
       end
     end
   end
@@ -256,11 +297,25 @@ module read_dma
       lk_valid <= 1'b0;
       lk_ch    <= 1'b0;
       lk_slot  <= '0;
+      seen_valid <= 1'b0;
+      seen_ch    <= 1'b0;
+      seen_slot  <= '0;
+      down       <= '0;
+      head_prof  <= '0;
+      head_pw_hot <= '0;
     end else begin
-      lk_valid <= q_push[rel_ch];
-      lk_ch    <= rel_ch;
-      lk_slot  <= q_tail[rel_ch];
-      if (lk_valid) q_pv[lk_ch][lk_slot] <= 1'b1;
+      lk_valid   <= q_push[rel_ch];
+      lk_ch      <= rel_ch;
+      lk_slot    <= q_tail[rel_ch];
+      seen_valid <= lk_valid;
+      seen_ch    <= lk_ch;
+      seen_slot  <= lk_slot;
+      if (seen_valid) q_pv[seen_ch][seen_slot] <= 1'b1;
+      // the builder's channel state is taken a cycle late, which only moves a discard by a cycle
+      down <= chan_down;
+      for (int c = 0; c < 2; c++) head_prof[c] <= q_prof[c][q_head[c]];
+      head_pw_hot[0] <= PSEUDOWIRES'(1) << head_key[0][8:3];
+      head_pw_hot[1] <= PSEUDOWIRES'(1) << head_key[1][8:3];
       for (int c = 0; c < 2; c++) begin
         if (q_push[c]) q_tail[c] <= q_tail[c] + 2'd1;
         if (q_pop[c]) begin
@@ -290,15 +345,16 @@ module read_dma
     assign head_lone[c]  = h.desc.last_open && h.desc.last_off == 11'd2;
     // a disabled flow or a packet that only holds a fragment sends nothing to the pool
     assign head_res[c]   = q_en[c][q_head[c]] && !head_lone[c];
-    assign res_prof[c]   = q_prof[c][q_head[c]];
-    assign res_take[c]   = cstate[c] == C_IDLE && head_ready[c] && !q_drop[c] && head_res[c] &&
-                           !j_busy[c] && res_ok[c];
+    // The head's profile and the reserving state are registers, so the take is one gate on res_ok.
+    // A head that ages while it waits here is still taken if res_ok comes in the same cycle.
+    assign res_prof[c]   = head_prof[c];
+    assign res_take[c]   = cstate[c] == C_RESERVE && res_ok[c];
     assign commit_req[c] = cstate[c] == C_COMMIT;
     // an aged head, or any head while its channel is down, is discarded
-    assign q_drop[c]     = head_aged[c] || chan_down[c];
+    assign q_drop[c]     = head_aged[c] || down[c];
     assign q_pop[c]      = (cstate[c] == C_IDLE && head_ready[c] && q_drop[c]) ||
                            (commit_req[c] && commit_grant[c]);
-    assign ev_down[c]    = cstate[c] == C_IDLE && head_ready[c] && chan_down[c];
+    assign ev_down[c]    = cstate[c] == C_IDLE && head_ready[c] && down[c];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -309,8 +365,13 @@ module read_dma
       for (int c = 0; c < 2; c++) begin
         case (cstate[c])
           C_IDLE:
-            if (head_ready[c] && !q_drop[c] && !j_busy[c] && (res_take[c] || !head_res[c]))
-              cstate[c] <= C_COMMIT;
+            if (head_ready[c] && !q_drop[c] && !j_busy[c]) begin
+              if (head_res[c]) cstate[c] <= C_RESERVE;
+              else             cstate[c] <= C_COMMIT;
+            end
+          C_RESERVE:
+            if (res_take[c])    cstate[c] <= C_COMMIT;
+            else if (q_drop[c]) cstate[c] <= C_IDLE;
           C_COMMIT: if (commit_grant[c]) cstate[c] <= C_WAIT;
           C_WAIT:   if (commit_done[c]) cstate[c] <= C_IDLE;
           default:  cstate[c] <= C_IDLE;
@@ -322,10 +383,12 @@ module read_dma
   // ---------------------------------------------------------------------------------------------
   // Record engine: one commit or one age-out scan step at a time
   // ---------------------------------------------------------------------------------------------
+  // the age of a scanned record is taken beside the second read register and compared a cycle later
   always_ff @(posedge clk) begin
     if (rec_we) rec_mem[rec_waddr] <= rec_wdata;
-    rec_q  <= rec_mem[rec_raddr];
-    rec_q2 <= rec_q;
+    rec_q     <= rec_mem[rec_raddr];
+    rec_q2    <= rec_q;
+    rec_age   <= now_us - rec_q.arrival;
   end
 
   always_comb begin
@@ -337,6 +400,26 @@ module read_dma
     rec_raddr = commit_grant[0] ? head_key[0] :
                 commit_grant[1] ? head_key[1] : scan_idx;
   end
+
+`ifndef SYNTHESIS
+  // the checks below start once a reset has been seen, because the registers start with random values
+  bit reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk or posedge rst)
+    if (rst) reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (reset_seen) begin
+      if (rec_we && estate == E_IDLE)
+        $error("read_dma: record written in the cycle its read is taken");
+      for (int c = 0; c < 2; c++) begin
+        if ((j_hdr[c] || j_active[c]) && !j_busy[c] || j_hdr[c] && j_active[c])
+          $error("read_dma: job state of channel %0d out of order", c);
+        if (run_push[c] && run_full[c])
+          $error("read_dma: run FIFO of channel %0d pushed while full", c);
+      end
+    end
+`endif
 
   assign commit_done[0] = estate == E_WRITE && !e_scan && !e_ch;
   assign commit_done[1] = estate == E_WRITE && !e_scan &&  e_ch;
@@ -353,6 +436,7 @@ module read_dma
       e_prof   <= '0;
       e_en     <= 1'b0;
       e_idx    <= '0;
+      e_pw_hot <= '0;
       scan_idx <= '0;
       e_gap    <= 1'b0;
       e_valid  <= 1'b0;
@@ -368,7 +452,8 @@ module read_dma
           if (init_pw == 6'(PSEUDOWIRES - 1)) estate <= E_IDLE;
         end
         E_IDLE: begin
-          e_idx  <= rec_raddr;
+          e_idx    <= rec_raddr;
+          e_pw_hot <= commit_grant[1] ? head_pw_hot[1] : head_pw_hot[0];
           e_scan <= commit_grant == 2'b00;
           if (commit_grant != 2'b00) begin
             logic c;
@@ -391,8 +476,8 @@ module read_dma
           vword   = valid_mem[e_idx[8:3]];
           e_vword <= vword;
           e_valid <= vword[e_idx[2:0]];
-          e_gap   <= e_rel.gap || pw_mark[e_rel.pw];
-          e_have  <= vword[e_idx[2:0]] && !(e_rel.gap || pw_mark[e_rel.pw]);
+          e_gap   <= e_rel.gap || (pw_mark & e_pw_hot) != '0;
+          e_have  <= vword[e_idx[2:0]] && !(e_rel.gap || (pw_mark & e_pw_hot) != '0);
           e_flows <= vword;
           e_lone  <= dsc.last_open && dsc.last_off == 11'd2;
           e_tail.addr <= {ring_add(dsc.addr, {3'd0, dsc.last_off[10:3]}), dsc.last_off[2:0]};
@@ -414,10 +499,8 @@ module read_dma
       d_gap_clear    <= 1'b0;
       d_job          <= 1'b0;
       d_info         <= '0;
-      d_prefix       <= '0;
-      d_use_prefix   <= 1'b0;
-      d_pay_addr     <= '0;
-      d_pay_len      <= '0;
+      d_list         <= '0;
+      d_left         <= '0;
       rec_wdata      <= '0;
       rec_we         <= 1'b0;
       rec_waddr      <= '0;
@@ -445,9 +528,7 @@ module read_dma
       if (estate == E_DECIDE) begin
         rec_waddr <= e_idx;
         if (e_scan) begin
-          logic [15:0] age;
-          age = now_us - rec_q2.arrival;
-          if (e_valid && age > ageout) begin
+          if (e_valid && rec_age > ageout) begin
             d_valid_clear  <= 1'b1;
             ev_aged_record <= 1'b1;
           end
@@ -455,7 +536,9 @@ module read_dma
           desc_t       dsc;
           logic        gap, have, fc, lo, lone;
           logic [10:0] tail_len;
-          chunk_t      tail;
+          logic [2:0]  n;
+          logic [CHUNKS*$bits(chunk_t)-1:0] held;
+          chunk_t      tail, pay;
           frag_rec_t   fresh, grown;
           dsc  = e_rel.desc;
           gap  = e_gap;
@@ -500,10 +583,15 @@ module read_dma
           d_info.prefix_len  <= (fc && have) ? rec_q2.total[10:0] : 11'd0;
           d_info.payload_len <= lo ? dsc.last_off : dsc.len;
           d_info.arrival     <= dsc.arrival;
-          d_prefix           <= rec_q2;
-          d_use_prefix       <= fc && have;
-          d_pay_addr         <= dsc.addr;
-          d_pay_len          <= lo ? dsc.last_off : dsc.len;
+          n        = (fc && have) ? rec_q2.count : 3'd0;
+          pay.addr = {dsc.addr, 3'd0};
+          pay.len  = lo ? dsc.last_off : dsc.len;
+          held     = rec_q2.chunk;
+          for (int k = 0; k < CHUNKS; k++)
+            d_list[JRUN_BITS * k +: JRUN_BITS] <=
+              (3'(k) == n) ? make_run(pay) : make_run(chunk_t'(held[$bits(chunk_t) * k +: $bits(chunk_t)]));
+          d_list[JRUN_BITS * CHUNKS +: JRUN_BITS] <= make_run(pay);
+          d_left <= n + 3'd1;
 
           if (!e_en) begin
             // disabled flow: the packet goes nowhere and the flow's frame is abandoned
@@ -557,37 +645,27 @@ module read_dma
     if (estate == E_WRITE) valid_mem[e_idx[8:3]] <= valid_wdata;
   end
 
+  // A packet discarded from its queue makes the next release of its pseudowire a gap, and so does a
+  // packet cut short by an SRAM reset. The marks are registered before they are set, which is early
+  // enough because the next release of that pseudowire reads its mark no sooner than three cycles
+  // after the discard.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      pw_mark <= '0;
+      pw_mark   <= '0;
+      mark_set  <= '0;
+      mark_pw   <= '0;
     end else begin
-      if (estate == E_WRITE && !e_scan) pw_mark[e_rel.pw] <= 1'b0;
-      // a packet discarded from its queue makes the next release of its pseudowire a gap
-      if (q_pop[0] && !commit_req[0]) pw_mark[head_key[0][8:3]] <= 1'b1;
-      if (q_pop[1] && !commit_req[1]) pw_mark[head_key[1][8:3]] <= 1'b1;
-      // so does a packet cut short by an SRAM reset
-      if (ret_abort[0]) pw_mark[ret_pw[0]] <= 1'b1;
-      if (ret_abort[1]) pw_mark[ret_pw[1]] <= 1'b1;
+      mark_set <= {ret_abort, q_pop & ~commit_req};
+      mark_pw  <= {ret_pw, head_key[1][8:3], head_key[0][8:3]};
+      if (estate == E_WRITE && !e_scan) pw_mark <= pw_mark & ~e_pw_hot;
+      for (int k = 0; k < 4; k++)
+        if (mark_set[k]) pw_mark[mark_pw[k]] <= 1'b1;
     end
   end
 
   // ---------------------------------------------------------------------------------------------
   // Jobs and read issue
   // ---------------------------------------------------------------------------------------------
-  // Each run's word count and edge byte counts are worked out when the job is made, so the issuer only
-  // takes the head of a per-channel list.
-  function automatic jrun_t make_run(chunk_t c);
-    jrun_t      r;
-    logic [3:0] tail;
-    r.addr  = c.addr[21:3];
-    r.lo    = c.addr[2:0];
-    r.words = 9'((12'(c.addr[2:0]) + {1'b0, c.len} + 12'd7) >> 3);
-    tail    = 4'(12'(c.addr[2:0]) + {1'b0, c.len}) & 4'd7;
-    r.first_cnt = (r.words == 9'd1) ? 4'(c.len) : 4'd8 - {1'b0, c.addr[2:0]};
-    r.last_cnt  = (tail == 4'd0) ? 4'd8 : tail;
-    return r;
-  endfunction
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       j_busy   <= '0;
@@ -604,23 +682,11 @@ module read_dma
       end
     end else begin
       if (estate == E_WRITE && !e_scan && d_job) begin
-        logic [LIST_BITS-1:0]           list;
-        logic [CHUNKS*$bits(chunk_t)-1:0] held;
-        logic [2:0]                     n;
-        chunk_t                         pay;
-        n        = d_use_prefix ? d_prefix.count : 3'd0;
-        held     = d_prefix.chunk;
-        pay.addr = {d_pay_addr, 3'd0};
-        pay.len  = d_pay_len;
-        for (int k = 0; k < CHUNKS; k++)
-          list[JRUN_BITS * k +: JRUN_BITS] =
-            (3'(k) == n) ? make_run(pay) : make_run(chunk_t'(held[$bits(chunk_t) * k +: $bits(chunk_t)]));
-        list[JRUN_BITS * CHUNKS +: JRUN_BITS] = make_run(pay);
         j_busy[e_ch]   <= 1'b1;
         j_hdr[e_ch]    <= 1'b1;
         j_info[e_ch]   <= d_info;
-        j_list[e_ch]   <= list;
-        j_left[e_ch]   <= n + 3'd1;
+        j_list[e_ch]   <= d_list;
+        j_left[e_ch]   <= d_left;
         j_active[e_ch] <= 1'b0;
         j_started[e_ch] <= 1'b0;
         j_fake[e_ch]   <= 1'b0;
@@ -632,21 +698,23 @@ module read_dma
         for (int c = 0; c < 2; c++)
           if (j_busy[c] && j_started[c]) j_fake[c] <= 1'b1;
 
-      if (issue_hdr) j_hdr[pick] <= 1'b0;
-      if (issue_setup) begin
-        j_started[pick] <= 1'b1;
-        j_active[pick] <= 1'b1;
-        j_word[pick]   <= cur_run.addr;
-        j_words[pick]  <= cur_run.words;
-        j_list[pick]   <= j_list[pick] >> JRUN_BITS;
-        j_left[pick]   <= j_left[pick] - 3'd1;
-      end
-      if (issue_word) begin
-        j_word[pick]  <= ring_add(j_word[pick], 11'd1);
-        j_words[pick] <= j_words[pick] - 9'd1;
-        if (j_words[pick] == 9'd1) begin
-          j_active[pick] <= 1'b0;
-          if (j_left[pick] == 3'd0) j_busy[pick] <= 1'b0;
+      for (int c = 0; c < 2; c++) begin
+        if (go_hdr[c]) j_hdr[c] <= 1'b0;
+        if (go_setup[c]) begin
+          j_started[c] <= 1'b1;
+          j_active[c]  <= 1'b1;
+          j_word[c]    <= run_addr[c];
+          j_words[c]   <= run_words[c];
+          j_list[c]    <= j_list[c] >> JRUN_BITS;
+          j_left[c]    <= j_left[c] - 3'd1;
+        end
+        if (go_word[c]) begin
+          j_word[c]  <= ring_add(j_word[c], 11'd1);
+          j_words[c] <= j_words[c] - 9'd1;
+          if (j_words[c] == 9'd1) begin
+            j_active[c] <= 1'b0;
+            if (j_left[c] == 3'd0) j_busy[c] <= 1'b0;
+          end
         end
       end
     end
@@ -654,8 +722,19 @@ module read_dma
 
   // A channel may issue while it has credit for a beat in its own output FIFO. Credit and header room
   // are judged from the previous cycle with a margin of one issue, to keep them off the issue path.
+  // Each channel works out what it could issue from its own registers. A header beat or a run set-up
+  // only touches the channel's own FIFOs, so both channels may do one in the same cycle, and only word
+  // requests take turns for the SRAM port. A header or an active run belongs to a busy job, and the
+  // run FIFO never fills, because all but one of the runs in it have words charged against the credit
+  // and it holds one run more than the credit (the register in front of it). The simulation checks
+  // both, so the terms are left out here.
   for (genvar c = 0; c < 2; c++) begin : g_cand
-    assign cand[c] = j_busy[c] && credit_ok[c] && (!j_hdr[c] || hdr_room[c]) && !sram_flush;
+    assign can_hdr[c]   = credit_ok[c] && j_hdr[c] && hdr_room[c];
+    assign can_setup[c] = credit_ok[c] && j_busy[c] && !j_hdr[c] && !j_active[c];
+    assign can_word[c]  = credit_ok[c] && j_active[c] && (request_room || j_fake[c]);
+    assign cur_run[c]   = jrun_t'(j_list[c][JRUN_BITS-1:0]);
+    assign run_addr[c]  = cur_run[c].addr;
+    assign run_words[c] = cur_run[c].words;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -670,47 +749,46 @@ module read_dma
     end
   end
 
-  always_comb begin
-    pick    = (cand[1] && (!cand[0] || !last_pick)) ? 1'b1 : 1'b0;
-    pick_ok = cand[pick];
-    rd_load = !rd_valid || rd_ready;
-    issue_hdr   = pick_ok && j_hdr[pick] && !run_full[pick];
-    issue_setup = pick_ok && !j_hdr[pick] && !j_active[pick] && !run_full[pick];
-    issue_word  = pick_ok && j_active[pick] && (rd_load || j_fake[pick]);
+  assign go_word[0] = can_word[0] && (!can_word[1] || last_pick);
+  assign go_word[1] = can_word[1] && (!can_word[0] || !last_pick);
+  assign go_hdr     = can_hdr;
+  assign go_setup   = can_setup;
+  assign pick       = go_word[1];
+  assign issue_word = |go_word;
+
+  // A run set up in the cycle of an SRAM flush is not counted dead, so it is made fake here when its
+  // job had already read.
+  for (genvar c = 0; c < 2; c++) begin : g_run_din
+    assign run_din[c].header    = go_hdr[c];
+    assign run_din[c].fake      = (j_fake[c] || (sram_flush && j_started[c])) && !go_hdr[c];
+    assign run_din[c].lo        = cur_run[c].lo;
+    assign run_din[c].words     = cur_run[c].words;
+    assign run_din[c].one_word  = cur_run[c].one_word;
+    assign run_din[c].two_words = cur_run[c].two_words;
+    assign run_din[c].first_cnt = cur_run[c].first_cnt;
+    assign run_din[c].last_cnt  = cur_run[c].last_cnt;
+    assign run_din[c].last      = j_left[c] == 3'd1;
   end
 
-  always_comb begin
-    logic [LIST_BITS-1:0] list;
-    list              = j_list[pick];
-    cur_run           = jrun_t'(list[JRUN_BITS-1:0]);
-    run_din.header    = issue_hdr;
-    run_din.fake      = j_fake[pick] && !issue_hdr;
-    run_din.lo        = cur_run.lo;
-    run_din.words     = cur_run.words;
-    run_din.first_cnt = cur_run.first_cnt;
-    run_din.last_cnt  = cur_run.last_cnt;
-    run_din.last      = j_left[pick] == 3'd1;
-  end
+  // request stage, emptied by an SRAM flush because its request belongs to a dead run
+  egress_skid #(.WIDTH(23)) request_stage (
+    .clk, .rst, .clear(sram_flush),
+    .in_valid(issue_word && !j_fake[pick]), .in_ready(request_room), .in_data({j_word[pick], 3'd0, pick}),
+    .out_valid(rd_valid), .out_ready(rd_ready), .out_data({rd_addr, rd_tag})
+  );
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      rd_valid  <= 1'b0;
-      rd_addr   <= '0;
-      rd_tag    <= '0;
       last_pick <= 1'b0;
       credit    <= {6'(CREDITS), 6'(CREDITS)};
     end else begin
-      // a request still waiting when the SRAM side is reset belongs to a dropped run
-      if (sram_flush)   rd_valid <= 1'b0;
-      else if (rd_load) rd_valid <= issue_word && !j_fake[pick];
-      if (issue_word && !j_fake[pick]) begin
-        rd_addr <= j_word[pick];
-        rd_tag  <= {3'd0, pick};
-      end
-      if (issue_hdr || issue_word) last_pick <= pick;
+      if (issue_word) last_pick <= pick;
       for (int c = 0; c < 2; c++) begin
-        credit[c] <= credit[c] - {5'd0, (issue_hdr || issue_word) && pick == 1'(c)}
-                               + {5'd0, out_pop[c]};
+        case ({go_hdr[c] || go_word[c], out_pop[c]})
+          2'b10:   credit[c] <= credit[c] - 6'd1;
+          2'b01:   credit[c] <= credit[c] + 6'd1;
+          default: ;
+        endcase
       end
     end
   end
@@ -719,20 +797,26 @@ module read_dma
   // Return side
   // ---------------------------------------------------------------------------------------------
   // Read data return in request order, and the tag names the channel, so each channel keeps its own
-  // run FIFO and takes only the words tagged with its number.
-  assign rdata_ready = ret_take[rdata_tag[0]];
+  // run FIFO and takes only the words tagged with its number. The data stage never holds a word for
+  // long, because every word requested has its place in the output FIFO.
+  egress_skid #(.WIDTH(68)) rdata_stage (
+    .clk, .rst, .clear(sram_flush),
+    .in_valid(rdata_valid), .in_ready(rdata_ready), .in_data({rdata_tag, rdata}),
+    .out_valid(rdata_held), .out_ready(rdata_take != 2'b00), .out_data({rdata_word_tag, rdata_word})
+  );
 
   for (genvar c = 0; c < 2; c++) begin : g_ret
-    run_t        head_run;
-    logic        active, hdr_go, data_go, fake_go, word_go, fake_run, last;
+    run_t        head_run, fifo_run;
+    logic        head_valid, run_load;
+    logic        active, left_one, hdr_go, data_go, fake_go, word_go, fake_run, last;
     logic [8:0]  left_q;
     logic [2:0]  lo;
     logic [3:0]  cnt;
     logic [73:0] din;
     pkt_info_t   hdr_head;
 
-    assign run_push[c] = (issue_hdr || issue_setup) && pick == 1'(c);
-    assign hdr_push[c] = issue_hdr && pick == 1'(c);
+    assign run_push[c] = go_hdr[c] || go_setup[c];
+    assign hdr_push[c] = go_hdr[c];
 
     egress_fifo #(.WIDTH($bits(pkt_info_t)), .DEPTH(HDR_SLOTS)) hdr_fifo (
       .clk, .rst,
@@ -743,48 +827,61 @@ module read_dma
 
     egress_fifo #(.WIDTH($bits(run_t)), .DEPTH(CREDITS)) run_fifo (
       .clk, .rst,
-      .push(run_push[c]), .din(run_din),
-      .pop(run_pop[c]), .dout(head_run),
+      .push(run_push[c]), .din(run_din[c]),
+      .pop(run_load), .dout(fifo_run),
       .empty(run_empty[c]), .full(run_full[c]), .count(run_count[c])
     );
 
+    // the run being returned sits in a register in front of the FIFO
+    assign run_load = !run_empty[c] && (!head_valid || run_pop[c]);
+
+    always_ff @(posedge clk) begin
+      if (run_load) head_run <= fifo_run;
+    end
+
     // A fake run returns one empty abort beat per word in place of its data, so the credit charged
     // for each word still comes back through the output FIFO.
-    assign fake_run    = head_run.fake || dead_any[c];
-    assign hdr_head    = hdr_dout[c];
-    assign hdr_go      = !run_empty[c] && head_run.header && !out_full[c] && !sram_flush;
-    assign ret_take[c] = !run_empty[c] && !head_run.header && !fake_run && !out_full[c];
-    assign fake_go     = !run_empty[c] && !head_run.header && fake_run && !out_full[c];
-    assign data_go     = rdata_valid && rdata_tag[0] == 1'(c) && ret_take[c];
-    assign word_go     = data_go || fake_go;
-    assign lo          = active ? 3'd0 : head_run.lo;
-    assign last        = active ? left_q == 9'd1 : head_run.words == 9'd1;
-    assign cnt         = fake_go ? 4'd0 : (!active ? head_run.first_cnt : (last ? head_run.last_cnt : 4'd8));
-    assign run_pop[c]  = hdr_go || (word_go && last);
-    assign hdr_pop[c]  = hdr_go;
-    assign out_push[c] = hdr_go || word_go;
+    assign fake_run     = head_run.fake || dead_any[c];
+    assign hdr_head     = hdr_dout[c];
+    assign hdr_go       = head_valid && head_run.header;
+    assign ret_take[c]  = head_valid && !head_run.header && !fake_run;
+    assign fake_go      = head_valid && !head_run.header && fake_run;
+    assign data_go      = rdata_held && rdata_word_tag[0] == 1'(c) && ret_take[c];
+    assign rdata_take[c] = data_go;
+    assign word_go      = data_go || fake_go;
+    assign lo           = active ? 3'd0 : head_run.lo;
+    assign last         = active ? left_one : head_run.one_word;
+    assign cnt          = fake_go ? 4'd0 : (!active ? head_run.first_cnt : (last ? head_run.last_cnt : 4'd8));
+    assign run_pop[c]   = hdr_go || (word_go && last);
+    assign hdr_pop[c]   = hdr_go;
+    assign out_push[c]  = hdr_go || word_go;
     assign ret_abort[c] = fake_go && last && head_run.last;
-    assign din         = hdr_go ? {64'(hdr_dout[c]), 3'd0, 4'd8, 1'b1, 1'b0, 1'b0}
-                                : {fake_go ? 64'd0 : rdata, lo, cnt, 1'b0, fake_go, last && head_run.last};
+    assign din          = hdr_go ? {64'(hdr_dout[c]), 3'd0, 4'd8, 1'b1, 1'b0, 1'b0}
+                                 : {fake_go ? 64'd0 : rdata_word, lo, cnt, 1'b0, fake_go, last && head_run.last};
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        active    <= 1'b0;
-        left_q    <= '0;
+        head_valid  <= 1'b0;
+        active      <= 1'b0;
+        left_q      <= '0;
+        left_one    <= 1'b0;
         dead[c]     <= '0;
         dead_any[c] <= 1'b0;
         ret_pw[c]   <= '0;
       end else begin
+        if (run_load)        head_valid <= 1'b1;
+        else if (run_pop[c]) head_valid <= 1'b0;
         if (word_go) begin
-          active <= !last;
-          left_q <= (active ? left_q : head_run.words) - 9'd1;
+          active   <= !last;
+          left_q   <= (active ? left_q : head_run.words) - 9'd1;
+          left_one <= active ? left_q == 9'd2 : head_run.two_words;
         end
         if (hdr_go) ret_pw[c] <= hdr_head.pw;
-        // every run in the FIFO when the SRAM side drops its reads is dead, and none leaves in that
-        // cycle
+        // Every run not yet returned when the SRAM side drops its reads is dead. A run that ends in
+        // that cycle has had all its words and is not counted.
         if (sram_flush) begin
-          dead[c]     <= run_count[c];
-          dead_any[c] <= run_count[c] != 6'd0;
+          dead[c]     <= run_count[c] + 6'(head_valid && !run_pop[c]);
+          dead_any[c] <= run_count[c] != 6'd0 || (head_valid && !run_pop[c]);
         end else if (run_pop[c] && dead_any[c]) begin
           dead[c]     <= dead[c] - 6'd1;
           dead_any[c] <= dead[c] != 6'd1;
@@ -792,23 +889,37 @@ module read_dma
       end
     end
 
+    // Every beat had its credit taken at issue, so the output FIFO always has room for it.
     egress_fifo #(.WIDTH(74), .DEPTH(CREDITS)) out_fifo (
       .clk, .rst,
       .push(out_push[c]), .din(din),
       .pop(out_pop[c]), .dout(out_dout[c]),
       .empty(out_empty[c]), .full(out_full[c]), .count(out_count[c])
     );
-    assign pb_valid[c] = !out_empty[c];
-    assign out_pop[c]  = pb_valid[c] && pb_ready[c];
-    assign {pb_data[c], pb_lo[c], pb_cnt[c], pb_first[c], pb_abort[c], pb_last[c]} = out_dout[c];
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if (reset_seen && out_push[c] && out_full[c])
+        $error("read_dma: output FIFO of channel %0d pushed while full", c);
+`endif
+
+    // beat stage toward the profile buffer
+    assign out_pop[c] = !out_empty[c] && beat_room[c];
+
+    egress_skid #(.WIDTH(74)) beat_stage (
+      .clk, .rst, .clear(1'b0),
+      .in_valid(!out_empty[c]), .in_ready(beat_room[c]), .in_data(out_dout[c]),
+      .out_valid(pb_valid[c]), .out_ready(pb_ready[c]),
+      .out_data({pb_data[c], pb_lo[c], pb_cnt[c], pb_first[c], pb_abort[c], pb_last[c]})
+    );
   end
 
   // ---------------------------------------------------------------------------------------------
   // Registers and counters
   // ---------------------------------------------------------------------------------------------
   assign ev_released   = |q_push;
-  assign ev_aged_queue[0] = q_pop[0] && !commit_req[0] && !chan_down[0];
-  assign ev_aged_queue[1] = q_pop[1] && !commit_req[1] && !chan_down[1];
+  assign ev_aged_queue[0] = q_pop[0] && !commit_req[0] && !down[0];
+  assign ev_aged_queue[1] = q_pop[1] && !commit_req[1] && !down[1];
   assign in_window     = bus_addr[15:8] == REG_BASE[15:8];
   assign offset        = bus_addr[7:0];
 
@@ -841,7 +952,7 @@ module read_dma
       cnt_down    <= cnt_down + {31'd0, ev_down[0]} + {31'd0, ev_down[1]};
       cnt_aborted <= cnt_aborted + {31'd0, ret_abort[0]} + {31'd0, ret_abort[1]};
       cnt_gap_records <= cnt_gap_records + {28'd0, ev_gap_records};
-      if (rdata_valid && rdata_tag[3:1] != 3'd0) cnt_tag <= cnt_tag + 32'd1;
+      if (rdata_valid && rdata_ready && rdata_tag[3:1] != 3'd0) cnt_tag <= cnt_tag + 32'd1;
 
       bus_ack   <= (bus_wr || bus_rd) && in_window;
       bus_rdata <= '0;
