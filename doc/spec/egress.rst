@@ -44,7 +44,7 @@ reservation only when the previous packet's reads have all been issued.
 The reservation takes a cycle of its own. A head found ready and not due for discard moves the channel
 into a reserving state, and ``res_take`` is then ``res_ok`` gated by that state, so the take depends on
 the profile buffer through one gate only. ``res_prof`` is a register that follows the queue head a
-cycle late, and the profile buffer holds ``res_ok`` low in the cycle it changes. A head that ages while
+cycle late, and the profile buffer holds ``res_ok`` low for two cycles after it changes. A head that ages while
 it waits in the reserving state is still taken if ``res_ok`` comes in the same cycle, and otherwise it
 goes back to be discarded. ``chan_down[c]`` is registered before the read DMA uses it, so a discard for
 a channel that went down starts a cycle late.
@@ -196,7 +196,8 @@ frame lands in an empty queue it becomes the head at once, and if its header wen
 old tail page is freed.
 
 After reset the profile buffer spends 240 cycles filling its free list, and ``pb_ready``,
-``res_ok`` and ``cmd_ready`` stay low meanwhile. The read DMA spends 64 cycles clearing its record
+``res_ok`` and ``cmd_ready`` stay low meanwhile. Its tables in LUT RAM are cleared in the first 16 of
+those cycles, and QUEUED, HELD and the counters read as their reset values until then. The read DMA spends 64 cycles clearing its record
 valid bits and takes no packet to its record engine in that time.
 
 Reservation
@@ -204,9 +205,9 @@ Reservation
 
 ``res_ok`` is asserted when the pool has ``RESERVE_PAGES`` pages free beyond those already reserved
 and the profile's pages held plus reserved stay within its quota by that much, or when the profile is
-disabled. The room of the pool and of each of the sixteen profiles is registered every cycle, and the
-check picks the profile on ``res_prof`` and is registered again, so ``res_ok`` is low in the cycle
-after ``res_prof`` changes, and it stays low for four cycles after a take. Page events are counted one
+disabled. The pool's room is registered every cycle. The pages held and reserved and the quota of the
+profile on ``res_prof`` are read and registered in one cycle and compared in the next, so ``res_ok`` is
+low in the two cycles after ``res_prof`` changes, and it stays low for four cycles after a take. Page events are counted one
 cycle late, and the check always errs towards fewer free pages. A take reserves ``RESERVE_PAGES`` from
 the pool and from the profile, and each page the packet
 takes is drawn from its reservation. The rest is returned when the packet's last beat has been written.
@@ -228,6 +229,13 @@ command takes min(``cmd_bytes``, ``q_bytes``) bytes from one profile, and ``q_by
 amount two cycles after the command is accepted. ``q_time`` and ``q_frame_start`` of that profile are
 updated when the command has finished. One command runs at a time, and ``cmd_ready`` is low meanwhile.
 A command for an empty profile returns one beat with ``qd_cnt`` = 0 and ``qd_last``.
+
+The segment table, the free list and the page links are block RAMs (the links twice, one copy for the
+reader and one for the rollback of a discarded frame), each read a cycle ahead, so a buffer takes 36
+block RAMs with its pool. Queue heads and tails, the frame, byte and page counts (kept as running counts
+per source, one writer each), the quotas and the event counters sit in LUT RAM. A discarded open frame
+returns one page every two cycles, and while the channel is down the reader picks a queue to drain by
+its frame count.
 
 Moving to the next page costs the reader one cycle. The reader joins the word-aligned frames into
 full beats: ``qd_cnt`` is 8 on every beat but the last
