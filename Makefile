@@ -32,9 +32,10 @@ PLACER      := --placer static
 ROUTER      := --router router2
 SEED        := 1
 OTHER_SEEDS := 2 3 4
+FLOORPLAN   := flow/floorplan.py
 PACK_KEY := $(shell $(KEY) '=$(SYNTH_KEY)' $(LPF) '=$(DEVICE)' '=$(NEXTPNR_VERSION)')
 PACK_DIR := $(OUT)/pack/$(PACK_KEY)
-PNR_KEY  := $(shell $(KEY) '=$(SYNTH_KEY)' $(LPF) '=$(DEVICE) $(PLACER) $(ROUTER)' '=$(NEXTPNR_VERSION)')
+PNR_KEY  := $(shell $(KEY) '=$(SYNTH_KEY)' $(LPF) $(FLOORPLAN) '=$(DEVICE) $(PLACER) $(ROUTER)' '=$(NEXTPNR_VERSION)')
 PNR_BASE := $(OUT)/pnr/$(PNR_KEY)
 TIMING    = python3 flow/timing_report.py --lpf $(LPF) --netlist $(SYNTH_DIR)/synth.json --top $(TOP)
 
@@ -89,7 +90,7 @@ pnr: $(PNR_BASE)-seed$(SEED)/status
 $(PNR_BASE)-seed%/status: | $(SYNTH_DIR)/done
 	mkdir -p $(@D)
 	nextpnr-ecp5 $(DEVICE) $(PLACER) $(ROUTER) --seed $* --threads 1 --json $(SYNTH_DIR)/synth.json --lpf $(LPF) \
-	    --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/top.config --write $(@D)/routed.json \
+	    --pre-place $(FLOORPLAN) --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/top.config --write $(@D)/routed.json \
 	    -l $(@D)/pnr.log -q; echo $$? > $(@D)/status.new
 	mv $(@D)/status.new $@
 

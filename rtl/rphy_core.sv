@@ -104,6 +104,19 @@ module rphy_core
         .now_us
     );
 
+    // The reorder engine, the egress unit and each builder compare arrival times against their own
+    // copy of the time base, one cycle late, so that no compare waits on a route across the die.
+    // The copies are kept, or Yosys would merge them back into one register.
+    logic [15:0]                now_reorder;
+    logic [15:0]                now_egress;
+    logic [CHANNELS-1:0][15:0]  now_builder;
+
+    (* keep *) always_ff @(posedge core_clk) begin
+        now_reorder <= now_us;
+        now_egress  <= now_us;
+        now_builder <= {CHANNELS{now_us}};
+    end
+
     // register bus
     logic [15:0] bus_addr;
     logic [31:0] bus_wdata;
@@ -364,6 +377,17 @@ module rphy_core
         .bank_b_retired
     );
 
+    // The two banks sit on the top and right edges, so their reset goes out on a global line. It is
+    // the side hold alone, which the domain reset sets at once and which stays set until the
+    // handshake ends, so it covers the domain reset as well.
+    logic sram_bank_rst;
+
+    DCCA sram_reset_buffer (
+        .CLKI (sram_side_hold),
+        .CE   (1'b1),
+        .CLKO (sram_bank_rst)
+    );
+
     logic [31:0] sram_a_dq_o;
     logic [31:0] sram_a_dq_t;
     logic [31:0] sram_b_dq_o;
@@ -374,7 +398,7 @@ module rphy_core
     sram_bank bank_a (
         .clk          (sram_clk),
         .clk_capture  (sram_clk_capture),
-        .rst          (~sram_reset_n | sram_side_hold),
+        .rst          (sram_bank_rst),
         .op_valid,
         .op_write,
         .op_addr,
@@ -396,7 +420,7 @@ module rphy_core
     sram_bank bank_b (
         .clk          (sram_clk),
         .clk_capture  (sram_clk_capture),
-        .rst          (~sram_reset_n | sram_side_hold),
+        .rst          (sram_bank_rst),
         .op_valid,
         .op_write,
         .op_addr,
@@ -440,7 +464,7 @@ module rphy_core
     reorder_engine reorder (
         .clk        (core_clk),
         .rst        (~core_reset_n),
-        .now_us,
+        .now_us     (now_reorder),
         .arr_valid,
         .arr_ready,
         .arr_pw,
@@ -508,7 +532,7 @@ module rphy_core
     egress egress_path (
         .clk             (core_clk),
         .rst             (~core_reset_n),
-        .now_us,
+        .now_us          (now_egress),
         .chan_down,
         .profile_active,
         .sram_flush,
@@ -578,7 +602,7 @@ module rphy_core
         ) builder (
             .core_clk,
             .core_reset_n,
-            .now_us,
+            .now_us          (now_builder[c]),
             .q_bytes         (q_bytes[c]),
             .q_time          (q_time[c]),
             .q_frame_start   (q_frame_start[c]),

@@ -85,10 +85,19 @@ module sram_port #(
     sram_sync core_ack_sync (.clk(core_clk), .clear(1'b0), .d(core_echo), .q(core_rst_ack));
     sram_sync sram_ack_sync (.clk(sram_clk), .clear(1'b0), .d(sram_echo), .q(sram_rst_ack));
 
-    // The ports are blocked combinationally, so they show not-ready from the
-    // first cycle of a reset. The pointers use registered copies.
-    wire core_block = core_rst || core_rst_ack || sram_request_at_core;
+    // The ports are blocked from a register that the core reset sets at once,
+    // so they show not-ready from the first cycle of a reset without the reset
+    // running through their ready logic. A request from the SRAM side blocks
+    // them straight from its synchronizer.
+    logic block_held;
     logic core_hold, core_clear, sram_hold, sram_clear;
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) block_held <= 1'b1;
+        else          block_held <= core_rst_ack || sram_request_at_core;
+    end
+
+    wire core_block = block_held || sram_request_at_core;
 
     always_ff @(posedge core_clk) begin
         core_hold  <= core_block;
