@@ -1366,10 +1366,14 @@ defined once that clock runs again.
      - Controls go high as above, DQ is released, the clocks keep running. Writes not yet
        retired are dropped and added to SRAM_DROPPED. The write DMA aborts every open frame and
        drops every frame waiting for retirement (DMA_ABORTED). Reads in flight are dropped and
-       their data never return. The read DMA has no path to abandon them and waits for them, so
-       the channels whose reads were lost stop until a core reset
+       their data never return. The read DMA ends every packet whose reads had started and not all
+       returned with abort beats instead of its remaining data, and counts it in its own ABORTED
+       and in the profile buffer's ABORTED. The open frame of that packet is dropped, its frames
+       already queued stay, and the next release of its pseudowire is treated as a gap. Both
+       channels go on with their next releases
      - An operation can issue in the first SRAM cycle after the handshake releases both sides.
-       The write DMA takes new frames normally
+       The write DMA takes new frames normally. A packet that had issued only its header beat at
+       the reset reads its data once the handshake ends
    * - every domain (``reset_n`` or PLL lock)
      - The outputs take the levels of the previous table. Every register takes its reset value
      - As after a core reset, once every PLL is locked. Each link PLL's lock bit rises only after

@@ -299,6 +299,16 @@ charged a credit when it was issued, so the credits come back through the output
 nothing waits for a word that will not come. A job that had only issued its header beat reads its data
 normally once the SRAM side is back, since the words in the SRAM array survive the reset.
 
+The words of a cut job that were not yet issued are still issued after the flush, without a request to
+the SRAM port and in turn with the other channel's words, and an abort beat leaves only for a word
+already issued. Each channel counts the beats charged and not yet in its output FIFO, and the return
+side sends an abort beat only while that count is nonzero. Because issue and return keep the same order,
+the counted beat is always the next word of the run being returned. Without this pacing a run would
+return its abort beats at once, ahead of their charge, and the credit would climb past the 32 places of
+the output FIFO, which the simulation reports. For example, take a 182-word run cut after 68 words were
+issued and 60 returned. The 8 lost words give abort beats at once, and the other 114 give one each as
+the issuer reaches them, which is every second cycle when both channels are cut.
+
 The last beat of an aborted packet carries ``pb_last`` and ``pb_abort``. It marks the packet's
 pseudowire as having a gap and is counted in ``ABORTED``. The profile buffer drops the open frame at
 the first abort beat, skips to the packet's last beat, returns the reservation as usual and counts the

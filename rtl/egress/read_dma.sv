@@ -417,6 +417,8 @@ module read_dma
           $error("read_dma: job state of channel %0d out of order", c);
         if (run_push[c] && run_full[c])
           $error("read_dma: run FIFO of channel %0d pushed while full", c);
+        if (credit[c] > 6'(CREDITS))
+          $error("read_dma: credit of channel %0d above the output FIFO depth", c);
       end
     end
 `endif
@@ -810,6 +812,8 @@ module read_dma
     logic        head_valid, run_load;
     logic        active, left_one, hdr_go, data_go, fake_go, word_go, fake_run, last;
     logic [8:0]  left_q;
+    logic [5:0]  owed;               // beats charged at issue and not yet in the output FIFO
+    logic        owed_any;
     logic [2:0]  lo;
     logic [3:0]  cnt;
     logic [73:0] din;
@@ -840,12 +844,14 @@ module read_dma
     end
 
     // A fake run returns one empty abort beat per word in place of its data, so the credit charged
-    // for each word still comes back through the output FIFO.
+    // for each word still comes back through the output FIFO. The rest of a run cut by a flush is
+    // issued only after the run has reached the head here, so its beats wait for their words to be
+    // issued, or the credit would climb past the FIFO depth and wrap.
     assign fake_run     = head_run.fake || dead_any[c];
     assign hdr_head     = hdr_dout[c];
     assign hdr_go       = head_valid && head_run.header;
     assign ret_take[c]  = head_valid && !head_run.header && !fake_run;
-    assign fake_go      = head_valid && !head_run.header && fake_run;
+    assign fake_go      = head_valid && !head_run.header && fake_run && owed_any;
     assign data_go      = rdata_held && rdata_word_tag[0] == 1'(c) && ret_take[c];
     assign rdata_take[c] = data_go;
     assign word_go      = data_go || fake_go;
@@ -868,6 +874,8 @@ module read_dma
         dead[c]     <= '0;
         dead_any[c] <= 1'b0;
         ret_pw[c]   <= '0;
+        owed        <= '0;
+        owed_any    <= 1'b0;
       end else begin
         if (run_load)        head_valid <= 1'b1;
         else if (run_pop[c]) head_valid <= 1'b0;
@@ -877,6 +885,21 @@ module read_dma
           left_one <= active ? left_q == 9'd2 : head_run.two_words;
         end
         if (hdr_go) ret_pw[c] <= hdr_head.pw;
+
+        // Issue and return run in the same order, so while anything is owed, the next word of the
+        // head run has been issued.
+        case ({go_hdr[c] || go_word[c], out_push[c]})
+          2'b10: begin
+            owed     <= owed + 6'd1;
+            owed_any <= 1'b1;
+          end
+          2'b01: begin
+            owed     <= owed - 6'd1;
+            owed_any <= owed != 6'd1;
+          end
+          default: ;
+        endcase
+
         // Every run not yet returned when the SRAM side drops its reads is dead. A run that ends in
         // that cycle has had all its words and is not counted.
         if (sram_flush) begin
