@@ -87,3 +87,118 @@ slices on the streams that still cross the die, and per-unit reset registers for
 reset synchronously (the reorder engine and the egress unit take one core reset net across the
 whole die). The device is 84% full in logic cells, so the profile buffers (about 11,000 cells
 each against the plan's 3,000) are the first place to look for area.
+
+## Run 8: where the router gets stuck
+
+To see why no router converged, the netlist of a7a06a7 (84% of the logic cells) was placed again
+(static placer, seed 3) and routed by router2 with `--router2-heatmap`. This run used
+`--timing-allow-fail` so that it would write its reports whatever the timing; it is a diagnostic run,
+never a sign-off run. Overused wires fell to 2,565 at iteration 16 and then rose to 4,603 by iteration
+31, when it was stopped. The congestion map of iteration 16, summed over blocks of 8 x 8 tiles, has one
+hot spot, in the lower left (columns 8 to 31, rows 72 to 95, up to 928 overused wires a block) and
+little elsewhere. The most congested nets were the register bus (`bus_wdata`, `bus_addr`, each with
+about 960 loads across the die), the session table's CAM compares and the readback logic of the
+global registers.
+
+`flow/logic_depth.py` (new) counts LUT levels on the netlist, since nextpnr names no path before
+routing. It found 21 levels in the session table's match encoder, 17.7 in the SRAM port's retired
+counts and 15 in each parser's time-base decode.
+
+## Run 9: core reset on a global line
+
+Commit 8491451 drives the core reset (15,003 LSR inputs) through a DCCA onto a global line, and the
+register bus of a196a1f gives every unit its own register stage each way. Run 9 (static, router2,
+seeds 1 and 2, core reset change only) behaved like run 8: 2,668 and 2,974 overused wires at
+iteration 14, then rising, stopped after 23 iterations. The reset was not what held the router.
+
+## Run 10: the first routed image
+
+The profile buffers were rebuilt for area (their tables in block RAM, per-profile state in LUT RAM
+with one shared adder per count), which took the packed design from 70,311 logic cells (84%) to
+56,260 (67%). Run 10 is commit a196a1f with an intermediate version of the profile buffer that
+cf77c42 landed (the same structure, before its last out-of-context timing fixes), netlist
+43427f7d2bcb547a, static placer, router2, seeds 1 and 2. Both seeds route: router2 reached zero overused wires at iteration 40
+(seed 1) and 61 (seed 2), in about five minutes, and the whole run took 23 minutes. No clock has a hold
+violation. Setup is missed on most clocks:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 |
+|---|---|---|---|
+| core_clk | 75.00 | 57.53 | 58.72 |
+| sram_clk | 133.33 | 114.35 | 109.59 |
+| rgmii_rxc[0] | 125.00 | 78.02 | 82.16 |
+| rgmii_rxc[1] | 125.00 | 93.08 | 78.16 |
+| rgmii_rxc[2] | 125.00 | 96.39 | 92.19 |
+| rgmii_rxc[3] | 125.00 | 70.82 | 81.59 |
+| gtx_clk | 125.00 | 132.07 | 101.40 |
+| link_sclk[0] | 125.00 | 98.88 | 127.16 |
+| link_sclk[1] | 125.00 | 93.19 | 133.49 |
+
+```
+  LUT4         56260   83640   67.3%
+  FF           33079   83640   39.5%
+  EBR            171     208   82.2%
+  PLL              4       4  100.0%
+  IO             197     259   76.1%
+```
+
+The worst paths are the ones the depth report had named, and routing is most of each:
+
+| Clock | Seed | Path | Delay |
+|---|---|---|---|
+| core_clk | 1 | session table `stage2_hit` to `result_pw`, 22 cells | 17.39 ns (12.56 routing) |
+| core_clk | 2 | core reset register, as data, into the SRAM port's read credit | 17.03 ns (13.16 routing) |
+| rgmii_rxc[3] | 1 | parser time-base Gray decode, 16 LUTs in series | 14.12 ns (10.54 routing) |
+| sram_clk | 1, 2 | bank A reset register into a DQ release register across the top edge | 8.75, 9.13 ns (about 8 routing) |
+| gtx_clk | 2 | gtx reset register into a PAUSE synchronizer | 9.86 ns (8.84 routing) |
+| link_sclk[1] | 1 | framer FIFO read-side reset flag into the block RAM's CEB | 10.73 ns (9.14 routing) |
+
+The placement of run 10 (seed 1) kept the links on the left, the reorder engine in the lower
+middle, the read DMA and profile buffers in the upper right and both builders in the lower right,
+away from channel 0's pins on the left edge.
+
+## Runs 11 to 13: depth, reset fan-out and a first floorplan
+
+Each run below used three seeds (two for run 13), the static placer and router2, and every seed
+routed, in 20 to 35 minutes with the machine shared. No run has a hold violation.
+
+| Run | Design | Netlist |
+|---|---|---|
+| 11 | f4c86db: the deepest ingress, SRAM port and release logic cut, bank and transmitter resets kept local | b38d6c3c87bc61e5 |
+| 12 | 13baa18: as run 11, and the streams between read DMA, profile buffers and builders registered | d81b4a249e92938e |
+| 13 | run 12's netlist with `flow/floorplan.py` regions for the RX and TX link logic and the framers' link side | d81b4a249e92938e |
+
+Achieved MHz by seed:
+
+| Clock | Target | Run 11 | Run 12 | Run 13 |
+|---|---|---|---|---|
+| core_clk | 75.00 | 59.64, 58.78, 50.90 | 71.22, 67.77, 62.56 | 68.89, 66.13 |
+| sram_clk | 133.33 | 136.46, 121.46, 115.25 | 115.51, 118.74, 121.01 | 101.63, 95.33 |
+| gtx_clk | 125.00 | 118.99, 137.93, 147.17 | 146.99, 120.21, 125.08 | 151.56, 144.78 |
+| link_sclk[0] | 125.00 | 132.45, 115.11, 126.29 | 147.19, 135.83, 125.52 | 121.34, 96.10 |
+| link_sclk[1] | 125.00 | 123.44, 127.19, 149.23 | 145.45, 114.74, 139.61 | 159.95, 147.15 |
+| rgmii_rxc[0] | 125.00 | 95.35, 104.77, 106.02 | 104.84, 118.55, 121.29 | 113.22, 121.89 |
+| rgmii_rxc[1] | 125.00 | 106.76, 97.10, 108.65 | 118.20, 116.13, 124.25 | 134.88, 115.10 |
+| rgmii_rxc[2] | 125.00 | 107.55, 104.81, 95.75 | 105.30, 127.53, 119.92 | 118.44, 118.01 |
+| rgmii_rxc[3] | 125.00 | 99.70, 89.99, 95.67 | 100.65, 120.48, 112.01 | 120.77, 113.34 |
+
+What limited each run, from the critical path of every clock:
+
+* Run 11. The core clock's worst path on two seeds started at the core reset register and ran, as
+  data, through the SRAM port's combinational port block into the read DMA (16.8 and 17.0 ns, 14
+  of them routing), and on the third from the time base into the read DMA (19.6 ns). The RX paths
+  had lost the Gray decode and now ran from `rx_byte` through 6 or 7 LUTs of the parser, 8 to 9 ns
+  of routing each. sram_clk missed on bank B's address registers reaching their pins along the
+  right edge (8.2 ns, one hop).
+* Run 12. The core clock's worst paths were inside a profile buffer (for example `r_pos` into the
+  head arrival register, 14.0 ns with 12.3 ns of routing) and, on seed 3, the core reset again,
+  through the SRAM port's block into the write DMA (16.0 ns). sram_clk missed on bank A's reset
+  reaching the byte-write I/O registers and, on seed 2, on the half-cycle path from the falling-edge
+  read register to `rdata` (4.2 ns against 3.75).
+* Run 13. The regions moved the RX clocks up on average (113 to 135 MHz against 101 to 128) but not
+  to 125 on every link, and left the core clock where it was. sram_clk got worse on both seeds, on
+  the same half-cycle read path (4.9 and 5.2 ns), and link_sclk[0] dropped to 96 MHz on seed 2.
+
+Commit 70a37d8 took the fixes that these paths called for: the SRAM port's block is now a register
+that the core reset sets at once, both banks take their reset from a global line, the units that
+compare arrival times keep their own copy of the time base, and the floorplan holds each SRAM
+bank's pipeline along its edge as well.

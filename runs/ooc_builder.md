@@ -146,3 +146,11 @@ first time. The endpoint ranking is our own reading of nextpnr's SDF (maximum de
 and agrees with nextpnr's worst path on every run, but it is not a signed-off timer. The testbench
 does not measure the fill loop, so the two extra cycles in the default fill time are derived, not
 observed.
+
+## After the stream stages
+
+Commit 13baa18 registered the scheduler's view of the queues, decoded the walk's end from a thermometer
+code of its hits, answered register reads in two cycles and put a two-entry stage on the queue data.
+`make ooc UNIT=builder SEED=1` reached 116.62 MHz against 100 (119.80 before, flip-flops 3,428 to 4,456).
+The worst path is now in the walk's issue stage, which did not change, so we take the drop for seed
+spread; an intermediate version had reached 121.79 MHz. Other seeds were not run.

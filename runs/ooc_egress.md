@@ -123,3 +123,11 @@ estimate, and the overrun is listed as an open issue.
 Hold time is not reported by nextpnr-ecp5 in this flow and was not checked. Paths through the ports
 were not timed. The profile buffer's last version was run on seeds 1 to 3, its earlier steps on seeds
 1 and 2 or on seed 1 alone.
+
+## Read DMA after the stream stages
+
+Commit 13baa18 registered the read DMA's streams (SRAM requests, read data and the beats to each profile
+buffer go through a two-entry stage with registered valid and ready), took the age compare a cycle
+after the slot's age, and gave the reservation a cycle of its own. `make ooc UNIT=read_dma SEED=1` then
+reached 116.96 MHz against 100 (flip-flops 2,905 to 3,531). Commit 6b60dce, which paces the abort beats
+after an SRAM reset, reached 115.07 MHz on the same seed. Other seeds were not run on either commit.

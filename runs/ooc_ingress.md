@@ -79,3 +79,10 @@ Cross-domain paths appear in the reports but are synchronizer inputs of 1.1 to 1
 bound belongs to the full-chip crossing check. nextpnr checks setup only, so hold was not
 checked. The session table, the MDIO master and the `ingress` wrapper were not timed alone, and
 the full unit was only synthesized.
+
+## Write DMA after the depth cuts
+
+Commit 77d27e9 took the write DMA's stage-B link select one-hot, gave each link's bookkeeping its own
+block and took a descriptor only into an empty output register. `make ooc UNIT=write_dma SEED=1`
+reached 138.10 MHz against 100 (107.79 before, measured by hand with the clock port named `clk`,
+since the flow then constrained a net that the unit does not have). Other seeds were not run.
