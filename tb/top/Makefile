@@ -97,7 +97,7 @@ icarus: $(BUILD)/icarus/tb_top.vvp $(BUILD)/cases/smoke_short.scn
 	python3 run.py --icarus --sim "vvp -n $(BUILD)/icarus/tb_top.vvp" --out $(BUILD)/icarus/runs --jobs 1 \
 		--timeout 7200 $(SMOKE)
 
-# synthesized netlist, on the installed Yosys's cell models and the bench's own I/O cell and block RAM
+# synthesized netlist, on the installed Yosys's cell models, the primitive models and the bench's own I/O cell
 netlist-smoke: $(BUILD)/cases/smoke_short.scn
 	test -n "$(NETLIST)" || (echo "FAIL set NETLIST to the synth_ecp5 netlist, JSON or Verilog"; exit 1)
 	test -f "$(NETLIST)" || (echo "FAIL no netlist $(NETLIST)"; exit 1)

@@ -4,9 +4,9 @@
     python3 tb/top/netlist.py --netlist NETLIST --build DIR --root ROOT
 
 NETLIST is the JSON that synth_ecp5 writes, or Verilog written from it. The LUT, flip-flop,
-carry and LUT RAM models come from the installed Yosys, the clock and gearing primitives from
-tb/prims, and the I/O cell and block RAM models from tb/top/netlist_io.sv and netlist_ebr.sv.
-Every cell of the netlist must have a model, or the build fails.
+carry and LUT RAM models come from the installed Yosys, the clock, gearing and block RAM
+primitives from tb/prims, and the I/O cell model from tb/top/netlist_io.sv. Every cell of the
+netlist must have a model, or the build fails.
 """
 
 import argparse
@@ -16,8 +16,8 @@ import re
 import subprocess
 import sys
 
-# The bench's own models of cells that the installed library lacks or Verilator rejects
-RENAMED = {"TRELLIS_IO": "netlist_io", "DP16KD": "netlist_ebr"}
+# The bench's own model of a cell that Verilator rejects in the installed library
+RENAMED = {"TRELLIS_IO": "netlist_io"}
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "always", "initial", "parameter",
             "localparam", "module", "endmodule", "generate", "endgenerate", "function", "task", "integer"}
 
@@ -63,7 +63,7 @@ def main(argv=None):
         return 1
     library = [os.path.join(datdir, "ecp5", "common_sim.vh"), os.path.join(datdir, "ecp5", "ccu2c_sim.vh"),
                os.path.join(datdir, "simcells.v")]
-    own = [os.path.join(args.root, "tb", "top", "netlist_io.sv"), os.path.join(args.root, "tb", "top", "netlist_ebr.sv")]
+    own = [os.path.join(args.root, "tb", "top", "netlist_io.sv")]
     for path in library + own + [args.netlist]:
         if not os.path.isfile(path):
             print(f"FAIL missing {path}")

@@ -86,8 +86,74 @@ the seed of frame 0 was changed, as `make planted` does for the RTL.
 - Only `smoke_short` was run. At 4 to 5 us of simulated time a second, a CI scenario of 3 to 6 ms
   would take 10 to 25 minutes.
 
-## Later netlists
+## One block RAM model
 
-Commit 2baa4b7 instantiates DP16KD with the output register (`REGMODE OUTREG`) in the framer FIFO,
-which `netlist_ebr.sv` does not model, so on netlists from that commit on the target stops at time 0
-with "the output register is not modelled" until the model learns it.
+Commit 2baa4b7 instantiates DP16KD with the output register (`REGMODE OUTREG`) in the framer FIFO.
+`netlist_ebr.sv` did not model that register, so on every netlist from that commit on the target
+stopped at time 0. The RTL benches had their own DP16KD model in `tb/prims`, which knew the output
+register but not the output reset, INITVAL, mixed port widths or the narrower reads of the pseudo
+dual port that `synth_ecp5` uses.
+
+The two are now one model, `tb/prims/DP16KD.sv`, and `netlist.py` takes it for the netlist's
+DP16KD cells as it does for the other primitives, so only TRELLIS_IO is still renamed. It covers
+the union of the two old models: 1, 2 and 4-bit ports of equal width, 9 and 18-bit ports in any
+mix, the 36-bit pseudo dual port with 9, 18 or 36-bit reads, byte enables, the three write modes,
+the output register, synchronous and asynchronous output reset, chip select decode, inverted clocks
+and INITVAL. It stops on any other mode, for example an output reset together with the output
+register, INITVAL with 1, 2 or 4-bit ports, or a write on port B of the pseudo dual port.
+
+Three behaviours of the old netlist model changed. A read that meets a write of the other port to
+the same bits at the same instant now returns unknown data (a random value in Verilator) instead
+of the old word. The reason is that the Yosys memory library for ECP5 declares no transparency
+between the ports, so Yosys treats that read as undefined and adds its own bypass wherever the
+design needs a defined value. Bits that both ports write at the same instant become unknown, and a
+port whose chip select does not match reads unknown data instead of holding its output.
+
+The netlist is `make synth` of a clean export of commit 1fe3faa, key `d5650eeb96d92add` (Yosys
+0.69, 418 s on one core). The bench came from the same export with the changed model, `netlist.py`
+and the netlist-smoke comment of `tb/top/Makefile`, and the target was run as before. It passes.
+The model has since changed only in comments and lint directives.
+
+```
+cells: 38576 LUT4, 33074 TRELLIS_FF, 4929 CCU2C, 1119 TRELLIS_DPR16X4, 168 DP16KD, 64 TRELLIS_IO, 38 ODDRX1F, 30 DELAYG, 20 IDDRX1F, 10 ODDRX2F, 4 EHXPLLL, 2 ECLKSYNCB, 2 CLKDIVF, 2 DCCA, 1 $_TBUF_
+- Verilator: Built from 1137.147 MB sources in 217 modules, into 221.275 MB in 204 C++ files needing 0.143 MB
+- Verilator: Walltime 1434.418 s (elab=22.711, cvt=347.582, bld=1035.224); cpu 414.344 s on 2 threads; allocated 3636.051 MB
+PASS smoke_short (556 s): checker 347 passed, 0 failed
+- Verilator: $finish at 2ms; walltime 555.379 s; speed 4.248 us/s
+# SRAM A: 1186 writes, 1191 reads, 0 protocol errors
+# ASIC 0: aligned 1, 120 bursts, 0 CRC errors, 16 codewords, 102 symbols, 2 flushes, 0 underruns, 0 overflows, 1840 messages
+bench 0 errors
+```
+
+The whole target took 2,009 s of wall time: 13 s to write the netlist as Verilog, 24 minutes to
+build and 9 minutes to run, on a machine shared with other jobs.
+
+To see that the benches notice a wrong model, we ran them on a copy of the model whose port B output
+register loads the read data one cycle late. The framer bench fails on it in Verilator and in
+Icarus: the ASIC model reports codewords whose CRC differs from the one sent (9 in Verilator, 5 in
+Icarus), the FIFO falls behind, and the run ends on the bench's time-out with 4 passed and 1 failed.
+The netlist bench, built again around the same netlist with that copy, fails too:
+
+```
+FAIL smoke_short (535 s): checker 226 passed, 61 failed
+FAIL .../checked.asic0.log:5: channel 0 codeword 0 profile 0: fill codeword is not a zero header and 1,777 stuff bytes
+FAIL channel 0 profile 0: 12 of 12 frames never arrived, first is frame [0]
+# ASIC 0: aligned 1, 105 bursts, 6 CRC errors, 8 codewords, 88 symbols, 3 flushes, 6 underruns, 0 overflows, 1840 messages
+```
+
+| Step | Before | After |
+|---|---|---|
+| Block RAM models | one for the RTL benches, one for the netlist bench | one for both |
+| Netlists from 2baa4b7 on | stop at time 0 | `smoke_short` passes, 347 checks, 556 s |
+| Read meeting a write of the other port | old word on the netlist, unknown in the RTL benches | unknown in both |
+| Model with a late output register | not run | framer bench fails (4 passed, 1 failed), `smoke_short` on the netlist fails (226 passed, 61 failed) |
+
+The framer bench still passes 40 of 40 checks in Verilator and Icarus on the merged model, and
+`sim-break` still fails (4 passed, 1 failed). The top-level bench passed `in_order_four_links`
+(783 checks) and `asic_stall` with `+bus_config` (796 checks) on the RTL of commit 1fe3faa.
+
+The new collision behaviour and the layout of the 1, 2 and 4-bit modes were not compared with a
+vendor model or hardware. No bench uses the 1, 2 and 4-bit modes, an inverted clock, a chip select
+other than 0b000 or a nonzero INITVAL, because every INITVAL of this netlist is zero. Two notes
+under "Not checked" above are out of date, since the output register is now modelled and a planted
+fault has been run.
