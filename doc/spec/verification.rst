@@ -117,6 +117,14 @@ Primitive models
    * - ``DELAYG``
      - transport delay of 25 ps a step in ``USER_DEFINED`` mode
      - the delays of the other modes, which the model takes as zero
+   * - ``DP16KD``
+     - ports of 1, 2 or 4 bits of equal width, 9 or 18-bit ports in any mix, the 36-bit pseudo
+       dual port with 9, 18 or 36-bit reads, byte enables, the three write modes, the output
+       register, synchronous and asynchronous output reset, chip select decode, inverted clocks and
+       INITVAL. A read that meets the other port's write of the same bits, bits written by both
+       ports at once and a port whose chip select does not match read unknown
+     - any other mode, which stops the run at time 0, output reset together with the output
+       register, and the power-up state beyond INITVAL and zeroed outputs
 
 ``make -C tb/top spi`` runs the SPI host against the image's ``spi_port`` and ``global_regs``: a
 two-word read of ID and VERSION, a SCRATCH write and read back, a two-word write, a three-word read
@@ -222,9 +230,11 @@ Targets
      - the scenarios of ``tb/top/ci.list`` on four cores, ending with ``N passed, N failed``
      - any failing scenario
    * - ``make -C tb/top full-rate``
-     - ``full_rate_2g8`` (2.8 Gb/s for 2 ms) and ``full_rate_burst`` (the same with 100 us at
-       line rate on all four links), and the frame rate each channel delivered
-     - any failing scenario
+     - ``full_rate_2g8`` (2.8 Gb/s for 2 ms), ``full_rate_burst`` (the same with 100 us at
+       line rate on all four links), and both again with the SRAM throttled to 70% efficiency
+       (``_70``), and the frame rate each channel delivered
+     - any failing scenario, or a channel below 1.38 Gb/s (1.4 Gb/s less 1.5% for segment headers
+       and the measuring window) or without a rate
    * - ``make -C tb/top coverage``
      - ``ci.list`` with ``--coverage-line``, then line coverage per file of ``rtl/files.f``
      - total below 90%, or no coverage data
@@ -232,8 +242,10 @@ Targets
      - ``smoke_short`` in Icarus, four-state
      - a control output unknown or floating after the core leaves reset, or any other failure
    * - ``make -C tb/top netlist-smoke NETLIST=path``
-     - ``smoke_short`` on the netlist, with the cell models of the installed Yosys
-     - any failure, or a missing netlist or cell library
+     - ``smoke_short`` on the netlist (the flow's JSON or a Verilog netlist), with the LUT,
+       flip-flop, carry and LUT RAM models of the installed Yosys and the bench's own models of
+       ``TRELLIS_IO`` and ``DP16KD``
+     - any failure, a missing netlist, or a cell without a model
    * - ``make -C tb/top planted``
      - ``smoke_short`` once, then its logs against a copy of the scenario with one frame's seed
        changed
@@ -248,7 +260,7 @@ The control outputs of the four-state check are ``rgmii_txc``, ``rgmii_tx_ctl``,
 the ID register has been read. Data outputs (``rgmii_txd``, SRAM address and data) and ``mdio``
 may be unknown while they carry nothing.
 
-``smoke_short``, ``full_rate_2g8`` and ``full_rate_burst`` are written by ``tb/top/cases.py`` with
+``smoke_short`` and the four full-rate scenarios are written by ``tb/top/cases.py`` with
 the model's scenario builder into ``build/tb/top/cases`` and never committed. ``smoke_short``
 ends 400 us after its last packet, because Icarus runs about 11 us of this bench a second.
 
