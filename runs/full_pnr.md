@@ -202,3 +202,56 @@ Commit 70a37d8 took the fixes that these paths called for: the SRAM port's block
 that the core reset sets at once, both banks take their reset from a global line, the units that
 compare arrival times keep their own copy of the time base, and the floorplan holds each SRAM
 bank's pipeline along its edge as well.
+
+## Run 14: the latest routed design
+
+Run 14 is commit 70a37d8 (netlist 731503008aee170e, with the floorplan of `flow/floorplan.py`), static
+placer, router2, seeds 1 to 3, started together on a shared machine and finished in about 45 minutes.
+Every seed routes, and no clock has a hold violation. Its RTL differs from the later commits only in the
+read DMA's abort pacing after an SRAM reset (6b60dce).
+
+```
+  LUT4         58530   83640   70.0%
+  FF           35602   83640   42.6%
+  EBR            168     208   80.8%
+  PLL              4       4  100.0%
+  IO             197     259   76.1%
+```
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| core_clk | 75.00 | 70.96 | 66.81 | 69.05 |
+| sram_clk | 133.33 | 127.00 | 126.69 | **138.50** |
+| gtx_clk | 125.00 | **149.16** | **143.25** | **135.57** |
+| link_sclk[0] | 125.00 | 106.04 | **152.16** | **158.98** |
+| link_sclk[1] | 125.00 | **150.11** | 124.69 | **155.38** |
+| rgmii_rxc[0] | 125.00 | 121.86 | 103.86 | 117.16 |
+| rgmii_rxc[1] | 125.00 | 109.55 | 123.66 | **127.16** |
+| rgmii_rxc[2] | 125.00 | 122.62 | 106.62 | 113.37 |
+| rgmii_rxc[3] | 125.00 | 115.10 | 116.93 | 118.78 |
+
+Figures in bold meet their target. gtx_clk closes on every seed, and sram_clk and both link clocks
+close on seed 3. The worst paths that remain:
+
+| Clock | Seed | Path | Delay |
+|---|---|---|---|
+| core_clk | 1 | profile buffer 1, parser `bfirst` into the segment-table entry register, 13 cells | 14.10 ns (11.14 routing) |
+| core_clk | 2 | profile buffer 1, `r_pos` into the head arrival register's enable, 9 cells | 14.96 ns (12.84 routing) |
+| core_clk | 3 | profile buffer 0, `hdr_fate` into the read DMA's beat stage enable, 11 cells | 14.48 ns (11.94 routing) |
+| sram_clk | 1, 2 | write FIFO read pointer into the issue register's data (`op_data`), 2 cells | 7.88, 7.89 ns (7.2 routing) |
+| link_sclk[0] | 1 | framer skid register into its own enable, 5 cells | 9.43 ns (8.14 routing) |
+| rgmii_rxc[0] | 2 | parser `rx_byte` into a header candidate register's enable, 6 cells | 9.63 ns (8.13 routing) |
+
+Every one of them is mostly routing. The core clock now misses inside the profile buffers, where
+paths of 9 to 13 cells spread over the buffer's area; out of context the same unit closes at 100 MHz,
+so its placement in the full device, not its depth, is what is left, together with the read DMA's beat
+stage taking `pb_ready` late. sram_clk misses by 0.4 ns on the hop from the write FIFO to the issue
+register, whose 64 data bits fan out to both banks on two edges. The RX clocks miss by 0.2 to 2.6 ns on
+parser paths of 5 to 6 cells with 6.5 to 8 ns of routing, although the parsers now sit in their region
+beside the pins; their next step is a register between the byte capture and the header compares.
+
+`runs/placement.png` is run 14, seed 3: the links (orange) hold the left edge, with the receive logic
+in its region beside the RX pins; the reorder engine (red) the lower middle; the read DMA and profile
+buffers (green) the middle and upper right; channel 0's builder (dark purple) and framer (dark brown)
+the upper left next to channel 0's pins; channel 1's builder (light purple) and framer (light brown)
+the right; the SRAM banks (blue) the top and right edges.
