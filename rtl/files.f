@@ -3,7 +3,6 @@ rtl/ingress/ingress_pkg.sv
 rtl/reorder/reorder_pkg.sv
 rtl/framer/framer_pkg.sv
 rtl/sync_bit.sv
-rtl/toggle_sync.sv
 rtl/reset_sync.sv
 rtl/clock_gen.sv
 rtl/common/afifo.sv
