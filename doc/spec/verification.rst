@@ -369,8 +369,8 @@ Speed
 
 Verilator runs the bench at about 105 us of simulated time a second on the placeholder core and
 about 41 us a second on the first integration of the real core, single-threaded. A CI scenario
-covers 3 to 6 ms, the configuration included, so it takes 2 to 3 minutes and the list of 14 about
-8 to 12 minutes on four cores. Most of the time goes to the scheduler of ``--timing``, not to the
+covers 3 to 6 ms, the configuration included, so it takes 2 to 3 minutes, and in CI the list of 23
+runs side by side with the other checks on all cores. Most of the time goes to the scheduler of ``--timing``, not to the
 design: the four PHY clocks, the PLL outputs and the SRAM models' delayed assignments fall on
 distinct time steps. Without the PHY clocks the placeholder bench ran 2.2 times faster, and the
 SRAM models' per-cycle delayed assignments take about a quarter of the time. Icarus runs about
@@ -395,7 +395,7 @@ Not covered yet
   assignments in edge processes, initialised variables, a two-edge output in ``ODDRX2F``).
 * The bench has been seen to fail on bad inputs (a planted fault in a copy of ``rgmii_rx``, caught
   by ``make phy``; a capture phase of 165 degrees, caught by the SRAM port check; a doctored
-  expectation, ``make planted``) and all fourteen CI scenarios pass on the current design.
+  expectation, ``make planted``) and all 23 CI scenarios pass on the current design.
 * The ASIC model uses every codeword, shortened or not, in one codeword period, where the
   specification assumes an even subcarrier rate, so it is pessimistic for latency with shortened
   codewords. A version that scaled the period by coded bits stopped Verilator's timing scheduler

@@ -160,3 +160,50 @@ codeword in proportion to its coded bits, as the specification assumes, removes 
 that model change was tried in the bench and dropped, because Verilator's timing scheduler then
 stopped one scenario with "Encountered process that should've been resumed at an earlier
 simulation time". The runs at 0.5 Gb/s and with one profile were not repeated.
+
+## On commit 6b60dce
+
+Since e31a88c the profile buffer was rebuilt, the domain resets were fixed and the read DMA paces
+its abort beats after an SRAM reset. On the egress path, three register stages between the SRAM
+and the framer add 40 ns. Only the builder's own stage lies in the fill loop, so FILL_TIME's
+default went from 1,015 to 1,016 core cycles (13.55 us). The budget of the Codeword builder section
+is unchanged at 29.8 us + T, since 40 ns is below its rounding.
+
+All ten scenarios of `python3 tb/top/cases.py DIR latency` were run again. They are the same files
+as before, byte for byte. The bench was built by `make -C tb/top build` on a clean export of the
+commit and each scenario was run by `tb/top/run.py` with `+bus_config` and seed 1, four side by
+side (136 to 213 s each). Every run passed the model's check with no bench error, `latency.py`
+excluded no frame, and the time from the pins to the reorder engine's release was 0.4 us on
+average in every run. The earlier figures are from e31a88c for the four rows that were repeated
+after the pick fix and from 7789f70 for the others.
+
+| Profiles | Payload | Load (Gb/s) | Frames | Mean | p99 | Max | Over 50 us | Earlier max | Earlier over | Earlier run | Specification |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 1,460 | 1.4 | 348 | 20.2 | 28.5 | 29.7 | 0 | 30.7 | 0 | 7789f70 | 39.8 |
+| 2 | 1,460 | 1.4 | 332 | 24.9 | 36.4 | 37.0 | 0 | 37.0 | 0 | e31a88c | 39.8 |
+| 4 | 1,460 | 1.4 | 322 | 35.2 | 50.1 | **59.1** | 5 | 59.0 | 9 | e31a88c | 39.8 |
+| 16 | 1,460 | 1.4 | 331 | 56.7 | 115.8 | **120.5** | 173 | 120.4 | 173 | e31a88c | 68.0, a miss |
+| 1 | 1,460 | 0.5 | 148 | 19.2 | 26.0 | 26.0 | 0 | 26.0 | 0 | 7789f70 | 39.8 |
+| 2 | 1,460 | 0.5 | 162 | 18.7 | 23.3 | 24.9 | 0 | 24.8 | 0 | 7789f70 | 39.8 |
+| 4 | 1,460 | 0.5 | 165 | 18.6 | 23.7 | 25.1 | 0 | 25.1 | 0 | 7789f70 | 39.8 |
+| 16 | 1,460 | 0.5 | 168 | 19.4 | 24.5 | 24.5 | 0 | 24.4 | 0 | 7789f70 | 48.2 |
+| 16 | 256 | 1.4 | 796 | 68.8 | 124.2 | **133.0** | 532 | 133.4 | 544 | e31a88c | 68.0, a miss |
+| 16 | 256 | 0.5 | 370 | 57.5 | 102.1 | **105.5** | 259 | 178.1 | 295 | 7789f70 | 48.2 |
+
+We compared every frame with the e31a88c runs, whose logs `latency.py` measured again with the
+recorded results. The median frame is 8 to 24 ns later, less than the 40 ns of the new stages. With
+sixteen profiles and 1,460-byte payloads every frame left in the same codeword as before, 0 to 0.11
+us later. In the other three runs a few picks fell differently and moved single frames by up to 28
+us either way (117 us with 256-byte payloads), but the worst cases moved by 0.4 us at most. Four
+profiles at 1.4 Gb/s still miss 50 us, with 5 frames over where there were 9, and the worst is still
+59 us.
+
+The one-profile run at 1.4 Gb/s and the runs at 0.5 Gb/s had not been repeated since the pick fix.
+With 1,460-byte payloads they are within 1 us of the first runs. Sixteen profiles at 0.5 Gb/s with
+256-byte payloads fell from 178.1 to 105.5 us at worst but still miss, with 259 of 370 frames over
+50 us, where the specification expects 48.2 us. In the trial above, the scheduler copy together with
+the ASIC model copy that follows coded bits brought this case to 37.8 us, so we expect the rest of
+the miss to come from the bench's ASIC model. That was not tried on this commit.
+
+The limits listed under Not covered still hold. Every figure rests on one seed, and the
+sixteen-profile rows on about 20 frames per profile.
