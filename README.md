@@ -45,12 +45,14 @@ make model       # the Murphi models (needs the rumur package)
 `make full` places and routes four seeds side by side, checks timing on each, the pins, the out-of-context
 targets and every clock crossing against the routed delays, draws the placement, runs the full-rate
 scenarios, coverage, the netlist smoke test and the Icarus four-state run, and packs the bitstream.
-`build/` holds every product. Each stage is redone when the content of its inputs changes.
+`make pnr` places with the floorplan of `flow/floorplan.py`, and `make depth` lists the deepest logic of
+the synthesized netlist, since nextpnr names no path before routing. `build/` holds every product. Each
+stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures name the run record they come from; each record names its commit. CI on commit 71dae2d
-(`.ci/run` from a fresh clone with an empty HOME) printed `49 passed, 0 failed` in 7 minutes 30
+Figures name the run record they come from; each record names its commit. CI on commit 18ca511
+(`.ci/run` from a fresh clone with an empty HOME) printed `61 passed, 0 failed` in 9 minutes 35
 seconds on this 15-core machine.
 
 ### Met
@@ -60,68 +62,96 @@ seconds on this 15-core machine.
   lockstep with the weighted arbiter and retired-write counts, the reorder engine with 8,192 descriptors
   for 64 pseudowires, the read DMA with fragment records, both profile buffers with 64 KB pools and 16
   queues, both codeword builders with 16 maps each, both ASIC link framers, and the SPI register port.
+- The full image places and routes on the LFE5U-85F-7 in CABGA554 on every seed tried since the profile
+  buffers were rebuilt, with no hold violation (`runs/full_pnr.md`). Utilization of run 14 (commit 70a37d8):
+  58,530 of 83,640 logic cells (70.0%), 35,602 flip-flops (42.6%), 168 of 208 block RAMs (80.8%), all four PLLs and 197 I/O.
 - Both Murphi models pass in under five minutes each, with the reorder engine's pipeline as built, and a
   broken copy of each fails (`runs/model.md`).
-- The top-level bench passes all fourteen short scenarios against the reference model, among them
-  out-of-order arrival over four links, loss, duplicates and late packets, split frames, two flows
-  around split frames, the R1 case at 70% SRAM throttle, the R8 case, the gap that must drop every
-  flow's fragments, a link down and up, an ASIC stall and a timing loss. It fails on a doctored
-  expectation. The six unit benches pass and each fails on its planted bad input.
-- The model's 87 unit tests, written from the specification, pass.
-- The fourteen scenarios cover 91.8% of the RTL's lines against the 90% target (`runs/coverage.md`).
+- The top-level bench passes all 23 short scenarios against the reference model: out-of-order arrival
+  over four links, loss, duplicates and late packets, split frames, two flows around split frames, the
+  R1 case at 70% SRAM throttle, the R8 case, the gap that must drop every flow's fragments, a link down
+  and up, an ASIC stall, a timing loss, and a reset of each of the nine clock domains alone in
+  mid-traffic with an access in the first cycle after it ends. It fails on a doctored expectation. The
+  six unit benches pass and each fails on its planted bad input.
+- The model's 105 unit tests, written from the specification, pass.
+- Full rate: all four links at 2.8 Gb/s for 2 ms, with and without a 100 us burst at line rate and with
+  the SRAM at 100% and 70% efficiency, deliver 1.387 to 1.424 Gb/s a channel with no PAUSE and no drop
+  (`runs/full_rate.md`).
+- The smoke scenario passes on the synthesized netlist (`runs/netlist_smoke.md`).
+- The 23 scenarios cover 93.3% of the RTL's lines against the 90% target (`runs/coverage.md`, commit 6b60dce).
 - Nine planted faults (three in constraints and flow settings, six in the RTL) are all caught.
 - No control output is unknown from 30 to 150 us after reset in a four-state Icarus run of the whole
   top, and the check fails when one is.
 - Every clock crossing of the netlist is a listed structure (`make crossings`, the Crossings section).
 - Every port has its pin and I/O standard, checked against the pin table (`flow/pin_check.py`).
-- Out of context, on at least one seed: SRAM (`runs/ooc_sram.md`), ingress link and write DMA
-  (`runs/ooc_ingress.md`, all three seeds), builder (`runs/ooc_builder.md`, all three seeds), reorder
-  engine (`runs/ooc_reorder.md`, two seeds of three), framer (`runs/ooc_framer.md`, one seed of three).
-- Latency below 50 us with one or two loaded profiles at 1.4 Gb/s (37.0 us at worst with two) and with
-  up to sixteen at 0.5 Gb/s of 1,460-byte payloads (`runs/latency.md`).
+- Out of context: the framer on all three seeds (190.0, 174.9 and 173.1 MHz against 166 on link_sclk,
+  `runs/ooc_framer.md`), the profile buffer on all three (100.69, 102.31 and 101.77 MHz against 100,
+  `runs/ooc_profile_buffer.md`), the ingress link, write DMA and builder on all three before their last
+  changes and on seed 1 after (`runs/ooc_ingress.md`, `runs/ooc_builder.md`), the read DMA on seed 1
+  (115.07 MHz, `runs/ooc_egress.md`), the SRAM controller (`runs/ooc_sram.md`) and the reorder engine on
+  two seeds of three (`runs/ooc_reorder.md`).
+- Latency below 50 us with one or two loaded profiles at 1.4 Gb/s (37.0 us at worst with two) and with up to sixteen at 0.5 Gb/s of 1,460-byte payloads (24.5 us), on commit 6b60dce (`runs/latency.md`).
 
 ### Open
 
 The known issues, each with its reason:
 
-- **The full image does not route, and no clock is met on the full device.** The device is 84% full in
-  logic cells; router1 and router2 from two placers all stay congested, and placement estimates put
-  core_clk near 47 MHz against 75 (`runs/full_pnr.md`). So there is no routed timing, no hold figure, no
-  routed crossing bound and no bitstream. The units close alone, so the loss is in placement and wiring
-  between units; the record lists the floorplan, register slices and reset fan-out work that comes next.
-- **Latency above 50 us** with four loaded profiles at 1.4 Gb/s (59.0 us at worst, 9 of 322 frames
-  over) and sixteen (120.4 us, and 133.4 us with 256-byte payloads), on commit e31a88c
-  (`runs/latency.md`). The sixteen-profile case is the specification's recorded conflict; the
-  four-profile case is not. Part of it is the bench's ASIC model, which uses every codeword, shortened
-  or not, in one codeword period; a model that follows coded bits stopped Verilator's scheduler and was
-  dropped.
+- **Timing is not closed on the full device.** Run 14 (commit 70a37d8, three seeds, `runs/full_pnr.md`) routes with no hold violation; gtx_clk
+  closes on every seed, and sram_clk and both link clocks close on seed 3, but core_clk and the RX clocks
+  close on none. Best and worst seed, in MHz:
+
+  | Clock | Target | Best | Worst | Limited by |
+  |---|---|---|---|---|
+  | core_clk | 75.00 | 70.96 | 66.81 | paths of 9 to 13 cells inside the profile buffers, 11 to 13 ns of routing each |
+  | sram_clk | 133.33 | 138.50 | 126.69 | the write FIFO's read pointer into the issue register's data, feeding both banks |
+  | rgmii_rxc[0] to [3] | 125.00 | 127.16 | 103.86 | parser paths of 5 to 6 cells from the byte capture into the header checks |
+  | link_sclk[0], [1] | 125.00 | 158.98 | 106.04 | the framer's skid register enable and the FIFO's read-side reset flag, on some seeds |
+  | gtx_clk | 125.00 | 149.16 | 135.57 | met |
+
+  Three attempts of different kinds moved core_clk from 57.5 to 71.0 MHz (area, runs 10 to 11; logic
+  depth and register stages, run 12; reset, time-base and floorplan, run 14), and its misses are now
+  placement spread inside the profile buffers, which close at 100 MHz alone. The release bar (every
+  clock on the committed seed and on one of three others) is not met, so there is no bitstream, and the
+  routed crossing bounds of `make full-checks` were not run. The final RTL (6b60dce on, 58,566 logic
+  cells) stalled in the static placer's legalisation with the floorplan (run 15, stopped after 21
+  minutes on all three seeds, cause not found). Without the floorplan (run 15b) it routes on every
+  seed and closes sram_clk, gtx_clk and both link clocks on seeds 1 and 3, with core_clk at 61.2 to
+  66.7 MHz and the RX clocks at 84.6 to 126.8 MHz. Until the stall is understood, `make pnr` uses a
+  floorplan that this RTL has not been placed with.
+- **Latency above 50 us** with four loaded profiles at 1.4 Gb/s (59.1 us at worst, 5 of 322 frames
+  over) and sixteen (120.5 us, and 133.0 us with 256-byte payloads), and sixteen at 0.5 Gb/s with
+  256-byte payloads (105.5 us, 259 of 370 frames over, where the specification expects 48.2 us), on
+  commit 6b60dce (`runs/latency.md`). The sixteen-profile case at 1.4 Gb/s is the specification's
+  recorded conflict; the others are not. Part of it is the bench's ASIC model, which uses every
+  codeword, shortened or not, in one codeword period; a model that follows coded bits stopped
+  Verilator's scheduler and was dropped.
 - **Latency monitor not built.** Arrival times travel with the frames to the framer FIFO (`qd_arrival`,
-  the codeword's `arrival` field), so the monitor can be added without changing the path.
-- **No domain-reset scenario at top level yet**, nor an access in the first cycle after each reset
-  there. The unit benches cover single resets of the FIFOs, the SRAM port, the framer and a stopped
-  RXC; the model takes register writes only at time 0.
-- **Out-of-context targets missed on some seeds:** the reorder engine's seed 1 (91.4 MHz against 100),
-  the framer's link_sclk on seeds 1 and 3 (160.5 and 162.2 MHz against 166, limited by the block RAM's
-  unregistered read), the profile buffer (97.8, 94.5 and 91.8 MHz against 100) and the read DMA's seed 2
-  (99.5 MHz). Each clears its real clock.
+  the codeword's `arrival` field), so the monitor can be added without changing the path. Its register
+  window (0x9000 to 0x9FFF) answers nobody, so a read there times out.
+- **Out-of-context targets missed on some seeds:** the reorder engine's seed 1 (91.4 MHz against 100).
+  The read DMA and builder were timed on seed 1 only after their last changes.
 - **The reorder engine's release timing differs from its pipeline model by one release.** The model
   (three-entry queue, `rel_ready` high only while all three are free) passes, but the top-level bench
   saw a fourth release arrive after `rel_ready` fell, so the RTL decides one release more on a stale
-  `rel_ready` than the model does. The read DMA now keeps four entries and raises `rel_ready` only when
+  `rel_ready` than the model does. The read DMA keeps four entries and raises `rel_ready` only when
   empty, which covers the RTL as it is; the cycle the RTL adds has not been found and put into the model.
-- **Utilization above the requirements' estimates** (which we neither pad nor cut to): 70,311 packed
-  logic cells against about 50,600 LUTs, and 160 block RAMs against 130. The profile buffers take about
-  11,000 cells each against 3,000, the descriptor RAM 28 block RAMs (63-bit slots) and the maps 16 per
-  channel. The field upgrade's tenth would bring the logic to about 92%.
-- **Release checks not run or not passing:** the full-rate Verilator scenarios (generated, 2.79 Gb/s
-  offered) were not run, and four seeds from a clean checkout cannot route (above). The smoke scenario
-  on the synthesized netlist does not build: Verilator rejects the tristate of the DQ pins' I/O cells
-  in the netlist ("Unsupported: tristate in top-level IO"), so that bench needs its own I/O cell model.
+- **Utilization above the requirements' estimates** (which we neither pad nor cut to): 58,530 packed logic cells against about 50,600 LUTs, and
+  168 block RAMs against 130. The descriptor RAM takes 28 block RAMs (63-bit slots), the maps 16 per
+  channel, and each profile buffer 36. The field upgrade's tenth would bring the logic to about 77%.
+- **Weaknesses found by the benches' authors:** the egress unit bench did not catch the abort-pacing
+  bug that the top-level reset_sram scenario found (its SRAM reset cuts one channel only); the RX
+  reset scenarios place their first-cycle frame from release times measured on this bench, so a change
+  that moves a reset release needs them measured again; the board reset is not played in mid-traffic;
+  the netlist smoke test checks only at the pins; the block RAM model's collision rules and narrow
+  modes were not compared with a vendor model; the SRAM reset may abort a packet whose reads had all
+  returned; a read-data word requested before an SRAM flush and delivered after it would stall both
+  channels, which nothing in the SRAM port can produce but no check watches.
 - **Repeated code:** three unit benches carry their own simulation models of ECP5 I/O primitives
   beside `tb/prims`, and the SRAM and framer units keep their own FIFO and synchronizer copies beside
   `rtl/common/afifo.sv` and `rtl/sync_bit.sv`.
 - **Architecture changes without a second independent review:** the descriptor's fragment fields, the
-  fragment records in the read DMA, page reservation before a read, and the credit re-base on a
-  confirmed ASIC flush were decided in the design and checked by its benches only.
+  fragment records in the read DMA, page reservation before a read, the credit re-base on a confirmed
+  ASIC flush, the per-unit register stages on the register bus, and the global lines for the core and
+  SRAM bank resets were decided in the design and checked by its benches only.
 - **Assumed figures** in the interface budgets (SRAM data sheet and board, PHY delay mode, ASIC
   receive window and buffer depth) are marked as assumed in their sections and unmeasured.

@@ -255,3 +255,38 @@ in its region beside the RX pins; the reorder engine (red) the lower middle; the
 buffers (green) the middle and upper right; channel 0's builder (dark purple) and framer (dark brown)
 the upper left next to channel 0's pins; channel 1's builder (light purple) and framer (light brown)
 the right; the SRAM banks (blue) the top and right edges.
+
+## Run 15: stalled in legalisation
+
+Run 15 placed commit 6b60dce (netlist 4657a2cee9bab38e, 58,566 packed logic cells) with the same
+floorplan, static placer and router2, seeds 1 to 3. All three seeds reached the static placer's strict
+legalisation of the 57,761 logic cells and were still in it after 21 minutes, where run 14's seeds had
+passed it, so the run was stopped. The cause was not found. The legaliser searches outward from each
+cell's solver position for a free site inside the cell's region, so a region whose cells land far from it
+costs time; why this netlist and not run 14's, whose RTL differs only in the read DMA's abort pacing,
+was not established.
+
+## Run 15b: the final RTL without the floorplan
+
+Run 15b placed run 15's netlist (commit 6b60dce) without `--pre-place`, otherwise as run 14, seeds 1
+to 3, by hand outside `make pnr` (whose key includes the floorplan). Every seed routes, with no hold
+violation, in about 35 minutes.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| core_clk | 75.00 | 61.19 | 66.72 | 64.43 |
+| sram_clk | 133.33 | **133.62** | 103.22 | **134.52** |
+| gtx_clk | 125.00 | **154.49** | **148.72** | **141.12** |
+| link_sclk[0] | 125.00 | **128.07** | **126.29** | **136.48** |
+| link_sclk[1] | 125.00 | **132.40** | 122.26 | **144.95** |
+| rgmii_rxc[0] | 125.00 | 114.90 | 124.92 | 86.82 |
+| rgmii_rxc[1] | 125.00 | **126.77** | 118.41 | 84.57 |
+| rgmii_rxc[2] | 125.00 | 116.36 | 118.79 | 117.67 |
+| rgmii_rxc[3] | 125.00 | 89.80 | 102.65 | 101.84 |
+
+Seeds 1 and 3 close sram_clk, gtx_clk and both link clocks; no seed closes core_clk or every RX clock.
+Without the regions the RX clocks fall back to 85 to 127 MHz (run 14, with them: 104 to 127). The
+core clock's worst paths are the profile buffers' again on seeds 2 and 3 (`r_pos` into the head
+arrival register, 15.0 and 15.5 ns with 13.3 and 13.8 ns of routing) and, on seed 1, a 15.5 ns route
+from channel 0's framer FIFO write side (`armed`) to channel 1's (`accept`), which sit on opposite
+edges of the die; that path was not followed further.
