@@ -62,8 +62,8 @@ seconds on this 15-core machine.
   lockstep with the weighted arbiter and retired-write counts, the reorder engine with 8,192 descriptors
   for 64 pseudowires, the read DMA with fragment records, both profile buffers with 64 KB pools and 16
   queues, both codeword builders with 16 maps each, both ASIC link framers, and the SPI register port.
-- The full image places and routes on the LFE5U-85F-7 in CABGA554 on every seed tried since the profile
-  buffers were rebuilt, with no hold violation (`runs/full_pnr.md`). Utilization of run 14 (commit 70a37d8):
+- The full image places and routes on the LFE5U-85F-7 in CABGA554 on every seed of runs 10 to 14 and
+  15b, since the profile buffers were rebuilt, with no hold violation (`runs/full_pnr.md`). Utilization of run 14 (commit 70a37d8):
   58,530 of 83,640 logic cells (70.0%), 35,602 flip-flops (42.6%), 168 of 208 block RAMs (80.8%), all four PLLs and 197 I/O.
 - Both Murphi models pass in under five minutes each, with the reorder engine's pipeline as built, and a
   broken copy of each fails (`runs/model.md`).
@@ -77,7 +77,7 @@ seconds on this 15-core machine.
 - Full rate: all four links at 2.8 Gb/s for 2 ms, with and without a 100 us burst at line rate and with
   the SRAM at 100% and 70% efficiency, deliver 1.387 to 1.424 Gb/s a channel with no PAUSE and no drop
   (`runs/full_rate.md`).
-- The smoke scenario passes on the synthesized netlist (`runs/netlist_smoke.md`).
+- The smoke scenario passes on the synthesized netlist of commit 1fe3faa (`runs/netlist_smoke.md`).
 - The 23 scenarios cover 93.3% of the RTL's lines against the 90% target (`runs/coverage.md`, commit 6b60dce).
 - Nine planted faults (three in constraints and flow settings, six in the RTL) are all caught.
 - No control output is unknown from 30 to 150 us after reset in a four-state Icarus run of the whole
@@ -138,7 +138,7 @@ The known issues, each with its reason:
 - **Utilization above the requirements' estimates** (which we neither pad nor cut to): 58,530 packed logic cells against about 50,600 LUTs, and
   168 block RAMs against 130. The descriptor RAM takes 28 block RAMs (63-bit slots), the maps 16 per
   channel, and each profile buffer 36. The field upgrade's tenth would bring the logic to about 77%.
-- **Weaknesses found by the benches' authors:** the egress unit bench did not catch the abort-pacing
+- **Other weaknesses found in the benches and runs:** the egress unit bench did not catch the abort-pacing
   bug that the top-level reset_sram scenario found (its SRAM reset cuts one channel only); the RX
   reset scenarios place their first-cycle frame from release times measured on this bench, so a change
   that moves a reset release needs them measured again; the board reset is not played in mid-traffic;
