@@ -37,9 +37,10 @@ PACK_KEY := $(shell $(KEY) '=$(SYNTH_KEY)' $(LPF) '=$(DEVICE)' '=$(NEXTPNR_VERSI
 PACK_DIR := $(OUT)/pack/$(PACK_KEY)
 PNR_KEY  := $(shell $(KEY) '=$(SYNTH_KEY)' $(LPF) $(FLOORPLAN) '=$(DEVICE) $(PLACER) $(ROUTER)' '=$(NEXTPNR_VERSION)')
 PNR_BASE := $(OUT)/pnr/$(PNR_KEY)
-TIMING    = python3 flow/timing_report.py --lpf $(LPF) --netlist $(SYNTH_DIR)/synth.json --top $(TOP)
+CLOCK_PLAN := doc/spec/pins_clocks.rst
+TIMING    = python3 flow/timing_report.py --spec $(CLOCK_PLAN) --netlist $(SYNTH_DIR)/synth.json --top $(TOP)
 
-.PHONY: lint test synth depth pack pins crossings units pnr ooc full model bitstream
+.PHONY: lint test synth depth pack pins clock-table crossings units pnr ooc full model bitstream
 .PHONY: full-pnr full-checks full-rate full-coverage full-netlist full-icarus
 
 lint:
@@ -75,6 +76,10 @@ $(PACK_DIR)/done: | $(SYNTH_DIR)/done
 
 pins:
 	python3 flow/pin_check.py --lpf $(LPF)
+
+# the constraint file's clock frequencies against the specification's clock plan
+clock-table:
+	python3 flow/clock_table.py --spec $(CLOCK_PLAN) --lpf $(LPF)
 
 crossings: $(SYNTH_DIR)/done
 	python3 flow/check_crossings.py --netlist $(SYNTH_DIR)/synth.json

@@ -6,6 +6,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import clock_table  # noqa: E402
+
 LPF_FREQUENCY = re.compile(
     r'^FREQUENCY\s+(?:PORT|NET)\s+"([^"]+)"\s+([0-9]+(?:\.[0-9]*)?)\s*MHZ\s*;$', re.IGNORECASE)
 MAX_FREQUENCY = re.compile(
@@ -223,6 +226,7 @@ def print_run(run, rows, passed):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--spec", help="specification file whose clock plan gives the targets")
     parser.add_argument("--lpf", help="constraint file whose FREQUENCY lines are the targets")
     parser.add_argument("--clock", action="append", default=[], metavar="NAME=MHZ")
     parser.add_argument("--netlist", help="synthesized JSON netlist, to follow clock buffers")
@@ -232,18 +236,22 @@ def main(argv=None):
     arguments = parser.parse_args(argv)
 
     try:
-        targets = lpf_clocks(arguments.lpf) if arguments.lpf else {}
+        # Every source can only raise a clock's target, so a lowered constraint eases nothing
+        targets = clock_table.spec_clocks(arguments.spec) if arguments.spec else {}
+        extra = lpf_clocks(arguments.lpf) if arguments.lpf else {}
         for item in arguments.clock:
             name, _, value = item.partition("=")
             try:
-                targets[name] = float(value)
+                extra[name] = float(value)
             except ValueError:
                 raise ReportError(f"unparsed clock target: {item}")
+        for name, value in extra.items():
+            targets[name] = max(targets.get(name, 0.0), value)
         if not targets:
             raise ReportError("no clock targets given")
         netlist = Netlist(arguments.netlist, arguments.top) if arguments.netlist else None
         runs = [read_run(directory) for directory in arguments.run]
-    except (OSError, ValueError, KeyError, ReportError) as error:
+    except (OSError, ValueError, KeyError, ReportError, clock_table.TableError) as error:
         print(f"timing_report: {error}", file=sys.stderr)
         return 2
 
