@@ -18,11 +18,39 @@ REGIONS = [
     ("bank_b",  112, 18, 125, 94, ["core.bank_b."]),
 ]
 
+# region of every logic cell
+wanted = {}
 for name, x0, y0, x1, y1, prefixes in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
-    count = 0
     for cell_name, cell in ctx.cells:
         if cell.type in LOGIC and cell.bel is None and any(cell_name.startswith(prefix) for prefix in prefixes):
+            wanted[cell_name] = name
+
+# A flip-flop fed on DI shares its slice with the LUT that drives it. Where synthesis merged equal
+# logic of two units, that pair can fall in two regions and no site fits it, which stalls the static
+# placer's legaliser, so the LUT of such a pair is left free.
+crossing = []
+for cell_name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or cell_name not in wanted:
+        continue
+    for port_name, port in cell.ports:
+        driver = port.net.driver.cell if port_name == "DI" and port.net else None
+        if driver is not None and driver.type == "TRELLIS_COMB":
+            region = wanted.get(driver.name)
+            if region is not None and region != wanted[cell_name]:
+                crossing.append(driver.name)
+for cell_name in crossing:
+    wanted.pop(cell_name, None)
+if len(crossing) > 16:
+    raise RuntimeError("floorplan: {} LUTs pair with flip-flops of another region, first {}".format(
+        len(crossing), crossing[0]))
+for cell_name in crossing:
+    print("floorplan: {} left free, its flip-flop pair lies in another region".format(cell_name))
+
+for name, x0, y0, x1, y1, prefixes in REGIONS:
+    count = 0
+    for cell_name, region in wanted.items():
+        if region == name:
             ctx.constrainCellToRegion(cell_name, name)
             count += 1
     if count == 0:

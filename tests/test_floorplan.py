@@ -1,0 +1,94 @@
+"""Floorplan script on a small stand-in for nextpnr's context."""
+
+import unittest
+from pathlib import Path
+from types import SimpleNamespace
+
+SCRIPT = Path(__file__).resolve().parent.parent / "flow" / "floorplan.py"
+
+
+class Context:
+    def __init__(self, cells):
+        self.cells_by_name = cells
+        self.regions = {}
+        self.constrained = {}
+
+    @property
+    def cells(self):
+        return list(self.cells_by_name.items())
+
+    def createRectangularRegion(self, name, x0, y0, x1, y1):
+        self.regions[name] = (x0, y0, x1, y1)
+
+    def constrainCellToRegion(self, cell_name, region):
+        self.constrained[cell_name] = region
+
+
+def cell(name, kind):
+    return SimpleNamespace(name=name, type=kind, bel=None, ports=[])
+
+
+def connect(driver, driver_port, load, load_port):
+    net = SimpleNamespace(driver=SimpleNamespace(cell=driver, port=driver_port))
+    driver.ports.append((driver_port, SimpleNamespace(net=net)))
+    load.ports.append((load_port, SimpleNamespace(net=net)))
+
+
+def one_per_region():
+    prefixes = ["core.links.g_link[0].link.parser.", "core.links.g_link[0].link.transmitter.",
+                "core.g_channel[0].framer.link.", "core.g_channel[1].framer.link.", "core.bank_a.", "core.bank_b."]
+    return {p + "x": cell(p + "x", "TRELLIS_FF") for p in prefixes}
+
+
+def run(cells):
+    context = Context(cells)
+    exec(compile(SCRIPT.read_text(), str(SCRIPT), "exec"), {"ctx": context, "print": lambda *a: None})
+    return context
+
+
+class FloorplanTest(unittest.TestCase):
+
+    def test_every_region_gets_its_cells(self):
+        context = run(one_per_region())
+        self.assertEqual(len(context.regions), 6)
+        self.assertEqual(context.constrained["core.bank_a.x"], "bank_a")
+        self.assertEqual(context.constrained["core.bank_b.x"], "bank_b")
+
+    def test_lut_paired_across_regions_is_left_free(self):
+        cells = one_per_region()
+        lut = cell("core.bank_a.merged", "TRELLIS_COMB")
+        flop = cell("core.bank_b.flop", "TRELLIS_FF")
+        connect(lut, "F", flop, "DI")
+        cells.update({lut.name: lut, flop.name: flop})
+        context = run(cells)
+        self.assertNotIn(lut.name, context.constrained)
+        self.assertEqual(context.constrained[flop.name], "bank_b")
+
+    def test_lut_paired_inside_its_region_stays(self):
+        cells = one_per_region()
+        lut = cell("core.bank_a.lut", "TRELLIS_COMB")
+        flop = cell("core.bank_a.flop", "TRELLIS_FF")
+        connect(lut, "F", flop, "DI")
+        cells.update({lut.name: lut, flop.name: flop})
+        context = run(cells)
+        self.assertEqual(context.constrained[lut.name], "bank_a")
+
+    def test_many_crossing_pairs_fail(self):
+        cells = one_per_region()
+        for k in range(17):
+            lut = cell(f"core.bank_a.merged{k}", "TRELLIS_COMB")
+            flop = cell(f"core.bank_b.flop{k}", "TRELLIS_FF")
+            connect(lut, "F", flop, "DI")
+            cells.update({lut.name: lut, flop.name: flop})
+        with self.assertRaises(RuntimeError):
+            run(cells)
+
+    def test_empty_region_fails(self):
+        cells = one_per_region()
+        del cells["core.bank_b.x"]
+        with self.assertRaises(RuntimeError):
+            run(cells)
+
+
+if __name__ == "__main__":
+    unittest.main()
