@@ -3,9 +3,10 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, and a
-second time later. Each row is a fault they showed with a concrete case, the fix that the design carries,
-and the test or run that covers it. All findings were rated high unless the row says otherwise. A cover
-marked *open* does not exist yet or has not passed, and the README lists it.
+second time later. The built design's benches and documents were reviewed again once it had landed. Each
+row is a fault shown with a concrete case, the fix that the design carries, and the test or run that covers
+it. All findings were rated high unless the row says otherwise. A cover marked *open* does not exist yet or
+has not passed, and the README lists it.
 
 First review
 ============
@@ -26,29 +27,36 @@ First review
      - A descriptor is handed over only when both banks have retired the packet's last word (retired-write
        count per bank, crossed as Gray code).
      - Ingress bench: the SRAM stub shows a word only after both banks retire it, and every descriptor's
-       payload is compared. Top-level scenario small_behind_large at 70% (listed miss, frames lost
-       upstream of the builder).
+       payload is compared. Top-level scenario small_behind_large at 70% SRAM efficiency.
    * - R2
      - Four profiles at 350 Mb/s each fill a codeword every 40.6 us, so a byte waits about 56 us; sixteen
        wait over 100 us.
      - high
      - Timed-out codewords are shortened, latency is derived per number of loaded profiles, and the
        16-profile case at 1.4 Gb/s is recorded as a conflict between customer figures.
-     - open: no bench latency figure yet.
+     - Latency runs of the top-level bench on commit 6b60dce, for 1, 2, 4 and 16 loaded profiles at
+       1.4 and 0.5 Gb/s. One and two profiles at 1.4 Gb/s meet 50 us (37.0 us at worst). Four profiles
+       at 1.4 Gb/s (59.1 us) and sixteen at 0.5 Gb/s with 256-byte payloads (105.5 us) miss and are
+       listed in the README.
    * - R3
      - Four links ending 1,518-byte frames together need 14.8 us before the last is written, and a read
        behind another packet takes 4.9 us, 52.9 us in all.
      - high
      - Cut-through writes into per-link logs, the read row budgeted at two packets, close timeout 10 us.
-     - open: the full-rate scenarios are generated but not run.
+     - Full-rate runs on commit e1fee57: 2.8 Gb/s of 1,460-byte packets rotated over four links, with
+       and without 100 us at line rate on all four, at 100% and 70% SRAM efficiency. Latency is
+       measured per frame, at most 39.4 us without the burst, and a packet is released at most 0.5 us
+       after its last bit (31.1 us in the burst at 70%). Four maximum frames ending together on all
+       four links are not a scenario of their own.
    * - R4
      - Reads first: a 2 ms hold expiring on a 700 Mb/s pseudowire starves writes, and each link FIFO needs
        9.3 KB against 8 KB.
      - high
      - Weighted, work-conserving arbiter (reads 44 M, writes 49 M words/s at 70%), pool refill below a
        watermark.
-     - SRAM bench: arbiter shares under contention at throttle 3 (44.2 M reads, 49.1 M writes per second). The
-       hold expiry at 2.8 Gb/s is open.
+     - SRAM bench: arbiter shares under contention at throttle 3 (44.2 M reads, 49.1 M writes per second).
+       Full-rate runs at 70% with the 100 us burst send no PAUSE and overflow no FIFO. The hold expiry at
+       2.8 Gb/s is open.
    * - R5
      - An ASIC reset restarts its consumed count at 0 while the framer's sent count is 181, so the channel
        never sends again.
@@ -68,7 +76,9 @@ First review
      - Two-sided reset handshake on every crossing, a defined end for work in flight.
      - FIFO bench (resets of each side in mid-traffic), SRAM bench (each domain reset alone with an access as
        soon as the ports are ready), framer bench (core reset alone with a register read in the first
-       cycle after). Top-level reset scenarios are open.
+       cycle after). Top-level scenarios reset_core, reset_gtx, reset_rx0 to reset_rx3, reset_sram,
+       reset_link0 and reset_link1, each a reset of one domain alone in mid-traffic with an access in
+       the first cycle after it ends, and reset_board (row V1).
    * - R8
      - A frame split over packets n, n+1 and n+2 with n+1 lost is rebuilt from the two ends and sent as
        good.
@@ -91,8 +101,8 @@ First review
      - Leading fragments stay in SRAM, reassembly keyed by pseudowire and flow, page quota per profile,
        frames for a disabled profile discarded and counted.
      - Egress bench: alternating split flows on one pseudowire, quota per profile, a disabled profile. Top-
-       level scenario two_flows_split (listed miss). The uplink loss with 64 pseudowires and the map
-       change under traffic are open.
+       level scenario two_flows_split. The uplink loss with 64 pseudowires and the map change under
+       traffic are open.
 
 Recorded conflicts
 ==================
@@ -116,7 +126,8 @@ Recorded conflicts
      - Sixteen equally loaded profiles at 1.4 Gb/s cannot meet 50 us (R2).
      - high
      - Kept as a known miss with its figure.
-     - open: no bench latency figure yet.
+     - Latency runs on commit 6b60dce: 120.5 us at worst with 1,460-byte payloads and 133.0 us with
+       256-byte payloads, listed in the README.
    * - C3
      - The plan's window claim of 2 ms down to 44-byte payloads: four links deliver 8,197 such packets in
        2 ms against 8,192 descriptors.
@@ -177,3 +188,62 @@ Second review
      - high
      - Pages for the whole packet and its leading fragments are reserved before the read starts.
      - Egress bench: channel 1 keeps running while channel 0's pool is full and its head waits.
+
+Review of the built design
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - V1
+     - The board reset is applied only at start-up, never in mid-traffic, so nothing shows that every
+       domain restarts together and that the register port answers in the first core cycle after it.
+     - medium
+     - The bench plays a board reset from the scenario (``BOARD`` line) and the model treats it as a
+       core reset that also resets the gtx, SRAM and link domains.
+     - Top-level scenario reset_board: 300 ns of board reset at 1.2 ms under traffic on both channels,
+       ID read with CS_n falling in the first core cycle after the core's release, every domain's
+       reset checked, the RX domains 100 us after the core.
+   * - V2
+     - The egress bench's SRAM reset cut one channel only, so it passed while the read DMA sent its
+       abort beats at once. With both channels cut, the beats outran the credit charges, the 6-bit
+       credit wrapped and both channels stopped for good, which only the top-level reset_sram
+       scenario found.
+     - high
+     - Abort beats leave only for words already issued, counted per channel.
+     - Egress bench case with reads of both channels in flight at one SRAM reset, both packets aborted
+       and both channels carrying the next packets. A copy of the read DMA without the pacing must
+       fail it (check bench-egress-unpaced).
+   * - V3
+     - A read-data word requested before an SRAM flush and delivered after it would be taken as the
+       next word of a run or block the shared data stage, and both channels would stall. The SRAM
+       port cannot produce one, but no check watched for it, and what the flush does to a packet
+       whose reads have all returned was not specified.
+     - medium
+     - The SRAM controller's Resets section states that no such word is delivered and that a packet
+       whose words the read DMA has all taken completes. The model no longer lets a packet released
+       after the SRAM domain's release be cut.
+     - The check in the SRAM, egress and top-level benches. The egress bench's SRAM model keeps one
+       stale word across a flush with ``+stale_read``, and the SRAM and top-level benches force one
+       after a flush with ``+plant_stale_read``. Each of these runs must fail on the check (checks
+       bench-egress-stale, bench-sram-stale and bench-top-planted-stale).
+   * - V4
+     - The framer, SRAM and ingress benches kept their own models of ECP5 I/O primitives beside the
+       shared ones, and they differed (no delay in the ingress DELAYG, a synchronous reset in one
+       ODDRX1F and none in the other), so a unit could pass on a model that the top level does not
+       use.
+     - low
+     - One model per primitive, shared by the unit benches and the top level.
+     - The framer, SRAM and ingress benches with their planted cases, on the shared models.
+   * - V5
+     - Rows R1 to R3, R7, R10 and C2 called covers open or listed misses after their runs had passed,
+       while the known-miss list was empty.
+     - low
+     - The rows name the runs that now cover them.
+     - This table.

@@ -414,7 +414,8 @@ def check_resets(logs, prediction, report):
     plan = prediction.plan
     scenario = prediction.scenario
     for reset in plan.resets:
-        where = f"SOFT_RESET write at {reset.written_ns} ns, domain {reset.name}"
+        cause = "board reset" if reset.board else "SOFT_RESET write"
+        where = f"{cause} at {reset.written_ns} ns, domain {reset.name}"
         if not reset.logged:
             report.check(False, f"{where}: the bench saw no reset of the domain")
             continue
@@ -431,14 +432,14 @@ def check_resets(logs, prediction, report):
             report.note(f"{record[4]}: {resets.DOMAINS[record[1]]} held while its link was down")
             continue
         report.check(False, f"{record[4]}: domain {resets.DOMAINS[record[1]]} was reset and no SOFT_RESET "
-                            f"write asked for it")
+                            f"write or board reset asked for it")
 
     released = {(pw, seq) for _, pw, seq, _, _ in logs.releases}
     for time, name, bound in scenario.firsts:
         reset = next((r for r in plan.resets if r.written_ns == time and r.name == name), None)
         where = f"FIRST {time} {name}"
         if reset is None:
-            report.check(False, f"{where}: no SOFT_RESET write of the domain at that time")
+            report.check(False, f"{where}: no SOFT_RESET write or board reset of the domain at that time")
             continue
         first = reset.first
         if first is None:

@@ -570,6 +570,23 @@ def reset_core(directory):
     return case.finish(directory)
 
 
+BOARD_RESET_NS = 300
+
+
+def reset_board(directory):
+    case = reset_case("reset_board",
+                      "The board reset is pulsed for 300 ns in mid-traffic, which resets every domain at once, and "
+                      "the host reads ID with CS_n falling in the first core cycle after the core domain is "
+                      "released. The host writes the configuration again 150 us later, leaving out the maps, which "
+                      "the block RAMs keep. Frames from the reset until the channels run again may be lost, and "
+                      "every one after must arrive.")
+    steady(case)
+    case.event(RESET_NS, "BOARD", BOARD_RESET_NS)
+    case.scenario.firsts.append((RESET_NS, resets.DOMAINS[resets.CORE], 14))
+    case.reconfigure.append(RESET_NS + 150_000)
+    return case.finish(directory)
+
+
 def reset_gtx(directory):
     case = reset_case("reset_gtx",
                       "The RGMII transmit domain is reset while link 0's FIFO is above its high water mark of 32 words "
@@ -636,7 +653,7 @@ def reset_link(directory, channel):
     return case.finish(directory)
 
 
-RESET_CASES = (reset_core, reset_gtx, reset_sram) + tuple(
+RESET_CASES = (reset_core, reset_board, reset_gtx, reset_sram) + tuple(
     (lambda directory, link=link: reset_rx(directory, link)) for link in range(4)) + tuple(
     (lambda directory, channel=channel: reset_link(directory, channel)) for channel in range(2))
 

@@ -25,6 +25,11 @@ CRC_ERROR_US = 10.0
 RECOVERY_US = 300.0
 
 
+# A board reset asserts every domain at once. The RX domains stay held after the core's release,
+# as after a core reset, so they are matched as the core reset's and not as requests of their own.
+BOARD_DOMAINS = (CORE, GTX, SRAM) + LINK
+
+
 @dataclass
 class Reset:
     domain: int
@@ -34,6 +39,7 @@ class Reset:
     logged: bool = False
     first: list = None
     recovered_us: float = None
+    board: bool = False
 
     @property
     def name(self):
@@ -62,6 +68,15 @@ def requested(scenario):
     return sorted(asked)
 
 
+def board_resets(scenario):
+    """(time, domain) for every domain that a BOARD event of the scenario resets."""
+    asked = []
+    for event in scenario.events:
+        if event.kind == "BOARD":
+            asked += [(event.time, d) for d in BOARD_DOMAINS]
+    return sorted(asked)
+
+
 def configured_after(scenario, time_ns):
     """Time in us of the last register write after time_ns, the end of a reconfiguration."""
     later = [t for t, address, *_ in scenario.registers if t > time_ns and address != SOFT_RESET]
@@ -69,22 +84,25 @@ def configured_after(scenario, time_ns):
 
 
 def plan(scenario, records=(), firsts=(), locks=()):
-    """Matches each requested reset with the bench's record of it (`rst` lines as (time, domain,
-    assert_ps, release_ps, where)), or gives it its nominal span. Records that no request explains,
-    apart from the RX domains that a core reset holds for 100 us, are returned as unmatched."""
+    """Matches each requested or board reset with the bench's record of it (`rst` lines as (time,
+    domain, assert_ps, release_ps, where)), or gives it its nominal span. Records that nothing
+    explains, apart from the RX domains that a core reset holds for 100 us, are returned as
+    unmatched."""
     result = Plan()
     records = sorted(records, key=lambda r: r[2])
     used = set()
-    for written, domain in requested(scenario):
+    asked = [(written, domain, False) for written, domain in requested(scenario)]
+    asked += [(written, domain, True) for written, domain in board_resets(scenario)]
+    for written, domain, board in sorted(asked):
         match = next((k for k, r in enumerate(records) if k not in used and r[1] == domain
                       and written <= r[2] / 1000.0 <= written + MATCH_NS), None)
         if match is None:
-            start = (written + SPI_WRITE_NS) / 1000.0
-            reset = Reset(domain, written, start, start + RESET_NS / 1000.0)
+            start = (written if board else written + SPI_WRITE_NS) / 1000.0
+            reset = Reset(domain, written, start, start + RESET_NS / 1000.0, board=board)
         else:
             used.add(match)
             record = records[match]
-            reset = Reset(domain, written, record[2] / 1e6, record[3] / 1e6, True)
+            reset = Reset(domain, written, record[2] / 1e6, record[3] / 1e6, True, board=board)
         reset.first = next((f for f in sorted(firsts) if f[1] == domain and reset.end_us <= f[0] / 1e6), None)
         result.resets.append(reset)
 
@@ -161,8 +179,13 @@ def outages(resets, channel):
 
 
 def abort_spans(resets):
-    """Spans in us in which the read DMA may cut a packet short: an SRAM reset drops its reads."""
-    return [(r.start_us - READ_US, r.end_us + READ_US) for r in resets if r.domain == SRAM]
+    """Spans in us of the releases whose packets an SRAM reset may cut short.
+
+    The flush aborts a packet only when one of its words has not reached the read DMA by the flush,
+    which comes before the SRAM domain's release. A packet released after the release reads normally,
+    and one whose words have all been taken completes. The model cannot see when the words come back,
+    so a packet released up to READ_US before the reset may go either way."""
+    return [(r.start_us - READ_US, r.end_us) for r in resets if r.domain == SRAM]
 
 
 def core_cuts(resets):

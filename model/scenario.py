@@ -181,6 +181,8 @@ def parse_line(scenario, line):
         if line[3] not in ASIC_ACTIONS:
             raise ScenarioError(f"unknown ASIC action {line[3]!r}")
         scenario.events.append(Event(parse_int(line[1]), "ASIC", [parse_int(line[2])] + line[3:]))
+    elif kind == "BOARD":
+        scenario.events.append(Event(parse_int(line[1]), "BOARD", [parse_int(line[2])]))
     elif kind == "THROTTLE":
         scenario.events.append(Event(parse_int(line[1]), "THROTTLE", [parse_int(line[2])]))
     elif kind == "READ":

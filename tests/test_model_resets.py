@@ -60,6 +60,11 @@ class ScenarioLines(unittest.TestCase):
             with self.assertRaises(scenario.ScenarioError):
                 scenario.read(path)
 
+    def test_board_reset_asks_every_domain_but_rx(self):
+        loaded = scenario.Scenario(events=[scenario.Event(900, "BOARD", [300])])
+        self.assertEqual(resets.board_resets(loaded), [(900, d) for d in (0, 1, 6, 7, 8)])
+        self.assertEqual(resets.requested(loaded), [])
+
     def test_soft_reset_bits_become_requests(self):
         loaded = scenario.Scenario(registers=[(0, 0x0003, 0x1FF), (700, 0x0003, 0x041), (800, 0x0002, 1)])
         self.assertEqual(resets.requested(loaded), [(700, 0), (700, 6)])
@@ -140,7 +145,7 @@ class Checker(unittest.TestCase):
     """Emulated logs of the reset scenarios pass, and each doctored copy fails."""
 
     def test_emulated_resets_pass(self):
-        for name in ("reset_core", "reset_rx1", "reset_sram", "reset_link1", "reset_gtx"):
+        for name in ("reset_core", "reset_board", "reset_rx1", "reset_sram", "reset_link1", "reset_gtx"):
             code, output = run_check(name, emulated(name))
             self.assertEqual(code, 0, name + "\n" + output)
 
@@ -157,7 +162,12 @@ class Checker(unittest.TestCase):
     def test_reset_of_another_domain_fails(self):
         code, output = self.doctor("reset_link1", lambda lines: lines + ["2000000000 rst 6 1999000000 1999300000"])
         self.assertEqual(code, 1, output)
-        self.assertIn("no SOFT_RESET write asked for it", output)
+        self.assertIn("no SOFT_RESET write or board reset asked for it", output)
+
+    def test_board_reset_must_reach_every_domain(self):
+        code, output = self.doctor("reset_board", lambda lines: [l for l in lines if " rst 1 " not in l])
+        self.assertEqual(code, 1, output)
+        self.assertIn("board reset at 1200000 ns, domain gtx: the bench saw no reset", output)
 
     def test_late_first_access_fails(self):
         def late(lines):

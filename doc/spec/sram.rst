@@ -231,6 +231,32 @@ A reset of the SRAM domain alone drops all work in flight:
   both sides agree.
 * Words already in the SRAM array stay there. A write whose data cycle is cut by
   the reset may leave its address undefined, and that word is one of the dropped.
+* No word of a read request accepted before the flush is delivered after it. The
+  read DMA takes every word it receives as the next word of its channel's oldest
+  run, so a stale word would be taken for the wrong run or block the data stage
+  that both channels share, and both channels would stall. The testbenches that
+  reset the SRAM domain (this unit's, the egress unit's and the top level)
+  report any word delivered with no request outstanding since the last flush.
+
+The read DMA ends each packet by what its return side has taken from the SRAM
+port when ``sram_flush`` pulses.
+
+=============================================== =====================================
+Packet at the pulse                             Outcome
+=============================================== =====================================
+every word requested and taken                  completes normally
+a data run set up, a word not yet taken         aborted, last beat with ``pb_abort``
+header beat issued, no data run set up          read normally after the reset
+released, job not started                       read normally after the reset
+=============================================== =====================================
+
+A packet whose reads have all returned therefore completes. The flush empties
+the read DMA's two-entry data stage, but no word that the port delivered is lost
+there. The pulse comes in the third cycle in which the port shows not-ready, and
+a word waits in the stage for at most one cycle behind a header beat of its
+channel, so the return side has taken the last delivered word by the cycle of
+the pulse. The beats of a completed packet may still wait in the read DMA's
+output FIFO, which the flush leaves alone.
 
 A reset of the core domain alone clears the core side, so the write and read
 DMAs restart with it. The SRAM side sees the request, holds and clears its half
@@ -350,8 +376,11 @@ shares under contention at throttle 3        44.21 M reads/s, 49.12 M writes/s
 SRAM reset in mid-traffic, first access      pass, dropped writes counted
 core reset in mid-traffic, first access      pass
 ports not ready during either reset          pass
+no read data from before an SRAM flush       pass
 banks in lockstep, no model error            pass
 ============================================ ===================================
 
 The same test run with a flow-through model (read data one cycle early) fails
-seven of its fourteen checks. The test runs in Verilator and in Icarus.
+seven of its fifteen checks. With ``+plant_stale_read`` the bench forces one word
+onto the read-data port after the SRAM reset's flush, and the run must fail the
+check on read data from before a flush (``make -C tb/sram stale``). The test runs in Verilator and in Icarus.

@@ -28,7 +28,8 @@ Board
      - 25 MHz exactly on ``ref_clk``
    * - Board reset
      - ``tb_top``
-     - ``reset_n`` low for the first 20 us, so the PLLs run while every domain is in reset
+     - ``reset_n`` low for the first 20 us, so the PLLs run while every domain is in reset, and
+       again for the time of a scenario's ``BOARD`` line
    * - PHY 0 to 3
      - ``rgmii_phy``
      - RXC at 125 MHz offset by 80, -60, 30 and -85 ppm, each swinging a further 15 ppm on a
@@ -73,6 +74,12 @@ and not the placeholder. The release probe logs every release of ``core.reorder`
 checker. The SRAM port check keeps a copy of every word that ``core.sram`` accepts for writing
 and compares every word it returns with the copy, in request order. A difference is a bench
 error, so a read capture at the wrong phase shows up at once and not only as corrupted frames.
+An SRAM flush empties the list of requests, and a word returned while the list is empty is a
+bench error too, because the read DMA would take a word requested before the flush as the next
+word of a run and stall both channels. The SRAM port cannot produce such a word, so the rule is
+shown to work by ``+plant_stale_read``, which forces one word onto the read-data port in the first
+cycle that the port is ready again after a flush. ``reset_sram`` with that plusarg must fail with
+this error.
 
 At the end of a run the bench reads the global registers, the counters of link 0, the first
 session, flow map and reorder entries, the read DMA, profile buffer 0 and the first sixteen
@@ -135,8 +142,8 @@ within 2 ps, the 2 ns lag of ``gtx_clk90``, the lag of ``sram_clk_capture`` that
 gives (5.94 ns at 285 degrees) and that
 ``link_sclk`` rises with ``link_eclk``, in Verilator and in Icarus. ``make -C tb/top phy`` sends a
 scenario's link file through the image's own ``rgmii_rx`` and compares every captured byte with
-the file, and decodes the PAUSE frames of the image's ``rgmii_tx``. The framer and SRAM unit
-benches also pass with these models in place of their own (40 and 12 checks).
+the file, and decodes the PAUSE frames of the image's ``rgmii_tx``. The framer, SRAM and ingress
+unit benches use the same models, one per primitive.
 
 Running a scenario
 ------------------
@@ -179,7 +186,8 @@ Bench input files
        in ns, addresses and data in hex. Consecutive addresses at the same time share one frame.
        ``THROTTLE`` lines become writes to 0x0007.
    * - ``bench.events``
-     - ``L time link state 0`` and ``A time channel action value``, in time order. The actions
+     - ``L time link state 0``, ``B time 0 0 duration`` (board reset) and ``A time channel action
+       value``, in time order. The actions
        are 0 symbol period, 1 codeword period, 2 stall, 3 resume, 4 timing loss, 5 timing regain,
        6 reset for ``value`` ns, 7 spoil the CRC-8 of the next return message, 8 send a wild
        consumed count with a good CRC-8.
@@ -303,6 +311,8 @@ Scenarios
    * - ``reset_core``, ``reset_gtx``, ``reset_rx0`` to ``reset_rx3``, ``reset_sram``,
        ``reset_link0``, ``reset_link1``
      - a reset of each domain alone in mid-traffic, and an access in the first cycle after it ends
+   * - ``reset_board``
+     - the board reset in mid-traffic, and an access in the first core cycle after it ends
 
 Domain resets
 -------------
@@ -316,12 +326,20 @@ that a port facing it takes: the SRAM port's writes, read requests and read data
 words and the link FIFO's words from the fifth core cycle of the reset on, since the request needs
 a few cycles to reach the core's side, and TX_CTL high or MISO not low from the third.
 
+The board reset scenario pulls ``reset_n`` low for 300 ns at 1.2 ms, with the same traffic. Every
+domain is asserted at once and released on its own clock after the pin rises, and the RX domains
+stay held for another 100 us after the core, as after a core reset. The checker expects exactly
+these resets, and the model treats the board reset as a core reset that also resets the SRAM,
+gtx and link domains. The configuration is lost as after a core reset, and the host writes it
+again 150 us later.
+
 The reference model predicts the loss from the bench's own record of the reset, so its windows
 are exact to the nanosecond where the domain's edge decides. A frame on the line while its RX
 domain is held is lost. A frame that ended less than 66 us (the link FIFO filled at line rate)
 before an RX or SRAM reset may be lost with the FIFO or the write DMA's open and queued frames. A
-packet whose read ran within 30 us of an SRAM reset may be cut short, and so may every frame that
-a cut packet leaves without its head. A link reset is a loss of timing from the reset to the
+packet released within 30 us before an SRAM reset or during it may be cut short, and so may every
+frame that a cut packet leaves without its head. A packet released after the SRAM domain's
+release is read normally. A link reset is a loss of timing from the reset to the
 framer's lock, and a core reset is one for both channels up to the lock after the host has written
 the configuration again. The model then starts from the reset state, so sequence numbers
 resynchronize with a gap, every counter counts from zero, and a frame may meet the reset MAC or an
@@ -338,9 +356,9 @@ scenario's ``FIRST`` line gives the bound that the checker applies.
    * - Domain
      - First access
      - Bound
-   * - core
-     - the host drops CS_n in the same time step as the release, so the port samples it in its first
-       cycle, and reads ID
+   * - core, and the board reset
+     - the host drops CS_n in the same time step as the core domain's release, so the port samples
+       it in its first cycle, and reads ID
      - 14 ns, and ID must read 0x52504859
    * - gtx
      - link 0's FIFO is held above its high water mark (32 words) by a burst while the SRAM idles nine
@@ -369,7 +387,7 @@ Speed
 
 Verilator runs the bench at about 105 us of simulated time a second on the placeholder core and
 about 41 us a second on the first integration of the real core, single-threaded. A CI scenario
-covers 3 to 6 ms, the configuration included, so it takes 2 to 3 minutes, and in CI the list of 23
+covers 3 to 6 ms, the configuration included, so it takes 2 to 3 minutes, and in CI the list of 24
 runs side by side with the other checks on all cores. Most of the time goes to the scheduler of ``--timing``, not to the
 design: the four PHY clocks, the PLL outputs and the SRAM models' delayed assignments fall on
 distinct time steps. Without the PHY clocks the placeholder bench ran 2.2 times faster, and the
@@ -379,7 +397,6 @@ SRAM models' per-cycle delayed assignments take about a quarter of the time. Ica
 Not covered yet
 ---------------
 
-* The board reset is not played in mid-traffic, since the event file has no action for it.
 * The first access after a link reset is the framer's idle pairs. A codeword cannot be offered in
   the first cycle, because the builder writes nothing until the framer has locked again.
 * ASIC resets, spoiled return messages and wild consumed counts are played by the bench but no
@@ -395,7 +412,8 @@ Not covered yet
   assignments in edge processes, initialised variables, a two-edge output in ``ODDRX2F``).
 * The bench has been seen to fail on bad inputs (a planted fault in a copy of ``rgmii_rx``, caught
   by ``make phy``; a capture phase of 165 degrees, caught by the SRAM port check; a doctored
-  expectation, ``make planted``) and all 23 CI scenarios pass on the current design.
+  expectation, ``make planted``), and the 23 scenarios of the list before ``reset_board`` passed in
+  the CI run of commit 18ca511.
 * The ASIC model uses every codeword, shortened or not, in one codeword period, where the
   specification assumes an even subcarrier rate, so it is pessimistic for latency with shortened
   codewords. A version that scaled the period by coded bits stopped Verilator's timing scheduler

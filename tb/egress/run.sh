@@ -1,17 +1,43 @@
 #!/bin/sh
-# Build and run the egress smoke testbench in Verilator. "run.sh bad" runs it on a corrupted packet,
-# which must fail.
+# Build and run the egress smoke testbench in Verilator. Each planted case must fail:
+#   run.sh bad       a corrupted packet
+#   run.sh stale     the SRAM model returns a word requested before an SRAM flush after it
+#   run.sh unpaced   a copy of the read DMA that sends its abort beats at once after a flush
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${EGRESS_OUT:-$root/build/egress/tb}
+read_dma=$root/rtl/egress/read_dma.sv
+plus=
+case "$1" in
+  "") ;;
+  bad) plus=+bad ;;
+  stale)
+    out=$out-stale
+    plus=+stale_read
+    ;;
+  unpaced)
+    # Let the read DMA's credit check report and go on, so that the cases show what the fault
+    # does to the traffic.
+    out=$out-unpaced
+    plus=+verilator+error+limit+1000
+    mkdir -p "$out"
+    read_dma=$out/read_dma_unpaced.sv
+    # The abort beats of a cut run wait for their charges only through owed_any.
+    sed 's/fake_run && owed_any;/fake_run;/' "$root/rtl/egress/read_dma.sv" > "$read_dma"
+    if cmp -s "$read_dma" "$root/rtl/egress/read_dma.sv"; then
+      echo "FAIL the abort pacing term was not found in read_dma.sv"
+      exit 1
+    fi
+    ;;
+  *) echo "FAIL unknown case $1"; exit 1 ;;
+esac
 mkdir -p "$out"
 cd "$out"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
   "$root/rtl/rphy_pkg.sv" "$root/rtl/egress/egress_fifo.sv" "$root/rtl/egress/egress_skid.sv" \
   "$root/rtl/egress/profile_buffer.sv" \
-  "$root/rtl/egress/read_dma.sv" "$root/rtl/egress/egress.sv" "$root/tb/egress/tb_egress.sv" \
+  "$read_dma" "$root/rtl/egress/egress.sv" "$root/tb/egress/tb_egress.sv" \
   --top-module tb_egress -o tb_egress > build.log 2>&1 || { cat build.log; exit 1; }
-if [ "$1" = bad ]; then plus=+bad; else plus=; fi
 ./obj_dir/tb_egress $plus > sim.log 2>&1 || true
-grep -E "^(PASS|FAIL)|passed" sim.log
+grep -E "^(PASS|FAIL|ERROR)|passed|read_dma" sim.log
 grep -Eq "^[0-9]+ passed, 0 failed$" sim.log

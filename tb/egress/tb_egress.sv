@@ -77,18 +77,39 @@ module tb_egress;
   assign rdata       = rdata_valid ? ret_data[0] : 64'hx;
   assign rdata_tag   = rdata_valid ? ret_tag[0] : 4'hx;
 
+  // With +stale_read the model keeps the oldest read in flight across the next flush, which the
+  // SRAM port never does, so the hazard check must fire.
+  bit stale_read = 1'b0;
+  initial stale_read = $test$plusargs("stale_read");
+
+  // Every word delivered after a flush must belong to a request taken after it. The read DMA would
+  // take an older word as the next word of a run and stall both channels.
+  int requests_since_flush = 0;
+  int stale_words = 0;
+
   always @(posedge clk) begin
     if (rdata_valid && rdata_ready) begin
+      if (requests_since_flush == 0) begin
+        stale_words++;
+        $display("ERROR %0t: read data with no request outstanding since the last flush", $time);
+      end else begin
+        requests_since_flush--;
+      end
       void'(ret_data.pop_front());
       void'(ret_tag.pop_front());
       void'(ret_time.pop_front());
     end
     if (sram_flush) begin
-      ret_data.delete();
-      ret_tag.delete();
-      ret_time.delete();
+      while (ret_data.size() > (stale_read ? 1 : 0)) begin
+        void'(ret_data.pop_back());
+        void'(ret_tag.pop_back());
+        void'(ret_time.pop_back());
+      end
+      stale_read = 1'b0;
+      requests_since_flush = 0;
     end
     if (rd_valid && rd_ready) begin
+      requests_since_flush++;
       reads_taken[rd_tag[0]]++;
       ret_data.push_back(sram[rd_addr]);
       ret_tag.push_back(rd_tag);
@@ -700,6 +721,49 @@ module tb_egress;
       counter_delta(16'h0D0C, aborted, 1, "packet aborted by the read DMA");
       counter_delta(16'h1049, cut, 1, "packet cut in the profile buffer");
       counter_delta(16'h1044, malformed, 0, "cut packet not counted as malformed");
+    end
+
+    // Both channels are cut by one SRAM reset, as in the top-level reset_sram scenario. Their abort
+    // beats must follow the charges of their words, or the credit wraps and both channels stop.
+    begin
+      int aborted, cut [2];
+      int started [2];
+      reg_read(16'h0D0C, value);
+      aborted = int'(value);
+      reg_read(16'h1049, value);
+      cut[0] = int'(value);
+      reg_read(16'h1449, value);
+      cut[1] = int'(value);
+      started = reads_taken;
+      seg(4400, 0, 1400, 1, 1);
+      send(0, 46, 0, 0);
+      seg(4401, 0, 1400, 1, 1);
+      send(1, 47, 0, 0);
+      for (int k = 0; k < 2000 && (reads_taken[0] < started[0] + 40 || reads_taken[1] < started[1] + 40); k++)
+        @(negedge clk);
+      sram_reset();
+      settle();
+      for (int n = 0; n < 4; n++) begin
+        seg(4410 + n, 0, 900, 1, 1);
+        expect_frame(0, 46, 0, 4410 + n, 900);
+        send(0, 46, 0, 0);
+        seg(4420 + n, 0, 900, 1, 1);
+        expect_frame(1, 47, 0, 4420 + n, 900);
+        send(1, 47, 0, 0);
+      end
+      settle();
+      check("SRAM reset cutting both channels");
+      counter_delta(16'h0D0C, aborted, 2, "both packets aborted by the read DMA");
+      counter_delta(16'h1049, cut[0], 1, "packet cut in profile buffer 0");
+      counter_delta(16'h1449, cut[1], 1, "packet cut in profile buffer 1");
+    end
+
+    if (stale_words == 0) begin
+      passed++;
+      $display("PASS no read data from before an SRAM flush");
+    end else begin
+      failed++;
+      $display("FAIL %0d read words delivered after a flush for requests taken before it", stale_words);
     end
 
     if ($test$plusargs("dump")) begin

@@ -6,7 +6,7 @@ RTL   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/framer/framer_pkg.sv $(ROOT)/rtl/sy
          $(ROOT)/rtl/framer/framer_rx.sv $(ROOT)/rtl/framer/framer_sync.sv $(ROOT)/rtl/framer/framer_tx.sv \
          $(ROOT)/rtl/framer/framer_link.sv $(ROOT)/rtl/framer/framer_regs.sv $(ROOT)/rtl/framer/framer_phy.sv \
          $(ROOT)/rtl/framer/asic_framer.sv
-TB    := ecp5_io_sim.sv $(ROOT)/tb/prims/DP16KD.sv asic_model_pkg.sv asic_model.sv tb_framer.sv
+TB    := $(addprefix $(ROOT)/tb/prims/,ODDRX2F.sv DELAYG.sv DP16KD.sv) asic_model_pkg.sv asic_model.sv tb_framer.sv
 
 .PHONY: sim sim-break icarus lint ooc
 

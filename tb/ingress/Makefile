@@ -7,7 +7,8 @@ RTL   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/ingress/ingress_pkg.sv $(ROOT)/rtl/
          $(ROOT)/rtl/ingress/session_table.sv $(ROOT)/rtl/ingress/write_dma.sv $(ROOT)/rtl/ingress/mdio_master.sv \
          $(ROOT)/rtl/ingress/ingress.sv
 SUPPORT := $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/regs/reset_ctrl.sv $(ROOT)/rtl/regs/timebase.sv
-TB    := $(abspath ecp5_cells.sv ingress_tb.sv)
+PRIMS := $(addprefix $(ROOT)/tb/prims/,IDDRX1F.sv ODDRX1F.sv DELAYG.sv)
+TB    := $(PRIMS) $(abspath ingress_tb.sv)
 VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
 
 .PHONY: sim sim-break afifo afifo-break icarus lint check
@@ -42,9 +43,11 @@ icarus:
 	iverilog -g2012 -o $(BUILD)/afifo_tb.vvp -s afifo_tb $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/common/afifo.sv afifo_tb.sv
 	vvp -n $(BUILD)/afifo_tb.vvp | tee $(BUILD)/afifo_icarus.log
 	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/afifo_icarus.log
-	iverilog -g2012 -o $(BUILD)/ingress.vvp -s ingress $(RTL) ecp5_cells.sv
+	iverilog -g2012 -o $(BUILD)/ingress.vvp -s ingress $(RTL) $(PRIMS)
 
+# The RTL is linted against the vendor black boxes, because the primitive models are behavioural.
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module ingress $(RTL) ecp5_cells.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module ingress $(RTL) $(ROOT)/tb/framer/lint.vlt \
+	  $$(yosys-config --datdir)/ecp5/cells_bb.v
 
 check: sim sim-break afifo afifo-break icarus lint

@@ -1,9 +1,9 @@
-# SRAM controller unit checks: make (Verilator smoke test), icarus, planted, lint, ooc
+# SRAM controller unit checks: make (Verilator smoke test), icarus, planted, stale, lint, ooc
 BUILD ?= ../../build/sram
 RTL := $(addprefix ../../rtl/sram/,sram_sync.sv sram_async_fifo.sv sram_port.sv sram_bank.sv sram_ooc.sv)
-TB := ecp5_io_cells.sv zbt_model.sv tb_sram.sv
+TB := ../prims/ODDRX1F.sv zbt_model.sv tb_sram.sv
 
-.PHONY: all verilator icarus planted lint ooc
+.PHONY: all verilator icarus planted stale lint ooc
 
 all: verilator
 
@@ -26,8 +26,15 @@ planted:
 	$(BUILD)/obj_planted/Vtb_sram | tee $(BUILD)/tb_sram_planted.log
 	! grep -q ' 0 failed' $(BUILD)/tb_sram_planted.log
 
+# A word from before an SRAM flush is forced onto the read-data port: the bench must fail on it.
+stale: verilator
+	$(BUILD)/obj_tb/Vtb_sram +plant_stale_read | tee $(BUILD)/tb_sram_stale.log
+	grep -q '^FAIL 1 read words with no request outstanding' $(BUILD)/tb_sram_stale.log
+	! grep -q ' 0 failed' $(BUILD)/tb_sram_stale.log
+
+# The RTL is linted against the vendor black boxes, because the primitive models are behavioural.
 lint:
-	verilator --lint-only -Wall --top-module sram_ooc $(RTL) ecp5_io_cells.sv
+	verilator --lint-only -Wall --top-module sram_ooc $(RTL) ../framer/lint.vlt $$(yosys-config --datdir)/ecp5/cells_bb.v
 
 # Out-of-context place and route at a third above the clock rates; SEED=n
 ooc:

@@ -130,6 +130,7 @@ module tb_sram;
     logic [3:0]  next_tag = '0;
     int          reads_checked = 0, read_errors = 0, count_errors = 0, reads_accepted = 0;
     int          flushes = 0, dropped_expected = 0;
+    int          stale_reads = 0;
 
     function automatic logic [18:0] unique_addr(input int k);
         return 19'((k * 40503 + 12345) % (1 << 19));
@@ -214,9 +215,12 @@ module tb_sram;
         // read data port
         if (rdata_valid && rdata_ready && !core_rst) begin
             reads_checked++;
+            // A flush empties the expected list, so a word requested before an SRAM reset and
+            // delivered after it lands here.
             if (expect_data.size() == 0) begin
                 read_errors++;
-                $display("%t unexpected read data %h tag %h", $time, rdata, rdata_tag);
+                stale_reads++;
+                $display("%t read data %h tag %h with no request outstanding since the last flush", $time, rdata, rdata_tag);
             end else begin
                 if (rdata !== expect_data[0] || rdata_tag !== expect_tag[0]) begin
                     read_errors++;
@@ -230,6 +234,17 @@ module tb_sram;
         end
         rdata_ready <= hold_data ? 1'b0 : backpressure ? ($urandom_range(9) < 7) : 1'b1;
     end
+
+    // With +plant_stale_read one word shows on the read-data port once the port is ready again
+    // after the first flush, as if a read from before the flush had come back.
+    initial
+        if ($test$plusargs("plant_stale_read")) begin
+            @(posedge sram_flush);
+            @(posedge rd_ready);
+            force rdata_valid = 1'b1;
+            do @(posedge core_clk); while (!rdata_ready);
+            #0.5 release rdata_valid;
+        end
 
     // ports must show not-ready while a side is in reset
     int busy_while_reset = 0;
@@ -393,6 +408,7 @@ module tb_sram;
         end
 
         check(busy_while_reset == 0, "ports show not-ready while a side is in reset");
+        check(stale_reads == 0, $sformatf("%0d read words with no request outstanding since the last flush", stale_reads));
         check(zbt_a.errors == 0 && zbt_b.errors == 0 && zbt_a.writes == zbt_b.writes && zbt_a.reads == zbt_b.reads,
               $sformatf("banks in lockstep, %0d writes and %0d reads per bank, no protocol error", zbt_a.writes, zbt_a.reads));
 

@@ -75,6 +75,8 @@ def events(scenario, config):
         if event.kind == "LINK":
             link, state = event.args
             lines.append((event.time, order, f"L {event.time} {link} {int(state == 'up')} 0"))
+        elif event.kind == "BOARD":
+            lines.append((event.time, order, f"B {event.time} 0 0 {event.args[0]}"))
         elif event.kind == "ASIC":
             channel, action, *rest = event.args
             if action not in ASIC_ACTIONS:

@@ -179,6 +179,11 @@ module tb_top;
         if (`SRAM_SCOPE.core_rst || `SRAM_SCOPE.sram_flush) begin
             pending_reads.delete();
         end else begin
+            // A word delivered with no request outstanding since the last flush would be taken by
+            // the read DMA as the next word of a run, which stalls both channels.
+            if (`SRAM_SCOPE.rdata_valid && `SRAM_SCOPE.rdata_ready && pending_reads.size() == 0)
+                bench_error($sformatf("SRAM read data %016x with no request outstanding since the last flush",
+                                      `SRAM_SCOPE.rdata));
             if (`SRAM_SCOPE.rdata_valid && `SRAM_SCOPE.rdata_ready && pending_reads.size() > 0) begin
                 address = pending_reads.pop_front();
                 sram_reads_checked++;
@@ -197,6 +202,20 @@ module tb_top;
                 pending_reads.push_back(`SRAM_SCOPE.rd_addr);
         end
     end
+
+    // With +plant_stale_read one word shows on the read-data port in the first cycle that the port
+    // is ready again after an SRAM flush, as if a read from before the flush had come back. The
+    // check above must report it.
+    initial
+        if ($test$plusargs("plant_stale_read")) begin
+            @(posedge `SRAM_SCOPE.sram_flush);
+            @(posedge `SRAM_SCOPE.rd_ready);
+            force `SRAM_SCOPE.rdata_valid = 1'b1;
+            @(posedge `SRAM_SCOPE.core_clk);
+            #(0.5);
+            release `SRAM_SCOPE.rdata_valid;
+            $fdisplay(bench_log, "# planted: one stale read-data word at %0t", $time);
+        end
 `endif
 
     // domain resets
@@ -565,6 +584,19 @@ module tb_top;
     int         event_action;
     longint     event_value;
 
+    // board reset in mid-traffic, then the host reads ID from the first core cycle after it
+    longint board_reset_ns = 0;
+    logic   board_reset_request = 1'b0;
+    int     board_core_releases;
+
+    always @(board_reset_request) begin
+        board_core_releases = reset_releases[0];
+        reset_n = 1'b0;
+        #(real'(board_reset_ns));
+        reset_n = 1'b1;
+        first_core_read(board_core_releases);
+    end
+
     // An ASIC reset from the scenario holds the model in reset for its own time.
     longint asic0_reset_ns = 0;
     longint asic1_reset_ns = 0;
@@ -630,6 +662,10 @@ module tb_top;
         case (event_kind)
             "L": link_up[event_unit] = event_action[0];
             "A": asic_action(event_unit, event_action, event_value);
+            "B": begin
+                board_reset_ns      = event_value;
+                board_reset_request = !board_reset_request;
+            end
             default: bench_error($sformatf("event file: unknown event %c", event_kind));
         endcase
         $fdisplay(bench_log, "# event %c %0d %0d %0d at %0t", event_kind, event_unit, event_action,

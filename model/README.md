@@ -150,9 +150,10 @@ until a unit section says otherwise.
 
 ## Domain resets
 
-A `REG` write to SOFT_RESET (0x0003) after time 0 resets the domains of its set bits. `FIRST time
+A `REG` write to SOFT_RESET (0x0003) after time 0 resets the domains of its set bits, and a `BOARD
+time duration` line pulls the board reset for `duration` ns, which resets every domain. `FIRST time
 domain bound` asks the checker for the first access on the domain's port after the reset written
-at `time`, within `bound` ns of the release (domains `core`, `gtx`, `rx0` to `rx3`, `sram`, `link0`,
+(or the board reset pulled) at `time`, within `bound` ns of the release (domains `core`, `gtx`, `rx0` to `rx3`, `sram`, `link0`,
 `link1`). The model takes each reset's span from the bench's `rst` record in the register log
 (`time rst domain asserted_ps released_ps`), or a nominal span without one, and the first access
 from its `first` record (`time first domain delay_ps ...`). `model/resets.py` holds the rules.
@@ -162,11 +163,12 @@ from its `first` record (`time first domain delay_ps ...`). `model/resets.py` ho
 | core | every packet from 66 us before the reset until both framers lock after the host has written the configuration again may be lost; a new epoch then starts from the reset state with the configuration written after the reset (maps, SESSION_ID and FLOW_PROFILE kept), and only its counters can be read |
 | gtx | nothing |
 | RX i | a frame of link i on the line while the domain is held is lost; one that ended up to 66 us before may be lost with the link FIFO; one whose first byte comes at or after the release is taken |
-| SRAM | a frame of any link that ends from 66 us before the reset to 5 us after its release may be lost at the write DMA; a frame with a packet released within 30 us of the reset, or spanning that time, may be cut short by the read DMA |
+| SRAM | a frame of any link that ends from 66 us before the reset to 5 us after its release may be lost at the write DMA; a frame with a packet released from 30 us before the reset to its release, or spanning that time, may be cut short by the read DMA, and a packet released after it is read normally |
+| board | as a core reset, and the gtx, SRAM and link domains are reset with it |
 | link c | channel c has no timing from the reset until its framer locks again, as for a timing loss |
 
-The checker also expects exactly the requested resets (and the four RX domains that a core reset
-holds for 100 us, or one whose link is down), each held 0.2 to 1 us, accepts one CRC error within
+The checker also expects exactly the requested resets and those of a board reset (and the four RX
+domains that a core or board reset holds for 100 us, or one whose link is down), each held 0.2 to 1 us, accepts one CRC error within
 10 us of a core or link reset and underruns until the channel locks again, and widens every
 counter by the frames a reset may have cost.
 

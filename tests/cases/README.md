@@ -16,9 +16,10 @@ first line. They are changed by changing the generator and running it again.
 | `PKT` | time, link, session (hex), flow, seq, tag, vlan, count, then per segment: flags, length, frame, offset | one DEPI packet |
 | `LINK` | time, link, `down` or `up` | the PHY drops the link or brings it back |
 | `ASIC` | time, channel, action, [argument] | ASIC behaviour (below) |
+| `BOARD` | time, duration | the board reset pin is pulled low for `duration` ns |
 | `THROTTLE` | time, value | SRAM throttle: write `value` to register 0x0007, so the arbiter idles `value` cycles in ten |
 | `READ` | time, address (hex) | register to read back after the run, logged as `rd` |
-| `FIRST` | time, domain, bound_ns | the first access on the domain's port after the reset written at `time` must come within `bound_ns` of the release |
+| `FIRST` | time, domain, bound_ns | the first access on the domain's port after the reset written (or the board reset pulled) at `time` must come within `bound_ns` of the release |
 | `END` | time | the run may stop here; traffic has drained |
 
 `REG` lines at time 0 are the configuration. The bench may apply them through the SPI port, using
