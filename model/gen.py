@@ -24,9 +24,10 @@ WATER = 0x03
 
 
 class Case:
-    def __init__(self, name, summary, hold=300, subcarriers=1024):
+    def __init__(self, name, summary, hold=300, subcarriers=1024, seed=None):
         self.scenario = Scenario(name=name, comments=[summary])
-        self.random = random.Random(name)
+        self.seed = seed or name
+        self.random = random.Random(self.seed)
         self.hold = hold
         self.subcarriers = subcarriers
         self.next_frame = 0
@@ -51,7 +52,7 @@ class Case:
 
     def map_loads(self, channel, profile):
         """Bit loads of one profile: a band of excluded subcarriers and loads of 6 to 12 bits."""
-        rng = random.Random(f"{self.scenario.name}/{channel}/{profile}")
+        rng = random.Random(f"{self.seed}/{channel}/{profile}")
         top = rng.choice((8, 10, 12))
         loads = []
         for k in range(self.subcarriers):
@@ -516,8 +517,8 @@ RESET_READS = (regs.READ_DMA_COUNTERS["aborted"], regs.READ_DMA_COUNTERS["down_d
 RX_RELEASE_NS = {0: 1_600_222.807, 1: 1_600_221.972, 2: 1_600_217.377, 3: 1_600_219.430}
 
 
-def reset_case(name, summary):
-    case = Case(name, summary)
+def reset_case(name, summary, seed=None):
+    case = Case(name, summary, seed=seed)
     case.pseudowire(0, 0, {0: 0})
     case.pseudowire(9, 1, {0: 1})
     case.extra_reads += list(RESET_READS)
@@ -636,9 +637,19 @@ def reset_link(directory, channel):
     return case.finish(directory)
 
 
+def reset_link_quiet(directory, channel):
+    name = f"reset_link{channel}"
+    case = reset_case(f"{name}_quiet",
+                      f"The traffic of {name} without its reset. Channel {1 - channel}'s codewords and descriptors "
+                      f"in {name} are compared with this run's, item by item and in time.", seed=name)
+    steady(case)
+    return case.finish(directory)
+
+
 RESET_CASES = (reset_core, reset_gtx, reset_sram) + tuple(
     (lambda directory, link=link: reset_rx(directory, link)) for link in range(4)) + tuple(
-    (lambda directory, channel=channel: reset_link(directory, channel)) for channel in range(2))
+    (lambda directory, channel=channel: reset_link(directory, channel)) for channel in range(2)) + (
+    lambda directory: reset_link_quiet(directory, 0),)
 
 CASES = (in_order, out_of_order, lost_duplicate_late, bad_frames, split_frames, two_flows, profiles_both_channels,
          codewords_span_symbols, small_behind_large, middle_lost, gap_drops_all_flows, link_down_up, asic_stall,

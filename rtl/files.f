@@ -35,7 +35,7 @@ rtl/builder/builder_scheduler.sv
 rtl/builder/builder_packer.sv
 rtl/builder/builder_placement.sv
 rtl/builder/codeword_builder.sv
-rtl/framer/framer_sync.sv
+rtl/framer/framer_timing.sv
 rtl/framer/framer_handshake.sv
 rtl/framer/framer_skid.sv
 rtl/framer/framer_rx.sv

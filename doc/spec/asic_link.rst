@@ -207,6 +207,16 @@ always starts from an empty ASIC queue.
 CONTROL bit 0 drives ``asic_reset_n`` low. While it is set the link side stays in hunt. The ASIC
 restarts its counts from zero, and the flush after the hunt sets the base.
 
+The two framers share no register and no logic, so a reset of one link domain never reaches the
+other channel. This has to be kept in the netlist as well as in the RTL. Yosys merges registers
+with the same clock, reset and inputs, and it had joined the FIFO handshake's ``armed`` register
+(low in reset, high one cycle later) of both framers, the four link FIFOs and both builders into
+one register, so channel 0's framer drove channel 1's across the die. The FIFO's write half
+therefore takes the core reset through a kept register of its own channel (``fifo_core_reset_n``),
+which releases it one core cycle after the rest of the core domain. That register loads
+``core_reset_n`` rather than a constant, because Yosys would merge the other registers of the
+group into a kept register that loads a 1.
+
 Crossings
 ---------
 
@@ -223,6 +233,14 @@ crossing resets                 each domain's reset asserted at both sides      
 The bundled data is held in the source for at least two destination cycles before the
 synchronized request moves, so every bit is settled when it is loaded.
 
+The framer builds these from the design's common structures. The FIFO is ``afifo``, every
+synchronizer bit (the return line and each handshake's request and acknowledge) is a
+``sync_bit``, and the crossing resets are ``reset_sync`` stages. ``framer_handshake`` holds the
+two bundled-data words and their toggles around two ``sync_bit`` instances. It is the only
+bundled-data module in the RTL (the ingress links build theirs in place), so there is no common
+copy to merge it with. ``framer_timing`` is the symbol timing and credit logic and contains no
+crossing.
+
 The FIFO holds 2.3 full codewords, so the builder can write the next codeword while one is sent.
 It is built from two DP16KD block RAMs in 512 x 36 pseudo dual-port mode (``afifo`` with
 ``OUTPUT_REGISTER`` set), and each RAM's output register is in use, so read data leaves the RAM about
@@ -233,11 +251,17 @@ than from the formatter's decisions.
 
 The formatter's own read strobe is also built from flops. A burst reads its head word in its
 first header slot, one cycle after the start, and its data words in fixed slots that are known a
-cycle ahead. A codeword's start is judged over three cycles (its word count, the compare with
-the FIFO count, the verdict), and while the head waits nothing leaves the FIFO, so the count it
-sees can only be low. A word then passes three register stages in the formatter (word, CRC
-term, CRC and output) before the gearing, so a data word leaves on the lanes four ``link_sclk``
-cycles (32 ns) after it is read.
+cycle ahead. A word that is dropped (in hunt and flush, or a data word with no codeword in
+progress) is judged on the head of the cycle before, and only after a cycle in which nothing was
+read, so that head is still in place. Dropping therefore runs at one word every second cycle,
+62.5 M words/s, which empties a full FIFO in 8.2 us. The head register's enable
+(``!out_valid || out_ready``) is a flop of its own (``out_free``), formed a cycle early from the
+next values of the skid's valid bit and of the read strobe, and the framer's testbench checks
+that the two agree on every link cycle. A codeword's start is judged over three cycles (its
+word count, the compare with the FIFO count, the verdict), and while the head waits nothing
+leaves the FIFO, so the count it sees can only be low. A word then passes three register stages
+in the formatter (word, CRC term, CRC and output) before the gearing, so a data word leaves on
+the lanes four ``link_sclk`` cycles (32 ns) after it is read.
 
 Registers
 ---------
@@ -340,15 +364,24 @@ Verification
 
 The framer's own testbench (``tb/framer``, ``make sim`` in Verilator and ``make icarus``) runs one
 framer against the model with a symbol period scaled to 5 us and a loss period of four symbols.
-Lane 2 reaches the model one bit late. It checks, with 40 checks that all pass in both
+Lane 2 reaches the model one bit late. It checks, with 41 checks that all pass in both
 simulators: lock from start, codewords of full, odd and short lengths and descriptors through
 bit for bit in order, the burst counters, three spoiled return messages counted with timing
 kept, a wild count with a good CRC-8 thrown away, a builder flush and its answer, timing lost and
 regained with the FIFO emptied meanwhile and a codeword abandoned by the builder never sent, a
 builder pause inside a codeword (bad CRC, underrun flag), a stall holding six codewords, a link
 reset alone with a full ASIC (no overflow afterwards), a core reset alone in mid-traffic with a
-register read in the first cycle after it, an ASIC reset from CONTROL, and a return bit period
-off by 100 ppm either way. ``make sim-break`` flips a bit on lane 1 now and then and must fail.
+register read in the first cycle after it, an ASIC reset from CONTROL, a return bit period
+off by 100 ppm either way, and the skid's enable flop against the enable it stands for on every
+link cycle. ``make sim-break`` flips a bit on lane 1 now and then, and ``make sim-break-enable``
+holds the enable flop high. Both must fail.
+
+At the top level, ``reset_link0`` resets link domain 0 in mid-traffic, and ``reset_link0_quiet``
+plays the same traffic without the reset. ``tb/top/compare_channel.py`` then requires channel 1's
+codewords, descriptors and events in the two runs to be the same items in the same order, each
+within 1 us of its time in the quiet run, so a gap, a repeat, a sequence break or a flush on
+channel 1 fails. The same comparison on channel 0, which the reset does disturb, must fail and
+is kept as a check.
 
 Not covered here: the builder's fill policy (the ASIC model flags underruns, but the bench's
 stand-in builder does not fill), the real gearing primitives (the bench uses behavioural models

@@ -179,6 +179,18 @@ Without ``--run`` (or ``--report``) only the classification and the table are ch
 prints the rows of the table below for a new netlist. The table changes only with the RTL,
 and a row that moves must be explained before the table is updated.
 
+ASIC link framer
+----------------
+
+Each framer builds its crossings from the common structures. The framer FIFO is ``afifo``, every
+synchronizer bit (the return line and the request and acknowledge of each handshake) is a
+``sync_bit``, and the crossing resets are ``reset_sync`` stages. The settings and status words
+cross in ``framer_handshake``, a hold register and a toggle with a ``sync_bit`` each way, which
+the check counts as two-stage synchronizer and bundled-data rows. It is the only bundled-data
+module in the RTL, because the ingress links build theirs in place, so it has no common copy to
+be merged with. The framer keeps no FIFO or synchronizer of its own, and ``framer_timing`` (the
+symbol timing and credit logic) contains no crossing.
+
 Fixed items
 -----------
 

@@ -53,6 +53,22 @@ module asic_framer
   logic [COUNT_WIDTH-1:0] fifo_count;
   logic [COUNT_WIDTH-1:0] fifo_level;
 
+  // The write half takes the core reset through a kept register of this channel.
+  // Synthesis would otherwise merge the reset-release registers of both channels'
+  // FIFOs with every other one on the core reset, and one register would then
+  // drive both write halves from opposite edges of the die. The register loads
+  // core_reset_n rather than a constant 1, which is the same value, because a kept
+  // register that loads a 1 draws all those other registers into itself instead.
+  logic fifo_core_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n)
+      fifo_core_reset_n <= 1'b0;
+    else
+      fifo_core_reset_n <= core_reset_n;
+  end
+
   // The FIFO's reset status outputs and the settings strobes are not needed here.
   /* verilator lint_off PINCONNECTEMPTY */
   afifo #(
@@ -62,7 +78,7 @@ module asic_framer
     .OUTPUT_REGISTER (1'b1)
   ) framer_fifo (
     .wr_clk     (core_clk),
-    .wr_reset_n (core_reset_n),
+    .wr_reset_n (fifo_core_reset_n),
     .wr_stopped (1'b0),
     .wr_valid   (fw_valid),
     .wr_ready   (fw_ready),
@@ -174,6 +190,7 @@ module asic_framer
   logic                   skid_ready;
   logic                   head_valid;
   logic                   head_take;
+  logic                   head_take_next;
   logic [71:0]            head_data;
   logic [1:0]             head_level;
   logic [COUNT_WIDTH-1:0] link_count;
@@ -192,31 +209,33 @@ module asic_framer
   framer_skid #(
     .WIDTH (72)
   ) head (
-    .clk       (link_sclk),
-    .reset_n   (link_side_reset_n),
-    .in_valid  (fifo_valid),
-    .in_ready  (skid_ready),
-    .in_data   (fifo_data),
-    .out_valid (head_valid),
-    .out_ready (head_take),
-    .out_data  (head_data),
-    .level     (head_level)
+    .clk            (link_sclk),
+    .reset_n        (link_side_reset_n),
+    .in_valid       (fifo_valid),
+    .in_ready       (skid_ready),
+    .in_data        (fifo_data),
+    .out_valid      (head_valid),
+    .out_ready      (head_take),
+    .out_ready_next (head_take_next),
+    .out_data       (head_data),
+    .level          (head_level)
   );
 
   framer_link #(
     .COUNT_WIDTH (COUNT_WIDTH)
   ) link (
-    .clk         (link_sclk),
-    .reset_n     (link_side_reset_n),
-    .settings    (settings_link),
-    .fifo_valid  (head_valid),
-    .fifo_ready  (head_take),
-    .fifo_word   (fw_word_t'(head_data)),
-    .fifo_count  (link_count),
-    .ret         (asic_ret),
-    .word        (word),
-    .status      (status_link),
-    .status_take (status_take)
+    .clk             (link_sclk),
+    .reset_n         (link_side_reset_n),
+    .settings        (settings_link),
+    .fifo_valid      (head_valid),
+    .fifo_ready      (head_take),
+    .fifo_ready_next (head_take_next),
+    .fifo_word       (fw_word_t'(head_data)),
+    .fifo_count      (link_count),
+    .ret             (asic_ret),
+    .word            (word),
+    .status          (status_link),
+    .status_take     (status_take)
   );
 
   framer_phy #(

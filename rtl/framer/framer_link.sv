@@ -12,6 +12,7 @@ module framer_link
 
   input  logic                   fifo_valid,
   output logic                   fifo_ready,
+  output logic                   fifo_ready_next,
   input  fw_word_t               fifo_word,
   input  logic [COUNT_WIDTH-1:0] fifo_count,
 
@@ -58,7 +59,7 @@ module framer_link
   logic        discarded;
   logic        underrun;
 
-  framer_sync timing (
+  framer_timing timing (
     .clk            (clk),
     .reset_n        (reset_n),
     .settings       (settings),
@@ -84,24 +85,25 @@ module framer_link
   framer_tx #(
     .COUNT_WIDTH (COUNT_WIDTH)
   ) formatter (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .fifo_valid     (fifo_valid),
-    .fifo_ready     (fifo_ready),
-    .fifo_word      (fifo_word),
-    .fifo_count     (fifo_count),
-    .locked         (locked),
-    .start_words    (settings.start_words),
-    .credit_ok      (credit_ok),
-    .flush_request  (flush_request),
-    .cw_sent        (cw_sent),
-    .cw_dropped     (cw_dropped),
-    .symbol_sent    (symbol_sent),
-    .flush_sent     (flush_sent),
-    .own_flush_sent (own_flush_sent),
-    .discarded      (discarded),
-    .underrun       (underrun),
-    .word           (word)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .fifo_valid      (fifo_valid),
+    .fifo_ready      (fifo_ready),
+    .fifo_ready_next (fifo_ready_next),
+    .fifo_word       (fifo_word),
+    .fifo_count      (fifo_count),
+    .locked          (locked),
+    .start_words     (settings.start_words),
+    .credit_ok       (credit_ok),
+    .flush_request   (flush_request),
+    .cw_sent         (cw_sent),
+    .cw_dropped      (cw_dropped),
+    .symbol_sent     (symbol_sent),
+    .flush_sent      (flush_sent),
+    .own_flush_sent  (own_flush_sent),
+    .discarded       (discarded),
+    .underrun        (underrun),
+    .word            (word)
   );
 
   // status word

@@ -16,6 +16,7 @@ module framer_tx
 
   input  logic                   fifo_valid,
   output logic                   fifo_ready,
+  output logic                   fifo_ready_next,
   /* verilator lint_off UNUSEDSIGNAL */
   input  fw_word_t               fifo_word,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -101,14 +102,21 @@ module framer_tx
   // words in fixed slots, so every such read is known a cycle ahead (read_slot).
   // The head stays owned from the armed start until its last word is read, and
   // nothing is discarded meanwhile.
+  // A discard is judged on the head of the cycle before and only after a cycle
+  // without a read, so the head it judged is still there. Words are therefore
+  // dropped at most every second cycle, 62.5 M words/s.
   logic read_slot;
   logic data_pop;
   logic data_slot_next;
   logic head_owned;
   logic discard_pop;
+  logic read_slot_next;
+  logic discard_next;
 
-  assign discard_pop = fifo_valid && !head_owned && (!locked || fifo_word.kind == FW_DATA);
-  assign fifo_ready  = read_slot || discard_pop;
+  assign discard_next    = fifo_valid && !fifo_ready && !head_owned &&
+                           (!locked || fifo_word.kind == FW_DATA);
+  assign fifo_ready      = read_slot || discard_pop;
+  assign fifo_ready_next = read_slot_next || discard_next;
 
   // body word with the pad byte cleared
   // body_last is kept with body_left rather than compared from it.
@@ -125,6 +133,7 @@ module framer_tx
   assign data_slot_next = data_left != '0 &&
                           ((gen == GEN_HEAD && index == 2'd2) ||
                            (gen == GEN_BODY && body_index == 2'd2 && !body_last));
+  assign read_slot_next = start_head || data_slot_next;
 
   // word generation
   logic [15:0] gen_word;
@@ -139,6 +148,7 @@ module framer_tx
       body_last      <= 1'b0;
       data_left      <= '0;
       start_armed    <= 1'b0;
+      discard_pop    <= 1'b0;
       read_slot      <= 1'b0;
       data_pop       <= 1'b0;
       head_owned     <= 1'b0;
@@ -162,8 +172,9 @@ module framer_tx
       underrun       <= 1'b0;
     end else begin
       start_armed     <= gen == GEN_IDLE_A && take_head && !fifo_ready;
+      discard_pop     <= discard_next;
       data_pop        <= data_slot_next;
-      read_slot       <= start_head || data_slot_next;
+      read_slot       <= read_slot_next;
       cw_dropped      <= 1'b0;
       head_words      <= head_data_words;
       head_seen       <= fifo_valid && !fifo_ready;

@@ -1,14 +1,14 @@
-# Framer smoke bench: make sim, make sim-break (must fail), make icarus, make lint
+# Framer smoke bench: make sim, make sim-break and sim-break-enable (must fail), make icarus, make lint
 ROOT  := ../..
 BUILD := $(ROOT)/build/framer/tb
 RTL   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/framer/framer_pkg.sv $(ROOT)/rtl/sync_bit.sv \
          $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/common/afifo.sv $(ROOT)/rtl/framer/framer_handshake.sv $(ROOT)/rtl/framer/framer_skid.sv \
-         $(ROOT)/rtl/framer/framer_rx.sv $(ROOT)/rtl/framer/framer_sync.sv $(ROOT)/rtl/framer/framer_tx.sv \
+         $(ROOT)/rtl/framer/framer_rx.sv $(ROOT)/rtl/framer/framer_timing.sv $(ROOT)/rtl/framer/framer_tx.sv \
          $(ROOT)/rtl/framer/framer_link.sv $(ROOT)/rtl/framer/framer_regs.sv $(ROOT)/rtl/framer/framer_phy.sv \
          $(ROOT)/rtl/framer/asic_framer.sv
 TB    := ecp5_io_sim.sv $(ROOT)/tb/prims/DP16KD.sv asic_model_pkg.sv asic_model.sv tb_framer.sv
 
-.PHONY: sim sim-break icarus lint ooc
+.PHONY: sim sim-break sim-break-enable icarus lint ooc
 
 $(BUILD)/Vtb_framer: $(RTL) $(TB)
 	mkdir -p $(BUILD)
@@ -23,6 +23,10 @@ sim: $(BUILD)/Vtb_framer
 sim-break: $(BUILD)/Vtb_framer
 	cd $(BUILD) && ./Vtb_framer +break | tee sim_break.log
 	! grep -q " 0 failed" $(BUILD)/sim_break.log
+
+sim-break-enable: $(BUILD)/Vtb_framer
+	cd $(BUILD) && ./Vtb_framer +break_enable | tee sim_break_enable.log
+	! grep -q " 0 failed" $(BUILD)/sim_break_enable.log
 
 icarus: $(RTL) $(TB)
 	mkdir -p $(BUILD)

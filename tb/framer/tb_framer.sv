@@ -116,6 +116,24 @@ module tb_framer;
     .status   (asic)
   );
 
+  // skid enable
+  // The skid's output register loads on a flop that is formed a cycle early. It must
+  // equal the enable it stands for on every link cycle outside reset.
+  int enable_cycles     = 0;
+  int enable_mismatches = 0;
+
+  // +break_enable holds the register high, so the head is overwritten while it waits
+  initial
+    if ($test$plusargs("break_enable"))
+      force dut.head.out_free = 1'b1;
+
+  always @(posedge link_sclk)
+    if (dut.link_side_reset_n) begin
+      enable_cycles++;
+      if (dut.head.out_free != (!dut.head.out_valid || dut.head.out_ready))
+        enable_mismatches++;
+    end
+
   // results
   int passed = 0;
   int failed = 0;
@@ -570,6 +588,9 @@ module tb_framer;
     control.bit_ps = 40000;
     bus_read(12, value);
     check("no return errors at +-100 ppm", delta(12, value) == 0 && timing_locked);
+
+    check($sformatf("skid enable register agrees in %0d link cycles", enable_cycles),
+          enable_cycles > 0 && enable_mismatches == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

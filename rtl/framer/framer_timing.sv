@@ -3,7 +3,7 @@
 // consumed count of its flush-done message becomes the credit base. While locked,
 // a count that moves further than the codewords outstanding is thrown away with
 // its message, and a silence of one loss period drops timing again.
-module framer_sync
+module framer_timing
   import framer_pkg::*;
 (
   input  logic         clk,

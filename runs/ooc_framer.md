@@ -154,3 +154,80 @@ wait, because the committed bench waits 100 cycles for a 16-word FIFO. The model
 the pseudo dual port (both halves read on `CLKB`, `DOA` carrying bits 17 to 0) follows nextpnr's
 timing and packing of the cell and was not checked on a device. Hold, the gearing path and the
 netlist smoke test are still not checked.
+
+## Fourth round: the skid enable and a register shared between channels
+
+Run 14 of the full device (`runs/full_pnr.md`, seed 1) missed `link_sclk[0]` on the framer's skid
+register into its own enable, 5 cells and 9.43 ns with 8.14 ns of routing. The enable of the skid's
+output register is `!out_valid || out_ready`, and `out_ready` held the formatter's decision to drop
+the head word, which looked at the head's kind bits, `head_owned` and `locked`. In the out-of-context
+netlist of commit 7ac2a4e that enable sits four LUT levels behind its flops and fans out to 67 pins.
+We took it apart in two steps. First the drop is decided a cycle ahead in a register, and only
+after a cycle without a read, so the head it judged is still in place. Words are then dropped at
+most every second cycle (62.5 M words/s, 8.2 us for a full FIFO), which only matters in hunt and
+flush. That left two LUTs in front of the enable (run 15). Then the enable itself became a flop
+(`out_free`), loaded with `!out_valid || out_ready` of the next cycle from the skid's next valid
+bit and the formatter's next read strobe and drop (run 16). The framer's testbench compares
+`out_free` with the expression it replaces on every link cycle (112,306 cycles, no difference),
+and `make sim-break-enable`, which holds it high, fails as it must.
+
+Run 15b of the full device showed a 15.5 ns route from channel 0's framer FIFO (`wr_side.armed`)
+to channel 1's. In the synthesized netlist of 7ac2a4e there is one `armed` register for the write
+halves of both framer FIFOs, the core halves of the four link FIFOs and two registers of each
+builder's scheduler, because Yosys merges registers with the same clock, reset and input, and
+`armed` is 0 in reset and 1 after it everywhere. The framer FIFO's write half now takes the core
+reset through a kept register of its own channel. Our first version of that register loaded a
+constant 1, and Yosys merged the link FIFOs' and the builders' registers into channel 0's copy, so
+channel 0's framer then drove channel 1's builder. The register now loads `core_reset_n`, which
+has the same value and no twin. In the final netlist no cell of either framer drives a cell of the
+other channel.
+
+Every run placed and routed the framer with `make -C tb/framer ooc SEEDS="1 2 3"`. Run 14 was
+repeated on a `git archive` of 7ac2a4e with today's tools and reproduced the recorded figures to
+the hundredth of a MHz. Runs 15 and 16 are the working tree on top of 7ac2a4e.
+
+```
+pnr1.log: Info: Max frequency for clock  'core_clk': 183.65 MHz (PASS at 100.00 MHz)
+pnr1.log: Info: Max frequency for clock 'link_sclk': 169.15 MHz (PASS at 166.00 MHz)
+pnr2.log: Info: Max frequency for clock  'core_clk': 182.48 MHz (PASS at 100.00 MHz)
+pnr2.log: Info: Max frequency for clock 'link_sclk': 177.30 MHz (PASS at 166.00 MHz)
+pnr3.log: Info: Max frequency for clock  'core_clk': 181.03 MHz (PASS at 100.00 MHz)
+pnr3.log: Info: Max frequency for clock 'link_sclk': 179.08 MHz (PASS at 166.00 MHz)
+```
+
+| Run | Change | link_sclk seeds 1, 2, 3 | core_clk seeds 1, 2, 3 | LUTs before the skid enable |
+|---|---|---|---|---|
+| 14 | 7ac2a4e as committed | 190.04, 174.92, 173.10 MHz | 180.44, 185.22, 170.77 MHz | 4 |
+| 15 | drop registered, FIFO write reset per channel | 173.16, 174.06, 182.58 MHz | 192.79, 182.35, 194.82 MHz | 2 |
+| 16 | enable from its own flop, reset register loads `core_reset_n` | 169.15, 177.30, 179.08 MHz | 183.65, 182.48, 181.03 MHz | 0 |
+
+The target is met on every seed of every run. The skid enable is on no seed's worst path in any
+of them. In run 16 the worst paths are six LUTs in series with 3.9 to 4.2 ns of routing: the
+return receiver's registered sync and CRC-8 check (seed 1, 5.91 ns) and the timing logic's state
+register (seeds 2 and 3, 5.64 and 5.58 ns). The receiver's check is timed as one cycle here,
+although its shifter holds still for four. The spread between seeds (169 to 190 MHz over the three
+runs) is placement variation of the same few paths, not a change in their depth.
+
+Size after synthesis in run 16: 1,502 LUT4, 262 CCU2C, 1,427 flip-flops and 2 DP16KD (16 LUT4
+fewer and 3 flip-flops more than run 14: the drop register, the enable flop and the reset
+register). In the whole design, `make synth` gives 48,695 LUTs and 35,858 flip-flops against
+48,729 and 35,850 on 7ac2a4e. The 8 flip-flops are those 3 per channel and each framer's own
+`armed` register, no longer merged.
+
+Checked on the final RTL: `make sim` and `make icarus` in `tb/framer` (41 checks pass in both),
+`make sim-break` and `make sim-break-enable` fail as they must, the Verilator lint is clean, and
+`make crossings` passes with the committed table. The top-level scenarios `reset_link0`,
+`reset_link0_quiet`, `reset_link1`, `asic_stall`, `timing_loss_regain` and
+`profiles_both_channels` pass, and channel 1's log in `reset_link0` equals the one in
+`reset_link0_quiet` item for item and to the picosecond. Not checked: the full device, so the
+9.43 ns path itself has not been measured again. nextpnr's report names only the worst path of
+each clock out of context, so the skid enable's routed delay is not in it either. Hold and the
+gearing path remain unchecked out of context, as before.
+
+The merged register showed that synthesis can join units that the RTL keeps apart. In the whole
+netlist of 7ac2a4e, 151 cells of one channel drive cells of the other. Besides `armed`, they are
+in the builders' schedulers: channel 1's `chan_down` register and 149 of its scheduler's LUTs
+drive registers of channel 0's scheduler. In the final netlist 150 remain, all in the builders,
+and the merged register that loads a 1 after the core reset (now named after a link FIFO's
+`armed`) still drives both builders' schedulers. Those belong to the builder and are not changed
+here.
