@@ -20,8 +20,6 @@ rtl/ingress/ingress_link.sv
 rtl/ingress/session_table.sv
 rtl/ingress/write_dma.sv
 rtl/ingress/ingress.sv
-rtl/sram/sram_sync.sv
-rtl/sram/sram_async_fifo.sv
 rtl/sram/sram_port.sv
 rtl/sram/sram_bank.sv
 rtl/reorder/reorder_engine.sv

@@ -86,6 +86,41 @@ The check does not prove that a bus is Gray coded. It takes the name as the desi
 and the unit testbenches check the code. Input pins (``spi_*``, ``asic_ret``, ``reset_n``) and
 the PLL lock outputs are not registers, so their synchronizers are not found by this check.
 
+Common structures
+-----------------
+
+The netlist rules above accept any circuit of the right shape, so they do not show whether a
+crossing was built from code that has been verified as a structure. We therefore build the
+synchronizers and FIFOs from two common modules, ``sync_bit`` (two flip-flops) and ``afifo``
+(which has a testbench of its own), and ``flow/check_structures.py`` checks the netlist for it.
+It classifies the crossings with the same rules and fails on every synchronizer whose first
+stage, and every FIFO RAM read whose RAM, was built in another file. A RAM that Yosys has
+mapped carries only the mapping library as its source location, so it is traced to the cells
+that drive its addresses.
+
+A few options cover the SRAM port's crossings without a copy of either module. ``sync_bit``
+takes a ``WIDTH`` for buses and Gray counts, and with ``SYNC_RESET`` it takes its reset at the
+clock edge, because the copy of a Gray pointer is cleared by a register of its own domain and
+not by a domain reset. ``afifo`` has three options. They change how a side is held and cleared
+and how a word is stored or taken, while the pointers stay Gray coded and cross through two
+stages as before.
+
+* ``SHARED_RESET`` takes each side's hold and clear from the owner, because the SRAM port runs
+  one reset handshake for its three FIFOs and both retired counts and reports a single
+  acknowledge per domain. The FIFO's own handshake is then left without a load and removed by
+  synthesis. A clear also zeroes the side's copy of the far pointer.
+* ``DIRECT_READ`` reads the distributed RAM at the read pointer instead of through the two-word
+  prefetch, so a pop drives only the pointer and not the enables of two wide registers.
+* ``RESERVED`` writes on ``wr_valid`` alone, for a writer that holds room for every word, so
+  the write strobe can come straight from a register. The full flag and its synchronized read
+  pointer then only feed the testbench's check and are removed by synthesis.
+
+``flow/check_structures.py --scope core.sram.`` passes on the SRAM port. On the netlist of
+7ac2a4e, before the port's own FIFO and synchronizer modules were replaced, it failed on 65
+synchronizer first stages and 43 RAM cells built in them. Run over the whole design it still
+fails on the Gray synchronizer of ``now_us`` in each link's DEPI parser (64 first stages), which
+is written out in the parser itself.
+
 Routed bounds
 -------------
 

@@ -4,19 +4,31 @@ SRAM controller
 The SRAM controller stores every payload word in two 512K x 36 pipelined ZBT
 SRAMs, each used 32 bits wide. Bank A holds the low half of each 64-bit word and
 bank B the high half, so one core word is one SRAM cycle on both banks. The
-controller is three modules. ``sram_port`` holds every clock crossing, the
+controller is two modules. ``sram_port`` holds every clock crossing, the
 arbiter and the rejoining of read data, and ``sram_bank`` is the I/O pipeline of
 one bank. ``sram_bank`` is instantiated twice, and each instance is placed beside
-its own pins, bank A on the top edge and bank B on the right edge.
+its own pins, bank A on the top edge and bank B on the right edge. The crossings
+are built from the design's common asynchronous FIFO (``afifo``) and
+synchronizer (``sync_bit``).
 
 The core writes and reads through separate FIFOs. In the SRAM domain a single
 arbiter takes one operation per ``sram_clk`` cycle from the head of the write
-FIFO or the read-request FIFO and loads it into one issue register, which feeds
-both banks. Each bank registers the operation once in the fabric near its pins
-and once in the I/O registers, drives the write data two cycles after the
+FIFO or the read-request FIFO into the pick register, which sits beside the
+FIFOs. From there the operation moves into a stage common to both banks and
+then into each bank's own issue register beside its pins. Each bank registers
+it once more in the I/O cells, drives the write data two cycles after the
 address, and returns the read data a fixed number of cycles later. The two
 halves of a read word meet again in ``sram_port`` and go to the core through the
 read-data FIFO.
+
+The pick register and the common stage split the way from the FIFOs in the
+middle of the die to the two bank edges. The distributed RAM read of a FIFO head
+ends in the pick register, which has no reason to leave the FIFOs, and the paths
+on from there to the common stage and to each bank's issue register hold at most
+one LUT (the reset or the write gate). Before the pick register was added, the
+RAM read ended in the register that fed both banks, which the banks pull towards
+two edges, and that path missed ``sram_clk`` on two of the three seeds of run 14
+of the full image.
 
 Clocks
 ------
@@ -70,7 +82,7 @@ Port                   Dir Meaning
 ====================== === ==================================================
 ``sram_rst``           in  SRAM domain reset, the request of the handshake
 ``sram_rst_ack``       out the core side holds its half of every crossing
-``op_valid``           out an operation is issued this cycle, to both banks
+``op_valid``           out common stage: an operation for both banks
 ``op_write``           out the operation is a write
 ``op_addr[18:0]``      out word address
 ``op_data[63:0]``      out write data, bank B takes bits 63:32
@@ -90,7 +102,7 @@ synthesis tool packs them into the pin's I/O logic.
 ================ === ==================================================
 Port             Dir Meaning
 ================ === ==================================================
-``op_*``         in  the shared issue register, 32 bits of data
+``op_*``         in  the port's common stage, 32 bits of data
 ``rdata[31:0]``  out read data
 ``retired``      out one write passed its data cycle
 ``sram_clk_pin`` out forwarded SRAM clock, inverted, from an ODDRX1F
@@ -109,21 +121,28 @@ Pipeline
 --------
 
 The table follows one operation through the pipeline, counting ``sram_clk``
-edges from the issue register. ZBT edge *n* is the SRAM's clock edge that takes
+edges from the pick register. ZBT edge *n* is the SRAM's clock edge that takes
 the address.
 
 ====== ====================================================================
 Edge   Event
 ====== ====================================================================
-E0     issue register in ``sram_port``
-E1     near register in ``sram_bank``
-E2     address and control I/O registers, ZBT edge *n* half a cycle later
-E3     write data and per-pin release registers, DQ I/O registers at E3 + 5.94 ns
-E4     ZBT edge *n* + 2 takes write data, read data captured at E4 + 5.94 ns
-E5     read data taken on the falling edge in the fabric
-E6     bank read data register, and the write is retired
-E7     rejoined word in ``sram_port``, written to the read-data FIFO at E8
+E0     pick register in ``sram_port``, beside the FIFOs
+E1     common stage in ``sram_port``
+E2     issue register in ``sram_bank``, beside the bank's pins
+E3     address and control I/O registers, ZBT edge *n* half a cycle later
+E4     write data and per-pin release registers, DQ I/O registers at E4 + 5.94 ns
+E5     ZBT edge *n* + 2 takes write data, read data captured at E5 + 5.94 ns
+E6     read data taken on the falling edge in the fabric
+E7     bank read data register, and the write is retired
+E8     rejoined word in ``sram_port``, written to the read-data FIFO at E9
 ====== ====================================================================
+
+``READ_LATENCY`` of ``sram_port`` is the count from E0 to E8, which is 8. The
+pick register added one cycle to it and to the retiring of a write. The write
+and read DMAs do not count SRAM cycles, since the write DMA waits on the
+retired counts and the read DMA on the read-data handshake, so neither needs a
+change for it.
 
 A write is retired two ``sram_clk`` edges after the ZBT took its data, which
 covers the worst-case output and board delays. Because the retired count only
@@ -152,11 +171,13 @@ Lockstep
 --------
 
 The banks cannot leave lockstep because no decision is taken per bank. The
-single arbiter issues every operation into one issue register that both banks
-load in the same cycle. A bank pipeline has no stall, no handshake and no
-state that depends on data, so each bank applies every operation at the same
-edge and returns its read data at the same fixed latency. The synchronizers all
-sit in ``sram_port`` ahead of the arbiter, so they can move the cycle in which an
+single arbiter issues every operation through the pick register into the common
+stage, and both banks load it into their issue registers in the same cycle. A
+bank pipeline has no stall, no handshake and no state that depends on data, so
+each bank applies every operation at the same edge and returns its read data at
+the same fixed latency. The testbench compares both banks' address and control
+pins and DQ releases on every ``sram_clk`` edge. The synchronizers all sit in
+``sram_port`` ahead of the arbiter, so they can move the cycle in which an
 operation is issued, but never split it between the banks. The two retired
 counts are carried by separate Gray synchronizers and may differ for a core
 cycle or two, which is why the write DMA checks both.
@@ -180,23 +201,33 @@ read request      16      23      distributed RAM
 read data         16      68      distributed RAM
 ================= ======= ======= ================================================
 
-The full flags of the write and read-request FIFOs are registered. Each is
-worked out for both outcomes of the cycle's write against the far pointer of
-that cycle, which can only have moved on since, so the flag errs towards full
-and never lets a write through into a full FIFO. ``wr_ready`` and ``rd_ready``
-are therefore only two LUT levels from registers.
+The three FIFOs are ``afifo`` instances in distributed RAM with the
+``SHARED_RESET`` option, described under Resets, and the ``DIRECT_READ`` option.
+The full flag of the write and read-request FIFOs is registered. It is worked
+out for both outcomes of the cycle's write against the far pointer of that
+cycle, which can only have moved on since, so the flag errs towards full and
+never lets a write through into a full FIFO. ``wr_ready`` and ``rd_ready`` are
+therefore only two LUT levels from registers. With ``DIRECT_READ`` the head word
+comes straight from the distributed RAM at the read pointer, and a pop moves
+only the pointer. The FIFO's usual two-word prefetch was tried first. Its pop
+drives the enables of two 83-bit registers, which the banks pull apart, and the
+SRAM clock fell to 142 to 151 MHz out of context on that path (run record
+"Out-of-context run: SRAM controller", section "Pick register and common FIFO").
 
 A read request is accepted only while the core holds a free entry of the
 read-data FIFO, and the entry is returned when the word is delivered. The FIFO
 therefore cannot overflow, and ``rdata_ready`` may stay low for as long as the
-consumer likes. The SRAM side writes the FIFO without looking at its full flag,
-and the testbench flags any write that meets a full FIFO. From acceptance to
-delivery a request takes about 12 core cycles by count of the pipeline stages
-(not measured), so sixteen entries keep one read in flight per core cycle.
+consumer likes. The read-data FIFO also has the ``RESERVED`` option, so the SRAM
+side writes it without looking at its full flag and the write strobe comes
+straight from a register beside the RAM. The testbench flags any write that
+meets a full FIFO. In the testbench a request takes 10 core cycles from
+acceptance to delivery when nothing else is waiting, so sixteen entries keep one
+read in flight per core cycle.
 
-The controller uses no block RAM. The three FIFOs take 44 distributed-RAM cells
-and the whole unit 737 LUT sites (LUT4, carry and RAM) and 1,270 flip-flops,
-against the plan's 3,200 LUTs and 4 block RAMs for the two controllers.
+The controller uses no block RAM. In the out-of-context runs with the pick
+register (same run record), the three FIFOs take 44 distributed-RAM cells and
+the whole unit 760 LUT sites (LUT4, carry and RAM) and 1,393 flip-flops, against
+the plan's 3,200 LUTs and 4 block RAMs for the two controllers.
 
 Resets
 ------
@@ -207,8 +238,12 @@ crossings and echoes the request back, which the near side sees as
 ``core_rst_ack`` or ``sram_rst_ack``. A side clears its FIFO pointers only while
 it knows the far side is held, and leaves its hold only after the echo of its
 own request has dropped again, so no synchronizer ever sees a pointer jump by
-more than one step. The reset controller must hold a domain's reset until that
-domain's acknowledge is high. The domain's half of the crossings resumes a few
+more than one step. One handshake serves all three FIFOs and both retired
+counts, so the FIFOs run with ``SHARED_RESET``, which takes each side's hold and
+clear from the port instead of from the FIFO's own handshake. In that mode a
+clear also zeroes the side's copy of the far pointer, because a side can resume
+within a few cycles of the far side's clear. The reset controller must hold a
+domain's reset until that domain's acknowledge is high. The domain's half of the crossings resumes a few
 cycles after the reset is withdrawn, once the echo has dropped.
 
 While a side is in reset its ports show not-ready. The core ports drop
@@ -302,19 +337,23 @@ the DQ registers 5.94 ns later.
 Clock crossings
 ---------------
 
-=============================== ==================== ====================== =====================================
-Signal                          From                 To                     Structure and bound
-=============================== ==================== ====================== =====================================
-write and request FIFO pointers ``core_clk``         ``sram_clk``           5-bit Gray, two stages, bit skew under 7.5 ns
-their read pointers             ``sram_clk``         ``core_clk``           5-bit Gray, two stages, bit skew under 13.3 ns
-read-data FIFO pointers         both ways            both ways              as above
-FIFO storage read               writer's clock       reader's clock         read two synchronizer cycles after the write, under 13 ns
-retired counts A and B          ``sram_clk``         ``core_clk``           16-bit Gray, two stages, bit skew under 13.3 ns
-``throttle``                    ``core_clk``         ``sram_clk``           two stages, a change may be seen mixed for one cycle
-reset requests and echoes       both ways            both ways              one bit each, two stages
-write data, release             ``sram_clk``         ``sram_clk_capture``   fixed phase, 5.94 ns, route under 5.4 ns
-captured read data              ``sram_clk_capture`` falling ``sram_clk``   fixed phase, 5.31 ns, route under 4.7 ns
-=============================== ==================== ====================== =====================================
+Every crossing of the port is one of the common structures, and
+``flow/check_structures.py --scope core.sram.`` fails on a synchronizer or
+FIFO RAM read of the port that is built anywhere else.
+
+=============================== ==================== ====================== ============= =====================================
+Signal                          From                 To                     Built by      Structure and bound
+=============================== ==================== ====================== ============= =====================================
+write and request FIFO pointers ``core_clk``         ``sram_clk``           ``afifo``     5-bit Gray, two stages, bit skew under 7.5 ns
+their read pointers             ``sram_clk``         ``core_clk``           ``afifo``     5-bit Gray, two stages, bit skew under 7.5 ns
+read-data FIFO pointers         both ways            both ways              ``afifo``     as above
+FIFO storage read               writer's clock       reader's clock         ``afifo``     read two synchronizer cycles after the write
+retired counts A and B          ``sram_clk``         ``core_clk``           ``sync_bit``  16-bit Gray, two stages, bit skew under 7.5 ns
+``throttle``                    ``core_clk``         ``sram_clk``           ``sync_bit``  two stages, a change may be seen mixed for one cycle
+reset requests and echoes       both ways            both ways              ``sync_bit``  one bit each, two stages
+write data, release             ``sram_clk``         ``sram_clk_capture``   ``sram_bank`` fixed phase, 5.94 ns, route under 5.34 ns
+captured read data              ``sram_clk_capture`` falling ``sram_clk``   ``sram_bank`` fixed phase, 5.31 ns, route under 4.71 ns
+=============================== ==================== ====================== ============= =====================================
 
 Placement
 ---------
@@ -349,9 +388,12 @@ retired counts equal writes accepted at idle pass
 shares under contention at throttle 3        44.21 M reads/s, 49.12 M writes/s
 SRAM reset in mid-traffic, first access      pass, dropped writes counted
 core reset in mid-traffic, first access      pass
+read credit with the read data held back     16 reads accepted, all delivered
+unloaded read round trip                     10 core cycles, at most 16
 ports not ready during either reset          pass
-banks in lockstep, no model error            pass
+lockstep at the pins, no model error         pass, no cycle differs
 ============================================ ===================================
 
 The same test run with a flow-through model (read data one cycle early) fails
-seven of its fourteen checks. The test runs in Verilator and in Icarus.
+seven of its fifteen checks, and with bank B's pins compared one cycle late it
+fails the lockstep check. The test runs in Verilator and in Icarus.

@@ -3,12 +3,20 @@
 // side raises req, the far side holds its half, clears its own pointer and
 // echoes the request's phase, and only then does the requester clear its
 // pointer and let go. Pointers are never reset asynchronously, so the Gray
-// value seen by the far side changes only while that side is held.
+// value seen by the far side changes only while that side is held. With
+// SHARED_RESET the owner runs one handshake for several crossings and drives
+// each side's hold and clear itself. With DIRECT_READ a distributed RAM shows
+// the word at the read pointer without a prefetch, and a pop moves only the
+// pointer. With RESERVED the writer holds room for every word and keeps
+// wr_valid low while held, so wr_valid writes the RAM directly.
 module afifo #(
   parameter int    WIDTH           = 72,
   parameter int    DEPTH           = 1024,
   parameter string STYLE           = "block",
-  parameter bit    OUTPUT_REGISTER = 1'b0
+  parameter bit    OUTPUT_REGISTER = 1'b0,
+  parameter bit    SHARED_RESET    = 1'b0,
+  parameter bit    DIRECT_READ     = 1'b0,
+  parameter bit    RESERVED        = 1'b0
 ) (
   input  logic                   wr_clk,
   input  logic                   wr_reset_n,
@@ -28,7 +36,13 @@ module afifo #(
   output logic [WIDTH-1:0]       rd_data,
   output logic [$clog2(DEPTH):0] rd_count,
   output logic                   rd_held,
-  output logic                   rd_pending
+  output logic                   rd_pending,
+
+  // shared handshake, used only with SHARED_RESET
+  input  logic                   wr_hold  = 1'b0,
+  input  logic                   wr_clear = 1'b0,
+  input  logic                   rd_hold  = 1'b0,
+  input  logic                   rd_clear = 1'b0
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -46,10 +60,12 @@ module afifo #(
   endfunction
 
   // reset handshake
-  logic       wr_req, wr_stop_ack, wr_clear;
+  logic       wr_req, wr_stop_ack, wr_restart;
   logic [1:0] wr_phase, wr_echo;
-  logic       rd_req, rd_stop_ack, rd_clear;
+  logic       rd_req, rd_stop_ack, rd_restart;
   logic [1:0] rd_phase, rd_echo;
+  logic       wr_side_held, wr_side_clear, wr_side_pending;
+  logic       rd_side_held, rd_side_clear, rd_side_pending;
 
   afifo_reset wr_side (
     .clk             (wr_clk),
@@ -63,9 +79,9 @@ module afifo #(
     .far_phase       (rd_phase),
     .far_echo        (rd_echo),
     .far_stopped_ack (rd_stop_ack),
-    .held            (wr_held),
-    .clear           (wr_clear),
-    .pending         (wr_pending)
+    .held            (wr_side_held),
+    .clear           (wr_side_clear),
+    .pending         (wr_side_pending)
   );
 
   afifo_reset rd_side (
@@ -80,16 +96,29 @@ module afifo #(
     .far_phase       (wr_phase),
     .far_echo        (wr_echo),
     .far_stopped_ack (wr_stop_ack),
-    .held            (rd_held),
-    .clear           (rd_clear),
-    .pending         (rd_pending)
+    .held            (rd_side_held),
+    .clear           (rd_side_clear),
+    .pending         (rd_side_pending)
   );
+
+  // A shared handshake leaves both afifo_reset instances without a load, so
+  // synthesis removes them.
+  assign wr_held    = SHARED_RESET ? wr_hold  : wr_side_held;
+  assign wr_restart = SHARED_RESET ? wr_clear : wr_side_clear;
+  assign wr_pending = SHARED_RESET ? 1'b0     : wr_side_pending;
+  assign rd_held    = SHARED_RESET ? rd_hold  : rd_side_held;
+  assign rd_restart = SHARED_RESET ? rd_clear : rd_side_clear;
+  assign rd_pending = SHARED_RESET ? 1'b0     : rd_side_pending;
 
   // storage
   logic [AW-1:0]    mem_waddr, mem_raddr;
   logic             mem_we, mem_re;
-  logic [WIDTH-1:0] mem_q;
   logic             q_move;
+
+  // The prefetch words are left unused with DIRECT_READ.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WIDTH-1:0] mem_q;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   generate
     if (STYLE == "block" && OUTPUT_REGISTER) begin : g_block_outreg
@@ -179,6 +208,16 @@ module afifo #(
         if (mem_re) mem_q <= mem[mem_raddr];
       always_ff @(posedge rd_clk)
         if (q_move) rd_data <= mem_q;
+    end else if (DIRECT_READ) begin : g_direct
+      // The pop reaches only the read pointer, so a wide word costs the
+      // reader no enable fan-out. The reader registers the word itself.
+      initial
+        if (OUTPUT_REGISTER)
+          $fatal(1, "%m: an output register needs STYLE block");
+      (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [DEPTH];
+      always_ff @(posedge wr_clk)
+        if (mem_we) mem[mem_waddr] <= wr_data;
+      assign rd_data = mem[mem_raddr];
     end else begin : g_distributed
       initial
         if (OUTPUT_REGISTER)
@@ -202,17 +241,26 @@ module afifo #(
   logic [AW:0] full_mark;
   logic        wr_full, wr_take;
 
+  // A reserved write strobe comes straight from the writer's register, and
+  // wr_ready is left to the writer's own checks.
   assign wr_ready  = !wr_full && !wr_held;
-  assign wr_take   = wr_valid && wr_ready;
+  assign wr_take   = RESERVED ? wr_valid : wr_valid && wr_ready;
   assign mem_we    = wr_take;
   assign mem_waddr = wr_bin[AW-1:0];
   assign full_mark = {~rd_gray_sync2[AW:AW-1], rd_gray_sync2[AW-2:0]};
 
+  // A shared handshake may let a side go on soon after the far side cleared
+  // its pointer, so the copy of the far pointer is cleared with this side.
   always_ff @(posedge wr_clk) begin
-    rd_gray_sync1 <= rd_gray;
-    rd_gray_sync2 <= rd_gray_sync1;
+    if (SHARED_RESET && wr_restart) begin
+      rd_gray_sync1 <= '0;
+      rd_gray_sync2 <= '0;
+    end else begin
+      rd_gray_sync1 <= rd_gray;
+      rd_gray_sync2 <= rd_gray_sync1;
+    end
     rd_bin_seen   <= from_gray(rd_gray_sync2);
-    if (wr_clear) begin
+    if (wr_restart) begin
       wr_bin       <= '0;
       wr_gray      <= '0;
       wr_gray_step <= to_gray((AW + 1)'(1));
@@ -242,14 +290,28 @@ module afifo #(
   // of its own.
   logic [AW:0] rd_bin, rd_gray_step, rd_taken;
   logic [AW:0] wr_gray_sync1, wr_gray_sync2, wr_bin_seen;
-  logic        mem_ready, q_valid, out_valid;
+  logic        mem_ready;
   logic        out_take;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        q_valid, out_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign out_take  = out_valid && rd_ready && !rd_held;
-  assign q_move    = q_valid && (!out_valid || out_take);
-  assign mem_re    = mem_ready && !rd_held && (!q_valid || q_move);
   assign mem_raddr = rd_bin[AW-1:0];
-  assign rd_valid  = out_valid && !rd_held;
+
+  if (DIRECT_READ) begin : g_direct_read
+    initial
+      if (STYLE == "block")
+        $fatal(1, "%m: DIRECT_READ needs STYLE distributed");
+    assign rd_valid = mem_ready && !rd_held;
+    assign out_take = rd_valid && rd_ready;
+    assign mem_re   = out_take;
+    assign q_move   = 1'b0;
+  end else begin : g_prefetch
+    assign out_take = out_valid && rd_ready && !rd_held;
+    assign q_move   = q_valid && (!out_valid || out_take);
+    assign mem_re   = mem_ready && !rd_held && (!q_valid || q_move);
+    assign rd_valid = out_valid && !rd_held;
+  end
 
   // Each pair of pointer bits is compared in a LUT of its own, kept apart so that
   // ABC cannot fold the two compares and the read strobe into one long chain.
@@ -268,10 +330,15 @@ module afifo #(
   end
 
   always_ff @(posedge rd_clk) begin
-    wr_gray_sync1 <= wr_gray;
-    wr_gray_sync2 <= wr_gray_sync1;
+    if (SHARED_RESET && rd_restart) begin
+      wr_gray_sync1 <= '0;
+      wr_gray_sync2 <= '0;
+    end else begin
+      wr_gray_sync1 <= wr_gray;
+      wr_gray_sync2 <= wr_gray_sync1;
+    end
     wr_bin_seen   <= from_gray(wr_gray_sync2);
-    if (rd_clear) begin
+    if (rd_restart) begin
       rd_bin       <= '0;
       rd_gray      <= '0;
       rd_gray_step <= to_gray((AW + 1)'(1));
@@ -281,7 +348,7 @@ module afifo #(
       rd_gray_step <= to_gray(rd_bin + (AW + 1)'(2));
     end
     // Words handed out are counted apart, so the level is one subtraction.
-    if (rd_clear)
+    if (rd_restart)
       rd_taken <= '0;
     else if (out_take)
       rd_taken <= rd_taken + 1'b1;

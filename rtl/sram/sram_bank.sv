@@ -1,9 +1,9 @@
 // I/O pipeline of one 32-bit ZBT bank, placed beside the bank's pins. It
-// takes each operation from the shared issue register, registers it once in
-// the fabric and once in the I/O cells, drives the write data two cycles
-// after the address, and returns read data a fixed six cycles after the
-// operation arrives. It never stalls, so two instances fed from one issue
-// register stay in lockstep.
+// loads each operation from the port's common stage into its own issue
+// register, then into the I/O cells, drives the write data two cycles after
+// the address, and returns read data a fixed six cycles after the operation
+// arrives. It never stalls, so two instances fed from one common stage stay
+// in lockstep.
 module sram_bank (
     input  logic        clk,
     input  logic        clk_capture,
@@ -28,26 +28,26 @@ module sram_bank (
     output logic [31:0] dq_t,
     input  logic [31:0] dq_i
 );
-    // operation near the bank
+    // issue register
     // Every register in this module is kept. The two banks hold identical
     // control registers, and the per-pin registers repeat one value, but each
     // copy must stay beside its own pins rather than be merged.
-    logic        near_valid, near_write, near_release;
-    logic [18:0] near_addr;
-    logic [31:0] near_data;
+    logic        issue_valid, issue_write, issue_release;
+    logic [18:0] issue_addr;
+    logic [31:0] issue_data;
 
     (* keep *) always_ff @(posedge clk) begin
         if (rst) begin
-            near_valid   <= 1'b0;
-            near_write   <= 1'b0;
-            near_release <= 1'b1;
+            issue_valid   <= 1'b0;
+            issue_write   <= 1'b0;
+            issue_release <= 1'b1;
         end else begin
-            near_valid   <= op_valid;
-            near_write   <= op_valid && op_write;
-            near_release <= !(op_valid && op_write);
+            issue_valid   <= op_valid;
+            issue_write   <= op_valid && op_write;
+            issue_release <= !(op_valid && op_write);
         end
-        near_addr <= op_addr;
-        near_data <= op_data;
+        issue_addr <= op_addr;
+        issue_data <= op_data;
     end
 
     // forwarded clock
@@ -64,10 +64,10 @@ module sram_bank (
             ce_n_io <= 1'b1;
             we_n_io <= 1'b1;
         end else begin
-            ce_n_io <= !near_valid;
-            we_n_io <= !near_write;
+            ce_n_io <= !issue_valid;
+            we_n_io <= !issue_write;
         end
-        addr_io <= near_addr;
+        addr_io <= issue_addr;
     end
 
     assign ce_n = ce_n_io;
@@ -89,7 +89,7 @@ module sram_bank (
     logic [31:0] write_data_1, write_data_2;
 
     (* keep *) always_ff @(posedge clk) begin
-        write_data_1 <= near_data;
+        write_data_1 <= issue_data;
         write_data_2 <= write_data_1;
     end
 
@@ -97,7 +97,7 @@ module sram_bank (
     // The flag goes through one register per group of eight pins and then one
     // per pin, because the DQ pins spread along most of one edge of the device
     // and a single register cannot reach them all in a cycle. For the same
-    // reason the reset stops at near_release: a reset releases the pins two
+    // reason the reset stops at issue_release: a reset releases the pins two
     // cycles later, after any write data already on its way, as in normal
     // operation. The copies start released after configuration.
     for (genvar g = 0; g < 4; g++) begin : dq_group
@@ -106,7 +106,7 @@ module sram_bank (
         /* verilator lint_on PROCASSINIT */
 
         (* keep *) always_ff @(posedge clk)
-            release_1 <= near_release;
+            release_1 <= issue_release;
     end
 
     // DQ output, enable and capture registers
@@ -158,7 +158,7 @@ module sram_bank (
             write_age <= '0;
             retired   <= 1'b0;
         end else begin
-            write_age <= {write_age[3:1], near_write};
+            write_age <= {write_age[3:1], issue_write};
             retired   <= write_age[4];
         end
     end

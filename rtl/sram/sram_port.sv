@@ -1,15 +1,15 @@
 // Core-side port of the two SRAM banks: the clock crossings, the weighted
 // arbiter and the rejoining of read data. One arbiter issues every operation
-// to both banks in the same sram_clk cycle, and both bank pipelines have the
-// same fixed latency, so the banks run in lockstep and bank A's half of a
-// read word always meets bank B's half in the same cycle. Read requests are
-// accepted only against free space in the read-data FIFO, and each domain's
-// reset is carried to the other side by a request and an echoed acknowledge.
+// into a stage common to both banks, and both bank pipelines have the same
+// fixed latency, so the banks run in lockstep and bank A's half of a read word
+// always meets bank B's half in the same cycle. Read requests are accepted only
+// against free space in the read-data FIFO, and one reset handshake, a request
+// and an echoed acknowledge each way, holds and clears every crossing.
 module sram_port #(
     parameter int WRITE_DEPTH_LOG2   = 4,
     parameter int REQUEST_DEPTH_LOG2 = 4,
     parameter int RDATA_DEPTH_LOG2   = 4,
-    parameter int READ_LATENCY       = 7
+    parameter int READ_LATENCY       = 8
 ) (
     // core domain
     input  logic        core_clk,
@@ -76,14 +76,16 @@ module sram_port #(
         sram_request     <= sram_rst || sram_rst_delayed;
     end
 
-    sram_sync sram_request_sync (.clk(core_clk), .clear(1'b0), .d(sram_request), .q(sram_request_at_core));
-    sram_sync core_request_sync (.clk(sram_clk), .clear(1'b0), .d(core_request), .q(core_request_at_sram));
+    // The request and acknowledge synchronizers take no reset, because they
+    // pass the handshake while their own domain is in reset.
+    sync_bit sram_request_sync (.clk(core_clk), .reset_n(1'b1), .d(sram_request), .q(sram_request_at_core));
+    sync_bit core_request_sync (.clk(sram_clk), .reset_n(1'b1), .d(core_request), .q(core_request_at_sram));
 
     always_ff @(posedge core_clk) sram_echo <= sram_request_at_core;
     always_ff @(posedge sram_clk) core_echo <= core_request_at_sram;
 
-    sram_sync core_ack_sync (.clk(core_clk), .clear(1'b0), .d(core_echo), .q(core_rst_ack));
-    sram_sync sram_ack_sync (.clk(sram_clk), .clear(1'b0), .d(sram_echo), .q(sram_rst_ack));
+    sync_bit core_ack_sync (.clk(core_clk), .reset_n(1'b1), .d(core_echo), .q(core_rst_ack));
+    sync_bit sram_ack_sync (.clk(sram_clk), .reset_n(1'b1), .d(sram_echo), .q(sram_rst_ack));
 
     // The ports are blocked from a register that the core reset sets at once,
     // so they show not-ready from the first cycle of a reset without the reset
@@ -112,32 +114,38 @@ module sram_port #(
     // core-to-SRAM FIFOs
     logic        write_fifo_ready, request_fifo_ready;
     logic        write_pending, request_pending;
-    logic        write_take, request_take;
+    logic        write_offer, request_offer, write_take, request_take;
     logic [18:0] write_pending_addr, request_pending_addr;
     logic [63:0] write_pending_data;
     logic [3:0]  request_pending_tag;
+    logic        credit;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    afifo #(.WIDTH(19 + 64), .DEPTH(1 << WRITE_DEPTH_LOG2), .STYLE("distributed"), .SHARED_RESET(1'b1),
+            .DIRECT_READ(1'b1)) write_fifo (
+        .wr_clk(core_clk), .wr_reset_n(1'b1), .wr_stopped(1'b0),
+        .wr_valid(wr_valid && !core_block), .wr_ready(write_fifo_ready), .wr_data({wr_addr, wr_data}),
+        .wr_count(), .wr_held(), .wr_pending(),
+        .rd_clk(sram_clk), .rd_reset_n(1'b1), .rd_stopped(1'b0),
+        .rd_valid(write_pending), .rd_ready(write_offer), .rd_data({write_pending_addr, write_pending_data}),
+        .rd_count(), .rd_held(), .rd_pending(),
+        .wr_hold(core_hold), .wr_clear(core_clear), .rd_hold(sram_hold), .rd_clear(sram_clear)
+    );
+
+    afifo #(.WIDTH(19 + 4), .DEPTH(1 << REQUEST_DEPTH_LOG2), .STYLE("distributed"), .SHARED_RESET(1'b1),
+            .DIRECT_READ(1'b1)) request_fifo (
+        .wr_clk(core_clk), .wr_reset_n(1'b1), .wr_stopped(1'b0),
+        .wr_valid(rd_valid && credit && !core_block), .wr_ready(request_fifo_ready), .wr_data({rd_addr, rd_tag}),
+        .wr_count(), .wr_held(), .wr_pending(),
+        .rd_clk(sram_clk), .rd_reset_n(1'b1), .rd_stopped(1'b0),
+        .rd_valid(request_pending), .rd_ready(request_offer), .rd_data({request_pending_addr, request_pending_tag}),
+        .rd_count(), .rd_held(), .rd_pending(),
+        .wr_hold(core_hold), .wr_clear(core_clear), .rd_hold(sram_hold), .rd_clear(sram_clear)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     assign wr_ready = write_fifo_ready && !core_block;
-
-    sram_async_fifo #(.WIDTH(19 + 64), .DEPTH_LOG2(WRITE_DEPTH_LOG2)) write_fifo (
-        .write_clk(core_clk), .write_hold(core_hold), .write_clear(core_clear),
-        .write_valid(wr_valid && !core_block), .write_ready(write_fifo_ready), .write_data({wr_addr, wr_data}),
-        .read_clk(sram_clk), .read_hold(sram_hold), .read_clear(sram_clear),
-        .read_valid(write_pending), .read_ready(write_take),
-        .read_data({write_pending_addr, write_pending_data})
-    );
-
-    logic credit;
-
-    sram_async_fifo #(.WIDTH(19 + 4), .DEPTH_LOG2(REQUEST_DEPTH_LOG2)) request_fifo (
-        .write_clk(core_clk), .write_hold(core_hold || !credit), .write_clear(core_clear),
-        .write_valid(rd_valid && !core_block), .write_ready(request_fifo_ready), .write_data({rd_addr, rd_tag}),
-        .read_clk(sram_clk), .read_hold(sram_hold), .read_clear(sram_clear),
-        .read_valid(request_pending), .read_ready(request_take),
-        .read_data({request_pending_addr, request_pending_tag})
-    );
-
-    assign rd_ready = request_fifo_ready && !core_block;
+    assign rd_ready = request_fifo_ready && credit && !core_block;
 
     // read credit
     // One free entry of the read-data FIFO is taken by each accepted request
@@ -175,7 +183,7 @@ module sram_port #(
     logic [3:0] slot_cycle;
     logic [4:0] slot_pattern;
 
-    sram_sync #(.WIDTH(4)) throttle_sync (.clk(sram_clk), .clear(1'b0), .d(throttle), .q(throttle_sram));
+    sync_bit #(.WIDTH(4)) throttle_sync (.clk(sram_clk), .reset_n(1'b1), .d(throttle), .q(throttle_sram));
 
     always_ff @(posedge sram_clk) begin
         if (sram_rst)
@@ -184,36 +192,54 @@ module sram_port #(
             throttle_limit <= throttle_sram > 4'd9 ? 4'd9 : throttle_sram;
     end
 
-    logic slot_allowed;
+    // The open-slot flag is registered with the hold folded in, and each FIFO
+    // is offered the slot without its own valid flag, which the FIFO checks
+    // anyway. A pop then sits one LUT behind registers.
+    logic slot_open;
     wire [3:0] slot_cycle_next = slot_cycle == 4'd9 ? 4'd0 : slot_cycle + 1'b1;
-    wire slot_open = slot_allowed && !sram_hold;
     wire write_owns = !slot_pattern[0];
 
     always_ff @(posedge sram_clk) begin
         if (sram_rst) begin
             slot_cycle   <= '0;
-            slot_allowed <= 1'b0;
+            slot_open    <= 1'b0;
             slot_pattern <= '0;
         end else begin
             slot_cycle   <= slot_cycle_next;
-            slot_allowed <= slot_cycle_next >= throttle_limit;
+            slot_open    <= slot_cycle_next >= throttle_limit && !(sram_rst_ack || core_request_at_sram);
             if (slot_open)
                 slot_pattern <= slot_pattern == 5'd18 ? 5'd0 : slot_pattern + 1'b1;
         end
     end
 
-    assign write_take   = slot_open && write_pending && (write_owns || !request_pending);
-    assign request_take = slot_open && request_pending && !(write_owns && write_pending);
+    assign write_offer   = slot_open && (write_owns || !request_pending);
+    assign request_offer = slot_open && !(write_owns && write_pending);
+    assign write_take    = write_offer && write_pending;
+    assign request_take  = request_offer && request_pending;
 
-    // issue register
+    // pick register and common stage
+    // The FIFO heads come straight from distributed RAM, so the pick register
+    // takes the RAM read beside the FIFOs and the common stage carries the
+    // operation on towards the banks, which sit on two edges of the die. Each
+    // bank loads the common stage into its own issue register beside its pins.
+    logic        pick_valid, pick_write;
+    logic [18:0] pick_addr;
+    logic [63:0] pick_data;
+
     always_ff @(posedge sram_clk) begin
-        if (sram_rst)
-            op_valid <= 1'b0;
-        else
-            op_valid <= write_take || request_take;
-        op_write <= write_take;
-        op_addr  <= write_take ? write_pending_addr : request_pending_addr;
-        op_data  <= write_pending_data;
+        if (sram_rst) begin
+            pick_valid <= 1'b0;
+            op_valid   <= 1'b0;
+        end else begin
+            pick_valid <= write_take || request_take;
+            op_valid   <= pick_valid;
+        end
+        pick_write <= write_take;
+        pick_addr  <= write_take ? write_pending_addr : request_pending_addr;
+        pick_data  <= write_pending_data;
+        op_write   <= pick_write;
+        op_addr    <= pick_addr;
+        op_data    <= pick_data;
     end
 
     // read tag pipeline
@@ -249,12 +275,18 @@ module sram_port #(
         joined_valid <= tag_valid[READ_LATENCY] && !sram_hold
                         && !(sram_rst || sram_rst_ack || core_request_at_sram);
 
-    sram_async_fifo #(.WIDTH(4 + 64), .DEPTH_LOG2(RDATA_DEPTH_LOG2), .RESERVED(1'b1)) rdata_fifo (
-        .write_clk(sram_clk), .write_hold(sram_hold), .write_clear(sram_clear),
-        .write_valid(joined_valid), .write_ready(rdata_fifo_ready), .write_data({joined_tag, joined_data}),
-        .read_clk(core_clk), .read_hold(core_hold), .read_clear(core_clear),
-        .read_valid(rdata_fifo_valid), .read_ready(rdata_ready && !core_block), .read_data({rdata_tag, rdata})
+    /* verilator lint_off PINCONNECTEMPTY */
+    afifo #(.WIDTH(4 + 64), .DEPTH(RDATA_DEPTH), .STYLE("distributed"), .SHARED_RESET(1'b1),
+            .DIRECT_READ(1'b1), .RESERVED(1'b1)) rdata_fifo (
+        .wr_clk(sram_clk), .wr_reset_n(1'b1), .wr_stopped(1'b0),
+        .wr_valid(joined_valid), .wr_ready(rdata_fifo_ready), .wr_data({joined_tag, joined_data}),
+        .wr_count(), .wr_held(), .wr_pending(),
+        .rd_clk(core_clk), .rd_reset_n(1'b1), .rd_stopped(1'b0),
+        .rd_valid(rdata_fifo_valid), .rd_ready(rdata_ready && !core_block), .rd_data({rdata_tag, rdata}),
+        .rd_count(), .rd_held(), .rd_pending(),
+        .wr_hold(sram_hold), .wr_clear(sram_clear), .rd_hold(core_hold), .rd_clear(core_clear)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     assign rdata_valid = rdata_fifo_valid && !core_block;
 
@@ -280,8 +312,12 @@ module sram_port #(
     end
 
     logic [15:0] retired_gray_a_core, retired_gray_b_core;
-    sram_sync #(.WIDTH(16)) retired_a_sync (.clk(core_clk), .clear(core_clear), .d(retired_gray_a), .q(retired_gray_a_core));
-    sram_sync #(.WIDTH(16)) retired_b_sync (.clk(core_clk), .clear(core_clear), .d(retired_gray_b), .q(retired_gray_b_core));
+    sync_bit #(.WIDTH(16), .SYNC_RESET(1'b1)) retired_a_sync (
+        .clk(core_clk), .reset_n(!core_clear), .d(retired_gray_a), .q(retired_gray_a_core)
+    );
+    sync_bit #(.WIDTH(16), .SYNC_RESET(1'b1)) retired_b_sync (
+        .clk(core_clk), .reset_n(!core_clear), .d(retired_gray_b), .q(retired_gray_b_core)
+    );
 
     // The Gray decode takes two steps of one LUT each, the first registered:
     // the XOR of each bit with the bits above it in its nibble, then the

@@ -1,9 +1,9 @@
-# SRAM controller unit checks: make (Verilator smoke test), icarus, planted, lint, ooc
+# SRAM controller unit checks: make (Verilator smoke test), icarus, planted, planted-skew, lint, ooc
 BUILD ?= ../../build/sram
-RTL := $(addprefix ../../rtl/sram/,sram_sync.sv sram_async_fifo.sv sram_port.sv sram_bank.sv sram_ooc.sv)
+RTL := ../../rtl/sync_bit.sv ../../rtl/common/afifo.sv $(addprefix ../../rtl/sram/,sram_port.sv sram_bank.sv sram_ooc.sv)
 TB := ecp5_io_cells.sv zbt_model.sv tb_sram.sv
 
-.PHONY: all verilator icarus planted lint ooc
+.PHONY: all verilator icarus planted planted-skew lint ooc
 
 all: verilator
 
@@ -26,9 +26,16 @@ planted:
 	$(BUILD)/obj_planted/Vtb_sram | tee $(BUILD)/tb_sram_planted.log
 	! grep -q ' 0 failed' $(BUILD)/tb_sram_planted.log
 
+# Bank B's pins compared a cycle late: the lockstep check must fail.
+planted-skew:
+	verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module tb_sram -GPLANT_SKEW=1 \
+		-Mdir $(BUILD)/obj_skew $(RTL) $(TB)
+	$(BUILD)/obj_skew/Vtb_sram | tee $(BUILD)/tb_sram_skew.log
+	grep -q '^FAIL banks in lockstep' $(BUILD)/tb_sram_skew.log
+
 lint:
 	verilator --lint-only -Wall --top-module sram_ooc $(RTL) ecp5_io_cells.sv
 
-# Out-of-context place and route at a third above the clock rates; SEED=n
+# Out-of-context place and route at a third above the clock rates, SEEDS="1 2 3"
 ooc:
 	./ooc.sh

@@ -2,6 +2,7 @@
 // Smoke test of the SRAM controller against two ZBT models
 module tb_sram;
     parameter int MODEL_PIPELINE = 2;
+    parameter bit PLANT_SKEW = 1'b0;
     localparam int RDATA_ENTRIES = 16;
 
     localparam real CORE_PERIOD   = 13.333;
@@ -130,6 +131,9 @@ module tb_sram;
     logic [3:0]  next_tag = '0;
     int          reads_checked = 0, read_errors = 0, count_errors = 0, reads_accepted = 0;
     int          flushes = 0, dropped_expected = 0;
+    longint      core_cycle = 0;
+    longint      accept_cycle [$];
+    int          round_trip_min = 1000, round_trip_max = 0;
 
     function automatic logic [18:0] unique_addr(input int k);
         return 19'((k * 40503 + 12345) % (1 << 19));
@@ -158,6 +162,7 @@ module tb_sram;
             retired_both = 0;
             expect_data.delete();
             expect_tag.delete();
+            accept_cycle.delete();
         end else if (sram_flush) begin
             // The SRAM side was reset: outstanding reads are gone and every
             // write not yet retired is counted as dropped.
@@ -168,6 +173,7 @@ module tb_sram;
             retired_both = accepted;
             expect_data.delete();
             expect_tag.delete();
+            accept_cycle.delete();
             rd_valid <= 1'b0;
         end else begin
             // write port
@@ -199,6 +205,7 @@ module tb_sram;
             if (rd_valid && rd_ready) begin
                 rd_valid <= 1'b0;
                 reads_accepted++;
+                accept_cycle.push_back(core_cycle);
             end
             if ((!rd_valid || rd_ready) && read_enable && readable.size() > 0 && $urandom_range(9) < 8) begin
                 pick = readable[$urandom_range(readable.size() - 1)];
@@ -227,7 +234,15 @@ module tb_sram;
                 void'(expect_data.pop_front());
                 void'(expect_tag.pop_front());
             end
+            if (accept_cycle.size() > 0) begin
+                if (core_cycle - accept_cycle[0] < round_trip_min)
+                    round_trip_min = int'(core_cycle - accept_cycle[0]);
+                if (core_cycle - accept_cycle[0] > round_trip_max)
+                    round_trip_max = int'(core_cycle - accept_cycle[0]);
+                void'(accept_cycle.pop_front());
+            end
         end
+        core_cycle++;
         rdata_ready <= hold_data ? 1'b0 : backpressure ? ($urandom_range(9) < 7) : 1'b1;
     end
 
@@ -237,6 +252,18 @@ module tb_sram;
         if ((core_rst || sram_rst) && (wr_ready || rd_ready || rdata_valid) && $time > 200)
             if (core_rst || dut.port.sram_request_at_core)
                 busy_while_reset++;
+
+    // Both banks must show every operation at their pins in the same cycle.
+    // The planted run compares bank A with bank B's pins of the cycle before.
+    int          pin_mismatches = 0;
+    logic [52:0] pins_b, pins_b_before;
+    assign pins_b = PLANT_SKEW ? pins_b_before : {b_ce_n, b_we_n, b_addr, b_dq_t};
+
+    always @(posedge sram_clk) begin
+        pins_b_before <= {b_ce_n, b_we_n, b_addr, b_dq_t};
+        if ({a_ce_n, a_we_n, a_addr, a_dq_t} !== pins_b)
+            pin_mismatches++;
+    end
 
     // operations issued to the banks, for the share check
     bit measure = 0;
@@ -392,9 +419,17 @@ module tb_sram;
                   "read credit: every held word delivered in order once taken");
         end
 
+        // The credit keeps one read in flight per core cycle only while the
+        // unloaded round trip fits in the read-data FIFO.
+        check(round_trip_min <= RDATA_ENTRIES,
+              $sformatf("read round trip %0d to %0d core cycles, shortest within %0d entries",
+                        round_trip_min, round_trip_max, RDATA_ENTRIES));
+
         check(busy_while_reset == 0, "ports show not-ready while a side is in reset");
-        check(zbt_a.errors == 0 && zbt_b.errors == 0 && zbt_a.writes == zbt_b.writes && zbt_a.reads == zbt_b.reads,
-              $sformatf("banks in lockstep, %0d writes and %0d reads per bank, no protocol error", zbt_a.writes, zbt_a.reads));
+        check(zbt_a.errors == 0 && zbt_b.errors == 0 && zbt_a.writes == zbt_b.writes && zbt_a.reads == zbt_b.reads
+              && pin_mismatches == 0,
+              $sformatf("banks in lockstep, %0d writes and %0d reads per bank, %0d cycles apart at the pins, no protocol error",
+                        zbt_a.writes, zbt_a.reads, pin_mismatches));
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
