@@ -40,7 +40,7 @@ PNR_BASE := $(OUT)/pnr/$(PNR_KEY)
 CLOCK_PLAN := doc/spec/pins_clocks.rst
 TIMING    = python3 flow/timing_report.py --spec $(CLOCK_PLAN) --netlist $(SYNTH_DIR)/synth.json --top $(TOP)
 
-.PHONY: lint test synth depth pack pins clock-table crossings units pnr ooc full model bitstream
+.PHONY: lint test synth depth pack pins clock-table crossings structures units pnr ooc full model bitstream
 .PHONY: full-pnr full-checks full-rate full-coverage full-netlist full-icarus
 
 lint:
@@ -83,6 +83,11 @@ clock-table:
 
 crossings: $(SYNTH_DIR)/done
 	python3 flow/check_crossings.py --netlist $(SYNTH_DIR)/synth.json
+
+# every synchronizer and FIFO read built from the common structures
+STRUCTURE_SCOPE ?= core.sram.
+structures: $(SYNTH_DIR)/done
+	python3 flow/check_structures.py --netlist $(SYNTH_DIR)/synth.json --scope $(STRUCTURE_SCOPE)
 
 units:
 	python3 flow/ooc.py check --lpf $(LPF)
