@@ -290,3 +290,42 @@ core clock's worst paths are the profile buffers' again on seeds 2 and 3 (`r_pos
 arrival register, 15.0 and 15.5 ns with 13.3 and 13.8 ns of routing) and, on seed 1, a 15.5 ns route
 from channel 0's framer FIFO write side (`armed`) to channel 1's (`accept`), which sit on opposite
 edges of the die; that path was not followed further.
+
+## Run 16: why run 15 stalled, and the floorplan placed again
+
+Run 15's netlist (synthesized again from commit 7ac2a4e, netlist db92de150f7ccb74, the same RTL) was
+placed with the floorplan by the analytical placer (`--placer heap`) to see whether the stall was the
+static placer's. The heap placer stopped at once with a cause:
+
+```
+ERROR: Unable to find legal placement for cell 'core.bank_a.near_release_TRELLIS_FF_Q_DI_LUT4_Z' of type
+'TRELLIS_COMB' after 75092355 attempts, check constraints and utilisation.
+```
+
+Synthesis had merged the two banks' `near_release` logic (`!(op_valid && op_write)`) into one LUT in
+bank A, which drives bank B's `near_release` flip-flop on DI and bank A's through M. A LUT and the
+flip-flop it feeds on DI share a slice, so that pair belonged to both `bank_a` (top edge) and `bank_b`
+(right edge), and no site fits it. The static placer's legaliser searches for such a cell without a
+limit, which is the stall. Leaving only that LUT out of the region (`flow/floorplan.py` now leaves free
+any LUT whose DI partner lies in another region, prints it, and fails above sixteen) let the heap placer
+pass legalisation too.
+
+Run 16 then placed the same netlist with the fixed floorplan (commit 418572b), static placer and
+router2, seed 1, in 41 minutes on a loaded machine. It routes with no hold violation.
+
+| Clock | Target (MHz) | Run 16, seed 1 |
+|---|---|---|
+| core_clk | 75.00 | 66.23 |
+| sram_clk | 133.33 | **134.34** |
+| gtx_clk | 125.00 | **144.80** |
+| link_sclk[0] | 125.00 | 117.52 |
+| link_sclk[1] | 125.00 | 119.30 |
+| rgmii_rxc[0] | 125.00 | 117.95 |
+| rgmii_rxc[1] | 125.00 | 112.94 |
+| rgmii_rxc[2] | 125.00 | 110.36 |
+| rgmii_rxc[3] | 125.00 | 113.80 |
+
+The worst core_clk path is again profile buffer 0's, from `hdr_fate` through the segment-table entry
+logic and a carry chain into a register enable. The heap placer with the floorplan (same netlist, seed
+1) routed more slowly, with 400 to 1,800 arcs still overused after 60 router iterations, and was
+stopped. The static placer stays.
