@@ -37,7 +37,7 @@ PACK_KEY := $(shell $(KEY) '=$(SYNTH_KEY)' $(LPF) '=$(DEVICE)' '=$(NEXTPNR_VERSI
 PACK_DIR := $(OUT)/pack/$(PACK_KEY)
 PNR_KEY  := $(shell $(KEY) '=$(SYNTH_KEY)' $(LPF) $(FLOORPLAN) '=$(DEVICE) $(PLACER) $(ROUTER)' '=$(NEXTPNR_VERSION)')
 PNR_BASE := $(OUT)/pnr/$(PNR_KEY)
-CLOCK_PLAN := doc/spec/pins_clocks.rst
+CLOCK_PLAN := doc/clock_reset_plan.rst
 TIMING    = python3 flow/timing_report.py --spec $(CLOCK_PLAN) --netlist $(SYNTH_DIR)/synth.json --top $(TOP)
 
 .PHONY: lint test synth depth pack pins clock-table crossings structures units pnr ooc full model bitstream

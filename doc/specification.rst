@@ -9,7 +9,9 @@ LVDS link to the modulator ASIC. A host configures everything over an SPI regist
 LFE5U-85F, speed grade 7, in the CABGA554 package.
 
 This document is what the RTL builds. The unit sections it includes hold the detail of each unit, and
-``interface.rst`` holds what is seen at the pins and registers. The customer's figures are never eased here.
+``interface.rst`` holds what is seen at the pins and registers. The Pin and bank plan, the
+Clock and reset plan and the Floorplan are hand-off documents of their own, and the Pins and clocks
+section below refers to them. The customer's figures are never eased here.
 Where two of them cannot both hold, we keep both, record the arithmetic, and list the miss.
 
 Normal operation

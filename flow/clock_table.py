@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Clock targets from the specification's clock plan, and the constraint file's FREQUENCY lines against them.
 
-    python3 flow/clock_table.py --spec doc/spec/pins_clocks.rst --lpf constraints/rphy.lpf
+    python3 flow/clock_table.py --spec doc/clock_reset_plan.rst --lpf constraints/rphy.lpf
 
 Exits with 0 when every clock of the plan has a FREQUENCY line of the same value and every FREQUENCY
 line names a clock of the plan, 1 when they differ, and 2 when a file is missing or cannot be parsed.

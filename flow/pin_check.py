@@ -19,6 +19,8 @@ DIFFERENTIAL = {"LVDS"}
 EDGE_BANKS = {2, 3, 6, 7}
 DEVICE = "LFE5U-85F"
 PACKAGE = "CABGA554"
+COLUMNS = ("port", "pin", "bank", "standard", "direction", "clock", "slew", "drive", "pull",
+           "complement", "function")
 
 
 def default_iodb():
@@ -83,13 +85,13 @@ def parse_lpf(path, problems):
     return locate, iobuf, frequency
 
 
-def parse_doc(path, problems):
+def table_body(path, title, problems):
     lines = path.read_text().splitlines()
     try:
-        start = next(i for i, line in enumerate(lines) if line.startswith(".. csv-table:: Pin plan"))
+        start = next(i for i, line in enumerate(lines) if line.startswith(f".. csv-table:: {title}"))
     except StopIteration:
-        problems.append(f"{path}: no 'Pin plan' csv-table")
-        return {}
+        problems.append(f"{path}: no '{title}' csv-table")
+        return []
     body = []
     for line in lines[start + 1:]:
         if line.strip() == "" and body:
@@ -99,24 +101,56 @@ def parse_doc(path, problems):
         if not line.startswith("   "):
             break
         body.append(line.strip())
-    rows = {}
-    for row in csv.reader(body, skipinitialspace=True):
-        if len(row) != 6:
-            problems.append(f"{path}: pin table row has {len(row)} columns: {row}")
+    return list(csv.reader(body, skipinitialspace=True))
+
+
+def parse_banks(path, problems):
+    banks = {}
+    for row in table_body(path, "Bank usage", problems):
+        if row and row[0] == "Total":
             continue
-        port, pin, bank, standard, direction, clock = row
-        if port in rows:
-            problems.append(f"doc: port {port} listed twice")
-        rows[port] = {"pin": pin, "bank": bank, "standard": standard, "direction": direction,
-                      "clock": clock}
+        if len(row) != 7 or not row[0].isdigit():
+            problems.append(f"{path}: unparsed bank table row: {row}")
+            continue
+        banks[int(row[0])] = {"vccio": row[2].removesuffix(" V"), "total": row[3], "used": row[4],
+                              "free": row[5]}
+    return banks
+
+
+def parse_doc(path, problems):
+    rows = {}
+    for row in table_body(path, "Pin plan", problems):
+        if len(row) != len(COLUMNS):
+            problems.append(f"{path}: pin table row has {len(row)} columns, not {len(COLUMNS)}: {row}")
+            continue
+        if row[0] in rows:
+            problems.append(f"doc: port {row[0]} listed twice")
+        rows[row[0]] = dict(zip(COLUMNS, row))
     return rows
+
+
+def expected_settings(direction, standard, settings):
+    """Slew, drive and pull or termination as the pin table writes them."""
+    driven = direction != "in" and standard not in DIFFERENTIAL
+    slew = settings.get("SLEWRATE", "-").lower() if driven else "-"
+    if not driven:
+        drive = "-"
+    elif "DRIVE" in settings:
+        drive = f"{settings['DRIVE']} mA"
+    else:
+        drive = "default"
+    if standard in DIFFERENTIAL:
+        pull = f"{settings['DIFFRESISTOR']} ohm" if "DIFFRESISTOR" in settings else "-"
+    else:
+        pull = settings.get("PULLMODE", "-").lower()
+    return {"slew": slew, "drive": drive, "pull": pull}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lpf", type=Path, default=ROOT / "constraints" / "rphy.lpf")
     parser.add_argument("--top", type=Path, default=ROOT / "rtl" / "rphy_top.sv")
-    parser.add_argument("--doc", type=Path, default=ROOT / "doc" / "spec" / "pins_clocks.rst")
+    parser.add_argument("--doc", type=Path, default=ROOT / "doc" / "pin_plan.rst")
     parser.add_argument("--iodb", type=Path, default=default_iodb())
     args = parser.parse_args()
 
@@ -131,6 +165,7 @@ def main():
     ports = parse_top(args.top, problems)
     locate, iobuf, frequency = parse_lpf(args.lpf, problems)
     doc = parse_doc(args.doc, problems)
+    banks = parse_banks(args.doc, problems)
     iodb = json.loads(args.iodb.read_text())
     package = iodb["packages"][PACKAGE]
     metadata = {(m["row"], m["col"], m["pio"]): m for m in iodb["pio_metadata"]}
@@ -173,16 +208,18 @@ def main():
             problems.append(f"lpf: port {port} has unknown IO_TYPE {standard}")
         else:
             bank_types.setdefault(bank, {}).setdefault(VCCIO[standard], []).append(port)
+        complement = "-"
         if standard in DIFFERENTIAL:
             if location["pio"] != "A" or bank not in EDGE_BANKS:
                 problems.append(f"lpf: {standard} port {port} on {pin} is not the true pin of an "
                                 f"A/B pair in banks 2, 3, 6 or 7")
             else:
                 for other, spot in package.items():
-                    if (spot["row"], spot["col"], spot["pio"]) == (location["row"], location["col"], "B") \
-                            and other in used:
-                        problems.append(f"lpf: pin {other} ({used[other]}) is the complement of "
-                                        f"{port} on {pin}")
+                    if (spot["row"], spot["col"], spot["pio"]) == (location["row"], location["col"], "B"):
+                        complement = other
+                        if other in used:
+                            problems.append(f"lpf: pin {other} ({used[other]}) is the complement of "
+                                            f"{port} on {pin}")
         row = doc.get(port)
         if row is not None:
             if row["pin"] != pin:
@@ -195,12 +232,48 @@ def main():
                 problems.append(f"doc: {port} direction {row['direction']}, top {ports[port]}")
             if row["clock"] == port and ("PORT", port) not in frequency:
                 problems.append(f"lpf: clock input {port} has no FREQUENCY")
+            settings = expected_settings(ports[port], standard, iobuf.get(port, {}))
+            settings["complement"] = complement
+            settings["function"] = info.get("function", "-")
+            for column, value in settings.items():
+                if row[column] != value:
+                    problems.append(f"doc: {port} {column} {row[column]}, lpf and package give {value}")
 
     # One VCCIO per bank
     for bank, supplies in sorted(bank_types.items()):
         if len(supplies) > 1:
             detail = ", ".join(f"{volts} V ({supplies[volts][0]} ...)" for volts in sorted(supplies))
             problems.append(f"bank {bank} mixes VCCIO {detail}")
+
+    # Bank table: pins in the package, pins used with LVDS complements, and VCCIO
+    in_package = {}
+    for spot in package.values():
+        bank = metadata[(spot["row"], spot["col"], spot["pio"])]["bank"]
+        in_package[bank] = in_package.get(bank, 0) + 1
+    pins_used = {}
+    for port, sites in locate.items():
+        if len(sites) != 1 or sites[0] not in package or port not in ports:
+            continue
+        spot = package[sites[0]]
+        bank = metadata[(spot["row"], spot["col"], spot["pio"])]["bank"]
+        pair = iobuf.get(port, {}).get("IO_TYPE") in DIFFERENTIAL
+        pins_used[bank] = pins_used.get(bank, 0) + (2 if pair else 1)
+    for bank in sorted(set(in_package) - set(banks)):
+        problems.append(f"doc: bank {bank} missing from the bank table")
+    for bank, row in sorted(banks.items()):
+        if bank not in in_package:
+            problems.append(f"doc: bank {bank} is not in {DEVICE} {PACKAGE}")
+            continue
+        used_here = pins_used.get(bank, 0)
+        expected = {"total": str(in_package[bank]), "used": str(used_here),
+                    "free": str(in_package[bank] - used_here)}
+        for column, value in expected.items():
+            if row[column] != value:
+                problems.append(f"doc: bank {bank} {column} {row[column]}, lpf and package give {value}")
+        supplies = bank_types.get(bank, {})
+        if supplies and row["vccio"] not in supplies:
+            problems.append(f"doc: bank {bank} VCCIO {row['vccio']} V, its pins need "
+                            f"{', '.join(sorted(supplies))} V")
 
     for problem in problems:
         print(problem)

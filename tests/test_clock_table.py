@@ -9,7 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "flow" / "clock_table.py"
-SPEC = ROOT / "doc" / "spec" / "pins_clocks.rst"
+SPEC = ROOT / "doc" / "clock_reset_plan.rst"
 LPF = ROOT / "constraints" / "rphy.lpf"
 TIMING = ROOT / "flow" / "timing_report.py"
 RUN_MET = ROOT / "tests" / "cases" / "flow" / "run_met"

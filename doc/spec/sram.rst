@@ -307,7 +307,10 @@ ODDRX1F, and read data is captured in the DQ pins' input registers. The figures
 marked (a) are assumed, typical of a 166 MHz pipelined ZBT part run at 133 MHz,
 of the ECP5 speed 7 I/O registers with LVCMOS25 at 8 mA, and of a board with
 matched traces. They must be replaced by the chosen part's data sheet, the
-vendor's timing report and the board's extraction.
+vendor's timing report and the board's extraction. Note that the image sets no
+drive on its 2.5 V pins, so the 8 mA is not what the bitstream holds (Pin and
+bank plan). The same figures apply to both banks, and nextpnr reports none of
+them, because every SRAM pin leaves or enters through its I/O register.
 
 ======================================= ============= =====
 Figure                                  Value         Note

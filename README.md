@@ -6,8 +6,14 @@ reorders them through two banks of ZBT SRAM, sorts DOCSIS frames into per-profil
 for two OFDM channels and sends them to the modulator ASIC over two LVDS links. A host configures it over
 SPI.
 
-The design is described in `doc/specification.rst`, what is seen at the pins and registers in
-`doc/interface.rst`, and the review findings with their covers in `doc/design_review.rst`.
+The documents:
+
+- the design specification, `doc/specification.rst`
+- what is seen at the pins and registers, `doc/interface.rst`
+- the review findings with their covers, `doc/design_review.rst`
+- the pin and bank plan for the board, `doc/pin_plan.rst`
+- the clock and reset plan, `doc/clock_reset_plan.rst`
+- the floorplan with the routed placement, `doc/floorplan.rst`
 
 | Folder | Holds |
 |---|---|
@@ -153,5 +159,9 @@ The known issues, each with its reason:
   fragment records in the read DMA, page reservation before a read, the credit re-base on a confirmed
   ASIC flush, the per-unit register stages on the register bus, and the global lines for the core and
   SRAM bank resets were decided in the design and checked by its benches only.
-- **Assumed figures** in the interface budgets (SRAM data sheet and board, PHY delay mode, ASIC
-  receive window and buffer depth) are marked as assumed in their sections and unmeasured.
+- **Assumed figures** in the interface budgets (SRAM data sheet and board, PHY delay mode and the
+  RGMII capture at `DATA_DELAY` 0, ASIC receive window and buffer depth, the ASIC's return jitter,
+  the SPI host's timing, routing and pad delays of the SPI and MDIO pins) are marked as assumed in
+  their sections and unmeasured. No run record keeps nextpnr's routed I/O delays.
+- **Drive strength of the 2.5 V outputs is unknown.** nextpnr sets no drive on 2.5 V pins, and the
+  bitstream holds none of the drive values that the Trellis database names (pin and bank plan).
