@@ -443,13 +443,21 @@ module afifo_reset (
 
   assign accept = req && started && (far_echo_sync2 == phase_count || far_stop_sync[1]);
 
+  // The arming register is kept and loads reset_n rather than a 1. Otherwise synthesis merges it
+  // with every register that leaves the same reset a cycle late, across units, and one flip-flop
+  // ends up driving logic on both sides of the die.
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      armed <= 1'b0;
+    else
+      armed <= reset_n;
+
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       req     <= 1'b1;
-      armed   <= 1'b0;
       started <= 1'b0;
     end else begin
-      armed <= 1'b1;
       if (req && armed && !started) started <= 1'b1;
       if (accept) begin
         req     <= 1'b0;
