@@ -451,7 +451,7 @@ ignored on write. Counters are 32 bits and wrap.
      - all
    * - 0x9000-0x9FFF
      - latency monitor
-     - none, not built yet
+     - all
    * - everything else
      -
      - none
@@ -1163,6 +1163,103 @@ STATUS, the counters and the events to the builder come from the link side in on
 about every ten link cycles, so they lag the link by up to about 0.1 us. LOSS_PERIOD,
 CREDIT_WINDOW and START_WORDS reach the link side through a handshake.
 
+Latency monitor
+---------------
+
+Each pseudowire p has eight words at 0x9000 + 8p (0x9000 to 0x91FF). The figures are in
+microseconds and defined in the Latency monitor section of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields and side effects
+   * - 0
+     - FRAMES
+     - RO
+     - 0
+     - frames measured. The read loads the whole entry into the snapshot and returns its frames
+   * - 1
+     - MIN
+     - RO
+     - 0xFFFF
+     - 15:0, smallest latency of the snapshot
+   * - 2
+     - MAX
+     - RO
+     - 0
+     - 15:0, largest latency of the snapshot
+   * - 3
+     - SUM_LOW
+     - RO
+     - 0
+     - bits 31:0 of the snapshot's latency sum
+   * - 4
+     - SUM_HIGH
+     - RO
+     - 0
+     - 15:0, bits 47:32 of the snapshot's latency sum
+   * - 5
+     - OVER
+     - RO
+     - 0
+     - frames of the snapshot whose latency was greater than THRESHOLD
+   * - 6
+     - FRAMES_CLEAR
+     - RO
+     - 0
+     - as FRAMES, and the entry is cleared in the same operation. A write is acknowledged and
+       ignored
+   * - 7
+     -
+     - RO
+     - 0
+     -
+
+Words 1 to 5 return the snapshot when the last snapshot was taken from the same pseudowire, and
+otherwise load a new one first, without a clear. A host normally reads words 0 to 5 in one SPI
+frame, or 6 and then 1 to 5 to read and clear. FRAMES, SUM and OVER stop at their largest value
+instead of wrapping, and MIN reads 0xFFFF while FRAMES is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields and side effects
+   * - 0x9800
+     - THRESHOLD
+     - RW
+     - 50
+     - 15:0, latency in us above which a frame counts in OVER
+   * - 0x9801
+     - CLEAR_ALL
+     - pulse
+     - 0
+     - bit 0 clears every entry in one cycle
+   * - 0x9802, 0x9803
+     - DROPPED0, DROPPED1
+     - RO
+     - 0
+     - frame ends of channel 0 or 1 not measured because the record FIFO or its input stage was
+       full
+   * - 0x9804, 0x9805
+     - UNSENT0, UNSENT1
+     - RO
+     - 0
+     - frame ends of channel 0 or 1 whose codeword never left (timing loss, link reset, bad CRC
+       after an underrun) or whose departure was lost
+   * - others
+     -
+     - RO
+     - 0
+     - 0x9400 to 0x97FF and 0x9808 to 0x9817 are kept for the histograms of the field upgrade
+
 Requests that meet
 ==================
 
@@ -1277,6 +1374,18 @@ one address or resource.
        further SCLK edge
    * - SOFT_RESET written while an earlier soft reset of the same domain is still held
      - The 16-cycle hold restarts from the second write
+   * - Latency monitor read of FRAMES or FRAMES_CLEAR while frames of the same pseudowire are
+       measured
+     - Host requests and frame updates pass one pipeline in turn. The snapshot holds every
+       update that entered the pipeline before the read and none after, and FRAMES_CLEAR clears
+       exactly those, so each frame counts once, in the snapshot or in the entry afterwards.
+       Which of the frames that reach the monitor within a few cycles of the request fall before
+       it is free
+   * - Latency monitor words 1 to 5 read while frames are measured
+     - They return the snapshot, not the live entry, so the words of one entry always agree
+   * - THRESHOLD written or CLEAR_ALL pulsed while frames are measured
+     - Updates that enter the pipeline after the write's cycle use the new threshold or start
+       from a cleared entry. For updates already in the pipeline the order is free
 
 Resets
 ======
@@ -1343,6 +1452,8 @@ defined once that clock runs again.
        sends IDLE_A words alone until the link side leaves reset
      - The SPI port takes a frame whose CS_n falls after the reset ends. The host reads ID
        (0x52504859) to see the port back, since a read during the reset returns all zeros. The
+       latency monitor answers from its first cycle out of reset, with every entry at its reset
+       values and THRESHOLD at 50. The
        reorder engine then clears its RAMs for 8,192 cycles (109 us, SRAM_STATUS bit 2). Meanwhile
        it takes no arrival and releases nothing, reads of its entries and counters return values
        being cleared, and of the configuration writes made meanwhile only the last is kept and

@@ -88,7 +88,7 @@ Units
    * - Latency monitor
      - 1
      - ``core_clk``
-     - not built yet
+     - Latency monitor
 
 Sizes and margins
 =================
@@ -218,6 +218,7 @@ Limits
 .. include:: spec/egress.rst
 .. include:: spec/builder.rst
 .. include:: spec/asic_link.rst
+.. include:: spec/monitor.rst
 .. include:: spec/registers.rst
 .. include:: spec/pins_clocks.rst
 .. include:: spec/crossings.rst

@@ -391,7 +391,18 @@ def check_counters(logs, prediction, report):
 SOFT_RESET_US = (0.2, 1.0)
 RX_RESTART_US = (100.0, 110.0)
 ID_VALUE = 0x52504859
+MONITOR_ENTRIES = range(0x9000, 0x9200)
 LINK_READY_PS = 1_000_000
+
+
+def first_core_value(address):
+    """What the first read after a core reset must return: ID, or a latency monitor entry word at its
+    reset value (MIN is 0xFFFF, every other word 0)."""
+    if address == 0x0000:
+        return ID_VALUE
+    if address in MONITOR_ENTRIES:
+        return 0xFFFF if address % 8 == 1 else 0
+    return None
 
 
 def link_event_near(scenario, link, time_us):
@@ -449,8 +460,14 @@ def check_resets(logs, prediction, report):
         if delay < 0 or delay > bound * 1000:
             problems.append(f"{delay} ps after the release, bound {bound} ns")
         if reset.domain == resets.CORE:
-            if len(extra) != 2 or int(extra[1], 16) != ID_VALUE:
-                problems.append(f"ID reads {extra[1:] and extra[1]}")
+            address = int(extra[0], 16) if extra else None
+            wanted = first_core_value(address)
+            if len(extra) != 2 or wanted is None or int(extra[1], 16) != wanted:
+                if address == 0x0000:
+                    problems.append(f"ID reads {extra[1:] and extra[1]}")
+                else:
+                    problems.append(f"register {extra[0] if extra else '?'} reads {extra[1:] and extra[1]} after "
+                                    f"the core reset")
         elif reset.domain in resets.RX:
             link = reset.domain - resets.RX[0]
             start_ns = int(extra[0]) / 1000.0

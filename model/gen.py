@@ -499,6 +499,46 @@ def timing_loss(directory):
     return case.finish(directory)
 
 
+# The densest map the ASIC link carries: 12 bits on 3,716 subcarriers, 2.23 Gb/s of coded bits.
+LATENCY_SUBCARRIERS = 3716
+LATENCY_LOAD = 12
+
+
+def latency_monitor(directory):
+    case = Case("latency_monitor",
+                "Channel 0 carries 1.4 Gb/s of DOCSIS frames from four pseudowires on two profiles of the densest "
+                "map for 300 us. Link 3 runs 25 us late, so packets overtake each other, and one packet of "
+                "pseudowire 1 is lost, so the packets behind it wait out the 100 us hold. The bench reads the "
+                "latency monitor at the end (+monitor_dump) for tb/top/latency.py to compare with its own figures.",
+                hold=100, subcarriers=LATENCY_SUBCARRIERS)
+    rate = 1.4e9
+    run_ns = 300_000
+    pseudowires = 4
+    for pw in range(pseudowires):
+        case.pseudowire(pw, 0, {0: pw % 2})
+    for profile in range(2):
+        case.loads[(0, profile)] = [LATENCY_LOAD] * LATENCY_SUBCARRIERS
+
+    share = rate / 8 * run_ns * 1e-9 / pseudowires
+    streams = []
+    for _ in range(pseudowires):
+        frames = []
+        while sum(case.scenario.frames[f][0] for f in frames) < share:
+            frames.append(case.frame(case.frame_sizes(1)[0]))
+        streams.append(case.pack(frames))
+
+    slots = [(k, n) for n in range(max(len(s) for s in streams)) for k in range(pseudowires) if n < len(streams[k])]
+    carried = sum(segment.length for k, n in slots for segment in streams[k][n])
+    gap = carried * 8 / rate * 1e9 / len(slots)
+    for j, (k, n) in enumerate(slots):
+        time = START_NS + int(j * gap)
+        link = (j + j // pseudowires) % 4
+        tag = "lost" if (k, n) == (1, 3) else "-"
+        packet = case.send(time + (25_000 if link == 3 else 0), link, k, 0, streams[k][n], seq="auto", tag=tag)
+        packet.nominal = time
+    return case.finish(directory)
+
+
 # domain resets
 RESET_NS = START_NS + 700_000
 RESET_GAP_NS = 40_000
@@ -564,6 +604,18 @@ def reset_core(directory):
                       "core cycle after the reset ends. The host writes the configuration again 150 us later, after "
                       "the reorder engine has cleared its RAMs, leaving out the maps, which the reset keeps. Frames "
                       "from the reset until the channels run again may be lost, and every one after must arrive.")
+    steady(case)
+    soft_reset(case, resets.CORE, RESET_NS, bound=14)
+    case.reconfigure.append(RESET_NS + 150_000)
+    return case.finish(directory)
+
+
+def reset_core_monitor(directory):
+    case = reset_case("reset_core_monitor",
+                      "As reset_core, but the host's read with CS_n falling in the first core cycle after the reset "
+                      "ends is the latency monitor's FRAMES word of pseudowire 0 (the bench takes the address from "
+                      "+first_core_address=9000). Pseudowire 0 carried frames before the reset, and the word must "
+                      "read 0.")
     steady(case)
     soft_reset(case, resets.CORE, RESET_NS, bound=14)
     case.reconfigure.append(RESET_NS + 150_000)
@@ -636,13 +688,13 @@ def reset_link(directory, channel):
     return case.finish(directory)
 
 
-RESET_CASES = (reset_core, reset_gtx, reset_sram) + tuple(
+RESET_CASES = (reset_core, reset_core_monitor, reset_gtx, reset_sram) + tuple(
     (lambda directory, link=link: reset_rx(directory, link)) for link in range(4)) + tuple(
     (lambda directory, channel=channel: reset_link(directory, channel)) for channel in range(2))
 
 CASES = (in_order, out_of_order, lost_duplicate_late, bad_frames, split_frames, two_flows, profiles_both_channels,
          codewords_span_symbols, small_behind_large, middle_lost, gap_drops_all_flows, link_down_up, asic_stall,
-         timing_loss) + RESET_CASES
+         timing_loss, latency_monitor) + RESET_CASES
 
 
 def main(argv=None):

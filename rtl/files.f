@@ -44,5 +44,6 @@ rtl/framer/framer_link.sv
 rtl/framer/framer_phy.sv
 rtl/framer/framer_regs.sv
 rtl/framer/asic_framer.sv
+rtl/monitor/latency_monitor.sv
 rtl/rphy_core.sv
 rtl/rphy_top.sv

@@ -110,11 +110,13 @@ module rphy_core
     logic [15:0]                now_reorder;
     logic [15:0]                now_egress;
     logic [CHANNELS-1:0][15:0]  now_builder;
+    logic [15:0]                now_monitor;
 
     (* keep *) always_ff @(posedge core_clk) begin
         now_reorder <= now_us;
         now_egress  <= now_us;
         now_builder <= {CHANNELS{now_us}};
+        now_monitor <= now_us;
     end
 
     // register bus
@@ -124,7 +126,7 @@ module rphy_core
     logic        bus_rd;
     logic        bus_timeout;
 
-    localparam int BUS_UNITS = 9;
+    localparam int BUS_UNITS = 10;
 
     logic [BUS_UNITS-1:0][15:0] unit_addr;
     logic [BUS_UNITS-1:0][31:0] unit_wdata;
@@ -477,6 +479,7 @@ module rphy_core
         .rel_seq    (rel.seq),
         .rel_desc   (rel.desc),
         .rel_gap    (rel.gap),
+        .rel_start  (rel.start),
         .cfg_we,
         .cfg_pw,
         .cfg_wdata,
@@ -521,6 +524,7 @@ module rphy_core
     logic [CHANNELS-1:0][7:0]                qd_fe;
     logic [CHANNELS-1:0]                     qd_last;
     logic [CHANNELS-1:0][15:0]               qd_arrival;
+    logic [CHANNELS-1:0][1:0][21:0]          qd_tag;
     logic [CHANNELS-1:0][8:0]                pool_used;
     // The builder applies its own watermark to the page count and leaves this flag unused.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -567,6 +571,7 @@ module rphy_core
         .qd_fe,
         .qd_last,
         .qd_arrival,
+        .qd_tag,
         .pool_used,
         .pool_high,
         .bus_addr        (unit_addr[3]),
@@ -585,6 +590,11 @@ module rphy_core
     logic [1:0][7:0] symbol;
     logic [1:0][7:0] consumed;
     logic [1:0]     flush_done;
+    logic [1:0][1:0] frame_end;
+    logic [1:0][1:0][21:0] frame_tag;
+    logic [1:0][7:0] frame_seq;
+    logic [1:0][1:0] cw_done;
+    logic [1:0][7:0] cw_done_seq;
     logic [1:0][3:0] asic_lane;
     logic [1:0]     asic_clk;
     logic [1:0]     asic_ret;
@@ -618,12 +628,16 @@ module rphy_core
             .qd_fe           (qd_fe[c]),
             .qd_last         (qd_last[c]),
             .qd_arrival      (qd_arrival[c]),
+            .qd_tag          (qd_tag[c]),
             .pool_pages_used (pool_used[c]),
             .profile_active  (profile_active[c]),
             .chan_down       (chan_down[c]),
             .fw_valid        (fw_valid[c]),
             .fw_ready        (fw_ready[c]),
             .fw              (fw[c]),
+            .frame_end       (frame_end[c]),
+            .frame_tag       (frame_tag[c]),
+            .frame_seq       (frame_seq[c]),
             .timing_locked   (timing_locked[c]),
             .symbol_tick     (symbol_tick[c]),
             .symbol          (symbol[c]),
@@ -650,6 +664,8 @@ module rphy_core
             .symbol        (symbol[c]),
             .consumed      (consumed[c]),
             .flush_done    (flush_done[c]),
+            .cw_done       (cw_done[c]),
+            .cw_done_seq   (cw_done_seq[c]),
             .bus_addr      (unit_addr[6 + c]),
             .bus_wdata     (unit_wdata[6 + c]),
             .bus_wr        (unit_wr[6 + c]),
@@ -697,6 +713,24 @@ module rphy_core
         end
     end
 
-    // The latency monitor window (0x9000 to 0x9FFF) is not built yet, so nobody answers there.
+    // latency monitor
+    latency_monitor #(
+        .REG_BASE (16'h9000)
+    ) monitor (
+        .clk         (core_clk),
+        .rst         (~core_reset_n),
+        .now_us      (now_monitor),
+        .frame_end,
+        .frame_tag,
+        .frame_seq,
+        .cw_done,
+        .cw_done_seq,
+        .bus_addr    (unit_addr[9]),
+        .bus_wdata   (unit_wdata[9]),
+        .bus_wr      (unit_wr[9]),
+        .bus_rd      (unit_rd[9]),
+        .bus_rdata   (unit_rdata[9]),
+        .bus_ack     (unit_ack[9])
+    );
 
 endmodule

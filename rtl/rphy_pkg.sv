@@ -72,6 +72,7 @@ package rphy_pkg;
     logic [15:0] seq;
     logic        gap;
     desc_t       desc;
+    logic [15:0] start;       // latency start stamp
   } release_t;
 
   // packet header beat from the read DMA to a profile buffer
@@ -84,7 +85,7 @@ package rphy_pkg;
     logic        tail_held;     // last segment stays in SRAM as a fragment
     logic [10:0] prefix_len;    // bytes of held fragments ahead of the payload
     logic [10:0] payload_len;   // payload bytes that follow the prefix
-    logic [15:0] arrival;
+    logic [15:0] start;         // latency start stamp, also the queue time of its frames
   } pkt_info_t;
 
   // builder to framer FIFO word, core_clk to link_sclk

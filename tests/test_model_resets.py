@@ -171,6 +171,15 @@ class Checker(unittest.TestCase):
         self.assertEqual(code, 1, output)
         self.assertIn("ID reads", output)
 
+    def test_monitor_read_after_core_reset(self):
+        def monitor_read(value):
+            return lambda lines: [l.replace("0000 52504859", f"9000 {value}") for l in lines]
+        code, output = self.doctor("reset_core_monitor", monitor_read("00000000"))
+        self.assertEqual(code, 0, output)
+        code, output = self.doctor("reset_core_monitor", monitor_read("00000007"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("register 9000 reads 00000007", output)
+
     def test_frame_at_rx_release_must_be_released(self):
         logs = emulated("reset_rx1")
         first = [l for l in logs[2] if " first 3 " in l][-1]

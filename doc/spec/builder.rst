@@ -27,7 +27,7 @@ core_clk             in    1      core clock, 75 MHz
 core_reset_n         in    1      core domain reset, asserted asynchronously
 now_us               in    16     microsecond time base
 q_bytes              in    16x17  bytes queued per profile
-q_time               in    16x16  arrival of the oldest queued frame per profile
+q_time               in    16x16  start stamp of the oldest queued frame per profile
 q_frame_start        in    16     not used (the data beats carry the frame starts)
 cmd_valid            out   1      read command to the profile buffer
 cmd_ready            in    1
@@ -41,12 +41,16 @@ qd_fs                in    8
 qd_fe                in    8
 qd_last              in    1
 qd_arrival           in    16
+qd_tag               in    2x22   pseudowire and start stamp of the first and last frame end
 pool_pages_used      in    9      pages in use in the channel's pool, 0 to 256
 profile_active       out   16     profiles in use, the enable register as taken at a symbol
 chan_down            out   1      channel down, queued frames are to be flushed
 fw_valid             out   1      framer FIFO write
 fw_ready             in    1
 fw                   out   72     ``fw_word_t``
+frame_end            out   2      one or two frame ends in the beat taken a cycle ago
+frame_tag            out   2x22   their ``qd_tag``, to the latency monitor
+frame_seq            out   8      low bits of the ``seq`` of the codeword they are in
 timing_locked        in    1      from the framer, already in ``core_clk``
 symbol_tick          in    1
 symbol               in    8

@@ -189,6 +189,11 @@ SRAM side's reset acknowledge (``sram_clk``) into the SRAM status register. Both
 through ``sync_bit``, which adds the two ``ref_clk`` rows and the fourth ``sram_clk`` row of
 two-stage synchronizers below.
 
+The latency monitor added no crossing of its own. Its codeword departures ride in the framer's
+status word, which grew by ten bits (the count of codewords that left since the last word and the
+low byte of the last one's seq), so the two rows of bundled data from ``link_sclk[c]`` to
+``core_clk`` went from 63 to 73.
+
 Crossing list
 -------------
 
@@ -242,13 +247,13 @@ counted by RAM or I/O cell. A bus counts one per bit.
    ``link_sclk[0]``, ``core_clk``, two-stage synchronizer, 4
    ``link_sclk[0]``, ``core_clk``, Gray code synchronizer, 10
    ``link_sclk[0]``, ``core_clk``, bus synchronizer, 4
-   ``link_sclk[0]``, ``core_clk``, bundled data, 63
+   ``link_sclk[0]``, ``core_clk``, bundled data, 73
    ``link_sclk[0]``, ``core_clk``, asynchronous reset, 3
    ``link_sclk[0]``, ``link_eclk[0]``, gearing cell, 5
    ``link_sclk[1]``, ``core_clk``, two-stage synchronizer, 4
    ``link_sclk[1]``, ``core_clk``, Gray code synchronizer, 10
    ``link_sclk[1]``, ``core_clk``, bus synchronizer, 4
-   ``link_sclk[1]``, ``core_clk``, bundled data, 63
+   ``link_sclk[1]``, ``core_clk``, bundled data, 73
    ``link_sclk[1]``, ``core_clk``, asynchronous reset, 3
    ``link_sclk[1]``, ``link_eclk[1]``, gearing cell, 5
    ``ref_clk``, ``core_clk``, asynchronous reset, 6

@@ -175,8 +175,9 @@ Page pool
 ~~~~~~~~~
 
 The pool is 8,192 words of 72 bits (32 block RAMs) in 256 pages of 32 words. Every queued frame is a
-header word followed by its data words. The header holds the length in bits 11:0, the arrival time in
-bits 27:12 and a marker in bit 71. Data start at lane 0 of the word after the header, so every frame is
+header word followed by its data words. The header holds the length in bits 11:0, the packet's start
+stamp in bits 27:12, its pseudowire in bits 33:28 and a marker in bit 71. The start stamp is the
+packet's arrival unless it waited behind a missing predecessor (Latency monitor section). Data start at lane 0 of the word after the header, so every frame is
 word-aligned and its last word may be partial. A queue is a chain of pages linked through a 256-entry
 link table, and free pages sit in a 256-entry list. Each queue always owns its tail page, so pages 0 to
 15 belong to the sixteen queues after reset and 240 pages are free. The writer allocates from one free
@@ -223,8 +224,8 @@ package constant is 24, which is safe and holds four spare pages per reservation
 Queues and the read side
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``q_bytes[p]`` counts the bytes of committed frames not yet read. ``q_time[p]`` is the arrival of the
-frame at the head, and ``q_frame_start[p]`` is asserted when no byte of that frame has been read. A
+``q_bytes[p]`` counts the bytes of committed frames not yet read. ``q_time[p]`` is the start stamp of
+the frame at the head, and ``q_frame_start[p]`` is asserted when no byte of that frame has been read. A
 command takes min(``cmd_bytes``, ``q_bytes``) bytes from one profile, and ``q_bytes`` drops by that
 amount two cycles after the command is accepted. ``q_time`` and ``q_frame_start`` of that profile are
 updated when the command has finished. One command runs at a time, and ``cmd_ready`` is low meanwhile.
@@ -240,7 +241,8 @@ its frame count.
 Moving to the next page costs the reader one cycle. The reader joins the word-aligned frames into
 full beats: ``qd_cnt`` is 8 on every beat but the last
 of a command, ``qd_fs[k]`` and ``qd_fe[k]`` mark the lanes where frames start and end, and
-``qd_arrival`` is the arrival of the last frame that ends in the beat. A page goes back to the free list
+``qd_arrival`` is the start stamp of the last frame that ends in the beat, and ``qd_tag`` holds the
+pseudowire and start stamp of the first and the last frame that end in it. A page goes back to the free list
 when the reader moves past its last word.
 
 Host writes
@@ -400,9 +402,9 @@ Ports
      - out
      - 2
      -
-   * - ``qd_valid``, ``qd_data``, ``qd_cnt``, ``qd_fs``, ``qd_fe``, ``qd_last``, ``qd_arrival``
+   * - ``qd_valid``, ``qd_data``, ``qd_cnt``, ``qd_fs``, ``qd_fe``, ``qd_last``, ``qd_arrival``, ``qd_tag``
      - out
-     - [2] x 1, 64, 4, 8, 8, 1, 16
+     - [2] x 1, 64, 4, 8, 8, 1, 16, 2 x 22
      - read data
    * - ``qd_ready``
      - in

@@ -76,7 +76,7 @@ cycles is therefore seen by the port after 19, inside the timeout.
    * - 0x8000-0x80FF, 0x8100-0x81FF
      - ASIC link framers of channels 0 and 1
    * - 0x9000-0x9FFF
-     - latency monitor, not built yet
+     - latency monitor
 
 Global registers
 ----------------

@@ -49,7 +49,9 @@ Every pseudowire starts unsynchronized. Its first packet becomes the head.
 From then on a packet is stored in its slot, and the engine releases the head
 as soon as the head slot is full and the pseudowire's channel has room. Each
 release advances the head by one. The released descriptor goes out with
-``rel_pw``, ``rel_seq`` and ``rel_gap``.
+``rel_pw``, ``rel_seq``, ``rel_gap`` and ``rel_start``, the start stamp that
+the latency monitor measures from (Latency monitor section). Each
+pseudowire's state keeps the last such stamp as its ``floor``.
 
 The head can be empty while later packets wait behind it. We call that a gap
 at the head. The engine waits for the missing packet for at most the

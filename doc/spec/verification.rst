@@ -77,7 +77,19 @@ error, so a read capture at the wrong phase shows up at once and not only as cor
 At the end of a run the bench reads the global registers, the counters of link 0, the first
 session, flow map and reorder entries, the read DMA, profile buffer 0 and the first sixteen
 words of both framers and builders into ``bench.log``. These reads are not in ``host.log``, so
-the checker never sees them.
+the checker never sees them. With ``+monitor_dump`` it also reads, over SPI, the latency monitor's
+entry of every pseudowire whose FRAMES is not zero, THRESHOLD, DROPPED and UNSENT into
+``monitor.log``.
+
+``tb/top/latency.py RUN --monitor`` compares ``monitor.log`` with its own figures of the same frames.
+It finds every frame in the ASIC logs by its bytes, takes the last bit at the pins of the packet
+that carries the frame's last byte from the link files, applies the start rule of the Latency
+monitor section to the logged releases (a number that was never released counts as lost at the
+release of the next one), and ends at the ASIC model's log time of the codeword. Per pseudowire
+the frame count must be equal, MIN, MAX and each frame's share of SUM must lie within -1.2 us and
++1.5 us of its own, OVER must lie between the counts that this window allows, and DROPPED and
+UNSENT must be zero. ``--plant PW:FIELD:DELTA`` changes one figure first, and the comparison must
+then fail.
 
 Primitive models
 ----------------
@@ -300,9 +312,14 @@ Scenarios
      - timing loss and regain
    * - ``bad_frames``
      - bad FCS, segment table, session, MAC, IP checksum and UDP port
+   * - ``latency_monitor``
+     - the latency monitor's figures against the bench's own, on four pseudowires at 1.4 Gb/s with
+       reordering and one loss behind a 100 us hold
    * - ``reset_core``, ``reset_gtx``, ``reset_rx0`` to ``reset_rx3``, ``reset_sram``,
        ``reset_link0``, ``reset_link1``
      - a reset of each domain alone in mid-traffic, and an access in the first cycle after it ends
+   * - ``reset_core_monitor``
+     - a core reset in mid-traffic with a latency monitor read in the first cycle after it
 
 Domain resets
 -------------
@@ -340,8 +357,9 @@ scenario's ``FIRST`` line gives the bound that the checker applies.
      - Bound
    * - core
      - the host drops CS_n in the same time step as the release, so the port samples it in its first
-       cycle, and reads ID
-     - 14 ns, and ID must read 0x52504859
+       cycle, and reads ID, or in ``reset_core_monitor`` (``+first_core_address=9000``) FRAMES of
+       pseudowire 0, which carried frames before the reset
+     - 14 ns, and ID must read 0x52504859, FRAMES 0
    * - gtx
      - link 0's FIFO is held above its high water mark (32 words) by a burst while the SRAM idles nine
        cycles in ten, so a PAUSE frame is due at the release
@@ -395,7 +413,11 @@ Not covered yet
   assignments in edge processes, initialised variables, a two-edge output in ``ODDRX2F``).
 * The bench has been seen to fail on bad inputs (a planted fault in a copy of ``rgmii_rx``, caught
   by ``make phy``; a capture phase of 165 degrees, caught by the SRAM port check; a doctored
-  expectation, ``make planted``) and all 23 CI scenarios pass on the current design.
+  expectation, ``make planted``) and the CI scenarios pass on the current design.
+* The monitor comparison runs only on ``latency_monitor`` in CI. The long latency runs of
+  ``tb/top/cases.py DIR latency`` are compared the same way with ``+monitor_dump``, which was done
+  for three of the ten. A run with an aged-out head would be compared wrongly, since the script
+  takes every number that was not released as lost, and no run has 6-byte frames.
 * The ASIC model uses every codeword, shortened or not, in one codeword period, where the
   specification assumes an even subcarrier rate, so it is pessimistic for latency with shortened
   codewords. A version that scaled the period by coded bits stopped Verilator's timing scheduler

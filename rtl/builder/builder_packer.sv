@@ -34,6 +34,11 @@ module builder_packer
   input  logic [7:0]  qd_fe,
   input  logic        qd_last,
   input  logic [15:0] qd_arrival,
+  input  logic [1:0][21:0] qd_tag,
+
+  output logic [1:0]  frame_end,
+  output logic [1:0][21:0] frame_tag,
+  output logic [7:0]  frame_seq,
 
   input  logic        desc_valid,
   output logic        desc_ready,
@@ -172,6 +177,22 @@ module builder_packer
           read_state <= READ_IDLE;
       endcase
     end
+  end
+
+  // frame ends for the latency monitor, one or two a beat
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      frame_end <= '0;
+    end else begin
+      frame_end <= '0;
+      if (read_state == READ_DATA && qd_valid && !clear && qd_fe != 8'd0)
+        frame_end <= {$countones(qd_fe) > 1, 1'b1};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    frame_tag <= qd_tag;
+    frame_seq <= filling.seq[7:0];
   end
 
   // The slot's description is written as the read-in ends. A frame start seen on the last

@@ -34,6 +34,7 @@ module codeword_builder
   input  logic [7:0]                qd_fe,
   input  logic                      qd_last,
   input  logic [15:0]               qd_arrival,
+  input  logic [1:0][21:0]          qd_tag,
   input  logic [8:0]                pool_pages_used,
   output logic [PROFILES-1:0]       profile_active,
   output logic                      chan_down,
@@ -41,6 +42,10 @@ module codeword_builder
   output logic                      fw_valid,
   input  logic                      fw_ready,
   output fw_word_t                  fw,
+  // frame ends for the latency monitor
+  output logic [1:0]                frame_end,
+  output logic [1:0][21:0]          frame_tag,
+  output logic [7:0]                frame_seq,
 
   input  logic                      timing_locked,
   input  logic                      symbol_tick,
@@ -263,6 +268,7 @@ module codeword_builder
     logic [7:0]  ends;
     logic        last;
     logic [15:0] arrival;
+    logic [1:0][21:0] tag;
   } beat_t;
 
   beat_t beat_in;
@@ -273,7 +279,7 @@ module codeword_builder
   logic  beat_ready;
   logic  beat_advance;
 
-  assign beat_in      = '{qd_data, qd_cnt, qd_fs, qd_fe, qd_last, qd_arrival};
+  assign beat_in      = '{qd_data, qd_cnt, qd_fs, qd_fe, qd_last, qd_arrival, qd_tag};
   assign qd_ready     = !beat_skid_valid;
   assign beat_advance = beat_ready || !beat_valid;
 
@@ -321,6 +327,10 @@ module codeword_builder
     .qd_fe         (beat.ends),
     .qd_last       (beat.last),
     .qd_arrival    (beat.arrival),
+    .qd_tag        (beat.tag),
+    .frame_end     (frame_end),
+    .frame_tag     (frame_tag),
+    .frame_seq     (frame_seq),
     .desc_valid    (desc_valid),
     .desc_ready    (desc_ready),
     .desc          (desc),

@@ -49,6 +49,7 @@ module egress
   output logic [CHANNELS-1:0][7:0]   qd_fe,
   output logic [CHANNELS-1:0]        qd_last,
   output logic [CHANNELS-1:0][15:0]  qd_arrival,
+  output logic [CHANNELS-1:0][1:0][21:0] qd_tag,
   output logic [CHANNELS-1:0][8:0]   pool_used,
   output logic [CHANNELS-1:0]        pool_high,
 
@@ -94,7 +95,7 @@ module egress
       .q_bytes(q_bytes[c]), .q_time(q_time[c]), .q_frame_start(q_frame_start[c]),
       .cmd_valid(cmd_valid[c]), .cmd_ready(cmd_ready[c]), .cmd_prof(cmd_prof[c]), .cmd_bytes(cmd_bytes[c]),
       .qd_valid(qd_valid[c]), .qd_ready(qd_ready[c]), .qd_data(qd_data[c]), .qd_cnt(qd_cnt[c]),
-      .qd_fs(qd_fs[c]), .qd_fe(qd_fe[c]), .qd_last(qd_last[c]), .qd_arrival(qd_arrival[c]),
+      .qd_fs(qd_fs[c]), .qd_fe(qd_fe[c]), .qd_last(qd_last[c]), .qd_arrival(qd_arrival[c]), .qd_tag(qd_tag[c]),
       .pool_used(pool_used[c]), .pool_high(pool_high[c]),
       .bus_addr, .bus_wdata, .bus_wr, .bus_rd, .bus_rdata(pb_rdata[c]), .bus_ack(pb_ack[c])
     );

@@ -49,6 +49,7 @@ module profile_buffer
   output logic [7:0]  qd_fe,
   output logic        qd_last,
   output logic [15:0] qd_arrival,
+  output logic [1:0][21:0] qd_tag,    // first and last frame ending in the beat, in that order
 
   output logic [8:0]  pool_used,
   output logic        pool_high,
@@ -76,7 +77,7 @@ module profile_buffer
     pos_t        pos;
     logic [2:0]  lane;
     logic [11:0] rem;
-    logic [15:0] arr;
+    logic [21:0] arr;         // pseudowire and start stamp
     logic        start;
   } head_t;
 
@@ -92,7 +93,7 @@ module profile_buffer
     logic        fs;
     logic        fe;
     logic        last;
-    logic [15:0] arr;
+    logic [21:0] arr;
   } rmeta_t;
 
   function automatic pos_t pos_inc(pos_t p);
@@ -214,7 +215,7 @@ module profile_buffer
   logic        wc_valid, wc_ready;
   logic        wc_open, wc_close, wc_abort, wc_end, wc_fate;
   logic [3:0]  wc_prof;
-  logic [15:0] wc_arr;
+  logic [21:0] wc_arr;
   logic [63:0] wc_bytes;
   logic [3:0]  wc_cnt;
   pos_t        wc_tail;           // tail of wc_prof's queue, kept current while the command waits
@@ -230,7 +231,7 @@ module profile_buffer
   logic [63:0]  w_acc;
   logic [3:0]   w_fill;
   logic [11:0]  w_len;
-  logic [15:0]  w_arr;
+  logic [21:0]  w_arr;
   logic [3:0]   w_fprof, w_pprof;
   logic         w_pfate;
   logic [4:0]   w_pages;
@@ -292,7 +293,7 @@ module profile_buffer
   pos_t        r_pos, r_at;
   logic [2:0]  r_lane;
   logic [11:0] r_rem;
-  logic [15:0] r_arr;
+  logic [21:0] r_arr;
   logic        r_start;
   logic        r_follow;
   logic [3:0]  r_take, r_room, r_rem4, r_left4;
@@ -318,15 +319,15 @@ module profile_buffer
   logic [63:0]  a_data;
   logic [3:0]   a_fill;
   logic [7:0]   a_fs, a_fe;
-  logic [15:0]  a_arr;
+  logic [21:0]  a_arr, a_first;
   logic [127:0] a_merged;
   logic [15:0]  a_mfs, a_mfe;
   logic [4:0]   a_n;
   logic         a_emit, a_spill, a_pend;
-  logic [15:0]  a_out_arr;
+  logic [21:0]  a_out_arr, a_out_first;
   logic         out_push, out_pop, out_empty, out_full;
   logic [4:0]   out_count;
-  logic [100:0] out_din, out_dout;
+  logic [128:0] out_din, out_dout;
 
   // registers
   localparam int COUNTERS = 10;
@@ -721,7 +722,7 @@ module profile_buffer
         wc_bytes <= '0;
         wc_prof  <= info.profile;
         wc_tail  <= (commit && w_fprof == tail_raddr) ? w_pos : tail_rd;
-        wc_arr   <= info.arrival;
+        wc_arr   <= {info.pw, info.start};
         wc_fate  <= fate;
 
         if (bv && babort && pstate != P_HEAD && pstate != P_SETUP) begin
@@ -753,7 +754,7 @@ module profile_buffer
               seg_next  <= 8'd1;
               wc_prof   <= hdr.profile;
               wc_tail   <= (commit && w_fprof == tail_raddr) ? w_pos : tail_rd;
-              wc_arr    <= hdr.arrival;
+              wc_arr    <= {hdr.pw, hdr.start};
               wc_fate   <= hdr_fate;
               wopen     <= 1'b0;
               if (blast) begin
@@ -1004,7 +1005,7 @@ module profile_buffer
       end
       W_HEADER: begin
         pool_waddr = {w_slot.page, w_slot.word[4:0]};
-        pool_wdata = {8'h80, 36'd0, w_arr, w_len};
+        pool_wdata = {8'h80, 30'd0, w_arr, w_len};
         // the queue counts must be settled before the writer decides whether the queue is empty
         if (!w_broken && !reader_free && !counts_busy) begin
           pool_we     = 1'b1;
@@ -1308,7 +1309,7 @@ module profile_buffer
         R_HWAIT: begin
           if (m2.valid && m2.header) begin
             r_rem   <= pool_q2[11:0];
-            r_arr   <= pool_q2[27:12];
+            r_arr   <= pool_q2[33:12];
             r_start <= 1'b1;
             if (r_left == 11'd0) begin
               rstate <= R_IDLE;
@@ -1357,7 +1358,7 @@ module profile_buffer
 
       for (int p = 0; p < PROFILES; p++) begin
         if (head_we && head_waddr == 4'(p)) begin
-          harr[p]   <= head_wdata.arr;
+          harr[p]   <= head_wdata.arr[15:0];
           hstart[p] <= head_wdata.start;
         end
       end
@@ -1496,6 +1497,7 @@ module profile_buffer
     a_n       = {1'b0, a_fill} + {1'b0, m3.cnt};
     a_emit    = m3.valid && (a_n >= 5'd8 || m3.last);
     a_out_arr = (m3.fe && a_n <= 5'd8) ? m3.arr : a_arr;
+    a_out_first = (a_fe != 8'd0) ? a_first : m3.arr;
     a_spill   = m3.valid && m3.last && a_n > 5'd8;
   end
 
@@ -1507,6 +1509,7 @@ module profile_buffer
       a_fs   <= '0;
       a_fe   <= '0;
       a_arr  <= '0;
+      a_first <= '0;
     end else if (a_pend) begin
       a_pend <= 1'b0;
       a_data <= '0;
@@ -1522,24 +1525,28 @@ module profile_buffer
         a_fe   <= a_mfe[15:8];
         a_fill <= (m3.last && !a_spill) ? 4'd0 : 4'(a_n - 5'd8);
         a_pend <= a_spill;
-        if (m3.fe && a_n > 5'd8) a_arr <= m3.arr;
+        if (m3.fe && a_n > 5'd8) begin
+          a_arr   <= m3.arr;
+          a_first <= m3.arr;
+        end
       end else begin
         a_data <= a_merged[63:0];
         a_fs   <= a_mfs[7:0];
         a_fe   <= a_mfe[7:0];
         a_fill <= a_n[3:0];
         if (m3.fe) a_arr <= m3.arr;
+        if (m3.fe && a_fe == 8'd0) a_first <= m3.arr;
       end
     end
   end
 
   assign out_push = a_emit || a_pend;
-  assign out_din  = a_pend ? {a_data, a_fill, a_fs, a_fe, 1'b1, a_arr}
+  assign out_din  = a_pend ? {a_data, a_fill, a_fs, a_fe, 1'b1, a_arr, a_first}
                            : {a_merged[63:0], (a_n >= 5'd8) ? 4'd8 : a_n[3:0], a_mfs[7:0], a_mfe[7:0],
-                              m3.last && !a_spill, a_out_arr};
+                              m3.last && !a_spill, a_out_arr, a_out_first};
   assign out_pop  = qd_valid && qd_ready;
 
-  egress_fifo #(.WIDTH(101), .DEPTH(16)) out_fifo (
+  egress_fifo #(.WIDTH(129), .DEPTH(16)) out_fifo (
     .clk, .rst,
     .push(out_push), .din(out_din),
     .pop(out_pop), .dout(out_dout),
@@ -1547,7 +1554,8 @@ module profile_buffer
   );
 
   assign qd_valid = !out_empty;
-  assign {qd_data, qd_cnt, qd_fs, qd_fe, qd_last, qd_arrival} = out_dout;
+  assign {qd_data, qd_cnt, qd_fs, qd_fe, qd_last, qd_tag} = out_dout;
+  assign qd_arrival = qd_tag[1][15:0];
 
   for (genvar p = 0; p < PROFILES; p++) begin : g_status
     assign q_bytes[p]       = qbytes[p];

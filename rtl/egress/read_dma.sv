@@ -584,7 +584,7 @@ module read_dma
           d_info.tail_held   <= lo;
           d_info.prefix_len  <= (fc && have) ? rec_q2.total[10:0] : 11'd0;
           d_info.payload_len <= lo ? dsc.last_off : dsc.len;
-          d_info.arrival     <= dsc.arrival;
+          d_info.start       <= e_rel.start;
           n        = (fc && have) ? rec_q2.count : 3'd0;
           pay.addr = {dsc.addr, 3'd0};
           pay.len  = lo ? dsc.last_off : dsc.len;

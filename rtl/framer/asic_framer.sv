@@ -23,6 +23,8 @@ module asic_framer
   output logic [7:0]  symbol,
   output logic [7:0]  consumed,
   output logic        flush_done,
+  output logic [1:0]  cw_done,
+  output logic [7:0]  cw_done_seq,
   input  logic [15:0] bus_addr,
   input  logic [31:0] bus_wdata,
   input  logic        bus_wr,
@@ -167,6 +169,17 @@ module asic_framer
     .flush_done    (flush_done),
     .asic_reset_n  (asic_reset_n)
   );
+
+  // codewords that left, for the latency monitor
+  always_ff @(posedge core_clk or negedge core_side_reset_n) begin
+    if (!core_side_reset_n) begin
+      cw_done     <= '0;
+      cw_done_seq <= '0;
+    end else begin
+      cw_done     <= status_load ? status_core.cw_done : 2'd0;
+      cw_done_seq <= status_core.cw_done_seq;
+    end
+  end
 
   // link side
   // The read side takes nothing while its own logic is still in reset.

@@ -57,6 +57,8 @@ module framer_link
   logic        own_flush_sent;
   logic        discarded;
   logic        underrun;
+  logic        cw_done;
+  logic [7:0]  cw_done_seq;
 
   framer_sync timing (
     .clk            (clk),
@@ -101,6 +103,8 @@ module framer_link
     .own_flush_sent (own_flush_sent),
     .discarded      (discarded),
     .underrun       (underrun),
+    .cw_done        (cw_done),
+    .cw_done_seq    (cw_done_seq),
     .word           (word)
   );
 
@@ -112,6 +116,8 @@ module framer_link
   logic            tick_pending;
   logic            flush_pending;
   logic            underrun_seen;
+  logic [1:0]      done_count;
+  logic [7:0]      done_seq;
 
   assign increments = {discarded, loss, corrupt, message_error, message_valid,
                        flush_sent, symbol_sent, cw_sent};
@@ -123,6 +129,8 @@ module framer_link
       tick_pending  <= 1'b0;
       flush_pending <= 1'b0;
       underrun_seen <= 1'b0;
+      done_count    <= '0;
+      done_seq      <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
         if (status_take)
@@ -133,11 +141,16 @@ module framer_link
       tick_pending  <= tick || (tick_pending && !status_take);
       flush_pending <= flush_done || (flush_pending && !status_take);
       underrun_seen <= underrun || (underrun_seen && !status_take);
+      if (status_take)
+        done_count <= {1'b0, cw_done};
+      else if (cw_done && done_count != 2'd3)
+        done_count <= done_count + 2'd1;
+      if (cw_done) done_seq <= cw_done_seq;
     end
   end
 
   assign status = {locked, tick_pending, symbol, consumed, flush_pending, state,
                    frame_lock, outstanding, underrun_seen, counts[0], counts[1], counts[2],
-                   counts[3], counts[4], counts[5], counts[6], counts[7]};
+                   counts[3], counts[4], counts[5], counts[6], counts[7], done_count, done_seq};
 
 endmodule

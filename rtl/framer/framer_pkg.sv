@@ -52,6 +52,8 @@ package framer_pkg;
     logic [3:0]  corrupt_counts;
     logic [3:0]  timing_losses;
     logic [3:0]  discarded;
+    logic [1:0]  cw_done;         // codeword bursts ended with a good CRC
+    logic [7:0]  cw_done_seq;     // low bits of the last one's seq
   } link_status_t;
 
   // CRC-32 of IEEE 802.3, reflected, over two bytes, low byte first

@@ -33,6 +33,8 @@ module framer_tx
   output logic                   own_flush_sent,
   output logic                   discarded,
   output logic                   underrun,
+  output logic                   cw_done,
+  output logic [7:0]             cw_done_seq,
 
   output logic [15:0]            word
 );
@@ -160,11 +162,14 @@ module framer_tx
       own_flush_sent <= 1'b0;
       discarded      <= 1'b0;
       underrun       <= 1'b0;
+      cw_done        <= 1'b0;
+      cw_done_seq    <= '0;
     end else begin
       start_armed     <= gen == GEN_IDLE_A && take_head && !fifo_ready;
       data_pop        <= data_slot_next;
       read_slot       <= start_head || data_slot_next;
       cw_dropped      <= 1'b0;
+      cw_done         <= 1'b0;
       head_words      <= head_data_words;
       head_seen       <= fifo_valid && !fifo_ready;
       head_complete   <= head_seen && (fifo_count > COUNT_WIDTH'(head_words) ||
@@ -266,8 +271,10 @@ module framer_tx
           index    <= index + 2'd1;
           // The ASIC drops a burst with a bad CRC, so it must not count as sent.
           if (index[0]) begin
-            gen        <= GEN_IDLE_A;
-            cw_dropped <= cw_burst && bad;
+            gen         <= GEN_IDLE_A;
+            cw_dropped  <= cw_burst && bad;
+            cw_done     <= cw_burst && !bad;
+            cw_done_seq <= header[39:32];
           end
         end
       endcase

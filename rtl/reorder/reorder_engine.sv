@@ -23,6 +23,7 @@ module reorder_engine
   output logic [15:0]       rel_seq,
   output logic [DESC_W-1:0] rel_desc,
   output logic              rel_gap,
+  output logic [15:0]       rel_start,
 
   input  logic              cfg_we,
   input  logic [5:0]        cfg_pw,
@@ -449,6 +450,14 @@ module reorder_engine
   assign word_time  = word_w[ARR_LSB +: 16];
   assign room       = room_w;
 
+  // The release is stamped with the later of its arrival and the floor. A floor after now is
+  // left over from before a wrap of the time base. The slot word comes straight from the block
+  // RAM in M, so the differences are taken here from its register.
+  logic [15:0] floor_gap_w, wait_w, start_w;
+  assign floor_gap_w = st_w.floor - word_time;
+  assign wait_w      = now_q - word_time;
+  assign start_w     = (floor_gap_w != '0 && floor_gap_w <= wait_w) ? st_w.floor : word_time;
+
   // head moves on by one slot
   function automatic state_t advance(input state_t s, input logic [15:0] head_next,
                                      input logic [12:0] slot_next, input logic [15:0] offset_next,
@@ -639,6 +648,7 @@ module reorder_engine
                 if (room) begin
                   release_now = 1'b1;
                   ns.gap      = 1'b0;
+                  ns.floor    = start_w;
                   ev_a        = 1'b1;
                   ev_a_idx    = CNT_RELEASED[0];
                 end else begin
@@ -648,6 +658,7 @@ module reorder_engine
                 end
               end else begin
                 ns.gap   = 1'b1;
+                ns.floor = now_q;
                 ev_b     = 1'b1;
                 ev_b_idx = CNT_LOST;
               end
@@ -676,6 +687,7 @@ module reorder_engine
                 // the timer stays expired for the rest of an empty run, so go on at once
                 if (timing_exp_w) begin
                   ns.gap   = 1'b1;
+                  ns.floor = now_q;
                   ev_b     = 1'b1;
                   ev_b_idx = CNT_LOST;
                   again    = 1'b1;
@@ -691,6 +703,7 @@ module reorder_engine
                     if (room) begin
                       release_now = 1'b1;
                       ns.gap      = 1'b0;
+                      ns.floor    = start_w;
                       ev_a        = 1'b1;
                       ev_a_idx    = CNT_RELEASED[0];
                     end else begin
@@ -870,6 +883,7 @@ module reorder_engine
     rel_seq   <= st_w.head;
     rel_desc  <= word_desc;
     rel_gap   <= st_w.gap;
+    rel_start <= start_w;
   end
 
   // ---------------------------------------------------------------------------

@@ -17,6 +17,7 @@ module reorder_tb;
   logic [5:0]        rel_pw;
   logic [15:0]       rel_seq;
   logic [DESC_W-1:0] rel_desc;
+  logic [15:0]       rel_start;
   logic              cfg_we = 1'b0;
   logic [5:0]        cfg_pw = '0;
   logic [39:0]       cfg_wdata = '0;

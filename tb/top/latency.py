@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""Latency of every DOCSIS frame in one finished top-level run, against the specification's limit.
+"""Latency of every DOCSIS frame in one finished top-level run, against the specification's limit,
+and against the latency monitor's figures that the bench read at the end.
 
-    python3 tb/top/latency.py RUN_DIR [--frames CSV]
+    python3 tb/top/latency.py RUN_DIR [--frames CSV] [--monitor [--plant PW:FIELD:DELTA]]
 
-Exits with 0 when every expected frame was found and none is over the limit, 1 when a frame is over
-the limit or cannot be found in the codewords, and 2 when an input is missing or cannot be parsed.
+Without --monitor it exits with 0 when every expected frame was found and none is over the limit, 1
+when a frame is over the limit or cannot be found in the codewords, and 2 when an input is missing or
+cannot be parsed. With --monitor the verdict is the comparison of monitor.log (written by the bench
+with +monitor_dump) with the script's own figures of the same frames, and the 50 us limit is only
+reported. --plant changes one figure read from monitor.log first, so that the comparison can be seen
+to fail.
 """
 
 import argparse
@@ -22,6 +27,13 @@ BYTE_NS = 8.0
 GAP_NS = 12 * BYTE_NS
 LATE_NS = 100.0
 LIMIT_US = 50.0
+# A monitor figure may lie this far below or above the latency of the frame as defined, from the
+# truncation of its two microsecond stamps and the delay of the departure event (specification,
+# Latency monitor section).
+MONITOR_BELOW_US = 1.2
+MONITOR_ABOVE_US = 1.5
+MONITOR_FIELDS = ("frames", "min", "max", "sum", "over")
+MONITOR_LINE = re.compile(r"pw (\d+) frames (\d+) min (\d+) max (\d+) sum (\d+) over (\d+)$")
 LINK_LINE = re.compile(r"# link (\d+): (\d+) frames sent, (\d+) dropped while down, (\d+) cut, "
                        r"(\d+) late \(worst (\d+) ns\)")
 
@@ -154,6 +166,110 @@ def match_frames(frames, codewords):
     return found, None
 
 
+# latency monitor
+def read_monitor_log(path):
+    """The entries, threshold and per-channel drop counts that the bench read from the monitor."""
+    if not os.path.isfile(path):
+        raise InputError(f"no {os.path.basename(path)} in the run; the bench writes it with +monitor_dump")
+    entries = {}
+    threshold = dropped = unsent = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            match = MONITOR_LINE.match(line)
+            words = line.split()
+            if match:
+                values = [int(v) for v in match.groups()]
+                entries[values[0]] = dict(zip(MONITOR_FIELDS, values[1:]))
+            elif len(words) == 2 and words[0] == "threshold" and words[1].isdigit():
+                threshold = int(words[1])
+            elif len(words) == 3 and words[0] in ("dropped", "unsent") and all(w.isdigit() for w in words[1:]):
+                if words[0] == "dropped":
+                    dropped = [int(w) for w in words[1:]]
+                else:
+                    unsent = [int(w) for w in words[1:]]
+            elif line:
+                raise InputError(f"{path}:{number}: cannot parse {line!r}")
+    if threshold is None or dropped is None or unsent is None:
+        raise InputError(f"{path}: no threshold, dropped or unsent line; the dump did not finish")
+    return entries, threshold, dropped, unsent
+
+
+def plant(entries, text):
+    """PW:FIELD:DELTA, where PW may be 'first' for the lowest pseudowire in the dump."""
+    try:
+        pw_text, field, delta = text.split(":")
+        pw = min(entries) if pw_text == "first" else int(pw_text)
+        entries[pw][field] += int(delta)
+    except (ValueError, KeyError):
+        raise InputError(f"cannot plant {text!r} in the monitor's figures") from None
+
+
+def start_times(prediction, release_ps, ends):
+    """Start in ns of every released packet by the specification's rule: the later of its own last
+    bit at the pins and the start of the sequence number before it. A number that was never released
+    was declared lost, which the engine decides a few cycles before it releases the next packet, so
+    the release time stands in for the loss. A predecessor aged out for lack of channel room would
+    be taken as lost too, which no latency scenario has."""
+    starts = {}
+    previous = {}
+    for release in prediction.releases:
+        pw, seq = release.pw, release.seq
+        index = release.delivery.packet.index
+        start = ends[index]
+        if pw in previous:
+            before_seq, before_start = previous[pw]
+            start = max(start, before_start)
+            if seq != (before_seq + 1) & 0xFFFF:
+                start = max(start, release_ps[(pw, seq)] / 1000.0)
+        previous[pw] = (seq, start)
+        starts[index] = start
+    return starts
+
+
+def compare_monitor(measured, monitor):
+    """Problems found between the bench's latencies per pseudowire (us) and the monitor's figures, and
+    the number of figures compared."""
+    entries, threshold, dropped, unsent = monitor
+    problems = []
+    compared = 2
+    lines = [f"monitor against bench, us; a figure may be {MONITOR_BELOW_US:g} below or {MONITOR_ABOVE_US:g} "
+             f"above; threshold {threshold}",
+             f"{'pw':>3} {'frames':>13} {'min':>15} {'max':>15} {'mean':>15} {'over':>11}"]
+    if any(dropped):
+        problems.append(f"the monitor dropped {dropped[0]} and {dropped[1]} frame ends on channels 0 and 1")
+    if any(unsent):
+        problems.append(f"the monitor counts {unsent[0]} and {unsent[1]} frame ends of channels 0 and 1 as unsent")
+    for pw in sorted(set(measured) | set(entries)):
+        values = measured.get(pw, [])
+        entry = entries.get(pw)
+        if entry is None:
+            problems.append(f"pw {pw}: {len(values)} frames measured, none in the monitor")
+            continue
+        n = len(values)
+        compared += 5
+        if entry["frames"] != n:
+            problems.append(f"pw {pw}: the monitor counts {entry['frames']} frames, the bench {n}")
+        if not values:
+            continue
+        low, high = MONITOR_BELOW_US, MONITOR_ABOVE_US
+        for field, bench in (("min", min(values)), ("max", max(values))):
+            if not bench - low <= entry[field] <= bench + high:
+                problems.append(f"pw {pw}: {field} {entry[field]} us, bench {bench:.3f} us")
+        total = sum(values)
+        if not total - low * n <= entry["sum"] <= total + high * n:
+            problems.append(f"pw {pw}: sum {entry['sum']} us, bench {total:.1f} us over {n} frames")
+        surely = sum(v - low > threshold for v in values)
+        maybe = sum(v + high > threshold for v in values)
+        if not surely <= entry["over"] <= maybe:
+            problems.append(f"pw {pw}: {entry['over']} frames over {threshold} us, bench {surely} to {maybe}")
+        mean = entry["sum"] / entry["frames"] if entry["frames"] else float("nan")
+        lines.append(f"{pw:3d} {entry['frames']:6d}/{n:<6d} {entry['min']:6d}/{min(values):8.3f} "
+                     f"{entry['max']:6d}/{max(values):8.3f} {mean:7.2f}/{total / n:7.2f} "
+                     f"{entry['over']:4d}/{surely}-{maybe}")
+    return lines, problems, compared
+
+
 # statistics
 def percentile(values, fraction):
     ordered = sorted(values)
@@ -173,6 +289,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("run_dir")
     parser.add_argument("--frames", help="write one line per frame to this CSV file")
+    parser.add_argument("--monitor", action="store_true", help="compare with the monitor's figures in monitor.log")
+    parser.add_argument("--plant", help="PW:FIELD:DELTA, change one monitor figure before the comparison")
     args = parser.parse_args(argv)
     run_dir = args.run_dir
 
@@ -186,6 +304,9 @@ def main(argv=None):
         logs = dutlog.read([os.path.join(run_dir, name)
                             for name in ("host.log", "checked.asic0.log", "checked.asic1.log")])
         streams = {channel: codewords_by_profile(logs.channels[channel]) for channel in logs.channels}
+        monitor = read_monitor_log(os.path.join(run_dir, "monitor.log")) if args.monitor else None
+        if monitor and args.plant:
+            plant(monitor[0], args.plant)
     except (InputError, dutlog.LogError, scenario_module.ScenarioError, OSError) as error:
         text = str(error)
         print(f"FAIL {text[:200]}{' ...' if len(text) > 200 else ''}")
@@ -204,6 +325,8 @@ def main(argv=None):
     ideal = predict.predict(scenario, released, 30.0)
     waited = {r.delivery.packet.index for r in ideal.releases if r.time_us > r.delivery.arrival_us + 1e-6}
     pw_of = {d.packet.index: d.pw for d in prediction.deliveries}
+    starts = start_times(prediction, release_ps, ends) if monitor else {}
+    measured = {}
 
     samples = {}
     problems = []
@@ -222,6 +345,12 @@ def main(argv=None):
             unmatched += len(frames) - len(found)
         for number, (frame, codeword) in enumerate(zip(frames, found)):
             last = frame.packets[-1]
+            if monitor:
+                if last not in starts:
+                    problems.append(f"channel {channel} profile {profile}: packet {last} carries a frame but has no "
+                                    f"release")
+                else:
+                    measured.setdefault(frame.pw, []).append((codeword.time / 1000.0 - starts[last]) / 1000.0)
             if any(p in waited for p in frame.packets):
                 excluded += 1
                 continue
@@ -264,6 +393,19 @@ def main(argv=None):
             handle.write("\n".join(csv) + "\n")
 
     over = sum(s["latency_us"] > LIMIT_US for s in everything)
+    if monitor:
+        lines, monitor_problems, compared = compare_monitor(measured, monitor)
+        print("\n".join(lines))
+        for problem in monitor_problems:
+            print(f"FAIL monitor {problem}")
+        print(f"{len(everything)} frames measured, {over} over {LIMIT_US:g} us (not judged with --monitor)")
+        counted = sum(len(v) for v in measured.values())
+        verdict = "PASS" if counted and not monitor_problems and not unmatched and not problems else "FAIL"
+        print(f"{verdict} monitor: {counted} frames of {len(measured)} pseudowires compared, "
+              f"{len(monitor_problems)} differences, {unmatched} frames not found")
+        failed = len(monitor_problems) + len(problems) + (not counted)
+        print(f"{max(compared - len(monitor_problems), 0)} passed, {failed} failed")
+        return 0 if verdict == "PASS" else 1
     verdict = "PASS" if everything and not over and not unmatched else "FAIL"
     print(f"{verdict} {len(everything)} frames measured, {over} over {LIMIT_US:g} us, {unmatched} not found")
     return 0 if verdict == "PASS" else 1

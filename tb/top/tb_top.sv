@@ -361,13 +361,17 @@ module tb_top;
                 $fdisplay(host_log, "%0d lock %0d %0d", stamp(), c, `CORE_SCOPE.timing_locked[c]);
     end
 
-    // core: the host reads ID with CS_n falling in the first core cycle after the release
-    longint first_cs_ps = -1;
+    // core: the host reads ID, or the word that +first_core_address names, with CS_n falling in the
+    // first core cycle after the release
+    longint      first_cs_ps = -1;
+    logic [15:0] first_core_address = 16'h0000;
+
+    initial void'($value$plusargs("first_core_address=%h", first_core_address));
 
     task automatic first_core_read(input int releases_before);
         wait (reset_releases[0] > releases_before);
-        spi_read(16'h0000, 1);
-        $fdisplay(host_log, "%0d first 0 %0d 0000 %08x", stamp(), first_cs_ps, read_words[0]);
+        spi_read(first_core_address, 1);
+        $fdisplay(host_log, "%0d first 0 %0d %04x %08x", stamp(), first_cs_ps, first_core_address, read_words[0]);
     endtask
 
     always @(negedge spi_cs_n)
@@ -554,8 +558,33 @@ module tb_top;
         diagnostic_read(16'h8100, 16, "framer 1");
         diagnostic_read(16'h2000, 16, "builder 0");
         diagnostic_read(16'h2400, 16, "builder 1");
+        if ($test$plusargs("monitor_dump"))
+            monitor_dump();
         finish_run();
     end
+
+    // latency monitor figures of every pseudowire that carried a frame, for tb/top/latency.py
+    task automatic monitor_dump();
+        int          handle;
+        logic [31:0] frames;
+        handle = $fopen("monitor.log", "w");
+        for (int pw = 0; pw < 64; pw++) begin
+            spi_read(16'h9000 + 16'(8 * pw), 1);
+            frames = read_words[0];
+            if (frames == 32'hDEAD_BEEF)
+                bench_error($sformatf("latency monitor entry %0d times out", pw));
+            if (frames != 0 && frames != 32'hDEAD_BEEF) begin
+                spi_read(16'h9000 + 16'(8 * pw) + 16'd1, 5);
+                $fdisplay(handle, "pw %0d frames %0d min %0d max %0d sum %0d over %0d", pw, frames,
+                          read_words[0], read_words[1], {read_words[3][15:0], read_words[2]}, read_words[4]);
+            end
+        end
+        spi_read(16'h9800, 6);
+        $fdisplay(handle, "threshold %0d", read_words[0]);
+        $fdisplay(handle, "dropped %0d %0d", read_words[2], read_words[3]);
+        $fdisplay(handle, "unsent %0d %0d", read_words[4], read_words[5]);
+        $fclose(handle);
+    endtask
 
     // ASIC and link events
     int         event_file;

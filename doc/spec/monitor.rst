@@ -1,0 +1,304 @@
+Latency monitor
+===============
+
+The latency monitor measures every DOCSIS frame that leaves in a codeword on either channel and
+keeps, for each of the 64 pseudowires, the frame count, the minimum, the maximum, the sum and the
+count over a host-set threshold. It runs in ``core_clk``. It does not stamp anything itself. The
+start time of a frame travels with the data from the reorder engine to the codeword builder, the
+builder hands the monitor one record per frame end, tagged with the codeword that carries it, and
+the framer reports each codeword when its last word has left. The monitor then subtracts and
+updates the pseudowire's entry in block RAM, one frame per cycle.
+
+Latency of a frame
+------------------
+
+A frame's latency runs from the last bit of the packet that carries its last byte at the RGMII
+pins to the last bit of the codeword that carries that byte at the LVDS pins, less the time the
+packet waited behind a missing predecessor. The monitor takes it as
+
+   latency = D - S (modulo 65,536)
+
+where S is the frame's start stamp and D the departure stamp of its codeword, both readings of the
+16-bit microsecond time base ``now_us``. The resolution is 1 us.
+
+Start stamp
+~~~~~~~~~~~
+
+Every release from the reorder engine carries a start stamp besides the descriptor. For packet
+s of a pseudowire it is
+
+   start(s) = the later of arrival(s) and start(s - 1)
+
+where arrival(s) is the descriptor's ``arrival`` (``now_us`` when the packet's last byte was
+received) and start(s - 1) is the stamp of the sequence number before it. A sequence number that
+the engine declares lost, either at the end of the hold or when a sliding window pushes out its
+empty slot, has the time of that decision as its stamp. So a packet released in order starts at
+its own arrival. A packet that waited for a predecessor that arrived later starts at that
+predecessor's arrival, and a packet that waited for a loss to be declared starts when the loss
+was declared. The hold and the reordering are therefore left out, and a packet that waits behind a
+predecessor blocked for channel room keeps its own arrival, so a stalled channel counts in full.
+
+For example, with a hold of 1,000 us, packets 10 and 12 arrive at 100 and 104 and packet 11 never
+comes. Packet 10 starts at 100. Packet 11 is declared lost at 1,104, so packet 12 starts at 1,104,
+and a packet 13 that arrived at 110 also starts at 1,104. Had packet 11 arrived at 130 instead,
+packets 11, 12 and 13 would all start at 130.
+
+The engine keeps the last stamp of each pseudowire (``floor``, 16 bits) in its state and computes
+the release's stamp from it. A floor that has not moved for 65.5 ms can look recent again, because
+the stamps wrap. The engine therefore uses the floor only when it is later than the arrival and
+no later than ``now_us``. After a pause of the pseudowire close to a multiple of 65.536 ms, the
+first packet can still take a stale floor that falls inside that window. Its start is then late by
+at most the time from its arrival to its release. Aged-out heads, late and duplicate packets,
+walks and resynchronizations leave the floor alone.
+
+The stamp of the packet carrying a frame's last byte is the frame's stamp. A frame joined from
+held fragments therefore takes the stamp of the packet that completes it.
+
+Departure stamp
+~~~~~~~~~~~~~~~
+
+The framer's link side notes a codeword when its formatter forms the last word of the burst (the
+upper half of the CRC), about four link cycles before that word reaches the pins, and counts it
+in the status word that crosses to the core. A burst sent with a bad CRC after an underrun is not
+counted, since the ASIC drops it. The monitor takes D as ``now_us`` in the cycle after the status
+word with the count is loaded in the core. The status word crosses about every ten link cycles,
+so D is later than the last bit at the pins by up to 0.2 us (at most one status period of twelve
+link cycles, the two synchronizer stages, the load and two registers, about five core cycles,
+less the four link cycles to the pins) and never earlier.
+
+Accuracy
+~~~~~~~~
+
+Each of S and D is a truncated microsecond reading, so D - S lies within 1 us either way of the
+difference of the true times. With the departure delay above, a frame's figure is never more than
+1.1 us below or 1.3 us above its latency as defined. Verification compares with a window of
+-1.2 us to +1.5 us a frame.
+
+Latencies of 32,768 us or more are stored as 32,767. A frame that waits 65.536 ms or more in the
+image aliases, which only a channel stalled for that long can cause.
+
+Datapath
+--------
+
+.. list-table:: Where the stamps travel
+   :header-rows: 1
+
+   * - Stage
+     - Field
+     - Carries
+   * - reorder engine release
+     - ``rel_start``
+     - start stamp of the released packet
+   * - read DMA release queue
+     - ``release_t.start``
+     - the packet's start stamp, beside the descriptor's ``arrival``
+   * - packet header beat to the profile buffer
+     - ``pkt_info_t.start``
+     - the start stamp in place of the arrival, which the read DMA keeps for its age-out
+   * - profile buffer frame header word
+     - bits 33:12
+     - tag of the frame: pseudowire (bits 33:28) and start stamp (bits 27:12)
+   * - profile buffer queue heads and queue data beats
+     - ``qd_tag``
+     - two tags a beat: the first and the last frame that end in it
+   * - codeword builder
+     - ``frame_end``
+     - one record for each frame end, with the low 8 bits of the codeword's ``seq``
+   * - framer status word
+     - ``cw_done``, ``cw_done_seq``
+     - codewords that left since the last status word, and the ``seq`` of the last one
+
+A beat holds at most two frame ends, since a frame is at least 6 bytes. ``qd_fe`` marks the lanes.
+When it has one bit set, both tags are that frame's. The tag lives in the frame header word of the
+pool, so queued frames cost no more pool space, and the queue head keeps it for a frame that a
+command leaves half read.
+
+The packet header beat has no room for a second 16-bit stamp, so the start stamp replaces the
+arrival there. The profile buffer's queue times (``q_time``), and with them the builder's close
+timeout, age limit and oldest-first pick, therefore count from the start stamp. For a packet
+released in order the two are the same. A packet released after a hold is treated as fresh data
+instead of as data that is already late, which matches the latency budget, from which the hold is
+left out.
+
+Frame records
+-------------
+
+The builder's packer writes a record for every frame end in a beat it takes for a data codeword:
+pseudowire, start stamp and the low 8 bits of the codeword's ``seq``, 30 bits. A beat can give two
+records. The monitor keeps one record FIFO per channel, 512 x 30 bits in one block RAM, with a
+four-entry register stage in front of it that takes two records a cycle and passes one. A record
+that finds the FIFO full is dropped and counted in the channel's DROPPED register.
+
+Each status word with a nonzero ``cw_done`` adds a departure to a 16-entry queue of the channel:
+the first and last ``seq`` that left and D. The monitor compares the record at the head of the
+FIFO with the departure at the head of the queue, taking 8-bit ``seq`` differences as signed:
+
+* a record whose ``seq`` lies between the first and the last is measured with that D,
+* a record before the first belongs to a codeword that never left (timing was lost, a link domain
+  was reset or the burst had a bad CRC). It is dropped and counted in UNSENT,
+* a record after the last, or an empty FIFO, ends the departure, which leaves the queue.
+
+A record is written before its codeword enters the framer FIFO, so every record of a codeword is
+in the FIFO by the time the codeword leaves. The monitor relies on this: a record must reach its
+ports at least eight cycles before the departure of its codeword. A departure that finds the
+queue full is dropped, so its records later count as UNSENT.
+
+Sizes
+~~~~~
+
+Between read-in and departure a channel holds at most 4.3 codewords: the one the packer fills, the
+one it writes to the framer FIFO, and the 2.3 that the framer FIFO holds. The FIFO's 512 records
+therefore cover every case in which those codewords carry frames of 15 bytes or more on average
+(1,777 / 15 is 118 frames a codeword, 508 for 4.3). Frames this short only come from a backlog of
+DOCSIS frames without a PDU, and the DROPPED count shows any that are missed. A full FIFO never
+holds back the builder.
+
+The profile buffer's reader spends a header read, a two-cycle wait and at least one data word on
+every frame, so a channel ends a frame at most every fourth cycle. Both channels together give at
+most one record every two cycles against the update pipeline's one a cycle, which leaves half the
+pipeline for departures, host requests and bursts.
+
+Per-pseudowire entries
+----------------------
+
+The entry table holds 64 entries of 144 bits in four 512 x 36 block RAMs, of which the first 64
+rows are used. Each entry also has a valid bit in a register. An entry whose bit is clear reads as
+the reset values below, and the next update starts from them, so a clear takes one cycle and a
+core reset needs no sweep of the RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Reset
+     - Update for a frame of latency L
+     - Saturation
+   * - frames
+     - 32
+     - 0
+     - plus 1
+     - stops at 2^32 - 1
+   * - min
+     - 16
+     - 0xFFFF
+     - L when L is smaller
+     -
+   * - max
+     - 16
+     - 0
+     - L when L is larger
+     -
+   * - sum
+     - 48
+     - 0
+     - plus L
+     - stops at 2^48 - 1
+   * - over
+     - 32
+     - 0
+     - plus 1 when L is greater than THRESHOLD
+     - stops at 2^32 - 1
+
+The fields saturate independently. At the largest frame rate of one pseudowire, one frame every
+fourth cycle (18.75 M frames/s), frames saturates after 229 s, and a sum of 2^48 - 1 us at 50 us a
+frame lasts 3.5 days at that rate. The host computes the mean as sum / frames while frames has
+not saturated. THRESHOLD is 16 bits in microseconds with a reset value of 50.
+
+Update pipeline
+---------------
+
+Every operation takes five stages, and one operation can enter each cycle.
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+P      pick a host request first, else the channels' record heads in turn, and
+       compute D - S
+R      read the entry, saturate L and compare it with THRESHOLD
+M1     RAM output register, find which of the three operations ahead hold the
+       same pseudowire
+M2     take the youngest of those results, or the RAM data, or the reset values
+       when the valid bit is clear, and compute the new entry and the snapshot
+W      write the new entry and set the valid bit
+=====  ========================================================================
+
+The RAM output is registered once more in M1 to keep the block RAM's clock-to-output delay off
+the 48-bit add. An operation's read therefore misses the writes of the three operations ahead of
+it, and M2 takes their results from the forwarding registers instead. Operations on the same
+pseudowire follow each other cycle by cycle, so the pipeline never stalls. A CLEAR_ALL clears the
+valid bits in its M2 cycle and hides every result older than it from the forwarding.
+
+A host request waits at most one cycle for P, and ``bus_ack`` comes at most eight cycles after
+``bus_rd`` or ``bus_wr``, inside the 16 of the register bus. Registers other than the entries
+answer in the same time.
+
+Host access
+~~~~~~~~~~~
+
+A host read of an entry's first word (FRAMES) or of its FRAMES_CLEAR word goes through the
+pipeline and loads the whole entry into a snapshot register, with every frame update that entered
+P before it. The other words of the entry read from the snapshot, so the host reads a consistent
+entry in one SPI frame. A read of FRAMES_CLEAR also writes the entry back cleared in the same W
+cycle, so every frame is counted exactly once, in the returned snapshot or in the entry after it.
+The register table is in the Latency monitor part of the register map in Ports and registers.
+
+Resets
+------
+
+The monitor is reset with the core domain. The valid bits, the snapshot, the record FIFOs, the
+departure queues and the counters are cleared and THRESHOLD returns to 50. The block RAMs keep
+their contents, which the cleared valid bits hide. A request in the first cycle after the reset is
+answered from reset values in the usual time. The builders and framers are reset with the
+core, so no record or departure from before the reset reaches the monitor after it.
+
+A link domain reset or a loss of timing drops the codewords in the framer FIFO. Their records stay
+in the FIFO until the next departure of the channel, and are then counted in UNSENT. Departures
+counted by the link side in the status period of a link reset are lost with the status word, and
+their records also end in UNSENT.
+
+Histograms
+----------
+
+The field upgrade adds a per-pseudowire latency histogram. The monitor has room for it without a
+change of structure. Sixteen 32-bit bins for each of the 64 pseudowires are 1,024 words, two
+1,024 x 18 block RAMs, written through one more read-modify-write in the same pipeline (stage R
+finds the bin from 15 host-set bounds compared side by side, M1 and M2 forward as for the entry,
+W writes). The register window keeps 0x9400 to 0x97FF free for the bins and 0x9808 to 0x9817 for the
+bounds.
+
+Our estimate is 2 block RAMs and about 700 LUTs: 15 16-bit comparators and an encoder (about 200),
+a 32-bit incrementer with three-deep forwarding (about 150), 1,024 words of read path and snapshot
+(about 250) and bus decoding. A tenth of the design is about 5,800 logic cells and 17 block RAMs at
+the current fill of 58,530 cells and 174 block RAMs, so the histograms take about 12% of the LUT
+share and 12% of the block RAM share. No port, clock or pin changes.
+
+Ports
+-----
+
+One ``latency_monitor`` in ``rphy_core``. ``REG_BASE`` is 0x9000.
+
+===================  ====  =======  ========================================================
+Port                 Dir   Width    Use
+===================  ====  =======  ========================================================
+clk                  in    1        ``core_clk``
+rst                  in    1        core domain reset, asserted asynchronously
+now_us               in    16       microsecond time base
+frame_end            in    2x2      per channel, record valid for the first and the second
+                                    frame end of a beat
+frame_tag            in    2x2x22   per channel and end, pseudowire (21:16) and start stamp
+frame_seq            in    2x8      per channel, low bits of the codeword's ``seq``
+cw_done              in    2x2      per channel, codewords that left since the last status word,
+                                    valid for one cycle with the status load
+cw_done_seq          in    2x8      per channel, low bits of the ``seq`` of the last one
+bus_addr             in    16       register bus
+bus_wdata            in    32
+bus_wr               in    1
+bus_rd               in    1
+bus_rdata            out   32       zero when not answering
+bus_ack              out   1
+===================  ====  =======  ========================================================
+
+``frame_end[c][1]`` is asserted only with ``frame_end[c][0]``. ``frame_tag`` of an end not
+asserted is ignored. ``cw_done[c]`` is nonzero for one cycle for each status word that counts
+codewords, and D is ``now_us`` in that cycle.

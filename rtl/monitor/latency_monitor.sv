@@ -1,0 +1,492 @@
+// Per-pseudowire latency statistics of every frame that leaves in a codeword.
+// Each channel's builder hands over one record per frame end (pseudowire, start stamp, codeword
+// seq), which waits in a block RAM FIFO until the framer reports that codeword as sent. The record
+// is then measured against the time of that report and folded into its pseudowire's entry by a
+// four-stage read-modify-write pipeline that forwards results, so it takes one frame a cycle.
+// Host reads pass the same pipeline, which orders them against the updates.
+module latency_monitor
+  import rphy_pkg::*;
+#(
+  parameter logic [15:0] REG_BASE = 16'h9000
+) (
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic [15:0]                     now_us,
+
+  input  logic [CHANNELS-1:0][1:0]        frame_end,
+  input  logic [CHANNELS-1:0][1:0][21:0]  frame_tag,
+  input  logic [CHANNELS-1:0][7:0]        frame_seq,
+  input  logic [CHANNELS-1:0][1:0]        cw_done,
+  input  logic [CHANNELS-1:0][7:0]        cw_done_seq,
+
+  input  logic [15:0]                     bus_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]                     bus_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                            bus_wr,
+  input  logic                            bus_rd,
+  output logic [31:0]                     bus_rdata,
+  output logic                            bus_ack
+);
+
+  localparam int RECORD_DEPTH    = 512;
+  localparam int RECORD_AW       = $clog2(RECORD_DEPTH);
+  localparam int DEPARTURE_DEPTH = 16;
+  localparam logic [15:0] THRESHOLD_RESET = 16'd50;
+
+  typedef struct packed {
+    logic [7:0]  seq;
+    logic [5:0]  pw;
+    logic [15:0] start;
+  } record_t;
+
+  typedef struct packed {
+    logic [7:0]  first;
+    logic [7:0]  last;
+    logic [15:0] time_us;
+  } departure_t;
+
+  typedef struct packed {
+    logic [31:0] frames;
+    logic [15:0] min;
+    logic [15:0] max;
+    logic [47:0] sum;
+    logic [31:0] over;
+  } entry_t;
+
+  // frames, min, max, sum, over
+  localparam entry_t ENTRY_RESET = {32'd0, 16'hFFFF, 16'd0, 48'd0, 32'd0};
+
+  typedef enum logic [2:0] {
+    OP_UPDATE,
+    OP_READ,
+    OP_READ_CLEAR,
+    OP_CLEAR_ALL
+  } op_kind_e;
+
+  typedef struct packed {
+    logic        valid;
+    op_kind_e    kind;
+    logic [5:0]  pw;
+    logic [15:0] latency;
+    logic        over;
+  } op_t;
+
+  logic [15:0] now_q;
+  logic [15:0] threshold;
+
+  always_ff @(posedge clk) now_q <= now_us;
+
+  // ---------------------------------------------------------------------------------------------
+  // Channel side: input stage, record FIFO, departures
+  // ---------------------------------------------------------------------------------------------
+
+  logic [CHANNELS-1:0]       want;
+  logic [CHANNELS-1:0]       grant;
+  logic [CHANNELS-1:0][5:0]  want_pw;
+  logic [CHANNELS-1:0][15:0] want_latency;
+  logic [CHANNELS-1:0][1:0]  dropped_now;
+  logic [CHANNELS-1:0]       unsent_now;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+
+    // input stage, two records in and one out a cycle
+    record_t     stage [4];
+    logic [1:0]  stage_wr, stage_rd;
+    logic [2:0]  stage_count;
+    logic [1:0]  offered, taken;
+    record_t     offer0, offer1;
+    logic        stage_pop;
+
+    assign offered = frame_end[c][1] ? 2'd2 : {1'b0, frame_end[c][0]};
+    assign offer0  = {frame_seq[c], frame_tag[c][0]};
+    assign offer1  = {frame_seq[c], frame_tag[c][1]};
+
+    always_comb begin
+      taken = offered;
+      if (3'(offered) > 3'd4 - stage_count)
+        taken = 2'(3'd4 - stage_count);
+    end
+
+    assign dropped_now[c] = offered - taken;
+
+    always_ff @(posedge clk) begin
+      if (taken != 2'd0) stage[stage_wr] <= offer0;
+      if (taken == 2'd2) stage[stage_wr + 2'd1] <= offer1;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        stage_wr    <= '0;
+        stage_rd    <= '0;
+        stage_count <= '0;
+      end else begin
+        stage_wr    <= stage_wr + taken;
+        stage_rd    <= stage_rd + 2'(stage_pop);
+        stage_count <= stage_count + 3'(taken) - 3'(stage_pop);
+      end
+    end
+
+    // record FIFO in block RAM, read ahead into a two-word output queue
+    (* ram_style = "block" *) record_t records [RECORD_DEPTH];
+    logic [RECORD_AW:0]   fifo_wr, fifo_rd;
+    logic                 fifo_full, fifo_unread;
+    record_t              fifo_q;
+    logic                 fetch, fetched;
+    record_t              head [2];
+    logic [1:0]           head_count;
+    logic                 head_pop;
+    logic [1:0]           head_after_pop;
+
+    assign fifo_full   = fifo_wr == {~fifo_rd[RECORD_AW], fifo_rd[RECORD_AW-1:0]};
+    assign fifo_unread = fifo_wr != fifo_rd;
+    assign stage_pop   = stage_count != 3'd0 && !fifo_full;
+
+    assign head_after_pop = head_count - 2'(head_pop);
+    assign fetch          = fifo_unread && (head_after_pop + 2'(fetched)) < 2'd2;
+
+    always_ff @(posedge clk) begin
+      if (stage_pop) records[fifo_wr[RECORD_AW-1:0]] <= stage[stage_rd];
+      if (fetch)     fifo_q <= records[fifo_rd[RECORD_AW-1:0]];
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        fifo_wr    <= '0;
+        fifo_rd    <= '0;
+        fetched    <= 1'b0;
+        head_count <= '0;
+      end else begin
+        if (stage_pop) fifo_wr <= fifo_wr + 1'b1;
+        if (fetch)     fifo_rd <= fifo_rd + 1'b1;
+        fetched    <= fetch;
+        head_count <= head_after_pop + 2'(fetched);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_pop) head[0] <= head[1];
+      if (fetched) head[head_after_pop[0]] <= fifo_q;
+    end
+
+    // departures
+    departure_t  arriving, departure;
+    logic        departure_push, departure_pop, departure_empty, departure_full;
+    logic [7:0]  done_first;
+
+    assign done_first     = cw_done_seq[c] - 8'(cw_done[c]) + 8'd1;
+    assign arriving       = {done_first, cw_done_seq[c], now_q};
+    assign departure_push = cw_done[c] != 2'd0 && !departure_full;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [$clog2(DEPARTURE_DEPTH):0] departure_count;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    egress_fifo #(.WIDTH($bits(departure_t)), .DEPTH(DEPARTURE_DEPTH)) departures (
+      .clk, .rst,
+      .push  (departure_push),
+      .din   (arriving),
+      .pop   (departure_pop),
+      .dout  (departure),
+      .empty (departure_empty),
+      .full  (departure_full),
+      .count (departure_count)
+    );
+
+    // match the head record with the head departure
+    record_t oldest;
+    logic    earlier, sent_now, path_empty;
+
+    assign oldest     = head[0];
+    assign earlier    = 8'(oldest.seq - departure.first) >= 8'd128;
+    assign sent_now   = !earlier && 8'(departure.last - oldest.seq) < 8'd128;
+    assign path_empty = head_count == 2'd0 && !fetched && !fifo_unread && stage_count == 3'd0;
+
+    assign want[c]         = !departure_empty && head_count != 2'd0 && sent_now;
+    assign want_pw[c]      = oldest.pw;
+    assign want_latency[c] = departure.time_us - oldest.start;
+    assign unsent_now[c]   = !departure_empty && head_count != 2'd0 && earlier;
+    assign head_pop        = grant[c] || unsent_now[c];
+    assign departure_pop   = !departure_empty && (path_empty || (head_count != 2'd0 && !earlier && !sent_now));
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Host requests
+  // ---------------------------------------------------------------------------------------------
+
+  logic        in_window, in_entries;
+  logic [5:0]  bus_pw;
+  logic [2:0]  bus_word;
+  logic [11:0] bus_offset;
+
+  assign in_window  = bus_addr[15:12] == REG_BASE[15:12];
+  assign bus_offset = bus_addr[11:0];
+  assign in_entries = bus_offset[11:9] == 3'd0;
+  assign bus_pw     = bus_offset[8:3];
+  assign bus_word   = bus_offset[2:0];
+
+  // a host operation waits here for stage P, and the answer waits for the snapshot
+  logic        host_op_valid;
+  op_kind_e    host_op_kind;
+  logic [5:0]  host_op_pw;
+  logic        host_wait;
+  logic [2:0]  host_word;
+  logic        snapshot_valid;
+  logic [5:0]  snapshot_pw;
+  entry_t      snapshot;
+  logic        snapshot_load;
+  logic [31:0] dropped_count [CHANNELS];
+  logic [31:0] unsent_count [CHANNELS];
+
+  function automatic logic [31:0] entry_word(input entry_t value, input logic [2:0] word);
+    case (word)
+      3'd0, 3'd6: return value.frames;
+      3'd1:       return {16'd0, value.min};
+      3'd2:       return {16'd0, value.max};
+      3'd3:       return value.sum[31:0];
+      3'd4:       return {16'd0, value.sum[47:32]};
+      3'd5:       return value.over;
+      default:    return '0;
+    endcase
+  endfunction
+
+  logic host_taken;
+  logic snapshot_valid_q;
+  logic answer_now;
+
+  assign answer_now = host_wait && snapshot_valid_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bus_ack       <= 1'b0;
+      bus_rdata     <= '0;
+      threshold     <= THRESHOLD_RESET;
+      host_op_valid <= 1'b0;
+      host_op_kind  <= OP_READ;
+      host_op_pw    <= '0;
+      host_wait     <= 1'b0;
+      host_word     <= '0;
+    end else begin
+      bus_ack   <= 1'b0;
+      bus_rdata <= '0;
+      if (host_taken) host_op_valid <= 1'b0;
+
+      if (answer_now) begin
+        host_wait <= 1'b0;
+        bus_ack   <= 1'b1;
+        bus_rdata <= entry_word(snapshot, host_word);
+      end
+
+      if ((bus_rd || bus_wr) && in_window) begin
+        if (bus_rd && in_entries && bus_word <= 3'd6 &&
+            (bus_word == 3'd0 || bus_word == 3'd6 || !snapshot_valid || snapshot_pw != bus_pw)) begin
+          host_op_valid <= 1'b1;
+          host_op_kind  <= OP_READ;
+          if (bus_word == 3'd6) host_op_kind <= OP_READ_CLEAR;
+          host_op_pw    <= bus_pw;
+          host_wait     <= 1'b1;
+          host_word     <= bus_word;
+        end else if (bus_rd && in_entries && bus_word <= 3'd6) begin
+          bus_ack   <= 1'b1;
+          bus_rdata <= entry_word(snapshot, bus_word);
+        end else begin
+          bus_ack <= 1'b1;
+          if (bus_wr && bus_offset == 12'h800) threshold <= bus_wdata[15:0];
+          if (bus_wr && bus_offset == 12'h801 && bus_wdata[0]) begin
+            host_op_valid <= 1'b1;
+            host_op_kind  <= OP_CLEAR_ALL;
+          end
+          if (bus_rd) begin
+            case (bus_offset)
+              12'h800: bus_rdata <= {16'd0, threshold};
+              12'h802: bus_rdata <= dropped_count[0];
+              12'h803: bus_rdata <= dropped_count[1];
+              12'h804: bus_rdata <= unsent_count[0];
+              12'h805: bus_rdata <= unsent_count[1];
+              default: bus_rdata <= '0;
+            endcase
+          end
+        end
+      end
+    end
+  end
+
+  // counters
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        dropped_count[c] <= '0;
+        unsent_count[c]  <= '0;
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        dropped_count[c] <= dropped_count[c] + 32'(dropped_now[c]);
+        unsent_count[c]  <= unsent_count[c] + 32'(unsent_now[c]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Update pipeline: P pick, R read, M1 RAM output, M2 merge, W write
+  // ---------------------------------------------------------------------------------------------
+
+  logic  turn;
+  op_t   pick, op_r, op_m1, op_m2;
+  logic  [15:0] latency_r;
+
+  always_comb begin
+    pick       = '0;
+    grant      = '0;
+    host_taken = 1'b0;
+    if (host_op_valid) begin
+      pick.valid = 1'b1;
+      pick.kind  = host_op_kind;
+      pick.pw    = host_op_pw;
+      host_taken = 1'b1;
+    end else if (want[0] && (!want[1] || !turn)) begin
+      grant[0]     = 1'b1;
+      pick.valid   = 1'b1;
+      pick.kind    = OP_UPDATE;
+      pick.pw      = want_pw[0];
+      pick.latency = want_latency[0];
+    end else if (want[1]) begin
+      grant[1]     = 1'b1;
+      pick.valid   = 1'b1;
+      pick.kind    = OP_UPDATE;
+      pick.pw      = want_pw[1];
+      pick.latency = want_latency[1];
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) turn <= 1'b0;
+    else if (grant != '0) turn <= grant[0];
+  end
+
+  // The entry RAM holds only the first 64 rows of four 512 x 36 block RAMs, because the
+  // entry is 144 bits wide. An entry whose valid bit is clear reads as ENTRY_RESET.
+  (* ram_style = "block" *) entry_t entries [PSEUDOWIRES];
+  logic [PSEUDOWIRES-1:0] entry_valid;
+  entry_t  ram_q, ram_q2;
+  logic    valid_m2;
+  logic    entry_we;
+  logic [5:0] entry_waddr;
+  entry_t  entry_wdata;
+
+  // results of the three operations ahead, youngest first, for forwarding
+  logic   [1:0]      ahead_valid;
+  logic   [1:0][5:0] ahead_pw;
+  entry_t            ahead_entry [3];
+  logic   [2:0]      hit_m2;
+  logic              clear_all_m2;
+
+  assign latency_r = op_r.latency[15] ? 16'h7FFF : op_r.latency;
+
+  always_ff @(posedge clk) begin
+    ram_q  <= entries[op_r.pw];
+    ram_q2 <= ram_q;
+    if (entry_we) entries[entry_waddr] <= entry_wdata;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      op_r     <= '0;
+      op_m1    <= '0;
+      op_m2    <= '0;
+      hit_m2   <= '0;
+      valid_m2 <= 1'b0;
+    end else begin
+      op_r <= pick;
+
+      op_m1         <= op_r;
+      op_m1.latency <= latency_r;
+      op_m1.over    <= latency_r > threshold;
+
+      op_m2 <= op_m1;
+      // The three operations that will be ahead in W, W+1 and W+2 when this one merges are now
+      // in M2, W and W+1. A CLEAR_ALL among them hides everything older than it.
+      hit_m2[0] <= op_m2.valid && op_m2.kind != OP_CLEAR_ALL && op_m2.pw == op_m1.pw;
+      hit_m2[1] <= ahead_valid[0] && ahead_pw[0] == op_m1.pw && !(op_m2.valid && op_m2.kind == OP_CLEAR_ALL);
+      hit_m2[2] <= ahead_valid[1] && ahead_pw[1] == op_m1.pw && !(op_m2.valid && op_m2.kind == OP_CLEAR_ALL);
+      valid_m2  <= entry_valid[op_m1.pw] && !(op_m2.valid && op_m2.kind == OP_CLEAR_ALL);
+    end
+  end
+
+  // merge
+  entry_t old_m2, new_m2;
+
+  function automatic logic [31:0] saturating_increment(input logic [31:0] value);
+    return &value ? value : value + 32'd1;
+  endfunction
+
+  always_comb begin
+    logic [48:0] sum;
+    if (hit_m2[0])      old_m2 = ahead_entry[0];
+    else if (hit_m2[1]) old_m2 = ahead_entry[1];
+    else if (hit_m2[2]) old_m2 = ahead_entry[2];
+    else if (valid_m2)  old_m2 = ram_q2;
+    else                old_m2 = ENTRY_RESET;
+
+    sum           = {1'b0, old_m2.sum} + {33'd0, op_m2.latency};
+    new_m2        = old_m2;
+    new_m2.frames = saturating_increment(old_m2.frames);
+    new_m2.min    = op_m2.latency < old_m2.min ? op_m2.latency : old_m2.min;
+    new_m2.max    = op_m2.latency > old_m2.max ? op_m2.latency : old_m2.max;
+    new_m2.sum    = sum[48] ? '1 : sum[47:0];
+    new_m2.over   = op_m2.over ? saturating_increment(old_m2.over) : old_m2.over;
+    if (op_m2.kind == OP_READ)       new_m2 = old_m2;
+    if (op_m2.kind == OP_READ_CLEAR) new_m2 = ENTRY_RESET;
+  end
+
+  assign clear_all_m2  = op_m2.valid && op_m2.kind == OP_CLEAR_ALL;
+  assign snapshot_load = op_m2.valid && (op_m2.kind == OP_READ || op_m2.kind == OP_READ_CLEAR);
+
+  // write
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      entry_we     <= 1'b0;
+      entry_waddr  <= '0;
+      entry_valid  <= '0;
+      ahead_valid  <= '0;
+      ahead_pw     <= '0;
+    end else begin
+      entry_we    <= op_m2.valid && (op_m2.kind == OP_UPDATE || op_m2.kind == OP_READ_CLEAR);
+      entry_waddr <= op_m2.pw;
+      ahead_valid <= {ahead_valid[0], op_m2.valid && !clear_all_m2};
+      ahead_pw    <= {ahead_pw[0], op_m2.pw};
+      if (clear_all_m2) begin
+        entry_valid <= '0;
+        ahead_valid <= '0;
+      end else if (entry_we) begin
+        entry_valid[entry_waddr] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_wdata    <= new_m2;
+    ahead_entry[0] <= new_m2;
+    ahead_entry[1] <= ahead_entry[0];
+    ahead_entry[2] <= ahead_entry[1];
+  end
+
+  // snapshot
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      snapshot_valid   <= 1'b0;
+      snapshot_pw      <= '0;
+      snapshot         <= ENTRY_RESET;
+      snapshot_valid_q <= 1'b0;
+    end else begin
+      snapshot_valid_q <= snapshot_load;
+      if (snapshot_load) begin
+        snapshot_valid <= 1'b1;
+        snapshot_pw    <= op_m2.pw;
+        snapshot       <= old_m2;
+      end
+      if (clear_all_m2) snapshot_valid <= 1'b0;
+    end
+  end
+
+endmodule

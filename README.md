@@ -57,36 +57,49 @@ seconds on this 15-core machine.
 
 ### Met
 
-- Every unit of the requirements is built at full size and count except the latency monitor: four RGMII
+- Every unit of the requirements is built at full size and count: four RGMII
   links with DEPI parsers and 8 KB link FIFOs, the 64-entry session table, both SRAM bank controllers in
   lockstep with the weighted arbiter and retired-write counts, the reorder engine with 8,192 descriptors
   for 64 pseudowires, the read DMA with fragment records, both profile buffers with 64 KB pools and 16
-  queues, both codeword builders with 16 maps each, both ASIC link framers, and the SPI register port.
+  queues, both codeword builders with 16 maps each, both ASIC link framers, the SPI register port, and
+  the latency monitor with its 64 per-pseudowire entries (added after the runs and figures below, which
+  do not include it unless they say so).
 - The full image places and routes on the LFE5U-85F-7 in CABGA554 on every seed of runs 10 to 14 and
   15b, since the profile buffers were rebuilt, with no hold violation (`runs/full_pnr.md`). Utilization of run 14 (commit 70a37d8):
   58,530 of 83,640 logic cells (70.0%), 35,602 flip-flops (42.6%), 168 of 208 block RAMs (80.8%), all four PLLs and 197 I/O.
 - Both Murphi models pass in under five minutes each, with the reorder engine's pipeline as built, and a
   broken copy of each fails (`runs/model.md`).
-- The top-level bench passes all 23 short scenarios against the reference model: out-of-order arrival
+- The top-level bench passes all 25 short scenarios against the reference model (the last run was on
+  the uncommitted monitor work over 7ac2a4e, before a few monitor lines were rewritten for Icarus,
+  after which the two monitor scenarios passed again): out-of-order arrival
   over four links, loss, duplicates and late packets, split frames, two flows around split frames, the
   R1 case at 70% SRAM throttle, the R8 case, the gap that must drop every flow's fragments, a link down
   and up, an ASIC stall, a timing loss, and a reset of each of the nine clock domains alone in
-  mid-traffic with an access in the first cycle after it ends. It fails on a doctored expectation. The
+  mid-traffic with an access in the first cycle after it ends, the latency monitor against the bench's
+  own figures, and a monitor read in the first cycle after a core reset. It fails on a doctored expectation. The
   six unit benches pass and each fails on its planted bad input.
-- The model's 105 unit tests, written from the specification, pass.
+- The model's 106 unit tests, written from the specification, pass.
 - Full rate: all four links at 2.8 Gb/s for 2 ms, with and without a 100 us burst at line rate and with
   the SRAM at 100% and 70% efficiency, deliver 1.387 to 1.424 Gb/s a channel with no PAUSE and no drop
   (`runs/full_rate.md`).
 - The smoke scenario passes on the synthesized netlist of commit 1fe3faa (`runs/netlist_smoke.md`).
-- The 23 scenarios cover 93.3% of the RTL's lines against the 90% target (`runs/coverage.md`, commit 6b60dce).
+- The 23 scenarios of commit 6b60dce cover 93.3% of the RTL's lines against the 90% target (`runs/coverage.md`).
+  Coverage was not measured again with the latency monitor.
 - Nine planted faults (three in constraints and flow settings, six in the RTL) are all caught.
 - No control output is unknown from 30 to 150 us after reset in a four-state Icarus run of the whole
   top, and the check fails when one is.
 - Every clock crossing of the netlist is a listed structure (`make crossings`, the Crossings section).
 - Every port has its pin and I/O standard, checked against the pin table (`flow/pin_check.py`).
-- Out of context: the framer on all three seeds (190.0, 174.9 and 173.1 MHz against 166 on link_sclk,
-  `runs/ooc_framer.md`), the profile buffer on all three (100.69, 102.31 and 101.77 MHz against 100,
-  `runs/ooc_profile_buffer.md`), the ingress link, write DMA and builder on all three before their last
+- The latency monitor's figures agree with the bench's own measurement of the same frames on the CI
+  scenario `latency_monitor` (81 frames, with reordering and a loss behind a 100 us hold) and on three
+  of the long latency runs (332, 322 and 796 frames, the last with 532 over 50 us), by
+  `tb/top/latency.py --monitor` on uncommitted work over 7ac2a4e (`runs/monitor_check.md`). A
+  monitor read in the first cycle after a core reset returns the reset value (`reset_core_monitor`).
+  Both CI checks fail on their planted bad inputs.
+- Out of context: the latency monitor on all three seeds (114.40, 114.57 and 113.28 MHz against 100,
+  `runs/ooc_monitor.md`), the framer on all three seeds (190.0, 174.9 and 173.1 MHz against 166 on link_sclk,
+  `runs/ooc_framer.md`), the profile buffer on all three before the monitor's tag was added (100.69,
+  102.31 and 101.77 MHz against 100, `runs/ooc_profile_buffer.md`), the ingress link, write DMA and builder on all three before their last
   changes and on seed 1 after (`runs/ooc_ingress.md`, `runs/ooc_builder.md`), the read DMA on seed 1
   (115.07 MHz, `runs/ooc_egress.md`), the SRAM controller (`runs/ooc_sram.md`) and the reorder engine on
   two seeds of three (`runs/ooc_reorder.md`).
@@ -125,11 +138,19 @@ The known issues, each with its reason:
   recorded conflict; the others are not. Part of it is the bench's ASIC model, which uses every
   codeword, shortened or not, in one codeword period; a model that follows coded bits stopped
   Verilator's scheduler and was dropped.
-- **Latency monitor not built.** Arrival times travel with the frames to the framer FIFO (`qd_arrival`,
-  the codeword's `arrival` field), so the monitor can be added without changing the path. Its register
-  window (0x9000 to 0x9FFF) answers nobody, so a read there times out.
+- **Latency monitor, not yet covered in full.** Its unit testbench is still to be written from the
+  specification. The full CI list, coverage, the netlist smoke test and a full place and route were
+  not run with it. The monitor comparison runs on one short CI scenario in CI, and on three of the ten
+  long latency runs by hand. Its record FIFO (512 frame ends a channel) overflows, counted in DROPPED, when the
+  codewords in flight carry frames averaging under 15 bytes. It takes 6 block RAMs against the
+  requirements' estimate of 4.
 - **Out-of-context targets missed on some seeds:** the reorder engine's seed 1 (91.4 MHz against 100).
-  The read DMA and builder were timed on seed 1 only after their last changes.
+  The read DMA and builder were timed on seed 1 only after their last changes. With the latency
+  monitor's tag the profile buffer misses on all three seeds (97.39, 97.91 and 95.17 MHz, against
+  100.69 on seed 1 for the same flow on commit 7ac2a4e), on the parser's segment-table path into
+  `tbl_entry`, which the tag does not touch, so the loss is in placement and logic mapping
+  (`runs/ooc_monitor.md`). The reorder engine with the start stamp reaches 100.62 MHz on seed 2;
+  seeds 1 and 3 were not run again. The read DMA, builder and framer were not timed again.
 - **The reorder engine's release timing differs from its pipeline model by one release.** The model
   (three-entry queue, `rel_ready` high only while all three are free) passes, but the top-level bench
   saw a fourth release arrive after `rel_ready` fell, so the RTL decides one release more on a stale
@@ -149,7 +170,10 @@ The known issues, each with its reason:
 - **Repeated code:** three unit benches carry their own simulation models of ECP5 I/O primitives
   beside `tb/prims`, and the SRAM and framer units keep their own FIFO and synchronizer copies beside
   `rtl/common/afifo.sv` and `rtl/sync_bit.sv`.
-- **Architecture changes without a second independent review:** the descriptor's fragment fields, the
+- **Architecture changes without a second independent review:** the latency monitor's start stamp (a
+  per-pseudowire floor in the reorder engine, which replaces the arrival in the packet header beat, so
+  the builder's queue times now count from it), its frame records from the builder and the codeword
+  departures in the framer's status word, the descriptor's fragment fields, the
   fragment records in the read DMA, page reservation before a read, the credit re-base on a confirmed
   ASIC flush, the per-unit register stages on the register bus, and the global lines for the core and
   SRAM bank resets were decided in the design and checked by its benches only.

@@ -1,0 +1,69 @@
+# Latency monitor, out of context
+
+The first `latency_monitor` was synthesized with `synth_ecp5 -nowidelut` and placed and routed with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static`, with its clock
+at 100 MHz, a third above `core_clk`. The commands were `make ooc UNIT=monitor SEED=1`, then seeds 2
+and 3, one after the other on one thread each. The design was commit 7ac2a4e with the monitor and
+its wiring in the working tree, not yet committed. Tools: Yosys 0.69, nextpnr 0.11.1.
+
+The target is met on all three seeds, in the first run and again in the second, after three
+constructs that Icarus does not take (named assignment patterns, a member of an array element,
+an enum from a conditional) were written another way. The second run is the current RTL.
+
+```
+seed 1: Info: Max frequency for clock 'clk': 114.40 MHz (PASS at 100.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 114.57 MHz (PASS at 100.00 MHz)
+seed 3: Info: Max frequency for clock 'clk': 113.28 MHz (PASS at 100.00 MHz)
+```
+
+| Seed | First run | Setup slack | Second run | Setup slack | Hold violations |
+|---|---|---|---|---|---|
+| 1 | 111.43 MHz | 1.026 ns | 114.40 MHz | 1.259 ns | 0 |
+| 2 | 114.71 MHz | 1.282 ns | 114.57 MHz | 1.272 ns | 0 |
+| 3 | 104.26 MHz | 0.409 ns | 113.28 MHz | 1.172 ns | 0 |
+
+On seed 3 of the first run the worst path starts at a departure queue's read pointer, reads the queue's LUT RAM,
+subtracts the record's start stamp from the departure time in a carry chain and ends in the pick
+register of stage R. The 48-bit add of stage M2 is not on the worst path of any seed, because the
+entry RAM's output is registered once before it.
+
+Size after synthesis in the second run: 2,089 LUT4, 217 CCU2C, 16 TRELLIS_DPR16X4 (the two
+16-entry departure queues), 1,551 flip-flops and 6 DP16KD (2,048 LUT4 in the first run). Counting a
+CCU2C as two LUTs this is 2,523 LUTs, against
+the requirements' estimate of about 2,500. The block RAMs are the four 512 x 36 RAMs of the
+144-bit entry table, of which 64 rows are used, and one 512 x 36 record FIFO per channel, against
+the estimate of 4. About 430 of the flip-flops are the three forwarding registers of 144 bits.
+
+## Units that carry the stamps
+
+The same flow was run on two of the units that carry the monitor's stamps, with the working tree
+as above.
+
+| Unit | Seed | Before (7ac2a4e) | With the stamps |
+|---|---|---|---|
+| reorder engine | 2 | 102.02 MHz (run 10 of its record) | 96.65 MHz, then 100.62 MHz |
+| profile buffer | 1 | 100.69 MHz (run again here) | 97.39 MHz |
+| profile buffer | 2 | 102.31 MHz (its record) | 97.91 MHz |
+| profile buffer | 3 | 101.77 MHz (its record) | 95.17 MHz |
+
+The reorder engine's first version took the differences for the start stamp from the slot word in
+stage M, which comes straight from the block RAM (5.05 ns clock to output) through the
+cascade's output multiplexer:
+
+```
+Info:   clk-to-q  5.05  5.05 Source slot_mem.0.17.DOB0
+Info:      setup  0.00 10.35 Source floor_gap_w_TRELLIS_FF_Q_15.DI
+```
+
+They are now taken in stage W from the registered word, and seed 2 closes at 100.62 MHz. Seeds 1
+and 3 were not run again.
+
+The profile buffer misses on every seed. Its worst path is the same on all three and on the run
+before the change: the parser's segment-table entry check into the clock enable of `tbl_entry`,
+nine LUTs and a carry chain, 10.2 to 10.5 ns against 9.93 ns before. The tag adds no logic to that
+path (it widens the queue heads, the read pipeline and the output FIFO), so the loss is in logic
+mapping and placement. It was not fixed here, because the profile buffer is being restructured for
+timing at the same time.
+
+Not run: the monitor inside a full place and route, the reorder engine on seeds 1 and 3, and the
+read DMA, builder and framer with their few added lines.
