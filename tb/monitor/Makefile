@@ -1,0 +1,52 @@
+# Unit testbench of the latency monitor
+ROOT  := $(abspath ../..)
+OUT   := $(ROOT)/build/monitor/tb
+PKG   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/egress/egress_fifo.sv
+DUT   := $(ROOT)/rtl/monitor/latency_monitor.sv
+SEED  ?= 1
+ARGS  ?=
+BAD_ARGS ?= +long_frames=20000
+FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_monitor
+
+# planted faults, each a sed expression that must change exactly one line of the RTL
+FAULT ?= threshold
+PLANT_threshold := s/latency_r > threshold;/latency_r >= threshold;/
+PLANT_forward   := s/hit_m2\[0\] <= op_m2.valid/hit_m2[0] <= 0 \&\& op_m2.valid/
+
+.PHONY: sim bad
+
+$(OUT)/good/Vtb_monitor: $(PKG) $(DUT) tb_monitor.sv
+	mkdir -p $(OUT)/good
+	verilator $(FLAGS) -Mdir $(OUT)/good $(PKG) $(DUT) tb_monitor.sv > $(OUT)/good/build.log 2>&1 \
+	    || { cat $(OUT)/good/build.log; exit 1; }
+
+sim: $(OUT)/good/Vtb_monitor
+	$(OUT)/good/Vtb_monitor +seed=$(SEED) $(ARGS) > $(OUT)/sim.log 2>&1; status=$$?; \
+	    cat $(OUT)/sim.log; test $$status = 0 && grep -Eq '^[0-9]+ passed, 0 failed$$' $(OUT)/sim.log
+
+# Must fail: the same bench on a copy of the RTL with one fault planted. Only failures that the
+# unchanged RTL does not show on the same seed count, so a miss of the unchanged RTL cannot stand in
+# for the planted fault. The unchanged RTL is built again in its own folder, because sim may be
+# building the first one at the same time.
+BAD   := $(OUT)/bad-$(FAULT)
+
+bad: $(PKG) $(DUT) tb_monitor.sv
+	mkdir -p $(BAD)/unchanged
+	verilator $(FLAGS) -Mdir $(BAD)/unchanged $(PKG) $(DUT) tb_monitor.sv > $(BAD)/unchanged/build.log 2>&1 \
+	    || { cat $(BAD)/unchanged/build.log; exit 1; }
+	test -n "$(PLANT_$(FAULT))" || { echo "no planted fault named $(FAULT)"; exit 1; }
+	sed '$(PLANT_$(FAULT))' $(DUT) > $(BAD)/latency_monitor.sv
+	changed=$$(diff $(DUT) $(BAD)/latency_monitor.sv | grep -c '^>'); \
+	    test "$$changed" = 1 || { echo "planted fault $(FAULT) changed $$changed lines, not 1"; exit 1; }
+	verilator $(FLAGS) -Mdir $(BAD) $(PKG) $(BAD)/latency_monitor.sv tb_monitor.sv > $(BAD)/build.log 2>&1 \
+	    || { cat $(BAD)/build.log; exit 1; }
+	$(BAD)/unchanged/Vtb_monitor +seed=$(SEED) +show=100000 $(BAD_ARGS) > $(BAD)/unchanged.log 2>&1 || true
+	$(BAD)/Vtb_monitor +seed=$(SEED) +show=100000 $(BAD_ARGS) > $(BAD)/sim.log 2>&1 || true
+	sed -n 's/^FAIL cycle [0-9]*: //p' $(BAD)/unchanged.log | sort -u > $(BAD)/unchanged.failures
+	sed -n 's/^FAIL cycle [0-9]*: //p' $(BAD)/sim.log | sort -u > $(BAD)/planted.failures
+	new=$$(comm -13 $(BAD)/unchanged.failures $(BAD)/planted.failures | wc -l); \
+	    if [ "$$new" -gt 0 ]; then \
+	        cat $(BAD)/sim.log; echo "planted fault $(FAULT): $$new failures that the unchanged RTL does not show"; \
+	    else \
+	        grep -v ' passed, ' $(BAD)/sim.log; echo "planted fault $(FAULT) not caught beyond the unchanged RTL"; \
+	    fi; exit 1

@@ -1,0 +1,1402 @@
+// Unit testbench of the latency monitor
+
+module tb_monitor;
+  import rphy_pkg::*;
+
+  localparam logic [15:0] REG_BASE      = 16'h9000;
+  localparam logic [15:0] THRESHOLD_REG = 16'h9800;
+  localparam logic [15:0] CLEAR_ALL_REG = 16'h9801;
+  localparam logic [15:0] DROPPED_REG   = 16'h9802;
+  localparam logic [15:0] UNSENT_REG    = 16'h9804;
+
+  localparam int ACK_LIMIT     = 8;
+  localparam int BUS_TIMEOUT   = 32;
+  localparam int RECORD_MARGIN = 8;
+  localparam int SETTLE        = 2000;
+
+  // The SPI port never issues two requests closer than nine SCLK periods, 68 cycles at 10 MHz
+  localparam int REQUEST_SPACING = 68;
+
+  // Ports
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic [15:0] now_us = '0;
+  logic [CHANNELS-1:0][1:0]       frame_end = '0;
+  logic [CHANNELS-1:0][1:0][21:0] frame_tag = '0;
+  logic [CHANNELS-1:0][7:0]       frame_seq = '0;
+  logic [CHANNELS-1:0][1:0]       cw_done = '0;
+  logic [CHANNELS-1:0][7:0]       cw_done_seq = '0;
+  logic [15:0] bus_addr  = '0;
+  logic [31:0] bus_wdata = '0;
+  logic        bus_wr    = 1'b0;
+  logic        bus_rd    = 1'b0;
+  logic [31:0] bus_rdata;
+  logic        bus_ack;
+
+  latency_monitor #(.REG_BASE(REG_BASE)) dut (.*);
+
+  always #5 clk = ~clk;
+
+  // Results
+
+  longint cycle  = 0;
+  int     passed = 0;
+  int     failed = 0;
+  int     show_limit = 40;
+
+  function automatic void check(bit ok, string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= show_limit) $display("FAIL cycle %0d: %s", cycle, what);
+    end
+  endfunction
+
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic int random_below(int limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return int'(random_state % 32'(limit));
+  endfunction
+
+  // Reference model
+
+  typedef struct packed {
+    logic [7:0]  seq;
+    logic [5:0]  pw;
+    logic [15:0] start;
+  } record_t;
+
+  typedef struct {
+    longint frames;
+    longint min;
+    longint max;
+    longint sum;
+    longint over;
+  } stats_t;
+
+  record_t waiting [CHANNELS][$];
+  int      latencies [PSEUDOWIRES][CHANNELS][$];
+  bit      overs [PSEUDOWIRES][CHANNELS][$];
+  longint  unsent_expected [CHANNELS];
+  longint  dropped_expected [CHANNELS];
+  longint  measured_total = 0;
+  longint  orders [PSEUDOWIRES][CHANNELS][$];
+  longint  measured_at [PSEUDOWIRES][CHANNELS][$];
+  longint  channel_measured [CHANNELS];
+  int      threshold = 50;
+
+  // Frames of each channel counted before the last clear, with every split that fits the reads
+  int base_a [PSEUDOWIRES][$];
+  int base_b [PSEUDOWIRES][$];
+
+  function automatic stats_t reset_stats();
+    stats_t value;
+    value.frames = 0;
+    value.min    = 'hFFFF;
+    value.max    = 0;
+    value.sum    = 0;
+    value.over   = 0;
+    return value;
+  endfunction
+
+  function automatic void add_frame(inout stats_t value, input int latency, input bit over);
+    value.frames++;
+    if (latency < value.min) value.min = latency;
+    if (latency > value.max) value.max = latency;
+    value.sum += latency;
+    if (over) value.over++;
+  endfunction
+
+  function automatic stats_t merge(stats_t a, stats_t b);
+    stats_t value = a;
+    value.frames += b.frames;
+    if (b.min < value.min) value.min = b.min;
+    if (b.max > value.max) value.max = b.max;
+    value.sum  += b.sum;
+    value.over += b.over;
+    return value;
+  endfunction
+
+  function automatic stats_t saturated(stats_t value);
+    if (value.frames > 64'hFFFF_FFFF) value.frames = 64'hFFFF_FFFF;
+    if (value.sum > 64'hFFFF_FFFF_FFFF) value.sum = 64'hFFFF_FFFF_FFFF;
+    if (value.over > 64'hFFFF_FFFF) value.over = 64'hFFFF_FFFF;
+    return value;
+  endfunction
+
+  function automatic bit same(stats_t a, stats_t b);
+    return a.frames == b.frames && a.min == b.min && a.max == b.max && a.sum == b.sum && a.over == b.over;
+  endfunction
+
+  function automatic string show(stats_t value);
+    return $sformatf("frames %0d min %0d max %0d sum %0d over %0d", value.frames, value.min, value.max,
+                     value.sum, value.over);
+  endfunction
+
+  function automatic int saturate_latency(logic [15:0] raw);
+    return raw >= 16'h8000 ? 32767 : int'(raw);
+  endfunction
+
+  function automatic void measure(int channel, record_t record, logic [15:0] departure);
+    int latency = saturate_latency(departure - record.start);
+    latencies[record.pw][channel].push_back(latency);
+    overs[record.pw][channel].push_back(latency > threshold);
+    orders[record.pw][channel].push_back(channel_measured[channel]);
+    measured_at[record.pw][channel].push_back(cycle);
+    channel_measured[channel]++;
+    measured_total++;
+  endfunction
+
+  function automatic void depart(int channel, logic [7:0] last, int count, logic [15:0] departure);
+    logic [7:0] first = last - 8'(count - 1);
+    while (waiting[channel].size() > 0) begin
+      record_t record = waiting[channel][0];
+      logic signed [7:0] from_first = record.seq - first;
+      logic signed [7:0] from_last  = record.seq - last;
+      if (from_first < 0) begin
+        unsent_expected[channel]++;
+      end else if (from_last <= 0) begin
+        measure(channel, record, departure);
+      end else begin
+        break;
+      end
+      void'(waiting[channel].pop_front());
+    end
+  endfunction
+
+  function automatic void clear_model(int pw);
+    base_a[pw].delete();
+    base_b[pw].delete();
+    base_a[pw].push_back(latencies[pw][0].size());
+    base_b[pw].push_back(latencies[pw][1].size());
+  endfunction
+
+  function automatic stats_t remainder(int pw);
+    stats_t value = reset_stats();
+    for (int c = 0; c < CHANNELS; c++) begin
+      int from = c == 0 ? base_a[pw][0] : base_b[pw][0];
+      for (int i = from; i < latencies[pw][c].size(); i++) add_frame(value, latencies[pw][c][i], overs[pw][c][i]);
+    end
+    return saturated(value);
+  endfunction
+
+  // Snapshot search
+
+  // Host reads and frame updates pass the pipeline in an order the bench does not see, so a
+  // snapshot must equal some prefix of each channel's frames after a base.
+  int found_a [$];
+  int found_b [$];
+
+  function automatic void keep_found(int a, int b);
+    foreach (found_a[k]) if (found_a[k] == a && found_b[k] == b) return;
+    if (found_a.size() >= 16) return;
+    found_a.push_back(a);
+    found_b.push_back(b);
+  endfunction
+
+  // frames of each channel that a snapshot must hold at least and can hold at most
+  int low_a  = 0;
+  int high_a = 1 << 30;
+  int low_b  = 0;
+  int high_b = 1 << 30;
+
+  function automatic void unbound();
+    low_a  = 0;
+    high_a = 1 << 30;
+    low_b  = 0;
+    high_b = 1 << 30;
+  endfunction
+
+  function automatic void try_cut(stats_t snapshot, stats_t from_a, stats_t from_b, int a, int b);
+    stats_t value = saturated(merge(from_a, from_b));
+    if (a < low_a || a > high_a || b < low_b || b > high_b) return;
+    if (snapshot.frames < 0) value.frames = snapshot.frames;
+    if (same(value, snapshot)) keep_found(a, b);
+  endfunction
+
+  function automatic void find_cuts(int pw, stats_t snapshot, bit whole, bit frames_known);
+    found_a.delete();
+    found_b.delete();
+    for (int k = 0; k < base_a[pw].size(); k++) begin
+      int a0    = base_a[pw][k];
+      int b0    = base_b[pw][k];
+      int a_end = latencies[pw][0].size();
+      stats_t from_a = reset_stats();
+      stats_t from_b [$];
+
+      from_b.push_back(reset_stats());
+      for (int j = b0; j < latencies[pw][1].size(); j++) begin
+        stats_t next = from_b[from_b.size() - 1];
+        add_frame(next, latencies[pw][1][j], overs[pw][1][j]);
+        from_b.push_back(next);
+      end
+
+      for (int i = a0; i <= a_end; i++) begin
+        if (i > a0) add_frame(from_a, latencies[pw][0][i - 1], overs[pw][0][i - 1]);
+        if (whole && i != a_end) continue;
+        if (whole) begin
+          try_cut(snapshot, from_a, from_b[from_b.size() - 1], i, b0 + from_b.size() - 1);
+        end else if (frames_known) begin
+          longint j = snapshot.frames - from_a.frames;
+          if (j >= 0 && j < from_b.size()) try_cut(snapshot, from_a, from_b[j], i, b0 + int'(j));
+        end else begin
+          // sums only grow with j, so the sum finds the candidates
+          longint target = snapshot.sum - from_a.sum;
+          int low = 0;
+          int high = from_b.size();
+          while (low < high) begin
+            int middle = (low + high) / 2;
+            if (from_b[middle].sum < target) low = middle + 1;
+            else high = middle;
+          end
+          for (int j = low; j < from_b.size() && from_b[j].sum == target; j++) begin
+            try_cut(snapshot, from_a, from_b[j], i, b0 + j);
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Register bus
+
+  bit     bus_busy     = 1'b0;
+  longint last_request = -1000;
+  longint answer_cycle = -1;
+  int     ack_worst    = 0;
+  longint requests     = 0;
+  int     stray_acks   = 0;
+  int     stray_data   = 0;
+
+  task automatic next_cycle();
+    @(negedge clk);
+    #1;
+  endtask
+
+  task automatic bus_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] value, output int waited);
+    while (cycle < last_request + REQUEST_SPACING) next_cycle();
+    bus_addr  = address;
+    bus_wdata = data;
+    bus_wr    = write;
+    bus_rd    = !write;
+    bus_busy  = 1'b1;
+    last_request = cycle;
+    requests++;
+    answer_cycle = -1;
+    value  = '0;
+    waited = 0;
+    for (int k = 1; k <= BUS_TIMEOUT; k++) begin
+      next_cycle();
+      bus_wr = 1'b0;
+      bus_rd = 1'b0;
+      bus_wdata = 32'(random_below(1 << 30));
+      if (bus_ack) begin
+        value  = bus_rdata;
+        waited = k;
+        answer_cycle = last_request + k;
+        break;
+      end
+    end
+    next_cycle();
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic bus_read(input logic [15:0] address, output logic [31:0] value);
+    int waited;
+    bus_access(1'b0, address, '0, value, waited);
+    check(waited != 0 && waited <= ACK_LIMIT,
+          $sformatf("read of 0x%04h acknowledged after %0d cycles (0 is none within %0d)", address, waited, BUS_TIMEOUT));
+    if (waited > ack_worst) ack_worst = waited;
+  endtask
+
+  task automatic bus_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    int waited;
+    bus_access(1'b1, address, data, value, waited);
+    check(waited != 0 && waited <= ACK_LIMIT,
+          $sformatf("write of 0x%04h acknowledged after %0d cycles (0 is none within %0d)", address, waited, BUS_TIMEOUT));
+    if (waited > ack_worst) ack_worst = waited;
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    bus_read(address, value);
+    check(value == expected, $sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h", name, address, value, expected));
+  endtask
+
+  function automatic logic [15:0] entry_address(int pw, int word);
+    return REG_BASE + 16'(8 * pw + word);
+  endfunction
+
+  // Entries
+
+  stats_t snapshot;
+  int     snapshot_pw = -1;
+  longint load_request;
+  longint load_answer;
+  int     partial_snapshots = 0;
+
+  // A snapshot holds no frame that left after its answer, and every frame that left long before its
+  // request. Each channel has at least every other pipeline slot, so 516 records drain in 1,032 cycles.
+  localparam int STALE_LIMIT = 1200;
+
+  function automatic int left_by(int pw, int c, longint limit);
+    int low = 0;
+    int high = measured_at[pw][c].size();
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      if (measured_at[pw][c][middle] <= limit) low = middle + 1;
+      else high = middle;
+    end
+    return low;
+  endfunction
+
+  function automatic void bound_in_time(int pw);
+    low_a  = left_by(pw, 0, load_request - STALE_LIMIT);
+    high_a = left_by(pw, 0, load_answer);
+    low_b  = left_by(pw, 1, load_request - STALE_LIMIT);
+    high_b = left_by(pw, 1, load_answer);
+  endfunction
+
+
+  task automatic read_words(int pw, int first_word, output stats_t value);
+    logic [31:0] word [6];
+    word[0] = '0;
+    for (int k = first_word == 1 ? 1 : 0; k <= 5; k++) begin
+      bus_read(entry_address(pw, k == 0 ? first_word : k), word[k]);
+      if (k == 0 || first_word == 1 && k == 1) begin
+        load_request = last_request;
+        load_answer  = answer_cycle;
+      end
+    end
+    check(word[1][31:16] == '0 && word[2][31:16] == '0 && word[4][31:16] == '0,
+          $sformatf("pw %0d MIN, MAX or SUM_HIGH has bits above 15 set (0x%08h 0x%08h 0x%08h)", pw, word[1],
+                    word[2], word[4]));
+    value.frames = first_word == 1 ? -1 : longint'(word[0]);
+    value.min    = word[1][15:0];
+    value.max    = word[2][15:0];
+    value.sum    = {word[4][15:0], word[3]};
+    value.over   = word[5];
+    snapshot     = value;
+    snapshot_pw  = pw;
+  endtask
+
+  // A read of FRAMES (or FRAMES_CLEAR) and words 1 to 5. With whole set, every frame measured so far
+  // must be in the snapshot, which holds only when no frame is on its way.
+  task automatic check_entry(int pw, bit clear, bit whole, string label);
+    stats_t value;
+    read_words(pw, clear ? 6 : 0, value);
+    if (whole) unbound();
+    else bound_in_time(pw);
+    find_cuts(pw, value, whole, 1'b1);
+    if (found_a.size() > 0 && (found_a[0] != latencies[pw][0].size() || found_b[0] != latencies[pw][1].size())) begin
+      partial_snapshots++;
+    end
+    if (whole) begin
+      check(found_a.size() > 0, $sformatf("%s: pw %0d reads %s, expected %s", label, pw, show(value),
+                                          show(remainder(pw))));
+    end else begin
+      check(found_a.size() > 0, $sformatf("%s: pw %0d reads %s, no prefix fits, whole remainder %s", label, pw,
+                                          show(value), show(remainder(pw))));
+    end
+    if (clear) begin
+      if (found_a.size() > 0) begin
+        base_a[pw] = found_a;
+        base_b[pw] = found_b;
+      end else begin
+        clear_model(pw);
+      end
+    end
+  endtask
+
+  task automatic check_all_entries(string label);
+    for (int pw = 0; pw < PSEUDOWIRES; pw++) check_entry(pw, 1'b0, 1'b1, label);
+  endtask
+
+  task automatic check_counters(string label);
+    logic [31:0] value;
+    for (int c = 0; c < CHANNELS; c++) begin
+      bus_read(DROPPED_REG + 16'(c), value);
+      check(value == 32'(dropped_expected[c]), $sformatf("%s: DROPPED%0d reads %0d, expected %0d", label, c, value,
+                                                          dropped_expected[c]));
+      bus_read(UNSENT_REG + 16'(c), value);
+      check(value == 32'(unsent_expected[c]), $sformatf("%s: UNSENT%0d reads %0d, expected %0d", label, c, value,
+                                                         unsent_expected[c]));
+    end
+    expect_register(THRESHOLD_REG, 32'(threshold), {label, ": THRESHOLD"});
+  endtask
+
+  task automatic write_threshold(int value);
+    bus_write(THRESHOLD_REG, 32'(value));
+    threshold = value & 'hFFFF;
+  endtask
+
+  task automatic clear_all();
+    bus_write(CLEAR_ALL_REG, 32'h1);
+    for (int pw = 0; pw < PSEUDOWIRES; pw++) clear_model(pw);
+  endtask
+
+  // Traffic
+
+  typedef enum int {TIME_HELD, TIME_REAL, TIME_FAST} time_mode_t;
+
+  typedef struct {
+    int     seq;
+    longint ready;
+  } closed_t;
+
+  time_mode_t time_mode = TIME_HELD;
+  int         jump_permille = 0;
+
+  bit      traffic_on [CHANNELS];
+  bit      draining [CHANNELS];
+  int      beat_percent [CHANNELS];
+  int      pair_percent [CHANNELS];
+  int      close_percent [CHANNELS];
+  int      empty_permille [CHANNELS];
+  int      lost_percent [CHANNELS];
+  int      pw_low [CHANNELS];
+  int      pw_high [CHANNELS];
+  int      age_low [CHANNELS];
+  int      age_high [CHANNELS];
+
+  int      open_seq [CHANNELS];
+  int      open_records [CHANNELS];
+  longint  last_record [CHANNELS];
+  longint  next_beat [CHANNELS];
+  longint  next_status [CHANNELS];
+  closed_t closed [CHANNELS][$];
+
+  function automatic void close_codeword(int c);
+    closed_t entry;
+    if (closed[c].size() >= 40) return;
+    entry.seq   = open_seq[c];
+    entry.ready = open_records[c] > 0 ? last_record[c] + RECORD_MARGIN + random_below(2) * random_below(40) : cycle;
+    closed[c].push_back(entry);
+    open_seq[c]     = (open_seq[c] + 1) % 256;
+    open_records[c] = 0;
+  endfunction
+
+  function automatic void channel_step(int c);
+    frame_end[c]   = '0;
+    cw_done[c]     = '0;
+    frame_tag[c]   = 44'({random_below(1 << 22), random_below(1 << 22)});
+    frame_seq[c]   = 8'(random_below(256));
+    cw_done_seq[c] = 8'(random_below(256));
+
+    // frame ends
+    if (!draining[c] && cycle >= next_beat[c] && waiting[c].size() < 400 && closed[c].size() < 40 &&
+        random_below(100) < beat_percent[c]) begin
+      int ends = random_below(100) < pair_percent[c] ? 2 : 1;
+      for (int e = 0; e < ends; e++) begin
+        record_t record;
+        record.seq   = 8'(open_seq[c]);
+        record.pw    = 6'(pw_low[c] + random_below(pw_high[c] - pw_low[c] + 1));
+        record.start = now_us - 16'(age_low[c] + random_below(age_high[c] - age_low[c] + 1));
+        frame_tag[c][e] = {record.pw, record.start};
+        waiting[c].push_back(record);
+      end
+      frame_end[c]    = ends == 2 ? 2'b11 : 2'b01;
+      frame_seq[c]    = 8'(open_seq[c]);
+      open_records[c] += ends;
+      last_record[c]  = cycle;
+      next_beat[c]    = cycle + 4 * ends;
+      if (random_below(100) < close_percent[c]) close_codeword(c);
+    end else if (draining[c] ? open_records[c] > 0 : random_below(1000) < empty_permille[c]) begin
+      close_codeword(c);
+    end
+
+    // departures
+    if (cycle >= next_status[c] && closed[c].size() > 0 && closed[c][0].ready <= cycle) begin
+      int ready = 0;
+      int count;
+      int last;
+      while (ready < closed[c].size() && closed[c][ready].ready <= cycle) ready++;
+      if (!draining[c] && ready > 1 && random_below(100) < lost_percent[c]) begin
+        void'(closed[c].pop_front());
+        ready--;
+      end
+      count = 1 + random_below(3);
+      if (count > ready) count = ready;
+      last = closed[c][count - 1].seq;
+      repeat (count) void'(closed[c].pop_front());
+      now_us         = previous_now;
+      cw_done[c]     = 2'(count);
+      cw_done_seq[c] = 8'(last);
+      depart(c, 8'(last), count, now_us);
+      next_status[c] = cycle + 6 + random_below(8);
+    end
+  endfunction
+
+  function automatic void reset_channel(int c);
+    traffic_on[c]   = 1'b0;
+    draining[c]     = 1'b0;
+    waiting[c].delete();
+    closed[c].delete();
+    open_records[c] = 0;
+    open_seq[c]     = random_below(256);
+    frame_end[c]    = '0;
+    cw_done[c]      = '0;
+  endfunction
+
+  function automatic void set_traffic(int c, int beat, int pair, int close, int empty, int lost, int low, int high,
+                                      int young, int old);
+    beat_percent[c]   = beat;
+    pair_percent[c]   = pair;
+    close_percent[c]  = close;
+    empty_permille[c] = empty;
+    lost_percent[c]   = lost;
+    pw_low[c]         = low;
+    pw_high[c]        = high;
+    age_low[c]        = young;
+    age_high[c]       = old;
+    traffic_on[c]     = 1'b1;
+    draining[c]       = 1'b0;
+  endfunction
+
+  // The traffic keeps now_us unchanged from the cycle before a departure to the departure itself,
+  // so only test_departure_time sees which of the two cycles gives D.
+  int          time_divider = 0;
+  logic [15:0] previous_now = '0;
+
+  always @(negedge clk) begin
+    cycle++;
+
+    // outputs between requests
+    if (!rst) begin
+      if (bus_ack && !bus_busy) stray_acks++;
+      if (!bus_ack && bus_rdata != '0) stray_data++;
+    end
+
+    // time base
+    previous_now = now_us;
+    case (time_mode)
+      TIME_REAL: begin
+        time_divider++;
+        if (time_divider == 75) begin
+          time_divider = 0;
+          now_us++;
+        end
+      end
+      TIME_FAST: begin
+        now_us += 16'(random_below(2));
+        if (random_below(1000) < jump_permille) now_us += 16'(random_below(65536));
+      end
+      default: ;
+    endcase
+
+    for (int c = 0; c < CHANNELS; c++) if (traffic_on[c] && !rst) channel_step(c);
+  end
+
+  task automatic drain();
+    for (int c = 0; c < CHANNELS; c++) draining[c] = 1'b1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (traffic_on[c] && (open_records[c] > 0 || closed[c].size() > 0)) next_cycle();
+    end
+    next_cycle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      traffic_on[c] = 1'b0;
+      draining[c]   = 1'b0;
+      check(waiting[c].size() == 0, $sformatf("channel %0d still holds %0d records in the bench after the drain", c,
+                                               waiting[c].size()));
+    end
+    next_cycle();
+    frame_end = '0;
+    cw_done   = '0;
+    repeat (SETTLE) next_cycle();
+  endtask
+
+  // Directed stimulus
+
+  longint directed_record [CHANNELS];
+
+  task automatic send_frames(int c, int seq, int pw, logic [15:0] start, int count, bit model = 1'b1);
+    for (int n = 0; n < count; n++) begin
+      record_t record;
+      record.seq   = 8'(seq);
+      record.pw    = 6'(pw);
+      record.start = start;
+      frame_end[c]    = 2'b01;
+      frame_tag[c][0] = {record.pw, record.start};
+      frame_tag[c][1] = 22'(random_below(1 << 22));
+      frame_seq[c]    = record.seq;
+      if (model) waiting[c].push_back(record);
+      directed_record[c] = cycle;
+      next_cycle();
+      frame_end[c] = '0;
+      frame_seq[c] = 8'(random_below(256));
+      repeat (3) next_cycle();
+    end
+  endtask
+
+  task automatic send_pair(int c, int seq, int pw0, logic [15:0] start0, int pw1, logic [15:0] start1);
+    record_t first;
+    record_t second;
+    first  = '{seq: 8'(seq), pw: 6'(pw0), start: start0};
+    second = '{seq: 8'(seq), pw: 6'(pw1), start: start1};
+    frame_end[c]    = 2'b11;
+    frame_tag[c][0] = {first.pw, first.start};
+    frame_tag[c][1] = {second.pw, second.start};
+    frame_seq[c]    = 8'(seq);
+    waiting[c].push_back(first);
+    waiting[c].push_back(second);
+    directed_record[c] = cycle;
+    next_cycle();
+    frame_end[c] = '0;
+    repeat (7) next_cycle();
+  endtask
+
+  task automatic send_departure(int c, int last, int count, logic [15:0] departure, bit model = 1'b1);
+    while (cycle < directed_record[c] + RECORD_MARGIN - 1) next_cycle();
+    now_us = departure;
+    next_cycle();
+    cw_done[c]     = 2'(count);
+    cw_done_seq[c] = 8'(last);
+    if (model) depart(c, 8'(last), count, departure);
+    next_cycle();
+    cw_done[c]     = '0;
+    cw_done_seq[c] = 8'(random_below(256));
+    now_us         = 16'(random_below(65536));
+    repeat (5) next_cycle();
+  endtask
+
+  // One frame on its own codeword: latency D - S with the given stamps
+  int directed_seq [CHANNELS];
+
+  task automatic one_frame(int c, int pw, logic [15:0] start, logic [15:0] departure);
+    send_frames(c, directed_seq[c], pw, start, 1);
+    send_departure(c, directed_seq[c], 1, departure);
+    directed_seq[c] = (directed_seq[c] + 1) % 256;
+  endtask
+
+  // Reset
+
+  task automatic core_reset(int cycles);
+    #2;
+    rst = 1'b1;
+    for (int c = 0; c < CHANNELS; c++) reset_channel(c);
+    bus_rd = 1'b0;
+    bus_wr = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst = 1'b0;
+    for (int pw = 0; pw < PSEUDOWIRES; pw++) clear_model(pw);
+    for (int c = 0; c < CHANNELS; c++) begin
+      unsent_expected[c]  = 0;
+      dropped_expected[c] = 0;
+    end
+    threshold   = 50;
+    snapshot_pw = -1;
+  endtask
+
+  // Tests
+
+  task automatic test_reset_values();
+    logic [31:0] value;
+    int waited;
+    logic [15:0] reserved [10] = '{16'h9200, 16'h93FF, 16'h9400, 16'h97FF, 16'h9806, 16'h9807, 16'h9808, 16'h9817,
+                                   16'h9818, 16'h9FFF};
+    logic [15:0] outside [6] = '{16'h0000, 16'h0D00, 16'h8100, 16'h8FFF, 16'hA000, 16'hFFFF};
+
+    for (int pw = 0; pw < PSEUDOWIRES; pw++) begin
+      logic [31:0] expected [8] = '{0, 'hFFFF, 0, 0, 0, 0, 0, 0};
+      for (int word = 0; word < 8; word++) begin
+        expect_register(entry_address(pw, word), expected[word], $sformatf("reset pw %0d word %0d", pw, word));
+      end
+    end
+    expect_register(THRESHOLD_REG, 50, "reset THRESHOLD");
+    expect_register(CLEAR_ALL_REG, 0, "reset CLEAR_ALL");
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_register(DROPPED_REG + 16'(c), 0, $sformatf("reset DROPPED%0d", c));
+      expect_register(UNSENT_REG + 16'(c), 0, $sformatf("reset UNSENT%0d", c));
+    end
+    foreach (reserved[k]) expect_register(reserved[k], 0, "reserved word");
+    foreach (outside[k]) begin
+      bus_access(1'b0, outside[k], '0, value, waited);
+      check(waited == 0, $sformatf("read of 0x%04h outside the window acknowledged", outside[k]));
+      bus_access(1'b1, outside[k], 32'h1, value, waited);
+      check(waited == 0, $sformatf("write of 0x%04h outside the window acknowledged", outside[k]));
+    end
+  endtask
+
+  task automatic test_registers();
+    write_threshold(32'h1234_ABCD);
+    expect_register(THRESHOLD_REG, 32'h0000_ABCD, "THRESHOLD after a write");
+    write_threshold(50);
+
+    // frames on pw 1 to see that writes to the entry words leave it alone
+    one_frame(0, 1, 16'd1000, 16'd1060);
+    one_frame(0, 1, 16'd2000, 16'd2010);
+    settle_cycles(100);
+    for (int word = 0; word < 8; word++) bus_write(entry_address(1, word), 32'hFFFF_FFFF);
+    for (int c = 0; c < CHANNELS; c++) begin
+      bus_write(DROPPED_REG + 16'(c), 32'h5);
+      bus_write(UNSENT_REG + 16'(c), 32'h5);
+    end
+    bus_write(16'h9806, 32'h7);
+    bus_write(16'h9400, 32'h7);
+    bus_write(CLEAR_ALL_REG, 32'hFFFF_FFFE);
+    check_entry(1, 1'b0, 1'b1, "entry after RO writes and CLEAR_ALL without bit 0");
+    check_counters("counters after RO writes");
+    expect_register(entry_address(1, 7), 0, "word 7");
+    expect_register(CLEAR_ALL_REG, 0, "CLEAR_ALL after a write");
+
+    clear_all();
+    check_entry(1, 1'b0, 1'b1, "entry after CLEAR_ALL");
+    one_frame(1, 1, 16'd500, 16'd530);
+    settle_cycles(100);
+    check_entry(1, 1'b0, 1'b1, "entry updated after CLEAR_ALL");
+  endtask
+
+  task automatic settle_cycles(int count);
+    repeat (count) next_cycle();
+  endtask
+
+  task automatic test_latency_arithmetic();
+    logic [15:0] pairs [14][2] = '{
+      '{16'd100, 16'd100}, '{16'd100, 16'd101}, '{16'hFFFF, 16'h0000}, '{16'hFFF0, 16'h0010},
+      '{16'd0, 16'd32766}, '{16'd0, 16'd32767}, '{16'd0, 16'd32768}, '{16'd0, 16'hFFFF}, '{16'd1000, 16'd999},
+      '{16'd40000, 16'd7232}, '{16'd40000, 16'd7231}, '{16'd5, 16'd54}, '{16'd5, 16'd55}, '{16'd5, 16'd56}
+    };
+    clear_all();
+    foreach (pairs[k]) one_frame(k % 2, 8 + k, pairs[k][0], pairs[k][1]);
+
+    // min and max of one pseudowire, on both channels
+    one_frame(0, 30, 16'd10, 16'd30);
+    one_frame(1, 30, 16'd10, 16'd25);
+    one_frame(0, 30, 16'd10, 16'd90);
+    one_frame(1, 30, 16'd10, 16'd11);
+    one_frame(0, 30, 16'd10, 16'd50);
+    settle_cycles(100);
+    check_all_entries("latency arithmetic");
+
+    // threshold edges, with the saturated latency compared
+    for (int k = 0; k < 5; k++) begin
+      int values [5] = '{0, 1, 32766, 32767, 65535};
+      write_threshold(values[k]);
+      one_frame(0, 40 + k, 16'd0, 16'(values[k] == 65535 ? 60000 : values[k]));
+      one_frame(0, 40 + k, 16'd0, 16'(values[k] + 1));
+      one_frame(1, 40 + k, 16'd0, 16'(values[k] - 1));
+      one_frame(1, 40 + k, 16'd50, 16'd40050);
+    end
+    settle_cycles(100);
+    check_all_entries("threshold edges");
+    write_threshold(50);
+  endtask
+
+  task automatic test_matching();
+    // codewords 10 to 13 of channel 1, one of them without frames
+    send_frames(1, 10, 2, 16'd100, 3);
+    send_frames(1, 11, 3, 16'd200, 2);
+    send_frames(1, 13, 4, 16'd300, 1);
+    send_departure(1, 10, 1, 16'd150);
+    send_departure(1, 13, 3, 16'd333);
+
+    // codeword 20 never leaves, its records count in UNSENT at the departure of 21
+    send_frames(1, 20, 5, 16'd0, 2);
+    send_frames(1, 21, 5, 16'd0, 1);
+    send_departure(1, 21, 1, 16'd77);
+
+    // the 8-bit seq wraps, 254 never leaves
+    send_frames(0, 254, 6, 16'd10, 1);
+    send_frames(0, 255, 6, 16'd10, 1);
+    send_frames(0, 0, 6, 16'd10, 1);
+    send_pair(0, 1, 6, 16'd10, 7, 16'd20);
+    send_departure(0, 1, 3, 16'd70);
+
+    // a departure of codewords without records, then records of the next
+    send_departure(0, 4, 3, 16'd500);
+    send_frames(0, 5, 7, 16'd100, 2);
+    send_departure(0, 5, 1, 16'd171);
+
+    // a departure exactly eight cycles after its last record
+    frame_end[0]    = 2'b01;
+    frame_tag[0][0] = {6'd9, 16'd1000};
+    frame_seq[0]    = 8'd6;
+    waiting[0].push_back('{seq: 8'd6, pw: 6'd9, start: 16'd1000});
+    next_cycle();
+    frame_end[0] = '0;
+    repeat (RECORD_MARGIN - 2) next_cycle();
+    now_us = 16'd1044;
+    next_cycle();
+    cw_done[0]     = 2'd1;
+    cw_done_seq[0] = 8'd6;
+    depart(0, 8'd6, 1, 16'd1044);
+    next_cycle();
+    cw_done[0] = '0;
+
+    // both channels in the same cycles, on the same pseudowire
+    for (int n = 0; n < 4; n++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        frame_end[c]    = n == 3 ? 2'b11 : 2'b01;
+        frame_tag[c][0] = {6'd11, 16'(1000 + 10 * n + c)};
+        frame_tag[c][1] = {6'd12, 16'(900 + c)};
+        frame_seq[c]    = 8'(40 + c);
+        waiting[c].push_back('{seq: 8'(40 + c), pw: 6'd11, start: 16'(1000 + 10 * n + c)});
+        if (n == 3) waiting[c].push_back('{seq: 8'(40 + c), pw: 6'd12, start: 16'(900 + c)});
+      end
+      next_cycle();
+      frame_end = '0;
+      repeat (3) next_cycle();
+    end
+    repeat (RECORD_MARGIN - 1) next_cycle();
+    now_us = 16'd1100;
+    next_cycle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      cw_done[c]     = 2'd1;
+      cw_done_seq[c] = 8'(40 + c);
+      depart(c, 8'(40 + c), 1, 16'd1100);
+    end
+    next_cycle();
+    cw_done = '0;
+    directed_seq[0] = 50;
+    directed_seq[1] = 50;
+
+    settle_cycles(200);
+    check_all_entries("matching");
+    check_counters("matching");
+  endtask
+
+  // D is now_us in the cycle of cw_done, so the value of the cycle before must not count
+  task automatic test_departure_time();
+    send_frames(0, directed_seq[0], 50, 16'd1000, 1);
+    repeat (RECORD_MARGIN) next_cycle();
+    now_us = 16'd1005;
+    next_cycle();
+    now_us         = 16'd1030;
+    cw_done[0]     = 2'd1;
+    cw_done_seq[0] = 8'(directed_seq[0]);
+    depart(0, 8'(directed_seq[0]), 1, 16'd1030);
+    next_cycle();
+    cw_done[0] = '0;
+    now_us     = 16'd1090;
+    directed_seq[0] = (directed_seq[0] + 1) % 256;
+    settle_cycles(100);
+    check_entry(50, 1'b1, 1'b1, "departure stamp taken in the cycle of cw_done");
+  endtask
+
+  // Records beyond the FIFO are dropped, the first ones are kept
+  task automatic test_fifo_full();
+    logic [31:0] value;
+    int total = 600;
+    int kept;
+    record_t records [$];
+    for (int n = 0; n < total; n++) begin
+      records.push_back('{seq: 8'(directed_seq[0]), pw: 6'(n % 64), start: 16'(n)});
+      send_frames(0, directed_seq[0], n % 64, 16'(n), 1, 1'b0);
+    end
+    send_departure(0, directed_seq[0], 1, 16'd3000, 1'b0);
+    settle_cycles(SETTLE);
+    bus_read(DROPPED_REG, value);
+    kept = total - int'(value);
+    $display("record FIFO kept %0d of %0d records with no departure", kept, total);
+    check(kept >= 512 && kept <= 516, $sformatf("record FIFO kept %0d records, between 512 and 516 expected", kept));
+    for (int n = 0; n < total; n++) begin
+      if (n < kept) waiting[0].push_back(records[n]);
+      else dropped_expected[0]++;
+    end
+    depart(0, 8'(directed_seq[0]), 1, 16'd3000);
+    directed_seq[0] = (directed_seq[0] + 1) % 256;
+    check_all_entries("record FIFO full");
+    check_counters("record FIFO full");
+  endtask
+
+  // Two frame ends every cycle overrun the input stage. Frames lost there count in DROPPED.
+  task automatic test_stage_overrun();
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    stats_t value;
+    int burst = 10;
+    check_entry(60, 1'b1, 1'b1, "before the input stage overrun");
+    bus_read(DROPPED_REG + 16'd1, dropped_before);
+    for (int n = 0; n < burst; n++) begin
+      frame_end[1]    = 2'b11;
+      frame_tag[1][0] = {6'd60, 16'd100};
+      frame_tag[1][1] = {6'd60, 16'd100};
+      frame_seq[1]    = 8'(directed_seq[1]);
+      next_cycle();
+    end
+    frame_end[1] = '0;
+    directed_record[1] = cycle;
+    send_departure(1, directed_seq[1], 1, 16'd140, 1'b0);
+    directed_seq[1] = (directed_seq[1] + 1) % 256;
+    settle_cycles(SETTLE);
+    bus_read(DROPPED_REG + 16'd1, dropped_after);
+    read_words(60, 6, value);
+    $display("input stage: %0d of %0d frame ends measured, %0d dropped", value.frames, 2 * burst,
+             dropped_after - dropped_before);
+    check(value.frames + longint'(dropped_after - dropped_before) == 2 * burst && value.sum == 40 * value.frames &&
+          value.min == 40 && value.max == 40,
+          $sformatf("input stage overrun: %s with %0d dropped, %0d frame ends sent", show(value),
+                    dropped_after - dropped_before, 2 * burst));
+    check(dropped_after != dropped_before, "input stage overrun of two ends a cycle for 10 cycles dropped nothing");
+    dropped_expected[1] += dropped_after - dropped_before;
+    clear_model(60);
+  endtask
+
+  // Departures beyond the 16-entry queue are lost while the head departure drains a long backlog
+  task automatic test_departure_queue();
+    int first = directed_seq[1];
+    for (int n = 0; n < 400; n++) begin
+      frame_end[1]    = 2'b01;
+      frame_tag[1][0] = {6'(n % 8), 16'(n)};
+      frame_seq[1]    = 8'(first);
+      waiting[1].push_back('{seq: 8'(first), pw: 6'(n % 8), start: 16'(n)});
+      next_cycle();
+      frame_end[1] = '0;
+      repeat (3) next_cycle();
+    end
+    for (int k = 1; k <= 20; k++) send_frames(1, first + k, 20 + k, 16'(k), 1);
+    directed_record[1] = cycle;
+    repeat (RECORD_MARGIN - 1) next_cycle();
+    for (int k = 0; k <= 20; k++) begin
+      now_us = 16'(4000 + k);
+      next_cycle();
+      cw_done[1]     = 2'd1;
+      cw_done_seq[1] = 8'(first + k);
+      if (k < 16) depart(1, 8'(first + k), 1, now_us);
+      next_cycle();
+      cw_done[1] = '0;
+      repeat (5) next_cycle();
+    end
+    settle_cycles(SETTLE);
+    send_frames(1, first + 21, 42, 16'd0, 1);
+    send_departure(1, first + 21, 1, 16'd5000);
+    directed_seq[1] = (first + 22) % 256;
+    settle_cycles(SETTLE);
+    check_all_entries("departure queue full");
+    check_counters("departure queue full");
+  endtask
+
+  // Both channels queue three codewords of frames on the first pseudowires, then leave at once, so
+  // the monitor drains about one frame a cycle for the next 900 cycles.
+  task automatic backlog(int pw_count, int per_channel);
+    int seq [CHANNELS];
+    for (int c = 0; c < CHANNELS; c++) seq[c] = directed_seq[c];
+    for (int n = 0; n < per_channel; n++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        record_t record;
+        record.seq   = 8'(seq[c] + 3 * n / per_channel);
+        record.pw    = 6'(random_below(pw_count));
+        record.start = 16'(random_below(200));
+        frame_end[c]    = 2'b01;
+        frame_tag[c][0] = {record.pw, record.start};
+        frame_seq[c]    = record.seq;
+        waiting[c].push_back(record);
+      end
+      next_cycle();
+      frame_end = '0;
+      repeat (3) next_cycle();
+    end
+    repeat (RECORD_MARGIN - 1 + random_below(4)) next_cycle();
+    now_us = 16'(200 + random_below(100));
+    next_cycle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      cw_done[c]     = 2'd3;
+      cw_done_seq[c] = 8'(seq[c] + 2);
+      depart(c, 8'(seq[c] + 2), 3, now_us);
+      directed_seq[c] = (seq[c] + 3) % 256;
+    end
+    next_cycle();
+    cw_done = '0;
+  endtask
+
+  // Host reads meet a long backlog of updates of the same pseudowires
+  task automatic test_reads_meet_updates(int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      backlog(4, 450);
+      last_request = cycle - REQUEST_SPACING + random_below(40);
+      for (int k = 0; k < 3; k++) check_entry(random_below(4), random_below(2), 1'b0, "read during a backlog");
+      settle_cycles(SETTLE);
+      for (int pw = 0; pw < 4; pw++) check_entry(pw, 1'b0, 1'b1, "after a backlog");
+    end
+    check_counters("after backlogs");
+  endtask
+
+  // Position in a pseudowire's list of the first frame of a channel at or after a channel order
+  function automatic int position(int pw, int c, longint order);
+    int low = 0;
+    int high = orders[pw][c].size();
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      if (orders[pw][c][middle] < order) low = middle + 1;
+      else high = middle;
+    end
+    return low;
+  endfunction
+
+  function automatic stats_t span(int pw, int c, int from, int to);
+    stats_t value = reset_stats();
+    for (int i = from; i < to; i++) add_frame(value, latencies[pw][c][i], overs[pw][c][i]);
+    return value;
+  endfunction
+
+  int over_at [16][CHANNELS][$];
+  int split_b [16][$];
+
+  // CLEAR_ALL in the middle of a backlog. Each channel's frames pass the pipeline in order, so the
+  // clear must fall between two frames of each channel and hold for every pseudowire at once.
+  task automatic test_clear_all_meets_updates(int rounds);
+    int pw_count = 16;
+    for (int round = 0; round < rounds; round++) begin
+      longint first [CHANNELS];
+      longint last [CHANNELS];
+      stats_t value [16];
+      int fitting_splits = 0;
+      longint k0_found = -1;
+      longint k1_found = -1;
+
+      for (int c = 0; c < CHANNELS; c++) first[c] = channel_measured[c];
+      backlog(pw_count, 450);
+      for (int c = 0; c < CHANNELS; c++) last[c] = channel_measured[c];
+      last_request = cycle - REQUEST_SPACING + random_below(800);
+      bus_write(CLEAR_ALL_REG, 32'h1);
+      settle_cycles(SETTLE);
+      for (int pw = 0; pw < pw_count; pw++) read_words(pw, 0, value[pw]);
+
+      for (int pw = 0; pw < pw_count; pw++) begin
+        split_b[pw].delete();
+        for (longint k1 = first[1]; k1 <= last[1]; k1++) split_b[pw].push_back(position(pw, 1, k1));
+      end
+      for (longint k0 = first[0]; k0 <= last[0]; k0++) begin
+        int from_a [16];
+        for (int pw = 0; pw < pw_count; pw++) from_a[pw] = position(pw, 0, k0);
+        for (longint k1 = first[1]; k1 <= last[1]; k1++) begin
+          bit fits = 1'b1;
+          for (int pw = 0; pw < pw_count && fits; pw++) begin
+            int from_b = split_b[pw][k1 - first[1]];
+            longint frames = latencies[pw][0].size() - from_a[pw] + latencies[pw][1].size() - from_b;
+            if (frames != value[pw].frames) fits = 1'b0;
+            else fits = same(merge(span(pw, 0, from_a[pw], latencies[pw][0].size()),
+                                   span(pw, 1, from_b, latencies[pw][1].size())), value[pw]);
+          end
+          if (fits) begin
+            fitting_splits++;
+            if (k0_found < 0) begin
+              k0_found = k0;
+              k1_found = k1;
+            end
+          end
+        end
+      end
+      check(fitting_splits > 0, $sformatf("CLEAR_ALL during a backlog: no split of the two channels fits the %0d entries",
+                                          pw_count));
+      if (k0_found >= 0) begin
+        $display("CLEAR_ALL during a backlog fell after frame %0d of %0d on channel 0 and %0d of %0d on channel 1",
+                 k0_found - first[0], last[0] - first[0], k1_found - first[1], last[1] - first[1]);
+        for (int pw = 0; pw < pw_count; pw++) begin
+          base_a[pw].delete();
+          base_b[pw].delete();
+          base_a[pw].push_back(position(pw, 0, k0_found));
+          base_b[pw].push_back(position(pw, 1, k1_found));
+        end
+      end else begin
+        for (int pw = 0; pw < pw_count; pw++) clear_model(pw);
+      end
+      for (int pw = pw_count; pw < PSEUDOWIRES; pw++) clear_model(pw);
+      check_all_entries("after CLEAR_ALL during a backlog");
+    end
+  endtask
+
+  // THRESHOLD written in the middle of a backlog: frames before a split of each channel count with
+  // the old value, frames after it with the new one
+  task automatic test_threshold_meets_updates(int rounds);
+    int pw_count = 16;
+    for (int round = 0; round < rounds; round++) begin
+      longint first [CHANNELS];
+      longint last [CHANNELS];
+      stats_t value [16];
+      int old_threshold = 150;
+      int new_threshold = 40;
+      int fitting_splits = 0;
+      longint k0_found = -1;
+      longint k1_found = -1;
+
+      write_threshold(old_threshold);
+      clear_all();
+      for (int c = 0; c < CHANNELS; c++) first[c] = channel_measured[c];
+      backlog(pw_count, 450);
+      for (int c = 0; c < CHANNELS; c++) last[c] = channel_measured[c];
+      last_request = cycle - REQUEST_SPACING + random_below(800);
+      bus_write(THRESHOLD_REG, 32'(new_threshold));
+      threshold = new_threshold;
+      settle_cycles(SETTLE);
+      for (int pw = 0; pw < pw_count; pw++) read_words(pw, 0, value[pw]);
+
+      // over counts of each channel with the split at every list position
+      for (int pw = 0; pw < pw_count; pw++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          int base = c == 0 ? base_a[pw][0] : base_b[pw][0];
+          int size = latencies[pw][c].size();
+          int old_count = 0;
+          int new_after = 0;
+          for (int i = base; i < size; i++) new_after += latencies[pw][c][i] > new_threshold;
+          over_at[pw][c].delete();
+          for (int i = 0; i < base; i++) over_at[pw][c].push_back(-1);
+          for (int i = base; i <= size; i++) begin
+            over_at[pw][c].push_back(old_count + new_after);
+            if (i < size) begin
+              old_count += latencies[pw][c][i] > old_threshold;
+              new_after -= latencies[pw][c][i] > new_threshold;
+            end
+          end
+        end
+      end
+      for (int pw = 0; pw < pw_count; pw++) begin
+        split_b[pw].delete();
+        for (longint k1 = first[1]; k1 <= last[1]; k1++) split_b[pw].push_back(position(pw, 1, k1));
+      end
+
+      for (longint k0 = first[0]; k0 <= last[0]; k0++) begin
+        int split_a [16];
+        for (int pw = 0; pw < pw_count; pw++) split_a[pw] = position(pw, 0, k0);
+        for (int k1 = 0; k1 <= int'(last[1] - first[1]); k1++) begin
+          bit fits = 1'b1;
+          for (int pw = 0; pw < pw_count && fits; pw++) begin
+            fits = over_at[pw][0][split_a[pw]] + over_at[pw][1][split_b[pw][k1]] == value[pw].over;
+          end
+          if (fits) begin
+            fitting_splits++;
+            if (k0_found < 0) begin
+              k0_found = k0;
+              k1_found = first[1] + k1;
+            end
+          end
+        end
+      end
+      check(fitting_splits > 0, "THRESHOLD written during a backlog: no split of the two channels fits the OVER counts");
+      if (k0_found >= 0) begin
+        $display("THRESHOLD write during a backlog fell after frame %0d of %0d on channel 0 and %0d of %0d on channel 1",
+                 k0_found - first[0], last[0] - first[0], k1_found - first[1], last[1] - first[1]);
+      end
+      for (int pw = 0; pw < pw_count; pw++) begin
+        int split [CHANNELS];
+        split[0] = k0_found >= 0 ? position(pw, 0, k0_found) : latencies[pw][0].size();
+        split[1] = k1_found >= 0 ? position(pw, 1, k1_found) : latencies[pw][1].size();
+        for (int c = 0; c < CHANNELS; c++) begin
+          for (int i = split[c]; i < latencies[pw][c].size(); i++) overs[pw][c][i] = latencies[pw][c][i] > new_threshold;
+        end
+      end
+      check_all_entries("after THRESHOLD written during a backlog");
+    end
+    write_threshold(50);
+  endtask
+
+  // Random traffic over all pseudowires and both channels, with host reads running beside it
+  task automatic host_activity(longint end_cycle);
+    while (cycle < end_cycle) begin
+      int choice = random_below(100);
+      int pw     = random_below(PSEUDOWIRES);
+      if (choice < 35) begin
+        check_entry(pw, 1'b0, 1'b0, "FRAMES read during traffic");
+      end else if (choice < 55) begin
+        check_entry(pw, 1'b1, 1'b0, "FRAMES_CLEAR read during traffic");
+      end else if (choice < 70) begin
+        stats_t value;
+        if (pw == snapshot_pw) pw = (pw + 1) % PSEUDOWIRES;
+        read_words(pw, 1, value);
+        bound_in_time(pw);
+        find_cuts(pw, value, 1'b0, 1'b0);
+        check(found_a.size() > 0, $sformatf("pw %0d words 1 to 5 without FRAMES read %s, no prefix fits", pw,
+                                            show(value)));
+      end else if (choice < 85) begin
+        if (snapshot_pw >= 0) begin
+          stats_t kept = snapshot;
+          stats_t value;
+          read_words(snapshot_pw, 1, value);
+          check(value.min == kept.min && value.max == kept.max && value.sum == kept.sum && value.over == kept.over,
+                $sformatf("pw %0d words 1 to 5 read again give %s, snapshot was %s", snapshot_pw, show(value),
+                          show(kept)));
+          snapshot = kept;
+        end
+      end else begin
+        logic [31:0] value;
+        int c = random_below(CHANNELS);
+        bus_read(UNSENT_REG + 16'(c), value);
+        check(value <= 32'(unsent_expected[c]), $sformatf("UNSENT%0d reads %0d during traffic, only %0d so far", c,
+                                                           value, unsent_expected[c]));
+        bus_read(DROPPED_REG + 16'(c), value);
+        check(value == 32'(dropped_expected[c]), $sformatf("DROPPED%0d reads %0d during traffic, expected %0d", c,
+                                                            value, dropped_expected[c]));
+      end
+    end
+  endtask
+
+  task automatic random_phase(string label, int cycles, int pw_count, int lost, int old, int jump);
+    time_mode     = TIME_FAST;
+    jump_permille = jump;
+    set_traffic(0, 60, 25, 20, 5, lost, 0, pw_count - 1, 0, old);
+    set_traffic(1, 60, 25, 20, 5, lost, 0, pw_count - 1, 0, old);
+    host_activity(cycle + cycles);
+    drain();
+    time_mode = TIME_HELD;
+    check_all_entries(label);
+    check_counters(label);
+  endtask
+
+  // Many saturated latencies carry the sum past 32 bits
+  task automatic test_long_sum(int frames_per_channel);
+    longint start_cycle = cycle;
+    stats_t value;
+    clear_all();
+    time_mode = TIME_REAL;
+    set_traffic(0, 100, 0, 30, 0, 0, 63, 63, 40000, 40000);
+    set_traffic(1, 100, 0, 30, 0, 0, 63, 63, 40000, 40000);
+    while (latencies[63][0].size() - base_a[63][0] + latencies[63][1].size() - base_b[63][0] <
+           2 * frames_per_channel) begin
+      repeat (50000) next_cycle();
+      check_entry(63, 1'b0, 1'b0, "FRAMES read during the long run");
+    end
+    drain();
+    time_mode = TIME_HELD;
+    check_entry(63, 1'b0, 1'b1, "after the long run");
+    read_words(63, 0, value);
+    $display("long run: %0d cycles, pw 63 %s (SUM_HIGH %0d)", cycle - start_cycle, show(value), value.sum >> 32);
+    check(value.sum >> 32 != 0, "long run did not carry the sum past 32 bits");
+  endtask
+
+  // Core reset in mid-traffic, with a request in the first cycle after it
+  task automatic test_reset(int variant);
+    logic [15:0] address;
+    logic [31:0] expected;
+    logic [31:0] value;
+    int waited;
+
+    // even variants reset in random traffic, odd ones while a backlog drains
+    write_threshold(7);
+    if (variant % 2 == 0) begin
+      time_mode = TIME_FAST;
+      jump_permille = 0;
+      set_traffic(0, 80, 30, 10, 0, 5, 0, 3, 0, 100);
+      set_traffic(1, 80, 30, 10, 0, 5, 0, 3, 0, 100);
+      repeat (3000 + random_below(500)) next_cycle();
+      traffic_on[0] = 1'b0;
+      traffic_on[1] = 1'b0;
+    end else begin
+      backlog(4, 450);
+      repeat (random_below(800)) next_cycle();
+    end
+    case (variant / 2)
+      0: begin address = entry_address(random_below(4), 0); expected = 0; end
+      1: begin address = entry_address(random_below(4), 1); expected = 'hFFFF; end
+      2: begin address = THRESHOLD_REG; expected = 50; end
+      default: begin address = UNSENT_REG + 16'(random_below(2)); expected = 0; end
+    endcase
+
+    // asserted between clock edges, released with the request in the first cycle after it
+    @(negedge clk);
+    core_reset(3 + random_below(10));
+    bus_addr  = address;
+    bus_rd    = 1'b1;
+    bus_busy  = 1'b1;
+    waited    = 0;
+    for (int k = 1; k <= BUS_TIMEOUT; k++) begin
+      @(negedge clk);
+      #1;
+      bus_rd = 1'b0;
+      if (bus_ack) begin
+        value  = bus_rdata;
+        waited = k;
+        break;
+      end
+    end
+    next_cycle();
+    bus_busy = 1'b0;
+    last_request = cycle;
+    check(waited != 0 && waited <= ACK_LIMIT,
+          $sformatf("read of 0x%04h in the first cycle after reset acknowledged after %0d cycles", address, waited));
+    check(waited == 0 || value == expected,
+          $sformatf("read of 0x%04h in the first cycle after reset gives 0x%08h, expected 0x%08h", address, value,
+                    expected));
+
+    // nothing from before the reset reaches the entries, and traffic after it starts from reset values
+    time_mode = TIME_FAST;
+    set_traffic(0, 60, 25, 20, 5, 5, 0, 7, 0, 100);
+    set_traffic(1, 60, 25, 20, 5, 5, 0, 7, 0, 100);
+    repeat (4000) next_cycle();
+    drain();
+    time_mode = TIME_HELD;
+    check_all_entries($sformatf("after core reset %0d", variant));
+    check_counters($sformatf("after core reset %0d", variant));
+  endtask
+
+  // A reset pulse that falls between two clock edges
+  task automatic test_reset_pulse();
+    write_threshold(9);
+    @(negedge clk);
+    #1;
+    rst = 1'b1;
+    #2;
+    rst = 1'b0;
+    for (int pw = 0; pw < PSEUDOWIRES; pw++) clear_model(pw);
+    for (int c = 0; c < CHANNELS; c++) begin
+      unsent_expected[c]  = 0;
+      dropped_expected[c] = 0;
+    end
+    threshold   = 50;
+    snapshot_pw = -1;
+    next_cycle();
+    expect_register(THRESHOLD_REG, 50, "THRESHOLD after a reset pulse between clock edges");
+  endtask
+
+  // Run
+
+  initial begin
+    int seed;
+    int long_frames = 150000;
+    int rounds = 6;
+    if ($value$plusargs("seed=%d", seed)) random_state = 32'(seed) ^ 32'h2545_F491;
+    void'($value$plusargs("long_frames=%d", long_frames));
+    void'($value$plusargs("rounds=%d", rounds));
+    void'($value$plusargs("show=%d", show_limit));
+    for (int pw = 0; pw < PSEUDOWIRES; pw++) clear_model(pw);
+    for (int c = 0; c < CHANNELS; c++) begin
+      reset_channel(c);
+      unsent_expected[c]  = 0;
+      dropped_expected[c] = 0;
+      directed_seq[c]     = 100;
+      directed_record[c]  = 0;
+    end
+
+    repeat (5) @(negedge clk);
+    #1;
+    rst = 1'b0;
+    repeat (5) next_cycle();
+
+    test_reset_values();
+    test_registers();
+    test_latency_arithmetic();
+    test_matching();
+    test_departure_time();
+    test_fifo_full();
+    test_stage_overrun();
+    test_departure_queue();
+    test_reads_meet_updates(rounds);
+    test_clear_all_meets_updates(rounds);
+    test_threshold_meets_updates(rounds);
+    clear_all();
+    random_phase("random traffic, 64 pseudowires", 200000, 64, 3, 120, 0);
+    write_threshold(random_below(200));
+    random_phase("random traffic, 8 pseudowires, time jumps", 200000, 8, 10, 3000, 5);
+    clear_all();
+    write_threshold(50);
+    random_phase("random traffic after CLEAR_ALL", 100000, 64, 0, 60, 1);
+    test_long_sum(long_frames);
+    for (int variant = 0; variant < 8; variant++) test_reset(variant);
+    test_reset_pulse();
+
+    check(stray_acks == 0, $sformatf("%0d cycles with bus_ack and no request", stray_acks));
+    check(stray_data == 0, $sformatf("%0d cycles with bus_rdata nonzero and no bus_ack", stray_data));
+    $display("%0d requests, slowest acknowledge %0d cycles, %0d frames measured, %0d cycles", requests, ack_worst,
+             measured_total, cycle);
+    $display("%0d snapshots taken during traffic held only part of the frames measured by then", partial_snapshots);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "latency monitor testbench failed");
+    $finish;
+  end
+
+endmodule
