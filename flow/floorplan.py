@@ -9,7 +9,7 @@
 LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 
 REGIONS = [
-    ("rx_links",  1, 14,  28, 62, ["core.links.g_link[{}].link.parser.".format(k) for k in range(4)] +
+    ("rx_links",  1, 14,  28, 62, ["core.links.g_link[{}].link.rx.parser.".format(k) for k in range(4)] +
                                   ["core.links.g_link[{}].link.receiver.".format(k) for k in range(4)]),
     ("tx_links",  1, 64,  22, 94, ["core.links.g_link[{}].link.transmitter.".format(k) for k in range(4)]),
     ("asic0",     1,  1,  30, 44, ["core.g_channel[0].framer.link.", "core.g_channel[0].framer.phy."]),

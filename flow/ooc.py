@@ -8,7 +8,7 @@ import sys
 
 UNITS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "units.tsv")
 # a unit's clock port, the design clock it stands for when the names differ, and the target in MHz
-CLOCK_ITEM = re.compile(r"^(\w+)(?:\((\w+)\))?=([0-9]+(?:\.[0-9]+)?)$")
+CLOCK_ITEM = re.compile(r"^(\w+)(?:\(([\w\[\]]+)\))?=([0-9]+(?:\.[0-9]+)?)$")
 FREQUENCY = re.compile(r'^FREQUENCY\s+(?:PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s*MHZ\s*;$', re.IGNORECASE)
 
 

@@ -14,6 +14,7 @@ rtl/regs/reorder_regs.sv
 rtl/ingress/rgmii_rx.sv
 rtl/ingress/rgmii_tx.sv
 rtl/ingress/depi_rx.sv
+rtl/ingress/link_rx.sv
 rtl/ingress/link_control.sv
 rtl/ingress/mdio_master.sv
 rtl/ingress/ingress_link.sv

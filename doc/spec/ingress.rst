@@ -125,6 +125,31 @@ byte offset of the last segment, which is 2N plus the sum of the first N-1 lengt
 of 750 bytes with the entries (B=0, E=1, 5), (1, 1, 700) and (1, 0, 39) is good, with ``first_cont`` and
 ``last_open`` set and ``last_off`` = 6 + 5 + 700 = 711.
 
+Parser timing
+~~~~~~~~~~~~~
+
+The RX domain of a link holds the capture registers, the parser and the write side of the link FIFO.
+The parse stays there rather than behind the FIFO, because the core domain has the least timing margin
+of the image. A byte reaches the parser two cycles after its capture edge, first in the capture register
+and then in the parser's input register. Every compare that the checks make on a byte is made on the way into the input
+register and loaded with the byte as a flag: the preamble and SFD values, the fixed header values, each
+byte of the link's MAC and both bytes of the expected UDP length. The flags add no cycle, and no path
+into the drop flag, the state or the FIFO word passes through a byte compare. For example, the first
+byte of the destination MAC is judged by the flag ``mac_hit[0]``, which was loaded from a compare with
+the ``MAC`` register in the same cycle as the byte itself.
+
+A few results are taken a cycle after the byte they depend on, where the frame leaves room for it.
+
+* The IPv4 header checksum is judged on IPv4 byte 21, from a compare registered on byte 20.
+* The head word is decided on the byte before it. No check ends on that byte, so only a receive error
+  there can still stop the head word.
+* A head word that the link FIFO refused marks the frame dropped a cycle later. Only the frame end
+  reads the mark, and it is at least four bytes away.
+* The segment table's verdict is registered a cycle after its last entry, and the FCS always follows.
+
+None of these steps moves the capture latency or the cycle in which a released RX domain takes its
+first frame.
+
 Link FIFO
 ~~~~~~~~~
 
@@ -701,6 +726,10 @@ descriptor's fields and payload bytes in the stub's retired memory.
    * - PAUSE on high water
      - with the SRAM stalled, PAUSE frames with quanta and one with zero quanta on the TX pins, their FCS,
        and the ``TX_PAUSE`` counter
+   * - link FIFO full
+     - with the SRAM stalled, the sixth of seven long frames ends ``END_ABORTED``, the seventh finds its
+       end word waiting and is dropped, ``RX_OVERFLOW`` counts two and ``DMA_ABORTED`` one, and the link
+       delivers again once the SRAM moves
    * - RXC loss in mid-frame
      - the frame is closed as aborted, another link carries on, the link comes back after RXC returns
    * - core reset with one RXC stopped

@@ -31,13 +31,35 @@ module depi_rx
   localparam logic [15:0] UDP_L2TP = 16'd1701;
 
   // input register, placed near the parser rather than the pins
-  logic [7:0] rx_byte;
-  logic       rx_dv, rx_er;
+  // Every compare on a received byte is made on its way into this register,
+  // so the parser's decisions see one flag per compare and never the byte.
+  logic [7:0]  rx_byte;
+  logic        rx_dv, rx_er;
+  logic        byte_55, byte_d5, byte_00, byte_08, byte_81, byte_45, byte_11, byte_06, byte_a5;
+  logic        low_zero, version_3, depi_wrong, udp_high, udp_low;
+  logic [5:0]  mac_hit;
+  logic [15:0] udp_expect;
 
   always_ff @(posedge clk) begin
-    rx_byte <= rx_byte_in;
-    rx_dv   <= rx_dv_in;
-    rx_er   <= rx_er_in;
+    rx_byte    <= rx_byte_in;
+    rx_dv      <= rx_dv_in;
+    rx_er      <= rx_er_in;
+    byte_55    <= rx_byte_in == 8'h55;
+    byte_d5    <= rx_byte_in == 8'hD5;
+    byte_00    <= rx_byte_in == 8'h00;
+    byte_08    <= rx_byte_in == 8'h08;
+    byte_81    <= rx_byte_in == 8'h81;
+    byte_45    <= rx_byte_in == 8'h45;
+    byte_11    <= rx_byte_in == 8'd17;
+    byte_06    <= rx_byte_in == UDP_L2TP[15:8];
+    byte_a5    <= rx_byte_in == UDP_L2TP[7:0];
+    low_zero   <= rx_byte_in[5:0] == 6'd0;
+    version_3  <= rx_byte_in[3:0] == 4'd3;
+    depi_wrong <= rx_byte_in[7] || !rx_byte_in[6];
+    udp_high   <= rx_byte_in == udp_expect[15:8];
+    udp_low    <= rx_byte_in == udp_expect[7:0];
+    for (int k = 0; k < 6; k++)
+      mac_hit[k] <= rx_byte_in == mac[47 - 8*k -: 8];
   end
 
   // time base, Gray code from the core
@@ -71,16 +93,16 @@ module depi_rx
 
   assign in_frame    = state == FRAME && rx_dv;
   assign frame_end   = (state == FRAME || state == DISCARD || state == PREAMBLE) && !rx_dv;
-  assign frame_start = state == PREAMBLE && rx_dv && rx_byte == 8'hD5;
+  assign frame_start = state == PREAMBLE && rx_dv && byte_d5;
 
   // header parse
-  logic [47:0] mac_left;
   logic        vlan;
   logic [17:0] eth_at;
-  logic [39:0] ip_at;
+  logic [38:0] ip_at;
   logic [15:0] ip_length;
   logic        fail_ethernet, fail_ip, fail_upper, length_wrong, payload_one, segments_none;
   logic [7:0]  segments_less;
+  logic        segments_one;
   logic [12:0] unclaimed_start;
   counter_e    fail_code;
   logic [7:0]  prev;
@@ -89,8 +111,8 @@ module depi_rx
   logic        drop;
   counter_e    drop_reason;
   logic [10:0] ip_total;
-  logic [15:0] udp_expect;
   logic [16:0] checksum;
+  logic        checksum_ok;
   logic [31:0] session;
   logic [2:0]  flow;
   logic [7:0]  segments;
@@ -98,8 +120,8 @@ module depi_rx
   assign pair = {prev, rx_byte};
 
   logic pair_0800, pair_8100;
-  assign pair_0800 = prev_08 && rx_byte == 8'h00;
-  assign pair_8100 = prev_81 && rx_byte == 8'h00;
+  assign pair_0800 = prev_08 && byte_00;
+  assign pair_8100 = prev_81 && byte_00;
 
   // payload and segment table
   logic        head_sent, overflow, cut;
@@ -108,8 +130,8 @@ module depi_rx
   logic [10:0] payload_len;
   logic [2:0]  tail;
   logic [8:0]  table_left;
-  logic [7:0]  entry;
-  logic [7:0]  last_entry;
+  logic        in_table, entry_first, entry_last, unclaimed_negative, table_ok;
+  logic [7:0]  entries_left;
   logic [7:0]  entry_high;
   logic        table_bad;
   logic [12:0] unclaimed;
@@ -118,12 +140,13 @@ module depi_rx
   logic [2:0]  lane;
   logic [7:0]  lane_hot;
   logic [63:0] data_word;
-  logic        payload_byte, payload_last, last_byte;
+  logic        payload_byte, last_byte;
   logic [13:0] entry_len;
   logic        entry_b, entry_e;
 
-  assign payload_byte = in_frame && in_payload;
-  assign payload_last = payload_byte && last_byte;
+  // in_payload is set only in FRAME and cleared at every frame end, so it
+  // stands in for the state here.
+  assign payload_byte = in_payload && rx_dv;
   assign entry_b      = entry_high[7];
   assign entry_e      = entry_high[6];
   assign entry_len    = {entry_high[5:0], rx_byte};
@@ -136,7 +159,7 @@ module depi_rx
   logic     head_request, data_request, head_loads;
   lf_word_t data_word_out;
   logic [15:0] seq;
-  logic     end_pending;
+  logic     end_pending, head_refused, head_due;
   lf_word_t end_word, head_word, data_out;
 
   assign w_fail     = fifo_valid && !fifo_ready;
@@ -183,8 +206,10 @@ module depi_rx
     data_out.body  = data_body;
   end
 
-  assign want_head = in_frame && ip_at[39] && !drop && !cut && !er_seen;
-  assign want_data = payload_byte && (head_sent || head_request) && !overflow && (lane == 3'd7 || payload_last);
+  // The head word is judged on the byte before it. No header check ends on
+  // that byte, so only a receive error there can still stop the head.
+  assign want_head = head_due && rx_dv;
+  assign want_data = payload_byte && (head_sent || head_request) && !overflow && (lane_hot[7] || last_byte);
 
   // end status
   logic        length_ok, fcs_ok;
@@ -244,7 +269,11 @@ module depi_rx
 
   // events
   logic     event_new;
+  // Receive codes are all below 16, so the top bit is tied off before the
+  // code crosses and is left unused here.
+  /* verilator lint_off UNUSEDSIGNAL */
   counter_e event_new_code;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // main sequence
   always_ff @(posedge clk or negedge reset_n)
@@ -253,7 +282,6 @@ module depi_rx
       crc         <= '1;
       er_seen     <= 1'b0;
       frame_len   <= '0;
-      mac_left    <= '0;
       vlan        <= 1'b0;
       eth_at      <= '0;
       ip_at       <= '0;
@@ -266,6 +294,7 @@ module depi_rx
       payload_one  <= 1'b0;
       segments_none <= 1'b0;
       segments_less <= '0;
+      segments_one  <= 1'b0;
       unclaimed_start <= '0;
       prev        <= '0;
       prev_08       <= 1'b0;
@@ -278,6 +307,7 @@ module depi_rx
       ip_total    <= '0;
       udp_expect  <= '0;
       checksum    <= '0;
+      checksum_ok <= 1'b0;
       session     <= '0;
       flow        <= '0;
       segments    <= '0;
@@ -290,8 +320,12 @@ module depi_rx
       payload_len <= '0;
       tail        <= '0;
       table_left  <= '0;
-      entry       <= '0;
-      last_entry  <= '0;
+      in_table    <= 1'b0;
+      entries_left <= '0;
+      entry_first <= 1'b0;
+      entry_last  <= 1'b0;
+      unclaimed_negative <= 1'b0;
+      table_ok    <= 1'b0;
       entry_high  <= '0;
       table_bad   <= 1'b0;
       unclaimed   <= '0;
@@ -308,6 +342,8 @@ module depi_rx
       data_word_out <= '0;
       seq         <= '0;
       end_pending <= 1'b0;
+      head_refused <= 1'b0;
+      head_due     <= 1'b0;
       end_word    <= '0;
       event_new   <= 1'b0;
       event_new_code <= CNT_RX_GOOD;
@@ -335,7 +371,7 @@ module depi_rx
               state       <= DISCARD;
               drop        <= 1'b1;
               drop_reason <= CNT_RX_LINK_DOWN;
-            end else if (rx_byte == 8'h55) begin
+            end else if (byte_55) begin
               state <= PREAMBLE;
             end else begin
               state       <= DISCARD;
@@ -346,9 +382,9 @@ module depi_rx
         PREAMBLE:
           if (!rx_dv) begin
             state <= IDLE;
-          end else if (rx_byte == 8'hD5) begin
+          end else if (byte_d5) begin
             state <= FRAME;
-          end else if (rx_byte != 8'h55) begin
+          end else if (!byte_55) begin
             state       <= DISCARD;
             drop        <= 1'b1;
             drop_reason <= CNT_RX_ERROR;
@@ -362,7 +398,6 @@ module depi_rx
         crc        <= '1;
         er_seen    <= 1'b0;
         frame_len  <= '0;
-        mac_left   <= mac;
         vlan       <= 1'b0;
         eth_at     <= 18'd1;
         ip_at      <= '0;
@@ -373,9 +408,6 @@ module depi_rx
         in_payload <= 1'b0;
         tail       <= '0;
         table_bad  <= 1'b0;
-        lane       <= '0;
-        lane_hot   <= 8'd1;
-        data_word  <= '0;
         long_enough <= 1'b0;
         too_long    <= 1'b0;
       end
@@ -388,11 +420,11 @@ module depi_rx
         prev <= rx_byte;
         // The high byte of each 16-bit field compare is registered with it,
         // so a check on the pair looks at one byte and one flag.
-        prev_08       <= rx_byte == 8'h08;
-        prev_81       <= rx_byte == 8'h81;
-        prev_06       <= rx_byte == UDP_L2TP[15:8];
-        prev_low_zero <= rx_byte[5:0] == 6'd0;
-        prev_udp      <= rx_byte == udp_expect[15:8];
+        prev_08       <= byte_08;
+        prev_81       <= byte_81;
+        prev_06       <= byte_06;
+        prev_low_zero <= low_zero;
+        prev_udp      <= udp_high;
         if (frame_len != 11'h7FF) frame_len <= frame_len + 1'b1;
         if (frame_len == 11'd63) long_enough <= 1'b1;
         if (frame_len == 11'd1522) too_long <= 1'b1;
@@ -401,12 +433,12 @@ module depi_rx
         // One-hot position registers mark the header bytes, which keeps
         // counter compares out of the checks.
         eth_at <= {eth_at[16:0], 1'b0};
-        if (|eth_at[5:0]) mac_left <= {mac_left[39:0], 8'h00};
 
         // IPv4, UDP, L2TPv3 and DEPI headers, ip_at[k] marks IPv4 byte k
-        ip_at <= {ip_at[38:0], 1'b0};
-        if (|(ip_at & 40'h00_000A_AAAA)) checksum <= {1'b0, checksum[15:0]} + pair + checksum[16];
+        ip_at <= {ip_at[37:0], 1'b0};
+        if (|(ip_at & 39'h00_000A_AAAA)) checksum <= {1'b0, checksum[15:0]} + pair + checksum[16];
         if (ip_at[0]) checksum <= '0;
+        checksum_ok <= checksum[15:0] == 16'hFFFF || (checksum[15:0] == 16'hFFFE && checksum[16]);
         if (ip_at[3]) ip_length <= pair;
         if (|ip_at[35:32]) session <= {session[23:0], rx_byte};
         if (ip_at[36]) flow <= rx_byte[2:0];
@@ -422,32 +454,31 @@ module depi_rx
         if (ip_at[6]) payload_one <= payload_len == 11'd1;
         if (ip_at[38]) begin
           segments_less   <= segments - 8'd1;
+          segments_one    <= segments == 8'd1;
           segments_none   <= segments == 8'd0;
           unclaimed_start <= {2'b00, payload_len} - {4'b0000, segments, 1'b0};
         end
         if ((eth_at[13] || (vlan && eth_at[17])) && !drop) begin
           if (pair_8100 && !vlan) vlan <= 1'b1;
-          else if (pair_0800) ip_at <= 40'd1;
+          else if (pair_0800) ip_at <= 39'd1;
         end
 
         // Each check is registered as it happens and sets the drop flag a
         // cycle later, which still lands before the last header byte. The
-        // reason follows from the byte's position alone.
-        fail_ethernet <= (|eth_at[5:0] && rx_byte != mac_left[47:40])
+        // reason follows from the byte's position alone. The checksum is
+        // judged a byte after its last word, from a registered compare.
+        fail_ethernet <= |(eth_at[5:0] & ~mac_hit)
                          || ((eth_at[13] || (vlan && eth_at[17])) && !(pair_0800 || (pair_8100 && !vlan)));
-        fail_ip <= (ip_at[0] && rx_byte != 8'h45) || (ip_at[7] && !(prev_low_zero && rx_byte == 8'd0))
-                   || (ip_at[9] && rx_byte != 8'd17) || (ip_at[5] && length_wrong)
-                   || (ip_at[20] && !(checksum[15:0] == 16'hFFFF || (checksum[15:0] == 16'hFFFE && checksum[16])));
-        fail_upper <= (ip_at[25] && !(prev_udp && rx_byte == udp_expect[7:0]))
-                      || (ip_at[23] && !(prev_06 && rx_byte == UDP_L2TP[7:0]))
-                      || (ip_at[28] && rx_byte[7]) || (ip_at[29] && rx_byte[3:0] != 4'd3)
-                      || (ip_at[36] && (rx_byte[7] || !rx_byte[6]));
+        fail_ip <= (ip_at[0] && !byte_45) || (ip_at[7] && !(prev_low_zero && byte_00))
+                   || (ip_at[9] && !byte_11) || (ip_at[5] && length_wrong) || (ip_at[21] && !checksum_ok);
+        fail_upper <= (ip_at[25] && !(prev_udp && udp_low)) || (ip_at[23] && !(prev_06 && byte_a5))
+                      || (ip_at[28] && rx_byte[7]) || (ip_at[29] && !version_3) || (ip_at[36] && depi_wrong);
 
         if (|eth_at[5:0]) fail_code <= CNT_RX_MAC;
         else if (eth_at[13] || (vlan && eth_at[17])) fail_code <= CNT_RX_ETHERTYPE;
         else if (ip_at[0] || ip_at[7] || ip_at[9]) fail_code <= CNT_RX_IP_HEADER;
         else if (ip_at[5] || ip_at[25]) fail_code <= CNT_RX_LENGTH;
-        else if (ip_at[20]) fail_code <= CNT_RX_IP_CHECKSUM;
+        else if (ip_at[21]) fail_code <= CNT_RX_IP_CHECKSUM;
         else if (ip_at[23]) fail_code <= CNT_RX_UDP_PORT;
         else if (ip_at[28] || ip_at[29]) fail_code <= CNT_RX_L2TP;
         else fail_code <= CNT_RX_DEPI;
@@ -462,65 +493,86 @@ module depi_rx
         drop_reason <= fail_code;
       end
 
-      if (in_frame) begin
-        // header done: set up the payload and its segment table
-        if (want_head) begin
-          in_payload  <= 1'b1;
-          remaining   <= payload_len;
-          last_byte   <= payload_one;
-          table_left  <= {segments, 1'b0};
-          entry       <= '0;
-          last_entry  <= segments_less;
-          table_bad   <= segments_none;
-          unclaimed   <= unclaimed_start;
-          last_off    <= {3'b000, segments, 1'b0};
-          first_cont  <= 1'b0;
-          last_open   <= 1'b0;
-        end
-
-        // payload bytes
-        if (payload_byte) begin
-          remaining <= remaining - 1'b1;
-          last_byte <= remaining == 11'd2;
-          lane      <= lane + 1'b1;
-          lane_hot  <= {lane_hot[6:0], lane_hot[7]};
-          if (lane_hot[7] || payload_last) data_word <= '0;
-          else data_word <= data_body;
-          if (payload_last) in_payload <= 1'b0;
-
-          if (table_left != 9'd0) begin
-            table_left <= table_left - 1'b1;
-            if (!table_left[0]) begin
-              entry_high <= rx_byte;
-            end else begin
-              entry <= entry + 1'b1;
-              unclaimed <= unclaimed - {1'b0, 12'(entry_len)};
-              if (entry_len[13:12] != 2'b00) table_bad <= 1'b1;
-              if (entry != last_entry) last_off <= last_off + 12'(entry_len);
-              if (!entry_b && entry != 8'd0) table_bad <= 1'b1;
-              if (!entry_e && entry != last_entry) table_bad <= 1'b1;
-              if (entry == 8'd0) first_cont <= !entry_b;
-              if (entry == last_entry) last_open <= !entry_e;
-            end
-          end
-        end else if (!in_payload && head_sent && tail != 3'd4) begin
-          tail <= tail + 1'b1;
-        end
+      // header done: set up the payload and its segment table
+      if (want_head) begin
+        in_payload  <= 1'b1;
+        remaining   <= payload_len;
+        last_byte   <= payload_one;
+        table_left  <= {segments, 1'b0};
+        in_table    <= !segments_none;
+        entries_left <= segments_less;
+        entry_first <= 1'b1;
+        entry_last  <= segments_one;
+        table_bad   <= segments_none;
+        unclaimed   <= unclaimed_start;
+        last_off    <= {3'b000, segments, 1'b0};
+        first_cont  <= 1'b0;
+        last_open   <= 1'b0;
       end
+
+      // payload bytes
+      if (payload_byte) begin
+        remaining <= remaining - 1'b1;
+        last_byte <= remaining == 11'd2;
+        lane      <= lane + 1'b1;
+        lane_hot  <= {lane_hot[6:0], lane_hot[7]};
+        if (lane_hot[7] || last_byte) data_word <= '0;
+        else data_word <= data_body;
+        if (last_byte) in_payload <= 1'b0;
+
+        // The first and last entry are flags kept a step ahead, so no
+        // count is compared on the table's own enables.
+        if (in_table) begin
+          table_left <= table_left - 1'b1;
+          in_table   <= table_left != 9'd1;
+          if (!table_left[0]) begin
+            entry_high <= rx_byte;
+          end else begin
+            entries_left <= entries_left - 1'b1;
+            entry_first  <= 1'b0;
+            entry_last   <= entries_left == 8'd1;
+            unclaimed <= unclaimed - {1'b0, 12'(entry_len)};
+            if (entry_len[13:12] != 2'b00) table_bad <= 1'b1;
+            if (!entry_last) last_off <= last_off + 12'(entry_len);
+            if (!entry_b && !entry_first) table_bad <= 1'b1;
+            if (!entry_e && !entry_last) table_bad <= 1'b1;
+            if (entry_first) first_cont <= !entry_b;
+            if (entry_last) last_open <= !entry_e;
+          end
+        end
+      end else if (!in_payload) begin
+        lane      <= '0;
+        lane_hot  <= 8'd1;
+        data_word <= '0;
+      end
+
+      if (in_frame && !in_payload && head_sent && tail != 3'd4) tail <= tail + 1'b1;
 
       // The remaining count can go negative only on a bad table, so its
       // sign bit is kept sticky. A bad table of the previous frame leaves the
       // count negative until the next head word reloads it, so the sign is
       // not taken in that cycle.
-      if (unclaimed[12] && !want_head) table_bad <= 1'b1;
+      if (want_head) unclaimed_negative <= 1'b0;
+      else if (unclaimed[12]) unclaimed_negative <= 1'b1;
+
+      // The table's verdict lags it by a cycle, which is safe because the
+      // FCS follows the last payload byte.
+      table_ok <= !table_bad && !unclaimed_negative && !in_table && unclaimed == 13'd0;
 
       // FIFO write stage
       head_request <= want_head;
       data_request <= want_data;
       if (want_head) seq <= pair;
-      if (want_data) data_word_out <= data_out;
+      // Every completed word is captured, since only data_request decides
+      // whether it is offered.
+      if (payload_byte && (lane_hot[7] || last_byte)) data_word_out <= data_out;
 
-      if (head_request && !head_loads) begin
+      // A head word that the FIFO refused marks the frame a cycle later,
+      // which keeps the FIFO's ready off the drop flag. Only the frame end
+      // reads the flag after the head word, and it is at least four bytes away.
+      head_refused <= (head_request && !head_loads) || (w_fail && fifo_word.kind == LF_HEAD);
+      head_due     <= in_frame && ip_at[38] && !drop && !cut && !er_seen && !rx_er;
+      if (head_refused) begin
         drop        <= 1'b1;
         drop_reason <= CNT_RX_OVERFLOW;
       end
@@ -529,8 +581,6 @@ module depi_rx
       if (w_fail && fifo_word.kind == LF_HEAD) begin
         head_sent   <= 1'b0;
         in_payload  <= 1'b0;
-        drop        <= 1'b1;
-        drop_reason <= CNT_RX_OVERFLOW;
       end
 
       // The candidate word is chosen from parser registers alone, so the
@@ -551,7 +601,7 @@ module depi_rx
         fin_head      <= ((head_sent && !(w_fail && fifo_word.kind == LF_HEAD)) || head_loads) && !cut;
         fin_fcs_ok    <= fcs_ok;
         fin_length_ok <= length_ok;
-        fin_table_ok  <= !table_bad && table_left == 9'd0 && unclaimed == 13'd0;
+        fin_table_ok  <= table_ok;
         fin_overflow  <= overflow || (w_fail && fifo_word.kind == LF_DATA) || (data_request && head_sent && !w_free);
         fin_er        <= er_seen;
         fin_cut       <= cut;
@@ -619,7 +669,7 @@ module depi_rx
     end
 
   always_ff @(posedge clk) begin
-    if (event_new && !event_waiting) code <= event_new_code;
+    if (event_new && !event_waiting) code <= {1'b0, event_new_code[3:0]};
     if (event_fire) toggle <= !toggle;
   end
 

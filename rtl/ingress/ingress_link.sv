@@ -121,77 +121,29 @@ module ingress_link
     .inband_duplex (inband_duplex)
   );
 
-  // configuration into the RX domain
-  logic        rx_toggle, rx_toggle_last, rx_captured, rx_ignore_inband, link_ok;
-  logic [47:0] rx_mac;
-
-  sync_bit rx_config_sync (.clk(rx_clk), .reset_n(rx_reset_n), .d(config_toggle), .q(rx_toggle));
-
-  always_ff @(posedge rx_clk or negedge rx_reset_n)
-    if (!rx_reset_n) begin
-      rx_toggle_last   <= 1'b0;
-      rx_captured      <= 1'b0;
-      rx_mac           <= '0;
-      rx_ignore_inband <= 1'b0;
-    end else begin
-      rx_toggle_last <= rx_toggle;
-      rx_captured    <= 1'b1;
-      if (!rx_captured || rx_toggle != rx_toggle_last) begin
-        rx_mac           <= mac;
-        rx_ignore_inband <= ignore_inband;
-      end
-    end
-
-  assign link_ok = rx_ignore_inband || (inband_up && inband_speed == 2'b10);
-
-  // parser
-  logic     fifo_valid, fifo_ready, fifo_held;
-  lf_word_t fifo_word;
-
-  depi_rx parser (
-    .clk          (rx_clk),
-    .reset_n      (rx_reset_n),
-    .rx_byte_in   (rx_byte),
-    .rx_dv_in     (rx_dv),
-    .rx_er_in     (rx_er),
-    .link_ok      (link_ok),
-    .mac          (rx_mac),
-    .now_gray     (now_gray),
-    .fifo_valid   (fifo_valid),
-    .fifo_ready   (fifo_ready),
-    .fifo_word    (fifo_word),
-    .fifo_held    (fifo_held),
-    .event_toggle (rx_event_toggle),
-    .event_code   (rx_event_code)
-  );
-
-  // link FIFO
-  // The write count and the pending flags are not needed here: the water
-  // marks use the core-side count, and the reset controller waits on nothing.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [10:0] wr_count;
-  logic        wr_pending, rd_pending;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  afifo #(.WIDTH($bits(lf_word_t)), .DEPTH(1024), .STYLE("block")) link_fifo (
-    .wr_clk     (rx_clk),
-    .wr_reset_n (rx_reset_n),
-    .wr_stopped (rx_stopped),
-    .wr_valid   (fifo_valid),
-    .wr_ready   (fifo_ready),
-    .wr_data    (fifo_word),
-    .wr_count   (wr_count),
-    .wr_held    (fifo_held),
-    .wr_pending (wr_pending),
-    .rd_clk     (core_clk),
-    .rd_reset_n (core_reset_n),
-    .rd_stopped (1'b0),
-    .rd_valid   (lf_valid),
-    .rd_ready   (lf_ready),
-    .rd_data    (lf_word),
-    .rd_count   (fifo_level),
-    .rd_held    (lf_held),
-    .rd_pending (rd_pending)
+  // receive side
+  link_rx rx (
+    .rx_clk        (rx_clk),
+    .rx_reset_n    (rx_reset_n),
+    .rx_stopped    (rx_stopped),
+    .rx_byte       (rx_byte),
+    .rx_dv         (rx_dv),
+    .rx_er         (rx_er),
+    .inband_up     (inband_up),
+    .inband_speed  (inband_speed),
+    .core_clk      (core_clk),
+    .core_reset_n  (core_reset_n),
+    .config_toggle (config_toggle),
+    .mac           (mac),
+    .ignore_inband (ignore_inband),
+    .now_gray      (now_gray),
+    .lf_valid      (lf_valid),
+    .lf_ready      (lf_ready),
+    .lf_word       (lf_word),
+    .lf_held       (lf_held),
+    .fifo_level    (fifo_level),
+    .event_toggle  (rx_event_toggle),
+    .event_code    (rx_event_code)
   );
 
   // PAUSE transmitter

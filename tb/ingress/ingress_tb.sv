@@ -803,6 +803,33 @@ module ingress_tb;
     end
     finish_test("PAUSE on high water", errors_at_start);
 
+    // link FIFO full: with the SRAM stalled, five frames of 178 words fit and
+    // the sixth is cut as aborted. The seventh finds that end word still
+    // waiting, so its head word is refused and the frame is dropped.
+    errors_at_start = errors;
+    begin
+      logic [31:0] overflow_before, aborted_before;
+      frame_opts_t o = default_opts(link_mac(1), 32'h1000_0003);
+      int lengths[$] = '{1400};
+      read_counter(1, 12, overflow_before);
+      read_counter(1, 19, aborted_before);
+      ignore_link[1] = 1'b1;
+      ready_percent = 0;
+      for (int n = 0; n < 5; n++) good_frame(1, 3, 16'(300 + n), lengths, 0, 0, 0);
+      for (int n = 0; n < 2; n++) send_frame(1, make_frame(o, make_payload(lengths, 0, 0, 0), 1), -1);
+      expect_words[1] = {};
+      #5000;
+      ready_percent = 90;
+      drain(200);
+      #30000;
+      ignore_link[1] = 1'b0;
+      check_counter(1, 12, int'(overflow_before) + 2, "overflow");
+      check_counter(1, 19, int'(aborted_before) + 1, "aborted");
+      good_frame(1, 3, 16'd310, '{64}, 0, 0, 0);
+      drain(20);
+    end
+    finish_test("link FIFO full", errors_at_start);
+
     // link 2 loses RXC in mid-frame: the DMA aborts the frame, the other links go on
     errors_at_start = errors;
     begin

@@ -86,3 +86,115 @@ Commit 77d27e9 took the write DMA's stage-B link select one-hot, gave each link'
 block and took a descriptor only into an empty output register. `make ooc UNIT=write_dma SEED=1`
 reached 138.10 MHz against 100 (107.79 before, measured by hand with the clock port named `clk`,
 since the flow then constrained a net that the unit does not have). Other seeds were not run.
+
+## Link receive side for the RX clock closure
+
+Commit: working tree on top of 7ac2a4e. `make ooc UNIT=link_rx SEED=<n>` on seeds 1 to 3, target
+166 MHz on `rx_clk` (a third above `rgmii_rxc`) and 100 MHz on `core_clk`, Yosys 0.69+post and
+nextpnr-0.11.1, static placer, one thread.
+
+In the full image the RX clocks missed at 84 to 127 MHz (runs 14 and 15b in `runs/full_pnr.md`) on
+parser paths of 5 to 6 cells, each mostly routing, from the parser's input byte into the enables of
+the drop, candidate and end-check registers. The parser on its own looks fine out of context
+(`depi_rx` as a unit reached 191.79 MHz on seed 1), because there its link status, MAC and FIFO ready
+are ports. Flattened into the image, the in-band status compare, the MAC register and the FIFO's full
+flag joined the same cones, and `flow/logic_depth.py` on the full netlist (db92de150f7ccb74, made from
+7ac2a4e) found parser paths of up to 8 levels, with about 150 endpoints at 5 levels and 50 at 6 in
+each link.
+
+We first made the unit match the image. The configuration capture, the parser and the link FIFO moved
+from `ingress_link` into a module of their own, `link_rx`, which is now the unit of `flow/units.tsv`.
+Only the capture registers of `rgmii_rx`, which sit beside the I/O cells, stay outside it, since nextpnr
+places DELAYG and IDDRX1F only beside a pad. `flow/ooc.py` needed one change for this, a clock source
+name may now hold an index (`rx_clk(rgmii_rxc[0])=166`).
+
+The fix then took the byte compares and the wide conditions off the parser's decisions:
+
+- every compare on a byte (preamble, SFD, the fixed header values, the six MAC bytes and the two bytes
+  of the expected UDP length) is made on the way into the input register and loaded with the byte as a
+  flag, so no decision sees the byte itself, and the per-byte MAC shift register went away
+- the checksum is judged a byte later from a registered compare, the head word is decided on the byte
+  before it, and a head word that the FIFO refused marks the frame a cycle later
+- the segment table keeps its first-entry, last-entry and in-table flags as registers instead of
+  comparing counts, and its verdict is registered a cycle after the last entry
+- the payload lane and data word restart whenever no payload is open, which takes the SFD off their
+  enables, and each completed data word is captured whatever `data_request` says
+
+None of these moves the capture latency or the first frame after an RX reset, so `RX_RELEASE_NS` in
+the reference model was left as it was.
+
+| Seed | rx_clk before (MHz) | rx_clk after (MHz) | core_clk after (MHz) |
+|---|---|---|---|
+| 1 | 178.32 | **211.64** | 159.03 |
+| 2 | 167.67 | **197.75** | 158.50 |
+| 3 | 175.84 | **199.60** | 156.54 |
+
+"Before" is the same unit around the parser of 7ac2a4e. Worst path before (seed 2), four LUTs from
+`rx_dv` through `in_frame` into a register's clock enable:
+
+```
+Info:   clk-to-q  0.46  0.46 Source parser.rx_dv_TRELLIS_FF_Q.Q
+Info:      logic  0.21  1.61 Source parser.in_frame_LUT4_Z.F
+Info:    routing  1.45  4.22 Net parser.cut_LUT4_C_D_LUT4_Z_C[1] (64,42) -> (68,51)
+Info: 1.29 ns logic, 4.67 ns routing
+Info: Max frequency for clock   'rx_clk': 167.67 MHz (PASS at 166.00 MHz)
+```
+
+Worst path after (seed 2), four LUTs from `rx_dv` into a payload data register, with 0.9 ns less
+routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source parser.rx_dv_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.06 Source parser.data_body_LUT4_Z_8_B_TRELLIS_FF_Q.DI
+Info: 1.29 ns logic, 3.77 ns routing
+Info: Max frequency for clock   'rx_clk': 197.75 MHz (PASS at 166.00 MHz)
+```
+
+The unit got smaller: 1,329 to 1,210 TRELLIS_COMB and 1,092 to 1,064 TRELLIS_FF a link, with the same
+4 DP16KD. In the full image's netlist the parser paths are now at most 5 levels deep:
+
+| Full netlist | LUT4 | FF | Parser endpoints at 5 levels, a link | at 6 to 8 levels |
+|---|---|---|---|---|
+| db92de150f7ccb74 (7ac2a4e) | 48,729 | 35,850 | 144 to 152 | 52 to 57, deepest 8 |
+| 0de4069a90abb11f (this change) | 48,550 | 35,738 | 16 to 28 | none |
+
+A further round was tried and dropped: a frame length counter that wraps instead of saturating, one
+fail flag per drop reason in place of the reason's priority chain, and the payload closed by the end of
+valid. In a synthesis of `ingress_link` alone, with every register output kept so that the paths could be
+named, it left 16 parser endpoints at 5 levels against 13 without it, because ABC moved the depth into
+the segment table's adders, so it brought nothing.
+
+One edit came out of the crossing check. On an intermediate netlist Yosys kept the top bit of the
+counter event code as a fifth bundled-data crossing a link, where the netlist of 7ac2a4e had four, and
+`make crossings` failed on the count (`rgmii_rxc[0] -> core_clk, bundled data: 5 in the netlist, 4 in
+doc/spec/crossings.rst`). Every receive code is below 16, so that bit is now tied off before it
+crosses, and `make crossings` passes on 0de4069a90abb11f.
+
+The head word that a full FIFO refuses had no test, so the unit bench gained a case for it (link FIFO
+full). With the drop on a refused head word disabled by hand, that case fails (`link 1: overflow
+counter 1, expected 2`), and it passes on the final RTL. `make -C tb/ingress check` on the final RTL
+gives `12 passed, 0 failed`, and its planted bad runs fail as they must. All 23 top-level scenarios of
+`tb/top/ci.list` pass on the final RTL against the model, in two sittings because the first was cut off
+after 11 (11 and then 12 passed, 0 failed), and `make -C tb/top xcheck` passes. The RX reset scenarios
+passed with the release times already in the model, which were not changed.
+
+## Write DMA on three seeds
+
+`make ooc UNIT=write_dma`, commit as above (the write DMA itself is unchanged since 77d27e9).
+
+| Seed | core_clk (MHz), target 100 |
+|---|---|
+| 1 | 138.10 |
+| 2 | 125.11 |
+| 3 | 133.80 |
+
+The write DMA closes with at least a quarter to spare on every seed, so it was left alone.
+
+## Not checked here
+
+The full image was not placed and routed with this change, so its effect on the RX clocks in the image
+is still to be measured, and the floorplan region `rx_links`, which now names the parser under its new
+hierarchy, was not placed with it either. The capture registers in `rgmii_rx` are outside the unit and
+are timed only in the full image. The core side of the link FIFO decodes the write pointer from Gray
+code in up to 7 levels, on `core_clk`, in the full netlists before and after this change alike. It was
+not changed here.
