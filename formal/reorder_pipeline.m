@@ -1,15 +1,17 @@
--- Reorder pipeline cycle by cycle: pick, R, A, M, W, the slot and park write-back and the counter stages
+-- Reorder pipeline cycle by cycle: pick, R, A, M, W, the slot and park write-back, the counter stages and the release port
 
 const
   NPW: 2;           -- pseudowires, one per channel
   NSL: 1;           -- slots per pseudowire
   NTK: 2;           -- tickets, wrapping
-  QCAP: 3;          -- release queue of a channel
-  ROOM: 3;          -- rel_ready is high while the queue has this much room
+  QCAP: 4;          -- release queue of a channel
+  ROOM: 4;          -- rel_ready is high while the queue has this much room
   NCFG: 1;          -- configuration writes in a run
   WAIT: 20;         -- longest wait allowed before progress
   NARR: 3;          -- arrivals in a run
   CFGGAP: 1;        -- one write per run, so no spacing is needed
+  OTHERS: false;    -- releases of pseudowires outside the model
+  OUTCH: 0;         -- the channel that takes them
 
 type
   pw_t: 0..NPW-1;
@@ -39,7 +41,6 @@ type
   cev_t: record
     v: boolean;
     pw: pw_t;
-    val: 0..NTK-1;
   end;
 
 var
@@ -50,7 +51,6 @@ var
   cfgen: array[pw_t] of boolean;
   cfgver: array[pw_t] of ver_t;
   armed: array[pw_t] of boolean;
-  cnt: array[pw_t] of 0..NTK-1;
 
   -- flags
   work: array[pw_t] of boolean;
@@ -92,7 +92,7 @@ var
   room_q: array[pw_t] of boolean;
   room_w: array[pw_t] of boolean;
   rel_v: boolean;
-  rel_pw: pw_t;
+  rel_ch: pw_t;
 
   -- ports and environment
   arr_v: boolean;
@@ -108,7 +108,6 @@ var
   expired: array[pw_t] of boolean;
 
   -- ghosts
-  gcnt: array[pw_t] of 0..NTK-1;
   wait_arr: 0..WAIT;
   wait_cfg: 0..WAIT;
   wait_pw: array[pw_t] of 0..WAIT;
@@ -147,7 +146,6 @@ begin
     cfgen[p] := true;
     cfgver[p] := 0;
     armed[p] := false;
-    cnt[p] := 0;
     work[p] := false;
     pend[p] := false;
     due[p] := false;
@@ -157,14 +155,13 @@ begin
     next_tk[p] := 0;
     queue[p] := 0;
     expired[p] := false;
-    gcnt[p] := 0;
     wait_pw[p] := 0;
   endfor;
   for s: slot_t do desc[s] := 0; endfor;
   clear_op(sR); clear_op(sA); clear_op(sM); clear_op(sW);
-  c1.v := false; undefine c1.pw; undefine c1.val;
-  c2.v := false; undefine c2.pw; undefine c2.val;
-  c3.v := false; undefine c3.pw; undefine c3.val;
+  c1.v := false; undefine c1.pw;
+  c2.v := false; undefine c2.pw;
+  c3.v := false; undefine c3.pw;
   dtw_v := false; undefine dtw_pw; undefine dtw_armed;
   fw_v := false; undefine fw_pw; undefine fw_work; undefine fw_pend;
   wb_v := false; undefine wb_slot; undefine wb_data;
@@ -180,7 +177,7 @@ begin
   arr_left := NARR;
   turn_arr := true;
   rel_v := false;
-  undefine rel_pw;
+  undefine rel_ch;
   arr_v := false;
   undefine arr_pw;
   cfg_v := false;
@@ -193,12 +190,17 @@ begin
 end;
 
 -- One rule is one clock cycle. The environment chooses a new arrival, a
--- configuration write, a drain per channel and a timer expiry.
-ruleset na: 0..NPW; nc: 0..NPW; d0: boolean; d1: boolean; ex: 0..NPW; chain: boolean do
+-- configuration write, a drain per channel, a timer expiry, and with OTHERS
+-- set a release from a pseudowire outside the model. Such a release can use
+-- only a W cycle that no modelled operation holds, and it obeys the same room
+-- rule.
+ruleset na: 0..NPW; nc: 0..NPW; d0: boolean; d1: boolean; ex: 0..NPW; chain: boolean;
+        other: 0..NPW do
 rule "cycle"
   (na = NPW | (!arr_v & arr_left > 0)) & (nc = NPW | (!cfg_v & cfg_left > 0 & cfg_quiet = 0))
   & (!chain | (sM.v & sM.kind != CFG))
   & (ex = NPW | (armed[ex] & !expired[ex]))
+  & (other = NPW | (OTHERS & other = OUTCH & !sW.v & room_w[other]))
 ==>
 var
   rel_ready: array[pw_t] of boolean;
@@ -208,12 +210,11 @@ var
   chain_ok: boolean; head_ok: boolean; head_pw: pw_t; keep: boolean;
   avail_next: array[pw_t] of boolean;
   issue_arr: boolean; issue_cfg: boolean; issue_head: boolean;
-  rel_now: boolean; age_now: boolean; store: boolean;
+  rel_now: boolean; rel_to: pw_t; age_now: boolean; store: boolean;
   nwork: boolean; npend: boolean; narm: boolean;
   nwb_v: boolean; nwb_slot: slot_t; nwb_data: tk_t;
   npb_v: boolean; npb_pw: pw_t; npb_data: tk_t;
   cev: cev_t;
-  cval: 0..NTK-1;
   progress: array[pw_t] of boolean;
   nfw_v: boolean; nfw_pw: pw_t; nfw_work: boolean; nfw_pend: boolean;
 begin
@@ -255,7 +256,11 @@ begin
 
   -- issue
   have_pick := pick_v & !busy(pick_q);
-  chain_ok := chain_q & !busy(chain_pw);
+  -- a booked pseudowire is never busy, so the RTL takes the booking without a compare
+  if chain_q then
+    assert !busy(chain_pw) "booked pseudowire busy at its issue";
+  endif;
+  chain_ok := chain_q;
   head_ok := chain_ok | have_pick;
   undefine head_pw;
   if chain_ok then head_pw := chain_pw; elsif have_pick then head_pw := pick_q; endif;
@@ -313,8 +318,9 @@ begin
   -- W: no table entry that an operation read has changed since it was read
   nwb_v := false; undefine nwb_slot; undefine nwb_data;
   npb_v := false; undefine npb_pw; undefine npb_data;
-  cev.v := false; undefine cev.pw; undefine cev.val;
+  cev.v := false; undefine cev.pw;
   rel_now := false;
+  undefine rel_to;
   nfw_v := false; undefine nfw_pw; undefine nfw_work; undefine nfw_pend;
   if sW.v then
     p := sW.pw;
@@ -345,6 +351,7 @@ begin
       age_now := false;
       if st.cnt > 0 then
         rel_now := room_w[p];
+        rel_to := p;
         age_now := !rel_now & expired[p];
         if rel_now | age_now then
           assert sW.data = st.h "head slot holds another ticket";
@@ -375,6 +382,10 @@ begin
     nfw_v := true; nfw_pw := p; nfw_work := nwork; nfw_pend := npend;
     if !narm then expired[p] := false; endif;
   endif;
+  if other != NPW then
+    rel_now := true;
+    rel_to := other;
+  endif;
 
   wb_v := nwb_v;
   if nwb_v then wb_slot := nwb_slot; wb_data := nwb_data; else undefine wb_slot; undefine wb_data; endif;
@@ -383,7 +394,7 @@ begin
 
   -- release port and queues
   for c: pw_t do
-    if rel_v & rel_pw = c then
+    if rel_v & rel_ch = c then
       assert queue[c] < QCAP "release into a full queue";
       queue[c] := queue[c] + 1;
     endif;
@@ -391,31 +402,25 @@ begin
   if d0 & queue[0] > 0 then queue[0] := queue[0] - 1; endif;
   if d1 & queue[1] > 0 then queue[1] := queue[1] - 1; endif;
   rel_v := rel_now;
-  if rel_now then rel_pw := sW.pw; else undefine rel_pw; endif;
+  if rel_now then rel_ch := rel_to; else undefine rel_ch; endif;
 
-  -- counters: address latched, data registered, add and write
+  -- Counters: address latched, data registered, add and write. The read in
+  -- c1 and the write in c3 are two cycles apart, so an increment is lost
+  -- exactly when another one of the same counter is in c2 or c3 at its read.
+  -- That is checked directly instead of carrying counter values.
   if c1.v & c3.v then
     assert c1.pw != c3.pw "counter read and written in one cycle";
   endif;
-  if c1.v then
-    cval := cnt[c1.pw];
-  endif;
-  if c3.v then
-    assert c3.val = cnt[c3.pw] "counter changed during its increment";
-    cnt[c3.pw] := (c3.val + 1) % NTK;
+  if c1.v & c2.v then
+    assert c1.pw != c2.pw "counter read before an earlier increment is written";
   endif;
   c3 := c2;
-  if c1.v then
-    c2.v := true; c2.pw := c1.pw; c2.val := cval;
-  else
-    c2.v := false; undefine c2.pw; undefine c2.val;
-  endif;
+  c2 := c1;
   c1.v := cev.v;
   if cev.v then
-    c1.pw := cev.pw; undefine c1.val;
-    gcnt[cev.pw] := (gcnt[cev.pw] + 1) % NTK;
+    c1.pw := cev.pw;
   else
-    undefine c1.pw; undefine c1.val;
+    undefine c1.pw;
   endif;
 
   -- delayed flag write
@@ -479,6 +484,14 @@ begin
     room_q[c] := rel_ready[c];
   endfor;
 
+  -- Once no release can still reach a channel's queue before it empties, only
+  -- whether the queue is empty matters, so its count is kept at one to save states.
+  for c: pw_t do
+    if queue[c] > 1 & !room_q[c] & !room_w[c] & !(rel_now & rel_to = c) then
+      queue[c] := 1;
+    endif;
+  endfor;
+
   -- the registered scan compare sets due after R has cleared it, so a set wins
   if hit_v then due[hit_pw] := true; endif;
   hit_v := armed[scan] & expired[scan];
@@ -514,11 +527,6 @@ begin
   endfor;
 end;
 end;
-
-invariant "counters lose no increment"
-  forall p: pw_t do
-    (!c1.v | c1.pw != p) & (!c2.v | c2.pw != p) & (!c3.v | c3.pw != p) -> cnt[p] = gcnt[p]
-  endforall;
 
 invariant "one operation per pseudowire in R, A and M"
   (sR.v & sA.v -> sR.pw != sA.pw) & (sR.v & sM.v -> sR.pw != sM.pw)

@@ -220,14 +220,21 @@ RAMs with registered outputs.
 =====  =========================================================================
 Stage  Work
 =====  =========================================================================
-R      read state and configuration of the operation's pseudowire
-A      classify the arrival, compute the slot address, latch it and the park
-       address into the RAMs
-M      descriptor and park words come out, timer compares and release
-       conditions are precomputed
-W      decide, write state and release, book, register the slot and park
-       writes
+R      read state and configuration of the operation's pseudowire, choose
+       between the sequence number's slot and the head slot
+A      compute the slot address and latch it and the park address into the
+       RAMs, compare the timers, the count and the head
+M      descriptor and park words come out, classify the arrival, pick the
+       branch of the W decision, precompute the release conditions, book
+W      decide, write state and release, register the slot and park writes
 =====  =========================================================================
+
+The W decision is split by a branch code that M registers (configuration
+write, dropped arrival, first arrival, in window, ahead, late, candidate,
+resynchronization, walk, slide, probe, timing, plain head). W is left with the
+slot word's valid bit and a few registered compares inside each branch. The
+timers are compared in A with ``now_us`` one cycle older than before, which
+can only see an expiry one cycle later.
 
 An operation is issued in the cycle before R. It is one of:
 
@@ -240,9 +247,19 @@ An operation is issued in the cycle before R. It is one of:
   and whose channel now has room.
 
 An operation whose pseudowire is in R, A or M is not issued, and there is no
-bypass. An operation in W writes the state at the end of that cycle, so the
-next operation on the same pseudowire reads the new state in R one cycle
-later. Operations on one pseudowire are therefore at least four cycles apart.
+bypass. For the waiting arrival and the waiting configuration write, the
+checks against A and M and the arrival's yield (below) are worked out one
+cycle ahead from the next values of the stages and flags, so the issue
+itself compares them only against R. An arrival is therefore taken no
+earlier than its second cycle on the port, which costs nothing because the
+write DMA needs two cycles per handover anyway. A booked pseudowire is never
+busy at its issue (it was in M when it was booked, so nothing of it was issued
+then, and R and A held other pseudowires), so the booking is taken without a
+compare. The pipeline model asserts this, and the RTL checks the precomputed
+values against the direct ones in simulation.
+
+An operation in W writes the state at the end of that cycle, so the next
+operation on the same pseudowire reads the new state in R one cycle later. Operations on one pseudowire are therefore at least four cycles apart.
 The slices never overlap, so operations on different pseudowires never touch
 the same slot, park entry or counter.
 
@@ -319,21 +336,29 @@ Release port
 
 The release of the head is decided in W with ``rel_ready`` of its channel as
 it was two cycles earlier (registered at the input and again in M), and
-``rel_valid`` is registered at the end of W. The read DMA must therefore lower
-``rel_ready[c]`` while its channel ``c`` queue has room for fewer than three
-entries, and it must take every entry that ``rel_valid`` presents. The
-pipeline model checks this bound with a three-entry queue. The top-level
-bench later showed the bound one short: a release shown in cycle s was decided
-on ``rel_ready`` of cycle s - 3, and three more can already be decided by then,
-so four releases can arrive after ``rel_ready`` falls. The read DMA therefore
-keeps four entries per channel and raises ``rel_ready`` only while its queue is
-empty (Egress section). The model, which passes with three entries, therefore
-differs from the RTL by one release here; the extra cycle in the RTL has not
-been found and modelled yet. A release towards
-a channel without room is not attempted. The head operation sets mode blocked
-and the ``pending`` flag instead, and releases towards the other channel go
-on. Page reservation for the frames a packet completes is the read DMA's job,
-so an entry in the queue is not yet a committed read.
+``rel_valid`` is registered at the end of W. A release presented in cycle s
+was therefore decided on ``rel_ready`` of cycle s - 3. The read DMA counts a
+release one cycle after it is presented, so ``rel_ready`` of cycle x has seen
+every release presented before x. The releases presented in cycles x to x + 3
+are not in that count, and all four can have been decided on ``rel_ready``
+that was high, because releases of different pseudowires to one channel can
+leave W in consecutive cycles.
+
+The rule that the read DMA and the pipeline model both follow is this. Each
+channel has a release queue of four entries, ``rel_ready[c]`` is asserted only
+while the queue of channel ``c`` is empty, and every release that
+``rel_valid`` presents is taken.
+
+For example, with ``rel_ready[0]`` rising in cycle x and eight pseudowires of
+channel 0 waiting for room, W releases four of them in cycles x + 2 to x + 5.
+They are presented in cycles x + 3 to x + 6, and ``rel_ready`` falls in cycle
+x + 4, after the first one is counted. The fifth pseudowire is decided on
+``rel_ready`` of cycle x + 4 and waits.
+
+A release towards a channel without room is not attempted. The head operation
+sets mode blocked and the ``pending`` flag instead, and releases towards the
+other channel go on. Page reservation for the frames a packet completes is the
+read DMA's job, so an entry in the queue is not yet a committed read.
 
 Configuration
 -------------
@@ -396,7 +421,7 @@ arr_seq         in     16
 arr_desc        in     62      ``desc_t``
 rel_valid       out    1       one release, taken without a handshake
 rel_ch          out    1
-rel_ready       in     2       queue of that channel has room for three
+rel_ready       in     2       queue of that channel is empty (Release port)
 rel_pw          out    6
 rel_seq         out    16
 rel_desc        out    62
@@ -446,7 +471,7 @@ Model checking
 Two Murphi models check the rules above, and the RTL follows them. They are
 run by ``make model`` (``make -C formal``), which fails if either model
 reports an error or runs past five minutes, and which also checks that copies
-of the models with one rule broken (one of the protocol model, two of the
+of the models with one rule broken (one of the protocol model, three of the
 pipeline model) do report an error.
 
 The protocol model (``formal/reorder_protocol.m``) holds one pseudowire with a
@@ -469,20 +494,29 @@ does not wrap, so the signed compare of 16-bit times is not covered.
 
 The pipeline model (``formal/reorder_pipeline.m``) runs the issue logic, R, A,
 M and W, the slot and park write-back, the delayed flag writes, the deadline
-table and the registered scanner, and the three counter stages cycle by cycle for two pseudowires, one per channel, with
-one slot and a park entry each. The environment offers three arrivals and one
-configuration write, drains each release queue at will, lets armed timers
-expire, and books a head operation from M at will, so every booking rule is
-covered. The window contents are reduced to a queue of tickets, since the
-protocol model covers the rules. It checks that no state, configuration,
-park, slot or counter entry read by an operation changes before its write,
-that no RAM entry is read in the cycle a write of it lands, that the pipeline
-holds at most one operation per pseudowire in R, A and M, that no counter
-increment is lost, that released tickets leave in order, that no release
-meets a full queue (three entries, ``rel_ready`` high while all three are
-free), and that an arrival, a configuration write and a releasable head each
-make progress within 20 cycles. The host read port of the counters is not
-modelled.
+table and the registered scanner, the three counter stages and the release
+port cycle by cycle for two pseudowires, one per channel, with one slot and a
+park entry each. The environment offers three arrivals and one configuration
+write, drains each release queue at will, lets armed timers expire, and books
+a head operation from M at will, so every booking rule is covered. A second
+run of the same model (``reorder_pipeline_burst``) has two arrivals and no
+configuration write, and in any cycle in which no modelled operation is in W
+it may also release a packet of some other pseudowire of channel 0, on the
+same two-cycle-old ``rel_ready``. Without those releases a channel sees at
+most one release every four cycles. With both in one run the model did not
+finish within five minutes.
+
+The window contents are reduced to a queue of tickets, since the protocol
+model covers the rules. The pipeline model checks that no state, configuration,
+park or slot entry read by an operation changes before its write, that no RAM
+entry is read in the cycle a write of it lands, that the pipeline holds at
+most one operation per pseudowire in R, A and M, that a booked pseudowire is
+not busy at its issue, that no counter is read while an earlier increment of
+it is still being written, that released tickets leave in order, that no
+release meets a full queue (the rule under Release port), and that an
+arrival, a configuration write and a releasable head each make progress
+within 20 cycles. The host read port of the counters is not modelled, and
+an arrival is offered from its second cycle on the port.
 
 Findings
 ~~~~~~~~
@@ -502,6 +536,9 @@ held an arrival past its bound             writes                               
 Arrivals of one pseudowire took every      An arrival yields to its own           ``reorder_arrival_
 slot its pseudowire was free and           pseudowire's head work after each      burst.txt``
 starved its releases                       arrival
+Four releases of other pseudowires on      The release queue holds four entries   ``reorder_release_
+channel 0 in consecutive W cycles met      and ``rel_ready`` is high only while   queue.txt``
+a full three-entry queue                   it is empty
 =========================================  =====================================  ==========================
 
 The smoke testbench found two more, both about speed rather than order. A run
@@ -537,9 +574,17 @@ hold=H``
 ``arrive PW SEQ``                              one arrival, stamped now
 ``burst PW SEQ SEQ ...``                       arrivals back to back
 ``ready CH 0|1``                               drive ``rel_ready`` of a channel
+``queue CH depth=D room=R drain=N``            drive ``rel_ready`` of a channel
+                                               from a queue of D entries that is
+                                               ready while R are free and gives
+                                               up one entry every N cycles
 ``expect release PW SEQ gap=G [at=T]           a release with that gap flag,
 [by=T]``                                       not before ``at`` and not after
                                                ``by``
 ``expect count PW NAME VALUE``                 a counter, by the names in the
                                                counter table
 =============================================  ================================
+
+A case fails if a release meets a full queue. The planted bad input
+``tests/cases/bad/reorder_release_queue_three.txt`` is the release queue case
+with three entries, ready while all three are free, and must fail.

@@ -101,19 +101,26 @@ module reorder_engine
     logic [39:0]       wdata;
   } op_t;
 
-  op_t         op_r, op_a, op_m, op_w;
+  op_t         op_r, op_a, op_m;
+  // W has the kind decoded into branch_w
+  /* verilator lint_off UNUSEDSIGNAL */
+  op_t         op_w;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // A stage
   state_t      st_a;
   cfg_entry_t  cf_a;
-  logic [15:0] seq_sel_a, off_less_len_a, off_less_end_a;
+  logic [15:0] seq_sel_a, off_less_len_a, off_less_end_a, ptime_hold_a, ptime_age_a, ahead_limit_a;
+  logic        by_seq_a;
 
   // M stage
   state_t      st_m;
   cfg_entry_t  cf_m;
   park_t       park_m;
   logic [12:0] slot_m;
-  logic [15:0] d_m, nd_m, dprobe_m, dc_m, ptime_hold_m, ptime_age_m, off_less_len_m;
+  logic [15:0] d_m, nd_m, dprobe_m, dc_m, off_less_len_m, ahead_limit_m;
+  logic        texp_m, aged_m, at_head_m, count_zero_m, count_one_m, force_one_m, force_any_m;
+  logic [13:0] force_dec_m;
 
   // W stage
   state_t      st_w;
@@ -121,11 +128,33 @@ module reorder_engine
   park_t       park_w;
   logic [12:0] slot_w;
   logic [62:0] word_w;
-  logic        in_window_w, ahead_w, late_w, at_head_w, cand_near_w;
-  logic        d_le_probe_w, d_lt_probe_w, count_zero_w, count_one_w, force_one_w, force_any_w, park_eq_w;
+  logic        at_head_w;
+  logic [11:0] hold_age_w;
+  logic [13:0] slot_end_w;
+
+  // which part of the W decision applies, worked out in M
+  typedef struct packed {
+    logic cfg;
+    logic arrival;
+    logic drop;
+    logic start;
+    logic window;
+    logic ahead;
+    logic late;
+    logic candidate;
+    logic resync;
+    logic walk;
+    logic slide;
+    logic probe;
+    logic timing;
+    logic head;
+  } branch_t;
+
+  branch_t     branch_m, branch_w;
+  logic        d_le_probe_w, d_lt_probe_w, count_zero_w, count_one_w, force_one_w, park_eq_w;
   logic        release_ok_w;
   logic        timing_exp_w, arr_earlier_w, next_is_probe_w, room_w;
-  logic [13:0] force_new_w, count_inc_w, count_dec_w;
+  logic [13:0] force_new_w, force_dec_w, count_inc_w, count_dec_w;
   logic [15:0] head_next_w, offset_next_w, probe_next_w, offset_start_w, offset_park_w;
   logic [12:0] slot_next_w;
 
@@ -215,23 +244,35 @@ module reorder_engine
   // a probe, an arrival at the head) books the next head operation of its
   // pseudowire for the cycle it spends in W. This keeps one pseudowire at one
   // operation every four cycles, which the two-cycle pick alone cannot.
+  // A booked pseudowire is never busy at its issue, because nothing was issued
+  // for it while it was in M and R and A held other pseudowires then, so the
+  // booking is taken without a compare (the pipeline model asserts this).
   logic       chain_q;
   logic [5:0] chain_pw;
 
-  logic issue_cfg, issue_arr, issue_head, have_pick, keep_pick, chain_ok, head_ok;
+  logic issue_cfg, issue_arr, issue_head, have_pick, keep_pick, head_ok;
+  logic arr_free, arr_go;
   logic [5:0] head_pw;
+
+  // Whether the waiting arrival and the waiting configuration write are blocked
+  // by A and M, and whether the arrival must yield, are worked out a cycle
+  // ahead, so the issue compares only against R. An arrival therefore waits at
+  // least one cycle on the port, which the write DMA's two-cycle handover
+  // already spends.
+  logic arr_seen_q, arr_stop_q, cfg_stop_q;
 
   always_comb begin
     have_pick  = pick_v_q && !busy_now(pick_q);
-    chain_ok   = chain_q && !busy_now(chain_pw);
-    head_ok    = chain_ok || have_pick;
-    head_pw    = chain_ok ? chain_pw : pick_q;
-    issue_cfg  = !init_busy && cfg_v && !busy_now(cfg_pw_q);
-    issue_arr  = !init_busy && !issue_cfg && arr_valid && !busy_now(arr_pw)
-                 && (turn_arr || !head_ok)
-                 && !(arr_last[arr_pw] && (head_req[arr_pw] || (chain_q && chain_pw == arr_pw)));
+    head_ok    = chain_q || have_pick;
+    head_pw    = chain_q ? chain_pw : pick_q;
+    issue_cfg  = !init_busy && cfg_v && !cfg_stop_q && !(op_r.v && op_r.pw == cfg_pw_q);
+    arr_free   = !init_busy && arr_valid && arr_seen_q && !arr_stop_q
+                 && !(op_r.v && op_r.pw == arr_pw);
+    arr_go     = arr_free && turn_arr;
+    issue_arr  = !issue_cfg && arr_free && (turn_arr || !head_ok);
     issue_head = !init_busy && !issue_cfg && !issue_arr && head_ok;
-    keep_pick  = have_pick && !(issue_head && !chain_ok);
+    // the pick stays unless it is issued, written out so that it does not wait for issue_arr
+    keep_pick  = have_pick && (chain_q || issue_cfg || arr_go);
   end
 
   always_ff @(posedge clk) begin
@@ -300,8 +341,15 @@ module reorder_engine
     st_a           <= st_r;
     cf_a           <= cf_r;
     seq_sel_a      <= (op_r.kind == OP_ARR) ? op_r.seq : st_r.probe;
+    // an arrival or a probe addresses the slot of seq_sel_a, anything else the head slot
+    by_seq_a       <= op_r.kind == OP_ARR
+                      || (st_r.synced && !st_r.flushing && st_r.force_left == '0
+                          && st_r.mode == MODE_PROBE);
     off_less_len_a <= st_r.offset - {2'b0, cf_r.f.length};
     off_less_end_a <= st_r.offset - {2'b0, cf_r.slot_end};
+    ptime_hold_a   <= st_r.ptime + {5'b0, cf_r.f.hold};
+    ptime_age_a    <= st_r.ptime + {4'b0, cf_r.hold_age};
+    ahead_limit_a  <= {2'b0, cf_r.f.length} + {2'b0, jump_q};
   end
 
   // ---------------------------------------------------------------------------
@@ -313,15 +361,12 @@ module reorder_engine
   logic [15:0] cmp_a;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [12:0] slot_a;
-  logic        probing_a;
 
   always_comb begin
     raw_a = seq_sel_a[12:0] + st_a.offset[12:0];
     alt_a = seq_sel_a[12:0] + off_less_len_a[12:0];
     cmp_a = seq_sel_a + off_less_end_a;
-    probing_a = st_a.synced && !st_a.flushing && st_a.force_left == '0
-                && st_a.mode == MODE_PROBE;
-    if (op_a.kind == OP_ARR || probing_a)
+    if (by_seq_a)
       slot_a = cmp_a[15] ? raw_a : alt_a;
     else
       slot_a = st_a.head_slot;
@@ -338,10 +383,18 @@ module reorder_engine
     off_less_len_m <= off_less_len_a;
     d_m            <= seq_sel_a - st_a.head;
     nd_m           <= st_a.head - seq_sel_a;
+    at_head_m      <= seq_sel_a == st_a.head;
+    ahead_limit_m  <= ahead_limit_a;
+    // the timers are compared a cycle early, which can only see an expiry a cycle late
+    texp_m         <= (now_q - ptime_hold_a) < 16'h8000;
+    aged_m         <= (now_q - ptime_age_a) < 16'h8000;
+    count_zero_m   <= st_a.count == '0;
+    count_one_m    <= st_a.count == 14'd1;
+    force_one_m    <= st_a.force_left == 14'd1;
+    force_any_m    <= st_a.force_left != '0;
+    force_dec_m    <= st_a.force_left - 14'd1;
     dprobe_m       <= st_a.probe - st_a.head;
     dc_m           <= seq_sel_a - st_a.cand_seq;
-    ptime_hold_m   <= st_a.ptime + {5'b0, cf_a.f.hold};
-    ptime_age_m    <= st_a.ptime + {4'b0, cf_a.hold_age};
     word_m         <= slot_mem[slot_a];
     park_m         <= park_mem[op_a.pw];
   end
@@ -349,29 +402,77 @@ module reorder_engine
   // ---------------------------------------------------------------------------
   // M: compares for W
 
-  logic [15:0] arr_time_m, length_m, ahead_limit_m;
+  logic [15:0] arr_time_m, length_m;
   logic [13:0] slot_inc_m;
 
   always_comb begin
     arr_time_m    = op_m.desc[ARR_LSB +: 16];
     length_m      = {2'b0, cf_m.f.length};
-    ahead_limit_m = length_m + {2'b0, jump_q};
     slot_inc_m    = {1'b0, st_m.head_slot} + 14'd1;
   end
 
-  logic chain_m, texp_m;
+  logic in_window_m, ahead_m, late_m, cand_near_m;
 
   always_comb begin
-    texp_m  = (now_q - ptime_hold_m) < 16'h8000;
+    in_window_m = d_m < length_m;
+    ahead_m     = d_m < ahead_limit_m;
+    late_m      = nd_m != '0 && nd_m <= {2'b0, jump_q};
+    cand_near_m = dc_m != '0 && dc_m < length_m;
+
+    branch_m = '0;
+    if (op_m.v) begin
+      case (op_m.kind)
+        OP_CFG: branch_m.cfg = 1'b1;
+
+        OP_ARR: begin
+          branch_m.arrival = 1'b1;
+          if (!cf_m.f.enable || st_m.flushing)
+            branch_m.drop = 1'b1;
+          else if (!st_m.synced)
+            branch_m.start = 1'b1;
+          else if (in_window_m)
+            branch_m.window = 1'b1;
+          else if (ahead_m)
+            branch_m.ahead = 1'b1;
+          else if (late_m)
+            branch_m.late = 1'b1;
+          else if (!st_m.cand || !cand_near_m)
+            branch_m.candidate = 1'b1;
+          else
+            branch_m.resync = 1'b1;
+        end
+
+        // an unsynchronized head has nothing to do
+        default: begin
+          if (st_m.flushing) begin
+            branch_m.walk = 1'b1;
+          end else if (!st_m.synced) begin
+          end else if (force_any_m) begin
+            branch_m.slide = 1'b1;
+          end else if (st_m.mode == MODE_PROBE) begin
+            branch_m.probe = 1'b1;
+          end else if (st_m.mode == MODE_TIMING) begin
+            branch_m.timing = 1'b1;
+          end else begin
+            branch_m.head = 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  logic chain_m;
+
+  always_comb begin
     chain_m = 1'b0;
     if (op_m.v && op_m.kind == OP_HEAD && st_m.synced)
       // the slot word is left out, so the block RAM can keep its output register
-      chain_m = st_m.flushing || st_m.force_left != '0 || st_m.mode == MODE_PROBE
+      chain_m = st_m.flushing || force_any_m || st_m.mode == MODE_PROBE
                 || (st_m.mode == MODE_TIMING && texp_m)
-                || (st_m.mode != MODE_TIMING && st_m.count != '0
+                || (st_m.mode != MODE_TIMING && !count_zero_m
                     && room_q[cf_m.f.channel]);
     if (op_m.v && op_m.kind == OP_ARR && cf_m.f.enable && !st_m.flushing)
-      chain_m = !st_m.synced || d_m == '0;
+      chain_m = !st_m.synced || at_head_m;
   end
 
   always_ff @(posedge clk) begin
@@ -387,20 +488,20 @@ module reorder_engine
     park_w          <= park_m;
     slot_w          <= slot_m;
     word_w          <= word_m;
-    in_window_w     <= d_m < length_m;
-    ahead_w         <= d_m < ahead_limit_m;
-    late_w          <= nd_m != '0 && nd_m <= {2'b0, jump_q};
-    at_head_w       <= d_m == '0;
-    cand_near_w     <= dc_m != '0 && dc_m < length_m;
+    branch_w        <= branch_m;
+    if (rst) branch_w <= '0;
+    at_head_w       <= at_head_m;
+    hold_age_w      <= {1'b0, op_m.wdata[39:29]} + 12'd2000;
+    slot_end_w      <= {1'b0, op_m.wdata[14:2]} + op_m.wdata[28:15];
     d_le_probe_w    <= d_m <= dprobe_m;
     d_lt_probe_w    <= d_m < dprobe_m;
-    count_zero_w    <= st_m.count == '0;
-    count_one_w     <= st_m.count == 14'd1;
-    force_one_w     <= st_m.force_left == 14'd1;
-    force_any_w     <= st_m.force_left != '0;
+    count_zero_w    <= count_zero_m;
+    count_one_w     <= count_one_m;
+    force_one_w     <= force_one_m;
+    force_dec_w     <= force_dec_m;
     // a full head may leave: released if its channel has room, else aged out once expired
     release_ok_w    <= room_q[cf_m.f.channel]
-                       || (st_m.mode == MODE_BLOCKED && (now_q - ptime_age_m) < 16'h8000);
+                       || (st_m.mode == MODE_BLOCKED && aged_m);
     park_eq_w       <= park_m.seq == op_m.seq;
     timing_exp_w    <= texp_m;
     // rel_ready is two cycles old in W, which the release slack allows for
@@ -479,240 +580,262 @@ module reorder_engine
     ev_b_idx    = CNT_DISCARDED;
     ev_b_amount = 2'd1;
 
-    if (op_w.v) begin
-      case (op_w.kind)
-
-        // configuration write
-        OP_CFG: begin
-          cfg_write          = 1'b1;
-          ncf.f.enable       = op_w.wdata[0];
-          ncf.f.channel      = op_w.wdata[1];
-          ncf.f.hold         = op_w.wdata[39:29];
-          ncf.hold_age       = {1'b0, op_w.wdata[39:29]} + 12'd2000;
-          if (!cf_w.f.enable && !st_w.synced && !st_w.flushing) begin
-            ncf.f.base       = op_w.wdata[14:2];
-            ncf.f.length     = op_w.wdata[28:15];
-            ncf.slot_end     = {1'b0, op_w.wdata[14:2]} + op_w.wdata[28:15];
-            ns.head_slot     = op_w.wdata[14:2];
-          end
-          if (cf_w.f.enable && !op_w.wdata[0]) begin
-            ns.gap        = 1'b1;
-            ns.cand       = 1'b0;
-            ns.force_left = '0;
-            if (st_w.park_v) begin
-              ns.park_v = 1'b0;
-              ev_b      = 1'b1;
-            end
-            if (st_w.flushing) begin
-              ns.flushing = 1'b1;
-            end else if (st_w.synced && !count_zero_w) begin
-              ns.flushing = 1'b1;
-              ns.mode     = MODE_NONE;
-            end else begin
-              ns.synced = 1'b0;
-              ns.mode   = MODE_NONE;
-            end
-          end
-        end
-
-        // arrival
-        OP_ARR: begin
-          ev_a     = 1'b1;
-          ev_a_idx = CNT_RECEIVED[0];
-          if (!cf_w.f.enable || st_w.flushing) begin
-            ev_b = 1'b1;
-          end else if (!st_w.synced) begin
-            ns.synced     = 1'b1;
-            ns.head       = op_w.seq;
-            ns.offset     = offset_start_w;
-            ns.count      = 14'd1;
-            ns.gap        = 1'b1;
-            ns.cand       = 1'b0;
-            ns.mode       = MODE_NONE;
-            ns.force_left = '0;
-            slot_we       = 1'b1;
-            slot_wd       = {1'b1, op_w.desc};
-          end else if (in_window_w) begin
-            ns.cand = 1'b0;
-            if (word_valid) begin
-              ev_b     = 1'b1;
-              ev_b_idx = CNT_DUPLICATE;
-            end else begin
-              slot_we  = 1'b1;
-              slot_wa  = slot_w;
-              slot_wd  = {1'b1, op_w.desc};
-              ns.count = count_inc_w;
-              if (at_head_w) begin
-                ns.mode = MODE_NONE;
-              end else if (count_zero_w
-                           || (st_w.mode == MODE_PROBE && d_le_probe_w)) begin
-                ns.mode  = MODE_TIMING;
-                ns.probe = op_w.seq;
-                ns.ptime = op_w.desc[ARR_LSB +: 16];
-              end else if (st_w.mode == MODE_TIMING && d_lt_probe_w) begin
-                ns.probe = op_w.seq;
-                if (arr_earlier_w)
-                  ns.ptime = op_w.desc[ARR_LSB +: 16];
-              end
-            end
-          end else if (ahead_w) begin
-            ns.cand = 1'b0;
-            if (st_w.park_v) begin
-              ev_b     = 1'b1;
-              ev_b_idx = park_eq_w ? CNT_DUPLICATE : CNT_DISCARDED;
-            end else begin
-              park_we       = 1'b1;
-              ns.park_v     = 1'b1;
-              ns.force_left = force_new_w;
-            end
-          end else if (late_w) begin
-            ns.cand  = 1'b0;
-            ev_b     = 1'b1;
-            ev_b_idx = CNT_LATE;
-          end else if (!st_w.cand || !cand_near_w) begin
-            ns.cand     = 1'b1;
-            ns.cand_seq = op_w.seq;
-            ev_b        = 1'b1;
-          end else begin
-            ev_b          = 1'b1;
-            ev_b_idx      = CNT_RESYNC;
-            ns.cand       = 1'b0;
-            ns.gap        = 1'b1;
-            ns.force_left = '0;
-            if (count_zero_w && !st_w.park_v) begin
-              ns.head   = op_w.seq;
-              ns.offset = offset_start_w;
-              ns.count  = 14'd1;
-              ns.mode   = MODE_NONE;
-              slot_we   = 1'b1;
-              slot_wd   = {1'b1, op_w.desc};
-            end else begin
-              ns.owe      = st_w.park_v;
-              ns.flushing = 1'b1;
-              ns.park_v   = 1'b1;
-              ns.mode     = MODE_NONE;
-              park_we     = 1'b1;
-            end
-          end
-        end
-
-        // head operation
-        default: begin
-          if (st_w.flushing) begin
-            ns.count = st_w.count;
-            if (word_valid) begin
-              ns.count = count_dec_w;
-              slot_we  = 1'b1;
-            end
-            if (word_valid || st_w.owe) begin
-              ev_b        = 1'b1;
-              ev_b_amount = (word_valid && st_w.owe) ? 2'd2 : 2'd1;
-            end
-            ns.owe = 1'b0;
-            if (word_valid ? count_one_w : count_zero_w) begin
-              ns.flushing = 1'b0;
-              ns.mode     = MODE_NONE;
-              if (st_w.park_v) begin
-                ns.park_v = 1'b0;
-                ns.head   = park_w.seq;
-                ns.offset = offset_park_w;
-                ns.count  = 14'd1;
-                ns.cand   = 1'b0;
-                slot_we   = 1'b1;
-                slot_wd   = {1'b1, park_w.desc};
-              end else begin
-                ns.synced = 1'b0;
-              end
-            end else begin
-              ns.head      = head_next_w;
-              ns.head_slot = slot_next_w;
-              ns.offset    = offset_next_w;
-            end
-          end else if (!st_w.synced) begin
-          end else if (force_any_w) begin
-            if (word_valid && !release_ok_w) begin
-              ns.mode  = MODE_BLOCKED;
-              ns.ptime = word_time;
-            end else begin
-              if (word_valid) begin
-                ns.count = count_dec_w;
-                if (room) begin
-                  release_now = 1'b1;
-                  ns.gap      = 1'b0;
-                  ev_a        = 1'b1;
-                  ev_a_idx    = CNT_RELEASED[0];
-                end else begin
-                  ns.gap   = 1'b1;
-                  ev_b     = 1'b1;
-                  ev_b_idx = CNT_AGED;
-                end
-              end else begin
-                ns.gap   = 1'b1;
-                ev_b     = 1'b1;
-                ev_b_idx = CNT_LOST;
-              end
-              if (st_w.mode == MODE_BLOCKED)
-                ns.mode = MODE_NONE;
-              ns = advance(ns, head_next_w, slot_next_w, offset_next_w, next_is_probe_w);
-              ns.force_left = st_w.force_left - 14'd1;
-              slot_we = 1'b1;
-              if (force_one_w) begin
-                slot_wd   = {1'b1, park_w.desc};
-                ns.count  = word_valid ? st_w.count : count_inc_w;
-                ns.park_v = 1'b0;
-              end
-            end
-          end else begin
-            case (st_w.mode)
-              MODE_PROBE: begin
-                if (word_valid) begin
-                  ns.mode  = MODE_TIMING;
-                  ns.ptime = word_time;
-                end else begin
-                  ns.probe = probe_next_w;
-                end
-              end
-              MODE_TIMING: begin
-                // the timer stays expired for the rest of an empty run, so go on at once
-                if (timing_exp_w) begin
-                  ns.gap   = 1'b1;
-                  ev_b     = 1'b1;
-                  ev_b_idx = CNT_LOST;
-                  again    = 1'b1;
-                  ns = advance(ns, head_next_w, slot_next_w, offset_next_w, next_is_probe_w);
-                end
-              end
-              default: begin
-                if (word_valid) begin
-                  if (release_ok_w) begin
-                    ns.count = count_dec_w;
-                    ns.mode  = MODE_NONE;
-                    slot_we  = 1'b1;
-                    if (room) begin
-                      release_now = 1'b1;
-                      ns.gap      = 1'b0;
-                      ev_a        = 1'b1;
-                      ev_a_idx    = CNT_RELEASED[0];
-                    end else begin
-                      ns.gap   = 1'b1;
-                      ev_b     = 1'b1;
-                      ev_b_idx = CNT_AGED;
-                    end
-                    ns = advance(ns, head_next_w, slot_next_w, offset_next_w, next_is_probe_w);
-                  end else begin
-                    ns.mode  = MODE_BLOCKED;
-                    ns.ptime = word_time;
-                  end
-                end else if (!count_zero_w) begin
-                  ns.mode  = MODE_PROBE;
-                  ns.probe = head_next_w;
-                end
-              end
-            endcase
-          end
-        end
-      endcase
+    if (branch_w.arrival) begin
+      ev_a     = 1'b1;
+      ev_a_idx = CNT_RECEIVED[0];
     end
+
+    // The branch flags are one-hot by construction, so the case is built
+    // without a priority chain. Simulation checks the flags below.
+    (* parallel_case *)
+    case (1'b1)
+
+      // configuration write
+      branch_w.cfg: begin
+        cfg_write          = 1'b1;
+        ncf.f.enable       = op_w.wdata[0];
+        ncf.f.channel      = op_w.wdata[1];
+        ncf.f.hold         = op_w.wdata[39:29];
+        ncf.hold_age       = hold_age_w;
+        if (!cf_w.f.enable && !st_w.synced && !st_w.flushing) begin
+          ncf.f.base       = op_w.wdata[14:2];
+          ncf.f.length     = op_w.wdata[28:15];
+          ncf.slot_end     = slot_end_w;
+          ns.head_slot     = op_w.wdata[14:2];
+        end
+        if (cf_w.f.enable && !op_w.wdata[0]) begin
+          ns.gap        = 1'b1;
+          ns.cand       = 1'b0;
+          ns.force_left = '0;
+          if (st_w.park_v) begin
+            ns.park_v = 1'b0;
+            ev_b      = 1'b1;
+          end
+          if (st_w.flushing) begin
+            ns.flushing = 1'b1;
+          end else if (st_w.synced && !count_zero_w) begin
+            ns.flushing = 1'b1;
+            ns.mode     = MODE_NONE;
+          end else begin
+            ns.synced = 1'b0;
+            ns.mode   = MODE_NONE;
+          end
+        end
+      end
+
+      // arrival to a disabled or walking pseudowire
+      branch_w.drop: begin
+        ev_b = 1'b1;
+      end
+
+      // first arrival
+      branch_w.start: begin
+        ns.synced     = 1'b1;
+        ns.head       = op_w.seq;
+        ns.offset     = offset_start_w;
+        ns.count      = 14'd1;
+        ns.gap        = 1'b1;
+        ns.cand       = 1'b0;
+        ns.mode       = MODE_NONE;
+        ns.force_left = '0;
+        slot_we       = 1'b1;
+        slot_wd       = {1'b1, op_w.desc};
+      end
+
+      // arrival inside the window
+      branch_w.window: begin
+        ns.cand = 1'b0;
+        if (word_valid) begin
+          ev_b     = 1'b1;
+          ev_b_idx = CNT_DUPLICATE;
+        end else begin
+          slot_we  = 1'b1;
+          slot_wa  = slot_w;
+          slot_wd  = {1'b1, op_w.desc};
+          ns.count = count_inc_w;
+          if (at_head_w) begin
+            ns.mode = MODE_NONE;
+          end else if (count_zero_w
+                       || (st_w.mode == MODE_PROBE && d_le_probe_w)) begin
+            ns.mode  = MODE_TIMING;
+            ns.probe = op_w.seq;
+            ns.ptime = op_w.desc[ARR_LSB +: 16];
+          end else if (st_w.mode == MODE_TIMING && d_lt_probe_w) begin
+            ns.probe = op_w.seq;
+            if (arr_earlier_w)
+              ns.ptime = op_w.desc[ARR_LSB +: 16];
+          end
+        end
+      end
+
+      // arrival ahead of the window
+      branch_w.ahead: begin
+        ns.cand = 1'b0;
+        if (st_w.park_v) begin
+          ev_b     = 1'b1;
+          ev_b_idx = park_eq_w ? CNT_DUPLICATE : CNT_DISCARDED;
+        end else begin
+          park_we       = 1'b1;
+          ns.park_v     = 1'b1;
+          ns.force_left = force_new_w;
+        end
+      end
+
+      branch_w.late: begin
+        ns.cand  = 1'b0;
+        ev_b     = 1'b1;
+        ev_b_idx = CNT_LATE;
+      end
+
+      // beyond the jump limit, first of a pair
+      branch_w.candidate: begin
+        ns.cand     = 1'b1;
+        ns.cand_seq = op_w.seq;
+        ev_b        = 1'b1;
+      end
+
+      branch_w.resync: begin
+        ev_b          = 1'b1;
+        ev_b_idx      = CNT_RESYNC;
+        ns.cand       = 1'b0;
+        ns.gap        = 1'b1;
+        ns.force_left = '0;
+        if (count_zero_w && !st_w.park_v) begin
+          ns.head   = op_w.seq;
+          ns.offset = offset_start_w;
+          ns.count  = 14'd1;
+          ns.mode   = MODE_NONE;
+          slot_we   = 1'b1;
+          slot_wd   = {1'b1, op_w.desc};
+        end else begin
+          ns.owe      = st_w.park_v;
+          ns.flushing = 1'b1;
+          ns.park_v   = 1'b1;
+          ns.mode     = MODE_NONE;
+          park_we     = 1'b1;
+        end
+      end
+
+      // head operation during a walk
+      branch_w.walk: begin
+        ns.count = st_w.count;
+        if (word_valid) begin
+          ns.count = count_dec_w;
+          slot_we  = 1'b1;
+        end
+        if (word_valid || st_w.owe) begin
+          ev_b        = 1'b1;
+          ev_b_amount = (word_valid && st_w.owe) ? 2'd2 : 2'd1;
+        end
+        ns.owe = 1'b0;
+        if (word_valid ? count_one_w : count_zero_w) begin
+          ns.flushing = 1'b0;
+          ns.mode     = MODE_NONE;
+          if (st_w.park_v) begin
+            ns.park_v = 1'b0;
+            ns.head   = park_w.seq;
+            ns.offset = offset_park_w;
+            ns.count  = 14'd1;
+            ns.cand   = 1'b0;
+            slot_we   = 1'b1;
+            slot_wd   = {1'b1, park_w.desc};
+          end else begin
+            ns.synced = 1'b0;
+          end
+        end else begin
+          ns.head      = head_next_w;
+          ns.head_slot = slot_next_w;
+          ns.offset    = offset_next_w;
+        end
+      end
+
+      // head operation pushing slots out for a slide
+      branch_w.slide: begin
+        if (word_valid && !release_ok_w) begin
+          ns.mode  = MODE_BLOCKED;
+          ns.ptime = word_time;
+        end else begin
+          if (word_valid) begin
+            ns.count = count_dec_w;
+            if (room) begin
+              release_now = 1'b1;
+              ns.gap      = 1'b0;
+              ev_a        = 1'b1;
+              ev_a_idx    = CNT_RELEASED[0];
+            end else begin
+              ns.gap   = 1'b1;
+              ev_b     = 1'b1;
+              ev_b_idx = CNT_AGED;
+            end
+          end else begin
+            ns.gap   = 1'b1;
+            ev_b     = 1'b1;
+            ev_b_idx = CNT_LOST;
+          end
+          if (st_w.mode == MODE_BLOCKED)
+            ns.mode = MODE_NONE;
+          ns = advance(ns, head_next_w, slot_next_w, offset_next_w, next_is_probe_w);
+          ns.force_left = force_dec_w;
+          slot_we = 1'b1;
+          if (force_one_w) begin
+            slot_wd   = {1'b1, park_w.desc};
+            ns.count  = word_valid ? st_w.count : count_inc_w;
+            ns.park_v = 1'b0;
+          end
+        end
+      end
+
+      branch_w.probe: begin
+        if (word_valid) begin
+          ns.mode  = MODE_TIMING;
+          ns.ptime = word_time;
+        end else begin
+          ns.probe = probe_next_w;
+        end
+      end
+
+      // the timer stays expired for the rest of an empty run, so go on at once
+      branch_w.timing: begin
+        if (timing_exp_w) begin
+          ns.gap   = 1'b1;
+          ev_b     = 1'b1;
+          ev_b_idx = CNT_LOST;
+          again    = 1'b1;
+          ns = advance(ns, head_next_w, slot_next_w, offset_next_w, next_is_probe_w);
+        end
+      end
+
+      // head operation in mode none or blocked
+      branch_w.head: begin
+        if (word_valid) begin
+          if (release_ok_w) begin
+            ns.count = count_dec_w;
+            ns.mode  = MODE_NONE;
+            slot_we  = 1'b1;
+            if (room) begin
+              release_now = 1'b1;
+              ns.gap      = 1'b0;
+              ev_a        = 1'b1;
+              ev_a_idx    = CNT_RELEASED[0];
+            end else begin
+              ns.gap   = 1'b1;
+              ev_b     = 1'b1;
+              ev_b_idx = CNT_AGED;
+            end
+            ns = advance(ns, head_next_w, slot_next_w, offset_next_w, next_is_probe_w);
+          end else begin
+            ns.mode  = MODE_BLOCKED;
+            ns.ptime = word_time;
+          end
+        end else if (!count_zero_w) begin
+          ns.mode  = MODE_PROBE;
+          ns.probe = head_next_w;
+        end
+      end
+
+      default: begin
+      end
+    endcase
   end
 
   // table writes, the reset sweep takes every write port
@@ -849,6 +972,59 @@ module reorder_engine
   always_ff @(posedge clk)
     for (int p = 0; p < NPW; p++)
       head_req[p] <= work_d[p] | due_d[p] | (pend_d[p] & rel_ready[channel_d[p]]);
+
+  // Issue checks for the next cycle. The flags of the waiting arrival's
+  // pseudowire are read before this cycle's updates and patched, which keeps
+  // the 64-way selects off the update logic. An update made by an operation in
+  // R is left out, because that operation blocks the arrival anyway.
+  logic       flag_hit, due_a, work_a, pend_a, channel_a, last_a, yield_next;
+  logic [5:0] cfg_pw_next;
+
+  always_comb begin
+    flag_hit   = flag_v && flag_pw == arr_pw;
+    work_a     = flag_hit ? work_next : work[arr_pw];
+    pend_a     = flag_hit ? pend_next : pend[arr_pw];
+    channel_a  = (flag_hit && flag_cfg) ? flag_channel : channel_of[arr_pw];
+    due_a      = due[arr_pw] || (scan_hit && scan_hit_pw == arr_pw);
+    last_a     = arr_last[arr_pw];
+    yield_next = last_a && (work_a || due_a || (pend_a && rel_ready[channel_a])
+                            || (chain_m && op_m.pw == arr_pw));
+    cfg_pw_next = cfg_we ? cfg_pw : cfg_pw_q;
+  end
+
+  always_ff @(posedge clk) begin
+    arr_seen_q <= arr_valid && !issue_arr && !rst;
+    arr_stop_q <= (op_r.v && op_r.pw == arr_pw) || (op_a.v && op_a.pw == arr_pw) || yield_next;
+    cfg_stop_q <= (op_r.v && op_r.pw == cfg_pw_next) || (op_a.v && op_a.pw == cfg_pw_next);
+  end
+
+`ifndef SYNTHESIS
+  // every branch flag but the arrival flag, which comes with one of the arrival branches
+  branch_t                    branch_case;
+  logic [$bits(branch_t)-1:0] branch_bits;
+
+  always_comb begin
+    branch_case         = branch_w;
+    branch_case.arrival = 1'b0;
+    branch_bits         = branch_case;
+  end
+
+  // the precomputed checks must agree with the direct ones
+  always @(posedge clk)
+    if (!rst && !init_busy) begin
+      if (arr_valid && arr_seen_q
+          && arr_stop_q != (busy_now(arr_pw)
+                            || (arr_last[arr_pw] && (head_req[arr_pw] || (chain_q && chain_pw == arr_pw))))
+          && !(op_r.v && op_r.pw == arr_pw))
+        $fatal(1, "reorder_engine: precomputed arrival check differs for pseudowire %0d", arr_pw);
+      if (cfg_v && !(op_r.v && op_r.pw == cfg_pw_q) && cfg_stop_q != busy_now(cfg_pw_q))
+        $fatal(1, "reorder_engine: precomputed configuration check differs for pseudowire %0d", cfg_pw_q);
+      if (chain_q && busy_now(chain_pw))
+        $fatal(1, "reorder_engine: booked pseudowire %0d is busy at its issue", chain_pw);
+      if ((branch_bits & (branch_bits - 1'b1)) != '0)
+        $fatal(1, "reorder_engine: more than one branch of the W decision");
+    end
+`endif
 
   always_ff @(posedge clk) begin
     if (rst || init_busy) begin

@@ -13,7 +13,7 @@ module reorder_tb;
   logic [15:0]       arr_seq = '0;
   logic [DESC_W-1:0] arr_desc = '0;
   logic              rel_valid, rel_ch, rel_gap;
-  logic [1:0]        rel_ready = 2'b11;
+  logic [1:0]        rel_ready;
   logic [5:0]        rel_pw;
   logic [15:0]       rel_seq;
   logic [DESC_W-1:0] rel_desc;
@@ -29,6 +29,48 @@ module reorder_tb;
   reorder_engine dut (.*);
 
   always #5 clk = !clk;
+
+  // The release queue of a channel is driven by hand or modelled like the read DMA's. In the
+  // model rel_ready follows the count without a register, every release is pushed, and one
+  // entry leaves every drain_cycles cycles.
+  logic [1:0] ready_hand = 2'b11;
+  logic [1:0] queue_on = 2'b00;
+  int         queue_depth [2] = '{4, 4};
+  int         queue_room [2] = '{4, 4};
+  int         drain_cycles [2] = '{1, 1};
+  int         queue_count [2] = '{0, 0};
+  int         drain_timer [2] = '{0, 0};
+  int         overflows = 0;
+
+  assign rel_ready[0] = queue_on[0] ? queue_depth[0] - queue_count[0] >= queue_room[0] : ready_hand[0];
+  assign rel_ready[1] = queue_on[1] ? queue_depth[1] - queue_count[1] >= queue_room[1] : ready_hand[1];
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (!queue_on[c]) begin
+        queue_count[c] <= 0;
+        drain_timer[c] <= 0;
+      end else begin
+        int count;
+        count = queue_count[c];
+        if (count > 0 && drain_timer[c] >= drain_cycles[c] - 1) begin
+          count--;
+          drain_timer[c] <= 0;
+        end else begin
+          drain_timer[c] <= count > 0 ? drain_timer[c] + 1 : 0;
+        end
+        if (rel_valid && rel_ch == 1'(c)) begin
+          if (queue_count[c] == queue_depth[c]) begin
+            overflows <= overflows + 1;
+            $display("release of pseudowire %0d met the full queue of channel %0d", rel_pw, c);
+          end else begin
+            count++;
+          end
+        end
+        queue_count[c] <= count;
+      end
+    end
+  end
 
   // one microsecond is 32 cycles in the smoke run to keep it short, 75 in the cases
   int per_us = 32;
@@ -130,7 +172,7 @@ module reorder_tb;
 
   task automatic run_case(input string path);
     int fd, n, pw, seq, en, ch, base, len, hold, gap, at_us, by_us, want, index, pos;
-    int case_start, found, code;
+    int case_start, case_overflows, found, code, depth, room, drain;
     logic [15:0] t0;
     string line, word, rest, name, key;
     logic [31:0] got;
@@ -144,7 +186,8 @@ module reorder_tb;
     // fresh engine for every case
     @(negedge clk);
     rst = 1'b1;
-    rel_ready = 2'b11;
+    ready_hand = 2'b11;
+    queue_on = 2'b00;
     jump_limit = 14'd16;
     @(negedge clk);
     rst = 1'b0;
@@ -152,6 +195,7 @@ module reorder_tb;
     while (init_busy) @(negedge clk);
     t0 = now_us;
     case_start = nrel;
+    case_overflows = overflows;
 
     while (!$feof(fd)) begin
       line = "";
@@ -188,7 +232,15 @@ module reorder_tb;
         end
       end else if (word == "ready") begin
         n = $sscanf(line, "ready %d %d", ch, en);
-        rel_ready[ch] = en[0];
+        queue_on[ch] = 1'b0;
+        ready_hand[ch] = en[0];
+      end else if (word == "queue") begin
+        n = $sscanf(line, "queue %d depth=%d room=%d drain=%d", ch, depth, room, drain);
+        check(n == 4, {path, ": bad line ", line});
+        queue_depth[ch]  = depth;
+        queue_room[ch]   = room;
+        drain_cycles[ch] = drain;
+        queue_on[ch]     = 1'b1;
       end else if (word == "expect") begin
         n = $sscanf(line, "expect %s", key);
         if (key == "release") begin
@@ -218,6 +270,8 @@ module reorder_tb;
       end
     end
     $fclose(fd);
+    wait_us(2);
+    check(overflows == case_overflows, {path, ": no release meets a full queue"});
   endtask
 `endif
 
@@ -332,7 +386,7 @@ module reorder_tb;
 
     // blocked channel ages out, the other channel goes on
     configure(7, 1, 1, 300, 16, 10);
-    rel_ready = 2'b01;
+    ready_hand = 2'b01;
     start = nrel;
     send(7, 0);
     send(7, 1);
@@ -347,7 +401,7 @@ module reorder_tb;
     wait_us(30);
     read_count(7, 5, value);
     check(value == 2, "both heads aged out");
-    rel_ready = 2'b11;
+    ready_hand = 2'b11;
     send(7, 2);
     wait_us(2);
     idx = find(7, 2, start);

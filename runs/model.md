@@ -1,7 +1,9 @@
 # Reorder engine model checks
 
 Both models are run by `make model` (`make -C formal`) with rumur 2025.02.02,
-the generated C built with `gcc -O2 -mcx16` and run on two threads. The
+the generated C built with `gcc -O2 -mcx16` and run on three threads (two
+before the release queue round below). The pipeline model is run twice, as
+written and as `reorder_pipeline_burst`, which `make` derives from it. The
 target also builds a copy of each model with one rule broken and requires an
 error from it.
 
@@ -16,7 +18,24 @@ error from it.
 | pipeline, park word of another pseudowire | 9,617 | 27,791 | 0 s | "park changed between A and W", as required |
 
 These are the figures of the write-back version below. The whole of `make
-model` took 3 min 31 s.
+model` took 3 min 31 s. The release queue round below replaced them:
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| reorder_protocol | 5,557,274 | 29,163,512 | 35 s | no error |
+| reorder_pipeline | 2,377,166 | 18,892,384 | 176 s | no error |
+| reorder_pipeline_burst | 259,153 | 2,089,068 | 17 s | no error |
+| protocol, loss without gap flag | 28,088 | 89,588 | 0 s | "frame joined across missing data", as required |
+| pipeline, no stall on M | 111 | 468 | 0 s | "booked pseudowire busy at its issue", as required |
+| pipeline, park word of another pseudowire | 26,633 | 126,888 | 1 s | "park changed between A and W", as required |
+| burst, queue of three ready while all three are free | 772 | 3,264 | 0 s | "release into a full queue", as required |
+
+The whole of `make model` took 4 min 39 s on three threads, with a load
+average near 12 on the 15 cores from other jobs. An earlier run of the same
+models under a load near 20 took 248 s for the pipeline model, the closest
+any run has come to the 300 s limit. The counts of the broken copies change
+from run to run, because the threads reach the first error in a different
+order.
 
 All ten cover points of the protocol model were hit (release after a gap,
 duplicate, late packet, resynchronization, resynchronized after a walk, slide
@@ -79,13 +98,87 @@ which W gets the park word of another pseudowire, now has to fail, and the
 smoke testbench checks a slide with other pseudowires' arrivals right behind
 it.
 
+## Release queue round
+
+The README listed that the RTL decides one release more on a stale
+`rel_ready` than the pipeline model. Reading the two side by side, the
+release path has the same cycles in both. W decides on `rel_ready` of two
+cycles earlier (`room_q`, then `room_w`), `rel_valid` is registered, and the
+queue counts a release one cycle after it is presented, so a release
+presented in cycle s was decided on `rel_ready` of cycle s - 3 in the model
+as in the RTL. There is no cycle to add. What the model lacked was traffic.
+Its two pseudowires sit on different channels and one pseudowire's
+operations are four cycles apart, so a channel never had more than one
+release in flight, and the three-entry rule passed. In the RTL, pseudowires
+of one channel leave W in consecutive cycles and four releases can be in
+flight, which the top-level bench found.
+
+The model now lets pseudowires outside it release to channel 0 in any cycle
+in which W holds no modelled operation, on the same `room_w`. A queue count
+that can no longer meet a release before the queue empties is kept at one.
+The queue can then empty sooner than with one drain a cycle, which only adds
+behaviour, and it saves states. With the old
+rule the burst copy fails at once. The first trace was five cycles long,
+four releases of other pseudowires from an empty queue and the failing push.
+The trace of the final `make model` run ends like this (three threads, so
+not the shortest):
+
+```
+Rule "cycle", na: 2, nc: 2, d0: false, d1: false, ex: 2, chain: false, other: 0 fired.
+Rule "cycle", na: 2, nc: 2, d0: false, d1: false, ex: 2, chain: false, other: 0 fired.
+Rule "cycle", na: 2, nc: 2, d0: false, d1: false, ex: 2, chain: false, other: 0 fired.
+Rule "cycle", na: 2, nc: 2, d0: false, d1: false, ex: 2, chain: false, other: 2 fired.
+Rule "cycle", na: 2, nc: 2, d0: false, d1: false, ex: 2, chain: false, other: 2 fired.
+Assertion failed: pipeline_queue_three.m:398.7-56: release into a full queue
+```
+
+With four entries and `rel_ready` only while all four are free it passes. The
+rule is now one statement in the specification's Release port section. The
+read DMA already kept four entries and asserted `rel_ready` only while empty,
+so `read_dma.sv` is unchanged. The counterexample became
+`tests/cases/reorder_release_queue.txt`: eight blocked heads of channel 0 are
+released when `rel_ready` rises, against a queue that the unit bench models
+like the read DMA's. With three entries
+(`tests/cases/bad/reorder_release_queue_three.txt`) the bench reports
+pseudowires 7, 3 and 4 meeting a full queue and fails, as it must.
+
+With the other pseudowires' releases in every run, the pipeline model did
+not finish. Three arrivals and no configuration write reached 1.35 M states
+with 0.34 M still queued after 350 s on one thread. So the full model runs
+without them, and the `reorder_pipeline_burst` copy runs with them, two
+arrivals and no configuration write.
+
+The counter stages carried each pseudowire's count modulo two against a
+ghost count. They now carry only the pseudowire and assert that no counter
+is read while an earlier increment of it is in the second or third stage,
+which is exactly when an increment is lost. That took the full model from
+2,619,866 to 2,377,166 states. Even so, with the machine loaded by other
+jobs, the full model on two threads was stopped by the 300 s limit at 2.05 M
+states, so `make model` now runs three threads.
+
+The timing changes of this round (`runs/ooc_reorder.md`, runs 12 to 19) were
+checked against the model in the same round. The booking is issued without a
+busy compare, and the model now asserts that a booked pseudowire is never in
+R, A or M at its issue. The precomputed issue checks give the same values as
+the direct ones, which simulation checks rather than the model. An arrival
+is taken from its second cycle on the port, which the model covers because
+it offers arrivals at any time. The timers compared in A see an expiry one
+cycle later, which the model covers because expiry is its environment's
+choice.
+
 ## Left out
 
 The protocol model has one pseudowire and no wrap of time. The pipeline model
 has tickets instead of sequence numbers, one configuration write, three
-arrivals and no host counter reads. Neither model covers the reset sweep.
-The register copies that the RTL uses only for timing (`head_req` loaded from
-the next flag values, `work`, `pend` and the deadline computed from the
-registered new state, the one-hot pick, the release condition precomputed in
-M) give the same values cycle by cycle as the modelled logic and are not
+arrivals and no host counter reads. Its burst copy has two arrivals and no
+configuration write, and other pseudowires release only to channel 0.
+Neither model covers the reset sweep. The register copies that the RTL uses
+only for timing (`head_req` loaded from the next flag values, `work`, `pend`
+and the deadline computed from the registered new state, the one-hot pick,
+the release condition precomputed in M, the branch code of the W decision)
+give the same values cycle by cycle as the modelled logic and are not
 modelled separately. That equivalence was reviewed by reading, not proved.
+Every simulation also compares the precomputed arrival and configuration
+checks with the direct logic and checks that the branch code is one-hot, and
+stops on a failure. The unit bench and five top-level scenarios ran with
+those checks in place.

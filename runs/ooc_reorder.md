@@ -121,3 +121,102 @@ and the field muxes, and the enables of the pick registers driven from a
 copy of `keep_pick`. Neither was tried. The static placer also failed to
 converge on one seed in two of the four rounds, which the `ooc` target now
 stops after 30 minutes and counts as a failure.
+
+## Issue checks a cycle ahead, W decision split in M (runs 11 to 19)
+
+From run 11 on the unit is timed with `make ooc UNIT=reorder SEED=n`, whose
+synthesis script and placer settings are those of the other units. Run 11
+repeated run 10 on seed 1 (commit 7ac2a4e) and gave the same 91.40 MHz and the
+same path. It starts at the pseudowire in R, goes through the arrival's busy
+compare, its yield to its own head work (`arr_last[arr_pw]`,
+`head_req[arr_pw]` and the booked pseudowire) and `issue_arr`, and ends at the
+enables of the 71 pick registers through `keep_pick`. That is nine LUTs, with
+2.12 ns of logic and 8.82 ns of routing.
+
+The fixes are all logic depth, so the spacing of one pseudowire's operations
+stays at four cycles:
+
+* The booking is issued without comparing its pseudowire against R, A and M.
+  It was in M when it was booked, so nothing of it was issued in that cycle,
+  and R and A held other pseudowires. The pipeline model now asserts this.
+* `keep_pick` is written as the pick plus a booking, a configuration write or
+  an arrival that goes ahead, so it no longer waits for `issue_arr`.
+* The waiting arrival's checks against A and M and its yield, and the waiting
+  configuration write's checks against A and M, are registered one cycle
+  ahead (`arr_stop_q`, `cfg_stop_q`) from the next values of the stages and
+  flags. The issue compares only against R. An arrival is taken from its
+  second cycle on the port, which the write DMA's two-cycle handover hides.
+  Simulation stops if a precomputed value differs from the direct one.
+* The timer compares, the count and force tests and the head equality moved
+  from M to A, and `force_left - 1`, `hold + 2000` and `base + length` moved
+  out of W.
+* M registers a one-hot branch code for the W decision (configuration write,
+  dropped arrival, first arrival, in window, ahead, late, candidate,
+  resynchronization, walk, slide, probe, timing, plain head). The case on it
+  carries `parallel_case`, so yosys builds no priority chain, and simulation
+  stops if two flags are set.
+
+| Run | Change | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|---|
+| 11 | none (commit 7ac2a4e) | 91.40 MHz | not rerun | not rerun | issue into the pick enables, 9 LUTs |
+| 12 | booking without compare, `keep_pick`, compares moved to A | 98.20 MHz | not run | not run | booked pseudowire against `arr_pw` into the pick enables, 9 LUTs |
+| 13 | arrival and configuration checks a cycle ahead | 99.67 MHz | not run | not run | W decision into the state LUT RAM write data, 9 LUTs |
+| 14 | branch code from M, as a `unique case` | 111.20 MHz | 107.22 MHz | 114.01 MHz | pick search (seed 1), slot address in A into the slot RAM (seeds 2, 3) |
+| 15 | plain `case` instead of `unique case` | 102.62 MHz | 107.14 MHz | stopped | W decision into the state write data, 8 LUTs through a priority chain |
+| 16 | `parallel_case`, arrival flag outside the code | placer stuck | not run | not run | |
+| 17 | `parallel_case`, arrival flag back in the code, one-hot check | 96.08 MHz | stopped | placer stuck | slot address in A into the slot RAM, 8.51 ns of routing |
+| 18 | address select of A registered in R | 106.13 MHz | 114.23 MHz | 109.05 MHz | W decision into the state write data (seed 1), pick into the issue (seed 2), park RAM output into `park_eq_w` (seed 3) |
+| 19 | branch code written as the W decision's if chain | 112.15 MHz | 107.08 MHz | 107.33 MHz | pick search into `pick_hot`, 8 LUTs, on all three |
+
+Run 14 met on all three seeds but could not be kept. With `--x-initial
+unique`, the top-level bench starts the branch flags at random values, and
+Verilator's check of the `unique case` stops the run at time 0. A plain case
+(run 15) builds a priority chain over the flags and cost 8.6 MHz on seed 1.
+`parallel_case` on the plain case gives yosys the same freedom as `unique`
+without a simulation check. Runs 16 and 17 show how much the result moves
+with small netlist changes. Runs 14, 16 and 17 have the same logic, with
+4,109, 4,125 and 4,135 LUTs after synthesis, yet on seed 1 they gave 111.20
+MHz, a placer that did not converge, and 96.08 MHz. The static placer stopped
+converging twice in this round, on seed 1 of run 16 (RAM overlap at 40% after
+2,331 iterations) and on seed 3 of run 17 (40% after 886 iterations, where
+converging runs end near 505). Both were stopped by hand, because `make ooc`
+has no time-out.
+
+Run 17's seed 1 path went from the state of A through the probe test
+(`force_left == 0`, the mode, synced, not walking) and the address mux into
+the slot RAM address, 8.51 ns of it routing to a block RAM far away. Run 18
+registers that select in R (`by_seq_a`), so A is left with the two address
+adds, the compare and the mux.
+
+Run 19 writes the branch code in M as the same if chain that W had, so
+that the planted fault on the unsynchronized head (F9 in the fault table)
+follows its line into M. It is the logic of run 18 in another form.
+
+Run 19, seed 2, the worst of the three:
+
+```
+Info:   clk-to-q  0.46  0.46 Source avail_q_TRELLIS_FF_Q_44.Q
+Info:      setup  0.00  9.34 Source pick_hot_TRELLIS_FF_Q_33.DI
+Info: 2.12 ns logic, 7.22 ns routing
+```
+
+| | Run 10 (record above) | Run 11 | Run 19 |
+|---|---|---|---|
+| Seed 1 | 91.40 MHz | 91.40 MHz | 112.15 MHz |
+| Seed 2 | 102.02 MHz | not rerun | 107.08 MHz |
+| Seed 3 | 109.10 MHz | not rerun | 107.33 MHz |
+
+By `flow/utilization.py`, which counts a CCU2C as two LUT4, run 11 used
+4,808 LUT4 and 3,032 flip-flops and run 19 uses 4,721 and 3,130, both with 35
+DP16KD.
+
+Run 19 closes 100 MHz on all three seeds, with 7.1% room on the worst. The
+runs were made on a working tree based on commit 7ac2a4e with this round's
+changes, before they were committed, using Yosys 0.69 and nextpnr 0.11.1.
+Run 11 is the only figure on 7ac2a4e itself, and seeds 2 and 3 of run 10
+were not repeated with `make ooc`.
+
+What is left is placement spread. The worst paths of run 19 are all the pick
+search, eight LUTs with 6.8 to 7.2 ns of routing. The static placer's failure
+to converge is not understood, and it can come back with any change of the
+netlist. Seeds other than 1, 2 and 3 were not run.
