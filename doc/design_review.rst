@@ -247,3 +247,29 @@ Review of the built design
      - low
      - The rows name the runs that now cover them.
      - This table.
+   * - V6
+     - Reading a latency monitor entry in the documented way cleared it. The SPI port reads the word
+       after the last one of every read frame, so reading words 0 to 5 also read word 6, which was
+       FRAMES_CLEAR. Every read reset the entry, the frames measured between the read of word 0 and
+       that of word 6 (about 17 us at 10 MHz) were lost, and reading OVER alone cleared the entry.
+     - high
+     - No read changes an entry. Word 6 (SNAP_FRAMES) returns the snapshot's frames, and a write
+       of 1 to CLEAR (word 7) loads the snapshot and clears the entry in one pipeline operation.
+       The host reads words 1 to 6 after the write.
+     - Top-level scenario latency_monitor_reads: two reads of words 0 to 5 100 us apart and two
+       clears with their reads under 0.7 Gb/s on one pseudowire, checked by ``tb/top/latency.py
+       --reads``. A bench built with a monitor that clears on a read of word 6 must fail it (check
+       top/latency_monitor_reads-clearing-read).
+   * - V7
+     - The latency monitor uses six block RAMs against the four of the requirements' estimate.
+     - low
+     - None in the design. The Latency monitor section of the specification gives the reason, the
+       144-bit entry width over 36-bit RAMs and one record FIFO per channel.
+     - Out-of-context runs of the monitor (six DP16KD after synthesis).
+   * - V8
+     - A table in the codeword builder's section did not parse, and inline literals in the reorder
+       engine's findings and test input tables were left open, so those tables were lost or garbled
+       in the rendered specification.
+     - low
+     - The three tables are list tables.
+     - The specification and the interface document parse with docutils without a warning.

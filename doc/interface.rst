@@ -1181,7 +1181,8 @@ microseconds and defined in the Latency monitor section of the specification.
      - FRAMES
      - RO
      - 0
-     - frames measured. The read loads the whole entry into the snapshot and returns its frames
+     - frames measured. The read loads the whole entry into the snapshot and returns its frames,
+       without changing the entry
    * - 1
      - MIN
      - RO
@@ -1208,20 +1209,20 @@ microseconds and defined in the Latency monitor section of the specification.
      - 0
      - frames of the snapshot whose latency was greater than THRESHOLD
    * - 6
-     - FRAMES_CLEAR
+     - SNAP_FRAMES
      - RO
      - 0
-     - as FRAMES, and the entry is cleared in the same operation. A write is acknowledged and
-       ignored
+     - frames of the snapshot
    * - 7
-     -
-     - RO
+     - CLEAR
+     - pulse
      - 0
-     -
+     - a 1 in bit 0 loads the entry into the snapshot and clears the entry in the same operation
 
-Words 1 to 5 return the snapshot when the last snapshot was taken from the same pseudowire, and
-otherwise load a new one first, without a clear. A host normally reads words 0 to 5 in one SPI
-frame, or 6 and then 1 to 5 to read and clear. FRAMES, SUM and OVER stop at their largest value
+Words 1 to 6 return the snapshot when the last snapshot was taken from the same pseudowire, and
+otherwise load a new one first. No read changes an entry. A host normally reads words 0 to 5 in one
+SPI frame. To read and clear, it writes 1 to CLEAR and then reads words 1 to 6 in one SPI frame,
+with no other monitor entry read in between. FRAMES, SUM and OVER stop at their largest value
 instead of wrapping, and MIN reads 0xFFFF while FRAMES is 0.
 
 .. list-table::
@@ -1374,14 +1375,14 @@ one address or resource.
        further SCLK edge
    * - SOFT_RESET written while an earlier soft reset of the same domain is still held
      - The 16-cycle hold restarts from the second write
-   * - Latency monitor read of FRAMES or FRAMES_CLEAR while frames of the same pseudowire are
+   * - Latency monitor read of FRAMES or write to CLEAR while frames of the same pseudowire are
        measured
      - Host requests and frame updates pass one pipeline in turn. The snapshot holds every
-       update that entered the pipeline before the read and none after, and FRAMES_CLEAR clears
-       exactly those, so each frame counts once, in the snapshot or in the entry afterwards.
-       Which of the frames that reach the monitor within a few cycles of the request fall before
-       it is free
-   * - Latency monitor words 1 to 5 read while frames are measured
+       update that entered the pipeline before the request and none after, and CLEAR clears
+       exactly those, so each frame counts once, in the snapshot or in the entry afterwards. A
+       frame ready in the same cycle as the request comes after it. Which of the frames that reach
+       the monitor within a few cycles of the request fall before it is free
+   * - Latency monitor words 1 to 6 read while frames are measured
      - They return the snapshot, not the live entry, so the words of one entry always agree
    * - THRESHOLD written or CLEAR_ALL pulsed while frames are measured
      - Updates that enter the pipeline after the write's cycle use the new threshold or start

@@ -367,11 +367,14 @@ def predicted_counters(prediction):
 
 
 def check_counters(logs, prediction, report):
+    # The latency monitor's entries depend on the timing of the run, which the model does not have,
+    # so tb/top/latency.py checks reads of them against the bench's own figures instead.
     predicted = predicted_counters(prediction)
-    wanted = [address for _, address in prediction.scenario.reads]
+    wanted = [address for _, address in prediction.scenario.reads if address not in MONITOR_ENTRIES]
     reads = {}
     for time, address, data, where in logs.reads:
-        reads.setdefault(address, (data, where))
+        if address not in MONITOR_ENTRIES:
+            reads.setdefault(address, (data, where))
     for address in wanted:
         if address not in predicted:
             report.check(False, f"register {address:04x} is read by the scenario but the model has no value for it")

@@ -540,6 +540,46 @@ def latency_monitor(directory):
     return case.finish(directory)
 
 
+MONITOR_BASE = 0x9000
+MONITOR_CLEAR = 7
+MONITOR_READ_GAP_NS = 100_000
+
+
+def latency_monitor_reads(directory):
+    case = Case("latency_monitor_reads",
+                "Pseudowire 5 carries 0.7 Gb/s of short DOCSIS frames on channel 0 for 700 us while the host reads "
+                "its latency monitor entry the documented ways: words 0 to 5 in one SPI frame twice, 100 us "
+                "apart, then twice a write to CLEAR followed by words 1 to 6 in one frame. No read may clear "
+                "the entry, so tb/top/latency.py --reads requires the second FRAMES to hold the first and the "
+                "frames measured in between, and the two cleared snapshots and the final entry to add up to "
+                "every frame of the run.",
+                hold=100, subcarriers=LATENCY_SUBCARRIERS)
+    pw = 5
+    rate = 0.7e9
+    run_ns = 700_000
+    case.pseudowire(pw, 0, {0: 0})
+    case.loads[(0, 0)] = [LATENCY_LOAD] * LATENCY_SUBCARRIERS
+
+    frames = []
+    while sum(case.scenario.frames[f][0] for f in frames) < rate / 8 * run_ns * 1e-9:
+        frames.append(case.frame(case.frame_sizes(1, high=600)[0]))
+    packets = case.pack(frames)
+    carried = sum(segment.length for packet in packets for segment in packet)
+    case.stream(pw, 0, packets, START_NS, int(carried * 8 / rate * 1e9 / len(packets)))
+
+    entry = MONITOR_BASE + 8 * pw
+    first = START_NS + 200_000
+    for k in range(2):
+        for word in range(6):
+            case.scenario.reads.append((first + k * MONITOR_READ_GAP_NS, entry + word))
+    for k in range(2, 4):
+        time = first + k * MONITOR_READ_GAP_NS
+        case.reg(entry + MONITOR_CLEAR, 1, f"pseudowire {pw} latency monitor CLEAR", time=time)
+        for word in range(1, 7):
+            case.scenario.reads.append((time, entry + word))
+    return case.finish(directory)
+
+
 # domain resets
 RESET_NS = START_NS + 700_000
 RESET_GAP_NS = 40_000
@@ -722,7 +762,7 @@ RESET_CASES = (reset_core, reset_core_monitor, reset_board, reset_gtx, reset_sra
 
 CASES = (in_order, out_of_order, lost_duplicate_late, bad_frames, split_frames, two_flows, profiles_both_channels,
          codewords_span_symbols, small_behind_large, middle_lost, gap_drops_all_flows, link_down_up, asic_stall,
-         timing_loss, latency_monitor) + RESET_CASES
+         timing_loss, latency_monitor, latency_monitor_reads) + RESET_CASES
 
 
 def main(argv=None):

@@ -113,17 +113,22 @@ The builder sends a fill codeword when no profile is eligible and the held span 
 fill threshold. The threshold must cover the time between the ASIC finishing a codeword and the
 arrival of a codeword sent because of it.
 
-=========================================================  =========
-Step                                                        Time
-=========================================================  =========
-Consumption seen, at most two return messages of 1.28 us    2.57 us
-and one cycle to register the count
-Pick waits for the read-in of the codeword in progress      3.17 us
-(224 words, settling and emit pipeline, 238 cycles)
-Transfer of a full codeword (1,792 framed bytes, 2.0 Gb/s)  7.17 us
-Framer FIFO crossing, gearing, ASIC input (estimate)         0.62 us
-Total, default fill time                                    13.55 us
-=========================================================  =========
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Consumption seen, at most two return messages of 1.28 us and one cycle to register the count
+     - 2.57 us
+   * - Pick waits for the read-in of the codeword in progress (224 words, settling and emit
+       pipeline, 238 cycles)
+     - 3.17 us
+   * - Transfer of a full codeword (1,792 framed bytes, 2.0 Gb/s)
+     - 7.17 us
+   * - Framer FIFO crossing, gearing, ASIC input (estimate)
+     - 0.62 us
+   * - Total, default fill time
+     - 13.55 us
 
 The register holds this time in core cycles (1,016). The builder turns it into subcarriers as
 fill time x N_sc / symbol period, by shift and subtract, whenever the registers change. With

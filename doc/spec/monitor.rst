@@ -166,6 +166,12 @@ rows are used. Each entry also has a valid bit in a register. An entry whose bit
 the reset values below, and the next update starts from them, so a clear takes one cycle and a
 core reset needs no sweep of the RAM.
 
+The monitor uses six block RAMs, against the four of the requirements' estimate. The width of an
+entry sets the table's count, since 144 bits take four RAMs at their widest of 36 bits although
+only 64 of their 512 rows are used. Each channel's record FIFO takes one more. A table of two RAMs
+would need two cycles for each update, which leaves no room beside the records of both channels,
+and LUT RAM would add logic to a unit that already uses about its estimated 2,500 LUTs.
+
 .. list-table::
    :header-rows: 1
 
@@ -236,11 +242,29 @@ answer in the same time.
 Host access
 ~~~~~~~~~~~
 
-A host read of an entry's first word (FRAMES) or of its FRAMES_CLEAR word goes through the
-pipeline and loads the whole entry into a snapshot register, with every frame update that entered
-P before it. The other words of the entry read from the snapshot, so the host reads a consistent
-entry in one SPI frame. A read of FRAMES_CLEAR also writes the entry back cleared in the same W
-cycle, so every frame is counted exactly once, in the returned snapshot or in the entry after it.
+The host reads an entry through a snapshot register. A read of FRAMES (word 0) passes the
+pipeline as an operation of its own and copies the whole entry into the snapshot, with every frame
+update that entered P before it and none after. Words 1 to 6 then answer from the snapshot at
+once, so the words that the host reads in one SPI frame belong together. When the snapshot holds
+another pseudowire, or none since a reset or CLEAR_ALL, a read of words 1 to 6 loads it first in
+the same way.
+
+No read changes an entry. This matters because the SPI port also reads the word after the last one
+of every read frame and drops the answer. Reading words 0 to 5 therefore reads word 6 as well, and
+reading all eight words loads the snapshot of the next pseudowire. Neither changes a count.
+
+To read and clear, the host writes 1 to CLEAR (word 7) and then reads words 1 to 6 in one SPI
+frame, where word 6 (SNAP_FRAMES) returns the frames of the snapshot. The write passes the
+pipeline like a read of FRAMES, copies the entry into the snapshot and writes the reset values back
+in the same W cycle. It is acknowledged once the snapshot is loaded. A read of FRAMES or of another entry between
+the write and the reads replaces the snapshot, and the cleared counts are then lost.
+
+A clear meets the updates of its pseudowire in P, which orders them. An update picked before the
+clear is in the snapshot, since M2 takes it from the forwarding registers when it has not been
+written yet. An update picked after the clear starts from the reset values, which the clear
+forwards to the three operations behind it. An update that is ready in the same cycle as the clear
+waits a cycle, because P picks host requests first, and counts in the entry after the clear. Every
+frame is thus counted exactly once, in the snapshot of the clear or in the entry after it.
 The register table is in the Latency monitor part of the register map in Ports and registers.
 
 Resets

@@ -489,22 +489,27 @@ modelled.
 Findings
 ~~~~~~~~
 
-=========================================  =====================================  ==========================
-Counterexample                             Decision                               Test input
-=========================================  =====================================  ==========================
-After a disable and enable, an older       A disable or a resynchronization       ``reorder_reenable_
-straggler became the new head and was      starts a new stream, order is kept     straggler.txt``
-released after a newer packet              within a stream only, and the first
-                                           release of a stream carries the gap
-A stale packet and its copy, both beyond   The second packet must lie 1 to        ``reorder_stale_
-the jump limit behind the head,            ``L - 1`` numbers after the first      duplicate.txt``
-resynchronized the window backwards        to resynchronize
-Two configuration writes back to back      The host leaves eight cycles between   ``reorder_cfg_during_
-held an arrival past its bound             writes                                 arrivals.txt``
-Arrivals of one pseudowire took every      An arrival yields to its own           ``reorder_arrival_
-slot its pseudowire was free and           pseudowire's head work after each      burst.txt``
-starved its releases                       arrival
-=========================================  =====================================  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Decision
+     - Test input
+   * - After a disable and enable, an older straggler became the new head and was released after
+       a newer packet
+     - A disable or a resynchronization starts a new stream, order is kept within a stream only,
+       and the first release of a stream carries the gap
+     - ``reorder_reenable_straggler.txt``
+   * - A stale packet and its copy, both beyond the jump limit behind the head, resynchronized the
+       window backwards
+     - The second packet must lie 1 to ``L - 1`` numbers after the first to resynchronize
+     - ``reorder_stale_duplicate.txt``
+   * - Two configuration writes back to back held an arrival past its bound
+     - The host leaves eight cycles between writes
+     - ``reorder_cfg_during_arrivals.txt``
+   * - Arrivals of one pseudowire took every slot its pseudowire was free and starved its releases
+     - An arrival yields to its own pseudowire's head work after each arrival
+     - ``reorder_arrival_burst.txt``
 
 The smoke testbench found two more, both about speed rather than order. A run
 of missing packets behind one timer was declared lost at one scan round per
@@ -529,19 +534,24 @@ starts a comment. The unit's smoke testbench runs each of them on a freshly
 reset engine under Verilator, at 75 cycles per microsecond. Times are in microseconds of ``now_us`` from the start of
 the case.
 
-=============================================  ================================
-Line                                           Meaning
-=============================================  ================================
-``cfg PW enable=E channel=C base=B length=L    configuration write
-hold=H``
-``jump N``                                     jump limit
-``at T``                                       wait until ``now_us`` is T
-``arrive PW SEQ``                              one arrival, stamped now
-``burst PW SEQ SEQ ...``                       arrivals back to back
-``ready CH 0|1``                               drive ``rel_ready`` of a channel
-``expect release PW SEQ gap=G [at=T]           a release with that gap flag,
-[by=T]``                                       not before ``at`` and not after
-                                               ``by``
-``expect count PW NAME VALUE``                 a counter, by the names in the
-                                               counter table
-=============================================  ================================
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``cfg PW enable=E channel=C base=B length=L hold=H``
+     - configuration write
+   * - ``jump N``
+     - jump limit
+   * - ``at T``
+     - wait until ``now_us`` is T
+   * - ``arrive PW SEQ``
+     - one arrival, stamped now
+   * - ``burst PW SEQ SEQ ...``
+     - arrivals back to back
+   * - ``ready CH 0|1``
+     - drive ``rel_ready`` of a channel
+   * - ``expect release PW SEQ gap=G [at=T] [by=T]``
+     - a release with that gap flag, not before ``at`` and not after ``by``
+   * - ``expect count PW NAME VALUE``
+     - a counter, by the names in the counter table

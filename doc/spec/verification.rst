@@ -98,6 +98,17 @@ the frame count must be equal, MIN, MAX and each frame's share of SUM must lie w
 UNSENT must be zero. ``--plant PW:FIELD:DELTA`` changes one figure first, and the comparison must
 then fail.
 
+With ``--reads`` the script also checks the monitor reads that the scenario makes during the run.
+A read's snapshot is taken somewhere between the read's scheduled time and the end of its SPI
+frame, so its FRAMES must count every frame whose codeword left more than 2 us before that window
+and none that left more than 2 us after it, counting from the last clear. A second read of the
+same entry must give at least the first FRAMES plus the frames that left between the two. The
+snapshots taken by writes to CLEAR are added to the entry in ``monitor.log``, and the sums are
+compared with the bench's figures for the whole run as above. ``latency_monitor_reads`` runs this
+in CI. A build of the bench whose monitor clears an entry on a read of word 6, which the SPI port
+makes after every read of words 0 to 5, must fail it (check
+``top/latency_monitor_reads-clearing-read``).
+
 Primitive models
 ----------------
 
@@ -323,6 +334,9 @@ Scenarios
    * - ``latency_monitor``
      - the latency monitor's figures against the bench's own, on four pseudowires at 1.4 Gb/s with
        reordering and one loss behind a 100 us hold
+   * - ``latency_monitor_reads``
+     - latency monitor entry reads and clears over SPI during 0.7 Gb/s of short frames on one
+       pseudowire, none of which may lose a frame
    * - ``reset_core``, ``reset_gtx``, ``reset_rx0`` to ``reset_rx3``, ``reset_sram``,
        ``reset_link0``, ``reset_link1``
      - a reset of each domain alone in mid-traffic, and an access in the first cycle after it ends
@@ -431,7 +445,7 @@ Not covered yet
 * The bench has been seen to fail on bad inputs (a planted fault in a copy of ``rgmii_rx``, caught
   by ``make phy``; a capture phase of 165 degrees, caught by the SRAM port check; a doctored
   expectation, ``make planted``) and the CI scenarios pass on the current design.
-* The monitor comparison runs only on ``latency_monitor`` in CI. The long latency runs of
+* The monitor comparison runs only on ``latency_monitor`` and ``latency_monitor_reads`` in CI. The long latency runs of
   ``tb/top/cases.py DIR latency`` are compared the same way with ``+monitor_dump``, which was done
   for three of the ten. A run with an aged-out head would be compared wrongly, since the script
   takes every number that was not released as lost, and no run has 6-byte frames.

@@ -3,7 +3,7 @@
 // seq), which waits in a block RAM FIFO until the framer reports that codeword as sent. The record
 // is then measured against the time of that report and folded into its pseudowire's entry by a
 // four-stage read-modify-write pipeline that forwards results, so it takes one frame a cycle.
-// Host reads pass the same pipeline, which orders them against the updates.
+// Host snapshot loads and clears pass the same pipeline, which orders them against the updates.
 module latency_monitor
   import rphy_pkg::*;
 #(
@@ -60,7 +60,7 @@ module latency_monitor
   typedef enum logic [2:0] {
     OP_UPDATE,
     OP_READ,
-    OP_READ_CLEAR,
+    OP_CLEAR,
     OP_CLEAR_ALL
   } op_kind_e;
 
@@ -230,6 +230,7 @@ module latency_monitor
   op_kind_e    host_op_kind;
   logic [5:0]  host_op_pw;
   logic        host_wait;
+  logic        host_write;
   logic [2:0]  host_word;
   logic        snapshot_valid;
   logic [5:0]  snapshot_pw;
@@ -256,6 +257,14 @@ module latency_monitor
 
   assign answer_now = host_wait && snapshot_valid_q;
 
+  // A read never changes an entry, because the SPI port reads one word past the end of every read
+  // frame. Reads load the snapshot at most, and only a write to CLEAR clears.
+  logic entry_read, entry_load, entry_clear;
+
+  assign entry_read  = bus_rd && in_window && in_entries && bus_word <= 3'd6;
+  assign entry_load  = entry_read && (bus_word == 3'd0 || !snapshot_valid || snapshot_pw != bus_pw);
+  assign entry_clear = bus_wr && in_window && in_entries && bus_word == 3'd7 && bus_wdata[0];
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       bus_ack       <= 1'b0;
@@ -265,6 +274,7 @@ module latency_monitor
       host_op_kind  <= OP_READ;
       host_op_pw    <= '0;
       host_wait     <= 1'b0;
+      host_write    <= 1'b0;
       host_word     <= '0;
     end else begin
       bus_ack   <= 1'b0;
@@ -274,19 +284,18 @@ module latency_monitor
       if (answer_now) begin
         host_wait <= 1'b0;
         bus_ack   <= 1'b1;
-        bus_rdata <= entry_word(snapshot, host_word);
+        if (!host_write) bus_rdata <= entry_word(snapshot, host_word);
       end
 
       if ((bus_rd || bus_wr) && in_window) begin
-        if (bus_rd && in_entries && bus_word <= 3'd6 &&
-            (bus_word == 3'd0 || bus_word == 3'd6 || !snapshot_valid || snapshot_pw != bus_pw)) begin
+        if (entry_load || entry_clear) begin
           host_op_valid <= 1'b1;
-          host_op_kind  <= OP_READ;
-          if (bus_word == 3'd6) host_op_kind <= OP_READ_CLEAR;
+          host_op_kind  <= entry_clear ? OP_CLEAR : OP_READ;
           host_op_pw    <= bus_pw;
           host_wait     <= 1'b1;
+          host_write    <= bus_wr;
           host_word     <= bus_word;
-        end else if (bus_rd && in_entries && bus_word <= 3'd6) begin
+        end else if (entry_read) begin
           bus_ack   <= 1'b1;
           bus_rdata <= entry_word(snapshot, bus_word);
         end else begin
@@ -434,12 +443,12 @@ module latency_monitor
     new_m2.max    = op_m2.latency > old_m2.max ? op_m2.latency : old_m2.max;
     new_m2.sum    = sum[48] ? '1 : sum[47:0];
     new_m2.over   = op_m2.over ? saturating_increment(old_m2.over) : old_m2.over;
-    if (op_m2.kind == OP_READ)       new_m2 = old_m2;
-    if (op_m2.kind == OP_READ_CLEAR) new_m2 = ENTRY_RESET;
+    if (op_m2.kind == OP_READ)  new_m2 = old_m2;
+    if (op_m2.kind == OP_CLEAR) new_m2 = ENTRY_RESET;
   end
 
   assign clear_all_m2  = op_m2.valid && op_m2.kind == OP_CLEAR_ALL;
-  assign snapshot_load = op_m2.valid && (op_m2.kind == OP_READ || op_m2.kind == OP_READ_CLEAR);
+  assign snapshot_load = op_m2.valid && (op_m2.kind == OP_READ || op_m2.kind == OP_CLEAR);
 
   // write
   always_ff @(posedge clk or posedge rst) begin
@@ -450,7 +459,7 @@ module latency_monitor
       ahead_valid  <= '0;
       ahead_pw     <= '0;
     end else begin
-      entry_we    <= op_m2.valid && (op_m2.kind == OP_UPDATE || op_m2.kind == OP_READ_CLEAR);
+      entry_we    <= op_m2.valid && (op_m2.kind == OP_UPDATE || op_m2.kind == OP_CLEAR);
       entry_waddr <= op_m2.pw;
       ahead_valid <= {ahead_valid[0], op_m2.valid && !clear_all_m2};
       ahead_pw    <= {ahead_pw[0], op_m2.pw};

@@ -9,6 +9,7 @@
 #   make phy            the PHY model against the image's RGMII receiver and PAUSE transmitter
 #   make spi            the SPI host against the image's register port and global registers
 #   make planted        the bench must fail on a doctored expectation
+#   make planted-monitor   the bench built with the latency monitor's old clearing read of word 6
 
 ROOT    := $(abspath ../..)
 BUILD   := $(ROOT)/build/tb/top
@@ -29,7 +30,8 @@ VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps --top-module tb_to
                    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
                    --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" $(PROBE)
 
-.PHONY: all build run full-rate coverage icarus xcheck xcheck-bad netlist-smoke clocks phy spi planted clean
+.PHONY: all build run full-rate coverage icarus xcheck xcheck-bad netlist-smoke clocks phy spi planted \
+        planted-monitor clean
 
 all: run
 
@@ -142,6 +144,24 @@ spi:
 
 planted: $(BUILD)/obj/Vtb_top $(BUILD)/cases/smoke_short.scn
 	python3 planted.py --sim $(BUILD)/obj/Vtb_top --out $(BUILD)/planted --seed $(SEED) $(SMOKE)
+
+# The copy makes a read of an entry's word 6 clear the entry again, as the SPI port's read past the
+# end of a frame did to every read of words 0 to 5. latency_monitor_reads must fail on it.
+PLANTED_MONITOR := $(BUILD)/planted-monitor
+MONITOR_RTL     := $(ROOT)/rtl/monitor/latency_monitor.sv
+
+$(PLANTED_MONITOR)/latency_monitor.sv: $(MONITOR_RTL)
+	mkdir -p $(@D)
+	sed -e "s/(bus_word == 3'd0 ||/(bus_word == 3'd0 || bus_word == 3'd6 ||/" \
+	    -e "s/<= entry_clear ? OP_CLEAR/<= (entry_clear || bus_word == 3'd6) ? OP_CLEAR/" $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" = 2 || (echo "FAIL the clearing read could not be planted"; exit 1)
+	mv $@.new $@
+
+$(PLANTED_MONITOR)/obj/Vtb_top: $(PLANTED_MONITOR)/latency_monitor.sv $(RTL) $(PRIMS) $(MODELS) $(BENCH) $(ROOT)/rtl/files.f
+	verilator $(VERILATOR_FLAGS) -Mdir $(PLANTED_MONITOR)/obj $(filter-out $(MONITOR_RTL),$(RTL)) $< $(PRIMS) \
+		$(MODELS) $(BENCH) > $(PLANTED_MONITOR)/build.log 2>&1 || (tail -40 $(PLANTED_MONITOR)/build.log; exit 1)
+
+planted-monitor: $(PLANTED_MONITOR)/obj/Vtb_top
 
 clean:
 	rm -rf $(BUILD)

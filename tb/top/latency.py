@@ -2,7 +2,7 @@
 """Latency of every DOCSIS frame in one finished top-level run, against the specification's limit,
 and against the latency monitor's figures that the bench read at the end.
 
-    python3 tb/top/latency.py RUN_DIR [--frames CSV] [--monitor [--plant PW:FIELD:DELTA]]
+    python3 tb/top/latency.py RUN_DIR [--frames CSV] [--monitor [--reads] [--plant PW:FIELD:DELTA]]
 
 Without --monitor it exits with 0 when every expected frame was found and none is over the limit, 1
 when a frame is over the limit or cannot be found in the codewords, and 2 when an input is missing or
@@ -10,6 +10,12 @@ cannot be parsed. With --monitor the verdict is the comparison of monitor.log (w
 with +monitor_dump) with the script's own figures of the same frames, and the 50 us limit is only
 reported. --plant changes one figure read from monitor.log first, so that the comparison can be seen
 to fail.
+
+--reads also checks the monitor entry reads that the scenario makes during the run. A FRAMES read
+must count every frame that surely departed before it and none that surely departed after, so the
+second of two reads holds the first and the frames in between. Each snapshot taken by a write to
+CLEAR is added to the entry that monitor.log holds at the end, and the sums must match the bench's
+figures for the whole run as a single entry would.
 """
 
 import argparse
@@ -33,6 +39,13 @@ LIMIT_US = 50.0
 MONITOR_BELOW_US = 1.2
 MONITOR_ABOVE_US = 1.5
 MONITOR_FIELDS = ("frames", "min", "max", "sum", "over")
+MONITOR_BASE = 0x9000
+MONITOR_WORDS = 8
+MONITOR_ENTRIES = range(MONITOR_BASE, MONITOR_BASE + 64 * MONITOR_WORDS)
+MONITOR_CLEAR = 7
+# A frame counts as surely before or after a snapshot when its codeword was logged this far from the
+# SPI frame that took it. It covers the departure stamp's delay and the monitor's pipeline.
+SNAPSHOT_MARGIN_NS = 2_000.0
 MONITOR_LINE = re.compile(r"pw (\d+) frames (\d+) min (\d+) max (\d+) sum (\d+) over (\d+)$")
 LINK_LINE = re.compile(r"# link (\d+): (\d+) frames sent, (\d+) dropped while down, (\d+) cut, "
                        r"(\d+) late \(worst (\d+) ns\)")
@@ -270,6 +283,101 @@ def compare_monitor(measured, monitor):
     return lines, problems, compared
 
 
+# latency monitor reads during the run
+def monitor_reads(scenario, log_path):
+    """The snapshot reads of the run, each as (pw, scheduled ns, logged ns, cleared, words), where
+    words maps the entry word to its value. Reads that the scenario schedules at one time form one
+    SPI frame and share one log time, the end of the frame."""
+    clears = {(time, (address - MONITOR_BASE) // MONITOR_WORDS)
+              for time, address, data, *_ in scenario.registers
+              if address in MONITOR_ENTRIES and address % MONITOR_WORDS == MONITOR_CLEAR and data & 1}
+    wanted = {}
+    for time, address in scenario.reads:
+        if address in MONITOR_ENTRIES:
+            wanted.setdefault(time, []).append(address)
+    logged = {}
+    with open(log_path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 4 and words[1] == "rd" and int(words[2], 16) in MONITOR_ENTRIES:
+                logged.setdefault(int(words[0]), []).append((int(words[2], 16), int(words[3], 16)))
+    if len(logged) != len(wanted):
+        raise InputError(f"{os.path.basename(log_path)}: {len(logged)} monitor read frames, the scenario makes "
+                         f"{len(wanted)}")
+    reads = []
+    for (time, addresses), (stamp, answers) in zip(sorted(wanted.items()), sorted(logged.items())):
+        if [a for a, _ in answers] != sorted(addresses) or stamp < 1000 * time:
+            raise InputError(f"{os.path.basename(log_path)}: the monitor read at {stamp} ps does not match the one "
+                             f"the scenario makes at {time} ns")
+        pws = {(a - MONITOR_BASE) // MONITOR_WORDS for a in addresses}
+        if len(pws) != 1:
+            raise InputError(f"the monitor read at {time} ns spans several entries")
+        pw = pws.pop()
+        values = {(a - MONITOR_BASE) % MONITOR_WORDS: d for a, d in answers}
+        reads.append((pw, float(time), stamp / 1000.0, (time, pw) in clears, values))
+    return reads
+
+
+def snapshot_entry(values):
+    """The entry fields of a snapshot read. FRAMES is word 0, or word 6 after a write to CLEAR."""
+    frames = values.get(0, values.get(6))
+    if frames is None or any(word not in values for word in range(1, 6)):
+        raise InputError("a monitor read lacks FRAMES or one of words 1 to 5")
+    return {"frames": frames, "min": values[1], "max": values[2], "sum": (values[4] << 32) | values[3],
+            "over": values[5]}
+
+
+def check_reads(reads, departures, entries):
+    """Problems found in the reads made during the run, with the entries of monitor.log changed in
+    place to hold the cleared snapshots as well, and the lines of the report."""
+    problems = []
+    lines = ["monitor reads during the run, FRAMES against the frames surely and possibly departed since "
+             "the last clear",
+             f"{'pw':>3} {'start us':>9} {'end us':>9} {'kind':>8} {'frames':>7} {'surely':>7} {'possibly':>8}"]
+    cleared = {}
+    since = {}
+    previous = {}
+    for pw, start, end, clear, values in reads:
+        try:
+            entry = snapshot_entry(values)
+        except InputError as error:
+            problems.append(f"pw {pw}: {error}")
+            continue
+        times = departures.get(pw, [])
+        after_low, after_high = since.get(pw, (-math.inf, -math.inf))
+        surely = sum(after_high + SNAPSHOT_MARGIN_NS < t < start - SNAPSHOT_MARGIN_NS for t in times)
+        possibly = sum(after_low - SNAPSHOT_MARGIN_NS < t < end + SNAPSHOT_MARGIN_NS for t in times)
+        kind = "clear" if clear else "read"
+        lines.append(f"{pw:3d} {start / 1000:9.1f} {end / 1000:9.1f} {kind:>8} {entry['frames']:7d} {surely:7d} "
+                     f"{possibly:8d}")
+        if not surely <= entry["frames"] <= possibly:
+            problems.append(f"pw {pw}: the {kind} at {start / 1000:.1f} us reads {entry['frames']} frames, the bench "
+                            f"has {surely} to {possibly} since the last clear")
+        if pw in previous and not clear:
+            last_frames, last_end = previous[pw]
+            between = sum(last_end + SNAPSHOT_MARGIN_NS < t < start - SNAPSHOT_MARGIN_NS for t in times)
+            if entry["frames"] < last_frames + between:
+                problems.append(f"pw {pw}: FRAMES reads {entry['frames']} at {start / 1000:.1f} us, less than the "
+                                f"{last_frames} read before and the {between} frames measured in between")
+        if clear:
+            cleared.setdefault(pw, []).append(entry)
+            since[pw] = (start, end)
+            previous.pop(pw, None)
+        else:
+            previous[pw] = (entry["frames"], end)
+    for pw, snapshots in sorted(cleared.items()):
+        total = dict(entries.get(pw, {"frames": 0, "min": 0xFFFF, "max": 0, "sum": 0, "over": 0}))
+        for entry in snapshots:
+            for field in ("frames", "sum", "over"):
+                total[field] += entry[field]
+            total["min"] = min(total["min"], entry["min"])
+            total["max"] = max(total["max"], entry["max"])
+        lines.append(f"pw {pw}: {len(snapshots)} cleared snapshots with {sum(e['frames'] for e in snapshots)} "
+                     f"frames and the final entry with {entries.get(pw, {}).get('frames', 0)}, compared below as one")
+        entries[pw] = total
+    return lines, problems
+
+
 # statistics
 def percentile(values, fraction):
     ordered = sorted(values)
@@ -290,6 +398,8 @@ def main(argv=None):
     parser.add_argument("run_dir")
     parser.add_argument("--frames", help="write one line per frame to this CSV file")
     parser.add_argument("--monitor", action="store_true", help="compare with the monitor's figures in monitor.log")
+    parser.add_argument("--reads", action="store_true", help="with --monitor, check the entry reads made during "
+                        "the run and add the cleared snapshots to the final entries")
     parser.add_argument("--plant", help="PW:FIELD:DELTA, change one monitor figure before the comparison")
     args = parser.parse_args(argv)
     run_dir = args.run_dir
@@ -307,6 +417,11 @@ def main(argv=None):
         monitor = read_monitor_log(os.path.join(run_dir, "monitor.log")) if args.monitor else None
         if monitor and args.plant:
             plant(monitor[0], args.plant)
+        if args.reads and not monitor:
+            raise InputError("--reads needs --monitor")
+        reads = monitor_reads(scenario, os.path.join(run_dir, "host.log")) if args.reads else []
+        if args.reads and not reads:
+            raise InputError("--reads on a scenario that makes no monitor reads")
     except (InputError, dutlog.LogError, scenario_module.ScenarioError, OSError) as error:
         text = str(error)
         print(f"FAIL {text[:200]}{' ...' if len(text) > 200 else ''}")
@@ -327,6 +442,7 @@ def main(argv=None):
     pw_of = {d.packet.index: d.pw for d in prediction.deliveries}
     starts = start_times(prediction, release_ps, ends) if monitor else {}
     measured = {}
+    departures = {}
 
     samples = {}
     problems = []
@@ -351,6 +467,7 @@ def main(argv=None):
                                     f"release")
                 else:
                     measured.setdefault(frame.pw, []).append((codeword.time / 1000.0 - starts[last]) / 1000.0)
+                    departures.setdefault(frame.pw, []).append(codeword.time / 1000.0)
             if any(p in waited for p in frame.packets):
                 excluded += 1
                 continue
@@ -394,7 +511,11 @@ def main(argv=None):
 
     over = sum(s["latency_us"] > LIMIT_US for s in everything)
     if monitor:
+        read_lines, read_problems = check_reads(reads, departures, monitor[0]) if reads else ([], [])
+        print("\n".join(read_lines))
         lines, monitor_problems, compared = compare_monitor(measured, monitor)
+        monitor_problems = read_problems + monitor_problems
+        compared += len(reads)
         print("\n".join(lines))
         for problem in monitor_problems:
             print(f"FAIL monitor {problem}")

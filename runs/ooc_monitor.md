@@ -1,38 +1,64 @@
 # Latency monitor, out of context
 
-The first `latency_monitor` was synthesized with `synth_ecp5 -nowidelut` and placed and routed with
+The `latency_monitor` was synthesized with `synth_ecp5 -nowidelut` and placed and routed with
 `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static`, with its clock
 at 100 MHz, a third above `core_clk`. The commands were `make ooc UNIT=monitor SEED=1`, then seeds 2
-and 3, one after the other on one thread each. The design was commit 7ac2a4e with the monitor and
-its wiring in the working tree, not yet committed. Tools: Yosys 0.69, nextpnr 0.11.1.
+and 3, one thread each. Tools: Yosys 0.69, nextpnr 0.11.1.
 
-The target is met on all three seeds, in the first run and again in the second, after three
-constructs that Icarus does not take (named assignment patterns, a member of an array element,
-an enum from a conditional) were written another way. The second run is the current RTL.
+## Run 3: no read clears an entry
+
+The design was commit 895c804 with the change that moves the entry clear from a read of word 6 to
+a write of CLEAR (word 7) in the working tree, not yet committed. The change adds a write flag to
+the host request and moves one decode, and the size after synthesis is the same as in run 2 except
+for 31 fewer LUT4 and one more flip-flop. The target is met on all three seeds.
 
 ```
-seed 1: Info: Max frequency for clock 'clk': 114.40 MHz (PASS at 100.00 MHz)
-seed 2: Info: Max frequency for clock 'clk': 114.57 MHz (PASS at 100.00 MHz)
-seed 3: Info: Max frequency for clock 'clk': 113.28 MHz (PASS at 100.00 MHz)
+seed 1: Info: Max frequency for clock 'clk': 114.74 MHz (PASS at 100.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 106.20 MHz (PASS at 100.00 MHz)
+seed 3: Info: Max frequency for clock 'clk': 114.06 MHz (PASS at 100.00 MHz)
 ```
 
-| Seed | First run | Setup slack | Second run | Setup slack | Hold violations |
+| Seed | Run 2 | Setup slack | Run 3 | Setup slack | Hold violations |
+|---|---|---|---|---|---|
+| 1 | 114.40 MHz | 1.259 ns | 114.74 MHz | 1.285 ns | 0 |
+| 2 | 114.57 MHz | 1.272 ns | 106.20 MHz | 0.584 ns | 0 |
+| 3 | 113.28 MHz | 1.172 ns | 114.06 MHz | 1.233 ns | 0 |
+
+Seed 2 loses 8 MHz on a path that the change does not touch. It starts at a departure queue's read
+pointer, reads the queue's LUT RAM, compares the codeword numbers in a carry chain, passes the pick
+and the FIFO's fetch decision and ends at the clock enable of a record FIFO's block RAM. Routing
+takes 6.47 ns of its 9.42 ns:
+
+```
+Info:      setup  0.30  9.42 Source g_channel[1].records.0.0.CEB
+Info: 2.94 ns logic, 6.47 ns routing
+```
+
+Size after synthesis in run 3: 2,058 LUT4, 217 CCU2C, 16 TRELLIS_DPR16X4 (the two 16-entry
+departure queues), 1,552 flip-flops and 6 DP16KD, the same on every seed. Counting a CCU2C as two
+LUTs this is 2,492 LUTs, against the requirements' estimate of about 2,500. The block RAMs are the
+four 512 x 36 RAMs of the 144-bit entry table, of which 64 rows are used, and one 512 x 36 record
+FIFO per channel, against the estimate of 4. About 430 of the flip-flops are the three forwarding
+registers of 144 bits.
+
+## Runs 1 and 2
+
+The design was commit 7ac2a4e with the monitor and its wiring in the working tree, not yet
+committed. The target was met on all three seeds in the first run and again in the second, after
+three constructs that Icarus does not take (named assignment patterns, a member of an array
+element, an enum from a conditional) were written another way.
+
+| Seed | Run 1 | Setup slack | Run 2 | Setup slack | Hold violations |
 |---|---|---|---|---|---|
 | 1 | 111.43 MHz | 1.026 ns | 114.40 MHz | 1.259 ns | 0 |
 | 2 | 114.71 MHz | 1.282 ns | 114.57 MHz | 1.272 ns | 0 |
 | 3 | 104.26 MHz | 0.409 ns | 113.28 MHz | 1.172 ns | 0 |
 
-On seed 3 of the first run the worst path starts at a departure queue's read pointer, reads the queue's LUT RAM,
-subtracts the record's start stamp from the departure time in a carry chain and ends in the pick
-register of stage R. The 48-bit add of stage M2 is not on the worst path of any seed, because the
-entry RAM's output is registered once before it.
-
-Size after synthesis in the second run: 2,089 LUT4, 217 CCU2C, 16 TRELLIS_DPR16X4 (the two
-16-entry departure queues), 1,551 flip-flops and 6 DP16KD (2,048 LUT4 in the first run). Counting a
-CCU2C as two LUTs this is 2,523 LUTs, against
-the requirements' estimate of about 2,500. The block RAMs are the four 512 x 36 RAMs of the
-144-bit entry table, of which 64 rows are used, and one 512 x 36 record FIFO per channel, against
-the estimate of 4. About 430 of the flip-flops are the three forwarding registers of 144 bits.
+On seed 3 of run 1 the worst path starts at a departure queue's read pointer, reads the queue's LUT
+RAM, subtracts the record's start stamp from the departure time in a carry chain and ends in the
+pick register of stage R. The 48-bit add of stage M2 is not on the worst path of any seed, because
+the entry RAM's output is registered once before it. Run 2 had 2,089 LUT4, 217 CCU2C, 16
+TRELLIS_DPR16X4, 1,551 flip-flops and 6 DP16KD (2,048 LUT4 in run 1).
 
 ## Units that carry the stamps
 

@@ -18,7 +18,7 @@ first line. They are changed by changing the generator and running it again.
 | `ASIC` | time, channel, action, [argument] | ASIC behaviour (below) |
 | `BOARD` | time, duration | the board reset pin is pulled low for `duration` ns |
 | `THROTTLE` | time, value | SRAM throttle: write `value` to register 0x0007, so the arbiter idles `value` cycles in ten |
-| `READ` | time, address (hex) | register to read back after the run, logged as `rd` |
+| `READ` | time, address (hex) | register to read at `time`, logged as `rd`; reads of consecutive addresses at one time share an SPI frame, and latency monitor entries are left to `tb/top/latency.py --reads` |
 | `FIRST` | time, domain, bound_ns | the first access on the domain's port after the reset written (or the board reset pulled) at `time` must come within `bound_ns` of the release |
 | `END` | time | the run may stop here; traffic has drained |
 
