@@ -523,7 +523,6 @@ an arrival is offered from its second cycle on the port.
 Findings
 ~~~~~~~~
 
-=========================================  =====================================  ==========================
 Counterexample                             Decision                               Test input
 =========================================  =====================================  ==========================
 After a disable and enable, an older       A disable or a resynchronization       ``reorder_reenable_
@@ -542,6 +541,32 @@ Four releases of other pseudowires on      The release queue holds four entries 
 channel 0 in consecutive W cycles met      and ``rel_ready`` is high only while   queue.txt``
 a full three-entry queue                   it is empty
 =========================================  =====================================  ==========================
+=======
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Decision
+     - Test input
+   * - After a disable and enable, an older straggler became the new head and was released after
+       a newer packet
+     - A disable or a resynchronization starts a new stream, order is kept within a stream only,
+       and the first release of a stream carries the gap
+     - ``reorder_reenable_straggler.txt``
+   * - A stale packet and its copy, both beyond the jump limit behind the head, resynchronized the
+       window backwards
+     - The second packet must lie 1 to ``L - 1`` numbers after the first to resynchronize
+     - ``reorder_stale_duplicate.txt``
+   * - Two configuration writes back to back held an arrival past its bound
+     - The host leaves eight cycles between writes
+     - ``reorder_cfg_during_arrivals.txt``
+   * - Arrivals of one pseudowire took every slot its pseudowire was free and starved its releases
+     - An arrival yields to its own pseudowire's head work after each arrival
+     - ``reorder_arrival_burst.txt``
+   * - Four releases of other pseudowires on channel 0 in consecutive W cycles met a full
+       three-entry queue
+     - The release queue holds four entries and ``rel_ready`` is high only while it is empty
+     - ``reorder_release_queue.txt``
 
 The smoke testbench found two more, both about speed rather than order. A run
 of missing packets behind one timer was declared lost at one scan round per
@@ -566,7 +591,6 @@ starts a comment. The unit's smoke testbench runs each of them on a freshly
 reset engine under Verilator, at 75 cycles per microsecond. Times are in microseconds of ``now_us`` from the start of
 the case.
 
-=============================================  ================================
 Line                                           Meaning
 =============================================  ================================
 ``cfg PW enable=E channel=C base=B length=L    configuration write
@@ -586,6 +610,35 @@ hold=H``
 ``expect count PW NAME VALUE``                 a counter, by the names in the
                                                counter table
 =============================================  ================================
+
+A case fails if a release meets a full queue. The planted bad input
+``tests/cases/bad/reorder_release_queue_three.txt`` is the release queue case
+with three entries, ready while all three are free, and must fail.
+=======
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``cfg PW enable=E channel=C base=B length=L hold=H``
+     - configuration write
+   * - ``jump N``
+     - jump limit
+   * - ``at T``
+     - wait until ``now_us`` is T
+   * - ``arrive PW SEQ``
+     - one arrival, stamped now
+   * - ``burst PW SEQ SEQ ...``
+     - arrivals back to back
+   * - ``ready CH 0|1``
+     - drive ``rel_ready`` of a channel
+   * - ``queue CH depth=D room=R drain=N``
+     - drive ``rel_ready`` of a channel from a queue of D entries that is ready while R are free
+       and gives up one entry every N cycles
+   * - ``expect release PW SEQ gap=G [at=T] [by=T]``
+     - a release with that gap flag, not before ``at`` and not after ``by``
+   * - ``expect count PW NAME VALUE``
+     - a counter, by the names in the counter table
 
 A case fails if a release meets a full queue. The planted bad input
 ``tests/cases/bad/reorder_release_queue_three.txt`` is the release queue case
