@@ -523,25 +523,6 @@ an arrival is offered from its second cycle on the port.
 Findings
 ~~~~~~~~
 
-Counterexample                             Decision                               Test input
-=========================================  =====================================  ==========================
-After a disable and enable, an older       A disable or a resynchronization       ``reorder_reenable_
-straggler became the new head and was      starts a new stream, order is kept     straggler.txt``
-released after a newer packet              within a stream only, and the first
-                                           release of a stream carries the gap
-A stale packet and its copy, both beyond   The second packet must lie 1 to        ``reorder_stale_
-the jump limit behind the head,            ``L - 1`` numbers after the first      duplicate.txt``
-resynchronized the window backwards        to resynchronize
-Two configuration writes back to back      The host leaves eight cycles between   ``reorder_cfg_during_
-held an arrival past its bound             writes                                 arrivals.txt``
-Arrivals of one pseudowire took every      An arrival yields to its own           ``reorder_arrival_
-slot its pseudowire was free and           pseudowire's head work after each      burst.txt``
-starved its releases                       arrival
-Four releases of other pseudowires on      The release queue holds four entries   ``reorder_release_
-channel 0 in consecutive W cycles met      and ``rel_ready`` is high only while   queue.txt``
-a full three-entry queue                   it is empty
-=========================================  =====================================  ==========================
-=======
 .. list-table::
    :header-rows: 1
 
@@ -591,30 +572,6 @@ starts a comment. The unit's smoke testbench runs each of them on a freshly
 reset engine under Verilator, at 75 cycles per microsecond. Times are in microseconds of ``now_us`` from the start of
 the case.
 
-Line                                           Meaning
-=============================================  ================================
-``cfg PW enable=E channel=C base=B length=L    configuration write
-hold=H``
-``jump N``                                     jump limit
-``at T``                                       wait until ``now_us`` is T
-``arrive PW SEQ``                              one arrival, stamped now
-``burst PW SEQ SEQ ...``                       arrivals back to back
-``ready CH 0|1``                               drive ``rel_ready`` of a channel
-``queue CH depth=D room=R drain=N``            drive ``rel_ready`` of a channel
-                                               from a queue of D entries that is
-                                               ready while R are free and gives
-                                               up one entry every N cycles
-``expect release PW SEQ gap=G [at=T]           a release with that gap flag,
-[by=T]``                                       not before ``at`` and not after
-                                               ``by``
-``expect count PW NAME VALUE``                 a counter, by the names in the
-                                               counter table
-=============================================  ================================
-
-A case fails if a release meets a full queue. The planted bad input
-``tests/cases/bad/reorder_release_queue_three.txt`` is the release queue case
-with three entries, ready while all three are free, and must fail.
-=======
 .. list-table::
    :header-rows: 1
 
