@@ -60,11 +60,12 @@ Departure stamp
 The framer's link side notes a codeword when its formatter forms the last word of the burst (the
 upper half of the CRC), about four link cycles before that word reaches the pins, and counts it
 in the status word that crosses to the core. A burst sent with a bad CRC after an underrun is not
-counted, since the ASIC drops it. The monitor takes D as ``now_us`` in the cycle after the status
-word with the count is loaded in the core. The status word crosses about every ten link cycles,
-so D is later than the last bit at the pins by up to 0.2 us (at most one status period of twelve
-link cycles, the two synchronizer stages, the load and two registers, about five core cycles,
-less the four link cycles to the pins) and never earlier.
+counted, since the ASIC drops it. The monitor takes D as ``now_us`` of the cycle before
+``cw_done`` shows the count, from its own register of the time base. The status word crosses about
+every ten link cycles, so D is later than the last bit at the pins by up to 0.2 us (at most one
+status period of twelve link cycles, the two synchronizer stages and the load, less the four link
+cycles to the pins). When the codeword ends just before a status word is taken, D can be up to
+6 ns before the last bit leaves, which the 1 us resolution does not show.
 
 Accuracy
 ~~~~~~~~
@@ -126,7 +127,8 @@ Frame records
 The builder's packer writes a record for every frame end in a beat it takes for a data codeword:
 pseudowire, start stamp and the low 8 bits of the codeword's ``seq``, 30 bits. A beat can give two
 records. The monitor keeps one record FIFO per channel, 512 x 30 bits in one block RAM, with a
-four-entry register stage in front of it that takes two records a cycle and passes one. A record
+four-entry register stage in front of it that takes two records a cycle and passes one, and a
+two-word read-ahead behind it, so a channel holds at most 518 records before a departure. A record
 that finds the FIFO full is dropped and counted in the channel's DROPPED register.
 
 Each status word with a nonzero ``cw_done`` adds a departure to a 16-entry queue of the channel:
@@ -325,4 +327,4 @@ bus_ack              out   1
 
 ``frame_end[c][1]`` is asserted only with ``frame_end[c][0]``. ``frame_tag`` of an end not
 asserted is ignored. ``cw_done[c]`` is nonzero for one cycle for each status word that counts
-codewords, and D is ``now_us`` in that cycle.
+codewords, and D is ``now_us`` of the cycle before.
