@@ -290,7 +290,10 @@ module latency_monitor
       if ((bus_rd || bus_wr) && in_window) begin
         if (entry_load || entry_clear) begin
           host_op_valid <= 1'b1;
-          host_op_kind  <= entry_clear ? OP_CLEAR : OP_READ;
+          if (entry_clear)
+            host_op_kind <= OP_CLEAR;
+          else
+            host_op_kind <= OP_READ;
           host_op_pw    <= bus_pw;
           host_wait     <= 1'b1;
           host_write    <= bus_wr;
