@@ -35,7 +35,7 @@ def connect(driver, driver_port, load, load_port):
 
 
 def one_per_region():
-    prefixes = ["core.links.g_link[0].link.parser.", "core.links.g_link[0].link.transmitter.",
+    prefixes = ["core.links.g_link[0].link.rx.parser.", "core.links.g_link[0].link.transmitter.",
                 "core.g_channel[0].framer.link.", "core.g_channel[1].framer.link.", "core.bank_a.", "core.bank_b."]
     return {p + "x": cell(p + "x", "TRELLIS_FF") for p in prefixes}
 
