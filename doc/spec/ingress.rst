@@ -317,7 +317,7 @@ after the grant. One link therefore moves at most one word every two cycles, 2.4
 its 1 Gb/s line, and any two links together fill every cycle (4.8 Gb/s).
 
 * A head word starts a lookup in the session table and records the frame's sequence number, flow and start
-  address. The link's next head and end words wait until the lookup has answered (four cycles).
+  address. The link's next head and end words wait until the lookup has answered (five cycles).
 * A data word becomes one SRAM write of its 64 bits at ``{link, ring pointer}``, and the link's ring pointer
   steps. Every link has its own ring of 128 K words (1 MB), ``wr_addr[18:17]`` is the link, and the pointer
   wraps. Every payload starts on a word boundary.
@@ -361,9 +361,11 @@ Session table
 -------------
 
 The session table holds 64 entries, one per pseudowire, each with a 32-bit session ID and a valid bit, and
-the flow map of each pseudowire. A lookup compares the key with every entry in one cycle and answers four
-cycles after the request with a hit flag and the lowest matching valid entry. The lowest match is found in
-two registered steps, first within each group of eight entries and then among the groups. The flow map
+the flow map of each pseudowire. A lookup compares the key with every entry and answers five cycles after
+the request with a hit flag and the lowest matching valid entry. The key goes to a copy of its own for
+every sixteen entries, and each entry compares it a byte at a time before the bytes are joined, because
+the entries spread over much of the die. The lowest match is then found in two registered steps, first
+within each group of eight entries and then among the groups. The flow map
 gives each pseudowire and flow a 4-bit profile and an enable bit. The read DMA reads it through
 ``flowmap_pw``, ``flowmap_flow``, and gets ``flowmap_profile`` and ``flowmap_enable`` one cycle later. A
 register read is answered two cycles after the request, because the request is registered before the

@@ -125,16 +125,19 @@ module session_table #(
     end
 
   // lookup pipeline
-  // Stage 1 compares the key with every entry. The lowest matching entry is
+  // Stage 1 compares the key with every entry, in two cycles. The lowest matching entry is
   // then found in two steps: each group of eight entries reduces its hits to
   // a flag and a local index in stage 2, and the result stage picks the
   // lowest group with a hit. The outcome is that of one 64-way priority
   // encode.
   localparam int GROUPS = ENTRIES / 8;
 
-  logic               stage0_valid, stage1_valid, stage2_valid;
-  logic [1:0]         stage0_tag, stage1_tag, stage2_tag;
-  logic [31:0]        stage0_key;
+  localparam int QUARTERS = ENTRIES / 16;
+
+  logic               stage0_valid, compare_valid, stage1_valid, stage2_valid;
+  logic [1:0]         stage0_tag, compare_tag, stage1_tag, stage2_tag;
+  logic [31:0]        stage0_key [QUARTERS];
+  logic [3:0]         compare_part [ENTRIES];
   logic [ENTRIES-1:0] stage1_hit;
   logic [GROUPS-1:0]  group_hit;
   logic [2:0]         group_index [GROUPS];
@@ -157,26 +160,41 @@ module session_table #(
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      stage0_valid <= 1'b0;
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      result_valid <= 1'b0;
+      stage0_valid  <= 1'b0;
+      compare_valid <= 1'b0;
+      stage1_valid  <= 1'b0;
+      stage2_valid  <= 1'b0;
+      result_valid  <= 1'b0;
     end else begin
-      stage0_valid <= lookup_valid;
-      stage1_valid <= stage0_valid;
+      stage0_valid  <= lookup_valid;
+      compare_valid <= stage0_valid;
+      stage1_valid  <= compare_valid;
       stage2_valid <= stage1_valid;
       result_valid <= stage2_valid;
     end
 
+  // The key is copied once for every sixteen entries, and each entry compares it a byte at a time
+  // before the bytes are joined, because the 64 entries spread over much of the die. The copies are
+  // kept, or synthesis would merge them back into one register.
+  (* keep *) always_ff @(posedge clk)
+    for (int q = 0; q < QUARTERS; q++)
+      stage0_key[q] <= lookup_key;
+
   always_ff @(posedge clk) begin
-    stage0_key <= lookup_key;
-    stage0_tag <= lookup_tag;
-    stage1_tag <= stage0_tag;
-    stage2_tag <= stage1_tag;
-    result_tag <= stage2_tag;
+    stage0_tag  <= lookup_tag;
+    compare_tag <= stage0_tag;
+    stage1_tag  <= compare_tag;
+    stage2_tag  <= stage1_tag;
+    result_tag  <= stage2_tag;
+
+    for (int e = 0; e < ENTRIES; e++) begin
+      compare_part[e][0] <= key[e][7:0] == stage0_key[e / 16][7:0] && valid[e];
+      for (int k = 1; k < 4; k++)
+        compare_part[e][k] <= key[e][8*k +: 8] == stage0_key[e / 16][8*k +: 8];
+    end
 
     for (int e = 0; e < ENTRIES; e++)
-      stage1_hit[e] <= key[e] == stage0_key && valid[e];
+      stage1_hit[e] <= &compare_part[e];
 
     for (int g = 0; g < GROUPS; g++) begin
       group_hit[g]   <= |stage1_hit[8*g +: 8];
