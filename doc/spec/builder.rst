@@ -93,8 +93,8 @@ shortened codeword may be sent when any one of these holds:
 - the profile's oldest byte has waited the age limit.
 
 The second rule keeps a channel from locking up when the pool sits above the watermark with only
-partial codewords queued, because the read DMA refills only below the watermark and no profile
-could ever fill up. Because the oldest profile wins, it is the oldest timed-out profile that
+partial codewords queued. The pool, or the profiles' quotas, can fill before any profile reaches a
+full codeword, and the first rule alone would then never let one leave. Because the oldest profile wins, it is the oldest timed-out profile that
 goes. The third rule bounds the wait of a small frame while one busy profile keeps the pool above
 the watermark. With the defaults a lone frame waits at most about 20 us plus one codeword.
 

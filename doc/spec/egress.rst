@@ -216,10 +216,12 @@ At most eight packets can hold a reservation before their header beat arrives.
 
 ``RESERVE_PAGES`` must cover the most pages one packet can take. A frame of L bytes costs
 1 + ceil(L/8) words. The most words come from a 2,000-byte joined frame (1,999 held bytes and a 1-byte
-first segment, 251 words) followed by as many 6-byte frames as the rest of a 1,460-byte payload holds.
-After the first segment and its entry, 1,457 bytes remain, which hold 182 frames of 6 bytes with their
-entries, at 2 words each. That is 615 words, or 19.2 pages, so a packet takes at most 20 new pages. The
-package constant is 24, which is safe and holds four spare pages per reservation in flight.
+first segment, 251 words) followed by as many 9-byte frames as the rest of a 1,460-byte payload holds,
+since a 9-byte frame and its 2-byte entry take 3 words for 11 bytes, more per byte than any other
+length. After the first segment and its entry, 1,457 bytes remain, which hold 132 such frames (396
+words) and a last frame of 5 bytes' worth (1 more word). That is 648 words, or 20.3 pages, so a packet
+takes at most 21 new pages. The package constant is 24, which is safe and holds three spare pages per
+reservation in flight.
 
 Queues and the read side
 ~~~~~~~~~~~~~~~~~~~~~~~~
