@@ -329,3 +329,36 @@ The worst core_clk path is again profile buffer 0's, from `hdr_fate` through the
 logic and a carry chain into a register enable. The heap placer with the floorplan (same netlist, seed
 1) routed more slowly, with 400 to 1,800 arcs still overused after 60 router iterations, and was
 stopped. The static placer stays.
+
+## Run 17: SRAM issue registers, framers apart, the latency monitor
+
+Run 17 placed commit 895c804 (netlist b4738eda117c3512): run 16's RTL with each SRAM bank's own
+issue register, the framer FIFOs' own reset registers, each asynchronous FIFO's kept arming
+register, and the latency monitor. Static placer, router2, the floorplan, seeds 1 and 2. Both route
+with no hold violation. The RX parsers are still the old ones.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 |
+|---|---|---|---|
+| core_clk | 75.00 | 71.23 | 70.17 |
+| sram_clk | 133.33 | **139.55** | 105.65 |
+| gtx_clk | 125.00 | **133.24** | **140.02** |
+| link_sclk[0] | 125.00 | **151.79** | **136.57** |
+| link_sclk[1] | 125.00 | **138.22** | **156.47** |
+| rgmii_rxc[0] | 125.00 | 120.70 | 118.74 |
+| rgmii_rxc[1] | 125.00 | **126.31** | 104.60 |
+| rgmii_rxc[2] | 125.00 | 108.59 | 122.94 |
+| rgmii_rxc[3] | 125.00 | 97.35 | 104.73 |
+
+Utilization: 58,778 LUT4 (70%), 38,235 flip-flops (45%), 174 of 208 block RAMs. Both link clocks
+and gtx_clk close on both seeds. The worst paths:
+
+| Clock | Seed | Path | Delay |
+|---|---|---|---|
+| core_clk | 1 | session table key register over 7.96 ns of routing into the 64 entries' compares, 6 LUTs | 14.04 ns |
+| core_clk | 2 | read DMA beat stage `out_ready` through 8 LUTs | 14.25 ns (11.71 routing) |
+| sram_clk | 2 | write FIFO read pointer (75,27) to its LUT RAM read address at (18,8), where the pick register sits beside bank A | 9.47 ns (8.68 routing) |
+| rgmii_rxc[3] | 2 | old parser `rx_byte` into a header candidate enable | 9.55 ns (7.63 routing) |
+
+The session table now compares its key in two cycles from four copies (commit 32f9193). The SRAM
+port's write FIFO, read pointer and pick register are pulled apart by the two banks on seed 2, which
+a region for the SRAM port between the banks addresses next.
