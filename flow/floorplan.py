@@ -1,8 +1,9 @@
 # Floorplan of the full image, run by nextpnr-ecp5 --pre-place after packing.
 # Each region keeps a unit that runs on a pin clock beside its pins: the RGMII receive side of every
 # link on the left edge next to the RX pins, the PAUSE transmitters below it next to the TX pins, and
-# the link side of each ASIC framer at the top of its channel's edge, and each SRAM bank's I/O
-# pipeline along its edge (bank A on the top, bank B on the right). Columns run 0 to 126 from the
+# the link side of each ASIC framer at the top of its channel's edge, each SRAM bank's I/O
+# pipeline along its edge (bank A on the top, bank B on the right), and the SRAM port in the
+# corner between the two banks, so that its FIFO reads and pick register stay together. Columns run 0 to 126 from the
 # left and rows 0 to 95 from the top.
 
 # I/O logic, gearing and block RAM keep their own sites; only slices are constrained
@@ -16,6 +17,7 @@ REGIONS = [
     ("asic1",    96,  1, 125, 44, ["core.g_channel[1].framer.link.", "core.g_channel[1].framer.phy."]),
     ("bank_a",    4,  1, 112, 10, ["core.bank_a."]),
     ("bank_b",  112, 18, 125, 94, ["core.bank_b."]),
+    ("sram",     80,  1, 125, 40, ["core.sram."]),
 ]
 
 # region of every logic cell
@@ -26,9 +28,10 @@ for name, x0, y0, x1, y1, prefixes in REGIONS:
         if cell.type in LOGIC and cell.bel is None and any(cell_name.startswith(prefix) for prefix in prefixes):
             wanted[cell_name] = name
 
-# A flip-flop fed on DI shares its slice with the LUT that drives it. Where synthesis merged equal
-# logic of two units, that pair can fall in two regions and no site fits it, which stalls the static
-# placer's legaliser, so the LUT of such a pair is left free.
+# A flip-flop fed on DI shares its slice with the LUT or carry cell that drives it. Where synthesis
+# merged equal logic of two units, or one unit's adder feeds another's register, that pair can fall
+# in two regions and no site fits it, which stalls the static placer's legaliser. Both cells of such
+# a pair are left free, and the rest of a carry chain then decides where the pair goes.
 crossing = []
 for cell_name, cell in ctx.cells:
     if cell.type != "TRELLIS_FF" or cell_name not in wanted:
@@ -38,14 +41,15 @@ for cell_name, cell in ctx.cells:
         if driver is not None and driver.type == "TRELLIS_COMB":
             region = wanted.get(driver.name)
             if region is not None and region != wanted[cell_name]:
-                crossing.append(driver.name)
+                crossing += [driver.name, cell_name]
 for cell_name in crossing:
     wanted.pop(cell_name, None)
-if len(crossing) > 16:
-    raise RuntimeError("floorplan: {} LUTs pair with flip-flops of another region, first {}".format(
+if len(crossing) > 128:
+    raise RuntimeError("floorplan: {} cells pair with cells of another region, first {}".format(
         len(crossing), crossing[0]))
-for cell_name in crossing:
-    print("floorplan: {} left free, its flip-flop pair lies in another region".format(cell_name))
+if crossing:
+    print("floorplan: {} cells left free, each paired on DI with a cell of another region, first {}".format(
+        len(crossing), crossing[0]))
 
 for name, x0, y0, x1, y1, prefixes in REGIONS:
     count = 0

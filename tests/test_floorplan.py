@@ -36,7 +36,8 @@ def connect(driver, driver_port, load, load_port):
 
 def one_per_region():
     prefixes = ["core.links.g_link[0].link.rx.parser.", "core.links.g_link[0].link.transmitter.",
-                "core.g_channel[0].framer.link.", "core.g_channel[1].framer.link.", "core.bank_a.", "core.bank_b."]
+                "core.g_channel[0].framer.link.", "core.g_channel[1].framer.link.", "core.bank_a.", "core.bank_b.",
+                "core.sram."]
     return {p + "x": cell(p + "x", "TRELLIS_FF") for p in prefixes}
 
 
@@ -50,7 +51,7 @@ class FloorplanTest(unittest.TestCase):
 
     def test_every_region_gets_its_cells(self):
         context = run(one_per_region())
-        self.assertEqual(len(context.regions), 6)
+        self.assertEqual(len(context.regions), 7)
         self.assertEqual(context.constrained["core.bank_a.x"], "bank_a")
         self.assertEqual(context.constrained["core.bank_b.x"], "bank_b")
 
@@ -62,7 +63,7 @@ class FloorplanTest(unittest.TestCase):
         cells.update({lut.name: lut, flop.name: flop})
         context = run(cells)
         self.assertNotIn(lut.name, context.constrained)
-        self.assertEqual(context.constrained[flop.name], "bank_b")
+        self.assertNotIn(flop.name, context.constrained)
 
     def test_lut_paired_inside_its_region_stays(self):
         cells = one_per_region()
@@ -75,7 +76,7 @@ class FloorplanTest(unittest.TestCase):
 
     def test_many_crossing_pairs_fail(self):
         cells = one_per_region()
-        for k in range(17):
+        for k in range(65):
             lut = cell(f"core.bank_a.merged{k}", "TRELLIS_COMB")
             flop = cell(f"core.bank_b.flop{k}", "TRELLIS_FF")
             connect(lut, "F", flop, "DI")
