@@ -3,8 +3,8 @@
 # link on the left edge next to the RX pins, the PAUSE transmitters below it next to the TX pins, and
 # the link side of each ASIC framer at the top of its channel's edge, each SRAM bank's I/O
 # pipeline along its edge (bank A on the top, bank B on the right), and the SRAM port in the
-# corner between the two banks, so that its FIFO reads and pick register stay together. Columns run 0 to 126 from the
-# left and rows 0 to 95 from the top.
+# corner between the two banks, so that its FIFO reads and pick register stay together. Columns
+# run 0 to 126 from the left and rows 0 to 95 from the top.
 
 # I/O logic, gearing and block RAM keep their own sites; only slices are constrained
 LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
