@@ -41,13 +41,14 @@ The head of a queue moves on in one of three ways:
 A head that cannot reserve waits, and only its own channel waits. The channel takes its next
 reservation only when the previous packet's reads have all been issued.
 
-The reservation takes a cycle of its own. A head found ready and not due for discard moves the channel
-into a reserving state, and ``res_take`` is then ``res_ok`` gated by that state, so the take depends on
-the profile buffer through one gate only. ``res_prof`` is a register that follows the queue head a
-cycle late, and the profile buffer holds ``res_ok`` low for two cycles after it changes. A head that ages while
-it waits in the reserving state is still taken if ``res_ok`` comes in the same cycle, and otherwise it
-goes back to be discarded. ``chan_down[c]`` is registered before the read DMA uses it, so a discard for
-a channel that went down starts a cycle late.
+The reservation takes at least two cycles. A head found ready and not due for discard moves the channel
+into a reserving state, and from the second cycle in that state ``res_take`` is ``res_ok`` gated by it,
+so the take depends on the profile buffer through one gate only. ``res_prof`` is a register that follows
+the queue head a cycle late, so it settles in the first reserving cycle. ``res_ok`` is a register too,
+and it answers for the ``res_prof`` of the cycle before, which is why no take is made in the first
+cycle. A head that ages while it waits in the reserving state is still taken if ``res_ok`` comes in the
+same cycle, and otherwise it goes back to be discarded. ``chan_down[c]`` is registered before the read
+DMA uses it, so a discard for a channel that went down starts a cycle late.
 
 Age-out
 ~~~~~~~
@@ -137,11 +138,12 @@ the payload. The header beat carries ``pkt_info_t``.
 The requests to the SRAM port, the words that come back and the beats to each profile buffer pass a
 two-entry register stage on the read DMA's side. Each stage drives valid from its first register and
 ready from the state of its second, so no valid or ready runs combinationally between the read DMA and
-the SRAM port or a profile buffer. The request stage replaces the request register and adds no delay.
-The other two add a cycle each, so a word reaches its profile buffer two cycles (26.7 ns) later than
-it would without them. The read-data stage never holds a word for long, because every word requested
-has its place in the output FIFO. For the same reason the output FIFO is never found full when a beat
-arrives, which the simulation checks.
+the SRAM port or a profile buffer. The profile buffer's ``pb_ready`` is a register as well (see Parser),
+so the beat stage's enable is one gate on two registers. The request stage replaces the request register
+and adds no delay. The other two add a cycle each, so a word reaches its profile buffer two cycles (26.7
+ns) later than it would without them. The read-data stage never holds a word for long, because every
+word requested has its place in the output FIFO. For the same reason the output FIFO is never found full
+when a beat arrives, which the simulation checks.
 
 Profile buffer
 --------------
@@ -170,6 +172,19 @@ without E, other than a held tail, discards its frame. Frames shorter than 6 byt
 2,000 bytes are discarded and counted. A table that does not fit the payload discards the rest of the
 packet. Whether a packet's frames are kept is decided when its header beat arrives: they are kept when
 the packet held a real reservation and the profile is enabled at that time.
+
+Beats enter through a register stage of the profile buffer's own. ``pb_ready`` is a register, low only
+while a beat waits in the stage's skid register, which happens when a beat arrives in a cycle in which
+the parser keeps its current one. The parser always takes the waiting beat first, so the stage costs no
+cycle while the parser keeps up.
+
+The table step reads its entry from a register that holds the beat from the current entry on and
+shifts by one entry a step, so no lane select sits in front of the length compares. The table must
+therefore start in a beat of its own, which the read DMA guarantees and the simulation checks. Each entry
+is stored with its length checks and a flag for a length below 16. The set-up step of segment s reads
+the entry through a second register behind the block RAM, whose address is s from the set-up step of
+segment s - 1 on. A segment takes at least two cycles, so the entry is always there in time, which the
+simulation also checks.
 
 Page pool
 ~~~~~~~~~
@@ -203,15 +218,19 @@ valid bits and takes no packet to its record engine in that time.
 Reservation
 ~~~~~~~~~~~
 
-``res_ok`` is asserted when the pool has ``RESERVE_PAGES`` pages free beyond those already reserved
-and the profile's pages held plus reserved stay within its quota by that much, or when the profile is
-disabled. The pool's room is registered every cycle. The pages held and reserved and the quota of the
-profile on ``res_prof`` are read and registered in one cycle and compared in the next, so ``res_ok`` is
-low in the two cycles after ``res_prof`` changes, and it stays low for four cycles after a take. Page events are counted one
-cycle late, and the check always errs towards fewer free pages. A take reserves ``RESERVE_PAGES`` from
-the pool and from the profile, and each page the packet
-takes is drawn from its reservation. The rest is returned when the packet's last beat has been written.
-At most eight packets can hold a reservation before their header beat arrives.
+``res_ok`` is asserted when the pool has ``RESERVE_PAGES`` pages free beyond those already reserved and
+the profile's pages held plus reserved stay within its quota by that much, or when the profile is
+disabled. The pool's room is registered every cycle. ``res_prof`` and ``res_take`` are registered as
+they arrive, so nothing from the read DMA reaches the tables in the cycle it changes. The pages held and
+reserved and the quota of the profile are then read and registered in one cycle and compared in the
+next, and ``res_ok`` is a register that answers for the ``res_prof`` of the cycle before. After
+``res_prof`` changes in cycle y, ``res_ok`` answers for the new profile from cycle y + 4. A take in
+cycle t is applied in cycle t + 1 and holds ``res_ok`` low from t + 2 to t + 6. ``res_ok`` may still be
+high in cycle t + 1, which the read DMA never uses, because a take ends its reserving state. Page events
+are counted one cycle late, and the check always errs towards fewer free pages. A take reserves
+``RESERVE_PAGES`` from the pool and from the profile, and each page the packet takes is drawn from its
+reservation. The rest is returned when the packet's last beat has been written. At most eight packets
+can hold a reservation before their header beat arrives.
 
 ``RESERVE_PAGES`` must cover the most pages one packet can take. A frame of L bytes costs
 1 + ceil(L/8) words. The most words come from a 2,000-byte joined frame (1,999 held bytes and a 1-byte
@@ -226,16 +245,18 @@ Queues and the read side
 ``q_bytes[p]`` counts the bytes of committed frames not yet read. ``q_time[p]`` is the arrival of the
 frame at the head, and ``q_frame_start[p]`` is asserted when no byte of that frame has been read. A
 command takes min(``cmd_bytes``, ``q_bytes``) bytes from one profile, and ``q_bytes`` drops by that
-amount two cycles after the command is accepted. ``q_time`` and ``q_frame_start`` of that profile are
-updated when the command has finished. One command runs at a time, and ``cmd_ready`` is low meanwhile.
-A command for an empty profile returns one beat with ``qd_cnt`` = 0 and ``qd_last``.
+amount two cycles after the command is accepted. ``q_time`` and ``q_frame_start`` are copies of the head
+table that follow it a cycle late, so those of the commanded profile change the cycle after the head is
+written back when the command has finished, and those of an empty queue the cycle after a frame lands in
+it. One command runs at a time, and ``cmd_ready`` is low meanwhile. A command for an empty profile
+returns one beat with ``qd_cnt`` = 0 and ``qd_last``.
 
 The segment table, the free list and the page links are block RAMs (the links twice, one copy for the
-reader and one for the rollback of a discarded frame), each read a cycle ahead, so a buffer takes 36
-block RAMs with its pool. Queue heads and tails, the frame, byte and page counts (kept as running counts
-per source, one writer each), the quotas and the event counters sit in LUT RAM. A discarded open frame
-returns one page every two cycles, and while the channel is down the reader picks a queue to drain by
-its frame count.
+reader and one for the rollback of a discarded frame), each read a cycle ahead (the segment table two
+cycles), so a buffer takes 36 block RAMs with its pool. Queue heads and tails, the frame, byte and page
+counts (kept as running counts per source, one writer each), the quotas and the event counters sit in
+LUT RAM. A discarded open frame returns one page every two cycles, and while the channel is down the
+reader picks a queue to drain by its frame count.
 
 Moving to the next page costs the reader one cycle. The reader joins the word-aligned frames into
 full beats: ``qd_cnt`` is 8 on every beat but the last
@@ -262,6 +283,15 @@ five more per frame (table entry, segment set-up, last partial word, header, and
 counts of the previous commit). A channel therefore keeps up with 1.4 Gb/s at 75 MHz for frames of 14
 bytes or more, and a stream of 6-byte frames is handled at about 0.8 Gb/s. The reader spends three
 cycles per frame on the header word and one per page.
+
+The register stages between the two units cost latency in two places. A reservation is taken in the
+second reserving cycle at the soonest, or in the fifth when the packet's profile differs from that of
+the channel's previous packet, because ``res_ok`` answers for a new profile four cycles after
+``res_prof`` changes. That is one or two cycles more than a take in the first reserving cycle would
+need. ``q_time`` and ``q_frame_start`` follow the head table a cycle late. A packet's beats pass the
+profile buffer's input stage without delay while the parser keeps up. The sum, at most three cycles
+(40 ns) per packet, sits inside the 1.0 us that the specification's latency budget gives to
+depacketizing and queueing.
 
 Assumptions
 ~~~~~~~~~~~

@@ -109,6 +109,10 @@ module profile_buffer
     return n;
   endfunction
 
+  function automatic logic [3:0] clip(logic [11:0] n);
+    return (n[11:4] == 8'd0) ? n[3:0] : 4'd15;
+  endfunction
+
   function automatic logic [63:0] byte_mask(logic [3:0] n);
     logic [63:0] m;
     for (int k = 0; k < 8; k++) m[8*k +: 8] = (4'(k) < n) ? 8'hFF : 8'h00;
@@ -175,36 +179,54 @@ module profile_buffer
   logic signed [10:0]       a_res_delta;
   logic signed [1:0]        a_held_delta;
   logic                     a_rfree, a_take;
+  logic                     a_alloc, a_unalloc, a_refund, a_grow, a_shrink;
+  logic [10:0]              a_refund_pages;
   logic [3:0]               a_prof, a_rprof, a_take_prof;
   logic                     fate_push, fate_pop, fate_out, fate_empty, fate_full;
+  logic [3:0]               res_prof_q, take_prof_q;
+  logic                     take_q, take_on_q;
   logic [3:0]               fate_count;
 
   // parser
   pstate_e     pstate;
-  logic        bv, bfirst, blast, babort, bconsume;
+  logic        bv, bfirst, blast, babort, bconsume, beat_take;
   logic        pkt_down;
   logic [63:0] bdata, bshift;
-  logic [3:0]  bcur, bend, bavail;
+  logic [3:0]  bcur, bavail;
+  logic        skid_valid, skid_first, skid_last, skid_abort;
+  logic [63:0] skid_data;
+  logic [2:0]  skid_lo;
+  logic [3:0]  skid_cnt;
+  logic        in_valid, in_first, in_last, in_abort;
+  logic [63:0] in_data;
+  logic [2:0]  in_lo;
+  logic [3:0]  in_cnt;
+  logic [63:0] table_word;       // the beat from the current table entry on
   pkt_info_t   info, hdr;
   logic        keep, fate, hdr_fate;
-  logic [11:0] pre_rem;
-  logic [8:0]  tbl_n, n_eff, seg;
+  logic        hdr_on;            // prof_on of the profile in the beat register
+  pkt_info_t   in_hdr;
+  logic [11:0] rem;              // bytes left of the prefix, or of the segment
+  logic [3:0]  rem4;             // the same, clipped to 15
+  logic [11:0] rem_less;
+  logic [8:0]  tbl_n, tbl_next, n_eff, seg;
+  logic        tbl_first, tbl_any, tbl_full;
   logic signed [13:0] tbl_left;    // payload bytes beyond the table read so far and its next entry
-  logic [11:0] seg_rem;
+  logic signed [13:0] t_diff;
+  logic        left_zero;
   logic        seg_keep, seg_close, open_pend, wopen;
   (* ram_style = "block", no_rw_check *)
-  logic [13:0] tbl_mem [256];      // joined ok, length ok, end bit, length
+  logic [14:0] tbl_mem [256];      // length below 16, joined ok, length ok, end bit, length
   logic        tbl_we;
-  logic [13:0] tbl_entry, entry_q, entry_first_q, t_checked;
+  logic [14:0] tbl_entry, entry_q, entry_q2, entry_first_q, t_checked;
   logic [7:0]  tbl_raddr;
   logic        seg_first;
   logic [7:0]  seg_next;
   logic        pstep;
-  logic [3:0]  pre_take, seg_take, pre_rem4, seg_rem4;
-  logic        pre_done, pre_beat, seg_done, seg_beat;
+  logic [3:0]  take;
+  logic        rem_done, rem_beat;
   logic [15:0] t_entry;
-  logic [9:0]  t_idx;
-  logic        t_held_end, t_done, t_bad;
+  logic        t_held_end, t_done, t_bad, t_shape;
   logic        ev_disabled, ev_length, ev_open, ev_malformed, ev_first, ev_packet, ev_overflow;
   logic        ev_aborted, ev_drained;
 
@@ -264,11 +286,16 @@ module profile_buffer
   logic [3:0]  head_waddr;
   logic [15:0] harr  [PROFILES];
   logic        hstart[PROFILES];
+  logic        harr_we, harr_start;
+  logic [3:0]  harr_waddr;
+  logic [15:0] harr_wdata;
   (* ram_style = "distributed" *)
   logic [12:0] frames_in [PROFILES];
   (* ram_style = "distributed" *)
   logic [12:0] frames_out[PROFILES];
-  logic [12:0] frames_in_com, frames_in_r, frames_out_r, frames_r;
+  (* ram_style = "distributed" *)
+  logic [12:0] frames_out_plus[PROFILES];   // frames_out plus one, for the compare below
+  logic [12:0] frames_in_com, frames_in_r, frames_out_r, frames_out_plus_r, frames_r;
   logic [PROFILES-1:0] queued;
   logic        init_table;
   logic [3:0]  init_index;
@@ -300,7 +327,7 @@ module profile_buffer
   logic [10:0] left_less_rem, left_less_room, r_left_next;
   logic        r_word_end;
   logic        r_frame_end, r_cmd_end;
-  logic [12:0] r_frames_next;
+  logic        r_more, frames_zero_q, frames_one_q, com_same, commit_same, commit_ready;
   logic        r_issue_data, r_issue_hdr, r_accept, r_finish, wb;
   logic [10:0] r_cmd_len, r_req;
   logic [16:0] r_qsel;
@@ -470,18 +497,35 @@ module profile_buffer
   // ---------------------------------------------------------------------------------------------
   // Reservations and page accounting
   // ---------------------------------------------------------------------------------------------
-  assign fate_push = res_take && res_ok;
+  // A take is applied a cycle after the read DMA makes it, and the profile it names is registered
+  // before the tables are read, so no path runs from the read DMA's logic into this unit's.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      take_q      <= 1'b0;
+      take_on_q   <= 1'b0;
+      take_prof_q <= '0;
+      res_prof_q  <= '0;
+    end else begin
+      take_q      <= res_take;
+      take_on_q   <= prof_on[res_prof_q];
+      take_prof_q <= res_prof_q;
+      res_prof_q  <= res_prof;
+    end
+  end
+
+  assign fate_push = take_q;
 
   egress_fifo #(.WIDTH(1), .DEPTH(8)) fate_fifo (
     .clk, .rst,
-    .push(fate_push), .din(prof_on[res_prof]),
+    .push(fate_push), .din(take_on_q),
     .pop(fate_pop), .dout(fate_out),
     .empty(fate_empty), .full(fate_full), .count(fate_count)
   );
 
   // The pages of the profile the read DMA presents are picked and added up in one cycle and checked
-  // against its quota in the next, so res_ok follows a change of res_prof two cycles late. The pool's
-  // room is registered alongside, so both parts of the check come from the same cycle's counts.
+  // against its quota in the next, and res_ok is a register, so it follows a change of res_prof four
+  // cycles late. The pool's room is registered alongside, so both parts of the check come from the same
+  // cycle's counts.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       pool_room   <= 1'b0;
@@ -496,22 +540,43 @@ module profile_buffer
       held_q      <= held_check;
       res_q       <= res_check;
       quota_q     <= quota_res;
-      room_prof_q <= res_prof;
+      room_prof_q <= res_prof_q;
       ok_prof_q   <= room_prof_q;
       ok_q        <= !prof_on[room_prof_q] || (pool_room && 11'(quota_q) >= 11'(held_q) + 11'(res_q) + RES);
     end
   end
 
-  // A take shows in ok_q four cycles later, so no take is granted in between.
-  assign res_ok = init_done && take_guard == 3'd0 && !fate_full && ok_q && ok_prof_q == res_prof;
+  // A take shows in ok_q five cycles after the read DMA makes it, so no take is granted in between.
+  // res_ok is not cleared by the take itself, to keep the read DMA's logic off its input, and may be
+  // high in the cycle after a take. The read DMA never takes then, because a take ends its reserving
+  // state, and it takes only on a res_prof that it has held for a cycle, which is the one checked here.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) res_ok <= 1'b0;
+    else     res_ok <= init_done && take_guard == 3'd0 && !take_q && !fate_full && ok_q &&
+                       ok_prof_q == res_prof;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (res_take && !res_ok) $error("profile_buffer: take without res_ok");
+    if (res_take && take_q)  $error("profile_buffer: takes in two cycles in a row");
+    if (res_take && res_prof != res_prof_q)
+      $error("profile_buffer: take on a profile that has just changed");
+  end
+`endif
 
   // The writer's and reader's page events and the takes are applied one cycle late, and the free count
   // seen by the reservation check is delayed to match, so the check never sees a page twice. The
-  // writer's events are exclusive, so they fold into one signed change per cycle.
+  // writer's events are exclusive, so they fold into one signed change per cycle. They are registered
+  // apart and folded after the register, which keeps the fold off the writer's decision.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      a_res_delta  <= '0;
-      a_held_delta <= '0;
+      a_alloc        <= 1'b0;
+      a_unalloc      <= 1'b0;
+      a_refund       <= 1'b0;
+      a_refund_pages <= '0;
+      a_grow         <= 1'b0;
+      a_shrink       <= 1'b0;
       a_prof       <= '0;
       a_rfree      <= 1'b0;
       a_rprof      <= '0;
@@ -519,28 +584,31 @@ module profile_buffer
       a_take_prof  <= '0;
       free_count_d <= '0;
     end else begin
-      a_res_delta <= '0;
-      if (w_fate && w_alloc)   a_res_delta <= -11'sd1;
-      if (w_fate && w_unalloc) a_res_delta <= 11'sd1;
-      if (w_fate && w_refund)  a_res_delta <= -$signed(w_refund_pages);
-      a_held_delta <= '0;
-      if (w_alloc)                  a_held_delta <= 2'sd1;
-      if (w_unalloc || w_drop_page) a_held_delta <= -2'sd1;
+      a_alloc        <= w_fate && w_alloc;
+      a_unalloc      <= w_fate && w_unalloc;
+      a_refund       <= w_fate && w_refund;
+      a_refund_pages <= w_refund_pages;
+      a_grow         <= w_alloc;
+      a_shrink       <= w_unalloc || w_drop_page;
       a_prof       <= w_prof;
       a_rfree      <= reader_free;
       a_rprof      <= r_prof;
-      a_take       <= fate_push && prof_on[res_prof];
-      a_take_prof  <= res_prof;
+      a_take       <= take_q && take_on_q;
+      a_take_prof  <= take_prof_q;
       free_count_d <= free_count;
     end
   end
+
+  assign a_res_delta  = a_refund ? -$signed(a_refund_pages)
+                                 : (a_unalloc ? 11'sd1 : (a_alloc ? -11'sd1 : 11'sd0));
+  assign a_held_delta = a_shrink ? -2'sd1 : (a_grow ? 2'sd1 : 2'sd0);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       take_guard <= '0;
       pool_res   <= '0;
     end else begin
-      take_guard <= fate_push ? 3'd4 : (take_guard != 3'd0 ? take_guard - 3'd1 : 3'd0);
+      take_guard <= take_q ? 3'd4 : (take_guard != 3'd0 ? take_guard - 3'd1 : 3'd0);
       pool_res   <= pool_res + a_res_delta[9:0] + (a_take ? RES[9:0] : 10'd0);
     end
   end
@@ -563,8 +631,8 @@ module profile_buffer
       taken[init_table ? init_index : a_take_prof] <= init_table ? 10'd0 : taken[a_take_prof] + RES[9:0];
   end
 
-  assign held_check = 9'd1 + writer_held[res_prof] - freed[res_prof];
-  assign res_check  = writer_res[res_prof] + taken[res_prof];
+  assign held_check = 9'd1 + writer_held[res_prof_q] - freed[res_prof_q];
+  assign res_check  = writer_res[res_prof_q] + taken[res_prof_q];
   assign held_bus   = 9'd1 + writer_held[offset[3:0]] - freed[offset[3:0]];
 
   assign pool_used = 9'(PAGES) - free_count - {8'd0, spare_valid};
@@ -573,71 +641,155 @@ module profile_buffer
   // ---------------------------------------------------------------------------------------------
   // Parser
   // ---------------------------------------------------------------------------------------------
-  // The set-up step of segment s takes its entry from block RAM, read in the cycle before from the
-  // index that segment will have. The first entry can be written in the last cycle of the table, which
-  // the block would not return yet, so it is also kept in a register. The length checks are stored with
-  // each entry.
-  assign t_checked = {{1'b0, info.prefix_len} + {1'b0, t_entry[10:0]} <= 12'(MAX_FRAME),
+  // The set-up step of segment s takes its entry from block RAM through a second register, which keeps
+  // the block's slow output off the parser's decisions. The block is read at index s from the set-up
+  // step of segment s - 1 on, and a segment takes at least two cycles, so the entry is in the second
+  // register by the time segment s sets up. The first entry can be written in the last cycle of the
+  // table, so it is kept in a register of its own. The length checks are stored with each entry.
+  assign t_checked = {t_entry[10:4] == 7'd0,
+                      {1'b0, info.prefix_len} + {1'b0, t_entry[10:0]} <= 12'(MAX_FRAME),
                       t_entry[10:0] >= 11'(MIN_FRAME) && t_entry[10:0] <= 11'(MAX_FRAME),
                       t_entry[14], t_entry[10:0]};
-  assign tbl_raddr = (pstep && pstate == P_DATA && seg_done) ? seg_next : seg[7:0];
+  assign tbl_raddr = seg_next;
 
   always_ff @(posedge clk) begin
     if (tbl_we) tbl_mem[tbl_n[7:0]] <= t_checked;
-    entry_q <= tbl_mem[tbl_raddr];
-    if (tbl_we && tbl_n == 9'd0) entry_first_q <= t_checked;
+    entry_q  <= tbl_mem[tbl_raddr];
+    entry_q2 <= entry_q;
+    if (tbl_we && tbl_first) entry_first_q <= t_checked;
   end
 
-  assign tbl_entry = seg_first ? entry_first_q : entry_q;
+  assign tbl_entry = seg_first ? entry_first_q : entry_q2;
 
-  assign pstep    = (!wc_valid || wc_ready) && init_done && (pstate == P_SETUP || bv);
-  assign pb_ready = init_done && (!bv || bconsume);
-  assign fate_pop = pstep && bv && pstate == P_HEAD && bfirst && !fate_empty;
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (checks_on && pstep && pstate == P_SETUP && !seg_first && entry_q2 != tbl_mem[seg[7:0]])
+      $error("profile_buffer: segment entry read too late");
+`endif
+
+  assign pstep     = (!wc_valid || wc_ready) && init_done && (pstate == P_SETUP || bv);
+  // the same as !bv || bconsume, written out flat
+  assign beat_take = init_done && (!bv || ((!wc_valid || wc_ready) &&
+                     (pstate == P_HEAD || pstate == P_SKIP || (pstate == P_TABLE && bavail <= 4'd2) ||
+                      ((pstate == P_PREFIX || pstate == P_DATA) && rem_beat))));
+  assign fate_pop  = pstep && bv && pstate == P_HEAD && bfirst && !fate_empty;
+
+  // Input stage
+  // pb_ready is a register, so the read DMA never waits on the parser's decision in the same cycle. A
+  // beat that arrives while the parser holds its own waits in the skid register, and the parser takes
+  // the skid register first.
+  assign in_valid = skid_valid || (pb_valid && pb_ready);
+  assign {in_data, in_first, in_last, in_abort, in_lo, in_cnt} =
+      skid_valid ? {skid_data, skid_first, skid_last, skid_abort, skid_lo, skid_cnt}
+                 : {pb_data, pb_first, pb_last, pb_abort, pb_lo, pb_cnt};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bv         <= 1'b0;
+      skid_valid <= 1'b0;
+      pb_ready   <= 1'b0;
+    end else begin
+      if (beat_take) bv <= in_valid;
+      if (beat_take)                 skid_valid <= 1'b0;
+      else if (pb_valid && pb_ready) skid_valid <= 1'b1;
+      pb_ready <= init_done && (beat_take || !(skid_valid || pb_valid && pb_ready));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pb_ready) begin
+      skid_data  <= pb_data;
+      skid_first <= pb_first;
+      skid_last  <= pb_last;
+      skid_abort <= pb_abort;
+      skid_lo    <= pb_lo;
+      skid_cnt   <= pb_cnt;
+    end
+    // a take with no beat waiting loads junk, which is never used because bv falls
+    if (beat_take) begin
+      bdata  <= in_data;
+      bfirst <= in_first;
+      blast  <= in_last;
+      babort <= in_abort;
+    end
+  end
+
+  // The table step reads its entry from the bottom of a register that shifts by one entry a step, so
+  // no lane select sits in front of the length compares. Without a beat nothing reads it, so it shifts
+  // whenever the writer can take a command. A payload beat starts at lane 0, so the register is loaded
+  // unshifted, and the simulation compares it with the entry at the lane pointer.
+  always_ff @(posedge clk) begin
+    if (beat_take)
+      table_word <= in_data;
+    else if (pstate == P_TABLE && (!wc_valid || wc_ready))
+      table_word <= table_word >> 16;
+  end
+
+`ifndef SYNTHESIS
+  // The table register is loaded only at a beat, so the table must start in a beat of its own. The
+  // read DMA never puts prefix and payload bytes in one beat.
+  always @(posedge clk) begin
+    if (pstep && bv && !babort && pstate == P_PREFIX && rem_done && !rem_beat)
+      $error("profile_buffer: prefix ends inside a beat");
+    if (pstep && bv && !babort && pstate == P_TABLE && t_entry != {bshift[7:0], bshift[15:8]})
+      $error("profile_buffer: table register out of step with the lane pointer");
+    if (init_done && beat_take != (!bv || bconsume))
+      $error("profile_buffer: beat take differs from the parser's consume");
+  end
+`endif
 
   assign bshift = bdata >> {bcur[2:0], 3'b000};
-  assign bavail = bend - bcur;
   assign hdr    = pkt_info_t'(bdata[$bits(pkt_info_t)-1:0]);
+  assign in_hdr = pkt_info_t'(in_data[$bits(pkt_info_t)-1:0]);
+
+  // The enable of a header's profile is looked up as the beat is loaded, from the value prof_on takes
+  // in the next cycle, so it is exactly prof_on of that profile without a select behind the register.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)            hdr_on <= 1'b0;
+    else if (beat_take) hdr_on <= prof_enable[in_hdr.profile] && profile_active[in_hdr.profile];
+    else                hdr_on <= prof_enable[hdr.profile] && profile_active[hdr.profile];
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (checks_on && hdr_on != prof_on[hdr.profile])
+      $error("profile_buffer: profile enable looked up wrongly");
+`endif
+
   assign hdr_fate = !fate_empty && fate_out;
 
   // segment table entries are big-endian: begin bit, end bit, 14-bit length
   always_comb begin
-    // a beat holds at most 8 bytes, so the counts are clipped to 4 bits before they meet it
-    pre_rem4   = (pre_rem[11:4] == 8'd0) ? pre_rem[3:0] : 4'd15;
-    seg_rem4   = (seg_rem[11:4] == 8'd0) ? seg_rem[3:0] : 4'd15;
-    pre_done   = pre_rem4 <= bavail;
-    pre_beat   = pre_rem4 >= bavail;
-    seg_done   = seg_rem4 <= bavail;
-    seg_beat   = seg_rem4 >= bavail;
-    pre_take   = pre_done ? pre_rem4 : bavail;
-    seg_take   = seg_done ? seg_rem4 : bavail;
+    // A beat holds at most 8 bytes, so the count is compared in its clipped form. A step that leaves
+    // bytes in the beat always takes the whole count, and the lane pointer and count left are only
+    // used again in that case, so they move by the clipped count alone.
+    rem_done   = rem4 <= bavail;
+    rem_beat   = rem4 >= bavail;
+    take       = rem_done ? rem4 : bavail;
+    rem_less   = rem - 12'(bavail);
     // entries sit on even lanes, since the payload starts at lane 0
-    case (bcur[2:1])
-      2'd0:    t_entry = {bdata[7:0],   bdata[15:8]};
-      2'd1:    t_entry = {bdata[23:16], bdata[31:24]};
-      2'd2:    t_entry = {bdata[39:32], bdata[47:40]};
-      default: t_entry = {bdata[55:48], bdata[63:56]};
-    endcase
-    t_idx      = {1'b0, tbl_n} + 10'd1;
-    t_held_end = info.tail_held && tbl_left == 14'sd0;
-    t_done     = t_held_end || (!info.tail_held && $signed({3'b0, t_entry[10:0]}) == tbl_left &&
-                                t_entry[13:0] != 14'd0 && t_entry[13:11] == 3'd0);
-    t_bad      = bcur + 4'd2 > bend ||
-                 (!t_held_end && (t_entry[13:0] == 14'd0 || t_entry[13:11] != 3'd0 || t_idx > 10'd255)) ||
-                 tbl_left < 14'sd0 ||
-                 (!info.tail_held && $signed({3'b0, t_entry[10:0]}) > tbl_left);
+    t_entry    = {table_word[7:0], table_word[15:8]};
+    t_diff     = tbl_left - $signed({3'b0, t_entry[10:0]});
+    t_shape    = t_entry[13:0] != 14'd0 && t_entry[13:11] == 3'd0;
+    t_held_end = info.tail_held && left_zero;
+    // the match is an equality of the bits, which keeps it off the carry chain
+    t_done     = t_held_end || (!info.tail_held && t_shape && tbl_left[13:11] == 3'd0 &&
+                                t_entry[10:0] == tbl_left[10:0]);
+    t_bad      = bavail < 4'd2 || (!t_held_end && (!t_shape || tbl_full)) || tbl_left[13] ||
+                 (!info.tail_held && tbl_left[13:11] == 3'd0 && t_entry[10:0] > tbl_left[10:0]);
 
     tbl_we   = 1'b0;
     bconsume = 1'b0;
     if (pstep && bv) begin
       case (pstate)
         P_HEAD:   bconsume = 1'b1;
-        P_PREFIX: bconsume = pre_beat;
+        P_PREFIX: bconsume = rem_beat;
         P_TABLE: begin
-          bconsume = bcur + 4'd2 >= bend;
+          bconsume = bavail <= 4'd2;
           // an entry that is not kept is simply overwritten by the next one
           tbl_we   = 1'b1;
         end
-        P_DATA:   bconsume = seg_beat;
+        P_DATA:   bconsume = rem_beat;
         P_SKIP:   bconsume = 1'b1;
         default:  bconsume = 1'b0;
       endcase
@@ -646,37 +798,25 @@ module profile_buffer
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      bv <= 1'b0;
-    end else if (pb_ready) begin
-      bv <= pb_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pb_ready && pb_valid) begin
-      bdata  <= pb_data;
-      bfirst <= pb_first;
-      blast  <= pb_last;
-      babort <= pb_abort;
-      bend   <= {1'b0, pb_lo} + pb_cnt;
-    end
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
       pstate       <= P_HEAD;
       bcur         <= '0;
+      bavail       <= '0;
       info         <= '0;
       keep         <= 1'b0;
       fate         <= 1'b0;
-      pre_rem      <= '0;
+      rem          <= '0;
+      rem4         <= '0;
       tbl_n        <= '0;
+      tbl_next     <= 9'd1;
+      tbl_first    <= 1'b1;
+      tbl_any      <= 1'b0;
+      tbl_full     <= 1'b0;
       tbl_left     <= '0;
+      left_zero    <= 1'b1;
       n_eff        <= '0;
       seg          <= '0;
       seg_first    <= 1'b1;
       seg_next     <= 8'd1;
-      seg_rem      <= '0;
       seg_keep     <= 1'b0;
       seg_close    <= 1'b0;
       open_pend    <= 1'b0;
@@ -743,11 +883,17 @@ module profile_buffer
               ev_packet <= 1'b1;
               info      <= hdr;
               fate      <= hdr_fate;
-              keep      <= hdr_fate && prof_on[hdr.profile] && !chan_down;
+              keep      <= hdr_fate && hdr_on && !chan_down;
               pkt_down  <= chan_down;
-              pre_rem   <= {1'b0, hdr.prefix_len};
+              rem       <= {1'b0, hdr.prefix_len};
+              rem4      <= clip({1'b0, hdr.prefix_len});
               tbl_n     <= '0;
+              tbl_next  <= 9'd1;
+              tbl_first <= 1'b1;
+              tbl_any   <= 1'b0;
+              tbl_full  <= 1'b0;
               tbl_left  <= $signed({3'b0, hdr.payload_len}) - 14'sd2;
+              left_zero <= hdr.payload_len == 11'd2;
               seg       <= '0;
               seg_first <= 1'b1;
               seg_next  <= 8'd1;
@@ -761,7 +907,7 @@ module profile_buffer
                 wc_valid <= 1'b1;
               end else if (hdr.prefix_len != 0) begin
                 pstate <= P_PREFIX;
-                if (hdr_fate && prof_on[hdr.profile] && !chan_down) begin
+                if (hdr_fate && hdr_on && !chan_down) begin
                   wopen    <= 1'b1;
                   wc_open  <= 1'b1;
                   wc_valid <= 1'b1;
@@ -775,13 +921,15 @@ module profile_buffer
           end
 
           P_PREFIX: begin
-            pre_rem  <= pre_rem - 12'(pre_take);
-            bcur     <= bcur + pre_take;
-            wc_bytes <= bshift & byte_mask(pre_take);
-            wc_cnt   <= wopen ? pre_take : 4'd0;
+            rem      <= rem_done ? 12'd0 : rem_less;
+            rem4     <= rem_done ? 4'd0 : clip(rem_less);
+            bcur     <= bcur + rem4;
+            bavail   <= bavail - rem4;
+            wc_bytes <= bshift & byte_mask(take);
+            wc_cnt   <= wopen ? take : 4'd0;
             wc_valid <= wopen;
-            if (pre_done) pstate <= P_TABLE;
-            if (blast && pre_beat) begin
+            if (rem_done) pstate <= P_TABLE;
+            if (blast && rem_beat) begin
               // the payload never came
               wc_abort     <= wopen;
               wc_end       <= 1'b1;
@@ -795,14 +943,20 @@ module profile_buffer
           P_TABLE: begin
             logic [8:0] n;
             logic       last_beat;
-            n         = t_held_end ? tbl_n : t_idx[8:0];
-            last_beat = blast && bcur + 4'd2 >= bend;
-            bcur <= bcur + 4'd2;
+            n         = t_held_end ? tbl_n : tbl_next;
+            last_beat = blast && bavail <= 4'd2;
+            bcur   <= bcur + 4'd2;
+            bavail <= bavail - 4'd2;
             if (!t_held_end && !t_bad) begin
-              tbl_n   <= t_idx[8:0];
-              tbl_left <= tbl_left - $signed({3'b0, t_entry[10:0]}) - 14'sd2;
+              tbl_n     <= tbl_next;
+              tbl_next  <= tbl_next + 9'd1;
+              tbl_first <= 1'b0;
+              tbl_any   <= 1'b1;
+              tbl_full  <= tbl_next >= 9'd255;
+              tbl_left  <= t_diff - 14'sd2;
+              left_zero <= t_diff == 14'sd2;
             end
-            if (t_done && n != 9'd0 && !last_beat) begin
+            if (t_done && (!t_held_end || tbl_any) && !last_beat) begin
               n_eff  <= n;
               pstate <= P_SETUP;
             end else if (t_done || t_bad || last_beat) begin
@@ -811,7 +965,7 @@ module profile_buffer
               wc_valid <= wopen;
               wopen    <= 1'b0;
               pstate   <= P_SKIP;
-              if (!(t_done && n == 9'd0)) ev_malformed <= 1'b1;
+              if (!(t_done && t_held_end && !tbl_any)) ev_malformed <= 1'b1;
               if (last_beat) begin
                 wc_end   <= 1'b1;
                 wc_valid <= 1'b1;
@@ -823,7 +977,8 @@ module profile_buffer
           P_SETUP: begin
             logic [10:0] len;
             len = tbl_entry[10:0];
-            seg_rem   <= {1'b0, len};
+            rem       <= {1'b0, len};
+            rem4      <= tbl_entry[14] ? len[3:0] : 4'd15;
             seg_close <= tbl_entry[11];
             open_pend <= 1'b0;
             if (seg == 9'd0 && info.prefix_len != 0) begin
@@ -853,16 +1008,18 @@ module profile_buffer
           P_DATA: begin
             logic last_seg, last_beat;
             last_seg  = {1'b0, seg_next} == n_eff;
-            last_beat = blast && seg_beat;
-            seg_rem   <= seg_rem - 12'(seg_take);
-            bcur      <= bcur + seg_take;
-            wc_bytes  <= bshift & byte_mask(seg_take);
-            wc_cnt    <= seg_keep ? seg_take : 4'd0;
+            last_beat = blast && rem_beat;
+            rem       <= rem_done ? 12'd0 : rem_less;
+            rem4      <= rem_done ? 4'd0 : clip(rem_less);
+            bcur      <= bcur + rem4;
+            bavail    <= bavail - rem4;
+            wc_bytes  <= bshift & byte_mask(take);
+            wc_cnt    <= seg_keep ? take : 4'd0;
             wc_open   <= open_pend && seg_keep;
             wc_valid  <= seg_keep;
             open_pend <= 1'b0;
             if (open_pend && seg_keep) wopen <= 1'b1;
-            if (seg_done) begin
+            if (rem_done) begin
               wc_close <= seg_keep && seg_close;
               wc_abort <= seg_keep && !seg_close;
               ev_open  <= seg_keep && !seg_close;
@@ -905,7 +1062,10 @@ module profile_buffer
       end
 
       // a new beat restarts the lane pointer, after any step on the old one
-      if (pb_ready && pb_valid) bcur <= {1'b0, pb_lo};
+      if (beat_take) begin
+        bcur   <= {1'b0, in_lo};
+        bavail <= in_cnt;
+      end
     end
   end
 
@@ -1190,11 +1350,9 @@ module profile_buffer
   always_comb begin
     r_follow = r_pos.word == 6'd32;
     r_at     = r_pos;
-    // A piece never exceeds 8 bytes, so the counts are clipped to 4 bits and the three limits are
-    // compared side by side.
+    // A piece never exceeds 8 bytes, so the counts are also kept clipped to 4 bits and the three limits
+    // are compared side by side.
     r_room   = 4'd8 - {1'b0, r_lane};
-    r_rem4   = (r_rem[11:4] == 8'd0)  ? r_rem[3:0]  : 4'd15;
-    r_left4  = (r_left[10:4] == 7'd0) ? r_left[3:0] : 4'd15;
     r_frame_end = r_rem4 <= r_room && r_rem4 <= r_left4;
     r_cmd_end   = r_left4 <= r_room && r_left4 <= r_rem4;
     r_word_end  = r_room <= r_rem4 && r_room <= r_left4;
@@ -1207,13 +1365,27 @@ module profile_buffer
     left_less_room = r_left - 11'(r_room);
     r_rem_next     = r_frame_end ? 12'd0 : (r_cmd_end ? rem_less_left : rem_less_room);
     r_left_next    = r_frame_end ? left_less_rem : (r_cmd_end ? 11'd0 : left_less_room);
-    r_frames_next = frames_r - 13'd1 + {12'd0, commit && w_fprof == r_prof}
-                                         + {12'd0, com_q && com_prof == r_prof};
+  end
+
+  // More frames after the one a command ends on
+  // The queue's frame count is registered with the commit then being counted, so only the commit of
+  // this cycle is added here. A commit waits while the reader moves to a new page, which it never does
+  // in the cycle it issues data, so the commit is taken without that condition.
+  assign commit_ready = wstate == W_HEADER && !w_broken && !counts_busy;
+  assign com_same     = com_q && com_prof == r_prof;
+  assign commit_same  = commit_ready && w_fprof == r_prof;
+  assign r_more       = !((frames_one_q && !com_same && !commit_same) ||
+                          (frames_zero_q && (com_same ^ commit_same)));
+
+  // Equal counts are compared rather than subtracted. A count below zero cannot occur.
+  always_ff @(posedge clk) begin
+    frames_zero_q <= !com_same && frames_in_r == frames_out_r;
+    frames_one_q  <= com_same ? frames_in_r == frames_out_r : frames_in_r == frames_out_plus_r;
   end
 
   // Moving to the next page takes a cycle of its own, which keeps the link table off the RAM address.
-  assign r_issue_hdr  = rstate == R_RUN && !r_follow && r_rem == 12'd0;
-  assign r_issue_data = rstate == R_RUN && !r_follow && r_rem != 12'd0 && credit;
+  assign r_issue_hdr  = rstate == R_RUN && !r_follow && r_rem4 == 4'd0;
+  assign r_issue_data = rstate == R_RUN && !r_follow && r_rem4 != 4'd0 && credit;
   assign r_finish     = r_issue_data && r_frame_end;
   assign pool_re      = r_issue_data || r_issue_hdr;
   assign pool_raddr   = {r_at.page, r_at.word[4:0]};
@@ -1227,9 +1399,11 @@ module profile_buffer
       r_qsel  <= '0;
       r_qzero <= 1'b0;
       r_left  <= '0;
+      r_left4 <= '0;
       r_pos   <= '0;
       r_lane  <= '0;
       r_rem   <= '0;
+      r_rem4  <= '0;
       r_arr   <= '0;
       r_start <= 1'b0;
       m1      <= '0;
@@ -1256,9 +1430,11 @@ module profile_buffer
 
         R_START: begin
           r_left  <= r_cmd_len;
+          r_left4 <= clip({1'b0, r_cmd_len});
           r_pos   <= head_rd.pos;
           r_lane  <= head_rd.lane;
           r_rem   <= head_rd.rem;
+          r_rem4  <= clip(head_rd.rem);
           r_arr   <= head_rd.arr;
           r_start <= head_rd.start;
           if (r_qzero) begin
@@ -1290,6 +1466,9 @@ module profile_buffer
             r_start  <= 1'b0;
             r_left   <= r_left_next;
             r_rem    <= r_rem_next;
+            r_left4  <= r_frame_end ? clip({1'b0, left_less_rem})
+                                    : (r_cmd_end ? 4'd0 : clip({1'b0, left_less_room}));
+            r_rem4   <= r_frame_end ? 4'd0 : (r_cmd_end ? clip(rem_less_left) : clip(rem_less_room));
             if (r_frame_end || r_word_end) begin
               r_pos  <= pos_inc(r_at);
               r_lane <= '0;
@@ -1297,7 +1476,7 @@ module profile_buffer
               r_pos  <= r_at;
               r_lane <= 3'(r_lane + r_take);
             end
-            if (r_cmd_end && !(r_frame_end && r_frames_next != 13'd0)) begin
+            if (r_cmd_end && !(r_frame_end && r_more)) begin
               rstate <= R_IDLE;
               wb     <= 1'b1;
             end
@@ -1308,9 +1487,10 @@ module profile_buffer
         R_HWAIT: begin
           if (m2.valid && m2.header) begin
             r_rem   <= pool_q2[11:0];
+            r_rem4  <= clip(pool_q2[11:0]);
             r_arr   <= pool_q2[27:12];
             r_start <= 1'b1;
-            if (r_left == 11'd0) begin
+            if (r_left4 == 4'd0) begin
               rstate <= R_IDLE;
               wb     <= 1'b1;
             end else begin
@@ -1340,6 +1520,10 @@ module profile_buffer
       acc_q    <= 1'b0;
       acc_prof <= '0;
       acc_len  <= '0;
+      harr_we    <= 1'b0;
+      harr_waddr <= '0;
+      harr_wdata <= '0;
+      harr_start <= 1'b0;
     end else begin
       // counts follow their events one cycle late
       com_q    <= commit;
@@ -1355,10 +1539,15 @@ module profile_buffer
         else if (acc_q && acc_prof == 4'(p)) qbytes[p] <= bytes_acc;
       end
 
+      // the builder's copies of the heads follow the head table a cycle late
+      harr_we    <= head_we;
+      harr_waddr <= head_waddr;
+      harr_wdata <= head_wdata.arr;
+      harr_start <= head_wdata.start;
       for (int p = 0; p < PROFILES; p++) begin
-        if (head_we && head_waddr == 4'(p)) begin
-          harr[p]   <= head_wdata.arr;
-          hstart[p] <= head_wdata.start;
+        if (harr_we && harr_waddr == 4'(p)) begin
+          harr[p]   <= harr_wdata;
+          hstart[p] <= harr_start;
         end
       end
     end
@@ -1374,6 +1563,7 @@ module profile_buffer
   assign frames_in_com = frames_in[com_prof];
   assign frames_in_r   = frames_in[r_prof];
   assign frames_out_r  = frames_out[r_prof];
+  assign frames_out_plus_r = frames_out_plus[r_prof];
   assign frames_r      = frames_in_r - frames_out_r;
 
   always_ff @(posedge clk) begin
@@ -1381,6 +1571,8 @@ module profile_buffer
       frames_in[init_table ? init_index : com_prof] <= init_table ? 13'd0 : frames_in_com + 13'd1;
     if (init_table || fin_q)
       frames_out[init_table ? init_index : r_prof] <= init_table ? 13'd0 : frames_out_r + 13'd1;
+    if (init_table || fin_q)
+      frames_out_plus[init_table ? init_index : r_prof] <= init_table ? 13'd1 : frames_out_plus_r + 13'd1;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -1397,6 +1589,12 @@ module profile_buffer
 `ifndef SYNTHESIS
   always @(posedge clk)
     if (checks_on && fin_q && fin_prof != r_prof) $error("profile_buffer: frame finished outside its command");
+
+  // the registered frame count must give the count of this cycle wherever a command ends on a frame
+  always @(posedge clk)
+    if (checks_on && r_issue_data && r_frame_end && r_cmd_end &&
+        r_more != (frames_r - 13'd1 + {12'd0, commit && w_fprof == r_prof} + {12'd0, com_same} != 13'd0))
+      $error("profile_buffer: registered frame count disagrees");
 `endif
 
   // Byte counts
@@ -1407,8 +1605,23 @@ module profile_buffer
   assign out_com   = bytes_out[com_prof];
   assign in_acc    = bytes_in[acc_prof];
   assign out_acc   = bytes_out[acc_prof];
-  assign in_new    = in_com + {5'd0, com_len};
-  assign out_new   = out_acc + {6'd0, acc_len};
+
+  // The new running counts are added up a cycle ahead from the event's own profile and size, which
+  // the count registers then take unchanged. No count changes in between, because commits and
+  // command starts are each at least three cycles apart.
+  always_ff @(posedge clk) begin
+    in_new  <= bytes_in[w_fprof] + {5'd0, w_len};
+    out_new <= bytes_out[r_prof] + {6'd0, r_cmd_len};
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (checks_on && com_q && in_new != in_com + {5'd0, com_len})
+      $error("profile_buffer: committed byte count added up too early");
+    if (checks_on && acc_q && out_new != out_acc + {6'd0, acc_len})
+      $error("profile_buffer: commanded byte count added up too early");
+  end
+`endif
   assign same_prof = com_q && acc_q && com_prof == acc_prof;
   assign bytes_com = in_new - (same_prof ? out_new : out_com);
   assign bytes_acc = (same_prof ? in_new : in_acc) - out_new;
@@ -1468,6 +1681,10 @@ module profile_buffer
     if (checks_on && r_issue_data &&
         (r_rem_next != r_rem - 12'(r_take) || r_left_next != r_left - 11'(r_take)))
       $error("profile_buffer: piece counts disagree with the piece size");
+
+  always @(posedge clk)
+    if (checks_on && (r_rem4 != clip(r_rem) || r_left4 != clip({1'b0, r_left})))
+      $error("profile_buffer: clipped reader counts disagree");
 
   always @(posedge clk)
     if (checks_on && wb && commit && direct_set) $error("profile_buffer: head write-back met a commit");
@@ -1600,7 +1817,7 @@ module profile_buffer
     if (bus_wr && in_window && offset < 10'h010) quota_mem[offset[3:0]] <= bus_wdata[24:16];
   end
 
-  assign quota_res = quota_set[res_prof] ? quota_mem[res_prof] : 9'd64;
+  assign quota_res = quota_set[res_prof_q] ? quota_mem[res_prof_q] : 9'd64;
   assign quota_bus = quota_set[offset[3:0]] ? quota_mem[offset[3:0]] : 9'd64;
 
   assign in_window = bus_addr[15:10] == REG_BASE[15:10];

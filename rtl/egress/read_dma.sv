@@ -159,6 +159,7 @@ module read_dma
 
   // channel sequencers
   cstate_e    cstate [2];
+  logic [1:0] res_armed;          // the head has been reserving since the cycle before
   logic [1:0] commit_req, commit_grant, commit_done;
   logic [1:0][3:0] head_prof;
   // The head's profile and pseudowire (one-hot) follow the head a cycle late. A head is granted a
@@ -192,6 +193,7 @@ module read_dma
   logic [PSEUDOWIRES-1:0] e_pw_hot;   // the operation's pseudowire, one-hot
   logic [7:0] e_flows;
   chunk_t     e_tail;
+  logic signed [12:0] e_room;     // bytes a held frame may still take before it is too long
   logic       d_valid_set, d_valid_clear, d_gap_clear, d_job;
   pkt_info_t  d_info;
   logic [LIST_BITS-1:0] d_list;     // prefix chunks, then the payload
@@ -346,9 +348,11 @@ module read_dma
     // a disabled flow or a packet that only holds a fragment sends nothing to the pool
     assign head_res[c]   = q_en[c][q_head[c]] && !head_lone[c];
     // The head's profile and the reserving state are registers, so the take is one gate on res_ok.
-    // A head that ages while it waits here is still taken if res_ok comes in the same cycle.
+    // res_ok is registered from the res_prof of the cycle before, and res_prof settles only in the
+    // first reserving cycle, so no take is made in that cycle. A head that ages while it waits here
+    // is still taken if res_ok comes in the same cycle.
     assign res_prof[c]   = head_prof[c];
-    assign res_take[c]   = cstate[c] == C_RESERVE && res_ok[c];
+    assign res_take[c]   = cstate[c] == C_RESERVE && res_armed[c] && res_ok[c];
     assign commit_req[c] = cstate[c] == C_COMMIT;
     // an aged head, or any head while its channel is down, is discarded
     assign q_drop[c]     = head_aged[c] || down[c];
@@ -361,8 +365,10 @@ module read_dma
     if (rst) begin
       cstate[0] <= C_IDLE;
       cstate[1] <= C_IDLE;
+      res_armed <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
+        res_armed[c] <= cstate[c] == C_RESERVE;
         case (cstate[c])
           C_IDLE:
             if (head_ready[c] && !q_drop[c] && !j_busy[c]) begin
@@ -446,6 +452,7 @@ module read_dma
       e_flows  <= '0;
       e_lone   <= 1'b0;
       e_tail   <= '0;
+      e_room   <= '0;
     end else begin
       case (estate)
         // the valid bits live in distributed RAM, which is cleared after reset
@@ -484,6 +491,7 @@ module read_dma
           e_lone  <= dsc.last_open && dsc.last_off == 11'd2;
           e_tail.addr <= {ring_add(dsc.addr, {3'd0, dsc.last_off[10:3]}), dsc.last_off[2:0]};
           e_tail.len  <= dsc.len - dsc.last_off;
+          e_room      <= 13'(MAX_FRAME - 1) - $signed({2'b0, 11'(dsc.len - dsc.last_off)});
           estate  <= E_DECIDE;
         end
         E_DECIDE: estate <= E_WRITE;
@@ -500,12 +508,7 @@ module read_dma
       d_valid_clear  <= 1'b0;
       d_gap_clear    <= 1'b0;
       d_job          <= 1'b0;
-      d_info         <= '0;
-      d_list         <= '0;
-      d_left         <= '0;
-      rec_wdata      <= '0;
       rec_we         <= 1'b0;
-      rec_waddr      <= '0;
       ev_aged_record <= 1'b0;
       ev_overflow    <= 1'b0;
       ev_first       <= 1'b0;
@@ -528,7 +531,6 @@ module read_dma
       ev_gap_records <= '0;
 
       if (estate == E_DECIDE) begin
-        rec_waddr <= e_idx;
         if (e_scan) begin
           if (e_valid && rec_age > ageout) begin
             d_valid_clear  <= 1'b1;
@@ -537,35 +539,12 @@ module read_dma
         end else begin
           desc_t       dsc;
           logic        gap, have, fc, lo, lone;
-          logic [10:0] tail_len;
-          logic [2:0]  n;
-          logic [CHUNKS*$bits(chunk_t)-1:0] held;
-          chunk_t      tail, pay;
-          frag_rec_t   fresh, grown;
           dsc  = e_rel.desc;
           gap  = e_gap;
           have = e_have;
           fc   = dsc.first_cont;
           lo   = dsc.last_open;
           lone = e_lone;
-          tail = e_tail;
-          tail_len = e_tail.len;
-
-          fresh          = '0;
-          fresh.arrival  = dsc.arrival;
-          fresh.count    = 3'd1;
-          fresh.total    = {1'b0, tail_len};
-          fresh.chunk[0] = tail;
-
-          grown = rec_q2;
-          grown.count = rec_q2.count + 3'd1;
-          grown.total = rec_q2.total + {1'b0, tail_len};
-          case (rec_q2.count[1:0])
-            2'd0:    grown.chunk[0] = tail;
-            2'd1:    grown.chunk[1] = tail;
-            2'd2:    grown.chunk[2] = tail;
-            default: grown.chunk[3] = tail;
-          endcase
 
           if (gap) begin
             logic [7:0] flows;
@@ -575,46 +554,23 @@ module read_dma
             ev_gap_records <= 4'($countones(flows));
           end
 
-          d_info             <= '0;
-          d_info.pw          <= e_rel.pw;
-          d_info.flow        <= dsc.flow;
-          d_info.profile     <= e_prof;
-          d_info.gap         <= gap;
-          d_info.drop_first  <= fc && !have;
-          d_info.tail_held   <= lo;
-          d_info.prefix_len  <= (fc && have) ? rec_q2.total[10:0] : 11'd0;
-          d_info.payload_len <= lo ? dsc.last_off : dsc.len;
-          d_info.arrival     <= dsc.arrival;
-          n        = (fc && have) ? rec_q2.count : 3'd0;
-          pay.addr = {dsc.addr, 3'd0};
-          pay.len  = lo ? dsc.last_off : dsc.len;
-          held     = rec_q2.chunk;
-          for (int k = 0; k < CHUNKS; k++)
-            d_list[JRUN_BITS * k +: JRUN_BITS] <=
-              (3'(k) == n) ? make_run(pay) : make_run(chunk_t'(held[$bits(chunk_t) * k +: $bits(chunk_t)]));
-          d_list[JRUN_BITS * CHUNKS +: JRUN_BITS] <= make_run(pay);
-          d_left <= n + 3'd1;
-
           if (!e_en) begin
             // disabled flow: the packet goes nowhere and the flow's frame is abandoned
             d_valid_clear <= 1'b1;
             ev_disabled   <= 1'b1;
           end else if (lone) begin
             if (fc && have) begin
-              if (rec_q2.count == 3'(CHUNKS) ||
-                  {1'b0, rec_q2.total} + {2'b0, tail_len} > 13'(MAX_FRAME - 1)) begin
+              if (rec_q2.count == 3'(CHUNKS) || $signed({1'b0, rec_q2.total}) > e_room) begin
                 // more than five packets, or longer than any frame
                 d_valid_clear <= 1'b1;
                 ev_overflow   <= 1'b1;
               end else begin
-                rec_wdata <= grown;
                 rec_we    <= 1'b1;
               end
             end else if (fc) begin
               ev_first <= 1'b1;
             end else begin
               ev_orphan     <= have;
-              rec_wdata     <= fresh;
               rec_we        <= 1'b1;
               d_valid_set   <= 1'b1;
             end
@@ -623,7 +579,6 @@ module read_dma
             ev_first  <= fc && !have;
             ev_orphan <= !fc && have;
             if (lo) begin
-              rec_wdata   <= fresh;
               rec_we      <= 1'b1;
               d_valid_set <= 1'b1;
             end else begin
@@ -633,6 +588,64 @@ module read_dma
         end
       end
     end
+  end
+
+  // Job and record contents
+  // These are loaded in every cycle and used only in the write cycle that follows a decision, so
+  // they need no enable, which would otherwise reach several hundred flip-flops.
+  always_ff @(posedge clk) begin
+    desc_t       dsc;
+    logic        have, fc, lo;
+    logic [10:0] tail_len;
+    logic [2:0]  n;
+    logic [CHUNKS*$bits(chunk_t)-1:0] held;
+    chunk_t      tail, pay;
+    frag_rec_t   fresh, grown;
+    dsc  = e_rel.desc;
+    have = e_have;
+    fc   = dsc.first_cont;
+    lo   = dsc.last_open;
+    tail = e_tail;
+    tail_len = e_tail.len;
+
+    fresh          = '0;
+    fresh.arrival  = dsc.arrival;
+    fresh.count    = 3'd1;
+    fresh.total    = {1'b0, tail_len};
+    fresh.chunk[0] = tail;
+
+    grown = rec_q2;
+    grown.count = rec_q2.count + 3'd1;
+    grown.total = rec_q2.total + {1'b0, tail_len};
+    case (rec_q2.count[1:0])
+      2'd0:    grown.chunk[0] = tail;
+      2'd1:    grown.chunk[1] = tail;
+      2'd2:    grown.chunk[2] = tail;
+      default: grown.chunk[3] = tail;
+    endcase
+
+    d_info             <= '0;
+    d_info.pw          <= e_rel.pw;
+    d_info.flow        <= dsc.flow;
+    d_info.profile     <= e_prof;
+    d_info.gap         <= e_gap;
+    d_info.drop_first  <= fc && !have;
+    d_info.tail_held   <= lo;
+    d_info.prefix_len  <= (fc && have) ? rec_q2.total[10:0] : 11'd0;
+    d_info.payload_len <= lo ? dsc.last_off : dsc.len;
+    d_info.arrival     <= dsc.arrival;
+    n        = (fc && have) ? rec_q2.count : 3'd0;
+    pay.addr = {dsc.addr, 3'd0};
+    pay.len  = lo ? dsc.last_off : dsc.len;
+    held     = rec_q2.chunk;
+    for (int k = 0; k < CHUNKS; k++)
+      d_list[JRUN_BITS * k +: JRUN_BITS] <=
+        (3'(k) == n) ? make_run(pay) : make_run(chunk_t'(held[$bits(chunk_t) * k +: $bits(chunk_t)]));
+    d_list[JRUN_BITS * CHUNKS +: JRUN_BITS] <= make_run(pay);
+    d_left <= n + 3'd1;
+
+    rec_waddr <= e_idx;
+    rec_wdata <= (e_lone && fc) ? grown : fresh;
   end
 
   // record valid bits and pseudowire marks

@@ -702,6 +702,38 @@ module tb_egress;
       counter_delta(16'h1044, malformed, 0, "cut packet not counted as malformed");
     end
 
+    // A head discarded for age lets the next head, of another profile, start its reservation in the
+    // next cycle, while res_prof still shows the discarded head's profile. The profile buffer stops the
+    // simulation if the take comes before res_prof has settled. The four packets before it leave the
+    // discarded head's profile in every queue slot, so res_ok is already high for that profile.
+    begin
+      release_t aged, fresh;
+      for (int n = 0; n < 4; n++) begin
+        seg(4400 + n, 0, 30, 1, 1);
+        expect_frame(0, 50, 0, 4400 + n, 30);
+        send(0, 50, 0, 0);
+      end
+      settle();
+      arrival_back = 4100;
+      seg(4404, 0, 30, 1, 1);
+      make_release(50, 0, 0, aged);
+      arrival_back = 0;
+      seg(4405, 0, 40, 1, 1);
+      expect_frame(0, 51, 0, 4405, 40);
+      make_release(51, 0, 0, fresh);
+      @(negedge clk);
+      while (port_busy || !rel_ready[0]) @(negedge clk);
+      rel_valid = 1'b1;
+      rel_ch    = 1'b0;
+      rel       = aged;
+      @(negedge clk);
+      rel       = fresh;
+      @(negedge clk);
+      rel_valid = 1'b0;
+      settle();
+      check("head behind a head discarded for age", 0);
+    end
+
     if ($test$plusargs("dump")) begin
       $display("q_bytes[0][8]=%0d frames=%0d held=%0d pool_res=%0d prof_res=%0d free=%0d pstate=%0d wstate=%0d rstate=%0d",
                q_bytes[0][8], dut.g_pb[0].pb.frames_in[8] - dut.g_pb[0].pb.frames_out[8], 9'(1 + dut.g_pb[0].pb.writer_held[8] - dut.g_pb[0].pb.freed[8]), dut.g_pb[0].pb.pool_res,
@@ -724,7 +756,7 @@ module tb_egress;
     counter(16'h0D06, 1, "disabled-flow counter");
     counter(16'h0D05, 6, "first-dropped counter");
     counter(16'h0D03, 1, "aged-record counter");
-    counter(16'h0D02, 1, "aged-packet counter");
+    counter(16'h0D02, 2, "aged-packet counter");
     counter(16'h0D04, 0, "overflow counter");
     counter(16'h1042, 1, "length counter, channel 0");
     counter(16'h1043, 1, "open-frame counter, channel 0");

@@ -131,3 +131,57 @@ buffer go through a two-entry stage with registered valid and ready), took the a
 after the slot's age, and gave the reservation a cycle of its own. `make ooc UNIT=read_dma SEED=1` then
 reached 116.96 MHz against 100 (flip-flops 2,905 to 3,531). Commit 6b60dce, which paces the abort beats
 after an SRAM reset, reached 115.07 MHz on the same seed. Other seeds were not run on either commit.
+
+## Read DMA with the registered reservation
+
+The working tree on top of 7ac2a4e, run with `make ooc UNIT=read_dma SEED=n` on seeds 1 to 3 (Yosys
+0.69, nextpnr-0.11.1, 100 MHz). The aim, as for the profile buffer, was 110 MHz or better on every
+seed, to leave room for the spread of the full device.
+
+On 7ac2a4e the three seeds reached 115.07, 108.15 and 112.27 MHz, and all three were limited by the same
+path: the record engine's test for a held frame grown too long, a 13-bit sum of the record's total and
+the packet's tail and a compare, into the enables of the record write data. Two changes removed it. The
+room a held frame has left (1,999 bytes less the tail) is worked out in the read cycle, so the decision
+compares the total against a register. The job's header and run list and the record's write data and
+address are loaded in every cycle, since they are used only in the write cycle after a decision, so
+only the write enable and the event flags depend on the decision. That also removed the decision
+cycle's enable, which on 7ac2a4e had 263 loads.
+
+The handshakes with the profile buffers changed too, because run 14 of the full-device record had the
+beat stage's enable waiting for a `pb_ready` that the parser decided in the same cycle (11 cells,
+14.5 ns). `pb_ready` is now a register, so that enable is one gate on two registers. `res_ok` is a
+register in the profile buffer that answers for the `res_prof` of the cycle before, so `res_take` waits
+for the second reserving cycle, when `res_prof` has settled. The unit bench gained a case for the one
+place where that matters, a head that reserves in the cycle after the head before it was discarded for
+age, and with the wait taken out of `res_take` (a planted fault, on a copy) the profile buffer's check
+of the take stopped it.
+
+| Seed | 7ac2a4e | Working tree |
+|---|---|---|
+| 1 | 115.07 | 122.50 |
+| 2 | 108.15 | 112.75 |
+| 3 | 112.27 | 118.96 |
+
+```
+Info: Max frequency for clock 'clk': 112.75 MHz (PASS at 100.00 MHz)     seed 2
+Info: 	        TRELLIS_COMB:    5892/  83640     7%
+Info: 	          TRELLIS_FF:    3559/  83640     4%
+```
+
+| | 7ac2a4e | Working tree |
+|---|---|---|
+| TRELLIS_COMB | 5,865 | 5,892 |
+| TRELLIS_FF | 3,545 | 3,559 |
+| DP16KD | 5 | 5 |
+
+The worst path after is the same on all three seeds: a held chunk of the record through the word-count
+adders of its run into the job's run list, two carry chains and four LUTs, 8.87 ns on seed 2 (2.95 ns
+logic, 5.91 ns routing). The read DMA gains 27 logic cells. Its widest enables are now the record engine's
+grant (213 loads) and the job's run list (206 loads), both from 7ac2a4e and both a gate or two
+behind registers.
+
+The unit bench passes with its new case and fails on its bad input, and all 23 scenarios of the
+top-level bench's CI list pass on the working tree.
+
+Not checked: the full-device place and route, and the paths through the unit's ports, which out of
+context are not timed.

@@ -126,3 +126,116 @@ constraint and the report shows the clock as missing. The figures above come fro
 with ``--freq 100``. The unit stays above the target of about 5,000 cells. Most of what is left is in
 the byte shifters of the parser, writer and reader, the registered byte counts the builder reads, and
 the 16-entry output FIFO.
+
+## Closure margin for the full image
+
+The working tree on top of 7ac2a4e, run with `make ooc UNIT=profile_buffer SEED=n` (Yosys 0.69,
+nextpnr-0.11.1, the unit's `clk` at 100 MHz standing for core_clk). The unit list now maps `clk` to
+core_clk, so `make ooc` times this unit, which it did not when the runs above were made.
+
+The full image misses core_clk (75 MHz) at 61 to 71 MHz. In run 14 of the full-device record its worst
+routed paths were inside the profile buffers: the parser's table step into the segment-table entry
+register (13 cells, 14.1 ns), the reader's page position `r_pos` into the enables of the head arrival
+registers (9 cells, 15.0 ns), and the read DMA's beat stage waiting for a `pb_ready` that the parser
+decided in the same cycle (11 cells, 14.5 ns). Placement in the full device spreads a unit and adds 30
+to 50% of routing to its paths, so out of context we aimed at 110 MHz or better on seeds 1 to 3 rather
+than the 100 MHz target. Out of context the same paths showed up at 9 to 11 levels of LUTs, most of the
+delay in routing.
+
+We cut the paths one by one, rerunning the unit bench after each step and one to three seeds after each
+group:
+
+1. Input stage. `pb_ready` is a register, and a beat that arrives while the parser keeps its own waits
+   in a skid register. No cycle is added while the parser keeps up.
+2. Reservation. `res_prof` and `res_take` are registered as they arrive and `res_ok` is a register, so
+   every path between the units starts at a register and runs through the logic of one unit only. The
+   read DMA takes from its second reserving cycle, once `res_prof` has settled. The deepest of these
+   hops is now the header's profile field from the read DMA's beat stage into the profile enable
+   lookup of item 7, five LUTs in the profile buffer.
+3. The builder's copies of the head arrival and start flag load from a register stage behind the head
+   table, so their 256 enables no longer hang on the commit decision.
+4. Table step. The entry comes from a register that shifts by one entry a step, the bytes left in the
+   beat are a register rather than end minus pointer, the prefix and segment counts are one count with
+   a clipped copy, the table counters and zero tests are registers, and the match is a bit equality.
+5. The segment table is read through a second register, addressed from the previous segment's set-up.
+6. Reader. Its counts are kept clipped beside the full ones, and the test for a frame after the one a
+   command ends on uses registered compares of the running frame counts (with a copy of frames read
+   plus one) instead of a subtraction.
+7. The byte counts are added up a cycle ahead, the writer's page events are registered before they are
+   folded into one change, and the enable of a header's profile is looked up as its beat is loaded.
+
+Every step that moves a value a cycle earlier or later has a simulation check that compares it with the
+value it replaces: the table register with the entry at the lane pointer, the flat beat take with the
+parser's consume, the segment entry with the table, the profile enable with `prof_on`, the clipped
+reader counts with the full ones, the frame-count test with the subtraction, the byte sums with the
+counts, and a take with `res_ok`, the profile it settled on and the take before. The unit bench passed
+after every step.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Limiting path |
+|---|---|---|---|---|
+| 7ac2a4e | 100.69 | 102.31 | 101.77 | parser table step into a parser register's enable (seed 1) |
+| steps 1 to 3, table register and counters | 98.70 | | | beat take into the lane pointer |
+| prefix and segment counts merged | 100.22 | | | segment-table block RAM (5.05 ns) into the set-up decision |
+| step 5, first frame-count test | 106.53 | | | beat take into the table register |
+| loads without the valid term, equality match, frame compares | 116.01 | 109.00 | | beat take into the table register |
+| table register loaded unshifted, flat beat take | 107.65 | 109.87 | 107.92 | beat take; table step; writer allocation |
+| writer events registered, table fit compare | 109.85 | 105.35 | 108.47 | byte-count adders; header profile enable; reader |
+| clipped reader counts, byte sums ahead, header enable (final) | 119.69 | 115.92 | 115.74 | reader position; pool block RAM |
+
+Figures are MHz against 100. The runs of one row share a netlist, and rows without a seed were not run.
+The placement moves with every change, which is why the middle rows rise and fall by a few MHz.
+
+From the final runs:
+
+```
+Info: Max frequency for clock 'clk': 119.69 MHz (PASS at 100.00 MHz)     seed 1
+Info: Max frequency for clock 'clk': 115.92 MHz (PASS at 100.00 MHz)     seed 2
+Info: Max frequency for clock 'clk': 115.74 MHz (PASS at 100.00 MHz)     seed 3
+Info: 	        TRELLIS_COMB:    5954/  83640     7%
+Info: 	          TRELLIS_FF:    2272/  83640     2%
+Info: 	        TRELLIS_RAMW:     153/  10455     1%
+```
+
+The worst path on seed 1 is now the reader's page position into its own next value, 6 LUTs and
+8.35 ns (1.92 ns logic, 6.44 ns routing). On seeds 2 and 3 it is the pool's block RAM output
+(5.05 ns clock-to-out) through the two-level select of its 32 blocks into the read register, 8.63 ns.
+
+| | 7ac2a4e | Working tree |
+|---|---|---|
+| TRELLIS_COMB | 5,844 | 5,954 |
+| TRELLIS_FF | 2,063 | 2,272 |
+| TRELLIS_RAMW | 149 | 153 |
+| DP16KD | 36 | 36 |
+
+Both buffers together gain 220 logic cells. With the read DMA's 27 (see the egress record) the full
+image would grow by about 247 cells, from 58,566 (run 15) to about 58,813 of 83,640, or 70.3%. That is
+an estimate from the unit runs. The full image was not synthesized or placed again here. The widest
+net left in the unit, apart from the clock and reset, has 178 loads: the select that clears the
+distributed RAM tables after reset, one gate behind registers and constant in operation.
+
+The unit bench (`tb/egress/run.sh`, now 39 checks) passes and still fails on its bad input, and the
+planted fault F5 in the read DMA is still caught. All 23 scenarios of the top-level bench's CI list
+passed on the working tree with the read DMA's final version. The new simulation checks were tried on
+copies of the design with one fault planted each:
+
+| Planted fault | Stopped by |
+|---|---|
+| segment table read at the current segment | segment entry read too late |
+| frame-count compare against frames read instead of frames read plus one | registered frame count disagrees |
+| read DMA takes in the first reserving cycle | take on a profile that has just changed (with the new bench case only) |
+| beat take without the skip state | beat take differs from the parser's consume |
+| table register shifted by one byte a step | table register out of step with the lane pointer |
+| header enable without `profile_active` | profile enable looked up wrongly |
+| committed byte sum one too high | committed byte count added up too early |
+| reader's clipped count one too low after a header | piece counts disagree with the piece size (an older check) |
+| read DMA takes without `res_ok` | take without res_ok |
+| builder's head arrival copy loaded from the reader's arrival | nothing: the unit bench does not look at `q_time` |
+
+The planted copies are not kept as tests. The checks for a prefix ending inside a beat, two takes in a
+row and the commanded byte sum were not tried on a fault.
+
+Not checked: the full-device place and route, so whether the paths above stay short once the unit is
+spread is not known. Paths through the unit's ports are not timed out of context, among them the new
+single-gate hops between the units. Hold shows no violation in the timing report of any run. Nothing in
+the unit bench checks `q_time` or `q_frame_start`, so their one-cycle delay is covered only by the
+top-level scenarios, through the builder's choices.
