@@ -894,7 +894,7 @@ Offsets from 0x1000 for channel 0 and 0x1400 for channel 1.
      - PROFILE
      - RW
      - 0x00400000
-     - 0 enable, 24:16 quota in pages
+     - 0 enable, 24:16 quota in pages. A quota below 40 is stored and read back as 40
    * - 0x010
      - WATERMARK
      - RW
@@ -1339,8 +1339,8 @@ one address or resource.
        SRAM cycle
    * - Profile buffer quota written while frames are queued
      - The quota applies to the next reservation. Pages already held are never taken back, so a
-       quota below the pages held stops new packets for that profile until the builder reads it
-       down
+       quota below the pages held stops new packets for that profile, and with them the channel's
+       release queue behind them, until the builder reads it down
    * - Profile buffer enable cleared or set while frames are queued
      - Clearing discards, and counts in DISABLED, the frames of every packet whose header beat
        arrives after the write. Frames already queued stay and can still be read. Setting applies

@@ -273,7 +273,13 @@ Host writes
 
 A quota write takes effect for the next reservation. Pages that a profile already holds are never
 taken back, so a quota below the pages held stops new packets for that profile until the builder has
-read it down. Clearing an enable discards the frames of every packet whose header beat arrives after
+read it down. A packet waiting for its reservation holds the channel's release queue, so every
+profile of the channel waits with it. A quota must therefore always admit a packet and let a
+codeword fill. The reservation needs ``RESERVE_PAGES`` (24) above the pages held, which are at least
+the tail page, and a full codeword of 1,777 data bytes spreads over up to 13 pages of frames with
+their headers, so a quota below 40 pages (``RESERVE_PAGES`` plus 16) is raised to 40 as it is
+written. With a quota of 15, for example, no packet of that profile could ever reserve, and the
+channel would stop until its head aged out after 4 ms. Clearing an enable discards the frames of every packet whose header beat arrives after
 the write, and counts them. Frames already queued stay and can still be read, so the builder must
 skip a disabled profile itself if it wants them held. Setting an enable applies to packets that reserve
 after the write.

@@ -68,6 +68,11 @@ module profile_buffer
   localparam int POOL_WORDS = PAGES * PAGE_WORDS;
   localparam logic [10:0] RES = 11'(RESERVE_PAGES);
 
+  // A quota below a reservation, the tail page and a full codeword's pages could never admit a
+  // packet, and the packet at the head of the release queue would hold the whole channel, so a
+  // smaller quota is raised to this.
+  localparam logic [8:0] MIN_QUOTA = 9'(RESERVE_PAGES + 16);
+
   typedef struct packed {
     logic [7:0] page;
     logic [5:0] word;       // 0..32, where 32 means the page is used up
@@ -1822,7 +1827,8 @@ module profile_buffer
   // Quotas sit in distributed RAM, which has no reset, so a quota not yet written reads as its reset
   // value of 64 pages.
   always_ff @(posedge clk) begin
-    if (bus_wr && in_window && offset < 10'h010) quota_mem[offset[3:0]] <= bus_wdata[24:16];
+    if (bus_wr && in_window && offset < 10'h010)
+      quota_mem[offset[3:0]] <= (bus_wdata[24:16] < MIN_QUOTA) ? MIN_QUOTA : bus_wdata[24:16];
   end
 
   assign quota_res = quota_set[res_prof_q] ? quota_mem[res_prof_q] : 9'd64;

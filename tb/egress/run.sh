@@ -3,10 +3,12 @@
 #   run.sh bad       a corrupted packet
 #   run.sh stale     the SRAM model returns a word requested before an SRAM flush after it
 #   run.sh unpaced   a copy of the read DMA that sends its abort beats at once after a flush
+#   run.sh lowquota  a copy of the profile buffer that keeps a quota below a reservation
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${EGRESS_OUT:-$root/build/egress/tb}
 read_dma=$root/rtl/egress/read_dma.sv
+profile_buffer=$root/rtl/egress/profile_buffer.sv
 plus=
 case "$1" in
   "") ;;
@@ -29,13 +31,25 @@ case "$1" in
       exit 1
     fi
     ;;
+  lowquota)
+    # The low quota holds the channel until its packet ages out after 4 ms.
+    out=$out-lowquota
+    mkdir -p "$out"
+    profile_buffer=$out/profile_buffer_lowquota.sv
+    sed 's/(bus_wdata\[24:16\] < MIN_QUOTA) ? MIN_QUOTA : bus_wdata\[24:16\];/bus_wdata[24:16];/' \
+      "$root/rtl/egress/profile_buffer.sv" > "$profile_buffer"
+    if cmp -s "$profile_buffer" "$root/rtl/egress/profile_buffer.sv"; then
+      echo "FAIL the quota floor was not found in profile_buffer.sv"
+      exit 1
+    fi
+    ;;
   *) echo "FAIL unknown case $1"; exit 1 ;;
 esac
 mkdir -p "$out"
 cd "$out"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
   "$root/rtl/rphy_pkg.sv" "$root/rtl/egress/egress_fifo.sv" "$root/rtl/egress/egress_skid.sv" \
-  "$root/rtl/egress/profile_buffer.sv" \
+  "$profile_buffer" \
   "$read_dma" "$root/rtl/egress/egress.sv" "$root/tb/egress/tb_egress.sv" \
   --top-module tb_egress -o tb_egress > build.log 2>&1 || { cat build.log; exit 1; }
 ./obj_dir/tb_egress $plus > sim.log 2>&1 || true

@@ -800,6 +800,37 @@ module tb_egress;
       check("head behind a head discarded for age", 0);
     end
 
+    // A quota of 15 pages could never admit a packet, and the profile's packet at the head of the
+    // release queue would hold the whole channel until it aged out. It is raised to 40, so packets
+    // of that profile and of another one alternating with them keep flowing.
+    begin
+      logic [31:0] quota_read;
+      int          aged;
+      reg_write(16'h1003, {7'd0, 9'd15, 16'd1});
+      reg_read(16'h1003, quota_read);
+      reg_read(16'h0D02, value);
+      aged = int'(value);
+      for (int n = 0; n < 6; n++) begin
+        seg(4600 + 2 * n, 0, 1400, 1, 1);
+        expect_frame(0, 3, 0, 4600 + 2 * n, 1400);
+        send(0, 3, 0, 0);
+        seg(4601 + 2 * n, 0, 1400, 1, 1);
+        expect_frame(0, 5, 0, 4601 + 2 * n, 1400);
+        send(0, 5, 0, 0);
+      end
+      repeat (10) settle();
+      check("profile with a quota of 15 pages and another behind it", 0);
+      if (quota_read[24:16] == 9'd40) begin
+        passed++;
+        $display("PASS quota of 15 pages read back as 40");
+      end else begin
+        failed++;
+        $display("FAIL quota of 15 pages read back as %0d, expected 40", quota_read[24:16]);
+      end
+      counter_delta(16'h0D02, aged, 0, "no packet aged behind a low quota");
+      reg_write(16'h1003, {7'd0, 9'd64, 16'd1});
+    end
+
     if ($test$plusargs("dump")) begin
       $display("q_bytes[0][8]=%0d frames=%0d held=%0d pool_res=%0d prof_res=%0d free=%0d pstate=%0d wstate=%0d rstate=%0d",
                q_bytes[0][8], dut.g_pb[0].pb.frames_in[8] - dut.g_pb[0].pb.frames_out[8], 9'(1 + dut.g_pb[0].pb.writer_held[8] - dut.g_pb[0].pb.freed[8]), dut.g_pb[0].pb.pool_res,
