@@ -248,6 +248,72 @@ Review of the built design
      - The rows name the runs that now cover them.
      - This table.
    * - V6
+     - The latency monitor uses six block RAMs against the four of the requirements' estimate.
+     - low
+     - None in the design. The Latency monitor section of the specification gives the reason, the
+       144-bit entry width over 36-bit RAMs and one record FIFO per channel.
+     - Out-of-context runs of the monitor (six DP16KD after synthesis).
+   * - V7
+     - A table in the codeword builder's section did not parse, and inline literals in the reorder
+       engine's findings and test input tables were left open, so those tables were lost or garbled
+       in the rendered specification.
+     - low
+     - The three tables are list tables.
+     - The specification and the interface document parse with docutils without a warning.
+   * - V8
+     - Synthesis merged equal registers of different units into one flip-flop: every register that
+       leaves the core reset a cycle late became one, in channel 0's framer FIFO, which drove channel
+       1's FIFO, the link FIFOs and both schedulers across the die (a 15.5 ns route in run 15b), and
+       both SRAM banks' release logic became one LUT, which stalled the placer (run 15).
+     - high
+     - Each framer FIFO and each asynchronous FIFO takes its reset through a kept register of its
+       own that loads the reset rather than a constant. The floorplan leaves free both cells of a
+       LUT and flip-flop pair that falls in two regions.
+     - The synthesized netlist has no cell of one framer driving the other. reset_link0 against
+       reset_link0_quiet: channel 1's codewords are identical with and without link 0's reset, and
+       comparing channel 0 fails (checks top/reset_link0_spares_channel1 and its -bad). Unit tests
+       of the floorplan script with pairs across regions. Runs 16 to 19 pass legalisation.
+   * - V9
+     - The latency monitor's unit testbench, written from its specification, found the departure
+       stamp taken from the time base a cycle earlier than the Ports table said, and the record
+       FIFO holding 518 records where the stated sizes gave 516.
+     - low
+     - The specification states both as built, with the 6 ns by which D can lead the last bit.
+     - bench-monitor, with a planted threshold fault that must fail (bench-monitor-bad).
+   * - V10
+     - The reorder engine's pipeline model passed with a three-entry release queue while the top
+       level saw a fourth release arrive. The model's two pseudowires sat on different channels, so
+       it never saw releases of one channel in back-to-back cycles.
+     - medium
+     - The model takes releases of outside pseudowires to channel 0 in any free W cycle. The rule
+       (four entries a channel, ``rel_ready`` only while empty) is stated once, in the reorder
+       engine's Release port section.
+     - ``make model`` with the burst copy; a copy with three entries must fail. Unit bench case
+       reorder_release_queue.txt, and its three-entry copy must fail (bench-reorder-queue-bad).
+
+Review of the architecture changes
+==================================
+
+The changes decided during design and checked only by their own benches were given, with the
+requirements and the specification, to a reader who wrote none of them: the descriptor's fragment
+fields, the fragment records in the read DMA, page reservation before a read, the credit re-base on
+a confirmed ASIC flush, the register stages on the register bus, the global lines for the core and
+SRAM bank resets, and the latency monitor. The reader worked cases step by step and stopped at two
+serious faults, both confirmed in the RTL, and four minor findings. It also worked cases that held,
+among them the fragment fields' layout, the fragment records under an age-out and an SRAM flush, the
+reservation rate at 45-byte payloads, the credit re-base after a timing loss, the 19-cycle bus answer
+and the reset lines' release paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - A1
      - Reading a latency monitor entry in the documented way cleared it. The SPI port reads the word
        after the last one of every read frame, so reading words 0 to 5 also read word 6, which was
        FRAMES_CLEAR. Every read reset the entry, the frames measured between the read of word 0 and
@@ -260,16 +326,35 @@ Review of the built design
        clears with their reads under 0.7 Gb/s on one pseudowire, checked by ``tb/top/latency.py
        --reads``. A bench built with a monitor that clears on a read of word 6 must fail it (check
        top/latency_monitor_reads-clearing-read).
-   * - V7
-     - The latency monitor uses six block RAMs against the four of the requirements' estimate.
+   * - A2
+     - Page reservation: the host splits a channel's 240 pages evenly, so every quota is 15. A
+       packet needs ``RESERVE_PAGES`` (24) above the pages held, at least the tail page, so 15 can
+       never admit one. The packet at the head of the channel's release queue waits until it ages
+       out after 4 ms, and every profile of the channel waits behind it. Below about 37 pages a
+       codeword cannot fill either.
+     - high
+     - A quota written below 40 pages (``RESERVE_PAGES`` plus 16) is stored and read back as 40,
+       with the arithmetic in the egress section.
+     - Egress bench case with profile 3 at a quota of 15 and profile 5 alternating: every frame
+       arrives, the quota reads 40 and no packet ages. A copy of the profile buffer without the
+       floor fails it with all twelve packets aged (bench-egress-lowquota).
+   * - A3
+     - The reserve-page arithmetic took 6-byte frames as the worst case (2 words for 8 bytes),
+       where 9-byte frames take 3 words for 11 bytes, so a packet can take 21 pages, not 20.
      - low
-     - None in the design. The Latency monitor section of the specification gives the reason, the
-       144-bit entry width over 36-bit RAMs and one record FIFO per channel.
-     - Out-of-context runs of the monitor (six DP16KD after synthesis).
-   * - V8
-     - A table in the codeword builder's section did not parse, and inline literals in the reorder
-       engine's findings and test input tables were left open, so those tables were lost or garbled
-       in the rendered specification.
+     - The egress section gives 648 words and 21 pages. The constant of 24 still covers it.
+     - None needed beyond the arithmetic.
+   * - A4
+     - The codeword builder's section said the read DMA refills only below the watermark, while the
+       egress section says the read DMA does not use it.
      - low
-     - The three tables are list tables.
-     - The specification and the interface document parse with docutils without a warning.
+     - The builder's reason for its second shortening rule now rests on the pool or quotas filling
+       before any profile reaches a full codeword.
+     - None needed.
+   * - A5
+     - The latency monitor records are dropped when the codewords in flight carry frames averaging
+       under 15 bytes, and a codeword lost to an underrun stays in the builder's credit until the
+       next flush.
+     - low
+     - Both are stated in the specification, with DROPPED counting the first.
+     - None; no scenario has frames this short.
