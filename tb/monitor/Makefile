@@ -10,10 +10,15 @@ FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_
 
 # planted faults, each a sed expression that must change exactly one line of the RTL
 FAULT ?= threshold
-PLANT_threshold := s/latency_r > threshold;/latency_r >= threshold;/
-PLANT_forward   := s/hit_m2\[0\] <= op_m2.valid/hit_m2[0] <= 0 \&\& op_m2.valid/
+FAULTS := threshold forward stamp readclear clearforward hostlast
+PLANT_threshold    := s/latency_r > threshold;/latency_r >= threshold;/
+PLANT_forward      := s/hit_m2\[0\] <= op_m2.valid/hit_m2[0] <= 0 \&\& op_m2.valid/
+PLANT_stamp        := s/cw_done_seq\[c\], now_q}/cw_done_seq[c], now_us}/
+PLANT_readclear    := s/(op_m2.kind == OP_READ)  new_m2 = old_m2/(op_m2.kind == OP_READ)  new_m2 = ENTRY_RESET/
+PLANT_clearforward := s/op_m2.kind != OP_CLEAR_ALL \&\& op_m2.pw == op_m1.pw/op_m2.kind == OP_UPDATE \&\& op_m2.pw == op_m1.pw/
+PLANT_hostlast     := s/if (host_op_valid) begin/if (host_op_valid \&\& !want[0] \&\& !want[1]) begin/
 
-.PHONY: sim bad
+.PHONY: sim bad bad-all
 
 $(OUT)/good/Vtb_monitor: $(PKG) $(DUT) tb_monitor.sv
 	mkdir -p $(OUT)/good
@@ -50,3 +55,9 @@ bad: $(PKG) $(DUT) tb_monitor.sv
 	    else \
 	        grep -v ' passed, ' $(BAD)/sim.log; echo "planted fault $(FAULT) not caught beyond the unchanged RTL"; \
 	    fi; exit 1
+
+# Every planted fault in turn, each of which must fail as bad does
+bad-all:
+	for fault in $(FAULTS); do \
+	    python3 $(ROOT)/tests/expect_failure.py $(MAKE) --no-print-directory bad FAULT=$$fault || exit 1; \
+	done

@@ -215,11 +215,10 @@ module tb_monitor;
   function automatic void try_cut(stats_t snapshot, stats_t from_a, stats_t from_b, int a, int b);
     stats_t value = saturated(merge(from_a, from_b));
     if (a < low_a || a > high_a || b < low_b || b > high_b) return;
-    if (snapshot.frames < 0) value.frames = snapshot.frames;
     if (same(value, snapshot)) keep_found(a, b);
   endfunction
 
-  function automatic void find_cuts(int pw, stats_t snapshot, bit whole, bit frames_known);
+  function automatic void find_cuts(int pw, stats_t snapshot, bit whole);
     found_a.delete();
     found_b.delete();
     for (int k = 0; k < base_a[pw].size(); k++) begin
@@ -241,22 +240,9 @@ module tb_monitor;
         if (whole && i != a_end) continue;
         if (whole) begin
           try_cut(snapshot, from_a, from_b[from_b.size() - 1], i, b0 + from_b.size() - 1);
-        end else if (frames_known) begin
+        end else begin
           longint j = snapshot.frames - from_a.frames;
           if (j >= 0 && j < from_b.size()) try_cut(snapshot, from_a, from_b[j], i, b0 + int'(j));
-        end else begin
-          // sums only grow with j, so the sum finds the candidates
-          longint target = snapshot.sum - from_a.sum;
-          int low = 0;
-          int high = from_b.size();
-          while (low < high) begin
-            int middle = (low + high) / 2;
-            if (from_b[middle].sum < target) low = middle + 1;
-            else high = middle;
-          end
-          for (int j = low; j < from_b.size() && from_b[j].sum == target; j++) begin
-            try_cut(snapshot, from_a, from_b[j], i, b0 + j);
-          end
         end
       end
     end
@@ -336,13 +322,17 @@ module tb_monitor;
   // Entries
 
   stats_t snapshot;
+  stats_t words_read;
   int     snapshot_pw = -1;
+  bit     snapshot_known = 1'b0;
+  longint snapshot_request;
+  longint snapshot_answer;
   longint load_request;
   longint load_answer;
   int     partial_snapshots = 0;
 
   // A snapshot holds no frame that left after its answer, and every frame that left long before its
-  // request. Each channel has at least every other pipeline slot, so 516 records drain in 1,032 cycles.
+  // request. Each channel has at least every other pipeline slot, so 518 records drain in 1,036 cycles.
   localparam int STALE_LIMIT = 1200;
 
   function automatic int left_by(int pw, int c, longint limit);
@@ -363,37 +353,69 @@ module tb_monitor;
     high_b = left_by(pw, 1, load_answer);
   endfunction
 
-
-  task automatic read_words(int pw, int first_word, output stats_t value);
-    logic [31:0] word [6];
-    word[0] = '0;
-    for (int k = first_word == 1 ? 1 : 0; k <= 5; k++) begin
-      bus_read(entry_address(pw, k == 0 ? first_word : k), word[k]);
-      if (k == 0 || first_word == 1 && k == 1) begin
-        load_request = last_request;
-        load_answer  = answer_cycle;
+  // One SPI frame of entry words, first_word (0 or 1) to last_word, followed by the read of the next
+  // word that the port makes and drops. After word 7 that is FRAMES of the next pseudowire.
+  task automatic read_words(int pw, int first_word, int last_word, output stats_t value);
+    logic [31:0] word [9];
+    bit loads = first_word == 0 || pw != snapshot_pw;
+    foreach (word[k]) word[k] = '0;
+    for (int k = first_word; k <= last_word + 1; k++) begin
+      bus_read(entry_address(pw, k), word[k]);
+      if (k == first_word && loads || k == 8) begin
+        snapshot_request = last_request;
+        snapshot_answer  = answer_cycle;
+      end
+      if (k == last_word) begin
+        load_request = snapshot_request;
+        load_answer  = snapshot_answer;
       end
     end
     check(word[1][31:16] == '0 && word[2][31:16] == '0 && word[4][31:16] == '0,
           $sformatf("pw %0d MIN, MAX or SUM_HIGH has bits above 15 set (0x%08h 0x%08h 0x%08h)", pw, word[1],
                     word[2], word[4]));
-    value.frames = first_word == 1 ? -1 : longint'(word[0]);
+    if (first_word == 0) begin
+      check(word[6] == word[0], $sformatf("pw %0d SNAP_FRAMES reads %0d after FRAMES read %0d", pw, word[6],
+                                          word[0]));
+    end
+    if (last_word + 1 >= 7) check(word[7] == '0, $sformatf("pw %0d word 7 reads 0x%08h", pw, word[7]));
+    value.frames = longint'(first_word == 0 ? word[0] : word[6]);
     value.min    = word[1][15:0];
     value.max    = word[2][15:0];
     value.sum    = {word[4][15:0], word[3]};
     value.over   = word[5];
-    snapshot     = value;
-    snapshot_pw  = pw;
+    words_read     = value;
+    snapshot       = value;
+    snapshot_pw    = pw;
+    snapshot_known = 1'b1;
+
+    // the dropped read of the next pseudowire's FRAMES loads its snapshot
+    if (last_word == 7 && pw + 1 < PSEUDOWIRES) begin
+      snapshot        = reset_stats();
+      snapshot.frames = longint'(word[8]);
+      snapshot_pw     = pw + 1;
+      snapshot_known  = 1'b0;
+    end
   endtask
 
-  // A read of FRAMES (or FRAMES_CLEAR) and words 1 to 5. With whole set, every frame measured so far
-  // must be in the snapshot, which holds only when no frame is on its way.
+  // Write 1 to CLEAR, which loads the snapshot and clears the entry, and read words 1 to 6
+  task automatic clear_and_read(int pw, output stats_t value);
+    bus_write(entry_address(pw, 7), {31'(random_below(1 << 30)), 1'b1});
+    snapshot_request = last_request;
+    snapshot_answer  = answer_cycle;
+    snapshot_pw      = pw;
+    read_words(pw, 1, 6, value);
+  endtask
+
+  // A read of words 0 to 5, or with clear a write to CLEAR and a read of words 1 to 6. With whole
+  // set, every frame measured so far must be in the snapshot, which holds only when no frame is on
+  // its way.
   task automatic check_entry(int pw, bit clear, bit whole, string label);
     stats_t value;
-    read_words(pw, clear ? 6 : 0, value);
+    if (clear) clear_and_read(pw, value);
+    else read_words(pw, 0, 5, value);
     if (whole) unbound();
     else bound_in_time(pw);
-    find_cuts(pw, value, whole, 1'b1);
+    find_cuts(pw, value, whole);
     if (found_a.size() > 0 && (found_a[0] != latencies[pw][0].size() || found_b[0] != latencies[pw][1].size())) begin
       partial_snapshots++;
     end
@@ -439,6 +461,7 @@ module tb_monitor;
   task automatic clear_all();
     bus_write(CLEAR_ALL_REG, 32'h1);
     for (int pw = 0; pw < PSEUDOWIRES; pw++) clear_model(pw);
+    snapshot_pw = -1;
   endtask
 
   // Traffic
@@ -525,10 +548,9 @@ module tb_monitor;
       if (count > ready) count = ready;
       last = closed[c][count - 1].seq;
       repeat (count) void'(closed[c].pop_front());
-      now_us         = previous_now;
       cw_done[c]     = 2'(count);
       cw_done_seq[c] = 8'(last);
-      depart(c, 8'(last), count, now_us);
+      depart(c, 8'(last), count, previous_now);
       next_status[c] = cycle + 6 + random_below(8);
     end
   endfunction
@@ -559,10 +581,13 @@ module tb_monitor;
     draining[c]       = 1'b0;
   endfunction
 
-  // The traffic keeps now_us unchanged from the cycle before a departure to the departure itself,
-  // so only test_departure_time sees which of the two cycles gives D.
+  // D is now_us of the cycle before cw_done, which the time base here changes freely
   int          time_divider = 0;
   logic [15:0] previous_now = '0;
+
+  // departures of both channels that a directed test puts on one exact cycle
+  longint planned_cycle = -1;
+  int     planned_last [CHANNELS];
 
   always @(negedge clk) begin
     cycle++;
@@ -591,6 +616,16 @@ module tb_monitor;
     endcase
 
     for (int c = 0; c < CHANNELS; c++) if (traffic_on[c] && !rst) channel_step(c);
+
+    if (cycle == planned_cycle) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        cw_done[c]     = 2'd1;
+        cw_done_seq[c] = 8'(planned_last[c]);
+        depart(c, 8'(planned_last[c]), 1, previous_now);
+      end
+    end else if (cycle == planned_cycle + 1) begin
+      cw_done = '0;
+    end
   end
 
   task automatic drain();
@@ -728,11 +763,12 @@ module tb_monitor;
     expect_register(THRESHOLD_REG, 32'h0000_ABCD, "THRESHOLD after a write");
     write_threshold(50);
 
-    // frames on pw 1 to see that writes to the entry words leave it alone
+    // frames on pw 1 to see that writes to the read-only words and CLEAR without bit 0 leave it alone
     one_frame(0, 1, 16'd1000, 16'd1060);
     one_frame(0, 1, 16'd2000, 16'd2010);
     settle_cycles(100);
-    for (int word = 0; word < 8; word++) bus_write(entry_address(1, word), 32'hFFFF_FFFF);
+    for (int word = 0; word < 7; word++) bus_write(entry_address(1, word), 32'hFFFF_FFFF);
+    bus_write(entry_address(1, 7), 32'hFFFF_FFFE);
     for (int c = 0; c < CHANNELS; c++) begin
       bus_write(DROPPED_REG + 16'(c), 32'h5);
       bus_write(UNSENT_REG + 16'(c), 32'h5);
@@ -740,12 +776,37 @@ module tb_monitor;
     bus_write(16'h9806, 32'h7);
     bus_write(16'h9400, 32'h7);
     bus_write(CLEAR_ALL_REG, 32'hFFFF_FFFE);
-    check_entry(1, 1'b0, 1'b1, "entry after RO writes and CLEAR_ALL without bit 0");
+    check_entry(1, 1'b0, 1'b1, "entry after RO writes, CLEAR and CLEAR_ALL without bit 0");
     check_counters("counters after RO writes");
     expect_register(entry_address(1, 7), 0, "word 7");
     expect_register(CLEAR_ALL_REG, 0, "CLEAR_ALL after a write");
 
+    // The snapshot of CLEAR keeps both frames for words 1 to 6, and the entry starts again from
+    // the reset values. A read of FRAMES then replaces the snapshot.
+    check_entry(1, 1'b1, 1'b1, "snapshot of CLEAR");
+    check(snapshot.frames == 2, $sformatf("snapshot of CLEAR holds %0d frames, expected 2", snapshot.frames));
+    check_entry(1, 1'b0, 1'b1, "entry after CLEAR");
+    check(snapshot.frames == 0 && snapshot.min == 'hFFFF,
+          $sformatf("entry after CLEAR reads %s, expected the reset values", show(snapshot)));
+    one_frame(1, 1, 16'd3000, 16'd3021);
+    settle_cycles(100);
+    check_entry(1, 1'b0, 1'b1, "entry updated after CLEAR");
+    check(snapshot.frames == 1 && snapshot.min == 21 && snapshot.max == 21,
+          $sformatf("entry updated after CLEAR reads %s, expected one frame of 21 us", show(snapshot)));
+
+    // CLEAR of one pseudowire leaves the others alone
+    one_frame(0, 2, 16'd100, 16'd107);
+    settle_cycles(100);
+    check_entry(1, 1'b1, 1'b1, "CLEAR beside another entry");
+    check_entry(2, 1'b0, 1'b1, "entry beside a CLEAR");
+    check_entry(1, 1'b0, 1'b1, "entry after a second CLEAR");
+
+    // CLEAR_ALL leaves no snapshot, so words 1 to 6 of pw 2 load its cleared entry
+    check_entry(2, 1'b0, 1'b1, "entry before CLEAR_ALL");
     clear_all();
+    check_words(2, 1, 6, "words 1 to 6 after CLEAR_ALL");
+    check(same(words_read, reset_stats()),
+          $sformatf("pw 2 words 1 to 6 after CLEAR_ALL read %s, expected the reset values", show(words_read)));
     check_entry(1, 1'b0, 1'b1, "entry after CLEAR_ALL");
     one_frame(1, 1, 16'd500, 16'd530);
     settle_cycles(100);
@@ -861,22 +922,24 @@ module tb_monitor;
     check_counters("matching");
   endtask
 
-  // D is now_us in the cycle of cw_done, so the value of the cycle before must not count
+  // D is now_us of the cycle before cw_done, so neither the value two cycles before nor that of the
+  // cw_done cycle may count
   task automatic test_departure_time();
     send_frames(0, directed_seq[0], 50, 16'd1000, 1);
+    now_us = 16'd990;
     repeat (RECORD_MARGIN) next_cycle();
     now_us = 16'd1005;
     next_cycle();
     now_us         = 16'd1030;
     cw_done[0]     = 2'd1;
     cw_done_seq[0] = 8'(directed_seq[0]);
-    depart(0, 8'(directed_seq[0]), 1, 16'd1030);
+    depart(0, 8'(directed_seq[0]), 1, 16'd1005);
     next_cycle();
     cw_done[0] = '0;
     now_us     = 16'd1090;
     directed_seq[0] = (directed_seq[0] + 1) % 256;
     settle_cycles(100);
-    check_entry(50, 1'b1, 1'b1, "departure stamp taken in the cycle of cw_done");
+    check_entry(50, 1'b1, 1'b1, "departure stamp from the cycle before cw_done");
   endtask
 
   // Records beyond the FIFO are dropped, the first ones are kept
@@ -894,7 +957,7 @@ module tb_monitor;
     bus_read(DROPPED_REG, value);
     kept = total - int'(value);
     $display("record FIFO kept %0d of %0d records with no departure", kept, total);
-    check(kept >= 512 && kept <= 516, $sformatf("record FIFO kept %0d records, between 512 and 516 expected", kept));
+    check(kept >= 512 && kept <= 518, $sformatf("record FIFO kept %0d records, between 512 and 518 expected", kept));
     for (int n = 0; n < total; n++) begin
       if (n < kept) waiting[0].push_back(records[n]);
       else dropped_expected[0]++;
@@ -926,7 +989,7 @@ module tb_monitor;
     directed_seq[1] = (directed_seq[1] + 1) % 256;
     settle_cycles(SETTLE);
     bus_read(DROPPED_REG + 16'd1, dropped_after);
-    read_words(60, 6, value);
+    clear_and_read(60, value);
     $display("input stage: %0d of %0d frame ends measured, %0d dropped", value.frames, 2 * burst,
              dropped_after - dropped_before);
     check(value.frames + longint'(dropped_after - dropped_before) == 2 * burst && value.sum == 40 * value.frames &&
@@ -1017,6 +1080,79 @@ module tb_monitor;
     check_counters("after backlogs");
   endtask
 
+  // Reads of words 0 to 5, and of all eight words, during a backlog of the same pseudowires. No read
+  // may change an entry, so FRAMES never falls from one read to the next and the entries hold every
+  // frame at the end.
+  task automatic test_reads_keep_entries(int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      longint seen [4] = '{0, 0, 0, 0};
+      backlog(4, 450);
+      last_request = cycle - REQUEST_SPACING + random_below(40);
+      for (int k = 0; k < 4; k++) begin
+        int pw = random_below(4);
+        if (k % 2 == 0) check_entry(pw, 1'b0, 1'b0, "words 0 to 5 read during a backlog");
+        else check_words(pw, 0, 7, "all eight words read during a backlog");
+        check(words_read.frames >= seen[pw],
+              $sformatf("pw %0d FRAMES fell from %0d to %0d between two reads", pw, seen[pw], words_read.frames));
+        seen[pw] = words_read.frames;
+      end
+      settle_cycles(SETTLE);
+      for (int pw = 0; pw < 4; pw++) check_entry(pw, 1'b0, 1'b1, "after reads during a backlog");
+    end
+  endtask
+
+  // CLEAR meets updates of its own pseudowire. Both channels' codewords leave in one cycle, placed
+  // from 20 cycles before the write to 4 after it. The frames in the snapshot must be a prefix of
+  // each channel's frames, no more of them when the departure comes later, and none when cw_done
+  // comes in the write's cycle or after, since a frame ready in the same cycle as the request comes
+  // after it. Channel 1 also carries a frame of another pseudowire, which the clear must not touch.
+  task automatic test_clear_meets_updates();
+    int    pw        = 33;
+    int    other     = 34;
+    int    earliest  = -20;
+    int    ahead_was = 1 << 30;
+    string ahead_list = "";
+    clear_all();
+    for (int offset = earliest; offset <= 4; offset++) begin
+      int     from_a = latencies[pw][0].size();
+      int     from_b = latencies[pw][1].size();
+      int     ahead  = -1;
+      longint request;
+
+      now_us = 16'd2000;
+      send_pair(0, directed_seq[0], pw, 16'd1899, pw, 16'd1898);
+      send_frames(0, directed_seq[0], pw, 16'd1896, 1);
+      send_pair(1, directed_seq[1], pw, 16'd1892, other, 16'd1950);
+      send_frames(1, directed_seq[1], pw, 16'd1884, 1);
+
+      request = last_request + REQUEST_SPACING;
+      if (request < cycle - earliest + RECORD_MARGIN) request = cycle - earliest + RECORD_MARGIN;
+      for (int c = 0; c < CHANNELS; c++) planned_last[c] = directed_seq[c];
+      planned_cycle = request + offset;
+      while (cycle < request) next_cycle();
+      check_entry(pw, 1'b1, 1'b0, $sformatf("CLEAR with cw_done %0d cycles from the write", offset));
+      planned_cycle = -1;
+
+      if (found_a.size() > 0) ahead = found_a[0] - from_a + found_b[0] - from_b;
+      ahead_list = {ahead_list, $sformatf(" %0d", ahead)};
+      check(ahead <= ahead_was,
+            $sformatf("CLEAR with cw_done %0d cycles from the write holds %0d frames, more than %0d a cycle earlier",
+                      offset, ahead, ahead_was));
+      check(offset < 0 || ahead == 0,
+            $sformatf("CLEAR with cw_done %0d cycles from the write holds %0d frames, expected none", offset, ahead));
+      check(offset != earliest || ahead == 5,
+            $sformatf("CLEAR with cw_done %0d cycles before the write holds %0d frames, expected all 5", -offset,
+                      ahead));
+      ahead_was = ahead;
+
+      check_entry(pw, 1'b0, 1'b1, $sformatf("entry after a CLEAR with cw_done %0d cycles from the write", offset));
+      check_entry(other, 1'b0, 1'b1, "other pseudowire beside a CLEAR");
+      for (int c = 0; c < CHANNELS; c++) directed_seq[c] = (directed_seq[c] + 1) % 256;
+    end
+    $display("CLEAR against cw_done from %0d to 4 cycles after the write, frames in the snapshot:%s", earliest,
+             ahead_list);
+  endtask
+
   // Position in a pseudowire's list of the first frame of a channel at or after a channel order
   function automatic int position(int pw, int c, longint order);
     int low = 0;
@@ -1055,8 +1191,9 @@ module tb_monitor;
       for (int c = 0; c < CHANNELS; c++) last[c] = channel_measured[c];
       last_request = cycle - REQUEST_SPACING + random_below(800);
       bus_write(CLEAR_ALL_REG, 32'h1);
+      snapshot_pw = -1;
       settle_cycles(SETTLE);
-      for (int pw = 0; pw < pw_count; pw++) read_words(pw, 0, value[pw]);
+      for (int pw = 0; pw < pw_count; pw++) read_words(pw, 0, 5, value[pw]);
 
       for (int pw = 0; pw < pw_count; pw++) begin
         split_b[pw].delete();
@@ -1125,7 +1262,7 @@ module tb_monitor;
       bus_write(THRESHOLD_REG, 32'(new_threshold));
       threshold = new_threshold;
       settle_cycles(SETTLE);
-      for (int pw = 0; pw < pw_count; pw++) read_words(pw, 0, value[pw]);
+      for (int pw = 0; pw < pw_count; pw++) read_words(pw, 0, 5, value[pw]);
 
       // over counts of each channel with the split at every list position
       for (int pw = 0; pw < pw_count; pw++) begin
@@ -1186,33 +1323,40 @@ module tb_monitor;
     write_threshold(50);
   endtask
 
-  // Random traffic over all pseudowires and both channels, with host reads running beside it
+  // A read of the given words, whose snapshot must be a prefix of the frames measured
+  task automatic check_words(int pw, int first_word, int last_word, string label);
+    stats_t value;
+    read_words(pw, first_word, last_word, value);
+    bound_in_time(pw);
+    find_cuts(pw, value, 1'b0);
+    check(found_a.size() > 0, $sformatf("%s: pw %0d reads %s, no prefix fits, whole remainder %s", label, pw,
+                                        show(value), show(remainder(pw))));
+  endtask
+
+  // Random traffic over all pseudowires and both channels, with host requests running beside it
   task automatic host_activity(longint end_cycle);
     while (cycle < end_cycle) begin
       int choice = random_below(100);
       int pw     = random_below(PSEUDOWIRES);
-      if (choice < 35) begin
-        check_entry(pw, 1'b0, 1'b0, "FRAMES read during traffic");
-      end else if (choice < 55) begin
-        check_entry(pw, 1'b1, 1'b0, "FRAMES_CLEAR read during traffic");
-      end else if (choice < 70) begin
-        stats_t value;
+      if (choice < 30) begin
+        check_entry(pw, 1'b0, 1'b0, "words 0 to 5 read during traffic");
+      end else if (choice < 50) begin
+        check_entry(pw, 1'b1, 1'b0, "CLEAR during traffic");
+      end else if (choice < 62) begin
         if (pw == snapshot_pw) pw = (pw + 1) % PSEUDOWIRES;
-        read_words(pw, 1, value);
-        bound_in_time(pw);
-        find_cuts(pw, value, 1'b0, 1'b0);
-        check(found_a.size() > 0, $sformatf("pw %0d words 1 to 5 without FRAMES read %s, no prefix fits", pw,
-                                            show(value)));
-      end else if (choice < 85) begin
+        check_words(pw, 1, 6, "words 1 to 6 of another pseudowire during traffic");
+      end else if (choice < 75) begin
         if (snapshot_pw >= 0) begin
           stats_t kept = snapshot;
+          bit known = snapshot_known;
           stats_t value;
-          read_words(snapshot_pw, 1, value);
-          check(value.min == kept.min && value.max == kept.max && value.sum == kept.sum && value.over == kept.over,
-                $sformatf("pw %0d words 1 to 5 read again give %s, snapshot was %s", snapshot_pw, show(value),
-                          show(kept)));
-          snapshot = kept;
+          read_words(snapshot_pw, 1, 6, value);
+          check(value.frames == kept.frames && (!known || same(value, kept)),
+                $sformatf("pw %0d words 1 to 6 read again give %s, snapshot was %s%s", snapshot_pw, show(value),
+                          show(kept), known ? "" : " (frames only known)"));
         end
+      end else if (choice < 85) begin
+        check_words(pw, 0, 7, "all eight words read during traffic");
       end else begin
         logic [31:0] value;
         int c = random_below(CHANNELS);
@@ -1254,7 +1398,7 @@ module tb_monitor;
     drain();
     time_mode = TIME_HELD;
     check_entry(63, 1'b0, 1'b1, "after the long run");
-    read_words(63, 0, value);
+    read_words(63, 0, 5, value);
     $display("long run: %0d cycles, pw 63 %s (SUM_HIGH %0d)", cycle - start_cycle, show(value), value.sum >> 32);
     check(value.sum >> 32 != 0, "long run did not carry the sum past 32 bits");
   endtask
@@ -1265,6 +1409,12 @@ module tb_monitor;
     logic [31:0] expected;
     logic [31:0] value;
     int waited;
+    bit write = 1'b0;
+    longint request;
+    int pw = random_below(4);
+
+    // a snapshot of the same pseudowire from before the reset, which must not answer after it
+    if (variant / 2 != 2 && variant / 2 != 3) check_entry(pw, 1'b0, 1'b1, "read before a core reset");
 
     // even variants reset in random traffic, odd ones while a backlog drains
     write_threshold(7);
@@ -1281,23 +1431,29 @@ module tb_monitor;
       repeat (random_below(800)) next_cycle();
     end
     case (variant / 2)
-      0: begin address = entry_address(random_below(4), 0); expected = 0; end
-      1: begin address = entry_address(random_below(4), 1); expected = 'hFFFF; end
+      0: begin address = entry_address(pw, 0); expected = 0; end
+      1: begin address = entry_address(pw, 1); expected = 'hFFFF; end
       2: begin address = THRESHOLD_REG; expected = 50; end
-      default: begin address = UNSENT_REG + 16'(random_below(2)); expected = 0; end
+      3: begin address = UNSENT_REG + 16'(random_below(2)); expected = 0; end
+      4: begin address = entry_address(pw, 6); expected = 0; end
+      default: begin address = entry_address(pw, 7); expected = 0; write = 1'b1; end
     endcase
 
     // asserted between clock edges, released with the request in the first cycle after it
     @(negedge clk);
     core_reset(3 + random_below(10));
     bus_addr  = address;
-    bus_rd    = 1'b1;
+    bus_wdata = 32'h1;
+    bus_rd    = !write;
+    bus_wr    = write;
     bus_busy  = 1'b1;
     waited    = 0;
+    request   = cycle;
     for (int k = 1; k <= BUS_TIMEOUT; k++) begin
       @(negedge clk);
       #1;
       bus_rd = 1'b0;
+      bus_wr = 1'b0;
       if (bus_ack) begin
         value  = bus_rdata;
         waited = k;
@@ -1308,10 +1464,18 @@ module tb_monitor;
     bus_busy = 1'b0;
     last_request = cycle;
     check(waited != 0 && waited <= ACK_LIMIT,
-          $sformatf("read of 0x%04h in the first cycle after reset acknowledged after %0d cycles", address, waited));
+          $sformatf("%s of 0x%04h in the first cycle after reset acknowledged after %0d cycles",
+                    write ? "write" : "read", address, waited));
     check(waited == 0 || value == expected,
-          $sformatf("read of 0x%04h in the first cycle after reset gives 0x%08h, expected 0x%08h", address, value,
-                    expected));
+          $sformatf("%s of 0x%04h in the first cycle after reset gives 0x%08h, expected 0x%08h",
+                    write ? "write" : "read", address, value, expected));
+    if (address < 16'h9200) begin
+      snapshot_pw      = pw;
+      snapshot         = reset_stats();
+      snapshot_known   = 1'b1;
+      snapshot_request = request;
+      snapshot_answer  = request + longint'(waited);
+    end
 
     // nothing from before the reset reaches the entries, and traffic after it starts from reset values
     time_mode = TIME_FAST;
@@ -1376,6 +1540,8 @@ module tb_monitor;
     test_stage_overrun();
     test_departure_queue();
     test_reads_meet_updates(rounds);
+    test_reads_keep_entries(rounds);
+    test_clear_meets_updates();
     test_clear_all_meets_updates(rounds);
     test_threshold_meets_updates(rounds);
     clear_all();
@@ -1386,7 +1552,7 @@ module tb_monitor;
     write_threshold(50);
     random_phase("random traffic after CLEAR_ALL", 100000, 64, 0, 60, 1);
     test_long_sum(long_frames);
-    for (int variant = 0; variant < 8; variant++) test_reset(variant);
+    for (int variant = 0; variant < 12; variant++) test_reset(variant);
     test_reset_pulse();
 
     check(stray_acks == 0, $sformatf("%0d cycles with bus_ack and no request", stray_acks));
