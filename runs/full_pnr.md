@@ -362,3 +362,59 @@ and gtx_clk close on both seeds. The worst paths:
 The session table now compares its key in two cycles from four copies (commit 32f9193). The SRAM
 port's write FIFO, read pointer and pick register are pulled apart by the two banks on seed 2, which
 a region for the SRAM port between the banks addresses next.
+
+## Run 18: the new receive parsers close the RX clocks
+
+Run 18 placed commit 32f9193 (netlist ee8d924d75fa6c94): run 17 with the link receive logic in its
+own unit with registered byte compares, the reorder engine's shorter paths, the monitor's
+side-effect-free reads and the session table's two-cycle compare. Seeds 1 and 3. Seed 1 routes with
+no hold violation and closes every clock but core_clk:
+
+| Clock | Target (MHz) | Seed 1 |
+|---|---|---|
+| core_clk | 75.00 | 67.30 |
+| sram_clk | 133.33 | **153.21** |
+| gtx_clk | 125.00 | **144.03** |
+| link_sclk[0], [1] | 125.00 | **125.44**, **128.57** |
+| rgmii_rxc[0] to [3] | 125.00 | **163.75**, **153.52**, **132.14**, **127.83** |
+
+Its worst core_clk path is profile buffer 0's committed profile through the byte-count LUT RAM and
+two adders into `qbytes`, 14.86 ns with 12.45 ns of routing, which the profile buffer's rework
+(merged after this run) registers. Seed 3 placed, then did not converge in the router: 1,600 to
+1,700 arcs stayed overused from iteration 60 to 95, and it was stopped after 45 minutes.
+
+## Run 19: the profile buffers' rework, the SRAM port region and the quota floor
+
+Run 19 placed commit 8565821 (netlist 6ec441c83b2cfba2): run 18 with the profile buffers' and read
+DMA's pipelining, a floorplan region for the SRAM port between the banks, and the quota floor.
+Seeds 1 to 3; seeds 1 and 3 route with no hold violation in 32 minutes.
+
+| Clock | Target (MHz) | Seed 1 | Seed 3 |
+|---|---|---|---|
+| core_clk | 75.00 | 71.84 | 70.71 |
+| sram_clk | 133.33 | **161.84** | **144.40** |
+| gtx_clk | 125.00 | **126.77** | **150.47** |
+| link_sclk[0] | 125.00 | **130.67** | **151.68** |
+| link_sclk[1] | 125.00 | 123.06 | **142.53** |
+| rgmii_rxc[0] | 125.00 | **174.61** | **129.40** |
+| rgmii_rxc[1] | 125.00 | **145.94** | **158.28** |
+| rgmii_rxc[2] | 125.00 | **153.87** | **146.20** |
+| rgmii_rxc[3] | 125.00 | **154.30** | **144.40** |
+
+Utilization (seed 1): 57,908 LUT4 (69%), 61,155 logic cells with carry and RAM (73%), 38,911
+flip-flops (46%), 174 of 208 block RAMs. Seed 3 closes every clock except core_clk; seed 1 also
+misses link_sclk[1] by 0.13 ns. The worst paths:
+
+| Clock | Seed | Path | Delay |
+|---|---|---|---|
+| core_clk | 1 | reorder engine, the slot word in W through the start-stamp compare (`start_w`) and the floor into the state RAM's write data | 13.92 ns (10.88 routing) |
+| core_clk | 3 | latency monitor, `snapshot_load` over 4.61 ns into the forwarding select and the sum adder | 14.14 ns |
+| link_sclk[1] | 1 | framer skid `out_data` into the formatter's word select, 6 cells | 8.12 ns (7.04 routing) |
+
+core_clk now misses by 4 to 6% on paths that the latency monitor added: the start stamp's
+comparison sits in the reorder engine's W stage in front of the state write, and the monitor's
+update pipeline spreads across the die's upper half. `runs/placement.png` is this run's seed 1:
+links (orange) on the left, the reorder engine (red) in the lower middle, the read DMA and profile
+buffers (green) across the upper middle, channel 0's builder and framer (purple, brown) top left,
+channel 1's (light purple, light brown) on the right, and the SRAM banks and port (blue) along the
+top and right edges; the monitor and register logic are grey.
