@@ -3,7 +3,6 @@
 import argparse
 import csv
 import json
-import math
 import re
 import sys
 from collections import defaultdict
@@ -53,6 +52,14 @@ NOT_BOUNDED = {
     RAM_READ: "a word is written a clock before its Gray pointer can reach the reader",
     GEARING: "inside the I/O cell, aligned by the edge clock start-up",
 }
+# How nextpnr shows a register packed into a pin's I/O logic: the logic cell's pin that
+# stands for the register, the register's mode and the buffer's mux setting that takes it.
+IO_FUNCTIONS = {
+    "output": ("TXDATA0", "OUTREG.OUTREGMODE", "DATAMUX_OREG", "IOLDO"),
+    "enable": ("TSDATA0", "TSREG.OUTREGMODE", "TRIMUX_TSREG", "IOLTO"),
+    "input": ("INFF", "FF.INREGMODE", None, None),
+}
+IO_SITE = re.compile(r"^(X\d+/Y\d+)/(?:S?IOLOGIC|PIO)([A-D])$")
 
 
 def bits_of(connection):
@@ -194,6 +201,7 @@ class Design:
         self.ram_reads = {}     # distributed RAM cell -> read address bits
         self.block_ports = defaultdict(lambda: {"write": set(), "read": set()})
         self.io_alias = {}      # (cell, pin) -> (I/O logic cell, pin) after nextpnr packs it
+        self.io_registers = {}  # I/O register -> (its buffer cell, "output", "enable" or "input")
         self._build()
 
     # clocks
@@ -394,6 +402,13 @@ class Design:
                     return None, False
             return output_ports[bit], enable
 
+        def buffer_load(bit):
+            """A buffer cell that the bit drives alone, with the buffer's pin."""
+            loads = netlist.loads.get(bit, [])
+            if len(loads) == 1 and netlist.cells[loads[0][0]]["type"] == "TRELLIS_IO":
+                return loads[0][0], loads[0][1]
+            return None, None
+
         for cell_name, cell in netlist.cells.items():
             kind = cell["type"]
             if kind in ("ODDRX1F", "ODDRX2F"):
@@ -404,9 +419,27 @@ class Design:
                             self.io_alias[(cell_name, pin)] = (f"{port}$tr_io$IOL", f"TXDATA{pin[1]}")
                     self.io_alias[(cell_name, "RST")] = (f"{port}$tr_io$IOL", "LSR")
             elif kind == "TRELLIS_FF" and "syn_useioff" in cell.get("attributes", {}):
-                port, enable = pad(netlist.pin_bit(cell_name, "Q"))
-                if port:
-                    self.io_alias[(cell_name, "DI")] = (f"{port}$tr_io$IOL", "TSDATA0" if enable else "TXDATA0")
+                # nextpnr names the I/O logic after the buffer cell, or after the port
+                # where it adds the buffer itself
+                output = netlist.pin_bit(cell_name, "Q")
+                buffer, pin = buffer_load(output)
+                if buffer and pin in ("I", "T"):
+                    function = "enable" if pin == "T" else "output"
+                else:
+                    port, enable = pad(output)
+                    buffer = f"{port}$tr_io" if port else None
+                    function = "enable" if enable else "output"
+                data = netlist.pin_bit(cell_name, "DI")
+                driver = netlist.driver.get(data)
+                if not buffer and driver and netlist.cells[driver[0]]["type"] == "TRELLIS_IO" and driver[1] == "O":
+                    buffer, function = driver[0], "input"
+                elif not buffer and data in netlist.port_bits:
+                    buffer, function = f"{netlist.port_bits[data]}$tr_io", "input"
+                if not buffer:
+                    continue
+                self.io_registers[cell_name] = (buffer, function)
+                if function != "input":
+                    self.io_alias[(cell_name, "DI")] = (f"{buffer}$IOL", IO_FUNCTIONS[function][0])
 
     def _drives_data(self, cell_name):
         """True when a buffer's input comes from a register through inverters, not from a clock."""
@@ -803,6 +836,7 @@ def sort_key(key):
 
 # the committed list
 TABLE_TITLE = "Crossings of the synthesized netlist"
+TABLE_COLUMNS = ("Source", "Destination", "Structure", "Count", "Bound (ns)", "Routed (ns)")
 
 
 def read_document(path):
@@ -828,12 +862,18 @@ def read_document(path):
         if not line.startswith("   "):
             break
         text = line.strip()
+        if text.startswith(":header:"):
+            header = tuple(next(csv.reader([text[len(":header:"):]], skipinitialspace=True)))
+            if tuple(field.strip() for field in header) != TABLE_COLUMNS:
+                raise CheckError(f"{path}:{number + 1}: table header is not {', '.join(TABLE_COLUMNS)}")
+            continue
         if text.startswith(":"):
             continue
         body = True
         fields = next(csv.reader([text], skipinitialspace=True))
-        if len(fields) != 4:
-            raise CheckError(f"{path}:{number + 1}: unparsed table row: {text}")
+        if len(fields) != len(TABLE_COLUMNS):
+            raise CheckError(f"{path}:{number + 1}: unparsed table row, {len(fields)} fields for "
+                             f"{', '.join(TABLE_COLUMNS)}: {text}")
         source, destination, structure = (field.strip().strip("`") for field in fields[:3])
         if structure not in STRUCTURES:
             raise CheckError(f"{path}:{number + 1}: unknown structure '{structure}'")
@@ -844,17 +884,23 @@ def read_document(path):
         key = (source, destination, structure)
         if key in rows:
             raise CheckError(f"{path}:{number + 1}: row listed twice")
-        rows[key] = count
+        rows[key] = (count, fields[4].strip(), fields[5].strip())
     if not rows:
         raise CheckError(f"{path}: the crossing table is empty")
     return rows
 
 
-def table_rows(summary):
+def bound_text(limit):
+    return "none" if limit is None else f"{limit:.2f}"
+
+
+def table_rows(summary, bounds, worst):
     lines = []
     for key in sorted(summary, key=sort_key):
         source, destination, structure = key
-        lines.append(f"   ``{source}``, ``{destination}``, {structure}, {summary[key]}")
+        routed = f"{worst[key][1]:.2f}" if key in worst else ""
+        lines.append(f"   ``{source}``, ``{destination}``, {structure}, {summary[key]}, "
+                     f"{bound_text(bounds[key])}, {routed}".rstrip())
     return lines
 
 
@@ -900,6 +946,104 @@ def read_report(path):
     return arrivals
 
 
+class Routed:
+    """The routed netlist that nextpnr writes, for the cells it packed into I/O logic."""
+
+    def __init__(self, path):
+        try:
+            with open(path) as handle:
+                data = json.load(handle)
+        except (OSError, ValueError) as error:
+            raise CheckError(f"{path}: {error}")
+        modules = data.get("modules", {})
+        if len(modules) != 1:
+            raise CheckError(f"{path}: expected one module, found {len(modules)}")
+        self.cells = next(iter(modules.values())).get("cells", {})
+        if not self.cells:
+            raise CheckError(f"{path}: no cells")
+        self.driver = {}
+        self.loads = defaultdict(set)
+        for cell_name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for pin, connection in cell.get("connections", {}).items():
+                for bit in bits_of(connection):
+                    if is_constant(bit):
+                        continue
+                    if directions.get(pin) == "output":
+                        self.driver[bit] = cell_name
+                    else:
+                        self.loads[bit].add(cell_name)
+
+    def site(self, cell_name):
+        bel = str(self.cells[cell_name].get("attributes", {}).get("NEXTPNR_BEL", "unplaced"))
+        match = IO_SITE.match(bel)
+        return (match.groups() if match else None), bel
+
+    def io_problem(self, netlist, register, buffer, function):
+        """Why a register is not in its pin's I/O logic, or None when it is."""
+        pin, mode, mux, setting = IO_FUNCTIONS[function]
+        logic_name = f"{buffer}$IOL"
+        if register in self.cells:
+            return f"it was placed in the fabric at {self.site(register)[1]}"
+        if logic_name not in self.cells:
+            return f"there is no I/O logic cell {logic_name}"
+        if buffer not in self.cells:
+            return f"there is no buffer cell {buffer}"
+        logic_site, logic_bel = self.site(logic_name)
+        buffer_site, buffer_bel = self.site(buffer)
+        if logic_site is None or logic_site != buffer_site:
+            return f"{logic_name} is at {logic_bel} and {buffer} at {buffer_bel}"
+        logic = self.cells[logic_name]
+        value = str(logic.get("parameters", {}).get(mode, "none")).strip()
+        if value != "FF":
+            return f"{logic_name} has {mode} {value}"
+        if mux:
+            value = str(self.cells[buffer].get("parameters", {}).get(mux, "none")).strip()
+            if value != setting:
+                return f"{buffer} has {mux} {value}"
+        net = [bit for bit in bits_of(logic.get("connections", {}).get(pin, [])) if not is_constant(bit)]
+        if not net:
+            return f"{logic_name}.{pin} is not connected"
+        if function == "input":
+            wanted = {load[0] for load in netlist.loads.get(netlist.pin_bit(register, "Q"), [])}
+            missing = sorted(wanted - self.loads.get(net[0], set()))
+            if missing:
+                return f"{logic_name}.{pin} does not reach {missing[0]}"
+        else:
+            driver = netlist.driver.get(netlist.pin_bit(register, "DI"))
+            wanted = driver[0] if driver else None
+            found = self.driver.get(net[0])
+            if wanted is None or found != wanted:
+                return f"{logic_name}.{pin} is driven by {found}, the register by {wanted}"
+        return None
+
+
+def io_registers_on(design, crossings):
+    """I/O registers at either end of a crossing."""
+    found = set()
+    for crossing in crossings:
+        if crossing.cell in design.io_registers:
+            found.add(crossing.cell)
+        if crossing.bit is None:
+            continue
+        for source_bit in design.cone_sources(crossing.bit, frozenset([crossing.source])):
+            source_cell = design.source[source_bit][0]
+            if source_cell in design.io_registers:
+                found.add(source_cell)
+    return found
+
+
+def place_io_registers(design, registers, routed):
+    failures = []
+    for register in sorted(registers):
+        buffer, function = design.io_registers[register]
+        problem = routed.io_problem(design.netlist, register, buffer, function)
+        if problem:
+            failures.append(f"{register}: {function} register of a crossing is not in the I/O logic of "
+                            f"{buffer}, {problem}")
+    return failures
+
+
 def edge_gap(design, periods, launch, capture, launch_edge, capture_edge):
     """Time from a launching edge to the next capturing edge of two related clocks, in ns."""
     first, second = design.domains[launch], design.domains[capture]
@@ -911,13 +1055,44 @@ def edge_gap(design, periods, launch, capture, launch_edge, capture_edge):
     return gap if gap > 1e-6 else capture_period
 
 
+def check_periods(design, periods):
+    for name in sorted(set(design.cell_domain.values()), key=domain_order):
+        if name not in periods:
+            raise CheckError(f"clock {name} has no FREQUENCY in the constraints")
+
+
+def limit_of(design, crossing, periods):
+    """The longest routed delay that a crossing may have, in ns, or None for an unbounded one."""
+    if crossing.structure in NOT_BOUNDED:
+        return None
+    if crossing.structure != RELATED:
+        return periods[crossing.destination]
+    launch_edge = "rising"
+    for source_bit in design.cone_sources(crossing.bit, frozenset([crossing.source])):
+        source_cell, clock_pin, _ = design.source[source_bit]
+        launch_edge = design.cell_edge[(source_cell, clock_pin)]
+    capture_edge = design.cell_edge.get((crossing.cell, "CLK"), "rising")
+    return edge_gap(design, periods, crossing.source, crossing.destination,
+                    launch_edge, capture_edge) - RELATED_MARGIN
+
+
+def row_bounds(design, crossings, periods):
+    """The tightest limit of each row of the table."""
+    bounds = {}
+    for crossing in crossings:
+        key = (crossing.source, crossing.destination, crossing.structure)
+        limit = limit_of(design, crossing, periods)
+        if limit is None or bounds.get(key) is None:
+            bounds[key] = limit
+        else:
+            bounds[key] = min(bounds[key], limit)
+    return bounds
+
+
 def bound(design, crossings, arrivals, periods):
     failures = []
     unchecked = []
     rows = []
-    for name in sorted(set(design.cell_domain.values()), key=domain_order):
-        if name not in periods:
-            raise CheckError(f"clock {name} has no FREQUENCY in the constraints")
 
     def routed(crossing):
         ports = {"DI", "M"} if crossing.pin == "DI" else {crossing.pin}
@@ -944,16 +1119,7 @@ def bound(design, crossings, arrivals, periods):
         low = min(entry[2] for entry in entries)
         high = max(entry[3] for entry in entries)
         crossing.delay = (low, high)
-        if crossing.structure == RELATED:
-            launch_edge = "rising"
-            for source_bit in design.cone_sources(crossing.bit, frozenset([crossing.source])):
-                source_cell, clock_pin, _ = design.source[source_bit]
-                launch_edge = design.cell_edge[(source_cell, clock_pin)]
-            capture_edge = design.cell_edge.get((crossing.cell, "CLK"), "rising")
-            limit = edge_gap(design, periods, crossing.source, crossing.destination,
-                             launch_edge, capture_edge) - RELATED_MARGIN
-        else:
-            limit = periods[crossing.destination]
+        limit = limit_of(design, crossing, periods)
         rows.append((crossing, high, limit))
         if high >= limit:
             failures.append(f"{crossing.cell}: {crossing.structure} {crossing.source} -> {crossing.destination} "
@@ -981,7 +1147,8 @@ def main():
     parser.add_argument("--doc", default="doc/spec/crossings.rst", help="document with the crossing table")
     parser.add_argument("--lpf", default="constraints/rphy.lpf", help="constraints with the clock frequencies")
     parser.add_argument("--report", help="nextpnr --report JSON, written with --detailed-timing-report")
-    parser.add_argument("--run", help="place and route folder holding report.json")
+    parser.add_argument("--routed", help="nextpnr --write JSON, to find the registers packed into I/O logic")
+    parser.add_argument("--run", help="place and route folder holding report.json and routed.json")
     parser.add_argument("--table", action="store_true", help="print the rows for the document and stop")
     parser.add_argument("--verbose", action="store_true", help="list every crossing")
     arguments = parser.parse_args()
@@ -995,18 +1162,44 @@ def main():
         return 1
 
     summary = summarize(crossings)
+    failed = bool(errors)
+    report = arguments.report or (str(Path(arguments.run) / "report.json") if arguments.run else None)
+    routed = arguments.routed or (str(Path(arguments.run) / "routed.json") if arguments.run else None)
+    worst = {}
+    skews = []
+    try:
+        periods = read_lpf(arguments.lpf)
+        check_periods(design, periods)
+        bounds = row_bounds(design, crossings, periods)
+        if report:
+            arrivals = read_report(report)
+            rows, skews, failures, unchecked = bound(design, crossings, arrivals, periods)
+            registers = io_registers_on(design, crossings)
+            if registers and not routed:
+                raise CheckError(f"{len(registers)} I/O registers on crossings and no routed netlist "
+                                 f"to find them in (--run or --routed)")
+            if registers:
+                failures += place_io_registers(design, registers, Routed(routed))
+            for crossing, high, limit in rows:
+                key = (crossing.source, crossing.destination, crossing.structure)
+                if key not in worst or high - limit > worst[key][1] - worst[key][2]:
+                    worst[key] = (crossing, high, limit)
+    except CheckError as error:
+        print(f"ERROR: {error}")
+        print("crossings: FAIL")
+        return 1
+
     if arguments.table:
-        print("\n".join(table_rows(summary)))
+        print("\n".join(table_rows(summary, bounds, worst)))
         for error in errors:
             print(f"ERROR: {error}", file=sys.stderr)
-        return 1 if errors else 0
+        return 1 if failed else 0
 
-    failed = False
     used = set(design.cell_domain.values())
     print(f"clock domains: {', '.join(sorted(used, key=domain_order))}")
-    print(f"{'source':<18} {'destination':<18} {'structure':<38} {'count':>6}")
+    print(f"{'source':<18} {'destination':<18} {'structure':<38} {'count':>6} {'bound':>7}")
     for key in sorted(summary, key=sort_key):
-        print(f"{key[0]:<18} {key[1]:<18} {key[2]:<38} {summary[key]:>6}")
+        print(f"{key[0]:<18} {key[1]:<18} {key[2]:<38} {summary[key]:>6} {bound_text(bounds[key]):>7}")
     if arguments.verbose:
         for crossing in sorted(crossings, key=lambda c: (sort_key((c.source, c.destination, c.structure)),
                                                          c.unit)):
@@ -1014,44 +1207,45 @@ def main():
                   f"{crossing.name} -> {crossing.unit}")
     for error in errors:
         print(f"ERROR: {error}")
-        failed = True
 
     try:
         listed = read_document(arguments.doc)
     except CheckError as error:
         print(f"ERROR: {error}")
-        listed = dict(summary)
+        listed = {key: (count, bound_text(bounds[key]), "") for key, count in summary.items()}
         failed = True
     for key in sorted(set(summary) | set(listed), key=sort_key):
-        found, expected = summary.get(key, 0), listed.get(key, 0)
+        found, expected = summary.get(key, 0), listed.get(key, (0, "", ""))[0]
         if found != expected:
             print(f"ERROR: {key[0]} -> {key[1]}, {key[2]}: {found} in the netlist, {expected} in {arguments.doc}")
             failed = True
+        elif key in summary and listed[key][1] != bound_text(bounds[key]):
+            print(f"ERROR: {key[0]} -> {key[1]}, {key[2]}: bound {bound_text(bounds[key])}, "
+                  f"{listed[key][1] or 'nothing'} in {arguments.doc}")
+            failed = True
 
-    report = arguments.report or (str(Path(arguments.run) / "report.json") if arguments.run else None)
     if report:
-        try:
-            arrivals = read_report(report)
-            periods = read_lpf(arguments.lpf)
-            rows, skews, failures, unchecked = bound(design, crossings, arrivals, periods)
-        except CheckError as error:
-            print(f"ERROR: {error}")
-            print("crossings: FAIL")
-            return 1
-        worst = defaultdict(lambda: (None, -math.inf, 0.0))
-        for crossing, high, limit in rows:
-            key = (crossing.source, crossing.destination, crossing.structure)
-            if high - limit > worst[key][1] - worst[key][2]:
-                worst[key] = (crossing, high, limit)
         print(f"\nrouted delay, worst of each row ({report})")
         print(f"{'source':<18} {'destination':<18} {'structure':<38} {'ns':>7} {'limit':>7}")
         for key in sorted(worst, key=sort_key):
             _, high, limit = worst[key]
             print(f"{key[0]:<18} {key[1]:<18} {key[2]:<38} {high:>7.3f} {limit:>7.3f}")
+        pairs = defaultdict(list)
+        for _, source, destination, _, skew, limit in skews:
+            pairs[(source, destination)].append((skew - limit, skew, limit))
+        if pairs:
+            print("\nGray code spread, worst bus of each clock pair")
+            print(f"{'source':<18} {'destination':<18} {'buses':>6} {'ns':>7} {'limit':>7}")
+            for (source, destination), members in sorted(
+                    pairs.items(), key=lambda item: (domain_order(item[0][0]), domain_order(item[0][1]))):
+                _, skew, limit = max(members)
+                print(f"{source:<18} {destination:<18} {len(members):>6} {skew:>7.3f} {limit:>7.3f}")
         if skews:
             worst_skew = max(skews, key=lambda row: row[4] - row[5])
             print(f"Gray buses: {len(skews)}, worst skew {worst_skew[4]:.3f} ns against {worst_skew[5]:.3f} ns "
                   f"({worst_skew[0]}, {worst_skew[1]} -> {worst_skew[2]})")
+        if registers:
+            print(f"I/O registers on crossings: {len(registers)}, looked up in {routed}")
         for structure in STRUCTURES:
             count = len({crossing.unit for crossing in unchecked if crossing.structure == structure})
             if count:

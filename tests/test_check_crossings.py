@@ -14,6 +14,9 @@ CASES = ROOT / "tests" / "cases" / "crossings"
 
 
 def run_check(netlist, doc, *extra):
+    if "--lpf" not in extra:
+        clocks = "pll.lpf" if Path(netlist).stem in ("pll", "io_pin") else "clocks.lpf"
+        extra = (*extra, "--lpf", CASES / clocks)
     result = subprocess.run([sys.executable, str(CHECK), "--top", "top", "--netlist", str(netlist),
                              "--doc", str(doc), *map(str, extra)],
                             capture_output=True, text=True, check=False, timeout=120)
@@ -86,14 +89,14 @@ class DocumentTest(unittest.TestCase):
         self.assertIn("clk_a -> clk_b, Gray code synchronizer: 2 in the netlist, 3 in", output)
 
     def test_row_missing(self):
-        doc = self.edited("clean.rst", "   ``clk_a``, ``clk_b``, asynchronous reset, 2\n", "")
+        doc = self.edited("clean.rst", "   ``clk_a``, ``clk_b``, asynchronous reset, 2, none,\n", "")
         code, output = run_check(CASES / "clean.json", doc)
         self.assertEqual(code, 1, output)
         self.assertIn("asynchronous reset: 2 in the netlist, 0 in", output)
 
     def test_row_not_in_netlist(self):
-        doc = self.edited("clean.rst", "asynchronous reset, 2\n",
-                          "asynchronous reset, 2\n   ``clk_b``, ``clk_a``, bus synchronizer, 4\n")
+        doc = self.edited("clean.rst", "asynchronous reset, 2, none,\n",
+                          "asynchronous reset, 2, none,\n   ``clk_b``, ``clk_a``, bus synchronizer, 4, 10.00,\n")
         code, output = run_check(CASES / "clean.json", doc)
         self.assertEqual(code, 1, output)
         self.assertIn("clk_b -> clk_a, bus synchronizer: 0 in the netlist, 4 in", output)
@@ -109,6 +112,37 @@ class DocumentTest(unittest.TestCase):
         code, output = run_check(CASES / "clean.json", doc)
         self.assertEqual(code, 1, output)
         self.assertIn("unknown structure", output)
+
+    def test_bound_differs(self):
+        doc = self.edited("clean.rst", "two-stage synchronizer, 1, 8.00", "two-stage synchronizer, 1, 10.00")
+        code, output = run_check(CASES / "clean.json", doc)
+        self.assertEqual(code, 1, output)
+        self.assertIn("clk_a -> clk_b, two-stage synchronizer: bound 8.00, 10.00 in", output)
+
+    def test_bound_given_for_an_unbounded_row(self):
+        doc = self.edited("clean.rst", "asynchronous reset, 2, none,", "asynchronous reset, 2, 8.00,")
+        code, output = run_check(CASES / "clean.json", doc)
+        self.assertEqual(code, 1, output)
+        self.assertIn("asynchronous reset: bound none, 8.00 in", output)
+
+    def test_bound_follows_the_constraints(self):
+        code, output = run_check(CASES / "clean.json", CASES / "clean.rst", "--lpf", CASES / "fast_source.lpf")
+        self.assertEqual(code, 0, output)
+        code, output = run_check(CASES / "pll.json", CASES / "pll.rst", "--lpf", CASES / "pll_slow.lpf")
+        self.assertEqual(code, 1, output)
+        self.assertIn("fast -> late, related clocks: bound 7.32, 5.34 in", output)
+
+    def test_columns_missing(self):
+        doc = self.edited("clean.rst", "two-stage synchronizer, 1, 8.00, 1.10", "two-stage synchronizer, 1")
+        code, output = run_check(CASES / "clean.json", doc)
+        self.assertEqual(code, 1, output)
+        self.assertIn("unparsed table row, 4 fields", output)
+
+    def test_header_differs(self):
+        doc = self.edited("clean.rst", "Bound (ns), Routed (ns)", "Routed (ns), Bound (ns)")
+        code, output = run_check(CASES / "clean.json", doc)
+        self.assertEqual(code, 1, output)
+        self.assertIn("table header", output)
 
     def test_table_missing(self):
         doc = self.edited("clean.rst", "Crossings of the synthesized netlist", "Crossings")
@@ -214,6 +248,98 @@ class RoutedBoundTest(unittest.TestCase):
     def test_bundled_data_bounded(self):
         code, output = self.check("bundled.json", "bundled.rst", "clocks.lpf", "bundled_routed.json")
         self.assertEqual(code, 0, output)
+
+
+class InputOutputRegisterTest(unittest.TestCase):
+
+    def setUp(self):
+        self.folder = Path(tempfile.mkdtemp())
+
+    def tearDown(self):
+        shutil.rmtree(self.folder)
+
+    def check(self, report="io_pin_routed.json", placed="io_pin_placed.json"):
+        extra = ["--lpf", CASES / "pll.lpf", "--report", report if isinstance(report, Path) else CASES / report]
+        if placed:
+            extra += ["--routed", placed if isinstance(placed, Path) else CASES / placed]
+        return run_check(CASES / "io_pin.json", CASES / "io_pin.rst", *extra)
+
+    def edited(self, name, change):
+        data = json.loads((CASES / name).read_text())
+        change(data)
+        path = self.folder / name
+        path.write_text(json.dumps(data))
+        return path
+
+    def placed_cells(self, change):
+        return self.edited("io_pin_placed.json", lambda data: change(data["modules"]["top"]["cells"]))
+
+    def test_registers_in_the_pin_logic(self):
+        code, output = self.check()
+        self.assertEqual(code, 0, output)
+        self.assertRegex(output, r"fast +late +related clocks +1\.700 +5\.338")
+        self.assertRegex(output, r"late +fast +related clocks +3\.500 +4\.713")
+        self.assertIn("I/O registers on crossings: 3", output)
+
+    def test_output_register_in_the_fabric(self):
+        code, output = self.check("io_pin_fabric_routed.json", "io_pin_fabric_placed.json")
+        self.assertEqual(code, 1, output)
+        self.assertIn("out_io: output register of a crossing is not in the I/O logic of pin_buffer, "
+                      "it was placed in the fabric at X8/Y3/SLICEC.FF0", output)
+        self.assertNotIn("release_io:", output)
+
+    def test_logic_at_another_pin(self):
+        def change(cells):
+            cells["pin_buffer$IOL"]["attributes"]["NEXTPNR_BEL"] = "X9/Y0/SIOLOGICA"
+        code, output = self.check(placed=self.placed_cells(change))
+        self.assertEqual(code, 1, output)
+        self.assertIn("pin_buffer$IOL is at X9/Y0/SIOLOGICA and pin_buffer at X9/Y0/PIOB", output)
+
+    def test_release_register_not_used(self):
+        def change(cells):
+            cells["pin_buffer$IOL"]["parameters"]["TSREG.OUTREGMODE"] = "NONE"
+        code, output = self.check(placed=self.placed_cells(change))
+        self.assertEqual(code, 1, output)
+        self.assertIn("release_io: enable register of a crossing", output)
+        self.assertIn("has TSREG.OUTREGMODE NONE", output)
+
+    def test_logic_fed_by_another_register(self):
+        def change(cells):
+            cells["pin_buffer$IOL"]["connections"]["TXDATA0"] = [14]
+        code, output = self.check(placed=self.placed_cells(change))
+        self.assertEqual(code, 1, output)
+        self.assertIn("pin_buffer$IOL.TXDATA0 is driven by release, the register by write_data", output)
+
+    def test_input_register_not_reaching_its_load(self):
+        def change(cells):
+            cells["read_word"]["connections"]["M"] = [16]
+        code, output = self.check(placed=self.placed_cells(change))
+        self.assertEqual(code, 1, output)
+        self.assertIn("in_io: input register of a crossing", output)
+        self.assertIn("pin_buffer$IOL.INFF does not reach read_word", output)
+
+    def test_logic_missing_from_the_report(self):
+        def change(data):
+            data["detailed_net_timings"] = data["detailed_net_timings"][1:]
+        code, output = self.check(report=self.edited("io_pin_routed.json", change))
+        self.assertEqual(code, 1, output)
+        self.assertIn("out_io: no routed delay in the report for the related clocks from fast to late", output)
+
+    def test_table_rows_with_routed_figures(self):
+        code, output = self.check()
+        self.assertEqual(code, 0, output)
+        code, output = run_check(CASES / "io_pin.json", CASES / "io_pin.rst", "--report", CASES / "io_pin_routed.json",
+                                 "--routed", CASES / "io_pin_placed.json", "--table")
+        self.assertEqual(code, 0, output)
+        self.assertEqual(output.splitlines(), (CASES / "io_pin.rst").read_text().splitlines()[-2:])
+
+    def test_no_routed_netlist(self):
+        code, output = self.check(placed=None)
+        self.assertEqual(code, 1, output)
+        self.assertIn("3 I/O registers on crossings and no routed netlist", output)
+        code, output = self.check(placed=self.folder / "none.json")
+        self.assertEqual(code, 1, output)
+        self.assertIn("none.json", output)
 
 
 if __name__ == "__main__":

@@ -7,7 +7,8 @@ PLL, each ASIC channel has its edge clock and the divided clock made from it, th
 links bring their own receive clocks, and the reference clock itself runs the edge clock
 start-up. Every path from a register of one domain to a register of another goes through one
 of the structures below, and ``flow/check_crossings.py`` finds each of them in the synthesized
-netlist, counts them and compares the count with the table at the end of this section.
+netlist, counts them and compares the count and the bound of each row with the table at the end
+of this section.
 
 Domains
 -------
@@ -154,27 +155,28 @@ ourselves.
      - a word is written a clock before its pointer can reach the reader, a reset is released
        by the destination's own stages, and the last two are inside hard cells
 
-With the clock plan this gives the following limits.
+The check works out the limit of every crossing from the clock constraints, and the crossing
+list below gives the tightest limit of each row in its Bound column. The check fails when that
+column differs from its own figure, so a change of a clock's frequency or phase shows up as rows
+to update. The Gray spread is bounded per bus, and its bound depends only on the clock pair.
 
-.. list-table::
-   :header-rows: 1
+.. csv-table:: Gray code spread, worst bus of each clock pair, run 17 seed 1
+   :header: Source, Destination, Buses, Bound (ns), Routed (ns)
 
-   * - Crossing
-     - Limit (ns)
-   * - into ``core_clk``
-     - 13.33
-   * - into ``rgmii_rxc[i]``, ``gtx_clk`` or ``link_sclk[c]``
-     - 8.00
-   * - into ``sram_clk``
-     - 7.50
-   * - Gray spread between ``core_clk`` and ``rgmii_rxc[i]`` or ``link_sclk[c]``
-     - 8.00
-   * - Gray spread between ``core_clk`` and ``sram_clk``, either way
-     - 7.50
-   * - ``sram_clk`` to ``sram_clk_capture`` (edge 5.94 ns later)
-     - 5.34
-   * - ``sram_clk_capture`` to the falling edge of ``sram_clk`` (5.31 ns later)
-     - 4.71
+   ``core_clk``, ``link_sclk[0]``, 1, 8.00, 0.74
+   ``core_clk``, ``link_sclk[1]``, 1, 8.00, 0.64
+   ``core_clk``, ``rgmii_rxc[0]``, 2, 8.00, 1.75
+   ``core_clk``, ``rgmii_rxc[1]``, 2, 8.00, 2.09
+   ``core_clk``, ``rgmii_rxc[2]``, 2, 8.00, 2.22
+   ``core_clk``, ``rgmii_rxc[3]``, 2, 8.00, 2.05
+   ``core_clk``, ``sram_clk``, 2, 7.50, 0.54
+   ``link_sclk[0]``, ``core_clk``, 1, 8.00, 0.75
+   ``link_sclk[1]``, ``core_clk``, 1, 8.00, 0.78
+   ``rgmii_rxc[0]``, ``core_clk``, 1, 8.00, 0.55
+   ``rgmii_rxc[1]``, ``core_clk``, 1, 8.00, 0.85
+   ``rgmii_rxc[2]``, ``core_clk``, 1, 8.00, 0.98
+   ``rgmii_rxc[3]``, ``core_clk``, 1, 8.00, 0.60
+   ``sram_clk``, ``core_clk``, 5, 7.50, 0.70
 
 The Gray spread of the retired counts, from ``sram_clk`` into ``core_clk``, is limited by the
 7.5 ns source period and not by the 13.3 ns core period. A spread between the two lets
@@ -184,10 +186,8 @@ The check reads nextpnr's ``--report`` JSON, which must be written with
 ``--detailed-timing-report``. That option adds, for every register input, the earliest and
 latest arrival after the launching clock edge (clock to output, routing and logic), named by
 the sink cell and pin. Without it the report holds only the worst path of each clock pair, and
-the check fails rather than bound less. Registers that nextpnr packs into I/O logic are
-looked up under the I/O cell's name (``<port>$tr_io$IOL``, pins ``TXDATA0`` to ``TXDATA3``,
-``TSDATA0`` and ``LSR``). The output register pins were seen in a nextpnr run, the output
-enable pin ``TSDATA0`` was not. A crossing whose input is missing from the report fails.
+the check fails rather than bound less. A crossing whose input is missing from the report
+fails.
 
 These parts stay unchecked:
 
@@ -201,18 +201,50 @@ These parts stay unchecked:
   bounded, and the edge clock start-up is checked only by the clock section's sequence.
 * Metastability is not quantified. Every synchronizer has two stages at 133 MHz or less.
 
+I/O registers
+-------------
+
+nextpnr packs the DQ registers of each SRAM pin (``out_io``, ``release_io`` and ``in_io`` in
+``dq_pin[i]``) into the pin's I/O logic, where one clock, ``sram_clk_capture``, serves all
+three. The report then gives the arrival at the I/O logic cell and not at the register. That
+cell takes the name of the pin's buffer with ``$IOL`` added (``core.g_dq[3].dq_a_buffer$IOL``,
+pin ``TXDATA0`` for the write data and ``TSDATA0`` for the release), or the port's name with
+``$tr_io$IOL`` where nextpnr adds the buffer itself. The check follows a register's output to
+its buffer cell to find the name. Both pins were found in the reports of run 17.
+
+The related-clock bound of these crossings and the interface budget of the SRAM controller
+section hold only while the registers are in the I/O logic. A register that stayed in the
+fabric would add its routing to the pad on top of a figure that still passes, so the check
+also reads nextpnr's routed netlist (``routed.json``, written with ``--write``). It fails on an
+I/O register at either end of a crossing unless all of these hold:
+
+* no cell of the register's name is left in the fabric,
+* the I/O logic cell sits at its buffer's site (``X9/Y0/SIOLOGICB`` beside ``X9/Y0/PIOB``, for
+  example),
+* the I/O logic uses the register of that kind (``OUTREG.OUTREGMODE``, ``TSREG.OUTREGMODE`` or
+  ``FF.INREGMODE`` set to ``FF``), and the buffer takes its output or release from it
+  (``DATAMUX_OREG`` set to ``IOLDO``, ``TRIMUX_TSREG`` set to ``IOLTO``),
+* the I/O logic pin has the same driver as the register's input, or for a capture register
+  reaches the same loads as its output.
+
+On run 17 all 192 DQ registers of both banks pass on both seeds. The address and control
+registers of the SRAM pins and the RGMII and ASIC gearing cells are on no crossing, so this
+part of the check does not look at them.
+
 Checking a build
 ----------------
 
-``make full`` runs the check on the committed seed, and it can be run by hand::
+``make full-checks`` runs the check on the committed seed, and it can be run by hand::
 
     python3 flow/check_crossings.py --netlist build/synth/<key>/synth.json \
         --run build/pnr/<key>-seed1
 
-Without ``--run`` (or ``--report``) only the classification and the table are checked.
-``--verbose`` lists every crossing by its source net and destination cell, and ``--table``
-prints the rows of the table below for a new netlist. The table changes only with the RTL,
-and a row that moves must be explained before the table is updated.
+The run folder must hold ``report.json`` and ``routed.json``. Without ``--run`` (or
+``--report`` and ``--routed``) only the classification, the counts and the bounds of the table
+are checked. ``--verbose`` lists every crossing by its source net and destination cell, and
+``--table`` prints the rows of the table below for a new netlist, with the routed figures when
+a run is given. The counts change only with the RTL, and a row that moves must be explained
+before the table is updated.
 
 ASIC link framer
 ----------------
@@ -245,104 +277,108 @@ Crossing list
 -------------
 
 Counts are of destination flip-flops, except for FIFO RAM reads and gearing cells, which are
-counted by RAM or I/O cell. A bus counts one per bit.
+counted by RAM or I/O cell. A bus counts one per bit. The Bound column is the check's limit on
+the routed delay of every crossing of the row, and none where the structure is not bounded.
+The Routed column is the worst routed delay of the row on seed 1 of run 17 (commit 895c804,
+netlist ``b4738eda117c3512``), the committed seed. It is a record of that run and is not
+checked. Seed 2 of the same run is in the run record of the crossing bounds.
 
 .. csv-table:: Crossings of the synthesized netlist
-   :header: Source, Destination, Structure, Count
+   :header: Source, Destination, Structure, Count, Bound (ns), Routed (ns)
 
-   ``core_clk``, ``gtx_clk``, two-stage synchronizer, 8
-   ``core_clk``, ``gtx_clk``, bundled data, 256
-   ``core_clk``, ``gtx_clk``, asynchronous reset, 3
-   ``core_clk``, ``link_sclk[0]``, two-stage synchronizer, 3
-   ``core_clk``, ``link_sclk[0]``, Gray code synchronizer, 10
-   ``core_clk``, ``link_sclk[0]``, bus synchronizer, 4
-   ``core_clk``, ``link_sclk[0]``, bundled data, 38
-   ``core_clk``, ``link_sclk[0]``, FIFO RAM read, 2
-   ``core_clk``, ``link_sclk[0]``, asynchronous reset, 6
-   ``core_clk``, ``link_sclk[1]``, two-stage synchronizer, 3
-   ``core_clk``, ``link_sclk[1]``, Gray code synchronizer, 10
-   ``core_clk``, ``link_sclk[1]``, bus synchronizer, 4
-   ``core_clk``, ``link_sclk[1]``, bundled data, 38
-   ``core_clk``, ``link_sclk[1]``, FIFO RAM read, 2
-   ``core_clk``, ``link_sclk[1]``, asynchronous reset, 6
-   ``core_clk``, ``rgmii_rxc[0]``, two-stage synchronizer, 2
-   ``core_clk``, ``rgmii_rxc[0]``, Gray code synchronizer, 27
-   ``core_clk``, ``rgmii_rxc[0]``, bus synchronizer, 4
-   ``core_clk``, ``rgmii_rxc[0]``, bundled data, 49
-   ``core_clk``, ``rgmii_rxc[0]``, asynchronous reset, 3
-   ``core_clk``, ``rgmii_rxc[1]``, two-stage synchronizer, 2
-   ``core_clk``, ``rgmii_rxc[1]``, Gray code synchronizer, 27
-   ``core_clk``, ``rgmii_rxc[1]``, bus synchronizer, 4
-   ``core_clk``, ``rgmii_rxc[1]``, bundled data, 49
-   ``core_clk``, ``rgmii_rxc[1]``, asynchronous reset, 3
-   ``core_clk``, ``rgmii_rxc[2]``, two-stage synchronizer, 2
-   ``core_clk``, ``rgmii_rxc[2]``, Gray code synchronizer, 27
-   ``core_clk``, ``rgmii_rxc[2]``, bus synchronizer, 4
-   ``core_clk``, ``rgmii_rxc[2]``, bundled data, 49
-   ``core_clk``, ``rgmii_rxc[2]``, asynchronous reset, 3
-   ``core_clk``, ``rgmii_rxc[3]``, two-stage synchronizer, 2
-   ``core_clk``, ``rgmii_rxc[3]``, Gray code synchronizer, 27
-   ``core_clk``, ``rgmii_rxc[3]``, bus synchronizer, 4
-   ``core_clk``, ``rgmii_rxc[3]``, bundled data, 49
-   ``core_clk``, ``rgmii_rxc[3]``, asynchronous reset, 3
-   ``core_clk``, ``sram_clk``, two-stage synchronizer, 2
-   ``core_clk``, ``sram_clk``, Gray code synchronizer, 10
-   ``core_clk``, ``sram_clk``, bus synchronizer, 4
-   ``core_clk``, ``sram_clk``, FIFO RAM read, 26
-   ``core_clk``, ``sram_clk``, asynchronous reset, 3
-   ``gtx_clk``, ``core_clk``, two-stage synchronizer, 5
-   ``link_sclk[0]``, ``core_clk``, two-stage synchronizer, 4
-   ``link_sclk[0]``, ``core_clk``, Gray code synchronizer, 10
-   ``link_sclk[0]``, ``core_clk``, bus synchronizer, 4
-   ``link_sclk[0]``, ``core_clk``, bundled data, 73
-   ``link_sclk[0]``, ``core_clk``, asynchronous reset, 3
-   ``link_sclk[0]``, ``link_eclk[0]``, gearing cell, 5
-   ``link_sclk[1]``, ``core_clk``, two-stage synchronizer, 4
-   ``link_sclk[1]``, ``core_clk``, Gray code synchronizer, 10
-   ``link_sclk[1]``, ``core_clk``, bus synchronizer, 4
-   ``link_sclk[1]``, ``core_clk``, bundled data, 73
-   ``link_sclk[1]``, ``core_clk``, asynchronous reset, 3
-   ``link_sclk[1]``, ``link_eclk[1]``, gearing cell, 5
-   ``ref_clk``, ``core_clk``, asynchronous reset, 6
-   ``ref_clk``, ``core_clk``, two-stage synchronizer, 2
-   ``ref_clk``, ``gtx_clk``, asynchronous reset, 3
-   ``ref_clk``, ``link_eclk[0]``, clock control, 1
-   ``ref_clk``, ``link_eclk[1]``, clock control, 1
-   ``ref_clk``, ``link_sclk[0]``, asynchronous reset, 3
-   ``ref_clk``, ``link_sclk[0]``, clock control, 1
-   ``ref_clk``, ``link_sclk[1]``, asynchronous reset, 3
-   ``ref_clk``, ``link_sclk[1]``, clock control, 1
-   ``ref_clk``, ``rgmii_rxc[0]``, asynchronous reset, 3
-   ``ref_clk``, ``rgmii_rxc[1]``, asynchronous reset, 3
-   ``ref_clk``, ``rgmii_rxc[2]``, asynchronous reset, 3
-   ``ref_clk``, ``rgmii_rxc[3]``, asynchronous reset, 3
-   ``ref_clk``, ``sram_clk``, asynchronous reset, 3
-   ``rgmii_rxc[0]``, ``core_clk``, two-stage synchronizer, 8
-   ``rgmii_rxc[0]``, ``core_clk``, gated synchronizer, 1
-   ``rgmii_rxc[0]``, ``core_clk``, Gray code synchronizer, 11
-   ``rgmii_rxc[0]``, ``core_clk``, bus synchronizer, 4
-   ``rgmii_rxc[0]``, ``core_clk``, bundled data, 4
-   ``rgmii_rxc[0]``, ``core_clk``, FIFO RAM read, 4
-   ``rgmii_rxc[1]``, ``core_clk``, two-stage synchronizer, 8
-   ``rgmii_rxc[1]``, ``core_clk``, gated synchronizer, 1
-   ``rgmii_rxc[1]``, ``core_clk``, Gray code synchronizer, 11
-   ``rgmii_rxc[1]``, ``core_clk``, bus synchronizer, 4
-   ``rgmii_rxc[1]``, ``core_clk``, bundled data, 4
-   ``rgmii_rxc[1]``, ``core_clk``, FIFO RAM read, 4
-   ``rgmii_rxc[2]``, ``core_clk``, two-stage synchronizer, 8
-   ``rgmii_rxc[2]``, ``core_clk``, gated synchronizer, 1
-   ``rgmii_rxc[2]``, ``core_clk``, Gray code synchronizer, 11
-   ``rgmii_rxc[2]``, ``core_clk``, bus synchronizer, 4
-   ``rgmii_rxc[2]``, ``core_clk``, bundled data, 4
-   ``rgmii_rxc[2]``, ``core_clk``, FIFO RAM read, 4
-   ``rgmii_rxc[3]``, ``core_clk``, two-stage synchronizer, 8
-   ``rgmii_rxc[3]``, ``core_clk``, gated synchronizer, 1
-   ``rgmii_rxc[3]``, ``core_clk``, Gray code synchronizer, 11
-   ``rgmii_rxc[3]``, ``core_clk``, bus synchronizer, 4
-   ``rgmii_rxc[3]``, ``core_clk``, bundled data, 4
-   ``rgmii_rxc[3]``, ``core_clk``, FIFO RAM read, 4
-   ``sram_clk``, ``core_clk``, two-stage synchronizer, 4
-   ``sram_clk``, ``core_clk``, Gray code synchronizer, 47
-   ``sram_clk``, ``core_clk``, FIFO RAM read, 17
-   ``sram_clk``, ``sram_clk_capture``, related clocks, 128
-   ``sram_clk_capture``, ``sram_clk``, related clocks, 64
+   ``core_clk``, ``gtx_clk``, two-stage synchronizer, 8, 8.00, 2.39
+   ``core_clk``, ``gtx_clk``, bundled data, 256, 8.00, 3.07
+   ``core_clk``, ``gtx_clk``, asynchronous reset, 3, none,
+   ``core_clk``, ``link_sclk[0]``, two-stage synchronizer, 3, 8.00, 1.60
+   ``core_clk``, ``link_sclk[0]``, Gray code synchronizer, 10, 8.00, 1.56
+   ``core_clk``, ``link_sclk[0]``, bus synchronizer, 4, 8.00, 1.28
+   ``core_clk``, ``link_sclk[0]``, bundled data, 38, 8.00, 1.84
+   ``core_clk``, ``link_sclk[0]``, FIFO RAM read, 2, none,
+   ``core_clk``, ``link_sclk[0]``, asynchronous reset, 6, none,
+   ``core_clk``, ``link_sclk[1]``, two-stage synchronizer, 3, 8.00, 1.37
+   ``core_clk``, ``link_sclk[1]``, Gray code synchronizer, 10, 8.00, 2.09
+   ``core_clk``, ``link_sclk[1]``, bus synchronizer, 4, 8.00, 1.61
+   ``core_clk``, ``link_sclk[1]``, bundled data, 38, 8.00, 1.48
+   ``core_clk``, ``link_sclk[1]``, FIFO RAM read, 2, none,
+   ``core_clk``, ``link_sclk[1]``, asynchronous reset, 6, none,
+   ``core_clk``, ``rgmii_rxc[0]``, two-stage synchronizer, 2, 8.00, 1.46
+   ``core_clk``, ``rgmii_rxc[0]``, Gray code synchronizer, 27, 8.00, 3.22
+   ``core_clk``, ``rgmii_rxc[0]``, bus synchronizer, 4, 8.00, 1.60
+   ``core_clk``, ``rgmii_rxc[0]``, bundled data, 49, 8.00, 3.42
+   ``core_clk``, ``rgmii_rxc[0]``, asynchronous reset, 3, none,
+   ``core_clk``, ``rgmii_rxc[1]``, two-stage synchronizer, 2, 8.00, 1.30
+   ``core_clk``, ``rgmii_rxc[1]``, Gray code synchronizer, 27, 8.00, 3.10
+   ``core_clk``, ``rgmii_rxc[1]``, bus synchronizer, 4, 8.00, 1.13
+   ``core_clk``, ``rgmii_rxc[1]``, bundled data, 49, 8.00, 1.95
+   ``core_clk``, ``rgmii_rxc[1]``, asynchronous reset, 3, none,
+   ``core_clk``, ``rgmii_rxc[2]``, two-stage synchronizer, 2, 8.00, 1.74
+   ``core_clk``, ``rgmii_rxc[2]``, Gray code synchronizer, 27, 8.00, 3.46
+   ``core_clk``, ``rgmii_rxc[2]``, bus synchronizer, 4, 8.00, 1.37
+   ``core_clk``, ``rgmii_rxc[2]``, bundled data, 49, 8.00, 2.43
+   ``core_clk``, ``rgmii_rxc[2]``, asynchronous reset, 3, none,
+   ``core_clk``, ``rgmii_rxc[3]``, two-stage synchronizer, 2, 8.00, 1.37
+   ``core_clk``, ``rgmii_rxc[3]``, Gray code synchronizer, 27, 8.00, 3.02
+   ``core_clk``, ``rgmii_rxc[3]``, bus synchronizer, 4, 8.00, 1.37
+   ``core_clk``, ``rgmii_rxc[3]``, bundled data, 49, 8.00, 2.03
+   ``core_clk``, ``rgmii_rxc[3]``, asynchronous reset, 3, none,
+   ``core_clk``, ``sram_clk``, two-stage synchronizer, 2, 7.50, 1.32
+   ``core_clk``, ``sram_clk``, Gray code synchronizer, 10, 7.50, 1.52
+   ``core_clk``, ``sram_clk``, bus synchronizer, 4, 7.50, 1.65
+   ``core_clk``, ``sram_clk``, FIFO RAM read, 26, none,
+   ``core_clk``, ``sram_clk``, asynchronous reset, 3, none,
+   ``gtx_clk``, ``core_clk``, two-stage synchronizer, 5, 13.33, 1.44
+   ``link_sclk[0]``, ``core_clk``, two-stage synchronizer, 4, 13.33, 1.56
+   ``link_sclk[0]``, ``core_clk``, Gray code synchronizer, 10, 13.33, 1.78
+   ``link_sclk[0]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.29
+   ``link_sclk[0]``, ``core_clk``, bundled data, 73, 13.33, 2.04
+   ``link_sclk[0]``, ``core_clk``, asynchronous reset, 3, none,
+   ``link_sclk[0]``, ``link_eclk[0]``, gearing cell, 5, none,
+   ``link_sclk[1]``, ``core_clk``, two-stage synchronizer, 4, 13.33, 2.14
+   ``link_sclk[1]``, ``core_clk``, Gray code synchronizer, 10, 13.33, 1.59
+   ``link_sclk[1]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.64
+   ``link_sclk[1]``, ``core_clk``, bundled data, 73, 13.33, 1.79
+   ``link_sclk[1]``, ``core_clk``, asynchronous reset, 3, none,
+   ``link_sclk[1]``, ``link_eclk[1]``, gearing cell, 5, none,
+   ``ref_clk``, ``core_clk``, two-stage synchronizer, 2, 13.33, 4.00
+   ``ref_clk``, ``core_clk``, asynchronous reset, 6, none,
+   ``ref_clk``, ``gtx_clk``, asynchronous reset, 3, none,
+   ``ref_clk``, ``link_eclk[0]``, clock control, 1, none,
+   ``ref_clk``, ``link_eclk[1]``, clock control, 1, none,
+   ``ref_clk``, ``link_sclk[0]``, asynchronous reset, 3, none,
+   ``ref_clk``, ``link_sclk[0]``, clock control, 1, none,
+   ``ref_clk``, ``link_sclk[1]``, asynchronous reset, 3, none,
+   ``ref_clk``, ``link_sclk[1]``, clock control, 1, none,
+   ``ref_clk``, ``rgmii_rxc[0]``, asynchronous reset, 3, none,
+   ``ref_clk``, ``rgmii_rxc[1]``, asynchronous reset, 3, none,
+   ``ref_clk``, ``rgmii_rxc[2]``, asynchronous reset, 3, none,
+   ``ref_clk``, ``rgmii_rxc[3]``, asynchronous reset, 3, none,
+   ``ref_clk``, ``sram_clk``, asynchronous reset, 3, none,
+   ``rgmii_rxc[0]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 2.08
+   ``rgmii_rxc[0]``, ``core_clk``, gated synchronizer, 1, 13.33, 2.58
+   ``rgmii_rxc[0]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 1.52
+   ``rgmii_rxc[0]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.55
+   ``rgmii_rxc[0]``, ``core_clk``, bundled data, 4, 13.33, 1.35
+   ``rgmii_rxc[0]``, ``core_clk``, FIFO RAM read, 4, none,
+   ``rgmii_rxc[1]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 1.55
+   ``rgmii_rxc[1]``, ``core_clk``, gated synchronizer, 1, 13.33, 2.81
+   ``rgmii_rxc[1]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 1.83
+   ``rgmii_rxc[1]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.28
+   ``rgmii_rxc[1]``, ``core_clk``, bundled data, 4, 13.33, 1.30
+   ``rgmii_rxc[1]``, ``core_clk``, FIFO RAM read, 4, none,
+   ``rgmii_rxc[2]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 2.80
+   ``rgmii_rxc[2]``, ``core_clk``, gated synchronizer, 1, 13.33, 3.61
+   ``rgmii_rxc[2]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 1.80
+   ``rgmii_rxc[2]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.60
+   ``rgmii_rxc[2]``, ``core_clk``, bundled data, 4, 13.33, 1.37
+   ``rgmii_rxc[2]``, ``core_clk``, FIFO RAM read, 4, none,
+   ``rgmii_rxc[3]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 1.43
+   ``rgmii_rxc[3]``, ``core_clk``, gated synchronizer, 1, 13.33, 2.77
+   ``rgmii_rxc[3]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 1.59
+   ``rgmii_rxc[3]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.34
+   ``rgmii_rxc[3]``, ``core_clk``, bundled data, 4, 13.33, 1.30
+   ``rgmii_rxc[3]``, ``core_clk``, FIFO RAM read, 4, none,
+   ``sram_clk``, ``core_clk``, two-stage synchronizer, 4, 13.33, 1.48
+   ``sram_clk``, ``core_clk``, Gray code synchronizer, 47, 13.33, 1.53
+   ``sram_clk``, ``core_clk``, FIFO RAM read, 17, none,
+   ``sram_clk``, ``sram_clk_capture``, related clocks, 128, 5.34, 2.47
+   ``sram_clk_capture``, ``sram_clk``, related clocks, 64, 4.71, 3.76
