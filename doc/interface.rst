@@ -1013,7 +1013,7 @@ range is held to the range given.
    * - 0x06
      - FILL_TIME
      - RW
-     - 1,016
+     - 1,080
      - 15:0, core cycles
    * - 0x07
      - FILL_PROFILE

@@ -177,19 +177,44 @@ channel's capacity has built a backlog. In steady state a codeword is finished a
 codewords, the ASIC holds the few codewords that the fill threshold keeps there, and a finished codeword
 leaves at once. The steady-state latency is then 19.6 us plus the fill time.
 
-With k profiles loaded equally at the full 1.4 Gb/s, each profile fills a codeword every 10.2k us, and no
-capacity is spare for shortened codewords (full codewords need 1.594 Gb/s of the 1.6 Gb/s of coded
-capacity). The latency is 19.6 + 10.2k us in steady state and 29.8 + 10.2k us behind a backlog: 29.8 us and
-40.0 us for one profile, 40.0 us and 50.2 us for two. Two profiles therefore meet 50 us in steady state but
-miss it by 0.2 us behind a backlog, and three or more miss it at full load.
+How long a byte waits for its codeword to close depends on the coded capacity C that the map leaves
+beside the data rate R. A codeword of D data bytes takes 8D + 1,984 coded bits, so a channel whose k
+equally loaded profiles each close a codeword every T needs R + 1,984k/T of coded capacity. T is
+therefore at least 1,984k/(C - R) and at least the close timeout, and at most the time a profile takes
+to fill a whole codeword, 14,216k/R, which is 10.2k us at 1.4 Gb/s.
 
-Below full load the spare capacity pays for shortened codewords. Closing k profiles every T costs 1,984k/T
-bits per second of parity and header on top of the data. To close every profile within the 30 us that the
-budget leaves after the 19.6 us fixed part, 16 profiles cost 1.06 Gb/s, so they meet 50 us only while the
-channel carries at most about 0.47 Gb/s. At 1.4 Gb/s, closing 16 profiles every 20 us would cost 1.59 Gb/s,
-the whole coded capacity. No schedule meets 50 us with 16 equally loaded profiles at 1.4 Gb/s. This is a
-conflict between the customer's figures. We keep 1.4 Gb/s and 50 us, the bench measures the 16-profile
-case, and the miss stays in the known issues with its figure.
+On a map that carries exactly 1.4 Gb/s in full codewords (C = 1.6 Gb/s, for example 4,000 subcarriers
+of 8 bits in a 20 us symbol), the full codewords alone take 1.4 x 16,200/14,216 = 1.595 Gb/s, so
+shortening buys almost nothing (T is at least 9.9k us) and every profile waits for a whole codeword. The
+latency is 19.6 + 10.2k us in steady state and 29.8 + 10.2k us behind a backlog: 29.8 us and 40.0 us for
+one profile, 40.0 us and 50.2 us for two, and 50.1 us or more for three or more profiles even in steady
+state. Three profiles would reach 49.4 us only if every codeword were shortened to exactly 1,736 data
+bytes and none ever waited behind another on the link. Steady state does not last on this map, because
+the channel is 99.7% busy. Every fill codeword and every shortened codeword leaves a backlog that drains
+at only 4.6 Mb/s (a fill codeword's 16,200 bits take 3.5 ms), so the ASIC's buffer soon stays full and
+the channel runs behind a backlog, where two profiles need 50.2 us.
+
+The densest map the link carries (C = 2.23 Gb/s) leaves 0.83 Gb/s for shortened codewords. The Codeword
+builder section bounds the latency there by 29.8 us + T with T = max(10 us, 1,984k/0.83 Gb/s), which is
+39.8 us for up to four profiles, 48.9 us for eight and 68.0 us for sixteen. Closing sixteen profiles
+every 20.2 us would need C of at least 2.97 Gb/s, more than the link carries. For nine to twelve
+profiles the bound exceeds 50 us while the steady-state figure (19.6 us + T) does not, so the outcome
+depends on whether a codeword is ahead on the link.
+
+The customer's 1.4 Gb/s a channel and 50 us are therefore in conflict for every mix of two or more
+equally loaded profiles at full load on a map that carries exactly 1.4 Gb/s (three or more even in
+steady state), and for every mix of thirteen or more on any map the link carries (nine or more by the
+builder's bound). We keep both figures. Mixes below these counts must meet 50 us, and so must every mix
+at 0.5 Gb/s on the densest map (sixteen profiles: T = 18.4 us, 48.2 us). The bench measures two and four
+profiles on the exact map and sixteen on the densest map at 1.4 Gb/s, and the known issues list them
+with their figures.
+
+A burst above the channel's capacity leaves a backlog in the profile buffer, and a frame that arrives
+behind it also waits for the bytes ahead of it, at the channel's full-codeword rate (1.96 Gb/s of data
+on the densest map). For example, four links at line rate for 100 us, with channel 1 at its 1.4 Gb/s and
+the rest for channel 0, give channel 0 about 2.25 Gb/s, and the 3.6 KB left over add about 15 us to the
+frames behind it. A burst that takes one channel above its capacity therefore conflicts with 50 us in
+the same way, and the bench measures that case too.
 
 Limits
 ======

@@ -44,6 +44,7 @@ class ChannelLog:
     channel: int
     items: list = field(default_factory=list)
     events: list = field(default_factory=list)
+    uses: list = field(default_factory=list)
 
 
 @dataclass
@@ -99,7 +100,7 @@ def read_one(logs, path):
             elif kind == "first" and len(args) >= 2:
                 logs.firsts.append((time, number(args[0]), number(args[1]), list(args[2:]),
                                     where))
-            elif kind in ("channel", "cw", "symbol", "flush", "crc_error", "overflow", "underrun"):
+            elif kind in ("channel", "cw", "symbol", "flush", "crc_error", "overflow", "underrun", "used"):
                 if channel_log is None:
                     if kind == "channel" and len(args) == 1:
                         channel = number(args[0])
@@ -140,5 +141,7 @@ def parse_channel_item(log, time, kind, args, where):
         log.events.append((time, kind, where))
     elif kind == "underrun" and not args:
         log.events.append((time, kind, where))
+    elif kind == "used" and len(args) == 1:
+        log.uses.append((time, number(args[0]), where))
     else:
         raise LogError(f"bad {kind} record")

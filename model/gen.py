@@ -121,11 +121,13 @@ class Case:
 
     def asic_defaults(self):
         for channel in range(2):
-            profiles = sorted(self.profiles[channel] or {0})
-            bits = sum(sum(self.loads[(channel, p)]) for p in profiles) / len(profiles)
-            consume = int(16200 / bits * SYMBOL_NS)
             self.event(0, "ASIC", channel, "symbol", SYMBOL_NS)
-            self.event(0, "ASIC", channel, "consume", consume)
+
+    def codeword_ns(self, channel):
+        """Mean time the ASIC takes to use a full codeword, over the channel's maps."""
+        profiles = sorted(self.profiles[channel] or {0})
+        bits = sum(sum(self.loads[(channel, p)]) for p in profiles) / len(profiles)
+        return int(16200 / bits * SYMBOL_NS)
 
     # traffic
     def frame(self, length):
@@ -214,11 +216,10 @@ class Case:
     def drained(self):
         """Time in ns by which each channel has carried the payload offered to it.
 
-        A channel carries one codeword of 1,777 data bytes per consume period of its ASIC. Some cases
-        offer more than that for a while, and their backlog waits in the pool and the reorder windows,
-        so the run must last until it has drained."""
-        consume = {e.args[0]: e.args[2] for e in self.scenario.events
-                   if e.kind == "ASIC" and e.time == 0 and e.args[1] == "consume"}
+        A channel carries one codeword of 1,777 data bytes per full codeword time of its maps. Some
+        cases offer more than that for a while, and their backlog waits in the pool and the reorder
+        windows, so the run must last until it has drained."""
+        consume = {channel: self.codeword_ns(channel) for channel in range(2)}
         done = 0
         for channel in range(2):
             packets = sorted((p for p in self.scenario.packets
@@ -378,6 +379,20 @@ def codewords_span_symbols(directory):
     for flow in (0, 1):
         frames = [case.frame(n) for n in case.frame_sizes(30)]
         case.stream(4, flow, case.pack(frames), START_NS + 11_000 * flow, 120_000)
+    return case.finish(directory)
+
+
+def asic_map_rate(directory):
+    case = Case("asic_map_rate",
+                "Uniform maps of three densities, so that the ASIC models' use of full, shortened and fill "
+                "codewords can be checked against the maps' arithmetic.", subcarriers=3716)
+    case.pseudowire(0, 0, {0: 0, 1: 1})
+    case.loads[(0, 0)] = [12] * 3716
+    case.loads[(0, 1)] = [6] * 3716
+    case.loads[(1, 0)] = [8] * 3716
+    for flow in (0, 1):
+        frames = [case.frame(n) for n in case.frame_sizes(60)]
+        case.stream(0, flow, case.pack(frames, payload=700), START_NS + 3_000 * flow, 9_000)
     return case.finish(directory)
 
 
@@ -642,7 +657,7 @@ RESET_CASES = (reset_core, reset_gtx, reset_sram) + tuple(
 
 CASES = (in_order, out_of_order, lost_duplicate_late, bad_frames, split_frames, two_flows, profiles_both_channels,
          codewords_span_symbols, small_behind_large, middle_lost, gap_drops_all_flows, link_down_up, asic_stall,
-         timing_loss) + RESET_CASES
+         timing_loss, asic_map_rate) + RESET_CASES
 
 
 def main(argv=None):

@@ -306,14 +306,26 @@ ASIC model
 The benches use ``asic_model`` (testbench only). It deserializes the lanes on both edges of the
 forwarded clock, finds the idle pattern with lane 0 two bits into its window so that other lanes
 may lead or lag by two bits, parses bursts and checks their CRC-32. It holds six codewords and
-uses one every ``consume_ns`` while timing runs, flagging an underrun when its queue is empty after
-the first codeword and an overflow when a seventh arrives. It sends return messages with symbol
-timing every ``symbol_ns``, and the bench can stall it, stop its timing (which drops its queue),
-spoil a message's CRC-8, send a wild count with a good CRC-8, drift its return bit period and
-reset it through ``asic_reset_n``. It uses every codeword, a shortened one too, in the same
-``consume_ns`` and knows nothing of the maps, so its symbol numbers drift against the walk's and it
-cannot show an ASIC running dry on short codewords. The builder's own testbench has an ASIC model
-that loads subcarriers at the symbol rate for that.
+flags an overflow when a seventh arrives. It sends return messages with symbol timing every
+``symbol_ns``, and the bench can stall it, stop its timing (which drops its queue), spoil a
+message's CRC-8, send a wild count with a good CRC-8, drift its return bit period and reset it
+through ``asic_reset_n``.
+
+In the top-level bench the model uses codewords at the rate of its channel's maps, as the
+Codeword builder section assumes of the ASIC. It reads the sixteen maps of its channel from a file
+that the bench writes from the scenario, and on a 100 MHz bench clock it loads N_sc subcarriers
+evenly over every symbol period, the subcarriers of symbol N during its own symbol N. A codeword of
+L information bytes takes 8L + 1,968 coded bits from the loads of its own profile, starting on the
+subcarrier after the previous codeword's last, and is counted consumed when its last subcarrier is
+loaded. After a flush the model waits for the first descriptor that names a codeword start and
+begins at that subcarrier of that symbol. An empty queue when a subcarrier is due, or a first
+descriptor that arrives after its subcarrier was due, is an underrun. While stalled it loads
+nothing and the symbols go on. For example, on 3,716 subcarriers of 12 bits in a 20 us symbol a
+full codeword covers 1,350 subcarriers and lasts 7,266 ns, and a shortened one of 14 information
+bytes covers 174 and lasts 936 ns.
+
+The framer's own bench uses the model with a fixed ``consume_ns`` instead, one codeword of any
+length per period, because its stand-in builder sends no maps.
 
 Every received item is one line of its log, fields separated by spaces, time first in
 picoseconds.
@@ -328,6 +340,7 @@ Line                                                        Meaning
 ``t crc_error type``                                        burst dropped for its CRC-32
 ``t overflow seq``                                          codeword arrived with six held
 ``t underrun``                                              use due with an empty queue
+``t used seq``                                              codeword consumed (map rate only)
 ==========================================================  ========================================
 
 ``check_log.py`` reads such a log, rebuilds each codeword burst from its line and checks the

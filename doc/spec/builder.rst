@@ -67,7 +67,8 @@ Scheduling
 ----------
 
 A profile is eligible when it is active and either holds a full codeword of data (1,777 bytes)
-or its oldest byte has waited the close timeout. Among the eligible profiles the one whose
+or its oldest byte has waited the close timeout. While the ASIC needs fill (below), every active
+profile with queued bytes is eligible as well. Among the eligible profiles the one whose
 oldest byte has waited longest is picked, and the lower profile number wins a tie. Ages are
 taken as ``now_us - q_time`` and saturate once they pass 32.8 ms, so a head that waits through
 a long stall is not made young by the 16-bit wrap.
@@ -78,7 +79,11 @@ the active set may change there, and every decision of the pick is then taken fr
 that already show the new set. The queue state (``q_bytes``, ``q_time``) and the wait of every
 head are registered before the first stage, so they are a cycle older than the active set. That
 is safe because a profile's bytes only fall through the builder's own command, whose read-in ends
-well before the next pick.
+well before the next pick. When the flag that allows shortened codewords or the flag that asks for
+fill rises while no profile has won, the count also starts again and no pick is taken in that
+cycle, because either flag makes more profiles eligible and the pipeline shows them only six
+cycles later. Without this a fill codeword would win the pick from a profile that had just become
+eligible. A pick with a winner is never held up this way, so data is not delayed.
 
 A profile with less than a full codeword sends a shortened codeword of exactly the bytes it has
 queued. It has L = D + 2 information bytes for D data bytes and 8L + 1,968 coded bits. A
@@ -105,9 +110,13 @@ loads subcarriers at an even rate. The walk provides the span. We call the sum o
 all outstanding codewords except the oldest the held span. The oldest is left out because the
 ASIC is already using it and it may be nearly gone.
 
-The builder sends a fill codeword when no profile is eligible and the held span is below the
-fill threshold. The threshold must cover the time between the ASIC finishing a codeword and the
-arrival of a codeword sent because of it.
+When the held span is below the fill threshold the ASIC needs another codeword soon. The oldest
+eligible profile then goes as usual, and every profile with queued bytes counts as eligible. A
+profile that may not shorten yet (its oldest byte is younger than the close timeout, or the rules
+above forbid it) sends all of its queued bytes stuffed to full length, so the ASIC gets the same
+cover as from a fill codeword and the bytes do not wait behind one. A fill codeword is sent only
+when no active profile has queued bytes. The threshold must cover the time between the ASIC
+finishing a codeword and the arrival of a codeword sent because of it.
 
 =========================================================  =========
 Step                                                        Time
@@ -117,13 +126,20 @@ and one cycle to register the count
 Pick waits for the read-in of the codeword in progress      3.17 us
 (224 words, settling and emit pipeline, 238 cycles)
 Transfer of a full codeword (1,792 framed bytes, 2.0 Gb/s)  7.17 us
-Framer FIFO crossing, gearing, ASIC input (estimate)         0.62 us
-Total, default fill time                                    13.55 us
+Framer FIFO crossing, gearing, ASIC input, and margin       1.49 us
+Total, default fill time                                    14.40 us
 =========================================================  =========
 
-The register holds this time in core cycles (1,016). The builder turns it into subcarriers as
-fill time x N_sc / symbol period, by shift and subtract, whenever the registers change. With
-3,800 subcarriers and 1,570 cycles a symbol this gives 2,459 subcarriers.
+The pick row covers one read-in, either of the codeword in progress or of a data codeword that
+goes in place of fill, because a codeword in progress covers more of the ASIC's time than its own
+read-in takes. The last row was first estimated at 0.62 us (13.55 us in all). The top-level bench's
+map-rate ASIC model then ran dry for 0.14 us once in a latency run, where a data codeword arrived
+13.70 us after the consumption that took the held span below the threshold, so we keep 1.49 us for
+the crossing, the gearing, the ASIC input and margin. The total stays below the 14.5 us that two
+full codewords last on the densest map, which the stuffing rule below relies on. The register
+holds this time in core cycles (1,080). The builder turns it into subcarriers as fill time x N_sc /
+symbol period, by shift and subtract, whenever the registers change. With 3,800 subcarriers and
+1,570 cycles a symbol this gives 2,614 subcarriers.
 
 A codeword that is already on the link ahead of the fill does not lengthen this loop, because on
 any map the link can carry, a codeword lasts at least as long in the ASIC as its transfer takes.
@@ -135,14 +151,15 @@ others. When the held span is below the threshold, the fourth is stuffed to full
 information bytes, the bytes after the data set to 0xFF). Whenever six codewords are outstanding,
 at least three are then full length and at least two of those are among the five newest. On the
 densest map the link allows (46,700 bits a symbol at 20.94 us, see below) a full codeword lasts
-16,200 / 46,700 x 20.94 = 7.26 us, so the held span is at least 14.5 us, above the 13.55 us
+16,200 / 46,700 x 20.94 = 7.26 us, so the held span is at least 14.5 us, above the 14.40 us
 threshold. The ASIC cannot run dry while the builder waits for credit.
 
 For example, take the case of three full codewords held and three profiles timing out with one
 70-byte frame each, on the densest map. The three shortened codewords (2,544 coded bits, 1.14 us
 each) are sent, which makes six outstanding with a held span of two full codewords and three
-short ones, 17.9 us. After the first full codeword is used the held span is 10.6 us, so a fill is
-sent at once and arrives within 13.55 us, while the ASIC still has 17.9 us of codewords to use.
+short ones, 17.9 us. After the first full codeword is used the held span is 10.6 us, so a
+full-length codeword (fill, or queued bytes stuffed) is sent at once and arrives within 14.40 us,
+while the ASIC still has 17.9 us of codewords to use.
 
 The credit base is taken only from a flush answer. After timing regain (and after a reset of the
 link domain, which the framer reports as a loss of timing) the builder sends ``FW_FLUSH``, waits
@@ -318,7 +335,7 @@ Offset  Name            Bits  Reset    Use
 0x03    WATERMARK       9     128      pages, at most 256
 0x04    SUBCARRIERS     13    3,800    N_sc, held to 1..4,096, taken at each walk symbol
 0x05    SYMBOL_PERIOD   16    1,570    core cycles, used for the fill threshold only
-0x06    FILL_TIME       16    1,016    core cycles (13.55 us)
+0x06    FILL_TIME       16    1,080    core cycles (14.40 us)
 0x07    FILL_PROFILE    4     0
 0x08    RESTART_LEAD    4     2        symbols, at least 1
 0x09    STATUS          32    (ro)     [2:0] state, [11:8] outstanding, [14:12] shortened
@@ -347,6 +364,11 @@ These figures and behaviours of the ASIC and the framer are assumed and must be 
 - it loads subcarriers at an even rate and counts a codeword consumed once its last subcarrier is
   loaded,
 - it starts the stream at the symbol named in the first descriptor after a flush,
+- it needs a symbol's descriptor before that symbol begins. The first descriptor after a restart is
+  queued only when the walk passes the end of symbol S + restart lead, which on the densest map
+  with full fill codewords is after about three codewords. In the top-level bench it reached the
+  ASIC model 16 us before its symbol began. An ASIC that loads each symbol during the one before
+  would see it about 4 us late, and would need a restart lead of three,
 - the framer lowers ``timing_locked`` while its link domain is in reset, drops every word it
   reads while timing is lost, and presents ``consumed`` from the flush answer no later than the
   ``flush_done`` pulse.
@@ -367,4 +389,7 @@ many profiles against the densest fill map, every profile disabled in mid-run (f
 ASIC is drained, a new walk after the enable), and a timing loss in mid-traffic. A walk left
 behind by an ASIC stall is not made here, and the top-level ``asic_stall`` scenario covers it.
 ``make sim`` runs the bench and ``make bad`` gives the reference walk a map that differs from the
-one written, which must fail.
+one written, which must fail. This bench's ASIC model loads each symbol during the one before it,
+and the top-level bench's model (ASIC link section) loads it during the symbol itself and starts
+from the first descriptor it receives, so the two together cover both readings of the ASIC's
+timing except the restart lead noted above.

@@ -182,11 +182,15 @@ Bench input files
      - ``L time link state 0`` and ``A time channel action value``, in time order. The actions
        are 0 symbol period, 1 codeword period, 2 stall, 3 resume, 4 timing loss, 5 timing regain,
        6 reset for ``value`` ns, 7 spoil the CRC-8 of the next return message, 8 send a wild
-       consumed count with a good CRC-8.
+       consumed count with a good CRC-8, 9 use codewords at the maps' rate over ``value``
+       subcarriers.
+   * - ``bench.map0``, ``bench.map1``
+     - the sixteen maps of each channel as the scenario's register writes leave them, one load a
+       line, 4,096 subcarriers a profile
 
-A channel whose scenario gives no ``consume`` action gets the codeword period of its densest
-enabled map: 16,200 coded bits over the bits that map carries per symbol, times the symbol
-period.
+A channel whose scenario gives no ``consume`` action uses its codewords at the rate of its maps
+(the ASIC model in the ASIC link section), over the scenario's N_sc subcarriers. A ``consume``
+action gives a fixed codeword period instead, and no generated scenario has one.
 
 Logs
 ~~~~
@@ -286,6 +290,9 @@ Scenarios
      - several profiles on both channels
    * - ``codewords_span_symbols``
      - codewords spanning symbols
+   * - ``asic_map_rate``
+     - full, shortened and fill codewords on uniform maps of 6, 8 and 12 bits, with the ASIC models'
+       use times checked against the maps by ``tb/top/asic_rate.py``
    * - ``small_behind_large``
      - a small in-order packet committed behind three 1,500-byte packets at 70% SRAM efficiency
    * - ``middle_of_three_lost``
@@ -395,10 +402,16 @@ Not covered yet
   assignments in edge processes, initialised variables, a two-edge output in ``ODDRX2F``).
 * The bench has been seen to fail on bad inputs (a planted fault in a copy of ``rgmii_rx``, caught
   by ``make phy``; a capture phase of 165 degrees, caught by the SRAM port check; a doctored
-  expectation, ``make planted``) and all 23 CI scenarios pass on the current design.
-* The ASIC model uses every codeword, shortened or not, in one codeword period, where the
-  specification assumes an even subcarrier rate, so it is pessimistic for latency with shortened
-  codewords. A version that scaled the period by coded bits stopped Verilator's timing scheduler
-  in one scenario and was not kept.
+  expectation, ``make planted``). The 23 earlier CI scenarios passed on the fixed-period ASIC
+  model. On the map-rate model only ``profiles_both_channels``, ``codewords_span_symbols``,
+  ``asic_stall``, ``small_behind_large``, ``timing_loss_regain``, ``reset_link0``, ``reset_core``
+  and ``asic_map_rate`` have been run with the current builder, and ``in_order_four_links`` with
+  the builder before its last change. All of them pass, and the others have not been run on it.
+* The ASIC model uses codewords at the maps' rate on a bench clock of 10 ns, so a codeword is used
+  up to 10 ns after its last subcarrier's time. ``asic_map_rate`` checks the use times of full,
+  shortened and fill codewords on three uniform maps against the maps' arithmetic
+  (``tb/top/asic_rate.py``), and nothing checks them on a map of mixed loads. When the model
+  loads symbol N (during N, not during N - 1 as the builder's own bench assumes) is an assumption
+  about the ASIC.
 * A four-state Icarus run of the whole top with only the clocks running (``make xcheck``) checks
   the control outputs from 30 to 150 us after reset; ``make xcheck-bad`` forces one unknown.

@@ -154,6 +154,8 @@ module builder_scheduler
   endfunction
 
   logic                short_ok;
+  logic                need_fill;
+  logic [PROFILES-1:0] may_shorten;
   logic [PROFILES-1:0] eligible;
   candidate_t          round_16 [PROFILES];
   candidate_t          round_8  [8];
@@ -164,9 +166,13 @@ module builder_scheduler
   candidate_t          best;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // When the ASIC needs fill, every profile with queued bytes is eligible, and one that may not
+  // shorten yet sends its bytes stuffed to full length in place of the fill codeword.
   always_comb
-    for (int p = 0; p < PROFILES; p++)
-      eligible[p] = full[p] || (timed_out[p] && short_ok && (below || over_age[p] || !any_full));
+    for (int p = 0; p < PROFILES; p++) begin
+      may_shorten[p] = timed_out[p] && (below || over_age[p] || !any_full);
+      eligible[p]    = full[p] || (may_shorten[p] && short_ok) || (need_fill && live[p]);
+    end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -194,6 +200,7 @@ module builder_scheduler
   logic        winner_valid;
   logic [3:0]  winner;
   logic        winner_full;
+  logic        winner_short;
   logic [10:0] winner_bytes;
   logic [15:0] winner_arrival;
 
@@ -202,12 +209,14 @@ module builder_scheduler
       winner_valid   <= 1'b0;
       winner         <= '0;
       winner_full    <= 1'b0;
+      winner_short   <= 1'b0;
       winner_bytes   <= '0;
       winner_arrival <= '0;
     end else begin
       winner_valid   <= best.valid && live[best.index] && !clear;
       winner         <= best.index;
       winner_full    <= full[best.index];
+      winner_short   <= may_shorten[best.index];
       winner_bytes   <= bytes[best.index];
       winner_arrival <= arrival[best.index];
     end
@@ -271,13 +280,16 @@ module builder_scheduler
   end
 
   // pick
-  logic       need_fill;
-  logic       short_ok_last;
+  logic [1:0] allow;
+  logic [1:0] allow_last;
+  logic       widened;
   logic       credit_ok;
   logic [3:0] settle;
   logic       pick;
   logic       take_data;
   logic       take_fill;
+  logic       take_short;
+  logic       take_stuffed;
 
   // Both flags are a cycle late. That is safe because the held span only grows after a walk
   // ends, and the settling time keeps the next pick eight cycles away from that.
@@ -296,9 +308,16 @@ module builder_scheduler
   // Every term of the pick is a register. The packer and the walk stay idle and the credit
   // only grows until we pick, and the settling restarts whenever the active set is reloaded,
   // so the winner, its queue and the fill choice are never older than the state they describe.
-  assign pick      = run && settle == 4'(SETTLE) && credit_ok && !(short_ok && !short_ok_last);
-  assign take_data = pick && winner_valid;
-  assign take_fill = pick && !winner_valid && need_fill && fill_ok;
+  // When a flag that makes more profiles eligible rises and no profile has won yet, the pick is
+  // blocked and the settling starts again, because the tournament needs six cycles to show them
+  // and fill would win meanwhile. A data pick is not held up, so the fill loop stays as budgeted.
+  assign allow        = {short_ok, need_fill};
+  assign widened      = |(allow & ~allow_last) && !winner_valid;
+  assign pick         = run && settle == 4'(SETTLE) && credit_ok && !widened;
+  assign take_data    = pick && winner_valid;
+  assign take_fill    = pick && !winner_valid && need_fill && fill_ok;
+  assign take_short   = take_data && !winner_full && winner_short && short_outstanding < 3'(SHORT_LIMIT);
+  assign take_stuffed = take_data && !winner_full && !take_short;
 
   always_comb begin
     picked = '0;
@@ -308,6 +327,7 @@ module builder_scheduler
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       settle            <= '0;
+      allow_last        <= '0;
       job_valid         <= 1'b0;
       job_fill          <= 1'b0;
       job_short         <= 1'b0;
@@ -328,26 +348,21 @@ module builder_scheduler
     end else begin
       job_valid <= 1'b0;
 
-      short_ok_last <= short_ok;
-      if (clear || !accept || job_valid || take_data || take_fill || active_load || (short_ok && !short_ok_last))
+      allow_last <= allow;
+      if (clear || !accept || job_valid || take_data || take_fill || active_load || widened)
         settle <= '0;
       else if (settle != 4'(SETTLE))
         settle <= settle + 4'd1;
 
       if (take_data) begin
-        logic shortened;
-        logic stuffed;
-        shortened    = !winner_full;
-        stuffed      = shortened && short_outstanding >= 3'(SHORT_LIMIT);
         job_valid    <= 1'b1;
         job_fill     <= 1'b0;
-        job_short    <= shortened && !stuffed;
-        job_stuffed  <= stuffed;
+        job_short    <= take_short;
+        job_stuffed  <= take_stuffed;
         job_profile  <= winner;
         job_length   <= winner_bytes;
-        job_info_len <= (shortened && !stuffed) ? winner_bytes + 11'd2 : 11'(CW_INFO_BYTES);
-        job_bits     <= (shortened && !stuffed) ? {winner_bytes + 11'd2, 3'b000} + 14'(CW_PARITY_BITS) :
-                                                  14'(CW_CODED_BITS);
+        job_info_len <= take_short ? winner_bytes + 11'd2 : 11'(CW_INFO_BYTES);
+        job_bits     <= take_short ? {winner_bytes + 11'd2, 3'b000} + 14'(CW_PARITY_BITS) : 14'(CW_CODED_BITS);
         job_arrival  <= winner_arrival;
       end else if (take_fill) begin
         job_valid    <= 1'b1;
@@ -378,8 +393,8 @@ module builder_scheduler
         if (take_data || take_fill) begin
           sent                     <= sent + 8'd1;
           known[sent[2:0]]         <= 1'b0;
-          short_flags[sent[2:0]]   <= take_data && !winner_full && short_outstanding < 3'(SHORT_LIMIT);
-          if (take_data && !winner_full && short_outstanding < 3'(SHORT_LIMIT)) shorts = shorts + 3'd1;
+          short_flags[sent[2:0]]   <= take_short;
+          if (take_short) shorts = shorts + 3'd1;
         end
         if (span_valid) begin
           spans[3'(sent - 8'd1)] <= span_value;

@@ -413,7 +413,7 @@ module codeword_builder
       watermark     <= 9'd128;
       subcarriers   <= 13'd3800;
       symbol_period <= 16'd1570;
-      fill_time     <= 16'd1016;
+      fill_time     <= 16'd1080;
       fill_profile  <= '0;
       restart_lead  <= 4'd2;
       reg_ack       <= 1'b0;

@@ -546,7 +546,7 @@ module tb_builder;
     check(flushes_seen == 1, "no further flush when a profile is enabled");
     check(!chan_down, "channel up once a profile is enabled");
     bus_read(16'h200A, data);
-    check(data == 32'(1016 * SUBCARRIER_COUNT / PERIOD), $sformatf("fill threshold %0d subcarriers", data));
+    check(data == 32'(1080 * SUBCARRIER_COUNT / PERIOD), $sformatf("fill threshold %0d subcarriers", data));
     check(received_fill > 3 && received_cw == received_fill, "idle channel sends fill only");
 
     // a write to an enabled profile's map is dropped

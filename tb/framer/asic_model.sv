@@ -1,13 +1,19 @@
 // Receiver model of the modulator ASIC on one channel: lane deserializer and
 // alignment, burst parser with CRC-32, six-codeword buffer, symbol timing and
 // return messages. Every received item is written to LOG, one line each.
+// With a MAP file the buffer drains at the rate of the channel's bit-loading
+// maps, one subcarrier at a time on a bench clock, from the subcarrier that the
+// first descriptor after a flush names; without one it drains one codeword
+// every consume_ns.
 `timescale 1ns / 1ps
 
 module asic_model
   import asic_model_pkg::*;
 #(
-  parameter string LOG   = "asic.log",
-  parameter int    DEPTH = 6
+  parameter string LOG      = "asic.log",
+  parameter int    DEPTH    = 6,
+  parameter string MAP      = "",
+  parameter int    CLOCK_NS = 10
 ) (
   input  logic [3:0]    lane,
   input  logic          lane_clk,
@@ -87,11 +93,29 @@ module asic_model
     return value;
   endfunction
 
+  // map-rate buffer
+  int   queue_profile [DEPTH];
+  int   queue_bits    [DEPTH];
+  int   queue_seq     [DEPTH];
+  int   head          = 0;
+  int   placed        = 0;
+  logic waiting_start = 1'b1;
+  logic armed         = 1'b0;
+  logic playing       = 1'b0;
+  logic dry           = 1'b0;
+  int   start_symbol  = 0;
+  int   start_sc      = 0;
+
   // drop the queue, which counts as use
   task automatic drop_queue();
-    consumed = consumed + held;
-    held     = 0;
-    started  = 1'b0;
+    consumed      = consumed + held;
+    held          = 0;
+    started       = 1'b0;
+    placed        = 0;
+    waiting_start = 1'b1;
+    armed         = 1'b0;
+    playing       = 1'b0;
+    dry           = 1'b0;
   endtask
 
   // deserializer
@@ -170,6 +194,9 @@ module asic_model
         overflows = overflows + 1;
         $fdisplay(log_file, "%0t overflow %0d", $time, last_seq);
       end else begin
+        queue_profile[(head + held) % DEPTH] = burst[2][3:0];
+        queue_bits[(head + held) % DEPTH]    = 8 * info_len + 1968;
+        queue_seq[(head + held) % DEPTH]     = last_seq;
         held    = held + 1;
         started = 1'b1;
       end
@@ -179,6 +206,12 @@ module asic_model
     end else if (burst[1] == 8'h02) begin
       last_symbol = burst[2];
       symbols     = symbols + 1;
+      if (waiting_start && burst[3][0]) begin
+        waiting_start = 1'b0;
+        armed         = 1'b1;
+        start_symbol  = burst[2];
+        start_sc      = {burst[5], burst[4]};
+      end
       $fdisplay(log_file, "%0t symbol %0d %0d %0d %0d", $time, burst[2], burst[3][0],
                 {burst[5], burst[4]}, {burst[7], burst[6]});
       items = items + 1;
@@ -288,8 +321,104 @@ module asic_model
     end
   end
 
+  // codeword use at the map's rate
+  // Subcarriers of symbol N are loaded evenly over the ASIC's symbol N, and a
+  // codeword is used once its last subcarrier is loaded. A first descriptor that
+  // arrives after its first subcarrier was due starts the stream at once and counts
+  // as an underrun.
+  logic [3:0] map_load [0:16*4096-1];
+  logic       tick         = 1'b0;
+  int         symbol_last  = 0;
+  int         symbol_cycle = 0;
+  int         load_phase   = 0;
+  int         sc_index     = 0;
+  int         skip         = 0;
+
+  initial
+    if (MAP != "") begin
+      $readmemh(MAP, map_load);
+      forever #(CLOCK_NS / 2.0) tick = !tick;
+    end
+
+  task automatic report_underrun();
+    underruns = underruns + 1;
+    $fdisplay(log_file, "%0t underrun", $time);
+    items = items + 1;
+  endtask
+
+  task automatic load_subcarrier();
+    int profile;
+    if (skip > 0) begin
+      skip = skip - 1;
+    end else if (held == 0) begin
+      if (!dry)
+        report_underrun();
+      dry = 1'b1;
+    end else begin
+      dry     = 1'b0;
+      profile = queue_profile[head];
+      placed  = placed + int'(map_load[profile * 4096 + sc_index]);
+      if (placed >= queue_bits[head]) begin
+        $fdisplay(log_file, "%0t used %0d", $time, queue_seq[head]);
+        items    = items + 1;
+        placed   = 0;
+        head     = (head + 1) % DEPTH;
+        held     = held - 1;
+        consumed = consumed + 1;
+      end
+    end
+    sc_index = (sc_index + 1 == control.subcarriers) ? 0 : sc_index + 1;
+  endtask
+
+  always @(posedge tick) begin
+    int symbol_cycles;
+    int lead;
+    int loaded;
+
+    symbol_cycles = control.symbol_ns / CLOCK_NS;
+    if (symbol != symbol_last) begin
+      symbol_last  = symbol;
+      symbol_cycle = 0;
+    end else begin
+      symbol_cycle = symbol_cycle + 1;
+    end
+
+    if (control.subcarriers > 0 && reset_n && !control.timing_off && !control.stall) begin
+      // start
+      if (armed) begin
+        lead   = (start_symbol - symbol) & 255;
+        loaded = int'(longint'(symbol_cycle) * control.subcarriers / symbol_cycles);
+        armed  = 1'b0;
+        if (lead == 0 && loaded <= start_sc) begin
+          sc_index   = loaded;
+          skip       = start_sc - loaded;
+          load_phase = int'(longint'(symbol_cycle) * control.subcarriers % symbol_cycles);
+          playing    = 1'b1;
+        end else if (lead == 0 || lead >= 128) begin
+          report_underrun();
+          sc_index   = start_sc;
+          skip       = 0;
+          load_phase = 0;
+          playing    = 1'b1;
+        end else begin
+          armed = 1'b1;
+        end
+      end
+
+      // load
+      if (playing) begin
+        load_phase = load_phase + control.subcarriers;
+        while (load_phase >= symbol_cycles) begin
+          load_phase = load_phase - symbol_cycles;
+          load_subcarrier();
+        end
+      end
+    end
+  end
+
   // reset
   always @(negedge reset_n) begin
+    drop_queue();
     held     = 0;
     consumed = 0;
     started  = 1'b0;

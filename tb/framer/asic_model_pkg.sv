@@ -9,6 +9,7 @@ package asic_model_pkg;
     logic timing_off;     // no symbol starts, queue dropped
     logic inject_crc;     // each change spoils the CRC-8 of the next message
     logic inject_count;   // each change sends a wild count with a good CRC-8
+    int   subcarriers;    // N_sc of the map file, 0 leaves the maps unused
   } asic_control_t;
 
   typedef struct packed {

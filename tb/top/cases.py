@@ -2,7 +2,7 @@
 """Writes the bench's own scenarios with the model's scenario builder: a short smoke run for the
 slow simulators, the long runs that show the full rate and the latency runs.
 
-    python3 tb/top/cases.py DIR [latency]
+    python3 tb/top/cases.py DIR [latency [SEED...]]
 
 smoke_short: one pseudowire, twelve packets over four links on 256 subcarriers, ending 400 us
 after the last packet, for the four-state and netlist runs.
@@ -10,11 +10,13 @@ full_rate_2g8: two pseudowires, one per channel, each carrying 1.4 Gb/s of PSP p
 1,460-byte packets spread round-robin over all four links, for 2 ms, on 4,096 subcarriers.
 full_rate_burst: the same with a 100 us burst at line rate on all four links in the middle.
 full_rate_2g8_70 and full_rate_burst_70: the same two with the SRAM throttled to 70% efficiency.
-latency_<k>p_<rate>, written only when "latency" is given: channel 0 carries 1.4 or 0.5 Gb/s of
-DOCSIS frames, in order, from pseudowires spread over all four links, into k equally loaded
-profiles (1, 2, 4 or 16) on the densest map the ASIC link carries, for 1.5 ms at 1.4 Gb/s
-and 2 ms at 0.5 Gb/s, in 1,460-byte payloads. latency_16p_<rate>_256 does the same for 16 profiles
-with 256-byte payloads, so that each profile's bytes arrive more evenly.
+The latency runs are written only when "latency" is given, for seeds 1 to 3 unless others follow.
+latency_<k>p_<rate>[_256]_s<seed>: channel 0 carries 1.4 or 0.5 Gb/s of DOCSIS frames, in order,
+from pseudowires spread over all four links, into k equally loaded profiles (1, 2, 4 or 16) on
+the densest map the ASIC link carries, in 1,460- or 256-byte payloads, until every profile has
+carried at least 110 frames and for at least 1.5 ms. latency_4p_14_both_s<seed> loads both
+channels so, latency_<k>p_14_exact_s<seed> uses the map that carries exactly 1.4 Gb/s, and
+latency_burst_s<seed> adds a 100 us burst at line rate for channel 0 to both channels at 1.4 Gb/s.
 """
 
 import os
@@ -125,61 +127,137 @@ def smoke_short(directory):
 
 
 # Every profile gets 12 bits on 3,716 subcarriers, 44,592 bits in a 20 us symbol (2.23 Gb/s coded),
-# which is the densest map that the ASIC link carries.
-LATENCY_SUBCARRIERS = 3716
-LATENCY_LOAD = 12
+# which is the densest map that the ASIC link carries. The exact map, 8 bits on 4,000 subcarriers,
+# gives 32,000 bits a symbol (1.6 Gb/s coded), which carries 1.404 Gb/s in full codewords.
+DENSE_MAP = (3716, 12)
+EXACT_MAP = (4000, 8)
 LATENCY_RUN_NS = 1_500_000
-LATENCY_LIGHT_RUN_NS = 2_000_000
+LATENCY_FRAMES = 110
+LATENCY_TAIL_NS = 200_000
+LATENCY_HOLD_US = 100
 
 
-def latency(directory, profiles, rate, payload=gen.MAX_PAYLOAD):
-    """Channel 0 at `rate` b/s of DOCSIS frames from max(profiles, 4) pseudowires, each on flow 0 of its
-    own profile (pseudowire modulo profiles), interleaved packet by packet at an even spacing. Each
-    pseudowire's packets rotate over the four links, so every link carries every pseudowire.
+def latency_streams(case, pseudowires, profiles, rate, payload, longest):
+    """Whole frames per pseudowire, equal in bytes, with at least LATENCY_FRAMES per profile and at
+    least LATENCY_RUN_NS of traffic."""
+    per_pw = -(-LATENCY_FRAMES * profiles // pseudowires)
+    share = rate / 8 * LATENCY_RUN_NS * 1e-9 / pseudowires
+    frames = [[] for _ in range(pseudowires)]
 
-    With small payloads the frames are kept to 600 bytes, so that none spans more than four packets."""
-    name = f"latency_{profiles}p_{round(rate / 1e8):02d}" + ("" if payload == gen.MAX_PAYLOAD else f"_{payload}")
-    longest = 1518 if payload == gen.MAX_PAYLOAD else 600
-    case = gen.Case(name, f"Channel 0 at {rate / 1e9:.1f} Gb/s of DOCSIS frames in order over four links, "
-                          f"{profiles} equally loaded profiles on 3,716 subcarriers of 12 bits.",
-                    subcarriers=LATENCY_SUBCARRIERS)
-    pseudowires = max(profiles, 4)
-    for pw in range(pseudowires):
-        case.pseudowire(pw, 0, {0: pw % profiles})
-    for profile in range(profiles):
-        case.loads[(0, profile)] = [LATENCY_LOAD] * LATENCY_SUBCARRIERS
+    def grow(stream, until_bytes, until_count):
+        while (sum(case.scenario.frames[f][0] for f in stream) < until_bytes or len(stream) < until_count):
+            stream.append(case.frame(case.frame_sizes(1, high=longest)[0]))
 
-    # whole frames per pseudowire, so that every stream ends at a frame boundary
-    run_ns = LATENCY_RUN_NS if rate > 1e9 else LATENCY_LIGHT_RUN_NS
-    share = rate / 8 * run_ns * 1e-9 / pseudowires
-    streams = []
-    for _ in range(pseudowires):
-        frames = []
-        while sum(case.scenario.frames[f][0] for f in frames) < share:
-            frames.append(case.frame(case.frame_sizes(1, high=longest)[0]))
-        streams.append(case.pack(frames, payload=payload))
+    for stream in frames:
+        grow(stream, share, per_pw)
+    share = max(sum(case.scenario.frames[f][0] for f in stream) for stream in frames)
+    for stream in frames:
+        grow(stream, share, 0)
+    return [case.pack(stream, payload=payload) for stream in frames]
 
-    # even spacing for the wanted rate of frame bytes
-    slots = [(k, n) for n in range(max(len(s) for s in streams)) for k in range(pseudowires)
+
+def interleave(case, streams, pws, rate, start):
+    """Packets of every stream in turn at an even spacing for `rate` b/s of segment bytes, each
+    pseudowire rotating over the four links. Returns the time after the last packet."""
+    slots = [(k, n) for n in range(max(len(s) for s in streams)) for k in range(len(streams))
              if n < len(streams[k])]
     carried = sum(segment.length for k, n in slots for segment in streams[k][n])
     gap = carried * 8 / rate * 1e9 / len(slots)
     for j, (k, n) in enumerate(slots):
-        time = gen.START_NS + int(j * gap)
-        case.send(time, (j + j // pseudowires) % 4, k, 0, streams[k][n], seq="auto").nominal = time
+        time = start + int(j * gap)
+        case.send(time, (j + j // len(streams)) % 4, pws[k], 0, streams[k][n], seq="auto").nominal = time
+    return start + int(len(slots) * gap)
+
+
+def latency(directory, profiles, rate, payload=gen.MAX_PAYLOAD, seed=1, channels=(0,), loads=DENSE_MAP,
+            tag=""):
+    """Each channel of `channels` at `rate` b/s of DOCSIS frames from max(profiles, 4) pseudowires, each
+    on flow 0 of its own profile (pseudowire modulo profiles), interleaved packet by packet at an
+    even spacing. Each pseudowire's packets rotate over the four links, so every link carries every
+    pseudowire. With small payloads the frames are kept to 600 bytes, so that none spans more than
+    four packets."""
+    name = (f"latency_{profiles}p_{round(rate / 1e8):02d}" + ("" if payload == gen.MAX_PAYLOAD else f"_{payload}")
+            + tag + f"_s{seed}")
+    longest = 1518 if payload == gen.MAX_PAYLOAD else 600
+    subcarriers, load = loads
+    case = gen.Case(name, f"Channels {', '.join(map(str, channels))} at {rate / 1e9:.1f} Gb/s each of DOCSIS "
+                          f"frames in order over four links, {profiles} equally loaded profiles on {subcarriers:,} "
+                          f"subcarriers of {load} bits, seed {seed}.",
+                    hold=LATENCY_HOLD_US, subcarriers=subcarriers)
+    case.tail_ns = LATENCY_TAIL_NS
+    pseudowires = max(profiles, 4)
+    pws = []
+    for channel in channels:
+        for k in range(pseudowires):
+            pw = 32 * channel + k
+            case.pseudowire(pw, channel, {0: k % profiles})
+            pws.append(pw)
+        for profile in range(profiles):
+            case.loads[(channel, profile)] = [load] * subcarriers
+    streams = latency_streams(case, len(pws), profiles * len(channels), rate * len(channels), payload, longest)
+    interleave(case, streams, pws, rate * len(channels), gen.START_NS)
     return case.finish(directory)
 
 
-def latency_cases(directory):
-    paths = [latency(directory, profiles, rate) for rate in (1.4e9, 0.5e9) for profiles in (1, 2, 4, 16)]
-    return paths + [latency(directory, 16, rate, 256) for rate in (1.4e9, 0.5e9)]
+def latency_burst(directory, seed=1):
+    """Both channels at 1.4 Gb/s on one profile each, with all four links at line rate for 100 us
+    after 1 ms. The burst's extra frames all go to channel 0 on a pseudowire of their own, which
+    takes channel 0 above its capacity, so its ASIC's buffer fills and the frames after the burst
+    wait for credit behind the backlog."""
+    name = f"latency_burst_s{seed}"
+    case = gen.Case(name, "Both channels at 1.4 Gb/s, one profile each on 3,716 subcarriers of 12 bits, and a "
+                          f"100 us burst at line rate on all four links into channel 0 after 1 ms, seed {seed}.",
+                    hold=LATENCY_HOLD_US, subcarriers=DENSE_MAP[0])
+    case.tail_ns = LATENCY_TAIL_NS
+    for channel in range(2):
+        for k in range(4):
+            case.pseudowire(32 * channel + k, channel, {0: 0})
+        case.loads[(channel, 0)] = [DENSE_MAP[1]] * DENSE_MAP[0]
+    case.pseudowire(8, 0, {0: 0})
+    pws = [32 * channel + k for channel in range(2) for k in range(4)]
+    streams = latency_streams(case, len(pws), 2, 2 * CHANNEL_RATE, gen.MAX_PAYLOAD, 1518)
+    interleave(case, streams, pws, 2 * CHANNEL_RATE, gen.START_NS)
+
+    burst_start = gen.START_NS + 1_000_000
+    burst_end = burst_start + BURST_NS
+    for link in range(4):
+        pw = 8
+        time = burst_start
+        for busy_start, busy_end in sorted(case.busy[link]) + [(burst_end, burst_end)]:
+            free_until = min(busy_start, burst_end)
+            while True:
+                length = min(gen.MAX_PAYLOAD - 2, (free_until - time - 96) // 8 - 80)
+                if length < 64:
+                    break
+                segments = case.pack([case.frame(length)])[0]
+                case.send(time, link, pw, 0, segments, seq="auto")
+                time += case.line_ns(segments) + 96
+            time = max(time, busy_end)
+            if time >= burst_end:
+                break
+    return case.finish(directory)
+
+
+def latency_cases(directory, seeds=(1, 2, 3)):
+    paths = []
+    for seed in seeds:
+        for payload in (gen.MAX_PAYLOAD, 256):
+            for rate in (1.4e9, 0.5e9):
+                for profiles in (1, 2, 4, 16):
+                    paths.append(latency(directory, profiles, rate, payload, seed))
+        paths.append(latency(directory, 4, CHANNEL_RATE, seed=seed, channels=(0, 1), tag="_both"))
+        for profiles in (1, 2, 4):
+            paths.append(latency(directory, profiles, CHANNEL_RATE, seed=seed, loads=EXACT_MAP, tag="_exact"))
+        paths.append(latency_burst(directory, seed))
+    return paths
 
 
 def main(argv):
     directory = argv[0] if argv else "."
     os.makedirs(directory, exist_ok=True)
-    if argv[1:] == ["latency"]:
-        for path in latency_cases(directory):
+    if argv[1:2] == ["latency"]:
+        seeds = [int(seed) for seed in argv[2:]] or [1, 2, 3]
+        for path in latency_cases(directory, seeds):
             print(path)
         return 0
     for make in (smoke_short, full_rate, full_rate_burst):

@@ -4,18 +4,17 @@
     python3 tb/top/prepare.py SCENARIO RUN_DIR
 """
 
-import math
 import os
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
-from model import builder, registers, scenario as scenario_module, wire  # noqa: E402
+from model import registers, scenario as scenario_module, wire  # noqa: E402
 
 GENERATOR = "tb/top/prepare.py"
 ASIC_ACTIONS = {"symbol": 0, "consume": 1, "stall": 2, "resume": 3, "timing_loss": 4, "timing_regain": 5,
-                "reset": 6, "inject_crc": 7, "inject_count": 8}
+                "reset": 6, "inject_crc": 7, "inject_count": 8, "subcarriers": 9}
 DEFAULT_SYMBOL_NS = 20_000
 DEFAULT_RESET_NS = 10_000
 THROTTLE_ADDRESS = 0x0007
@@ -47,30 +46,24 @@ def host_operations(scenario):
     return merged
 
 
-def consume_ns(config, channel, symbol_ns):
-    """Codeword period of the densest enabled profile, or 0 when the channel has none."""
-    best = 0
-    for profile in range(16):
-        if config.profile_enabled(channel, profile):
-            bits = sum(config.maps[channel][profile][:config.subcarriers[channel]])
-            best = max(best, bits)
-    if best == 0:
-        return 0
-    return int(math.ceil(builder.CODED_BITS / best * symbol_ns))
+def write_maps(config, run_dir):
+    """One load a line, 4,096 subcarriers for each of the 16 profiles, for each ASIC model."""
+    for channel in range(2):
+        with open(os.path.join(run_dir, f"bench.map{channel}"), "w") as handle:
+            handle.write(f"// channel {channel} maps, written by {GENERATOR}\n")
+            for profile in range(16):
+                handle.write("".join(f"{load:x}\n" for load in config.maps[channel][profile]))
 
 
 def events(scenario, config):
+    """The ASIC models use codewords at their maps' rate unless the scenario gives a fixed period."""
     lines = []
     given = {(e.args[0], e.args[1]) for e in scenario.events if e.kind == "ASIC" and e.time == 0}
     for channel in range(2):
-        symbol_ns = DEFAULT_SYMBOL_NS
-        for event in scenario.events:
-            if event.kind == "ASIC" and event.time == 0 and event.args[:2] == [channel, "symbol"]:
-                symbol_ns = int(event.args[2])
         if (channel, "symbol") not in given:
-            lines.append((0, -2, f"A 0 {channel} 0 {symbol_ns}"))
+            lines.append((0, -2, f"A 0 {channel} 0 {DEFAULT_SYMBOL_NS}"))
         if (channel, "consume") not in given:
-            lines.append((0, -1, f"A 0 {channel} 1 {consume_ns(config, channel, symbol_ns)}"))
+            lines.append((0, -1, f"A 0 {channel} 9 {config.subcarriers[channel]}"))
     for order, event in enumerate(scenario.events):
         if event.kind == "LINK":
             link, state = event.args
@@ -101,6 +94,7 @@ def prepare(scenario_path, run_dir):
     with open(os.path.join(run_dir, "bench.host"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
+    write_maps(config, run_dir)
     with open(os.path.join(run_dir, "bench.events"), "w") as handle:
         handle.write("\n".join(events(scenario, config)) + "\n")
     return scenario

@@ -126,10 +126,10 @@ module tb_top;
         control1            = control0;
     end
 
-    asic_model #(.LOG("asic0.log")) asic0 (
+    asic_model #(.LOG("asic0.log"), .MAP("bench.map0")) asic0 (
         .lane(asic0_lane), .lane_clk(asic0_clk), .reset_n(asic_reset_n[0] && !asic_hold[0]),
         .ret(asic0_ret), .control(control0), .status(asic0_status));
-    asic_model #(.LOG("asic1.log")) asic1 (
+    asic_model #(.LOG("asic1.log"), .MAP("bench.map1")) asic1 (
         .lane(asic1_lane), .lane_clk(asic1_clk), .reset_n(asic_reset_n[1] && !asic_hold[1]),
         .ret(asic1_ret), .control(control1), .status(asic1_status));
 
@@ -602,6 +602,7 @@ module tb_top;
             end
             7: next.inject_crc = !next.inject_crc;
             8: next.inject_count = !next.inject_count;
+            9: next.subcarriers = int'(value);
             default: bench_error($sformatf("event file: unknown ASIC action %0d", action));
         endcase
         if (channel == 0)

@@ -61,6 +61,7 @@ simulation time as an integer, which the checker does not use.
 | `symbol` | symbol number, has_first, subcarrier, seq | ASIC model |
 | `flush` | count | ASIC model |
 | `crc_error`, `overflow`, `underrun` | | ASIC model |
+| `used` | seq | ASIC model at its maps' rate, when the codeword's last subcarrier is loaded; not checked |
 | `rd` | address (hex), data (hex) | register read of a `READ` line |
 | `rel` | pseudowire, seq, gap | reorder engine release port, optional |
 | `lock` | channel, 0 or 1 | optional, not checked |

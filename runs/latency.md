@@ -207,3 +207,214 @@ the miss to come from the bench's ASIC model. That was not tried on this commit.
 
 The limits listed under Not covered still hold. Every figure rests on one seed, and the
 sixteen-profile rows on about 20 frames per profile.
+
+## Map-rate ASIC model and full-length codewords in place of fill
+
+The design and bench are the working tree on top of 7ac2a4e. Two changes were made there.
+
+The bench's ASIC model now uses codewords at the rate of its channel's maps, as the Codeword
+builder section assumes of the ASIC. It is clocked logic on its own 100 MHz bench clock, so no
+variable delay reaches Verilator's timing scheduler. It reads the sixteen maps that the bench
+writes from the scenario, loads N_sc subcarriers evenly over each 20 us symbol, takes 8L + 1,968
+coded bits for a codeword of L information bytes from its own profile's loads, and starts at the
+subcarrier that the first descriptor after a flush names. It logs a `used` line when a codeword's
+last subcarrier is loaded. Scenarios no longer carry a `consume` action, so every CI scenario runs
+on the new model, and `asic_map_rate` was added to check it. On that scenario, run on the final
+design, `tb/top/asic_rate.py` compared every use that followed another without a gap against the
+maps' arithmetic:
+
+```
+channel 0: 432 uses checked, 0 off, worst 8.9 ns; 2.0893 Gb/s of coded bits while the queue was never empty, maps 1.1148, 2.2296 Gb/s
+channel 1: 286 uses checked, 0 off, worst 8.8 ns; 1.4864 Gb/s of coded bits while the queue was never empty, maps 1.4864 Gb/s
+```
+
+On channel 1 (8 bits on 3,716 subcarriers) the rate is exactly 8 x 3,716 / 20 us, and on the
+densest map a full codeword takes 1,350 subcarriers, 7,266 ns, which is the 16,200 / 44,592 x 20 us
+of the specification. The worst error is one tick of the model's clock. The check was seen to fail
+on a use moved 40 ns early (`tests/test_asic_rate.py`).
+
+The builder's scheduler was then changed, because the first runs on the new model found a miss
+that the specification does not predict (below).
+
+### Runs
+
+The scenarios come from `python3 tb/top/cases.py DIR latency 1 2 3`, which now takes the seeds to
+write. A seed changes the frame sizes and the stream, and the same number was given to
+`tb/top/run.py --seed`. Each loaded profile carries at least 110 frames, so the runs last 1.5 ms of
+traffic or more (up to 25 ms for sixteen profiles at 0.5 Gb/s with 1,460-byte payloads). The hold
+is 100 us and the run ends 200 us after the traffic has drained. Besides the mixes of the earlier
+runs there are four profiles on each channel at once (1.4 Gb/s each, 2.8 Gb/s in all), one, two and
+four profiles on the map that carries exactly 1.4 Gb/s (8 bits on 4,000 subcarriers, C = 1.6 Gb/s),
+and a burst: both channels at 1.4 Gb/s on one profile each, with all four links at line rate for
+100 us after 1 ms and the extra frames all for channel 0. The bench was built with `make -C tb/top
+build` and the runs went two or three side by side, 2 to 25 minutes each. `tb/top/latency.py`
+measured every run.
+
+### Cause and fix: empty fill ahead of queued bytes
+
+On the committed builder, four profiles on each channel at 1.4 Gb/s reached 50.1 us on seed 1
+(2 frames over), where the builder section's bound is 39.8 us. The ASIC log of channel 1 around
+the worst frame shows empty fill codewords while every profile had bytes queued that had not yet
+waited the close timeout (times in us, the log time being the end of each transfer):
+
+```
+1905.84 cw seq 306 prof 0 fill 1 len 1779 data 0      (fill)
+1913.09 cw seq 307 prof 2 fill 0 len 1779 data 1012   (fourth shortened, stuffed)
+1916.08 cw seq 308 prof 3 fill 0 len 729 data 727
+1923.26 cw seq 309 prof 0 fill 1 len 1779 data 0      (fill, profiles 0 to 2 hold bytes from 1911, 1915, 1919)
+1930.44 cw seq 310 prof 0 fill 1 len 1779 data 0      (fill, profile 3's frame arrived at 1923.33)
+...
+1973.38 cw seq 318 prof 3 fill 0 len 1598             (that frame, 50.05 us after its packet)
+```
+
+A fill is sent when the held span falls below the fill threshold and no profile is eligible. With
+four profiles at 350 Mb/s each, a profile's bytes are usually younger than the 10 us close
+timeout when the ASIC asks for more, so the builder spent 14.4 us of link time and two full
+codewords of the ASIC's time on nothing, and the bytes that arrived meanwhile queued behind them.
+The old model hid this, because it took a codeword every period whatever it carried.
+
+The scheduler now makes every profile with queued bytes eligible while the ASIC needs fill. The
+oldest goes, and if it may not shorten yet its bytes are stuffed to full length, so the ASIC gets
+the cover of a fill codeword. An empty fill goes only when nothing is queued. Because the fill flag
+now widens the set of eligible profiles, its rise blocks a fill pick and restarts the settling, as
+the rise of the shortening flag already did, so that fill cannot win in the six cycles before the
+tournament shows the newly eligible profiles.
+
+The first version of this change blocked every pick on such a rise. In one run (two profiles at
+1.4 Gb/s with 256-byte payloads, seed 3) the map-rate model then ran dry for 0.27 us: a data
+codeword arrived 13.8 us after the consumption that took the held span below the threshold,
+against the 13.55 us that FILL_TIME allowed. Blocking only a pick without a winner gave 0.14 us
+dry on the same run, so the loop itself was longer than the budget, whose last row (FIFO crossing,
+gearing and ASIC input) was an estimate of 0.62 us. FILL_TIME's default went from 1,016 to 1,080
+core cycles (14.40 us), which is still below the 14.5 us of two full codewords on the densest map
+that the stuffing rule needs. The builder's unit bench passes (109,642 checks) and its planted bad
+map still fails (151 failures). The committed builder did not run dry on that run, because its
+picks went differently, but it has the same budget.
+
+Every figure below is on this final version.
+
+### Results
+
+All times are in microseconds, the worst frame of each run, seeds 1, 2 and 3. The bound is the
+Codeword builder section's 29.8 us + T for the densest map and the Latency section's 29.8 + 10.2k
+behind a backlog for the exact map. A star marks a run that failed the model's bit-exact check
+(below); `latency.py` then stops matching that profile's frames at the first wrong byte, so the
+figure covers fewer frames. Frames counts every frame measured over the three seeds, and the next
+column the fewest that one profile had in one run, which is below 110 only in a starred run. The
+burst's bound is the backlog figure for one profile (40.0 us) plus the 14.8 us that its backlog
+adds.
+
+| Profiles | Payload | Load (Gb/s) | Map | Frames | Least a profile | Worst, seeds 1/2/3 (us) | Over 50 us | Spec. bound |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 1,460 | 1.4 | 2.23 Gb/s | 1,024 | 331 | 32.3/33.5/30.9 | 0 | 39.8 |
+| 2 | 1,460 | 1.4 | 2.23 Gb/s | 1,028 | 165 | 30.1/28.9/30.0 | 0 | 39.8 |
+| 4 | 1,460 | 1.4 | 2.23 Gb/s | 1,442 | 110 | 29.7/28.0/31.1 | 0 | 39.8 |
+| 16 | 1,460 | 1.4 | 2.23 Gb/s | 5,922 | 110 | 28.4/35.7/33.3 | 0 | 68.1 |
+| 1 | 256 | 1.4 | 2.23 Gb/s | 1,508 | 2 | 26.7/29.1/15.0* | 0 | 39.8 |
+| 2 | 256 | 1.4 | 2.23 Gb/s | 2,012 | 98 | 32.9/31.1/42.8* | 0 | 39.8 |
+| 4 | 256 | 1.4 | 2.23 Gb/s | 2,057 | 20 | 40.8*/63.7*/44.3 | 29 | 39.8 |
+| 16 | 256 | 1.4 | 2.23 Gb/s | 5,781 | 60 | 113.6*/99.1/103.1 | 3355 | 68.1 |
+| 1 | 1,460 | 0.5 | 2.23 Gb/s | 384 | 123 | 23.5/24.1/23.7 | 0 | 39.8 |
+| 2 | 1,460 | 0.5 | 2.23 Gb/s | 758 | 112 | 25.9/25.9/24.6 | 0 | 39.8 |
+| 4 | 1,460 | 0.5 | 2.23 Gb/s | 1,467 | 110 | 24.5/26.1/24.9 | 0 | 39.8 |
+| 16 | 1,460 | 0.5 | 2.23 Gb/s | 3,944 | 110 | 27.1/27.3/- | 0 | 48.2 |
+| 1 | 256 | 0.5 | 2.23 Gb/s | 737 | 180 | 22.8*/22.2/20.9 | 0 | 39.8 |
+| 2 | 256 | 0.5 | 2.23 Gb/s | 840 | 135 | 22.3/22.9/21.6 | 0 | 39.8 |
+| 4 | 256 | 0.5 | 2.23 Gb/s | 1,394 | 110 | 24.8/23.8/24.0 | 0 | 39.8 |
+| 16 | 256 | 0.5 | 2.23 Gb/s | 6,030 | 110 | 25.6/25.3/25.3 | 0 | 48.2 |
+| 4 (both channels) | 1,460 | 1.4 | 2.23 Gb/s | 3,013 | 110 | 36.1/39.8/37.1 | 0 | 39.8 |
+| 1 | 1,460 | 1.4 | 1.6 Gb/s | 1,037 | 341 | 41.7/37.4/41.4 | 0 | 40.0 |
+| 2 | 1,460 | 1.4 | 1.6 Gb/s | 1,065 | 158 | 51.5/47.0/58.5 | 21 | 50.1 |
+| 4 | 1,460 | 1.4 | 1.6 Gb/s | 1,403 | 110 | 94.3/78.6/88.1 | 716 | 70.4 |
+| 1 a channel, burst on channel 0 | 1,460 | 1.4 + burst | 2.23 Gb/s | 1,787 | 4 | 52.0/36.8*/46.1 | 1 | 54.8 |
+
+Before and after the scheduler change, worst case per seed, both on the map-rate model (before is
+the committed builder):
+
+| Mix | Before (s1/s2/s3) | After (s1/s2/s3) |
+|---|---|---|
+| 4 profiles, 1.4 Gb/s | 35.5/-/35.6 | 29.7/28.0/31.1 |
+| 4 profiles on each channel, 1.4 Gb/s each | 50.1/46.4/38.9 | 36.1/39.8/37.1 |
+| 1 profile, exact map | 41.7/22.1*/20.4* | 41.7/37.4/41.4 |
+| 2 profiles, exact map | 53.8/53.2/60.4 | 51.5/47.0/58.5 |
+| 4 profiles, exact map | 93.0/86.3/87.7 | 94.3/78.6/88.1 |
+| burst | 53.3/40.2/46.2 | 52.0/36.8*/46.1 |
+| 16 profiles, 0.5 Gb/s (1,460-byte payloads) | 25.7/27.5/27.5 | 27.1/27.3/- |
+
+### What still misses, and why
+
+Every mix at 0.5 Gb/s, every mix of one, two or four profiles at 1.4 Gb/s on the densest map,
+sixteen profiles at 1.4 Gb/s with 1,460-byte payloads and four profiles on both channels meet
+50 us on every seed whose run passed the check. Four profiles with 256-byte payloads reached
+44.3 us on the clean seed, above the builder's bound of 39.8 us but inside 50 us. Its seed 2
+reached 63.7 us in a run that failed the check: profile 0's stream went wrong at its 20th frame
+(the fault below), and that profile then sent 128 codewords against 55 for each of the others,
+which took the channel's spare capacity. We count that figure as a consequence of the fault,
+not of the scheduler, but it was not proven.
+
+The misses left are those that the specification's arithmetic predicts:
+
+- Sixteen profiles at 1.4 Gb/s with 256-byte payloads, the recorded conflict: 99.1 and 103.1 us
+  on the two clean seeds, with the channel's whole coded capacity in use (2.23 Gb/s over the run
+  of seed 2, 447 of 718 data codewords shortened and 271 stuffed). Closing sixteen profiles
+  needs 1,984 bits each, and the 0.83 Gb/s that the densest map leaves beside the data allows
+  one close per profile every 38.2 us at best, which bounds the latency at 57.8 us in steady
+  state and 68.0 us by the builder's bound. The builder does worse than this best schedule,
+  because the 20 us age limit closes every profile long before the capacity allows, the channel
+  is then over its capacity until the profiles hold whole codewords, and the limit of three
+  shortened codewords outstanding stuffs the rest to full length. Raising the age limit to 40 us
+  was tried on seed 1 and gave 121.3 us (a run that also hit the fault below), so the default is
+  the best figure we have. With 1,460-byte payloads the same sixteen profiles reach only 35.7 us,
+  because every profile receives a whole packet at once and closes one codeword per packet,
+  which the capacity easily carries.
+- Two and four profiles on the map that carries exactly 1.4 Gb/s: 51.5, 47.0 and 58.5 us for two
+  (21 frames over), 94.3, 78.6 and 88.1 us for four. The Latency section now records both as part
+  of the conflict. The channel is 99.7% busy, so every fill or shortened codeword leaves a
+  backlog that drains at 4.6 Mb/s, the ASIC's buffer stays full (five codewords held after every
+  arrival in the two-profile runs we read) and the latency is the backlog figure, 29.8 + 10.2k us
+  (50.2 us for two, 70.6 us for four), plus the jitter of 1,460-byte arrivals. One profile stays below 50 us
+  (41.7 us at worst against 40.0 us).
+- The burst: 52.0 us on seed 1 (one frame over) and 46.1 us on seed 3. The extra frames
+  (10,630 bytes in 100 us on seed 1) take channel 0 to about 2.25 Gb/s against the 1.96 Gb/s it
+  can carry, and the frames behind the 3.6 KB of backlog wait about 15 us more than in steady
+  state. The Latency section now says that such a burst conflicts with 50 us.
+
+On the committed builder the exact-map and burst figures were about the same (table above), and
+the scheduler change did not move them, since they are set by the channel's capacity.
+
+### A fault in the egress path
+
+Several runs fail the model's check with the same fault, on the committed builder as well as
+on the changed one: a DOCSIS frame reaches the builder with 8 to 14 extra bytes, after its first
+two bytes or before its first, and the rest of the frame follows shifted. The frames were the
+last segment of a packet continued in the next one, a whole frame that was the second segment of
+its packet, and a frame over three packets. A probe of channel 0's queue-data port (in a copy of
+the bench, not committed) shows the profile buffer delivering it. For the 748-byte frame of
+`latency_burst_s2`, after the builder's command for 748 bytes, the first beat was
+`0000003762ec0000` with no frame-start flag, then `4a7fe60200000000`: the bytes 00 00 ec 62 37 00
+00 00 00 00 00 00 come before the frame's third byte. The fault depends on timing.
+`latency_1p_14_exact_s2`, which failed on the map-rate model with the committed builder, passed
+with the old fixed-period model, and the runs that hit it differ between the two builder
+versions. It lies outside the builder and is not fixed
+here. The SRAM port check saw every word read back as written, so the bytes are wrong after the
+SRAM.
+
+### Not covered
+
+- Sixteen profiles at 0.5 Gb/s with 1,460-byte payloads were run on seeds 1 and 2 of the final
+  builder only (27.1 and 27.3 us), because the 25 ms runs did not fit in the time. All three seeds
+  ran on the committed builder with the map-rate model (25.7, 27.5 and 27.5 us).
+- Seven of the final runs failed the check with the fault above, so their figures cover fewer
+  frames (starred). The fault was not fixed, and the runs were not repeated.
+- Only eight CI scenarios (profiles_both_channels, codewords_span_symbols, asic_stall,
+  small_behind_large, timing_loss_regain, reset_link0, reset_core, asic_map_rate) were run on the
+  final builder with the map-rate model, all passing, and in_order_four_links on the committed
+  builder with it. The other CI scenarios, the full-rate runs, coverage and `make test` have not
+  been run on the new model.
+- The model loads symbol N during the ASIC's symbol N. If the ASIC loads it during N - 1, as the
+  builder's own bench assumes, the first descriptor after a restart arrives about 4 us late on
+  the densest map with full fill codewords (seen on the first runs, before the model was settled).
+- The fill loop was measured once at 13.70 us; the new 14.40 us has not been seen to hold under
+  a worst case made on purpose.
+- The latency runs use one map for every loaded profile and evenly spaced packets. Mixed maps,
+  uneven loads and a map of mixed loads for the rate check were not run.

@@ -154,3 +154,30 @@ code of its hits, answered register reads in two cycles and put a two-entry stag
 `make ooc UNIT=builder SEED=1` reached 116.62 MHz against 100 (119.80 before, flip-flops 3,428 to 4,456).
 The worst path is now in the walk's issue stage, which did not change, so we take the drop for seed
 spread; an intermediate version had reached 121.79 MHz. Other seeds were not run.
+
+## After the fill change
+
+The working tree on top of 7ac2a4e changes the scheduler in two steps. The first version made
+every profile with queued bytes eligible while the ASIC needs fill, gave the winner one more flag
+(may it shorten), and let the rise of the fill flag restart the settling as the rise of the
+shortening flag did. The final version blocks the pick on such a rise only when no profile has
+won, and FILL_TIME's reset value went from 1,016 to 1,080 cycles. `make ooc UNIT=builder SEED=n`
+was run at 100 MHz, one seed at a time.
+
+| Version | Seed | Result | Max frequency | Setup slack | Worst path |
+|---|---|---|---|---|---|
+| first | 1 | stopped in the static placer | - | - | - |
+| first | 2 | met | 118.01 MHz | 1.526 ns | walk's issue stage (`placement.issue_symbol`) |
+| first | 3 | met | 116.69 MHz | 1.430 ns | packer slot RAM into the emit queue (`packer.buffer` to `packer.out_queue`) |
+| final | 2 | met | 117.00 MHz | 1.453 ns | packer slot RAM output (`packer.buffer`) |
+| final | 3 | met | 123.43 MHz | 1.898 ns | walk's issue stage (`placement.issue_symbol`) |
+
+Synthesis of the final version gives 5,835 LUT4 (CCU2C counted as two), 4,458 flip-flops and
+18 EBRs, against 5,830, 4,458 and 18 for the first and 4,456 flip-flops in the last record above.
+No worst path passes through the scheduler.
+
+On seed 1 the static placer did not legalise the block RAMs. From iteration 500 on it printed
+`overlap: COMB=..., FF=..., RAM=22.2%` on every iteration (10,158 times) while the density penalty
+grew, and we stopped nextpnr after 20 minutes at iteration 10,664. This is the same symptom as the
+full-device run 15. Seed 1 was not run on the final version or on the committed scheduler, so we
+do not know whether the change brings the stall on. Hold was not checked, as before.

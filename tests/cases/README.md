@@ -80,7 +80,7 @@ x ^= x << 5` on 32 bits, starting at the seed), one step a byte, taking the low 
 | Action | Argument | Meaning |
 |---|---|---|
 | `symbol` | ns | symbol period |
-| `consume` | ns | one codeword used per period, the average that the profiles' maps give |
+| `consume` | ns | one codeword used per period whatever its length; without it the ASIC model uses codewords at its maps' rate, and the generator writes none |
 | `stall` | | stop using codewords; symbol timing goes on |
 | `resume` | | end of a stall |
 | `timing_loss` | | stop sending symbol starts, drop the queue |
@@ -105,3 +105,4 @@ x ^= x << 5` on 32 bits, starting at the seed), one step a byte, taking the low 
 | link_down_up | link 2 down for 1 ms in mid-traffic |
 | asic_stall | channel 0's ASIC stalls for 300 us |
 | timing_loss_regain | channel 1 loses symbol timing for 400 us |
+| asic_map_rate | uniform maps of 12 and 6 bits on channel 0 and 8 bits on channel 1, so that the ASIC models' use times can be checked against the maps |
