@@ -3,7 +3,7 @@
 We ran `flow/check_crossings.py` with `--run` on both seeds of run 17 (commit 895c804, netlist
 `b4738eda117c3512`, place and route key `cc817dfc6a3bd491`, Yosys 0.69 and nextpnr-0.11.1, the
 static placer, router2 and the floorplan). This is the step of `make full-checks` that bounds every
-crossing by its routed delay. The script was the uncommitted version over commit 9763a7a that this
+crossing by its routed delay. The script was that of commit 309f84a (on top of 9763a7a), which this
 record describes, and the crossing table was that of the Crossings section. Each seed took 22
 seconds and 1.1 GB of memory.
 

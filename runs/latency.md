@@ -210,7 +210,7 @@ sixteen-profile rows on about 20 frames per profile.
 
 ## Map-rate ASIC model and full-length codewords in place of fill
 
-The design and bench are the working tree on top of 7ac2a4e. Two changes were made there.
+The design and bench are commit 759a411 (7ac2a4e with these changes). Two changes were made there.
 
 The bench's ASIC model now uses codewords at the rate of its channel's maps, as the Codeword
 builder section assumes of the ASIC. It is clocked logic on its own 100 MHz bench clock, so no

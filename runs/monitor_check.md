@@ -1,8 +1,8 @@
 # Latency monitor against the bench
 
 We compared the latency monitor's per-pseudowire figures with the bench's own measurement of the
-same frames on four top-level runs. The design was commit 7ac2a4e with the monitor and its wiring
-in the working tree, not yet committed, built with Verilator 5.046 by `make -C tb/top build` and
+same frames on four top-level runs. The design was commit 7ac2a4e with the monitor and its wiring,
+committed as 38e9c8a, built with Verilator 5.046 by `make -C tb/top build` and
 run by `tb/top/run.py` with `+bus_config +monitor_dump` and seed 1. `latency_monitor` is the CI
 scenario. The other three come from `python3 tb/top/cases.py DIR latency` and are described in
 `runs/latency.md`. Each run then went through `python3 tb/top/latency.py RUN --monitor`, which

@@ -157,7 +157,7 @@ spread; an intermediate version had reached 121.79 MHz. Other seeds were not run
 
 ## After the fill change
 
-The working tree on top of 7ac2a4e changes the scheduler in two steps. The first version made
+Commit 759a411 (on top of 7ac2a4e) changes the scheduler in two steps. The first version made
 every profile with queued bytes eligible while the ASIC needs fill, gave the winner one more flag
 (may it shorten), and let the rise of the fill flag restart the settling as the rise of the
 shortening flag did. The final version blocks the pick on such a rise only when no profile has

@@ -134,7 +134,7 @@ after an SRAM reset, reached 115.07 MHz on the same seed. Other seeds were not r
 
 ## Read DMA with the registered reservation
 
-The working tree on top of 7ac2a4e, run with `make ooc UNIT=read_dma SEED=n` on seeds 1 to 3 (Yosys
+Commit 509ca0d (on top of 7ac2a4e), run with `make ooc UNIT=read_dma SEED=n` on seeds 1 to 3 (Yosys
 0.69, nextpnr-0.11.1, 100 MHz). The aim, as for the profile buffer, was 110 MHz or better on every
 seed, to leave room for the spread of the full device.
 

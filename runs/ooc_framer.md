@@ -184,7 +184,7 @@ other channel.
 
 Every run placed and routed the framer with `make -C tb/framer ooc SEEDS="1 2 3"`. Run 14 was
 repeated on a `git archive` of 7ac2a4e with today's tools and reproduced the recorded figures to
-the hundredth of a MHz. Runs 15 and 16 are the working tree on top of 7ac2a4e.
+the hundredth of a MHz. Runs 15 and 16 are commit 9dead1f (on top of 7ac2a4e).
 
 ```
 pnr1.log: Info: Max frequency for clock  'core_clk': 183.65 MHz (PASS at 100.00 MHz)

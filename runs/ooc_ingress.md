@@ -89,7 +89,7 @@ since the flow then constrained a net that the unit does not have). Other seeds 
 
 ## Link receive side for the RX clock closure
 
-Commit: working tree on top of 7ac2a4e. `make ooc UNIT=link_rx SEED=<n>` on seeds 1 to 3, target
+Commit: 4e3b484 (on top of 7ac2a4e). `make ooc UNIT=link_rx SEED=<n>` on seeds 1 to 3, target
 166 MHz on `rx_clk` (a third above `rgmii_rxc`) and 100 MHz on `core_clk`, Yosys 0.69+post and
 nextpnr-0.11.1, static placer, one thread.
 

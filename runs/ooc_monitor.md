@@ -8,7 +8,7 @@ and 3, one thread each. Tools: Yosys 0.69, nextpnr 0.11.1.
 ## Run 3: no read clears an entry
 
 The design was commit 895c804 with the change that moves the entry clear from a read of word 6 to
-a write of CLEAR (word 7) in the working tree, not yet committed. The change adds a write flag to
+a write of CLEAR (word 7), committed as c07ea9b. The change adds a write flag to
 the host request and moves one decode, and the size after synthesis is the same as in run 2 except
 for 31 fewer LUT4 and one more flip-flop. The target is met on all three seeds.
 
@@ -43,8 +43,7 @@ registers of 144 bits.
 
 ## Runs 1 and 2
 
-The design was commit 7ac2a4e with the monitor and its wiring in the working tree, not yet
-committed. The target was met on all three seeds in the first run and again in the second, after
+The design was commit 7ac2a4e with the monitor and its wiring, committed as 38e9c8a. The target was met on all three seeds in the first run and again in the second, after
 three constructs that Icarus does not take (named assignment patterns, a member of an array
 element, an enum from a conditional) were written another way.
 

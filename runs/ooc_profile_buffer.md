@@ -129,7 +129,7 @@ the 16-entry output FIFO.
 
 ## Closure margin for the full image
 
-The working tree on top of 7ac2a4e, run with `make ooc UNIT=profile_buffer SEED=n` (Yosys 0.69,
+Commit 509ca0d (on top of 7ac2a4e), run with `make ooc UNIT=profile_buffer SEED=n` (Yosys 0.69,
 nextpnr-0.11.1, the unit's `clk` at 100 MHz standing for core_clk). The unit list now maps `clk` to
 core_clk, so `make ooc` times this unit, which it did not when the runs above were made.
 

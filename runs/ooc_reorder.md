@@ -211,8 +211,8 @@ By `flow/utilization.py`, which counts a CCU2C as two LUT4, run 11 used
 DP16KD.
 
 Run 19 closes 100 MHz on all three seeds, with 7.1% room on the worst. The
-runs were made on a working tree based on commit 7ac2a4e with this round's
-changes, before they were committed, using Yosys 0.69 and nextpnr 0.11.1.
+runs were made on this round's changes on top of commit 7ac2a4e, committed as 0111b54,
+using Yosys 0.69 and nextpnr 0.11.1.
 Run 11 is the only figure on 7ac2a4e itself, and seeds 2 and 3 of run 10
 were not repeated with `make ooc`.
 
