@@ -43,13 +43,14 @@ comes. Packet 10 starts at 100. Packet 11 is declared lost at 1,104, so packet 1
 and a packet 13 that arrived at 110 also starts at 1,104. Had packet 11 arrived at 130 instead,
 packets 11, 12 and 13 would all start at 130.
 
-The engine keeps the last stamp of each pseudowire (``floor``, 16 bits) in its state and computes
-the release's stamp from it. A floor that has not moved for 65.5 ms can look recent again, because
-the stamps wrap. The engine therefore uses the floor only when it is later than the arrival and
-no later than ``now_us``. After a pause of the pseudowire close to a multiple of 65.536 ms, the
-first packet can still take a stale floor that falls inside that window. Its start is then late by
-at most the time from its arrival to its release. Aged-out heads, late and duplicate packets,
-walks and resynchronizations leave the floor alone.
+The engine keeps the last stamp of each pseudowire (``floor``, 16 bits) in a small table beside its
+state and computes the release's stamp from it in the cycle of the release. A floor that has not
+moved for 65.5 ms can look recent again, because the stamps wrap. The engine therefore uses the
+floor only when it is later than the arrival and no later than ``now_us``. After a pause of the
+pseudowire close to a multiple of 65.536 ms, the first packet can still take a stale floor that
+falls inside that window. Its start is then late by at most the time from its arrival to its
+release. Aged-out heads, late and duplicate packets, walks and resynchronizations leave the floor
+alone.
 
 The stamp of the packet carrying a frame's last byte is the frame's stamp. A frame joined from
 held fragments therefore takes the stamp of the packet that completes it.

@@ -50,8 +50,9 @@ From then on a packet is stored in its slot, and the engine releases the head
 as soon as the head slot is full and the pseudowire's channel has room. Each
 release advances the head by one. The released descriptor goes out with
 ``rel_pw``, ``rel_seq``, ``rel_gap`` and ``rel_start``, the start stamp that
-the latency monitor measures from (Latency monitor section). Each
-pseudowire's state keeps the last such stamp as its ``floor``.
+the latency monitor measures from (Latency monitor section). The engine keeps
+the last such stamp of each pseudowire as its ``floor``, in a table of its own
+beside the state.
 
 The head can be empty while later packets wait behind it. We call that a gap
 at the head. The engine waits for the missing packet for at most the
@@ -226,9 +227,11 @@ R      read state and configuration of the operation's pseudowire, choose
        between the sequence number's slot and the head slot
 A      compute the slot address and latch it and the park address into the
        RAMs, compare the timers, the count and the head
-M      descriptor and park words come out, classify the arrival, pick the
-       branch of the W decision, precompute the release conditions, book
-W      decide, write state and release, register the slot and park writes
+M      descriptor and park words come out, read the floor, classify the
+       arrival, pick the branch of the W decision, precompute the release
+       conditions, book
+W      decide, write state and release, register the slot, park and floor
+       writes
 =====  =========================================================================
 
 The W decision is split by a branch code that M registers (configuration
@@ -271,6 +274,15 @@ placed beside it, while the 28 slot RAMs can sit anywhere on the device. The
 next operation of the same pseudowire is in R during the write-back and reads
 its slot and park in A, one cycle after they have landed. The pipeline model
 asserts that no read in A meets a write-back of the same entry.
+
+The floor is handled the same way, so the start stamp's compare feeds only
+registers. It has its own LUT RAM, written one cycle after W and read without
+a clock in M. With operations of one pseudowire four cycles apart, the next
+read is three cycles after W, two cycles after the write has landed. The
+floor table is not in the pipeline model. The RTL checks in simulation that
+no read in M meets a pending floor write of the same pseudowire. A copy of the
+engine whose floor write lands three cycles after W must stop the smoke
+testbench on that check (``make -C tb/reorder planted-floor``).
 
 The pick of a head operation takes two cycles, because a round-robin search
 over 64 pseudowires does not fit one cycle at 100 MHz. In the first cycle the
@@ -465,6 +477,7 @@ counters           128 + 512 x 32,      block RAM
 state              64 x 129             LUT RAM
 configuration      64 x 66              LUT RAM
 deadlines          64 x 17              LUT RAM
+floors             64 x 16              LUT RAM
 =================  ===================  =======================================
 
 Model checking

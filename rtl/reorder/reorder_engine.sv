@@ -51,6 +51,8 @@ module reorder_engine
   (* no_rw_check *)
   park_t      park_mem [NPW];
   (* ram_style = "distributed" *)
+  logic [15:0] floor_mem [NPW];
+  (* ram_style = "distributed" *)
   logic [16:0] deadline_mem [NPW];
   (* no_rw_check *)
   logic [31:0] count_a [128];
@@ -125,6 +127,7 @@ module reorder_engine
 
   // W stage
   state_t      st_w;
+  logic [15:0] floor_w;
   cfg_entry_t  cf_w;
   park_t       park_w;
   logic [12:0] slot_w;
@@ -487,6 +490,7 @@ module reorder_engine
     st_w            <= st_m;
     cf_w            <= cf_m;
     park_w          <= park_m;
+    floor_w         <= floor_mem[op_m.pw];
     slot_w          <= slot_m;
     word_w          <= word_m;
     branch_w        <= branch_m;
@@ -536,6 +540,7 @@ module reorder_engine
   logic [62:0] slot_wd;
   logic        park_we;
   logic        release_now;
+  logic        lost_now;
   logic        again;
   logic        ev_a, ev_b;
   logic        ev_a_idx;
@@ -553,11 +558,12 @@ module reorder_engine
 
   // The release is stamped with the later of its arrival and the floor. A floor after now is
   // left over from before a wrap of the time base. The slot word comes straight from the block
-  // RAM in M, so the differences are taken here from its register.
+  // RAM in M, so the differences are taken here from its register. The stamp feeds only
+  // registers, because the floor is written back a cycle after W (see the floor table below).
   logic [15:0] floor_gap_w, wait_w, start_w;
-  assign floor_gap_w = st_w.floor - word_time;
+  assign floor_gap_w = floor_w - word_time;
   assign wait_w      = now_q - word_time;
-  assign start_w     = (floor_gap_w != '0 && floor_gap_w <= wait_w) ? st_w.floor : word_time;
+  assign start_w     = (floor_gap_w != '0 && floor_gap_w <= wait_w) ? floor_w : word_time;
 
   // head moves on by one slot
   function automatic state_t advance(input state_t s, input logic [15:0] head_next,
@@ -582,6 +588,7 @@ module reorder_engine
     slot_wd     = '0;
     park_we     = 1'b0;
     release_now = 1'b0;
+    lost_now    = 1'b0;
     again       = 1'b0;
     ev_a        = 1'b0;
     ev_a_idx    = CNT_RECEIVED[0];
@@ -769,7 +776,6 @@ module reorder_engine
             if (room) begin
               release_now = 1'b1;
               ns.gap      = 1'b0;
-              ns.floor    = start_w;
               ev_a        = 1'b1;
               ev_a_idx    = CNT_RELEASED[0];
             end else begin
@@ -779,7 +785,7 @@ module reorder_engine
             end
           end else begin
             ns.gap   = 1'b1;
-            ns.floor = now_q;
+            lost_now = 1'b1;
             ev_b     = 1'b1;
             ev_b_idx = CNT_LOST;
           end
@@ -809,7 +815,7 @@ module reorder_engine
       branch_w.timing: begin
         if (timing_exp_w) begin
           ns.gap   = 1'b1;
-          ns.floor = now_q;
+          lost_now = 1'b1;
           ev_b     = 1'b1;
           ev_b_idx = CNT_LOST;
           again    = 1'b1;
@@ -827,7 +833,6 @@ module reorder_engine
             if (room) begin
               release_now = 1'b1;
               ns.gap      = 1'b0;
-              ns.floor    = start_w;
               ev_a        = 1'b1;
               ev_a_idx    = CNT_RELEASED[0];
             end else begin
@@ -904,6 +909,26 @@ module reorder_engine
   always_ff @(posedge clk)
     if (park_wb_v && !init_busy)
       park_mem[park_wb_pw] <= park_wb_data;
+
+  // floor table
+
+  // The floor is written one cycle after W from registers, so the stamp compare
+  // drives no table. The write lands at the end of W+1, and the next operation of
+  // the pseudowire is in M no earlier than W+3, where it reads the floor. The
+  // reset sweep clears the table with the state.
+  logic        floor_wb_v;
+  logic [5:0]  floor_wb_pw;
+  logic [15:0] floor_wb_data;
+
+  always_ff @(posedge clk) begin
+    floor_wb_v    <= op_w.v && (release_now || lost_now) && !rst && !init_busy;
+    floor_wb_pw   <= op_w.pw;
+    floor_wb_data <= lost_now ? now_q : start_w;
+  end
+
+  always_ff @(posedge clk)
+    if (init_busy || floor_wb_v)
+      floor_mem[init_busy ? init_count[5:0] : floor_wb_pw] <= init_busy ? '0 : floor_wb_data;
 
   // The flags follow from the new state one cycle after W, which keeps the
   // 64-way writes and the compares on the new state off the decision path.
@@ -1034,6 +1059,8 @@ module reorder_engine
         $fatal(1, "reorder_engine: precomputed configuration check differs for pseudowire %0d", cfg_pw_q);
       if (chain_q && busy_now(chain_pw))
         $fatal(1, "reorder_engine: booked pseudowire %0d is busy at its issue", chain_pw);
+      if (op_m.v && floor_wb_v && floor_wb_pw == op_m.pw)
+        $fatal(1, "reorder_engine: floor of pseudowire %0d read in M before its write lands", op_m.pw);
       if ((branch_bits & (branch_bits - 1'b1)) != '0)
         $fatal(1, "reorder_engine: more than one branch of the W decision");
     end

@@ -52,7 +52,6 @@ package reorder_pkg;
     logic [15:0] ptime;
     logic [15:0] cand_seq;
     logic [13:0] force_left;
-    logic [15:0] floor;       // start stamp of the last released or lost number
   } state_t;
 
   typedef struct packed {

@@ -220,3 +220,55 @@ What is left is placement spread. The worst paths of run 19 are all the pick
 search, eight LUTs with 6.8 to 7.2 ns of routing. The static placer's failure
 to converge is not understood, and it can come back with any change of the
 netlist. Seeds other than 1, 2 and 3 were not run.
+
+## Floor table for the start stamp (runs 20 and 21)
+
+The start stamp added after run 19 put its compare in W, between the
+registered slot word and the state LUT RAM's write data. The full device's run
+19 missed `core_clk` on that path (13.92 ns, 10.88 ns of it routing). Out of
+context it is the worst path on all three seeds of run 20, which is commit
+ed93458 as it stands. Seed 1:
+
+```
+Info:   clk-to-q  0.46  0.46 Source word_w_TRELLIS_FF_Q_25.Q
+Info:      setup  0.00  9.60 Source state_mem.0.0$DPRAM_COMB1.WD
+Info: 2.87 ns logic, 6.72 ns routing
+```
+
+Run 21 takes the floor out of the state into a LUT RAM of its own (64 x 16). W
+reads it from a register loaded in M and writes it one cycle later from
+registers, so the two subtracts, the compare and the select now end at
+`floor_wb_data` and `rel_start`, two registers that can sit next to W. The
+next operation of the same pseudowire reads the floor in M, three cycles after
+W and two after the write has landed. Simulation stops if a read in M meets a
+pending floor write of its pseudowire, and a copy of the engine whose write
+lands three cycles after W trips that check (`make -C tb/reorder
+planted-floor`).
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|
+| 19 (before the stamp) | 112.15 MHz | 107.08 MHz | 107.33 MHz | pick search into `pick_hot` |
+| 20 (ed93458, with the stamp) | 104.22 MHz | 109.22 MHz | 104.90 MHz | slot word or its valid bit through the stamp compare into the state `WD` |
+| 21 (floor table) | 101.38 MHz | 103.93 MHz | 105.98 MHz | issue into `op_r` (seed 1), park RAM output into `park_eq_w` (seeds 2 and 3) |
+
+Run 21, seed 1, the worst of the three:
+
+```
+Info:   clk-to-q  0.46  0.46 Source op_r_TRELLIS_FF_Q_121.Q
+Info:      setup  0.00  9.86 Source op_r_TRELLIS_FF_Q_122.DI
+Info: 1.92 ns logic, 7.95 ns routing
+```
+
+The stamp path is off the worst path on every seed of run 21, and all three
+close 100 MHz. Seeds 1 and 2 lost 2.8 and 5.3 MHz against run 20 on the issue
+path and on the park RAM's output (4.85 ns clock to out), which the floor
+table does not touch. We read that as placement spread like that of runs 14 to
+17, but it also means the worst seed has 1.4% room where run 20 had 4.2%. Run
+21 uses 4,866 LUT4 and 3,179 flip-flops against 4,923 and 3,194 in run 20,
+both with 35 DP16KD and 280 LUT RAM write slices.
+
+Both runs used `make ooc UNIT=reorder SEED=n` with Yosys 0.69 and nextpnr
+0.11.1. Run 20 was an export of ed93458, and run 21 a working tree on ed93458
+with this change, before it was committed. Only the worst path of each seed
+was read, so the slack left on the stamp path in run 21 is not known. The full
+device was not placed and routed again with this change.
