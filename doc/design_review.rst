@@ -290,6 +290,34 @@ Review of the built design
        engine's Release port section.
      - ``make model`` with the burst copy; a copy with three entries must fail. Unit bench case
        reorder_release_queue.txt, and its three-entry copy must fail (bench-reorder-queue-bad).
+   * - V11
+     - A command that ended exactly at the end of a frame, in the cycle in which the next frame of its
+       queue committed, read that frame's header word in the cycle its write landed and got the
+       word's old contents. The head then carried a wrong length, and from there on the queue's
+       frame marks were wrong and header words went to the builder as data. A codeword that its
+       queue cannot fill takes every byte queued, so its command ends on a frame, but only the
+       top-level latency runs with an ASIC model that takes codewords at the map's coded-bit rate
+       met the cycle. On commit 8565821 with that model, latency_1p_14_exact_s3 (run.py seed 1)
+       failed 87 of its checker's 1,148 checks.
+     - high
+     - No header is read in the cycle after a commit, and the reader waits one cycle instead.
+     - Egress bench case "commands ending where the next frame commits": channel 0's builder asks for
+       every byte queued while 40 packets of 50 frames of 6 to 16 bytes and a split frame arrive. A
+       simulation check in the profile buffer stops on a pool read that meets the pending write of
+       its word. A copy of the profile buffer that reads the header in that cycle must fail the case
+       (check bench-egress-early-header). With the rate-paced ASIC model, latency_1p_14_exact_s3
+       passes with the fix, and a copy without it stops on the pool check at 977.1 us.
+   * - V12
+     - The parser's set-up step of segment s took its entry from a second register behind the
+       segment table, whose address moved on to s + 1 as segment s - 1 ended. A set-up step that
+       waited two cycles or more for the writer therefore took the next segment's entry, and the
+       frame was cut at the wrong length. Short frames make the writer that busy. The fault came in
+       with the table read's second register, and its simulation check fired only once a bench sent
+       short frames.
+     - high
+     - The second register holds while a set-up step waits.
+     - The egress bench case of V11. A copy of the profile buffer without the hold must fail it (check
+       bench-egress-late-entry).
 
 Review of the architecture changes
 ==================================

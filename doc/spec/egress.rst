@@ -184,7 +184,9 @@ therefore start in a beat of its own, which the read DMA guarantees and the simu
 is stored with its length checks and a flag for a length below 16. The set-up step of segment s reads
 the entry through a second register behind the block RAM, whose address is s from the set-up step of
 segment s - 1 on. A segment takes at least two cycles, so the entry is always there in time, which the
-simulation also checks.
+simulation also checks. The address moves on to s + 1 as segment s - 1 ends, so the second register
+keeps entry s while the set-up step of segment s waits for the writer. Short frames make that wait
+common, since the writer then spends most of its cycles on flushes and headers.
 
 Page pool
 ~~~~~~~~~
@@ -261,6 +263,13 @@ counts (kept as running counts per source, one writer each), the quotas and the 
 LUT RAM. A discarded open frame returns one page every two cycles, and while the channel is down the
 reader picks a queue to drain by its frame count.
 
+When a command ends exactly at the end of a frame and another frame is queued behind it, the reader
+reads that frame's header before it writes the head back, so the head shows the new frame's start
+stamp and ``q_frame_start``. The frame behind may commit in the same cycle as the command's last read.
+Its header word reaches the pool a cycle after the commit, so the reader reads no header in the cycle
+after any commit and waits one cycle instead. A read that meets the pending write of its word would
+return the word's old contents, and the simulation stops on one.
+
 Moving to the next page costs the reader one cycle. The reader joins the word-aligned frames into
 full beats: ``qd_cnt`` is 8 on every beat but the last
 of a command, ``qd_fs[k]`` and ``qd_fe[k]`` mark the lanes where frames start and end, and
@@ -292,7 +301,8 @@ request per cycle for both channels together. The parser and writer take a cycle
 five more per frame (table entry, segment set-up, last partial word, header, and the wait for the queue
 counts of the previous commit). A channel therefore keeps up with 1.4 Gb/s at 75 MHz for frames of 14
 bytes or more, and a stream of 6-byte frames is handled at about 0.8 Gb/s. The reader spends three
-cycles per frame on the header word and one per page.
+cycles per frame on the header word, four when any frame committed in the cycle before, and one per
+page.
 
 The register stages between the two units cost latency in two places. A reservation is taken in the
 second reserving cycle at the soonest, or in the fifth when the packet's profile differs from that of

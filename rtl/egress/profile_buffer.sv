@@ -482,8 +482,8 @@ module profile_buffer
   // ---------------------------------------------------------------------------------------------
   // Page pool
   // ---------------------------------------------------------------------------------------------
-  // Writes land one cycle late. The reader never reads a word within two cycles of its write, because
-  // a frame is read only after its commit has reached the queue counts.
+  // Writes land one cycle late. The reader reads a frame's data only after its commit has reached the
+  // queue counts, and its header two cycles after the commit at the soonest.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) pool_we_q <= 1'b0;
     else     pool_we_q <= pool_we;
@@ -499,6 +499,12 @@ module profile_buffer
     if (pool_re) pool_q <= pool_mem[pool_raddr];
     pool_q2 <= pool_q;
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (checks_on && pool_re && pool_we_q && pool_raddr == pool_waddr_q)
+      $error("profile_buffer: pool read meets the pending write of its word");
+`endif
 
   // ---------------------------------------------------------------------------------------------
   // Reservations and page accounting
@@ -650,8 +656,10 @@ module profile_buffer
   // The set-up step of segment s takes its entry from block RAM through a second register, which keeps
   // the block's slow output off the parser's decisions. The block is read at index s from the set-up
   // step of segment s - 1 on, and a segment takes at least two cycles, so the entry is in the second
-  // register by the time segment s sets up. The first entry can be written in the last cycle of the
-  // table, so it is kept in a register of its own. The length checks are stored with each entry.
+  // register by the time segment s sets up. The block is already read at s + 1 while that set-up step
+  // waits for the writer, so the second register holds until the step is taken. The first entry can
+  // be written in the last cycle of the table, so it is kept in a register of its own. The length
+  // checks are stored with each entry.
   assign t_checked = {t_entry[10:4] == 7'd0,
                       {1'b0, info.prefix_len} + {1'b0, t_entry[10:0]} <= 12'(MAX_FRAME),
                       t_entry[10:0] >= 11'(MIN_FRAME) && t_entry[10:0] <= 11'(MAX_FRAME),
@@ -661,7 +669,7 @@ module profile_buffer
   always_ff @(posedge clk) begin
     if (tbl_we) tbl_mem[tbl_n[7:0]] <= t_checked;
     entry_q  <= tbl_mem[tbl_raddr];
-    entry_q2 <= entry_q;
+    if (pstate != P_SETUP || pstep) entry_q2 <= entry_q;
     if (tbl_we && tbl_first) entry_first_q <= t_checked;
   end
 
@@ -1390,7 +1398,10 @@ module profile_buffer
   end
 
   // Moving to the next page takes a cycle of its own, which keeps the link table off the RAM address.
-  assign r_issue_hdr  = rstate == R_RUN && !r_follow && r_rem4 == 4'd0;
+  // A command that ends on a frame reads the next header at once, even when the next frame commits in
+  // the cycle of the command's last read. A header word lands in the pool a cycle after its commit, so
+  // no header is read while com_q is set.
+  assign r_issue_hdr  = rstate == R_RUN && !r_follow && r_rem4 == 4'd0 && !com_q;
   assign r_issue_data = rstate == R_RUN && !r_follow && r_rem4 != 4'd0 && credit;
   assign r_finish     = r_issue_data && r_frame_end;
   assign pool_re      = r_issue_data || r_issue_hdr;

@@ -4,6 +4,8 @@
 #   run.sh stale     the SRAM model returns a word requested before an SRAM flush after it
 #   run.sh unpaced   a copy of the read DMA that sends its abort beats at once after a flush
 #   run.sh lowquota  a copy of the profile buffer that keeps a quota below a reservation
+#   run.sh early_header   a copy of the profile buffer that reads a header while its commit lands
+#   run.sh late_entry     a copy of the profile buffer whose segment entry runs on while set-up waits
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${EGRESS_OUT:-$root/build/egress/tb}
@@ -40,6 +42,30 @@ case "$1" in
       "$root/rtl/egress/profile_buffer.sv" > "$profile_buffer"
     if cmp -s "$profile_buffer" "$root/rtl/egress/profile_buffer.sv"; then
       echo "FAIL the quota floor was not found in profile_buffer.sv"
+      exit 1
+    fi
+    ;;
+  early_header)
+    # Let the pool and parser checks report and go on, so that the cases show the corrupted frames.
+    out=$out-early-header
+    plus=+verilator+error+limit+1000
+    mkdir -p "$out"
+    profile_buffer=$out/profile_buffer_early_header.sv
+    sed "s/r_rem4 == 4'd0 \&\& !com_q;/r_rem4 == 4'd0;/" "$root/rtl/egress/profile_buffer.sv" > "$profile_buffer"
+    if cmp -s "$profile_buffer" "$root/rtl/egress/profile_buffer.sv"; then
+      echo "FAIL the header read's commit term was not found in profile_buffer.sv"
+      exit 1
+    fi
+    ;;
+  late_entry)
+    out=$out-late-entry
+    plus=+verilator+error+limit+1000
+    mkdir -p "$out"
+    profile_buffer=$out/profile_buffer_late_entry.sv
+    sed 's/if (pstate != P_SETUP || pstep) entry_q2 <= entry_q;/entry_q2 <= entry_q;/' \
+      "$root/rtl/egress/profile_buffer.sv" > "$profile_buffer"
+    if cmp -s "$profile_buffer" "$root/rtl/egress/profile_buffer.sv"; then
+      echo "FAIL the segment entry's hold was not found in profile_buffer.sv"
       exit 1
     fi
     ;;

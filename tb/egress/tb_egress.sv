@@ -256,6 +256,7 @@ module tb_egress;
   // Builder model: drain every profile, split the byte stream at the frame marks
   // ---------------------------------------------------------------------------------------------
   logic [1:0] hold = '0;
+  logic [1:0] whole_queue = '0;   // ask for every byte queued, like a builder filling to the queue's end
 
   for (genvar c = 0; c < 2; c++) begin : g_builder
     int prof = 0;
@@ -271,7 +272,10 @@ module tb_egress;
           cmd_valid[c] <= 1'b1;
           cmd_prof[c]  <= 4'(prof);
           // odd sizes on purpose, so commands end inside frames and words
-          cmd_bytes[c] <= (q_bytes[c][prof] > 17'd37) ? 11'd37 + 11'(lfsr[4:0]) : 11'(q_bytes[c][prof]);
+          if (whole_queue[c])
+            cmd_bytes[c] <= (q_bytes[c][prof] > 17'd2000) ? 11'd2000 : 11'(q_bytes[c][prof]);
+          else
+            cmd_bytes[c] <= (q_bytes[c][prof] > 17'd37) ? 11'd37 + 11'(lfsr[4:0]) : 11'(q_bytes[c][prof]);
         end else begin
           prof <= (prof + 1) % 16;
         end
@@ -829,6 +833,31 @@ module tb_egress;
       end
       counter_delta(16'h0D02, aged, 0, "no packet aged behind a low quota");
       reg_write(16'h1003, {7'd0, 9'd64, 16'd1});
+    end
+
+    // Channel 0's builder asks for every byte queued, so a command ends exactly on a frame, often in
+    // the cycle in which the next frame commits, and the reader then reads that frame's header at once.
+    // The frames are short, so the parser's set-up steps also wait for the writer. Each packet ends
+    // with the head of a frame that the next one completes.
+    begin
+      whole_queue[0] = 1'b1;
+      for (int k = 0; k < 40; k++) begin
+        if (k != 0) begin
+          seg(5000 + 100 * (k - 1) + 99, 20, 25, 0, 1);
+          expect_frame(0, 1, 0, 5000 + 100 * (k - 1) + 99, 45);
+        end
+        for (int n = 0; n < 50; n++) begin
+          int len;
+          len = 6 + (n * 7 + k) % 11;
+          seg(5000 + 100 * k + n, 0, len, 1, 1);
+          expect_frame(0, 1, 0, 5000 + 100 * k + n, len);
+        end
+        if (k != 39) seg(5000 + 100 * k + 99, 0, 20, 1, 0);
+        send(0, 1, 0, 0);
+      end
+      settle();
+      whole_queue[0] = 1'b0;
+      check("commands ending where the next frame commits", 0);
     end
 
     if ($test$plusargs("dump")) begin
