@@ -172,7 +172,8 @@ The monitor uses six block RAMs, against the four of the requirements' estimate.
 entry sets the table's count, since 144 bits take four RAMs at their widest of 36 bits although
 only 64 of their 512 rows are used. Each channel's record FIFO takes one more. A table of two RAMs
 would need two cycles for each update, which leaves no room beside the records of both channels,
-and LUT RAM would add logic to a unit that already uses about its estimated 2,500 LUTs.
+and LUT RAM would add logic to a unit that already uses more than its estimated 2,500 LUTs (2,853
+after synthesis in run 4 of Latency monitor, out of context).
 
 .. list-table::
    :header-rows: 1
@@ -223,17 +224,22 @@ Stage  Work
 =====  ========================================================================
 P      pick a host request first, else the channels' record heads in turn, and
        compute D - S
-R      read the entry, saturate L and compare it with THRESHOLD
-M1     RAM output register, find which of the three operations ahead hold the
-       same pseudowire
-M2     take the youngest of those results, or the RAM data, or the reset values
-       when the valid bit is clear, and compute the new entry and the snapshot
+R      read the entry, saturate L and compare it with THRESHOLD, find which of
+       the operations two and three ahead hold the same pseudowire
+M1     take the younger of those two results, or the RAM data, or the reset
+       values when the valid bit is clear, register the choice and find
+       whether the operation right ahead holds the same pseudowire
+M2     compute the new entry from both the result right ahead and the M1
+       choice, then take one of them, and load the snapshot
 W      write the new entry and set the valid bit
 =====  ========================================================================
 
-The RAM output is registered once more in M1 to keep the block RAM's clock-to-output delay off
-the 48-bit add. An operation's read therefore misses the writes of the three operations ahead of
-it, and M2 takes their results from the forwarding registers instead. Operations on the same
+An operation's read misses the writes of the three operations ahead of it, and their results are
+forwarded. While an operation is in M1, only the operation right ahead (then in M2) has no result
+in a register yet. M1 therefore chooses between the two older results, the RAM output and the
+reset values and registers the choice, which also keeps the block RAM's clock-to-output delay off
+the 48-bit add. M2 updates both the result right ahead and the M1 choice and selects the new entry
+after the adders, to keep the wide select out of the carry chains. Operations on the same
 pseudowire follow each other cycle by cycle, so the pipeline never stalls. A CLEAR_ALL clears the
 valid bits in its M2 cycle and hides every result older than it from the forwarding.
 

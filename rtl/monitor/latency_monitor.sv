@@ -379,24 +379,34 @@ module latency_monitor
   // entry is 144 bits wide. An entry whose valid bit is clear reads as ENTRY_RESET.
   (* ram_style = "block" *) entry_t entries [PSEUDOWIRES];
   logic [PSEUDOWIRES-1:0] entry_valid;
-  entry_t  ram_q, ram_q2;
-  logic    valid_m2;
+  entry_t  ram_q;
   logic    entry_we;
   logic [5:0] entry_waddr;
   entry_t  entry_wdata;
 
-  // results of the three operations ahead, youngest first, for forwarding
-  logic   [1:0]      ahead_valid;
-  logic   [1:0][5:0] ahead_pw;
-  entry_t            ahead_entry [3];
-  logic   [2:0]      hit_m2;
-  logic              clear_all_m2;
+  // results of the two operations ahead, youngest first, for forwarding
+  logic              write_valid;
+  entry_t            ahead_entry [2];
+  logic              clear_all_m1, clear_all_m2;
 
-  assign latency_r = op_r.latency[15] ? 16'h7FFF : op_r.latency;
+  // forwarding decisions
+  logic   [2:1]      hit_r, hit_m1;
+  logic              valid_r, valid_m1;
+  logic   [0:0]      hit_m2;
+  entry_t            older_m2;
+
+  assign latency_r    = op_r.latency[15] ? 16'h7FFF : op_r.latency;
+  assign clear_all_m1 = op_m1.valid && op_m1.kind == OP_CLEAR_ALL;
+
+  // The operations that will be two and three ahead of this one in M2 are now in M2 and W, and
+  // the valid bit takes the write in W now. A CLEAR_ALL among them hides everything older than it.
+  assign hit_r[1] = op_m2.valid && op_m2.kind != OP_CLEAR_ALL && op_m2.pw == op_r.pw && !clear_all_m1;
+  assign hit_r[2] = write_valid && entry_waddr == op_r.pw && !clear_all_m2 && !clear_all_m1;
+  assign valid_r  = (entry_valid[op_r.pw] || (entry_we && entry_waddr == op_r.pw))
+                    && !clear_all_m2 && !clear_all_m1;
 
   always_ff @(posedge clk) begin
-    ram_q  <= entries[op_r.pw];
-    ram_q2 <= ram_q;
+    ram_q <= entries[op_r.pw];
     if (entry_we) entries[entry_waddr] <= entry_wdata;
   end
 
@@ -405,47 +415,61 @@ module latency_monitor
       op_r     <= '0;
       op_m1    <= '0;
       op_m2    <= '0;
+      hit_m1   <= '0;
+      valid_m1 <= 1'b0;
       hit_m2   <= '0;
-      valid_m2 <= 1'b0;
     end else begin
       op_r <= pick;
 
       op_m1         <= op_r;
       op_m1.latency <= latency_r;
       op_m1.over    <= latency_r > threshold;
+      hit_m1        <= hit_r;
+      valid_m1      <= valid_r;
 
       op_m2 <= op_m1;
-      // The three operations that will be ahead in W, W+1 and W+2 when this one merges are now
-      // in M2, W and W+1. A CLEAR_ALL among them hides everything older than it.
       hit_m2[0] <= op_m2.valid && op_m2.kind != OP_CLEAR_ALL && op_m2.pw == op_m1.pw;
-      hit_m2[1] <= ahead_valid[0] && ahead_pw[0] == op_m1.pw && !(op_m2.valid && op_m2.kind == OP_CLEAR_ALL);
-      hit_m2[2] <= ahead_valid[1] && ahead_pw[1] == op_m1.pw && !(op_m2.valid && op_m2.kind == OP_CLEAR_ALL);
-      valid_m2  <= entry_valid[op_m1.pw] && !(op_m2.valid && op_m2.kind == OP_CLEAR_ALL);
     end
+  end
+
+  // Only the operation right ahead can forward into M2. The older results and the RAM data are
+  // chosen in M1 and registered, so every carry chain of M2 starts at a register.
+  always_ff @(posedge clk) begin
+    if (hit_m1[1])      older_m2 <= ahead_entry[0];
+    else if (hit_m1[2]) older_m2 <= ahead_entry[1];
+    else if (valid_m1)  older_m2 <= ram_q;
+    else                older_m2 <= ENTRY_RESET;
   end
 
   // merge
   entry_t old_m2, new_m2;
+  entry_t update_ahead, update_older;
 
   function automatic logic [31:0] saturating_increment(input logic [31:0] value);
     return &value ? value : value + 32'd1;
   endfunction
 
-  always_comb begin
+  function automatic entry_t updated(input entry_t old, input logic [15:0] latency, input logic over);
     logic [48:0] sum;
-    if (hit_m2[0])      old_m2 = ahead_entry[0];
-    else if (hit_m2[1]) old_m2 = ahead_entry[1];
-    else if (hit_m2[2]) old_m2 = ahead_entry[2];
-    else if (valid_m2)  old_m2 = ram_q2;
-    else                old_m2 = ENTRY_RESET;
+    entry_t      result;
+    sum           = {1'b0, old.sum} + {33'd0, latency};
+    result        = old;
+    result.frames = saturating_increment(old.frames);
+    result.min    = latency < old.min ? latency : old.min;
+    result.max    = latency > old.max ? latency : old.max;
+    result.sum    = sum[48] ? '1 : sum[47:0];
+    result.over   = over ? saturating_increment(old.over) : old.over;
+    return result;
+  endfunction
 
-    sum           = {1'b0, old_m2.sum} + {33'd0, op_m2.latency};
-    new_m2        = old_m2;
-    new_m2.frames = saturating_increment(old_m2.frames);
-    new_m2.min    = op_m2.latency < old_m2.min ? op_m2.latency : old_m2.min;
-    new_m2.max    = op_m2.latency > old_m2.max ? op_m2.latency : old_m2.max;
-    new_m2.sum    = sum[48] ? '1 : sum[47:0];
-    new_m2.over   = op_m2.over ? saturating_increment(old_m2.over) : old_m2.over;
+  // Both candidates are updated and the result is chosen after the adders, which keeps the
+  // wide forwarding select off the 48-bit add.
+  assign update_ahead = updated(ahead_entry[0], op_m2.latency, op_m2.over);
+  assign update_older = updated(older_m2, op_m2.latency, op_m2.over);
+
+  always_comb begin
+    old_m2 = hit_m2[0] ? ahead_entry[0] : older_m2;
+    new_m2 = hit_m2[0] ? update_ahead : update_older;
     if (op_m2.kind == OP_READ)  new_m2 = old_m2;
     if (op_m2.kind == OP_CLEAR) new_m2 = ENTRY_RESET;
   end
@@ -459,16 +483,13 @@ module latency_monitor
       entry_we     <= 1'b0;
       entry_waddr  <= '0;
       entry_valid  <= '0;
-      ahead_valid  <= '0;
-      ahead_pw     <= '0;
+      write_valid  <= 1'b0;
     end else begin
       entry_we    <= op_m2.valid && (op_m2.kind == OP_UPDATE || op_m2.kind == OP_CLEAR);
       entry_waddr <= op_m2.pw;
-      ahead_valid <= {ahead_valid[0], op_m2.valid && !clear_all_m2};
-      ahead_pw    <= {ahead_pw[0], op_m2.pw};
+      write_valid <= op_m2.valid && !clear_all_m2;
       if (clear_all_m2) begin
         entry_valid <= '0;
-        ahead_valid <= '0;
       end else if (entry_we) begin
         entry_valid[entry_waddr] <= 1'b1;
       end
@@ -479,7 +500,6 @@ module latency_monitor
     entry_wdata    <= new_m2;
     ahead_entry[0] <= new_m2;
     ahead_entry[1] <= ahead_entry[0];
-    ahead_entry[2] <= ahead_entry[1];
   end
 
   // snapshot

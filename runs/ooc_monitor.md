@@ -5,6 +5,59 @@ The `latency_monitor` was synthesized with `synth_ecp5 -nowidelut` and placed an
 at 100 MHz, a third above `core_clk`. The commands were `make ooc UNIT=monitor SEED=1`, then seeds 2
 and 3, one thread each. Tools: Yosys 0.69, nextpnr 0.11.1.
 
+## Run 4: forwarding select after the adders
+
+On the full device, core_clk missed on seed 3 of run 19 in Full place and route of the whole image
+(14.14 ns against 13.33 ns). The path ran from `snapshot_load` over 4.61 ns of routing into
+the three LUTs of the forwarding select, then over 1.82 ns into the 48-bit sum adder and on into
+the entry write. The select chose between three forwarding registers, the RAM data and the reset
+values for all 144 bits, and it sat in front of every carry chain of M2.
+
+We now choose the two older forwarded results, the RAM output and the reset values in M1, where
+none of them depends on the merge in progress, and register the choice (`older_m2`). The matches for that choice
+are found one stage earlier, in R. M2 updates both `older_m2` and the result of the operation right
+ahead (`ahead_entry[0]`) and takes one of the two new entries after the adders, so every carry chain
+of M2 starts at a register and only the final 2:1 choice waits for `hit_m2`. The third forwarding
+register is gone, because the result three ahead is now taken in M1, where it is still the second.
+The design was commit ed93458 with this change in the working tree, not yet committed.
+
+```
+seed 1: Info: Max frequency for clock 'clk': 118.65 MHz (PASS at 100.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 121.82 MHz (PASS at 100.00 MHz)
+seed 3: Info: Max frequency for clock 'clk': 122.71 MHz (PASS at 100.00 MHz)
+```
+
+| Seed | Run 3 | Setup slack | Run 4 | Setup slack | Hold violations |
+|---|---|---|---|---|---|
+| 1 | 114.74 MHz | 1.285 ns | 118.65 MHz | 1.572 ns | 0 |
+| 2 | 106.20 MHz | 0.584 ns | 121.82 MHz | 1.791 ns | 0 |
+| 3 | 114.06 MHz | 1.233 ns | 122.71 MHz | 1.851 ns | 0 |
+
+The worst path of every seed is now on the channel side. It starts at a departure queue's read
+pointer and ends at `op_m1.over` (seed 1, 8.43 ns, 4.92 ns of it routing), at a record FIFO's read
+pointer (seed 2, 8.21 ns) or at the pick register of stage R (seed 3, 8.15 ns). No path through the
+M2 merge is the worst on any seed. The report lists only the worst path, so the M2 paths are
+known to be shorter than it but their own delays were not read.
+
+Size after synthesis: 2,273 LUT4, 290 CCU2C, 16 TRELLIS_DPR16X4, 1,545 flip-flops and 6 DP16KD.
+The second set of M2 adders, comparators and incrementers adds 73 CCU2C and the LUT4 count grows
+by 215, so the monitor now counts 2,853 LUTs against the requirements' estimate of about 2,500.
+The flip-flops drop by 7. The entry table's block RAMs have no output register (REGMODE NOREG),
+because their output feeds the M1 select, so the RAM's clock-to-output delay now lies on the path
+into `older_m2`. That path is inside the Fmax above on every seed.
+
+The testbenches show no change of behaviour. The monitor's unit testbench passes on seeds 1, 2
+and 3 (36,442, 36,454 and 36,415 checks, slowest acknowledge 6 cycles), and the planted faults
+threshold and forward fail as they must on seed 1 (1,072 and 1,204 new failures). A fault planted
+by hand in the M1 choice, which tests the match three ahead before the match two ahead, fails with
+1,163. The top-level scenarios `latency_monitor`, `latency_monitor_reads` and `reset_core_monitor`
+pass (1,284, 1,406 and 576 checks), the monitor comparisons find 0 differences in 81 and 190
+frames, and `make lint` reports no unwaived warning.
+
+Not run: the full place and route with this change, so the 14.14 ns path of run 19 is not yet
+shown closed on the full device, and the planted faults stamp, readclear, clearforward and hostlast.
+The fault planted by hand is not in the testbench's list of faults.
+
 ## Run 3: no read clears an entry
 
 The design was commit 895c804 with the change that moves the entry clear from a read of word 6 to
