@@ -239,3 +239,19 @@ spread is not known. Paths through the unit's ports are not timed out of context
 single-gate hops between the units. Hold shows no violation in the timing report of any run. Nothing in
 the unit bench checks `q_time` or `q_frame_start`, so their one-cycle delay is covered only by the
 top-level scenarios, through the builder's choices.
+
+## With the monitor's tag, and after the two corruption fixes
+
+The rework above was merged with the latency monitor's 22-bit frame tag (commit a8bf32a) and timed
+again with `make ooc UNIT=profile_buffer` on seeds 1 to 3: 118.05, 119.98 and 113.95 MHz against
+100. Commit ba1deb0 then fixed two corruptions (no header read in the cycle after a commit, and the
+segment entry register held while a set-up step waits). On the fixed RTL (a netlist made before a
+comment-only edit), 6,113 LUT4, 2,342 flip-flops and 36 DP16KD:
+
+| Seed | a8bf32a (MHz) | ba1deb0 (MHz) | Limiting path on ba1deb0 |
+|---|---|---|---|
+| 1 | 118.05 | 113.84 | `r_prof` into the `frames_out` RAM |
+| 2 | 119.98 | 114.72 | pool block RAM output |
+| 3 | 113.95 | 116.93 | `free_count` into `free_pop` |
+
+None of the limiting paths goes through the changed logic.
