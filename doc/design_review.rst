@@ -34,10 +34,11 @@ First review
      - high
      - Timed-out codewords are shortened, latency is derived per number of loaded profiles, and the
        16-profile case at 1.4 Gb/s is recorded as a conflict between customer figures.
-     - Latency runs of the top-level bench on commit 6b60dce, for 1, 2, 4 and 16 loaded profiles at
-       1.4 and 0.5 Gb/s. One and two profiles at 1.4 Gb/s meet 50 us (37.0 us at worst). Four profiles
-       at 1.4 Gb/s (59.1 us) and sixteen at 0.5 Gb/s with 256-byte payloads (105.5 us) miss and are
-       listed in the README.
+     - Latency runs of the top-level bench on the map-rate ASIC model (commit 759a411, three seeds),
+       for 1, 2, 4 and 16 loaded profiles at 1.4 and 0.5 Gb/s with 1,460- and 256-byte payloads, both
+       channels loaded, a burst and the map that carries exactly 1.4 Gb/s (``runs/latency.md``). Every
+       mix outside the conflict of C2 meets 50 us (35.7 us at worst at 1.4 Gb/s with 1,460-byte
+       payloads).
    * - R3
      - Four links ending 1,518-byte frames together need 14.8 us before the last is written, and a read
        behind another packet takes 4.9 us, 52.9 us in all.
@@ -123,11 +124,14 @@ Recorded conflicts
      - Bank B on the right edge, with the pin counts in the pin plan.
      - Pin check and the pin table's bank counts.
    * - C2
-     - Sixteen equally loaded profiles at 1.4 Gb/s cannot meet 50 us (R2).
+     - Sixteen equally loaded profiles at 1.4 Gb/s cannot meet 50 us (R2). On the map-rate model the
+       conflict is wider: on the map that carries exactly 1.4 Gb/s two or more loaded profiles miss,
+       and a burst above a channel's capacity misses, as the Latency section derives.
      - high
-     - Kept as a known miss with its figure.
-     - Latency runs on commit 6b60dce: 120.5 us at worst with 1,460-byte payloads and 133.0 us with
-       256-byte payloads, listed in the README.
+     - Kept as a known miss with its figures and arithmetic.
+     - Latency runs on commit 759a411: sixteen profiles with 256-byte payloads at 99.1 us at best
+       (the capacity allows 57.8 us in steady state), two and four profiles on the exact map at 47.0 to
+       58.5 us and 78.6 to 94.3 us, the burst at 52.0 us, listed in the README.
    * - C3
      - The plan's window claim of 2 ms down to 44-byte payloads: four links deliver 8,197 such packets in
        2 ms against 8,192 descriptors.
