@@ -84,6 +84,9 @@ against the constraint file.
    * - ``sram_clk``, ``sram_clk_capture``
      - 133.33
      - 177
+   * - ``rgmii_rxc[i]`` (the link receive unit), ``link_sclk[c]`` (the framer)
+     - 125
+     - 166
 
 CI
 --
