@@ -153,7 +153,7 @@ MONITOR_RTL     := $(ROOT)/rtl/monitor/latency_monitor.sv
 $(PLANTED_MONITOR)/latency_monitor.sv: $(MONITOR_RTL)
 	mkdir -p $(@D)
 	sed -e "s/(bus_word == 3'd0 ||/(bus_word == 3'd0 || bus_word == 3'd6 ||/" \
-	    -e "s/<= entry_clear ? OP_CLEAR/<= (entry_clear || bus_word == 3'd6) ? OP_CLEAR/" $< > $@.new
+	    -e "s/if (entry_clear)$$/if (entry_clear || bus_word == 3'd6)/" $< > $@.new
 	test "$$(diff $< $@.new | grep -c '^>')" = 2 || (echo "FAIL the clearing read could not be planted"; exit 1)
 	mv $@.new $@
 
