@@ -101,6 +101,22 @@ while the SRAM writes run at their guaranteed share. The specification expects a
 capacity to add its backlog to the latency, so these are not misses, but the figures depend on how
 close the map is to the offered rate.
 
+## On commit 87058df
+
+`make full-rate` ran again from a clean checkout of commit 87058df, the design with the latency
+monitor, the SRAM port's per-bank issue registers, the new receive parsers, the profile buffers'
+rework and corruption fixes, and the map-rate ASIC model in the bench. Every run passes the checker
+and the rate check:
+
+```
+PASS full_rate_2g8 (170 s): checker 1625 passed, 0 failed; checked.asic0.log 1.394 Gb/s over 1989 us, checked.asic1.log 1.384 Gb/s over 2003 us
+PASS full_rate_burst (162 s): checker 1616 passed, 0 failed; checked.asic0.log 1.418 Gb/s over 1987 us, checked.asic1.log 1.427 Gb/s over 1974 us
+PASS full_rate_2g8_70 (185 s): checker 1620 passed, 0 failed; checked.asic0.log 1.385 Gb/s over 2000 us, checked.asic1.log 1.387 Gb/s over 1993 us
+PASS full_rate_burst_70 (175 s): checker 1629 passed, 0 failed; checked.asic0.log 1.414 Gb/s over 1993 us, checked.asic1.log 1.415 Gb/s over 1989 us
+```
+
+The latency of these runs was not measured again.
+
 ## Not checked
 
 - The peak fill of the link FIFOs is not logged. Absorption is shown by the absence of PAUSE
