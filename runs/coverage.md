@@ -59,3 +59,16 @@ lines are the elaboration-time function above.
 The same target on commit 9fab4ea, which changes the bench's block RAM model and no RTL, also
 passed all 23 scenarios and gave the same figures for every file. The netlist smoke scenario was
 not part of either run.
+
+## On commit 87058df
+
+`make full-coverage` from a clean checkout of commit 87058df (the design with the latency monitor,
+the new receive parsers, the profile buffers' rework and the map-rate ASIC model) ran the 29
+scenarios of `tb/top/ci.list`, all of which passed the model's check:
+
+```
+PASS line coverage of rtl/ 93.5% (4820 of 5157 lines), target 90%
+```
+
+The lowest files are the same as above (MDIO master 66.2%, reorder engine 81.3%, global registers
+82.7%, framer registers 83.6%, framer transmitter 86.6%); the latency monitor reaches 94.0%.
