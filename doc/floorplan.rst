@@ -6,7 +6,7 @@ The floorplan holds the interface logic beside its pins and leaves the core doma
 RGMII receivers and parsers, the PAUSE transmitters, the link side of each ASIC framer and each SRAM
 bank's pipeline get a region on the edge of their pins, so their fast clocks never cross the die. The
 floorplan is the script ``flow/floorplan.py``, which nextpnr runs with ``--pre-place`` after packing.
-It draws six rectangles and constrains to them the logic cells (LUTs, flip-flops and LUT RAM) whose
+It draws seven rectangles and constrains to them the logic cells (LUTs, flip-flops and LUT RAM) whose
 hierarchical names start with the region's prefixes. I/O logic, DDR cells, gearing and block RAM are
 not constrained, because the pins or the placer fix their sites.
 
@@ -28,7 +28,7 @@ The table follows the ``REGIONS`` list of the script row for row.
    * - ``rx_links``
      - 1 to 28
      - 14 to 62
-     - ``core.links.g_link[i].link.receiver.`` and ``.parser.``, links 0 to 3
+     - ``core.links.g_link[i].link.rx.parser.`` and ``.link.receiver.``, links 0 to 3
      - ``rgmii_rxc[i]``
      - the RX pins of banks 6 and 7, left edge
    * - ``tx_links``
@@ -61,15 +61,24 @@ The table follows the ``REGIONS`` list of the script row for row.
      - ``core.bank_b.``
      - ``sram_clk``, ``sram_clk_capture``
      - SRAM bank B's pins in banks 2 and 3, right edge
+   * - ``sram``
+     - 80 to 125
+     - 1 to 40
+     - ``core.sram.``
+     - ``sram_clk``, ``core_clk``
+     - the corner between SRAM banks A and B, upper right
 
 Regions may overlap, and these do in the upper corners: ``asic0`` shares rows 14 to 44 of columns 1 to
 28 with ``rx_links``, ``bank_a`` shares rows 1 to 10 with both framer regions, and ``bank_b`` shares
-rows 18 to 44 of columns 112 to 125 with ``asic1``. A cell constrained to one region may use any site
+rows 18 to 44 of columns 112 to 125 with ``asic1``. ``sram`` covers the right end of ``bank_a``,
+the top of ``bank_b`` and most of ``asic1``. A cell constrained to one region may use any site
 inside it, overlap or not.
 
 Each ``bank_a`` and ``bank_b`` region holds its ``sram_bank`` instance, which is the bank's pipeline
-from its own issue register to the I/O registers (SRAM controller section). The SRAM port itself
-(``core.sram``), with its FIFOs, arbiter and pick register, has no region. Each framer region holds the
+from its own issue register to the I/O registers (SRAM controller section). The SRAM port
+(``core.sram``), with its FIFOs, arbiter and pick register, sits in ``sram`` between the banks, so
+that its write FIFO's read pointer, LUT RAM and pick register stay together (run 17's seed 2 had
+them 8.7 ns apart). Each framer region holds the
 link side (``link``: the return receiver, the symbol timing and the formatter) and the gearing
 (``phy``), while the framer FIFO, its skid register (``head``), the crossings and the framer's
 registers stay free. Everything else is placed freely: the link FIFOs and link control,
@@ -79,12 +88,14 @@ builders, the register port and the time base.
 Flip-flop pairs across regions
 ==============================
 
-A flip-flop fed on its DI input shares its slice with the LUT that drives it. Where synthesis merged
-equal logic of two units, such a pair can fall in two regions, and then no site fits it. The static
-placer's legaliser did not finish on such a netlist (run 15, commit 6b60dce, stopped after 21 minutes on
-all three seeds). The script therefore leaves the LUT of such a pair unconstrained and prints its
-name, so the pair follows its flip-flop. More than 16 such LUTs stop the script with an error, because
-that many point to a merge that should be undone in the RTL. The script also prints the number of
+A flip-flop fed on its DI input shares its slice with the LUT or carry cell that drives it. Where
+synthesis merged equal logic of two units, or one unit's adder feeds another's register, such a pair
+can fall in two regions, and then no site fits it. The static placer's legaliser did not finish on
+such a netlist (run 15, commit 6b60dce, stopped after 21 minutes on all three seeds). The script
+therefore leaves both cells of such a pair unconstrained and prints how many there are, so a carry
+chain's other cells decide where the pair goes. Each SRAM bank's retired-write adder feeds a register
+of the SRAM port, which gives 68 such cells on the current netlist. More than 128 stop the script
+with an error. The script also prints the number of
 cells it puts in each region, and it stops when a region is left empty, which is what a renamed
 instance would cause.
 
