@@ -297,36 +297,37 @@ Every figure below is on this final version.
 
 All times are in microseconds, the worst frame of each run, seeds 1, 2 and 3. The bound is the
 Codeword builder section's 29.8 us + T for the densest map and the Latency section's 29.8 + 10.2k
-behind a backlog for the exact map. A star marks a run that failed the model's bit-exact check
-(below); `latency.py` then stops matching that profile's frames at the first wrong byte, so the
-figure covers fewer frames. Frames counts every frame measured over the three seeds, and the next
-column the fewest that one profile had in one run, which is below 110 only in a starred run. The
-burst's bound is the backlog figure for one profile (40.0 us) plus the 14.8 us that its backlog
-adds.
+behind a backlog for the exact map. The last column gives the commit of the row's runs. Seven runs
+had failed the model's bit-exact check on 759a411 because of a fault in the profile buffer. Commit
+ba1deb0 fixes it (below). Those runs and the other seeds of their rows were repeated there, and so
+were six more rows and one seed of a seventh. Every run in the table passed the check. Frames counts
+every frame measured over the three seeds, and the next column the fewest that one profile had in
+one run. The burst's bound is the backlog figure for one profile (40.0 us) plus the 14.8 us that its
+backlog adds.
 
-| Profiles | Payload | Load (Gb/s) | Map | Frames | Least a profile | Worst, seeds 1/2/3 (us) | Over 50 us | Spec. bound |
-|---|---|---|---|---|---|---|---|---|
-| 1 | 1,460 | 1.4 | 2.23 Gb/s | 1,024 | 331 | 32.3/33.5/30.9 | 0 | 39.8 |
-| 2 | 1,460 | 1.4 | 2.23 Gb/s | 1,028 | 165 | 30.1/28.9/30.0 | 0 | 39.8 |
-| 4 | 1,460 | 1.4 | 2.23 Gb/s | 1,442 | 110 | 29.7/28.0/31.1 | 0 | 39.8 |
-| 16 | 1,460 | 1.4 | 2.23 Gb/s | 5,922 | 110 | 28.4/35.7/33.3 | 0 | 68.1 |
-| 1 | 256 | 1.4 | 2.23 Gb/s | 1,508 | 2 | 26.7/29.1/15.0* | 0 | 39.8 |
-| 2 | 256 | 1.4 | 2.23 Gb/s | 2,012 | 98 | 32.9/31.1/42.8* | 0 | 39.8 |
-| 4 | 256 | 1.4 | 2.23 Gb/s | 2,057 | 20 | 40.8*/63.7*/44.3 | 29 | 39.8 |
-| 16 | 256 | 1.4 | 2.23 Gb/s | 5,781 | 60 | 113.6*/99.1/103.1 | 3355 | 68.1 |
-| 1 | 1,460 | 0.5 | 2.23 Gb/s | 384 | 123 | 23.5/24.1/23.7 | 0 | 39.8 |
-| 2 | 1,460 | 0.5 | 2.23 Gb/s | 758 | 112 | 25.9/25.9/24.6 | 0 | 39.8 |
-| 4 | 1,460 | 0.5 | 2.23 Gb/s | 1,467 | 110 | 24.5/26.1/24.9 | 0 | 39.8 |
-| 16 | 1,460 | 0.5 | 2.23 Gb/s | 3,944 | 110 | 27.1/27.3/- | 0 | 48.2 |
-| 1 | 256 | 0.5 | 2.23 Gb/s | 737 | 180 | 22.8*/22.2/20.9 | 0 | 39.8 |
-| 2 | 256 | 0.5 | 2.23 Gb/s | 840 | 135 | 22.3/22.9/21.6 | 0 | 39.8 |
-| 4 | 256 | 0.5 | 2.23 Gb/s | 1,394 | 110 | 24.8/23.8/24.0 | 0 | 39.8 |
-| 16 | 256 | 0.5 | 2.23 Gb/s | 6,030 | 110 | 25.6/25.3/25.3 | 0 | 48.2 |
-| 4 (both channels) | 1,460 | 1.4 | 2.23 Gb/s | 3,013 | 110 | 36.1/39.8/37.1 | 0 | 39.8 |
-| 1 | 1,460 | 1.4 | 1.6 Gb/s | 1,037 | 341 | 41.7/37.4/41.4 | 0 | 40.0 |
-| 2 | 1,460 | 1.4 | 1.6 Gb/s | 1,065 | 158 | 51.5/47.0/58.5 | 21 | 50.1 |
-| 4 | 1,460 | 1.4 | 1.6 Gb/s | 1,403 | 110 | 94.3/78.6/88.1 | 716 | 70.4 |
-| 1 a channel, burst on channel 0 | 1,460 | 1.4 + burst | 2.23 Gb/s | 1,787 | 4 | 52.0/36.8*/46.1 | 1 | 54.8 |
+| Profiles | Payload | Load (Gb/s) | Map | Frames | Least a profile | Worst, seeds 1/2/3 (us) | Over 50 us | Spec. bound | Commit |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 1,460 | 1.4 | 2.23 Gb/s | 1,024 | 331 | 32.4/33.3/30.9 | 0 | 39.8 | ba1deb0 |
+| 2 | 1,460 | 1.4 | 2.23 Gb/s | 1,028 | 165 | 30.1/28.9/30.0 | 0 | 39.8 | 759a411 |
+| 4 | 1,460 | 1.4 | 2.23 Gb/s | 1,442 | 110 | 29.7/29.2/31.1 | 0 | 39.8 | ba1deb0 |
+| 16 | 1,460 | 1.4 | 2.23 Gb/s | 5,922 | 110 | 28.4/35.7/33.3 | 0 | 68.1 | 759a411 |
+| 1 | 256 | 1.4 | 2.23 Gb/s | 2,271 | 752 | 26.8/28.2/27.2 | 0 | 39.8 | ba1deb0 |
+| 2 | 256 | 1.4 | 2.23 Gb/s | 2,297 | 369 | 32.6/31.2/31.5 | 0 | 39.8 | ba1deb0 |
+| 4 | 256 | 1.4 | 2.23 Gb/s | 2,277 | 178 | 41.6/44.9/39.8 | 0 | 39.8 | ba1deb0 |
+| 16 | 256 | 1.4 | 2.23 Gb/s | 5,841 | 110 | 104.3/99.1/103.1 | 3,374 | 68.1 | ba1deb0 |
+| 1 | 1,460 | 0.5 | 2.23 Gb/s | 384 | 123 | 23.5/24.1/23.7 | 0 | 39.8 | 759a411 |
+| 2 | 1,460 | 0.5 | 2.23 Gb/s | 758 | 112 | 25.9/25.9/24.6 | 0 | 39.8 | 759a411 |
+| 4 | 1,460 | 0.5 | 2.23 Gb/s | 1,467 | 110 | 24.5/26.1/24.9 | 0 | 39.8 | 759a411 |
+| 16 | 1,460 | 0.5 | 2.23 Gb/s | 6,136 | 110 | 27.1/27.3/25.7 | 0 | 48.2 | 759a411, seed 3 ba1deb0 |
+| 1 | 256 | 0.5 | 2.23 Gb/s | 835 | 275 | 22.8/22.5/21.1 | 0 | 39.8 | ba1deb0 |
+| 2 | 256 | 0.5 | 2.23 Gb/s | 840 | 135 | 22.3/22.9/21.6 | 0 | 39.8 | 759a411 |
+| 4 | 256 | 0.5 | 2.23 Gb/s | 1,394 | 110 | 24.8/23.8/24.0 | 0 | 39.8 | 759a411 |
+| 16 | 256 | 0.5 | 2.23 Gb/s | 6,030 | 110 | 25.6/25.3/25.3 | 0 | 48.2 | 759a411 |
+| 4 (both channels) | 1,460 | 1.4 | 2.23 Gb/s | 3,013 | 110 | 39.1/39.2/42.1 | 0 | 39.8 | ba1deb0 |
+| 1 | 1,460 | 1.4 | 1.6 Gb/s | 1,037 | 341 | 41.7/37.4/41.4 | 0 | 40.0 | ba1deb0 |
+| 2 | 1,460 | 1.4 | 1.6 Gb/s | 1,065 | 158 | 51.6/47.0/58.5 | 21 | 50.1 | ba1deb0 |
+| 4 | 1,460 | 1.4 | 1.6 Gb/s | 1,403 | 110 | 94.3/78.6/88.1 | 716 | 70.4 | ba1deb0 |
+| 1 a channel, burst on channel 0 | 1,460 | 1.4 + burst | 2.23 Gb/s | 2,134 | 324 | 52.0/39.2/46.0 | 1 | 54.8 | ba1deb0 |
 
 Before and after the scheduler change, worst case per seed, both on the map-rate model (before is
 the committed builder):
@@ -341,43 +342,74 @@ the committed builder):
 | burst | 53.3/40.2/46.2 | 52.0/36.8*/46.1 |
 | 16 profiles, 0.5 Gb/s (1,460-byte payloads) | 25.7/27.5/27.5 | 27.1/27.3/- |
 
+Both columns were run before the fix of the profile buffer, and a star marks a run that failed the
+model's check. The runs of this table that were repeated on ba1deb0 are listed under the fault
+below.
+
 ### What still misses, and why
 
 Every mix at 0.5 Gb/s, every mix of one, two or four profiles at 1.4 Gb/s on the densest map,
-sixteen profiles at 1.4 Gb/s with 1,460-byte payloads and four profiles on both channels meet
-50 us on every seed whose run passed the check. Four profiles with 256-byte payloads reached
-44.3 us on the clean seed, above the builder's bound of 39.8 us but inside 50 us. Its seed 2
-reached 63.7 us in a run that failed the check: profile 0's stream went wrong at its 20th frame
-(the fault below), and that profile then sent 128 codewords against 55 for each of the others,
-which took the channel's spare capacity. We count that figure as a consequence of the fault,
-not of the scheduler, but it was not proven.
+sixteen profiles at 1.4 Gb/s with 1,460-byte payloads and four profiles on both channels meet 50 us
+on every seed. Four profiles with 256-byte payloads reached 41.6, 44.9 and 39.8 us on ba1deb0,
+inside 50 us but above the builder's bound of 39.8 us on two seeds. On 759a411 seed 2 had reached
+63.7 us in a run that failed the check, where profile 0's stream went wrong at its 20th frame and
+that profile then sent 128 codewords against 55 for each of the others. We took that figure for a
+consequence of the fault, and the 44.9 us of the same seed on ba1deb0 bears this out. Four profiles
+on each channel with 1,460-byte payloads also went above the bound on one seed (42.1 us on seed 3).
+
+The builder's bound lets a finished codeword wait for one codeword's credit and then for its own
+transfer, nothing more. With 256-byte payloads a profile seldom holds a whole codeword, so the four
+profiles close on the 10 us timeout, which costs 1,984 x 4 bits every 10 us. That is 0.79 of the
+0.83 Gb/s that the densest map leaves beside the data, so the link runs almost without a gap and a
+profile can wait behind several codewords of the others. The worst frame of seed 2 (profile 1, at
+the pins at 1,873.99 us) came after its profile's codeword 332 had closed on older bytes. The link
+then carried five codewords of the other three profiles back to back, each holding older bytes,
+before profile 1's next codeword. ASIC log of channel 0, with the log time in us at the end of each
+transfer and, from `latency.py --frames`, the pin time of the oldest frame that each codeword
+carries:
+
+```
+1881.73 cw seq 331 prof 2 fill 0 len 1779
+1885.42 cw seq 332 prof 1 fill 0 len 905     (newest frame 1862.64)
+1887.89 cw seq 333 prof 3 fill 0 len 602
+1892.40 cw seq 334 prof 0 fill 0 len 1095
+1899.59 cw seq 335 prof 2 fill 0 len 1779    (oldest frame 1864.16)
+1908.45 cw seq 336 prof 3 fill 0 len 1384    (oldest frame 1870.90)
+1913.07 cw seq 337 prof 0 fill 0 len 1121    (oldest frame 1872.18)
+1918.93 cw seq 338 prof 1 fill 0 len 1450    (oldest frame 1873.99, 44.94 us)
+```
+
+The scheduler was not probed in this run, so the picks are read from the log alone. At this
+load with 256-byte payloads the bound of 39.8 us for four profiles does not hold, although
+50 us does on all three seeds.
 
 The misses left are those that the specification's arithmetic predicts:
 
-- Sixteen profiles at 1.4 Gb/s with 256-byte payloads, the recorded conflict: 99.1 and 103.1 us
-  on the two clean seeds, with the channel's whole coded capacity in use (2.23 Gb/s over the run
-  of seed 2, 447 of 718 data codewords shortened and 271 stuffed). Closing sixteen profiles
-  needs 1,984 bits each, and the 0.83 Gb/s that the densest map leaves beside the data allows
-  one close per profile every 38.2 us at best, which bounds the latency at 57.8 us in steady
-  state and 68.0 us by the builder's bound. The builder does worse than this best schedule,
-  because the 20 us age limit closes every profile long before the capacity allows, the channel
-  is then over its capacity until the profiles hold whole codewords, and the limit of three
-  shortened codewords outstanding stuffs the rest to full length. Raising the age limit to 40 us
-  was tried on seed 1 and gave 121.3 us (a run that also hit the fault below), so the default is
-  the best figure we have. With 1,460-byte payloads the same sixteen profiles reach only 35.7 us,
-  because every profile receives a whole packet at once and closes one codeword per packet,
-  which the capacity easily carries.
-- Two and four profiles on the map that carries exactly 1.4 Gb/s: 51.5, 47.0 and 58.5 us for two
-  (21 frames over), 94.3, 78.6 and 88.1 us for four. The Latency section now records both as part
-  of the conflict. The channel is 99.7% busy, so every fill or shortened codeword leaves a
-  backlog that drains at 4.6 Mb/s, the ASIC's buffer stays full (five codewords held after every
-  arrival in the two-profile runs we read) and the latency is the backlog figure, 29.8 + 10.2k us
-  (50.2 us for two, 70.6 us for four), plus the jitter of 1,460-byte arrivals. One profile stays below 50 us
-  (41.7 us at worst against 40.0 us).
-- The burst: 52.0 us on seed 1 (one frame over) and 46.1 us on seed 3. The extra frames
-  (10,630 bytes in 100 us on seed 1) take channel 0 to about 2.25 Gb/s against the 1.96 Gb/s it
-  can carry, and the frames behind the 3.6 KB of backlog wait about 15 us more than in steady
-  state. The Latency section now says that such a burst conflicts with 50 us.
+- Sixteen profiles at 1.4 Gb/s with 256-byte payloads, the recorded conflict: 104.3, 99.1 and
+  103.1 us on ba1deb0 (3,374 of 5,841 frames over 50 us), with the channel's whole coded capacity
+  in use. On seed 2 `tb/top/asic_rate.py` found 2.2293 Gb/s of coded bits while the model's queue
+  was never empty, against the map's 2.2296 Gb/s, and 447 of 718 data codewords were shortened and
+  271 stuffed. Closing sixteen profiles needs 1,984 bits each, and the 0.83 Gb/s that the densest
+  map leaves beside the data allows one close per profile every 38.2 us at best, which bounds the
+  latency at 57.8 us in steady state and 68.0 us by the builder's bound. The builder does worse
+  than this best schedule, because the 20 us age limit closes every profile long before the
+  capacity allows, the channel is then over its capacity until the profiles hold whole codewords,
+  and the limit of three shortened codewords outstanding stuffs the rest to full length. Raising
+  the age limit to 40 us was tried on seed 1 of 759a411 and gave 121.3 us, in a run that also hit
+  the fault below and was not repeated, so the default is the best figure we have. With 1,460-byte
+  payloads the same sixteen profiles reach only 35.7 us, because every profile receives a whole
+  packet at once and closes one codeword per packet, which the capacity easily carries.
+- Two and four profiles on the map that carries exactly 1.4 Gb/s: 51.6, 47.0 and 58.5 us for two
+  (21 frames over), 94.3, 78.6 and 88.1 us for four (716 over), on ba1deb0. The Latency section
+  now records both as part of the conflict. The channel is 99.7% busy, so every fill or shortened
+  codeword leaves a backlog that drains at 4.6 Mb/s, the ASIC's buffer stays full (five codewords
+  held after every arrival in the two-profile runs we read) and the latency is the backlog figure,
+  29.8 + 10.2k us (50.2 us for two, 70.6 us for four), plus the jitter of 1,460-byte arrivals. One
+  profile stays below 50 us (41.7 us at worst against 40.0 us).
+- The burst: 52.0 us on seed 1 (one frame over), 39.2 us on seed 2 and 46.0 us on seed 3, all on
+  ba1deb0. The extra frames (10,630 bytes in 100 us on seed 1) take channel 0 to about 2.25 Gb/s
+  against the 1.96 Gb/s it can carry, and the frames behind the 3.6 KB of backlog wait about 15 us
+  more than in steady state. The Latency section now says that such a burst conflicts with 50 us.
 
 On the committed builder the exact-map and burst figures were about the same (table above), and
 the scheduler change did not move them, since they are set by the channel's capacity.
@@ -395,22 +427,76 @@ the bench, not committed) shows the profile buffer delivering it. For the 748-by
 00 00 00 00 00 00 come before the frame's third byte. The fault depends on timing.
 `latency_1p_14_exact_s2`, which failed on the map-rate model with the committed builder, passed
 with the old fixed-period model, and the runs that hit it differ between the two builder
-versions. It lies outside the builder and is not fixed
-here. The SRAM port check saw every word read back as written, so the bytes are wrong after the
-SRAM.
+versions. It lies outside the builder. The SRAM port check saw every word read back as written, so
+the bytes are wrong after the SRAM.
+
+Commit ba1deb0 fixes two faults in the profile buffer that fit this picture. A command that ended
+exactly on a frame end, in the cycle in which the next frame of its queue committed, read that
+frame's header word before the write had landed, so the queue's frame marks went wrong and
+header words reached the builder as data. The parser's set-up step took its entry from a
+register that had already moved on to the next segment, so short frames were cut at the wrong
+length. We did not trace each failed run to one of the two.
+
+Every run that had failed was repeated on ba1deb0, together with the other seeds of its row. So were
+the three seeds of one and of four profiles at 1.4 Gb/s with 1,460-byte payloads, of four profiles
+on each channel and of the three mixes on the exact map, and seed 3 of sixteen profiles at 0.5 Gb/s
+with 1,460-byte payloads, which had never run on the final builder. The scenarios were written again
+by `python3 tb/top/cases.py DIR latency 1 2 3` and are byte for byte the files that the generator of
+759a411 writes. The bench was built by `make -C tb/top build` (Verilator 5.046) on a clean worktree
+at ba1deb0, and each scenario was run by `tb/top/run.py --seed <seed>` with `+bus_config`, up to
+three side by side on a shared machine (78 s to 880 s each). Every repeated run passed the model's
+check of ba1deb0 with no bench error, every ASIC model reported 0 underruns and 0 CRC errors, and
+every SRAM port check found 0 words that differ. `latency.py` excluded no frame except one in seed 3
+of four profiles with 256-byte payloads and one in seed 3 of two profiles on the exact map, whose
+packets arrived 0.43 and 1.71 us before their predecessors on another link.
+
+Worst case per seed (us), a star marking a run that failed the check:
+
+| Mix | 759a411 (s1/s2/s3) | ba1deb0 (s1/s2/s3) |
+|---|---|---|
+| 1 profile, 256-byte payloads, 1.4 Gb/s | 26.7/29.1/15.0* | 26.8/28.2/27.2 |
+| 2 profiles, 256-byte payloads, 1.4 Gb/s | 32.9/31.1/42.8* | 32.6/31.2/31.5 |
+| 4 profiles, 256-byte payloads, 1.4 Gb/s | 40.8*/63.7*/44.3 | 41.6/44.9/39.8 |
+| 16 profiles, 256-byte payloads, 1.4 Gb/s | 113.6*/99.1/103.1 | 104.3/99.1/103.1 |
+| 1 profile, 256-byte payloads, 0.5 Gb/s | 22.8*/22.2/20.9 | 22.8/22.5/21.1 |
+| burst | 52.0/36.8*/46.1 | 52.0/39.2/46.0 |
+| 1 profile, 1,460-byte payloads, 1.4 Gb/s | 32.3/33.5/30.9 | 32.4/33.3/30.9 |
+| 4 profiles, 1,460-byte payloads, 1.4 Gb/s | 29.7/28.0/31.1 | 29.7/29.2/31.1 |
+| 4 profiles on each channel, 1.4 Gb/s each | 36.1/39.8/37.1 | 39.1/39.2/42.1 |
+| 1 profile, exact map | 41.7/37.4/41.4 | 41.7/37.4/41.4 |
+| 2 profiles, exact map | 51.5/47.0/58.5 | 51.6/47.0/58.5 |
+| 4 profiles, exact map | 94.3/78.6/88.1 | 94.3/78.6/88.1 |
+| 16 profiles, 1,460-byte payloads, 0.5 Gb/s | 27.1/27.3/- | -/-/25.7 |
+
+ba1deb0 differs from 759a411 in more than the fix. 759a411 was made on a branch, and main had
+meanwhile taken the latency monitor, the reorder engine's new pipeline, the link receive unit, an
+issue register for each SRAM bank, the registered read DMA handshake with pipelined profile buffers,
+the quota floor of 40 pages and changes to the framers. The changes between the two columns are
+therefore not the fix's alone. Of the runs that had passed, sixteen profiles with 256-byte payloads
+on seeds 2 and 3 gave the same worst cases, and seed 2 the same codeword counts. The others moved by
+up to 1.2 us, except four profiles with 256-byte payloads on seed 3 (44.3 to 39.8 us) and four
+profiles on each channel on seeds 1 and 3 (36.1 to 39.1 us and 37.1 to 42.1 us). The exact map's
+runs, whose latency the channel's capacity sets, moved by 0.1 us at most.
 
 ### Not covered
 
-- Sixteen profiles at 0.5 Gb/s with 1,460-byte payloads were run on seeds 1 and 2 of the final
-  builder only (27.1 and 27.3 us), because the 25 ms runs did not fit in the time. All three seeds
-  ran on the committed builder with the map-rate model (25.7, 27.5 and 27.5 us).
-- Seven of the final runs failed the check with the fault above, so their figures cover fewer
-  frames (starred). The fault was not fixed, and the runs were not repeated.
-- Only eight CI scenarios (profiles_both_channels, codewords_span_symbols, asic_stall,
-  small_behind_large, timing_loss_regain, reset_link0, reset_core, asic_map_rate) were run on the
-  final builder with the map-rate model, all passing, and in_order_four_links on the committed
-  builder with it. The other CI scenarios, the full-rate runs, coverage and `make test` have not
-  been run on the new model.
+- Sixteen profiles at 0.5 Gb/s with 1,460-byte payloads ran on seeds 1 and 2 of 759a411 (27.1
+  and 27.3 us) and on seed 3 of ba1deb0 (25.7 us), so that row mixes the two commits. All three
+  seeds ran on the committed builder with the map-rate model before the scheduler change (25.7,
+  27.5 and 27.5 us).
+- The rows marked 759a411 in the results table were not repeated on ba1deb0. They predate the
+  profile buffer fix and main's other changes, and the repeated rows show that a run can move by a
+  few microseconds between the two commits.
+- Four profiles at 1.4 Gb/s with 256-byte payloads exceed the builder's bound of 39.8 us on two
+  seeds (41.6 and 44.9 us), and four profiles on each channel on one (42.1 us). The cause above is
+  read from the ASIC log of one run, and the scheduler was not probed. The Codeword builder
+  section's bound was left as it is.
+- Nothing else was run on ba1deb0 for this record. Only eight CI scenarios
+  (profiles_both_channels, codewords_span_symbols, asic_stall, small_behind_large,
+  timing_loss_regain, reset_link0, reset_core, asic_map_rate) were run on the final builder of
+  759a411 with the map-rate model, all passing, and in_order_four_links on the committed builder
+  with it. The other CI scenarios, the full-rate runs, coverage and `make test` have not been run
+  on the new model.
 - The model loads symbol N during the ASIC's symbol N. If the ASIC loads it during N - 1, as the
   builder's own bench assumes, the first descriptor after a restart arrives about 4 us late on
   the densest map with full fill codewords (seen on the first runs, before the model was settled).
