@@ -6,7 +6,7 @@
 # corner between the two banks, so that its FIFO reads and pick register stay together. Columns
 # run 0 to 126 from the left and rows 0 to 95 from the top.
 
-# I/O logic, gearing and block RAM keep their own sites; only slices are constrained
+# I/O logic and gearing keep their own sites; slices and a few FIFOs' block RAMs are constrained
 LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 
 REGIONS = [
@@ -17,8 +17,16 @@ REGIONS = [
     ("asic1",    96,  1, 125, 44, ["core.g_channel[1].framer.link.", "core.g_channel[1].framer.phy."]),
     ("bank_a",    4,  1, 112, 10, ["core.bank_a."]),
     ("bank_b",  112, 18, 125, 94, ["core.bank_b."]),
-    ("sram",     80,  1, 125, 40, ["core.sram."]),
+    ("sram",     80,  1, 125, 24, ["core.sram."]),
 ]
+
+# Block RAMs of the FIFOs whose fast side is a region's pin clock. Left free, the placer pulled them
+# towards the core side, up to 60 columns from the logic that drives their enables and addresses.
+BLOCK_RAMS = {
+    "rx_links": ["core.links.g_link[{}].link.rx.link_fifo.".format(k) for k in range(4)],
+    "asic0":    ["core.g_channel[0].framer.framer_fifo."],
+    "asic1":    ["core.g_channel[1].framer.framer_fifo."],
+}
 
 # region of every logic cell
 wanted = {}
@@ -26,6 +34,9 @@ for name, x0, y0, x1, y1, prefixes in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     for cell_name, cell in ctx.cells:
         if cell.type in LOGIC and cell.bel is None and any(cell_name.startswith(prefix) for prefix in prefixes):
+            wanted[cell_name] = name
+        if cell.type == "DP16KD" and cell.bel is None and any(
+                cell_name.startswith(prefix) for prefix in BLOCK_RAMS.get(name, [])):
             wanted[cell_name] = name
 
 # A flip-flop fed on DI shares its slice with the LUT or carry cell that drives it. Where synthesis
