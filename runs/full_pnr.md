@@ -418,3 +418,45 @@ links (orange) on the left, the reorder engine (red) in the lower middle, the re
 buffers (green) across the upper middle, channel 0's builder and framer (purple, brown) top left,
 channel 1's (light purple, light brown) on the right, and the SRAM banks and port (blue) along the
 top and right edges; the monitor and register logic are grey.
+
+## Run 20: `make full-pnr` from a clean checkout of the final RTL
+
+Run 20 is `make full-pnr` in a fresh clone of commit 87058df (netlist 1746a57c7650f381): run 19's
+RTL with the two profile buffer corruption fixes, the reorder engine's floor table, the monitor's
+forwarding behind its adders, the builder's stuffed fill and FILL_TIME of 1,080 cycles. Seeds 1 to
+4 side by side, static placer, router2, the floorplan of run 19. All four route with no hold
+violation in about 55 minutes on a loaded machine. core_clk closes for the first time, on seeds 1
+and 3.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **75.17** | 68.56 | **78.00** | 70.62 |
+| sram_clk | 133.33 | 128.06 | **154.85** | **170.85** | **146.09** |
+| gtx_clk | 125.00 | **146.99** | **132.73** | **148.59** | **142.63** |
+| link_sclk[0] | 125.00 | **136.48** | **128.80** | 120.53 | 111.67 |
+| link_sclk[1] | 125.00 | **165.51** | **140.08** | **143.18** | **131.68** |
+| rgmii_rxc[0] | 125.00 | **157.08** | **154.04** | **148.57** | **148.70** |
+| rgmii_rxc[1] | 125.00 | **140.81** | **135.08** | **160.85** | **137.04** |
+| rgmii_rxc[2] | 125.00 | **147.43** | **154.11** | **143.00** | **158.30** |
+| rgmii_rxc[3] | 125.00 | 117.95 | **133.53** | **148.32** | 116.27 |
+
+Utilization (seed 1): 58,341 LUT4 (69%), 61,608 logic cells with carry and RAM (73%), 38,893
+flip-flops (46%), 174 of 208 block RAMs. Every clock closes on some seed, but no seed closes them
+all: seed 3 misses only link_sclk[0], by 0.30 ns; seed 1 misses sram_clk and rgmii_rxc[3]. The
+release bar (the committed seed and one of three others) is not met, so `make full` does not pack a
+bitstream. `flow/check_crossings.py` passes on seeds 1 and 3 with the routed delays (worst Gray
+skew 2.0 ns against 8.0).
+
+| Clock | Seed | Path | Delay |
+|---|---|---|---|
+| link_sclk[0] | 3, 4 | framer FIFO read side into the block RAM's read enable, which the placer put in the middle of the die (from column 22 to 71) | 8.30, 8.95 ns |
+| rgmii_rxc[3] | 1, 4 | link FIFO write side at the left edge into its block RAM's write enable and address at column 71 or 96 | 8.47, 8.60 ns |
+| sram_clk | 1 | SRAM port hold into the write FIFO's LUT RAM, down the port's region from row 29 to row 5 | 7.81 ns |
+| core_clk | 2 | write DMA `b_data_hot` into its output entry, 13.09 ns of routing | 14.59 ns |
+| core_clk | 4 | builder 0's symbol period into the scheduler's `holds_full`, 12.71 ns of routing | 14.16 ns |
+
+Every fast-clock miss of this run is a FIFO memory that the placer left far from its pin-side logic,
+because the floorplan constrained only slices. The next run constrains those block RAMs to their
+regions and keeps the SRAM port's region to the top 24 rows.
+
+`runs/placement.png` is this run's seed 3, drawn as for run 19.
