@@ -157,3 +157,16 @@ vendor model or hardware. No bench uses the 1, 2 and 4-bit modes, an inverted cl
 other than 0b000 or a nonzero INITVAL, because every INITVAL of this netlist is zero. Two notes
 under "Not checked" above are out of date, since the output register is now modelled and a planted
 fault has been run.
+
+## On commit 87058df
+
+`make full-netlist` from a clean checkout of commit 87058df, on its `make synth` netlist
+(1746a57c7650f381: 40,551 LUT4, 38,893 flip-flops, 5,358 CCU2C, 1,179 DPR16X4, 174 DP16KD). The
+bench was built from the netlist in 33 minutes (written at 23:22, built by 23:55 on a machine running
+four place and route seeds and CI beside it) and ran the smoke scenario once:
+
+```
+PASS smoke_short (353 s): checker 348 passed, 0 failed
+```
+
+The checks are at the pins only, as before.
