@@ -99,46 +99,50 @@ with an error. The script also prints the number of
 cells it puts in each region, and it stops when a region is left empty, which is what a renamed
 instance would cause.
 
+Block RAMs
+==========
+
+The FIFOs whose fast side runs on a region's pin clock have their block RAMs placed in that region:
+the four link FIFOs in ``rx_links`` and each framer FIFO in its ``asic`` region. Left free, the placer
+pulled them towards their core side, and run 20 missed ``link_sclk[0]`` and ``rgmii_rxc[3]`` on the
+enables and addresses of those RAMs, 4 to 8 ns away from the logic that drives them. Every other
+block RAM is placed freely.
+
 Routed placement
 ================
 
 .. image:: ../runs/placement.png
-   :alt: Placement of run 14, seed 3, one dot per placed cell coloured by unit
+   :alt: Placement of run 20, seed 3, one dot per placed cell coloured by unit
 
-The picture is the routed placement of run 14 (commit 70a37d8, seed 3), drawn by
-``flow/placement_png.py`` at one 4-pixel square per tile. It has the six regions of the table above, as
-the script has had them since that commit, without the pair rule, which changes no region. The links
-(orange) hold the left edge, with their receive logic in ``rx_links``. The reorder engine (red) sits in
-the lower middle, and the read DMA and profile buffers (green) fill the middle and the upper right.
-Channel 0's builder (dark purple) and framer (dark brown) are in the upper left beside channel 0's
-pairs, and channel 1's builder (light purple) and framer (light brown) on the right. The SRAM banks
-(blue) line the top and right edges.
+The picture is the routed placement of run 20 (commit 87058df, seed 3), drawn by
+``flow/placement_png.py`` at one 4-pixel square per tile, with the floorplan of that commit (the
+regions above without the block RAM rule). The links (orange) hold the left edge, with their receive
+logic in ``rx_links``. The reorder engine (red) sits in the lower middle, and the read DMA and profile
+buffers (green) across the upper middle. Channel 0's builder (dark purple) and framer (dark brown)
+are in the upper left beside channel 0's pairs, and channel 1's builder (light purple) and framer
+(light brown) on the right. The SRAM banks and port (blue) line the top and right edges, and the
+latency monitor and register logic are grey.
 
 Results
 =======
 
-Run 16 is the newest routed run with this floorplan: the RTL of commit 7ac2a4e, the floorplan of
-commit 418572b, static placer and router2, seed 1. It routes with no hold violation and uses 55,467
-LUT4 and 35,850 flip-flops. Run 15b placed the same RTL without the floorplan (commit 6b60dce, whose
-RTL differs from 7ac2a4e only by an unused module that was removed). Achieved MHz on seed 1:
+Run 20 is ``make full-pnr`` from a clean checkout of commit 87058df, seeds 1 to 4, static placer and
+router2, with this floorplan less the block RAM rule. Every seed routes with no hold violation.
+Achieved MHz (bold where met):
 
 .. csv-table::
-   :header: Clock, Target, "Run 16, floorplan", "Run 15b, no floorplan"
+   :header: Clock, Target, Seed 1, Seed 2, Seed 3, Seed 4
 
-   ``core_clk``, 75.00, 66.23, 61.19
-   ``sram_clk``, 133.33, 134.34, 133.62
-   ``gtx_clk``, 125.00, 144.80, 154.49
-   ``link_sclk[0]``, 125.00, 117.52, 128.07
-   ``link_sclk[1]``, 125.00, 119.30, 132.40
-   ``rgmii_rxc[0]``, 125.00, 117.95, 114.90
-   ``rgmii_rxc[1]``, 125.00, 112.94, 126.77
-   ``rgmii_rxc[2]``, 125.00, 110.36, 116.36
-   ``rgmii_rxc[3]``, 125.00, 113.80, 89.80
+   ``core_clk``, 75.00, **75.17**, 68.56, **78.00**, 70.62
+   ``sram_clk``, 133.33, 128.06, **154.85**, **170.85**, **146.09**
+   ``gtx_clk``, 125.00, **146.99**, **132.73**, **148.59**, **142.63**
+   ``link_sclk[0]``, 125.00, **136.48**, **128.80**, 120.53, 111.67
+   ``link_sclk[1]``, 125.00, **165.51**, **140.08**, **143.18**, **131.68**
+   ``rgmii_rxc[0]``, 125.00, **157.08**, **154.04**, **148.57**, **148.70**
+   ``rgmii_rxc[1]``, 125.00, **140.81**, **135.08**, **160.85**, **137.04**
+   ``rgmii_rxc[2]``, 125.00, **147.43**, **154.11**, **143.00**, **158.30**
+   ``rgmii_rxc[3]``, 125.00, 117.95, **133.53**, **148.32**, 116.27
 
-On this one seed the floorplan raises ``core_clk`` and the slowest RX clock, keeps ``sram_clk`` met, and
-costs both link clocks their closure. One seed per side does not separate the floorplan's effect from
-the seed's, so this is a pointer and not a result.
-
-Not yet measured: seeds 2 to 4 of run 16, the worst paths and the per-region cell counts of run 16,
-and any placement of the current RTL, whose SRAM unit now has a per-bank issue register in each
-``sram_bank`` and whose framers changed after commit 7ac2a4e. No picture of run 16 has been drawn.
+The RX clocks, which missed by up to 17% before the parsers were rebuilt and the region was used
+(runs 14 to 17), now close on most seeds, and the misses left on the pin clocks are the FIFO memories
+that the block RAM rule places. Per-region cell counts are printed by the script in each run's log.
