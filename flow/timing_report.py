@@ -9,8 +9,6 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import clock_table  # noqa: E402
 
-LPF_FREQUENCY = re.compile(
-    r'^FREQUENCY\s+(?:PORT|NET)\s+"([^"]+)"\s+([0-9]+(?:\.[0-9]*)?)\s*MHZ\s*;$', re.IGNORECASE)
 MAX_FREQUENCY = re.compile(
     r"^(Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
 RELATED_FREQUENCY = re.compile(
@@ -33,22 +31,6 @@ HARD_CLOCK_PINS = {
 
 class ReportError(Exception):
     pass
-
-
-def lpf_clocks(path):
-    clocks = {}
-    with open(path) as handle:
-        for number, raw in enumerate(handle, 1):
-            line = raw.split("#")[0].strip()
-            if not line.upper().startswith("FREQUENCY"):
-                continue
-            match = LPF_FREQUENCY.match(line)
-            if not match:
-                raise ReportError(f"{path}:{number}: unparsed FREQUENCY line: {line}")
-            clocks[match.group(1)] = float(match.group(2))
-    if not clocks:
-        raise ReportError(f"{path}: no FREQUENCY lines")
-    return clocks
 
 
 def domain_name(name):
@@ -238,7 +220,7 @@ def main(argv=None):
     try:
         # Every source can only raise a clock's target, so a lowered constraint eases nothing
         targets = clock_table.spec_clocks(arguments.spec) if arguments.spec else {}
-        extra = lpf_clocks(arguments.lpf) if arguments.lpf else {}
+        extra = clock_table.lpf_clocks(arguments.lpf) if arguments.lpf else {}
         for item in arguments.clock:
             name, _, value = item.partition("=")
             try:
