@@ -585,7 +585,7 @@ module tb_top;
     // latency monitor figures of every pseudowire that carried a frame, for tb/top/latency.py
     task automatic monitor_dump();
         int          handle;
-        logic [31:0] frames;
+        logic [31:0] frames, sum_high;
         handle = $fopen("monitor.log", "w");
         for (int pw = 0; pw < 64; pw++) begin
             spi_read(16'h9000 + 16'(8 * pw), 1);
@@ -594,8 +594,9 @@ module tb_top;
                 bench_error($sformatf("latency monitor entry %0d times out", pw));
             if (frames != 0 && frames != 32'hDEAD_BEEF) begin
                 spi_read(16'h9000 + 16'(8 * pw) + 16'd1, 5);
+                sum_high = read_words[3];
                 $fdisplay(handle, "pw %0d frames %0d min %0d max %0d sum %0d over %0d", pw, frames,
-                          read_words[0], read_words[1], {read_words[3][15:0], read_words[2]}, read_words[4]);
+                          read_words[0], read_words[1], {sum_high[15:0], read_words[2]}, read_words[4]);
             end
         end
         spi_read(16'h9800, 6);
