@@ -58,9 +58,10 @@ stage is redone when the content of its inputs changes.
 ## Status
 
 Figures name the run record they come from, and each record names its commit. CI on commit
-7a1bf03 (`.ci/run` from a fresh clone with an empty HOME) printed `92 passed, 0 failed` in 14 minutes
-15 seconds on this 15-core machine. The RTL has not changed since commit 87058df, from whose clean
-checkout the full-size runs below were made.
+038b92f (`.ci/run` from a fresh clone with an empty HOME) printed `92 passed, 0 failed` in 13 minutes
+29 seconds on this 15-core machine. The commits after it change the Icarus form of one bench task
+(checked with the top-level monitor checks) and documents. The RTL has not changed since commit
+87058df, from whose clean checkout the full-size runs below were made.
 
 The release bar is not met: every clock closes on some seed of run 20, but no seed closes them all,
 so there is no bitstream and no release tag.
