@@ -144,9 +144,11 @@ The known issues, each with its reason:
   RAMs, the SRAM write FIFO's LUT RAM), because the floorplan constrained only slices; the core_clk
   misses are 13 ns routes in the write DMA and builder 0's scheduler. core_clk moved from 57.5 MHz
   (run 10) to 78.00 MHz by area, logic depth, register stages, reset and time-base lines, the
-  floorplan, and pipelining the profile buffers, read DMA, reorder engine and monitor. Run 21 places
-  the same RTL with those block RAMs constrained to their regions (commit 76fb716); it had not
-  finished when this was written.
+  floorplan, and pipelining the profile buffers, read DMA, reorder engine and monitor. Run 21 placed
+  the same RTL with those block RAMs constrained to their regions (commit 76fb716): link_sclk[0] then
+  closes on all four seeds and seed 3 closes every pin clock, but core_clk falls to 61.4 to 70.7 MHz,
+  limited by the write DMA's scan path (12.6 to 14.8 ns of routing) once the link FIFOs' RAMs are held
+  at the left edge. `make pnr` uses run 21's floorplan.
 - **Latency above 50 us** in the specification's recorded conflict, which the map-rate model shows to
   be wider than the sixteen-profile case: on the map that carries exactly 1.4 Gb/s two or more loaded
   profiles miss (47.0 to 58.5 us with two, 78.6 to 94.3 us with four), sixteen profiles at 1.4 Gb/s

@@ -460,3 +460,33 @@ because the floorplan constrained only slices. The next run constrains those blo
 regions and keeps the SRAM port's region to the top 24 rows.
 
 `runs/placement.png` is this run's seed 3, drawn as for run 19.
+
+## Run 21: the FIFOs' block RAMs in their regions
+
+Run 21 placed run 20's netlist (1746a57c7650f381, the RTL of commit 87058df) with the floorplan of
+commit 76fb716, which constrains the four link FIFOs' block RAMs to `rx_links` and each framer
+FIFO's to its `asic` region, and keeps the SRAM port's region to rows 1 to 24. Seeds 1 to 4, by
+`make pnr` in the working checkout. All four route with no hold violation.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | 61.47 | 68.18 | 70.74 | 61.43 |
+| sram_clk | 133.33 | 124.81 | **149.93** | **151.70** | **162.68** |
+| gtx_clk | 125.00 | **152.14** | **129.08** | **137.06** | **148.90** |
+| link_sclk[0] | 125.00 | **153.14** | **132.94** | **136.89** | **161.06** |
+| link_sclk[1] | 125.00 | **158.40** | **154.89** | **155.55** | **150.97** |
+| rgmii_rxc[0] | 125.00 | **153.47** | **166.78** | **161.06** | **149.70** |
+| rgmii_rxc[1] | 125.00 | **127.52** | **144.45** | **139.88** | **139.43** |
+| rgmii_rxc[2] | 125.00 | **144.11** | 117.41 | **153.87** | 91.33 |
+| rgmii_rxc[3] | 125.00 | **142.71** | 124.97 | **144.05** | **145.52** |
+
+The rule did what it was for: link_sclk[0] closes on every seed (run 20: two of four), and seed 3
+closes every pin clock. But core_clk falls to 61.4 to 70.7 MHz, against 68.6 to 78.0 in run 20. Its
+worst path on seeds 1, 3 and 4 is the write DMA's `scan` register through the descriptor queue's LUT
+RAM, 12.6 to 14.8 ns of routing: with the link FIFOs' block RAMs held at the left edge, the write DMA
+that reads them is pulled between those RAMs and the reorder engine, and its scan path spreads over
+40 rows. On seed 1 sram_clk misses on the request FIFO's read address across the port's region (4.28
+ns). Run 20's floorplan gives the better core_clk, run 21's the better pin clocks; neither closes
+every clock on one seed. The floorplan of commit 76fb716 stays in `make pnr` because it closes the
+pin clocks, which the field upgrade must keep on frozen pins and floorplan, and the write DMA's scan
+path is the next thing to shorten.
