@@ -146,3 +146,8 @@ Achieved MHz (bold where met):
 The RX clocks, which missed by up to 17% before the parsers were rebuilt and the region was used
 (runs 14 to 17), now close on most seeds, and the misses left on the pin clocks are the FIFO memories
 that the block RAM rule places. Per-region cell counts are printed by the script in each run's log.
+
+Run 21 placed the same netlist with the block RAM rule (commit 76fb716), seeds 1 to 4. ``link_sclk[0]``
+then closes on every seed and seed 3 closes every pin clock, but ``core_clk`` falls to 61.4 to 70.7
+MHz, because the write DMA, which reads the link FIFOs, is pulled between their RAMs at the left edge
+and the reorder engine (``runs/full_pnr.md``).
