@@ -17,16 +17,22 @@ REGIONS = [
     ("asic1",    96,  1, 125, 44, ["core.g_channel[1].framer.link.", "core.g_channel[1].framer.phy."]),
     ("bank_a",    4,  1, 112, 10, ["core.bank_a."]),
     ("bank_b",  112, 18, 125, 94, ["core.bank_b."]),
-    ("sram",     80,  1, 125, 24, ["core.sram."]),
+    ("sram",     86,  1, 121, 20, ["core.sram."]),
 ]
 
 # Block RAMs of the FIFOs whose fast side is a region's pin clock. Left free, the placer pulled them
 # towards the core side, up to 60 columns from the logic that drives their enables and addresses.
-BLOCK_RAMS = {
-    "rx_links": ["core.links.g_link[{}].link.rx.link_fifo.".format(k) for k in range(4)],
-    "asic0":    ["core.g_channel[0].framer.framer_fifo."],
-    "asic1":    ["core.g_channel[1].framer.framer_fifo."],
-}
+# Kept only to the receive region, a link's four block RAMs were split between rows 22 and 46, so
+# each link gets four sites of one row next to its pins (links 0 and 1 at rows 47 to 53, link 2 at
+# rows 38 to 44, link 3 at rows 20 to 44). Rows 22, 46, 70 and 82 hold the block RAMs.
+RAM_REGIONS = [
+    ("rx_fifo0",   1, 46,  11, 46, ["core.links.g_link[0].link.rx.link_fifo."]),
+    ("rx_fifo1",  12, 46,  20, 46, ["core.links.g_link[1].link.rx.link_fifo."]),
+    ("rx_fifo2",  21, 46,  29, 46, ["core.links.g_link[2].link.rx.link_fifo."]),
+    ("rx_fifo3",  12, 22,  20, 22, ["core.links.g_link[3].link.rx.link_fifo."]),
+    ("asic0_fifo", 1,  1,  30, 44, ["core.g_channel[0].framer.framer_fifo."]),
+    ("asic1_fifo", 96, 1, 125, 44, ["core.g_channel[1].framer.framer_fifo."]),
+]
 
 # region of every logic cell
 wanted = {}
@@ -34,9 +40,6 @@ for name, x0, y0, x1, y1, prefixes in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     for cell_name, cell in ctx.cells:
         if cell.type in LOGIC and cell.bel is None and any(cell_name.startswith(prefix) for prefix in prefixes):
-            wanted[cell_name] = name
-        if cell.type == "DP16KD" and cell.bel is None and any(
-                cell_name.startswith(prefix) for prefix in BLOCK_RAMS.get(name, [])):
             wanted[cell_name] = name
 
 # A flip-flop fed on DI shares its slice with the LUT or carry cell that drives it. Where synthesis
@@ -71,3 +74,15 @@ for name, x0, y0, x1, y1, prefixes in REGIONS:
     if count == 0:
         raise RuntimeError("floorplan region {} holds no cell".format(name))
     print("floorplan: {} cells in region {} ({}, {}) to ({}, {})".format(count, name, x0, y0, x1, y1))
+
+# block RAMs
+for name, x0, y0, x1, y1, prefixes in RAM_REGIONS:
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    count = 0
+    for cell_name, cell in ctx.cells:
+        if cell.type == "DP16KD" and cell.bel is None and any(cell_name.startswith(prefix) for prefix in prefixes):
+            ctx.constrainCellToRegion(cell_name, name)
+            count += 1
+    if count == 0:
+        raise RuntimeError("floorplan region {} holds no block RAM".format(name))
+    print("floorplan: {} block RAMs in region {} ({}, {}) to ({}, {})".format(count, name, x0, y0, x1, y1))

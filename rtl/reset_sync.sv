@@ -7,15 +7,18 @@ module reset_sync #(
     output logic reset_n
 );
 
-    logic [STAGES-1:0] chain;
+    // The chain holds the reset active high, so its last stage drives the set-reset inputs of the
+    // domain's flip-flops directly. Synthesis folds the inversion below into them, where an
+    // active-low chain would leave one inverter LUT in front of the whole domain.
+    logic [STAGES-1:0] asserted;
 
     always_ff @(posedge clk or negedge reset_n_in) begin
         if (!reset_n_in)
-            chain <= '0;
+            asserted <= '1;
         else
-            chain <= {chain[STAGES-2:0], 1'b1};
+            asserted <= {asserted[STAGES-2:0], 1'b0};
     end
 
-    assign reset_n = chain[STAGES-1];
+    assign reset_n = ~asserted[STAGES-1];
 
 endmodule

@@ -38,7 +38,11 @@ def one_per_region():
     prefixes = ["core.links.g_link[0].link.rx.parser.", "core.links.g_link[0].link.transmitter.",
                 "core.g_channel[0].framer.link.", "core.g_channel[1].framer.link.", "core.bank_a.", "core.bank_b.",
                 "core.sram."]
-    return {p + "x": cell(p + "x", "TRELLIS_FF") for p in prefixes}
+    cells = {p + "x": cell(p + "x", "TRELLIS_FF") for p in prefixes}
+    fifos = ["core.links.g_link[{}].link.rx.link_fifo.mem".format(k) for k in range(4)] + \
+            ["core.g_channel[{}].framer.framer_fifo.mem".format(k) for k in range(2)]
+    cells.update({name: cell(name, "DP16KD") for name in fifos})
+    return cells
 
 
 def run(cells):
@@ -51,7 +55,9 @@ class FloorplanTest(unittest.TestCase):
 
     def test_every_region_gets_its_cells(self):
         context = run(one_per_region())
-        self.assertEqual(len(context.regions), 7)
+        self.assertEqual(len(context.regions), 13)
+        self.assertEqual(context.constrained["core.links.g_link[3].link.rx.link_fifo.mem"], "rx_fifo3")
+        self.assertEqual(context.constrained["core.g_channel[1].framer.framer_fifo.mem"], "asic1_fifo")
         self.assertEqual(context.constrained["core.bank_a.x"], "bank_a")
         self.assertEqual(context.constrained["core.bank_b.x"], "bank_b")
 
@@ -81,6 +87,12 @@ class FloorplanTest(unittest.TestCase):
             flop = cell(f"core.bank_b.flop{k}", "TRELLIS_FF")
             connect(lut, "F", flop, "DI")
             cells.update({lut.name: lut, flop.name: flop})
+        with self.assertRaises(RuntimeError):
+            run(cells)
+
+    def test_block_ram_region_without_its_fifo_fails(self):
+        cells = one_per_region()
+        del cells["core.links.g_link[2].link.rx.link_fifo.mem"]
         with self.assertRaises(RuntimeError):
             run(cells)
 

@@ -70,6 +70,17 @@ module builder_scheduler
     end
   end
 
+  // The limits are registered again here, because their registers sit beside the bus decode and
+  // the timeouts fan out to sixteen compares each. A write takes effect a cycle later.
+  logic [15:0] close_limit, age_bound;
+  logic [8:0]  watermark_local;
+
+  always_ff @(posedge core_clk) begin
+    close_limit     <= close_timeout;
+    age_bound       <= age_limit;
+    watermark_local <= watermark;
+  end
+
   // stage 1: per-profile state
   logic [PROFILES-1:0]       full;
   logic [PROFILES-1:0]       timed_out;
@@ -121,15 +132,15 @@ module builder_scheduler
           over_age[p]  <= 1'b0;
           very_old[p]  <= 1'b0;
         end else begin
-          if (head_wait >= close_timeout) timed_out[p] <= 1'b1;
-          if (head_wait >= age_limit)     over_age[p]  <= 1'b1;
+          if (head_wait >= close_limit)   timed_out[p] <= 1'b1;
+          if (head_wait >= age_bound)     over_age[p]  <= 1'b1;
           if (head_wait[15])              very_old[p]  <= 1'b1;
         end
       end
       any_full <= 1'b0;
       for (int p = 0; p < PROFILES; p++)
         if (holds_full[p] && active[p]) any_full <= 1'b1;
-      below <= pool_pages_used < watermark;
+      below <= pool_pages_used < watermark_local;
     end
   end
 

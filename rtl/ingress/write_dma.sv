@@ -113,33 +113,40 @@ module write_dma
   end
 
   // SRAM write queue
+  // A data word is registered once more before it enters a four-entry ring, so the arbiter's
+  // decode never reaches the ring, and the SRAM's ready only moves the read pointer. The used
+  // count includes the word in that register.
   localparam int OUT_DEPTH = 4;
 
-  logic [OUT_DEPTH-1:0][SRAM_AW+63:0] out_entry;
-  logic [2:0]                         out_count;
-  logic                               out_space, out_push, out_pop;
-  logic [SRAM_AW+63:0]                out_new;
-  logic [15:0]                        write_index;
+  (* ram_style = "distributed" *) logic [SRAM_AW+63:0] out_ring [OUT_DEPTH];
+  logic [2:0]          out_wr, out_rd, out_used;
+  logic                out_space, out_push, out_pop;
+  logic                write_push;
+  logic [SRAM_AW+63:0] out_new, write_word;
+  logic [15:0]         write_index;
 
-  assign out_space = out_count <= 3'd2;
+  assign out_space = out_used <= 3'd2;
+  assign wr_valid  = out_wr != out_rd;
   assign out_pop   = wr_valid && wr_ready;
-  assign wr_valid  = out_count != 3'd0;
-  assign {wr_addr, wr_data} = out_entry[0];
+  assign {wr_addr, wr_data} = out_ring[out_rd[1:0]];
 
   always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) out_count <= '0;
-    else out_count <= out_count + 3'(out_push) - 3'(out_pop);
-
-  always_ff @(posedge clk)
-    for (int k = 0; k < OUT_DEPTH; k++) begin
-      if (out_pop) begin
-        if (k == OUT_DEPTH - 1) out_entry[k] <= out_new;
-        else if (out_push && 3'(k + 1) == out_count) out_entry[k] <= out_new;
-        else out_entry[k] <= out_entry[k + 1];
-      end else if (out_push && 3'(k) == out_count) begin
-        out_entry[k] <= out_new;
-      end
+    if (!reset_n) begin
+      write_push <= 1'b0;
+      out_wr     <= '0;
+      out_rd     <= '0;
+      out_used   <= '0;
+    end else begin
+      write_push <= out_push;
+      if (write_push) out_wr <= out_wr + 1'b1;
+      if (out_pop) out_rd <= out_rd + 1'b1;
+      out_used <= out_used + 3'(out_push) - 3'(out_pop);
     end
+
+  always_ff @(posedge clk) begin
+    write_word <= out_new;
+    if (write_push) out_ring[out_wr[1:0]] <= write_word;
+  end
 
   // arbiter
   // Stage B's link is kept one-hot as well, so each link's bookkeeping
@@ -351,35 +358,38 @@ module write_dma
   end
 
   // release scanner
-  // One link per cycle: the first stage reads the link's oldest entry, the
-  // second compares its tag with the retired counts and hands it over. A
-  // link comes round every four cycles, so its head never moves between the
-  // two stages.
-  logic [1:0]            scan, check_link;
-  logic                  check_valid;
+  // One link per cycle in three stages: the first registers the read address of the link's
+  // oldest entry, the second reads it, the third compares its tag with the retired counts and
+  // hands it over. A link comes round every four cycles, so its head never moves while it is in
+  // the pipeline.
+  logic [1:0]            scan, read_link, check_link;
+  logic                  read_valid, check_valid;
+  logic [5:0]            read_addr;
   logic [ENTRY_BITS-1:0] check_entry;
-  logic [QUEUE_LOG2-1:0] scan_head;
-  logic [ENTRY_BITS-1:0] scan_entry;
   logic                  check_retired, check_take, check_drop, out_free;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]           margin_a, margin_b;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scan_head  = QUEUE_LOG2'(queue_head[scan]);
-  assign scan_entry = queue[{scan, scan_head}];
-
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       scan        <= '0;
+      read_link   <= '0;
+      read_valid  <= 1'b0;
       check_link  <= '0;
       check_valid <= 1'b0;
     end else begin
       scan        <= scan + 1'b1;
-      check_link  <= scan;
-      check_valid <= queue_head[scan] != queue_tail[scan];
+      read_link   <= scan;
+      read_valid  <= queue_head[scan] != queue_tail[scan];
+      check_link  <= read_link;
+      check_valid <= read_valid;
     end
 
-  always_ff @(posedge clk) check_entry <= scan_entry;
+  always_ff @(posedge clk) begin
+    read_addr   <= {scan, QUEUE_LOG2'(queue_head[scan])};
+    check_entry <= queue[read_addr];
+  end
 
   assign margin_a      = retired_count_a - check_entry[15:0];
   assign margin_b      = retired_count_b - check_entry[15:0];

@@ -143,7 +143,7 @@ module latency_monitor
     assign stage_pop   = stage_count != 3'd0 && !fifo_full;
 
     assign head_after_pop = head_count - 2'(head_pop);
-    assign fetch          = fifo_unread && (head_after_pop + 2'(fetched)) < 2'd2;
+    assign fetch          = fifo_unread && (head_count + 2'(fetched)) < 2'd2;
 
     always_ff @(posedge clk) begin
       if (stage_pop) records[fifo_wr[RECORD_AW-1:0]] <= stage[stage_rd];
@@ -170,28 +170,42 @@ module latency_monitor
     end
 
     // departures
-    departure_t  arriving, departure;
+    // The FIFO's head is copied into a register, so the match below starts from flip-flops and
+    // not from the LUT RAM's read port.
+    departure_t  arriving, departure, departure_next;
     logic        departure_push, departure_pop, departure_empty, departure_full;
+    logic        departure_valid, fifo_empty, fifo_take, queue_full;
     logic [7:0]  done_first;
 
     assign done_first     = cw_done_seq[c] - 8'(cw_done[c]) + 8'd1;
     assign arriving       = {done_first, cw_done_seq[c], now_q};
-    assign departure_push = cw_done[c] != 2'd0 && !departure_full;
+    assign departure_push = cw_done[c] != 2'd0 && !departure_full && !queue_full;
+    assign departure_empty = !departure_valid;
+    assign fifo_take      = !fifo_empty && (!departure_valid || departure_pop);
 
-    /* verilator lint_off UNUSEDSIGNAL */
+    // the head register and the FIFO hold sixteen departures together
     logic [$clog2(DEPARTURE_DEPTH):0] departure_count;
-    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign queue_full = departure_valid && departure_count == ($clog2(DEPARTURE_DEPTH) + 1)'(DEPARTURE_DEPTH - 1);
 
     egress_fifo #(.WIDTH($bits(departure_t)), .DEPTH(DEPARTURE_DEPTH)) departures (
       .clk, .rst,
       .push  (departure_push),
       .din   (arriving),
-      .pop   (departure_pop),
-      .dout  (departure),
-      .empty (departure_empty),
+      .pop   (fifo_take),
+      .dout  (departure_next),
+      .empty (fifo_empty),
       .full  (departure_full),
       .count (departure_count)
     );
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) departure_valid <= 1'b0;
+      else if (fifo_take) departure_valid <= 1'b1;
+      else if (departure_pop) departure_valid <= 1'b0;
+
+    always_ff @(posedge clk)
+      if (fifo_take) departure <= departure_next;
 
     // match the head record with the head departure
     record_t oldest;
