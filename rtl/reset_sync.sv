@@ -9,8 +9,9 @@ module reset_sync #(
 
     // The chain holds the reset active high, so its last stage drives the set-reset inputs of the
     // domain's flip-flops directly. Synthesis folds the inversion below into them, where an
-    // active-low chain would leave one inverter LUT in front of the whole domain.
-    logic [STAGES-1:0] asserted;
+    // active-low chain would leave one inverter LUT in front of the whole domain. The chain starts
+    // asserted, as the flip-flops' set value loads at configuration.
+    logic [STAGES-1:0] asserted = '1;
 
     always_ff @(posedge clk or negedge reset_n_in) begin
         if (!reset_n_in)
