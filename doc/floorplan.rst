@@ -63,7 +63,7 @@ The table follows the ``REGIONS`` list of the script row for row.
      - SRAM bank B's pins in banks 2 and 3, right edge
    * - ``sram``
      - 80 to 125
-     - 1 to 40
+     - 1 to 24
      - ``core.sram.``
      - ``sram_clk``, ``core_clk``
      - the corner between SRAM banks A and B, upper right
@@ -102,11 +102,54 @@ instance would cause.
 Block RAMs
 ==========
 
-The FIFOs whose fast side runs on a region's pin clock have their block RAMs placed in that region:
-the four link FIFOs in ``rx_links`` and each framer FIFO in its ``asic`` region. Left free, the placer
-pulled them towards their core side, and run 20 missed ``link_sclk[0]`` and ``rgmii_rxc[3]`` on the
-enables and addresses of those RAMs, 4 to 8 ns away from the logic that drives them. Every other
-block RAM is placed freely.
+The FIFOs whose fast side runs on a region's pin clock have their block RAMs placed beside the logic
+that drives their enables and addresses. Left free, the placer pulled them towards their core side,
+and run 20 missed ``link_sclk[0]`` and ``rgmii_rxc[3]`` on those RAMs, 4 to 8 ns away from their
+drivers. Block RAM sits only in rows 22, 46, 70 and 82, so a region for block RAM is one of these
+rows. Each link FIFO gets four sites of one row next to its pins, and each framer FIFO stays in its
+``asic`` region. The script's ``RAM_REGIONS`` list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Rows
+     - Block RAMs
+     - Pins of the link
+   * - ``rx_fifo0``
+     - 1 to 11
+     - 46
+     - link 0's FIFO
+     - rows 47 to 53
+   * - ``rx_fifo1``
+     - 12 to 20
+     - 46
+     - link 1's FIFO
+     - rows 47 to 53
+   * - ``rx_fifo2``
+     - 21 to 29
+     - 46
+     - link 2's FIFO
+     - rows 38 to 44
+   * - ``rx_fifo3``
+     - 12 to 20
+     - 22
+     - link 3's FIFO
+     - rows 20 to 44
+   * - ``asic0_fifo``
+     - 1 to 30
+     - 1 to 44
+     - channel 0's framer FIFO
+     -
+   * - ``asic1_fifo``
+     - 96 to 125
+     - 1 to 44
+     - channel 1's framer FIFO
+     -
+
+Run 21 kept the four link FIFOs to the whole ``rx_links`` region, and every link's four RAMs were
+then split between rows 22 and 46, 24 rows apart. Every other block RAM is placed freely.
 
 Routed placement
 ================

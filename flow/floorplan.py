@@ -17,19 +17,21 @@ REGIONS = [
     ("asic1",    96,  1, 125, 44, ["core.g_channel[1].framer.link.", "core.g_channel[1].framer.phy."]),
     ("bank_a",    4,  1, 112, 10, ["core.bank_a."]),
     ("bank_b",  112, 18, 125, 94, ["core.bank_b."]),
-    ("sram",     86,  1, 121, 20, ["core.sram."]),
+    ("sram",     80,  1, 125, 24, ["core.sram."]),
 ]
 
 # Block RAMs of the FIFOs whose fast side is a region's pin clock. Left free, the placer pulled them
 # towards the core side, up to 60 columns from the logic that drives their enables and addresses.
 # Kept only to the receive region, a link's four block RAMs were split between rows 22 and 46, so
-# each link gets four sites of one row next to its pins (links 0 and 1 at rows 47 to 53, link 2 at
-# rows 38 to 44, link 3 at rows 20 to 44). Rows 22, 46, 70 and 82 hold the block RAMs.
+# each link gets a stretch of one row next to its pins (links 0 and 1 at rows 47 to 53, link 2 at
+# rows 38 to 44, link 3 at rows 20 to 44). Rows 22, 46, 70 and 82 hold the block RAMs. With exactly
+# four sites a link, the legaliser stalled on three seeds of four, so every stretch has spare sites,
+# and row 46 has 17 sites up to column 40 for the 12 RAMs of links 0 to 2.
 RAM_REGIONS = [
-    ("rx_fifo0",   1, 46,  11, 46, ["core.links.g_link[0].link.rx.link_fifo."]),
-    ("rx_fifo1",  12, 46,  20, 46, ["core.links.g_link[1].link.rx.link_fifo."]),
-    ("rx_fifo2",  21, 46,  29, 46, ["core.links.g_link[2].link.rx.link_fifo."]),
-    ("rx_fifo3",  12, 22,  20, 22, ["core.links.g_link[3].link.rx.link_fifo."]),
+    ("rx_fifo0",   1, 46,  14, 46, ["core.links.g_link[0].link.rx.link_fifo."]),
+    ("rx_fifo1",   7, 46,  25, 46, ["core.links.g_link[1].link.rx.link_fifo."]),
+    ("rx_fifo2",  16, 46,  40, 46, ["core.links.g_link[2].link.rx.link_fifo."]),
+    ("rx_fifo3",  12, 22,  29, 22, ["core.links.g_link[3].link.rx.link_fifo."]),
     ("asic0_fifo", 1,  1,  30, 44, ["core.g_channel[0].framer.framer_fifo."]),
     ("asic1_fifo", 96, 1, 125, 44, ["core.g_channel[1].framer.framer_fifo."]),
 ]

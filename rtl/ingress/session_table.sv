@@ -94,33 +94,40 @@ module session_table #(
   end
 
   // host reads
-  // The request is registered before the table read, so the register bus
-  // reaches only the decode. The answer comes two cycles after the request.
-  logic       read_q, access_q;
-  logic [1:0] read_group;
-  logic [5:0] read_index;
+  // The request is registered before the table read, so the register bus reaches only the
+  // decode, and the word read is registered again before the bus, because the host's copies
+  // of the tables sit wherever the lookup and the flow map pull their write ports. The answer
+  // comes three cycles after the request.
+  logic        read_q, access_q, answer_q;
+  logic [1:0]  read_group;
+  logic [5:0]  read_index;
+  logic [31:0] read_word;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       read_q     <= 1'b0;
       access_q   <= 1'b0;
+      answer_q   <= 1'b0;
       read_group <= '0;
       read_index <= '0;
+      read_word  <= '0;
       bus_ack    <= 1'b0;
       bus_rdata  <= '0;
     end else begin
       read_q     <= bus_rd && in_window && !bus_addr[8];
       access_q   <= (bus_rd || bus_wr) && in_window;
+      answer_q   <= access_q;
       read_group <= group;
       read_index <= index;
-      bus_ack    <= access_q;
-      bus_rdata  <= '0;
+      bus_ack    <= answer_q;
+      bus_rdata  <= read_word;
+      read_word  <= '0;
       if (read_q)
         case (read_group)
-          2'd0: bus_rdata <= shadow[read_index];
-          2'd1: bus_rdata <= {31'd0, valid[read_index]};
-          2'd2: bus_rdata <= profile[read_index];
-          2'd3: bus_rdata <= {24'd0, enable[read_index]};
+          2'd0: read_word <= shadow[read_index];
+          2'd1: read_word <= {31'd0, valid[read_index]};
+          2'd2: read_word <= profile[read_index];
+          2'd3: read_word <= {24'd0, enable[read_index]};
         endcase
     end
 
