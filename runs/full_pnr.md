@@ -490,3 +490,48 @@ ns). Run 20's floorplan gives the better core_clk, run 21's the better pin clock
 every clock on one seed. The floorplan of commit 76fb716 stays in `make pnr` because it closes the
 pin clocks, which the field upgrade must keep on frozen pins and floorplan, and the write DMA's scan
 path is the next thing to shorten.
+
+## Run 22: pipelined scanner and write queue, active-high reset chains, a row per link FIFO
+
+Run 22 is `make full-pnr` in a fresh clone of commit 7cb59f5 (netlist b87760d114551a5c). The RTL
+changes follow run 21's worst paths: the write DMA's scanner registers the read address before the
+descriptor queue and its write queue is a LUT RAM ring behind one more register, the monitor copies
+the head departure into a register, and each builder's scheduler registers its limits again beside
+its sixteen compares. The RX misses of run 21 were the domain reset, which reached 712 flip-flops
+through one inverter LUT placed beside the core-side status synchronizer (9.22 ns on seed 4), so the
+reset synchronizer's chain now holds the reset active high and drives the set-reset inputs directly.
+Each link FIFO's four block RAMs got a stretch of one row by its pins, exactly four sites a link, and
+the SRAM port's region shrank to columns 86 to 121 and rows 1 to 20.
+
+Seed 3 finished in 25 minutes. Seeds 1, 2 and 4 were still in the static placer's strict
+legalisation after 27 minutes and were stopped. The legaliser binds a block RAM only to a site inside
+its region and searches by random draws around the solver's position, so a region with no spare
+site, shared with other block RAMs, can hold it there for good. Run 23 gives every link spare sites
+and puts the SRAM region back.
+
+| Clock | Target (MHz) | Seed 3 |
+|---|---|---|
+| core_clk | 75.00 | 65.76 |
+| sram_clk | 133.33 | **158.45** |
+| gtx_clk | 125.00 | **146.26** |
+| link_sclk[0] | 125.00 | **129.28** |
+| link_sclk[1] | 125.00 | **145.48** |
+| rgmii_rxc[0] | 125.00 | **159.92** |
+| rgmii_rxc[1] | 125.00 | **150.99** |
+| rgmii_rxc[2] | 125.00 | **172.98** |
+| rgmii_rxc[3] | 125.00 | **165.56** |
+
+Every pin clock closes, with no hold violation, and the RX clocks gain 12 to 25 MHz on run 21's seed 3.
+The write DMA's scan path is gone from the top. core_clk's worst path is now the session table's host
+read, from `read_index` (25,49) through the host copy of the profile LUT RAM at (29,5) and four LUTs to
+the read word at (14,67), 13.08 ns of routing:
+
+```
+Info:    routing  4.65  5.11 Net core.links.sessions.compare_part[0]_..._A[3] (25,49) -> (29,5)
+Info:    routing  3.97 14.30 Net core.links.sessions.profile.1.8_DO_..._Z[3] (11,6) -> (14,67)
+Info: 2.12 ns logic, 13.08 ns routing
+```
+
+Run 23 registers that read word before the bus. Utilization on seed 3: 61,085 logic cells (73.0%),
+38,540 flip-flops, 174 block RAMs. Out of context the write DMA reaches 143.27, 142.61 and 150.24 MHz
+(seeds 1 to 3, against 138.10, 125.11 and 133.80) and the builder 124.32 and 122.65 (seeds 2 and 3).

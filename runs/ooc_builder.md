@@ -181,3 +181,18 @@ On seed 1 the static placer did not legalise the block RAMs. From iteration 500 
 grew, and we stopped nextpnr after 20 minutes at iteration 10,664. This is the same symptom as the
 full-device run 15. Seed 1 was not run on the final version or on the committed scheduler, so we
 do not know whether the change brings the stall on. Hold was not checked, as before.
+
+## Scheduler limits registered again
+
+Commits 7cb59f5 (seeds 2 and 3) and 98b4d12 (seed 1). Run 20's seed 4 had a close-timeout register
+beside the bus decode drive a compare in builder 0's scheduler 48 rows away (10.97 ns on one net).
+The scheduler now registers the close timeout, age limit and watermark once more before its sixteen
+compares.
+
+| Seed | Result | Achieved |
+|---|---|---|
+| 1 | met | 119.62 MHz |
+| 2 | met | 124.32 MHz |
+| 3 | met | 122.65 MHz |
+
+Seed 1, which stalled in the static placer's legalisation before, now finishes.

@@ -198,3 +198,17 @@ hierarchy, was not placed with it either. The capture registers in `rgmii_rx` ar
 are timed only in the full image. The core side of the link FIFO decodes the write pointer from Gray
 code in up to 7 levels, on `core_clk`, in the full netlists before and after this change alike. It was
 not changed here.
+
+## Write DMA with a pipelined scanner and a write ring
+
+Commit 7cb59f5. Run 21's core_clk misses on seeds 1, 3 and 4 were the write DMA's scan register
+through the descriptor queue's read multiplexer, 12.6 to 14.8 ns of routing. The scanner now
+registers the read address in a stage of its own (three stages, one link a cycle, so a link's head
+still never moves while it is in the pipeline), and the SRAM write queue is a four-entry LUT RAM ring
+behind one more register, so the SRAM's ready only moves the read pointer.
+
+| Seed | Achieved | Before |
+|---|---|---|
+| 1 | 143.27 MHz | 138.10 MHz |
+| 2 | 142.61 MHz | 125.11 MHz |
+| 3 | 150.24 MHz | 133.80 MHz |

@@ -145,3 +145,17 @@ timing at the same time.
 
 Not run: the monitor inside a full place and route, the reorder engine on seeds 1 and 3, and the
 read DMA, builder and framer with their few added lines.
+
+## Head departure in a register
+
+Commit 98b4d12. Run 21's seed 2 had the monitor's worst full-device path from the departure FIFO's
+read pointer through its LUT RAM, the match, the grant and the pop into the record fetch (14.67 ns).
+The FIFO's head departure is now copied into a register, with the register and the FIFO holding 16
+departures together, and the fetch looks at the head count before this cycle's pop. The unit bench
+passes (36,442 checks).
+
+| Seed | Result | Achieved | Before |
+|---|---|---|---|
+| 1 | met | 125.34 MHz | 118.65 MHz |
+| 2 | met | 124.80 MHz | 121.82 MHz |
+| 3 | met | 125.00 MHz | 122.71 MHz |
