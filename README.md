@@ -89,12 +89,12 @@ so there is no bitstream and no release tag.
   | reorder engine (floor table) | 100 | 101.38 | 103.93 | 105.98 | `runs/ooc_reorder.md` |
   | read DMA | 100 | 122.50 | 112.75 | 118.96 | `runs/ooc_egress.md` |
   | profile buffer (tag and corruption fixes) | 100 | 113.84 | 114.72 | 116.93 | `runs/ooc_profile_buffer.md` |
-  | latency monitor | 100 | 118.65 | 121.82 | 122.71 | `runs/ooc_monitor.md` |
-  | write DMA | 100 | 138.10 | 125.11 | 133.80 | `runs/ooc_ingress.md` |
+  | latency monitor (head departure register) | 100 | 125.34 | 124.80 | 125.00 | `runs/ooc_monitor.md` |
+  | write DMA (pipelined scanner, write ring) | 100 | 143.27 | 142.61 | 150.24 | `runs/ooc_ingress.md` |
   | link receive logic, rgmii_rxc | 166 | 211.64 | 197.75 | 199.60 | `runs/ooc_ingress.md` |
   | framer, link_sclk | 166 | 169.15 | 177.30 | 179.08 | `runs/ooc_framer.md` |
   | SRAM controller, sram_clk | 177.78 | 218.20 | 215.80 | 209.25 | `runs/ooc_sram.md` |
-  | codeword builder | 100 | placer stalled | 117.00 | 123.43 | `runs/ooc_builder.md` |
+  | codeword builder (scheduler limits registered) | 100 | 119.62 | 124.32 | 122.65 | `runs/ooc_builder.md` |
 
 - Every clock crossing of the netlist is a listed structure (`make crossings`), and every related
   clock crossing is bounded in the routed delays of runs 17, 19 and 20 (`runs/crossings.md`, and
