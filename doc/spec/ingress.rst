@@ -368,8 +368,8 @@ the entries spread over much of the die. The lowest match is then found in two r
 within each group of eight entries and then among the groups. The flow map
 gives each pseudowire and flow a 4-bit profile and an enable bit. The read DMA reads it through
 ``flowmap_pw``, ``flowmap_flow``, and gets ``flowmap_profile`` and ``flowmap_enable`` one cycle later. A
-register read is answered three cycles after the request, because the request is registered before the
-table is read and the word read is registered again before the bus.
+register read is answered five cycles after the request: the request is registered, each table's host
+copy gets its own read index and registers its word, and the words are joined before the bus register.
 
 .. list-table:: Session table registers (words)
    :header-rows: 1

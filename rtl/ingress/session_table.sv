@@ -94,42 +94,64 @@ module session_table #(
   end
 
   // host reads
-  // The request is registered before the table read, so the register bus reaches only the
-  // decode, and the word read is registered again before the bus, because the host's copies
-  // of the tables sit wherever the lookup and the flow map pull their write ports. The answer
-  // comes three cycles after the request.
-  logic        read_q, access_q, answer_q;
+  // The host's copies of the tables sit wherever the lookup and the flow map pull their write
+  // ports, up to 70 rows apart. So each table gets its own read index, its word is registered
+  // beside it, and the words are joined in a stage of their own before the bus register. The
+  // answer comes five cycles after the request.
+  logic        read_q, access_q;
   logic [1:0]  read_group;
   logic [5:0]  read_index;
+  logic [2:0]  answer_pipe;
+  logic [1:0]  read_pipe;
+  logic [1:0]  group_1, group_2;
+  logic [5:0]  shadow_index, profile_index, flag_index;
+  logic [31:0] shadow_word, profile_word;
+  logic [7:0]  enable_word;
+  logic        valid_word;
   logic [31:0] read_word;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      read_q     <= 1'b0;
-      access_q   <= 1'b0;
-      answer_q   <= 1'b0;
-      read_group <= '0;
-      read_index <= '0;
-      read_word  <= '0;
-      bus_ack    <= 1'b0;
-      bus_rdata  <= '0;
+      read_q      <= 1'b0;
+      access_q    <= 1'b0;
+      answer_pipe <= '0;
+      read_pipe   <= '0;
+      read_group  <= '0;
+      read_index  <= '0;
+      read_word   <= '0;
+      bus_ack     <= 1'b0;
+      bus_rdata   <= '0;
     end else begin
-      read_q     <= bus_rd && in_window && !bus_addr[8];
-      access_q   <= (bus_rd || bus_wr) && in_window;
-      answer_q   <= access_q;
-      read_group <= group;
-      read_index <= index;
-      bus_ack    <= answer_q;
-      bus_rdata  <= read_word;
-      read_word  <= '0;
-      if (read_q)
-        case (read_group)
-          2'd0: read_word <= shadow[read_index];
-          2'd1: read_word <= {31'd0, valid[read_index]};
-          2'd2: read_word <= profile[read_index];
-          2'd3: read_word <= {24'd0, enable[read_index]};
+      read_q      <= bus_rd && in_window && !bus_addr[8];
+      access_q    <= (bus_rd || bus_wr) && in_window;
+      answer_pipe <= {answer_pipe[1:0], access_q};
+      read_pipe   <= {read_pipe[0], read_q};
+      read_group  <= group;
+      read_index  <= index;
+      bus_ack     <= answer_pipe[2];
+      bus_rdata   <= read_word;
+      read_word   <= '0;
+      if (read_pipe[1])
+        case (group_2)
+          2'd0: read_word <= shadow_word;
+          2'd1: read_word <= {31'd0, valid_word};
+          2'd2: read_word <= profile_word;
+          2'd3: read_word <= {24'd0, enable_word};
         endcase
     end
+
+  // Each index loads only for its own group, which also keeps synthesis from merging them.
+  always_ff @(posedge clk) begin
+    group_1 <= read_group;
+    group_2 <= group_1;
+    if (read_q && read_group == 2'd0) shadow_index <= read_index;
+    if (read_q && read_group == 2'd2) profile_index <= read_index;
+    if (read_q && read_group[0]) flag_index <= read_index;
+    shadow_word  <= shadow[shadow_index];
+    profile_word <= profile[profile_index];
+    valid_word   <= valid[flag_index];
+    enable_word  <= enable[flag_index];
+  end
 
   // lookup pipeline
   // Stage 1 compares the key with every entry, in two cycles. The lowest matching entry is
