@@ -535,3 +535,37 @@ Info: 2.12 ns logic, 13.08 ns routing
 Run 23 registers that read word before the bus. Utilization on seed 3: 61,085 logic cells (73.0%),
 38,540 flip-flops, 174 block RAMs. Out of context the write DMA reaches 143.27, 142.61 and 150.24 MHz
 (seeds 1 to 3, against 138.10, 125.11 and 133.80) and the builder 124.32 and 122.65 (seeds 2 and 3).
+
+## Run 23: the session table's read word registered, spare block RAM sites
+
+Run 23 is `make full-pnr` in a fresh clone of commit 63f2638 (netlist 6288f69abcde5555): run 22's RTL
+with the session table's host read word registered before the bus, each link FIFO's block RAM region
+widened to five to eleven sites, and the SRAM port's region back to run 21's size. All four seeds
+legalised (run 22 stalled on three), routed and showed no hold violation.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | 58.05 | 68.97 | 62.52 | 66.69 |
+| sram_clk | 133.33 | **163.59** | **157.83** | **163.64** | **138.43** |
+| gtx_clk | 125.00 | **154.37** | **135.19** | **137.51** | **146.71** |
+| link_sclk[0] | 125.00 | **153.37** | **135.14** | **141.82** | **156.96** |
+| link_sclk[1] | 125.00 | **163.00** | **138.58** | **150.47** | **168.72** |
+| rgmii_rxc[0] | 125.00 | **128.35** | **153.49** | **152.56** | **158.93** |
+| rgmii_rxc[1] | 125.00 | **142.49** | **144.55** | **164.88** | **142.76** |
+| rgmii_rxc[2] | 125.00 | **126.81** | **143.66** | **133.05** | **152.25** |
+| rgmii_rxc[3] | 125.00 | **142.78** | **158.98** | **142.71** | **154.20** |
+
+Every pin clock closes on every seed, for the first time. core_clk misses on all four, and its worst
+path is the same on all four: the session table's host read from `read_index` through the host copy
+of the profile table, which sits at rows 2 to 6 beside the read DMA's copy, to the group multiplexer
+beside the shadow table at rows 72 to 74 (12.4 to 15.1 ns of routing, seven LUTs):
+
+```
+Info:    routing  7.01  7.47 Net core.links.sessions.compare_part[0]_..._B[2] (20,47) -> (16,3)
+Info:    routing  4.21 16.15 Net core.links.sessions.profile.1.8_DO_..._Z[3] (17,6) -> (17,72)
+Info: 2.12 ns logic, 15.10 ns routing
+```
+
+Registering the word at the end of the path did not help, because the two tables that the one
+multiplexer joins are 70 rows apart. Run 24 gives each table's host copy its own read index and word
+register and joins the words in a stage of their own.
