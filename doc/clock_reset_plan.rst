@@ -98,8 +98,13 @@ Resets
 ``reset_ctrl`` ANDs ``reset_n`` with the four lock bits into one board request (``board_n``). Each
 domain's request is the board request, less its stretched soft reset, and for an RX domain less
 ``rx_stopped``. A request enters a ``reset_sync`` on the domain's own clock, which asserts the
-domain's reset at once and releases it on the third clock edge after the request rises. Apart from
-the edge clock start-up, nothing else in the image resets from a pin or a lock bit directly.
+domain's reset at once and releases it on the third clock edge after the request rises. Its chain
+holds the reset active high and starts asserted, which is the value its set flip-flops load at
+configuration, so the last stage drives the set-reset inputs of the domain's flip-flops with no
+inverter between. With an active-low chain one inverter LUT fed every flip-flop of an RX domain (712
+of them), and placed beside the status synchronizer in the core it cost the RX clocks up to 9 ns of
+routing (run 21). Apart from the edge clock start-up, nothing else in the image resets from a pin or
+a lock bit directly.
 
 .. csv-table:: Domain resets
    :header: Domain, SOFT_RESET bit, Reset, Synchronizer, Distribution

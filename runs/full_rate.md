@@ -117,6 +117,17 @@ PASS full_rate_burst_70 (175 s): checker 1629 passed, 0 failed; checked.asic0.lo
 
 The latency of these runs was not measured again.
 
+`make full-rate` ran again from a clean checkout of commit 96afdae, with the pipelined write DMA, the
+monitor's head departure register, the registered scheduler limits, the active-high reset chains and
+the session table's pipelined host reads. Every run passes the checker and the rate check:
+
+```
+PASS full_rate_2g8 (166 s): checker 1627 passed, 0 failed; checked.asic0.log 1.394 Gb/s over 1989 us, checked.asic1.log 1.391 Gb/s over 1993 us
+PASS full_rate_burst (142 s): checker 1616 passed, 0 failed; checked.asic0.log 1.418 Gb/s over 1987 us, checked.asic1.log 1.427 Gb/s over 1974 us
+PASS full_rate_2g8_70 (164 s): checker 1620 passed, 0 failed; checked.asic0.log 1.385 Gb/s over 2000 us, checked.asic1.log 1.387 Gb/s over 1993 us
+PASS full_rate_burst_70 (153 s): checker 1626 passed, 0 failed; checked.asic0.log 1.412 Gb/s over 1996 us, checked.asic1.log 1.414 Gb/s over 1990 us
+```
+
 ## Not checked
 
 - The peak fill of the link FIFOs is not logged. Absorption is shown by the absence of PAUSE
