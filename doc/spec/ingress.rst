@@ -370,6 +370,7 @@ gives each pseudowire and flow a 4-bit profile and an enable bit. The read DMA r
 ``flowmap_pw``, ``flowmap_flow``, and gets ``flowmap_profile`` and ``flowmap_enable`` one cycle later. A
 register read is answered five cycles after the request: the request is registered, each table's host
 copy gets its own read index and registers its word, and the words are joined before the bus register.
+A host write is registered once before its decode, so it reaches the table a cycle after the request.
 
 .. list-table:: Session table registers (words)
    :header-rows: 1

@@ -47,20 +47,37 @@ module session_table #(
   logic [31:0] profile [ENTRIES];
   logic [7:0]  enable  [ENTRIES];
 
-  logic write_id, write_valid, write_profile, write_enable;
+  // host writes
+  // The entries spread over much of the die, so a write is registered once before its decode.
+  logic        write_q;
+  logic [1:0]  write_group;
+  logic [5:0]  write_index;
+  logic [31:0] write_data;
+  logic        write_id, write_valid, write_profile, write_enable;
 
-  assign write_id      = bus_wr && in_window && !bus_addr[8] && group == 2'd0;
-  assign write_valid   = bus_wr && in_window && !bus_addr[8] && group == 2'd1;
-  assign write_profile = bus_wr && in_window && !bus_addr[8] && group == 2'd2;
-  assign write_enable  = bus_wr && in_window && !bus_addr[8] && group == 2'd3;
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) write_q <= 1'b0;
+    else write_q <= bus_wr && in_window && !bus_addr[8];
+
+  always_ff @(posedge clk)
+    if (bus_wr) begin
+      write_group <= group;
+      write_index <= index;
+      write_data  <= bus_wdata;
+    end
+
+  assign write_id      = write_q && write_group == 2'd0;
+  assign write_valid   = write_q && write_group == 2'd1;
+  assign write_profile = write_q && write_group == 2'd2;
+  assign write_enable  = write_q && write_group == 2'd3;
 
   // CAM entries
   always_ff @(posedge clk)
-    if (write_id) key[index] <= bus_wdata;
+    if (write_id) key[write_index] <= write_data;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) valid <= '0;
-    else if (write_valid) valid[index] <= bus_wdata[0];
+    else if (write_valid) valid[write_index] <= write_data[0];
 
   // LUT RAM copies for the host and the read DMA
   // The enables are swept to zero after reset, so every flow starts
@@ -75,10 +92,10 @@ module session_table #(
     else if (sweeping) sweep <= sweep + 1'b1;
 
   always_ff @(posedge clk) begin
-    if (write_id) shadow[index] <= bus_wdata;
-    if (write_profile) profile[index] <= bus_wdata;
+    if (write_id) shadow[write_index] <= write_data;
+    if (write_profile) profile[write_index] <= write_data;
     if (sweeping) enable[sweep[5:0]] <= 8'h00;
-    else if (write_enable) enable[index] <= bus_wdata[7:0];
+    else if (write_enable) enable[write_index] <= write_data[7:0];
   end
 
   // flow map read port
