@@ -569,3 +569,42 @@ Info: 2.12 ns logic, 15.10 ns routing
 Registering the word at the end of the path did not help, because the two tables that the one
 multiplexer joins are 70 rows apart. Run 24 gives each table's host copy its own read index and word
 register and joins the words in a stage of their own.
+
+## Run 24: each session table copy with its own host read index
+
+Run 24 is `make full-pnr` in a fresh clone of commit 96afdae (netlist 74ddfb445fd947d3). Each of the
+session table's host copies now has its own read index and registers its word, and the words are
+joined in a stage of their own. With registered reads, synthesis puts the host copies of the shadow
+and profile tables and the enables into block RAM (177 block RAMs against 174). All four seeds route
+with no hold violation.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **78.16** | 69.47 | 69.17 | 67.91 |
+| sram_clk | 133.33 | **153.19** | **148.48** | **166.50** | **150.97** |
+| gtx_clk | 125.00 | **145.39** | 123.69 | **147.38** | **148.10** |
+| link_sclk[0] | 125.00 | **128.29** | **130.19** | **129.22** | **150.38** |
+| link_sclk[1] | 125.00 | **160.05** | **135.41** | **161.63** | **162.28** |
+| rgmii_rxc[0] | 125.00 | **138.20** | **134.57** | **141.62** | **155.64** |
+| rgmii_rxc[1] | 125.00 | **172.86** | **153.56** | **169.09** | **142.88** |
+| rgmii_rxc[2] | 125.00 | **144.89** | **158.55** | **151.42** | **154.63** |
+| rgmii_rxc[3] | 125.00 | **132.45** | 124.29 | **144.24** | **126.97** |
+
+Seed 1, the committed seed, meets every clock, setup and hold. No other seed does, so the release bar
+(the committed seed and one of three others) is not met by this run. Seeds 3 and 4 miss only core_clk,
+on the session table's host write: the bus address decode into `write_id` and from there across 40 to
+50 rows into the clock enables of the CAM entries (12.96 and 13.23 ns of routing).
+
+```
+Info:    routing  7.91 12.89 Net core.links.sessions.key[1]_TRELLIS_FF_Q_CE_LUT4_Z_C[2] (22,52) -> (6,14)
+Info: 1.50 ns logic, 12.96 ns routing
+```
+
+Seed 2 misses core_clk on profile buffer 1's writer (the page-allocation decision into the clock
+enable of the spare page logic 40 rows away, 11.73 ns of routing) and gtx_clk and rgmii_rxc[3] by
+0.09 and 0.05 ns (a transmitter's byte multiplexer, and a parser net detoured 6 ns around congestion
+over 6 rows). Utilization on seed 1: 60,347 logic cells (72.2%), 38,646 flip-flops, 177 block RAMs.
+
+From the same clean checkout: the full-rate runs pass (1.385 to 1.427 Gb/s a channel,
+`runs/full_rate.md`) and line coverage is 93.2% (4,840 of 5,193 lines). Run 25 registers the session
+table's host write before its decode.
