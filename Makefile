@@ -155,7 +155,7 @@ full-netlist: | $(SYNTH_DIR)/done
 	$(MAKE) -C tb/top netlist-smoke NETLIST=$(abspath $(SYNTH_DIR)/synth.json)
 
 full-icarus:
-	$(MAKE) -C tb/top icarus
+	$(MAKE) -C tb/top icarus icarus-bad
 
 bitstream: $(PNR_BASE)-seed$(SEED)/status
 	$(TIMING) --run $(PNR_BASE)-seed$(SEED)

@@ -276,6 +276,9 @@ Targets
    * - ``make -C tb/top icarus``
      - ``smoke_short`` in Icarus, four-state
      - a control output unknown or floating after the core leaves reset, or any other failure
+   * - ``make -C tb/top icarus-bad``
+     - ``quiet_short`` in Icarus with ``led[4]`` forced to x (``+plant_unknown``)
+     - the run passing, or failing without an unknown-output error that shows that LED
    * - ``make -C tb/top netlist-smoke NETLIST=path``
      - ``smoke_short`` on the netlist (the flow's JSON or a Verilog netlist), with the LUT,
        flip-flop, carry and LUT RAM models of the installed Yosys and the bench's own models of
@@ -292,12 +295,16 @@ Targets
 The control outputs of the four-state check are ``rgmii_txc``, ``rgmii_tx_ctl``, ``mdc``,
 ``phy_reset_n``, the SRAM clock, enables and byte writes of both banks, the ASIC lanes and clocks,
 ``spi_miso``, ``irq_n``, ``asic_reset_n`` and ``led``. They are sampled every 1.7 ns from the moment
-the ID register has been read. Data outputs (``rgmii_txd``, SRAM address and data) and ``mdio``
-may be unknown while they carry nothing.
+the ID register has been read, and a sample fails when the XOR of all their bits is x, which any x
+or z bit makes it. Icarus's ``$isunknown`` is not used, because it also reads stale bits above the
+width of a concatenation and reported outputs that were all known. Data outputs (``rgmii_txd``,
+SRAM address and data) and ``mdio`` may be unknown while they carry nothing.
 
-``smoke_short`` and the four full-rate scenarios are written by ``tb/top/cases.py`` with
-the model's scenario builder into ``build/tb/top/cases`` and never committed. ``smoke_short``
-ends 400 us after its last packet, because Icarus runs about 11 us of this bench a second.
+``smoke_short``, ``quiet_short`` and the four full-rate scenarios are written by ``tb/top/cases.py``
+with the model's scenario builder into ``build/tb/top/cases`` and never committed. ``smoke_short``
+ends 400 us after its last packet, because Icarus is slow on this bench (see Speed).
+``quiet_short`` has the same configuration, no traffic and no counter reads, and ends 20 us after
+the configuration.
 
 Scenarios
 ---------
@@ -430,8 +437,9 @@ covers 3 to 6 ms, the configuration included, so it takes 2 to 3 minutes, and in
 runs side by side with the other checks on all cores. Most of the time goes to the scheduler of ``--timing``, not to the
 design: the four PHY clocks, the PLL outputs and the SRAM models' delayed assignments fall on
 distinct time steps. Without the PHY clocks the placeholder bench ran 2.2 times faster, and the
-SRAM models' per-cycle delayed assignments take about a quarter of the time. Icarus runs about
-11 us a second on the placeholder, which is why it gets ``smoke_short``.
+SRAM models' per-cycle delayed assignments take about a quarter of the time. Icarus ran about
+11 us a second on the placeholder and runs 1.2 to 1.8 us a second on the real core
+(``runs/icarus.md``), which is why it gets ``smoke_short``.
 
 Not covered yet
 ---------------

@@ -281,6 +281,15 @@ module read_dma
     end
   end
 
+  // The profile slots start at zero, the value they load at configuration. The reservation profile is
+  // taken from the head slot even while the queue is empty, and the profile buffer matches res_ok to
+  // it, so any start value is safe in the device, but an unknown one would leave res_ok unknown for
+  // the first release in four-state simulation.
+  initial
+    for (int c = 0; c < 2; c++)
+      for (int k = 0; k < QUEUE; k++)
+        q_prof[c][k] = '0;
+
   always_ff @(posedge clk) begin
     if (q_push[rel_ch]) q_rel[rel_ch][q_tail[rel_ch]] <= rel;
     if (lk_valid) begin
@@ -600,6 +609,7 @@ module read_dma
     logic [2:0]  n;
     logic [CHUNKS*$bits(chunk_t)-1:0] held;
     chunk_t      tail, pay;
+    chunk_t [CHUNKS-1:0] chunks;
     frag_rec_t   fresh, grown;
     dsc  = e_rel.desc;
     have = e_have;
@@ -614,15 +624,19 @@ module read_dma
     fresh.total    = {1'b0, tail_len};
     fresh.chunk[0] = tail;
 
+    // The new chunk is placed in a separate array, because Icarus writes an element of the record's
+    // chunk array with the width of the whole array and would clear the fields above it.
+    chunks = rec_q2.chunk;
+    case (rec_q2.count[1:0])
+      2'd0:    chunks[0] = tail;
+      2'd1:    chunks[1] = tail;
+      2'd2:    chunks[2] = tail;
+      default: chunks[3] = tail;
+    endcase
     grown = rec_q2;
     grown.count = rec_q2.count + 3'd1;
     grown.total = rec_q2.total + {1'b0, tail_len};
-    case (rec_q2.count[1:0])
-      2'd0:    grown.chunk[0] = tail;
-      2'd1:    grown.chunk[1] = tail;
-      2'd2:    grown.chunk[2] = tail;
-      default: grown.chunk[3] = tail;
-    endcase
+    grown.chunk = chunks;
 
     d_info             <= '0;
     d_info.pw          <= e_rel.pw;

@@ -47,6 +47,14 @@ module session_table #(
   logic [31:0] profile [ENTRIES];
   logic [7:0]  enable  [ENTRIES];
 
+  // The host copies start at zero, the value their RAM loads at configuration and the one the
+  // register map gives for an entry that was never written.
+  initial
+    for (int i = 0; i < ENTRIES; i++) begin
+      shadow[i]  = '0;
+      profile[i] = '0;
+    end
+
   logic write_id, write_valid, write_profile, write_enable;
 
   assign write_id      = bus_wr && in_window && !bus_addr[8] && group == 2'd0;

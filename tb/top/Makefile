@@ -4,6 +4,7 @@
 #   make full-rate      long scenarios at 2.8 Gb/s, with the rate each channel delivered
 #   make coverage       line coverage of rtl/ over ci.list, fails below 90%
 #   make icarus         one short scenario in Icarus, four-state, fails on an unknown control output
+#   make icarus-bad     the four-state check must fail on a forced unknown
 #   make netlist-smoke NETLIST=path   the smoke scenario on a synthesized netlist
 #   make clocks         the clock generator on the primitive models
 #   make phy            the PHY model against the image's RGMII receiver and PAUSE transmitter
@@ -30,7 +31,7 @@ VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps --top-module tb_to
                    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
                    --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" $(PROBE)
 
-.PHONY: all build run full-rate coverage icarus xcheck xcheck-bad netlist-smoke clocks phy spi planted \
+.PHONY: all build run full-rate coverage icarus icarus-bad xcheck xcheck-bad netlist-smoke clocks phy spi planted \
         planted-monitor clean
 
 all: run
@@ -98,6 +99,14 @@ $(BUILD)/xcheck/tb_xcheck.vvp: $(RTL) $(PRIMS) $(ROOT)/tb/top/tb_xcheck.sv $(ROO
 icarus: $(BUILD)/icarus/tb_top.vvp $(BUILD)/cases/smoke_short.scn
 	python3 run.py --icarus --sim "vvp -n $(BUILD)/icarus/tb_top.vvp" --out $(BUILD)/icarus/runs --jobs 1 \
 		--timeout 7200 $(SMOKE)
+
+# the same bench with one LED forced unknown must fail on that LED
+icarus-bad: $(BUILD)/icarus/tb_top.vvp $(BUILD)/cases/smoke_short.scn
+	rm -rf $(BUILD)/icarus/planted
+	python3 run.py --icarus --sim "vvp -n $(BUILD)/icarus/tb_top.vvp" --out $(BUILD)/icarus/planted --jobs 1 \
+		--timeout 1800 "$(BUILD)/cases/quiet_short.scn +bus_config +plant_unknown" | tee $(BUILD)/icarus/planted.log
+	grep -q '^0 passed, 1 failed' $(BUILD)/icarus/planted.log
+	grep -q 'ERROR at .*unknown control output: .* led x' $(BUILD)/icarus/planted/quiet_short/bench.log
 
 # synthesized netlist, on the installed Yosys's cell models, the primitive models and the bench's own I/O cell
 netlist-smoke: $(BUILD)/cases/smoke_short.scn

@@ -6,6 +6,8 @@ slow simulators, the long runs that show the full rate and the latency runs.
 
 smoke_short: one pseudowire, twelve packets over four links on 256 subcarriers, ending 400 us
 after the last packet, for the four-state and netlist runs.
+quiet_short: the same configuration with no traffic, ending 20 us after it, for the planted
+four-state run.
 full_rate_2g8: two pseudowires, one per channel, each carrying 1.4 Gb/s of PSP payload in
 1,460-byte packets spread round-robin over all four links, for 2 ms, on 4,096 subcarriers.
 full_rate_burst: the same with a 100 us burst at line rate on all four links in the middle.
@@ -121,6 +123,19 @@ def smoke_short(directory):
         text = handle.read().replace(f"END {case.scenario.end}", f"END {last + 400_000}")
     text = "\n".join(f"READ {last + 400_000} {line.split()[2]}" if line.startswith("READ ") else line
                      for line in text.splitlines()) + "\n"
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+def quiet_short(directory):
+    case = gen.Case("quiet_short", "The configuration of smoke_short alone: no packet, no counter read, ending "
+                    "20 us after the configuration.", hold=100, subcarriers=256)
+    case.pseudowire(0, 0, {0: 0})
+    path = case.finish(directory)
+    with open(path) as handle:
+        lines = [line for line in handle.read().splitlines() if not line.startswith("READ ")]
+    text = "\n".join("END 20000" if line.startswith("END ") else line for line in lines) + "\n"
     with open(path, "w") as handle:
         handle.write(text)
     return path
@@ -260,7 +275,7 @@ def main(argv):
         for path in latency_cases(directory, seeds):
             print(path)
         return 0
-    for make in (smoke_short, full_rate, full_rate_burst):
+    for make in (smoke_short, quiet_short, full_rate, full_rate_burst):
         print(make(directory))
     for make in (full_rate, full_rate_burst):
         print(make(directory, THROTTLE_70))

@@ -707,14 +707,21 @@ module tb_top;
 `ifdef FOUR_STATE
     int unknown_reports = 0;
 
+    // +plant_unknown leaves one LED unknown, to show the check failing
+    initial
+        if ($test$plusargs("plant_unknown"))
+            force led[4] = 1'bx;
+
+    // The reduction is x when any bit is x or z. Icarus's $isunknown is not used, because it also
+    // tests stale bits above the width of a concatenation and reports outputs that are all known.
     always begin
         #(1.7);
         if (checking && unknown_reports < 20 &&
-            $isunknown({rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n,
-                        sram_a_clk, sram_a_ce_n, sram_a_we_n, sram_a_adv_ld_n, sram_a_oe_n, sram_a_bw_n,
-                        sram_b_clk, sram_b_ce_n, sram_b_we_n, sram_b_adv_ld_n, sram_b_oe_n, sram_b_bw_n,
-                        asic0_lane, asic0_clk, asic1_lane, asic1_clk,
-                        spi_miso, irq_n, asic_reset_n, led})) begin
+            ^{rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n,
+              sram_a_clk, sram_a_ce_n, sram_a_we_n, sram_a_adv_ld_n, sram_a_oe_n, sram_a_bw_n,
+              sram_b_clk, sram_b_ce_n, sram_b_we_n, sram_b_adv_ld_n, sram_b_oe_n, sram_b_bw_n,
+              asic0_lane, asic0_clk, asic1_lane, asic1_clk,
+              spi_miso, irq_n, asic_reset_n, led} === 1'bx) begin
             unknown_reports++;
             bench_error($sformatf("unknown control output: txc %b tx_ctl %b mdc %b phy_reset_n %b sram_a %b%b%b%b%b %b sram_b %b%b%b%b%b %b asic0 %b %b asic1 %b %b miso %b irq_n %b asic_reset_n %b led %b",
                         rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n,

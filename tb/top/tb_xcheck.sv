@@ -71,11 +71,12 @@ module tb_xcheck;
         repeat (int'((CHECK_US - SETTLE_US) * 1000.0 / 3.1)) begin
             #(3.1);
             samples++;
-            if ($isunknown({rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, phy_reset_n,
-                            sram_a_clk, sram_a_ce_n, sram_a_we_n, sram_a_adv_ld_n, sram_a_oe_n, sram_a_bw_n,
-                            sram_b_clk, sram_b_ce_n, sram_b_we_n, sram_b_adv_ld_n, sram_b_oe_n, sram_b_bw_n,
-                            asic0_lane, asic0_clk, asic1_lane, asic1_clk,
-                            spi_miso, irq_n, asic_reset_n, led})) begin
+            // x when any bit is x or z. Icarus's $isunknown is avoided, as it tests stale bits too.
+            if (^{rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, phy_reset_n,
+                  sram_a_clk, sram_a_ce_n, sram_a_we_n, sram_a_adv_ld_n, sram_a_oe_n, sram_a_bw_n,
+                  sram_b_clk, sram_b_ce_n, sram_b_we_n, sram_b_adv_ld_n, sram_b_oe_n, sram_b_bw_n,
+                  asic0_lane, asic0_clk, asic1_lane, asic1_clk,
+                  spi_miso, irq_n, asic_reset_n, led} === 1'bx) begin
                 if (unknown < 10)
                     $display("unknown control output at %0t ns: txc %b tx_ctl %b txd %h mdc %b sram_a %b%b%b%b%b %b sram_b %b%b%b%b%b %b asic %b %b %b %b miso %b irq_n %b asic_reset_n %b led %b",
                              $time, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc,

@@ -162,10 +162,12 @@ The known issues, each with its reason:
   fixed together with a second one found while reproducing it (`doc/design_review.rst`, V11 and V12).
   The seven spoiled runs were repeated on ba1deb0 and pass; the other rows of the table were not all
   repeated there, and `runs/latency.md` names the commit of each row.
-- **The Icarus smoke run of the whole top (`make full-icarus`) has no result.** On the clean checkout
-  of commit 87058df it did not elaborate, because the monitor dump selected bits of an unpacked array
-  element, which Icarus does not take; commit eb7e7d8 fixes the bench, and the run on it had not finished
-  at this landing. The four-state check after reset (xcheck) passes in CI.
+- **The Icarus smoke run of the whole top (`make full-icarus`) has no result from a clean checkout.**
+  It passes on commit 4dc9254 with the bench and RTL changes of `runs/icarus.md` in the working tree
+  (349 checks, no unknown control output, 1,344 s), and the planted unknown fails as it must. Those
+  changes replace `$isunknown`, which reported known outputs in Icarus, give three arrays that had no
+  start value their configuration zeros, and work around an Icarus fault in the read DMA's fragment
+  record. The four-state check after reset (xcheck) passes in CI.
 - **The structure check covers the SRAM port only.** The DEPI receivers keep their own time-base
   synchronizer (64 first stages over the four links), which `flow/check_structures.py` reports over
   the whole design.
