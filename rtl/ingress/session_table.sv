@@ -47,6 +47,14 @@ module session_table #(
   logic [31:0] profile [ENTRIES];
   logic [7:0]  enable  [ENTRIES];
 
+  // The host copies start at zero, the value their RAM loads at configuration and the one the
+  // register map gives for an entry that was never written.
+  initial
+    for (int i = 0; i < ENTRIES; i++) begin
+      shadow[i]  = '0;
+      profile[i] = '0;
+    end
+
   // host writes
   // The entries spread over much of the die, so a write is registered once before its decode.
   logic        write_q;
