@@ -228,13 +228,32 @@ module latency_monitor
   // Host requests
   // ---------------------------------------------------------------------------------------------
 
-  logic        in_window, in_entries;
+  // The request is registered once more here, because the monitor sits far from the core's bus
+  // register and the decode below reaches the snapshot compare and the answer.
+  logic        request_rd, request_wr;
+  logic [11:0] request_offset;
+  logic [15:0] request_wdata;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      request_rd <= 1'b0;
+      request_wr <= 1'b0;
+    end else begin
+      request_rd <= bus_rd && bus_addr[15:12] == REG_BASE[15:12];
+      request_wr <= bus_wr && bus_addr[15:12] == REG_BASE[15:12];
+    end
+
+  always_ff @(posedge clk) begin
+    request_offset <= bus_addr[11:0];
+    request_wdata  <= bus_wdata[15:0];
+  end
+
+  logic        in_entries;
   logic [5:0]  bus_pw;
   logic [2:0]  bus_word;
   logic [11:0] bus_offset;
 
-  assign in_window  = bus_addr[15:12] == REG_BASE[15:12];
-  assign bus_offset = bus_addr[11:0];
+  assign bus_offset = request_offset;
   assign in_entries = bus_offset[11:9] == 3'd0;
   assign bus_pw     = bus_offset[8:3];
   assign bus_word   = bus_offset[2:0];
@@ -275,9 +294,9 @@ module latency_monitor
   // frame. Reads load the snapshot at most, and only a write to CLEAR clears.
   logic entry_read, entry_load, entry_clear;
 
-  assign entry_read  = bus_rd && in_window && in_entries && bus_word <= 3'd6;
+  assign entry_read  = request_rd && in_entries && bus_word <= 3'd6;
   assign entry_load  = entry_read && (bus_word == 3'd0 || !snapshot_valid || snapshot_pw != bus_pw);
-  assign entry_clear = bus_wr && in_window && in_entries && bus_word == 3'd7 && bus_wdata[0];
+  assign entry_clear = request_wr && in_entries && bus_word == 3'd7 && request_wdata[0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -301,7 +320,7 @@ module latency_monitor
         if (!host_write) bus_rdata <= entry_word(snapshot, host_word);
       end
 
-      if ((bus_rd || bus_wr) && in_window) begin
+      if (request_rd || request_wr) begin
         if (entry_load || entry_clear) begin
           host_op_valid <= 1'b1;
           if (entry_clear)
@@ -310,19 +329,19 @@ module latency_monitor
             host_op_kind <= OP_READ;
           host_op_pw    <= bus_pw;
           host_wait     <= 1'b1;
-          host_write    <= bus_wr;
+          host_write    <= request_wr;
           host_word     <= bus_word;
         end else if (entry_read) begin
           bus_ack   <= 1'b1;
           bus_rdata <= entry_word(snapshot, bus_word);
         end else begin
           bus_ack <= 1'b1;
-          if (bus_wr && bus_offset == 12'h800) threshold <= bus_wdata[15:0];
-          if (bus_wr && bus_offset == 12'h801 && bus_wdata[0]) begin
+          if (request_wr && bus_offset == 12'h800) threshold <= request_wdata[15:0];
+          if (request_wr && bus_offset == 12'h801 && request_wdata[0]) begin
             host_op_valid <= 1'b1;
             host_op_kind  <= OP_CLEAR_ALL;
           end
-          if (bus_rd) begin
+          if (request_rd) begin
             case (bus_offset)
               12'h800: bus_rdata <= {16'd0, threshold};
               12'h802: bus_rdata <= dropped_count[0];
