@@ -608,3 +608,35 @@ over 6 rows). Utilization on seed 1: 60,347 logic cells (72.2%), 38,646 flip-flo
 From the same clean checkout: the full-rate runs pass (1.385 to 1.427 Gb/s a channel,
 `runs/full_rate.md`) and line coverage is 93.2% (4,840 of 5,193 lines). Run 25 registers the session
 table's host write before its decode.
+
+## Run 25: the session table's host write registered
+
+Run 25 is `make full-pnr` in a fresh clone of commit 4199bfe (netlist dcc46bcc7bd52d5c), run 24's RTL
+with the session table's host write registered before its decode. All four seeds route with no hold
+violation.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | 69.64 | **76.20** | 74.81 | **76.48** |
+| sram_clk | 133.33 | **163.19** | **135.24** | **156.47** | **160.33** |
+| gtx_clk | 125.00 | **138.01** | **148.39** | **141.56** | **138.47** |
+| link_sclk[0] | 125.00 | **134.19** | **150.69** | **142.09** | 123.03 |
+| link_sclk[1] | 125.00 | **153.96** | **156.67** | **156.37** | **133.26** |
+| rgmii_rxc[0] | 125.00 | **148.83** | **136.93** | **138.72** | **150.65** |
+| rgmii_rxc[1] | 125.00 | **140.02** | **139.84** | **167.06** | **140.00** |
+| rgmii_rxc[2] | 125.00 | **152.18** | **168.55** | **160.59** | **152.49** |
+| rgmii_rxc[3] | 125.00 | **154.97** | **136.46** | **159.46** | **145.73** |
+
+Seed 2 meets every clock; the committed seed does not, so the release bar is not met. The session
+table is gone from the worst paths. What is left:
+
+| Seed | Clock | Worst path | Routing | Total |
+|---|---|---|---|---|
+| 1 | core_clk | the core's unit address register to the latency monitor 55 rows away, then ten levels of its window decode, snapshot compare and answer multiplexer into `bus_rdata` | 12.03 ns | 14.36 ns |
+| 3 | core_clk | the reorder engine's head pick (`avail_q` through the two-level lowest-bit search into `pick_hot`), thirteen LUTs within five rows | 10.41 ns | 13.37 ns |
+| 4 | link_sclk[0] | framer 0's formatter (`gen_word` into `gen_slot`), one net 4.76 ns over 5 rows | 7.04 ns | 8.13 ns |
+
+Seeds 3 and 4 miss by 0.03 and 0.13 ns. Utilization on seed 2: 60,338 logic cells, 38,725 flip-flops, 177 block RAMs.
+From the same clean checkout: the full-rate runs pass (same figures as run 24) and line coverage is
+93.2% (4,848 of 5,201 lines). Run 26 registers the monitor's host request once more inside the
+monitor, and carries the Icarus fixes (`runs/icarus.md`).
