@@ -30,8 +30,9 @@ DEVICE      := --85k --package CABGA554 --speed 7
 PLACER      := --placer static
 # router1 left 58,000 arcs congested after 33 minutes on the full device; router2 is used instead
 ROUTER      := --router router2
-SEED        := 1
-OTHER_SEEDS := 2 3 4
+# Seed 1 was the committed seed up to run 26, which met every clock on seeds 2 and 3 and missed on 1 and 4.
+SEED        := 2
+OTHER_SEEDS := 1 3 4
 FLOORPLAN   := flow/floorplan.py
 PACK_KEY := $(shell $(KEY) '=$(SYNTH_KEY)' $(LPF) '=$(DEVICE)' '=$(NEXTPNR_VERSION)')
 PACK_DIR := $(OUT)/pack/$(PACK_KEY)

@@ -43,7 +43,7 @@ starts to pass.
 
 ```
 make full        # everything a release needs, from a clean checkout
-make pnr SEED=1  # one place and route of the whole image
+make pnr SEED=2  # one place and route of the whole image
 make ooc UNIT=reorder
 make model       # the Murphi models (needs the rumur package)
 ```
