@@ -28,8 +28,10 @@ SYNTH_DIR := $(OUT)/synth/$(SYNTH_KEY)
 # packing, placement and routing
 DEVICE      := --85k --package CABGA554 --speed 7
 PLACER      := --placer static
-# router1 left 58,000 arcs congested after 33 minutes on the full device; router2 is used instead
-ROUTER      := --router router2
+# router1 left 58,000 arcs congested after 33 minutes on the full device; router2 is used instead.
+# Its timing-driven ripup reroutes critical arcs that congestion sent round a detour (run 25 missed
+# by 0.03 and 0.13 ns on such arcs).
+ROUTER      := --router router2 --tmg-ripup
 SEED        := 1
 OTHER_SEEDS := 2 3 4
 FLOORPLAN   := flow/floorplan.py
