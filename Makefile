@@ -28,9 +28,12 @@ SYNTH_DIR := $(OUT)/synth/$(SYNTH_KEY)
 # packing, placement and routing
 DEVICE      := --85k --package CABGA554 --speed 7
 PLACER      := --placer static
-# router1 left 58,000 arcs congested after 33 minutes on the full device; router2 is used instead
-ROUTER      := --router router2
-# Seed 1 was the committed seed up to run 26, which met every clock on seeds 2 and 3 and missed on 1 and 4.
+# router1 left 58,000 arcs congested after 33 minutes on the full device; router2 is used instead.
+# Its timing-driven ripup reroutes critical arcs that congestion sent round a detour: on run 26's
+# netlist it took seed 4 from 0.018 ns short to met, and seed 1 from three misses to one (run 27).
+ROUTER      := --router router2 --tmg-ripup
+# Seed 1 was the committed seed up to run 27, which met every clock on seeds 2, 3 and 4 and missed
+# sram_clk by 0.023 ns on seed 1.
 SEED        := 2
 OTHER_SEEDS := 1 3 4
 FLOORPLAN   := flow/floorplan.py
