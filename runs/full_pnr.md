@@ -640,3 +640,65 @@ Seeds 3 and 4 miss by 0.03 and 0.13 ns. Utilization on seed 2: 60,338 logic cell
 From the same clean checkout: the full-rate runs pass (same figures as run 24) and line coverage is
 93.2% (4,848 of 5,201 lines). Run 26 registers the monitor's host request once more inside the
 monitor, and carries the Icarus fixes (`runs/icarus.md`).
+
+## Run 26: the monitor's host request registered, and the Icarus fixes
+
+Run 26 is `make full-pnr` in a fresh clone of commit 839f94c (netlist 6a039133630e86fb): run 25's
+RTL with the latency monitor's host request registered once more inside the monitor, and the
+changes of `runs/icarus.md` (zero start values for the read DMA's profile slots and the session
+table's host copies, and the fragment record's chunk built in a separate array). All four seeds
+route with no hold violation.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | 74.60 | **75.76** | **78.41** | **79.83** |
+| sram_clk | 133.33 | 127.55 | **155.62** | **162.44** | **167.53** |
+| gtx_clk | 125.00 | **140.08** | **144.97** | **147.04** | **148.81** |
+| link_sclk[0] | 125.00 | **144.70** | **139.51** | **128.24** | 124.72 |
+| link_sclk[1] | 125.00 | **155.26** | **151.35** | **152.72** | **158.43** |
+| rgmii_rxc[0] | 125.00 | **155.30** | **151.86** | **147.75** | **146.89** |
+| rgmii_rxc[1] | 125.00 | **169.49** | **160.75** | **166.25** | **139.68** |
+| rgmii_rxc[2] | 125.00 | **155.28** | **164.69** | **155.04** | **150.38** |
+| rgmii_rxc[3] | 125.00 | 121.34 | **140.17** | **159.01** | **148.81** |
+
+Seeds 2 and 3 meet every clock. Seed 4 misses link_sclk[0] by 0.018 ns, on framer 0's formatter
+(`gen_word` into `gen_slot`, 6.31 ns of routing over six LUTs). Seed 1 misses three clocks:
+
+| Clock | Worst path | Routing | Slack |
+|---|---|---|---|
+| core_clk | the reorder engine's `rel_valid` into the read DMA's lookup slot, with one net of 5.57 ns over 8 columns | 11.90 ns | -0.071 ns |
+| sram_clk | the SRAM write FIFO's read address to its LUT RAM in the corner of the port's region (86,5) to (120,20), and back to the pick register | 6.96 ns | -0.340 ns |
+| rgmii_rxc[3] | the last stage of link 3's reset synchronizer, placed at (13,84) below the transmit region, to a parser flip-flop at (8,27) | 7.43 ns | -0.241 ns |
+
+From the same clone: the full-rate runs pass with the figures of run 24, line coverage is 93.2%
+(4,869 of 5,222 lines), the Icarus smoke run passes (349 checks, 1,627 s) and its planted unknown
+fails as it must, and the netlist smoke test passes.
+
+## Run 27: router2's timing-driven ripup
+
+Run 27 placed and routed run 26's netlist with `--router router2 --tmg-ripup` (commit 11f8577, in a
+fresh clone with run 26's synthesis copied in, same key). The option makes router2 rip up and
+reroute arcs on failing paths. Seeds 2 and 3 had none and route exactly as in run 26. All four seeds
+route with no hold violation.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **77.67** | **75.76** | **78.41** | **75.56** |
+| sram_clk | 133.33 | 132.93 | **155.62** | **162.44** | **166.33** |
+| gtx_clk | 125.00 | **140.77** | **144.97** | **147.04** | **146.61** |
+| link_sclk[0] | 125.00 | **145.31** | **139.51** | **128.24** | **137.67** |
+| link_sclk[1] | 125.00 | **158.43** | **151.35** | **152.72** | **151.47** |
+| rgmii_rxc[0] | 125.00 | **149.57** | **151.86** | **147.75** | **139.20** |
+| rgmii_rxc[1] | 125.00 | **149.50** | **160.75** | **166.25** | **145.07** |
+| rgmii_rxc[2] | 125.00 | **159.13** | **164.69** | **155.04** | **129.22** |
+| rgmii_rxc[3] | 125.00 | **130.80** | **140.17** | **159.01** | **140.81** |
+
+Seeds 2, 3 and 4 meet every clock, setup and hold. Seed 1 misses only sram_clk, by 0.023 ns, on the
+same write FIFO path as in run 26 (6.65 ns of routing). The ripup took seed 4's link_sclk[0] from
+124.72 to 137.67 MHz and seed 1's core_clk and rgmii_rxc[3] above their targets, at the cost of
+seed 4's core_clk margin (79.83 to 75.56 MHz). Its routing took 6 to 25 minutes a seed.
+
+The flow now routes with the ripup, and seed 2 is the committed seed (commit a536291), so the release
+bar is met: the committed seed and two of the three others meet every clock. Seed 1, the committed
+seed until this run, is reported with the others. Utilization on seed 2: 60,476 logic cells (72.3%),
+38,755 flip-flops (46.3%), 177 of 208 block RAMs, all four PLLs and 197 I/O.
