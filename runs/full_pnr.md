@@ -696,7 +696,7 @@ route with no hold violation.
 Seeds 2, 3 and 4 meet every clock, setup and hold. Seed 1 misses only sram_clk, by 0.023 ns, on the
 same write FIFO path as in run 26 (6.65 ns of routing). The ripup took seed 4's link_sclk[0] from
 124.72 to 137.67 MHz and seed 1's core_clk and rgmii_rxc[3] above their targets, at the cost of
-seed 4's core_clk margin (79.83 to 75.56 MHz). Its routing took 6 to 25 minutes a seed.
+seed 4's core_clk margin (79.83 to 75.56 MHz).
 
 The flow now routes with the ripup, and seed 2 is the committed seed (commit a536291), so the release
 bar is met: the committed seed and two of the three others meet every clock. Seed 1, the committed
