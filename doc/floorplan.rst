@@ -7,8 +7,9 @@ RGMII receivers and parsers, the PAUSE transmitters, the link side of each ASIC 
 bank's pipeline get a region on the edge of their pins, so their fast clocks never cross the die. The
 floorplan is the script ``flow/floorplan.py``, which nextpnr runs with ``--pre-place`` after packing.
 It draws seven rectangles and constrains to them the logic cells (LUTs, flip-flops and LUT RAM) whose
-hierarchical names start with the region's prefixes. I/O logic, DDR cells, gearing and block RAM are
-not constrained, because the pins or the placer fix their sites.
+hierarchical names start with the region's prefixes, and six more for the block RAMs of the FIFOs on
+pin clocks (below). I/O logic, DDR cells and gearing are not constrained, because the pins fix their
+sites, and every other block RAM is left to the placer.
 
 Regions
 =======
@@ -155,42 +156,46 @@ Routed placement
 ================
 
 .. image:: ../runs/placement.png
-   :alt: Placement of run 20, seed 3, one dot per placed cell coloured by unit
+   :alt: Placement of run 27, seed 2, one dot per placed cell coloured by unit
 
-The picture is the routed placement of run 20 (commit 87058df, seed 3), drawn by
-``flow/placement_png.py`` at one 4-pixel square per tile, with the floorplan of that commit (the
-regions above without the block RAM rule). The links (orange) hold the left edge, with their receive
-logic in ``rx_links``. The reorder engine (red) sits in the lower middle, and the read DMA and profile
-buffers (green) across the upper middle. Channel 0's builder (dark purple) and framer (dark brown)
-are in the upper left beside channel 0's pairs, and channel 1's builder (light purple) and framer
-(light brown) on the right. The SRAM banks and port (blue) line the top and right edges, and the
-latency monitor and register logic are grey.
+The picture is the routed placement of the release (run 27, commit a536291, seed 2), drawn by
+``flow/placement_png.py`` at one 4-pixel square per tile. The links (orange) hold the left edge,
+with their receive logic in ``rx_links`` and their transmitters below it. The read DMA and profile
+buffers (green) fill the upper middle and the right, and the reorder engine (red) sits in the
+middle below them. Channel 0's builder (dark purple) is in the lower left and channel 1's (light
+purple) in the lower right. Framer 0 (dark brown) is in the upper left beside channel 0's pairs and
+framer 1 (light brown) on the upper right. The SRAM banks and port (blue) line the top and right
+edges, and the latency monitor and register logic are grey.
 
 Results
 =======
 
-Run 20 is ``make full-pnr`` from a clean checkout of commit 87058df, seeds 1 to 4, static placer and
-router2, with this floorplan less the block RAM rule. Every seed routes with no hold violation.
-Achieved MHz (bold where met):
+Run 27 is the release: run 26's netlist, placed with this floorplan by the static placer and routed
+by router2 with its timing-driven ripup, seeds 1 to 4. Seeds 2, 3 and 4 meet every clock, setup and
+hold, and seed 1 misses ``sram_clk`` by 0.023 ns. Achieved MHz (bold where met):
 
 .. csv-table::
    :header: Clock, Target, Seed 1, Seed 2, Seed 3, Seed 4
 
-   ``core_clk``, 75.00, **75.17**, 68.56, **78.00**, 70.62
-   ``sram_clk``, 133.33, 128.06, **154.85**, **170.85**, **146.09**
-   ``gtx_clk``, 125.00, **146.99**, **132.73**, **148.59**, **142.63**
-   ``link_sclk[0]``, 125.00, **136.48**, **128.80**, 120.53, 111.67
-   ``link_sclk[1]``, 125.00, **165.51**, **140.08**, **143.18**, **131.68**
-   ``rgmii_rxc[0]``, 125.00, **157.08**, **154.04**, **148.57**, **148.70**
-   ``rgmii_rxc[1]``, 125.00, **140.81**, **135.08**, **160.85**, **137.04**
-   ``rgmii_rxc[2]``, 125.00, **147.43**, **154.11**, **143.00**, **158.30**
-   ``rgmii_rxc[3]``, 125.00, 117.95, **133.53**, **148.32**, 116.27
+   ``core_clk``, 75.00, **77.67**, **75.76**, **78.41**, **75.56**
+   ``sram_clk``, 133.33, 132.93, **155.62**, **162.44**, **166.33**
+   ``gtx_clk``, 125.00, **140.77**, **144.97**, **147.04**, **146.61**
+   ``link_sclk[0]``, 125.00, **145.31**, **139.51**, **128.24**, **137.67**
+   ``link_sclk[1]``, 125.00, **158.43**, **151.35**, **152.72**, **151.47**
+   ``rgmii_rxc[0]``, 125.00, **149.57**, **151.86**, **147.75**, **139.20**
+   ``rgmii_rxc[1]``, 125.00, **149.50**, **160.75**, **166.25**, **145.07**
+   ``rgmii_rxc[2]``, 125.00, **159.13**, **164.69**, **155.04**, **129.22**
+   ``rgmii_rxc[3]``, 125.00, **130.80**, **140.17**, **159.01**, **140.81**
 
-The RX clocks, which missed by up to 17% before the parsers were rebuilt and the region was used
-(runs 14 to 17), now close on most seeds, and the misses left on the pin clocks are the FIFO memories
-that the block RAM rule places. Per-region cell counts are printed by the script in each run's log.
+Two changes made the pin clocks close on every seed from run 23 on. Each domain reset now drives
+its flip-flops straight from its synchronizer (clock and reset plan), where run 21 had one inverter
+LUT, placed beside the core, in front of 712 RX flip-flops. And each link's FIFO RAMs sit in one
+row of ``RAM_REGIONS``. Run 20's seeds, without the block RAM rule, missed ``link_sclk[0]`` and
+``rgmii_rxc[3]`` on two seeds each, and run 21's, with the four link FIFOs free anywhere in
+``rx_links``, missed ``rgmii_rxc[2]`` and ``[3]`` on two (``runs/full_pnr.md``).
 
-Run 21 placed the same netlist with the block RAM rule (commit 76fb716), seeds 1 to 4. ``link_sclk[0]``
-then closes on every seed and seed 3 closes every pin clock, but ``core_clk`` falls to 61.4 to 70.7
-MHz, because the write DMA, which reads the link FIFOs, is pulled between their RAMs at the left edge
-and the reorder engine (``runs/full_pnr.md``).
+Two weak spots remain. The write FIFO of the SRAM port has its LUT RAM in the far corner of the
+``sram`` region on seed 1: its read address runs from (86,5) to (120,20) and the word back to the
+pick register at (94,12), and that is the 0.023 ns miss. The
+reset synchronizers are not constrained, and on run 26's seed 1 the last stage of link 3's landed
+57 rows below its domain.

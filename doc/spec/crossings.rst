@@ -160,23 +160,23 @@ list below gives the tightest limit of each row in its Bound column. The check f
 column differs from its own figure, so a change of a clock's frequency or phase shows up as rows
 to update. The Gray spread is bounded per bus, and its bound depends only on the clock pair.
 
-.. csv-table:: Gray code spread, worst bus of each clock pair, run 17 seed 1
+.. csv-table:: Gray code spread, worst bus of each clock pair, run 27 seed 2
    :header: Source, Destination, Buses, Bound (ns), Routed (ns)
 
-   ``core_clk``, ``link_sclk[0]``, 1, 8.00, 0.74
-   ``core_clk``, ``link_sclk[1]``, 1, 8.00, 0.64
-   ``core_clk``, ``rgmii_rxc[0]``, 2, 8.00, 1.75
-   ``core_clk``, ``rgmii_rxc[1]``, 2, 8.00, 2.09
-   ``core_clk``, ``rgmii_rxc[2]``, 2, 8.00, 2.22
-   ``core_clk``, ``rgmii_rxc[3]``, 2, 8.00, 2.05
-   ``core_clk``, ``sram_clk``, 2, 7.50, 0.54
-   ``link_sclk[0]``, ``core_clk``, 1, 8.00, 0.75
-   ``link_sclk[1]``, ``core_clk``, 1, 8.00, 0.78
-   ``rgmii_rxc[0]``, ``core_clk``, 1, 8.00, 0.55
-   ``rgmii_rxc[1]``, ``core_clk``, 1, 8.00, 0.85
-   ``rgmii_rxc[2]``, ``core_clk``, 1, 8.00, 0.98
-   ``rgmii_rxc[3]``, ``core_clk``, 1, 8.00, 0.60
-   ``sram_clk``, ``core_clk``, 5, 7.50, 0.70
+   ``core_clk``, ``link_sclk[0]``, 1, 8.00, 0.35
+   ``core_clk``, ``link_sclk[1]``, 1, 8.00, 0.57
+   ``core_clk``, ``rgmii_rxc[0]``, 2, 8.00, 1.85
+   ``core_clk``, ``rgmii_rxc[1]``, 2, 8.00, 2.80
+   ``core_clk``, ``rgmii_rxc[2]``, 2, 8.00, 1.04
+   ``core_clk``, ``rgmii_rxc[3]``, 2, 8.00, 1.80
+   ``core_clk``, ``sram_clk``, 2, 7.50, 0.86
+   ``link_sclk[0]``, ``core_clk``, 1, 8.00, 0.56
+   ``link_sclk[1]``, ``core_clk``, 1, 8.00, 0.60
+   ``rgmii_rxc[0]``, ``core_clk``, 1, 8.00, 0.75
+   ``rgmii_rxc[1]``, ``core_clk``, 1, 8.00, 1.14
+   ``rgmii_rxc[2]``, ``core_clk``, 1, 8.00, 0.61
+   ``rgmii_rxc[3]``, ``core_clk``, 1, 8.00, 0.57
+   ``sram_clk``, ``core_clk``, 5, 7.50, 0.71
 
 The Gray spread of the retired counts, from ``sram_clk`` into ``core_clk``, is limited by the
 7.5 ns source period and not by the 13.3 ns core period. A spread between the two lets
@@ -237,7 +237,7 @@ Checking a build
 ``make full-checks`` runs the check on the committed seed, and it can be run by hand::
 
     python3 flow/check_crossings.py --netlist build/synth/<key>/synth.json \
-        --run build/pnr/<key>-seed1
+        --run build/pnr/<key>-seed2
 
 The run folder must hold ``report.json`` and ``routed.json``. Without ``--run`` (or
 ``--report`` and ``--routed``) only the classification, the counts and the bounds of the table
@@ -279,67 +279,67 @@ Crossing list
 Counts are of destination flip-flops, except for FIFO RAM reads and gearing cells, which are
 counted by RAM or I/O cell. A bus counts one per bit. The Bound column is the check's limit on
 the routed delay of every crossing of the row, and none where the structure is not bounded.
-The Routed column is the worst routed delay of the row on seed 1 of run 17 (commit 895c804,
-netlist ``b4738eda117c3512``), the committed seed. It is a record of that run and is not
-checked. Seed 2 of the same run is in the run record of the crossing bounds.
+The Routed column is the worst routed delay of the row on seed 2 of run 27 (release commit
+a536291, netlist ``6a039133630e86fb``), the committed seed. It is a record of that run and is not
+checked. Earlier runs are in the run record of the crossing bounds.
 
 .. csv-table:: Crossings of the synthesized netlist
    :header: Source, Destination, Structure, Count, Bound (ns), Routed (ns)
 
-   ``core_clk``, ``gtx_clk``, two-stage synchronizer, 8, 8.00, 2.39
-   ``core_clk``, ``gtx_clk``, bundled data, 256, 8.00, 3.07
+   ``core_clk``, ``gtx_clk``, two-stage synchronizer, 8, 8.00, 2.07
+   ``core_clk``, ``gtx_clk``, bundled data, 256, 8.00, 2.87
    ``core_clk``, ``gtx_clk``, asynchronous reset, 3, none,
-   ``core_clk``, ``link_sclk[0]``, two-stage synchronizer, 3, 8.00, 1.60
-   ``core_clk``, ``link_sclk[0]``, Gray code synchronizer, 10, 8.00, 1.56
-   ``core_clk``, ``link_sclk[0]``, bus synchronizer, 4, 8.00, 1.28
-   ``core_clk``, ``link_sclk[0]``, bundled data, 38, 8.00, 1.84
+   ``core_clk``, ``link_sclk[0]``, two-stage synchronizer, 3, 8.00, 1.31
+   ``core_clk``, ``link_sclk[0]``, Gray code synchronizer, 10, 8.00, 1.39
+   ``core_clk``, ``link_sclk[0]``, bus synchronizer, 4, 8.00, 1.37
+   ``core_clk``, ``link_sclk[0]``, bundled data, 38, 8.00, 1.81
    ``core_clk``, ``link_sclk[0]``, FIFO RAM read, 2, none,
    ``core_clk``, ``link_sclk[0]``, asynchronous reset, 6, none,
-   ``core_clk``, ``link_sclk[1]``, two-stage synchronizer, 3, 8.00, 1.37
-   ``core_clk``, ``link_sclk[1]``, Gray code synchronizer, 10, 8.00, 2.09
-   ``core_clk``, ``link_sclk[1]``, bus synchronizer, 4, 8.00, 1.61
-   ``core_clk``, ``link_sclk[1]``, bundled data, 38, 8.00, 1.48
+   ``core_clk``, ``link_sclk[1]``, two-stage synchronizer, 3, 8.00, 1.30
+   ``core_clk``, ``link_sclk[1]``, Gray code synchronizer, 10, 8.00, 1.54
+   ``core_clk``, ``link_sclk[1]``, bus synchronizer, 4, 8.00, 1.77
+   ``core_clk``, ``link_sclk[1]``, bundled data, 38, 8.00, 2.03
    ``core_clk``, ``link_sclk[1]``, FIFO RAM read, 2, none,
    ``core_clk``, ``link_sclk[1]``, asynchronous reset, 6, none,
-   ``core_clk``, ``rgmii_rxc[0]``, two-stage synchronizer, 2, 8.00, 1.46
-   ``core_clk``, ``rgmii_rxc[0]``, Gray code synchronizer, 27, 8.00, 3.22
-   ``core_clk``, ``rgmii_rxc[0]``, bus synchronizer, 4, 8.00, 1.60
-   ``core_clk``, ``rgmii_rxc[0]``, bundled data, 49, 8.00, 3.42
+   ``core_clk``, ``rgmii_rxc[0]``, two-stage synchronizer, 2, 8.00, 2.47
+   ``core_clk``, ``rgmii_rxc[0]``, Gray code synchronizer, 27, 8.00, 3.43
+   ``core_clk``, ``rgmii_rxc[0]``, bus synchronizer, 4, 8.00, 1.85
+   ``core_clk``, ``rgmii_rxc[0]``, bundled data, 49, 8.00, 2.98
    ``core_clk``, ``rgmii_rxc[0]``, asynchronous reset, 3, none,
-   ``core_clk``, ``rgmii_rxc[1]``, two-stage synchronizer, 2, 8.00, 1.30
-   ``core_clk``, ``rgmii_rxc[1]``, Gray code synchronizer, 27, 8.00, 3.10
-   ``core_clk``, ``rgmii_rxc[1]``, bus synchronizer, 4, 8.00, 1.13
-   ``core_clk``, ``rgmii_rxc[1]``, bundled data, 49, 8.00, 1.95
+   ``core_clk``, ``rgmii_rxc[1]``, two-stage synchronizer, 2, 8.00, 1.75
+   ``core_clk``, ``rgmii_rxc[1]``, Gray code synchronizer, 27, 8.00, 3.88
+   ``core_clk``, ``rgmii_rxc[1]``, bus synchronizer, 4, 8.00, 1.83
+   ``core_clk``, ``rgmii_rxc[1]``, bundled data, 49, 8.00, 2.77
    ``core_clk``, ``rgmii_rxc[1]``, asynchronous reset, 3, none,
-   ``core_clk``, ``rgmii_rxc[2]``, two-stage synchronizer, 2, 8.00, 1.74
-   ``core_clk``, ``rgmii_rxc[2]``, Gray code synchronizer, 27, 8.00, 3.46
-   ``core_clk``, ``rgmii_rxc[2]``, bus synchronizer, 4, 8.00, 1.37
-   ``core_clk``, ``rgmii_rxc[2]``, bundled data, 49, 8.00, 2.43
+   ``core_clk``, ``rgmii_rxc[2]``, two-stage synchronizer, 2, 8.00, 1.53
+   ``core_clk``, ``rgmii_rxc[2]``, Gray code synchronizer, 27, 8.00, 1.85
+   ``core_clk``, ``rgmii_rxc[2]``, bus synchronizer, 4, 8.00, 1.06
+   ``core_clk``, ``rgmii_rxc[2]``, bundled data, 49, 8.00, 4.12
    ``core_clk``, ``rgmii_rxc[2]``, asynchronous reset, 3, none,
-   ``core_clk``, ``rgmii_rxc[3]``, two-stage synchronizer, 2, 8.00, 1.37
-   ``core_clk``, ``rgmii_rxc[3]``, Gray code synchronizer, 27, 8.00, 3.02
-   ``core_clk``, ``rgmii_rxc[3]``, bus synchronizer, 4, 8.00, 1.37
-   ``core_clk``, ``rgmii_rxc[3]``, bundled data, 49, 8.00, 2.03
+   ``core_clk``, ``rgmii_rxc[3]``, two-stage synchronizer, 2, 8.00, 1.61
+   ``core_clk``, ``rgmii_rxc[3]``, Gray code synchronizer, 27, 8.00, 3.54
+   ``core_clk``, ``rgmii_rxc[3]``, bus synchronizer, 4, 8.00, 1.81
+   ``core_clk``, ``rgmii_rxc[3]``, bundled data, 49, 8.00, 2.70
    ``core_clk``, ``rgmii_rxc[3]``, asynchronous reset, 3, none,
-   ``core_clk``, ``sram_clk``, two-stage synchronizer, 2, 7.50, 1.32
-   ``core_clk``, ``sram_clk``, Gray code synchronizer, 10, 7.50, 1.52
-   ``core_clk``, ``sram_clk``, bus synchronizer, 4, 7.50, 1.65
+   ``core_clk``, ``sram_clk``, two-stage synchronizer, 2, 7.50, 1.29
+   ``core_clk``, ``sram_clk``, Gray code synchronizer, 10, 7.50, 2.14
+   ``core_clk``, ``sram_clk``, bus synchronizer, 4, 7.50, 3.25
    ``core_clk``, ``sram_clk``, FIFO RAM read, 26, none,
    ``core_clk``, ``sram_clk``, asynchronous reset, 3, none,
-   ``gtx_clk``, ``core_clk``, two-stage synchronizer, 5, 13.33, 1.44
-   ``link_sclk[0]``, ``core_clk``, two-stage synchronizer, 4, 13.33, 1.56
-   ``link_sclk[0]``, ``core_clk``, Gray code synchronizer, 10, 13.33, 1.78
-   ``link_sclk[0]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.29
-   ``link_sclk[0]``, ``core_clk``, bundled data, 73, 13.33, 2.04
+   ``gtx_clk``, ``core_clk``, two-stage synchronizer, 5, 13.33, 1.30
+   ``link_sclk[0]``, ``core_clk``, two-stage synchronizer, 4, 13.33, 1.45
+   ``link_sclk[0]``, ``core_clk``, Gray code synchronizer, 10, 13.33, 1.76
+   ``link_sclk[0]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.08
+   ``link_sclk[0]``, ``core_clk``, bundled data, 73, 13.33, 1.97
    ``link_sclk[0]``, ``core_clk``, asynchronous reset, 3, none,
    ``link_sclk[0]``, ``link_eclk[0]``, gearing cell, 5, none,
-   ``link_sclk[1]``, ``core_clk``, two-stage synchronizer, 4, 13.33, 2.14
-   ``link_sclk[1]``, ``core_clk``, Gray code synchronizer, 10, 13.33, 1.59
-   ``link_sclk[1]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.64
-   ``link_sclk[1]``, ``core_clk``, bundled data, 73, 13.33, 1.79
+   ``link_sclk[1]``, ``core_clk``, two-stage synchronizer, 4, 13.33, 1.76
+   ``link_sclk[1]``, ``core_clk``, Gray code synchronizer, 10, 13.33, 1.57
+   ``link_sclk[1]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.76
+   ``link_sclk[1]``, ``core_clk``, bundled data, 73, 13.33, 1.68
    ``link_sclk[1]``, ``core_clk``, asynchronous reset, 3, none,
    ``link_sclk[1]``, ``link_eclk[1]``, gearing cell, 5, none,
-   ``ref_clk``, ``core_clk``, two-stage synchronizer, 2, 13.33, 4.00
+   ``ref_clk``, ``core_clk``, two-stage synchronizer, 2, 13.33, 5.22
    ``ref_clk``, ``core_clk``, asynchronous reset, 6, none,
    ``ref_clk``, ``gtx_clk``, asynchronous reset, 3, none,
    ``ref_clk``, ``link_eclk[0]``, clock control, 1, none,
@@ -353,32 +353,32 @@ checked. Seed 2 of the same run is in the run record of the crossing bounds.
    ``ref_clk``, ``rgmii_rxc[2]``, asynchronous reset, 3, none,
    ``ref_clk``, ``rgmii_rxc[3]``, asynchronous reset, 3, none,
    ``ref_clk``, ``sram_clk``, asynchronous reset, 3, none,
-   ``rgmii_rxc[0]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 2.08
-   ``rgmii_rxc[0]``, ``core_clk``, gated synchronizer, 1, 13.33, 2.58
-   ``rgmii_rxc[0]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 1.52
-   ``rgmii_rxc[0]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.55
-   ``rgmii_rxc[0]``, ``core_clk``, bundled data, 4, 13.33, 1.35
+   ``rgmii_rxc[0]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 2.30
+   ``rgmii_rxc[0]``, ``core_clk``, gated synchronizer, 1, 13.33, 3.50
+   ``rgmii_rxc[0]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 2.36
+   ``rgmii_rxc[0]``, ``core_clk``, bus synchronizer, 4, 13.33, 2.13
+   ``rgmii_rxc[0]``, ``core_clk``, bundled data, 4, 13.33, 1.93
    ``rgmii_rxc[0]``, ``core_clk``, FIFO RAM read, 4, none,
-   ``rgmii_rxc[1]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 1.55
-   ``rgmii_rxc[1]``, ``core_clk``, gated synchronizer, 1, 13.33, 2.81
-   ``rgmii_rxc[1]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 1.83
-   ``rgmii_rxc[1]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.28
-   ``rgmii_rxc[1]``, ``core_clk``, bundled data, 4, 13.33, 1.30
+   ``rgmii_rxc[1]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 1.57
+   ``rgmii_rxc[1]``, ``core_clk``, gated synchronizer, 1, 13.33, 3.33
+   ``rgmii_rxc[1]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 2.13
+   ``rgmii_rxc[1]``, ``core_clk``, bus synchronizer, 4, 13.33, 2.69
+   ``rgmii_rxc[1]``, ``core_clk``, bundled data, 4, 13.33, 1.29
    ``rgmii_rxc[1]``, ``core_clk``, FIFO RAM read, 4, none,
-   ``rgmii_rxc[2]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 2.80
-   ``rgmii_rxc[2]``, ``core_clk``, gated synchronizer, 1, 13.33, 3.61
-   ``rgmii_rxc[2]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 1.80
-   ``rgmii_rxc[2]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.60
-   ``rgmii_rxc[2]``, ``core_clk``, bundled data, 4, 13.33, 1.37
+   ``rgmii_rxc[2]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 1.60
+   ``rgmii_rxc[2]``, ``core_clk``, gated synchronizer, 1, 13.33, 3.63
+   ``rgmii_rxc[2]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 1.60
+   ``rgmii_rxc[2]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.30
+   ``rgmii_rxc[2]``, ``core_clk``, bundled data, 4, 13.33, 1.32
    ``rgmii_rxc[2]``, ``core_clk``, FIFO RAM read, 4, none,
-   ``rgmii_rxc[3]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 1.43
-   ``rgmii_rxc[3]``, ``core_clk``, gated synchronizer, 1, 13.33, 2.77
-   ``rgmii_rxc[3]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 1.59
-   ``rgmii_rxc[3]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.34
-   ``rgmii_rxc[3]``, ``core_clk``, bundled data, 4, 13.33, 1.30
+   ``rgmii_rxc[3]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 2.13
+   ``rgmii_rxc[3]``, ``core_clk``, gated synchronizer, 1, 13.33, 5.00
+   ``rgmii_rxc[3]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 1.55
+   ``rgmii_rxc[3]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.52
+   ``rgmii_rxc[3]``, ``core_clk``, bundled data, 4, 13.33, 1.56
    ``rgmii_rxc[3]``, ``core_clk``, FIFO RAM read, 4, none,
-   ``sram_clk``, ``core_clk``, two-stage synchronizer, 4, 13.33, 1.48
-   ``sram_clk``, ``core_clk``, Gray code synchronizer, 47, 13.33, 1.53
+   ``sram_clk``, ``core_clk``, two-stage synchronizer, 4, 13.33, 1.30
+   ``sram_clk``, ``core_clk``, Gray code synchronizer, 47, 13.33, 1.55
    ``sram_clk``, ``core_clk``, FIFO RAM read, 17, none,
-   ``sram_clk``, ``sram_clk_capture``, related clocks, 128, 5.34, 2.47
-   ``sram_clk_capture``, ``sram_clk``, related clocks, 64, 4.71, 3.76
+   ``sram_clk``, ``sram_clk_capture``, related clocks, 128, 5.34, 3.33
+   ``sram_clk_capture``, ``sram_clk``, related clocks, 64, 4.71, 3.32

@@ -57,14 +57,13 @@ stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures name the run record they come from, and each record names its commit. CI on commit
-038b92f (`.ci/run` from a fresh clone with an empty HOME) printed `92 passed, 0 failed` in 13 minutes
-29 seconds on this 15-core machine. The commits after it change the Icarus form of one bench task
-(checked with the top-level monitor checks) and documents. The RTL has not changed since commit
-87058df, from whose clean checkout the full-size runs below were made.
-
-The release bar is not met: every clock closes on some seed of run 20, but no seed closes them all,
-so there is no bitstream and no release tag.
+Release 1.0 is commit a536291. `make full` ran from a clean checkout of it (`runs/release.md`),
+with the synthesis and the four place-and-route runs taken from runs 26 and 27, whose inputs have the
+same content keys. Every check of the release passes there: every clock met, setup and hold, on the
+committed seed 2 and on seeds 3 and 4, the routed crossing bounds, the pins, full rate, line
+coverage, the netlist smoke test, the four-state Icarus run and the packed bitstream (never
+committed). The commits after a536291 add documents and run records only. Figures name the run
+record they come from, and each record names its commit.
 
 ### Met
 
@@ -75,13 +74,12 @@ so there is no bitstream and no release tag.
   queues, both codeword builders with 16 maps each, both ASIC link framers, the SPI register port,
   and the latency monitor with 64 per-pseudowire entries (frames, minimum, maximum, sum and count
   over a threshold) readable and clearable at 0x9000 to 0x9805.
-- The full image places and routes with no hold violation on every seed that finished in runs 10 to
-  20 (`runs/full_pnr.md`). Run 20 (`make full-pnr` from a clean checkout of commit 87058df, seeds 1
-  to 4): 58,341 LUT4 (69%), 61,608 logic cells with carry and RAM (73%), 38,893 flip-flops (46%), 174
-  of 208 block RAMs, all four PLLs and 197 I/O. Every clock closes on at least one seed: core_clk on
-  seeds 1 and 3 (75.17 and 78.00 MHz), sram_clk on 2, 3 and 4, gtx_clk, link_sclk[1] and rgmii_rxc[0]
-  to [2] on all four, link_sclk[0] on 1 and 2, rgmii_rxc[3] on 2 and 3. Seed 3 misses only
-  link_sclk[0], by 0.30 ns.
+- Timing closure (`runs/full_pnr.md`, run 27, the release's flow with router2's timing-driven ripup):
+  the committed seed 2 and seeds 3 and 4 meet every clock, setup and hold; seed 1 misses sram_clk by
+  0.023 ns. On seed 2: core_clk 75.76 MHz, sram_clk 155.62, gtx_clk 144.97, link_sclk[0] and [1]
+  139.51 and 151.35, rgmii_rxc[0] to [3] 151.86, 160.75, 164.69 and 140.17. Utilization on seed 2:
+  60,476 logic cells with carry and RAM (72.3%), 38,755 flip-flops (46.3%), 177 of 208 block RAMs,
+  all four PLLs and 197 I/O. Every pin clock has met on every seed since run 23.
 - Out of context, a third above each clock on seeds 1, 2 and 3 (MHz):
 
   | Unit | Target | Seed 1 | Seed 2 | Seed 3 | Record |
@@ -97,10 +95,9 @@ so there is no bitstream and no release tag.
   | codeword builder (scheduler limits registered) | 100 | 119.62 | 124.32 | 122.65 | `runs/ooc_builder.md` |
 
 - Every clock crossing of the netlist is a listed structure (`make crossings`), and every related
-  clock crossing is bounded in the routed delays of runs 17, 19 and 20 (`runs/crossings.md`, and
-  run 20's seeds 1 and 3 in `runs/full_pnr.md`); the
-  Crossings section gives each bound and its routed figure. The SRAM port builds its crossings from
-  the common FIFO and synchronizer (`make structures`).
+  clock crossing is bounded in the routed delays of the release's seed 2 (`runs/release.md`); the
+  Crossings section gives each bound. The SRAM port builds its crossings from the common FIFO and
+  synchronizer (`make structures`).
 - The clock constraints are checked against the specification's clock plan, and the timing report
   judges each routed clock against the plan, so a lowered FREQUENCY line cannot pass a slow image
   (`make clock-table`, planted fault F11).
@@ -121,14 +118,15 @@ so there is no bitstream and no release tag.
   ba1deb0): every mix at 0.5 Gb/s, every mix of 1 to 16 profiles at 1.4 Gb/s with 1,460-byte payloads
   and of 1, 2 and 4 profiles with 256-byte payloads on the densest map, and four profiles on each
   channel at once stay below 50 us (44.9 us at worst, four profiles with 256-byte payloads).
-- Full rate, from a clean checkout of commit 87058df: all four links at 2.8 Gb/s for 2 ms, with and
-  without a 100 us burst and with the SRAM at full and at 70% efficiency, deliver 1.384 to 1.427 Gb/s
-  a channel with every frame checked, no PAUSE and no drop (`runs/full_rate.md`).
-- The 29 scenarios of the CI list cover 93.5% of the RTL's lines against the 90% target, on a clean
-  checkout of commit 87058df (`runs/coverage.md`).
-- The smoke scenario passes on the synthesized netlist of commit 87058df (348 checks,
-  `runs/netlist_smoke.md`), and the four-state Icarus run shows no unknown control output after reset
-  (CI's xcheck).
+- Full rate, from the release's clean checkout: all four links at 2.8 Gb/s for 2 ms, with and
+  without a 100 us burst and with the SRAM at full and at 70% efficiency, deliver 1.385 to 1.427 Gb/s
+  a channel with every frame checked, no PAUSE and no drop (`runs/full_rate.md`, `runs/release.md`).
+- The 29 scenarios of the CI list cover 93.2% of the RTL's lines against the 90% target, on the
+  release's clean checkout (`runs/release.md`).
+- The smoke scenario passes on the synthesized netlist of the release (348 checks), and in Icarus
+  with four-state values (349 checks, no unknown control output from the first ID read on), where a
+  planted unknown LED fails as it must (`runs/icarus.md`, `runs/release.md`). The four-state check
+  after reset (xcheck) passes in CI.
 - The design review's rows each have their cover: the plan's findings, the review of the built
   design (V1 to V12) and the review of the architecture changes (A1 to A5), whose two serious faults
   (a read that cleared a monitor entry, a low quota that stopped a channel) are fixed and tested.
@@ -137,18 +135,15 @@ so there is no bitstream and no release tag.
 
 The known issues, each with its reason:
 
-- **No seed closes every clock** (run 20, commit 87058df). Seed 3 misses only link_sclk[0]
-  (120.53 MHz), seed 1 misses sram_clk (128.06) and rgmii_rxc[3] (117.95), and seeds 2 and 4 miss
-  core_clk (68.56, 70.62) and, on seed 4, link_sclk[0] and rgmii_rxc[3]. The fast-clock misses are
-  FIFO memories that the placer left far from their pin-side logic (the framer and link FIFOs' block
-  RAMs, the SRAM write FIFO's LUT RAM), because the floorplan constrained only slices; the core_clk
-  misses are 13 ns routes in the write DMA and builder 0's scheduler. core_clk moved from 57.5 MHz
-  (run 10) to 78.00 MHz by area, logic depth, register stages, reset and time-base lines, the
-  floorplan, and pipelining the profile buffers, read DMA, reorder engine and monitor. Run 21 placed
-  the same RTL with those block RAMs constrained to their regions (commit 76fb716): link_sclk[0] then
-  closes on all four seeds and seed 3 closes every pin clock, but core_clk falls to 61.4 to 70.7 MHz,
-  limited by the write DMA's scan path (12.6 to 14.8 ns of routing) once the link FIFOs' RAMs are held
-  at the left edge. `make pnr` uses run 21's floorplan.
+- **Thin timing margins, and one seed of four short.** The release closes with 0.133 ns of slack on
+  core_clk (seed 2), and seed 1 misses sram_clk by 0.023 ns in run 27, on the SRAM write FIFO's read
+  address to its LUT RAM in the far corner of the SRAM port's region and back (6.65 ns of routing).
+  Without the router's timing-driven ripup (run 26) seed 1 also missed core_clk and rgmii_rxc[3],
+  the latter because link 3's reset synchronizer was placed 57 rows from its domain, and seed 4
+  missed link_sclk[0] by 0.018 ns. The reset synchronizers are not in the floorplan, and the reorder
+  engine's head pick (thirteen LUTs, 101 to 106 MHz out of context) and profile buffer 1's page
+  allocation into its spare page logic remain the deepest core_clk paths. The seed was moved from 1
+  to 2 after run 27 had run all four; a later netlist may need the seed chosen again.
 - **Latency above 50 us** in the specification's recorded conflict, which the map-rate model shows to
   be wider than the sixteen-profile case: on the map that carries exactly 1.4 Gb/s two or more loaded
   profiles miss (47.0 to 58.5 us with two, 78.6 to 94.3 us with four), sixteen profiles at 1.4 Gb/s
@@ -157,30 +152,29 @@ The known issues, each with its reason:
   meet 50 us but exceed the Codeword builder section's bound of 39.8 us (41.6 and 44.9 us), because a
   frame can wait behind several closing codewords of the other profiles, which the bound does not
   count.
-- **Latency runs before the profile buffer's corruption fixes.** The map-rate latency runs of commit
-  759a411 met a fault in the profile buffer (a header read racing its commit), which commit ba1deb0
-  fixed together with a second one found while reproducing it (`doc/design_review.rst`, V11 and V12).
-  The seven spoiled runs were repeated on ba1deb0 and pass; the other rows of the table were not all
-  repeated there, and `runs/latency.md` names the commit of each row.
-- **The Icarus smoke run of the whole top (`make full-icarus`) has no result from a clean checkout.**
-  It passes on commit 4dc9254 with the bench and RTL changes of `runs/icarus.md` in the working tree
-  (349 checks, no unknown control output, 1,344 s), and the planted unknown fails as it must. Those
-  changes replace `$isunknown`, which reported known outputs in Icarus, give three arrays that had no
-  start value their configuration zeros, and work around an Icarus fault in the read DMA's fragment
-  record. The four-state check after reset (xcheck) passes in CI.
+- **Latency runs before the release's RTL.** The map-rate latency runs of commit 759a411 met a fault
+  in the profile buffer (a header read racing its commit), which commit ba1deb0 fixed together with a
+  second one found while reproducing it (`doc/design_review.rst`, V11 and V12). The seven spoiled
+  runs were repeated on ba1deb0 and pass; the other rows of the table were not all repeated there, and
+  `runs/latency.md` names the commit of each row. The pipeline stages added for timing since then
+  (write DMA, monitor, session table, scheduler limits) add a few core cycles to a frame's path;
+  the table was not run again on the release.
 - **The structure check covers the SRAM port only.** The DEPI receivers keep their own time-base
   synchronizer (64 first stages over the four links), which `flow/check_structures.py` reports over
   the whole design.
-- **Utilization above the requirements' estimates**, which we neither pad nor cut to: about 58,000
-  LUT4 against 50,600, and 174 block RAMs against 130; the latency monitor takes 6 against 4. The
-  field upgrade's tenth would bring the logic cells to about 80%.
+- **Utilization above the requirements' estimates**, which we neither pad nor cut to: 60,476 logic
+  cells on the release's seed 2 (about 58,000 LUT4 in run 20's count) against 50,600, and 177 block
+  RAMs against 130; the latency monitor takes 6 against 4, and the session table's host copies 3 since
+  their reads were registered. The field upgrade's tenth would bring the logic cells to about 80%.
 - **Weaknesses found in the benches and runs:** the RX reset scenarios place their first-cycle frame
   from release times measured on this bench; the netlist smoke test checks only at the pins; the
   block RAM model's collision rules and narrow modes were not compared with a vendor model; the
   monitor bench cannot reach the counters' saturation; the fill threshold's margin (14.40 us against
   the 14.5 us that stuffing needs) rests on one measurement; the 63 FIFO RAM reads, 42 asynchronous
-  resets and 10 gearing cells have no routed bound, by the Crossings section's own rules; the
-  builder's out-of-context seed 1 stalled in the static placer's legalisation.
+  resets and 10 gearing cells have no routed bound, by the Crossings section's own rules; Icarus may
+  mis-simulate constructs that `smoke_short` does not reach (it miscompiled one in the read DMA), and
+  registers never written may still read unknown there; the SPI port's read-ahead drives an
+  unrequested word's bit on MISO for about 94 ns after each read.
 - **Logic that synthesis may share between the two builders.** After the framers were taken apart,
   the synthesized netlist still names a register of channel 1's builder (`chan_down`) as a driver of
   five cells named in channel 0's scheduler. Yosys's names after merging do not show which unit a
