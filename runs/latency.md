@@ -504,3 +504,20 @@ runs, whose latency the channel's capacity sets, moved by 0.1 us at most.
   a worst case made on purpose.
 - The latency runs use one map for every loaded profile and evenly spaced packets. Mixed maps,
   uneven loads and a map of mixed loads for the rate check were not run.
+
+## Release check
+
+The two mixes with the least room outside the recorded conflict were run again on the release
+commit a536291, whose pipeline stages added for timing (write DMA scanner and write ring, monitor
+and session table registers, scheduler limits) add a few core cycles to a frame's path. The
+scenarios are the same files (`python3 tb/top/cases.py DIR latency 1 2 3`), run by `tb/top/run.py`
+with the seed of the file, six side by side, 3 to 4 minutes each. These runs configured the image
+over SPI, where the rows above used `+bus_config`; the traffic is the same. Every run passed the
+model's check with no bench error, and `latency.py` found every frame.
+
+| Mix | Frames | Worst, seeds 1/2/3 (us) | Before (us) | Over 50 us |
+|---|---|---|---|---|
+| 4 profiles, 256-byte payloads, 1.4 Gb/s | 2,277 | 42.9/42.7/41.2 | 41.6/44.9/39.8 | 0 |
+| 4 profiles on each channel, 1,460-byte payloads, 1.4 Gb/s | 3,013 | 39.0/39.6/37.3 | 39.1/39.2/42.1 | 0 |
+
+The other rows were not run again on the release.
