@@ -117,7 +117,8 @@ record they come from, and each record names its commit.
 - Latency on the map-rate ASIC model, three seeds a mix (`runs/latency.md`, commits 759a411 and
   ba1deb0): every mix at 0.5 Gb/s, every mix of 1 to 16 profiles at 1.4 Gb/s with 1,460-byte payloads
   and of 1, 2 and 4 profiles with 256-byte payloads on the densest map, and four profiles on each
-  channel at once stay below 50 us (44.9 us at worst, four profiles with 256-byte payloads).
+  channel at once stay below 50 us (44.9 us at worst, four profiles with 256-byte payloads). On the
+  release those two mixes reach 42.9 and 39.6 us at worst.
 - Full rate, from the release's clean checkout: all four links at 2.8 Gb/s for 2 ms, with and
   without a 100 us burst and with the SRAM at full and at 70% efficiency, deliver 1.385 to 1.427 Gb/s
   a channel with every frame checked, no PAUSE and no drop (`runs/full_rate.md`, `runs/release.md`).
@@ -157,8 +158,9 @@ The known issues, each with its reason:
   second one found while reproducing it (`doc/design_review.rst`, V11 and V12). The seven spoiled
   runs were repeated on ba1deb0 and pass; the other rows of the table were not all repeated there, and
   `runs/latency.md` names the commit of each row. The pipeline stages added for timing since then
-  (write DMA, monitor, session table, scheduler limits) add a few core cycles to a frame's path;
-  the table was not run again on the release.
+  (write DMA, monitor, session table, scheduler limits) add a few core cycles to a frame's path.
+  On the release only the two tightest mixes outside the conflict were run again (three seeds each,
+  42.9 and 39.6 us at worst, `runs/latency.md`); the other rows were not.
 - **The structure check covers the SRAM port only.** The DEPI receivers keep their own time-base
   synchronizer (64 first stages over the four links), which `flow/check_structures.py` reports over
   the whole design.
