@@ -65,6 +65,9 @@ coverage, the netlist smoke test, the four-state Icarus run and the packed bitst
 committed). The commits after a536291 add documents and run records only. Figures name the run
 record they come from, and each record names its commit.
 
+CI on commit 8aa2ef6 (`.ci/run` from a fresh clone with an empty HOME) printed `92 passed, 0 failed`
+in 15 minutes 28 seconds on this 15-core machine, beside the release's own runs.
+
 ### Met
 
 - Every unit of the requirements is built at full size and count: four RGMII links with DEPI parsers
