@@ -146,14 +146,15 @@ The known issues, each with its reason:
   the latter because link 3's reset synchronizer was placed 57 rows from its domain, and seed 4
   missed link_sclk[0] by 0.018 ns. The reset synchronizers are not in the floorplan, and the reorder
   engine's head pick (thirteen LUTs, 101 to 106 MHz out of context) and profile buffer 1's page
-  allocation into its spare page logic remain the deepest core_clk paths. The seed was moved from 1
-  to 2 after run 27 had run all four; a later netlist may need the seed chosen again.
+  allocation into its spare page logic remain the deepest core_clk paths. The committed seed was
+  moved from 1 to 2 after runs 26 and 27 had run all four; a later netlist may need it chosen again.
 - **Latency above 50 us** in the specification's recorded conflict, which the map-rate model shows to
   be wider than the sixteen-profile case: on the map that carries exactly 1.4 Gb/s two or more loaded
   profiles miss (47.0 to 58.5 us with two, 78.6 to 94.3 us with four), sixteen profiles at 1.4 Gb/s
   with 256-byte payloads reach 99.1 us at best (the capacity's limit is 57.8 us in steady state), and
   a 100 us burst above a channel's capacity reached 52.0 us. Four profiles with 256-byte payloads
-  meet 50 us but exceed the Codeword builder section's bound of 39.8 us (41.6 and 44.9 us), because a
+  meet 50 us but exceed the Codeword builder section's bound of 39.8 us (up to 44.9 us, 42.9 on the
+  release), because a
   frame can wait behind several closing codewords of the other profiles, which the bound does not
   count.
 - **Latency runs before the release's RTL.** The map-rate latency runs of commit 759a411 met a fault
