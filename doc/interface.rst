@@ -1217,7 +1217,8 @@ microseconds and defined in the Latency monitor section of the specification.
      - CLEAR
      - pulse
      - 0
-     - a 1 in bit 0 loads the entry into the snapshot and clears the entry in the same operation
+     - a 1 in bit 0 loads the entry into the snapshot and clears the entry in the same operation,
+       and captures the pseudowire's histogram
 
 Words 1 to 6 return the snapshot when the last snapshot was taken from the same pseudowire, and
 otherwise load a new one first. No read changes an entry. A host normally reads words 0 to 5 in one
@@ -1255,11 +1256,24 @@ instead of wrapping, and MIN reads 0xFFFF while FRAMES is 0.
      - 0
      - frame ends of channel 0 or 1 whose codeword never left (timing loss, link reset, bad CRC
        after an underrun) or whose departure was lost
+   * - 0x9808 to 0x9816
+     - BOUND0 to BOUND14
+     - RW
+     - 5, 10, ..., 75
+     - 14:0, histogram bound in us. A write of more than 32,766 (bits 31:0 taken as unsigned)
+       stores 32,766
+   * - 0x9400 + 16p + k
+     - BIN
+     - RO
+     - 0
+     - bin k of pseudowire p in its captured bank (0x9400 to 0x97FF): the frames measured
+       between the last capture of p and the one before it, or the last CLEAR_ALL or core reset
+       if later, whose latency L has exactly k bounds smaller than L. Stops at 2^32 - 1
    * - others
      -
      - RO
      - 0
-     - 0x9400 to 0x97FF and 0x9808 to 0x9817 are kept for the histograms of the field upgrade
+     -
 
 Requests that meet
 ==================
@@ -1387,6 +1401,38 @@ one address or resource.
    * - THRESHOLD written or CLEAR_ALL pulsed while frames are measured
      - Updates that enter the pipeline after the write's cycle use the new threshold or start
        from a cleared entry. For updates already in the pipeline the order is free
+   * - CLEAR written (capture) while frames of the same pseudowire are measured
+     - The capture swaps the pseudowire's banks in its pick cycle, and every update takes its
+       bank in its own pick cycle. Updates picked before the capture are in the captured bins,
+       including those still in the pipeline, and updates picked after it are in the new live
+       bank. The captured bins therefore hold the same frames as the snapshot and add up to
+       SNAP_FRAMES unless a bin saturated. A frame ready in the same cycle as the capture comes
+       after it
+   * - CLEAR_ALL pulsed while frames are measured, for the histograms
+     - CLEAR_ALL empties both banks of every pseudowire in its W2 cycle and hides every older
+       bin result from the forwarding. An update picked before CLEAR_ALL is in neither the
+       entries nor the bins, and one picked after it is in both
+   * - BOUND written while frames are measured
+     - The bound is loaded in the write's pick cycle. Updates picked after it use the new bound,
+       updates picked before it the old one, including those still in the pipeline. Which of the
+       frames that reach the monitor within a few cycles of the write fall before it is free
+   * - Two captures of the same pseudowire
+     - The second makes the bank of the first live again and empty, so bins of the first that
+       were not read are lost. Every update picked before the first capture has been written by
+       then, since two register requests are at least 67 cycles apart and a bin write lands five
+       cycles after its pick
+   * - Capture in flight when the core domain is reset
+     - The reset wins. Both banks of every pseudowire read as zero, the live bits return to bank
+       0 and the bounds to their defaults, and the capture is lost with its request
+   * - BIN read and a capture of the same pseudowire
+     - Requests are served in bus order. A read after the capture returns the bins of that
+       capture, with the updates that were picked before it and not yet written taken from the
+       forwarding. A read before it returns the capture before
+   * - BIN read while frames of the same pseudowire are measured
+     - The read takes the captured bank, which no update writes, so the frames in flight do not
+       change the answer. No read changes a count, the SPI port's read-ahead included
+   * - BIN read after CLEAR_ALL or a core reset
+     - Zero, also in the first cycle after the reset ends
 
 Resets
 ======

@@ -265,7 +265,8 @@ reading all eight words loads the snapshot of the next pseudowire. Neither chang
 To read and clear, the host writes 1 to CLEAR (word 7) and then reads words 1 to 6 in one SPI
 frame, where word 6 (SNAP_FRAMES) returns the frames of the snapshot. The write passes the
 pipeline like a read of FRAMES, copies the entry into the snapshot and writes the reset values back
-in the same W cycle. It is acknowledged once the snapshot is loaded. A read of FRAMES or of another entry between
+in the same W cycle. It is acknowledged once the snapshot is loaded. The same write is the capture of the
+pseudowire's histogram (Histograms below). A read of FRAMES or of another entry between
 the write and the reads replaces the snapshot, and the cleared counts are then lost.
 
 A clear meets the updates of its pseudowire in P, which orders them. An update picked before the
@@ -293,18 +294,131 @@ their records also end in UNSENT.
 Histograms
 ----------
 
-The field upgrade adds a per-pseudowire latency histogram. The monitor has room for it without a
-change of structure. Sixteen 32-bit bins for each of the 64 pseudowires are 1,024 words, two
-1,024 x 18 block RAMs, written through one more read-modify-write in the same pipeline (stage R
-finds the bin from 15 host-set bounds compared side by side, M1 and M2 forward as for the entry,
-W writes). The register window keeps 0x9400 to 0x97FF free for the bins and 0x9808 to 0x9817 for the
-bounds.
+Each pseudowire also has a latency histogram of 16 bins, each a saturating count of frames. The
+bins sit in block RAM in two banks. For every pseudowire one bank is live and takes the frame
+updates, and the other holds the last capture, which the host reads at leisure. The entry's CLEAR
+write is the capture: besides loading the snapshot and resetting the entry as before, it swaps the
+pseudowire's two banks and empties the new live one. So the captured bins hold exactly the frames
+that the snapshot holds, and their sum equals SNAP_FRAMES unless a bin saturated. Every frame
+measured since the last CLEAR_ALL or core reset counts in exactly one capture. A host that wants
+running totals adds up its captures, because a capture also resets the entry.
 
-Our estimate is 2 block RAMs and about 700 LUTs: 15 16-bit comparators and an encoder (about 200),
-a 32-bit incrementer with three-deep forwarding (about 150), 1,024 words of read path and snapshot
-(about 250) and bus decoding. A tenth of the design is about 5,800 logic cells and 17 block RAMs at
-the current fill of 58,530 cells and 174 block RAMs, so the histograms take about 12% of the LUT
-share and 12% of the block RAM share. No port, clock or pin changes.
+Bins
+~~~~
+
+The host sets 15 bounds, BOUND0 to BOUND14, in microseconds. A frame of latency L goes to bin k,
+where k is the number of bounds that are smaller than L. L is the saturated figure that also
+updates the entry (at most 32,767), so a frame's bin and its entry always agree. Bounds are held
+to 32,766 and a larger write is clamped, so a saturated latency is above every bound and always
+lands in bin 15. The rule needs no sorting and gives one bin for any set of bounds.
+
+With the default bounds of 5, 10, ..., 75 us, bin 0 holds latencies up to 5 us, bin 9 those from
+46 to 50 us and bin 15 everything above 75 us, so the 50 us budget is a bin edge. With bounds that
+are not sorted the bins are still well defined, but some stay empty. For example, with BOUND3 and
+BOUND4 both 20, a frame of 20 us goes to bin 3 and one of 21 us to bin 5, and bin 4 stays empty.
+
+A count stops at 2^32 - 1. The width is the parameter ``BIN_WIDTH`` (32 in the image), which the
+unit testbench sets to 4 to reach saturation in a short run.
+
+Banks and valid bits
+~~~~~~~~~~~~~~~~~~~~
+
+A live bit per pseudowire names its live bank. The bins of one bank and pseudowire have a 16-bit
+valid word in LUT RAM and an empty flag in a flip-flop, as the entries have valid bits, so no
+sweep of the block RAM is ever needed. A bin reads as zero when its pair's empty flag is set or its
+valid bit is clear. A bin write sets its valid bit, writes the rest of the valid word as it was,
+or as zero when the pair was empty, and clears the pair's empty flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Live bits
+     - Empty flags
+   * - capture of pseudowire p
+     - p's bit flips in the capture's P cycle
+     - the new live pair of p is set in the same cycle
+   * - CLEAR_ALL
+     - unchanged
+     - all 128 set in the CLEAR_ALL's W2 cycle
+   * - core reset
+     - all cleared, bank 0 live
+     - all set, so both banks read as zero
+
+Every operation takes its bank from the live bit as it stands in its own P cycle. An update picked
+before a capture therefore lands in the captured bank, even if its write comes several cycles
+later, and one picked after it lands in the new live bank. Nothing can be in flight to the new live
+bank when it is emptied, because it last took updates before the previous capture, and the
+register bus brings two requests at least 67 cycles apart (Register bus in Ports and registers)
+against the five cycles from pick to bin write.
+
+CLEAR_ALL empties both banks of every pseudowire at the bin path's write stage, and hides every
+older bin result from the bin forwarding, as it does for the entries. An update picked before it
+is then in neither the entry nor a bin, and one picked after it counts in both.
+
+Update pipeline of the bins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bin update is a second read-modify-write in the same pipeline, ordered by the same pick. Its
+address (bank, pseudowire, bin) needs L and the bin search, so it runs one stage behind the entry
+path and has forwarding of its own.
+
+=====  ======================================================================================
+Stage  Bin path
+=====  ======================================================================================
+P      a capture flips its pseudowire's live bit and sets the empty flag of the new live pair.
+       A bound write loads its bound
+R      take the bank, compare L with the 15 bounds
+M1     count the bounds below L into k, present (bank, pseudowire, k) to the bin RAM and
+       (bank, pseudowire) to the valid word RAM
+M2     choose the older count and valid word: the results of the operations two and three
+       ahead on the same address, or the RAM data, or zero when the bin is not valid or a
+       CLEAR_ALL is in W or W2, and register the choice
+W      take the result of the operation right ahead on the same address, or the M2 choice,
+       and add 1, saturating
+W2     write the count and the valid word, clear the empty flag. A CLEAR_ALL sets every
+       empty flag
+=====  ======================================================================================
+
+The forwarding works as in the entry path. A count forwards on the whole address, and the valid
+word on (bank, pseudowire), from the youngest operation ahead on that pair. A CLEAR_ALL in between
+hides every older result, and an operation three ahead of a CLEAR_ALL is seen in the empty flags.
+The record rate is unchanged at one record every two cycles for both channels, so the pipeline
+still never stalls.
+
+Bounds are written in the write's own P cycle, and an update compares in R, the cycle after its
+pick. A bound write therefore applies to exactly the updates picked after it.
+
+Host access
+~~~~~~~~~~~
+
+A read of bin k of pseudowire p (0x9400 + 16p + k) passes the pipeline like a read of FRAMES. It
+takes the captured bank, the one that is not live, in its P cycle, reads through the same
+forwarding and returns the count in its W cycle without writing it. ``bus_ack`` comes at most nine
+cycles after ``bus_rd``, within the 16 of the register bus. No read changes a count. The SPI
+port's read-ahead of the word after a read frame is therefore harmless, also when it reads bin 0
+of the next pseudowire.
+
+A read in the first cycle after a core reset returns zero in the usual time. The bounds return to
+their defaults with the reset.
+
+Sizes
+~~~~~
+
+The two banks are 2 x 64 x 16 words of 32 bits, 65,536 bits, which is two 1,024 x 18 block RAMs
+wide and two deep, four in all. The valid words are 128 x 16 bits of LUT RAM, the empty flags 128
+flip-flops and the live bits 64. Keeping the 2,048 valid bits in flip-flops instead, with their
+2,048-to-1 read select, would cost about 4,200 LUT4, near the whole allowance. The bin search is
+15 compares of 16 bits and a 15-input count, and the forwarding compares three addresses of 11
+bits. We expect about 1,500 LUT4 in all.
+
+With the histograms the monitor uses ten block RAMs.
+
+The requirements allow the upgrade a tenth of the design's LUTs and block RAMs. We hold it to the
+tighter of the two readings, a tenth of the specification's estimate of 50,600 LUTs and 130 block
+RAMs, which is 5,060 LUT4 and 13 block RAMs of growth over release 1.0 (seed 2 of its routed run:
+60,476 logic cells and 177 block RAMs). The other reading, a tenth of release 1.0 itself, allows
+6,047 logic cells and 17 block RAMs. Both figures are reported with the runs.
 
 Ports
 -----
