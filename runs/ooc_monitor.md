@@ -159,3 +159,46 @@ passes (36,442 checks).
 | 1 | met | 125.34 MHz | 118.65 MHz |
 | 2 | met | 124.80 MHz | 121.82 MHz |
 | 3 | met | 125.00 MHz | 122.71 MHz |
+
+## Histograms
+
+The monitor now holds the latency histograms of the Histograms section: the bin path beside the
+entry path, four block RAMs of bins, 128 valid words in LUT RAM, the empty flags, the live bits and
+the fifteen bounds. Synthesized out of context with `synth_ecp5 -nowidelut`, against the monitor of
+the release:
+
+| | Release 1.0 | With histograms | Growth |
+|---|---|---|---|
+| LUT4 | 2,285 | 3,605 | 1,320 |
+| CCU2C | 290 | 466 | 176 |
+| TRELLIS_DPR16X4 | 16 | 48 | 32 |
+| Flip-flops | 1,641 | 2,374 | 733 |
+| DP16KD | 6 | 10 | 4 |
+
+The first version chose the older count in M2 straight from the address compares, and closed at
+101.28, 102.01 and 103.22 MHz on seeds 1, 2 and 3, with the worst path from the M2 operation through
+the pair compare, the valid word and the bit select into the count choice (9.87 ns):
+
+```
+Info:   clk-to-q  0.46  0.46 Source bin_m2_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  9.87 Source count_older_w_TRELLIS_FF_Q_6.DI
+```
+
+The pair hits against the operations two and three ahead are now found in M1 and registered, with
+the CLEAR_ALL conditions and the empty flag folded into one hidden bit, and the bin's valid bit is
+selected from each source before the choice. The worst paths are then the channel side's head
+registers and the entry path's merge, as before the upgrade:
+
+| Seed | Result | Achieved | First version |
+|---|---|---|---|
+| 1 | met | 114.61 MHz | 101.28 MHz |
+| 2 | met | 107.67 MHz | 102.01 MHz |
+| 3 | met | 116.65 MHz | 103.22 MHz |
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_channel[1].head[0]_TRELLIS_FF_Q_26.Q
+Info:      setup  0.00  9.29 Source g_channel[1].head[0]_TRELLIS_FF_Q_24.CE
+```
+
+The entry bench passes unchanged (36,452 checks). The bin path's own bench and the full-device
+figures are recorded with the upgrade's other runs.
