@@ -176,7 +176,7 @@ the release:
 | DP16KD | 6 | 10 | 4 |
 
 The first version chose the older count in M2 straight from the address compares, and closed at
-101.28, 102.01 and 103.22 MHz on seeds 1, 2 and 3, with the worst path from the M2 operation through
+102.01, 103.22 and 101.28 MHz on seeds 1, 2 and 3, with the worst path from the M2 operation through
 the pair compare, the valid word and the bit select into the count choice (9.87 ns):
 
 ```
@@ -191,9 +191,9 @@ registers and the entry path's merge, as before the upgrade:
 
 | Seed | Result | Achieved | First version |
 |---|---|---|---|
-| 1 | met | 114.61 MHz | 101.28 MHz |
-| 2 | met | 107.67 MHz | 102.01 MHz |
-| 3 | met | 116.65 MHz | 103.22 MHz |
+| 1 | met | 114.61 MHz | 102.01 MHz |
+| 2 | met | 107.67 MHz | 103.22 MHz |
+| 3 | met | 116.65 MHz | 101.28 MHz |
 
 ```
 Info:   clk-to-q  0.46  0.46 Source g_channel[1].head[0]_TRELLIS_FF_Q_26.Q
