@@ -88,10 +88,20 @@ clock-table:
 crossings: $(SYNTH_DIR)/done
 	python3 flow/check_crossings.py --netlist $(SYNTH_DIR)/synth.json
 
-# every synchronizer and FIFO read built from the common structures
-STRUCTURE_SCOPE ?= core.sram.
+# every crossing built from one of the verified structures
 structures: $(SYNTH_DIR)/done
-	python3 flow/check_structures.py --netlist $(SYNTH_DIR)/synth.json --scope $(STRUCTURE_SCOPE)
+	python3 flow/check_structures.py --netlist $(SYNTH_DIR)/synth.json
+
+# a time-base synchronizer written in place, which the structure check must refuse
+PLANTED_DIR    := $(OUT)/structures-planted
+PLANTED_SCRIPT := read_slang --empty-blackboxes $(CELLS) rtl/sync_bit.sv tests/cases/bad/structures_in_place.sv \
+                  --top planted_crossing; proc; synth_ecp5 $(SYNTH_OPTIONS) -top planted_crossing \
+                  -json $(PLANTED_DIR)/synth.json
+.PHONY: structures-planted
+structures-planted:
+	mkdir -p $(PLANTED_DIR)
+	yosys -q -l $(PLANTED_DIR)/yosys.log -p '$(PLANTED_SCRIPT)'
+	python3 flow/check_structures.py --netlist $(PLANTED_DIR)/synth.json --top planted_crossing
 
 units:
 	python3 flow/ooc.py check --lpf $(LPF)

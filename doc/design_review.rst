@@ -390,3 +390,32 @@ and the reset lines' release paths.
      - low
      - Both are stated in the specification, with DROPPED counting the first.
      - None; no scenario has frames this short.
+
+Review of release 1.0
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - The structure check covered only the SRAM port. Over the whole netlist of the release 532
+       destination cells of crossings were built outside any verified structure: the DEPI parser's
+       own two-flop Gray synchronizer of ``now_us`` (64 first stages over the four links), and the
+       link settings and counter events captured in place in ``rgmii_tx`` (256), ``link_rx`` (196)
+       and ``link_control`` (16). An edit to one of these copies would have passed every check.
+     - medium
+     - The parser copies ``now_us`` through a 16-bit ``sync_bit``, and the links capture their
+       settings and counter events with a common ``sync_word``. The check runs over every crossing
+       and fails unless the destination cell is built in a file listed for its structure, as the
+       Crossings section gives them.
+     - ``make structures`` on the whole netlist: 1,381 cells pass and none fails. A copy of the
+       parser's former synchronizer beside a ``sync_bit`` must fail it with 16 first stages refused
+       (check structures-bad). The ingress bench, ``make crossings`` with an unchanged crossing list,
+       and the top-level scenarios in_order_four_links, out_of_order_four_links, reset_rx0 and
+       reset_rx3 pass.

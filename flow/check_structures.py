@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Synchronizers and FIFO RAM reads of the synthesized netlist, against the common structures that hold them."""
+"""Every clock crossing of the synthesized netlist, against the verified structures that may build it."""
 import argparse
 import re
 import sys
@@ -7,11 +7,25 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_crossings import (BUS, GRAY_CODE, RAM_READ, SYNCHRONIZER, SYNCHRONIZER_GATED,  # noqa: E402
+from check_crossings import (ASYNC_RESET, BUNDLED, BUS, CLOCK_CONTROL, GEARING, GRAY_CODE,  # noqa: E402
+                             RAM_READ, RELATED, STRUCTURES, SYNCHRONIZER, SYNCHRONIZER_GATED,
                              CheckError, Design, Netlist, classify)
 
-CHECKED = (SYNCHRONIZER, SYNCHRONIZER_GATED, GRAY_CODE, BUS, RAM_READ)
-COMMON = ["rtl/sync_bit.sv", "rtl/common/afifo.sv"]
+# the files whose code may build each kind of crossing
+SYNC_BIT = "rtl/sync_bit.sv"
+AFIFO = "rtl/common/afifo.sv"
+VERIFIED = {
+    SYNCHRONIZER: [SYNC_BIT, AFIFO],
+    SYNCHRONIZER_GATED: [AFIFO],
+    GRAY_CODE: [SYNC_BIT, AFIFO],
+    BUS: [SYNC_BIT, AFIFO],
+    BUNDLED: ["rtl/common/sync_word.sv", "rtl/framer/framer_handshake.sv"],
+    RAM_READ: [AFIFO],
+    ASYNC_RESET: ["rtl/reset_sync.sv"],
+    RELATED: ["rtl/sram/sram_bank.sv"],
+    GEARING: ["rtl/framer/framer_phy.sv"],
+    CLOCK_CONTROL: ["rtl/clock_gen.sv"],
+}
 LIBRARY = re.compile(r"/share/yosys/")
 
 
@@ -25,20 +39,21 @@ def design_files(cell):
     return files
 
 
-def in_common(path, common):
-    return any(path == name or path.endswith("/" + name) for name in common)
+def in_files(path, files):
+    return any(path == name or path.endswith("/" + name) for name in files)
 
 
 ADDRESS_PIN = re.compile(r"^(RAD|WAD|AD[AB])\d*$")
 
 
 def origin(netlist, name):
-    """The file that built a cell. A RAM that the tool mapped carries only the mapping library as its
-    source, so it is taken from the cells that drive its addresses, which must all come from one file."""
+    """The files that built a cell, joined by "and" where synthesis merged cells of several files.
+    A RAM that the tool mapped carries only the mapping library as its source, so it is taken from
+    the cells that drive its addresses, which must all come from one file."""
     cell = netlist.cells.get(name, {})
     found = design_files(cell)
     if found:
-        return found[0]
+        return " and ".join(sorted(set(found)))
     files = set()
     for pin in cell.get("connections", {}):
         if not ADDRESS_PIN.match(pin):
@@ -55,10 +70,7 @@ def main():
     parser.add_argument("--top", default="rphy_top")
     parser.add_argument("--scope", action="append", default=[],
                         help="hierarchy prefix of the cells to check (core.sram.); every cell if not given")
-    parser.add_argument("--common", action="append", default=[],
-                        help=f"file that holds a common structure; {', '.join(COMMON)} if not given")
     arguments = parser.parse_args()
-    common = arguments.common or COMMON
 
     try:
         design = Design(Netlist(arguments.netlist, arguments.top))
@@ -68,37 +80,43 @@ def main():
         print("structures: FAIL")
         return 1
 
-    failed = False
     for error in errors:
         print(f"ERROR: {error}")
-        failed = True
 
+    # Each destination cell is counted once, and fails if any of its crossings is refused.
     found = defaultdict(set)
-    outside = []
+    refusals = set()
+    checked = set()
+    refused = set()
     for crossing in crossings:
-        if crossing.structure not in CHECKED:
-            continue
         if arguments.scope and not any(crossing.unit.startswith(prefix) for prefix in arguments.scope):
             continue
+        checked.add(crossing.unit)
         path = origin(design.netlist, crossing.unit)
-        if not path:
-            outside.append(f"{crossing.unit}: {crossing.structure} {crossing.source} -> {crossing.destination} "
-                           f"has no source location of its own or of its address drivers")
-        elif not in_common(path, common):
-            outside.append(f"{crossing.unit}: {crossing.structure} {crossing.source} -> {crossing.destination} "
-                           f"is built in {path}")
+        allowed = VERIFIED.get(crossing.structure, [])
+        where = f"{crossing.unit}: {crossing.structure} {crossing.source} -> {crossing.destination}"
+        if not allowed:
+            refusals.add(f"{where} has no verified structure")
+        elif not path:
+            refusals.add(f"{where} has no source location of its own or of its address drivers")
+        elif not all(in_files(part, allowed) for part in path.split(" and ")):
+            refusals.add(f"{where} is built in {path}, not in {' or '.join(allowed)}")
         else:
             found[(crossing.structure, path)].add(crossing.unit)
+            continue
+        refused.add(crossing.unit)
 
-    if not found and not outside:
-        print(f"ERROR: no synchronizer or FIFO RAM read under {', '.join(arguments.scope) or 'the top'}")
-        failed = True
-    for (structure, path), units in sorted(found.items()):
+    for (structure, path), units in sorted(found.items(), key=lambda item: (STRUCTURES.index(item[0][0]),
+                                                                            item[0][1])):
         print(f"{structure:<38} {len(units):>5}  {path}")
-    for line in sorted(set(outside)):
+    for line in sorted(refusals):
         print(f"ERROR: {line}")
-        failed = True
-
+    failures = len(refused) + len(errors)
+    if not checked:
+        print(f"ERROR: no crossing under {', '.join(arguments.scope) or 'the top'}")
+        failures += 1
+    failed = failures > 0
+    print(f"{len(checked - refused)} passed, {failures} failed")
     print("structures: FAIL" if failed else "structures: pass")
     return 1 if failed else 0
 

@@ -6,6 +6,7 @@ rtl/sync_bit.sv
 rtl/reset_sync.sv
 rtl/clock_gen.sv
 rtl/common/afifo.sv
+rtl/common/sync_word.sv
 rtl/regs/spi_port.sv
 rtl/regs/global_regs.sv
 rtl/regs/timebase.sv

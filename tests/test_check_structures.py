@@ -32,24 +32,65 @@ def run_check(netlist, *extra):
 
 SYNC_BIT = "rtl/sync_bit.sv:24.17-24.21"
 AFIFO = "rtl/common/afifo.sv:233.7-233.20"
+RESET_SYNC = "rtl/reset_sync.sv:14.13-14.21"
+SYNC_WORD = "rtl/common/sync_word.sv:33.17-33.22"
+CLEAN = {"level_meta": SYNC_BIT, "pointer_meta_0": AFIFO, "pointer_meta_1": AFIFO,
+         "reset_chain_0": RESET_SYNC, "reset_chain_1": RESET_SYNC}
 
 
 class StructureTest(unittest.TestCase):
 
     def test_synchronizers_in_common_files_pass(self):
-        netlist = with_sources("clean.json", {"level_meta": SYNC_BIT, "pointer_meta_0": AFIFO,
-                                              "pointer_meta_1": AFIFO})
-        code, output = run_check(netlist)
+        code, output = run_check(with_sources("clean.json", CLEAN))
         self.assertEqual(code, 0, output)
         self.assertRegex(output, r"two-stage synchronizer +1  rtl/sync_bit.sv")
         self.assertRegex(output, r"Gray code synchronizer +2  rtl/common/afifo.sv")
+        self.assertRegex(output, r"asynchronous reset +2  rtl/reset_sync.sv")
 
     def test_unit_copy_of_a_synchronizer_fails(self):
-        netlist = with_sources("clean.json", {"level_meta": "rtl/sram/sram_sync.sv:18.9-18.13",
-                                              "pointer_meta_0": AFIFO, "pointer_meta_1": AFIFO})
+        netlist = with_sources("clean.json", {**CLEAN, "level_meta": "rtl/sram/sram_sync.sv:18.9-18.13"})
         code, output = run_check(netlist)
         self.assertEqual(code, 1, output)
         self.assertIn("level_meta: two-stage synchronizer clk_a -> clk_b is built in rtl/sram/sram_sync.sv", output)
+
+    def test_synchronizer_in_the_reset_synchronizer_fails(self):
+        netlist = with_sources("clean.json", {**CLEAN, "pointer_meta_1": RESET_SYNC})
+        code, output = run_check(netlist)
+        self.assertEqual(code, 1, output)
+        self.assertIn("pointer_meta_1: Gray code synchronizer clk_a -> clk_b is built in rtl/reset_sync.sv, "
+                      "not in rtl/sync_bit.sv or rtl/common/afifo.sv", output)
+
+    def test_unit_copy_of_a_reset_synchronizer_fails(self):
+        netlist = with_sources("clean.json", {**CLEAN, "reset_chain_0": "rtl/ingress/link_rx.sv:40.5-40.12"})
+        code, output = run_check(netlist)
+        self.assertEqual(code, 1, output)
+        self.assertIn("reset_chain_0: asynchronous reset clk_a -> clk_b is built in rtl/ingress/link_rx.sv", output)
+
+    def test_bundled_data_in_the_common_capture_passes(self):
+        netlist = with_sources("bundled.json", {"request_meta": SYNC_BIT, "setting_b": SYNC_WORD})
+        code, output = run_check(netlist)
+        self.assertEqual(code, 0, output)
+        self.assertRegex(output, r"bundled data +1  rtl/common/sync_word.sv")
+
+    def test_bundled_data_built_in_place_fails(self):
+        netlist = with_sources("bundled.json", {"request_meta": SYNC_BIT,
+                                                "setting_b": "rtl/ingress/rgmii_tx.sv:41.9-41.15"})
+        code, output = run_check(netlist)
+        self.assertEqual(code, 1, output)
+        self.assertIn("setting_b: bundled data clk_a -> clk_b is built in rtl/ingress/rgmii_tx.sv", output)
+
+    def test_merged_cell_with_a_unit_copy_fails(self):
+        netlist = with_sources("clean.json", {**CLEAN, "level_meta": SYNC_BIT + "|rtl/ingress/depi_rx.sv:71.3"})
+        code, output = run_check(netlist)
+        self.assertEqual(code, 1, output)
+        self.assertIn("level_meta: two-stage synchronizer clk_a -> clk_b is built in rtl/ingress/depi_rx.sv and "
+                      "rtl/sync_bit.sv", output)
+
+    def test_every_structure_has_its_files(self):
+        sys.path.insert(0, str(ROOT / "flow"))
+        from check_crossings import STRUCTURES
+        from check_structures import VERIFIED
+        self.assertEqual(sorted(VERIFIED), sorted(STRUCTURES))
 
     def test_unit_copy_of_a_fifo_fails(self):
         netlist = with_sources("fifo.json", {"block_ram": AFIFO,
@@ -90,7 +131,7 @@ class StructureTest(unittest.TestCase):
     def test_empty_scope_fails(self):
         code, output = run_check(with_sources("clean.json", {}), "--scope", "core.sram.")
         self.assertEqual(code, 1, output)
-        self.assertIn("no synchronizer or FIFO RAM read under core.sram.", output)
+        self.assertIn("no crossing under core.sram.", output)
 
     def test_unclassified_crossing_fails(self):
         code, output = run_check(with_sources("through_logic.json", {}), "--scope", "nothing.")

@@ -236,9 +236,9 @@ synchronized request moves, so every bit is settled when it is loaded.
 The framer builds these from the design's common structures. The FIFO is ``afifo``, every
 synchronizer bit (the return line and each handshake's request and acknowledge) is a
 ``sync_bit``, and the crossing resets are ``reset_sync`` stages. ``framer_handshake`` holds the
-two bundled-data words and their toggles around two ``sync_bit`` instances. It is the only
-bundled-data module in the RTL (the ingress links build theirs in place), so there is no common
-copy to merge it with. ``framer_timing`` is the symbol timing and credit logic and contains no
+two bundled-data words and their toggles around two ``sync_bit`` instances. Its source takes the
+next word only after the far side has echoed the toggle, which the ingress links' one-way
+``sync_word`` captures do not need, so the two modules are kept apart. ``framer_timing`` is the symbol timing and credit logic and contains no
 crossing.
 
 The FIFO holds 2.3 full codewords, so the builder can write the next codeword while one is sent.

@@ -91,20 +91,72 @@ Common structures
 -----------------
 
 The netlist rules above accept any circuit of the right shape, so they do not show whether a
-crossing was built from code that has been verified as a structure. We therefore build the
-synchronizers and FIFOs from two common modules, ``sync_bit`` (two flip-flops) and ``afifo``
-(which has a testbench of its own), and ``flow/check_structures.py`` checks the netlist for it.
-It classifies the crossings with the same rules and fails on every synchronizer whose first
-stage, and every FIFO RAM read whose RAM, was built in another file. A RAM that Yosys has
-mapped carries only the mapping library as its source location, so it is traced to the cells
-that drive its addresses.
+crossing was built from code that has been verified as a structure. We therefore build every
+crossing from a few modules, each written once and covered by a testbench, and
+``flow/check_structures.py`` checks the netlist for it. It classifies the crossings with the same
+rules and fails on every crossing that fits no structure. For every other crossing it takes the
+source file of the destination cell (the first stage of a synchronizer, the capture register of
+bundled data, the RAM of a FIFO read, a stage of a reset synchronizer, or the hard cell) and
+fails unless that file is one listed for the crossing's structure. A RAM that Yosys has mapped
+carries only the mapping library as its source location, so it is traced to the cells that drive
+its addresses.
 
-A few options cover the SRAM port's crossings without a copy of either module. ``sync_bit``
-takes a ``WIDTH`` for buses and Gray counts, and with ``SYNC_RESET`` it takes its reset at the
-clock edge, because the copy of a Gray pointer is cleared by a register of its own domain and
-not by a domain reset. ``afifo`` has three options. They change how a side is held and cleared
-and how a word is stored or taken, while the pointers stay Gray coded and cross through two
-stages as before.
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Built in
+     - Covered by
+   * - two-stage, Gray code and bus synchronizers
+     - ``sync_bit`` (``rtl/sync_bit.sv``), and inside ``afifo`` (``rtl/common/afifo.sv``) its
+       pointer copies and the request, phase and echo of its reset handshake
+     - every unit bench that uses them, and the ``afifo`` bench with its planted break
+   * - gated synchronizer
+     - ``afifo``, the stopped acknowledge of its reset handshake
+     - ``afifo`` bench
+   * - bundled data
+     - ``sync_word`` (``rtl/common/sync_word.sv``) and ``framer_handshake``
+       (``rtl/framer/framer_handshake.sv``)
+     - ingress bench (link settings and counter events), framer bench
+   * - FIFO RAM read
+     - ``afifo``
+     - ``afifo`` bench
+   * - asynchronous reset
+     - ``reset_sync`` (``rtl/reset_sync.sv``)
+     - clock generator bench (``make -C tb/top clocks``), reset scenarios of the top-level bench
+   * - related clocks
+     - ``sram_bank`` (``rtl/sram/sram_bank.sv``), the DQ registers of each SRAM pin
+     - SRAM bench, and the routed bound of each crossing
+   * - gearing cell
+     - ``framer_phy`` (``rtl/framer/framer_phy.sv``)
+     - framer bench
+   * - clock control
+     - ``clock_gen`` (``rtl/clock_gen.sv``)
+     - clock generator bench
+
+The first five rows are the synchronizing structures proper. The last three move data between
+clocks without a synchronizer. Related clocks are timed against their edge-to-edge time, and a
+gearing cell and a clock control input live in hard cells, so each of them has one place in the
+RTL and is listed with its own file.
+
+``sync_bit`` takes a ``WIDTH`` for buses and Gray counts. With ``SYNC_RESET`` it takes its reset
+at the clock edge, because the copy of a Gray pointer is cleared by a register of its own domain
+and not by a domain reset. The DEPI parser of each link copies the Gray-coded ``now_us`` with a
+16-bit ``sync_bit`` whose reset is tied off, as the count is decoded afresh every cycle, and
+decodes it in two register steps behind the second stage. Its cells keep the parser's prefix.
+
+``sync_word`` captures a word that the source holds still before it steps a toggle. The toggle
+crosses through a ``sync_bit``, and the word is loaded when the synchronized toggle moves, by
+which time it has been steady for two destination cycles. With ``LOAD_AFTER_RESET`` the first
+cycle after the destination's reset also loads, which picks up a word written while that domain
+was held. The link settings (MAC address and ``ignore_inband`` into each RX domain, MAC address
+and PAUSE quanta into ``gtx_clk``) use it in that mode, and the counter events of each RX domain
+use it with its ``changed`` output to raise the pending event. ``framer_handshake`` differs in
+that the source waits for the destination's echo of the toggle before it takes the next word, so
+it stays a module of its own.
+
+``afifo`` has three options. They change how a side is held and cleared and how a word is
+stored or taken, while the pointers stay Gray coded and cross through two stages as before.
 
 * ``SHARED_RESET`` takes each side's hold and clear from the owner, because the SRAM port runs
   one reset handshake for its three FIFOs and both retired counts and reports a single
@@ -116,11 +168,19 @@ stages as before.
   the write strobe can come straight from a register. The full flag and its synchronized read
   pointer then only feed the testbench's check and are removed by synthesis.
 
-``flow/check_structures.py --scope core.sram.`` passes on the SRAM port. On the netlist of
-7ac2a4e, before the port's own FIFO and synchronizer modules were replaced, it failed on 65
-synchronizer first stages and 43 RAM cells built in them. Run over the whole design it still
-fails on the Gray synchronizer of ``now_us`` in each link's DEPI parser (64 first stages), which
-is written out in the parser itself.
+``make structures`` runs the check over the whole netlist. It prints the destination cells of
+each structure and file and closes with a count of cells passed and failed. On the release
+netlist (``6a039133630e86fb``) it failed on 532 cells: the parsers' own Gray synchronizers of
+``now_us`` (64 first stages) and the bundled data that the links built in place (256 capture
+registers in ``rgmii_tx``, 196 in ``link_rx`` and 16 in ``link_control``). With ``sync_bit`` in
+the parser and ``sync_word`` in the links, it passes on all 1,381 cells, and the crossing list
+below is unchanged. A copy of the parser's former synchronizer, two plain flip-flops written in
+place beside a ``sync_bit``, is kept as a planted fault (``make structures-planted``), and the
+check must refuse its 16 first stages and pass the ``sync_bit``.
+
+The check takes the file as the mark of a verified structure. It does not look at which lines of
+the file built a cell, so a plain pair of flip-flops added to ``afifo`` or ``sync_word`` would
+still pass, and such a change is left to review.
 
 Routed bounds
 -------------
@@ -253,9 +313,7 @@ Each framer builds its crossings from the common structures. The framer FIFO is 
 synchronizer bit (the return line and the request and acknowledge of each handshake) is a
 ``sync_bit``, and the crossing resets are ``reset_sync`` stages. The settings and status words
 cross in ``framer_handshake``, a hold register and a toggle with a ``sync_bit`` each way, which
-the check counts as two-stage synchronizer and bundled-data rows. It is the only bundled-data
-module in the RTL, because the ingress links build theirs in place, so it has no common copy to
-be merged with. The framer keeps no FIFO or synchronizer of its own, and ``framer_timing`` (the
+the check counts as two-stage synchronizer and bundled-data rows. The framer keeps no FIFO or synchronizer of its own, and ``framer_timing`` (the
 symbol timing and credit logic) contains no crossing.
 
 Fixed items

@@ -442,15 +442,15 @@ Clock crossings
    * - core
      - ``rx_clk[i]``
      - ``now_us``
-     - Gray code register in core, two-stage synchronizer
+     - Gray code register in core, ``sync_bit`` 16 bits wide
    * - core
      - ``rx_clk[i]``, ``gtx_clk``
      - MAC, ``ignore_inband``, quanta
-     - held steady in core, captured on the edge of a synchronized toggle
+     - held steady in core, captured by ``sync_word`` on the edge of a synchronized toggle
    * - ``rx_clk[i]``
      - core
      - counter events
-     - toggle with a steady code, two-stage synchronizer
+     - toggle with a steady code, captured by ``sync_word``
    * - ``rx_clk[i]``
      - core
      - RXC activity, in-band status

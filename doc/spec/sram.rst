@@ -367,8 +367,8 @@ Clock crossings
 ---------------
 
 Every crossing of the port is one of the common structures, and
-``flow/check_structures.py --scope core.sram.`` fails on a synchronizer or
-FIFO RAM read of the port that is built anywhere else.
+``flow/check_structures.py`` (``make structures``, over the whole design) fails on
+a crossing of the port that is built anywhere else.
 
 =============================== ==================== ====================== ============= =====================================
 Signal                          From                 To                     Built by      Structure and bound

@@ -66,13 +66,14 @@ module depi_rx
   // The decode takes two registered steps of one LUT each: the XOR of each
   // bit with the bits above it in its nibble, then the parity of the higher
   // nibbles. A single step would be mapped as a chain of XORs.
-  logic [15:0] now_sync1, now_sync2, now_partial, now_rx;
+  logic [15:0] now_seen, now_partial, now_rx;
+
+  // The copy has no reset, as a new count is taken and decoded every cycle.
+  sync_bit #(.WIDTH(16)) now_sync (.clk(clk), .reset_n(1'b1), .d(now_gray), .q(now_seen));
 
   always_ff @(posedge clk) begin
-    now_sync1 <= now_gray;
-    now_sync2 <= now_sync1;
     for (int i = 0; i < 16; i++)
-      now_partial[i] <= ^(now_sync2[4*(i/4) +: 4] >> (i % 4));
+      now_partial[i] <= ^(now_seen[4*(i/4) +: 4] >> (i % 4));
     for (int i = 0; i < 16; i++)
       now_rx[i] <= ^(now_partial & (16'h1111 << (4*(i/4) + 4) | 16'(1) << i));
   end

@@ -172,11 +172,19 @@ module link_control
     end
 
   // counter events
-  logic       rx_seen, rx_last, tx_seen, tx_last;
+  logic       rx_changed, tx_seen, tx_last;
   logic       rx_pending, tx_pending, end_pending, release_pending;
   logic [4:0] rx_code, end_slot, release_slot;
 
-  sync_bit rx_toggle_sync (.clk(clk), .reset_n(reset_n), .d(rx_event_toggle), .q(rx_seen));
+  sync_word #(.WIDTH(5)) rx_event (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .toggle  (rx_event_toggle),
+    .d       (rx_event_code),
+    .q       (rx_code),
+    .changed (rx_changed)
+  );
+
   sync_bit tx_toggle_sync (.clk(clk), .reset_n(reset_n), .d(tx_sent_toggle), .q(tx_seen));
 
   // counter RAM, cleared after reset
@@ -235,18 +243,15 @@ module link_control
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       sweep       <= '0;
-      rx_last     <= 1'b0;
       tx_last     <= 1'b0;
       rx_pending  <= 1'b0;
       tx_pending  <= 1'b0;
       end_pending     <= 1'b0;
       release_pending <= 1'b0;
-      rx_code     <= '0;
       end_slot    <= '0;
       release_slot <= '0;
     end else begin
       if (sweeping) sweep <= sweep + 1'b1;
-      rx_last <= rx_seen;
       tx_last <= tx_seen;
 
       // Each source holds one event. The DMA sources see at most one event
@@ -265,12 +270,8 @@ module link_control
         release_pending <= 1'b0;
       end
 
-      if (rx_seen != rx_last) begin
-        rx_pending <= 1'b1;
-        rx_code    <= rx_event_code;
-      end else if (pick_now && !end_pending && !release_pending && rx_pending) begin
-        rx_pending <= 1'b0;
-      end
+      if (rx_changed) rx_pending <= 1'b1;
+      else if (pick_now && !end_pending && !release_pending && rx_pending) rx_pending <= 1'b0;
 
       if (tx_seen != tx_last) tx_pending <= 1'b1;
       else if (pick_now && !end_pending && !release_pending && !rx_pending) tx_pending <= 1'b0;

@@ -30,25 +30,19 @@ module link_rx
 );
 
   // configuration into the RX domain
-  logic        rx_toggle, rx_toggle_last, rx_captured, rx_ignore_inband, link_ok;
+  logic        rx_ignore_inband, link_ok;
   logic [47:0] rx_mac;
 
-  sync_bit rx_config_sync (.clk(rx_clk), .reset_n(rx_reset_n), .d(config_toggle), .q(rx_toggle));
-
-  always_ff @(posedge rx_clk or negedge rx_reset_n)
-    if (!rx_reset_n) begin
-      rx_toggle_last   <= 1'b0;
-      rx_captured      <= 1'b0;
-      rx_mac           <= '0;
-      rx_ignore_inband <= 1'b0;
-    end else begin
-      rx_toggle_last <= rx_toggle;
-      rx_captured    <= 1'b1;
-      if (!rx_captured || rx_toggle != rx_toggle_last) begin
-        rx_mac           <= mac;
-        rx_ignore_inband <= ignore_inband;
-      end
-    end
+  /* verilator lint_off PINCONNECTEMPTY */
+  sync_word #(.WIDTH(49), .LOAD_AFTER_RESET(1'b1)) config_capture (
+    .clk     (rx_clk),
+    .reset_n (rx_reset_n),
+    .toggle  (config_toggle),
+    .d       ({mac, ignore_inband}),
+    .q       ({rx_mac, rx_ignore_inband}),
+    .changed ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign link_ok = rx_ignore_inband || (inband_up && inband_speed == 2'b10);
 

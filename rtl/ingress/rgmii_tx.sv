@@ -22,30 +22,24 @@ module rgmii_tx
 );
 
   // configuration from the core
-  // The core holds the values steady and then steps the toggle, so a
-  // capture on the toggle's edge sees settled bits. The capture after reset
-  // picks up the values written while this domain was held.
-  logic        pause_on, toggle_seen, toggle_last, captured;
+  // The core holds the values steady and then steps the toggle. The capture
+  // after reset picks up the values written while this domain was held.
+  logic        pause_on;
   logic [47:0] mac;
   logic [15:0] quanta;
 
   sync_bit pause_sync (.clk(gtx_clk), .reset_n(gtx_reset_n), .d(pause_request), .q(pause_on));
-  sync_bit config_sync (.clk(gtx_clk), .reset_n(gtx_reset_n), .d(config_toggle), .q(toggle_seen));
 
-  always_ff @(posedge gtx_clk or negedge gtx_reset_n)
-    if (!gtx_reset_n) begin
-      toggle_last <= 1'b0;
-      captured    <= 1'b0;
-      mac         <= '0;
-      quanta      <= '0;
-    end else begin
-      toggle_last <= toggle_seen;
-      captured    <= 1'b1;
-      if (!captured || toggle_seen != toggle_last) begin
-        mac    <= config_mac;
-        quanta <= config_quanta;
-      end
-    end
+  /* verilator lint_off PINCONNECTEMPTY */
+  sync_word #(.WIDTH(64), .LOAD_AFTER_RESET(1'b1)) config_capture (
+    .clk     (gtx_clk),
+    .reset_n (gtx_reset_n),
+    .toggle  (config_toggle),
+    .d       ({config_mac, config_quanta}),
+    .q       ({mac, quanta}),
+    .changed ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // frame sequencing
   // The byte for index n is looked up in one cycle and leaves, or enters the

@@ -2,7 +2,7 @@
 ROOT  := $(abspath ../..)
 BUILD := $(ROOT)/build/ingress/tb
 RTL   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/ingress/ingress_pkg.sv $(ROOT)/rtl/sync_bit.sv \
-         $(ROOT)/rtl/common/afifo.sv $(ROOT)/rtl/ingress/rgmii_rx.sv $(ROOT)/rtl/ingress/rgmii_tx.sv \
+         $(ROOT)/rtl/common/afifo.sv $(ROOT)/rtl/common/sync_word.sv $(ROOT)/rtl/ingress/rgmii_rx.sv $(ROOT)/rtl/ingress/rgmii_tx.sv \
          $(ROOT)/rtl/ingress/depi_rx.sv $(ROOT)/rtl/ingress/link_rx.sv $(ROOT)/rtl/ingress/link_control.sv $(ROOT)/rtl/ingress/ingress_link.sv \
          $(ROOT)/rtl/ingress/session_table.sv $(ROOT)/rtl/ingress/write_dma.sv $(ROOT)/rtl/ingress/mdio_master.sv \
          $(ROOT)/rtl/ingress/ingress.sv

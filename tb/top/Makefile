@@ -132,7 +132,7 @@ phy:
 	mkdir -p $(BUILD)/phy
 	python3 prepare.py $(ROOT)/tests/cases/split_frames.scn $(BUILD)/phy
 	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-		--top-module tb_phy -Mdir $(BUILD)/phy/obj $(ROOT)/rtl/sync_bit.sv $(ROOT)/rtl/ingress/ingress_pkg.sv \
+		--top-module tb_phy -Mdir $(BUILD)/phy/obj $(ROOT)/rtl/sync_bit.sv $(ROOT)/rtl/common/sync_word.sv $(ROOT)/rtl/ingress/ingress_pkg.sv \
 		$(ROOT)/rtl/ingress/rgmii_rx.sv $(ROOT)/rtl/ingress/rgmii_tx.sv $(PRIMS) rgmii_phy.sv tb_phy.sv \
 		> $(BUILD)/phy/build.log 2>&1 || (tail -40 $(BUILD)/phy/build.log; exit 1)
 	cd $(BUILD)/phy && ./obj/Vtb_phy +pause_allowed | tee run.log
