@@ -44,7 +44,7 @@ PNR_BASE := $(OUT)/pnr/$(PNR_KEY)
 CLOCK_PLAN := doc/clock_reset_plan.rst
 TIMING    = python3 flow/timing_report.py --spec $(CLOCK_PLAN) --netlist $(SYNTH_DIR)/synth.json --top $(TOP)
 
-.PHONY: lint test synth depth pack pins clock-table crossings structures units pnr ooc full model bitstream
+.PHONY: lint test synth depth pack pins clock-table crossings structures channels units pnr ooc full model bitstream
 .PHONY: full-pnr full-checks full-rate full-coverage full-netlist full-icarus
 
 lint:
@@ -92,6 +92,10 @@ crossings: $(SYNTH_DIR)/done
 STRUCTURE_SCOPE ?= core.sram.
 structures: $(SYNTH_DIR)/done
 	python3 flow/check_structures.py --netlist $(SYNTH_DIR)/synth.json --scope $(STRUCTURE_SCOPE)
+
+# no cell of one channel's builder, framer or profile buffer fed by the other channel's
+channels: $(SYNTH_DIR)/done
+	python3 flow/check_channels.py --netlist $(SYNTH_DIR)/synth.json $(CHANNEL_CHECK)
 
 units:
 	python3 flow/ooc.py check --lpf $(LPF)

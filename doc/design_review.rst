@@ -390,3 +390,36 @@ and the reset lines' release paths.
      - low
      - Both are stated in the specification, with DROPPED counting the first.
      - None; no scenario has frames this short.
+
+Review of release 1.0
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - The synthesized netlist names channel 1's ``chan_down`` register as a driver of five cells
+       of channel 0's scheduler. The RTL wires nothing across the channels (the flattened design
+       before ``opt_merge`` passes the check below), but Yosys joined equal logic. Each tournament
+       stage reset its candidates' profile numbers to zero, so the bits that a slot fixes were
+       registers with the same clock, reset and input in both builders, and one register fed both
+       pipelines. The two profile buffers decoded one shared copy of the register bus, and their
+       address and write-data decoders were joined as well. The check below finds 475 cell inputs
+       fed by the other channel and 21 nets named in both on the release netlist.
+     - medium
+     - The candidates reset to the lowest profile number of their slot, so the fixed bits are
+       constants and no register is left to share. Each profile buffer takes the bus through a
+       kept register stage of its own, which adds a cycle to its acknowledge.
+     - ``make channels`` (``flow/check_channels.py``) fails if a cell of one channel's builder,
+       framer or profile buffer is fed by the other channel's units or drives a net named in both,
+       and the same netlist with one planted connection must fail (check channels-bad).
+       Top-level scenarios ``timing_loss_asic1`` and ``reset_link1`` leave channel 0's codewords
+       and descriptors equal to those of their quiet twins, and channel 1's differ (checks
+       top/timing_loss_asic1_spares_channel0 and top/reset_link1_spares_channel0, each with a
+       ``-bad`` check).

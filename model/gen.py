@@ -770,10 +770,34 @@ def reset_link_quiet(directory, channel):
     return case.finish(directory)
 
 
+TIMING_LOSS_NS = 200_000
+
+
+def timing_loss_asic1(directory):
+    case = reset_case("timing_loss_asic1",
+                      "The channel 1 ASIC stops sending symbol starts for 200 us in mid-traffic of both channels "
+                      "and then sends them again. Channel 1's frames around the outage may be dropped, and every "
+                      "one after must arrive. Channel 0 must not notice.")
+    steady(case)
+    case.event(RESET_NS, "ASIC", 1, "timing_loss")
+    case.event(RESET_NS + TIMING_LOSS_NS, "ASIC", 1, "timing_regain")
+    return case.finish(directory)
+
+
+def timing_loss_asic1_quiet(directory):
+    case = reset_case("timing_loss_asic1_quiet",
+                      "The traffic of timing_loss_asic1 without its timing loss. Channel 0's codewords and "
+                      "descriptors in timing_loss_asic1 are compared with this run's, item by item and in time.",
+                      seed="timing_loss_asic1")
+    steady(case)
+    return case.finish(directory)
+
+
 RESET_CASES = (reset_core, reset_core_monitor, reset_board, reset_gtx, reset_sram) + tuple(
     (lambda directory, link=link: reset_rx(directory, link)) for link in range(4)) + tuple(
-    (lambda directory, channel=channel: reset_link(directory, channel)) for channel in range(2)) + (
-    lambda directory: reset_link_quiet(directory, 0),)
+    (lambda directory, channel=channel: reset_link(directory, channel)) for channel in range(2)) + tuple(
+    (lambda directory, channel=channel: reset_link_quiet(directory, channel)) for channel in range(2)) + (
+    timing_loss_asic1, timing_loss_asic1_quiet)
 
 CASES = (in_order, out_of_order, lost_duplicate_late, bad_frames, split_frames, two_flows, profiles_both_channels,
          codewords_span_symbols, small_behind_large, middle_lost, gap_drops_all_flows, link_down_up, asic_stall,

@@ -89,6 +89,11 @@ cycle, because either flag makes more profiles eligible and the pipeline shows t
 cycles later. Without this a fill codeword would win the pick from a profile that had just become
 eligible. A pick with a winner is never held up this way, so data is not delayed.
 
+Each candidate's profile number resets to the lowest number its stage slot can hold (slot i of
+the eight-entry stage to 2i), so the bits that the slot fixes are constants and no register holds
+them. They used to reset to zero, which made them registers with the same clock, reset and input
+in both builders, and Yosys joined them into one register that fed both channels' pipelines.
+
 A profile with less than a full codeword sends a shortened codeword of exactly the bytes it has
 queued. It has L = D + 2 information bytes for D data bytes and 8L + 1,968 coded bits. A
 shortened codeword may be sent when any one of these holds:

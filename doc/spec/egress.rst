@@ -469,7 +469,13 @@ Ports
    * - ``bus_rdata``, ``bus_ack``
      - out
      - 32, 1
-     - zero when not answering, acknowledged one cycle after the request
+     - zero when not answering, acknowledged one cycle after the request to the read DMA and two
+       cycles after one to a profile buffer
+
+Each profile buffer takes the bus through a register stage of its own (``g_pb_bus``). With one
+shared request, Yosys joined the two buffers' address and write-data decoders, so each channel's
+buffer read its registers through logic shared with the other. The stage registers are kept so
+that they stay two copies.
 
 ``pool_high`` is for the codeword builder. The read DMA does not use the watermark: it refills a pool
 whenever a reservation succeeds, so a pool above the watermark cannot stop a profile from growing to a

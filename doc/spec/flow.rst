@@ -123,6 +123,12 @@ bench's build folder waits for the bench, so the two never build into one folder
      - the flow stages above
      - 300, 1500, 900, 900
      -
+   * - ``channels``, ``channels-bad``
+     - no cell of a channel's builder, framer or profile buffer fed by the other channel's units
+       (``flow/check_channels.py``), and the same on the netlist with one channel 0 scheduler register
+       wired to channel 1 (``--plant``)
+     - 900, 900
+     -
    * - ``pins``, ``units``
      - pin check, out-of-context targets
      - 120, 60

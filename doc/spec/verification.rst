@@ -358,6 +358,11 @@ Scenarios
      - the board reset in mid-traffic, and an access in the first core cycle after it ends
    * - ``reset_core_monitor``
      - a core reset in mid-traffic with a latency monitor read in the first cycle after it
+   * - ``timing_loss_asic1``
+     - channel 1's symbol timing lost for 200 us in mid-traffic of both channels
+   * - ``reset_link0_quiet``, ``reset_link1_quiet``, ``timing_loss_asic1_quiet``
+     - the same traffic without the reset or the timing loss, so that the other channel's items
+       can be compared with the run that has it
 
 Domain resets
 -------------
@@ -391,6 +396,12 @@ resynchronize with a gap, every counter counts from zero, and a frame may meet t
 invalid session until the host writes them. The release log decides which of the uncertain packets
 made it, and every other frame must arrive in order. One burst cut short by the reset (a CRC error
 in the ASIC model) and underruns until the framer locks again are accepted on a reset channel.
+
+The other channel must not notice a link reset or a timing loss. ``reset_link0``, ``reset_link1``
+and ``timing_loss_asic1`` each have a quiet twin with the same traffic and without the event, and
+``tb/top/compare_channel.py --channel C`` compares the spared channel's codewords, symbol
+descriptors and flushes in the two runs, item by item and each within 1 us. The same comparison of
+the affected channel must fail (the ``-bad`` checks).
 
 The first access after each reset is placed as close to the release as the port allows, and each
 scenario's ``FIRST`` line gives the bound that the checker applies.

@@ -185,12 +185,15 @@ module builder_scheduler
       eligible[p]    = full[p] || (may_shorten[p] && short_ok) || (need_fill && live[p]);
     end
 
+  // A candidate's index resets to the lowest index of its slot, so the bits that the slot fixes
+  // are constants and are removed. Reset to zero, they were registers with equal inputs in both
+  // channels, and synthesis joined them into one register that drove both tournaments.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      for (int p = 0; p < PROFILES; p++) round_16[p] <= '0;
-      for (int i = 0; i < 8; i++) round_8[i] <= '0;
-      for (int i = 0; i < 4; i++) round_4[i] <= '0;
-      for (int i = 0; i < 2; i++) round_2[i] <= '0;
+      for (int p = 0; p < PROFILES; p++) round_16[p] <= {1'b0, 16'd0, 4'(p)};
+      for (int i = 0; i < 8; i++) round_8[i] <= {1'b0, 16'd0, 4'(2 * i)};
+      for (int i = 0; i < 4; i++) round_4[i] <= {1'b0, 16'd0, 4'(4 * i)};
+      for (int i = 0; i < 2; i++) round_2[i] <= {1'b0, 16'd0, 4'(8 * i)};
       best <= '0;
     end else begin
       for (int p = 0; p < PROFILES; p++) begin

@@ -84,6 +84,31 @@ module egress
     .bus_addr, .bus_wdata, .bus_wr, .bus_rd, .bus_rdata(dma_rdata), .bus_ack(dma_ack)
   );
 
+  // Each profile buffer takes the bus through a register stage of its own, kept so that the
+  // copies stay apart. With the shared request both buffers decoded the same address and write
+  // data, and synthesis joined the two decoders, so each channel's buffer read through logic of
+  // the other's. The stage adds one cycle to the buffers' acknowledge.
+  logic [1:0][15:0] pb_bus_addr;
+  logic [1:0][31:0] pb_bus_wdata;
+  logic [1:0]       pb_bus_wr, pb_bus_rd;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_pb_bus
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        pb_bus_wr[c] <= 1'b0;
+        pb_bus_rd[c] <= 1'b0;
+      end else begin
+        pb_bus_wr[c] <= bus_wr;
+        pb_bus_rd[c] <= bus_rd;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      pb_bus_addr[c]  <= bus_addr;
+      pb_bus_wdata[c] <= bus_wdata;
+    end
+  end
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_pb
     profile_buffer #(.REG_BASE(16'h1000 + 16'(c) * 16'h0400)) pb (
       .clk, .rst,
@@ -97,7 +122,8 @@ module egress
       .qd_valid(qd_valid[c]), .qd_ready(qd_ready[c]), .qd_data(qd_data[c]), .qd_cnt(qd_cnt[c]),
       .qd_fs(qd_fs[c]), .qd_fe(qd_fe[c]), .qd_last(qd_last[c]), .qd_arrival(qd_arrival[c]), .qd_tag(qd_tag[c]),
       .pool_used(pool_used[c]), .pool_high(pool_high[c]),
-      .bus_addr, .bus_wdata, .bus_wr, .bus_rd, .bus_rdata(pb_rdata[c]), .bus_ack(pb_ack[c])
+      .bus_addr(pb_bus_addr[c]), .bus_wdata(pb_bus_wdata[c]), .bus_wr(pb_bus_wr[c]), .bus_rd(pb_bus_rd[c]),
+      .bus_rdata(pb_rdata[c]), .bus_ack(pb_ack[c])
     );
   end
 

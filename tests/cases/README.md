@@ -107,3 +107,5 @@ x ^= x << 5` on 32 bits, starting at the seed), one step a byte, taking the low 
 | asic_stall | channel 0's ASIC stalls for 300 us |
 | timing_loss_regain | channel 1 loses symbol timing for 400 us |
 | asic_map_rate | uniform maps of 12 and 6 bits on channel 0 and 8 bits on channel 1, so that the ASIC models' use times can be checked against the maps |
+| timing_loss_asic1 | channel 1 loses symbol timing for 200 us under the steady traffic of the reset cases |
+| reset_link0_quiet, reset_link1_quiet, timing_loss_asic1_quiet | the traffic of reset_link0, reset_link1 and timing_loss_asic1 without the event, for `tb/top/compare_channel.py` on the other channel |
