@@ -45,7 +45,8 @@ CLOCK_PLAN := doc/clock_reset_plan.rst
 TIMING    = python3 flow/timing_report.py --spec $(CLOCK_PLAN) --netlist $(SYNTH_DIR)/synth.json --top $(TOP)
 
 .PHONY: lint test synth depth pack pins clock-table crossings structures units pnr ooc full model bitstream
-.PHONY: full-pnr full-checks full-rate full-coverage full-netlist full-icarus
+.PHONY: frozen regions
+.PHONY: full-pnr full-checks full-rate full-coverage full-netlist full-icarus full-cases full-seeds full-bitstream
 
 lint:
 	python3 flow/lint.py --files $(FILES) --top $(TOP) --cells '$(CELLS)' --waivers flow/lint_waivers.txt
@@ -96,6 +97,16 @@ structures: $(SYNTH_DIR)/done
 units:
 	python3 flow/ooc.py check --lpf $(LPF)
 
+# pins, clocks and floorplan tables against release 1.0's digests
+frozen:
+	python3 flow/frozen.py --lpf $(LPF) --floorplan $(FLOORPLAN)
+
+# what each floorplan region holds, against release 1.0's netlist
+# REGION_RENAME=OLD=NEW renames cells and instances before the check, as a planted fault
+regions: $(SYNTH_DIR)/done
+	python3 flow/region_content.py --netlist $(SYNTH_DIR)/synth.json --floorplan $(FLOORPLAN) \
+	    $(foreach rename,$(REGION_RENAME),--rename '$(rename)')
+
 # One folder per seed. nextpnr's exit status is kept, so a run that misses timing
 # is reported again without routing it again.
 pnr: $(PNR_BASE)-seed$(SEED)/status
@@ -135,31 +146,48 @@ $(OOC_DIR)/status:
 	mv $(@D)/status.new $@
 
 # release runs
-full:
-	$(MAKE) -k full-pnr full-checks full-rate full-coverage full-netlist full-icarus bitstream
+# Every stage runs in this checkout from an empty build folder, with the independent ones side by
+# side. Once synthesis is done, the four seeds (one core each, in their own make), full rate and
+# coverage (four simulations each), the two Icarus runs and the netlist smoke test fill the 15 cores.
+FULL_JOBS := 8
 
-full-pnr: | $(SYNTH_DIR)/done
+full:
+	$(MAKE) -k -j$(FULL_JOBS) full-pnr full-checks full-rate full-coverage full-netlist full-icarus full-bitstream
+
+# The seeds are routed in a make of their own, so nothing else starts a second nextpnr on one of them
+full-seeds: | $(SYNTH_DIR)/done
 	$(MAKE) -j4 $(foreach seed,$(SEED) $(OTHER_SEEDS),$(PNR_BASE)-seed$(seed)/status)
+
+full-pnr: full-seeds
 	$(TIMING) $(foreach seed,$(SEED) $(OTHER_SEEDS),--run $(PNR_BASE)-seed$(seed))
 	python3 flow/utilization.py --report $(PNR_BASE)-seed$(SEED)/report.json
 
-full-checks: full-pnr
+full-checks: full-seeds
+	python3 flow/frozen.py --lpf $(LPF) --floorplan $(FLOORPLAN)
+	python3 flow/region_content.py --netlist $(SYNTH_DIR)/synth.json --floorplan $(FLOORPLAN)
 	python3 flow/pin_check.py --lpf $(LPF)
 	python3 flow/ooc.py check --lpf $(LPF)
 	python3 flow/check_crossings.py --netlist $(SYNTH_DIR)/synth.json --run $(PNR_BASE)-seed$(SEED)
 	python3 flow/placement_png.py $(PNR_BASE)-seed$(SEED)/routed.json $(PNR_BASE)-seed$(SEED)/placement.png
 
-full-rate:
+# The scenarios that full rate, Icarus and the netlist test share are written once, before them
+full-cases:
+	$(MAKE) -C tb/top cases
+
+full-rate: full-cases
 	$(MAKE) -C tb/top full-rate
 
 full-coverage:
 	$(MAKE) -C tb/top coverage
 
-full-netlist: | $(SYNTH_DIR)/done
+full-netlist: full-cases | $(SYNTH_DIR)/done
 	$(MAKE) -C tb/top netlist-smoke NETLIST=$(abspath $(SYNTH_DIR)/synth.json)
 
-full-icarus:
+full-icarus: full-cases
 	$(MAKE) -C tb/top icarus icarus-bad
+
+full-bitstream: full-seeds
+	$(MAKE) bitstream
 
 bitstream: $(PNR_BASE)-seed$(SEED)/status
 	$(TIMING) --run $(PNR_BASE)-seed$(SEED)

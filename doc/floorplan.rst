@@ -98,7 +98,7 @@ chain's other cells decide where the pair goes. Each SRAM bank's retired-write a
 of the SRAM port, which gives 68 such cells on the current netlist. More than 128 stop the script
 with an error. The script also prints the number of
 cells it puts in each region, and it stops when a region is left empty, which is what a renamed
-instance would cause.
+instance would cause if the region had one prefix (see Frozen tables for the check of the rest).
 
 Block RAMs
 ==========
@@ -107,7 +107,7 @@ The FIFOs whose fast side runs on a region's pin clock have their block RAMs pla
 that drives their enables and addresses. Left free, the placer pulled them towards their core side,
 and run 20 missed ``link_sclk[0]`` and ``rgmii_rxc[3]`` on those RAMs, 4 to 8 ns away from their
 drivers. Block RAM sits only in rows 22, 46, 70 and 82, so a region for block RAM is one of these
-rows. Each link FIFO gets four sites of one row next to its pins, and each framer FIFO stays in its
+rows. Each link FIFO gets a stretch of one row next to its pins, and each framer FIFO stays in its
 ``asic`` region. The script's ``RAM_REGIONS`` list:
 
 .. list-table::
@@ -119,22 +119,22 @@ rows. Each link FIFO gets four sites of one row next to its pins, and each frame
      - Block RAMs
      - Pins of the link
    * - ``rx_fifo0``
-     - 1 to 11
+     - 1 to 14
      - 46
      - link 0's FIFO
      - rows 47 to 53
    * - ``rx_fifo1``
-     - 12 to 20
+     - 7 to 25
      - 46
      - link 1's FIFO
      - rows 47 to 53
    * - ``rx_fifo2``
-     - 21 to 29
+     - 16 to 40
      - 46
      - link 2's FIFO
      - rows 38 to 44
    * - ``rx_fifo3``
-     - 12 to 20
+     - 12 to 29
      - 22
      - link 3's FIFO
      - rows 20 to 44
@@ -150,7 +150,89 @@ rows. Each link FIFO gets four sites of one row next to its pins, and each frame
      -
 
 Run 21 kept the four link FIFOs to the whole ``rx_links`` region, and every link's four RAMs were
-then split between rows 22 and 46, 24 rows apart. Every other block RAM is placed freely.
+then split between rows 22 and 46, 24 rows apart. With exactly four sites a link the legaliser
+stalled on three seeds of four, so each stretch has spare sites and the stretches of links 0 to 2
+overlap (row 46 has 17 sites up to column 40 for their 12 RAMs). Every other block RAM is placed
+freely.
+
+Frozen tables
+=============
+
+Release 1.1 and every later release are closed on the pins, clocks and floorplan of release 1.0
+(commit a536291). Frozen are the whole of ``constraints/rphy.lpf`` and the ``REGIONS`` and
+``RAM_REGIONS`` tables of ``flow/floorplan.py``, with their coordinates, their row order and the
+cell name prefixes each row matches. The rest of the script (the flip-flop pair rule, the messages)
+may still change.
+
+``make frozen`` runs ``flow/frozen.py``, which takes the SHA-256 of the constraint file's bytes and
+of each table as nextpnr will see it. The script is parsed rather than read by line, and each table
+is evaluated on its own, so a prefix list built with ``range`` is compared as the prefixes it gives
+and a change of layout or comments passes. The prefixes of one row are sorted before the digest, but
+the row order is kept, because a cell that two regions match goes to the later one. The digests of release 1.0, one for the file, one for each table and one for each
+row, are in ``flow/frozen.tsv``, which is generated from the commit's own files by the commands in
+its header. The check needs no history, so it runs in a shallow clone.
+
+``make regions`` runs ``flow/region_content.py`` on the synthesized netlist. The floorplan picks its
+cells by name, so an RTL change that renames or moves an instance can take logic out of a region or
+bring other logic in without touching the tables. The script lists, for each region, what the
+prefixes match and compares it with ``flow/regions.tsv``, the same list made from ``make synth`` of
+commit a536291 (netlist 6a039133630e86fb, command in the file's header):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Taken from
+     - Allowed change
+   * - Instances
+     - every instance and generate block up to two levels below a prefix, from the ``hdlname`` of
+       the netlist's wires and cells (two levels reach the deepest one, the FIFO sides)
+     - none
+   * - Named registers
+     - flip-flops named after their own output, counted by the RTL file of their ``src``
+     - 64 or a tenth, whichever is more, and no file may appear or vanish
+   * - Block RAMs and I/O cells
+     - count by cell type
+     - none
+   * - Fabric cells (``LUT4``, ``CCU2C``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``)
+     - count by cell type
+     - half, at least 64
+
+The fabric counts are loose because Yosys names a cell without a net of its own after a chain of
+cells that can start in another unit, and such cells come and go with changes elsewhere. From run
+25's netlist (commit 4199bfe) to the release's, with RTL changes only in the read DMA, the session
+table and the latency monitor, the ``sram`` region went from 335 to 528 LUTs and from 709 to 857
+flip-flops, most of them read DMA registers, while its named registers did not change at all. Note
+that this means the release constrains 166 of the read DMA's flip-flops to the ``sram`` region, and a
+later netlist can put fewer of them there with the tables unchanged. A pipeline register added
+inside a unit passes, and a renamed or moved instance fails on the instance list, with the
+register counts showing whose logic left.
+
+The check was run on these netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+   * - release 1.0 and the current RTL (the same netlist)
+     - ``99 passed, 0 failed``
+   * - run 25's RTL, changes outside every region
+     - ``99 passed, 0 failed``
+   * - a copy with the return message of ``framer_link`` registered once more (19 more named registers in each framer region)
+     - ``99 passed, 0 failed``
+   * - a copy with the framer's ``link`` instance renamed ``link_side``
+     - ``81 passed, 18 failed``, both framer regions
+
+The renamed copy shows why the script's own guard against an empty region is not enough. Each
+framer region keeps its ``phy`` prefix, so it still holds 28 cells and the floorplan would have run.
+
+In CI, ``frozen`` and ``regions`` must pass, and four planted faults must fail through
+``tests/expect_failure.py``: a copy of the constraints with ``ref_clk`` moved from W25 to W24, a copy
+of the script with the top row of ``bank_b`` moved from 18 to 19, the netlist with channel 1's
+framer ``link`` instance renamed, and the netlist with the SRAM port's write FIFO moved up to the core
+(``--rename`` rewrites the names before the check). The frozen check also fails on each planted
+constraint fault of ``tests/faults.tsv`` (F1, F2 and F11), which their own checks catch in CI.
 
 Routed placement
 ================

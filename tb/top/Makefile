@@ -6,6 +6,7 @@
 #   make icarus         one short scenario in Icarus, four-state, fails on an unknown control output
 #   make icarus-bad     the four-state check must fail on a forced unknown
 #   make netlist-smoke NETLIST=path   the smoke scenario on a synthesized netlist
+#   make cases          the generated scenarios (smoke, quiet and full rate)
 #   make clocks         the clock generator on the primitive models
 #   make phy            the PHY model against the image's RGMII receiver and PAUSE transmitter
 #   make spi            the SPI host against the image's register port and global registers
@@ -32,7 +33,7 @@ VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps --top-module tb_to
                    --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" $(PROBE)
 
 .PHONY: all build run full-rate coverage icarus icarus-bad xcheck xcheck-bad netlist-smoke clocks phy spi planted \
-        planted-monitor clean
+        planted-monitor cases clean
 
 all: run
 
@@ -83,6 +84,8 @@ $(BUILD)/icarus/tb_top.vvp: $(RTL) $(PRIMS) $(MODELS) $(BENCH) $(ROOT)/rtl/files
 
 $(BUILD)/cases/smoke_short.scn: cases.py
 	python3 cases.py $(BUILD)/cases
+
+cases: $(BUILD)/cases/smoke_short.scn
 
 # control outputs must be known from 30 us after the board reset on, with only the clocks running
 xcheck: $(BUILD)/xcheck/tb_xcheck.vvp

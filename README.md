@@ -35,7 +35,10 @@ make test
 This is what CI runs (`.ci/run`). It lints, runs the unit tests of the flow scripts and the reference
 model, the unit benches with their planted bad inputs, the short top-level scenarios, the crossing check,
 synthesizes the whole design with `synth_ecp5`, packs it for the device, and plants the faults of
-`tests/faults.tsv`. It ends with a line `N passed, N failed`. A failure listed in `tests/known_misses.tsv`
+`tests/faults.tsv`. It also compares the constraints and the floorplan tables with release 1.0's
+(`make frozen`) and the logic in each floorplan region with release 1.0's netlist (`make regions`),
+each with its planted faults (the floorplan's Frozen tables section). It ends with a line
+`N passed, N failed`. A failure listed in `tests/known_misses.tsv`
 still counts as failed but does not fail the run; any other failure does, and so does a listed miss that
 starts to pass.
 
@@ -48,9 +51,18 @@ make ooc UNIT=reorder
 make model       # the Murphi models (needs the rumur package)
 ```
 
-`make full` places and routes four seeds side by side, checks timing on each, the pins, the out-of-context
-targets and every clock crossing against the routed delays, draws the placement, runs the full-rate
-scenarios, coverage, the netlist smoke test and the Icarus four-state run, and packs the bitstream.
+`make full` places and routes four seeds side by side, checks timing on each, the frozen constraints and
+floorplan tables, the logic in each region, the pins, the out-of-context targets and every clock crossing
+against the routed delays, draws the placement, runs the full-rate scenarios, coverage, the netlist smoke
+test and the Icarus four-state run, and packs the bitstream. It starts from an empty `build/` and runs
+every stage in the checkout. Once synthesis is done, the seeds, full rate, coverage, the Icarus runs
+and the netlist test run side by side on about 15 cores. We expect 45 to 70 minutes on this machine
+when it runs alone, set by synthesis (4 to 10 minutes), the slowest seed (30 to 55 minutes in
+`runs/full_pnr.md`) and the routed checks and bitstream (a few minutes). The other stages finish
+earlier: in a fresh clone, full rate took 4 minutes, and the netlist test and both Icarus runs took
+29 minutes side by side, while coverage took 21.5 minutes in `runs/coverage.md`. The whole target
+has not been run this way yet.
+
 `make pnr` places with the floorplan of `flow/floorplan.py`, and `make depth` lists the deepest logic of
 the synthesized netlist, since nextpnr names no path before routing. `build/` holds every product. Each
 stage is redone when the content of its inputs changes.
