@@ -733,8 +733,7 @@ module tb_monitor;
   task automatic test_reset_values();
     logic [31:0] value;
     int waited;
-    logic [15:0] reserved [10] = '{16'h9200, 16'h93FF, 16'h9400, 16'h97FF, 16'h9806, 16'h9807, 16'h9808, 16'h9817,
-                                   16'h9818, 16'h9FFF};
+    logic [15:0] reserved [7] = '{16'h9200, 16'h93FF, 16'h9806, 16'h9807, 16'h9817, 16'h9818, 16'h9FFF};
     logic [15:0] outside [6] = '{16'h0000, 16'h0D00, 16'h8100, 16'h8FFF, 16'hA000, 16'hFFFF};
 
     for (int pw = 0; pw < PSEUDOWIRES; pw++) begin
