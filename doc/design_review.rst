@@ -397,43 +397,13 @@ Review of release 1.0
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
-Review of the field upgrade
-===========================
-
-The latency histograms of the field upgrade were given, with the requirements, the plan's field
-upgrade section and the built monitor's specification, to a reader who had no part in the plan. It
-stopped at four serious faults, each confirmed by working the case again, and the plan and the
-monitor's specification carry every fix. The unit cover is the histogram bench beside the monitor's
-own (``tb/monitor/tb_histogram.sv``, run by bench-monitor with ``BIN_WIDTH`` set to 4), which was
-written from the specification and not from the RTL. Each planted fault named below changes one line
-of the monitor and is kept in CI as a row that must fail.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 24 6 22 22 22
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Cover
-   * - S1
-     - The structure check covered only the SRAM port. Over the whole netlist of the release 532
-       destination cells of crossings were built outside any verified structure: the DEPI parser's
-       own two-flop Gray synchronizer of ``now_us`` (64 first stages over the four links), and the
-       link settings and counter events captured in place in ``rgmii_tx`` (256), ``link_rx`` (196)
-       and ``link_control`` (16). An edit to one of these copies would have passed every check.
-     - medium
-     - The parser copies ``now_us`` through a 16-bit ``sync_bit``, and the links capture their
-       settings and counter events with a common ``sync_word``. The check runs over every crossing
-       and fails unless the destination cell is built in a file listed for its structure, as the
-       Crossings section gives them.
-     - ``make structures`` on the whole netlist: 1,381 cells pass and none fails. A copy of the
-       parser's former synchronizer beside a ``sync_bit`` must fail it with 16 first stages refused
-       (check structures-bad). The ingress bench, ``make crossings`` with an unchanged crossing list,
-       and the top-level scenarios in_order_four_links, out_of_order_four_links, reset_rx0 and
-       reset_rx3 pass.
-   * - P1
+   * - F1
      - The synthesized netlist names channel 1's ``chan_down`` register as a driver of five cells
        of channel 0's scheduler. The RTL wires nothing across the channels (the flattened design
        before ``opt_merge`` passes the check below), but Yosys joined equal logic. Each tournament
@@ -453,6 +423,42 @@ of the monitor and is kept in CI as a row that must fail.
        and descriptors equal to those of their quiet twins, and channel 1's differ (checks
        top/timing_loss_asic1_spares_channel0 and top/reset_link1_spares_channel0, each with a
        ``-bad`` check).
+   * - F2
+     - The structure check covered only the SRAM port. Over the whole netlist of the release 532
+       destination cells of crossings were built outside any verified structure: the DEPI parser's
+       own two-flop Gray synchronizer of ``now_us`` (64 first stages over the four links), and the
+       link settings and counter events captured in place in ``rgmii_tx`` (256), ``link_rx`` (196)
+       and ``link_control`` (16). An edit to one of these copies would have passed every check.
+     - medium
+     - The parser copies ``now_us`` through a 16-bit ``sync_bit``, and the links capture their
+       settings and counter events with a common ``sync_word``. The check runs over every crossing
+       and fails unless the destination cell is built in a file listed for its structure, as the
+       Crossings section gives them.
+     - ``make structures`` on the whole netlist: 1,381 cells pass and none fails. A copy of the
+       parser's former synchronizer beside a ``sync_bit`` must fail it with 16 first stages refused
+       (check structures-bad). The ingress bench, ``make crossings`` with an unchanged crossing list,
+       and the top-level scenarios in_order_four_links, out_of_order_four_links, reset_rx0 and
+       reset_rx3 pass.
+
+Review of the field upgrade
+===========================
+
+The latency histograms of the field upgrade were given, with the requirements, the plan's field
+upgrade section and the built monitor's specification, to a reader who had no part in the plan. It
+stopped at four serious faults, each confirmed by working the case again, and the plan and the
+monitor's specification carry every fix. The unit cover is the histogram bench beside the monitor's
+own (``tb/monitor/tb_histogram.sv``, run by bench-monitor with ``BIN_WIDTH`` set to 4), which was
+written from the specification and not from the RTL. Each planted fault named below changes one line
+of the monitor and is kept in CI as a row that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 6 22 22 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
      - Unit cover
      - Top-level cover
    * - H1
