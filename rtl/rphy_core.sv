@@ -250,11 +250,11 @@ module rphy_core
     logic [15:0]        retired_count_a;
     logic [15:0]        retired_count_b;
     logic               sram_flush;
-    logic               arr_valid;
-    logic               arr_ready;
-    logic [5:0]         arr_pw;
-    logic [15:0]        arr_seq;
-    desc_t              arr_desc;
+    logic               dma_arr_valid;
+    logic               dma_arr_ready;
+    logic [5:0]         dma_arr_pw;
+    logic [15:0]        dma_arr_seq;
+    desc_t              dma_arr_desc;
     logic [5:0]         flowmap_pw;
     logic [2:0]         flowmap_flow;
     logic [3:0]         flowmap_profile;
@@ -284,11 +284,11 @@ module rphy_core
         .retired_count_a,
         .retired_count_b,
         .sram_flush,
-        .arr_valid,
-        .arr_ready,
-        .arr_pw,
-        .arr_seq,
-        .arr_desc,
+        .arr_valid       (dma_arr_valid),
+        .arr_ready       (dma_arr_ready),
+        .arr_pw          (dma_arr_pw),
+        .arr_seq         (dma_arr_seq),
+        .arr_desc        (dma_arr_desc),
         .flowmap_pw,
         .flowmap_flow,
         .flowmap_profile,
@@ -462,6 +462,28 @@ module rphy_core
     logic [8:0]        cnt_addr;
     logic [31:0]       cnt_rdata;
     logic              reorder_init_busy;
+
+    // arrivals, registered on the way to the reorder engine
+    // The write DMA sits by the links and the reorder engine far across the die, and the engine
+    // compares the arrival's pseudowire against its pipeline in the cycle it sees it. This stage
+    // keeps that long route out of the compare, for one cycle more per descriptor.
+    logic        arr_valid;
+    logic        arr_ready;
+    logic [5:0]  arr_pw;
+    logic [15:0] arr_seq;
+    desc_t       arr_desc;
+
+    egress_skid #(.WIDTH(6 + 16 + $bits(desc_t))) arrival_stage (
+        .clk       (core_clk),
+        .rst       (~core_reset_n),
+        .clear     (1'b0),
+        .in_valid  (dma_arr_valid),
+        .in_ready  (dma_arr_ready),
+        .in_data   ({dma_arr_pw, dma_arr_seq, dma_arr_desc}),
+        .out_valid (arr_valid),
+        .out_ready (arr_ready),
+        .out_data  ({arr_pw, arr_seq, arr_desc})
+    );
 
     reorder_engine reorder (
         .clk        (core_clk),
