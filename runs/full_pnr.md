@@ -702,3 +702,45 @@ The flow now routes with the ripup, and seed 2 is the committed seed (commit a53
 bar is met: the committed seed and two of the three others meet every clock. Seed 1, the committed
 seed until this run, is reported with the others. Utilization on seed 2: 60,476 logic cells (72.3%),
 38,755 flip-flops (46.3%), 177 of 208 block RAMs, all four PLLs and 197 I/O.
+
+## Run 28: the histograms on the frozen floorplan
+
+Run 28 placed and routed commit e1c3146, release 1.0 with the histograms in the monitor and nothing
+else changed (netlist e6ef69d14a6762bc), with the release's flow, pins and floorplan, seeds 1 to 4,
+on a machine loaded with other builds. After packing it holds 62,428 logic cells (74.6%), 39,504
+flip-flops and 181 of 208 block RAMs, which is 1,952 logic cells and 4 block RAMs more than release
+1.0's seed 2.
+
+Seed 2 routes with no hold violation and misses only core_clk, by 0.163 ns (74.10 MHz). Every other
+clock meets: sram_clk 146.43, gtx_clk 149.45, link_sclk[0] and [1] 142.37 and 158.65, rgmii_rxc[0]
+to [3] 152.88, 152.63, 153.44 and 127.65 MHz. The worst path starts at the write DMA's arrival
+register beside the receive links and crosses 41 rows to the reorder engine's arrival check, a
+compare of the arrival's pseudowire against the pipeline and twelve LUTs:
+
+```
+Info:   clk-to-q  0.46  0.46 Source core.links.dma.arr_pw_TRELLIS_FF_Q_5.Q
+Info:    routing  4.00  4.46 Net core.arr_pw[0] (21,43) -> (20,84)
+...
+Info:      setup  0.00  13.50 Source core.reorder.arr_stop_q_TRELLIS_FF_Q.DI
+Info: 2.75 ns logic, 10.75 ns routing
+```
+
+The monitor's own paths are not among the worst. The arrival now passes a register stage of its
+own in the core (commit after e1c3146), so the route and the compare fall in different cycles.
+
+Seeds 1, 3 and 4 reached the static placer's strict legalisation of the logic cells and were still
+in it 45 minutes later, when they were stopped. The heap placer on seed 1 with the same netlist and
+floorplan names the cell that has no legal site:
+
+```
+ERROR: Unable to find legal placement for cell 'core.links.g_link[0].link.control.speed1_s.d_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_2' of type 'TRELLIS_COMB' after 10001 attempts
+```
+
+It is a free LUT whose only load is a parser flip-flop in the `rx_links` region on DI, so the pair
+must share a slice inside the region. The legaliser may rip up only cells that are not in a cluster,
+and a LUT with a flip-flop on DI is a cluster, so once the free logic around the links has taken
+the region's slices in pairs, a late pair of the region finds no site. The static placer retries
+without a limit, which is the stall. The device is fuller than at release 1.0 (74.6% against 72.3%)
+and the region itself holds the same logic as then (14 more LUTs named after the parser). This is
+the same mechanism as the stalls of runs 15 and 22, and it was not fixed here, since the regions are
+frozen.
