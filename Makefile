@@ -126,9 +126,14 @@ regions: $(SYNTH_DIR)/done
 pnr: $(PNR_BASE)-seed$(SEED)/status
 	$(TIMING) --run $(PNR_BASE)-seed$(SEED)
 
+# The static placer's strict legalisation retries without a limit when a region has no site left
+# for a cell pair (run 28), so a seed that has not finished after this long is stopped, and its
+# status 124 reports it as not met.
+PNR_TIMEOUT := 110m
+
 $(PNR_BASE)-seed%/status: | $(SYNTH_DIR)/done
 	mkdir -p $(@D)
-	nextpnr-ecp5 $(DEVICE) $(PLACER) $(ROUTER) --seed $* --threads 1 --json $(SYNTH_DIR)/synth.json --lpf $(LPF) \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) $(PLACER) $(ROUTER) --seed $* --threads 1 --json $(SYNTH_DIR)/synth.json --lpf $(LPF) \
 	    --pre-place $(FLOORPLAN) --report $(@D)/report.json --detailed-timing-report --textcfg $(@D)/top.config --write $(@D)/routed.json \
 	    -l $(@D)/pnr.log -q; echo $$? > $(@D)/status.new
 	mv $(@D)/status.new $@
