@@ -7,7 +7,7 @@ const
   QCAP: 4;          -- release queue of a channel
   ROOM: 4;          -- rel_ready is high while the queue has this much room
   NCFG: 1;          -- configuration writes in a run
-  WAIT: 20;         -- longest wait allowed before progress
+  WAIT: 22;         -- longest wait allowed before progress
   NARR: 3;          -- arrivals in a run
   CFGGAP: 1;        -- one write per run, so no spacing is needed
   OTHERS: false;    -- releases of pseudowires outside the model
@@ -86,6 +86,8 @@ var
   avail_q: array[pw_t] of boolean;
   pick_q: pw_t;
   pick_v: boolean;
+  chk_q: pw_t;          -- checked stage between the search and the issue
+  chk_v: boolean;
   chain_q: boolean;
   chain_pw: pw_t;
   turn_arr: boolean;
@@ -172,6 +174,8 @@ begin
   for p: pw_t do avail_q[p] := false; endfor;
   pick_v := false;
   undefine pick_q;
+  chk_v := false;
+  undefine chk_q;
   chain_q := false;
   undefine chain_pw;
   arr_left := NARR;
@@ -240,7 +244,7 @@ begin
     progress[c] := false;
   endfor;
 
-  -- candidates leave out R and A, then a round-robin pick one cycle later
+  -- candidates leave out R and A, a round-robin pick one cycle later, checked a cycle before the issue
   for q: pw_t do
     avail_next[q] := head_req(q) & !(sR.v & sR.pw = q) & !(sA.v & sA.pw = q);
   endfor;
@@ -248,14 +252,15 @@ begin
   undefine pick;
   for k: 0..NPW-1 do
     p := (rr + k) % NPW;
-    if !have_cand & avail_q[p] & !(pick_v & pick_q = p) then
+    if !have_cand & avail_q[p] & !(pick_v & pick_q = p) & !(chk_v & chk_q = p) then
       have_cand := true;
       pick := p;
     endif;
   endfor;
 
   -- issue
-  have_pick := pick_v & !busy(pick_q);
+  -- the RTL registers this busy test a cycle ahead and checks it against the direct one
+  have_pick := chk_v & !busy(chk_q);
   -- a booked pseudowire is never busy, so the RTL takes the booking without a compare
   if chain_q then
     assert !busy(chain_pw) "booked pseudowire busy at its issue";
@@ -263,7 +268,7 @@ begin
   chain_ok := chain_q;
   head_ok := chain_ok | have_pick;
   undefine head_pw;
-  if chain_ok then head_pw := chain_pw; elsif have_pick then head_pw := pick_q; endif;
+  if chain_ok then head_pw := chain_pw; elsif have_pick then head_pw := chk_q; endif;
   issue_cfg := cfg_v & !busy(cfg_pw);
   -- an arrival yields to its own pseudowire's head work after each arrival
   issue_arr := !issue_cfg & arr_v & !busy(arr_pw) & (turn_arr | !head_ok)
@@ -457,6 +462,10 @@ begin
     rr := (pick_q + 1) % NPW;
   endif;
   if !keep then
+    chk_v := pick_v;
+    if pick_v then chk_q := pick_q; else undefine chk_q; endif;
+  endif;
+  if !keep | !pick_v then
     pick_v := have_cand;
     if have_cand then pick_q := pick; else undefine pick_q; endif;
   endif;

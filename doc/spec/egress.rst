@@ -199,10 +199,12 @@ word-aligned and its last word may be partial. A queue is a chain of pages linke
 link table, and free pages sit in a 256-entry list. Each queue always owns its tail page, so pages 0 to
 15 belong to the sixteen queues after reset and 240 pages are free. The writer allocates from one free
 page that is popped from the list in advance and held in a register, and the list refills it in the
-next cycle. Allocations are at least two cycles apart (a new page is needed once per 32 words, and a
-frame's last page and the next frame's header page are separated by the header write), so the spare is
-always back in time, which the simulation checks. ``pool_used`` and the ``POOL`` register count the
-spare as free.
+next cycle. The writer's take is registered and hides the held page for one cycle, so the allocation
+decision ends at that flip-flop and reaches neither the list pointers nor the spare page register in
+the same cycle. The refill still starts in the cycle after the take. Allocations are at least two
+cycles apart (a new page is needed once per 32 words, and a frame's last page and the next frame's
+header page are separated by the header write), so the spare is always back in time, which the
+simulation checks. ``pool_used`` and the ``POOL`` register count the spare as free.
 
 Example: a 13-byte frame followed by a 6-byte frame takes five words. Word 0 is the header of the
 first frame, words 1 and 2 hold its 8 and 5 bytes, word 3 is the second header and word 4 holds 6 bytes.

@@ -218,7 +218,9 @@ Pipeline
 
 Each operation passes four stages. Per-pseudowire state and configuration are
 in LUT RAM, read without a clock, and the descriptor and park RAMs are block
-RAMs with registered outputs.
+RAMs with registered outputs. The parked sequence number is kept apart in LUT
+RAM, read in A and registered beside the park word, so the duplicate compare
+in M starts at a flip-flop and not at the block RAM's 5 ns clock-to-out.
 
 =====  =========================================================================
 Stage  Work
@@ -252,12 +254,13 @@ An operation is issued in the cycle before R. It is one of:
   and whose channel now has room.
 
 An operation whose pseudowire is in R, A or M is not issued, and there is no
-bypass. For the waiting arrival and the waiting configuration write, the
-checks against A and M and the arrival's yield (below) are worked out one
-cycle ahead from the next values of the stages and flags, so the issue
-itself compares them only against R. An arrival is therefore taken no
-earlier than its second cycle on the port, which costs nothing because the
-write DMA needs two cycles per handover anyway. A booked pseudowire is never
+bypass. For the waiting arrival, the waiting configuration write and the
+checked pick (below), the checks against R, A and M and the arrival's yield
+are worked out one cycle ahead, from this cycle's issue and the next values
+of the stages and flags, so the issue itself reads only registers and makes
+no compare. An arrival is therefore taken no earlier than its second cycle
+on the port, which costs nothing because the write DMA needs two cycles per
+handover anyway. A booked pseudowire is never
 busy at its issue (it was in M when it was booked, so nothing of it was issued
 then, and R and A held other pseudowires), so the booking is taken without a
 compare. The pipeline model asserts this, and the RTL checks the precomputed
@@ -284,13 +287,20 @@ no read in M meets a pending floor write of the same pseudowire. A copy of the
 engine whose floor write lands three cycles after W must stop the smoke
 testbench on that check (``make -C tb/reorder planted-floor``).
 
-The pick of a head operation takes two cycles, because a round-robin search
-over 64 pseudowires does not fit one cycle at 100 MHz. In the first cycle the
-candidates are latched, leaving out the pseudowires in R and A. In the second
-a round-robin search over them latches the pick, leaving out the previous
-pick. The issue then skips a pick whose pseudowire is in R, A or M by then.
+The pick of a head operation takes three cycles, because a round-robin search
+over 64 pseudowires does not fit one cycle at 100 MHz together with the issue.
+In the first cycle the candidates are latched, leaving out the pseudowires in
+R and A. In the second a round-robin search over them latches the pick,
+leaving out the pick it made before and the pick in the checked stage. In the
+third the pick waits in the checked stage, where whether its pseudowire will
+be in R, A or M in the next cycle is registered, and the issue skips it if so.
+A pick that is not issued because a booking, a configuration write or an
+arrival goes first stays in the checked stage, and its check is made again.
+The third cycle was added for timing. Without it the pick register's
+compares against R, A and M, the issue and the select of R's pseudowire made
+one path of about nine LUTs.
 The flags are written one cycle after W, so on its own this would space head
-operations of one pseudowire eight cycles apart. An operation clears its
+operations of one pseudowire nine cycles apart. An operation clears its
 pseudowire's ``due`` flag and marks whether it was an arrival (for the rule
 below) as it passes R. Nothing reads these flags for a pseudowire that is in
 R, A or M, so this is as good as doing it at the issue. To keep the four-cycle
@@ -530,8 +540,12 @@ not busy at its issue, that no counter is read while an earlier increment of
 it is still being written, that released tickets leave in order, that no
 release meets a full queue (the rule under Release port), and that an
 arrival, a configuration write and a releasable head each make progress
-within 20 cycles. The host read port of the counters is not modelled, and
-an arrival is offered from its second cycle on the port.
+within 22 cycles. The bound was 20 cycles with the two-cycle pick. A head
+that loses its pick to a configuration write or an arrival of its own
+pseudowire is picked again from the start, and the checked stage adds a
+cycle to each new pick, so two such losses took one head to 21 cycles. The
+host read port of the counters is not modelled, and an arrival is offered
+from its second cycle on the port.
 
 Findings
 ~~~~~~~~

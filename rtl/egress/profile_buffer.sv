@@ -115,6 +115,16 @@ module profile_buffer
     return n;
   endfunction
 
+  // The page decision tests fill + count >= 8 through this table, so that no carry chain comes
+  // before it. The sum itself is still added for the new fill.
+  function automatic logic [255:0] word_full_table();
+    logic [255:0] t;
+    for (int i = 0; i < 256; i++) t[i] = (i / 16) + (i % 16) >= 8;
+    return t;
+  endfunction
+
+  localparam logic [255:0] WORD_FULL = word_full_table();
+
   function automatic logic [3:0] clip(logic [11:0] n);
     return (n[11:4] == 8'd0) ? n[3:0] : 4'd15;
   endfunction
@@ -141,6 +151,7 @@ module profile_buffer
   logic        free_pop, free_push;
   logic [7:0]  spare_page;         // popped ahead of the writer's next allocation
   logic        spare_valid, spare_take, w_alloc_want;
+  logic        spare_held, spare_taken;
   logic [7:0]  free_push_page;
   logic        init_done;
   logic [7:0]  init_page;
@@ -272,6 +283,8 @@ module profile_buffer
   logic         slot_alloc, data_alloc, write_now, open_broken, flush_alloc;
   logic [127:0] merged;
   logic [4:0]   merged_n;
+  logic         word_full;
+  pos_t         pos0_next;
   logic         w_alloc, w_unalloc, w_refund, w_drop_page;
   logic [10:0]  w_refund_pages;
   logic [3:0]   w_prof;
@@ -382,11 +395,19 @@ module profile_buffer
 
   // The writer allocates from a page popped in advance, so its decision never reaches the list
   // pointers. Allocations are at least two cycles apart, which leaves a cycle to refill it.
-  assign free_pop = init_done && !spare_valid && free_count != 9'd0;
+  // A take is registered and masks the held page for one cycle, so the allocation decision
+  // ends at that flip-flop and reaches the spare page logic only in the next cycle.
+  assign spare_valid = spare_held && !spare_taken;
+  assign free_pop    = init_done && !spare_valid && free_count != 9'd0;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) spare_valid <= 1'b0;
-    else     spare_valid <= free_pop || (spare_valid && !spare_take);
+    if (rst) begin
+      spare_held  <= 1'b0;
+      spare_taken <= 1'b0;
+    end else begin
+      spare_held  <= free_pop || spare_valid;
+      spare_taken <= spare_take;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -403,6 +424,10 @@ module profile_buffer
   always @(posedge clk)
     if ((w_alloc_want || (wstate == W_FLUSH && flush_alloc)) && !spare_valid && free_count != 9'd0)
       $error("profile_buffer: allocation before the spare page was refilled");
+
+  always @(posedge clk)
+    if (checks_on && w_accept && word_full != (merged_n >= 5'd8))
+      $error("profile_buffer: word table disagrees with the fill sum");
 `endif
 
   // The reader owns the push port. The writer frees only in a cycle the reader leaves idle.
@@ -1097,7 +1122,9 @@ module profile_buffer
     merged      = {64'd0, wc_open ? 64'd0 : w_acc} |
                   ({64'd0, wc_bytes} << {(wc_open ? 3'd0 : w_fill[2:0]), 3'b000});
     merged_n    = {1'b0, wc_open ? 4'd0 : w_fill} + {1'b0, wc_cnt};
-    write_now   = w_accept && !wc_abort && merged_n >= 5'd8;
+    word_full   = WORD_FULL[{wc_open ? 4'd0 : w_fill, wc_cnt}];
+    write_now   = w_accept && !wc_abort && word_full;
+    pos0_next   = pos_inc(pos0);
     data_alloc  = write_now && (wc_open ? slot_base.word == 6'd31 : w_pos.word == 6'd32);
     waddr_pos   = data_alloc ? page_start(spare_page) : pos0;
     open_broken = wc_open ? (slot_alloc && !spare_valid) : w_broken;
@@ -1258,7 +1285,7 @@ module profile_buffer
               w_broken <= broken;
               w_len    <= (wc_open ? 12'd0 : w_len) + {8'd0, wc_cnt};
               if (write_now) begin
-                w_pos  <= pos_inc(waddr_pos);
+                w_pos  <= data_alloc ? pos_inc(page_start(spare_page)) : pos0_next;
                 w_acc  <= merged[127:64];
                 w_fill <= 4'(merged_n - 5'd8);
               end else begin

@@ -49,7 +49,11 @@ module reorder_engine
   (* no_rw_check *)
   logic [62:0] slot_mem [NSLOT];
   (* no_rw_check *)
-  park_t      park_mem [NPW];
+  logic [DESC_W-1:0] park_mem [NPW];
+  // The parked sequence number is compared in M, so it is kept in LUT RAM and
+  // registered, away from the block RAM's 5 ns clock-to-out.
+  (* ram_style = "distributed" *)
+  logic [15:0] park_seq_mem [NPW];
   (* ram_style = "distributed" *)
   logic [15:0] floor_mem [NPW];
   (* ram_style = "distributed" *)
@@ -165,12 +169,13 @@ module reorder_engine
   // ---------------------------------------------------------------------------
   // pick
 
-  // The head pick takes two cycles: candidates leave out the pseudowires in R
-  // and A, a round-robin pick follows, and the issue skips a pick whose
-  // pseudowire has an operation in R, A or M by then.
-  logic [NPW-1:0] head_req, busy_ra, avail_q, cand, upper, rr_mask, pick_hot;
-  logic [5:0]     pick, pick_upper, pick_any, pick_q;
-  logic           have_upper, have_cand, pick_v_q;
+  // The head pick takes three cycles: candidates leave out the pseudowires in
+  // R and A, a round-robin search follows, and the pick waits one more cycle
+  // in the checked stage, where whether its pseudowire will be in R, A or M at
+  // the issue is registered. The issue then reads no compare.
+  logic [NPW-1:0] head_req, busy_ra, avail_q, cand, upper, rr_mask, pick_hot, checked_hot;
+  logic [5:0]     pick, pick_q, checked_pw;
+  logic           have_upper, have_cand, pick_v_q, checked_v, checked_free;
   logic           turn_arr;
   logic           cfg_v;
   logic [5:0]     cfg_pw_q;
@@ -227,15 +232,13 @@ module reorder_engine
   logic [63:0] pick_next_hot;
 
   always_comb begin
-    cand  = avail_q & ~pick_hot;
-    upper       = cand & rr_mask;
-    found_upper = lowest64(upper);
-    found_any   = lowest64(cand);
-    have_upper  = found_upper[6];
-    have_cand   = found_any[6];
-    pick_upper  = found_upper[5:0];
-    pick_any    = found_any[5:0];
-    pick        = have_upper ? pick_upper : pick_any;
+    cand          = avail_q & ~pick_hot & ~checked_hot;
+    upper         = cand & rr_mask;
+    found_upper   = lowest64(upper);
+    found_any     = lowest64(cand);
+    have_upper    = found_upper[6];
+    have_cand     = found_any[6];
+    pick          = have_upper ? found_upper[5:0] : found_any[5:0];
     pick_next_hot = have_upper ? lowest64_hot(upper) : lowest64_hot(cand);
   end
 
@@ -258,20 +261,19 @@ module reorder_engine
   logic arr_free, arr_go;
   logic [5:0] head_pw;
 
-  // Whether the waiting arrival and the waiting configuration write are blocked
-  // by A and M, and whether the arrival must yield, are worked out a cycle
-  // ahead, so the issue compares only against R. An arrival therefore waits at
-  // least one cycle on the port, which the write DMA's two-cycle handover
-  // already spends.
+  // Whether the waiting arrival, the waiting configuration write and the
+  // checked pick are blocked by R, A and M, and whether the arrival must yield,
+  // are worked out a cycle ahead, so the issue reads only registers. An arrival
+  // therefore waits at least one cycle on the port, which the write DMA's
+  // two-cycle handover already spends.
   logic arr_seen_q, arr_stop_q, cfg_stop_q;
 
   always_comb begin
-    have_pick  = pick_v_q && !busy_now(pick_q);
+    have_pick  = checked_v && checked_free;
     head_ok    = chain_q || have_pick;
-    head_pw    = chain_q ? chain_pw : pick_q;
-    issue_cfg  = !init_busy && cfg_v && !cfg_stop_q && !(op_r.v && op_r.pw == cfg_pw_q);
-    arr_free   = !init_busy && arr_valid && arr_seen_q && !arr_stop_q
-                 && !(op_r.v && op_r.pw == arr_pw);
+    head_pw    = chain_q ? chain_pw : checked_pw;
+    issue_cfg  = !init_busy && cfg_v && !cfg_stop_q;
+    arr_free   = !init_busy && arr_valid && arr_seen_q && !arr_stop_q;
     arr_go     = arr_free && turn_arr;
     issue_arr  = !issue_cfg && arr_free && (turn_arr || !head_ok);
     issue_head = !init_busy && !issue_cfg && !issue_arr && head_ok;
@@ -279,16 +281,34 @@ module reorder_engine
     keep_pick  = have_pick && (chain_q || issue_cfg || arr_go);
   end
 
+  // busy in the next cycle: R gets this cycle's issue, A and M what R and A hold now
+  function automatic logic busy_next(input logic [5:0] pw);
+    return (issue_cfg && cfg_pw_q == pw) || (issue_arr && arr_pw == pw)
+           || (issue_head && head_pw == pw)
+           || (op_r.v && op_r.pw == pw) || (op_a.v && op_a.pw == pw);
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst || init_busy) begin
-      avail_q  <= '0;
-      pick_v_q <= 1'b0;
-      pick_hot <= '0;
-      rr_mask  <= '1;
+      avail_q      <= '0;
+      pick_v_q     <= 1'b0;
+      pick_hot     <= '0;
+      checked_v    <= 1'b0;
+      checked_hot  <= '0;
+      checked_free <= 1'b0;
+      rr_mask      <= '1;
     end else begin
       avail_q <= head_req & ~busy_ra;
-      // the one-hot copy of the pick keeps the decoder out of the next search
       if (!keep_pick) begin
+        checked_v    <= pick_v_q;
+        checked_pw   <= pick_q;
+        checked_hot  <= pick_hot;
+        checked_free <= !busy_next(pick_q);
+      end else begin
+        checked_free <= !busy_next(checked_pw);
+      end
+      // the one-hot copy of the pick keeps the decoder out of the next search
+      if (!keep_pick || !pick_v_q) begin
         pick_v_q <= have_cand;
         pick_q   <= pick;
         pick_hot <= pick_next_hot;
@@ -400,7 +420,8 @@ module reorder_engine
     dprobe_m       <= st_a.probe - st_a.head;
     dc_m           <= seq_sel_a - st_a.cand_seq;
     word_m         <= slot_mem[slot_a];
-    park_m         <= park_mem[op_a.pw];
+    park_m.desc    <= park_mem[op_a.pw];
+    park_m.seq     <= park_seq_mem[op_a.pw];
   end
 
   // ---------------------------------------------------------------------------
@@ -558,12 +579,19 @@ module reorder_engine
 
   // The release is stamped with the later of its arrival and the floor. A floor after now is
   // left over from before a wrap of the time base. The slot word comes straight from the block
-  // RAM in M, so the differences are taken here from its register. The stamp feeds only
+  // RAM in M, so the compares are made here from its register. The stamp feeds only
   // registers, because the floor is written back a cycle after W (see the floor table below).
-  logic [15:0] floor_gap_w, wait_w, start_w;
-  assign floor_gap_w = floor_w - word_time;
-  assign wait_w      = now_q - word_time;
-  assign start_w     = (floor_gap_w != '0 && floor_gap_w <= wait_w) ? floor_w : word_time;
+  // The floor wins when it is apart from the arrival and floor - arrival <= now - arrival, which
+  // on the 16-bit circle means the arrival lies after now and before the floor. That is three
+  // compares side by side instead of two subtractions followed by a compare.
+  logic [15:0] start_w;
+  logic        after_now_w, before_floor_w, now_before_floor_w, floor_wins_w;
+  assign after_now_w        = word_time > now_q;
+  assign before_floor_w     = word_time < floor_w;
+  assign now_before_floor_w = now_q < floor_w;
+  assign floor_wins_w       = now_before_floor_w ? (after_now_w && before_floor_w)
+                                                 : (after_now_w || before_floor_w);
+  assign start_w            = floor_wins_w ? floor_w : word_time;
 
   // head moves on by one slot
   function automatic state_t advance(input state_t s, input logic [15:0] head_next,
@@ -908,7 +936,11 @@ module reorder_engine
 
   always_ff @(posedge clk)
     if (park_wb_v && !init_busy)
-      park_mem[park_wb_pw] <= park_wb_data;
+      park_mem[park_wb_pw] <= park_wb_data.desc;
+
+  always_ff @(posedge clk)
+    if (park_wb_v && !init_busy)
+      park_seq_mem[park_wb_pw] <= park_wb_data.seq;
 
   // floor table
 
@@ -1032,8 +1064,8 @@ module reorder_engine
 
   always_ff @(posedge clk) begin
     arr_seen_q <= arr_valid && !issue_arr && !rst;
-    arr_stop_q <= (op_r.v && op_r.pw == arr_pw) || (op_a.v && op_a.pw == arr_pw) || yield_next;
-    cfg_stop_q <= (op_r.v && op_r.pw == cfg_pw_next) || (op_a.v && op_a.pw == cfg_pw_next);
+    arr_stop_q <= busy_next(arr_pw) || yield_next;
+    cfg_stop_q <= busy_next(cfg_pw_next);
   end
 
 `ifndef SYNTHESIS
@@ -1052,15 +1084,21 @@ module reorder_engine
     if (!rst && !init_busy) begin
       if (arr_valid && arr_seen_q
           && arr_stop_q != (busy_now(arr_pw)
-                            || (arr_last[arr_pw] && (head_req[arr_pw] || (chain_q && chain_pw == arr_pw))))
-          && !(op_r.v && op_r.pw == arr_pw))
+                            || (arr_last[arr_pw] && (head_req[arr_pw] || (chain_q && chain_pw == arr_pw)))))
         $fatal(1, "reorder_engine: precomputed arrival check differs for pseudowire %0d", arr_pw);
-      if (cfg_v && !(op_r.v && op_r.pw == cfg_pw_q) && cfg_stop_q != busy_now(cfg_pw_q))
+      if (cfg_v && cfg_stop_q != busy_now(cfg_pw_q))
         $fatal(1, "reorder_engine: precomputed configuration check differs for pseudowire %0d", cfg_pw_q);
+      if (checked_v && checked_free == busy_now(checked_pw))
+        $fatal(1, "reorder_engine: precomputed check of the pick differs for pseudowire %0d", checked_pw);
+      if (pick_v_q && checked_v && pick_q == checked_pw)
+        $fatal(1, "reorder_engine: pseudowire %0d picked twice", pick_q);
       if (chain_q && busy_now(chain_pw))
         $fatal(1, "reorder_engine: booked pseudowire %0d is busy at its issue", chain_pw);
       if (op_m.v && floor_wb_v && floor_wb_pw == op_m.pw)
         $fatal(1, "reorder_engine: floor of pseudowire %0d read in M before its write lands", op_m.pw);
+      if (op_w.v && floor_wins_w != (floor_w != word_time
+                                     && floor_w - word_time <= now_q - word_time))
+        $fatal(1, "reorder_engine: stamp compare differs from the subtraction");
       if ((branch_bits & (branch_bits - 1'b1)) != '0)
         $fatal(1, "reorder_engine: more than one branch of the W decision");
     end

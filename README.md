@@ -87,9 +87,9 @@ in 15 minutes 28 seconds on this 15-core machine, beside the release's own runs.
 
   | Unit | Target | Seed 1 | Seed 2 | Seed 3 | Record |
   |---|---|---|---|---|---|
-  | reorder engine (floor table) | 100 | 101.38 | 103.93 | 105.98 | `runs/ooc_reorder.md` |
+  | reorder engine (checked pick stage, uncommitted working tree on 040f026) | 100 | 113.55 | 112.57 | 113.24 | `runs/ooc_reorder.md` |
   | read DMA | 100 | 122.50 | 112.75 | 118.96 | `runs/ooc_egress.md` |
-  | profile buffer (tag and corruption fixes) | 100 | 113.84 | 114.72 | 116.93 | `runs/ooc_profile_buffer.md` |
+  | profile buffer (registered page take, fill table, uncommitted working tree on 040f026) | 100 | 118.62 | 115.10 | 113.83 | `runs/ooc_profile_buffer.md` |
   | latency monitor (head departure register) | 100 | 125.34 | 124.80 | 125.00 | `runs/ooc_monitor.md` |
   | write DMA (pipelined scanner, write ring) | 100 | 143.27 | 142.61 | 150.24 | `runs/ooc_ingress.md` |
   | link receive logic, rgmii_rxc | 166 | 211.64 | 197.75 | 199.60 | `runs/ooc_ingress.md` |
@@ -144,9 +144,12 @@ The known issues, each with its reason:
   address to its LUT RAM in the far corner of the SRAM port's region and back (6.65 ns of routing).
   Without the router's timing-driven ripup (run 26) seed 1 also missed core_clk and rgmii_rxc[3],
   the latter because link 3's reset synchronizer was placed 57 rows from its domain, and seed 4
-  missed link_sclk[0] by 0.018 ns. The reset synchronizers are not in the floorplan, and the reorder
-  engine's head pick (thirteen LUTs, 101 to 106 MHz out of context) and profile buffer 1's page
-  allocation into its spare page logic remain the deepest core_clk paths. The committed seed was
+  missed link_sclk[0] by 0.018 ns. The reset synchronizers are not in the floorplan. On release 1.0
+  the reorder engine's head pick (thirteen LUTs, 101 to 106 MHz out of context) and profile buffer 1's
+  page allocation into its spare page logic were the deepest core_clk paths. The uncommitted working
+  tree registers the pick's issue checks in a third pick cycle and the profile buffer's page take
+  (112.6 to 113.6 and 113.8 to 118.6 MHz out of context), but the pick's search is still eight LUTs
+  and the full device has not been placed and routed with these changes. The committed seed was
   moved from 1 to 2 after runs 26 and 27 had run all four; a later netlist may need it chosen again.
 - **Latency above 50 us** in the specification's recorded conflict, which the map-rate model shows to
   be wider than the sixteen-profile case: on the map that carries exactly 1.4 Gb/s two or more loaded

@@ -182,3 +182,40 @@ Every simulation also compares the precomputed arrival and configuration
 checks with the direct logic and checks that the branch code is one-hot, and
 stops on a failure. The unit bench and five top-level scenarios ran with
 those checks in place.
+
+## Checked pick stage
+
+For timing, the reorder engine's head pick gained a third cycle: the pick
+waits in a checked stage, where whether its pseudowire will be in R, A or M
+at the issue is registered, and the issue reads only registers (see the
+reorder engine's out-of-context record, runs 22 to 25). The pipeline model
+got the same stage (`chk_q`, `chk_v`). The search leaves out the pick in the
+checked stage as well as its own last pick, a pick moves on when the checked
+one leaves, and the issue takes the checked pick if its pseudowire is free.
+The model tests `busy` directly, and the RTL checks its registered value
+against the direct compare in simulation.
+
+With the progress bound at 20 cycles the model failed. A head of pseudowire
+1 lost its pick to a configuration write and then to an arrival of its own
+pseudowire, each loss costing a whole new pick, which is a cycle longer than
+before, and its head operation reached W after 21 cycles. The bound is now
+22. A copy with 24 passed with the same state count, and a copy with 21 ran
+into a 900 s limit on one thread without an answer, so 22 is the smallest
+bound shown to hold.
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| reorder_protocol | 5,557,274 | 29,163,512 | 94 s | no error |
+| reorder_pipeline | 2,919,924 | 22,589,352 | 183 s | no error |
+| reorder_pipeline_burst | 336,851 | 2,725,264 | 18 s | no error |
+| protocol, loss without gap flag | 73,253 | 256,439 | 0 s | "frame joined across missing data", as required |
+| pipeline, no stall on M | 275 | 1,212 | 0 s | "booked pseudowire busy at its issue", as required |
+| pipeline, park word of another pseudowire | 24,311 | 112,600 | 1 s | "park changed between A and W", as required |
+| burst, queue of three ready while all three are free | 608 | 2,352 | 0 s | "release into a full queue", as required |
+
+The pipeline model grew from 2.38 M to 2.92 M states. The first `make
+model` of this version, under a load average near 26 on the 15 cores, was
+stopped by the 300 s limit at 2.47 M states. The second, with the load
+falling from 24 to 11, passed in 183 s, so the pipeline model is now within
+two minutes of the limit under load. The protocol model is unchanged and
+its figures are from the first of the two runs.

@@ -255,3 +255,62 @@ comment-only edit), 6,113 LUT4, 2,342 flip-flops and 36 DP16KD:
 | 3 | 113.95 | 116.93 | `free_count` into `free_pop` |
 
 None of the limiting paths goes through the changed logic.
+
+## Registered page take and the fill table
+
+Release 1.0 (040f026, the same profile buffer RTL as a536291 and as run 24 of the full device) gave
+113.84, 114.72 and 116.93 MHz on seeds 1 to 3, none of them on the writer. On the full device, run 24
+seed 2 missed core_clk on profile buffer 1's page allocation, the writer's decision into the enable of
+the spare page logic 40 rows away (11.73 ns of routing). Out of context the decision reaches the
+register behind `spare_valid` with 3.21 ns of slack at 100 MHz on seed 2 (read from the routed SDF),
+so the path is short here and long only when the unit is spread.
+
+Two changes:
+
+1. The take is registered (`spare_taken`) and hides the held page for one cycle (`spare_valid` is
+   `spare_held` and not `spare_taken`), so the spare page logic and the free list start from
+   registers. The refill comes in the same cycle as before, and `spare_valid` has the same value in
+   every cycle, because a take and a pop never meet. Yosys merges `spare_taken` with `a_grow`, which
+   the decision already loaded, so the decision has no endpoint left in the spare page logic.
+2. With the spare logic gone from the top, the worst path on all three seeds became the decision
+   itself: the parser's command register through the 5-bit fill sum (a carry chain), the page test
+   and the position select into the writer's position register, 8.52 to 9.07 ns. The page decision
+   now tests fill + count >= 8 through a 256-bit constant table, and the next position is
+   incremented beside the page test instead of after the select. The sum is still added for the new
+   fill, and simulation stops if the table and the sum disagree.
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Limiting path |
+|---|---|---|---|---|
+| 040f026 | 113.84 MHz | 114.72 MHz | 116.93 MHz | `r_prof` into the `frames_out` RAM; pool block RAM; `free_count` into `free_pop` |
+| 1, registered take | 111.97 MHz | 110.27 MHz | 117.37 MHz | command register through the fill sum into the writer's position (all three) |
+| 2, fill table (final) | 118.62 MHz | 115.10 MHz | 113.83 MHz | pool block RAM into `pool_q2` (seeds 1, 3); the parser's beat take (seed 2) |
+
+From the final runs:
+
+```
+Info:   clk-to-q  5.05  5.05 Source pool_mem.0.10.DOB5
+Info:      setup  0.00  8.43 Source pool_q2_TRELLIS_FF_Q_23.DI
+Info: 5.46 ns logic, 2.97 ns routing                                        (seed 1)
+
+Info:   clk-to-q  0.46  0.46 Source pb_lo_LUT4_C_Z_LUT4_C_Z_TRELLIS_FF_DI_CE_TRELLIS_FF_CE_Q_TRELLIS_FF_Q.Q
+Info:    routing  1.13  8.69 Net beat_take (47,41) -> (44,38)
+Info:      setup  0.00  8.69 Source bdata_TRELLIS_FF_Q_38.CE
+Info: 1.92 ns logic, 6.77 ns routing                                        (seed 2)
+
+Info:   clk-to-q  5.05  5.05 Source pool_mem.0.21.DOB6
+Info:      setup  0.00  8.78 Source pool_q2_TRELLIS_FF_Q_51.DI
+Info: 5.46 ns logic, 3.32 ns routing                                        (seed 3)
+```
+
+On seed 2 of the final version the decision reaches the registered take with 3.27 ns of slack at
+100 MHz, no better than the 3.21 ns it had into `spare_valid`. The gain is in where the path ends,
+not in its length out of context. The unit uses 4,827 LUT4 (4,817 before), 2,342 flip-flops and 36
+DP16KD, the same as before.
+
+The unit bench (`tb/egress/run.sh`, 48 checks) passes, and its bad, stale, lowquota, unpaced,
+early_header and late_entry variants fail as they must. All 29 scenarios of the top-level bench's CI
+list pass with this version and the reorder engine's (see its record). The runs used `make ooc UNIT=profile_buffer
+SEED=n` with Yosys 0.69 and nextpnr 0.11.1 on a working tree of 040f026 that was not committed. Not
+checked: the full device was not placed and routed, so whether the registered take stays beside the
+writer there is not known. The table check was seen to stop the unit bench on a copy whose table
+tests >= 9 (not kept as a test).

@@ -272,3 +272,126 @@ Both runs used `make ooc UNIT=reorder SEED=n` with Yosys 0.69 and nextpnr
 with this change, before it was committed. Only the worst path of each seed
 was read, so the slack left on the stamp path in run 21 is not known. The full
 device was not placed and routed again with this change.
+
+## Checked pick stage, park sequence in LUT RAM, stamp compares (runs 22 to 25)
+
+Release 1.0 left 101.38, 103.93 and 105.98 MHz on seeds 1 to 3, and run 27 of
+the full device listed the head pick among the deepest core_clk paths. For
+margin on the full device we aimed at 110 MHz or better out of context. Run 22
+repeated run 21 on the release RTL (040f026, unchanged since a536291) and gave
+the same figures and paths. Walking the routed SDF of seeds 1 and 2 against
+9.09 ns (110 MHz) left few failing endpoints, all on three paths:
+
+* the issue, from `op_r.pw` or `pick_q` through the busy compares of the
+  pick, the arrival and the configuration write, `issue_arr` (`arr_ready`,
+  2.54 ns of route) and the select of R's pseudowire into `op_r` (seed 1,
+  -0.77 ns at 110 MHz, and seed 2),
+* the same compares into the enables of the pick registers (seed 2),
+* the park block RAM (4.85 to 5.05 ns clock to out) through the 16-bit
+  duplicate compare into `park_eq_w` (seeds 2 and 3).
+
+```
+Info:   clk-to-q  0.46  0.46 Source op_r_TRELLIS_FF_Q_121.Q
+Info:    routing  2.78  3.24 Net cfg_stop_q_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_3_D[0] (65,65) -> (75,38)
+Info:    routing  2.54  9.53 Net arr_ready (76,40) -> (65,63)
+Info:      setup  0.00  9.86 Source op_r_TRELLIS_FF_Q_122.DI
+Info: 1.92 ns logic, 7.95 ns routing                                        (run 22, seed 1)
+
+Info:   clk-to-q  5.05  5.05 Source park_mem.0.1.DOB9
+Info:      setup  0.00  9.44 Source park_eq_w_TRELLIS_FF_Q.DI
+Info: 5.88 ns logic, 3.56 ns routing                                        (run 22, seed 3)
+```
+
+Run 23 made two changes:
+
+* A checked stage sits between the search and the issue. The pick moves into
+  it when the one before leaves, and whether its pseudowire will be in R, A
+  or M in the next cycle is registered there (`checked_free`), from this
+  cycle's issue and the pseudowires in R and A. The arrival's and the
+  configuration write's R compares are folded into `arr_stop_q` and
+  `cfg_stop_q` the same way, so the issue reads registers only. The search
+  leaves out the checked pick as well as its own last pick. The head pick
+  now takes three cycles, one more than before.
+* The parked sequence number has a 64 x 16 LUT RAM of its own, read in A
+  and registered beside the park word. The park block RAM keeps the 62-bit
+  descriptor only.
+
+Simulation stops if `checked_free` differs from the direct compare or the
+search returns the checked pick.
+
+Run 23 gave 113.95, 107.70 and 109.37 MHz. Seed 2 was now limited by the
+start stamp (`word_w` through two 16-bit subtractions and their compare into
+`floor_wb_data`, 9.28 ns), seeds 1 and 3 by the search (8.78 and 9.14 ns).
+Run 25 writes the stamp test as three compares side by side. The floor wins
+when it differs from the arrival and floor - arrival <= now - arrival, which
+on the 16-bit circle means the arrival lies after now and before the floor.
+The rewrite was compared with the subtraction on every 6-bit triple and on
+200,000 random 16-bit ones, and the simulation checks it on every W.
+
+Run 24 tried to shorten the search by building only the one-hot and taking
+the index and the round-robin mask from its register. Yosys then built the
+one-hot alone 12 to 13 LUTs deep on the routed paths, and seeds 1 and 3 fell
+to 92.20 and 94.81 MHz. Written as an AND of three one-hots (first of four at each level) it
+still synthesized to 14 levels, and that netlist was not routed. With the
+index search kept beside the one-hot, both forms come out at 8 levels
+(`flow/logic_depth.py`), so run 25 keeps the original search.
+
+| Run | Change | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|---|
+| 22 | none (release RTL) | 101.38 MHz | 103.93 MHz | 105.98 MHz | issue into `op_r` (seed 1), park block RAM into `park_eq_w` (seeds 2 and 3) |
+| 23 | checked stage, registered issue checks, park sequence in LUT RAM | 113.95 MHz | 107.70 MHz | 109.37 MHz | pick search (seeds 1, 3), stamp subtractions into `floor_wb_data` (seed 2) |
+| 24 | one-hot search alone, index from its register | 92.20 MHz | not run | 94.81 MHz | pick search, 12 to 13 LUTs |
+| 25 | run 23 with the stamp as three compares | 113.55 MHz | 112.57 MHz | 113.24 MHz | W decision into the state LUT RAM `WD` (seeds 1, 2), pick search (seed 3) |
+
+Run 25, the worst path of each seed:
+
+```
+Info:   clk-to-q  0.46  0.46 Source count_zero_w_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.81 Source state_mem.0.41$DPRAM_COMB1.WD
+Info: 1.92 ns logic, 6.89 ns routing                                        (seed 1)
+
+Info:   clk-to-q  0.46  0.46 Source word_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.88 Source state_mem.0.48$DPRAM_COMB3.WD
+Info: 2.12 ns logic, 6.76 ns routing                                        (seed 2)
+
+Info:   clk-to-q  0.46  0.46 Source rr_mask_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  8.83 Source pick_hot_TRELLIS_FF_Q_46.DI
+Info: 2.12 ns logic, 6.71 ns routing                                        (seed 3)
+```
+
+Run 25 uses 4,996 LUT4 and 3,267 flip-flops against 4,866 and 3,179 in run
+22, 34 DP16KD instead of 35, and 296 LUT RAM write slices instead of 280.
+
+The added pick cycle changes the engine's timing at the issue, so it went
+into the pipeline model (`chk_q`, `chk_v`). With the progress bound at 20
+cycles the model found a head of pseudowire 1 that lost its pick to a
+configuration write and then to an arrival of its own pseudowire and reached
+W after 21 cycles. Each lost pick costs one cycle more than before, because a
+new pick passes the checked stage. The bound is now 22 cycles, which the
+model meets, and the specification says so (see the model record). The
+reorder smoke testbench (97 cases in Verilator, 32 in Icarus), its two bad
+inputs and the planted late floor write behave as before. Each new check was
+seen to stop the smoke testbench on a copy with a fault planted for it:
+
+| Planted fault | Stopped by |
+|---|---|
+| `busy_next` without the A term | precomputed arrival check differs |
+| the checked stage's test made on the checked pseudowire instead of the arriving pick | precomputed check of the pick differs |
+| `word_time >= now_q` instead of `>` in the stamp test | stamp compare differs from the subtraction |
+
+The planted copies are not kept as tests. The search's check that it never
+returns the checked pick was not tried on a fault.
+
+With both units changed, the top-level bench (`make -C tb/top build`)
+passed all 29 scenarios of its CI list (`tb/top/run.py --list ci.list`,
+`29 passed, 0 failed`), among them latency_monitor and reset_core_monitor,
+which check the start stamps. `make lint` reports no
+unwaived warning, and the planted fault F9 still fails the smoke testbench
+(22 of 29 cases).
+
+The search is still eight LUTs, so the head pick itself has gained no depth,
+only the compares and the issue behind it. Its 13 levels on the full device
+were not seen out of context, where it synthesizes to 8, and the full device
+was not placed and routed again with this change. All runs used `make ooc
+UNIT=reorder SEED=n` with Yosys 0.69 and nextpnr 0.11.1, on a working tree of
+040f026 that was not committed.
