@@ -101,6 +101,53 @@ def read_summary(path):
     return rows
 
 
+def read_changes(path):
+    """RTL changes inside a region since release 1.0, each with its reason."""
+    changes = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if fields[0] == "scope" and len(fields) == 5:
+            changes.append(("scope", fields[1], fields[2], fields[3], 0))
+        elif fields[0] == "registers" and len(fields) == 6 and fields[4].isdigit():
+            changes.append(("registers", fields[1], fields[2], fields[3], int(fields[4])))
+        else:
+            raise ValueError(f"{path}:{number}: need scope, region, old, new and reason, or registers, region, "
+                             f"old file, new file, count and reason, tab separated")
+        if not fields[-1].strip():
+            raise ValueError(f"{path}:{number}: a change needs its reason")
+    return changes
+
+
+def apply_changes(reference, current, changes):
+    """The reference with the listed changes made, and a failure for each change not seen."""
+    rows = list(reference)
+    failures = []
+    for kind, region, old, new, count in changes:
+        if kind == "scope":
+            if old != "-":
+                if (region, "scope", old, "-") not in rows:
+                    failures.append(f"{region}: listed change of {old} does not match release 1.0")
+                    continue
+                rows.remove((region, "scope", old, "-"))
+            if new != "-":
+                if (region, "scope", new, "-") not in current:
+                    failures.append(f"{region}: listed instance {new} is not in the netlist")
+                    continue
+                rows.append((region, "scope", new, "-"))
+        else:
+            counts = {key: int(value) for name, kind_, key, value in rows if name == region and kind_ == "registers"}
+            if counts.get(old, 0) < count:
+                failures.append(f"{region}: listed move of {count} registers from {old} exceeds release 1.0")
+                continue
+            rows = [row for row in rows if not (row[0] == region and row[1] == "registers" and row[2] in (old, new))]
+            if counts[old] - count:
+                rows.append((region, "registers", old, str(counts[old] - count)))
+            rows.append((region, "registers", new, str(counts.get(new, 0) + count)))
+    return rows, failures
+
+
 def compare(reference, current):
     """Failures, and the number of items that passed."""
     failures, passed = [], 0
@@ -144,6 +191,8 @@ def main(argv=None):
     parser.add_argument("--netlist", type=Path, required=True, help="synth_ecp5 JSON netlist")
     parser.add_argument("--floorplan", type=Path, default=ROOT / "flow" / "floorplan.py")
     parser.add_argument("--summary", type=Path, default=ROOT / "flow" / "regions.tsv")
+    parser.add_argument("--changes", type=Path, default=ROOT / "flow" / "region_changes.tsv",
+                        help="RTL changes inside the regions since release 1.0, with their reasons")
     parser.add_argument("--write", action="store_true", help="print the summary of the netlist")
     parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW",
                         help="rename cells and instances that start with OLD before the check (planted fault)")
@@ -158,6 +207,7 @@ def main(argv=None):
         cells, scopes = read_netlist(arguments.netlist, renames)
         current = summarize(cells, scopes, regions)
         reference = None if arguments.write else read_summary(arguments.summary)
+        changes = [] if arguments.write else read_changes(arguments.changes)
     except (OSError, SyntaxError, ValueError, KeyError) as error:
         print(f"FAIL regions: {error}")
         print("0 passed, 1 failed")
@@ -172,7 +222,10 @@ def main(argv=None):
             print("\t".join(row))
         return 0
 
+    reference, change_failures = apply_changes(reference, current, changes)
     failures, passed = compare(reference, current)
+    failures = change_failures + failures
+    passed += len(changes) - len(change_failures)
     for region, _ in regions:
         cells_held = sum(int(value) for name, kind, _, value in current if name == region and kind == "cells")
         instances = sum(1 for name, kind, _, _ in current if name == region and kind == "scope")
