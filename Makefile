@@ -109,13 +109,17 @@ $(PNR_BASE)-seed%/status: | $(SYNTH_DIR)/done
 	mv $(@D)/status.new $@
 
 # out of context
-# A unit has no I/O cells, so its I/O registers are placed and timed as fabric flip-flops
-OOC_SYNTH := attrmap -remove syn_useioff;
+# A unit has no I/O cells, so its I/O registers are placed and timed as fabric flip-flops, and
+# its ODDRX1F cells, which nextpnr allows only in front of a pad, are removed after synthesis.
+OOC_SYNTH   := attrmap -remove syn_useioff;
+OOC_NETLIST := delete t:ODDRX1F;
 
 ifneq ($(UNIT),)
 OOC_TOP    := $(shell python3 flow/ooc.py top $(UNIT))
 OOC_CLOCKS := $(shell python3 flow/ooc.py clocks $(UNIT))
-OOC_KEY    := $(shell $(KEY) @$(FILES) '=$(UNIT) $(OOC_TOP) $(OOC_CLOCKS)' '=$(value synth_script) $(OOC_SYNTH)' \
+OOC_PLACE  := $(shell python3 flow/ooc.py place $(UNIT))
+OOC_FILES  := $(shell python3 flow/ooc.py files $(UNIT) $(FILES))
+OOC_KEY    := $(shell $(KEY) @$(FILES) $(OOC_FILES) $(OOC_PLACE) '=$(UNIT) $(OOC_TOP) $(OOC_CLOCKS)' '=$(value synth_script) $(OOC_SYNTH) $(OOC_NETLIST)' \
                   '=$(DEVICE) $(PLACER) $(SEED)' '=$(YOSYS_VERSION)' '=$(NEXTPNR_VERSION)')
 OOC_DIR    := $(OUT)/ooc/$(UNIT)-$(OOC_KEY)
 endif
@@ -129,9 +133,11 @@ $(OOC_DIR)/status:
 	python3 flow/ooc.py files $(UNIT) $(FILES) > $(@D)/files.f
 	python3 flow/ooc.py prepack $(UNIT) > $(@D)/clocks.py
 	yosys -q -l $(@D)/yosys.log -p '$(call synth_script,$(@D)/files.f,$(OOC_TOP),$(@D),$(OOC_SYNTH))'
+	yosys -q -p 'read_json $(@D)/synth.json; $(OOC_NETLIST) write_json $(@D)/synth.json'
 	python3 flow/utilization.py --stat $(@D)/stat.json --top $(OOC_TOP) --out-of-context
 	nextpnr-ecp5 $(DEVICE) --out-of-context $(PLACER) --seed $(SEED) --threads 1 --json $(@D)/synth.json \
-	    --pre-pack $(@D)/clocks.py --report $(@D)/report.json -l $(@D)/pnr.log -q; echo $$? > $(@D)/status.new
+	    --pre-pack $(@D)/clocks.py $(if $(OOC_PLACE),--pre-place $(OOC_PLACE)) --report $(@D)/report.json \
+	    --detailed-timing-report -l $(@D)/pnr.log -q; echo $$? > $(@D)/status.new
 	mv $(@D)/status.new $@
 
 # release runs

@@ -106,18 +106,49 @@ of them), and placed beside the status synchronizer in the core it cost the RX c
 routing (run 21). Apart from the edge clock start-up, nothing else in the image resets from a pin or
 a lock bit directly.
 
+The synchronizers sit in ``core.resets`` and no floorplan region holds them, so the placer may put
+one far from its domain. On run 26 seed 1 it placed link 3's at (13,84), below the transmit region
+and 57 rows from a parser flip-flop at (8,27), and ``rgmii_rxc[3]`` missed by 0.241 ns on that
+route. Every domain that is distributed in the fabric therefore takes its reset from one kept
+flip-flop in the unit that uses it, and the synchronizer drives only that flip-flop and its status
+synchronizer. The flip-flop is set asynchronously by the synchronizer and cleared on the next edge,
+so the domain is still asserted at once, also with its clock stopped, and is released on the fourth
+edge after the request rises instead of the third. Like the chain it holds the reset active high, so
+it drives the set-reset inputs of its loads directly. A long route from the synchronizer is then a
+register-to-register hop with one load. The register's own fan-out still spans its loads, and the
+placer puts the register at the edge of that area nearest the synchronizer. On the four seeds of the
+first netlist with these registers every clock met, and link 3's register fan-out to the far end of
+the receive region was the worst ``rgmii_rxc[3]`` path on seeds 1, 2 and 4 (6.04 to 6.48 ns of
+routing, 0.71 to 1.14 ns of slack). On seed 1 the synchronizer sat at (33,63), its register at
+(16,61), 1.51 ns away, and the worst load at (7,18). The flip-flops lie outside every floorplan
+region's prefix (``link.rx_local_reset`` is not under ``link.rx.parser.``), so they add nothing to a
+region.
+
+.. csv-table:: Unit reset registers
+   :header: Domain, Register, Loads
+
+   ``gtx_clk``, ``core.links.g_link[i].link.tx_reset_n``, link i's PAUSE transmitter
+   ``rgmii_rxc[i]``, ``core.links.g_link[i].link.rx_local_reset``, "link i's receiver, parser and the write side of its link FIFO"
+   ``sram_clk``, ``core.sram_local_reset``, "the SRAM port's reset and ``sram_side_hold``"
+   ``link_sclk[c]``, ``core.g_channel[c].framer.link_local_reset``, "framer c's FIFO read side, crossing resets and gearing"
+
+The core reset needs no such register, because it leaves the synchronizer on a global line.
+RESET_STATUS samples the synchronizer's output, so a domain bit clears up to one domain clock
+before the domain itself leaves reset.
+
 .. csv-table:: Domain resets
    :header: Domain, SOFT_RESET bit, Reset, Synchronizer, Distribution
 
    ``core_clk``, 0, ``core_reset_n``, ``core.resets.g_domain[0].domain_sync``, "global line through DCCA ``core.core_reset_buffer``"
    ``gtx_clk``, 1, ``gtx_reset_n``, ``core.resets.g_domain[1].domain_sync``, "fabric, then one kept register per link (``tx_reset_n``)"
-   ``rgmii_rxc[i]``, 2 + i, ``rx_reset_n[i]``, ``core.resets.g_domain[2+i].domain_sync``, fabric
-   ``sram_clk``, 6, ``sram_reset_n``, ``core.resets.g_domain[6].domain_sync``, "fabric to the SRAM port, and through its handshake (``sram_side_hold``) onto a global line to both banks (DCCA ``core.sram_reset_buffer``)"
-   ``link_sclk[c]``, 7 + c, ``link_reset_n[c]``, ``core.resets.g_domain[7+c].domain_sync``, "fabric, into the framer's crossing resets and the gearing"
+   ``rgmii_rxc[i]``, 2 + i, ``rx_reset_n[i]``, ``core.resets.g_domain[2+i].domain_sync``, "fabric, then one kept register per link (``rx_local_reset``)"
+   ``sram_clk``, 6, ``sram_reset_n``, ``core.resets.g_domain[6].domain_sync``, "fabric, then a kept register (``sram_local_reset``) to the SRAM port, and through its handshake (``sram_side_hold``) onto a global line to both banks (DCCA ``core.sram_reset_buffer``)"
+   ``link_sclk[c]``, 7 + c, ``link_reset_n[c]``, ``core.resets.g_domain[7+c].domain_sync``, "fabric, then one kept register per framer (``link_local_reset``) into the framer's crossing resets and the gearing"
    ``ref_global``, none, ``start_reset_n``, ``clocks.link[c].start_reset``, "the edge clock start-up of channel c, from its link PLL's lock only"
 
 ``sram_clk_capture`` and ``link_eclk[c]`` have no reset of their own. The DQ registers take the
-``sram_clk`` domain's reset, and the ODDRX2F of a channel takes ``link_reset_n[c]``. A third
+``sram_clk`` domain's reset, and the ODDRX2F of a channel takes ``link_reset_n[c]`` through its
+framer's register. A third
 ``reset_sync`` (``core.resets.board_sync``) brings the board request into ``core_clk`` for the soft
 reset stretchers and the RESET_STATUS synchronizers, which only a board reset clears.
 
@@ -137,8 +168,8 @@ order:
 1. The core and SRAM PLLs lock. Each link PLL locks, and its edge clock start-up leaves its own
    synchronizer and runs for 16 reference cycles (640 ns) before its lock bit rises.
 2. With ``reset_n`` high and all four lock bits high, every ``reset_sync`` releases on the third edge of
-   its own clock: ``core_clk`` after 40 ns, ``sram_clk`` after 22.5 ns, ``gtx_clk`` and each
-   ``link_sclk[c]`` after 24 ns. The RX domains stay held (step 4).
+   its own clock, and each unit reset register on the fourth: ``core_clk`` after 40 ns, ``sram_clk``
+   after 30 ns, ``gtx_clk`` and each ``link_sclk[c]`` after 32 ns. The RX domains stay held (step 4).
 3. Each crossing finishes its handshake, and only then does each of its sides run. The SRAM banks
    leave reset when ``sram_side_hold`` falls, and each framer's link side when its FIFO is released.
 4. ``rx_stopped`` is set by the core reset and clears only after RXC has run without a gap for

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Out-of-context units: file lists, clock targets and their check against the constraints."""
+"""Out-of-context units: file lists, clock targets, placement scripts and the check of the targets against the constraints."""
 import argparse
 import math
 import os
@@ -23,9 +23,13 @@ def read_units(path=UNITS):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4:
-                raise UnitError(f"{path}:{number}: need unit, top, files and clocks, tab separated")
-            name, top, files, clocks = fields
+            if len(fields) not in (4, 5):
+                raise UnitError(f"{path}:{number}: need unit, top, files, clocks and an optional "
+                                "pre-place script, tab separated")
+            name, top, files, clocks = fields[:4]
+            place = fields[4] if len(fields) == 5 else ""
+            if place and not os.path.isfile(place):
+                raise UnitError(f"{path}:{number}: no pre-place script {place}")
             targets = {}
             sources = {}
             for item in clocks.split():
@@ -38,7 +42,7 @@ def read_units(path=UNITS):
             if not targets:
                 raise UnitError(f"{path}:{number}: no clocks")
             units[name] = {"top": top, "files": files.split(), "clocks": targets, "sources": sources,
-                           "line": number}
+                           "place": place, "line": number}
     return units
 
 
@@ -50,16 +54,20 @@ def unit(name):
 
 
 def select_files(entries, design_list):
-    """Design files that an entry names, in the design list's order; a folder takes all it holds."""
+    """Design files that an entry names, in the design list's order; a folder takes all it holds.
+    A file that the design list does not hold (a unit's own wrapper) follows them."""
     with open(design_list) as handle:
         design = [line.strip() for line in handle if line.strip() and not line.startswith(("#", "//"))]
     chosen = []
+    wrappers = []
     for entry in entries:
         matches = [path for path in design if path == entry or (entry.endswith("/") and path.startswith(entry))]
-        if not matches:
+        if not matches and not entry.endswith("/") and os.path.isfile(entry):
+            wrappers.append(entry)
+        elif not matches:
             raise UnitError(f"{entry} matches no file of {design_list}")
         chosen += matches
-    return [path for path in design if path in chosen]
+    return [path for path in design if path in chosen] + wrappers
 
 
 def check(lpf):
@@ -93,7 +101,7 @@ def check(lpf):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    for command in ("top", "clocks", "prepack"):
+    for command in ("top", "clocks", "prepack", "place"):
         commands.add_parser(command).add_argument("unit")
     files = commands.add_parser("files")
     files.add_argument("unit")
@@ -107,6 +115,8 @@ def main(argv=None):
         entry = unit(arguments.unit)
         if arguments.command == "top":
             print(entry["top"])
+        elif arguments.command == "place":
+            print(entry["place"])
         elif arguments.command == "clocks":
             print(" ".join(f"{clock}={target:g}" for clock, target in entry["clocks"].items()))
         elif arguments.command == "prepack":

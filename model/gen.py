@@ -609,7 +609,7 @@ RESET_READS = (regs.READ_DMA_COUNTERS["aborted"], regs.READ_DMA_COUNTERS["down_d
 # that tests the first cycle after the reset is due 6 ns before it, so that the PHY model puts its
 # first byte on the wire at the falling RXC edge before and the receiver samples it on the release
 # edge itself. A change that moves the release needs these measured again (the FIRST check fails).
-RX_RELEASE_NS = {0: 1_600_222.807, 1: 1_600_221.972, 2: 1_600_217.377, 3: 1_600_219.430}
+RX_RELEASE_NS = {0: 1_600_230.807, 1: 1_600_229.972, 2: 1_600_225.377, 3: 1_600_227.431}
 
 
 def reset_case(name, summary, seed=None):

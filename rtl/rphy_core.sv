@@ -327,6 +327,15 @@ module rphy_core
     logic               sram_core_hold;
     logic               sram_side_hold;
 
+    // SRAM domain reset, registered once outside the port's region
+    // The synchronizer then drives one kept flip-flop, which the placer pulls towards the port,
+    // rather than the port's reset logic itself. Like the synchronizer's chain it is active high.
+    logic sram_local_reset;
+
+    (* keep *) always_ff @(posedge sram_clk or negedge sram_reset_n)
+        if (!sram_reset_n) sram_local_reset <= 1'b1;
+        else               sram_local_reset <= 1'b0;
+
     // SRAM crossing reset handshake
     // Each side of the SRAM port stays in reset until the far side has echoed its request,
     // however short the domain reset was. Neither clock can stop without a PLL losing lock,
@@ -338,8 +347,8 @@ module rphy_core
             sram_core_hold <= 1'b0;
     end
 
-    always_ff @(posedge sram_clk or negedge sram_reset_n) begin
-        if (!sram_reset_n)
+    always_ff @(posedge sram_clk or posedge sram_local_reset) begin
+        if (sram_local_reset)
             sram_side_hold <= 1'b1;
         else if (sram_side_rst_ack)
             sram_side_hold <= 1'b0;
@@ -367,7 +376,7 @@ module rphy_core
         .dropped_writes,
         .throttle        (sram_throttle),
         .sram_clk,
-        .sram_rst        (~sram_reset_n | sram_side_hold),
+        .sram_rst        (sram_local_reset | sram_side_hold),
         .sram_rst_ack    (sram_side_rst_ack),
         .op_valid,
         .op_write,

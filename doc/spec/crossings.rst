@@ -111,7 +111,9 @@ stages as before.
   acknowledge per domain. The FIFO's own handshake is then left without a load and removed by
   synthesis. A clear also zeroes the side's copy of the far pointer.
 * ``DIRECT_READ`` reads the distributed RAM at the read pointer instead of through the two-word
-  prefetch, so a pop drives only the pointer and not the enables of two wide registers.
+  prefetch, so a pop drives only the pointer and not the enables of two wide registers. With
+  ``READ_COPIES`` above 1 the word is read in groups of whole RAM cells, each at its own kept copy
+  of the read pointer, which moves with the pointer and is cleared with it.
 * ``RESERVED`` writes on ``wr_valid`` alone, for a writer that holds room for every word, so
   the write strobe can come straight from a register. The full flag and its synchronized read
   pointer then only feed the testbench's check and are removed by synthesis.

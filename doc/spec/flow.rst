@@ -39,8 +39,9 @@ Stages
        the report
    * - Out of context
      - ``make ooc UNIT=name``
-     - synthesis of one unit of ``flow/units.tsv``, then ``--out-of-context`` place and
-       route with its own clock targets
+     - synthesis of one unit of ``flow/units.tsv`` with its ``ODDRX1F`` cells removed, then
+       ``--out-of-context`` place and route with its own clock targets and the unit's
+       pre-place script, if the table names one
      - as place and route
    * - Bitstream
      - ``make bitstream``

@@ -213,6 +213,10 @@ only the pointer. The FIFO's usual two-word prefetch was tried first. Its pop
 drives the enables of two 83-bit registers, which the banks pull apart, and the
 SRAM clock fell to 142 to 151 MHz out of context on that path (run record
 "Out-of-context run: SRAM controller", section "Pick register and common FIFO").
+The write FIFO reads its 83-bit word in four groups (``READ_COPIES``), each at
+its own copy of the read pointer, so that no single pointer drives all 21 RAM
+cells and each copy can be placed beside its own (same run record, section
+"Write FIFO read pointer copies").
 
 A read request is accepted only while the core holds a free entry of the
 read-data FIFO, and the entry is returned when the word is delivered. The FIFO

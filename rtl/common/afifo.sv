@@ -7,8 +7,10 @@
 // SHARED_RESET the owner runs one handshake for several crossings and drives
 // each side's hold and clear itself. With DIRECT_READ a distributed RAM shows
 // the word at the read pointer without a prefetch, and a pop moves only the
-// pointer. With RESERVED the writer holds room for every word and keeps
-// wr_valid low while held, so wr_valid writes the RAM directly.
+// pointer. READ_COPIES above 1 splits that read into groups of bits, each
+// with its own copy of the read pointer. With RESERVED the writer holds room
+// for every word and keeps wr_valid low while held, so wr_valid writes the
+// RAM directly.
 module afifo #(
   parameter int    WIDTH           = 72,
   parameter int    DEPTH           = 1024,
@@ -16,7 +18,8 @@ module afifo #(
   parameter bit    OUTPUT_REGISTER = 1'b0,
   parameter bit    SHARED_RESET    = 1'b0,
   parameter bit    DIRECT_READ     = 1'b0,
-  parameter bit    RESERVED        = 1'b0
+  parameter bit    RESERVED        = 1'b0,
+  parameter int    READ_COPIES     = 1
 ) (
   input  logic                   wr_clk,
   input  logic                   wr_reset_n,
@@ -111,13 +114,15 @@ module afifo #(
   assign rd_pending = SHARED_RESET ? 1'b0     : rd_side_pending;
 
   // storage
-  logic [AW-1:0]    mem_waddr, mem_raddr;
+  logic [AW-1:0]    mem_waddr;
   logic             mem_we, mem_re;
   logic             q_move;
 
-  // The prefetch words are left unused with DIRECT_READ.
+  // The prefetch words are left unused with DIRECT_READ, and the shared read
+  // address with READ_COPIES.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [WIDTH-1:0] mem_q;
+  logic [AW-1:0]    mem_raddr;
   /* verilator lint_on UNUSEDSIGNAL */
 
   generate
@@ -208,6 +213,37 @@ module afifo #(
         if (mem_re) mem_q <= mem[mem_raddr];
       always_ff @(posedge rd_clk)
         if (q_move) rd_data <= mem_q;
+    end else if (DIRECT_READ && READ_COPIES > 1) begin : g_direct_split
+      // A wide word is read in groups, each with its own copy of the read
+      // pointer, so a group's pointer, RAM and reader register can be placed
+      // together and no single pointer drives RAM across the whole word. The
+      // groups are whole four-bit RAM cells.
+      localparam int GROUP = 4 * (((WIDTH + READ_COPIES - 1) / READ_COPIES + 3) / 4);
+
+      initial begin
+        if (OUTPUT_REGISTER)
+          $fatal(1, "%m: an output register needs STYLE block");
+        if ((READ_COPIES - 1) * GROUP >= WIDTH)
+          $fatal(1, "%m: %0d bits do not fill %0d read groups of %0d", WIDTH, READ_COPIES, GROUP);
+      end
+
+      for (genvar g = 0; g < READ_COPIES; g++) begin : g_group
+        localparam int LOW  = g * GROUP;
+        localparam int HIGH = (LOW + GROUP > WIDTH ? WIDTH : LOW + GROUP) - 1;
+
+        logic [AW-1:0] read_pointer;
+
+        // kept, or synthesis merges the copies back into one
+        (* keep *)
+        always_ff @(posedge rd_clk)
+          if (rd_restart)  read_pointer <= '0;
+          else if (mem_re) read_pointer <= read_pointer + 1'b1;
+
+        (* ram_style = "distributed" *) logic [HIGH-LOW:0] mem [DEPTH];
+        always_ff @(posedge wr_clk)
+          if (mem_we) mem[mem_waddr] <= wr_data[HIGH:LOW];
+        assign rd_data[HIGH:LOW] = mem[read_pointer];
+      end
     end else if (DIRECT_READ) begin : g_direct
       // The pop reaches only the read pointer, so a wide word costs the
       // reader no enable fan-out. The reader registers the word itself.

@@ -71,6 +71,24 @@ module asic_framer
       fifo_core_reset_n <= core_reset_n;
   end
 
+  // The link domain's reset is registered once in this channel, so the synchronizer
+  // in the reset controller drives one flip-flop that the placer keeps beside the
+  // link side, wherever the synchronizer lands. The register is active high, as
+  // the synchronizer's chain is, and loads the inverted reset rather than a 0 for
+  // the same reason as the register above.
+  logic link_local_reset;
+  logic link_local_reset_n;
+
+  (* keep *)
+  always_ff @(posedge link_sclk or negedge link_reset_n) begin
+    if (!link_reset_n)
+      link_local_reset <= 1'b1;
+    else
+      link_local_reset <= !link_reset_n;
+  end
+
+  assign link_local_reset_n = !link_local_reset;
+
   // The FIFO's reset status outputs and the settings strobes are not needed here.
   /* verilator lint_off PINCONNECTEMPTY */
   afifo #(
@@ -89,7 +107,7 @@ module asic_framer
     .wr_held    (wr_held),
     .wr_pending (),
     .rd_clk     (link_sclk),
-    .rd_reset_n (link_reset_n),
+    .rd_reset_n (link_local_reset_n),
     .rd_stopped (1'b0),
     .rd_valid   (fifo_valid),
     .rd_ready   (fifo_ready),
@@ -108,13 +126,13 @@ module asic_framer
 
   reset_sync core_side_reset (
     .clk        (core_clk),
-    .reset_n_in (core_reset_n && link_reset_n && !wr_held),
+    .reset_n_in (core_reset_n && link_local_reset_n && !wr_held),
     .reset_n    (core_side_reset_n)
   );
 
   reset_sync link_side_reset (
     .clk        (link_sclk),
-    .reset_n_in (link_reset_n && core_reset_n && !rd_held),
+    .reset_n_in (link_local_reset_n && core_reset_n && !rd_held),
     .reset_n    (link_side_reset_n)
   );
 
@@ -257,7 +275,7 @@ module asic_framer
   ) phy (
     .eclk     (link_eclk),
     .sclk     (link_sclk),
-    .reset    (!link_reset_n),
+    .reset    (!link_local_reset_n),
     .word     (word),
     .lane     (asic_lane),
     .lane_clk (asic_clk)

@@ -104,13 +104,28 @@ module ingress_link
 
   assign rx_beat = beat_count[2];
 
+  // receive reset
+  // The link's receive side resets from a kept register of its own, so the
+  // synchronizer in the reset controller drives one flip-flop that the placer
+  // keeps among the receive logic, wherever the synchronizer lands. The
+  // register is set asynchronously, so a stopped RXC still holds the domain,
+  // and it is active high for the same reason as the synchronizer's chain.
+  logic rx_local_reset;
+  logic rx_local_reset_n;
+
+  (* keep *) always_ff @(posedge rx_clk or negedge rx_reset_n)
+    if (!rx_reset_n) rx_local_reset <= 1'b1;
+    else             rx_local_reset <= 1'b0;
+
+  assign rx_local_reset_n = ~rx_local_reset;
+
   // receive capture
   logic [7:0] rx_byte;
   logic       rx_dv, rx_er;
 
   rgmii_rx #(.DATA_DELAY(DATA_DELAY)) receiver (
     .rx_clk        (rx_clk),
-    .rx_reset_n    (rx_reset_n),
+    .rx_reset_n    (rx_local_reset_n),
     .rgmii_rx_ctl  (rgmii_rx_ctl),
     .rgmii_rxd     (rgmii_rxd),
     .rx_byte       (rx_byte),
@@ -124,7 +139,7 @@ module ingress_link
   // receive side
   link_rx rx (
     .rx_clk        (rx_clk),
-    .rx_reset_n    (rx_reset_n),
+    .rx_reset_n    (rx_local_reset_n),
     .rx_stopped    (rx_stopped),
     .rx_byte       (rx_byte),
     .rx_dv         (rx_dv),

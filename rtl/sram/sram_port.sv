@@ -120,9 +120,11 @@ module sram_port #(
     logic [3:0]  request_pending_tag;
     logic        credit;
 
+    // The write FIFO's word is read at four copies of its read pointer, so no single pointer
+    // reaches all 21 RAM cells. One copy for each cell spread the pop over 84 enables and failed.
     /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.WIDTH(19 + 64), .DEPTH(1 << WRITE_DEPTH_LOG2), .STYLE("distributed"), .SHARED_RESET(1'b1),
-            .DIRECT_READ(1'b1)) write_fifo (
+            .DIRECT_READ(1'b1), .READ_COPIES(4)) write_fifo (
         .wr_clk(core_clk), .wr_reset_n(1'b1), .wr_stopped(1'b0),
         .wr_valid(wr_valid && !core_block), .wr_ready(write_fifo_ready), .wr_data({wr_addr, wr_data}),
         .wr_count(), .wr_held(), .wr_pending(),

@@ -45,6 +45,7 @@ planted-skew:
 lint:
 	verilator --lint-only -Wall --top-module sram_ooc $(RTL) ../framer/lint.vlt $$(yosys-config --datdir)/ecp5/cells_bb.v
 
-# Out-of-context place and route at a third above the clock rates, SEEDS="1 2 3"
+# Out-of-context place and route at a third above the clock rates, through the common flow
+SEEDS ?= 1 2 3
 ooc:
-	./ooc.sh
+	for seed in $(SEEDS); do $(MAKE) -C ../.. ooc UNIT=sram SEED=$$seed || exit 1; done

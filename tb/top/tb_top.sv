@@ -227,7 +227,15 @@ module tb_top;
 `define CORE_SCOPE tb_top.dut.core
     localparam int GRACE_CYCLES = 4;
 
-    wire [8:0] domain_n = {`CORE_SCOPE.link_reset_n, `CORE_SCOPE.sram_reset_n, `CORE_SCOPE.rx_reset_n,
+    // The RX, SRAM and link domains are watched at the register that each unit takes its reset
+    // from, one clock behind the synchronizer.
+    wire [8:0] domain_n = {`CORE_SCOPE.g_channel[1].framer.link_local_reset_n,
+                           `CORE_SCOPE.g_channel[0].framer.link_local_reset_n,
+                           ~`CORE_SCOPE.sram_local_reset,
+                           `CORE_SCOPE.links.g_link[3].link.rx_local_reset_n,
+                           `CORE_SCOPE.links.g_link[2].link.rx_local_reset_n,
+                           `CORE_SCOPE.links.g_link[1].link.rx_local_reset_n,
+                           `CORE_SCOPE.links.g_link[0].link.rx_local_reset_n,
                            `CORE_SCOPE.gtx_reset_n, `CORE_SCOPE.core_reset_n};
     longint  reset_asserted [0:8];
     realtime reset_released [0:8];

@@ -4,14 +4,105 @@
 `synth_ecp5 -nowidelut` and placed and routed with
 `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static`,
 `core_clk` at 100 MHz and both SRAM clocks at 177.78 MHz, a third above their
-clock rates, one thread per seed (`SEEDS="1 2 3" tb/sram/ooc.sh`). Out of
-context there are no pads, so the script drops the `syn_useioff` attribute and
-the ODDRX1F cells after synthesis, and the I/O registers are placed as fabric
-flip-flops. A pre-place script holds each of them in a small region where its
-pin would be: bank A's pins spread over the top edge (columns 4 to 121), bank
-B's over the right edge (rows 11 to 92). Every `core_clk` flip-flop is held in
+clock rates, one thread per seed. The unit is `sram` in `flow/units.tsv`, run
+with `make ooc UNIT=sram SEED=n` (or `make -C tb/sram ooc` for seeds 1 to 3),
+and on the RTL of 040f026 that target gives exactly the figures of the unit's
+earlier script, which it replaces. Out of context there are no pads, so the
+flow drops the `syn_useioff` attribute before synthesis and the ODDRX1F cells
+after it, and the I/O registers are placed as fabric flip-flops. The unit's
+pre-place script (`tb/sram/ooc_floorplan.py`) holds each of them in a small
+region where its pin would be: bank A's pins spread over the top edge (columns
+4 to 121), bank B's over the right edge (rows 11 to 92). Every `core_clk` flip-flop is held in
 the middle of the die (columns 48 to 78, rows 36 to 60), where the write and
 read DMAs sit in the full image.
+
+## Write FIFO read pointer copies
+
+On the full device, release seed 1 missed `sram_clk` by 0.023 ns on the write
+FIFO's read: the read pointer drives the read address of all 21 LUT RAM cells
+of the 83-bit word, one cell sat in the far corner of the port's region, and
+the pick register loads the word straight from the RAM (6.65 ns of routing).
+The write FIFO now has `READ_COPIES` set to 4. Its word is read in four groups
+of whole RAM cells (bits 0 to 23, 24 to 47, 48 to 71 and 72 to 82), and each
+group has its own kept copy of the read pointer, so a copy drives 3 to 6 cells
+instead of 21 and can be placed with them. The ports and the read latency are
+unchanged, and the copies add 16 flip-flops and 16 LUTs to the port.
+
+Out of context the path does not limit either RTL, so the table also gives the
+worst routed read of the FIFO, from a pointer through a RAM cell to the first
+register, summed from nextpnr's routed net delays. They were read in a second
+run of each seed with a post-route script, which reproduced the placement and
+the figures of the first. "Before" is the RTL of 040f026.
+
+| Seed | RTL | core_clk | sram_clk | Flip-flops | LUT sites (TRELLIS_COMB) | Write FIFO read routing (address + data) |
+|---|---|---|---|---|---|---|
+| 1 | before | 126.47 MHz | 197.28 MHz | 1,393 | 763 | 3.24 ns (3.12 + 0.12) |
+| 2 | before | 143.95 MHz | 187.69 MHz | 1,393 | 763 | 3.35 ns (3.22 + 0.12) |
+| 3 | before | 130.89 MHz | 198.14 MHz | 1,393 | 763 | 3.25 ns (3.13 + 0.12) |
+| 1 | after | 134.07 MHz | 221.34 MHz | 1,409 | 779 | 2.98 ns (2.85 + 0.12) |
+| 2 | after | 133.05 MHz | 216.17 MHz | 1,409 | 779 | 3.48 ns (2.29 + 1.19) |
+| 3 | after | 138.79 MHz | 192.90 MHz | 1,409 | 779 | 2.84 ns (2.72 + 0.12) |
+
+Every seed still closes with room. The address hop shrank by 0.3 to 0.9 ns,
+but a copy is still placed up to 22 rows from the farthest of its cells, and on
+seed 2 the worst read now runs through the address multiplexer in front of
+`pick_addr` (group 2 holds address bits 0 to 7). Seeds 1 and 3 are limited, as
+before, by bank A's issue register far from its chip-enable pin. On seed 2 the
+pop's fan-out to the four copies is now the worst path, where before it was
+the common stage's valid bit into bank A's release logic (5.33 ns):
+
+```
+Info:   clk-to-q  0.46  0.46 Source port.sram_hold_TRELLIS_FF_Q.Q
+Info:    routing  0.95  1.41 Net port.sram_hold (71,36) -> (72,32)
+Info:      logic  0.21  1.61 Source port.write_fifo.mem_re_LUT4_Z_D_LUT4_Z.F
+Info:    routing  0.58  2.20 Net port.write_fifo.mem_re_LUT4_Z_D[3] (72,32) -> (74,32)
+Info:      logic  0.21  2.40 Source port.write_fifo.mem_re_LUT4_Z.F
+Info:    routing  2.22  4.63 Net port.write_take (74,32) -> (103,37)
+Info:      setup  0.00  4.63 Source port.write_fifo.g_direct_split.g_group[2].read_pointer_TRELLIS_FF_Q_1.CE
+Info: 0.88 ns logic, 3.75 ns routing
+```
+
+One copy for each of the 21 RAM cells was tried as well. It brought the worst
+read down to 1.98 to 2.29 ns (address hop 0.86 to 1.24 ns), but the pop then
+enables 84 pointer flip-flops spread over the RAM, and `sram_clk` missed on
+every seed (152.58, 151.72 and 174.95 MHz, seed 1 on `write_take` into a
+copy's enable, 6.55 ns with 5.68 of routing). Four copies are the compromise
+kept.
+
+The copies sit inside `core.sram.`, so the SRAM port's region holds them with
+the rest of the FIFO.
+
+On the full device, the netlist with this change and the unit reset registers
+of the clock and reset plan (caaf2776df492198) was placed and routed on seeds 1
+to 4 with the command of `make pnr SEED=n`, on seed 1 with a post-route script
+added to read the routed net delays. Every seed met every clock, hold included:
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Release seed 1 |
+|---|---|---|---|---|---|---|
+| sram_clk | 133.33 | 159.57 | 161.71 | 163.37 | 156.23 | 132.93 |
+| core_clk | 75.00 | 78.78 | 80.98 | 76.28 | 76.47 | 77.67 |
+| link_sclk[0] | 125.00 | 125.85 | 133.83 | 136.07 | 133.14 | 145.31 |
+| rgmii_rxc[3] | 125.00 | 143.10 | 137.14 | 143.35 | 145.79 | 130.80 |
+
+On seed 1 the worst read of the write FIFO is 4.46 ns of routing (2.42 to the
+RAM cell, 2.03 back through the address multiplexer into `pick_addr`), against
+6.65 ns on the release, and `sram_clk` is limited by the common stage's valid
+bit into bank A's release logic instead:
+
+```
+Info:   clk-to-q  0.46  0.46 Source core.sram.op_valid_TRELLIS_FF_Q.Q
+Info:    routing  2.29  2.75 Net core.op_valid (86,11) -> (116,14)
+Info:    routing  0.61  3.57 Net core.sram.op_valid_LUT4_D_Z[1] (116,14) -> (116,15)
+Info:    routing  1.13  4.90 Net core.sram.op_write_LUT4_C_Z (116,15) -> (112,19)
+Info:    routing  1.15  6.27 Net core.bank_b.issue_release_TRELLIS_FF_Q_DI (112,19) -> (112,9)
+Info:      setup  0.00  6.27 Source core.bank_a.issue_release_TRELLIS_FF_Q.M
+Info: 1.08 ns logic, 5.18 ns routing
+```
+
+The read was not measured on seeds 2 to 4, whose `sram_clk` paths start at
+`sram_side_hold`, `op_valid` and bank B's `issue_write`. Seed 1's
+`link_sclk[0]` has 0.054 ns of slack on framer 0's formatter, the path that
+seed 4 missed in run 26.
 
 ## Pick register and common FIFO
 
