@@ -390,3 +390,29 @@ and the reset lines' release paths.
      - low
      - Both are stated in the specification, with DROPPED counting the first.
      - None; no scenario has frames this short.
+
+Review of release 1.0
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - A host puts a second slave on its MISO line and selects it while this image's CS_n is high.
+       The image drove MISO at all times, low outside a read frame, so the two outputs fight and
+       the host reads the image's low level. The line could not be shared.
+     - high
+     - MISO is a tristate output, driven while CS_n is low and released while it is high, on the
+       same pin (AB25) with the same LVCMOS33, 8 mA and slow slew. The enable comes from the CS_n
+       pin through two LUTs rather than the synchronizers, so the release takes at most 15 ns
+       (10 ns of it assumed for the I/O buffers) instead of 27 to 40 ns.
+     - ``make -C tb/top xcheck`` in Icarus: MISO must be z while CS_n is high and 0 or 1 while it
+       is low, over three read frames of ID. The same bench with MISO driven whatever CS_n does
+       must fail (check xcheck-miso-bad). The rule also runs in ``make -C tb/top icarus``. The
+       pin check reads the port as tristate and fails on a top that always drives it.

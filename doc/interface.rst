@@ -208,7 +208,7 @@ without a clock. An LVDS port is its true pin, and its complement is given in th
    spi_sclk, AA23, 4, LVCMOS33, in, "core_clk"
    spi_cs_n, AB24, 4, LVCMOS33, in, "core_clk"
    spi_mosi, AA24, 4, LVCMOS33, in, "core_clk"
-   spi_miso, AB25, 4, LVCMOS33, out, "core_clk"
+   spi_miso, AB25, 4, LVCMOS33, tristate, "core_clk"
    irq_n, AA25, 4, LVCMOS33, out, "core_clk"
    asic_reset_n[0], AE25, 4, LVCMOS33, out, "core_clk"
    asic_reset_n[1], AD25, 4, LVCMOS33, out, "core_clk"
@@ -268,9 +268,9 @@ without a clock. An LVDS port is its true pin, and its complement is given in th
    * - every other input
      - none
 
-The 197 port bits and the 12 complements use 209 of the 259 user pins. ``spi_miso`` is always
-driven and is low outside a read frame, so it cannot share a line with another slave. ``irq_n``
-is a push-pull output, low while an interrupt is pending.
+The 197 port bits and the 12 complements use 209 of the 259 user pins. ``spi_miso`` is a
+tristate output, released while ``spi_cs_n`` is high (see SPI port). ``irq_n`` is a push-pull
+output, low while an interrupt is pending.
 
 Port protocols
 --------------
@@ -352,6 +352,15 @@ one is therefore issued as well, and its answer is discarded. No register has a 
 read, but when that address belongs to no unit the extra read times out and is counted in
 BUS_ERRORS (for example, a read frame that ends at the jump limit, 0x0480).
 
+MISO is driven while CS_n is low and released (high impedance) while it is high, so the host's
+MISO line can be shared with other slaves. Outside the data words of a read frame it is low. The
+output enable is taken from the CS_n pin through two LUTs and not from the synchronized select,
+which would hold the line for two to three ``core_clk`` cycles (27 to 40 ns) after CS_n rises,
+into the time when the host may already have selected another slave. The release time in the
+table below is a budget, because nextpnr models neither I/O buffer, and the specification's pins
+and clocks section derives it. A host that shares the line must not select another slave sooner
+than the release time after raising this one's CS_n.
+
 .. list-table:: Timing at the pins
    :header-rows: 1
 
@@ -369,6 +378,8 @@ BUS_ERRORS (for example, a read frame that ends at the jump limit, 0x0480).
      - 27 to 40 ns plus the output delay, through two synchronizer stages and one register
    * - MISO first data bit
      - driven after the last rising edge of the turnaround byte
+   * - MISO released after CS_n rises, and driven after CS_n falls
+     - at most 15 ns, of which 10 ns are the two I/O buffers (assumed), without a clock
 
 The 40 ns levels are what the synchronizers need to see every edge. A SCLK edge that falls in the
 same core cycle as a detected CS_n fall is lost. A mode 0 host at 10 MHz meets every limit with
@@ -1472,7 +1483,7 @@ a core reset and a board reset.
    * - ``asic_reset_n``
      - high, the ASICs are not held
    * - ``spi_miso``
-     - low
+     - released while ``spi_cs_n`` is high, low while it is low
    * - ``irq_n``
      - high
    * - ``led``
@@ -1489,14 +1500,14 @@ defined once that clock runs again.
      - At the ports and registers while it is held
      - First access after it ends
    * - core
-     - The reset lasts about 0.25 us. The SPI port drops the frame in progress and holds MISO
-       low. Every register returns to its reset value, with the maps, SESSION_ID and FLOW_PROFILE
-       kept. ``irq_n``, ``asic_reset_n`` and ``phy_reset_n`` go high, so a host-held ASIC or PHY
-       is released. MDC stops. Every link FIFO is emptied and every RX domain is held for 100 us
-       (RESET_STATUS bits 5:2), so frames arriving meanwhile are lost uncounted. A link that was
-       sending PAUSE sends one PAUSE with zero quanta. The SRAM side stops issuing after its
-       operations in flight, and its queues are emptied. Both framers drop timing, and each gearing
-       sends IDLE_A words alone until the link side leaves reset
+     - The reset lasts about 0.25 us. The SPI port drops the frame in progress and holds MISO low
+       while CS_n is low. Every register returns to its reset value, with the maps, SESSION_ID and
+       FLOW_PROFILE kept. ``irq_n``, ``asic_reset_n`` and ``phy_reset_n`` go high, so a host-held
+       ASIC or PHY is released. MDC stops. Every link FIFO is emptied and every RX domain is held
+       for 100 us (RESET_STATUS bits 5:2), so frames arriving meanwhile are lost uncounted. A link
+       that was sending PAUSE sends one PAUSE with zero quanta. The SRAM side stops issuing after
+       its operations in flight, and its queues are emptied. Both framers drop timing, and each
+       gearing sends IDLE_A words alone until the link side leaves reset
      - The SPI port takes a frame whose CS_n falls after the reset ends. The host reads ID
        (0x52504859) to see the port back, since a read during the reset returns all zeros. The
        latency monitor answers from its first cycle out of reset, with every entry at its reset

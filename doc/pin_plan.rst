@@ -87,10 +87,14 @@ device configures.
 Pin table
 =========
 
-The direction is as seen from the FPGA. The clock column names the clock that launches or captures
-the pin, and a clock input names itself. ``async`` means the pin is sampled without a clock. A dash
-means that the setting does not apply or is left at its default. Each LVDS port is its true pin, and
-the complement column gives the B pin of the pair.
+The direction is as seen from the FPGA. A tristate output is released (high impedance) while it
+carries nothing. ``spi_miso`` is the only one. It is driven while ``spi_cs_n`` is low and released
+while it is high, so other slaves can share the host's MISO line, and ``flow/pin_check.py`` takes
+an output for tristate when ``rphy_top`` assigns it ``'z'``. The clock column names the clock that
+launches or captures the pin, and a clock input names itself. The output enable of ``spi_miso``
+follows the ``spi_cs_n`` pin without a clock. ``async`` means the pin is sampled without a clock.
+A dash means that the setting does not apply or is left at its default. Each LVDS port is its true
+pin, and the complement column gives the B pin of the pair.
 
 .. csv-table:: Pin plan
    :header: Port, Pin, Bank, Standard, Direction, Clock, Slew, Drive, Pull or termination, Complement, Pin function
@@ -283,7 +287,7 @@ the complement column gives the B pin of the pair.
    spi_sclk, AA23, 4, LVCMOS33, in, "core_clk", -, -, -, -, -
    spi_cs_n, AB24, 4, LVCMOS33, in, "core_clk", -, -, up, -, -
    spi_mosi, AA24, 4, LVCMOS33, in, "core_clk", -, -, -, -, -
-   spi_miso, AB25, 4, LVCMOS33, out, "core_clk", slow, 8 mA, -, -, -
+   spi_miso, AB25, 4, LVCMOS33, tristate, "core_clk", slow, 8 mA, -, -, -
    irq_n, AA25, 4, LVCMOS33, out, "core_clk", slow, 8 mA, -, -, -
    asic_reset_n[0], AE25, 4, LVCMOS33, out, "core_clk", slow, 8 mA, -, -, -
    asic_reset_n[1], AD25, 4, LVCMOS33, out, "core_clk", slow, 8 mA, -, -, -

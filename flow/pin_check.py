@@ -56,6 +56,14 @@ def parse_top(path, problems):
             high, low = int(found.group(2)), int(found.group(3))
             for bit in range(min(high, low), max(high, low) + 1):
                 ports[f"{name}[{bit}]"] = direction
+
+    # An output that the top assigns 'z' is released at its pad, and the table says tristate
+    body = re.sub(r"//[^\n]*", "", text[match.end():])
+    for name in re.findall(r"\bassign\s+(\w+)\s*=[^;]*'[bB]z\b", body):
+        if ports.get(name) == "out":
+            ports[name] = "tristate"
+        else:
+            problems.append(f"{path}: {name} is released with 'z' but is not a one-bit output")
     return ports
 
 

@@ -50,7 +50,7 @@ module rphy_core
     input  logic        spi_sclk,
     input  logic        spi_cs_n,
     input  logic        spi_mosi,
-    output logic        spi_miso,
+    output logic        spi_miso_data,
     output logic        irq_n,
     output logic [1:0]  asic_reset_n,
     output logic [4:0]  led
@@ -186,7 +186,7 @@ module rphy_core
         .spi_sclk,
         .spi_cs_n,
         .spi_mosi,
-        .spi_miso,
+        .spi_miso (spi_miso_data),
         .bus_addr,
         .bus_wdata,
         .bus_wr,

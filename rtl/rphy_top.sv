@@ -46,7 +46,7 @@ module rphy_top (
     input  logic        spi_sclk,
     input  logic        spi_cs_n,
     input  logic        spi_mosi,
-    output logic        spi_miso,
+    output wire         spi_miso,
     output logic        irq_n,
     output logic [1:0]  asic_reset_n,
     output logic [4:0]  led
@@ -60,6 +60,7 @@ module rphy_top (
     logic [1:0] link_eclk;
     logic [1:0] link_sclk;
     logic [3:0] pll_locked;
+    logic       miso_data;
 
     clock_gen clocks (
         .ref_clk          (ref_clk),
@@ -117,10 +118,16 @@ module rphy_top (
         .spi_sclk         (spi_sclk),
         .spi_cs_n         (spi_cs_n),
         .spi_mosi         (spi_mosi),
-        .spi_miso         (spi_miso),
+        .spi_miso_data    (miso_data),
         .irq_n            (irq_n),
         .asic_reset_n     (asic_reset_n),
         .led              (led)
     );
+
+    // MISO release
+    // The enable comes straight from the CS_n pin, not from the port's synchronized select, so
+    // the line is free within the pad-to-pad delay of CS_n rising instead of three core cycles
+    // later, when another slave may already be driving it.
+    assign spi_miso = spi_cs_n ? 1'bz : miso_data;
 
 endmodule

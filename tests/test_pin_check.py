@@ -13,8 +13,11 @@ LPF = ROOT / "constraints" / "rphy.lpf"
 PLAN = ROOT / "doc" / "pin_plan.rst"
 
 
-def run_check(lpf, doc=PLAN):
-    result = subprocess.run([sys.executable, str(CHECK), "--lpf", str(lpf), "--doc", str(doc)],
+TOP = ROOT / "rtl" / "rphy_top.sv"
+
+
+def run_check(lpf, doc=PLAN, top=TOP):
+    result = subprocess.run([sys.executable, str(CHECK), "--lpf", str(lpf), "--doc", str(doc), "--top", str(top)],
                             capture_output=True, text=True, check=False)
     return result.returncode, result.stdout
 
@@ -65,6 +68,16 @@ class PinCheckTest(unittest.TestCase):
         self.assertNotEqual(code, 0)
         self.assertIn("port spi_miso has 0 LOCATE constraints", output)
 
+
+    def test_miso_always_driven(self):
+        text = TOP.read_text()
+        old = "assign spi_miso = spi_cs_n ? 1'bz : miso_data;"
+        self.assertEqual(text.count(old), 1)
+        top = self.folder / "rphy_top.sv"
+        top.write_text(text.replace(old, "assign spi_miso = miso_data;"))
+        code, output = run_check(LPF, top=top)
+        self.assertNotEqual(code, 0)
+        self.assertIn("doc: spi_miso direction tristate, top out", output)
 
     def test_slew_differs_from_plan(self):
         code, output = run_check(self.broken_copy('"sram_b_oe_n" IO_TYPE=LVCMOS25 SLEWRATE=FAST',

@@ -122,6 +122,19 @@ SCLK rise.
    Host setup and hold (assumed), -5.0, -5.0
    Margin, 44.0, 25.7
 
+MISO is driven only while CS_n is low. Its output enable is taken from the CS_n pin through two
+LUTs, without a register, so the line is released within a pad-to-pad delay of CS_n rising and not
+two to three ``core_clk`` cycles later, when the host may have selected another slave on the same
+line. nextpnr times the fabric part of that path but neither I/O buffer.
+
+.. csv-table:: MISO released or driven after CS_n changes at the FPGA pin
+   :header: Term, Delay
+
+   CS_n input buffer (assumed), 3.0
+   "Two LUTs and their routing (2.10 routed in the image on seed 4)", 5.0
+   "MISO output buffer, LVCMOS33 at 8 mA slow slew (assumed)", 7.0
+   Total, 15.0
+
 MDIO and MDC
 ~~~~~~~~~~~~
 

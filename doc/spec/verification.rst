@@ -275,7 +275,8 @@ Targets
      - total below 90%, or no coverage data
    * - ``make -C tb/top icarus``
      - ``smoke_short`` in Icarus, four-state
-     - a control output unknown or floating after the core leaves reset, or any other failure
+     - a control output unknown or floating after the core leaves reset, MISO driven while CS_n
+       is high or not 0 or 1 while it is low, or any other failure
    * - ``make -C tb/top icarus-bad``
      - ``quiet_short`` in Icarus with ``led[4]`` forced to x (``+plant_unknown``)
      - the run passing, or failing without an unknown-output error that shows that LED
@@ -294,9 +295,11 @@ Targets
 
 The control outputs of the four-state check are ``rgmii_txc``, ``rgmii_tx_ctl``, ``mdc``,
 ``phy_reset_n``, the SRAM clock, enables and byte writes of both banks, the ASIC lanes and clocks,
-``spi_miso``, ``irq_n``, ``asic_reset_n`` and ``led``. They are sampled every 1.7 ns from the moment
+``irq_n``, ``asic_reset_n`` and ``led``. They are sampled every 1.7 ns from the moment
 the ID register has been read, and a sample fails when the XOR of all their bits is x, which any x
-or z bit makes it. Icarus's ``$isunknown`` is not used, because it also reads stale bits above the
+or z bit makes it. ``spi_miso`` has its own rule, because it is released between frames. It must
+be z while ``spi_cs_n`` is high and 0 or 1 while it is low, compared 10 ps after either pin
+changes so that the release in the time step of CS_n rising is not taken for a driven line. Icarus's ``$isunknown`` is not used, because it also reads stale bits above the
 width of a concatenation and reported outputs that were all known. Data outputs (``rgmii_txd``,
 SRAM address and data) and ``mdio`` may be unknown while they carry nothing.
 
@@ -369,7 +372,8 @@ that the scenario asks for (and, after a core reset, the four RX domains held fo
 each held for 0.2 to 1.0 us. While a domain is held, the bench reports an error for any transfer
 that a port facing it takes: the SRAM port's writes, read requests and read data, the framer FIFO's
 words and the link FIFO's words from the fifth core cycle of the reset on, since the request needs
-a few cycles to reach the core's side, and TX_CTL high or MISO not low from the third.
+a few cycles to reach the core's side, and TX_CTL high, or MISO not low while CS_n is low, from
+the third.
 
 The board reset scenario pulls ``reset_n`` low for 300 ns at 1.2 ms, with the same traffic. Every
 domain is asserted at once and released on its own clock after the pin rises, and the RX domains
@@ -475,5 +479,9 @@ Not covered yet
   ``+monitor_dump``, which was done for three of the earlier ten. A run with an aged-out head would
   be compared wrongly, since the script takes every number that was not released as lost, and no
   run has 6-byte frames.
-* A four-state Icarus run of the whole top with only the clocks running (``make xcheck``) checks
-  the control outputs from 30 to 150 us after reset; ``make xcheck-bad`` forces one unknown.
+* A four-state Icarus run of the whole top with only the clocks and the SPI host running (``make
+  xcheck``) checks the control outputs from 30 to 150 us after reset, and MISO by the rule above
+  over three read frames of ID, the last two with CS_n high for only 40 ns between them. It also
+  fails when it saw fewer frames or host samples than it played, or a word other than ID.
+  ``make xcheck-bad`` forces one unknown, and ``make xcheck-miso-bad`` drives MISO from the port
+  whatever CS_n does, as release 1.0 did.

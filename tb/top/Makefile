@@ -5,6 +5,8 @@
 #   make coverage       line coverage of rtl/ over ci.list, fails below 90%
 #   make icarus         one short scenario in Icarus, four-state, fails on an unknown control output
 #   make icarus-bad     the four-state check must fail on a forced unknown
+#   make xcheck         four-state control outputs and MISO release in Icarus, clocks and SPI only
+#   make xcheck-miso-bad   the same with MISO driven while CS_n is high, must fail
 #   make netlist-smoke NETLIST=path   the smoke scenario on a synthesized netlist
 #   make clocks         the clock generator on the primitive models
 #   make phy            the PHY model against the image's RGMII receiver and PAUSE transmitter
@@ -31,7 +33,7 @@ VERILATOR_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps --top-module tb_to
                    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
                    --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" $(PROBE)
 
-.PHONY: all build run full-rate coverage icarus icarus-bad xcheck xcheck-bad netlist-smoke clocks phy spi planted \
+.PHONY: all build run full-rate coverage icarus icarus-bad xcheck xcheck-bad xcheck-miso-bad netlist-smoke clocks phy spi planted \
         planted-monitor clean
 
 all: run
@@ -84,17 +86,23 @@ $(BUILD)/icarus/tb_top.vvp: $(RTL) $(PRIMS) $(MODELS) $(BENCH) $(ROOT)/rtl/files
 $(BUILD)/cases/smoke_short.scn: cases.py
 	python3 cases.py $(BUILD)/cases
 
-# control outputs must be known from 30 us after the board reset on, with only the clocks running
+# Control outputs must be known from 30 us after the board reset on, with only the clocks running,
+# and MISO released whenever CS_n is high, over three read frames of ID.
 xcheck: $(BUILD)/xcheck/tb_xcheck.vvp
 	vvp -n $< | tee $(BUILD)/xcheck/xcheck.log
-	grep -q '^1 passed, 0 failed' $(BUILD)/xcheck/xcheck.log
+	grep -q '^2 passed, 0 failed' $(BUILD)/xcheck/xcheck.log
 
 xcheck-bad: $(BUILD)/xcheck/tb_xcheck.vvp
-	vvp -n $< +plant_unknown | tee $(BUILD)/xcheck/xcheck-bad.log; grep -q '^0 passed, 1 failed' $(BUILD)/xcheck/xcheck-bad.log
+	vvp -n $< +plant_unknown | tee $(BUILD)/xcheck/xcheck-bad.log; grep -q '^1 passed, 1 failed' $(BUILD)/xcheck/xcheck-bad.log
 
-$(BUILD)/xcheck/tb_xcheck.vvp: $(RTL) $(PRIMS) $(ROOT)/tb/top/tb_xcheck.sv $(ROOT)/rtl/files.f
+# MISO driven while CS_n is high, which the MISO check must fail on
+xcheck-miso-bad: $(BUILD)/xcheck/tb_xcheck.vvp
+	vvp -n $< +plant_miso_driven | tee $(BUILD)/xcheck/xcheck-miso-bad.log
+	grep -q '^2 passed, 0 failed' $(BUILD)/xcheck/xcheck-miso-bad.log
+
+$(BUILD)/xcheck/tb_xcheck.vvp: $(RTL) $(PRIMS) $(ROOT)/tb/top/spi_host.sv $(ROOT)/tb/top/tb_xcheck.sv $(ROOT)/rtl/files.f
 	mkdir -p $(BUILD)/xcheck
-	iverilog -g2012 -s tb_xcheck -o $@ $(RTL) $(PRIMS) $(ROOT)/tb/top/tb_xcheck.sv
+	iverilog -g2012 -s tb_xcheck -o $@ $(RTL) $(PRIMS) $(ROOT)/tb/top/spi_host.sv $(ROOT)/tb/top/tb_xcheck.sv
 
 icarus: $(BUILD)/icarus/tb_top.vvp $(BUILD)/cases/smoke_short.scn
 	python3 run.py --icarus --sim "vvp -n $(BUILD)/icarus/tb_top.vvp" --out $(BUILD)/icarus/runs --jobs 1 \

@@ -272,8 +272,8 @@ module tb_top;
                     bench_error($sformatf("link FIFO %0d gave a word while RX domain %0d is in reset", i, i));
             if (held_cycles[1] > 2 && rgmii_tx_ctl != 4'h0)
                 bench_error($sformatf("TX_CTL %b while the gtx domain is in reset", rgmii_tx_ctl));
-            if (held_cycles[0] > 2 && spi_miso !== 1'b0)
-                bench_error("MISO is not low while the core domain is in reset");
+            if (held_cycles[0] > 2 && !spi_cs_n && spi_miso !== 1'b0)
+                bench_error("MISO is not low while CS_n is low and the core domain is in reset");
         end
     end
 
@@ -721,13 +721,28 @@ module tb_top;
               sram_a_clk, sram_a_ce_n, sram_a_we_n, sram_a_adv_ld_n, sram_a_oe_n, sram_a_bw_n,
               sram_b_clk, sram_b_ce_n, sram_b_we_n, sram_b_adv_ld_n, sram_b_oe_n, sram_b_bw_n,
               asic0_lane, asic0_clk, asic1_lane, asic1_clk,
-              spi_miso, irq_n, asic_reset_n, led} === 1'bx) begin
+              irq_n, asic_reset_n, led} === 1'bx) begin
             unknown_reports++;
-            bench_error($sformatf("unknown control output: txc %b tx_ctl %b mdc %b phy_reset_n %b sram_a %b%b%b%b%b %b sram_b %b%b%b%b%b %b asic0 %b %b asic1 %b %b miso %b irq_n %b asic_reset_n %b led %b",
+            bench_error($sformatf("unknown control output: txc %b tx_ctl %b mdc %b phy_reset_n %b sram_a %b%b%b%b%b %b sram_b %b%b%b%b%b %b asic0 %b %b asic1 %b %b irq_n %b asic_reset_n %b led %b",
                         rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n,
                         sram_a_clk, sram_a_ce_n, sram_a_we_n, sram_a_adv_ld_n, sram_a_oe_n, sram_a_bw_n,
                         sram_b_clk, sram_b_ce_n, sram_b_we_n, sram_b_adv_ld_n, sram_b_oe_n, sram_b_bw_n,
-                        asic0_lane, asic0_clk, asic1_lane, asic1_clk, spi_miso, irq_n, asic_reset_n, led));
+                        asic0_lane, asic0_clk, asic1_lane, asic1_clk, irq_n, asic_reset_n, led));
+        end
+    end
+
+    // MISO released while CS_n is high and known while it is low
+    // The pins are compared 10 ps after either changes, so the release in the same time step as
+    // CS_n rising is not taken for a driven line.
+    int miso_reports = 0;
+
+    always @(spi_cs_n or spi_miso or posedge checking) begin
+        #(0.01);
+        if (checking && miso_reports < 20 &&
+            ((spi_cs_n === 1'b1 && spi_miso !== 1'bz) ||
+             (spi_cs_n === 1'b0 && spi_miso !== 1'b0 && spi_miso !== 1'b1))) begin
+            miso_reports++;
+            bench_error($sformatf("MISO %b while CS_n is %b", spi_miso, spi_cs_n));
         end
     end
 `endif

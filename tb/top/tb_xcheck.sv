@@ -5,6 +5,9 @@ module tb_xcheck;
     localparam real REF_HALF  = 20.0;
     localparam real CHECK_US  = 150.0;
     localparam real SETTLE_US = 30.0;
+    localparam real SPI_HALF  = 50.0;
+    localparam real CS_HIGH   = 40.0;
+    localparam [31:0] ID_VALUE = 32'h5250_4859;
 
     logic        ref_clk = 1'b0;
     logic        reset_n = 1'b0;
@@ -31,9 +34,9 @@ module tb_xcheck;
     wire  [3:0]  asic1_lane;
     wire         asic1_clk;
     logic        asic1_ret = 1'b1;
-    logic        spi_sclk = 1'b0;
-    logic        spi_cs_n = 1'b1;
-    logic        spi_mosi = 1'b0;
+    wire         spi_sclk;
+    wire         spi_cs_n;
+    wire         spi_mosi;
     wire         spi_miso;
     wire         irq_n;
     wire  [1:0]  asic_reset_n;
@@ -55,6 +58,8 @@ module tb_xcheck;
 
     rphy_top dut (.*);
 
+    spi_host #(.HALF_PERIOD(SPI_HALF)) host (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+
     // check
     int samples = 0;
     int unknown = 0;
@@ -63,6 +68,71 @@ module tb_xcheck;
     initial
         if ($test$plusargs("plant_unknown"))
             force led[4] = 1'bx;
+
+    // +plant_miso_driven drives MISO from the port whatever CS_n does, as release 1.0 did
+    initial
+        if ($test$plusargs("plant_miso_driven"))
+            force spi_miso = dut.miso_data;
+
+    // MISO released while CS_n is high and known while it is low
+    // The pins are compared 10 ps after either changes, so the release in the same time step as
+    // CS_n rising is not taken for a driven line.
+    logic miso_checking = 1'b0;
+    int   miso_events = 0;
+    int   miso_faults = 0;
+    int   frames = 0;
+    int   read_bits = 0;
+
+    always @(spi_cs_n or spi_miso or posedge miso_checking) begin
+        #(0.01);
+        if (miso_checking) begin
+            miso_events++;
+            if ((spi_cs_n === 1'b1 && spi_miso !== 1'bz) ||
+                (spi_cs_n === 1'b0 && spi_miso !== 1'b0 && spi_miso !== 1'b1)) begin
+                if (miso_faults < 10)
+                    $display("MISO %b while CS_n is %b at %0.2f ns", spi_miso, spi_cs_n, $realtime);
+                miso_faults++;
+            end
+        end
+    end
+
+    always @(posedge spi_cs_n)
+        if (miso_checking)
+            frames++;
+
+    always @(posedge spi_sclk)
+        if (miso_checking && !spi_cs_n) begin
+            read_bits++;
+            if (spi_miso !== 1'b0 && spi_miso !== 1'b1) begin
+                if (miso_faults < 10)
+                    $display("MISO %b sampled by the host at %0.2f ns", spi_miso, $realtime);
+                miso_faults++;
+            end
+        end
+
+    // Three read frames, the last two with the shortest CS_n high time between them. Each word
+    // must be ID, so every bit the host took was driven.
+    logic [31:0] words [3];
+    logic        words_right = 1'b0;
+    logic        miso_right;
+
+    initial begin
+        #(2_000.0 + SETTLE_US * 1000.0);
+        miso_checking = 1'b1;
+        host.begin_read(16'h0000);
+        host.receive_word(words[0]);
+        host.end_frame();
+        #(10_000.0);
+        for (int k = 1; k < 3; k++) begin
+            host.begin_read(16'h0000);
+            host.receive_word(words[k]);
+            #(SPI_HALF);
+            host.cs_n = 1'b1;
+            #(CS_HIGH);
+        end
+        host.end_frame();
+        words_right = words[0] == ID_VALUE && words[1] == ID_VALUE && words[2] == ID_VALUE;
+    end
 
     initial begin
         #(2_000.0);
@@ -76,19 +146,25 @@ module tb_xcheck;
                   sram_a_clk, sram_a_ce_n, sram_a_we_n, sram_a_adv_ld_n, sram_a_oe_n, sram_a_bw_n,
                   sram_b_clk, sram_b_ce_n, sram_b_we_n, sram_b_adv_ld_n, sram_b_oe_n, sram_b_bw_n,
                   asic0_lane, asic0_clk, asic1_lane, asic1_clk,
-                  spi_miso, irq_n, asic_reset_n, led} === 1'bx) begin
+                  irq_n, asic_reset_n, led} === 1'bx) begin
                 if (unknown < 10)
-                    $display("unknown control output at %0t ns: txc %b tx_ctl %b txd %h mdc %b sram_a %b%b%b%b%b %b sram_b %b%b%b%b%b %b asic %b %b %b %b miso %b irq_n %b asic_reset_n %b led %b",
+                    $display("unknown control output at %0t ns: txc %b tx_ctl %b txd %h mdc %b sram_a %b%b%b%b%b %b sram_b %b%b%b%b%b %b asic %b %b %b %b irq_n %b asic_reset_n %b led %b",
                              $time, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc,
                              sram_a_clk, sram_a_ce_n, sram_a_we_n, sram_a_adv_ld_n, sram_a_oe_n, sram_a_bw_n,
                              sram_b_clk, sram_b_ce_n, sram_b_we_n, sram_b_adv_ld_n, sram_b_oe_n, sram_b_bw_n,
-                             asic0_lane, asic0_clk, asic1_lane, asic1_clk, spi_miso, irq_n, asic_reset_n, led);
+                             asic0_lane, asic0_clk, asic1_lane, asic1_clk, irq_n, asic_reset_n, led);
                 unknown++;
             end
         end
         $display("four-state check: %0d of %0d samples with an unknown control output, %0.0f to %0.0f us",
                  unknown, samples, SETTLE_US, CHECK_US);
-        $display("%0d passed, %0d failed", unknown == 0 ? 1 : 0, unknown == 0 ? 0 : 1);
+
+        // A MISO check that saw no frame, no host sample or a wrong word fails as well
+        miso_right = miso_faults == 0 && frames == 3 && read_bits == 3 * 64 && words_right;
+        $display("MISO check: %0d faults in %0d changes, %0d frames, %0d bits sampled, words %h %h %h",
+                 miso_faults, miso_events, frames, read_bits, words[0], words[1], words[2]);
+        $display("%0d passed, %0d failed", int'(unknown == 0) + int'(miso_right),
+                 int'(unknown != 0) + int'(!miso_right));
         $finish;
     end
 

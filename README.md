@@ -180,7 +180,7 @@ The known issues, each with its reason:
   resets and 10 gearing cells have no routed bound, by the Crossings section's own rules; Icarus may
   mis-simulate constructs that `smoke_short` does not reach (it miscompiled one in the read DMA), and
   registers never written may still read unknown there; the SPI port's read-ahead drives an
-  unrequested word's bit on MISO for about 94 ns after each read.
+  unrequested word's bit on MISO after the last bit of each read frame, until CS_n rises.
 - **Logic that synthesis may share between the two builders.** After the framers were taken apart,
   the synthesized netlist still names a register of channel 1's builder (`chan_down`) as a driver of
   five cells named in channel 0's scheduler. Yosys's names after merging do not show which unit a

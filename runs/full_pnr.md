@@ -702,3 +702,45 @@ The flow now routes with the ripup, and seed 2 is the committed seed (commit a53
 bar is met: the committed seed and two of the three others meet every clock. Seed 1, the committed
 seed until this run, is reported with the others. Utilization on seed 2: 60,476 logic cells (72.3%),
 38,755 flip-flops (46.3%), 177 of 208 block RAMs, all four PLLs and 197 I/O.
+
+## Run 28: MISO released while CS_n is high
+
+Run 28 placed and routed the netlist with `spi_miso` as a tristate output (netlist a69ea798cc0f2704,
+commit 040f026 with the change in the working tree), with the flow of run 27, on a machine shared
+with other place-and-route runs. Yosys leaves a `$_TBUF_` on the port, and nextpnr puts it in the
+pin's I/O cell with T driven through two inverter LUTs from the CS_n pin, which adds two logic cells
+to the release's netlist.
+
+Seed 4 routed in about 21 minutes with no hold violation and met every clock. Seed 2, the committed
+seed, was still in the static placer's strict legalisation after 37 minutes and was stopped, and so
+was seed 3 after 38 minutes, as in runs 15 and 22. Seed 1 passed legalisation within 9 minutes,
+printed nothing more in the placer's refinement after its tenth iteration and was stopped after 37
+minutes.
+
+| Clock | Target (MHz) | Seed 4 |
+|---|---|---|
+| core_clk | 75.00 | **77.37** |
+| sram_clk | 133.33 | **149.14** |
+| gtx_clk | 125.00 | **142.67** |
+| link_sclk[0] | 125.00 | **125.93** |
+| link_sclk[1] | 125.00 | **155.30** |
+| rgmii_rxc[0] | 125.00 | **134.81** |
+| rgmii_rxc[1] | 125.00 | **167.28** |
+| rgmii_rxc[2] | 125.00 | **153.47** |
+| rgmii_rxc[3] | 125.00 | **137.19** |
+
+The release path from the CS_n pin to the MISO pin's T input is placed beside the two pins:
+
+```
+Info: Critical path report for cross-domain path '<async>' -> '<async>':
+Info:    routing  0.78  0.78 Net spi_cs_n$TRELLIS_IO_IN (110,95) -> (112,93)
+Info:      logic  0.21  0.99 Source spi_cs_n_LUT4_D.F
+Info:    routing  0.19  1.18 Net spi_cs_n_LUT4_D_Z (112,93) -> (112,93)
+Info:      logic  0.21  1.39 Source spi_miso$tr_io$invert_T.F
+Info:    routing  0.71  2.10 Net spi_miso$tr_io$invert_T$conn$Z (112,93) -> (112,95)
+Info: 0.42 ns logic, 1.68 ns routing
+```
+
+The release bar is not shown for this netlist: the committed seed did not legalise, and only one of
+the other three routed. The netlist smoke test passes on the same netlist (`PASS smoke_short
+(242 s): checker 348 passed, 0 failed`).

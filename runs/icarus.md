@@ -129,3 +129,31 @@ count, and in the session table 96 LUT RAM cells now carry `INITVAL` zero where 
 - Other registers that are kept over resets and were never written may still read as x in
   Icarus. Only those that `smoke_short` and `quiet_short` read, and the next address after each of
   their bursts, were seen.
+
+## MISO released while CS_n is high
+
+Release 1.0 drove `spi_miso` at all times, low outside a read frame, so no other slave could share
+the host's MISO line. The pad is now a tristate output, `assign spi_miso = spi_cs_n ? 1'bz :
+miso_data` in `rtl/rphy_top.sv`, with the enable taken from the CS_n pin rather than from the port's
+synchronizers. Yosys leaves a `$_TBUF_` on the port, and `nextpnr-ecp5 --pack-only` folds it into the
+pin's `TRELLIS_IO` (`DIR` OUTPUT on AB25, LVCMOS33, `DRIVE` 8, `SLEWRATE` SLOW, as the constraints
+give) with its T input driven by an inverter LUT whose input is a second inverter on the CS_n pin.
+
+The four-state unknown check no longer includes `spi_miso`, which is z between frames by design.
+Both benches instead require MISO to be z while CS_n is high and 0 or 1 while it is low, compared
+10 ps after either pin changes. `tb_xcheck` plays three read frames of ID with the SPI host, the
+last two with CS_n high for only 40 ns between them, and fails when it sees fewer frames or host
+samples than it played or a word other than ID. `+plant_miso_driven` forces MISO to the port's
+data bit, as release 1.0 drove it.
+
+| Run | Time | Result |
+|---|---|---|
+| `make -C tb/top xcheck` | 37 s | 2 passed, 0 failed: 0 of 38,710 samples unknown, 0 MISO faults in 66 changes, 3 frames, 192 bits, three ID words |
+| `make -C tb/top xcheck-miso-bad` (under `tests/expect_failure.py`) | 37 s | 1 passed, 1 failed: `MISO 0 while CS_n is 1` at each of the three CS_n rises (fails as it must) |
+| `make -C tb/top xcheck-bad` | 37 s | 1 passed, 1 failed: 38,710 of 38,710 samples unknown (fails as it must) |
+| `make -C tb/top icarus` | 716 s | `PASS smoke_short (716 s): checker 349 passed, 0 failed`, bench 0 errors |
+| `make -C tb/top icarus-bad` | 247 s | 20 bench errors, all `led x` (fails as it must) |
+
+These ran on commit 040f026 with the change in the working tree, not yet committed. In Verilator
+`out_of_order_four_links` (824 checks), `latency_monitor_reads` (1,406, and `tb/top/latency.py
+--monitor --reads` 11 passed), `reset_core` (594) and `reset_board` (586) pass with no bench error.
