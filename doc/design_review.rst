@@ -454,7 +454,8 @@ Review of release 1.0
        pin check reads the port as tristate and fails on a top that always drives it.
 
 Review of the field upgrade
-====================
+===========================
+
 The latency histograms of the field upgrade were given, with the requirements, the plan's field
 upgrade section and the built monitor's specification, to a reader who had no part in the plan. It
 stopped at four serious faults, each confirmed by working the case again, and the plan and the
