@@ -410,15 +410,15 @@ wide and two deep, four in all. The valid words are 128 x 16 bits of LUT RAM, th
 flip-flops and the live bits 64. Keeping the 2,048 valid bits in flip-flops instead, with their
 2,048-to-1 read select, would cost about 4,200 LUT4, near the whole allowance. The bin search is
 15 compares of 16 bits and a 15-input count, and the forwarding compares three addresses of 11
-bits. We expect about 1,500 LUT4 in all.
-
-With the histograms the monitor uses ten block RAMs.
+bits. We expected about 1,500 LUT4 in all. Synthesized alone, the monitor grew by 1,320 LUT4,
+176 carry cells, 32 LUT RAM cells and 733 flip-flops, and it uses ten block RAMs.
 
 The requirements allow the upgrade a tenth of the design's LUTs and block RAMs. We hold it to the
 tighter of the two readings, a tenth of the specification's estimate of 50,600 LUTs and 130 block
 RAMs, which is 5,060 LUT4 and 13 block RAMs of growth over release 1.0 (seed 2 of its routed run:
 60,476 logic cells and 177 block RAMs). The other reading, a tenth of release 1.0 itself, allows
-6,047 logic cells and 17 block RAMs. Both figures are reported with the runs.
+6,047 logic cells and 17 block RAMs. Both figures are reported with the runs. Placed alone on the
+release (run 28), the histograms added 1,952 logic cells and 4 block RAMs, within both.
 
 Ports
 -----
