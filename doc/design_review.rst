@@ -390,3 +390,91 @@ and the reset lines' release paths.
      - low
      - Both are stated in the specification, with DROPPED counting the first.
      - None; no scenario has frames this short.
+
+Review of the field upgrade
+===========================
+
+The latency histograms of the field upgrade were given, with the requirements and the plan's
+field upgrade section, to a reader who had no part in the plan. It stopped at four serious faults,
+each confirmed by working the case again, and the plan and the monitor's specification carry every
+fix. The unit cover is the histogram bench beside the monitor's own (``tb/monitor/tb_histogram.sv``,
+run by bench-monitor with the bins narrowed to 4 bits), written from the specification by an engineer
+who did not write the RTL. Each planted fault named below changes one line of the monitor and is kept
+in CI as a row that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 6 22 22 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Unit cover
+     - Top-level cover
+   * - H1
+     - A frame of pseudowire 7 picked one cycle after its capture still reads the old live bank,
+       because the bank flips in the capture's write stage. The captured bins add up to
+       SNAP_FRAMES + 1 and the next capture's to one less.
+     - high
+     - The flip and the emptying of the new live bank act in the capture's pick cycle, and every
+       operation takes its bank at its own pick.
+     - 48 captures of pseudowire 7 under records at full rate on both channels, each capture picked
+       within three cycles of records of pseudowire 7. Every capture's bins add up to its
+       SNAP_FRAMES and fit the snapshot's frames, and all captures add up to every frame sent.
+       Planted fault: the bank taken one cycle late (bench-monitor-bad-bank).
+     - ``histogram_captures``: four captures of pseudowire 3 under 1 Gb/s of short frames, each
+       timed by the bench against a departure (``+capture_sync=0``) and picked one cycle after a
+       frame update of pseudowire 3, two of them also one cycle before the next. Every capture's
+       bins add up to its SNAP_FRAMES and fit the bench's own latencies of its frames, and the
+       captures with the final dump hold all 470 frames (``tb/top/histogram.py --near-cycles 3``,
+       check top/histogram_captures, planted count top/histogram_captures-bad).
+   * - H2
+     - With CLEAR_ALL at the entry's M2 only, a bin write of a frame picked before it lands after the
+       clear and revives the old counts, so the bins hold frames that the entry no longer has.
+     - high
+     - CLEAR_ALL empties both banks of every pseudowire at the bin path's write stage and hides
+       every older bin result from the bin forwarding.
+     - CLEAR_ALL during a backlog of 900 records over 8 pseudowires, with counts in both banks
+       before it. Both banks read as zero after it, one split of each channel fits the bins of all
+       8 pseudowires, and every capture adds up to SNAP_FRAMES. Planted fault: the empty flags set
+       at the entry's M2 (bench-monitor-bad-clearall).
+     - ``histogram_clear_all``: CLEAR_ALL picked next to a frame update under traffic, the
+       earlier capture of pseudowire 1 read as zero after it, and three later captures whose bins
+       add up to their SNAP_FRAMES and fit the frames that left after it (check
+       top/histogram_clear_all, planted count top/histogram_clear_all-bad).
+   * - H3
+     - With BOUND3 and BOUND4 both 20 us, a frame of 20.4 us can read 20 (bin 3) or 21 (bin 5), and
+       after a bound write records picked up to 14 us later still use the old bounds, so the
+       top-level comparison by neighbouring bins was wrong.
+     - high
+     - The top-level comparison accepts the bin of every whole L in the accuracy window, and either
+       bound set for frames that leave within 20 us of a bound write, with the bin sum exact.
+     - Unit cases behind the rule: BOUND3 and BOUND4 both 20 (20 us in bin 3, 21 us in bin 5, bin 4
+       empty), random unsorted and equal bounds, and a bound written during a backlog, where one
+       split of each channel must fit the bins of every pseudowire.
+     - ``histogram_bounds``: unsorted bounds with BOUND2 and BOUND3 both 20 and BOUND7 and BOUND12
+       both 22, five bounds changed under traffic, and captures before and after the change.
+       ``tb/top/histogram.py`` accepts every whole L of the window and either bound set within 20
+       us of a write, and finds by a maximum flow whether the frames can meet every count read
+       exactly. Its unit tests include the equal bounds case and compare the flow with every
+       placement of small cases (check top/histogram_bounds, planted counts
+       top/histogram_bounds-bad).
+   * - H4
+     - With BOUND14 at 40,000 us, a frame of a channel stalled for 50 ms is stored as 32,767 and
+       lands in bin 14.
+     - high
+     - Bounds are held to 32,766, and a larger write is clamped.
+     - BOUND14 written as 40,000 reads 32,766, and latencies of 32,767 (three, one from a wrapped
+       65,535) land in bin 15 while 32,766 lands in bin 14. Every bound written above the limit
+       reads 32,766. Planted fault: the bound stored unclamped (bench-monitor-bad-bound).
+     - ``histogram_bounds`` writes BOUND14 as 40,000, and the bounds read at the end must hold
+       32,766. No top-level run reaches a saturated latency.
+
+The bench also checks what the review did not name: every bin read against the reference model,
+``bus_ack`` at most nine cycles after a bin read, the port's read of the word after a bin frame,
+back-to-back updates of one bin or one bank and pseudowire one, two and three picks apart
+(planted fault: the forwarding from three ahead disabled, bench-monitor-bad-binforward),
+saturation at the narrowed width (planted fault: a count that wraps, bench-monitor-bad-saturate),
+and a core reset in mid-traffic with a capture in flight and a bin read, a bound read or a capture
+in the first cycle after it.

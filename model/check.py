@@ -367,13 +367,14 @@ def predicted_counters(prediction):
 
 
 def check_counters(logs, prediction, report):
-    # The latency monitor's entries depend on the timing of the run, which the model does not have,
-    # so tb/top/latency.py checks reads of them against the bench's own figures instead.
+    # The latency monitor's entries and bins depend on the timing of the run, which the model does
+    # not have, so tb/top/latency.py and tb/top/histogram.py check reads of them against the bench's
+    # own figures instead.
     predicted = predicted_counters(prediction)
-    wanted = [address for _, address in prediction.scenario.reads if address not in MONITOR_ENTRIES]
+    wanted = [address for _, address in prediction.scenario.reads if not monitor_timed(address)]
     reads = {}
     for time, address, data, where in logs.reads:
-        if address not in MONITOR_ENTRIES:
+        if not monitor_timed(address):
             reads.setdefault(address, (data, where))
     for address in wanted:
         if address not in predicted:
@@ -395,16 +396,24 @@ SOFT_RESET_US = (0.2, 1.0)
 RX_RESTART_US = (100.0, 110.0)
 ID_VALUE = 0x52504859
 MONITOR_ENTRIES = range(0x9000, 0x9200)
+MONITOR_BINS = range(0x9400, 0x9800)
+MONITOR_BOUNDS = range(0x9808, 0x9817)
+
+
+def monitor_timed(address):
+    return address in MONITOR_ENTRIES or address in MONITOR_BINS or address in MONITOR_BOUNDS
 LINK_READY_PS = 1_000_000
 
 
 def first_core_value(address):
-    """What the first read after a core reset must return: ID, or a latency monitor entry word at its
-    reset value (MIN is 0xFFFF, every other word 0)."""
+    """What the first read after a core reset must return: ID, a latency monitor entry word at its
+    reset value (MIN is 0xFFFF, every other word 0), or a histogram bin, which reads 0."""
     if address == 0x0000:
         return ID_VALUE
     if address in MONITOR_ENTRIES:
         return 0xFFFF if address % 8 == 1 else 0
+    if address in MONITOR_BINS:
+        return 0
     return None
 
 

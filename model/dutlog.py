@@ -51,6 +51,7 @@ class ChannelLog:
 class Logs:
     channels: dict = field(default_factory=dict)
     reads: list = field(default_factory=list)
+    writes: list = field(default_factory=list)
     releases: list = field(default_factory=list)
     locks: list = field(default_factory=list)
     resets: list = field(default_factory=list)
@@ -91,6 +92,8 @@ def read_one(logs, path):
         try:
             if kind == "rd" and len(args) == 2:
                 logs.reads.append((time, number(args[0], 16), number(args[1], 16), where))
+            elif kind == "wr" and len(args) == 2:
+                logs.writes.append((time, number(args[0], 16), number(args[1], 16), where))
             elif kind == "rel" and len(args) == 3:
                 logs.releases.append((time, number(args[0]), number(args[1]), number(args[2]), where))
             elif kind == "lock" and len(args) == 2:

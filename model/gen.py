@@ -595,6 +595,133 @@ def latency_monitor_reads(directory):
     return case.finish(directory)
 
 
+HISTOGRAM_BINS = 0x9400
+HISTOGRAM_BOUNDS = 0x9808
+CLEAR_ALL = 0x9801
+HISTOGRAM_TAIL_NS = 150_000
+
+
+def even_stream(case, pw, rate, run_ns, start, longest):
+    """Frames of 64 to `longest` bytes on flow 0 of pw at `rate` b/s for `run_ns`, spread evenly
+    over the four links."""
+    frames = []
+    while sum(case.scenario.frames[f][0] for f in frames) < rate / 8 * run_ns * 1e-9:
+        frames.append(case.frame(case.frame_sizes(1, high=longest)[0]))
+    packets = case.pack(frames)
+    carried = sum(segment.length for packet in packets for segment in packet)
+    case.stream(pw, 0, packets, start, int(carried * 8 / rate * 1e9 / len(packets)))
+
+
+def capture(case, pw, time, snapshot=True):
+    """A write to CLEAR, then words 1 to 6 of the snapshot and the 16 bins of the capture, each in
+    one SPI frame."""
+    entry = MONITOR_BASE + 8 * pw
+    case.reg(entry + MONITOR_CLEAR, 1, f"pseudowire {pw} latency monitor CLEAR, captures the histogram", time=time)
+    if snapshot:
+        for word in range(1, 7):
+            case.scenario.reads.append((time, entry + word))
+    read_bins(case, pw, time)
+
+
+def read_bins(case, pw, time):
+    for k in range(16):
+        case.scenario.reads.append((time, HISTOGRAM_BINS + 16 * pw + k))
+
+
+def histogram_captures(directory):
+    case = Case("histogram_captures",
+                "Pseudowire 3 carries 1 Gb/s of DOCSIS frames of 64 to 128 bytes on channel 0 for 450 us, so a "
+                "codeword carries frames of it only, and the host captures its histogram four times, 110 us "
+                "apart, each followed by the snapshot and the 16 bins. Run with +capture_sync, each capture meets "
+                "the frame updates of a departure in the monitor's pipeline. The captures and the final dump must "
+                "add up to every frame of the run, and each capture's bins to its SNAP_FRAMES.",
+                hold=100, subcarriers=LATENCY_SUBCARRIERS)
+    case.tail_ns = HISTOGRAM_TAIL_NS
+    pw = 3
+    case.pseudowire(pw, 0, {0: 0})
+    case.loads[(0, 0)] = [LATENCY_LOAD] * LATENCY_SUBCARRIERS
+    even_stream(case, pw, 1.0e9, 450_000, START_NS, 128)
+    for k in range(4):
+        capture(case, pw, START_NS + 80_000 + 110_000 * k)
+    return case.finish(directory)
+
+
+def histogram_clear_all(directory):
+    case = Case("histogram_clear_all",
+                "Pseudowires 1 and 2 carry 0.5 Gb/s each of DOCSIS frames of 64 to 128 bytes on channel 0 for 400 "
+                "us, so a codeword carries frames of both. The host captures pseudowire 1, pulses CLEAR_ALL under "
+                "traffic, reads the bins of that "
+                "capture again, which must now be zero, and captures both pseudowires. The frames before "
+                "CLEAR_ALL are in no capture, and each later capture's bins add up to its SNAP_FRAMES.",
+                hold=100, subcarriers=LATENCY_SUBCARRIERS)
+    case.tail_ns = HISTOGRAM_TAIL_NS
+    for pw in (1, 2):
+        case.pseudowire(pw, 0, {0: 0})
+        even_stream(case, pw, 0.5e9, 400_000, START_NS + 5_000 * pw, 128)
+    case.loads[(0, 0)] = [LATENCY_LOAD] * LATENCY_SUBCARRIERS
+    capture(case, 1, START_NS + 60_000)
+    case.reg(CLEAR_ALL, 1, "latency monitor CLEAR_ALL", time=START_NS + 160_000)
+    read_bins(case, 1, START_NS + 170_000)
+    capture(case, 1, START_NS + 240_000)
+    capture(case, 2, START_NS + 330_000)
+    return case.finish(directory)
+
+
+# Unsorted bounds with two pairs of equal ones, and a last bound beyond the limit, which the monitor
+# clamps to 32,766. The change under traffic moves five of them.
+UNSORTED_BOUNDS = (30, 10, 20, 20, 25, 15, 35, 22, 40, 18, 28, 32, 22, 12, 40_000)
+CHANGED_BOUNDS = (16, 24, 24, 27, 19)
+
+
+def histogram_bounds(directory):
+    case = Case("histogram_bounds",
+                "Channel 0 carries 1.4 Gb/s of DOCSIS frames from four pseudowires on two profiles of the densest "
+                "map for 400 us in frames of 64 to 600 bytes, which spreads the latencies over 10 to 45 us. The bounds are unsorted, with "
+                "BOUND2 and BOUND3 both 20 and BOUND7 and BOUND12 both 22, and BOUND14 is written as 40,000. After "
+                "250 us BOUND0 to BOUND4 change under traffic. Pseudowires 0 and 1 are captured before and after "
+                "the change, and every frame must fit the bins with the bounds of its time, or either set within "
+                "20 us of the change.",
+                hold=100, subcarriers=LATENCY_SUBCARRIERS)
+    case.tail_ns = HISTOGRAM_TAIL_NS
+    for pw in range(4):
+        case.pseudowire(pw, 0, {0: pw % 2})
+        even_stream(case, pw, 0.35e9, 400_000, START_NS + 2_500 * pw, 600)
+    for profile in range(2):
+        case.loads[(0, profile)] = [LATENCY_LOAD] * LATENCY_SUBCARRIERS
+    for k, bound in enumerate(UNSORTED_BOUNDS):
+        case.reg(HISTOGRAM_BOUNDS + k, bound, f"histogram bound {k}")
+    capture(case, 0, START_NS + 150_000)
+    for k, bound in enumerate(CHANGED_BOUNDS):
+        case.reg(HISTOGRAM_BOUNDS + k, bound, f"histogram bound {k} under traffic", time=START_NS + 250_000)
+    capture(case, 1, START_NS + 300_000)
+    capture(case, 0, START_NS + 380_000)
+    return case.finish(directory)
+
+
+SWEEP_NS = 3_400_000
+
+
+def histogram_sweep(directory):
+    case = Case("histogram_sweep",
+                "Pseudowires 0 to 3 on channel 0 and 32 to 35 on channel 1 carry 0.2 Gb/s each of DOCSIS frames "
+                "of 64 to 1,518 bytes. The host captures all eight and then reads the bins of all 64 pseudowires, "
+                "1,024 words over 3.3 ms, while both channels carry traffic.",
+                hold=100, subcarriers=LATENCY_SUBCARRIERS)
+    case.tail_ns = HISTOGRAM_TAIL_NS
+    pws = [32 * channel + k for channel in range(2) for k in range(4)]
+    for n, pw in enumerate(pws):
+        case.pseudowire(pw, pw // 32, {0: 0})
+        even_stream(case, pw, 0.2e9, 100_000 + SWEEP_NS, START_NS + 3_000 * n, 1518)
+    for channel in range(2):
+        case.loads[(channel, 0)] = [LATENCY_LOAD] * LATENCY_SUBCARRIERS
+    for n, pw in enumerate(pws):
+        case.reg(MONITOR_BASE + 8 * pw + MONITOR_CLEAR, 1, f"pseudowire {pw} latency monitor CLEAR",
+                 time=START_NS + 50_000 + 10_000 * n)
+    for pw in range(64):
+        read_bins(case, pw, START_NS + 140_000)
+    return case.finish(directory)
+
+
 # domain resets
 RESET_NS = START_NS + 700_000
 RESET_GAP_NS = 40_000
@@ -695,6 +822,20 @@ def reset_core_monitor(directory):
     return case.finish(directory)
 
 
+def reset_core_histogram(directory):
+    case = reset_case("reset_core_histogram",
+                      "The traffic and reset of reset_core_monitor, but pseudowire 0's histogram is captured 100 us "
+                      "before the reset, and the host's read with CS_n falling in the first core cycle after the "
+                      "reset ends is bin 3 of that histogram (the bench takes the address from "
+                      "+first_core_address=9403). The reset empties both banks, so the bin must read 0.",
+                      seed="reset_core_monitor")
+    steady(case)
+    capture(case, 0, RESET_NS - 100_000)
+    soft_reset(case, resets.CORE, RESET_NS, bound=14)
+    case.reconfigure.append(RESET_NS + 150_000)
+    return case.finish(directory)
+
+
 def reset_gtx(directory):
     case = reset_case("reset_gtx",
                       "The RGMII transmit domain is reset while link 0's FIFO is above its high water mark of 32 words "
@@ -770,14 +911,15 @@ def reset_link_quiet(directory, channel):
     return case.finish(directory)
 
 
-RESET_CASES = (reset_core, reset_core_monitor, reset_board, reset_gtx, reset_sram) + tuple(
+RESET_CASES = (reset_core, reset_core_monitor, reset_core_histogram, reset_board, reset_gtx, reset_sram) + tuple(
     (lambda directory, link=link: reset_rx(directory, link)) for link in range(4)) + tuple(
     (lambda directory, channel=channel: reset_link(directory, channel)) for channel in range(2)) + (
     lambda directory: reset_link_quiet(directory, 0),)
 
 CASES = (in_order, out_of_order, lost_duplicate_late, bad_frames, split_frames, two_flows, profiles_both_channels,
          codewords_span_symbols, small_behind_large, middle_lost, gap_drops_all_flows, link_down_up, asic_stall,
-         timing_loss, latency_monitor, latency_monitor_reads, asic_map_rate) + RESET_CASES
+         timing_loss, latency_monitor, latency_monitor_reads, asic_map_rate, histogram_captures, histogram_clear_all,
+         histogram_bounds, histogram_sweep) + RESET_CASES
 
 
 def main(argv=None):

@@ -86,7 +86,11 @@ session, flow map and reorder entries, the read DMA, profile buffer 0 and the fi
 words of both framers and builders into ``bench.log``. These reads are not in ``host.log``, so
 the checker never sees them. With ``+monitor_dump`` it also reads, over SPI, the latency monitor's
 entry of every pseudowire whose FRAMES is not zero, THRESHOLD, DROPPED and UNSENT into
-``monitor.log``.
+``monitor.log``. Each such entry is captured by a write to CLEAR and read from its snapshot, so the
+dump then holds the bins of that capture, and the dump reads the 16 bins of all 64 pseudowires and
+the 15 bounds. Writes made over SPI after the origin are logged in ``host.log`` as ``wr`` lines with the time at the end of their
+SPI frame, so that the histogram check knows when each capture, CLEAR_ALL and bound write was
+made.
 
 ``tb/top/latency.py RUN --monitor`` compares ``monitor.log`` with its own figures of the same frames.
 It finds every frame in the ASIC logs by its bytes, takes the last bit at the pins of the packet
@@ -108,6 +112,37 @@ compared with the bench's figures for the whole run as above. ``latency_monitor_
 in CI. A build of the bench whose monitor clears an entry on a read of word 6, which the SPI port
 makes after every read of words 0 to 5, must fail it (check
 ``top/latency_monitor_reads-clearing-read``).
+
+Histograms
+~~~~~~~~~~
+
+``tb/top/histogram.py RUN`` compares every histogram that the run read with the bench's own
+latency T of each frame, the figure that ``latency.py`` compares the monitor with. A frame may be
+in the bin of any whole L from the ceiling of T - 1.2 us to the floor of T + 1.5 us (L saturated
+at 32,767), with the bounds in force when it left, or with either set when it left within 20 us of
+a bound write. A capture holds the frames of its pseudowire that left between the previous capture
+or CLEAR_ALL and itself, and a frame that left within 2 us of either end may be on either side. The
+frames before a CLEAR_ALL may be in no capture. The bin of one frame is a set of bins that need not
+be neighbours (with equal bounds), so the check is one of feasibility: the counts read must be met
+exactly by giving each frame one of its allowed (capture, bin) pairs. It is solved as a maximum
+flow from the frames to the pairs that were read, and the frames that may be in no capture or in a
+bin that was not read are placed after, which never takes a frame from a count. The script also
+requires every capture to be read, the 16 bins of a capture to add up to its SNAP_FRAMES when that
+was read, every read of one capture to agree, a bin read before any capture of its pseudowire or
+after CLEAR_ALL to be zero, and the bounds read at the end to be the ones written, clamped to
+32,766. ``--plant PW:BIN:DELTA`` changes a dumped bin first, and the comparison must then fail.
+
+A capture at a scheduled time meets the frame updates of its pseudowire in the monitor's
+pipeline only by chance. With ``+capture_sync=N`` the bench shifts every CLEAR write and CLEAR_ALL
+write but the last bit, waits for a departure that carries frames of the pseudowire (any
+pseudowire for CLEAR_ALL) at the monitor's ports, and clocks the last bit N core cycles later. A
+probe of the monitor's pick stage logs how many cycles separate the write's pick from the nearest
+frame updates, and ``--near-cycles N`` requires at least one capture, and one CLEAR_ALL if the run
+has any, within N cycles of one. With ``+capture_sync=0`` the write reaches the monitor's bus 10
+cycles after the departure and is picked one cycle after a frame update of its pseudowire.
+
+``tb/top/latency.py RUN --histograms`` runs the same comparison after its own report, on the same
+frames, and fails if either does.
 
 Primitive models
 ----------------
@@ -236,14 +271,18 @@ Logs
    * - ``checked.asic0.log``, ``checked.asic1.log``
      - the same with the origin subtracted and a ``channel`` line first, which the checker reads
    * - ``host.log``
-     - ``time rd address data`` per register read, and ``time rel pw seq gap`` per release of the
-       reorder engine when the core has one, in ps from the origin. With the core's hierarchy it
+     - ``time rd address data`` per register read, ``time wr address data`` per register write
+       after the origin, and ``time rel pw seq gap`` per release of the reorder engine when the
+       core has one, in ps from the origin. With the core's hierarchy it
        also holds ``time rst domain asserted released`` for every domain reset after the origin,
        ``time first domain delay ...`` for the first access after each release (below) and
        ``time lock channel state`` for every change of ``timing_locked``
    * - ``bench.log``
-     - the events as played, the origin, per-link and per-bank summaries, bench errors, and the
-       final line ``bench N errors``
+     - the events as played, the origin, per-link and per-bank summaries, the writes timed by
+       ``+capture_sync`` with their picks, bench errors, and the final line ``bench N errors``
+   * - ``monitor.log``
+     - with ``+monitor_dump``, the latency monitor's entries, the bins of all 64 pseudowires, the
+       bounds, THRESHOLD, DROPPED and UNSENT
    * - ``link0.log`` to ``link3.log``
      - PAUSE frames received, frames dropped or cut by a link event, transmit errors
    * - ``check.log``, ``sim.log``
@@ -358,6 +397,20 @@ Scenarios
      - the board reset in mid-traffic, and an access in the first core cycle after it ends
    * - ``reset_core_monitor``
      - a core reset in mid-traffic with a latency monitor read in the first cycle after it
+   * - ``histogram_captures``
+     - four captures of one pseudowire's histogram under 1 Gb/s of short frames, each picked one
+       cycle after a frame update of it (``+capture_sync=0``), which with the final dump add up to
+       every frame
+   * - ``histogram_clear_all``
+     - CLEAR_ALL picked next to a frame update under traffic, a read of the earlier capture after
+       it, which must be zero, and captures after it whose bins add up to their SNAP_FRAMES
+   * - ``histogram_bounds``
+     - unsorted and equal bounds, a bound written as 40,000, and five bounds changed under traffic
+   * - ``histogram_sweep``
+     - the bins of all 64 pseudowires read in one sweep of 3.3 ms while both channels carry traffic
+   * - ``reset_core_histogram``
+     - a core reset in mid-traffic with a histogram bin read in the first cycle after it, after a
+       capture that held frames
 
 Domain resets
 -------------
@@ -434,7 +487,9 @@ Speed
 Verilator runs the bench at about 105 us of simulated time a second on the placeholder core and
 about 41 us a second on the first integration of the real core, single-threaded. A CI scenario
 covers 3 to 6 ms, the configuration included, so it takes 2 to 3 minutes, and in CI the list of 24
-runs side by side with the other checks on all cores. Most of the time goes to the scheduler of ``--timing``, not to the
+runs side by side with the other checks on all cores. A scenario run with ``+monitor_dump`` adds
+about 4 ms for the dump, most of it the 1,024 bins, so the histogram scenarios cover 6 to 10 ms
+and took 1.5 to 2.5 minutes each, four side by side. Most of the time goes to the scheduler of ``--timing``, not to the
 design: the four PHY clocks, the PLL outputs and the SRAM models' delayed assignments fall on
 distinct time steps. Without the PHY clocks the placeholder bench ran 2.2 times faster, and the
 SRAM models' per-cycle delayed assignments take about a quarter of the time. Icarus ran about
@@ -470,9 +525,13 @@ Not covered yet
   (``tb/top/asic_rate.py``), and nothing checks them on a map of mixed loads. When the model
   loads symbol N (during N, not during N - 1 as the builder's own bench assumes) is an assumption
   about the ASIC.
-* The monitor comparison runs only on ``latency_monitor`` and ``latency_monitor_reads`` in CI. The
-  long latency runs of ``tb/top/cases.py DIR latency`` are compared the same way with
-  ``+monitor_dump``, which was done for three of the earlier ten. A run with an aged-out head would
+* The histogram comparison covers runs without a core reset, and ``reset_core_histogram`` is judged
+  by the model's check of its first read alone. No top-level run reaches a saturated latency or a
+  saturated bin, which the monitor's unit bench covers.
+* The monitor comparison runs only on ``latency_monitor``, ``latency_monitor_reads``,
+  ``histogram_captures`` and ``histogram_bounds`` in CI. The long latency runs of ``tb/top/cases.py
+  DIR latency`` are compared the same way with ``+monitor_dump`` and ``latency.py --monitor
+  --histograms``, which was done for three of the earlier ten before the histograms. A run with an aged-out head would
   be compared wrongly, since the script takes every number that was not released as lost, and no
   run has 6-byte frames.
 * A four-state Icarus run of the whole top with only the clocks running (``make xcheck``) checks

@@ -1,13 +1,15 @@
-// Per-pseudowire latency statistics of every frame that leaves in a codeword.
+// Per-pseudowire latency statistics and histograms of every frame that leaves in a codeword.
 // Each channel's builder hands over one record per frame end (pseudowire, start stamp, codeword
 // seq), which waits in a block RAM FIFO until the framer reports that codeword as sent. The record
-// is then measured against the time of that report and folded into its pseudowire's entry by a
-// four-stage read-modify-write pipeline that forwards results, so it takes one frame a cycle.
-// Host snapshot loads and clears pass the same pipeline, which orders them against the updates.
+// is then measured against the time of that report and folded into its pseudowire's entry and
+// into one bin of its live histogram bank by two read-modify-write paths that forward results, so
+// they take one frame a cycle. Host reads, captures and bound writes pass the same pick stage,
+// which orders them against the updates.
 module latency_monitor
   import rphy_pkg::*;
 #(
-  parameter logic [15:0] REG_BASE = 16'h9000
+  parameter logic [15:0] REG_BASE  = 16'h9000,
+  parameter int          BIN_WIDTH = 32
 ) (
   input  logic                            clk,
   input  logic                            rst,
@@ -20,9 +22,7 @@ module latency_monitor
   input  logic [CHANNELS-1:0][7:0]        cw_done_seq,
 
   input  logic [15:0]                     bus_addr,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                     bus_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                            bus_wr,
   input  logic                            bus_rd,
   output logic [31:0]                     bus_rdata,
@@ -33,6 +33,10 @@ module latency_monitor
   localparam int RECORD_AW       = $clog2(RECORD_DEPTH);
   localparam int DEPARTURE_DEPTH = 16;
   localparam logic [15:0] THRESHOLD_RESET = 16'd50;
+  localparam int BOUNDS      = 15;
+  localparam int BINS        = BOUNDS + 1;
+  localparam int BIN_ADDRESS = 1 + $clog2(PSEUDOWIRES) + $clog2(BINS);
+  localparam logic [15:0] BOUND_LIMIT = 16'd32766;
 
   typedef struct packed {
     logic [7:0]  seq;
@@ -61,7 +65,9 @@ module latency_monitor
     OP_UPDATE,
     OP_READ,
     OP_CLEAR,
-    OP_CLEAR_ALL
+    OP_CLEAR_ALL,
+    OP_BIN_READ,
+    OP_BOUND
   } op_kind_e;
 
   typedef struct packed {
@@ -233,6 +239,7 @@ module latency_monitor
   logic        request_rd, request_wr;
   logic [11:0] request_offset;
   logic [15:0] request_wdata;
+  logic [15:0] request_bound;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -246,22 +253,29 @@ module latency_monitor
   always_ff @(posedge clk) begin
     request_offset <= bus_addr[11:0];
     request_wdata  <= bus_wdata[15:0];
+    request_bound  <= bus_wdata > 32'(BOUND_LIMIT) ? BOUND_LIMIT : bus_wdata[15:0];
   end
 
-  logic        in_entries;
+  logic        in_entries, in_bins, in_bounds;
   logic [5:0]  bus_pw;
   logic [2:0]  bus_word;
   logic [11:0] bus_offset;
+  logic [3:0]  bound_index;
 
-  assign bus_offset = request_offset;
-  assign in_entries = bus_offset[11:9] == 3'd0;
-  assign bus_pw     = bus_offset[8:3];
-  assign bus_word   = bus_offset[2:0];
+  assign bus_offset  = request_offset;
+  assign in_entries  = bus_offset[11:9] == 3'd0;
+  assign bus_pw      = bus_offset[8:3];
+  assign bus_word    = bus_offset[2:0];
+  assign in_bins     = bus_offset[11:10] == 2'b01;
+  assign in_bounds   = bus_offset >= 12'h808 && bus_offset <= 12'h816;
+  assign bound_index = 4'(bus_offset - 12'h808);
 
   // a host operation waits here for stage P, and the answer waits for the snapshot
   logic        host_op_valid;
   op_kind_e    host_op_kind;
   logic [5:0]  host_op_pw;
+  logic [3:0]  host_op_bin;
+  logic [15:0] host_op_bound;
   logic        host_wait;
   logic        host_write;
   logic [2:0]  host_word;
@@ -271,6 +285,9 @@ module latency_monitor
   logic        snapshot_load;
   logic [31:0] dropped_count [CHANNELS];
   logic [31:0] unsent_count [CHANNELS];
+  logic [15:0] bound [BOUNDS];
+  logic        bin_answer;
+  logic [BIN_WIDTH-1:0] bin_answer_count;
 
   function automatic logic [31:0] entry_word(input entry_t value, input logic [2:0] word);
     case (word)
@@ -306,6 +323,8 @@ module latency_monitor
       host_op_valid <= 1'b0;
       host_op_kind  <= OP_READ;
       host_op_pw    <= '0;
+      host_op_bin   <= '0;
+      host_op_bound <= '0;
       host_wait     <= 1'b0;
       host_write    <= 1'b0;
       host_word     <= '0;
@@ -318,6 +337,11 @@ module latency_monitor
         host_wait <= 1'b0;
         bus_ack   <= 1'b1;
         if (!host_write) bus_rdata <= entry_word(snapshot, host_word);
+      end
+
+      if (bin_answer) begin
+        bus_ack   <= 1'b1;
+        bus_rdata <= 32'(bin_answer_count);
       end
 
       if (request_rd || request_wr) begin
@@ -334,12 +358,23 @@ module latency_monitor
         end else if (entry_read) begin
           bus_ack   <= 1'b1;
           bus_rdata <= entry_word(snapshot, bus_word);
+        end else if (request_rd && in_bins) begin
+          host_op_valid <= 1'b1;
+          host_op_kind  <= OP_BIN_READ;
+          host_op_pw    <= bus_offset[9:4];
+          host_op_bin   <= bus_offset[3:0];
         end else begin
           bus_ack <= 1'b1;
           if (request_wr && bus_offset == 12'h800) threshold <= request_wdata[15:0];
           if (request_wr && bus_offset == 12'h801 && request_wdata[0]) begin
             host_op_valid <= 1'b1;
             host_op_kind  <= OP_CLEAR_ALL;
+          end
+          if (request_wr && in_bounds) begin
+            host_op_valid <= 1'b1;
+            host_op_kind  <= OP_BOUND;
+            host_op_bin   <= bound_index;
+            host_op_bound <= request_bound;
           end
           if (request_rd) begin
             case (bus_offset)
@@ -348,7 +383,7 @@ module latency_monitor
               12'h803: bus_rdata <= dropped_count[1];
               12'h804: bus_rdata <= unsent_count[0];
               12'h805: bus_rdata <= unsent_count[1];
-              default: bus_rdata <= '0;
+              default: bus_rdata <= in_bounds ? {16'd0, bound[bound_index]} : '0;
             endcase
           end
         end
@@ -384,7 +419,7 @@ module latency_monitor
     grant      = '0;
     host_taken = 1'b0;
     if (host_op_valid) begin
-      pick.valid = 1'b1;
+      pick.valid = host_op_kind == OP_READ || host_op_kind == OP_CLEAR || host_op_kind == OP_CLEAR_ALL;
       pick.kind  = host_op_kind;
       pick.pw    = host_op_pw;
       host_taken = 1'b1;
@@ -551,6 +586,217 @@ module latency_monitor
         snapshot       <= old_m2;
       end
       if (clear_all_m2) snapshot_valid <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Histograms: P bank flip, R bank and bound compare, M1 RAM read, M2 choice, W add, W2 write
+  // ---------------------------------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    BIN_UPDATE,
+    BIN_READ,
+    BIN_CLEAR_ALL
+  } bin_kind_e;
+
+  typedef struct packed {
+    logic        valid;
+    bin_kind_e   kind;
+    logic        bank;
+    logic [5:0]  pw;
+    logic [3:0]  bin;
+  } bin_op_t;
+
+  bin_op_t bin_pick, bin_r, bin_m1, bin_m2, bin_w;
+  logic    capture_p, bound_p;
+  logic [PSEUDOWIRES-1:0]   live;
+  logic [2*PSEUDOWIRES-1:0] empty;
+
+  assign capture_p = host_taken && host_op_kind == OP_CLEAR;
+  assign bound_p   = host_taken && host_op_kind == OP_BOUND;
+
+  always_comb begin
+    bin_pick       = '0;
+    bin_pick.valid = grant != '0 || (host_taken && (host_op_kind == OP_BIN_READ || host_op_kind == OP_CLEAR_ALL));
+    bin_pick.pw    = pick.pw;
+    bin_pick.bin   = host_op_bin;
+    if (host_taken && host_op_kind == OP_BIN_READ)
+      bin_pick.kind = BIN_READ;
+    else if (host_taken)
+      bin_pick.kind = BIN_CLEAR_ALL;
+    else
+      bin_pick.kind = BIN_UPDATE;
+  end
+
+  // A capture swaps the banks in its own P cycle, so no update picked after it can reach the
+  // captured bank. The new live bank last took updates before the previous capture, which is far
+  // more than the five cycles to the bin write ago, so emptying it here races with nothing.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      live <= '0;
+      for (int i = 0; i < BOUNDS; i++) bound[i] <= 16'(5 * (i + 1));
+    end else begin
+      if (capture_p) live[host_op_pw] <= !live[host_op_pw];
+      if (bound_p) bound[host_op_bin] <= host_op_bound;
+    end
+  end
+
+  // bank and bound compare
+  logic [BOUNDS-1:0] below_r, below_m1;
+
+  always_comb
+    for (int i = 0; i < BOUNDS; i++) below_r[i] = bound[i] < latency_r;
+
+  // count into k and read
+  logic [3:0]                 bin_k;
+  logic [BIN_ADDRESS-1:0]     bin_raddr;
+  logic [BIN_WIDTH-1:0]       bin_ram_q;
+  logic [BINS-1:0]            valid_word_q;
+  logic                       hidden_m2;
+
+  always_comb begin
+    bin_k = '0;
+    for (int i = 0; i < BOUNDS; i++) bin_k = bin_k + 4'(below_m1[i]);
+    if (bin_m1.kind == BIN_READ) bin_k = bin_m1.bin;
+  end
+
+  assign bin_raddr = {bin_m1.bank, bin_m1.pw, bin_k};
+
+  // results of the two operations ahead in W2 and one past it, for forwarding
+  logic                   written_w2, clear_all_w2;
+  logic [BIN_ADDRESS-1:0] address_w2;
+  logic [3:0]             bin_w3;
+  logic [BIN_WIDTH-1:0]   count_w2, count_w3;
+  logic [BINS-1:0]        word_w2, word_w3;
+  logic                   clear_all_w, clear_all_m2_bin, pair_hit2, pair_hit3, bin_hit2, bin_hit3, older_valid;
+
+  (* ram_style = "block" *) logic [BIN_WIDTH-1:0] bin_counts [2**BIN_ADDRESS];
+  (* ram_style = "distributed" *) logic [BINS-1:0] valid_words [2*PSEUDOWIRES];
+
+  always_ff @(posedge clk) begin
+    bin_ram_q    <= bin_counts[bin_raddr];
+    valid_word_q <= valid_words[{bin_m1.bank, bin_m1.pw}];
+    if (written_w2) begin
+      bin_counts[address_w2] <= count_w2;
+      valid_words[address_w2[BIN_ADDRESS-1:4]] <= word_w2;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      bin_r    <= '0;
+      bin_m1   <= '0;
+      bin_m2   <= '0;
+      below_m1 <= '0;
+      hidden_m2 <= 1'b1;
+      pair_hit2 <= 1'b0;
+      pair_hit3 <= 1'b0;
+    end else begin
+      bin_r <= bin_pick;
+
+      bin_m1      <= bin_r;
+      bin_m1.bank <= live[bin_r.pw] ^ (bin_r.kind == BIN_READ);
+      below_m1    <= below_r;
+
+      bin_m2     <= bin_m1;
+      bin_m2.bin <= bin_k;
+      // The forwarding hits are found a stage early, against the operations that will be two and
+      // three ahead in M2. A CLEAR_ALL now in W2 sets the flags at this edge, after they were
+      // sampled, and one in M2 or W hides both older results.
+      pair_hit2  <= bin_w.valid && bin_w.kind == BIN_UPDATE && {bin_w.bank, bin_w.pw} == {bin_m1.bank, bin_m1.pw}
+                    && !clear_all_m2_bin;
+      pair_hit3  <= written_w2 && address_w2[BIN_ADDRESS-1:4] == {bin_m1.bank, bin_m1.pw} && !clear_all_m2_bin
+                    && !clear_all_w;
+      hidden_m2  <= empty[{bin_m1.bank, bin_m1.pw}] || clear_all_w2 || clear_all_w || clear_all_m2_bin;
+    end
+  end
+
+  // choose the older count and valid word
+  logic [BINS-1:0]      older_word;
+  logic [BIN_WIDTH-1:0] older_count;
+  logic [BIN_WIDTH-1:0] count_older_w;
+  logic [BINS-1:0]      word_older_w;
+
+  assign clear_all_w      = bin_w.valid && bin_w.kind == BIN_CLEAR_ALL;
+  assign clear_all_m2_bin = bin_m2.valid && bin_m2.kind == BIN_CLEAR_ALL;
+  assign bin_hit2         = pair_hit2 && address_w2[3:0] == bin_m2.bin;
+  assign bin_hit3         = pair_hit3 && bin_w3 == bin_m2.bin;
+
+  always_comb begin
+    if (pair_hit2)      older_word = word_w2;
+    else if (pair_hit3) older_word = word_w3;
+    else if (hidden_m2) older_word = '0;
+    else                older_word = valid_word_q;
+
+    // the bin's own valid bit, selected from each source before the choice
+    if (pair_hit2)      older_valid = word_w2[bin_m2.bin];
+    else if (pair_hit3) older_valid = word_w3[bin_m2.bin];
+    else                older_valid = !hidden_m2 && valid_word_q[bin_m2.bin];
+
+    if (bin_hit2)         older_count = count_w2;
+    else if (bin_hit3)    older_count = count_w3;
+    else if (older_valid) older_count = bin_ram_q;
+    else                  older_count = '0;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) bin_w <= '0;
+    else bin_w <= bin_m2;
+
+  always_ff @(posedge clk) begin
+    count_older_w <= older_count;
+    word_older_w  <= older_word;
+  end
+
+  // add one, with the result right ahead forwarded
+  logic                 pair_hit1, bin_hit1;
+  logic [BIN_WIDTH-1:0] count_w, count_ahead_next, count_older_next;
+  logic [BINS-1:0]      word_w;
+
+  function automatic logic [BIN_WIDTH-1:0] bin_increment(input logic [BIN_WIDTH-1:0] value);
+    return &value ? value : value + 1'b1;
+  endfunction
+
+  assign pair_hit1 = written_w2 && address_w2[BIN_ADDRESS-1:4] == {bin_w.bank, bin_w.pw};
+  assign bin_hit1  = pair_hit1 && address_w2[3:0] == bin_w.bin;
+
+  // Both candidates are incremented and the result is chosen after the adders.
+  assign count_ahead_next = bin_increment(count_w2);
+  assign count_older_next = bin_increment(count_older_w);
+  assign count_w          = bin_hit1 ? count_w2 : count_older_w;
+  assign word_w           = (pair_hit1 ? word_w2 : word_older_w) | BINS'(1) << bin_w.bin;
+
+  assign bin_answer       = bin_w.valid && bin_w.kind == BIN_READ;
+  assign bin_answer_count = count_w;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      written_w2   <= 1'b0;
+      clear_all_w2 <= 1'b0;
+    end else begin
+      written_w2   <= bin_w.valid && bin_w.kind == BIN_UPDATE;
+      clear_all_w2 <= clear_all_w;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_w2 <= {bin_w.bank, bin_w.pw, bin_w.bin};
+    count_w2   <= bin_hit1 ? count_ahead_next : count_older_next;
+    word_w2    <= word_w;
+    bin_w3     <= address_w2[3:0];
+    count_w3   <= count_w2;
+    word_w3    <= word_w2;
+  end
+
+  // empty flags
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      empty <= '1;
+    end else if (clear_all_w2) begin
+      empty <= '1;
+    end else begin
+      if (written_w2) empty[address_w2[BIN_ADDRESS-1:4]] <= 1'b0;
+      if (capture_p) empty[{!live[host_op_pw], host_op_pw}] <= 1'b1;
     end
   end
 

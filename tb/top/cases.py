@@ -19,6 +19,9 @@ the densest map the ASIC link carries, in 1,460- or 256-byte payloads, until eve
 carried at least 110 frames and for at least 1.5 ms. latency_4p_14_both_s<seed> loads both
 channels so, latency_<k>p_14_exact_s<seed> uses the map that carries exactly 1.4 Gb/s, and
 latency_burst_s<seed> adds a 100 us burst at line rate for channel 0 to both channels at 1.4 Gb/s.
+The latency runs go through tb/top/run.py with +bus_config +monitor_dump, and then through
+tb/top/latency.py RUN --monitor --histograms, which also compares the monitor's entries and
+histograms with the bench's own latencies.
 """
 
 import os

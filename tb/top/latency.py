@@ -2,7 +2,7 @@
 """Latency of every DOCSIS frame in one finished top-level run, against the specification's limit,
 and against the latency monitor's figures that the bench read at the end.
 
-    python3 tb/top/latency.py RUN_DIR [--frames CSV] [--monitor [--reads] [--plant PW:FIELD:DELTA]]
+    python3 tb/top/latency.py RUN_DIR [--frames CSV] [--monitor [--reads] [--plant PW:FIELD:DELTA]] [--histograms]
 
 Without --monitor it exits with 0 when every expected frame was found and none is over the limit, 1
 when a frame is over the limit or cannot be found in the codewords, and 2 when an input is missing or
@@ -16,6 +16,9 @@ must count every frame that surely departed before it and none that surely depar
 second of two reads holds the first and the frames in between. Each snapshot taken by a write to
 CLEAR is added to the entry that monitor.log holds at the end, and the sums must match the bench's
 figures for the whole run as a single entry would.
+
+--histograms then compares the histograms of monitor.log with the same frames (tb/top/histogram.py),
+and the run fails if either comparison does.
 """
 
 import argparse
@@ -23,6 +26,7 @@ import math
 import os
 import re
 import sys
+import types
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
@@ -201,6 +205,8 @@ def read_monitor_log(path):
                     dropped = [int(w) for w in words[1:]]
                 else:
                     unsent = [int(w) for w in words[1:]]
+            elif words and words[0] in ("bins", "bounds") and all(w.isdigit() for w in words[1:]):
+                continue
             elif line:
                 raise InputError(f"{path}:{number}: cannot parse {line!r}")
     if threshold is None or dropped is None or unsent is None:
@@ -378,6 +384,65 @@ def check_reads(reads, departures, entries):
     return lines, problems
 
 
+# measurement shared with the histogram comparison
+def measurement(run_dir):
+    """Everything the latency figures of one finished run are computed from."""
+    for name in ("expected.scn", "bench.log", "host.log", "checked.asic0.log", "checked.asic1.log"):
+        if not os.path.isfile(os.path.join(run_dir, name)):
+            raise InputError(f"no {name} in {run_dir}; tb/top/run.py writes it")
+    scenario = scenario_module.read(os.path.join(run_dir, "expected.scn"))
+    _, bench_errors, late = read_bench_log(os.path.join(run_dir, "bench.log"))
+    ends = packet_ends(run_dir, scenario, late)
+    logs = dutlog.read([os.path.join(run_dir, name)
+                        for name in ("host.log", "checked.asic0.log", "checked.asic1.log")])
+    streams = {channel: codewords_by_profile(logs.channels[channel]) for channel in logs.channels}
+
+    # The frame order of a profile shared by several pseudowires follows the logged release
+    # order, as in the checker. The waits are taken from a second prediction with the model's own
+    # ideal release times, in which a packet waits only behind a missing or late predecessor.
+    released = {(pw, seq) for _, pw, seq, _, _ in logs.releases} if logs.releases else None
+    logged = {}
+    release_ps = {}
+    for time, pw, seq, _, _ in logs.releases:
+        logged.setdefault(pw, []).append((seq, time / 1e6))
+        release_ps.setdefault((pw, seq), time)
+    prediction = predict.predict(scenario, released, 30.0, logged)
+    ideal = predict.predict(scenario, released, 30.0)
+    waited = {r.delivery.packet.index for r in ideal.releases if r.time_us > r.delivery.arrival_us + 1e-6}
+    pw_of = {d.packet.index: d.pw for d in prediction.deliveries}
+    starts = start_times(prediction, release_ps, ends)
+    return types.SimpleNamespace(scenario=scenario, bench_errors=bench_errors, ends=ends, logs=logs, streams=streams,
+                                 release_ps=release_ps, prediction=prediction, waited=waited, pw_of=pw_of,
+                                 starts=starts)
+
+
+def monitor_frames(run):
+    """One (pw, latency in us by the monitor's rule, departure in ns, waited) per frame found, and the
+    problems that stopped a profile's walk. 'waited' marks a frame with a packet that waited behind a
+    missing or late predecessor, which the latency table leaves out."""
+    frames_out = []
+    problems = []
+    for (channel, profile), frames in sorted(run.prediction.egress.streams.items()):
+        if not frames:
+            continue
+        if channel not in run.streams:
+            problems.append(f"channel {channel} carries {len(frames)} frames but has no ASIC log")
+            continue
+        found, problem = match_frames(frames, run.streams[channel].get(profile, []))
+        if problem:
+            problems.append(f"channel {channel} profile {profile}: {problem}")
+        for frame, codeword in zip(frames, found):
+            last = frame.packets[-1]
+            if last not in run.starts:
+                problems.append(f"channel {channel} profile {profile}: packet {last} carries a frame but has no "
+                                f"release")
+                continue
+            departure = codeword.time / 1000.0
+            frames_out.append((frame.pw, (departure - run.starts[last]) / 1000.0, departure,
+                               any(p in run.waited for p in frame.packets)))
+    return frames_out, problems
+
+
 # statistics
 def percentile(values, fraction):
     ordered = sorted(values)
@@ -401,19 +466,25 @@ def main(argv=None):
     parser.add_argument("--reads", action="store_true", help="with --monitor, check the entry reads made during "
                         "the run and add the cleared snapshots to the final entries")
     parser.add_argument("--plant", help="PW:FIELD:DELTA, change one monitor figure before the comparison")
+    parser.add_argument("--histograms", action="store_true", help="also compare the histograms in monitor.log "
+                        "with the same frames, as tb/top/histogram.py does, and fail if they differ")
     args = parser.parse_args(argv)
+    args.measured = None
+    code = report(args)
+    if args.histograms and args.measured:
+        import histogram
+        print()
+        code = max(code, histogram.run(args.run_dir, measured=args.measured))
+    return code
+
+
+def report(args):
     run_dir = args.run_dir
 
     try:
-        for name in ("expected.scn", "bench.log", "host.log", "checked.asic0.log", "checked.asic1.log"):
-            if not os.path.isfile(os.path.join(run_dir, name)):
-                raise InputError(f"no {name} in {run_dir}; tb/top/run.py writes it")
-        scenario = scenario_module.read(os.path.join(run_dir, "expected.scn"))
-        _, bench_errors, late = read_bench_log(os.path.join(run_dir, "bench.log"))
-        ends = packet_ends(run_dir, scenario, late)
-        logs = dutlog.read([os.path.join(run_dir, name)
-                            for name in ("host.log", "checked.asic0.log", "checked.asic1.log")])
-        streams = {channel: codewords_by_profile(logs.channels[channel]) for channel in logs.channels}
+        run = measurement(run_dir)
+        args.measured = run
+        scenario, bench_errors, ends, streams = run.scenario, run.bench_errors, run.ends, run.streams
         monitor = read_monitor_log(os.path.join(run_dir, "monitor.log")) if args.monitor else None
         if monitor and args.plant:
             plant(monitor[0], args.plant)
@@ -427,20 +498,8 @@ def main(argv=None):
         print(f"FAIL {text[:200]}{' ...' if len(text) > 200 else ''}")
         return 2
 
-    # The frame order of a profile shared by several pseudowires follows the logged release
-    # order, as in the checker. The waits are taken from a second prediction with the model's own
-    # ideal release times, in which a packet waits only behind a missing or late predecessor.
-    released = {(pw, seq) for _, pw, seq, _, _ in logs.releases} if logs.releases else None
-    logged = {}
-    release_ps = {}
-    for time, pw, seq, _, _ in logs.releases:
-        logged.setdefault(pw, []).append((seq, time / 1e6))
-        release_ps.setdefault((pw, seq), time)
-    prediction = predict.predict(scenario, released, 30.0, logged)
-    ideal = predict.predict(scenario, released, 30.0)
-    waited = {r.delivery.packet.index for r in ideal.releases if r.time_us > r.delivery.arrival_us + 1e-6}
-    pw_of = {d.packet.index: d.pw for d in prediction.deliveries}
-    starts = start_times(prediction, release_ps, ends) if monitor else {}
+    prediction, waited, pw_of, release_ps = run.prediction, run.waited, run.pw_of, run.release_ps
+    starts = run.starts if monitor else {}
     measured = {}
     departures = {}
 

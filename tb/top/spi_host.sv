@@ -52,6 +52,17 @@ module spi_host #(
             shift_byte(word[8*b +: 8], unused);
     endtask
 
+    // Bits from..to of a word, so that the host can pause SCLK inside a word
+    task automatic send_bits(input logic [31:0] word, input int from, input int to);
+        for (int b = from; b >= to; b--) begin
+            mosi = word[b];
+            #(HALF_PERIOD);
+            sclk = 1'b1;
+            #(HALF_PERIOD);
+            sclk = 1'b0;
+        end
+    endtask
+
     task automatic receive_word(output logic [31:0] word);
         logic [7:0] value;
         for (int b = 3; b >= 0; b--) begin

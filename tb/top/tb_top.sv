@@ -403,6 +403,128 @@ module tb_top;
     endtask
 `endif
 
+    // +capture_sync=N holds the last bit of every CLEAR write to a latency monitor entry until a
+    // departure that carries frames of that pseudowire reaches the monitor, and clocks it N core
+    // cycles later. The capture then meets the departure's frame updates in the monitor's pipeline,
+    // which a write at a scheduled time would only do by chance. A CLEAR_ALL write waits in the same
+    // way for a departure with frames of any pseudowire.
+    int capture_sync = -1;
+
+    initial void'($value$plusargs("capture_sync=%d", capture_sync));
+
+`ifdef BUS_SCOPE
+`define MONITOR_SCOPE tb_top.dut.core.monitor
+    localparam logic [2:0] PICK_UPDATE = 3'd0;
+    localparam logic [2:0] PICK_CLEAR  = 3'd2;
+    localparam logic [2:0] PICK_CLEAR_ALL = 3'd3;
+
+    // port copies, flat, so that both simulators can index them with variables
+    wire [3:0]  monitor_end      = `MONITOR_SCOPE.frame_end;
+    wire [87:0] monitor_tag      = `MONITOR_SCOPE.frame_tag;
+    wire [15:0] monitor_seq      = `MONITOR_SCOPE.frame_seq;
+    wire [3:0]  monitor_done     = `MONITOR_SCOPE.cw_done;
+    wire [15:0] monitor_done_seq = `MONITOR_SCOPE.cw_done_seq;
+
+    logic       sync_armed = 1'b0;
+    logic       sync_hit = 1'b0;
+    logic [5:0] sync_pw;
+    logic       sync_any;
+    logic [2:0] sync_kind;
+    int         sync_waiting [2][256];
+    int         sync_channel;
+    int         sync_records;
+    int         sync_cycles;
+    int         sync_bus_cycles;
+
+    // records of the pseudowire per channel and codeword seq, until their departure
+    always @(posedge `MONITOR_SCOPE.clk) begin
+        logic [7:0] first;
+        sync_cycles++;
+        if (sync_armed && sync_bus_cycles < 0 && sync_hit && `MONITOR_SCOPE.bus_wr)
+            sync_bus_cycles = sync_cycles;
+        if (sync_armed && !sync_hit)
+            for (int c = 0; c < 2; c++) begin
+                if (monitor_done[2 * c +: 2] != 2'd0) begin
+                    first = monitor_done_seq[8 * c +: 8] - 8'(monitor_done[2 * c +: 2]) + 8'd1;
+                    for (int k = 0; k < int'(monitor_done[2 * c +: 2]); k++) begin
+                        if (sync_waiting[c][8'(first + 8'(k))] > 0) begin
+                            sync_hit     = 1'b1;
+                            sync_channel = c;
+                            sync_records += sync_waiting[c][8'(first + 8'(k))];
+                        end
+                        sync_waiting[c][8'(first + 8'(k))] = 0;
+                    end
+                    // Records of a codeword that never left would match again 256 codewords later.
+                    sync_waiting[c][8'(first - 8'd128)] = 0;
+                end
+                for (int e = 0; e < 2; e++)
+                    if (monitor_end[2 * c + e] && (sync_any || monitor_tag[22 * (2 * c + e) + 16 +: 6] == sync_pw))
+                        sync_waiting[c][monitor_seq[8 * c +: 8]]++;
+            end
+    end
+
+    // Cycles from the write's pick to the nearest frame updates of its pseudowire. The probe reads
+    // the monitor's pick stage, so it follows that stage's names and operation codes.
+    logic   sync_watch = 1'b0;
+    longint monitor_cycle = 0;
+    longint update_pick;
+    longint capture_pick;
+
+    always @(posedge `MONITOR_SCOPE.clk) begin
+        monitor_cycle++;
+        if (`MONITOR_SCOPE.pick.valid && sync_watch && (sync_any || `MONITOR_SCOPE.pick.pw == sync_pw)) begin
+            if (`MONITOR_SCOPE.pick.kind == sync_kind && capture_pick < 0)
+                capture_pick = monitor_cycle;
+            if (`MONITOR_SCOPE.pick.kind == PICK_UPDATE && capture_pick < 0)
+                update_pick = monitor_cycle;
+            if (`MONITOR_SCOPE.pick.kind == PICK_UPDATE && capture_pick >= 0) begin
+                sync_watch = 1'b0;
+                if (sync_any)
+                    $fdisplay(bench_log, "# CLEAR_ALL pick: %0d cycles after an update of any pseudowire, %0d before the next",
+                              update_pick < 0 ? -1 : capture_pick - update_pick, monitor_cycle - capture_pick);
+                else
+                    $fdisplay(bench_log, "# capture of pw %0d pick: %0d cycles after an update of the pseudowire, %0d before the next",
+                              sync_pw, update_pick < 0 ? -1 : capture_pick - update_pick, monitor_cycle - capture_pick);
+            end
+        end
+    end
+
+    task automatic timed_write(input logic [15:0] address, input logic [31:0] word);
+        int waited;
+        sync_any  = address == 16'h9801;
+        sync_kind = sync_any ? PICK_CLEAR_ALL : PICK_CLEAR;
+        sync_pw   = 6'((address - 16'h9000) >> 3);
+        for (int c = 0; c < 2; c++)
+            for (int k = 0; k < 256; k++)
+                sync_waiting[c][k] = 0;
+        sync_hit        = 1'b0;
+        sync_records    = 0;
+        sync_bus_cycles = -1;
+        sync_armed      = 1'b1;
+        host.begin_write(address);
+        host.send_bits(word, 31, 1);
+        for (waited = 0; waited < 20_000 && !sync_hit; waited++)
+            @(posedge `MONITOR_SCOPE.clk);
+        if (!sync_hit)
+            bench_error($sformatf("no departure with frames of the write's pseudowire within 20,000 cycles (write to %04x)",
+                                  address));
+        sync_cycles  = 0;
+        update_pick  = -1;
+        capture_pick = -1;
+        sync_watch   = 1'b1;
+        repeat (capture_sync) @(posedge `MONITOR_SCOPE.clk);
+        host.send_bits(word, 0, 0);
+        host.end_frame();
+        sync_armed = 1'b0;
+        $fdisplay(bench_log, "# write to %04x timed on channel %0d: %0d records in the departure, the write on the monitor's bus %0d cycles after it",
+                  address, sync_channel, sync_records, sync_bus_cycles);
+    endtask
+`else
+    task automatic timed_write(input logic [15:0] address, input logic [31:0] word);
+        bench_error("+capture_sync needs the monitor's hierarchy");
+    endtask
+`endif
+
     // host operations
     int          host_file;
     logic [7:0]  kind;
@@ -522,7 +644,16 @@ module tb_top;
                         if (op_address + 16'(k) == 16'h0003 && written_word[0])
                             core_soft_reset = 1'b1;
                     end
-                    spi_write(op_address);
+                    written_word = write_words[0];
+                    if (start && capture_sync >= 0 && op_count == 1 && written_word[0] &&
+                        ((op_address >= 16'h9000 && op_address < 16'h9200 && op_address[2:0] == 3'd7) ||
+                         op_address == 16'h9801))
+                        timed_write(op_address, written_word);
+                    else
+                        spi_write(op_address);
+                    if (start)
+                        foreach (write_words[k])
+                            $fdisplay(host_log, "%0d wr %04x %08x", stamp(), op_address + 16'(k), write_words[k]);
                     if (start && core_soft_reset)
                         first_core_read(core_releases);
                 end
@@ -582,10 +713,13 @@ module tb_top;
         finish_run();
     end
 
-    // latency monitor figures of every pseudowire that carried a frame, for tb/top/latency.py
+    // latency monitor figures of every pseudowire that carried a frame, for tb/top/latency.py, and
+    // every histogram with the bounds, for tb/top/histogram.py. An entry with frames is captured by
+    // a write to CLEAR, so its figures come from the snapshot and its bins from the captured bank.
     task automatic monitor_dump();
         int          handle;
         logic [31:0] frames, sum_high;
+        string       text;
         handle = $fopen("monitor.log", "w");
         for (int pw = 0; pw < 64; pw++) begin
             spi_read(16'h9000 + 16'(8 * pw), 1);
@@ -593,12 +727,27 @@ module tb_top;
             if (frames == 32'hDEAD_BEEF)
                 bench_error($sformatf("latency monitor entry %0d times out", pw));
             if (frames != 0 && frames != 32'hDEAD_BEEF) begin
-                spi_read(16'h9000 + 16'(8 * pw) + 16'd1, 5);
+                write_words.delete();
+                write_words.push_back(32'h1);
+                spi_write(16'h9000 + 16'(8 * pw) + 16'd7);
+                spi_read(16'h9000 + 16'(8 * pw) + 16'd1, 6);
                 sum_high = read_words[3];
-                $fdisplay(handle, "pw %0d frames %0d min %0d max %0d sum %0d over %0d", pw, frames,
+                $fdisplay(handle, "pw %0d frames %0d min %0d max %0d sum %0d over %0d", pw, read_words[5],
                           read_words[0], read_words[1], {sum_high[15:0], read_words[2]}, read_words[4]);
             end
         end
+        for (int pw = 0; pw < 64; pw++) begin
+            spi_read(16'h9400 + 16'(16 * pw), 16);
+            text = $sformatf("bins %0d", pw);
+            foreach (read_words[k])
+                text = {text, $sformatf(" %0d", read_words[k])};
+            $fdisplay(handle, "%s", text);
+        end
+        spi_read(16'h9808, 15);
+        text = "bounds";
+        foreach (read_words[k])
+            text = {text, $sformatf(" %0d", read_words[k])};
+        $fdisplay(handle, "%s", text);
         spi_read(16'h9800, 6);
         $fdisplay(handle, "threshold %0d", read_words[0]);
         $fdisplay(handle, "dropped %0d %0d", read_words[2], read_words[3]);

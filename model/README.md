@@ -63,6 +63,7 @@ simulation time as an integer, which the checker does not use.
 | `crc_error`, `overflow`, `underrun` | | ASIC model |
 | `used` | seq | ASIC model at its maps' rate, when the codeword's last subcarrier is loaded; not checked |
 | `rd` | address (hex), data (hex) | register read of a `READ` line |
+| `wr` | address (hex), data (hex) | register write made after the origin; not checked |
 | `rel` | pseudowire, seq, gap | reorder engine release port, optional |
 | `lock` | channel, 0 or 1 | optional, not checked |
 

@@ -18,7 +18,7 @@ first line. They are changed by changing the generator and running it again.
 | `ASIC` | time, channel, action, [argument] | ASIC behaviour (below) |
 | `BOARD` | time, duration | the board reset pin is pulled low for `duration` ns |
 | `THROTTLE` | time, value | SRAM throttle: write `value` to register 0x0007, so the arbiter idles `value` cycles in ten |
-| `READ` | time, address (hex) | register to read at `time`, logged as `rd`; reads of consecutive addresses at one time share an SPI frame, and latency monitor entries are left to `tb/top/latency.py --reads` |
+| `READ` | time, address (hex) | register to read at `time`, logged as `rd`; reads of consecutive addresses at one time share an SPI frame, and latency monitor entries are left to `tb/top/latency.py --reads`, histogram bins and bounds to `tb/top/histogram.py` |
 | `FIRST` | time, domain, bound_ns | the first access on the domain's port after the reset written (or the board reset pulled) at `time` must come within `bound_ns` of the release |
 | `END` | time | the run may stop here; traffic has drained |
 
@@ -107,3 +107,8 @@ x ^= x << 5` on 32 bits, starting at the seed), one step a byte, taking the low 
 | asic_stall | channel 0's ASIC stalls for 300 us |
 | timing_loss_regain | channel 1 loses symbol timing for 400 us |
 | asic_map_rate | uniform maps of 12 and 6 bits on channel 0 and 8 bits on channel 1, so that the ASIC models' use times can be checked against the maps |
+| histogram_captures | four captures of one pseudowire's latency histogram under traffic, each read with its snapshot and bins |
+| histogram_clear_all | CLEAR_ALL under traffic between captures, and a read of an earlier capture after it |
+| histogram_bounds | unsorted and equal histogram bounds, a bound beyond the limit, and bounds changed under traffic |
+| histogram_sweep | the bins of all 64 pseudowires read while both channels carry traffic |
+| reset_core_histogram | a core reset after a capture, with a bin read in the first core cycle after it |
