@@ -485,7 +485,12 @@ of the monitor and is kept in CI as a row that must fail.
        within three cycles of records of pseudowire 7. Every capture's bins add up to its
        SNAP_FRAMES and fit the snapshot's frames, and all captures add up to every frame sent.
        Planted fault: the bank taken one cycle late (bench-monitor-bad-bank).
-     - *open*
+     - ``histogram_captures``: four captures of pseudowire 3 under 1 Gb/s of short frames, each
+       timed by the bench against a departure (``+capture_sync=0``) and picked one cycle after a
+       frame update of pseudowire 3, two of them also one cycle before the next. Every capture's
+       bins add up to its SNAP_FRAMES and fit the bench's own latencies of its frames, and the
+       captures with the final dump hold all 470 frames (``tb/top/histogram.py --near-cycles 3``,
+       check top/histogram_captures, planted count top/histogram_captures-bad).
    * - H2
      - With CLEAR_ALL at the entry's M2 only, a bin write of a frame picked before it lands after the
        clear and revives the old counts, so the bins hold frames that the entry no longer has.
@@ -496,7 +501,10 @@ of the monitor and is kept in CI as a row that must fail.
        with counts in both banks before it. Both banks read as zero after it, one split of each
        channel fits the bins of every pseudowire, and every capture adds up to SNAP_FRAMES. Planted
        fault: the empty flags set at the entry's M2 (bench-monitor-bad-clearall).
-     - *open*
+     - ``histogram_clear_all``: CLEAR_ALL picked next to a frame update under traffic, the
+       earlier capture of pseudowire 1 read as zero after it, and three later captures whose bins
+       add up to their SNAP_FRAMES and fit the frames that left after it (check
+       top/histogram_clear_all, planted count top/histogram_clear_all-bad).
    * - H3
      - With BOUND3 and BOUND4 both 20 us, a frame of 20.4 us can read 20 (bin 3) or 21 (bin 5), and
        after a bound write records picked up to 14 us later still use the old bounds, so the
@@ -507,7 +515,13 @@ of the monitor and is kept in CI as a row that must fail.
      - Unit cases behind the rule: BOUND3 and BOUND4 both 20 (20 us in bin 3, 21 us in bin 5, bin 4
        empty), random unsorted and equal bounds, and 12 rounds of a bound written during a
        backlog, where one split of each channel must fit the bins of every pseudowire.
-     - *open*
+     - ``histogram_bounds``: unsorted bounds with BOUND2 and BOUND3 both 20 and BOUND7 and BOUND12
+       both 22, five bounds changed under traffic, and captures before and after the change.
+       ``tb/top/histogram.py`` accepts every whole L of the window and either bound set within 20
+       us of a write, and finds by a maximum flow whether the frames can meet every count read
+       exactly. Its unit tests include the equal bounds case and compare the flow with every
+       placement of small cases (check top/histogram_bounds, planted counts
+       top/histogram_bounds-bad).
    * - H4
      - With BOUND14 at 40,000 us, a frame of a channel stalled for 50 ms is stored as 32,767 and
        lands in bin 14.
@@ -516,7 +530,9 @@ of the monitor and is kept in CI as a row that must fail.
      - BOUND14 written as 40,000 reads 32,766, and latencies of 32,767 (three, one from a wrapped
        65,535) land in bin 15 while 32,766 lands in bin 14. Every bound written above the limit
        reads 32,766. Planted fault: the bound stored unclamped (bench-monitor-bad-bound).
-     - *open*
+     - ``histogram_bounds`` writes BOUND14 as 40,000, and the bounds read at the end must hold
+       32,766. No top-level run reaches a saturated latency.
+
 
 The bench also checks what the review did not name: every bin read against the reference model,
 ``bus_ack`` at most nine cycles after a bin read, the port's read of the word after a bin frame,
