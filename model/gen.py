@@ -836,6 +836,17 @@ def reset_core_histogram(directory):
     return case.finish(directory)
 
 
+def reset_core_counters(directory):
+    case = reset_case("reset_core_counters",
+                      "The core reset of reset_core_monitor on the traffic of another seed. After the reset the read "
+                      "DMA's and channel 1's profile buffer's first-dropped counters read below the model's range.",
+                      seed="reset_core_histogram")
+    steady(case)
+    soft_reset(case, resets.CORE, RESET_NS, bound=14)
+    case.reconfigure.append(RESET_NS + 150_000)
+    return case.finish(directory)
+
+
 def reset_gtx(directory):
     case = reset_case("reset_gtx",
                       "The RGMII transmit domain is reset while link 0's FIFO is above its high water mark of 32 words "
@@ -934,7 +945,7 @@ def timing_loss_asic1_quiet(directory):
     return case.finish(directory)
 
 
-RESET_CASES = (reset_core, reset_core_monitor, reset_core_histogram, reset_board, reset_gtx, reset_sram) + tuple(
+RESET_CASES = (reset_core, reset_core_monitor, reset_core_histogram, reset_core_counters, reset_board, reset_gtx, reset_sram) + tuple(
     (lambda directory, link=link: reset_rx(directory, link)) for link in range(4)) + tuple(
     (lambda directory, channel=channel: reset_link(directory, channel)) for channel in range(2)) + tuple(
     (lambda directory, channel=channel: reset_link_quiet(directory, channel)) for channel in range(2)) + (

@@ -419,6 +419,9 @@ Scenarios
    * - ``reset_core_histogram``
      - a core reset in mid-traffic with a histogram bin read in the first cycle after it, after a
        capture that held frames
+   * - ``reset_core_counters``
+     - the core reset of ``reset_core_monitor`` on another seed's traffic, where two first-dropped
+       counters read below the model's range (a listed miss)
 
 Domain resets
 -------------
