@@ -144,7 +144,8 @@ def apply_changes(reference, current, changes):
             rows = [row for row in rows if not (row[0] == region and row[1] == "registers" and row[2] in (old, new))]
             if counts[old] - count:
                 rows.append((region, "registers", old, str(counts[old] - count)))
-            rows.append((region, "registers", new, str(counts.get(new, 0) + count)))
+            if new != "-":
+                rows.append((region, "registers", new, str(counts.get(new, 0) + count)))
     return rows, failures
 
 
@@ -204,6 +205,7 @@ def main(argv=None):
             raise ValueError("--rename takes OLD=NEW")
         tables = read_tables(arguments.floorplan)
         regions = [(row[0], row[5]) for table in ("REGIONS", "RAM_REGIONS") for row in tables[table]]
+        ram_regions = {row[0] for row in tables["RAM_REGIONS"]}
         cells, scopes = read_netlist(arguments.netlist, renames)
         current = summarize(cells, scopes, regions)
         reference = None if arguments.write else read_summary(arguments.summary)
@@ -222,6 +224,11 @@ def main(argv=None):
             print("\t".join(row))
         return 0
 
+    # A block RAM region places only its block RAMs, so the logic named with its prefixes is free
+    # and only the block RAM count and the instances are compared there.
+    reference, current = (
+        [row for row in rows if row[0] not in ram_regions or row[1] == "scope" or row[2] == "DP16KD"]
+        for rows in (reference, current))
     reference, change_failures = apply_changes(reference, current, changes)
     failures, passed = compare(reference, current)
     failures = change_failures + failures

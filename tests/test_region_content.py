@@ -47,6 +47,8 @@ class RegionContentTest(unittest.TestCase):
         self.floorplan = self.folder / "floorplan.py"
         self.floorplan.write_text(FLOORPLAN)
         self.summary = self.folder / "regions.tsv"
+        self.changes = self.folder / "changes.tsv"
+        self.changes.write_text("")
         release = self.write(netlist(), "release.json")
         result = self.run_check(release, "--write")
         self.assertEqual(result.returncode, 0, result.stdout)
@@ -62,7 +64,7 @@ class RegionContentTest(unittest.TestCase):
 
     def run_check(self, path, *options):
         return subprocess.run([sys.executable, str(CHECK), "--netlist", str(path), "--floorplan", str(self.floorplan),
-                               "--summary", str(self.summary), *options], capture_output=True, text=True, check=False)
+                               "--summary", str(self.summary), "--changes", str(self.changes), *options], capture_output=True, text=True, check=False)
 
     def test_same_netlist_passes(self):
         result = self.run_check(self.folder / "release.json")
@@ -95,6 +97,23 @@ class RegionContentTest(unittest.TestCase):
         result = self.run_check(self.write(data, "borrowed.json"))
         self.assertEqual(result.returncode, 1)
         self.assertIn("registers of rtl/other.sv 1, release 1.0 0", result.stdout)
+
+    def test_listed_change_passes(self):
+        self.changes.write_text("scope\tedge\tcore.edge.sync\tcore.edge.sync_bit\tthe same synchronizer, renamed\n")
+        result = self.run_check(self.folder / "release.json", "--rename", "core.edge.sync.=core.edge.sync_bit.")
+        self.assertEqual(result.returncode, 0, result.stdout)
+
+    def test_listed_change_not_seen_fails(self):
+        self.changes.write_text("scope\tedge\tcore.edge.sync\tcore.edge.sync_bit\tthe same synchronizer, renamed\n")
+        result = self.run_check(self.folder / "release.json")
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("is not in the netlist", result.stdout)
+
+    def test_change_without_reason_fails(self):
+        self.changes.write_text("scope\tedge\tcore.edge.sync\tcore.edge.sync_bit\t \n")
+        result = self.run_check(self.folder / "release.json", "--rename", "core.edge.sync.=core.edge.sync_bit.")
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("needs its reason", result.stdout)
 
     def test_missing_netlist_fails(self):
         result = self.run_check(self.folder / "none.json")
