@@ -206,7 +206,16 @@ flip-flops, most of them read DMA registers, while its named registers did not c
 that this means the release constrains 166 of the read DMA's flip-flops to the ``sram`` region, and a
 later netlist can put fewer of them there with the tables unchanged. A pipeline register added
 inside a unit passes, and a renamed or moved instance fails on the instance list, with the
-register counts showing whose logic left.
+register counts showing whose logic left. In the block RAM regions only the instances and the block
+RAM count are compared, because those regions place nothing but their block RAMs.
+
+An RTL change inside a region that the check would refuse is listed in ``flow/region_changes.tsv``
+with its reason, and the check applies the list to the release's summary first. A listed change that
+the netlist does not show fails, so the list cannot outlive its change. For release 1.1 it holds the
+receive parsers' time-base synchronizer and the transmitters' settings capture, which are now built
+from the common ``sync_bit`` and ``sync_word`` in the same places, and the last stage of each link
+domain's reset synchronizer, which release 1.0 named under the framer's link and which now drives
+the framer through a kept register of its own.
 
 The check was run on these netlists:
 
