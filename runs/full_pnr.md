@@ -786,3 +786,35 @@ Info: 0.42 ns logic, 1.68 ns routing
 The release bar is not shown for this netlist: the committed seed did not legalise, and only one of
 the other three routed. The netlist smoke test passes on the same netlist (`PASS smoke_short
 (242 s): checker 348 passed, 0 failed`).
+
+## Run 30: release 1.1's netlist
+
+Run 30 placed and routed commit a50f1ad (netlist 412f164a1ff5cf61): the histograms, the arrival
+register stage between the write DMA and the reorder engine, the reorder engine's three-cycle head
+pick and the profile buffer's registered page take, the SRAM write FIFO's four read pointer copies,
+a kept reset register per unit, the channels taken apart, the common structures in the receive and
+transmit links, and MISO as a tristate output. The flow, pins and floorplan tables are release 1.0's,
+and `make full-pnr` ran seeds 1 to 4 side by side on a machine shared with the latency runs. Every
+seed passed legalisation this time, and all four route with no hold violation.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **75.56** | **77.99** | **76.26** | **78.10** |
+| sram_clk | 133.33 | **154.99** | **156.67** | **158.96** | **165.56** |
+| gtx_clk | 125.00 | **145.88** | **141.68** | **149.34** | **157.26** |
+| link_sclk[0] | 125.00 | **125.82** | **132.05** | **125.34** | **152.84** |
+| link_sclk[1] | 125.00 | **145.48** | **151.88** | **145.79** | **135.17** |
+| rgmii_rxc[0] | 125.00 | **146.46** | **159.64** | **141.28** | **130.67** |
+| rgmii_rxc[1] | 125.00 | **142.96** | **165.29** | **146.63** | **158.73** |
+| rgmii_rxc[2] | 125.00 | **139.47** | **139.53** | **148.77** | **148.13** |
+| rgmii_rxc[3] | 125.00 | **158.45** | **153.37** | **133.08** | **136.56** |
+
+Every clock meets on every seed. Seed 2, the committed seed chosen before the run, has 0.511 ns of
+slack on core_clk against 0.133 ns at release 1.0. The thinnest margins are link_sclk[0] on seeds 1
+and 3 (0.052 and 0.022 ns), on framer 0's formatter path that seed 1 of release 1.0 also had near
+the limit. Seed 1's sram_clk, which missed by 0.023 ns at release 1.0, has 1.048 ns.
+
+After packing, seed 2 holds 62,762 logic cells (75.0%), 39,867 flip-flops and 180 of 208 block
+RAMs: 2,286 logic cells and 3 block RAMs more than release 1.0, of which run 28 puts 1,952 cells and
+4 block RAMs on the histograms alone. The changes for margin, the structures and the channels account
+for the rest; the reorder engine's parked sequence numbers left a block RAM for LUT RAM.
