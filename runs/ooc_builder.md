@@ -196,3 +196,15 @@ compares.
 | 3 | met | 122.65 MHz |
 
 Seed 1, which stalled in the static placer's legalisation before, now finishes.
+
+## Scheduler candidates reset to their own slot
+
+Commit 839ace0. The tournament's candidates now reset to the lowest profile number of their slot,
+so that synthesis no longer joins the fixed bits of both builders into shared registers (the review
+finding F1). The builder was placed and routed alone again with `make ooc UNIT=builder`:
+
+| Seed | Result | Achieved | Before |
+|---|---|---|---|
+| 1 | met | 126.84 MHz | 119.62 MHz |
+| 2 | met | 119.57 MHz | 124.32 MHz |
+| 3 | met | 113.90 MHz | 122.65 MHz |

@@ -212,3 +212,15 @@ behind one more register, so the SRAM's ready only moves the read pointer.
 | 1 | 143.27 MHz | 138.10 MHz |
 | 2 | 142.61 MHz | 125.11 MHz |
 | 3 | 150.24 MHz | 133.80 MHz |
+
+## Link receive logic with the common structures
+
+Commit 839ace0. The parser copies the time base through the common `sync_bit` and the receive side
+captures its settings with the common `sync_word` (the review finding F2). `make ooc UNIT=link_rx`,
+targets 166 MHz on rgmii_rxc and 100 MHz on core_clk:
+
+| Seed | rgmii_rxc | core_clk | rgmii_rxc before |
+|---|---|---|---|
+| 1 | 203.42 MHz | 157.93 MHz | 211.64 MHz |
+| 2 | 199.08 MHz | 158.50 MHz | 197.75 MHz |
+| 3 | 209.07 MHz | 160.44 MHz | 199.60 MHz |
