@@ -99,15 +99,15 @@ in 15 minutes 28 seconds on this 15-core machine, beside the release's own runs.
 
   | Unit | Target | Seed 1 | Seed 2 | Seed 3 | Record |
   |---|---|---|---|---|---|
-  | reorder engine (checked pick stage, uncommitted working tree on 040f026) | 100 | 113.55 | 112.57 | 113.24 | `runs/ooc_reorder.md` |
+  | reorder engine (head pick in three stages) | 100 | 113.55 | 112.57 | 113.24 | `runs/ooc_reorder.md` |
   | read DMA | 100 | 122.50 | 112.75 | 118.96 | `runs/ooc_egress.md` |
-  | profile buffer (registered page take, fill table, uncommitted working tree on 040f026) | 100 | 118.62 | 115.10 | 113.83 | `runs/ooc_profile_buffer.md` |
-  | latency monitor (head departure register) | 100 | 125.34 | 124.80 | 125.00 | `runs/ooc_monitor.md` |
+  | profile buffer (registered page take, fill table) | 100 | 118.62 | 115.10 | 113.83 | `runs/ooc_profile_buffer.md` |
+  | latency monitor (with the histograms) | 100 | 114.61 | 107.67 | 116.65 | `runs/ooc_monitor.md` |
   | write DMA (pipelined scanner, write ring) | 100 | 143.27 | 142.61 | 150.24 | `runs/ooc_ingress.md` |
-  | link receive logic, rgmii_rxc | 166 | 211.64 | 197.75 | 199.60 | `runs/ooc_ingress.md` |
-  | framer, link_sclk | 166 | 169.15 | 177.30 | 179.08 | `runs/ooc_framer.md` |
-  | SRAM controller, sram_clk | 177.78 | 218.20 | 215.80 | 209.25 | `runs/ooc_sram.md` |
-  | codeword builder (scheduler limits registered) | 100 | 119.62 | 124.32 | 122.65 | `runs/ooc_builder.md` |
+  | link receive logic, rgmii_rxc (common structures) | 166 | 203.42 | 199.08 | 209.07 | `runs/ooc_ingress.md` |
+  | framer, link_sclk (kept reset register) | 166 | 179.82 | 183.02 | 173.76 | `runs/ooc_framer.md` |
+  | SRAM controller, sram_clk (four read pointer copies) | 177.78 | 221.34 | 216.17 | 192.90 | `runs/ooc_sram.md` |
+  | codeword builder (candidates reset to their slot) | 100 | 126.84 | 119.57 | 113.90 | `runs/ooc_builder.md` |
 
 - Every clock crossing of the netlist is a listed structure (`make crossings`), and every related
   clock crossing is bounded in the routed delays of the release's seed 2 (`runs/release.md`); the

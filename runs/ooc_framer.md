@@ -231,3 +231,14 @@ drive registers of channel 0's scheduler. In the final netlist 150 remain, all i
 and the merged register that loads a 1 after the core reset (now named after a link FIFO's
 `armed`) still drives both builders' schedulers. Those belong to the builder and are not changed
 here.
+
+## Link domain reset through a kept register
+
+Commit 839ace0. The link domain's reset now reaches each framer through one kept register of its own
+(clock and reset plan). `make -C tb/framer ooc SEEDS="1 2 3"`, routed figures:
+
+| Seed | link_sclk | core_clk |
+|---|---|---|
+| 1 | 179.82 MHz | 186.50 MHz |
+| 2 | 183.02 MHz | 197.90 MHz |
+| 3 | 173.76 MHz | 195.01 MHz |
