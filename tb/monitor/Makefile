@@ -3,14 +3,15 @@ ROOT  := $(abspath ../..)
 OUT   := $(ROOT)/build/monitor/tb
 PKG   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/egress/egress_fifo.sv
 DUT   := $(ROOT)/rtl/monitor/latency_monitor.sv
+HARNESS := monitor_bench.svh
 SEED  ?= 1
 ARGS  ?=
 BAD_ARGS ?= +long_frames=20000
-FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_monitor
+FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/tb/monitor --top-module tb_monitor
 
 # The histogram bench narrows the bins to reach saturation in a short run
 BIN_WIDTH ?= 4
-HIST_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_histogram -GBIN_WIDTH=$(BIN_WIDTH)
+HIST_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/tb/monitor --top-module tb_histogram -GBIN_WIDTH=$(BIN_WIDTH)
 
 # planted faults, each a sed expression that must change exactly one line of the RTL
 FAULT ?= threshold
@@ -34,12 +35,12 @@ PLANT_saturate   := s/return \&value ? value : value + 1.b1;/return value + 1;/
 
 .PHONY: sim sim-entries sim-histogram bad bad-all
 
-$(OUT)/good/Vtb_monitor: $(PKG) $(DUT) tb_monitor.sv
+$(OUT)/good/Vtb_monitor: $(PKG) $(DUT) $(HARNESS) tb_monitor.sv
 	mkdir -p $(OUT)/good
 	verilator $(FLAGS) -Mdir $(OUT)/good $(PKG) $(DUT) tb_monitor.sv > $(OUT)/good/build.log 2>&1 \
 	    || { cat $(OUT)/good/build.log; exit 1; }
 
-$(OUT)/histogram-$(BIN_WIDTH)/Vtb_histogram: $(PKG) $(DUT) tb_histogram.sv
+$(OUT)/histogram-$(BIN_WIDTH)/Vtb_histogram: $(PKG) $(DUT) $(HARNESS) tb_histogram.sv
 	mkdir -p $(OUT)/histogram-$(BIN_WIDTH)
 	verilator $(HIST_FLAGS) -Mdir $(OUT)/histogram-$(BIN_WIDTH) $(PKG) $(DUT) tb_histogram.sv > $(OUT)/histogram-$(BIN_WIDTH)/build.log 2>&1 \
 	    || { cat $(OUT)/histogram-$(BIN_WIDTH)/build.log; exit 1; }
@@ -62,7 +63,7 @@ BAD   := $(OUT)/bad-$(FAULT)
 BENCH := $(if $(filter $(FAULT),$(HIST_FAULTS)),tb_histogram,tb_monitor)
 BENCH_FLAGS := $(if $(filter $(FAULT),$(HIST_FAULTS)),$(HIST_FLAGS),$(FLAGS))
 
-bad: $(PKG) $(DUT) $(BENCH).sv
+bad: $(PKG) $(DUT) $(HARNESS) $(BENCH).sv
 	mkdir -p $(BAD)/unchanged
 	verilator $(BENCH_FLAGS) -Mdir $(BAD)/unchanged $(PKG) $(DUT) $(BENCH).sv > $(BAD)/unchanged/build.log 2>&1 \
 	    || { cat $(BAD)/unchanged/build.log; exit 1; }

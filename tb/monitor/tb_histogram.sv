@@ -5,83 +5,19 @@ module tb_histogram #(
 );
   import rphy_pkg::*;
 
-  localparam logic [15:0] REG_BASE      = 16'h9000;
-  localparam logic [15:0] BIN_BASE      = 16'h9400;
-  localparam logic [15:0] THRESHOLD_REG = 16'h9800;
-  localparam logic [15:0] CLEAR_ALL_REG = 16'h9801;
-  localparam logic [15:0] BOUND_REG     = 16'h9808;
+  localparam logic [31:0] RANDOM_START = 32'h1B87_3593;
+  localparam logic [15:0] START_US     = 16'd40000;
+  localparam int          CLOSED_LIMIT = 12;
+  localparam int          READY_SPREAD = 20;
 
-  localparam int     BINS        = 16;
+  `include "monitor_bench.svh"
+
   localparam int     BOUNDS      = 15;
   localparam int     BOUND_LIMIT = 32766;
   localparam int     THRESHOLD   = 50;
   localparam longint BIN_LIMIT   = (64'd1 << BIN_WIDTH) - 1;
 
-  localparam int ACK_LIMIT     = 8;
-  localparam int BIN_ACK_LIMIT = 9;
-  localparam int BUS_TIMEOUT   = 32;
-  localparam int RECORD_MARGIN = 8;
-  localparam int SETTLE        = 2000;
-
-  // The SPI port never issues two requests closer than nine SCLK periods, 68 cycles at 10 MHz
-  localparam int REQUEST_SPACING = 68;
-
-  // A capture holds every frame that left this long before its request
-  localparam int STALE_LIMIT = 1200;
-
-  // Ports
-
-  logic clk = 1'b0;
-  logic rst = 1'b1;
-  logic [15:0] now_us = 16'd40000;
-  logic [CHANNELS-1:0][1:0]       frame_end = '0;
-  logic [CHANNELS-1:0][1:0][21:0] frame_tag = '0;
-  logic [CHANNELS-1:0][7:0]       frame_seq = '0;
-  logic [CHANNELS-1:0][1:0]       cw_done = '0;
-  logic [CHANNELS-1:0][7:0]       cw_done_seq = '0;
-  logic [15:0] bus_addr  = '0;
-  logic [31:0] bus_wdata = '0;
-  logic        bus_wr    = 1'b0;
-  logic        bus_rd    = 1'b0;
-  logic [31:0] bus_rdata;
-  logic        bus_ack;
-
-  latency_monitor #(.REG_BASE(REG_BASE), .BIN_WIDTH(BIN_WIDTH)) dut (.*);
-
-  always #5 clk = ~clk;
-
-  // Results
-
-  longint cycle  = 0;
-  int     passed = 0;
-  int     failed = 0;
-  int     show_limit = 40;
-
-  function automatic void check(bit ok, string what);
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      if (failed <= show_limit) $display("FAIL cycle %0d: %s", cycle, what);
-    end
-  endfunction
-
-  logic [31:0] random_state = 32'h1B87_3593;
-
-  function automatic int random_below(int limit);
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return int'(random_state % 32'(limit));
-  endfunction
-
   // Reference model
-
-  typedef struct packed {
-    logic [7:0]  seq;
-    logic [5:0]  pw;
-    logic [15:0] start;
-  } record_t;
 
   typedef struct {
     int     latency;
@@ -90,29 +26,16 @@ module tb_histogram #(
     longint at;
   } frame_t;
 
-  typedef struct {
-    longint frames;
-    longint min;
-    longint max;
-    longint sum;
-    longint over;
-  } stats_t;
-
-  record_t waiting [CHANNELS][$];
   frame_t  frames [PSEUDOWIRES][CHANNELS][$];
-  longint  channel_measured [CHANNELS];
-  longint  measured_total = 0;
   int      bounds [BOUNDS];
 
   // each channel's frames in measuring order, as pseudowire and place in its list
   int log_pw [CHANNELS][$];
   int log_index [CHANNELS][$];
 
-  // The live bank of a pseudowire holds its frames from one of these cuts of its two channel lists.
+  // The live bank of a pseudowire holds its frames from one of the cuts in base_a and base_b.
   // Frames and host requests pass the pipeline in an order the bench does not see, so a capture
   // can leave more than one cut that fits.
-  int     base_a [PSEUDOWIRES][$];
-  int     base_b [PSEUDOWIRES][$];
   longint captured [PSEUDOWIRES][BINS];
   bit     captured_known [PSEUDOWIRES];
 
@@ -134,41 +57,12 @@ module tb_histogram #(
     for (int b = 0; b < BOUNDS; b++) bounds[b] = 5 * (b + 1);
   endfunction
 
-  function automatic stats_t reset_stats();
-    stats_t value;
-    value.frames = 0;
-    value.min    = 'hFFFF;
-    value.max    = 0;
-    value.sum    = 0;
-    value.over   = 0;
-    return value;
-  endfunction
-
   function automatic void add_frame(inout stats_t value, input int latency);
     value.frames++;
     if (latency < value.min) value.min = latency;
     if (latency > value.max) value.max = latency;
     value.sum += latency;
     if (latency > THRESHOLD) value.over++;
-  endfunction
-
-  function automatic stats_t merge(stats_t a, stats_t b);
-    stats_t value = a;
-    value.frames += b.frames;
-    if (b.min < value.min) value.min = b.min;
-    if (b.max > value.max) value.max = b.max;
-    value.sum  += b.sum;
-    value.over += b.over;
-    return value;
-  endfunction
-
-  function automatic bit same(stats_t a, stats_t b);
-    return a.frames == b.frames && a.min == b.min && a.max == b.max && a.sum == b.sum && a.over == b.over;
-  endfunction
-
-  function automatic string show(stats_t value);
-    return $sformatf("frames %0d min %0d max %0d sum %0d over %0d", value.frames, value.min, value.max,
-                     value.sum, value.over);
   endfunction
 
   function automatic string show_bins(longint counts [BINS]);
@@ -187,28 +81,18 @@ module tb_histogram #(
     log_pw[c].push_back(int'(record.pw));
     log_index[c].push_back(frames[record.pw][c].size());
     frames[record.pw][c].push_back(frame);
-    channel_measured[c]++;
-    measured_total++;
   endfunction
 
-  function automatic void depart(int channel, logic [7:0] last, int count, logic [15:0] departure);
-    logic [7:0] first = last - 8'(count - 1);
-    while (waiting[channel].size() > 0) begin
-      record_t record = waiting[channel][0];
-      logic signed [7:0] from_first = record.seq - first;
-      logic signed [7:0] from_last  = record.seq - last;
-      if (from_first >= 0 && from_last > 0) break;
-      if (from_first >= 0) measure(channel, record, departure);
-      void'(waiting[channel].pop_front());
-    end
+  function automatic int frame_count(int pw, int c);
+    return frames[pw][c].size();
   endfunction
 
-  // A live bank that starts after every frame measured so far
-  function automatic void restart(int pw);
-    base_a[pw].delete();
-    base_b[pw].delete();
-    base_a[pw].push_back(frames[pw][0].size());
-    base_b[pw].push_back(frames[pw][1].size());
+  function automatic longint frame_order(int pw, int c, int index);
+    return frames[pw][c][index].order;
+  endfunction
+
+  function automatic longint frame_at(int pw, int c, int index);
+    return frames[pw][c][index].at;
   endfunction
 
   // CLEAR_ALL or a core reset with no frame in flight
@@ -220,113 +104,7 @@ module tb_histogram #(
     end
   endfunction
 
-  // First place in a pseudowire's list of a channel at or after a channel order
-  function automatic int position(int pw, int c, longint order);
-    int low = 0;
-    int high = frames[pw][c].size();
-    while (low < high) begin
-      int middle = (low + high) / 2;
-      if (frames[pw][c][middle].order < order) low = middle + 1;
-      else high = middle;
-    end
-    return low;
-  endfunction
-
-  // Frames of a pseudowire and channel measured by a cycle
-  function automatic int left_by(int pw, int c, longint limit);
-    int low = 0;
-    int high = frames[pw][c].size();
-    while (low < high) begin
-      int middle = (low + high) / 2;
-      if (frames[pw][c][middle].at <= limit) low = middle + 1;
-      else high = middle;
-    end
-    return low;
-  endfunction
-
-  // Register bus
-
-  bit     bus_busy     = 1'b0;
-  longint last_request = -1000;
-  longint answer_cycle = -1;
-  int     ack_worst    = 0;
-  int     bin_ack_worst = 0;
-  longint requests     = 0;
-  int     stray_acks   = 0;
-  int     stray_data   = 0;
-
-  task automatic next_cycle();
-    @(negedge clk);
-    #1;
-  endtask
-
-  function automatic bit is_bin(logic [15:0] address);
-    return address >= BIN_BASE && address < BIN_BASE + 16'(PSEUDOWIRES * BINS);
-  endfunction
-
-  function automatic logic [15:0] bin_address(int pw, int k);
-    return BIN_BASE + 16'(BINS * pw + k);
-  endfunction
-
-  function automatic logic [15:0] entry_address(int pw, int word);
-    return REG_BASE + 16'(8 * pw + word);
-  endfunction
-
-  task automatic bus_access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] value, output int waited);
-    while (cycle < last_request + REQUEST_SPACING) next_cycle();
-    bus_addr  = address;
-    bus_wdata = data;
-    bus_wr    = write;
-    bus_rd    = !write;
-    bus_busy  = 1'b1;
-    last_request = cycle;
-    requests++;
-    answer_cycle = -1;
-    value  = '0;
-    waited = 0;
-    for (int k = 1; k <= BUS_TIMEOUT; k++) begin
-      next_cycle();
-      bus_wr = 1'b0;
-      bus_rd = 1'b0;
-      bus_wdata = 32'(random_below(1 << 30));
-      if (bus_ack) begin
-        value  = bus_rdata;
-        waited = k;
-        answer_cycle = last_request + k;
-        break;
-      end
-    end
-    next_cycle();
-    bus_busy = 1'b0;
-  endtask
-
-  task automatic bus_read(input logic [15:0] address, output logic [31:0] value);
-    int waited;
-    int limit = !is_bin(address) ? ACK_LIMIT : BIN_ACK_LIMIT;
-    bus_access(1'b0, address, '0, value, waited);
-    check(waited != 0 && waited <= limit,
-          $sformatf("read of 0x%04h acknowledged after %0d cycles (0 is none within %0d), limit %0d", address,
-                    waited, BUS_TIMEOUT, limit));
-    if (is_bin(address) && waited > bin_ack_worst) bin_ack_worst = waited;
-    if (!is_bin(address) && waited > ack_worst) ack_worst = waited;
-  endtask
-
-  task automatic bus_write(input logic [15:0] address, input logic [31:0] data);
-    logic [31:0] value;
-    int waited;
-    bus_access(1'b1, address, data, value, waited);
-    check(waited != 0 && waited <= ACK_LIMIT,
-          $sformatf("write of 0x%04h acknowledged after %0d cycles (0 is none within %0d)", address, waited,
-                    BUS_TIMEOUT));
-    if (waited > ack_worst) ack_worst = waited;
-  endtask
-
-  task automatic expect_register(logic [15:0] address, logic [31:0] expected, string name);
-    logic [31:0] value;
-    bus_read(address, value);
-    check(value == expected, $sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h", name, address, value, expected));
-  endtask
+  // Bounds
 
   task automatic write_bound(int k, logic [31:0] value);
     bus_write(BOUND_REG + 16'(k), value);
@@ -573,11 +351,6 @@ module tb_histogram #(
 
   typedef enum int {AGE_CHANNEL, AGE_SPREAD, AGE_WIDE} age_mode_t;
 
-  typedef struct {
-    int     seq;
-    longint ready;
-  } closed_t;
-
   age_mode_t age_mode = AGE_SPREAD;
   int        spread_count [PSEUDOWIRES][CHANNELS];
 
@@ -598,87 +371,18 @@ module tb_histogram #(
     endcase
   endfunction
 
-  bit      traffic_on [CHANNELS];
-  bit      draining [CHANNELS];
-  int      beat_percent [CHANNELS];
-  int      pair_percent [CHANNELS];
-  int      close_percent [CHANNELS];
   int      traffic_pws [CHANNELS][$];
 
-  int      open_seq [CHANNELS];
-  int      open_records [CHANNELS];
-  longint  last_record [CHANNELS];
-  longint  next_beat [CHANNELS];
-  longint  next_status [CHANNELS];
-  closed_t closed [CHANNELS][$];
-
-  function automatic void close_codeword(int c);
-    closed_t entry;
-    if (closed[c].size() >= 12) return;
-    entry.seq   = open_seq[c];
-    entry.ready = open_records[c] > 0 ? last_record[c] + RECORD_MARGIN + random_below(2) * random_below(20) : cycle;
-    closed[c].push_back(entry);
-    open_seq[c]     = (open_seq[c] + 1) % 256;
-    open_records[c] = 0;
+  function automatic int next_pw(int c);
+    return traffic_pws[c][random_below(traffic_pws[c].size())];
   endfunction
 
-  logic [15:0] previous_now = 16'd40000;
-
-  function automatic void channel_step(int c);
-    frame_end[c]   = '0;
-    cw_done[c]     = '0;
-    frame_tag[c]   = 44'({random_below(1 << 22), random_below(1 << 22)});
-    frame_seq[c]   = 8'(random_below(256));
-    cw_done_seq[c] = 8'(random_below(256));
-
-    // frame ends
-    if (!draining[c] && cycle >= next_beat[c] && waiting[c].size() < 400 && closed[c].size() < 12 &&
-        random_below(100) < beat_percent[c]) begin
-      int ends = random_below(100) < pair_percent[c] ? 2 : 1;
-      for (int e = 0; e < ends; e++) begin
-        record_t record;
-        record.seq   = 8'(open_seq[c]);
-        record.pw    = 6'(traffic_pws[c][random_below(traffic_pws[c].size())]);
-        record.start = now_us - 16'(next_age(c, int'(record.pw)));
-        frame_tag[c][e] = {record.pw, record.start};
-        waiting[c].push_back(record);
-      end
-      frame_end[c]    = ends == 2 ? 2'b11 : 2'b01;
-      frame_seq[c]    = 8'(open_seq[c]);
-      open_records[c] += ends;
-      last_record[c]  = cycle;
-      next_beat[c]    = cycle + 4 * ends;
-      if (random_below(100) < close_percent[c]) close_codeword(c);
-    end else if (draining[c] && open_records[c] > 0) begin
-      close_codeword(c);
-    end
-
-    // departures
-    if (cycle >= next_status[c] && closed[c].size() > 0 && closed[c][0].ready <= cycle) begin
-      int ready = 0;
-      int count;
-      int last;
-      while (ready < closed[c].size() && closed[c][ready].ready <= cycle) ready++;
-      count = 1 + random_below(3);
-      if (count > ready) count = ready;
-      last = closed[c][count - 1].seq;
-      repeat (count) void'(closed[c].pop_front());
-      cw_done[c]     = 2'(count);
-      cw_done_seq[c] = 8'(last);
-      depart(c, 8'(last), count, previous_now);
-      next_status[c] = cycle + 6 + random_below(8);
-    end
+  function automatic bit empty_codeword(int c);
+    return 1'b0;
   endfunction
 
-  function automatic void reset_channel(int c);
-    traffic_on[c]   = 1'b0;
-    draining[c]     = 1'b0;
-    waiting[c].delete();
-    closed[c].delete();
-    open_records[c] = 0;
-    open_seq[c]     = random_below(256);
-    frame_end[c]    = '0;
-    cw_done[c]      = '0;
+  function automatic bit lost_departure(int c);
+    return 1'b0;
   endfunction
 
   function automatic void set_traffic(int c, int beat, int pair, int close, int low, int high);
@@ -692,45 +396,15 @@ module tb_histogram #(
   endfunction
 
   always @(negedge clk) begin
-    cycle++;
-
-    // outputs between requests
-    if (!rst) begin
-      if (bus_ack && !bus_busy) stray_acks++;
-      if (!bus_ack && bus_rdata != '0) stray_data++;
-    end
-
-    previous_now = now_us;
-    for (int c = 0; c < CHANNELS; c++) if (traffic_on[c] && !rst) channel_step(c);
+    begin_cycle();
+    step_traffic();
   end
 
-  task automatic wait_drained();
-    for (int c = 0; c < CHANNELS; c++) begin
-      while (traffic_on[c] && (open_records[c] > 0 || closed[c].size() > 0)) next_cycle();
-    end
-    next_cycle();
-    for (int c = 0; c < CHANNELS; c++) begin
-      traffic_on[c] = 1'b0;
-      draining[c]   = 1'b0;
-      check(waiting[c].size() == 0, $sformatf("channel %0d still holds %0d records in the bench after the drain", c,
-                                               waiting[c].size()));
-    end
-    next_cycle();
-    frame_end = '0;
-    cw_done   = '0;
-  endtask
-
-  task automatic drain();
-    for (int c = 0; c < CHANNELS; c++) draining[c] = 1'b1;
-    wait_drained();
-    repeat (SETTLE) next_cycle();
-  endtask
 
   // Planned records
 
   int plan_pw [CHANNELS][$];
   int plan_age [CHANNELS][$];
-  int directed_seq [CHANNELS];
 
   function automatic void plan(int c, int pw, int age);
     plan_pw[c].push_back(pw);
@@ -754,28 +428,18 @@ module tb_histogram #(
           record.seq   = 8'(seq[c] + 3 * n / count);
           record.pw    = 6'(plan_pw[c][n]);
           record.start = now_us - 16'(plan_age[c][n]);
-          frame_end[c]    = 2'b01;
-          frame_tag[c][0] = {record.pw, record.start};
+          start_record(c, record);
           frame_tag[c][1] = 22'(random_below(1 << 22));
-          frame_seq[c]    = record.seq;
-          waiting[c].push_back(record);
         end
       end
-      next_cycle();
-      frame_end = '0;
-      repeat (3) next_cycle();
+      record_gap();
     end
     repeat (RECORD_MARGIN - 1 + random_below(4)) next_cycle();
     for (int c = 0; c < CHANNELS; c++) begin
-      cw_done[c]     = 2'd3;
-      cw_done_seq[c] = 8'(seq[c] + 2);
-      depart(c, 8'(seq[c] + 2), 3, now_us);
-      directed_seq[c] = (seq[c] + 3) % 256;
       plan_pw[c].delete();
       plan_age[c].delete();
     end
-    next_cycle();
-    cw_done = '0;
+    depart_three(seq);
   endtask
 
   // Reset
@@ -784,6 +448,15 @@ module tb_histogram #(
     empty_all();
     default_bounds();
     for (int c = 0; c < CHANNELS; c++) reset_channel(c);
+  endtask
+
+  // Latencies of one pseudowire on channel 0 and channel 1, captured with nothing in flight
+  task automatic capture_latencies(int pw, int ages_0 [$], int ages_1 [$], string label);
+    foreach (ages_0[n]) plan(0, pw, ages_0[n]);
+    foreach (ages_1[n]) plan(1, pw, ages_1[n]);
+    send_plan();
+    repeat (200) next_cycle();
+    capture_and_judge(pw, 1'b1, label);
   endtask
 
   // Tests
@@ -833,14 +506,7 @@ module tb_histogram #(
   task automatic test_saturated_latency();
     write_bound(14, 32'd40000);
     expect_register(BOUND_REG + 16'd14, 32'd32766, "BOUND14 written as 40,000");
-    plan(0, 4, 40000);
-    plan(0, 4, 32767);
-    plan(1, 4, 65535);
-    plan(1, 4, 32766);
-    plan(1, 4, 100);
-    send_plan();
-    repeat (200) next_cycle();
-    capture_and_judge(4, 1'b1, "saturated latency with BOUND14 written as 40,000");
+    capture_latencies(4, {40000, 32767}, {65535, 32766, 100}, "saturated latency with BOUND14 written as 40,000");
     check(held_bins[4][15] == 3 && held_bins[4][14] == 2,
           $sformatf("latencies 32,767 (three) and 32,766, 100 with BOUND14 written as 40,000 give bin 14 %0d and bin 15 %0d, expected 2 and 3",
                     held_bins[4][14], held_bins[4][15]));
@@ -848,12 +514,7 @@ module tb_histogram #(
     // every bound at the limit
     for (int k = 0; k < BOUNDS; k++) write_bound(k, k % 2 == 0 ? 32'd32767 : 32'hFFFF_FFFF);
     check_bounds("every bound written above the limit");
-    plan(0, 5, 40000);
-    plan(1, 5, 32766);
-    plan(1, 5, 0);
-    send_plan();
-    repeat (200) next_cycle();
-    capture_and_judge(5, 1'b1, "every bound at 32,766");
+    capture_latencies(5, {40000}, {32766, 0}, "every bound at 32,766");
     check(held_bins[5][15] == 1 && held_bins[5][0] == 2,
           $sformatf("with every bound at 32,766, bin 0 holds %0d and bin 15 %0d, expected 2 and 1", held_bins[5][0],
                     held_bins[5][15]));
@@ -863,13 +524,7 @@ module tb_histogram #(
   // Equal and unsorted bounds
   task automatic test_unsorted_bounds(int rounds);
     write_bound(4, 32'd20);
-    plan(0, 6, 20);
-    plan(0, 6, 21);
-    plan(1, 6, 20);
-    plan(1, 6, 25);
-    send_plan();
-    repeat (200) next_cycle();
-    capture_and_judge(6, 1'b1, "BOUND3 and BOUND4 both 20");
+    capture_latencies(6, {20, 21}, {20, 25}, "BOUND3 and BOUND4 both 20");
     check(held_bins[6][3] == 2 && held_bins[6][4] == 0 && held_bins[6][5] == 2,
           $sformatf("BOUND3 and BOUND4 both 20: bins 3, 4 and 5 hold %0d %0d %0d, expected 2 0 2", held_bins[6][3],
                     held_bins[6][4], held_bins[6][5]));
@@ -987,9 +642,38 @@ module tb_histogram #(
     age_mode = AGE_SPREAD;
   endtask
 
+  // Records on random pseudowires below pw_count, with each channel's order of the first frame and of
+  // the one after the last
+  task automatic send_backlog(int records, int pw_count, output longint first [CHANNELS],
+                              output longint last [CHANNELS]);
+    for (int n = 0; n < records; n++) begin
+      int pw = random_below(pw_count);
+      plan(n % 2, pw, next_age(n % 2, pw));
+    end
+    for (int c = 0; c < CHANNELS; c++) first[c] = channel_measured[c];
+    send_plan();
+    for (int c = 0; c < CHANNELS; c++) last[c] = channel_measured[c];
+  endtask
+
   // Counts per pseudowire of channel c's frames from channel order k to the end, with each frame's
   // bin under old bounds before the split and new ones after it
   int suffix [16][BINS];
+
+  function automatic void fill_suffix(int c, longint first, longint last, int set [BOUNDS]);
+    foreach (suffix[pw, k]) suffix[pw][k] = 0;
+    for (longint order = first; order < last; order++) begin
+      int pw = log_pw[c][order];
+      suffix[pw][bin_of(frames[pw][c][log_index[c][order]].latency, set)]++;
+    end
+  endfunction
+
+  // The frame at a channel order moves from its bin under the new bounds to its bin under the old
+  function automatic void move_to_old(int c, longint order, int old_bounds [BOUNDS], int new_bounds [BOUNDS]);
+    int pw = log_pw[c][order];
+    int latency = frames[pw][c][log_index[c][order]].latency;
+    suffix[pw][bin_of(latency, new_bounds)]--;
+    suffix[pw][bin_of(latency, old_bounds)]++;
+  endfunction
 
   // CLEAR_ALL in the middle of a backlog, with both banks of every pseudowire holding counts from
   // before. Channel 0 fills bins 0 to 7 and channel 1 bins 8 to 15, so each channel's split can be
@@ -1014,13 +698,7 @@ module tb_histogram #(
       send_plan();
       repeat (300) next_cycle();
 
-      for (int n = 0; n < records; n++) begin
-        int pw = random_below(pw_count);
-        plan(n % 2, pw, next_age(n % 2, pw));
-      end
-      for (int c = 0; c < CHANNELS; c++) first[c] = channel_measured[c];
-      send_plan();
-      for (int c = 0; c < CHANNELS; c++) last[c] = channel_measured[c];
+      send_backlog(records, pw_count, first, last);
       last_request = cycle - REQUEST_SPACING + random_below(records - 100);
       bus_write(CLEAR_ALL_REG, {31'(random_below(1 << 30)), 1'b1});
       repeat (SETTLE) next_cycle();
@@ -1094,13 +772,7 @@ module tb_histogram #(
       old_bounds = bounds;
       new_bounds = bounds;
       while (new_bounds[which] == old_bounds[which]) new_bounds[which] = random_below(110);
-      for (int n = 0; n < 900; n++) begin
-        int pw = random_below(pw_count);
-        plan(n % 2, pw, next_age(n % 2, pw));
-      end
-      for (int c = 0; c < CHANNELS; c++) first[c] = channel_measured[c];
-      send_plan();
-      for (int c = 0; c < CHANNELS; c++) last[c] = channel_measured[c];
+      send_backlog(900, pw_count, first, last);
       last_request = cycle - REQUEST_SPACING + random_below(800);
       write_bound(which, 32'(new_bounds[which]));
       repeat (SETTLE) next_cycle();
@@ -1108,32 +780,14 @@ module tb_histogram #(
 
       // channel 1's counts for every split, then every split of channel 0 against them
       split_b.delete();
-      foreach (suffix[pw, k]) suffix[pw][k] = 0;
-      for (longint order = first[1]; order < last[1]; order++) begin
-        int pw = log_pw[1][order];
-        suffix[pw][bin_of(frames[pw][1][log_index[1][order]].latency, new_bounds)]++;
-      end
+      fill_suffix(1, first[1], last[1], new_bounds);
       for (longint k = first[1]; k <= last[1]; k++) begin
-        if (k > first[1]) begin
-          int pw = log_pw[1][k - 1];
-          int latency = frames[pw][1][log_index[1][k - 1]].latency;
-          suffix[pw][bin_of(latency, new_bounds)]--;
-          suffix[pw][bin_of(latency, old_bounds)]++;
-        end
+        if (k > first[1]) move_to_old(1, k - 1, old_bounds, new_bounds);
         for (int pw = 0; pw < pw_count; pw++) for (int bin = 0; bin < BINS; bin++) split_b.push_back(suffix[pw][bin]);
       end
-      foreach (suffix[pw, k]) suffix[pw][k] = 0;
-      for (longint order = first[0]; order < last[0]; order++) begin
-        int pw = log_pw[0][order];
-        suffix[pw][bin_of(frames[pw][0][log_index[0][order]].latency, new_bounds)]++;
-      end
+      fill_suffix(0, first[0], last[0], new_bounds);
       for (longint k0 = first[0]; k0 <= last[0]; k0++) begin
-        if (k0 > first[0]) begin
-          int pw = log_pw[0][k0 - 1];
-          int latency = frames[pw][0][log_index[0][k0 - 1]].latency;
-          suffix[pw][bin_of(latency, new_bounds)]--;
-          suffix[pw][bin_of(latency, old_bounds)]++;
-        end
+        if (k0 > first[0]) move_to_old(0, k0 - 1, old_bounds, new_bounds);
         for (int k1 = 0; k1 <= int'(last[1] - first[1]); k1++) begin
           bit ok = 1'b1;
           int row = k1 * pw_count * BINS;
@@ -1230,30 +884,8 @@ module tb_histogram #(
     bus_rd = 1'b0;
     bus_wr = 1'b0;
     repeat (3 + random_below(10)) @(negedge clk);
-    rst       = 1'b0;
-    bus_addr  = address;
-    bus_wdata = 32'h1;
-    bus_rd    = !write;
-    bus_wr    = write;
-    bus_busy  = 1'b1;
-    waited    = 0;
-    for (int k = 1; k <= BUS_TIMEOUT; k++) begin
-      @(negedge clk);
-      #1;
-      bus_rd = 1'b0;
-      bus_wr = 1'b0;
-      if (bus_ack) begin
-        value  = bus_rdata;
-        waited = k;
-        break;
-      end
-    end
-    next_cycle();
-    bus_busy = 1'b0;
-    last_request = cycle;
-    check(waited != 0 && waited <= (is_bin(address) ? BIN_ACK_LIMIT : ACK_LIMIT),
-          $sformatf("%s: %s of 0x%04h in the first cycle after reset acknowledged after %0d cycles", label,
-                    write ? "write" : "read", address, waited));
+    rst = 1'b0;
+    request_after_reset(write, address, label, value, waited);
     check(waited == 0 || write || value == expected,
           $sformatf("%s: read of 0x%04h in the first cycle after reset gives 0x%08h, expected 0x%08h", label, address,
                     value, expected));
@@ -1301,24 +933,14 @@ module tb_histogram #(
   // Run
 
   initial begin
-    int seed;
     int rounds = 24;
-    if ($value$plusargs("seed=%d", seed)) random_state = 32'(seed) ^ 32'h1B87_3593;
+    start_run();
     void'($value$plusargs("rounds=%d", rounds));
-    void'($value$plusargs("show=%d", show_limit));
     default_bounds();
-    for (int c = 0; c < CHANNELS; c++) begin
-      reset_channel(c);
-      directed_seq[c] = 100;
-      channel_measured[c] = 0;
-    end
     foreach (spread_count[pw, c]) spread_count[pw][c] = random_below(16);
     empty_all();
 
-    repeat (5) @(negedge clk);
-    #1;
-    rst = 1'b0;
-    repeat (5) next_cycle();
+    release_reset();
 
     test_reset_state();
     test_bound_registers();
@@ -1334,15 +956,12 @@ module tb_histogram #(
     random_phase("random traffic, 64 pseudowires, wide latencies", 150000, 64, AGE_WIDE);
     for (int variant = 0; variant < 9; variant++) test_reset(variant);
 
-    check(stray_acks == 0, $sformatf("%0d cycles with bus_ack and no request", stray_acks));
-    check(stray_data == 0, $sformatf("%0d cycles with bus_rdata nonzero and no bus_ack", stray_data));
+    check_bus_quiet();
     $display("BIN_WIDTH %0d: %0d requests, slowest acknowledge %0d cycles for bins and %0d for other words",
              BIN_WIDTH, requests, bin_ack_worst, ack_worst);
     $display("%0d captures, %0d with a saturated bin, %0d frames measured, %0d cycles", capture_count,
              saturated_captures, measured_total, cycle);
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) $fatal(1, "latency monitor histogram testbench failed");
-    $finish;
+    finish_run("latency monitor histogram");
   end
 
 endmodule

@@ -3,106 +3,23 @@
 module tb_monitor;
   import rphy_pkg::*;
 
-  localparam logic [15:0] REG_BASE      = 16'h9000;
-  localparam logic [15:0] THRESHOLD_REG = 16'h9800;
-  localparam logic [15:0] CLEAR_ALL_REG = 16'h9801;
-  localparam logic [15:0] DROPPED_REG   = 16'h9802;
-  localparam logic [15:0] UNSENT_REG    = 16'h9804;
+  // bins at their full production width
+  localparam int          BIN_WIDTH    = 32;
+  localparam logic [31:0] RANDOM_START = 32'h2545_F491;
+  localparam logic [15:0] START_US     = '0;
+  localparam int          CLOSED_LIMIT = 40;
+  localparam int          READY_SPREAD = 40;
 
-  localparam int ACK_LIMIT     = 8;
-  localparam int BUS_TIMEOUT   = 32;
-  localparam int RECORD_MARGIN = 8;
-  localparam int SETTLE        = 2000;
-
-  // The SPI port never issues two requests closer than nine SCLK periods, 68 cycles at 10 MHz
-  localparam int REQUEST_SPACING = 68;
-
-  // Ports
-
-  logic clk = 1'b0;
-  logic rst = 1'b1;
-  logic [15:0] now_us = '0;
-  logic [CHANNELS-1:0][1:0]       frame_end = '0;
-  logic [CHANNELS-1:0][1:0][21:0] frame_tag = '0;
-  logic [CHANNELS-1:0][7:0]       frame_seq = '0;
-  logic [CHANNELS-1:0][1:0]       cw_done = '0;
-  logic [CHANNELS-1:0][7:0]       cw_done_seq = '0;
-  logic [15:0] bus_addr  = '0;
-  logic [31:0] bus_wdata = '0;
-  logic        bus_wr    = 1'b0;
-  logic        bus_rd    = 1'b0;
-  logic [31:0] bus_rdata;
-  logic        bus_ack;
-
-  latency_monitor #(.REG_BASE(REG_BASE)) dut (.*);
-
-  always #5 clk = ~clk;
-
-  // Results
-
-  longint cycle  = 0;
-  int     passed = 0;
-  int     failed = 0;
-  int     show_limit = 40;
-
-  function automatic void check(bit ok, string what);
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      if (failed <= show_limit) $display("FAIL cycle %0d: %s", cycle, what);
-    end
-  endfunction
-
-  logic [31:0] random_state = 32'h2545_F491;
-
-  function automatic int random_below(int limit);
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return int'(random_state % 32'(limit));
-  endfunction
+  `include "monitor_bench.svh"
 
   // Reference model
 
-  typedef struct packed {
-    logic [7:0]  seq;
-    logic [5:0]  pw;
-    logic [15:0] start;
-  } record_t;
-
-  typedef struct {
-    longint frames;
-    longint min;
-    longint max;
-    longint sum;
-    longint over;
-  } stats_t;
-
-  record_t waiting [CHANNELS][$];
   int      latencies [PSEUDOWIRES][CHANNELS][$];
   bit      overs [PSEUDOWIRES][CHANNELS][$];
-  longint  unsent_expected [CHANNELS];
   longint  dropped_expected [CHANNELS];
-  longint  measured_total = 0;
   longint  orders [PSEUDOWIRES][CHANNELS][$];
   longint  measured_at [PSEUDOWIRES][CHANNELS][$];
-  longint  channel_measured [CHANNELS];
   int      threshold = 50;
-
-  // Frames of each channel counted before the last clear, with every split that fits the reads
-  int base_a [PSEUDOWIRES][$];
-  int base_b [PSEUDOWIRES][$];
-
-  function automatic stats_t reset_stats();
-    stats_t value;
-    value.frames = 0;
-    value.min    = 'hFFFF;
-    value.max    = 0;
-    value.sum    = 0;
-    value.over   = 0;
-    return value;
-  endfunction
 
   function automatic void add_frame(inout stats_t value, input int latency, input bit over);
     value.frames++;
@@ -112,30 +29,11 @@ module tb_monitor;
     if (over) value.over++;
   endfunction
 
-  function automatic stats_t merge(stats_t a, stats_t b);
-    stats_t value = a;
-    value.frames += b.frames;
-    if (b.min < value.min) value.min = b.min;
-    if (b.max > value.max) value.max = b.max;
-    value.sum  += b.sum;
-    value.over += b.over;
-    return value;
-  endfunction
-
   function automatic stats_t saturated(stats_t value);
     if (value.frames > 64'hFFFF_FFFF) value.frames = 64'hFFFF_FFFF;
     if (value.sum > 64'hFFFF_FFFF_FFFF) value.sum = 64'hFFFF_FFFF_FFFF;
     if (value.over > 64'hFFFF_FFFF) value.over = 64'hFFFF_FFFF;
     return value;
-  endfunction
-
-  function automatic bit same(stats_t a, stats_t b);
-    return a.frames == b.frames && a.min == b.min && a.max == b.max && a.sum == b.sum && a.over == b.over;
-  endfunction
-
-  function automatic string show(stats_t value);
-    return $sformatf("frames %0d min %0d max %0d sum %0d over %0d", value.frames, value.min, value.max,
-                     value.sum, value.over);
   endfunction
 
   function automatic int saturate_latency(logic [15:0] raw);
@@ -148,32 +46,18 @@ module tb_monitor;
     overs[record.pw][channel].push_back(latency > threshold);
     orders[record.pw][channel].push_back(channel_measured[channel]);
     measured_at[record.pw][channel].push_back(cycle);
-    channel_measured[channel]++;
-    measured_total++;
   endfunction
 
-  function automatic void depart(int channel, logic [7:0] last, int count, logic [15:0] departure);
-    logic [7:0] first = last - 8'(count - 1);
-    while (waiting[channel].size() > 0) begin
-      record_t record = waiting[channel][0];
-      logic signed [7:0] from_first = record.seq - first;
-      logic signed [7:0] from_last  = record.seq - last;
-      if (from_first < 0) begin
-        unsent_expected[channel]++;
-      end else if (from_last <= 0) begin
-        measure(channel, record, departure);
-      end else begin
-        break;
-      end
-      void'(waiting[channel].pop_front());
-    end
+  function automatic int frame_count(int pw, int c);
+    return latencies[pw][c].size();
   endfunction
 
-  function automatic void clear_model(int pw);
-    base_a[pw].delete();
-    base_b[pw].delete();
-    base_a[pw].push_back(latencies[pw][0].size());
-    base_b[pw].push_back(latencies[pw][1].size());
+  function automatic longint frame_order(int pw, int c, int index);
+    return orders[pw][c][index];
+  endfunction
+
+  function automatic longint frame_at(int pw, int c, int index);
+    return measured_at[pw][c][index];
   endfunction
 
   function automatic stats_t remainder(int pw);
@@ -248,77 +132,6 @@ module tb_monitor;
     end
   endfunction
 
-  // Register bus
-
-  bit     bus_busy     = 1'b0;
-  longint last_request = -1000;
-  longint answer_cycle = -1;
-  int     ack_worst    = 0;
-  longint requests     = 0;
-  int     stray_acks   = 0;
-  int     stray_data   = 0;
-
-  task automatic next_cycle();
-    @(negedge clk);
-    #1;
-  endtask
-
-  task automatic bus_access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] value, output int waited);
-    while (cycle < last_request + REQUEST_SPACING) next_cycle();
-    bus_addr  = address;
-    bus_wdata = data;
-    bus_wr    = write;
-    bus_rd    = !write;
-    bus_busy  = 1'b1;
-    last_request = cycle;
-    requests++;
-    answer_cycle = -1;
-    value  = '0;
-    waited = 0;
-    for (int k = 1; k <= BUS_TIMEOUT; k++) begin
-      next_cycle();
-      bus_wr = 1'b0;
-      bus_rd = 1'b0;
-      bus_wdata = 32'(random_below(1 << 30));
-      if (bus_ack) begin
-        value  = bus_rdata;
-        waited = k;
-        answer_cycle = last_request + k;
-        break;
-      end
-    end
-    next_cycle();
-    bus_busy = 1'b0;
-  endtask
-
-  task automatic bus_read(input logic [15:0] address, output logic [31:0] value);
-    int waited;
-    bus_access(1'b0, address, '0, value, waited);
-    check(waited != 0 && waited <= ACK_LIMIT,
-          $sformatf("read of 0x%04h acknowledged after %0d cycles (0 is none within %0d)", address, waited, BUS_TIMEOUT));
-    if (waited > ack_worst) ack_worst = waited;
-  endtask
-
-  task automatic bus_write(input logic [15:0] address, input logic [31:0] data);
-    logic [31:0] value;
-    int waited;
-    bus_access(1'b1, address, data, value, waited);
-    check(waited != 0 && waited <= ACK_LIMIT,
-          $sformatf("write of 0x%04h acknowledged after %0d cycles (0 is none within %0d)", address, waited, BUS_TIMEOUT));
-    if (waited > ack_worst) ack_worst = waited;
-  endtask
-
-  task automatic expect_register(logic [15:0] address, logic [31:0] expected, string name);
-    logic [31:0] value;
-    bus_read(address, value);
-    check(value == expected, $sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h", name, address, value, expected));
-  endtask
-
-  function automatic logic [15:0] entry_address(int pw, int word);
-    return REG_BASE + 16'(8 * pw + word);
-  endfunction
-
   // Entries
 
   stats_t snapshot;
@@ -330,21 +143,6 @@ module tb_monitor;
   longint load_request;
   longint load_answer;
   int     partial_snapshots = 0;
-
-  // A snapshot holds no frame that left after its answer, and every frame that left long before its
-  // request. Each channel has at least every other pipeline slot, so 518 records drain in 1,036 cycles.
-  localparam int STALE_LIMIT = 1200;
-
-  function automatic int left_by(int pw, int c, longint limit);
-    int low = 0;
-    int high = measured_at[pw][c].size();
-    while (low < high) begin
-      int middle = (low + high) / 2;
-      if (measured_at[pw][c][middle] <= limit) low = middle + 1;
-      else high = middle;
-    end
-    return low;
-  endfunction
 
   function automatic void bound_in_time(int pw);
     low_a  = left_by(pw, 0, load_request - STALE_LIMIT);
@@ -431,7 +229,7 @@ module tb_monitor;
         base_a[pw] = found_a;
         base_b[pw] = found_b;
       end else begin
-        clear_model(pw);
+        restart(pw);
       end
     end
   endtask
@@ -460,7 +258,7 @@ module tb_monitor;
 
   task automatic clear_all();
     bus_write(CLEAR_ALL_REG, 32'h1);
-    for (int pw = 0; pw < PSEUDOWIRES; pw++) clear_model(pw);
+    for (int pw = 0; pw < PSEUDOWIRES; pw++) restart(pw);
     snapshot_pw = -1;
   endtask
 
@@ -468,19 +266,9 @@ module tb_monitor;
 
   typedef enum int {TIME_HELD, TIME_REAL, TIME_FAST} time_mode_t;
 
-  typedef struct {
-    int     seq;
-    longint ready;
-  } closed_t;
-
   time_mode_t time_mode = TIME_HELD;
   int         jump_permille = 0;
 
-  bit      traffic_on [CHANNELS];
-  bit      draining [CHANNELS];
-  int      beat_percent [CHANNELS];
-  int      pair_percent [CHANNELS];
-  int      close_percent [CHANNELS];
   int      empty_permille [CHANNELS];
   int      lost_percent [CHANNELS];
   int      pw_low [CHANNELS];
@@ -488,82 +276,20 @@ module tb_monitor;
   int      age_low [CHANNELS];
   int      age_high [CHANNELS];
 
-  int      open_seq [CHANNELS];
-  int      open_records [CHANNELS];
-  longint  last_record [CHANNELS];
-  longint  next_beat [CHANNELS];
-  longint  next_status [CHANNELS];
-  closed_t closed [CHANNELS][$];
-
-  function automatic void close_codeword(int c);
-    closed_t entry;
-    if (closed[c].size() >= 40) return;
-    entry.seq   = open_seq[c];
-    entry.ready = open_records[c] > 0 ? last_record[c] + RECORD_MARGIN + random_below(2) * random_below(40) : cycle;
-    closed[c].push_back(entry);
-    open_seq[c]     = (open_seq[c] + 1) % 256;
-    open_records[c] = 0;
+  function automatic int next_pw(int c);
+    return pw_low[c] + random_below(pw_high[c] - pw_low[c] + 1);
   endfunction
 
-  function automatic void channel_step(int c);
-    frame_end[c]   = '0;
-    cw_done[c]     = '0;
-    frame_tag[c]   = 44'({random_below(1 << 22), random_below(1 << 22)});
-    frame_seq[c]   = 8'(random_below(256));
-    cw_done_seq[c] = 8'(random_below(256));
-
-    // frame ends
-    if (!draining[c] && cycle >= next_beat[c] && waiting[c].size() < 400 && closed[c].size() < 40 &&
-        random_below(100) < beat_percent[c]) begin
-      int ends = random_below(100) < pair_percent[c] ? 2 : 1;
-      for (int e = 0; e < ends; e++) begin
-        record_t record;
-        record.seq   = 8'(open_seq[c]);
-        record.pw    = 6'(pw_low[c] + random_below(pw_high[c] - pw_low[c] + 1));
-        record.start = now_us - 16'(age_low[c] + random_below(age_high[c] - age_low[c] + 1));
-        frame_tag[c][e] = {record.pw, record.start};
-        waiting[c].push_back(record);
-      end
-      frame_end[c]    = ends == 2 ? 2'b11 : 2'b01;
-      frame_seq[c]    = 8'(open_seq[c]);
-      open_records[c] += ends;
-      last_record[c]  = cycle;
-      next_beat[c]    = cycle + 4 * ends;
-      if (random_below(100) < close_percent[c]) close_codeword(c);
-    end else if (draining[c] ? open_records[c] > 0 : random_below(1000) < empty_permille[c]) begin
-      close_codeword(c);
-    end
-
-    // departures
-    if (cycle >= next_status[c] && closed[c].size() > 0 && closed[c][0].ready <= cycle) begin
-      int ready = 0;
-      int count;
-      int last;
-      while (ready < closed[c].size() && closed[c][ready].ready <= cycle) ready++;
-      if (!draining[c] && ready > 1 && random_below(100) < lost_percent[c]) begin
-        void'(closed[c].pop_front());
-        ready--;
-      end
-      count = 1 + random_below(3);
-      if (count > ready) count = ready;
-      last = closed[c][count - 1].seq;
-      repeat (count) void'(closed[c].pop_front());
-      cw_done[c]     = 2'(count);
-      cw_done_seq[c] = 8'(last);
-      depart(c, 8'(last), count, previous_now);
-      next_status[c] = cycle + 6 + random_below(8);
-    end
+  function automatic int next_age(int c, int pw);
+    return age_low[c] + random_below(age_high[c] - age_low[c] + 1);
   endfunction
 
-  function automatic void reset_channel(int c);
-    traffic_on[c]   = 1'b0;
-    draining[c]     = 1'b0;
-    waiting[c].delete();
-    closed[c].delete();
-    open_records[c] = 0;
-    open_seq[c]     = random_below(256);
-    frame_end[c]    = '0;
-    cw_done[c]      = '0;
+  function automatic bit empty_codeword(int c);
+    return random_below(1000) < empty_permille[c];
+  endfunction
+
+  function automatic bit lost_departure(int c);
+    return random_below(100) < lost_percent[c];
   endfunction
 
   function automatic void set_traffic(int c, int beat, int pair, int close, int empty, int lost, int low, int high,
@@ -583,23 +309,15 @@ module tb_monitor;
 
   // D is now_us of the cycle before cw_done, which the time base here changes freely
   int          time_divider = 0;
-  logic [15:0] previous_now = '0;
 
   // departures of both channels that a directed test puts on one exact cycle
   longint planned_cycle = -1;
   int     planned_last [CHANNELS];
 
   always @(negedge clk) begin
-    cycle++;
-
-    // outputs between requests
-    if (!rst) begin
-      if (bus_ack && !bus_busy) stray_acks++;
-      if (!bus_ack && bus_rdata != '0) stray_data++;
-    end
+    begin_cycle();
 
     // time base
-    previous_now = now_us;
     case (time_mode)
       TIME_REAL: begin
         time_divider++;
@@ -615,7 +333,7 @@ module tb_monitor;
       default: ;
     endcase
 
-    for (int c = 0; c < CHANNELS; c++) if (traffic_on[c] && !rst) channel_step(c);
+    step_traffic();
 
     if (cycle == planned_cycle) begin
       for (int c = 0; c < CHANNELS; c++) begin
@@ -627,24 +345,6 @@ module tb_monitor;
       cw_done = '0;
     end
   end
-
-  task automatic drain();
-    for (int c = 0; c < CHANNELS; c++) draining[c] = 1'b1;
-    for (int c = 0; c < CHANNELS; c++) begin
-      while (traffic_on[c] && (open_records[c] > 0 || closed[c].size() > 0)) next_cycle();
-    end
-    next_cycle();
-    for (int c = 0; c < CHANNELS; c++) begin
-      traffic_on[c] = 1'b0;
-      draining[c]   = 1'b0;
-      check(waiting[c].size() == 0, $sformatf("channel %0d still holds %0d records in the bench after the drain", c,
-                                               waiting[c].size()));
-    end
-    next_cycle();
-    frame_end = '0;
-    cw_done   = '0;
-    repeat (SETTLE) next_cycle();
-  endtask
 
   // Directed stimulus
 
@@ -701,8 +401,6 @@ module tb_monitor;
   endtask
 
   // One frame on its own codeword: latency D - S with the given stamps
-  int directed_seq [CHANNELS];
-
   task automatic one_frame(int c, int pw, logic [15:0] start, logic [15:0] departure);
     send_frames(c, directed_seq[c], pw, start, 1);
     send_departure(c, directed_seq[c], 1, departure);
@@ -719,7 +417,7 @@ module tb_monitor;
     bus_wr = 1'b0;
     repeat (cycles) @(negedge clk);
     rst = 1'b0;
-    for (int pw = 0; pw < PSEUDOWIRES; pw++) clear_model(pw);
+    for (int pw = 0; pw < PSEUDOWIRES; pw++) restart(pw);
     for (int c = 0; c < CHANNELS; c++) begin
       unsent_expected[c]  = 0;
       dropped_expected[c] = 0;
@@ -899,9 +597,7 @@ module tb_monitor;
         waiting[c].push_back('{seq: 8'(40 + c), pw: 6'd11, start: 16'(1000 + 10 * n + c)});
         if (n == 3) waiting[c].push_back('{seq: 8'(40 + c), pw: 6'd12, start: 16'(900 + c)});
       end
-      next_cycle();
-      frame_end = '0;
-      repeat (3) next_cycle();
+      record_gap();
     end
     repeat (RECORD_MARGIN - 1) next_cycle();
     now_us = 16'd1100;
@@ -997,7 +693,7 @@ module tb_monitor;
                     dropped_after - dropped_before, 2 * burst));
     check(dropped_after != dropped_before, "input stage overrun of two ends a cycle for 10 cycles dropped nothing");
     dropped_expected[1] += dropped_after - dropped_before;
-    clear_model(60);
+    restart(60);
   endtask
 
   // Departures beyond the 16-entry queue are lost while the head departure drains a long backlog
@@ -1045,26 +741,14 @@ module tb_monitor;
         record.seq   = 8'(seq[c] + 3 * n / per_channel);
         record.pw    = 6'(random_below(pw_count));
         record.start = 16'(random_below(200));
-        frame_end[c]    = 2'b01;
-        frame_tag[c][0] = {record.pw, record.start};
-        frame_seq[c]    = record.seq;
-        waiting[c].push_back(record);
+        start_record(c, record);
       end
-      next_cycle();
-      frame_end = '0;
-      repeat (3) next_cycle();
+      record_gap();
     end
     repeat (RECORD_MARGIN - 1 + random_below(4)) next_cycle();
     now_us = 16'(200 + random_below(100));
     next_cycle();
-    for (int c = 0; c < CHANNELS; c++) begin
-      cw_done[c]     = 2'd3;
-      cw_done_seq[c] = 8'(seq[c] + 2);
-      depart(c, 8'(seq[c] + 2), 3, now_us);
-      directed_seq[c] = (seq[c] + 3) % 256;
-    end
-    next_cycle();
-    cw_done = '0;
+    depart_three(seq);
   endtask
 
   // Host reads meet a long backlog of updates of the same pseudowires
@@ -1152,18 +836,6 @@ module tb_monitor;
              ahead_list);
   endtask
 
-  // Position in a pseudowire's list of the first frame of a channel at or after a channel order
-  function automatic int position(int pw, int c, longint order);
-    int low = 0;
-    int high = orders[pw][c].size();
-    while (low < high) begin
-      int middle = (low + high) / 2;
-      if (orders[pw][c][middle] < order) low = middle + 1;
-      else high = middle;
-    end
-    return low;
-  endfunction
-
   function automatic stats_t span(int pw, int c, int from, int to);
     stats_t value = reset_stats();
     for (int i = from; i < to; i++) add_frame(value, latencies[pw][c][i], overs[pw][c][i]);
@@ -1231,9 +903,9 @@ module tb_monitor;
           base_b[pw].push_back(position(pw, 1, k1_found));
         end
       end else begin
-        for (int pw = 0; pw < pw_count; pw++) clear_model(pw);
+        for (int pw = 0; pw < pw_count; pw++) restart(pw);
       end
-      for (int pw = pw_count; pw < PSEUDOWIRES; pw++) clear_model(pw);
+      for (int pw = pw_count; pw < PSEUDOWIRES; pw++) restart(pw);
       check_all_entries("after CLEAR_ALL during a backlog");
     end
   endtask
@@ -1441,30 +1113,8 @@ module tb_monitor;
     // asserted between clock edges, released with the request in the first cycle after it
     @(negedge clk);
     core_reset(3 + random_below(10));
-    bus_addr  = address;
-    bus_wdata = 32'h1;
-    bus_rd    = !write;
-    bus_wr    = write;
-    bus_busy  = 1'b1;
-    waited    = 0;
-    request   = cycle;
-    for (int k = 1; k <= BUS_TIMEOUT; k++) begin
-      @(negedge clk);
-      #1;
-      bus_rd = 1'b0;
-      bus_wr = 1'b0;
-      if (bus_ack) begin
-        value  = bus_rdata;
-        waited = k;
-        break;
-      end
-    end
-    next_cycle();
-    bus_busy = 1'b0;
-    last_request = cycle;
-    check(waited != 0 && waited <= ACK_LIMIT,
-          $sformatf("%s of 0x%04h in the first cycle after reset acknowledged after %0d cycles",
-                    write ? "write" : "read", address, waited));
+    request = cycle;
+    request_after_reset(write, address, $sformatf("core reset %0d", variant), value, waited);
     check(waited == 0 || value == expected,
           $sformatf("%s of 0x%04h in the first cycle after reset gives 0x%08h, expected 0x%08h",
                     write ? "write" : "read", address, value, expected));
@@ -1495,7 +1145,7 @@ module tb_monitor;
     rst = 1'b1;
     #2;
     rst = 1'b0;
-    for (int pw = 0; pw < PSEUDOWIRES; pw++) clear_model(pw);
+    for (int pw = 0; pw < PSEUDOWIRES; pw++) restart(pw);
     for (int c = 0; c < CHANNELS; c++) begin
       unsent_expected[c]  = 0;
       dropped_expected[c] = 0;
@@ -1509,26 +1159,18 @@ module tb_monitor;
   // Run
 
   initial begin
-    int seed;
     int long_frames = 150000;
     int rounds = 6;
-    if ($value$plusargs("seed=%d", seed)) random_state = 32'(seed) ^ 32'h2545_F491;
+    start_run();
     void'($value$plusargs("long_frames=%d", long_frames));
     void'($value$plusargs("rounds=%d", rounds));
-    void'($value$plusargs("show=%d", show_limit));
-    for (int pw = 0; pw < PSEUDOWIRES; pw++) clear_model(pw);
+    for (int pw = 0; pw < PSEUDOWIRES; pw++) restart(pw);
     for (int c = 0; c < CHANNELS; c++) begin
-      reset_channel(c);
-      unsent_expected[c]  = 0;
       dropped_expected[c] = 0;
-      directed_seq[c]     = 100;
       directed_record[c]  = 0;
     end
 
-    repeat (5) @(negedge clk);
-    #1;
-    rst = 1'b0;
-    repeat (5) next_cycle();
+    release_reset();
 
     test_reset_values();
     test_registers();
@@ -1554,14 +1196,11 @@ module tb_monitor;
     for (int variant = 0; variant < 12; variant++) test_reset(variant);
     test_reset_pulse();
 
-    check(stray_acks == 0, $sformatf("%0d cycles with bus_ack and no request", stray_acks));
-    check(stray_data == 0, $sformatf("%0d cycles with bus_rdata nonzero and no bus_ack", stray_data));
+    check_bus_quiet();
     $display("%0d requests, slowest acknowledge %0d cycles, %0d frames measured, %0d cycles", requests, ack_worst,
              measured_total, cycle);
     $display("%0d snapshots taken during traffic held only part of the frames measured by then", partial_snapshots);
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) $fatal(1, "latency monitor testbench failed");
-    $finish;
+    finish_run("latency monitor");
   end
 
 endmodule
