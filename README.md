@@ -69,16 +69,18 @@ stage is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is commit a536291. `make full` ran from a clean checkout of it (`runs/release.md`),
-with the synthesis and the four place-and-route runs taken from runs 26 and 27, whose inputs have the
-same content keys. Every check of the release passes there: every clock met, setup and hold, on the
-committed seed 2 and on seeds 3 and 4, the routed crossing bounds, the pins, full rate, line
-coverage, the netlist smoke test, the four-state Icarus run and the packed bitstream (never
-committed). The commits after a536291 add documents and run records only. Figures name the run
-record they come from, and each record names its commit.
+Release 1.1 is commit 839ace0. It adds the field upgrade, a latency histogram for each pseudowire
+read over SPI, closed again on release 1.0's pins, clock constraints and floorplan tables, which are
+unchanged and checked in CI, and it carries the fixes of the review of release 1.0. `make full` ran
+in a fresh clone of 839ace0 with an empty build folder, every stage in that clone
+(`runs/release.md`). Every clock meets, setup and hold, on all four seeds with seed 2 committed
+before the run. Every other release check passes except the full-rate check of one of its four
+runs, which misses its figure by 0.001 Gb/s (below), so the requirements' release bar is not met in
+full.
 
-CI on commit 8aa2ef6 (`.ci/run` from a fresh clone with an empty HOME) printed `92 passed, 0 failed`
-in 15 minutes 28 seconds on this 15-core machine, beside the release's own runs.
+Release 1.0 is commit a536291 (`runs/release.md`). The commits after 839ace0 add documents, run
+records and a rearrangement of the monitor's unit benches with unchanged results. Figures name the
+run record they come from, and each record names its commit.
 
 ### Met
 
@@ -89,12 +91,28 @@ in 15 minutes 28 seconds on this 15-core machine, beside the release's own runs.
   queues, both codeword builders with 16 maps each, both ASIC link framers, the SPI register port,
   and the latency monitor with 64 per-pseudowire entries (frames, minimum, maximum, sum and count
   over a threshold) readable and clearable at 0x9000 to 0x9805.
-- Timing closure (`runs/full_pnr.md`, run 27, the release's flow with router2's timing-driven ripup):
-  the committed seed 2 and seeds 3 and 4 meet every clock, setup and hold; seed 1 misses sram_clk by
-  0.023 ns. On seed 2: core_clk 75.76 MHz, sram_clk 155.62, gtx_clk 144.97, link_sclk[0] and [1]
-  139.51 and 151.35, rgmii_rxc[0] to [3] 151.86, 160.75, 164.69 and 140.17. Utilization on seed 2:
-  60,476 logic cells with carry and RAM (72.3%), 38,755 flip-flops (46.3%), 177 of 208 block RAMs,
-  all four PLLs and 197 I/O. Every pin clock has met on every seed since run 23.
+- The field upgrade: a latency histogram for each pseudowire, 16 bins of 32-bit saturating counts
+  in two banks of block RAM, one live and one holding the last capture, which the entry's CLEAR
+  takes in its own pick cycle; 15 host bounds (BOUND0 to BOUND14 at 0x9808 to 0x9816, clamped to
+  32,766 us) and the captured bins at 0x9400 to 0x97FF (Histograms section of the monitor's
+  specification, register map and request-ordering rows). The unit bench written from the
+  specification (`tb/monitor/tb_histogram.sv`) passes with five planted faults caught (H1, H2, H4,
+  a forwarding miss, a wrapping count), and the top-level scenarios compare the bins read over SPI
+  with the bench's own latencies (`runs/histograms_top.md`).
+- The upgrade's size, against release 1.0's seed 2 (60,476 logic cells, 177 block RAMs): the
+  histograms alone add 1,952 logic cells and 4 block RAMs (run 28), and release 1.1 as a whole adds
+  2,286 logic cells and 3 block RAMs (run 30, the same netlist as the release run). Both readings of
+  the requirements' tenth hold: 5,060 LUT4 and 13 block RAMs for a tenth of the specification's
+  estimate, 6,047 logic cells and 17 block RAMs for a tenth of release 1.0.
+- Timing closure on release 1.1 (`runs/release.md`, the same netlist and results as run 30 of
+  `runs/full_pnr.md`): all four seeds meet every clock, setup and hold. On the committed seed 2:
+  core_clk 77.99 MHz (0.511 ns of slack, 0.133 ns at release 1.0), sram_clk 156.67, gtx_clk 141.68,
+  link_sclk[0] and [1] 132.05 and 151.88, rgmii_rxc[0] to [3] 159.64, 165.29, 139.53 and 153.37.
+  Utilization on seed 2: 62,762 logic cells with carry and RAM (75.0%), 39,867 flip-flops (47.7%),
+  180 of 208 block RAMs, all four PLLs and 197 I/O. The margin work of this release: the reorder
+  engine's head pick in three stages and the profile buffer's page take registered, a register stage
+  for the write DMA's arrivals (run 28 missed core_clk on that route), four read pointer copies in
+  the SRAM write FIFO, and a kept reset register per unit.
 - Out of context, a third above each clock on seeds 1, 2 and 3 (MHz):
 
   | Unit | Target | Seed 1 | Seed 2 | Seed 3 | Record |
@@ -111,29 +129,44 @@ in 15 minutes 28 seconds on this 15-core machine, beside the release's own runs.
 
 - Every clock crossing of the netlist is a listed structure (`make crossings`), and every related
   clock crossing is bounded in the routed delays of the release's seed 2 (`runs/release.md`); the
-  Crossings section gives each bound. The SRAM port builds its crossings from the common FIFO and
-  synchronizer (`make structures`).
+  Crossings section gives each bound. Every crossing is built from one of the verified structures
+  that the Crossings section lists (`sync_bit`, `afifo`, `sync_word`, `framer_handshake`,
+  `reset_sync`, and the SRAM data, gearing and clock start-up cells), and `make structures` fails
+  on any crossing built elsewhere, as on a planted in-place synchronizer (structures-bad).
+- The pins, clock constraints and floorplan tables are release 1.0's: `make frozen` compares their
+  digests with the release's and fails on a planted edit of either file, and `make regions` checks
+  that each region holds the same logic, with the changes inside a region listed with their reasons
+  in `flow/region_changes.tsv` (the floorplan's Frozen tables section).
+- The two channels share no logic in the netlist (`make channels`, with a planted cross-channel wire
+  that must fail). A loss of ASIC 1's symbol timing and a reset of link domain 1 in mid-traffic
+  leave channel 0's codewords and descriptors identical to the same runs without them, as a link 0
+  reset does for channel 1.
+- MISO is released while CS_n is high, on the same pin and I/O standard, shown in the four-state
+  Icarus check with a planted always-driven MISO that fails, and in the pin and bank plan.
 - The clock constraints are checked against the specification's clock plan, and the timing report
   judges each routed clock against the plan, so a lowered FREQUENCY line cannot pass a slow image
   (`make clock-table`, planted fault F11).
 - Every port has its pin, bank and I/O standard, checked against the pin and bank plan
   (`flow/pin_check.py`). The hand-off documents are the pin and bank plan, the clock and reset plan
   and the floorplan.
-- Both Murphi models pass, the pipeline model now also with releases of other pseudowires into a
-  channel's queue in back-to-back cycles, and a broken copy of each fails (`runs/model.md`). The
+- Both Murphi models pass, the pipeline model now also with the three-cycle head pick and with
+  releases of other pseudowires into a channel's queue in back-to-back cycles, and a broken copy of
+  each fails (`runs/model.md`). The
   release queue rule (four entries a channel, `rel_ready` only while empty) is one statement in the
   reorder engine's Release port section.
-- The top-level bench passes its 29 short scenarios against the reference model, among them a
-  reset of each of the nine clock domains and of the whole board in mid-traffic with an access in the
-  first cycle after it, a link 0 reset that leaves channel 1's codewords unchanged, the latency
-  monitor against the bench's own figures, monitor reads that must not disturb the entries, a monitor
-  read in the first cycle after a core reset, and the ASIC model's map rate. Each unit bench, the
+- The top-level bench passes its 37 short scenarios of the coverage list against the reference
+  model, among them a reset of each of the nine clock domains and of the whole board in mid-traffic
+  with an access in the first cycle after it, link resets and a timing loss that leave the other
+  channel unchanged, the latency monitor against the bench's own figures, monitor reads that must not
+  disturb the entries, reads in the first cycle after a core reset, the histogram captures, CLEAR_ALL,
+  bound changes and a sweep of all 64 histograms, and the ASIC model's map rate. Each unit bench, the
   monitor's written from its specification, fails on its planted inputs.
-- Latency on the map-rate ASIC model, three seeds a mix (`runs/latency.md`, commits 759a411 and
-  ba1deb0): every mix at 0.5 Gb/s, every mix of 1 to 16 profiles at 1.4 Gb/s with 1,460-byte payloads
-  and of 1, 2 and 4 profiles with 256-byte payloads on the densest map, and four profiles on each
-  channel at once stay below 50 us (44.9 us at worst, four profiles with 256-byte payloads). On the
-  release those two mixes reach 42.9 and 39.6 us at worst.
+- Latency on the map-rate ASIC model, every row of the table with three seeds, on commit a50f1ad,
+  whose RTL is release 1.1's (`runs/latency.md`): every mix at 0.5 Gb/s, every mix of 1 to 16
+  profiles at 1.4 Gb/s with 1,460-byte payloads and of 1, 2 and 4 profiles with 256-byte payloads on
+  the densest map, and four profiles on each channel at once stay below 50 us (44.0 us at worst, four
+  profiles with 256-byte payloads). In each of the 63 runs the monitor's entries and the histograms
+  read over SPI match the bench's own latencies.
 - Full rate, from the release's clean checkout: all four links at 2.8 Gb/s for 2 ms, with and
   without a 100 us burst and with the SRAM at full and at 70% efficiency, deliver 1.385 to 1.427 Gb/s
   a channel with every frame checked, no PAUSE and no drop (`runs/full_rate.md`, `runs/release.md`).
@@ -151,42 +184,40 @@ in 15 minutes 28 seconds on this 15-core machine, beside the release's own runs.
 
 The known issues, each with its reason:
 
-- **Thin timing margins, and one seed of four short.** The release closes with 0.133 ns of slack on
-  core_clk (seed 2), and seed 1 misses sram_clk by 0.023 ns in run 27, on the SRAM write FIFO's read
-  address to its LUT RAM in the far corner of the SRAM port's region and back (6.65 ns of routing).
-  Without the router's timing-driven ripup (run 26) seed 1 also missed core_clk and rgmii_rxc[3],
-  the latter because link 3's reset synchronizer was placed 57 rows from its domain, and seed 4
-  missed link_sclk[0] by 0.018 ns. The reset synchronizers are not in the floorplan. On release 1.0
-  the reorder engine's head pick (thirteen LUTs, 101 to 106 MHz out of context) and profile buffer 1's
-  page allocation into its spare page logic were the deepest core_clk paths. The uncommitted working
-  tree registers the pick's issue checks in a third pick cycle and the profile buffer's page take
-  (112.6 to 113.6 and 113.8 to 118.6 MHz out of context), but the pick's search is still eight LUTs
-  and the full device has not been placed and routed with these changes. The committed seed was
-  moved from 1 to 2 after runs 26 and 27 had run all four; a later netlist may need it chosen again.
+- **Full rate on release 1.1: one run of four short by 0.001 Gb/s.** `full_rate_2g8_70` (2.8 Gb/s
+  with the SRAM at 70%) delivered every frame, but channel 0's rate came to 1.379 Gb/s against the
+  check's 1.38, which is 1.4 Gb/s less 1.5% rounded up. The rate is taken from the first to the last
+  data codeword. Release 1.0's RTL on the same scenario starts at the same codeword and ends 7.6 us
+  sooner (1.385 Gb/s over 2,000 us, against 2,008 us now): the last frame's bytes wait for the close
+  timeout of one more shortened codeword at the end of the traffic. The other three runs deliver
+  1.387 to 1.427 Gb/s. No fix was tried, and the check's figure stands (`runs/release.md`).
+- **The static placer can stall in legalisation.** A logic cell pair of a region finds no site once
+  free logic has taken the region's slices in pairs, and the placer then retries without a limit
+  (run 28: three seeds of four on the histograms alone; run 29: two of four on release 1.0 with
+  MISO). Release 1.1's netlist legalised on all four seeds. Since the regions are frozen, the flow
+  only stops a seed after 110 minutes and reports it as failed.
+- **Thin timing margins.** On release 1.1 link_sclk[0] has 0.052 and 0.022 ns of slack on seeds 1
+  and 3 (framer 0's formatter), and core_clk 0.099 ns on seed 1. Link 3's kept reset register still
+  drives the worst rgmii_rxc[3] paths on some seeds (0.486 ns on seed 3). The reorder engine's pick
+  search is still eight LUTs deep (113 MHz out of context).
+- **The reorder pipeline model's progress bound moved from 20 to 22 cycles** with the third pick
+  cycle, since a head that loses its pick twice reaches W after 21 cycles; the model grew to 2.9
+  million states and ran in 183 s, near the five-minute limit (`runs/model.md`).
+- **A core reset on another seed's traffic** (`top/reset_core_counters`, listed in
+  `tests/known_misses.tsv`): after it the read DMA's FIRST_DROPPED reads 1 where the model allows 2
+  to 114, and channel 1's profile buffer's first-dropped count 0 where it allows 1 to 51. Whether the
+  design or the model's range is wrong was not found.
 - **Latency above 50 us** in the specification's recorded conflict, which the map-rate model shows to
   be wider than the sixteen-profile case: on the map that carries exactly 1.4 Gb/s two or more loaded
-  profiles miss (47.0 to 58.5 us with two, 78.6 to 94.3 us with four), sixteen profiles at 1.4 Gb/s
-  with 256-byte payloads reach 99.1 us at best (the capacity's limit is 57.8 us in steady state), and
-  a 100 us burst above a channel's capacity reached 52.0 us. Four profiles with 256-byte payloads
-  meet 50 us but exceed the Codeword builder section's bound of 39.8 us (up to 44.9 us, 42.9 on the
-  release), because a
-  frame can wait behind several closing codewords of the other profiles, which the bound does not
-  count.
-- **Latency runs before the release's RTL.** The map-rate latency runs of commit 759a411 met a fault
-  in the profile buffer (a header read racing its commit), which commit ba1deb0 fixed together with a
-  second one found while reproducing it (`doc/design_review.rst`, V11 and V12). The seven spoiled
-  runs were repeated on ba1deb0 and pass; the other rows of the table were not all repeated there, and
-  `runs/latency.md` names the commit of each row. The pipeline stages added for timing since then
-  (write DMA, monitor, session table, scheduler limits) add a few core cycles to a frame's path.
-  On the release only the two tightest mixes outside the conflict were run again (three seeds each,
-  42.9 and 39.6 us at worst, `runs/latency.md`); the other rows were not.
-- **The structure check covers the SRAM port only.** The DEPI receivers keep their own time-base
-  synchronizer (64 first stages over the four links), which `flow/check_structures.py` reports over
-  the whole design.
-- **Utilization above the requirements' estimates**, which we neither pad nor cut to: 60,476 logic
-  cells on the release's seed 2 (about 58,000 LUT4 in run 20's count) against 50,600, and 177 block
-  RAMs against 130; the latency monitor takes 6 against 4, and the session table's host copies 3 since
-  their reads were registered. The field upgrade's tenth would bring the logic cells to about 80%.
+  profiles miss (47.0 to 58.5 us with two, 85.2 to 94.3 us with four on release 1.1's RTL), sixteen
+  profiles at 1.4 Gb/s with 256-byte payloads reach 99.1 us at best (the capacity's limit is 57.8 us
+  in steady state), and a 100 us burst above a channel's capacity reached 52.0 us. Four profiles with
+  256-byte payloads meet 50 us but exceed the Codeword builder section's bound of 39.8 us (up to
+  44.0 us on release 1.1's RTL), because a frame can wait behind several closing codewords of the
+  other profiles, which the bound does not count.
+- **Utilization above the requirements' estimates**, which we neither pad nor cut to: 62,762 logic
+  cells on release 1.1's seed 2 against 50,600, and 180 block RAMs against 130; the latency monitor
+  takes 10 with its histograms against the plan's 4 + 4.
 - **Weaknesses found in the benches and runs:** the RX reset scenarios place their first-cycle frame
   from release times measured on this bench; the netlist smoke test checks only at the pins; the
   block RAM model's collision rules and narrow modes were not compared with a vendor model; the
@@ -195,11 +226,15 @@ The known issues, each with its reason:
   resets and 10 gearing cells have no routed bound, by the Crossings section's own rules; Icarus may
   mis-simulate constructs that `smoke_short` does not reach (it miscompiled one in the read DMA), and
   registers never written may still read unknown there; the SPI port's read-ahead drives an
-  unrequested word's bit on MISO after the last bit of each read frame, until CS_n rises.
-- **Logic that synthesis may share between the two builders.** After the framers were taken apart,
-  the synthesized netlist still names a register of channel 1's builder (`chan_down`) as a driver of
-  five cells named in channel 0's scheduler. Yosys's names after merging do not show which unit a
-  cell serves, and this was not followed further.
+  unrequested word's bit on MISO after the last bit of each read frame, until CS_n rises, and MISO's
+  release after CS_n rises (at most 15 ns) rests on assumed I/O buffer delays.
+- **Weaknesses of the upgrade's checks:** the structure check takes a cell's source file as proof of
+  its structure, so a plain two-flop written inside a listed file would pass; the region check's
+  fabric counts allow half, because Yosys names cells after neighbouring units (release 1.0
+  constrained 166 read DMA flip-flops to the SRAM region by such names alone); the channel check goes
+  by cell names; the histogram unit bench cannot see the pick order, and a bin read within 67 cycles
+  of a capture is never exercised; the top-level histogram comparison does not handle runs with a
+  core reset, and no top-level run saturates a bin.
 - **The independent review of the architecture changes stopped at two serious faults**, both fixed,
   and four minor findings; it did not reach five.
 - **Assumed figures** in the interface budgets (SRAM data sheet and board, PHY delay mode and the
