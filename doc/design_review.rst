@@ -394,6 +394,9 @@ and the reset lines' release paths.
 Review of release 1.0
 =====================
 
+A review of release 1.0 reported four findings. Each has its fix in release 1.1 and the check or
+run that covers it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -452,6 +455,15 @@ Review of release 1.0
        is low, over three read frames of ID. The same bench with MISO driven whatever CS_n does
        must fail (check xcheck-miso-bad). The rule also runs in ``make -C tb/top icarus``. The
        pin check reads the port as tristate and fails on a top that always drives it.
+   * - F4
+     - Release 1.0's ``make full`` took synthesis and the four place-and-route runs from other
+       clones under the same content keys, so the release clone never ran those stages itself.
+     - medium
+     - Release 1.1's ``make full`` starts from an empty build folder in a fresh clone of the release
+       commit and runs every stage there, with independent stages side by side (``make -k -j8``), and
+       a seed that stalls is stopped after 110 minutes and counts as failed.
+     - ``runs/release.md``, release 1.1: the clone of commit 839ace0 with an empty ``build/``, every
+       stage's product made in it.
 
 Review of the field upgrade
 ===========================
