@@ -383,7 +383,10 @@ W2     write the count and the valid word, clear the empty flag. A CLEAR_ALL set
 The forwarding works as in the entry path. A count forwards on the whole address, and the valid
 word on (bank, pseudowire), from the youngest operation ahead on that pair. A CLEAR_ALL in between
 hides every older result, and an operation three ahead of a CLEAR_ALL is seen in the empty flags.
-The record rate is unchanged at one record every two cycles for both channels, so the pipeline
+As in the entry path, the compares are made a stage early: in M1 an operation compares its bank and
+pseudowire with the operations in W and W2, which will be two and three ahead in M2, and registers
+the two pair hits together with one bit that hides the RAM data (its pair's empty flag, or a
+CLEAR_ALL in M2, W or W2). M2 then compares only the bin numbers. The record rate is unchanged at one record every two cycles for both channels, so the pipeline
 still never stalls.
 
 Bounds are written in the write's own P cycle, and an update compares in R, the cycle after its
