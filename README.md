@@ -82,6 +82,10 @@ Release 1.0 is commit a536291 (`runs/release.md`). The commits after 839ace0 add
 records and a rearrangement of the monitor's unit benches with unchanged results. Figures name the
 run record they come from, and each record names its commit.
 
+CI on commit 98e56b4 (`.ci/run` from a fresh clone with an empty HOME) printed `129 passed, 1 failed`
+in 13 minutes 35 seconds on this 15-core machine, beside the release's own runs. The one failure is
+the listed miss `top/reset_core_counters` (below), which does not fail the run.
+
 ### Met
 
 - Every unit of the requirements is built at full size and count: four RGMII links with DEPI parsers
