@@ -247,36 +247,47 @@ Routed placement
 ================
 
 .. image:: ../runs/placement.png
-   :alt: Placement of run 27, seed 2, one dot per placed cell coloured by unit
+   :alt: Placement of release 1.1, seed 2, one dot per placed cell coloured by unit
 
-The picture is the routed placement of the release (run 27, commit a536291, seed 2), drawn by
-``flow/placement_png.py`` at one 4-pixel square per tile. The links (orange) hold the left edge,
-with their receive logic in ``rx_links`` and their transmitters below it. The read DMA and profile
-buffers (green) fill the upper middle and the right, and the reorder engine (red) sits in the
+The picture is the routed placement of release 1.1 (commit 839ace0, seed 2, the same as run 30),
+drawn by ``flow/placement_png.py`` at one 4-pixel square per tile. The links (orange) hold the left
+edge, with their receive logic in ``rx_links`` and their transmitters below it. The read DMA and
+profile buffers (green) fill the upper middle and the right, and the reorder engine (red) sits in the
 middle below them. Channel 0's builder (dark purple) is in the lower left and channel 1's (light
 purple) in the lower right. Framer 0 (dark brown) is in the upper left beside channel 0's pairs and
 framer 1 (light brown) on the upper right. The SRAM banks and port (blue) line the top and right
-edges, and the latency monitor and register logic are grey.
+edges, and the latency monitor with its histograms and the register logic are grey.
 
 Results
 =======
 
-Run 27 is the release: run 26's netlist, placed with this floorplan by the static placer and routed
-by router2 with its timing-driven ripup, seeds 1 to 4. Seeds 2, 3 and 4 meet every clock, setup and
-hold, and seed 1 misses ``sram_clk`` by 0.023 ns. Achieved MHz (bold where met):
+Release 1.1 was placed with these tables, unchanged since release 1.0, by the static placer and
+routed by router2 with its timing-driven ripup, seeds 1 to 4 (``runs/release.md``, run 30 in
+``runs/full_pnr.md``). Every seed meets every clock, setup and hold. Achieved MHz (bold where met):
 
 .. csv-table::
    :header: Clock, Target, Seed 1, Seed 2, Seed 3, Seed 4
 
-   ``core_clk``, 75.00, **77.67**, **75.76**, **78.41**, **75.56**
-   ``sram_clk``, 133.33, 132.93, **155.62**, **162.44**, **166.33**
-   ``gtx_clk``, 125.00, **140.77**, **144.97**, **147.04**, **146.61**
-   ``link_sclk[0]``, 125.00, **145.31**, **139.51**, **128.24**, **137.67**
-   ``link_sclk[1]``, 125.00, **158.43**, **151.35**, **152.72**, **151.47**
-   ``rgmii_rxc[0]``, 125.00, **149.57**, **151.86**, **147.75**, **139.20**
-   ``rgmii_rxc[1]``, 125.00, **149.50**, **160.75**, **166.25**, **145.07**
-   ``rgmii_rxc[2]``, 125.00, **159.13**, **164.69**, **155.04**, **129.22**
-   ``rgmii_rxc[3]``, 125.00, **130.80**, **140.17**, **159.01**, **140.81**
+   ``core_clk``, 75.00, **75.56**, **77.99**, **76.26**, **78.10**
+   ``sram_clk``, 133.33, **154.99**, **156.67**, **158.96**, **165.56**
+   ``gtx_clk``, 125.00, **145.88**, **141.68**, **149.34**, **157.26**
+   ``link_sclk[0]``, 125.00, **125.82**, **132.05**, **125.34**, **152.84**
+   ``link_sclk[1]``, 125.00, **145.48**, **151.88**, **145.79**, **135.17**
+   ``rgmii_rxc[0]``, 125.00, **146.46**, **159.64**, **141.28**, **130.67**
+   ``rgmii_rxc[1]``, 125.00, **142.96**, **165.29**, **146.63**, **158.73**
+   ``rgmii_rxc[2]``, 125.00, **139.47**, **139.53**, **148.77**, **148.13**
+   ``rgmii_rxc[3]``, 125.00, **158.45**, **153.37**, **133.08**, **136.56**
+
+Release 1.0 (run 27) met on seeds 2, 3 and 4 and missed ``sram_clk`` by 0.023 ns on seed 1, on the
+SRAM write FIFO's read, which now reads through four pointer copies (1.048 ns of slack on seed 1).
+Utilization on seed 2 is 62,762 logic cells (75.0%), 39,867 flip-flops and 180 of 208 block RAMs.
+
+The static placer's strict legalisation does not always finish with these tables. A flip-flop of a
+region that a free LUT drives on DI must share its slice with that LUT inside the region, and the
+legaliser cannot move another LUT and flip-flop pair out of the way, so once the free logic around
+the links has filled the region's slices in pairs, the placer retries without a limit. Run 28 (the
+histograms alone) stalled on three seeds of four and run 29 on two; release 1.1's netlist passed on
+all four. The flow stops a seed after 110 minutes, and the tables stay as they are.
 
 Two changes made the pin clocks close on every seed from run 23 on. Each domain reset now drives
 its flip-flops straight from its synchronizer (clock and reset plan), where run 21 had one inverter
@@ -285,8 +296,9 @@ row of ``RAM_REGIONS``. Run 20's seeds, without the block RAM rule, missed ``lin
 ``rgmii_rxc[3]`` on two seeds each, and run 21's, with the four link FIFOs free anywhere in
 ``rx_links``, missed ``rgmii_rxc[2]`` and ``[3]`` on two (``runs/full_pnr.md``).
 
-Two weak spots remain. The write FIFO of the SRAM port has its LUT RAM in the far corner of the
-``sram`` region on seed 1: its read address runs from (86,5) to (120,20) and the word back to the
-pick register at (94,12), and that is the 0.023 ns miss. The
-reset synchronizers are not constrained, and on run 26's seed 1 the last stage of link 3's landed
-57 rows below its domain.
+At release 1.0 two weak spots remained: the SRAM write FIFO's read over the far corner of the
+``sram`` region (seed 1's 0.023 ns miss), and the reset synchronizers, which are not constrained
+(on run 26's seed 1 the last stage of link 3's landed 57 rows below its domain). Release 1.1 reads
+that FIFO through four pointer copies and takes each domain's reset into every unit through a kept
+register of the unit's own (clock and reset plan), both in the RTL, since the tables are frozen.
+The thinnest margins are now ``link_sclk[0]`` on seeds 1 and 3 (0.052 and 0.022 ns).

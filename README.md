@@ -75,7 +75,7 @@ unchanged and checked in CI, and it carries the fixes of the review of release 1
 in a fresh clone of 839ace0 with an empty build folder, every stage in that clone
 (`runs/release.md`). Every clock meets, setup and hold, on all four seeds with seed 2 committed
 before the run. Every other release check passes except the full-rate check of one of its four
-runs, which misses its figure by 0.001 Gb/s (below), so the requirements' release bar is not met in
+runs, which misses its figure by 0.0005 Gb/s (below), so the requirements' release bar is not met in
 full.
 
 Release 1.0 is commit a536291 (`runs/release.md`). The commits after 839ace0 add documents, run
@@ -171,30 +171,33 @@ the listed miss `top/reset_core_counters` (below), which does not fail the run.
   the densest map, and four profiles on each channel at once stay below 50 us (44.0 us at worst, four
   profiles with 256-byte payloads). In each of the 63 runs the monitor's entries and the histograms
   read over SPI match the bench's own latencies.
-- Full rate, from the release's clean checkout: all four links at 2.8 Gb/s for 2 ms, with and
-  without a 100 us burst and with the SRAM at full and at 70% efficiency, deliver 1.385 to 1.427 Gb/s
-  a channel with every frame checked, no PAUSE and no drop (`runs/full_rate.md`, `runs/release.md`).
-- The 29 scenarios of the CI list cover 93.2% of the RTL's lines against the 90% target, on the
-  release's clean checkout (`runs/release.md`).
-- The smoke scenario passes on the synthesized netlist of the release (348 checks), and in Icarus
+- Full rate, from release 1.1's clean checkout: all four links at 2.8 Gb/s for 2 ms, with and
+  without a 100 us burst and with the SRAM at full and at 70% efficiency, deliver every frame checked,
+  with no PAUSE and no drop, at 1.387 to 1.427 Gb/s a channel except channel 0 of the 70% run without
+  a burst (Open, `runs/release.md`).
+- The 37 scenarios of the coverage list cover 93.6% of the RTL's lines (5,024 of 5,370) against the
+  90% target, on release 1.1's clean checkout (`runs/release.md`).
+- The smoke scenario passes on the synthesized netlist of release 1.1 (348 checks), and in Icarus
   with four-state values (349 checks, no unknown control output from the first ID read on), where a
   planted unknown LED fails as it must (`runs/icarus.md`, `runs/release.md`). The four-state check
-  after reset (xcheck) passes in CI.
+  after reset (xcheck) passes in CI, with MISO's release.
 - The design review's rows each have their cover: the plan's findings, the review of the built
-  design (V1 to V12) and the review of the architecture changes (A1 to A5), whose two serious faults
-  (a read that cleared a monitor entry, a low quota that stopped a channel) are fixed and tested.
+  design (V1 to V12), the review of the architecture changes (A1 to A5), whose two serious faults
+  (a read that cleared a monitor entry, a low quota that stopped a channel) are fixed and tested, the
+  review of release 1.0 (F1 to F4) and the review of the field upgrade (H1 to H4, each with a unit
+  and a top-level cover).
 
 ### Open
 
 The known issues, each with its reason:
 
-- **Full rate on release 1.1: one run of four short by 0.001 Gb/s.** `full_rate_2g8_70` (2.8 Gb/s
-  with the SRAM at 70%) delivered every frame, but channel 0's rate came to 1.379 Gb/s against the
+- **Full rate on release 1.1: one run of four short by 0.0005 Gb/s.** `full_rate_2g8_70` (2.8 Gb/s
+  with the SRAM at 70%) delivered every frame, but channel 0's rate came to 1.3795 Gb/s against the
   check's 1.38, which is 1.4 Gb/s less 1.5% rounded up. The rate is taken from the first to the last
   data codeword. Release 1.0's RTL on the same scenario starts at the same codeword and ends 7.6 us
   sooner (1.385 Gb/s over 2,000 us, against 2,008 us now): the last frame's bytes wait for the close
   timeout of one more shortened codeword at the end of the traffic. The other three runs deliver
-  1.387 to 1.427 Gb/s. No fix was tried, and the check's figure stands (`runs/release.md`).
+  1.391 to 1.427 Gb/s a channel, and channel 1 of this run 1.387. No fix was tried, and the check's figure stands (`runs/release.md`).
 - **The static placer can stall in legalisation.** A logic cell pair of a region finds no site once
   free logic has taken the region's slices in pairs, and the placer then retries without a limit
   (run 28: three seeds of four on the histograms alone; run 29: two of four on release 1.0 with

@@ -1,4 +1,100 @@
-# Release 1.0
+# Releases
+
+## Release 1.1
+
+Release 1.1 is commit 839ace0: release 1.0 with the latency histograms, the margin work and the
+fixes of the review of release 1.0, on release 1.0's pins, clock constraints and floorplan tables.
+`make full` ran in a fresh clone of 839ace0 with an empty build folder, so every stage ran in that
+clone, synthesis and the four place-and-route seeds included. It took 47 minutes (`make -k -j8`) on
+a machine that also ran the latency table and a CI run. Tools as for release 1.0.
+
+The release bar is not met in full: every check passes except one full-rate run, which is 0.0005
+Gb/s short of its figure (below).
+
+### Timing
+
+The committed seed is 2, as at release 1.0, fixed before the run. Every seed meets every clock,
+setup and hold. The netlist (412f164a1ff5cf61) and the results are exactly those of run 30
+(`runs/full_pnr.md`), since the inputs had the same content keys and nextpnr runs single-threaded.
+
+| Clock | Target | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **77.99** | **75.56** | **76.26** | **78.10** |
+| sram_clk | 133.33 | **156.67** | **154.99** | **158.96** | **165.56** |
+| gtx_clk | 125.00 | **141.68** | **145.88** | **149.34** | **157.26** |
+| link_sclk[0] | 125.00 | **132.05** | **125.82** | **125.34** | **152.84** |
+| link_sclk[1] | 125.00 | **151.88** | **145.48** | **145.79** | **135.17** |
+| rgmii_rxc[0] | 125.00 | **159.64** | **146.46** | **141.28** | **130.67** |
+| rgmii_rxc[1] | 125.00 | **165.29** | **142.96** | **146.63** | **158.73** |
+| rgmii_rxc[2] | 125.00 | **139.53** | **139.47** | **148.77** | **148.13** |
+| rgmii_rxc[3] | 125.00 | **153.37** | **158.45** | **133.08** | **136.56** |
+
+```
+committed seed met, 3 of 3 other seeds met
+```
+
+Utilization on seed 2, and the growth over release 1.0's seed 2:
+
+```
+  LUT4         62762   83640   75.0%
+  FF           39867   83640   47.7%
+  EBR            180     208   86.5%
+  PLL              4       4  100.0%
+  IO             197     259   76.1%
+```
+
+| | Release 1.0 | Release 1.1 | Growth | Tenth of the estimate | Tenth of release 1.0 |
+|---|---|---|---|---|---|
+| Logic cells | 60,476 | 62,762 | 2,286 | 5,060 | 6,047 |
+| Block RAMs | 177 | 180 | 3 | 13 | 17 |
+
+The histograms alone add 1,952 logic cells and 4 block RAMs (run 28); the rest is the margin work,
+the common structures and the channels' own registers, and the reorder engine's parked sequence
+numbers moved from a block RAM to LUT RAM.
+
+### Checks
+
+| Check | Result |
+|---|---|
+| frozen pins, clocks and floorplan tables | `16 passed, 0 failed` |
+| logic in each region | `89 passed, 0 failed`, with the changes of `flow/region_changes.tsv` |
+| pins | `pin check passed: 197 port bits, 7 banks` |
+| out-of-context targets | every unit's target a third above its clock |
+| crossings, routed on seed 2 | `crossings: pass`; Gray buses 23, worst skew 1.925 ns against 8.000 ns |
+| full rate, four runs | three pass; `full_rate_2g8_70` fails, channel 0 at 1.379 Gb/s |
+| line coverage, 37 scenarios | 93.6% (5,024 of 5,370 lines), target 90% |
+| netlist smoke test | `PASS smoke_short (279 s): checker 348 passed, 0 failed` |
+| Icarus four-state smoke run | `PASS smoke_short (2393 s): checker 349 passed, 0 failed` |
+| Icarus planted unknown LED | fails as it must: `FAIL quiet_short (543 s): 20 bench errors` |
+| bitstream | `ecppack --compress` of seed 2, 1,679,133 bytes, not committed |
+
+The full-rate runs, with every frame checked by the model:
+
+```
+PASS full_rate_2g8 (243 s): checker 1627 passed, 0 failed; checked.asic0.log 1.394 Gb/s over 1989 us, checked.asic1.log 1.391 Gb/s over 1993 us
+PASS full_rate_burst (237 s): checker 1616 passed, 0 failed; checked.asic0.log 1.418 Gb/s over 1987 us, checked.asic1.log 1.427 Gb/s over 1974 us
+PASS full_rate_2g8_70 (245 s): checker 1620 passed, 0 failed; checked.asic0.log 1.379 Gb/s over 2008 us, checked.asic1.log 1.387 Gb/s over 1993 us
+PASS full_rate_burst_70 (242 s): checker 1627 passed, 0 failed; checked.asic0.log 1.412 Gb/s over 1996 us, checked.asic1.log 1.414 Gb/s over 1990 us
+rate full_rate_2g8: checked.asic0.log 1.394 Gb/s over 1989 us, checked.asic1.log 1.391 Gb/s over 1993 us
+rate full_rate_burst: checked.asic0.log 1.418 Gb/s over 1987 us, checked.asic1.log 1.427 Gb/s over 1974 us
+FAIL full_rate_2g8_70: a channel below 1.38 Gb/s or without a rate
+```
+
+The rate is the frame bytes of the data codewords over the time from the first to the last of them.
+On `full_rate_2g8_70` channel 0 carried all 346,189 bytes in 255 codewords, as on release 1.0's RTL,
+and its first data codeword came at the same time (526.886 us). Its last came 7.6 us later than on
+release 1.0's RTL (2,534.542 us against 2,526.950 us, a separate run of commit a536291's bench on the
+same scenario), so the window is 2,007.7 us and the rate 1.3795 Gb/s against 1.385. The last
+codeword follows the one before it by 23.7 us (14.8 us on release 1.0): the bytes of the last frame
+missed the codeword before and waited for the close timeout of one more. The check's figure, 1.4
+Gb/s less 1.5% rounded up to 1.38, stands, and no fix was tried.
+
+### Not covered
+
+The latency table was run on commit a50f1ad, whose RTL is this release's, and not in the release
+clone (`runs/latency.md`). CI ran on commit 98e56b4 (README).
+
+## Release 1.0
 
 Release 1.0 is commit a536291. `make full` ran in a fresh clone of it. The keyed stages, synthesis
 (netlist 6a039133630e86fb) and the four place-and-route runs (key 567372deaa68c74e), were copied in
@@ -9,7 +105,7 @@ the netlist smoke test, the Icarus runs and the bitstream. Tools: Yosys 0.69 (`s
 -nowidelut`), nextpnr-ecp5 0.11.1 (static placer, router2 with `--tmg-ripup`), Verilator 5.046,
 Icarus Verilog 13.0.
 
-## Timing
+### Timing
 
 The committed seed is 2, and the other three are run beside it. Seeds 2, 3 and 4 meet every clock,
 setup and hold, so the bar (the committed seed and one of three others) is met; seed 1 misses
@@ -42,7 +138,7 @@ the edge clocks) are reported as met by the timing report's own rules. Utilizati
   IO             197     259   76.1%
 ```
 
-## Checks
+### Checks
 
 | Check | Result |
 |---|---|
@@ -60,14 +156,14 @@ the edge clocks) are reported as met by the timing report's own rules. Utilizati
 `make full-icarus` alone beside it and passed as well (smoke run 1,749 s, 349 checks; planted run
 failed as it must).
 
-## Before this run
+### Before this run
 
 A first `make full` of commit 1065dcd, the same RTL routed without the ripup and with seed 2
 committed on run 26's results (seeds 2 and 3 met), was stopped after its crossing check passed, when
 run 27 showed the ripup meeting seed 4 as well. The flow was then changed to the ripup and this run
 was made.
 
-## Not covered
+### Not covered
 
 The latency table was not run again on the release, except its two tightest mixes outside the
 recorded conflict (`runs/latency.md`). The four place-and-route runs were not repeated in this clone,
