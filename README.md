@@ -56,12 +56,9 @@ floorplan tables, the logic in each region, the pins, the out-of-context targets
 against the routed delays, draws the placement, runs the full-rate scenarios, coverage, the netlist smoke
 test and the Icarus four-state run, and packs the bitstream. It starts from an empty `build/` and runs
 every stage in the checkout. Once synthesis is done, the seeds, full rate, coverage, the Icarus runs
-and the netlist test run side by side on about 15 cores. We expect 45 to 70 minutes on this machine
-when it runs alone, set by synthesis (4 to 10 minutes), the slowest seed (30 to 55 minutes in
-`runs/full_pnr.md`) and the routed checks and bitstream (a few minutes). The other stages finish
-earlier: in a fresh clone, full rate took 4 minutes, and the netlist test and both Icarus runs took
-29 minutes side by side, while coverage took 21.5 minutes in `runs/coverage.md`. The whole target
-has not been run this way yet.
+and the netlist test run side by side on about 15 cores. Release 1.1's run took 47 minutes on this
+machine while a CI run and the latency table shared it (`runs/release.md`), set by synthesis and the
+slowest seed, with the Icarus smoke run (40 minutes) beside them.
 
 `make pnr` places with the floorplan of `flow/floorplan.py`, and `make depth` lists the deepest logic of
 the synthesized netlist, since nextpnr names no path before routing. `build/` holds every product. Each
