@@ -535,29 +535,29 @@ default bounds: each frame may count in the bin of any whole latency from T - 1.
 and the bins must hold exactly the frames sent. All 63 runs passed the model's check with no bench
 error, every frame was found, and both comparisons passed on every run.
 
-| Profiles | Payload | Load (Gb/s) | Map | Frames | Worst, seeds 1/2/3 (us) | Over 50 us | Monitor | Histograms |
-|---|---|---|---|---|---|---|---|---|
-| 1 | 1,460 | 1.4 | 2.23 Gb/s | 1,024 | 32.4/33.3/30.9 | 0 | pass | pass |
-| 1 | 256 | 1.4 | 2.23 Gb/s | 2,271 | 28.8/28.0/26.9 | 0 | pass | pass |
-| 1 | 1,460 | 0.5 | 2.23 Gb/s | 384 | 26.0/24.1/23.1 | 0 | pass | pass |
-| 1 | 256 | 0.5 | 2.23 Gb/s | 835 | 22.8/22.5/22.7 | 0 | pass | pass |
-| 2 | 1,460 | 1.4 | 2.23 Gb/s | 1,028 | 30.7/28.9/30.2 | 0 | pass | pass |
-| 2 | 256 | 1.4 | 2.23 Gb/s | 2,297 | 33.9/31.4/33.1 | 0 | pass | pass |
-| 2 | 1,460 | 0.5 | 2.23 Gb/s | 758 | 23.4/25.9/23.8 | 0 | pass | pass |
-| 2 | 256 | 0.5 | 2.23 Gb/s | 840 | 22.3/22.9/22.5 | 0 | pass | pass |
-| 4 | 1,460 | 1.4 | 2.23 Gb/s | 1,442 | 29.7/27.9/31.1 | 0 | pass | pass |
-| 4 | 256 | 1.4 | 2.23 Gb/s | 2,277 | 44.0/42.2/39.8 | 0 | pass | pass |
-| 4 | 1,460 | 0.5 | 2.23 Gb/s | 1,467 | 26.1/26.1/26.5 | 0 | pass | pass |
-| 4 | 256 | 0.5 | 2.23 Gb/s | 1,394 | 24.9/23.8/24.0 | 0 | pass | pass |
-| 16 | 1,460 | 1.4 | 2.23 Gb/s | 5,922 | 30.0/34.9/32.0 | 0 | pass | pass |
-| 16 | 256 | 1.4 | 2.23 Gb/s | 5,841 | 104.9/99.1/103.1 | 3,353 | pass | pass |
-| 16 | 1,460 | 0.5 | 2.23 Gb/s | 6,136 | 27.5/27.3/25.7 | 0 | pass | pass |
-| 16 | 256 | 0.5 | 2.23 Gb/s | 6,030 | 25.4/25.4/25.2 | 0 | pass | pass |
-| 4 (both channels) | 1,460 | 1.4 | 2.23 Gb/s | 3,013 | 39.1/39.8/42.1 | 0 | pass | pass |
-| 1 | 1,460 | 1.4 | 1.6 Gb/s | 1,037 | 41.7/37.4/41.4 | 0 | pass | pass |
-| 2 | 1,460 | 1.4 | 1.6 Gb/s | 1,065 | 51.6/47.0/58.5 | 21 | pass | pass |
-| 4 | 1,460 | 1.4 | 1.6 Gb/s | 1,403 | 94.3/85.2/90.2 | 709 | pass | pass |
-| 1 a channel, burst on channel 0 | 1,460 | 1.4 + burst | 2.23 Gb/s | 2,134 | 52.0/39.2/46.2 | 1 | pass | pass |
+| Profiles | Payload | Load (Gb/s) | Map | Frames | Worst, seeds 1/2/3 (us) | Over 50 us | Monitor | Histograms | Commit |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 1,460 | 1.4 | 2.23 Gb/s | 1,024 | 32.4/33.3/30.9 | 0 | pass | pass | a50f1ad |
+| 1 | 256 | 1.4 | 2.23 Gb/s | 2,271 | 28.8/28.0/26.9 | 0 | pass | pass | a50f1ad |
+| 1 | 1,460 | 0.5 | 2.23 Gb/s | 384 | 26.0/24.1/23.1 | 0 | pass | pass | a50f1ad |
+| 1 | 256 | 0.5 | 2.23 Gb/s | 835 | 22.8/22.5/22.7 | 0 | pass | pass | a50f1ad |
+| 2 | 1,460 | 1.4 | 2.23 Gb/s | 1,028 | 30.7/28.9/30.2 | 0 | pass | pass | a50f1ad |
+| 2 | 256 | 1.4 | 2.23 Gb/s | 2,297 | 33.9/31.4/33.1 | 0 | pass | pass | a50f1ad |
+| 2 | 1,460 | 0.5 | 2.23 Gb/s | 758 | 23.4/25.9/23.8 | 0 | pass | pass | a50f1ad |
+| 2 | 256 | 0.5 | 2.23 Gb/s | 840 | 22.3/22.9/22.5 | 0 | pass | pass | a50f1ad |
+| 4 | 1,460 | 1.4 | 2.23 Gb/s | 1,442 | 29.7/27.9/31.1 | 0 | pass | pass | a50f1ad |
+| 4 | 256 | 1.4 | 2.23 Gb/s | 2,277 | 44.0/42.2/39.8 | 0 | pass | pass | a50f1ad |
+| 4 | 1,460 | 0.5 | 2.23 Gb/s | 1,467 | 26.1/26.1/26.5 | 0 | pass | pass | a50f1ad |
+| 4 | 256 | 0.5 | 2.23 Gb/s | 1,394 | 24.9/23.8/24.0 | 0 | pass | pass | a50f1ad |
+| 16 | 1,460 | 1.4 | 2.23 Gb/s | 5,922 | 30.0/34.9/32.0 | 0 | pass | pass | a50f1ad |
+| 16 | 256 | 1.4 | 2.23 Gb/s | 5,841 | 104.9/99.1/103.1 | 3,353 | pass | pass | a50f1ad |
+| 16 | 1,460 | 0.5 | 2.23 Gb/s | 6,136 | 27.5/27.3/25.7 | 0 | pass | pass | a50f1ad |
+| 16 | 256 | 0.5 | 2.23 Gb/s | 6,030 | 25.4/25.4/25.2 | 0 | pass | pass | a50f1ad |
+| 4 (both channels) | 1,460 | 1.4 | 2.23 Gb/s | 3,013 | 39.1/39.8/42.1 | 0 | pass | pass | a50f1ad |
+| 1 | 1,460 | 1.4 | 1.6 Gb/s | 1,037 | 41.7/37.4/41.4 | 0 | pass | pass | a50f1ad |
+| 2 | 1,460 | 1.4 | 1.6 Gb/s | 1,065 | 51.6/47.0/58.5 | 21 | pass | pass | a50f1ad |
+| 4 | 1,460 | 1.4 | 1.6 Gb/s | 1,403 | 94.3/85.2/90.2 | 709 | pass | pass | a50f1ad |
+| 1 a channel, burst on channel 0 | 1,460 | 1.4 + burst | 2.23 Gb/s | 2,134 | 52.0/39.2/46.2 | 1 | pass | pass | a50f1ad |
 
 Every mix outside the recorded conflict meets 50 us. The worst is four profiles with 256-byte
 payloads at 44.0 us (42.9 on release 1.0, 44.9 before it), still above the Codeword builder
