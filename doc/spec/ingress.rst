@@ -332,6 +332,10 @@ packet can therefore never overtake its own write. The done queue holds 16 frame
 end word waits while its queue is full. The descriptor register on the arrival port takes a new frame only
 while it is empty, so the reorder engine's ready reaches nothing but that register's valid flag. The port
 then hands over at most one descriptor every two cycles (37.5 M/s), far more than four links can deliver.
+In the core the port passes a two-entry register stage (``arrival_stage``, registered valid and ready)
+on its way to the reorder engine, because the write DMA sits by the links and the reorder engine far
+across the die (run 28 missed ``core_clk`` on that route). A descriptor reaches the engine one cycle
+later, and the rate is unchanged.
 
 .. list-table:: Descriptor fields on the arrival port
    :header-rows: 1
