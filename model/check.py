@@ -304,6 +304,12 @@ BUFFER_PREDICTED = {"frames": "queued", "disabled": None, "length": "long_frames
 READ_DMA_PREDICTED = ("aged_records", "overflow", "first_dropped", "flow_disabled", "orphaned", "gap_records")
 
 
+def down_spans(prediction, channel):
+    """Spans in us in which a release of the channel may meet it down and be discarded."""
+    return [(a - predict.OUTAGE_BEFORE_US, b + predict.OUTAGE_AFTER_US) for a, b in prediction.outages[channel]
+            if a > 0.0]
+
+
 def predicted_counters(prediction):
     """Register address to (name, lowest, highest)."""
     counters = {}
@@ -332,29 +338,43 @@ def predicted_counters(prediction):
     # Frames released around a timing outage may be flushed, and their pieces dropped.
     streams = prediction.egress.streams
     slack = 0
+    missed = 0
     for channel in range(2):
         values = prediction.egress.counters[channel]
         outage = sum(1 for p in range(16) for f in streams[(channel, p)] if f.skippable)
         slack += 2 * outage
+
+        # A release that the model counts as first dropped may meet its channel down instead. It is
+        # then discarded and counted in DOWN_DISCARDS, so both first-dropped counters can read lower.
+        spans = down_spans(prediction, channel)
+        down_firsts = [buffer for time, buffer in values["first_dropped_at"]
+                       if any(a <= time <= b for a, b in spans)]
+        missed += len(down_firsts)
+
         for name, source in BUFFER_PREDICTED.items():
             if name == "disabled":
                 value = sum(values["discards"])
             else:
                 value = values[source] if source else 0
-            low = value - outage if name == "frames" else value
+            low = value
+            if name == "frames":
+                low = value - outage
+            elif name == "first_dropped":
+                low = value - sum(down_firsts)
             counters[registers.profile_buffer(channel, registers.BUFFER_COUNTERS[name])] = (
                 f"channel {channel} profile buffer {name}", max(low, 0), value + 2 * outage * (name != "frames"))
     for name in READ_DMA_PREDICTED:
         value = sum(prediction.egress.counters[channel][name] for channel in range(2))
-        counters[registers.READ_DMA_COUNTERS[name]] = (f"read DMA {name.replace('_', ' ')}", value, value + slack)
+        low = value - missed if name == "first_dropped" else value
+        counters[registers.READ_DMA_COUNTERS[name]] = (f"read DMA {name.replace('_', ' ')}", max(low, 0),
+                                                       value + slack)
 
     # packets a reset may cut short or discard, at most one per release near it
     aborts = resets.abort_spans(prediction.plan.resets)
     cut = sum(1 for r in prediction.releases if any(a <= r.time_us <= b for a, b in aborts))
     counters[registers.READ_DMA_COUNTERS["aborted"]] = ("read DMA aborted", 0, cut)
     for channel in range(2):
-        down = [(a - predict.OUTAGE_BEFORE_US, b + predict.OUTAGE_AFTER_US) for a, b in prediction.outages[channel]
-                if a > 0.0]
+        down = down_spans(prediction, channel)
         mine = [r for r in prediction.releases if prediction.config.pw[r.pw].channel == channel]
         near = sum(1 for r in mine if any(a <= r.time_us <= b for a, b in down))
         aborted = sum(1 for r in mine if any(a <= r.time_us <= b for a, b in aborts))

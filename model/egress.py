@@ -30,6 +30,7 @@ def channel_counters():
     counters = {name: 0 for name in COUNTERS}
     counters["frames"] = [0] * 16
     counters["discards"] = [0] * 16
+    counters["first_dropped_at"] = []
     return counters
 
 
@@ -87,12 +88,14 @@ def run(config, releases):
                     counters["aged_records"] += 1
                     counters["first_dropped"] += 1
                     counters["buffer_first_dropped"] += not lone
+                    counters["first_dropped_at"].append((release.time_us, not lone))
                     continue
             else:
                 counters["segment_skips"] += 1
                 counters["first_dropped"] += 1
                 if not lone:
                     counters["buffer_first_dropped"] += 1
+                counters["first_dropped_at"].append((release.time_us, not lone))
                 continue
             if not segment.end:
                 if len(pieces) > MAX_HELD or sum(len(piece) for piece, _, _ in pieces) > MAX_FRAME - 1:

@@ -838,8 +838,9 @@ def reset_core_histogram(directory):
 
 def reset_core_counters(directory):
     case = reset_case("reset_core_counters",
-                      "The core reset of reset_core_monitor on the traffic of another seed. After the reset the read "
-                      "DMA's and channel 1's profile buffer's first-dropped counters read below the model's range.",
+                      "The core reset of reset_core_monitor on the traffic of another seed. The first releases after "
+                      "the reset come before the host enables a profile, so the read DMA discards them as down, and "
+                      "a continuation among them counts in DOWN_DISCARDS instead of FIRST_DROPPED.",
                       seed="reset_core_histogram")
     steady(case)
     soft_reset(case, resets.CORE, RESET_NS, bound=14)

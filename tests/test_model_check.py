@@ -3,13 +3,14 @@ import os
 import subprocess
 import sys
 import tempfile
+import types
 import unittest
 import zlib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import scenario  # noqa: E402
+from model import check, egress, registers as register_map, scenario  # noqa: E402
 
 SCENARIO = os.path.join(ROOT, "tests", "cases", "model", "checker_small.scn")
 FIRST_SYMBOL = 10
@@ -207,6 +208,34 @@ class Checker(unittest.TestCase):
         lines, registers = hand_log()
         code, output = self.run_check(lines, registers, extra=("/nonexistent/asic1.log",))
         self.assertEqual(code, 2, output)
+
+
+class FirstDroppedRange(unittest.TestCase):
+    """A core reset at 1,200 us with both channels back at 1,550 us. Channel 0 drops a first segment
+    at 400 us, outside the span, and channel 1 one at 1,493 us, which may meet the channel down."""
+
+    def ranges(self):
+        result = egress.run(None, [])
+        for channel, time_us in ((0, 400.0), (1, 1493.0)):
+            values = result.counters[channel]
+            values["first_dropped"] = values["buffer_first_dropped"] = 1
+            values["first_dropped_at"].append((time_us, True))
+        prediction = types.SimpleNamespace(
+            pseudowires={}, link_registers=[], link_uncertain=[], reset_slack={}, egress=result,
+            outages=[[(1200.0, 1550.0)], [(1200.0, 1550.0)]], plan=types.SimpleNamespace(resets=[]),
+            releases=[], config=None)
+        return check.predicted_counters(prediction)
+
+    def test_release_near_outage_may_be_discarded(self):
+        counters = self.ranges()
+        self.assertEqual(counters[register_map.READ_DMA_COUNTERS["first_dropped"]][1:], (1, 2))
+        self.assertEqual(counters[register_map.profile_buffer(1, register_map.BUFFER_COUNTERS["first_dropped"])][1:],
+                         (0, 1))
+
+    def test_release_away_from_outage_keeps_its_count(self):
+        counters = self.ranges()
+        self.assertEqual(counters[register_map.profile_buffer(0, register_map.BUFFER_COUNTERS["first_dropped"])][1:],
+                         (1, 1))
 
 
 if __name__ == "__main__":

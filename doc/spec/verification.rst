@@ -420,8 +420,9 @@ Scenarios
      - a core reset in mid-traffic with a histogram bin read in the first cycle after it, after a
        capture that held frames
    * - ``reset_core_counters``
-     - the core reset of ``reset_core_monitor`` on another seed's traffic, where two first-dropped
-       counters read below the model's range (a listed miss)
+     - the core reset of ``reset_core_monitor`` on another seed's traffic, where the first releases
+       after the reset meet both channels down and are discarded, so the first-dropped counters read
+       below the model's count for the same releases delivered
 
 Domain resets
 -------------

@@ -80,8 +80,10 @@ records and a rearrangement of the monitor's unit benches with unchanged results
 run record they come from, and each record names its commit.
 
 CI on commit 98e56b4 (`.ci/run` from a fresh clone with an empty HOME) printed `129 passed, 1 failed`
-in 13 minutes 35 seconds on this 15-core machine, beside the release's own runs. The one failure is
-the listed miss `top/reset_core_counters` (below), which does not fail the run.
+in 13 minutes 35 seconds on this 15-core machine, beside the release's own runs. The one failure was
+`top/reset_core_counters`, then a listed miss. The model's first-dropped range has since been found
+too narrow after a core reset (`runs/reset_core_counters.md`), and the scenario now passes. CI has
+not been run as a whole since that change.
 
 ### Met
 
@@ -207,10 +209,12 @@ The known issues, each with its reason:
 - **The reorder pipeline model's progress bound moved from 20 to 22 cycles** with the third pick
   cycle, since a head that loses its pick twice reaches W after 21 cycles; the model grew to 2.9
   million states and ran in 183 s, near the five-minute limit (`runs/model.md`).
-- **A core reset on another seed's traffic** (`top/reset_core_counters`, listed in
-  `tests/known_misses.tsv`): after it the read DMA's FIRST_DROPPED reads 1 where the model allows 2
-  to 114, and channel 1's profile buffer's first-dropped count 0 where it allows 1 to 51. Whether the
-  design or the model's range is wrong was not found.
+- **The model's drop counter ranges near a channel outage are loose.** A release that a down
+  channel discards is counted only in DOWN_DISCARDS, which the model did not know, so its
+  first-dropped lower bounds are now lowered by the releases within 300 us of an outage. On
+  `reset_core_counters` that makes every lower bound 0. ORPHANED, OVERFLOW, GAP_RECORDS,
+  AGED_RECORDS and FLOW_DISABLED can lose a count the same way, and their ranges still only widen
+  upward; no scenario has shown it (`runs/reset_core_counters.md`).
 - **Latency above 50 us** in the specification's recorded conflict, which the map-rate model shows to
   be wider than the sixteen-profile case: on the map that carries exactly 1.4 Gb/s two or more loaded
   profiles miss (47.0 to 58.5 us with two, 85.2 to 94.3 us with four on release 1.1's RTL), sixteen

@@ -124,7 +124,9 @@ until a unit section says otherwise.
 5. A held fragment whose frame completes more than AGEOUT after its first piece's arrival has aged
    out, and the frame is dropped.
 6. A packet discarded by the read DMA during a loss of timing drops the held fragments of its
-   pseudowire, as a gap would.
+   pseudowire, as a gap would. It counts only in DOWN_DISCARDS, so a continuation without a held
+   head that is released within 300 us of the outage may be missing from both FIRST_DROPPED
+   counters. After a core reset the channel stays down until the host has enabled a profile again.
 7. Stuffing (0xFF) may start only at a frame boundary and only in a codeword of full length, and a
    data codeword carries at least one data byte. A shortened codeword ends at a frame boundary.
 8. A loss of timing may drop a frame if any of its packets was released from 300 us before the
