@@ -79,11 +79,10 @@ Release 1.0 is commit a536291 (`runs/release.md`). The commits after 839ace0 add
 records and a rearrangement of the monitor's unit benches with unchanged results. Figures name the
 run record they come from, and each record names its commit.
 
-CI on commit 98e56b4 (`.ci/run` from a fresh clone with an empty HOME) printed `129 passed, 1 failed`
-in 13 minutes 35 seconds on this 15-core machine, beside the release's own runs. The one failure was
-`top/reset_core_counters`, then a listed miss. The model's first-dropped range has since been found
-too narrow after a core reset (`runs/reset_core_counters.md`), and the scenario now passes. CI has
-not been run as a whole since that change.
+CI on commit b97b5c3 (`.ci/run` from a fresh clone with an empty HOME) printed `130 passed, 0 failed`
+in 9 minutes 51 seconds on this 15-core machine. An earlier run on 98e56b4, beside the release's own
+runs, printed `129 passed, 1 failed` in 13 minutes 35 seconds, the failure being `reset_core_counters`,
+then a listed miss, whose model range has since been corrected (`runs/reset_core_counters.md`).
 
 ### Met
 
