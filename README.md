@@ -76,7 +76,8 @@ runs, which misses its figure by 0.0005 Gb/s (below), so the requirements' relea
 full.
 
 Release 1.0 is commit a536291 (`runs/release.md`). The commits after 839ace0 add documents, run
-records and a rearrangement of the monitor's unit benches with unchanged results. Figures name the
+records, a rearrangement of the monitor's unit benches with unchanged results and a correction of the
+reference model's drop counter range; the RTL is unchanged. Figures name the
 run record they come from, and each record names its commit.
 
 CI on commit b97b5c3 (`.ci/run` from a fresh clone with an empty HOME) printed `130 passed, 0 failed`

@@ -92,7 +92,7 @@ Gb/s less 1.5% rounded up to 1.38, stands, and no fix was tried.
 ### Not covered
 
 The latency table was run on commit a50f1ad, whose RTL is this release's, and not in the release
-clone (`runs/latency.md`). CI ran on commit 98e56b4 (README).
+clone (`runs/latency.md`). CI ran on commits 98e56b4 and b97b5c3, whose RTL is this release's (README).
 
 ## Release 1.0
 
