@@ -1041,7 +1041,7 @@ range is held to the range given.
      - RO
      -
      - 2:0 state (0 down, 1 flush, 2 waiting for the flush answer, 3 waiting for a symbol, 4
-       running), 11:8 codewords outstanding, 14:12 shortened codewords outstanding, 31:16 active
+       running), 11:8 codewords outstanding, 14:12 short codewords outstanding, 31:16 active
        profiles
    * - 0x0A
      - THRESHOLD

@@ -159,14 +159,27 @@ A codeword that is already on the link ahead of the fill does not lengthen this 
 any map the link can carry, a codeword lasts at least as long in the ASIC as its transfer takes.
 
 Counting codewords alone is not enough, because six shortened codewords can last less than the
-loop. We therefore allow at most three shortened codewords outstanding. A fourth waits while the
-held span is at or above the threshold, since it would only join the ASIC's queue behind the
-others. When the held span is below the threshold, the fourth is stuffed to full length (1,779
-information bytes, the bytes after the data set to 0xFF). Whenever six codewords are outstanding,
-at least three are then full length and at least two of those are among the five newest. On the
-densest map the link allows (46,700 bits a symbol at 20.94 us, see below) a full codeword lasts
-16,200 / 46,700 x 20.94 = 7.26 us, so the held span is at least 14.5 us, above the 14.40 us
-threshold. The ASIC cannot run dry while the builder waits for credit.
+loop. We therefore allow at most three short codewords outstanding. A codeword is short from its
+pick until its walk ends, and after that only if it is shortened and its span is less than half
+the fill threshold. A fourth short codeword waits while the held span is at or above the
+threshold, since it would only join the ASIC's queue behind the others. When the held span is
+below the threshold, the fourth is stuffed to full length (1,779 information bytes, the bytes
+after the data set to 0xFF). Whenever six codewords are outstanding, at least three are then full
+length or span at least half the threshold, and at least two of those are among the five newest.
+On the densest map the link allows (46,700 bits a symbol at 20.94 us, see below) a full codeword
+lasts 16,200 / 46,700 x 20.94 = 7.26 us, more than half of the 14.40 us threshold, so the held
+span is at least the threshold. The ASIC cannot run dry while the builder waits for credit.
+
+A shortened codeword that spans half the threshold covers the ASIC for as long as that rule needs,
+so it does not count as short. A shortened codeword of L information bytes spans (8L + 1,968) / b
+subcarriers, rounded up, on a map of b bits a subcarrier. On the full-rate runs' map (8 bits on
+4,096 subcarriers, 1,500 cycles a symbol) the threshold is 2,949 subcarriers, so a shortened
+codeword of 1,227 data bytes or more is not short. On the plan's 12-bit map of 3,800 subcarriers
+(threshold 2,614) that takes 1,712 data bytes. When every shortened codeword counted, a fourth
+waited behind three long ones until the ASIC had used one of them. At full load on the full-rate
+map, where most codewords close by the timeout just short of full, the last frame of a run then
+reached the ASIC 23.7 us after the codeword before it instead of 5 us, although the ASIC used it
+at the same time either way.
 
 For example, take the case of three full codewords held and three profiles timing out with one
 70-byte frame each, on the densest map. The three shortened codewords (2,544 coded bits, 1.14 us

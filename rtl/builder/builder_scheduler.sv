@@ -266,6 +266,7 @@ module builder_scheduler
   logic [7:0]  rebase_count;
   logic        span_valid;
   logic [16:0] span_value;
+  logic        span_long;
   logic [16:0] oldest_span;
 
   assign outstanding = 4'(sent - acked);
@@ -282,6 +283,7 @@ module builder_scheduler
       consume_span <= '0;
       span_valid   <= 1'b0;
       span_value   <= '0;
+      span_long    <= 1'b0;
     end else begin
       rebase_taken <= rebase;
       rebase_count <= consumed;
@@ -290,6 +292,7 @@ module builder_scheduler
       consume_span <= spans[acked[2:0]];
       span_valid   <= walk_done;
       span_value   <= walk_span;
+      span_long    <= {walk_span, 1'b0} >= 18'(threshold);
     end
   end
 
@@ -410,10 +413,16 @@ module builder_scheduler
           short_flags[sent[2:0]]   <= take_short;
           if (take_short) shorts = shorts + 3'd1;
         end
+        // A shortened codeword that covers at least half the fill threshold counts as long as a
+        // full one for the short limit, so it leaves the short count once its span is known.
         if (span_valid) begin
           spans[3'(sent - 8'd1)] <= span_value;
           known[3'(sent - 8'd1)] <= 1'b1;
           total = total + 20'(span_value);
+          if (span_long && short_flags[3'(sent - 8'd1)]) begin
+            short_flags[3'(sent - 8'd1)] <= 1'b0;
+            shorts = shorts - 3'd1;
+          end
         end
         if (consume) begin
           acked <= acked + 8'd1;
