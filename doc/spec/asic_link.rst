@@ -131,7 +131,9 @@ The receiver samples the line with ``link_sclk`` through a two-stage synchronize
 bit. Every edge restarts the bit phase and the bit is taken at the third sample, which follows
 a transmitter within several hundred ppm. To find messages it slides one bit at a time until
 the sync field and the CRC-8 agree, and from then on checks every 32nd bit. A message that fails
-there is counted as a return error and the receiver slides again.
+there is counted as a return error and the receiver slides again. The check of a position takes
+two cycles after the shift (CRC-8 and sync field, then the compare), on a copy of the 32 bits, so
+a message is delivered three ``link_sclk`` cycles after its last bit is taken.
 
 Timing and credit
 -----------------

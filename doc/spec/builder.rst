@@ -89,6 +89,14 @@ cycle, because either flag makes more profiles eligible and the pipeline shows t
 cycles later. Without this a fill codeword would win the pick from a profile that had just become
 eligible. A pick with a winner is never held up this way, so data is not delayed.
 
+The opposite case is a walk that ends just before the settling is over. Its span reaches the held
+span four cycles later, and the flags that follow from it reach the winner six cycles after that,
+so the winner can be a profile with a partial codeword that the new flags no longer allow (a fourth
+short codeword with the held span now at or above the threshold). Such a winner is not taken, the
+count starts again, and the tournament then shows the flags of the new held span. Taken as it was,
+it went stuffed to full length although the ASIC needed no fill. The builder bench counted 35 of 88
+stuffed codewords sent so, with no underrun, only link time spent on stuffing.
+
 Each candidate's profile number resets to the lowest number its stage slot can hold (slot i of
 the eight-entry stage to 2i), so the bits that the slot fixes are constants and no register holds
 them. They used to reset to zero, which made them registers with the same clock, reset and input
@@ -159,9 +167,12 @@ A codeword that is already on the link ahead of the fill does not lengthen this 
 any map the link can carry, a codeword lasts at least as long in the ASIC as its transfer takes.
 
 Counting codewords alone is not enough, because six shortened codewords can last less than the
-loop. We therefore allow at most three short codewords outstanding. A codeword is short from its
-pick until its walk ends, and after that only if it is shortened and its span is less than half
-the fill threshold. A fourth short codeword waits while the held span is at or above the
+loop. We therefore allow at most three short codewords outstanding. A shortened codeword is short
+from its pick until its walk ends, and after that only while its span is less than half the fill
+threshold. A rise of the threshold (a write of FILL_TIME, SUBCARRIERS or SYMBOL_PERIOD while the
+channel runs) makes every outstanding shortened codeword short again, because a span judged long
+against the old threshold can be short against the new one. STATUS shows the count a cycle after
+it changes. A fourth short codeword waits while the held span is at or above the
 threshold, since it would only join the ASIC's queue behind the others. When the held span is
 below the threshold, the fourth is stuffed to full length (1,779 information bytes, the bytes
 after the data set to 0xFF). Whenever six codewords are outstanding, at least three are then full
@@ -365,7 +376,7 @@ Offset  Name            Bits  Reset    Use
 0x06    FILL_TIME       16    1,080    core cycles (14.40 us)
 0x07    FILL_PROFILE    4     0
 0x08    RESTART_LEAD    4     2        symbols, at least 1
-0x09    STATUS          32    (ro)     [2:0] state, [11:8] outstanding, [14:12] shortened
+0x09    STATUS          32    (ro)     [2:0] state, [11:8] outstanding, [14:12] short
                                        outstanding, [31:16] profile_active
 0x0A    THRESHOLD       17    (ro)     fill threshold in subcarriers
 0x0B    HELD            20    (ro)     held span in subcarriers
@@ -415,8 +426,15 @@ codewords, the partial-codeword lock-up case above the watermark, the age limit,
 many profiles against the densest fill map, every profile disabled in mid-run (flush once the
 ASIC is drained, a new walk after the enable), and a timing loss in mid-traffic. A walk left
 behind by an ASIC stall is not made here, and the top-level ``asic_stall`` scenario covers it.
-``make sim`` runs the bench and ``make bad`` gives the reference walk a map that differs from the
-one written, which must fail. This bench's ASIC model loads each symbol during the one before it,
+The short codeword limit is checked on uniform 8-bit maps, where a span follows from the length
+alone. Eight shortened codewords that span half the threshold or more must all go shortened with
+more than three of them held in the ASIC model and STATUS never showing more than one short
+codeword. Eight that span less must never leave more than three short codewords outstanding, and
+the fourth must go stuffed. Every stuffed codeword in the run must reach the ASIC model with a held
+span below the threshold. ``make sim`` runs the bench and ``make bad`` gives the reference walk a
+map that differs from the one written, which must fail. ``make bad-short`` builds the bench against
+a copy of the RTL in which every shortened codeword stays short, which must fail on the short
+codeword checks and on no other. This bench's ASIC model loads each symbol during the one before it,
 and the top-level bench's model (ASIC link section) loads it during the symbol itself and starts
 from the first descriptor it receives, so the two together cover both readings of the ASIC's
 timing except the restart lead noted above.

@@ -257,7 +257,10 @@ module builder_scheduler
   logic [7:0]  sent;
   logic [7:0]  acked;
   logic [16:0] spans [8];
-  logic [7:0]  short_flags;
+  logic [7:0]  shortened;
+  logic [7:0]  long_span;
+  logic [16:0] threshold_last;
+  logic        threshold_raised;
   logic [7:0]  known;
   logic [19:0] held_total;
   logic        consume;
@@ -284,6 +287,8 @@ module builder_scheduler
       span_valid   <= 1'b0;
       span_value   <= '0;
       span_long    <= 1'b0;
+      threshold_last   <= '1;
+      threshold_raised <= 1'b0;
     end else begin
       rebase_taken <= rebase;
       rebase_count <= consumed;
@@ -293,6 +298,8 @@ module builder_scheduler
       span_valid   <= walk_done;
       span_value   <= walk_span;
       span_long    <= {walk_span, 1'b0} >= 18'(threshold);
+      threshold_last   <= threshold;
+      threshold_raised <= threshold > threshold_last;
     end
   end
 
@@ -300,6 +307,7 @@ module builder_scheduler
   logic [1:0] allow;
   logic [1:0] allow_last;
   logic       widened;
+  logic       narrowed;
   logic       credit_ok;
   logic [3:0] settle;
   logic       pick;
@@ -322,6 +330,13 @@ module builder_scheduler
     end
   end
 
+  // A walk that ends just before the settling is over adds its span to the held span only four
+  // cycles later, and the tournament shows the flags that follow six cycles after that. A partial
+  // winner that the current flags no longer allow is therefore not taken, and the settling starts
+  // again, so that a fourth short codeword is not sent stuffed while the held span is above the
+  // threshold.
+  assign narrowed = winner_valid && !winner_full && !(winner_short && short_ok) && !need_fill;
+
   // Every term of the pick is a register. The packer and the walk stay idle and the credit
   // only grows until we pick, and the settling restarts whenever the active set is reloaded,
   // so the winner, its queue and the fill choice are never older than the state they describe.
@@ -330,7 +345,7 @@ module builder_scheduler
   // and fill would win meanwhile. A data pick is not held up, so the fill loop stays as budgeted.
   assign allow        = {short_ok, need_fill};
   assign widened      = |(allow & ~allow_last) && !winner_valid;
-  assign pick         = run && settle == 4'(SETTLE) && credit_ok && !widened;
+  assign pick         = run && settle == 4'(SETTLE) && credit_ok && !widened && !narrowed;
   assign take_data    = pick && winner_valid;
   assign take_fill    = pick && !winner_valid && need_fill && fill_ok;
   assign take_short   = take_data && !winner_full && winner_short && short_outstanding < 3'(SHORT_LIMIT);
@@ -358,7 +373,8 @@ module builder_scheduler
       sent              <= '0;
       acked             <= '0;
       known             <= '0;
-      short_flags       <= '0;
+      shortened         <= '0;
+      long_span         <= '0;
       short_outstanding <= '0;
       held_total        <= '0;
       held              <= '0;
@@ -366,7 +382,7 @@ module builder_scheduler
       job_valid <= 1'b0;
 
       allow_last <= allow;
-      if (clear || !accept || job_valid || take_data || take_fill || active_load || widened)
+      if (clear || !accept || job_valid || take_data || take_fill || active_load || widened || narrowed)
         settle <= '0;
       else if (settle != 4'(SETTLE))
         settle <= settle + 4'd1;
@@ -396,42 +412,40 @@ module builder_scheduler
 
       // credit and spans
       if (rebase_taken) begin
-        sent              <= rebase_count;
-        acked             <= rebase_count;
-        known             <= '0;
-        short_flags       <= '0;
-        short_outstanding <= '0;
-        held_total        <= '0;
+        sent       <= rebase_count;
+        acked      <= rebase_count;
+        known      <= '0;
+        shortened  <= '0;
+        long_span  <= '0;
+        held_total <= '0;
       end else begin
         logic [19:0] total;
-        logic [2:0]  shorts;
-        total  = held_total;
-        shorts = short_outstanding;
+        total = held_total;
         if (take_data || take_fill) begin
-          sent                     <= sent + 8'd1;
-          known[sent[2:0]]         <= 1'b0;
-          short_flags[sent[2:0]]   <= take_short;
-          if (take_short) shorts = shorts + 3'd1;
+          sent                 <= sent + 8'd1;
+          known[sent[2:0]]     <= 1'b0;
+          shortened[sent[2:0]] <= take_short;
+          long_span[sent[2:0]] <= 1'b0;
         end
+
         // A shortened codeword that covers at least half the fill threshold counts as long as a
-        // full one for the short limit, so it leaves the short count once its span is known.
+        // full one for the short limit. A rise of the threshold makes every one short again.
         if (span_valid) begin
-          spans[3'(sent - 8'd1)] <= span_value;
-          known[3'(sent - 8'd1)] <= 1'b1;
+          spans[3'(sent - 8'd1)]     <= span_value;
+          known[3'(sent - 8'd1)]     <= 1'b1;
+          long_span[3'(sent - 8'd1)] <= span_long;
           total = total + 20'(span_value);
-          if (span_long && short_flags[3'(sent - 8'd1)]) begin
-            short_flags[3'(sent - 8'd1)] <= 1'b0;
-            shorts = shorts - 3'd1;
-          end
         end
+        if (threshold_raised) long_span <= '0;
+
         if (consume) begin
           acked <= acked + 8'd1;
+          shortened[acked[2:0]] <= 1'b0;
           total = total - 20'(consume_span);
-          if (short_flags[acked[2:0]]) shorts = shorts - 3'd1;
         end
-        held_total        <= total;
-        short_outstanding <= shorts;
+        held_total <= total;
       end
+      short_outstanding <= 3'($countones(shortened & ~long_span));
       held <= (sent == acked) ? 20'd0 : held_total - 20'(oldest_span);
     end
   end

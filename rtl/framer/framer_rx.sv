@@ -62,18 +62,33 @@ module framer_rx
   end
 
   // message framing
-  // The check is registered, and the shifter holds still for four cycles after a shift.
-  logic       good;
-  logic       judged;
-  logic [4:0] bit_count;
+  // The check takes two register stages on a copy of the shifter, because the CRC and the compare
+  // in one cycle were seven LUTs deep and missed link_sclk. Framing acts on the copy that was checked.
+  logic [31:0] candidate;
+  logic [7:0]  crc_calc;
+  logic        sync_ok;
+  logic        checked;
+  logic        good;
+  logic        judged;
+  logic [4:0]  bit_count;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      good   <= 1'b0;
-      judged <= 1'b0;
+      candidate <= '0;
+      crc_calc  <= '0;
+      sync_ok   <= 1'b0;
+      checked   <= 1'b0;
+      good      <= 1'b0;
+      judged    <= 1'b0;
     end else begin
-      good   <= shifter[31:26] == RET_SYNC && crc8_message(shifter[31:8]) == shifter[7:0];
-      judged <= shifted;
+      if (shifted) begin
+        candidate <= shifter;
+        crc_calc  <= crc8_message(shifter[31:8]);
+        sync_ok   <= shifter[31:26] == RET_SYNC;
+      end
+      checked <= shifted;
+      good    <= sync_ok && crc_calc == candidate[7:0];
+      judged  <= checked;
     end
   end
 
@@ -93,13 +108,13 @@ module framer_rx
             frame_lock    <= 1'b1;
             bit_count     <= '0;
             message_valid <= 1'b1;
-            message       <= shifter;
+            message       <= candidate;
           end
         end else if (bit_count == 5'd31) begin
           bit_count <= '0;
           if (good) begin
             message_valid <= 1'b1;
-            message       <= shifter;
+            message       <= candidate;
           end else begin
             message_error <= 1'b1;
             frame_lock    <= 1'b0;

@@ -2,8 +2,9 @@
 ROOT  := ../..
 OUT   := $(ROOT)/build/builder/tb
 RTL   := $(ROOT)/rtl/rphy_pkg.sv $(wildcard $(ROOT)/rtl/builder/*.sv)
+SHORT := $(ROOT)/build/builder/bad-short
 
-.PHONY: sim bad icarus lint
+.PHONY: sim bad bad-short icarus lint
 
 $(OUT)/Vtb_builder: $(RTL) tb_builder.sv
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_builder \
@@ -17,6 +18,23 @@ sim: $(OUT)/Vtb_builder
 bad: $(OUT)/Vtb_builder
 	$(OUT)/Vtb_builder +bad_map | tee $(OUT)/bad.log
 	! grep -q ' 0 failed' $(OUT)/bad.log
+
+# must fail on the short rule checks, and only on them: a copy of the RTL in which every shortened
+# codeword stays short, whatever its span
+$(SHORT)/Vtb_builder: $(RTL) tb_builder.sv
+	mkdir -p $(SHORT)/rtl
+	cp $(RTL) $(SHORT)/rtl/
+	sed -i 's/^\( *span_long *<= *\){walk_span, 1.b0} >= 18.(threshold);/\11'"'"'b0;/' \
+	    $(SHORT)/rtl/builder_scheduler.sv
+	grep -q "span_long *<= *1'b0;" $(SHORT)/rtl/builder_scheduler.sv
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_builder \
+	    -Mdir $(SHORT) $(addprefix $(SHORT)/rtl/, $(notdir $(RTL))) tb_builder.sv
+
+bad-short: $(SHORT)/Vtb_builder
+	$(SHORT)/Vtb_builder | tee $(SHORT)/sim.log
+	grep -q '^FAIL.*long shortened' $(SHORT)/sim.log
+	! grep '^FAIL' $(SHORT)/sim.log | grep -v 'short rule'
+	! grep -q ' 0 failed' $(SHORT)/sim.log
 
 lint:
 	verilator --lint-only -Wall --top-module codeword_builder $(RTL)

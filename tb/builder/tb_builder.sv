@@ -132,13 +132,13 @@ module tb_builder;
   int      frames_added [PROFILES];
   int      total_queued;
 
-  task automatic add_frame(input int profile, input int length);
+  task automatic add_frame(input int profile, input int length, input int age = 0);
     for (int i = 0; i < length; i++) begin
       queued_t entry;
       entry.data    = 8'($urandom);
       entry.fs      = i == 0;
       entry.fe      = i == length - 1;
-      entry.arrival = now_us;
+      entry.arrival = now_us - 16'(age);
       queue[profile].push_back(entry);
     end
     frames_added[profile]++;
@@ -262,6 +262,8 @@ module tb_builder;
   longint      cw_end [$];
   longint      cw_start [$];
   bit          cw_complete [$];
+  int          cw_span [$];
+  bit          cw_shortened [$];
   int          cw_count_since_flush;
   int          consumed_base;
   bit          playing;
@@ -334,6 +336,8 @@ module tb_builder;
           void'(cw_end.pop_front());
           void'(cw_start.pop_front());
           void'(cw_complete.pop_front());
+          void'(cw_span.pop_front());
+          void'(cw_shortened.pop_front());
           asic_consumed++;
         end
       end
@@ -359,6 +363,67 @@ module tb_builder;
   int          protocol_errors = 0;
 
   assign fw_ready = !timing_locked || (cycle % 12 < 5);
+
+  // short codeword rule as seen from the framer
+  int threshold_value = -1;
+  bit watch_short = 1'b0;
+  int uniform_bits = 0;
+  int uniform_first = PROFILES;
+  int most_shortened_queued;
+  int most_short_queued;
+  int stuffed_checked = 0;
+  int stuffed_over = 0;
+
+  function automatic int span_of(input int info_len, input int bits);
+    return (8 * info_len + 1968 + bits - 1) / bits;
+  endfunction
+
+  function automatic bit is_short(input int span);
+    return 2 * span < threshold_value;
+  endfunction
+
+  // A stuffed codeword is picked only while the held span is below the threshold. The codewords
+  // the ASIC still holds at its arrival are a tail of those outstanding at its pick, so their
+  // held span can only be smaller.
+  task automatic check_stuffed_pick();
+    longint held;
+    if (current_cw.fill || current_cw.info_len != 11'(CW_INFO_BYTES) || command_bytes.size() == 0
+        || command_bytes[0] >= CW_DATA_BYTES)
+      return;
+    held = 0;
+    for (int i = 1; i < cw_span.size(); i++) held += cw_span[i];
+    stuffed_checked++;
+    if (threshold_value <= 0 || held >= threshold_value) begin
+      stuffed_over++;
+      if (stuffed_over <= 5)
+        $display("stuffed codeword seq %0d of profile %0d at %0.3f us arrived with %0d subcarriers held, threshold %0d",
+                 current_cw.seq, current_cw.profile, $realtime / 1000.0, held, threshold_value);
+    end
+  endtask
+
+  task automatic note_queued_span();
+    int span, shortened, short;
+    bit is_shortened;
+    span = int'(cw_end[$] - cw_start[$]);
+    is_shortened = !current_cw.fill && current_cw.info_len < 11'(CW_INFO_BYTES);
+    cw_span.push_back(span);
+    cw_shortened.push_back(is_shortened);
+    if (!watch_short) return;
+
+    if (is_shortened && int'(current_cw.profile) >= uniform_first)
+      check(span == span_of(int'(current_cw.info_len), uniform_bits),
+            $sformatf("short rule: span %0d of a %0d-byte codeword, expected %0d", span, current_cw.info_len,
+                      span_of(int'(current_cw.info_len), uniform_bits)));
+    shortened = 0;
+    short = 0;
+    for (int i = 0; i < cw_span.size(); i++)
+      if (cw_shortened[i]) begin
+        shortened++;
+        if (is_short(cw_span[i])) short++;
+      end
+    if (shortened > most_shortened_queued) most_shortened_queued = shortened;
+    if (short > most_short_queued) most_short_queued = short;
+  endtask
 
   task automatic codeword_end();
     int length, profile, header, first, expected_header, expected_length, arrival_lane;
@@ -422,6 +487,7 @@ module tb_builder;
           expect_seq = -1;
           flush_timer  <= FLUSH_CYCLES;
           cw_end.delete(); cw_start.delete(); cw_complete.delete();
+          cw_span.delete(); cw_shortened.delete();
           playing = 1'b0;
           expected_desc.delete();
           received_desc.delete();
@@ -445,8 +511,10 @@ module tb_builder;
           expect_seq = (int'(current_cw.seq) + 1) % 65536;
           data_left <= (int'(current_cw.info_len) + 7) / 8;
           cw_bytes.delete();
+          check_stuffed_pick();
           reference_walk(int'(current_cw.profile), 8 * int'(current_cw.info_len) + CW_PARITY_BITS,
                          int'(current_cw.seq));
+          note_queued_span();
           compare_descriptors();
           cw_count_since_flush++;
           if (cw_count_since_flush - (asic_consumed - consumed_base) > max_outstanding)
@@ -495,10 +563,24 @@ module tb_builder;
     value = int'(data);
   endtask
 
+  task automatic watch_status(input int us, output int most_outstanding, output int most_short);
+    logic [31:0] data;
+    int stop;
+    most_outstanding = 0;
+    most_short = 0;
+    stop = cycle + us * 75;
+    while (cycle < stop) begin
+      bus_read(16'h2009, data);
+      if (int'(data[11:8]) > most_outstanding) most_outstanding = int'(data[11:8]);
+      if (int'(data[14:12]) > most_short) most_short = int'(data[14:12]);
+    end
+  endtask
+
   // scenario
   initial begin
     logic [31:0] data;
     int value, count_before, shortened_before, seen_before;
+    int long_min, stuffed_before, underruns_before, most_outstanding, most_short;
     bad_map = $test$plusargs("bad_map");
     bus_addr = '0; bus_wdata = '0; bus_wr = 1'b0; bus_rd = 1'b0;
     timing_locked = 1'b0; symbol = 8'd0; consumed = 8'd0; symbol_tick = 1'b0; flush_done = 1'b0;
@@ -547,6 +629,7 @@ module tb_builder;
     check(!chan_down, "channel up once a profile is enabled");
     bus_read(16'h200A, data);
     check(data == 32'(1080 * SUBCARRIER_COUNT / PERIOD), $sformatf("fill threshold %0d subcarriers", data));
+    threshold_value = int'(data);
     check(received_fill > 3 && received_cw == received_fill, "idle channel sends fill only");
 
     // a write to an enabled profile's map is dropped
@@ -639,12 +722,91 @@ module tb_builder;
     for (int t = 0; t < 60; t++) begin add_frame($urandom_range(4, 6), $urandom_range(6, 1500)); wait_us(8); end
     wait_us(300);
 
+    // uniform 8-bit maps on profiles 8 to 15, so that a span follows from the length alone
+    uniform_bits = 8;
+    uniform_first = 8;
+    bus_write(16'h2000, 32'h0000_00FF);
+    wait_us(60);
+    read_counter(6, count_before);
+    for (int p = uniform_first; p < PROFILES; p++) begin
+      for (int s = 0; s < 4096; s++) ref_load[p][s] = uniform_bits;
+      write_map(p);
+    end
+    read_counter(6, value);
+    check(value == count_before, "short rule: maps of disabled profiles written");
+    bus_write(16'h2000, 32'h0000_FFFF);
+    wait_us(60);
+
+    long_min = CW_DATA_BYTES;
+    for (int bytes = CW_DATA_BYTES - 1; bytes > 0; bytes--)
+      if (2 * span_of(bytes + 2, uniform_bits) >= threshold_value) long_min = bytes;
+    $display("short rule: threshold %0d subcarriers, shortened codewords of %0d data bytes span half of it",
+             threshold_value, long_min);
+    check(long_min > 100 && long_min < CW_DATA_BYTES, "short rule: both spans can be made on the uniform map");
+
+    // Every frame below carries an arrival stamp 12 us old, past the close timeout, so that all
+    // eight profiles may shorten at once and none goes early as stuffing in place of fill.
+    // Shortened codewords that span half the threshold are never held back by the short limit.
+    watch_short = 1'b1;
+    most_shortened_queued = 0;
+    most_short_queued = 0;
+    stuffed_before = received_stuffed;
+    shortened_before = received_short;
+    underruns_before = underruns;
+    for (int p = uniform_first; p < PROFILES; p++)
+      add_frame(p, p < uniform_first + 4 ? long_min : $urandom_range(long_min, CW_DATA_BYTES - 1), 12);
+    watch_status(150, most_outstanding, most_short);
+    for (int p = uniform_first; p < PROFILES; p++)
+      check(queue[p].size() == 0, $sformatf("short rule: long shortened profile %0d drained", p));
+    check(received_short - shortened_before == 8 && received_stuffed == stuffed_before,
+          $sformatf("short rule: long shortened codewords, %0d of 8 sent shortened and %0d stuffed",
+                    received_short - shortened_before, received_stuffed - stuffed_before));
+    check(most_shortened_queued > 3,
+          $sformatf("short rule: at most %0d long shortened codewords held, expected more than three",
+                    most_shortened_queued));
+    check(most_short <= 1,
+          $sformatf("short rule: STATUS showed %0d short codewords with only long shortened ones sent", most_short));
+    check(most_outstanding <= 6,
+          $sformatf("short rule: STATUS showed %0d outstanding with long shortened codewords", most_outstanding));
+    check(underruns == underruns_before, "short rule: no underrun with long shortened codewords");
+    $display("short rule, long: %0d shortened held at most, STATUS outstanding %0d and short %0d at most",
+             most_shortened_queued, most_outstanding, most_short);
+
+    // Shortened codewords below half the threshold: three at most, and the fourth waits while
+    // the held span is at or above the threshold, then goes stuffed
+    most_shortened_queued = 0;
+    most_short_queued = 0;
+    stuffed_before = received_stuffed;
+    shortened_before = received_short;
+    underruns_before = underruns;
+    for (int p = uniform_first; p < PROFILES; p++)
+      add_frame(p, p < uniform_first + 4 ? long_min - 1 : $urandom_range(100, long_min - 1), 12);
+    watch_status(150, most_outstanding, most_short);
+    for (int p = uniform_first; p < PROFILES; p++)
+      check(queue[p].size() == 0, $sformatf("short rule: short profile %0d drained", p));
+    check(received_short - shortened_before + received_stuffed - stuffed_before == 8,
+          "short rule: every short profile sent one codeword");
+    check(received_stuffed > stuffed_before, "short rule: no fourth short codeword stuffed");
+    check(most_short_queued <= 3, $sformatf("short rule: %0d short codewords held", most_short_queued));
+    check(most_short == 3, $sformatf("short rule: STATUS showed at most %0d short codewords, expected 3",
+                                     most_short));
+    check(most_outstanding <= 6,
+          $sformatf("short rule: STATUS showed %0d outstanding with short codewords", most_outstanding));
+    check(underruns == underruns_before, "short rule: no underrun with short codewords");
+    $display("short rule, short: %0d shortened, %0d stuffed, %0d short held, STATUS outstanding %0d and short %0d at most",
+             received_short - shortened_before, received_stuffed - stuffed_before, most_short_queued,
+             most_outstanding, most_short);
+    watch_short = 1'b0;
+
     read_counter(0, value);
     check(value >= received_cw, "codeword counter");
     read_counter(4, value);
     $display("codewords %0d, fill %0d, shortened %0d, stuffed %0d, symbol descriptors %0d, max outstanding %0d",
              received_cw, received_fill, received_short, received_stuffed, value, max_outstanding);
     check(max_outstanding <= 6, "at most six codewords outstanding");
+    check(stuffed_checked > 0 && stuffed_over == 0,
+          $sformatf("short rule: %0d of %0d stuffed codewords arrived with the held span at or above the threshold",
+                    stuffed_over, stuffed_checked));
     check(underruns == 0, "the ASIC never ran dry");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
