@@ -818,3 +818,52 @@ After packing, seed 2 holds 62,762 logic cells (75.0%), 39,867 flip-flops and 18
 RAMs: 2,286 logic cells and 3 block RAMs more than release 1.0, of which run 28 puts 1,952 cells and
 4 block RAMs on the histograms alone. The changes for margin, the structures and the channels account
 for the rest; the reorder engine's parked sequence numbers left a block RAM for LUT RAM.
+
+## Run 31: the short codeword count by span
+
+Run 31 placed and routed commit 51bd65e (synthesis key 15d1d0a2c792c737), which changes only the
+builder's count of short codewords: a shortened codeword leaves the count once its span is at least
+half the fill threshold. `make full-pnr` ran the four seeds side by side on an otherwise idle
+machine. Synthesis took 4 minutes 46 seconds and seeds 2 and 4 routed in 14 and 16 minutes.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | stalled | **76.23** | stalled | **76.69** |
+| sram_clk | 133.33 | | **149.66** | | **157.16** |
+| gtx_clk | 125.00 | | **139.80** | | **158.55** |
+| link_sclk[0] | 125.00 | | **129.55** | | 123.79 |
+| link_sclk[1] | 125.00 | | **143.18** | | **134.79** |
+| rgmii_rxc[0] | 125.00 | | **141.04** | | **164.12** |
+| rgmii_rxc[1] | 125.00 | | **145.82** | | **145.31** |
+| rgmii_rxc[2] | 125.00 | | **156.96** | | **153.54** |
+| rgmii_rxc[3] | 125.00 | | **136.56** | | **147.04** |
+
+```
+d8b72ab01edd2c70-seed4: NOT MET
+  link_sclk[0]      125.00      123.79        -0.078          0                MISSED
+committed seed met, 0 of 1 other seeds met
+```
+
+Seeds 1 and 3 reached the static placer's strict legalisation of 62,885 cells after 574
+iterations and printed nothing more for over an hour. They were stopped after 80 minutes, as in
+runs 15, 22, 28 and 29. The release bar (the committed seed and one other) is not met on this
+netlist.
+
+Seed 4 misses link_sclk[0] on framer 0's return receiver. The sync field and CRC-8 check of the
+shifter and the compare with its low byte were one register stage, seven LUTs deep, and with 6.37
+ns of routing the path took 8.08 ns:
+
+```
+Info:   clk-to-q  0.46  0.46 Source core.g_channel[0].framer.link.receiver.shifter_TRELLIS_FF_Q_9.Q
+Info:    routing  3.71  4.17 Net ...receiver.judged_LUT4_C_Z_... (24,27) -> (24,27)
+...
+Info:      setup  0.00  8.08 Source ...receiver.judged_LUT4_C_Z_..._TRELLIS_FF_Q.DI
+Info: 1.71 ns logic, 6.37 ns routing
+```
+
+The receiver now computes the CRC-8 and the sync compare in one stage on a copy of the shifter and
+compares the CRC in the next, which adds one `link_sclk` cycle to a return message (commit
+05105f2). Seed 2's core_clk path (0.215 ns of slack) runs from the SRAM port's flush flag to the
+write DMA's queue write enable with 11.50 ns of routing, and seed 4's from the monitor's bin
+selection to a bin count register with 10.71 ns. Both are routes across the device rather than
+logic depth, and neither was changed.
