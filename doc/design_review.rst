@@ -553,3 +553,73 @@ back-to-back updates of one bin or one bank and pseudowire one, two and three pi
 saturation at the narrowed width (planted fault: a count that wraps, bench-monitor-bad-saturate),
 and a core reset in mid-traffic with a capture in flight and a bin read, a bound read or a capture
 in the first cycle after it.
+
+Release 1.1 full rate and the short codeword count
+==================================================
+
+Release 1.1's first ``make full`` missed one full-rate run. The fix changed the builder's credit
+rule, so the change went to a reader who wrote none of it, with the requirements, the builder's
+specification and the diff. The reader worked the cases step by step and reported the faults below,
+and a unit test written from the specification by another non-author found one more. Rows R2 and R3
+were in the RTL before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - ``full_rate_2g8_70``, channel 0: the last frame waited behind three outstanding shortened
+       codewords (1,183, 972 and 1,570 data bytes) until the ASIC had used one, and reached the
+       pins 23.7 us after the codeword before it. The channel measured 1.3795 Gb/s against 1.38.
+       The 1,570-byte codeword spans 1,818 subcarriers, more than half the 2,949-subcarrier
+       threshold, so holding the fourth protected nothing.
+     - medium
+     - A shortened codeword is short only until its walk ends with a span of at least half the
+       fill threshold. Two such codewords among the five newest cover the threshold, which is what
+       the limit needs.
+     - ``make -C tb/top full-rate``: ``full_rate_2g8_70`` channel 0 at 1.394 Gb/s. Builder bench:
+       eight shortened codewords of at least half the threshold all go shortened with more than
+       three held, STATUS never above one short. Planted fault: every shortened codeword stays
+       short (bench-builder-bad-short).
+   * - R2
+     - A walk that ends just before the pick's settling is over reaches the held span four cycles
+       later and the tournament ten cycles later, so the pick took a partial winner chosen on the
+       old flags. With three short codewords outstanding and the held span now above the
+       threshold, the builder bench saw 35 of 88 stuffed codewords sent with no fill needed (44 of
+       102 before R1's change).
+     - medium
+     - A partial winner that the pick cycle's flags no longer allow is not taken, and the settling
+       starts again.
+     - Builder bench: every stuffed codeword must reach the ASIC model with the held span below the
+       threshold, which failed on the RTL before the fix (35 of 88) and passes after it. No planted
+       copy of the old pick is kept in CI.
+   * - R3
+     - The full-rate map's threshold is 2,949 subcarriers, so three shortened codewords of 1,227
+       data bytes (1,475 subcarriers) leave the count. A host then writes FILL_TIME 1,400 and the
+       threshold becomes 3,822. Three 1-byte frames go shortened (249 subcarriers each), and with
+       six outstanding the held span is 3,697, below the threshold, while the builder waits for
+       credit.
+     - low
+     - A rise of the threshold makes every outstanding shortened codeword short again.
+     - Builder bench: FILL_TIME raised with long shortened codewords outstanding, STATUS then
+       counts them as short (see the Testbench paragraph of the builder's specification).
+   * - R4
+     - The builder's register table still called STATUS bits 14:12 "shortened outstanding", and
+       the text said any codeword was short until its walk ended, while only shortened codewords
+       are counted.
+     - low
+     - Both texts say "short", defined once in the Fill, credit and stuffing section.
+     - Builder bench reads STATUS 14:12 in the short and long cases.
+   * - R5
+     - Run 31, seed 4: link_sclk[0] missed by 0.078 ns on the return receiver, whose sync and CRC-8
+       check and compare were one stage of seven LUTs with 6.37 ns of routing.
+     - medium
+     - The check takes two stages on a copy of the shifter, which adds one ``link_sclk`` cycle to
+       a return message.
+     - Framer bench (Verilator and Icarus), framer out of context 181 to 198 MHz on link_sclk, and
+       the release run (``runs/release.md``).

@@ -430,11 +430,17 @@ The short codeword limit is checked on uniform 8-bit maps, where a span follows 
 alone. Eight shortened codewords that span half the threshold or more must all go shortened with
 more than three of them held in the ASIC model and STATUS never showing more than one short
 codeword. Eight that span less must never leave more than three short codewords outstanding, and
-the fourth must go stuffed. Every stuffed codeword in the run must reach the ASIC model with a held
-span below the threshold. ``make sim`` runs the bench and ``make bad`` gives the reference walk a
-map that differs from the one written, which must fail. ``make bad-short`` builds the bench against
-a copy of the RTL in which every shortened codeword stays short, which must fail on the short
-codeword checks and on no other. This bench's ASIC model loads each symbol during the one before it,
-and the top-level bench's model (ASIC link section) loads it during the symbol itself and starts
-from the first descriptor it receives, so the two together cover both readings of the ASIC's
-timing except the restart lead noted above.
+the fourth must go stuffed. A threshold rise is then made with at least four long shortened
+codewords outstanding and STATUS showing at most one short. FILL_TIME is doubled (threshold 5,228),
+and STATUS must then count every outstanding shortened codeword as short. A second frame on each of
+the eight profiles must not go shortened while three short codewords are held, the ASIC model must
+not run dry, and FILL_TIME is restored afterwards. Every stuffed codeword in the run must reach the
+ASIC model with a held span below the threshold in force. ``make sim`` runs the bench and ``make
+bad`` gives the reference walk a map that differs from the one written, which must fail. ``make
+bad-short`` builds the bench against a copy of the RTL in which every shortened codeword stays
+short, and ``make bad-threshold`` against one in which a threshold rise leaves the codewords
+judged long as they were. Each must fail on its own short codeword checks and on no other. This
+bench's ASIC model loads each symbol during the one before it, and the top-level bench's model
+(ASIC link section) loads it during the symbol itself and starts from the first descriptor it
+receives, so the two together cover both readings of the ASIC's timing except the restart lead
+noted above.

@@ -3,8 +3,9 @@ ROOT  := ../..
 OUT   := $(ROOT)/build/builder/tb
 RTL   := $(ROOT)/rtl/rphy_pkg.sv $(wildcard $(ROOT)/rtl/builder/*.sv)
 SHORT := $(ROOT)/build/builder/bad-short
+RISE  := $(ROOT)/build/builder/bad-threshold
 
-.PHONY: sim bad bad-short icarus lint
+.PHONY: sim bad bad-short bad-threshold icarus lint
 
 $(OUT)/Vtb_builder: $(RTL) tb_builder.sv
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_builder \
@@ -35,6 +36,23 @@ bad-short: $(SHORT)/Vtb_builder
 	grep -q '^FAIL.*long shortened' $(SHORT)/sim.log
 	! grep '^FAIL' $(SHORT)/sim.log | grep -v 'short rule'
 	! grep -q ' 0 failed' $(SHORT)/sim.log
+
+# must fail on the threshold rise checks, and only on them: a copy of the RTL in which a rise of the
+# fill threshold leaves every shortened codeword judged long still long
+$(RISE)/Vtb_builder: $(RTL) tb_builder.sv
+	mkdir -p $(RISE)/rtl
+	cp $(RTL) $(RISE)/rtl/
+	test $$(grep -c '^ *if (threshold_raised) long_span <= .0;$$' $(RISE)/rtl/builder_scheduler.sv) -eq 1
+	sed -i '/^ *if (threshold_raised) long_span <= .0;$$/d' $(RISE)/rtl/builder_scheduler.sv
+	! grep -q 'threshold_raised) long_span' $(RISE)/rtl/builder_scheduler.sv
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_builder \
+	    -Mdir $(RISE) $(addprefix $(RISE)/rtl/, $(notdir $(RTL))) tb_builder.sv
+
+bad-threshold: $(RISE)/Vtb_builder
+	$(RISE)/Vtb_builder | tee $(RISE)/sim.log
+	grep -q '^FAIL.*threshold rise: STATUS short' $(RISE)/sim.log
+	! grep '^FAIL' $(RISE)/sim.log | grep -v 'threshold rise'
+	! grep -q ' 0 failed' $(RISE)/sim.log
 
 lint:
 	verilator --lint-only -Wall --top-module codeword_builder $(RTL)

@@ -128,6 +128,7 @@ module tb_builder;
   queued_t given [PROFILES][$];
   int      command_bytes [$];
   int      command_profile [$];
+  int      command_cycle [$];
   int      pool_override = -1;
   int      frames_added [PROFILES];
   int      total_queued;
@@ -166,6 +167,7 @@ module tb_builder;
       end
       command_bytes.delete();
       command_profile.delete();
+      command_cycle.delete();
       stream_left <= 0;
       qd_valid    <= 1'b0;
       cmd_ready   <= 1'b0;
@@ -178,6 +180,7 @@ module tb_builder;
         stream_left    <= int'(cmd_bytes);
         command_bytes.push_back(int'(cmd_bytes));
         command_profile.push_back(int'(cmd_prof));
+        command_cycle.push_back(cycle);
         cmd_ready      <= 1'b0;
       end
       if (!qd_valid || qd_ready) begin
@@ -374,6 +377,62 @@ module tb_builder;
   int stuffed_checked = 0;
   int stuffed_over = 0;
 
+  // threshold rise
+  bit         cw_history [$];
+  logic [7:0] consumed_last = 8'd0;
+  int         consumed_changed = 0;
+  bit         rise_watch = 1'b0;
+  int         rise_threshold = 0;
+  int         rise_after = 0;
+  int         rise_checked = 0;
+
+  always @(posedge clk) begin
+    if (consumed != consumed_last) consumed_changed = cycle;
+    consumed_last <= consumed;
+  end
+
+  // Codewords since the flush that the builder still counts as outstanding, going by the
+  // consumed count it was given, and how many of them went shortened
+  task automatic outstanding_model(output int count, output int shortened);
+    count = (cw_count_since_flush - ((int'(consumed) - consumed_base) & 255)) & 255;
+    shortened = 0;
+    for (int i = cw_history.size() - count; i < cw_history.size(); i++)
+      if (i >= 0 && cw_history[i]) shortened++;
+  endtask
+
+  // The builder's view lags the framer's, so the two only agree after the consumed count has
+  // been steady for a while and with no codeword between its pick and the framer
+  task automatic steady_status(input int us, output bit found, output logic [31:0] data,
+                               output int count, output int shortened);
+    int stop;
+    found = 1'b0;
+    stop = cycle + us * 75;
+    while (!found && cycle < stop) begin
+      bus_read(16'h2009, data);
+      outstanding_model(count, shortened);
+      found = cycle - consumed_changed > 32 && int'(data[11:8]) == count;
+    end
+  endtask
+
+  // After the rise every shortened codeword on the uniform map is short, so one picked then may
+  // only go while fewer than three are outstanding
+  task automatic check_rise_pick();
+    int short;
+    longint held;
+    if (!rise_watch || current_cw.fill || current_cw.info_len >= 11'(CW_INFO_BYTES)
+        || command_cycle.size() == 0 || command_cycle[0] <= rise_after)
+      return;
+    short = 0;
+    held = 0;
+    for (int i = 0; i < cw_span.size(); i++) begin
+      if (cw_shortened[i] && 2 * cw_span[i] < rise_threshold) short++;
+      if (i > 0) held += cw_span[i];
+    end
+    rise_checked++;
+    check(short < 3, $sformatf("short rule, threshold rise: shortened seq %0d sent with %0d short codewords and %0d subcarriers held, threshold %0d",
+                               current_cw.seq, short, held, rise_threshold));
+  endtask
+
   function automatic int span_of(input int info_len, input int bits);
     return (8 * info_len + 1968 + bits - 1) / bits;
   endfunction
@@ -408,6 +467,7 @@ module tb_builder;
     is_shortened = !current_cw.fill && current_cw.info_len < 11'(CW_INFO_BYTES);
     cw_span.push_back(span);
     cw_shortened.push_back(is_shortened);
+    cw_history.push_back(is_shortened);
     if (!watch_short) return;
 
     if (is_shortened && int'(current_cw.profile) >= uniform_first)
@@ -442,6 +502,7 @@ module tb_builder;
       check(command_bytes.size() != 0, "codeword without a command");
       expected_length = command_bytes.pop_front();
       check(command_profile.pop_front() == profile, "codeword profile matches its command");
+      void'(command_cycle.pop_front());
       stuffed = expected_length < CW_DATA_BYTES && length == CW_INFO_BYTES;
       if (stuffed) received_stuffed++;
       else if (expected_length < CW_DATA_BYTES) received_short++;
@@ -512,6 +573,7 @@ module tb_builder;
           data_left <= (int'(current_cw.info_len) + 7) / 8;
           cw_bytes.delete();
           check_stuffed_pick();
+          check_rise_pick();
           reference_walk(int'(current_cw.profile), 8 * int'(current_cw.info_len) + CW_PARITY_BITS,
                          int'(current_cw.seq));
           note_queued_span();
@@ -541,6 +603,7 @@ module tb_builder;
       waiting_restart <= 1'b1;
       consumed_base = asic_consumed;
       cw_count_since_flush = 0;
+      cw_history.delete();
     end
     if (waiting_restart && !flush_done && !chan_down) begin
       waiting_restart  <= 1'b0;
@@ -581,6 +644,8 @@ module tb_builder;
     logic [31:0] data;
     int value, count_before, shortened_before, seen_before;
     int long_min, stuffed_before, underruns_before, most_outstanding, most_short;
+    int count, shortened_count, stop;
+    bit found;
     bad_map = $test$plusargs("bad_map");
     bus_addr = '0; bus_wdata = '0; bus_wr = 1'b0; bus_rd = 1'b0;
     timing_locked = 1'b0; symbol = 8'd0; consumed = 8'd0; symbol_tick = 1'b0; flush_done = 1'b0;
@@ -797,6 +862,73 @@ module tb_builder;
              received_short - shortened_before, received_stuffed - stuffed_before, most_short_queued,
              most_outstanding, most_short);
     watch_short = 1'b0;
+
+    // Threshold rise: with long shortened codewords outstanding, FILL_TIME is doubled so that
+    // none of them spans half the new threshold, and every one must count as short again.
+    // A second set of frames then finds three or more short codewords held.
+    rise_threshold = 2 * 1080 * SUBCARRIER_COUNT / PERIOD;
+    check(2 * span_of(CW_INFO_BYTES - 1, uniform_bits) < rise_threshold,
+          "short rule, threshold rise: every shortened codeword is short against the new threshold");
+    stuffed_before = received_stuffed;
+    shortened_before = received_short;
+    underruns_before = underruns;
+    for (int p = uniform_first; p < PROFILES; p++)
+      add_frame(p, $urandom_range(long_min, CW_DATA_BYTES - 1), 12);
+
+    stop = cycle + 100 * 75;
+    found = 1'b0;
+    while (!found && cycle < stop) begin
+      steady_status(10, found, data, count, shortened_count);
+      found = found && shortened_count >= 4;
+    end
+    check(found, $sformatf("short rule, threshold rise: %0d shortened of %0d outstanding, expected four or more",
+                           shortened_count, count));
+    check(data[14:12] <= 3'd1 && data[11:8] > 4'(data[14:12]),
+          $sformatf("short rule, threshold rise: STATUS showed %0d short of %0d outstanding before the rise",
+                    data[14:12], data[11:8]));
+    $display("short rule, threshold rise: %0d shortened of %0d outstanding and STATUS short %0d at %0.3f us",
+             shortened_count, count, data[14:12], $realtime / 1000.0);
+
+    bus_write(16'h2006, 2 * 1080);
+    threshold_value = rise_threshold;
+    stop = cycle + 5 * 75;
+    do bus_read(16'h200A, data); while (int'(data) != rise_threshold && cycle < stop);
+    check(int'(data) == rise_threshold,
+          $sformatf("short rule, threshold rise: THRESHOLD %0d, expected %0d", data, rise_threshold));
+    steady_status(20, found, data, count, shortened_count);
+    check(found, "short rule, threshold rise: a steady STATUS reading after the write");
+    check(int'(data[14:12]) == shortened_count,
+          $sformatf("short rule, threshold rise: STATUS short %0d with %0d shortened of %0d outstanding at %0.3f us",
+                    data[14:12], shortened_count, count, $realtime / 1000.0));
+    $display("short rule, threshold rise: STATUS short %0d and outstanding %0d, %0d shortened outstanding at %0.3f us",
+             data[14:12], data[11:8], shortened_count, $realtime / 1000.0);
+
+    rise_after = cycle;
+    rise_checked = 0;
+    rise_watch = 1'b1;
+    for (int p = uniform_first; p < PROFILES; p++)
+      add_frame(p, $urandom_range(long_min, CW_DATA_BYTES - 1), 12);
+    watch_status(150, most_outstanding, most_short);
+    rise_watch = 1'b0;
+    for (int p = uniform_first; p < PROFILES; p++)
+      check(queue[p].size() == 0, $sformatf("short rule, threshold rise: profile %0d drained", p));
+    check(received_short - shortened_before + received_stuffed - stuffed_before == 16,
+          "short rule, threshold rise: every frame sent in a codeword of its own");
+    check(most_outstanding <= 6,
+          $sformatf("short rule, threshold rise: STATUS showed %0d outstanding", most_outstanding));
+    check(underruns == underruns_before, "short rule, threshold rise: no underrun");
+    $display("short rule, threshold rise: %0d shortened and %0d stuffed, %0d shortened picked after the rise, STATUS short %0d at most",
+             received_short - shortened_before, received_stuffed - stuffed_before, rise_checked, most_short);
+
+    // back to the default fill time, judging stuffing by the higher threshold until the
+    // codewords picked under it have gone
+    bus_write(16'h2006, 1080);
+    stop = cycle + 5 * 75;
+    do bus_read(16'h200A, data); while (int'(data) == rise_threshold && cycle < stop);
+    check(data == 32'(1080 * SUBCARRIER_COUNT / PERIOD),
+          $sformatf("short rule, threshold rise: THRESHOLD %0d after the restore", data));
+    wait_us(30);
+    threshold_value = int'(data);
 
     read_counter(0, value);
     check(value >= received_cw, "codeword counter");

@@ -128,6 +128,58 @@ PASS full_rate_2g8_70 (164 s): checker 1620 passed, 0 failed; checked.asic0.log 
 PASS full_rate_burst_70 (153 s): checker 1626 passed, 0 failed; checked.asic0.log 1.412 Gb/s over 1996 us, checked.asic1.log 1.414 Gb/s over 1990 us
 ```
 
+## Release 1.1: the last codeword held behind three long ones
+
+Release 1.1's first `make full` (commit 839ace0) failed one run: `full_rate_2g8_70` delivered
+1.3795 Gb/s on channel 0 against 1.38. Every byte arrived (346,189 in 255 data codewords), and the
+first data codeword came at the same time as on release 1.0's RTL, but the last came 23.7 us after
+the one before it:
+
+```
+2495.054 cw 314 0 0 1183 ...   shortened
+2499.006 cw 315 0 0 972 ...    shortened
+2510.822 cw 316 0 0 1570 ...   shortened
+2524.992 used 314
+2534.542 cw 317 0 0 1246 ...   the last frame, 1,244 bytes
+2547.092 used 317
+```
+
+The last frame reached the profile buffer a few microseconds after codeword 316 was picked, and its
+close timeout ran out at about 2,507 us. Three shortened codewords were then outstanding, so the
+short limit held it back until the ASIC had used codeword 314, and it arrived 9.5 us after that.
+The limit exists because six shortened codewords can last less than the credit loop, but codeword
+316 spans 1,818 subcarriers, more than half the 2,949-subcarrier fill threshold, and covers the ASIC
+for as long as that argument needs. The ASIC used codeword 317 straight after 316 either way, so the
+hold cost nothing at the ASIC and 18 us at the LVDS pins, where the rate is measured.
+
+The builder now counts a shortened codeword as short only while its span is below half the fill
+threshold (Codeword builder section, commit 51bd65e). Whenever six codewords are outstanding, two of
+the five newest still span at least half the threshold each, so the ASIC cannot run dry while the
+builder waits for credit. A unit test written from the specification then found an older fault in
+the same rule: a partial winner chosen on the flags from before the last walk's span reached the
+held span went stuffed although no fill was needed. Commit 05105f2 refuses such a winner, recounts
+the short codewords from per-entry flags, and makes every shortened codeword short again when the
+threshold rises.
+
+`make -C tb/top full-rate` on commit 05105f2, seed 1, four runs side by side (85 to 89 s each):
+
+| Run | Channel 0 before (839ace0) | Channel 0 after | Channel 1 before | Channel 1 after |
+|---|---|---|---|---|
+| `full_rate_2g8` | 1.394 | 1.392 | 1.391 | 1.392 |
+| `full_rate_burst` | 1.418 | 1.419 | 1.427 | 1.428 |
+| `full_rate_2g8_70` | **1.379** | 1.394 | 1.387 | 1.395 |
+| `full_rate_burst_70` | 1.412 | 1.411 | 1.414 | 1.415 |
+
+```
+PASS full_rate_2g8_70 (89 s): checker 1632 passed, 0 failed; checked.asic0.log 1.394 Gb/s over 1987 us, checked.asic1.log 1.395 Gb/s over 1982 us
+```
+
+On `full_rate_2g8_70` channel 0 the last codeword now follows the one before it by 5.0 us
+(2,513.534 us). The channel sends 258 data codewords where it sent 255, because shortened codewords
+no longer wait behind three others and gather more bytes meanwhile. Each extra codeword costs 1,984
+coded bits, so the ASIC used the last one 5.1 us later than before (2,552.152 against 2,547.092 us).
+The rate at the LVDS pins rose, and the ASIC's own work grew by about 0.2%. No run had an underrun.
+
 ## Not checked
 
 - The peak fill of the link FIFOs is not logged. Absorption is shown by the absence of PAUSE

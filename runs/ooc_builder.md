@@ -208,3 +208,29 @@ finding F1). The builder was placed and routed alone again with `make ooc UNIT=b
 | 1 | met | 126.84 MHz | 119.62 MHz |
 | 2 | met | 119.57 MHz | 124.32 MHz |
 | 3 | met | 113.90 MHz | 122.65 MHz |
+
+## Short codewords counted by span, stale winners refused
+
+Commit 05105f2. The scheduler counts a shortened codeword as short only while its span is below
+half the fill threshold, recounts the short codewords from per-entry flags every cycle, and
+refuses a partial winner that the pick cycle's flags no longer allow. `make ooc UNIT=builder` on
+seeds 1 to 3:
+
+| Seed | Result | Achieved | Before (839ace0) |
+|---|---|---|---|
+| 1 | met | 117.12 MHz | 126.84 MHz |
+| 2 | met | 112.84 MHz | 119.57 MHz |
+| 3 | met | 106.54 MHz | 113.90 MHz |
+
+Every seed meets the 100 MHz target, with less room than before. Seed 3's worst path now runs from
+`need_fill` through the pick (the refusal of a stale winner is one more term of it) to the clock
+enables of the profiles' age flags, ten LUTs with 7.26 ns of routing:
+
+```
+Info: clk-to-q 0.46 0.46 Source scheduler.need_fill_TRELLIS_FF_Q.Q
+Info: setup 0.00 9.39 Source scheduler.very_old_TRELLIS_FF_Q_12.CE
+Info: 2.12 ns logic, 7.26 ns routing
+```
+
+The refusal could be registered beside the winner, one cycle earlier, which the flags' timing
+allows (the pick comes at least five cycles after they settle). That was not done for this release.

@@ -242,3 +242,17 @@ Commit 839ace0. The link domain's reset now reaches each framer through one kept
 | 1 | 179.82 MHz | 186.50 MHz |
 | 2 | 183.02 MHz | 197.90 MHz |
 | 3 | 173.76 MHz | 195.01 MHz |
+
+## Return message check in two stages
+
+Commit 05105f2. The return receiver computes the sync compare and the CRC-8 on a copy of the shifter
+in one stage and compares the CRC in the next (full-device run 31 missed link_sclk[0] on this path
+on seed 4). `make -C tb/framer ooc SEEDS="1 2 3"`, routed figures:
+
+| Seed | link_sclk | core_clk | link_sclk before (839ace0) |
+|---|---|---|---|
+| 1 | 181.19 MHz | 188.32 MHz | 179.82 MHz |
+| 2 | 198.26 MHz | 191.64 MHz | 183.02 MHz |
+| 3 | 188.89 MHz | 196.85 MHz | 173.76 MHz |
+
+`make -C tb/framer sim icarus` passes on the same commit.
