@@ -50,7 +50,7 @@ module ingress_link
   logic        config_toggle, ignore_inband, pause_request;
   logic [47:0] mac;
   logic [15:0] quanta;
-  logic        inband_up, inband_duplex;
+  logic        inband_up, inband_duplex, inband_ok;
   logic [1:0]  inband_speed;
   logic        rx_event_toggle, tx_sent_toggle;
   logic [4:0]  rx_event_code;
@@ -133,7 +133,8 @@ module ingress_link
     .rx_er         (rx_er),
     .inband_up     (inband_up),
     .inband_speed  (inband_speed),
-    .inband_duplex (inband_duplex)
+    .inband_duplex (inband_duplex),
+    .inband_ok     (inband_ok)
   );
 
   // receive side
@@ -144,8 +145,7 @@ module ingress_link
     .rx_byte       (rx_byte),
     .rx_dv         (rx_dv),
     .rx_er         (rx_er),
-    .inband_up     (inband_up),
-    .inband_speed  (inband_speed),
+    .inband_ok     (inband_ok),
     .core_clk      (core_clk),
     .core_reset_n  (core_reset_n),
     .config_toggle (config_toggle),

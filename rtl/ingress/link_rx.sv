@@ -9,8 +9,7 @@ module link_rx
   input  logic [7:0]  rx_byte,
   input  logic        rx_dv,
   input  logic        rx_er,
-  input  logic        inband_up,
-  input  logic [1:0]  inband_speed,
+  input  logic        inband_ok,
 
   input  logic        core_clk,
   input  logic        core_reset_n,
@@ -44,7 +43,7 @@ module link_rx
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign link_ok = rx_ignore_inband || (inband_up && inband_speed == 2'b10);
+  assign link_ok = rx_ignore_inband || inband_ok;
 
   // parser
   logic     fifo_valid, fifo_ready, fifo_held;

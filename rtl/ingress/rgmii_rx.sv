@@ -13,7 +13,8 @@ module rgmii_rx #(
   output logic       rx_er,
   output logic       inband_up,
   output logic [1:0] inband_speed,
-  output logic       inband_duplex
+  output logic       inband_duplex,
+  output logic       inband_ok
 );
 
   // input delay and DDR capture
@@ -46,15 +47,21 @@ module rgmii_rx #(
   end
 
   // in-band status between frames
+  // The parser's link check is registered here, beside the status it reads. Left to the parser's
+  // logic, it was a LUT chain that synthesis named after the link control's synchronizer input,
+  // outside the receive region, feeding the parser's flip-flops on DI, and the placer's legaliser
+  // found no site for it.
   always_ff @(posedge rx_clk or negedge rx_reset_n)
     if (!rx_reset_n) begin
       inband_up     <= 1'b0;
       inband_speed  <= 2'b00;
       inband_duplex <= 1'b0;
+      inband_ok     <= 1'b0;
     end else if (!rise[4] && !fall[4] && rise[3:0] == fall[3:0]) begin
       inband_up     <= rise[0];
       inband_speed  <= rise[2:1];
       inband_duplex <= rise[3];
+      inband_ok     <= rise[0] && rise[2:1] == 2'b10;
     end
 
 endmodule

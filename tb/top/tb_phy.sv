@@ -21,7 +21,7 @@ module tb_phy;
 
     rgmii_rx receiver (
         .rx_clk(rxc), .rx_reset_n, .rgmii_rx_ctl(rx_ctl), .rgmii_rxd(rxd),
-        .rx_byte, .rx_dv, .rx_er, .inband_up, .inband_speed, .inband_duplex);
+        .rx_byte, .rx_dv, .rx_er, .inband_up, .inband_speed, .inband_duplex, .inband_ok());
 
     int received;
     int errors = 0;
