@@ -867,3 +867,46 @@ compares the CRC in the next, which adds one `link_sclk` cycle to a return messa
 write DMA's queue write enable with 11.50 ns of routing, and seed 4's from the monitor's bin
 selection to a bin count register with 10.71 ns. Both are routes across the device rather than
 logic depth, and neither was changed.
+
+## Run 32: release 1.1's second attempt, and the link check registered
+
+Commit b875dd9 (synthesis key 0b82110866ae2f38) carries run 31's netlist changes and the return
+receiver's two-stage check. Its `make full` in a fresh clone (`runs/release.md`) placed seed 3 in
+18 minutes, which met every clock, while seeds 1, 2 and 4 reached strict legalisation 8 minutes
+after their start and printed nothing more. They were stopped after 32 minutes. The heap placer on
+the same netlist and seed 2 stopped at once with the cause:
+
+```
+ERROR: Unable to find legal placement for cell 'core.links.g_link[0].link.control.speed1_s.d_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_2' of type 'TRELLIS_COMB' after 10001 attempts
+```
+
+It is the cell that run 28 named. The parser's link check (`ignore_inband || inband_up &&
+inband_speed == 2'b10`) was merged into the parser's state and drop-reason logic, and synthesis
+named the chain after the link control's synchronizer input, which shares the net of
+`inband_speed[1]`. So 29 LUTs outside every region fed flip-flops of the receive region on DI, where
+each pair must share a slice. Commit 4d9a1a2 registers the check in the RGMII receiver beside the
+status it reads, in the same cycle, and the full-rate runs' ASIC logs are identical to the byte. A
+script over the netlist (not committed) that lists region flip-flops fed on DI by a cell of no
+region found 90 such pairs before and 61 after, none of them in `rx_links`.
+
+Commit 4d9a1a2 (synthesis key 5ab4b84d1322143b), `make full-pnr`:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **75.68** | stalled | stalled | 74.57 |
+| sram_clk | 133.33 | **140.90** | | | **162.63** |
+| gtx_clk | 125.00 | **159.03** | | | **151.65** |
+| link_sclk[0] | 125.00 | **131.80** | | | **130.34** |
+| link_sclk[1] | 125.00 | **140.79** | | | **161.92** |
+| rgmii_rxc[0] | 125.00 | **150.56** | | | **155.13** |
+| rgmii_rxc[1] | 125.00 | **133.49** | | | **154.25** |
+| rgmii_rxc[2] | 125.00 | **159.44** | | | **144.49** |
+| rgmii_rxc[3] | 125.00 | **136.91** | | | **143.41** |
+
+The heap placer legalised this netlist on all four seeds (each was stopped in its annealing), but
+the static placer's strict legalisation still stalled on seeds 2 and 3, and they were stopped after
+23 minutes. Seed 4 misses core_clk by 0.077 ns on the links' register bus, from the management
+address through the link control's counter RAM and the read path into the MDIO master's clock
+enable, ten LUTs with 11.29 ns of routing. Seed 1 meets every clock and link_sclk[0] now has 0.413 ns
+of slack on seed 1 (0.052 ns on release 1.1). The committed seed does not legalise, so the release
+bar is not met on this netlist either.
