@@ -621,5 +621,6 @@ were in the RTL before the change.
      - medium
      - The check takes two stages on a copy of the shifter, which adds one ``link_sclk`` cycle to
        a return message.
-     - Framer bench (Verilator and Icarus), framer out of context 181 to 198 MHz on link_sclk, and
-       the release run (``runs/release.md``).
+     - Framer bench (Verilator and Icarus), framer out of context 181 to 198 MHz on link_sclk.
+       On the full device link_sclk[0] has 1.053 ns of slack on seed 3 of commit b875dd9 and 0.413
+       and 0.328 ns on seeds 1 and 4 of 4d9a1a2 (``runs/release.md``, run 32).

@@ -75,15 +75,25 @@ before the run. Every other release check passes except the full-rate check of o
 runs, which misses its figure by 0.0005 Gb/s (below), so the requirements' release bar is not met in
 full.
 
-Release 1.0 is commit a536291 (`runs/release.md`). The commits after 839ace0 add documents, run
-records, a rearrangement of the monitor's unit benches with unchanged results and a correction of the
-reference model's drop counter range; the RTL is unchanged. Figures name the
-run record they come from, and each record names its commit.
+The main branch carries the fix of that miss and is not a release. The builder counts a shortened
+codeword as short only while its span is below half the fill threshold (commit 51bd65e), refuses a
+partial winner that the pick cycle's flags no longer allow and counts every shortened codeword as
+short again when the threshold rises (05105f2, faults found by a unit test and by a review of the
+fix), the ASIC return receiver checks a message in two register stages (05105f2), and the RGMII
+receiver registers the parser's link check (4d9a1a2). All four full-rate runs pass. `make full` in a
+fresh clone of b875dd9 (05105f2's RTL) passed every check that does not need the committed seed's
+routed design, but nextpnr's static placer stalled in strict legalisation on seeds 1, 2 and 4, and
+on 4d9a1a2's netlist on seeds 2 and 3 (run 32 of `runs/full_pnr.md`, `runs/release.md`). With the
+committed seed unplaced, no commit after 839ace0 meets the release bar, and release 1.1 remains
+839ace0. The heap placer legalises every seed of 4d9a1a2's netlist, but its
+designs did not finish routing within 50 minutes (run 33).
 
-CI on commit b97b5c3 (`.ci/run` from a fresh clone with an empty HOME) printed `130 passed, 0 failed`
-in 9 minutes 51 seconds on this 15-core machine. An earlier run on 98e56b4, beside the release's own
-runs, printed `129 passed, 1 failed` in 13 minutes 35 seconds, the failure being `reset_core_counters`,
-then a listed miss, whose model range has since been corrected (`runs/reset_core_counters.md`).
+Release 1.0 is commit a536291 (`runs/release.md`). Figures name the run record they come from, and
+each record names its commit.
+
+CI on commit 54d3b32 (`.ci/run` from a fresh clone with an empty HOME) printed `132 passed, 0
+failed` in 12 minutes 9 seconds on this 15-core machine, beside four place-and-route runs. The
+commits after it change documents and run records only. The known misses list is empty.
 
 ### Met
 
@@ -127,8 +137,10 @@ then a listed miss, whose model range has since been corrected (`runs/reset_core
   | write DMA (pipelined scanner, write ring) | 100 | 143.27 | 142.61 | 150.24 | `runs/ooc_ingress.md` |
   | link receive logic, rgmii_rxc (common structures) | 166 | 203.42 | 199.08 | 209.07 | `runs/ooc_ingress.md` |
   | framer, link_sclk (kept reset register) | 166 | 179.82 | 183.02 | 173.76 | `runs/ooc_framer.md` |
+  | framer on main, link_sclk (return check in two stages, 05105f2) | 166 | 181.19 | 198.26 | 188.89 | `runs/ooc_framer.md` |
   | SRAM controller, sram_clk (four read pointer copies) | 177.78 | 221.34 | 216.17 | 192.90 | `runs/ooc_sram.md` |
   | codeword builder (candidates reset to their slot) | 100 | 126.84 | 119.57 | 113.90 | `runs/ooc_builder.md` |
+  | codeword builder on main (short count by span, 05105f2) | 100 | 117.12 | 112.84 | 106.54 | `runs/ooc_builder.md` |
 
 - Every clock crossing of the netlist is a listed structure (`make crossings`), and every related
   clock crossing is bounded in the routed delays of the release's seed 2 (`runs/release.md`); the
@@ -169,11 +181,15 @@ then a listed miss, whose model range has since been corrected (`runs/reset_core
   profiles at 1.4 Gb/s with 1,460-byte payloads and of 1, 2 and 4 profiles with 256-byte payloads on
   the densest map, and four profiles on each channel at once stay below 50 us (44.0 us at worst, four
   profiles with 256-byte payloads). In each of the 63 runs the monitor's entries and the histograms
-  read over SPI match the bench's own latencies.
-- Full rate, from release 1.1's clean checkout: all four links at 2.8 Gb/s for 2 ms, with and
-  without a 100 us burst and with the SRAM at full and at 70% efficiency, deliver every frame checked,
-  with no PAUSE and no drop, at 1.387 to 1.427 Gb/s a channel except channel 0 of the 70% run without
-  a burst (Open, `runs/release.md`).
+  read over SPI match the bench's own latencies. The table ran again on main's commit 05105f2, with
+  the same result for every mix outside the conflict (44.0 us at worst, one profile on the map that
+  carries exactly 1.4 Gb/s), four profiles with 256-byte payloads down to 38.6 us, and all 63
+  comparisons passing.
+- Full rate on main (commit 05105f2, and the same logs on 4d9a1a2 and in the clean checkout of
+  b875dd9): all four links at 2.8 Gb/s for 2 ms, with and without a 100 us burst and with the SRAM
+  at full and at 70% efficiency, deliver every frame checked, with no PAUSE and no drop, at 1.392 to
+  1.428 Gb/s a channel (`runs/full_rate.md`). On release 1.1 channel 0 of the 70% run without a
+  burst missed (Open).
 - The 37 scenarios of the coverage list cover 93.6% of the RTL's lines (5,024 of 5,370) against the
   90% target, on release 1.1's clean checkout (`runs/release.md`).
 - The smoke scenario passes on the synthesized netlist of release 1.1 (348 checks), and in Icarus
@@ -183,27 +199,46 @@ then a listed miss, whose model range has since been corrected (`runs/reset_core
 - The design review's rows each have their cover: the plan's findings, the review of the built
   design (V1 to V12), the review of the architecture changes (A1 to A5), whose two serious faults
   (a read that cleared a monitor entry, a low quota that stopped a channel) are fixed and tested, the
-  review of release 1.0 (F1 to F4) and the review of the field upgrade (H1 to H4, each with a unit
-  and a top-level cover).
+  review of release 1.0 (F1 to F4), the review of the field upgrade (H1 to H4, each with a unit
+  and a top-level cover), and release 1.1's full-rate miss with the review of its fix (R1 to R5).
+  The builder bench checks the short codeword limit with long and short shortened codewords, a rise
+  of the fill threshold and every stuffed codeword against the held span, and fails on RTL copies
+  with the old count (bench-builder-bad-short) and without the recount on a rise
+  (bench-builder-bad-threshold).
 
 ### Open
 
 The known issues, each with its reason:
 
-- **Full rate on release 1.1: one run of four short by 0.0005 Gb/s.** `full_rate_2g8_70` (2.8 Gb/s
-  with the SRAM at 70%) delivered every frame, but channel 0's rate came to 1.3795 Gb/s against the
-  check's 1.38, which is 1.4 Gb/s less 1.5% rounded up. The rate is taken from the first to the last
-  data codeword. Release 1.0's RTL on the same scenario starts at the same codeword and ends 7.6 us
-  sooner (1.385 Gb/s over 2,000 us, against 2,008 us now): the last frame's bytes wait for the close
-  timeout of one more shortened codeword at the end of the traffic. The other three runs deliver
-  1.391 to 1.427 Gb/s a channel, and channel 1 of this run 1.387. No fix was tried, and the check's figure stands (`runs/release.md`).
-- **The static placer can stall in legalisation.** A logic cell pair of a region finds no site once
-  free logic has taken the region's slices in pairs, and the placer then retries without a limit
-  (run 28: three seeds of four on the histograms alone; run 29: two of four on release 1.0 with
-  MISO). Release 1.1's netlist legalised on all four seeds. Since the regions are frozen, the flow
-  only stops a seed after 110 minutes and reports it as failed.
+- **No commit after release 1.1 places on the committed seed.** The static placer's strict
+  legalisation stalls without a limit on some netlists: run 28 (three seeds of four), run 29 (two),
+  run 31 on 51bd65e (seeds 1 and 3), release 1.1's second attempt on b875dd9 (seeds 1, 2 and 4) and
+  run 32 on 4d9a1a2 (seeds 2 and 3). On b875dd9 the heap placer named a LUT chain of the parser's
+  link check, named by synthesis outside the receive region while it fed the region's flip-flops on
+  DI, and 4d9a1a2 registers that check in the receiver, after which the heap placer legalises every
+  seed but the static placer still stalls on seeds 2 and 3. A scratch floorplan that put the 25
+  remaining free DI drivers into their flip-flops' regions stalled as well, so the cause on 4d9a1a2
+  is not known. The floorplan tables are frozen and the committed seed stays 2, so the release bar
+  is not met on main, and the flow stops a stalled seed after 110 minutes. The heap placer (run 33)
+  legalises all four seeds, but router2 still had 22 to 725 wires overused after 77 to 376
+  iterations, as in runs 5 to 7 and 16, so the flow keeps the static placer.
+- **Release 1.1 misses full rate on one run of four, by 0.0005 Gb/s.** On 839ace0
+  `full_rate_2g8_70` delivered every frame, but channel 0 measured 1.3795 Gb/s against 1.38 (1.4
+  Gb/s less 1.5%, rounded up), because the last frame waited behind three shortened codewords until
+  the ASIC had used one (design review row R1). Main passes at 1.394 Gb/s, and is not a release.
+- **The span rule sends more shortened codewords at full load.** On `full_rate_2g8_70` channel 0
+  sends 258 data codewords where it sent 255, and the ASIC uses the last one 5.1 us later, since
+  each shortened codeword adds 1,984 coded bits. Two profiles on the map that carries exactly 1.4
+  Gb/s, a row of the latency conflict, reach 53.9/51.8/58.5 us on seeds 1 to 3 against
+  51.6/47.0/58.5 us before (`runs/latency.md`). The builder's out-of-context margin fell to 106.54
+  MHz on seed 3 (113.90 before), on the pick path through the refusal of a stale winner, which could
+  be registered a cycle earlier. The threshold-rise case covers a FILL_TIME write only, and no
+  planted copy of the old pick (stuffing above the threshold) is kept in CI, although the check
+  failed on that RTL before the fix.
 - **Thin timing margins.** On release 1.1 link_sclk[0] has 0.052 and 0.022 ns of slack on seeds 1
-  and 3 (framer 0's formatter), and core_clk 0.099 ns on seed 1. Link 3's kept reset register still
+  and 3 (framer 0's formatter), and core_clk 0.099 ns on seed 1. On main (4d9a1a2) seed 1 meets
+  every clock with core_clk at 0.120 ns, and seed 4 misses core_clk by 0.077 ns on the links'
+  register bus into the MDIO master (run 32). Link 3's kept reset register still
   drives the worst rgmii_rxc[3] paths on some seeds (0.486 ns on seed 3). The reorder engine's pick
   search is still eight LUTs deep (113 MHz out of context).
 - **The reorder pipeline model's progress bound moved from 20 to 22 cycles** with the third pick

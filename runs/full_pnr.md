@@ -910,3 +910,31 @@ address through the link control's counter RAM and the read path into the MDIO m
 enable, ten LUTs with 11.29 ns of routing. Seed 1 meets every clock and link_sclk[0] now has 0.413 ns
 of slack on seed 1 (0.052 ns on release 1.1). The committed seed does not legalise, so the release
 bar is not met on this netlist either.
+
+To see whether the remaining pairs of a region flip-flop and a free LUT on its DI cause the stall,
+seeds 2 and 3 were placed again with a scratch copy of the floorplan script, outside the repository,
+that puts each of the 25 free drivers into its flip-flop's region. Both were still in strict
+legalisation after 7 minutes and were stopped, so those pairs are not what stalls this netlist. The
+heap placer, which names the cell it cannot place, legalises it, so the static placer's stall on
+seeds 2 and 3 has no named cause. The floorplan tables are frozen, and no further change was tried.
+
+## Run 33: the heap placer on the registered link check
+
+Since the static placer's stall on 4d9a1a2 has no named cause and the floorplan tables are frozen,
+its netlist was placed with the flow's other placer, `make full-pnr PLACER="--placer heap"`, seeds 1
+to 4 side by side (a CI run shared the machine for the first 12 minutes). Every seed legalised, and
+the annealing took about 6 minutes. router2 then did not converge. After 50 minutes the four seeds
+were stopped:
+
+| Seed | Router iteration | Wires overused | Timing failures in the iteration |
+|---|---|---|---|
+| 1 | 77 | 265 | 315 |
+| 2 | 101 | 523 | 635 |
+| 3 | 376 | 22 | 0 |
+| 4 | 78 | 725 | 991 |
+
+The static placer's designs route in about 90 iterations with a handful of wires left at the end
+(run 32, seed 1: 2,624 overused at iteration 8 and 2 at iteration 68), while the heap placer's used
+about 3% more wire (1.17 million against 1.13 million) and the timing-driven ripup on seeds 2 and 4
+raised the overuse again after iteration 40. This matches runs 5 to 7 and 16. The flow keeps the
+static placer, and the stall of its committed seed stays open.

@@ -566,3 +566,49 @@ with 256-byte payloads at 1.4 Gb/s (99.1 to 104.9 us), two and four profiles on 
 58.5 and 94.3 us), and the burst (52.0 us). Four profiles on the exact map moved on seed 2 from 78.6
 to 85.2 us and on seed 3 from 88.1 to 90.2 us. That change was not traced, since the row is one of
 the conflict's. No mix outside the conflict missed, so no scheduler trace was needed.
+
+## The short codeword count by span
+
+Every row was run again, three seeds each, on commit 05105f2: the builder counts a shortened
+codeword as short only while its span is below half the fill threshold, refuses a partial winner
+that the pick cycle's flags no longer allow, and recounts the short codewords when the threshold
+rises (`runs/full_rate.md`). Main's later RTL change, the parser's link check registered in the
+receiver, leaves the ASIC logs of the four full-rate runs identical to the byte and was not run
+here. The procedure is the one above (`tb/top/cases.py DIR latency 1 2 3`, `tb/top/run.py --seed N`
+with `+bus_config +monitor_dump`, six side by side, then `tb/top/latency.py RUN --monitor
+--histograms`). All 63 runs passed the model's check with no bench error, and the monitor and
+histogram comparisons passed on every run.
+
+| Profiles | Payload | Load (Gb/s) | Map | Frames | Worst, seeds 1/2/3 (us) | Over 50 us | Worst on a50f1ad |
+|---|---|---|---|---|---|---|---|
+| 1 | 1,460 | 1.4 | 2.23 Gb/s | 1,024 | 34.5/28.8/27.7 | 0 | 32.4/33.3/30.9 |
+| 1 | 256 | 1.4 | 2.23 Gb/s | 2,271 | 23.8/24.0/24.2 | 0 | 28.8/28.0/26.9 |
+| 1 | 1,460 | 0.5 | 2.23 Gb/s | 384 | 25.3/23.3/20.4 | 0 | 26.0/24.1/23.1 |
+| 1 | 256 | 0.5 | 2.23 Gb/s | 835 | 21.6/20.0/19.9 | 0 | 22.8/22.5/22.7 |
+| 2 | 1,460 | 1.4 | 2.23 Gb/s | 1,028 | 29.1/28.9/28.9 | 0 | 30.7/28.9/30.2 |
+| 2 | 256 | 1.4 | 2.23 Gb/s | 2,297 | 31.6/32.4/29.7 | 0 | 33.9/31.4/33.1 |
+| 2 | 1,460 | 0.5 | 2.23 Gb/s | 758 | 25.1/23.1/22.2 | 0 | 23.4/25.9/23.8 |
+| 2 | 256 | 0.5 | 2.23 Gb/s | 840 | 21.7/22.0/21.3 | 0 | 22.3/22.9/22.5 |
+| 4 | 1,460 | 1.4 | 2.23 Gb/s | 1,442 | 31.4/29.2/28.6 | 0 | 29.7/27.9/31.1 |
+| 4 | 256 | 1.4 | 2.23 Gb/s | 2,277 | 38.6/37.6/36.2 | 0 | 44.0/42.2/39.8 |
+| 4 | 1,460 | 0.5 | 2.23 Gb/s | 1,467 | 24.9/25.1/25.3 | 0 | 26.1/26.1/26.5 |
+| 4 | 256 | 0.5 | 2.23 Gb/s | 1,394 | 22.0/21.8/21.2 | 0 | 24.9/23.8/24.0 |
+| 16 | 1,460 | 1.4 | 2.23 Gb/s | 5,922 | 34.5/32.7/29.5 | 0 | 30.0/34.9/32.0 |
+| 16 | 256 | 1.4 | 2.23 Gb/s | 5,841 | 90.7/92.6/93.0 | 3,150 | 104.9/99.1/103.1 |
+| 16 | 1,460 | 0.5 | 2.23 Gb/s | 6,136 | 24.7/25.2/24.3 | 0 | 27.5/27.3/25.7 |
+| 16 | 256 | 0.5 | 2.23 Gb/s | 6,030 | 23.6/23.2/23.7 | 0 | 25.4/25.4/25.2 |
+| 4 (both channels) | 1,460 | 1.4 | 2.23 Gb/s | 3,013 | 38.0/35.4/41.4 | 0 | 39.1/39.8/42.1 |
+| 1 | 1,460 | 1.4 | 1.6 Gb/s | 1,037 | 39.4/38.7/44.0 | 0 | 41.7/37.4/41.4 |
+| 2 | 1,460 | 1.4 | 1.6 Gb/s | 1,065 | 53.9/51.8/58.5 | 33 | 51.6/47.0/58.5 |
+| 4 | 1,460 | 1.4 | 1.6 Gb/s | 1,403 | 96.9/86.3/91.4 | 699 | 94.3/85.2/90.2 |
+| 1 a channel, burst on channel 0 | 1,460 | 1.4 + burst | 2.23 Gb/s | 2,134 | 51.9/37.8/46.3 | 1 | 52.0/39.2/46.2 |
+
+Every mix outside the recorded conflict still meets 50 us, at 44.0 us at worst (one profile on the
+exact map, seed 3). Four profiles with 256-byte payloads fell from 44.0 to 38.6 us, now within the
+Codeword builder section's 39.8 us, because a fourth shortened codeword no longer waits behind three
+long ones, and sixteen profiles with 256-byte payloads at 1.4 Gb/s fell from 104.9 to 93.0 us. Two
+profiles on the exact map got worse on seeds 1 and 2 (53.9 and 51.8 us against 51.6 and 47.0 us, 33
+frames over 50 us against 21). A likely cause is that on a map with so little room above the load,
+shortened codewords that leave earlier carry fewer bytes, and each adds 1,984 bits of parity and
+header to the backlog, as the full-rate runs show (258 data codewords where there were 255). Both
+rows are in the conflict, and the change was not traced.

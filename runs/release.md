@@ -11,6 +11,40 @@ a machine that also ran the latency table and a CI run. Tools as for release 1.0
 The release bar is not met in full: every check passes except one full-rate run, which is 0.0005
 Gb/s short of its figure (below).
 
+### Second attempt, commit b875dd9
+
+The full-rate miss was fixed in the builder's count of short codewords (`runs/full_rate.md`), and
+two faults that a unit test and a review of that fix found were fixed with it, together with the
+return receiver's check that run 31 showed near the limit (commits 51bd65e and 05105f2, rows R1 to
+R5 of the design review). `make full` ran in a fresh clone of b875dd9, whose RTL is 05105f2's, with
+an empty build folder, from 21:18 to 21:54 on an otherwise idle machine beside the latency table.
+Every stage ran in the clone.
+
+| Check | Result |
+|---|---|
+| place and route | seed 3 met every clock (core_clk 77.10 MHz, link_sclk[0] 143.95 MHz); seeds 1, 2 and 4 stalled in strict legalisation and were stopped after 32 minutes (run 32) |
+| frozen pins, clocks and floorplan tables | pass |
+| logic in each region | `89 passed, 0 failed` |
+| pins | `pin check passed: 197 port bits, 7 banks` |
+| out-of-context targets | every unit's target a third above its clock |
+| crossings, routed on seed 2 | not run: seed 2 has no routed design (`crossings: FAIL`) |
+| full rate, four runs | all pass, 1.392 to 1.428 Gb/s a channel; `full_rate_2g8_70` channel 0 at 1.394 |
+| line coverage | 93.6% (5,040 of 5,386 lines), target 90% |
+| netlist smoke test | `PASS smoke_short (331 s): checker 342 passed, 0 failed` |
+| Icarus four-state smoke run | `PASS smoke_short (1044 s): checker 343 passed, 0 failed` |
+| Icarus planted unknown LED | fails as it must |
+| bitstream | not packed: seed 2 has no routed design |
+
+```
+PASS full_rate_2g8_70 (109 s): checker 1632 passed, 0 failed; checked.asic0.log 1.394 Gb/s over 1987 us, checked.asic1.log 1.395 Gb/s over 1982 us
+```
+
+The smoke runs count six checks fewer than on 839ace0 (343 and 342 against 349 and 348), and both
+pass; the cause of the smaller count was not traced. Since the committed
+seed did not legalise, this is not a release. Commit 4d9a1a2 registers the parser's link check,
+which the heap placer named as the cell without a site, and its seeds 2 and 3 stalled as well (run
+32), so no later commit was released either. Release 1.1 remains commit 839ace0.
+
 ### Timing
 
 The committed seed is 2, as at release 1.0, fixed before the run. Every seed meets every clock,
