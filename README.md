@@ -216,7 +216,8 @@ The known issues, each with its reason:
   run 32 on 4d9a1a2 (seeds 2 and 3). On b875dd9 the heap placer named a LUT chain of the parser's
   link check, named by synthesis outside the receive region while it fed the region's flip-flops on
   DI, and 4d9a1a2 registers that check in the receiver, after which the heap placer legalises every
-  seed but the static placer still stalls on seeds 2 and 3. A scratch floorplan that put the 25
+  seed but the static placer still stalls on seeds 2 and 3 (seed 2 alone: 35 minutes in strict
+  legalisation). A scratch floorplan that put the 25
   remaining free DI drivers into their flip-flops' regions stalled as well, so the cause on 4d9a1a2
   is not known. The floorplan tables are frozen and the committed seed stays 2, so the release bar
   is not met on main, and the flow stops a stalled seed after 110 minutes. The heap placer (run 33)

@@ -938,3 +938,7 @@ The static placer's designs route in about 90 iterations with a handful of wires
 about 3% more wire (1.17 million against 1.13 million) and the timing-driven ripup on seeds 2 and 4
 raised the overuse again after iteration 40. This matches runs 5 to 7 and 16. The flow keeps the
 static placer, and the stall of its committed seed stays open.
+
+Seed 2 of 4d9a1a2 was placed once more alone, with the flow's static placer and options, to see
+whether its strict legalisation is only slow. It reached strict legalisation after 7 minutes and
+printed nothing more in the next 35, and it was stopped.
