@@ -624,3 +624,19 @@ were in the RTL before the change.
      - Framer bench (Verilator and Icarus), framer out of context 181 to 198 MHz on link_sclk.
        On the full device link_sclk[0] has 1.053 ns of slack on seed 3 of commit b875dd9 and 0.413
        and 0.328 ns on seeds 1 and 4 of 4d9a1a2 (``runs/release.md``, run 32).
+   * - R6
+     - Release 1.1's later netlists stalled in nextpnr's static legaliser on the committed seed
+       (51bd65e seeds 1 and 3, b875dd9 seeds 1, 2 and 4, 4d9a1a2 seeds 2 and 3). Run 34 found nine
+       distributed RAM cells of the SRAM port without a site: the write and read request FIFOs'
+       address bits, which reached the pick register through the address multiplexer, so no
+       register was packed beside them. Such a RAM cell is legalised after every LUT and register
+       pair, and the pairs had taken slice A of all 945 tiles of the ``sram`` region.
+     - high
+     - The pick register loads both heads' addresses into registers of their own and the common
+       stage chooses between them, so every RAM output bit of the port loads a register directly;
+       the read latency is unchanged. The floorplan script stops on a region's RAM cell that loads
+       no register directly.
+     - Run 35: all four seeds legalise and meet every clock (``runs/full_pnr.md``). The floorplan
+       script names the nine cells on 4d9a1a2's netlist (run 34), and its unit test refuses a
+       region RAM cell behind a multiplexer. SRAM bench; SRAM out of context 181.59 to 204.54 MHz
+       on sram_clk.

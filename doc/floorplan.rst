@@ -100,6 +100,23 @@ with an error. The script also prints the number of
 cells it puts in each region, and it stops when a region is left empty, which is what a renamed
 instance would cause if the region had one prefix (see Frozen tables for the check of the rest).
 
+Distributed RAM in a region
+===========================
+
+A distributed RAM cell takes three slices of one tile: two for its RAM LUTs and the third for its
+write port. nextpnr's static placer legalises clusters in order of how many kinds of site they fill,
+so carry chains come first, then LUT and flip-flop pairs, and last the single cells together with any
+RAM cell that has no flip-flop of its own. Its global placement does not see the regions, so other
+units' logic is mixed into a region's tiles, and by the time a RAM cell of the SRAM port came up, the
+pairs held at least one slice of every tile of the ``sram`` region. The legaliser cannot move a
+cluster that it has placed, so it searched for those RAM cells without end (run 34, commit 4d9a1a2:
+seeds 2 and 3 stopped with 516 of 1,152 RAM cells placed, the nine left in ``sram`` being the
+FIFO words that went through the address multiplexer). A RAM cell whose output loads a flip-flop
+with no logic between is packed with that flip-flop and legalised with the pairs, while the region
+is still open. The SRAM port therefore registers every RAM output bit directly (SRAM controller
+section), and the script stops with an error when a RAM cell in a region has no such flip-flop, so a
+netlist that would stall is refused before placement.
+
 Block RAMs
 ==========
 

@@ -67,6 +67,38 @@ if crossing:
     print("floorplan: {} cells left free, each paired on DI with a cell of another region, first {}".format(
         len(crossing), crossing[0]))
 
+# A distributed RAM cell (a RAMW slice with its four RAM LUTs) takes three slices of one tile. The
+# static placer legalises cells in order of how many kinds of site they fill: carry chains, then
+# LUT and register pairs, then single cells and any RAM cell with no register of its own. In run 34
+# the LUT and register pairs had taken every tile of the SRAM port region before nine of its RAM
+# cells came up, and the legaliser searched for them without end. A RAM cell whose output loads a
+# register directly is packed with that register and legalised with the pairs, so every RAM cell in
+# a region must have one, and one without stops the run here.
+def ram_outputs_registered(ram):
+    """Whether any RAM LUT written by this RAMW cell drives a register on DI, packed beside it."""
+    for _, port in ram.ports:
+        if port.net is None or port.net.driver.cell is None or port.net.driver.cell.name != ram.name:
+            continue
+        for load in port.net.users:
+            if load.cell.type != "TRELLIS_COMB":
+                continue
+            for out_name, out in load.cell.ports:
+                if out_name != "F" or out.net is None:
+                    continue
+                for user in out.net.users:
+                    if user.cell.type == "TRELLIS_FF" and user.port == "DI":
+                        return True
+    return False
+
+
+unregistered = []
+for cell_name, cell in ctx.cells:
+    if cell_name in wanted and cell.type == "TRELLIS_RAMW" and not ram_outputs_registered(cell):
+        unregistered.append(cell_name)
+if unregistered:
+    raise RuntimeError("floorplan: {} distributed RAM cells in a region load no register directly, first {} in {}"
+                       .format(len(unregistered), unregistered[0], wanted[unregistered[0]]))
+
 for name, x0, y0, x1, y1, prefixes in REGIONS:
     count = 0
     for cell_name, region in wanted.items():

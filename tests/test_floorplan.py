@@ -29,9 +29,26 @@ def cell(name, kind):
 
 
 def connect(driver, driver_port, load, load_port):
-    net = SimpleNamespace(driver=SimpleNamespace(cell=driver, port=driver_port))
+    net = SimpleNamespace(driver=SimpleNamespace(cell=driver, port=driver_port),
+                          users=[SimpleNamespace(cell=load, port=load_port)])
     driver.ports.append((driver_port, SimpleNamespace(net=net)))
     load.ports.append((load_port, SimpleNamespace(net=net)))
+
+
+def distributed_ram(cells, prefix, registered):
+    """A RAMW cell writing one RAM LUT, whose output loads a register on DI or through logic."""
+    ram = cell(prefix + "mem.0.0$RAMW_SLICE", "TRELLIS_RAMW")
+    lut = cell(prefix + "mem.0.0$DPRAM_COMB0", "TRELLIS_COMB")
+    connect(ram, "WDO0", lut, "WD")
+    flop = cell(prefix + "head", "TRELLIS_FF")
+    if registered:
+        connect(lut, "F", flop, "DI")
+    else:
+        mux = cell(prefix + "pick", "TRELLIS_COMB")
+        connect(lut, "F", mux, "A")
+        connect(mux, "F", flop, "DI")
+        cells[mux.name] = mux
+    cells.update({ram.name: ram, lut.name: lut, flop.name: flop})
 
 
 def one_per_region():
@@ -95,6 +112,25 @@ class FloorplanTest(unittest.TestCase):
         del cells["core.links.g_link[2].link.rx.link_fifo.mem"]
         with self.assertRaises(RuntimeError):
             run(cells)
+
+    def test_region_ram_loading_a_register_stays(self):
+        cells = one_per_region()
+        distributed_ram(cells, "core.sram.write_fifo.", registered=True)
+        context = run(cells)
+        self.assertEqual(context.constrained["core.sram.write_fifo.mem.0.0$RAMW_SLICE"], "sram")
+
+    def test_region_ram_loading_logic_fails(self):
+        # run 34: such a RAM cell is legalised after the register pairs have filled its region
+        cells = one_per_region()
+        distributed_ram(cells, "core.sram.request_fifo.", registered=False)
+        with self.assertRaisesRegex(RuntimeError, "request_fifo.mem.0.0.RAMW_SLICE in sram"):
+            run(cells)
+
+    def test_free_ram_loading_logic_stays_free(self):
+        cells = one_per_region()
+        distributed_ram(cells, "core.reorder.state_", registered=False)
+        context = run(cells)
+        self.assertNotIn("core.reorder.state_mem.0.0$RAMW_SLICE", context.constrained)
 
     def test_empty_region_fails(self):
         cells = one_per_region()

@@ -30,6 +30,19 @@ RAM read ended in the register that fed both banks, which the banks pull towards
 two edges, and that path missed ``sram_clk`` on two of the three seeds of run 14
 of the full image.
 
+The pick register loads every RAM output bit with no logic in front of it: the
+write data, the write address and the read address each have their own
+register, and the common stage chooses between the two addresses by the pick
+register's write flag. The packer then places each distributed RAM cell of the
+FIFOs in one cluster with the registers it loads, and nextpnr's static placer
+legalises such a cluster together with the other LUT and register pairs, while
+the SRAM port's floorplan region still has free slices. In run 34 of the full
+image, a FIFO RAM cell whose output went through the address multiplexer had
+no register in its cluster. It came up for legalisation only after the LUT and
+register pairs had filled the tiles of the region, and the placer searched for
+it without end. The floorplan script refuses a netlist in which a distributed
+RAM cell of a region loads no register directly.
+
 Clocks
 ------
 

@@ -224,8 +224,14 @@ module sram_port #(
     // takes the RAM read beside the FIFOs and the common stage carries the
     // operation on towards the banks, which sit on two edges of the die. Each
     // bank loads the common stage into its own issue register beside its pins.
+    // Every RAM output bit is loaded into a register with no logic between,
+    // both heads' addresses included, and the choice of address waits for the
+    // common stage. The packer then pairs each RAM cell with registers, and the
+    // placer legalises it among the first cells, while the SRAM port region
+    // still has free slices; a RAM cell with no register is legalised after
+    // every register pair, and found the region full (placement record, run 34).
     logic        pick_valid, pick_write;
-    logic [18:0] pick_addr;
+    logic [18:0] pick_waddr, pick_raddr;
     logic [63:0] pick_data;
 
     always_ff @(posedge sram_clk) begin
@@ -237,10 +243,11 @@ module sram_port #(
             op_valid   <= pick_valid;
         end
         pick_write <= write_take;
-        pick_addr  <= write_take ? write_pending_addr : request_pending_addr;
+        pick_waddr <= write_pending_addr;
+        pick_raddr <= request_pending_addr;
         pick_data  <= write_pending_data;
         op_write   <= pick_write;
-        op_addr    <= pick_addr;
+        op_addr    <= pick_write ? pick_waddr : pick_raddr;
         op_data    <= pick_data;
     end
 

@@ -942,3 +942,66 @@ static placer, and the stall of its committed seed stays open.
 Seed 2 of 4d9a1a2 was placed once more alone, with the flow's static placer and options, to see
 whether its strict legalisation is only slow. It reached strict legalisation after 7 minutes and
 printed nothing more in the next 35, and it was stopped.
+
+## Run 34: what the static placer's legaliser stalls on
+
+Seeds 2 and 3 of 4d9a1a2's netlist (5ab4b84d1322143b) were placed again with the flow's options and
+stopped in strict legalisation as before. Since nextpnr's Python interpreter holds the floorplan
+script's `ctx`, a debugger attached to each stalled process ran a short script in it that wrote
+every cell's site and connections; the script and the dumps are scratch files, not committed. The
+two seeds had stopped at the same point:
+
+| Cells | Legalised | Not legalised |
+|---|---|---|
+| carry chains | 843 | 0 |
+| LUT and flip-flop pairs | 17,018 | 0 |
+| distributed RAM cells (RAMW slice with its RAM LUTs) | 516 | 636 |
+| single LUTs and flip-flops | 0 | 43,547 |
+
+nextpnr's static legaliser takes clusters in order of how many kinds of site they fill. A RAM cell
+with a flip-flop packed beside it counts two, like a pair, and one without counts one, like a single
+cell. Every one of the 945 logic tiles of the `sram` region (columns 80 to 125, rows 1 to 24) held
+at least one pair in slice A, most of them other units' logic that the global placement, which does
+not see regions, had put there. A RAM cell needs slices A to C of one tile free, and a placed
+cluster is never moved again, so nine RAM cells of the SRAM port had no site and the legaliser
+searched without end. The nine were exactly the port's RAM cells with no flip-flop in their cluster:
+the write FIFO's address bits (its RAM cells 4 and 5 of group 2 and all of group 3) and the read
+request FIFO's address bits, which reached the pick register through the address multiplexer. The
+port's 34 other RAM cells load a register directly (the write data into `pick_data`, the read
+data, the request tag) and had been legalised with the pairs. The deadlock is not a capacity limit:
+at that point the region had 3,350 free LUT sites for 175 cells still to place, and room for every
+single flip-flop with its clock and reset.
+
+The fix keeps the floorplan: the pick register loads both FIFO heads' addresses into registers of
+their own and the common stage chooses the address, so every RAM output bit of the port loads a
+register directly and the read latency is unchanged (SRAM controller section). The floorplan script
+now stops with an error naming the first RAM cell of a region that loads no register directly; on
+5ab4b84d1322143b it names nine, first `core.sram.write_fifo.g_direct_split.g_group[2].mem.0.4`,
+in a few seconds after packing, where the placer would search for 110 minutes.
+
+## Run 35: every RAM cell of the SRAM port registered
+
+Run 35 placed the netlist with run 34's fix (synthesis 5636e80478c3b440, place and route key
+55189fa8d41829bd) with `make full-pnr`, the flow's static placer, router2 with timing-driven ripup
+and the frozen floorplan, seeds 1 to 4 side by side, in 16 minutes 27 seconds. The floorplan script
+passed (1,529 cells in `sram`), every seed legalised in about 5 minutes, and every seed meets every
+clock, hold included:
+
+| Clock | Target (MHz) | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **76.70** | **82.33** | **75.36** | **79.55** |
+| sram_clk | 133.33 | **150.76** | **164.34** | **170.01** | **167.93** |
+| gtx_clk | 125.00 | **156.89** | **146.33** | **152.11** | **150.88** |
+| link_sclk[0] | 125.00 | **149.72** | **146.86** | **144.68** | **149.77** |
+| link_sclk[1] | 125.00 | **154.75** | **152.49** | **144.70** | **162.05** |
+| rgmii_rxc[0] | 125.00 | **149.66** | **151.79** | **131.08** | **142.94** |
+| rgmii_rxc[1] | 125.00 | **150.97** | **139.72** | **150.40** | **164.39** |
+| rgmii_rxc[2] | 125.00 | **139.00** | **152.18** | **129.33** | **148.21** |
+| rgmii_rxc[3] | 125.00 | **147.10** | **144.55** | **155.33** | **145.56** |
+
+core_clk slack: 0.296 ns on seed 2, 1.187, 0.064 and 0.763 ns on seeds 1, 3 and 4. Utilization on
+seed 2: 63,025 LUT4 (75.4%), 40,016 flip-flops (47.8%), 180 of 208 block RAMs. The SRAM unit out of
+context on the same RTL (`make ooc UNIT=sram SEED=n`, sram_clk target 177.78 MHz) reaches 193.50,
+181.59 and 204.54 MHz on seeds 1 to 3, limited on seed 2 by bank A's issue register far from its
+chip-enable pin as before; the address multiplexer that limited seed 2 earlier is gone. The
+full-rate runs (`make -C tb/top full-rate`) give the same rates as on 4d9a1a2, 1.392 to 1.428 Gb/s.
