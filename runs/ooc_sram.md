@@ -199,6 +199,22 @@ legalisation with the 3 x 2 tile pin regions, and the heap placer reported that
 a release register could not be placed in one of them. With 5 x 4 tile regions
 both seeds complete.
 
+## Address registers of both FIFO heads (commit ef2c4dd)
+
+The pick register now loads the write and the read address into registers of their own, and the
+common stage chooses between them, so every FIFO RAM output bit loads a register directly (run 34 of
+the full image, `runs/full_pnr.md`). Out of context, `make ooc UNIT=sram SEED=n`:
+
+| Seed | core_clk | sram_clk | Worst sram_clk path |
+|---|---|---|---|
+| 1 | 147.25 MHz | 193.50 MHz | common stage's valid bit through two LUTs into bank A's release register, 5.17 ns (4.08 routing) |
+| 2 | 157.63 MHz | 181.59 MHz | bank A's issue valid, 4.72 ns of routing from (107,4) to its chip-enable register at (7,4) |
+| 3 | 138.85 MHz | 204.54 MHz | bank A's issue write flag, 4.10 ns of routing to its write-enable register at (9,4) |
+
+Every seed closes with room above the 177.78 MHz target, read in each seed's critical path report.
+The address multiplexer in front of the pick register, which
+limited seed 2 before, is no longer on a RAM read.
+
 ## Not checked
 
 The pin regions only approximate the pinout, and the bank pipelines are not
