@@ -462,8 +462,8 @@ run that covers it.
      - Release 1.1's ``make full`` starts from an empty build folder in a fresh clone of the release
        commit and runs every stage there, with independent stages side by side (``make -k -j8``), and
        a seed that stalls is stopped after 110 minutes and counts as failed.
-     - ``runs/release.md``, release 1.1: the clone of commit 839ace0 with an empty ``build/``, every
-       stage's product made in it.
+     - ``runs/release.md``, release 1.1: the clone of commit ef2c4dd with an empty ``build/``, every
+       stage's product made in it (and so for the attempts on 839ace0 and b875dd9).
 
 Review of the field upgrade
 ===========================

@@ -266,45 +266,47 @@ Routed placement
 .. image:: ../runs/placement.png
    :alt: Placement of release 1.1, seed 2, one dot per placed cell coloured by unit
 
-The picture is the routed placement of release 1.1 (commit 839ace0, seed 2, the same as run 30),
+The picture is the routed placement of release 1.1 (commit ef2c4dd, seed 2, the same as run 35),
 drawn by ``flow/placement_png.py`` at one 4-pixel square per tile. The links (orange) hold the left
 edge, with their receive logic in ``rx_links`` and their transmitters below it. The read DMA and
 profile buffers (green) fill the upper middle and the right, and the reorder engine (red) sits in the
-middle below them. Channel 0's builder (dark purple) is in the lower left and channel 1's (light
-purple) in the lower right. Framer 0 (dark brown) is in the upper left beside channel 0's pairs and
-framer 1 (light brown) on the upper right. The SRAM banks and port (blue) line the top and right
-edges, and the latency monitor with its histograms and the register logic are grey.
+lower middle. Channel 0's builder (dark purple) is in the lower left and channel 1's (light purple)
+in the lower right. Framer 0 (dark brown) is in the upper left and framer 1 (light brown) on the
+upper right. The SRAM banks and port (blue) line the top and right edges, and the latency monitor
+with its histograms and the register logic are grey.
 
 Results
 =======
 
 Release 1.1 was placed with these tables, unchanged since release 1.0, by the static placer and
-routed by router2 with its timing-driven ripup, seeds 1 to 4 (``runs/release.md``, run 30 in
+routed by router2 with its timing-driven ripup, seeds 1 to 4 (``runs/release.md``, run 35 in
 ``runs/full_pnr.md``). Every seed meets every clock, setup and hold. Achieved MHz (bold where met):
 
 .. csv-table::
    :header: Clock, Target, Seed 1, Seed 2, Seed 3, Seed 4
 
-   ``core_clk``, 75.00, **75.56**, **77.99**, **76.26**, **78.10**
-   ``sram_clk``, 133.33, **154.99**, **156.67**, **158.96**, **165.56**
-   ``gtx_clk``, 125.00, **145.88**, **141.68**, **149.34**, **157.26**
-   ``link_sclk[0]``, 125.00, **125.82**, **132.05**, **125.34**, **152.84**
-   ``link_sclk[1]``, 125.00, **145.48**, **151.88**, **145.79**, **135.17**
-   ``rgmii_rxc[0]``, 125.00, **146.46**, **159.64**, **141.28**, **130.67**
-   ``rgmii_rxc[1]``, 125.00, **142.96**, **165.29**, **146.63**, **158.73**
-   ``rgmii_rxc[2]``, 125.00, **139.47**, **139.53**, **148.77**, **148.13**
-   ``rgmii_rxc[3]``, 125.00, **158.45**, **153.37**, **133.08**, **136.56**
+   ``core_clk``, 75.00, **82.33**, **76.70**, **75.36**, **79.55**
+   ``sram_clk``, 133.33, **164.34**, **150.76**, **170.01**, **167.93**
+   ``gtx_clk``, 125.00, **146.33**, **156.89**, **152.11**, **150.88**
+   ``link_sclk[0]``, 125.00, **146.86**, **149.72**, **144.68**, **149.77**
+   ``link_sclk[1]``, 125.00, **152.49**, **154.75**, **144.70**, **162.05**
+   ``rgmii_rxc[0]``, 125.00, **151.79**, **149.66**, **131.08**, **142.94**
+   ``rgmii_rxc[1]``, 125.00, **139.72**, **150.97**, **150.40**, **164.39**
+   ``rgmii_rxc[2]``, 125.00, **152.18**, **139.00**, **129.33**, **148.21**
+   ``rgmii_rxc[3]``, 125.00, **144.55**, **147.10**, **155.33**, **145.56**
 
 Release 1.0 (run 27) met on seeds 2, 3 and 4 and missed ``sram_clk`` by 0.023 ns on seed 1, on the
-SRAM write FIFO's read, which now reads through four pointer copies (1.048 ns of slack on seed 1).
-Utilization on seed 2 is 62,762 logic cells (75.0%), 39,867 flip-flops and 180 of 208 block RAMs.
+SRAM write FIFO's read, which now reads through four pointer copies. Utilization on seed 2 is 63,025
+logic cells (75.4%), 40,016 flip-flops and 180 of 208 block RAMs.
 
-The static placer's strict legalisation does not always finish with these tables. A flip-flop of a
-region that a free LUT drives on DI must share its slice with that LUT inside the region, and the
-legaliser cannot move another LUT and flip-flop pair out of the way, so once the free logic around
-the links has filled the region's slices in pairs, the placer retries without a limit. Run 28 (the
-histograms alone) stalled on three seeds of four and run 29 on two; release 1.1's netlist passed on
-all four. The flow stops a seed after 110 minutes, and the tables stay as they are.
+The static placer's strict legalisation did not always finish with these tables. Runs 28 and 29 (the
+histograms alone) stalled on three seeds of four and on two, the first attempt at release 1.1
+(839ace0, run 30) passed on all four, and its later netlists stalled on one to three seeds (runs 31
+and 32). Run 34 found the cause: the SRAM port's FIFO RAM cells without a register of their own came
+up for legalisation after every LUT and flip-flop pair and found no free tile in ``sram`` (section
+Distributed RAM in a region). With every RAM output registered, run 35 and the release legalise all
+four seeds in about five minutes. The flow still stops a seed after 110 minutes, and the tables stay
+as they are.
 
 Two changes made the pin clocks close on every seed from run 23 on. Each domain reset now drives
 its flip-flops straight from its synchronizer (clock and reset plan), where run 21 had one inverter

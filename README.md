@@ -56,9 +56,9 @@ floorplan tables, the logic in each region, the pins, the out-of-context targets
 against the routed delays, draws the placement, runs the full-rate scenarios, coverage, the netlist smoke
 test and the Icarus four-state run, and packs the bitstream. It starts from an empty `build/` and runs
 every stage in the checkout. Once synthesis is done, the seeds, full rate, coverage, the Icarus runs
-and the netlist test run side by side on about 15 cores. Release 1.1's run took 47 minutes on this
-machine while a CI run and the latency table shared it (`runs/release.md`), set by synthesis and the
-slowest seed, with the Icarus smoke run (40 minutes) beside them.
+and the netlist test run side by side on about 15 cores. Release 1.1's run took 29 minutes on this
+machine with a CI run sharing it for the first 11 (`runs/release.md`), set by synthesis, the slowest
+seed and the Icarus smoke run (20 minutes) beside them.
 
 `make pnr` places with the floorplan of `flow/floorplan.py`, and `make depth` lists the deepest logic of
 the synthesized netlist, since nextpnr names no path before routing. `build/` holds every product. Each
@@ -66,34 +66,28 @@ stage is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.1 is commit 839ace0. It adds the field upgrade, a latency histogram for each pseudowire
+Release 1.1 is commit ef2c4dd. It adds the field upgrade, a latency histogram for each pseudowire
 read over SPI, closed again on release 1.0's pins, clock constraints and floorplan tables, which are
-unchanged and checked in CI, and it carries the fixes of the review of release 1.0. `make full` ran
-in a fresh clone of 839ace0 with an empty build folder, every stage in that clone
-(`runs/release.md`). Every clock meets, setup and hold, on all four seeds with seed 2 committed
-before the run. Every other release check passes except the full-rate check of one of its four
-runs, which misses its figure by 0.0005 Gb/s (below), so the requirements' release bar is not met in
-full.
+unchanged and checked in CI, and it carries the fixes of the review of release 1.0, the fix of the
+full-rate miss of the first attempt (839ace0) and the fix of the placer stall that held up the
+second (b875dd9). `make full` ran in a fresh clone of ef2c4dd with an empty build folder, every
+stage in that clone, and ended with no failed target (`runs/release.md`): every clock meets, setup
+and hold, on all four seeds with seed 2 committed before the run, and every other check of the
+requirements' release bar passes.
 
-The main branch carries the fix of that miss and is not a release. The builder counts a shortened
-codeword as short only while its span is below half the fill threshold (commit 51bd65e), refuses a
-partial winner that the pick cycle's flags no longer allow and counts every shortened codeword as
-short again when the threshold rises (05105f2, faults found by a unit test and by a review of the
-fix), the ASIC return receiver checks a message in two register stages (05105f2), and the RGMII
-receiver registers the parser's link check (4d9a1a2). All four full-rate runs pass. `make full` in a
-fresh clone of b875dd9 (05105f2's RTL) passed every check that does not need the committed seed's
-routed design, but nextpnr's static placer stalled in strict legalisation on seeds 1, 2 and 4, and
-on 4d9a1a2's netlist on seeds 2 and 3 (run 32 of `runs/full_pnr.md`, `runs/release.md`). With the
-committed seed unplaced, no commit after 839ace0 meets the release bar, and release 1.1 remains
-839ace0. The heap placer legalises every seed of 4d9a1a2's netlist, but its
-designs did not finish routing within 50 minutes (run 33).
+The placer stall: nextpnr's static placer legalises a distributed RAM cell with no register of its
+own after every LUT and flip-flop pair, and on the later netlists those pairs had filled every tile
+of the SRAM port's region before nine of the port's FIFO RAM cells came up, so the legaliser
+searched without end (run 34 of `runs/full_pnr.md`, read from the stalled processes). The SRAM port
+now loads every FIFO RAM output into a register directly, and the floorplan script refuses a region
+RAM cell that does not (design review row R6).
 
 Release 1.0 is commit a536291 (`runs/release.md`). Figures name the run record they come from, and
 each record names its commit.
 
-CI on commit 54d3b32 (`.ci/run` from a fresh clone with an empty HOME) printed `132 passed, 0
-failed` in 12 minutes 9 seconds on this 15-core machine, beside four place-and-route runs. The
-commits after it change documents and run records only. The known misses list is empty.
+CI on commit ef2c4dd (`.ci/run` from a fresh clone with an empty HOME) printed `132 passed, 0
+failed` in 10 minutes 34 seconds on this 15-core machine, beside the release run. The commits after
+it change documents and run records only. The known misses list is empty.
 
 ### Met
 
@@ -114,18 +108,19 @@ commits after it change documents and run records only. The known misses list is
   with the bench's own latencies (`runs/histograms_top.md`).
 - The upgrade's size, against release 1.0's seed 2 (60,476 logic cells, 177 block RAMs): the
   histograms alone add 1,952 logic cells and 4 block RAMs (run 28), and release 1.1 as a whole adds
-  2,286 logic cells and 3 block RAMs (run 30, the same netlist as the release run). Both readings of
+  2,549 logic cells and 3 block RAMs (run 35, the same netlist as the release run). Both readings of
   the requirements' tenth hold: 5,060 LUT4 and 13 block RAMs for a tenth of the specification's
   estimate, 6,047 logic cells and 17 block RAMs for a tenth of release 1.0.
-- Timing closure on release 1.1 (`runs/release.md`, the same netlist and results as run 30 of
+- Timing closure on release 1.1 (`runs/release.md`, the same netlist and results as run 35 of
   `runs/full_pnr.md`): all four seeds meet every clock, setup and hold. On the committed seed 2:
-  core_clk 77.99 MHz (0.511 ns of slack, 0.133 ns at release 1.0), sram_clk 156.67, gtx_clk 141.68,
-  link_sclk[0] and [1] 132.05 and 151.88, rgmii_rxc[0] to [3] 159.64, 165.29, 139.53 and 153.37.
-  Utilization on seed 2: 62,762 logic cells with carry and RAM (75.0%), 39,867 flip-flops (47.7%),
+  core_clk 76.70 MHz (0.296 ns of slack, 0.133 ns at release 1.0), sram_clk 150.76, gtx_clk 156.89,
+  link_sclk[0] and [1] 149.72 and 154.75, rgmii_rxc[0] to [3] 149.66, 150.97, 139.00 and 147.10.
+  Utilization on seed 2: 63,025 logic cells with carry and RAM (75.4%), 40,016 flip-flops (47.8%),
   180 of 208 block RAMs, all four PLLs and 197 I/O. The margin work of this release: the reorder
   engine's head pick in three stages and the profile buffer's page take registered, a register stage
   for the write DMA's arrivals (run 28 missed core_clk on that route), four read pointer copies in
-  the SRAM write FIFO, and a kept reset register per unit.
+  the SRAM write FIFO, a kept reset register per unit, the ASIC return check in two stages, and
+  every SRAM port FIFO RAM output registered.
 - Out of context, a third above each clock on seeds 1, 2 and 3 (MHz):
 
   | Unit | Target | Seed 1 | Seed 2 | Seed 3 | Record |
@@ -137,10 +132,11 @@ commits after it change documents and run records only. The known misses list is
   | write DMA (pipelined scanner, write ring) | 100 | 143.27 | 142.61 | 150.24 | `runs/ooc_ingress.md` |
   | link receive logic, rgmii_rxc (common structures) | 166 | 203.42 | 199.08 | 209.07 | `runs/ooc_ingress.md` |
   | framer, link_sclk (kept reset register) | 166 | 179.82 | 183.02 | 173.76 | `runs/ooc_framer.md` |
-  | framer on main, link_sclk (return check in two stages, 05105f2) | 166 | 181.19 | 198.26 | 188.89 | `runs/ooc_framer.md` |
+  | framer at release 1.1, link_sclk (return check in two stages, 05105f2) | 166 | 181.19 | 198.26 | 188.89 | `runs/ooc_framer.md` |
   | SRAM controller, sram_clk (four read pointer copies) | 177.78 | 221.34 | 216.17 | 192.90 | `runs/ooc_sram.md` |
+  | SRAM controller at release 1.1, sram_clk (both heads' addresses registered) | 177.78 | 193.50 | 181.59 | 204.54 | `runs/ooc_sram.md` |
   | codeword builder (candidates reset to their slot) | 100 | 126.84 | 119.57 | 113.90 | `runs/ooc_builder.md` |
-  | codeword builder on main (short count by span, 05105f2) | 100 | 117.12 | 112.84 | 106.54 | `runs/ooc_builder.md` |
+  | codeword builder at release 1.1 (short count by span, 05105f2) | 100 | 117.12 | 112.84 | 106.54 | `runs/ooc_builder.md` |
 
 - Every clock crossing of the netlist is a listed structure (`make crossings`), and every related
   clock crossing is bounded in the routed delays of the release's seed 2 (`runs/release.md`); the
@@ -177,7 +173,7 @@ commits after it change documents and run records only. The known misses list is
   bound changes and a sweep of all 64 histograms, and the ASIC model's map rate. Each unit bench, the
   monitor's written from its specification, fails on its planted inputs.
 - Latency on the map-rate ASIC model, every row of the table with three seeds, on commit a50f1ad,
-  whose RTL is release 1.1's (`runs/latency.md`): every mix at 0.5 Gb/s, every mix of 1 to 16
+  whose RTL is the first attempt's (839ace0, `runs/latency.md`): every mix at 0.5 Gb/s, every mix of 1 to 16
   profiles at 1.4 Gb/s with 1,460-byte payloads and of 1, 2 and 4 profiles with 256-byte payloads on
   the densest map, and four profiles on each channel at once stay below 50 us (44.0 us at worst, four
   profiles with 256-byte payloads). In each of the 63 runs the monitor's entries and the histograms
@@ -185,22 +181,24 @@ commits after it change documents and run records only. The known misses list is
   the same result for every mix outside the conflict (44.0 us at worst, one profile on the map that
   carries exactly 1.4 Gb/s), four profiles with 256-byte payloads down to 38.6 us, and all 63
   comparisons passing.
-- Full rate on main (commit 05105f2, and the same logs on 4d9a1a2 and in the clean checkout of
-  b875dd9): all four links at 2.8 Gb/s for 2 ms, with and without a 100 us burst and with the SRAM
+- Full rate on release 1.1's clean checkout (`runs/release.md`, the same logs as on 05105f2 and
+  4d9a1a2): all four links at 2.8 Gb/s for 2 ms, with and without a 100 us burst and with the SRAM
   at full and at 70% efficiency, deliver every frame checked, with no PAUSE and no drop, at 1.392 to
-  1.428 Gb/s a channel (`runs/full_rate.md`). On release 1.1 channel 0 of the 70% run without a
-  burst missed (Open).
-- The 37 scenarios of the coverage list cover 93.6% of the RTL's lines (5,024 of 5,370) against the
+  1.428 Gb/s a channel (`runs/full_rate.md`). The first attempt (839ace0) missed on channel 0 of the
+  70% run without a burst, at 1.3795 Gb/s against 1.38 (design review row R1).
+- The 37 scenarios of the coverage list cover 93.5% of the RTL's lines (5,039 of 5,389) against the
   90% target, on release 1.1's clean checkout (`runs/release.md`).
-- The smoke scenario passes on the synthesized netlist of release 1.1 (348 checks), and in Icarus
-  with four-state values (349 checks, no unknown control output from the first ID read on), where a
+- The smoke scenario passes on the synthesized netlist of release 1.1 (342 checks), and in Icarus
+  with four-state values (343 checks, no unknown control output from the first ID read on), where a
   planted unknown LED fails as it must (`runs/icarus.md`, `runs/release.md`). The four-state check
   after reset (xcheck) passes in CI, with MISO's release.
 - The design review's rows each have their cover: the plan's findings, the review of the built
   design (V1 to V12), the review of the architecture changes (A1 to A5), whose two serious faults
   (a read that cleared a monitor entry, a low quota that stopped a channel) are fixed and tested, the
   review of release 1.0 (F1 to F4), the review of the field upgrade (H1 to H4, each with a unit
-  and a top-level cover), and release 1.1's full-rate miss with the review of its fix (R1 to R5).
+  and a top-level cover), release 1.1's full-rate miss with the review of its fix (R1 to R5), and
+  the placer stall (R6), whose floorplan check names the nine RAM cells on 4d9a1a2's netlist and
+  whose unit test refuses a region RAM cell behind a multiplexer.
   The builder bench checks the short codeword limit with long and short shortened codewords, a rise
   of the fill threshold and every stuffed codeword against the held span, and fails on RTL copies
   with the old count (bench-builder-bad-short) and without the recount on a rise
@@ -210,23 +208,13 @@ commits after it change documents and run records only. The known misses list is
 
 The known issues, each with its reason:
 
-- **No commit after release 1.1 places on the committed seed.** The static placer's strict
-  legalisation stalls without a limit on some netlists: run 28 (three seeds of four), run 29 (two),
-  run 31 on 51bd65e (seeds 1 and 3), release 1.1's second attempt on b875dd9 (seeds 1, 2 and 4) and
-  run 32 on 4d9a1a2 (seeds 2 and 3). On b875dd9 the heap placer named a LUT chain of the parser's
-  link check, named by synthesis outside the receive region while it fed the region's flip-flops on
-  DI, and 4d9a1a2 registers that check in the receiver, after which the heap placer legalises every
-  seed but the static placer still stalls on seeds 2 and 3 (seed 2 alone: 35 minutes in strict
-  legalisation). A scratch floorplan that put the 25
-  remaining free DI drivers into their flip-flops' regions stalled as well, so the cause on 4d9a1a2
-  is not known. The floorplan tables are frozen and the committed seed stays 2, so the release bar
-  is not met on main, and the flow stops a stalled seed after 110 minutes. The heap placer (run 33)
-  legalises all four seeds, but router2 still had 22 to 725 wires overused after 77 to 376
-  iterations, as in runs 5 to 7 and 16, so the flow keeps the static placer.
-- **Release 1.1 misses full rate on one run of four, by 0.0005 Gb/s.** On 839ace0
-  `full_rate_2g8_70` delivered every frame, but channel 0 measured 1.3795 Gb/s against 1.38 (1.4
-  Gb/s less 1.5%, rounded up), because the last frame waited behind three shortened codewords until
-  the ASIC had used one (design review row R1). Main passes at 1.394 Gb/s, and is not a release.
+- **The placer's legalisation order remains a trap.** nextpnr's static placer legalises a
+  distributed RAM cell with no register of its own after every LUT and flip-flop pair, and it never
+  moves a placed cluster, so a region whose RAM cells lack a register can stall it without a limit
+  (run 34). The floorplan script now refuses such a netlist, but it checks only that rule; another
+  kind of cluster that comes late into a full region would still stall until the flow's 110-minute
+  limit. The heap placer legalises every seed of the stalled netlists, but its designs did not
+  finish routing in 50 minutes (run 33), so the flow keeps the static placer.
 - **The span rule sends more shortened codewords at full load.** On `full_rate_2g8_70` channel 0
   sends 258 data codewords where it sent 255, and the ASIC uses the last one 5.1 us later, since
   each shortened codeword adds 1,984 coded bits. Two profiles on the map that carries exactly 1.4
@@ -236,12 +224,14 @@ The known issues, each with its reason:
   be registered a cycle earlier. The threshold-rise case covers a FILL_TIME write only, and no
   planted copy of the old pick (stuffing above the threshold) is kept in CI, although the check
   failed on that RTL before the fix.
-- **Thin timing margins.** On release 1.1 link_sclk[0] has 0.052 and 0.022 ns of slack on seeds 1
-  and 3 (framer 0's formatter), and core_clk 0.099 ns on seed 1. On main (4d9a1a2) seed 1 meets
-  every clock with core_clk at 0.120 ns, and seed 4 misses core_clk by 0.077 ns on the links'
-  register bus into the MDIO master (run 32). Link 3's kept reset register still
-  drives the worst rgmii_rxc[3] paths on some seeds (0.486 ns on seed 3). The reorder engine's pick
-  search is still eight LUTs deep (113 MHz out of context).
+- **Thin timing margins.** On release 1.1 core_clk has 0.064 ns of slack on seed 3, on the latency
+  monitor's histogram count path from a bin compare through five LUTs and 3.03 ns of routing
+  between rows 88 and 47, and 0.296 ns on the committed seed; rgmii_rxc[2] and [0] have 0.268 and
+  0.371 ns on seed 3 (the parser's frame flags, 6.3 to 6.9 ns of routing). Commit 4d9a1a2, whose
+  RTL differs only in the SRAM port's pick register, missed core_clk by 0.077 ns on seed 4 (the
+  links' register bus into the MDIO master, run 32), so the margin moves by tenths of a nanosecond
+  with placement.
+  The reorder engine's pick search is still eight LUTs deep (113 MHz out of context).
 - **The reorder pipeline model's progress bound moved from 20 to 22 cycles** with the third pick
   cycle, since a head that loses its pick twice reaches W after 21 cycles; the model grew to 2.9
   million states and ran in 183 s, near the five-minute limit (`runs/model.md`).
@@ -259,7 +249,7 @@ The known issues, each with its reason:
   256-byte payloads meet 50 us but exceed the Codeword builder section's bound of 39.8 us (up to
   44.0 us on release 1.1's RTL), because a frame can wait behind several closing codewords of the
   other profiles, which the bound does not count.
-- **Utilization above the requirements' estimates**, which we neither pad nor cut to: 62,762 logic
+- **Utilization above the requirements' estimates**, which we neither pad nor cut to: 63,025 logic
   cells on release 1.1's seed 2 against 50,600, and 180 block RAMs against 130; the latency monitor
   takes 10 with its histograms against the plan's 4 + 4.
 - **Weaknesses found in the benches and runs:** the RX reset scenarios place their first-cycle frame

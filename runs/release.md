@@ -2,48 +2,96 @@
 
 ## Release 1.1
 
-Release 1.1 is commit 839ace0: release 1.0 with the latency histograms, the margin work and the
-fixes of the review of release 1.0, on release 1.0's pins, clock constraints and floorplan tables.
-`make full` ran in a fresh clone of 839ace0 with an empty build folder, so every stage ran in that
-clone, synthesis and the four place-and-route seeds included. It took 47 minutes (`make -k -j8`) on
-a machine that also ran the latency table and a CI run. Tools as for release 1.0.
+Release 1.1 is commit ef2c4dd: release 1.0 with the latency histograms, the margin work and the
+fixes of the review of release 1.0, on release 1.0's pins, clock constraints and floorplan tables,
+with the full-rate fix of the builder's short codeword count (design review rows R1 to R5) and the
+SRAM port's registered FIFO RAM outputs, which let the static placer legalise every seed (row R6,
+runs 34 and 35 of `runs/full_pnr.md`). `make full` ran in a fresh clone of ef2c4dd with an empty
+build folder, so every stage ran in that clone, synthesis and the four place-and-route seeds
+included. It ran from 01:30 to 01:59 (29 minutes 19 seconds, `make -k -j8`), with a CI run of the
+same commit sharing the machine for its first 11 minutes. It ended with no failed target. Tools as
+for release 1.0.
 
-The release bar is not met in full: every check passes except one full-rate run, which is 0.0005
-Gb/s short of its figure (below).
+Every check of the release bar passes. The netlist (5636e80478c3b440) and the place-and-route key
+(55189fa8d41829bd) are run 35's, and the clone reproduced run 35's figures exactly, since nextpnr
+runs single-threaded.
 
-### Second attempt, commit b875dd9
+### Timing
 
-The full-rate miss was fixed in the builder's count of short codewords (`runs/full_rate.md`), and
-two faults that a unit test and a review of that fix found were fixed with it, together with the
-return receiver's check that run 31 showed near the limit (commits 51bd65e and 05105f2, rows R1 to
-R5 of the design review). `make full` ran in a fresh clone of b875dd9, whose RTL is 05105f2's, with
-an empty build folder, from 21:18 to 21:54 on an otherwise idle machine beside the latency table.
-Every stage ran in the clone.
+The committed seed is 2, as at release 1.0, fixed before the run. Every seed meets every clock,
+setup and hold:
+
+| Clock | Target | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **76.70** | **82.33** | **75.36** | **79.55** |
+| sram_clk | 133.33 | **150.76** | **164.34** | **170.01** | **167.93** |
+| gtx_clk | 125.00 | **156.89** | **146.33** | **152.11** | **150.88** |
+| link_sclk[0] | 125.00 | **149.72** | **146.86** | **144.68** | **149.77** |
+| link_sclk[1] | 125.00 | **154.75** | **152.49** | **144.70** | **162.05** |
+| rgmii_rxc[0] | 125.00 | **149.66** | **151.79** | **131.08** | **142.94** |
+| rgmii_rxc[1] | 125.00 | **150.97** | **139.72** | **150.40** | **164.39** |
+| rgmii_rxc[2] | 125.00 | **139.00** | **152.18** | **129.33** | **148.21** |
+| rgmii_rxc[3] | 125.00 | **147.10** | **144.55** | **155.33** | **145.56** |
+
+```
+committed seed met, 3 of 3 other seeds met
+```
+
+core_clk has 0.296 ns of slack on seed 2 and 1.187, 0.064 and 0.763 ns on seeds 1, 3 and 4.
+Utilization on seed 2, and the growth over release 1.0's seed 2:
+
+```
+  LUT4         63025   83640   75.4%
+  FF           40016   83640   47.8%
+  EBR            180     208   86.5%
+  PLL              4       4  100.0%
+  IO             197     259   76.1%
+```
+
+| | Release 1.0 | Release 1.1 | Growth | Tenth of the estimate | Tenth of release 1.0 |
+|---|---|---|---|---|---|
+| Logic cells | 60,476 | 63,025 | 2,549 | 5,060 | 6,047 |
+| Block RAMs | 177 | 180 | 3 | 13 | 17 |
+
+### Checks
 
 | Check | Result |
 |---|---|
-| place and route | seed 3 met every clock (core_clk 77.10 MHz, link_sclk[0] 143.95 MHz); seeds 1, 2 and 4 stalled in strict legalisation and were stopped after 32 minutes (run 32) |
-| frozen pins, clocks and floorplan tables | pass |
-| logic in each region | `89 passed, 0 failed` |
+| frozen pins, clocks and floorplan tables | `16 passed, 0 failed` |
+| logic in each region | `90 passed, 0 failed`, with the changes of `flow/region_changes.tsv` |
+| floorplan script (every region RAM cell loads a register) | passed on all four seeds |
 | pins | `pin check passed: 197 port bits, 7 banks` |
 | out-of-context targets | every unit's target a third above its clock |
-| crossings, routed on seed 2 | not run: seed 2 has no routed design (`crossings: FAIL`) |
-| full rate, four runs | all pass, 1.392 to 1.428 Gb/s a channel; `full_rate_2g8_70` channel 0 at 1.394 |
-| line coverage | 93.6% (5,040 of 5,386 lines), target 90% |
-| netlist smoke test | `PASS smoke_short (331 s): checker 342 passed, 0 failed` |
-| Icarus four-state smoke run | `PASS smoke_short (1044 s): checker 343 passed, 0 failed` |
-| Icarus planted unknown LED | fails as it must |
-| bitstream | not packed: seed 2 has no routed design |
+| crossings, routed on seed 2 | `crossings: pass`; Gray buses 23, worst skew 1.352 ns against 8.000 ns |
+| full rate, four runs | `4 passed, 0 failed`, 1.392 to 1.428 Gb/s a channel, every channel at least 1.38 |
+| line coverage, 37 scenarios | `PASS line coverage of rtl/ 93.5% (5039 of 5389 lines), target 90%` |
+| netlist smoke test | `PASS smoke_short (265 s): checker 342 passed, 0 failed` |
+| Icarus four-state smoke run | `PASS smoke_short (1183 s): checker 343 passed, 0 failed` |
+| Icarus planted unknown LED | fails as it must: `FAIL quiet_short (651 s): 20 bench errors` |
+| bitstream | `ecppack --compress` of seed 2, 1,686,572 bytes, not committed |
 
 ```
-PASS full_rate_2g8_70 (109 s): checker 1632 passed, 0 failed; checked.asic0.log 1.394 Gb/s over 1987 us, checked.asic1.log 1.395 Gb/s over 1982 us
+PASS full_rate_2g8 (181 s): checker 1631 passed, 0 failed; checked.asic0.log 1.392 Gb/s over 1992 us, checked.asic1.log 1.392 Gb/s over 1991 us
+PASS full_rate_burst (183 s): checker 1622 passed, 0 failed; checked.asic0.log 1.419 Gb/s over 1985 us, checked.asic1.log 1.428 Gb/s over 1973 us
+PASS full_rate_2g8_70 (184 s): checker 1632 passed, 0 failed; checked.asic0.log 1.394 Gb/s over 1987 us, checked.asic1.log 1.395 Gb/s over 1982 us
+PASS full_rate_burst_70 (189 s): checker 1639 passed, 0 failed; checked.asic0.log 1.411 Gb/s over 1998 us, checked.asic1.log 1.415 Gb/s over 1990 us
 ```
 
-The smoke runs count six checks fewer than on 839ace0 (343 and 342 against 349 and 348), and both
-pass; the cause of the smaller count was not traced. Since the committed
-seed did not legalise, this is not a release. Commit 4d9a1a2 registers the parser's link check,
-which the heap placer named as the cell without a site, and its seeds 2 and 3 stalled as well (run
-32), so no later commit was released either. Release 1.1 remains commit 839ace0.
+The smoke runs count six checks fewer than on 839ace0 (342 and 343 against 348 and 349). The
+checker counts one check for each symbol in the ASIC model's log, and with the span rule of the
+short codeword count, channel 0 of `smoke_short` closes its tenth codeword at 538 data bytes and its
+fourteenth at 237 (839ace0: 1,779 and 773), so ASIC 0 logs 103 symbols where it logged 109, read in
+the two clones' `asic0.log` of the netlist run (b875dd9 and 839ace0).
+
+CI (`.ci/run`) ran on ef2c4dd in a fresh clone with an empty HOME, beside this run: `132 passed, 0
+failed` in 10 minutes 34 seconds.
+
+## First attempt at release 1.1, commit 839ace0
+
+`make full` ran in a fresh clone of 839ace0 with an empty build folder, so every stage ran in that
+clone, synthesis and the four place-and-route seeds included. It took 47 minutes (`make -k -j8`) on
+a machine that also ran the latency table and a CI run. Every check passed except one full-rate
+run, which was 0.0005 Gb/s short of its figure (below), so 839ace0 did not meet the release bar.
 
 ### Timing
 
@@ -127,6 +175,40 @@ Gb/s less 1.5% rounded up to 1.38, stands, and no fix was tried.
 
 The latency table was run on commit a50f1ad, whose RTL is this release's, and not in the release
 clone (`runs/latency.md`). CI ran on commits 98e56b4 and b97b5c3, whose RTL is this release's (README).
+
+## Second attempt at release 1.1, commit b875dd9
+
+The full-rate miss was fixed in the builder's count of short codewords (`runs/full_rate.md`), and
+two faults that a unit test and a review of that fix found were fixed with it, together with the
+return receiver's check that run 31 showed near the limit (commits 51bd65e and 05105f2, rows R1 to
+R5 of the design review). `make full` ran in a fresh clone of b875dd9, whose RTL is 05105f2's, with
+an empty build folder, from 21:18 to 21:54 on an otherwise idle machine beside the latency table.
+Every stage ran in the clone.
+
+| Check | Result |
+|---|---|
+| place and route | seed 3 met every clock (core_clk 77.10 MHz, link_sclk[0] 143.95 MHz); seeds 1, 2 and 4 stalled in strict legalisation and were stopped after 32 minutes (run 32) |
+| frozen pins, clocks and floorplan tables | pass |
+| logic in each region | `89 passed, 0 failed` |
+| pins | `pin check passed: 197 port bits, 7 banks` |
+| out-of-context targets | every unit's target a third above its clock |
+| crossings, routed on seed 2 | not run: seed 2 has no routed design (`crossings: FAIL`) |
+| full rate, four runs | all pass, 1.392 to 1.428 Gb/s a channel; `full_rate_2g8_70` channel 0 at 1.394 |
+| line coverage | 93.6% (5,040 of 5,386 lines), target 90% |
+| netlist smoke test | `PASS smoke_short (331 s): checker 342 passed, 0 failed` |
+| Icarus four-state smoke run | `PASS smoke_short (1044 s): checker 343 passed, 0 failed` |
+| Icarus planted unknown LED | fails as it must |
+| bitstream | not packed: seed 2 has no routed design |
+
+```
+PASS full_rate_2g8_70 (109 s): checker 1632 passed, 0 failed; checked.asic0.log 1.394 Gb/s over 1987 us, checked.asic1.log 1.395 Gb/s over 1982 us
+```
+
+The smoke runs count six checks fewer than on 839ace0 (343 and 342 against 349 and 348), and both
+pass; the cause is the span rule's codeword boundaries (see the release's Checks above). Since the
+committed seed did not legalise, this was not a release. Commit 4d9a1a2 registers the parser's link
+check, which the heap placer named as the cell without a site, and its seeds 2 and 3 stalled as well
+(run 32); run 34 then found the cause in the SRAM port's FIFO RAM cells.
 
 ## Release 1.0
 
