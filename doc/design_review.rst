@@ -596,8 +596,9 @@ were in the RTL before the change.
      - A partial winner that the pick cycle's flags no longer allow is not taken, and the settling
        starts again.
      - Builder bench: every stuffed codeword must reach the ASIC model with the held span below the
-       threshold, which failed on the RTL before the fix (35 of 88) and passes after it. No planted
-       copy of the old pick is kept in CI.
+       threshold, which failed on the RTL before the fix (35 of 88) and passes after it. A planted
+       copy whose pick never refuses a stale winner fails that check alone, 33 of 99 stuffed
+       codewords above the threshold (bench-builder-bad-stale).
    * - R3
      - The full-rate map's threshold is 2,949 subcarriers, so three shortened codewords of 1,227
        data bytes (1,475 subcarriers) leave the count. A host then writes FILL_TIME 1,400 and the

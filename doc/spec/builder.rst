@@ -438,8 +438,10 @@ not run dry, and FILL_TIME is restored afterwards. Every stuffed codeword in the
 ASIC model with a held span below the threshold in force. ``make sim`` runs the bench and ``make
 bad`` gives the reference walk a map that differs from the one written, which must fail. ``make
 bad-short`` builds the bench against a copy of the RTL in which every shortened codeword stays
-short, and ``make bad-threshold`` against one in which a threshold rise leaves the codewords
-judged long as they were. Each must fail on its own short codeword checks and on no other. This
+short, ``make bad-threshold`` against one in which a threshold rise leaves the codewords judged
+long as they were, and ``make bad-stale`` against one whose pick takes a partial winner chosen on
+flags from before the last walk (the pick never refuses a stale winner), which must fail on the
+stuffed codeword check. Each must fail on its own short codeword checks and on no other. This
 bench's ASIC model loads each symbol during the one before it, and the top-level bench's model
 (ASIC link section) loads it during the symbol itself and starts from the first descriptor it
 receives, so the two together cover both readings of the ASIC's timing except the restart lead

@@ -4,8 +4,9 @@ OUT   := $(ROOT)/build/builder/tb
 RTL   := $(ROOT)/rtl/rphy_pkg.sv $(wildcard $(ROOT)/rtl/builder/*.sv)
 SHORT := $(ROOT)/build/builder/bad-short
 RISE  := $(ROOT)/build/builder/bad-threshold
+STALE := $(ROOT)/build/builder/bad-stale
 
-.PHONY: sim bad bad-short bad-threshold icarus lint
+.PHONY: sim bad bad-short bad-threshold bad-stale icarus lint
 
 $(OUT)/Vtb_builder: $(RTL) tb_builder.sv
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_builder \
@@ -53,6 +54,23 @@ bad-threshold: $(RISE)/Vtb_builder
 	grep -q '^FAIL.*threshold rise: STATUS short' $(RISE)/sim.log
 	! grep '^FAIL' $(RISE)/sim.log | grep -v 'threshold rise'
 	! grep -q ' 0 failed' $(RISE)/sim.log
+
+# must fail on the stuffed codeword check, and only on it: a copy of the RTL whose pick takes a
+# partial winner chosen on flags from before the last walk, as before design review row R2
+$(STALE)/Vtb_builder: $(RTL) tb_builder.sv
+	mkdir -p $(STALE)/rtl
+	cp $(RTL) $(STALE)/rtl/
+	test $$(grep -c '^ *assign narrowed = ' $(STALE)/rtl/builder_scheduler.sv) -eq 1
+	sed -i "s/^\( *assign narrowed = \).*;$$/\11'b0;/" $(STALE)/rtl/builder_scheduler.sv
+	grep -q "assign narrowed = 1'b0;" $(STALE)/rtl/builder_scheduler.sv
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_builder \
+	    -Mdir $(STALE) $(addprefix $(STALE)/rtl/, $(notdir $(RTL))) tb_builder.sv
+
+bad-stale: $(STALE)/Vtb_builder
+	$(STALE)/Vtb_builder | tee $(STALE)/sim.log
+	grep -q '^FAIL.*stuffed codewords arrived with the held span' $(STALE)/sim.log
+	! grep '^FAIL' $(STALE)/sim.log | grep -v 'stuffed codewords arrived with the held span'
+	! grep -q ' 0 failed' $(STALE)/sim.log
 
 lint:
 	verilator --lint-only -Wall --top-module codeword_builder $(RTL)

@@ -201,8 +201,8 @@ it change documents and run records only. The known misses list is empty.
   whose unit test refuses a region RAM cell behind a multiplexer.
   The builder bench checks the short codeword limit with long and short shortened codewords, a rise
   of the fill threshold and every stuffed codeword against the held span, and fails on RTL copies
-  with the old count (bench-builder-bad-short) and without the recount on a rise
-  (bench-builder-bad-threshold).
+  with the old count (bench-builder-bad-short), without the recount on a rise
+  (bench-builder-bad-threshold) and with a pick that takes a stale winner (bench-builder-bad-stale).
 
 ### Open
 
@@ -221,9 +221,7 @@ The known issues, each with its reason:
   Gb/s, a row of the latency conflict, reach 53.9/51.8/58.5 us on seeds 1 to 3 against
   51.6/47.0/58.5 us before (`runs/latency.md`). The builder's out-of-context margin fell to 106.54
   MHz on seed 3 (113.90 before), on the pick path through the refusal of a stale winner, which could
-  be registered a cycle earlier. The threshold-rise case covers a FILL_TIME write only, and no
-  planted copy of the old pick (stuffing above the threshold) is kept in CI, although the check
-  failed on that RTL before the fix.
+  be registered a cycle earlier. The threshold-rise case covers a FILL_TIME write only.
 - **Thin timing margins.** On release 1.1 core_clk has 0.064 ns of slack on seed 3, on the latency
   monitor's histogram count path from a bin compare through five LUTs and 3.03 ns of routing
   between rows 88 and 47, and 0.296 ns on the committed seed; rgmii_rxc[2] and [0] have 0.268 and
