@@ -232,7 +232,9 @@ the netlist does not show fails, so the list cannot outlive its change. For rele
 receive parsers' time-base synchronizer and the transmitters' settings capture, which are now built
 from the common ``sync_bit`` and ``sync_word`` in the same places, and the last stage of each link
 domain's reset synchronizer, which release 1.0 named under the framer's link and which now drives
-the framer through a kept register of its own.
+the framer through a kept register of its own, and the SRAM port's pick register, whose one address
+register behind the multiplexer became the write and the read address registers (35 registers that
+synthesis names without a source line, section Distributed RAM in a region).
 
 The check was run on these netlists:
 
