@@ -177,10 +177,10 @@ it change documents and run records only. The known misses list is empty.
   profiles at 1.4 Gb/s with 1,460-byte payloads and of 1, 2 and 4 profiles with 256-byte payloads on
   the densest map, and four profiles on each channel at once stay below 50 us (44.0 us at worst, four
   profiles with 256-byte payloads). In each of the 63 runs the monitor's entries and the histograms
-  read over SPI match the bench's own latencies. The table ran again on main's commit 05105f2, with
-  the same result for every mix outside the conflict (44.0 us at worst, one profile on the map that
-  carries exactly 1.4 Gb/s), four profiles with 256-byte payloads down to 38.6 us, and all 63
-  comparisons passing.
+  read over SPI match the bench's own latencies. The table ran again on commit 05105f2 and on
+  release 1.1 (ef2c4dd, in its clean clone), with the same figures on both: every mix outside the
+  conflict below 50 us (44.0 us at worst, one profile on the map that carries exactly 1.4 Gb/s),
+  four profiles with 256-byte payloads down to 38.6 us, and all 63 comparisons passing.
 - Full rate on release 1.1's clean checkout (`runs/release.md`, the same logs as on 05105f2 and
   4d9a1a2): all four links at 2.8 Gb/s for 2 ms, with and without a 100 us burst and with the SRAM
   at full and at 70% efficiency, deliver every frame checked, with no PAUSE and no drop, at 1.392 to

@@ -612,3 +612,14 @@ frames over 50 us against 21). A likely cause is that on a map with so little ro
 shortened codewords that leave earlier carry fewer bytes, and each adds 1,984 bits of parity and
 header to the backlog, as the full-rate runs show (258 data codewords where there were 255). Both
 rows are in the conflict, and the change was not traced.
+
+## Release 1.1 (commit ef2c4dd)
+
+Every row was run again, three seeds each, in the release's clean clone (`tb/top` as built there by
+`make full`), with the procedure of the section above. All 63 runs passed the model's check with no
+bench error, and the monitor and histogram comparisons passed on every run. Every row's frame count,
+worst latency on each seed and count over 50 us are those of the table above for 05105f2: the
+release's RTL adds the parser's link check registered in the receiver and the SRAM port's address
+registers, neither of which moves a frame in these runs. Every mix outside the recorded conflict
+meets 50 us (44.0 us at worst, one profile on the exact map, seed 3), and four profiles with
+256-byte payloads reach 38.6 us at worst.

@@ -86,6 +86,9 @@ the two clones' `asic0.log` of the netlist run (b875dd9 and 839ace0).
 CI (`.ci/run`) ran on ef2c4dd in a fresh clone with an empty HOME, beside this run: `132 passed, 0
 failed` in 10 minutes 34 seconds.
 
+The latency table ran after `make full` in the same clone, on the bench it had built: 63 runs, every
+one passing, with the figures of commit 05105f2's table (`runs/latency.md`).
+
 ## First attempt at release 1.1, commit 839ace0
 
 `make full` ran in a fresh clone of 839ace0 with an empty build folder, so every stage ran in that
