@@ -85,9 +85,11 @@ RAM cell that does not (design review row R6).
 Release 1.0 is commit a536291 (`runs/release.md`). Figures name the run record they come from, and
 each record names its commit.
 
-CI on commit ef2c4dd (`.ci/run` from a fresh clone with an empty HOME) printed `132 passed, 0
-failed` in 10 minutes 34 seconds on this 15-core machine, beside the release run. The commits after
-it change documents and run records only. The known misses list is empty.
+CI on commit 1ff223d (`.ci/run` from a fresh clone with an empty HOME) printed `133 passed, 0
+failed` in 9 minutes 47 seconds on this 15-core machine; on the release commit ef2c4dd it printed
+`132 passed, 0 failed` in 10 minutes 34 seconds beside the release run. Since ef2c4dd the RTL is
+unchanged: the later commits add the builder's planted stale-pick copy to CI and change documents
+and run records. The known misses list is empty.
 
 ### Met
 
@@ -173,9 +175,9 @@ it change documents and run records only. The known misses list is empty.
   bound changes and a sweep of all 64 histograms, and the ASIC model's map rate. Each unit bench, the
   monitor's written from its specification, fails on its planted inputs.
 - Latency on the map-rate ASIC model, every row of the table with three seeds, on commit a50f1ad,
-  whose RTL is the first attempt's (839ace0, `runs/latency.md`): every mix at 0.5 Gb/s, every mix of 1 to 16
-  profiles at 1.4 Gb/s with 1,460-byte payloads and of 1, 2 and 4 profiles with 256-byte payloads on
-  the densest map, and four profiles on each channel at once stay below 50 us (44.0 us at worst, four
+  whose RTL is the first attempt's (839ace0, `runs/latency.md`): every mix at 0.5 Gb/s, every mix
+  of 1 to 16 profiles at 1.4 Gb/s with 1,460-byte payloads and of 1, 2 and 4 profiles with 256-byte
+  payloads on the densest map, and four profiles on each channel at once stay below 50 us (44.0 us at worst, four
   profiles with 256-byte payloads). In each of the 63 runs the monitor's entries and the histograms
   read over SPI match the bench's own latencies. The table ran again on commit 05105f2 and on
   release 1.1 (ef2c4dd, in its clean clone), with the same figures on both: every mix outside the
