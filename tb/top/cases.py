@@ -16,7 +16,9 @@ The latency runs are written only when "latency" is given, for seeds 1 to 3 unle
 latency_<k>p_<rate>[_256]_s<seed>: channel 0 carries 1.4 or 0.5 Gb/s of DOCSIS frames, in order,
 from pseudowires spread over all four links, into k equally loaded profiles (1, 2, 4 or 16) on
 the densest map the ASIC link carries, in 1,460- or 256-byte payloads, until every profile has
-carried at least 110 frames and for at least 1.5 ms. latency_4p_14_both_s<seed> loads both
+carried at least 110 frames and for at least 1.5 ms. At 1.4 Gb/s the counts between four and
+sixteen, where the capacity's conflict begins, are written too: 6, 8, 10 and 12 profiles with
+256-byte payloads and 8 profiles with 1,460-byte payloads. latency_4p_14_both_s<seed> loads both
 channels so, latency_<k>p_14_exact_s<seed> uses the map that carries exactly 1.4 Gb/s, and
 latency_burst_s<seed> adds a 100 us burst at line rate for channel 0 to both channels at 1.4 Gb/s.
 The latency runs go through tb/top/run.py with +bus_config +monitor_dump, and then through
@@ -263,6 +265,9 @@ def latency_cases(directory, seeds=(1, 2, 3)):
             for rate in (1.4e9, 0.5e9):
                 for profiles in (1, 2, 4, 16):
                     paths.append(latency(directory, profiles, rate, payload, seed))
+        for profiles in (6, 8, 10, 12):
+            paths.append(latency(directory, profiles, CHANNEL_RATE, 256, seed))
+        paths.append(latency(directory, 8, CHANNEL_RATE, seed=seed))
         paths.append(latency(directory, 4, CHANNEL_RATE, seed=seed, channels=(0, 1), tag="_both"))
         for profiles in (1, 2, 4):
             paths.append(latency(directory, profiles, CHANNEL_RATE, seed=seed, loads=EXACT_MAP, tag="_exact"))
