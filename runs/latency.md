@@ -623,3 +623,86 @@ release's RTL adds the parser's link check registered in the receiver and the SR
 registers, neither of which moves a frame in these runs. Every mix outside the recorded conflict
 meets 50 us (44.0 us at worst, one profile on the exact map, seed 3), and four profiles with
 256-byte payloads reach 38.6 us at worst.
+
+## Six to sixteen profiles on release 1.1
+
+The table above measured one, two, four and sixteen profiles, which left out the counts where the
+capacity's conflict begins. Commit b989cba writes rows for 6, 8, 10 and 12 profiles with 256-byte
+payloads and for 8 profiles with 1,460-byte payloads, all at 1.4 Gb/s on the densest map, and
+changes no RTL, so these are release 1.1's figures. They ran in a clean worktree of b989cba with
+the procedure above (`tb/top/cases.py DIR latency 1 2 3`, `tb/top/run.py --seed N` with
+`+bus_config +monitor_dump`, fifteen side by side, 3 to 5 minutes each, then `tb/top/latency.py
+RUN --monitor --histograms`). All 15 runs passed the model's check with no bench error, and the
+monitor and histogram comparisons passed on every run. The bound is the Codeword builder section's
+29.8 us + 1,984k / (C - R) as it stood at release 1.1.
+
+| Profiles | Payload | Frames | Worst, seeds 1/2/3 (us) | Over 50 us | Data codewords, seed 1 (shortened, stuffed) | Bound then |
+|---|---|---|---|---|---|---|
+| 6 | 256 | 2,362 | 47.8/48.4/48.6 | 0 | 306 (210, 96) | 44.1 |
+| 8 | 256 | 2,827 | 54.0/59.2/56.3 | 57 | 377 (259, 118) | 48.9 |
+| 10 | 256 | 3,585 | 62.9/70.0/68.3 | 582 | 489 (341, 148) | 53.7 |
+| 12 | 256 | 4,349 | 82.2/78.2/72.3 | 1,577 | 585 (403, 182) | 58.5 |
+| 8 | 1,460 | 3,069 | 34.8/29.5/32.7 | 0 | 672 (247, 324) | 48.9 |
+
+Eight profiles with 256-byte payloads miss 50 us, and every 256-byte row from six profiles on
+exceeds the bound, by 4.5 us for six and by up to 24 us for twelve.
+
+### Cause: the short codeword limit stuffs the spare capacity away
+
+The bench now has a scheduler trace (`+builder_trace`, one line a pick in `builder<c>.trace`)
+with the winner's kind, data bytes and age, the outstanding and short codeword counts, the held
+span and threshold at the pick, and the settled cycles since the last pick spent waiting for
+credit, waiting for the short rule (a timed-out profile that the rule would not let shorten) or
+with nothing eligible. The release 1.1 runs were traced with a first version of it, which took
+the short rule's wait from the `short_ok` flag that the change below removes. A summary over
+the traffic of seed 1 (`pick` lines between the first and the last data codeword):
+
+```
+8p 256:  short 259, mean 890 B, age 32.2 us (max 47); stuffed 118, mean 846 B, 116 with three short held;
+         outstanding at a pick 3 or 4 (373 of 388); credit wait 0 us, short-rule wait 1,076 us of 1,906 us
+16p 256: short 546, mean 876 B, age 60.4 us (max 80); stuffed 248, mean 860 B, 242 with three short held;
+         outstanding at a pick 3 or 4 (789 of 805); credit wait 0 us, short-rule wait 2,273 us of 4,004 us
+4p 256:  short 201, age 16.8 us (max 26); stuffed 96, 88 with three short held; short-rule wait 790 us
+```
+
+and a stretch of the eight-profile run (times in ps, ages in us, spans in subcarriers):
+
+```
+1404052833 pick 1 stuffed 600 age 23 out 4 short 3 held 2323 thr 2675 fill 1 ...
+1415386166 pick 2 short 994 age 33 out 3 short 2 held 1972 thr 2675 fill 1 ... short_wait 664
+1420026166 pick 0 stuffed 1009 age 30 out 4 short 3 held 2537 thr 2675 fill 1 ...
+1430746166 pick 5 stuffed 965 age 34 out 4 short 3 held 2339 thr 2675 fill 1 ... short_wait 409
+```
+
+The channel never waited for credit. It ran with three or four codewords outstanding, the held
+span below the threshold at almost every pick, and timed-out profiles waiting for the short rule
+for more than half of the traffic. A shortened codeword of 900 bytes spans about 770 subcarriers
+on this map, less than half the 2,675-subcarrier threshold, so it counted as short, and every
+fourth one went stuffed to full length with its 850 bytes. The 118 stuffed codewords of the
+eight-profile run each spent about 7,400 coded bits on 0xFF, 0.46 Gb/s over the traffic, which is
+more than half of the 0.83 Gb/s that the densest map leaves beside the data, and the sixteen
+profiles spent 0.45 Gb/s the same way. The Codeword builder section's arithmetic gives that spare
+capacity to shortened codewords, so the profiles closed at ages of 30 to 60 us where the
+arithmetic expects T = 1,984k / (C - R), 19.1 us for eight and 38.2 us for sixteen. The time
+beyond 29.8 us + T is this wait for the short rule. The limit was not needed for the cover: with
+four codewords of 770 subcarriers outstanding, one more short codeword still leaves credit for a
+full-length one.
+
+### The two-profile exact-map runs and the span rule
+
+Two profiles on the map that carries exactly 1.4 Gb/s rose from 51.6/47.0 us to 53.9/51.8 us with
+the span rule (commit 51bd65e). The builder of the commit before it (d489b41, whose other builder
+files are release 1.1's) was run in a copy of the release 1.1 tree with the same trace (seed 1,
+old then new):
+
+```
+old: short 58, mean 1,160 B; full 111; stuffed 5; credit wait 676 us; short-rule wait 227 us; 174 data codewords
+new: short 66, mean 1,083 B; full 107; stuffed 5; credit wait 756 us; short-rule wait 107 us; 178 data codewords
+```
+
+Seed 2 went from 71 to 78 shortened codewords (1,265 to 1,167 bytes on average, short-rule wait
+355 to 49 us), and seed 3 from 44 to 60 with the same worst frame. The span rule lets shortened
+codewords of 1,190 bytes or more count as long on this map, so they left earlier with fewer
+bytes. Each adds 1,984 coded bits to a channel whose data in full codewords already takes 99.7% of
+its coded capacity, so the channel waited for credit 80 to 250 us longer and the frames behind
+the backlog waited with it. This is the conflict's own mechanism, and the row stays in it.
