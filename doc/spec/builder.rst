@@ -71,28 +71,30 @@ Scheduling
 ----------
 
 A profile is eligible when it is active and either holds a full codeword of data (1,777 bytes)
-or its oldest byte has waited the close timeout. While the ASIC needs fill (below), every active
+or its oldest byte has waited the close timeout and the shortened codeword it would send fits the
+cover window (Fill, credit and stuffing). While the ASIC needs fill (below), every active
 profile with queued bytes is eligible as well. Among the eligible profiles the one whose
 oldest byte has waited longest is picked, and the lower profile number wins a tie. Ages are
 taken as ``now_us - q_time`` and saturate once they pass 32.8 ms, so a head that waits through
 a long stall is not made young by the 16-bit wrap.
 
 The choice runs through a seven-stage pipeline, so a pick is taken only once the packer and the
-walk have both been idle for eight cycles. The count starts again at every symbol tick, because
+walk have both been idle for twelve cycles. The count starts again at every symbol tick, because
 the active set may change there, and every decision of the pick is then taken from registers
-that already show the new set. The queue state (``q_bytes``, ``q_time``) and the wait of every
+that already show the new set. It also starts again at every consume and every change of the fill
+threshold, because the cover window needs eight cycles to show them. The queue state (``q_bytes``, ``q_time``) and the wait of every
 head are registered before the first stage, so they are a cycle older than the active set. That
 is safe because a profile's bytes only fall through the builder's own command, whose read-in ends
-well before the next pick. When the flag that allows shortened codewords or the flag that asks for
-fill rises while no profile has won, the count also starts again and no pick is taken in that
-cycle, because either flag makes more profiles eligible and the pipeline shows them only six
-cycles later. Without this a fill codeword would win the pick from a profile that had just become
+well before the next pick. When the flag that asks for fill rises while no profile has won, the count
+also starts again and no pick is taken in that cycle, because the flag makes more profiles
+eligible and the pipeline shows them only six cycles later. Without this a fill codeword would win the pick from a profile that had just become
 eligible. A pick with a winner is never held up this way, so data is not delayed.
 
 The opposite case is a walk that ends just before the settling is over. Its span reaches the held
 span four cycles later, and the flags that follow from it reach the winner six cycles after that,
-so the winner can be a profile with a partial codeword that the new flags no longer allow (a fourth
-short codeword with the held span now at or above the threshold). Such a winner is not taken, the
+so the winner can be a profile with a partial codeword that the new flags no longer allow (a
+shortened codeword that no longer fits the cover window, with the held span now at or above the
+threshold). Such a winner is not taken, the
 count starts again, and the tournament then shows the flags of the new held span. Taken as it was,
 it went stuffed to full length although the ASIC needed no fill. The builder bench counted 35 of 88
 stuffed codewords sent so, with no underrun, only link time spent on stuffing.
@@ -143,12 +145,12 @@ finishing a codeword and the arrival of a codeword sent because of it.
    * - Consumption seen, at most two return messages of 1.28 us and one cycle to register the count
      - 2.57 us
    * - Pick waits for the read-in of the codeword in progress (224 words, settling and emit
-       pipeline, 238 cycles)
-     - 3.17 us
+       pipeline, 242 cycles)
+     - 3.23 us
    * - Transfer of a full codeword (1,792 framed bytes, 2.0 Gb/s)
      - 7.17 us
    * - Framer FIFO crossing, gearing, ASIC input, and margin
-     - 1.49 us
+     - 1.43 us
    * - Total, default fill time
      - 14.40 us
 
@@ -156,8 +158,9 @@ The pick row covers one read-in, either of the codeword in progress or of a data
 goes in place of fill, because a codeword in progress covers more of the ASIC's time than its own
 read-in takes. The last row was first estimated at 0.62 us (13.55 us in all). The top-level bench's
 map-rate ASIC model then ran dry for 0.14 us once in a latency run, where a data codeword arrived
-13.70 us after the consumption that took the held span below the threshold, so we keep 1.49 us for
-the crossing, the gearing, the ASIC input and margin. The total stays below the 14.5 us that two
+13.70 us after the consumption that took the held span below the threshold, so we kept 1.49 us for
+the crossing, the gearing, the ASIC input and margin. The twelve-cycle settling of the cover window
+took four cycles of it. The total stays below the 14.5 us that two
 full codewords last on the densest map, which the stuffing rule below relies on. The register
 holds this time in core cycles (1,080). The builder turns it into subcarriers as fill time x N_sc /
 symbol period, by shift and subtract, whenever the registers change. With 3,800 subcarriers and
@@ -167,37 +170,63 @@ A codeword that is already on the link ahead of the fill does not lengthen this 
 any map the link can carry, a codeword lasts at least as long in the ASIC as its transfer takes.
 
 Counting codewords alone is not enough, because six shortened codewords can last less than the
-loop. We therefore allow at most three short codewords outstanding. A shortened codeword is short
-from its pick until its walk ends, and after that only while its span is less than half the fill
-threshold. A rise of the threshold (a write of FILL_TIME, SUBCARRIERS or SYMBOL_PERIOD while the
-channel runs) makes every outstanding shortened codeword short again, because a span judged long
-against the old threshold can be short against the new one. STATUS shows the count a cycle after
-it changes. A fourth short codeword waits while the held span is at or above the
-threshold, since it would only join the ASIC's queue behind the others. When the held span is
-below the threshold, the fourth is stuffed to full length (1,779 information bytes, the bytes
-after the data set to 0xFF). Whenever six codewords are outstanding, at least three are then full
-length or span at least half the threshold, and at least two of those are among the five newest.
-On the densest map the link allows (46,700 bits a symbol at 20.94 us, see below) a full codeword
-lasts 16,200 / 46,700 x 20.94 = 7.26 us, more than half of the 14.40 us threshold, so the held
-span is at least the threshold. The ASIC cannot run dry while the builder waits for credit.
+loop. The builder therefore keeps a cover window over the five newest credits. Each outstanding
+codeword among the five newest counts its span, but at most half the fill threshold, and each of
+the five that is still a free credit counts half the threshold, since a full-length codeword could
+still be sent on it. A codeword whose walk has not ended counts zero. A shortened codeword is
+picked only when the window, taken after the pick with the new codeword counted at its least span,
+reaches the threshold. The least span is the codeword's coded bits divided by 12, the heaviest load
+a subcarrier can hold, so it never exceeds the span that the walk will find on any map. A profile
+whose shortened codeword does not fit waits while the held span is at or above the threshold, since
+it would only join the ASIC's queue behind the others. When the held span is below the threshold it
+is stuffed to full length (1,779 information bytes, the bytes after the data set to 0xFF).
 
-A shortened codeword that spans half the threshold covers the ASIC for as long as that rule needs,
-so it does not count as short. A shortened codeword of L information bytes spans (8L + 1,968) / b
-subcarriers, rounded up, on a map of b bits a subcarrier. On the full-rate runs' map (8 bits on
-4,096 subcarriers, 1,500 cycles a symbol) the threshold is 2,949 subcarriers, so a shortened
-codeword of 1,227 data bytes or more is not short. On the plan's 12-bit map of 3,800 subcarriers
-(threshold 2,614) that takes 1,712 data bytes. When every shortened codeword counted, a fourth
-waited behind three long ones until the ASIC had used one of them. At full load on the full-rate
-map, where most codewords close by the timeout just short of full, the last frame of a run then
-reached the ASIC 23.7 us after the codeword before it instead of 5 us, although the ASIC used it
-at the same time either way.
+The window never falls below the threshold, which is what keeps the ASIC from running dry:
+
+- a shortened pick is taken only when the window after it reaches the threshold,
+- a full-length pick replaces a term of at most half the threshold by a full codeword's, which is
+  at least half (below),
+- a consume with five or fewer outstanding replaces the oldest codeword's term by a free credit's
+  half, and a consume with six outstanding leaves the five newest as they are,
+- the end of a walk only raises a term from zero.
+
+Whenever six codewords are outstanding the window holds exactly the five newest, so the held span
+is at least the threshold and the ASIC cannot run dry while the builder waits for credit. On the
+densest map the link allows (46,700 bits a symbol at 20.94 us, see below) a full codeword lasts
+16,200 / 46,700 x 20.94 = 7.26 us, more than half of the 14.40 us threshold. A FILL_TIME above
+14.5 us would break the second step on that map.
+
+The rule used to be a count. At most three shortened codewords that spanned less than half the
+threshold could be outstanding, and a fourth was stuffed whenever the held span was below the
+threshold. That is the window with every short codeword counted as zero. At full load on the
+densest map the shortened codewords carry a few hundred bytes and span a few hundred subcarriers,
+so the count held the ASIC's queue to three of them and stuffed the next to full length, about one
+codeword in three. Each stuffed codeword took a full codeword's time for a few hundred bytes, so
+the spare capacity that the Limits section gives to shortened codewords went to stuffing, and eight
+profiles with 256-byte payloads at 1.4 Gb/s reached 54 to 59 us against 48.9 us. Counting the
+spans lets the queue hold as many shortened codewords as cover the threshold, and stuffing is left
+for the codeword that would otherwise take the last credit too short.
+
+The window follows the stored spans and the threshold continuously. A change of the threshold (a
+write of FILL_TIME, SUBCARRIERS or SYMBOL_PERIOD while the channel runs) caps every term again, so a
+span judged long against the old threshold is judged again against the new one. The sum takes six
+cycles and is turned into the fewest data bytes that a shortened codeword needs to fit, which every
+profile compares with its own queue before the tournament. The settling count therefore starts
+again at every consume and at every change of the threshold, and it lasts twelve cycles, so a pick
+never sees a window older than the credit it takes. STATUS still shows how many outstanding
+shortened codewords span less than half the threshold, a cycle after it changes.
 
 For example, take the case of three full codewords held and three profiles timing out with one
-70-byte frame each, on the densest map. The three shortened codewords (2,544 coded bits, 1.14 us
-each) are sent, which makes six outstanding with a held span of two full codewords and three
-short ones, 17.9 us. After the first full codeword is used the held span is 10.6 us, so a
-full-length codeword (fill, or queued bytes stuffed) is sent at once and arrives within 14.40 us,
-while the ASIC still has 17.9 us of codewords to use.
+70-byte frame each, on the densest map (threshold 2,675 subcarriers, half 1,337, a full codeword
+1,350). Each shortened codeword has 2,544 coded bits and a least span of 212. The first makes the
+window 3 x 1,337 + 212 + 1,337 = 5,560, the second 3 x 1,337 + 2 x 212 = 4,435 and the third,
+which takes the sixth credit, 2 x 1,337 + 3 x 212 = 3,310, so all three are sent. The held span is
+then two full codewords and three short ones, 3,336 subcarriers or 17.9 us. After the first full
+codeword is used the held span is 10.6 us, so a full-length codeword (fill, or queued bytes
+stuffed) is sent at once and arrives within 14.40 us, while the ASIC still has 17.9 us of
+codewords to use. With 430-subcarrier shortened codewords holding five credits, a further one
+would make the window 5 x 430 = 2,150, so it waits, or goes stuffed once the held span falls below
+the threshold.
 
 The credit base is taken only from a flush answer. After timing regain (and after a reset of the
 link domain, which the framer reports as a loss of timing) the builder sends ``FW_FLUSH``, waits
@@ -263,13 +292,13 @@ words, mask and pair sums, prefix sums, compare, end). The end of a codeword is 
 stage after the compare. Loads are never negative, so the nine compares form a thermometer code
 that is set from the end lane up, and the end stage decodes the lane from it directly (the
 simulation checks the code). The words behind it in the pipeline are then dropped and the next
-codeword's walk starts from its own first word, which costs about 17 cycles a codeword including
-the scheduler's settling time of eight cycles. Per symbol the walk therefore needs ceil(N_sc / 9)
-words plus this restart for each codeword that starts in the symbol and up to eight cycles for
+codeword's walk starts from its own first word, which costs about 21 cycles a codeword including
+the scheduler's settling time of twelve cycles. Per symbol the walk therefore needs ceil(N_sc / 9)
+words plus this restart for each codeword that starts in the symbol and up to twelve cycles for
 the settling after the symbol tick. It overlaps the read-in, which takes one cycle for eight data
 bytes. On the densest allowed map with the shortest codewords (1,992 bits, 24 a symbol) that is
-at most 456 + 24 x 17 + 8 = 872 cycles, and with full codewords, where the read-in of 224 cycles
-is longer than the walk, 2.9 x (224 + 17) + 8 = 707 cycles. Both are well inside the 1,570 cycles
+at most 456 + 24 x 21 + 12 = 972 cycles, and with full codewords, where the read-in of 224 cycles
+is longer than the walk, 2.9 x (224 + 21) + 12 = 723 cycles. Both are well inside the 1,570 cycles
 of a 20.94 us symbol and the 1,500 of 20 us. A sparse map costs no more, because the walk moves nine
 subcarriers a cycle whatever the loads are, 3.4 times faster than the ASIC uses them. A map with
 no loaded subcarrier never ends a codeword, so the walk also stays less than 100 symbols ahead of
@@ -341,23 +370,43 @@ T bits per second to the data rate R, and the channel's coded capacity C (the ma
 symbol period) must carry it. T is therefore at least 1,984k / (C - R), at least the close
 timeout, and at most the full-codeword fill time 14,216k / R.
 
-=========  ==========================  ===========================
-Profiles   C = 1.6 Gb/s (map carries    C = 2.23 Gb/s (densest map
-           exactly 1.4 Gb/s)            the link carries)
-=========  ==========================  ===========================
-1          40.0 us                      39.8 us
-2          50.2 us (miss)               39.8 us
-4          70.6 us (miss)               39.8 us
-8          111 us (miss)                48.9 us
-16         193 us (miss)                68.0 us (miss)
-=========  ==========================  ===========================
+The cover window adds a third limit where shortened data codewords alone keep the ASIC's six
+places full, as at 1.4 Gb/s with four or more profiles. The window then makes the five newest span
+the fill time F, so a codeword carries on average at least
+C x F / 5 - 1,984 data bits. That is 4,438 bits (555 bytes) on the densest map with F = 14.40 us,
+and each of k profiles then closes at most every k (C x F / 5 - 1,984) / R, which is 3.17k us at
+1.4 Gb/s. On that map this is longer than 1,984k / (C - R) = 2.39k us, because six codewords of the
+capacity's size would span only 14.3 us. Codewords of this size have a read-in of 1.2 us with the
+settling and a transfer of 2.3 us, so where the window sets T a byte waits at most 12.4 + T + 1.2
++ 7.2 + 2.3 = 23.1 us + T, the codeword ahead of it on the link being possibly a full-length one.
+On the map that carries exactly 1.4 Gb/s the window's term (1.87k us) stays below the capacity's.
 
-All figures are at R = 1.4 Gb/s. Sixteen equally loaded profiles at 1.4 Gb/s and 50 us are in
-conflict. Closing them every 20.2 us needs C of at least 1.4 + 16 x 1,984 / 20.2 us = 2.97 Gb/s,
-more than the densest map the link can carry. We keep both customer figures and list the miss.
-At lighter loads the spare capacity C - R pays for shortened codewords, and every mix with
-1,984k / (C - R) at most 20.2 us meets 50 us. A burst above capacity adds its backlog at the
-channel's rate.
+=========  ==========================  ===================================
+Profiles   C = 1.6 Gb/s (map carries    C = 2.23 Gb/s (densest map
+           exactly 1.4 Gb/s)            the link carries), T and bound
+=========  ==========================  ===================================
+1          40.0 us                      10 us, 39.8 us
+2          50.2 us (miss)               10 us, 39.8 us
+4          70.6 us (miss)               12.7 us, 35.8 us
+6          91.0 us (miss)               19.0 us, 42.1 us
+8          111 us (miss)                25.4 us, 48.5 us
+10         132 us (miss)                31.7 us, 54.8 us (miss)
+12         152 us (miss)                38.0 us, 61.1 us (miss)
+16         193 us (miss)                50.7 us, 73.8 us (miss)
+=========  ==========================  ===================================
+
+All figures are at R = 1.4 Gb/s. For one and two profiles T is the close timeout and the bound is
+29.8 us + T, and from four profiles on the window sets T and the bound is 23.1 us + T. Sixteen
+equally loaded profiles at 1.4 Gb/s and 50 us are in conflict, and so are nine or more by this
+bound. Closing sixteen profiles every 20.2 us would need C of at least 1.4 + 16 x 1,984 / 20.2 us =
+2.97 Gb/s, more than the densest map the link can carry, and codewords that the ASIC's six places
+could not hold to the fill time. We keep both customer figures and list the miss. At lighter loads
+the spare capacity pays for shortened codewords, and every mix whose T is at most 20.2 us meets
+50 us. A burst above capacity adds its backlog at the channel's rate.
+
+Before the cover window this section gave 48.9, 53.7, 58.5 and 68.0 us for eight, ten, twelve
+and sixteen profiles, from 29.8 us + 1,984k / (C - R). That left out the window's term and counted
+full-length transfers for codewords that are shortened to a third of a full one.
 
 Registers
 ---------
