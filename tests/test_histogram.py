@@ -4,12 +4,14 @@ import os
 import random
 import sys
 import tempfile
+import types
 import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "tb", "top"))
 
 import histogram  # noqa: E402
+import latency  # noqa: E402
 
 END = math.inf
 
@@ -191,7 +193,7 @@ class Logs(unittest.TestCase):
             host = histogram.Host(histogram.DEFAULT_BOUNDS)
             histogram.read_host_log(os.path.join(folder, "host.log"), host)
             read = histogram.read_dump(os.path.join(folder, "monitor.log"), host)
-            records, history, _, problems = histogram.replay(host)
+            records, history, _, problems, _ = histogram.replay(host)
             self.assertEqual(problems, [])
             self.assertEqual([r.capture.pw for r in records], [3, 3])
             self.assertEqual(records[0].snap, 2)
@@ -221,6 +223,136 @@ class Logs(unittest.TestCase):
                 handle.write("bins 0 " + " ".join("0" for _ in range(16)) + "\n")
             with self.assertRaises(histogram.InputError):
                 histogram.read_dump(path, histogram.Host(histogram.DEFAULT_BOUNDS))
+
+
+RESET_AT = 200_000.0
+RELEASED_AT = 200_250.0
+RESET = [(RESET_AT, "core_reset", RELEASED_AT)]
+
+
+class CoreReset(unittest.TestCase):
+    judge = Compare.judge
+
+    def test_bins_read_after_the_reset_are_zero(self):
+        frames = [(0, 22.0, 100_000.0)]
+        before = capture(0, 150_000.0, counts(b4=1), snap=1)
+        stale = before + RESET + [(210_000.0, "bin", 0, 4, 1)]
+        self.assertTrue(any("last core reset" in p for p in self.judge(frames, stale + capture(0, END, counts()))))
+        empty = before + RESET + [(210_000.0, "bin", 0, k, 0) for k in range(16)]
+        self.assertEqual(self.judge(frames, empty + capture(0, END, counts())), [])
+        self.assertEqual(histogram.replay(host_with(empty)).resets[0].zero_reads, 16)
+
+    def test_frames_before_the_reset_are_in_no_later_capture(self):
+        frames = [(0, 22.0, 100_000.0), (0, 22.0, 300_000.0)]
+        self.assertEqual(self.judge(frames, RESET + capture(0, END, counts(b4=1), snap=1)), [])
+        self.assertNotEqual(self.judge(frames, RESET + capture(0, END, counts(b4=2), snap=2)), [])
+
+    def test_frame_in_flight_may_be_in_or_out(self):
+        inside = [(0, 22.0, RELEASED_AT + 1_500.0)]
+        self.assertEqual(self.judge(inside, RESET + capture(0, END, counts(b4=1))), [])
+        self.assertEqual(self.judge(inside, RESET + capture(0, END, counts())), [])
+        after = [(0, 22.0, RELEASED_AT + 2_500.0)]
+        self.assertNotEqual(self.judge(after, RESET + capture(0, END, counts())), [])
+        before = [(0, 22.0, RESET_AT - 2_500.0)]
+        self.assertNotEqual(self.judge(before, RESET + capture(0, END, counts(b4=1))), [])
+
+    def test_bounds_return_to_their_defaults(self):
+        bounds = [11 + k for k in range(15)]
+        frames = [(0, 20.4, 100_000.0), (0, 20.4, 300_000.0)]
+        first = capture(0, 150_000.0, counts(b9=1), snap=1)
+        self.assertEqual(self.judge(frames, first + RESET + capture(0, END, counts(b3=1)), bounds), [])
+        self.assertNotEqual(self.judge(frames, first + RESET + capture(0, END, counts(b9=1)), bounds), [])
+        self.assertEqual(histogram.replay(host_with(RESET, bounds)).history[-1][1], histogram.DEFAULT_BOUNDS)
+
+    def test_frame_with_a_packet_from_before_the_reset_fails(self):
+        crossing = [(0, 100_022.0, 300_000.0, 150_000.0)]
+        problems = self.judge(crossing, RESET + capture(0, END, counts(b15=1)))
+        self.assertTrue(any("before the core reset" in p for p in problems))
+        fresh = [(0, 22.0, 300_000.0, 250_000.0)]
+        self.assertEqual(self.judge(fresh, RESET + capture(0, END, counts(b4=1))), [])
+
+    def test_after_reset_requirement(self):
+        frames = [(0, 22.0, 300_000.0)]
+        reads = [(210_000.0, "bin", 0, k, 0) for k in range(16)]
+
+        def problems(operations, least):
+            return histogram.compare(frames, host_with(operations + capture(0, END, counts(b4=1))), least)[1]
+
+        self.assertEqual(problems(RESET + reads, 1), [])
+        self.assertTrue(any("no core reset" in p for p in problems(reads, 1)))
+        self.assertTrue(any("no bin was read" in p for p in problems(RESET, 1)))
+        self.assertTrue(any("fewer than 2" in p for p in problems(RESET + reads, 2)))
+
+
+class ResetLogs(unittest.TestCase):
+    def test_reset_and_first_read_in_log_order(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "host.log")
+            with open(path, "w") as handle:
+                handle.write("100000000 wr 9007 00000001\n")
+                handle.write("200000000 wr 0003 00000001\n")
+                handle.write("200100000 rst 0 199900000 200100000\n")
+                handle.write("200200000 first 0 0 9403 00000000\n")
+                handle.write("300000000 rst 2 199900000 300000000\n")
+                handle.write("310000000 rd 9403 00000000\n")
+            host = histogram.Host(histogram.DEFAULT_BOUNDS)
+            histogram.read_host_log(path, host)
+            self.assertEqual(host.operations, [(100_000.0, "capture", 0), (199_900.0, "core_reset", 200_100.0),
+                                               (200_200.0, "bin", 0, 3, 0), (310_000.0, "bin", 0, 3, 0)])
+
+    def test_bad_reset_line_is_an_input_error(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "host.log")
+            with open(path, "w") as handle:
+                handle.write("200100000 rst 0 x 200100000\n")
+            with self.assertRaises(histogram.InputError):
+                histogram.read_host_log(path, histogram.Host(histogram.DEFAULT_BOUNDS))
+
+
+# frames and codewords for the walk
+def frame(seed, length, skippable=False):
+    data = bytes([0]) + bytes((seed * 37 + k * 11) % 251 for k in range(length - 1))
+    return types.SimpleNamespace(data=data, skippable=skippable)
+
+
+def codeword(*pieces, line="cw"):
+    data = b"".join(pieces)
+    return types.SimpleNamespace(info=bytes([0x80, 0]) + data, line=line)
+
+
+class Walk(unittest.TestCase):
+    def test_frames_lost_in_the_reset_are_skipped(self):
+        frames = [frame(1, 40), frame(2, 40, True), frame(3, 40, True), frame(4, 40)]
+        flush = latency.dutlog.Flush(0, "flush")
+        words = [codeword(frames[0].data), codeword(frames[1].data[:20]), flush, codeword(frames[3].data)]
+        found, problem = latency.match_frames(frames, words, lossy=True)
+        self.assertIsNone(problem)
+        self.assertEqual([w is None for w in found], [False, True, True, False])
+        self.assertIsNotNone(latency.match_frames(frames, words)[1])
+
+    def test_a_frame_the_model_keeps_cannot_be_skipped(self):
+        frames = [frame(1, 40), frame(2, 40), frame(3, 40)]
+        found, problem = latency.match_frames(frames, [codeword(frames[0].data), codeword(frames[2].data)], True)
+        self.assertIsNotNone(problem)
+
+    def test_skippable_frames_at_the_end(self):
+        frames = [frame(1, 40), frame(2, 40, True)]
+        found, problem = latency.match_frames(frames, [codeword(frames[0].data)], True)
+        self.assertIsNone(problem)
+        self.assertEqual(found[1:], [None])
+
+
+class Starts(unittest.TestCase):
+    def release(self, pw, seq, index, time_us):
+        return types.SimpleNamespace(pw=pw, seq=seq, time_us=time_us,
+                                     delivery=types.SimpleNamespace(packet=types.SimpleNamespace(index=index)))
+
+    def test_the_core_reset_clears_the_stamps(self):
+        prediction = types.SimpleNamespace(releases=[self.release(0, 10, 0, 100.0), self.release(0, 30, 1, 400.0)])
+        ends = {0: 90_000.0, 1: 390_000.0}
+        release_ps = {(0, 30): 400_000_000}
+        self.assertEqual(latency.start_times(prediction, release_ps, ends)[1], 400_000.0)
+        self.assertEqual(latency.start_times(prediction, release_ps, ends, [200.0])[1], 390_000.0)
 
 
 if __name__ == "__main__":

@@ -1,13 +1,23 @@
 #!/usr/bin/env python3
 """Latency histograms read from the monitor over SPI, against the bench's own latency of every frame.
 
-    python3 tb/top/histogram.py RUN_DIR [--plant PW:BIN:DELTA ...] [--near-cycles N]
+    python3 tb/top/histogram.py RUN_DIR [--plant PW:BIN:DELTA ...] [--near-cycles N] [--after-reset N]
+                                [--host-log PATH] [--monitor-log PATH]
 
 Exits with 0 when every capture's bins can be met by the run's frames, 1 when they cannot, and 2
 when an input is missing or cannot be parsed. --plant changes a bin of the final dump first, and
 may be given more than once. --near-cycles N also requires, of the captures and of the CLEAR_ALL
 writes that the bench timed with +capture_sync, at least one of each kind to be picked within N
-cycles of a frame update of its pseudowire.
+cycles of a frame update of its pseudowire. --after-reset N requires a core reset, a bin read
+after it before the next capture, and at least N frames that left after it. --host-log and
+--monitor-log read those logs from elsewhere than the run directory, such as a planted copy.
+
+A core reset empties both banks of every pseudowire and returns the bounds to their defaults, so
+a bin read after it reads zero until the next capture, and the frames that left before it are in
+no capture taken after it. A frame whose codeword left within the capture margin of the reset
+(from its assertion to its release) may be in the next capture or in none. A frame with a packet
+that reached the pins before the release and a codeword that left after it (and the margin) is a
+failure, because the reset clears the reorder engine, the builders and the framers.
 """
 
 import argparse
@@ -82,31 +92,35 @@ def scenario_bounds(registers):
 
 
 def read_host_log(path, host):
-    """Reads, writes and core resets of host.log. Words of one SPI frame share the frame's end
-    stamp, and each word is placed at its own time within the frame."""
+    """Reads, writes and core resets of host.log, with the bin that the bench reads in the first
+    core cycle after a core reset. Words of one SPI frame share the frame's end stamp, and each
+    word is placed at its own time within the frame. A core reset is placed at its assertion and
+    keeps its release."""
     frames = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
             if len(words) < 2 or words[0].startswith("#"):
                 continue
-            if words[1] == "rst" and len(words) == 5 and words[2] == "0":
-                raise InputError(f"{os.path.basename(path)}:{number}: a core reset; the comparison covers runs "
-                                 f"without one")
-            if words[1] not in ("rd", "wr"):
-                continue
             try:
-                stamp, address, data = int(words[0]), int(words[2], 16), int(words[3], 16)
+                if words[1] == "rst" and len(words) == 5 and words[2] == "0":
+                    frames.append(((int(words[3]), "rst"), [(None, int(words[4]))]))
+                elif words[1] == "first" and len(words) == 6 and words[2] == "0":
+                    frames.append(((int(words[0]), "rd"), [(int(words[4], 16), int(words[5], 16))]))
+                elif words[1] in ("rd", "wr"):
+                    stamp, address, data = int(words[0]), int(words[2], 16), int(words[3], 16)
+                    if frames and frames[-1][0] == (stamp, words[1]) and address == frames[-1][1][-1][0] + 1:
+                        frames[-1][1].append((address, data))
+                    else:
+                        frames.append(((stamp, words[1]), [(address, data)]))
             except (IndexError, ValueError):
                 raise InputError(f"{os.path.basename(path)}:{number}: cannot parse {line.strip()!r}") from None
-            if frames and frames[-1][0] == (stamp, words[1]) and address == frames[-1][1][-1][0] + 1:
-                frames[-1][1].append((address, data))
-            else:
-                frames.append(((stamp, words[1]), [(address, data)]))
     for (stamp, kind), words in frames:
         for k, (address, data) in enumerate(words):
             time_ns = stamp / 1000.0 - WORD_NS * (len(words) - 1 - k)
-            if kind == "wr":
+            if kind == "rst":
+                host.add(time_ns, "core_reset", data / 1000.0)
+            elif kind == "wr":
                 if address in latency.MONITOR_ENTRIES and address % latency.MONITOR_WORDS == latency.MONITOR_CLEAR \
                         and data & 1:
                     host.add(time_ns, "capture", (address - latency.MONITOR_BASE) // latency.MONITOR_WORDS)
@@ -168,15 +182,28 @@ class Record:
         self.snap = None
 
 
+class CoreReset:
+    def __init__(self, start_ns, end_ns):
+        self.start_ns = start_ns
+        self.end_ns = end_ns
+        self.zero_reads = 0
+
+
+Replay = collections.namedtuple("Replay", "records history empties problems resets")
+
+
 def replay(host):
-    """Captures in bus order with the bins and SNAP_FRAMES read for each, the bound history, the
-    CLEAR_ALL times, and the problems that need no frames to be found."""
+    """Captures in bus order with the bins and SNAP_FRAMES read for each, the bound history as
+    (start, bounds, window either side of the start), the spans that empty every bank (CLEAR_ALL
+    and core resets), the core resets, and the problems that need no frames to be found."""
     records = []
     latest = {}
     snapshot = None
-    clear_alls = []
+    empties = []
+    core_resets = []
+    fresh = set()
     bounds = list(host.initial_bounds)
-    history = [(-math.inf, tuple(bounds))]
+    history = [(-math.inf, tuple(bounds), 0.0)]
     problems = []
     for time_ns, kind, *values in host.operations:
         if kind == "capture":
@@ -184,14 +211,24 @@ def replay(host):
             record = Record(Capture(len(records), pw, time_ns, time_ns == math.inf))
             records.append(record)
             latest[pw] = record
+            fresh.discard(pw)
             snapshot = record
         elif kind == "clear_all":
-            clear_alls.append(time_ns)
+            empties.append((time_ns, time_ns))
             latest.clear()
+            fresh.clear()
             snapshot = None
+        elif kind == "core_reset":
+            empties.append((time_ns, values[0]))
+            core_resets.append(CoreReset(time_ns, values[0]))
+            latest.clear()
+            fresh = set(range(64))
+            snapshot = None
+            bounds = list(DEFAULT_BOUNDS)
+            history.append((time_ns, tuple(bounds), CAPTURE_MARGIN_NS))
         elif kind == "bound":
             bounds[values[0]] = values[1]
-            history.append((time_ns, tuple(bounds)))
+            history.append((time_ns, tuple(bounds), BOUND_WINDOW_NS))
         elif kind == "entry":
             pw, word, data = values
             if word == 0 or (snapshot is not None and snapshot.capture.pw != pw):
@@ -204,40 +241,43 @@ def replay(host):
             pw, k, data = values
             record = latest.get(pw)
             if record is None:
+                where = "at the end" if time_ns == math.inf else f"at {time_ns / 1000:.1f} us"
                 if data:
-                    where = "at the end" if time_ns == math.inf else f"at {time_ns / 1000:.1f} us"
-                    problems.append(f"pw {pw}: bin {k} reads {data} {where} with no capture since the start or "
-                                    f"the last CLEAR_ALL")
+                    problems.append(f"pw {pw}: bin {k} reads {data} {where} with no capture since the start, the "
+                                    f"last CLEAR_ALL or the last core reset")
+                elif pw in fresh and time_ns < math.inf:
+                    core_resets[-1].zero_reads += 1
             elif record.bins[k] is None:
                 record.bins[k] = data
             elif record.bins[k] != data:
                 problems.append(f"pw {pw}: bin {k} of the capture at {record.capture.time_ns / 1000:.1f} us reads "
                                 f"{record.bins[k]}, then {data}")
-    return records, history, clear_alls, problems
+    return Replay(records, history, empties, problems, core_resets)
 
 
 def bound_sets(history, departure_ns):
     """Every bound set in force within the window around a frame's departure."""
     sets = []
-    for k, (start, bounds) in enumerate(history):
-        end = history[k + 1][0] if k + 1 < len(history) else math.inf
-        if start <= departure_ns + BOUND_WINDOW_NS and end >= departure_ns - BOUND_WINDOW_NS and bounds not in sets:
+    for k, (start, bounds, window) in enumerate(history):
+        end, after = (history[k + 1][0], history[k + 1][2]) if k + 1 < len(history) else (math.inf, 0.0)
+        if start - window <= departure_ns <= end + after and bounds not in sets:
             sets.append(bounds)
     return sets
 
 
-def slots(records, clear_alls, pw, departure_ns):
+def slots(records, empties, pw, departure_ns):
     """Where a frame of pw may have been counted: a capture's number, or None for the frames that a
-    CLEAR_ALL throws away. A frame near a boundary may be on either side of it."""
-    edges = sorted([(r.capture.time_ns, r.capture.number) for r in records if r.capture.pw == pw]
-                   + [(t, None) for t in clear_alls], key=lambda edge: edge[0])
+    CLEAR_ALL or a core reset throws away. A frame near a boundary may be on either side of it, and
+    a core reset's boundary runs from its assertion to its release."""
+    edges = sorted([(r.capture.time_ns, r.capture.time_ns, r.capture.number) for r in records if r.capture.pw == pw]
+                   + [(start, end, None) for start, end in empties], key=lambda edge: edge[0])
     found = []
     before = -math.inf
-    for time_ns, target in edges:
-        if departure_ns - CAPTURE_MARGIN_NS <= time_ns and before <= departure_ns + CAPTURE_MARGIN_NS:
+    for start, end, target in edges:
+        if departure_ns - CAPTURE_MARGIN_NS <= start and before <= departure_ns + CAPTURE_MARGIN_NS:
             if target not in found:
                 found.append(target)
-        before = time_ns
+        before = end
     return found
 
 
@@ -302,9 +342,12 @@ def feasible(choices, demands):
             f"with every count read met, {filled + more} of the {sum(choices.values())} frames have a place")
 
 
-def compare(frames, host):
-    """Lines of the report and the problems found. frames is a list of (pw, latency us, departure ns)."""
-    records, history, clear_alls, problems = replay(host)
+def compare(frames, host, after_reset=None):
+    """Lines of the report and the problems found. frames is a list of (pw, latency us, departure ns)
+    or of (pw, latency us, departure ns, end of the frame's first packet at the pins in ns).
+    after_reset, when given, is the least number of frames that must leave after the last core
+    reset, which must also have a bin read after it."""
+    records, history, empties, problems, core_resets = replay(host)
     lines = []
     for record in records:
         where = "at the end" if record.capture.final else f"at {record.capture.time_ns / 1000:.1f} us"
@@ -317,9 +360,15 @@ def compare(frames, host):
 
     choices = collections.Counter()
     per_frame = []
-    for pw, latency_us, departure_ns in frames:
+    for pw, latency_us, departure_ns, *arrival in frames:
+        crossed = [r for r in core_resets if arrival and arrival[0] < r.end_ns
+                   and departure_ns > r.end_ns + CAPTURE_MARGIN_NS]
+        if crossed:
+            problems.append(f"pw {pw}: the frame leaving at {departure_ns / 1000:.1f} us has a packet that reached "
+                            f"the pins at {arrival[0] / 1000:.1f} us, before the core reset released at "
+                            f"{crossed[0].end_ns / 1000:.1f} us")
         nodes = set()
-        for target in slots(records, clear_alls, pw, departure_ns):
+        for target in slots(records, empties, pw, departure_ns):
             if target is None:
                 nodes.add(("lost",))
                 continue
@@ -361,6 +410,24 @@ def compare(frames, host):
         held = sum(c for r in records if r.capture.pw == pw for c in r.bins if c is not None)
         lines.append(f"pw {pw}: {by_pw[pw]} frames, {held} in the bins of its "
                      f"{sum(r.capture.pw == pw for r in records)} captures")
+    departures = [frame[2] for frame in frames]
+    for reset in core_resets:
+        near = sum(reset.start_ns - CAPTURE_MARGIN_NS <= d <= reset.end_ns + CAPTURE_MARGIN_NS for d in departures)
+        later = sum(d > reset.end_ns + CAPTURE_MARGIN_NS for d in departures)
+        lines.append(f"core reset from {reset.start_ns / 1000:.3f} to {reset.end_ns / 1000:.3f} us: "
+                     f"{reset.zero_reads} bins read zero during the run before the next capture of their "
+                     f"pseudowire, {near} frames left within {CAPTURE_MARGIN_NS / 1000:g} us of it (in the next "
+                     f"capture or in none), {later} after it")
+    if after_reset is not None:
+        if not core_resets:
+            problems.append("no core reset in the run")
+        else:
+            reset = core_resets[-1]
+            later = sum(d > reset.end_ns + CAPTURE_MARGIN_NS for d in departures)
+            if not reset.zero_reads:
+                problems.append("no bin was read during the run after the core reset and before the next capture")
+            if later < after_reset:
+                problems.append(f"{later} frames left after the core reset, fewer than {after_reset}")
     if not ok:
         problems.append(f"no placement of the frames meets the bins read: {reason}")
     return lines, problems, len(records), sum(choices.values())
@@ -369,7 +436,7 @@ def compare(frames, host):
 def check_bounds(read, history):
     expected = list(history[-1][1])
     if read != expected:
-        return [f"the bounds read {read}, written {expected}"]
+        return [f"the bounds read {read}, written or reset to {expected}"]
     return []
 
 
@@ -400,27 +467,35 @@ def main(argv=None):
                         "the comparison, where PW may be 'first' for the lowest pseudowire with frames")
     parser.add_argument("--near-cycles", type=int, help="require a timed capture within this many cycles of a "
                         "frame update")
+    parser.add_argument("--after-reset", type=int, help="require a core reset, a bin read after it and at least "
+                        "this many frames leaving after it")
+    parser.add_argument("--host-log", help="host log to read in place of RUN_DIR/host.log")
+    parser.add_argument("--monitor-log", help="monitor dump to read in place of RUN_DIR/monitor.log")
     args = parser.parse_args(argv)
-    return run(args.run_dir, args.plant, near=args.near_cycles)
+    return run(args.run_dir, args.plant, near=args.near_cycles, after_reset=args.after_reset,
+               host_log=args.host_log, monitor_log=args.monitor_log)
 
 
-def run(run_dir, plants=(), measured=None, near=None):
+def run(run_dir, plants=(), measured=None, near=None, after_reset=None, host_log=None, monitor_log=None):
     try:
         measured = measured or latency.measurement(run_dir)
         host = Host(scenario_bounds(measured.scenario.registers))
-        read_host_log(os.path.join(run_dir, "host.log"), host)
-        bounds_read = read_dump(os.path.join(run_dir, "monitor.log"), host, plants)
-        found, walk_problems = latency.monitor_frames(measured)
+        read_host_log(host_log or os.path.join(run_dir, "host.log"), host)
+        bounds_read = read_dump(monitor_log or os.path.join(run_dir, "monitor.log"), host, plants)
+        found, walk_problems, lost = latency.monitor_frames(measured)
         pick_lines, pick_problems = check_picks(os.path.join(run_dir, "bench.log"), near)
     except (InputError, latency.InputError, latency.dutlog.LogError, latency.scenario_module.ScenarioError,
             OSError) as error:
         text = str(error)
         print(f"FAIL histograms: {text[:200]}{' ...' if len(text) > 200 else ''}")
+        print("0 passed, 1 failed")
         return 2
 
-    frames = [(pw, value, departure) for pw, value, departure, _ in found]
-    lines, problems, captures, counted = compare(frames, host)
-    problems = walk_problems + problems + check_bounds(bounds_read, replay(host)[1]) + pick_problems
+    frames = [(pw, value, departure, first) for pw, value, departure, _, first in found]
+    lines, problems, captures, counted = compare(frames, host, after_reset)
+    if measured.core_resets:
+        lines.append(f"{lost} frames the model lets the core reset lose never left")
+    problems = walk_problems + problems + check_bounds(bounds_read, replay(host).history) + pick_problems
     print("\n".join(lines + pick_lines))
     for problem in problems:
         print(f"FAIL histograms {problem}")

@@ -31,7 +31,7 @@ import types
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
-from model import builder, dutlog, predict, scenario as scenario_module  # noqa: E402
+from model import builder, dutlog, predict, resets, scenario as scenario_module  # noqa: E402
 
 BYTE_NS = 8.0
 GAP_NS = 12 * BYTE_NS
@@ -137,37 +137,74 @@ def checker_summary(run_dir):
 
 
 # frames to codewords
-def codewords_by_profile(log):
-    """Data codewords per profile. The bring-up flush comes before every codeword, and a later one
-    means a timing outage, which no latency run has."""
+def codewords_by_profile(log, outages=()):
+    """Data codewords per profile. The bring-up flush comes before every codeword. A later flush
+    means a timing outage, which no latency run has, unless it falls in one of `outages` (spans in
+    ns of a core reset), where it goes into every profile's list so that the walk starts afresh."""
     streams = {}
     started = False
     for item in log.items:
         if isinstance(item, dutlog.Flush) and started:
-            raise InputError(f"{item.line}: a flush after the first codeword; latency is measured on runs without a "
-                             f"timing outage")
+            if not any(start <= item.time / 1000.0 <= end for start, end in outages):
+                raise InputError(f"{item.line}: a flush after the first codeword; latency is measured on runs "
+                                 f"without a timing outage")
+            for codewords in streams.values():
+                codewords.append(item)
         started |= isinstance(item, dutlog.Codeword)
         if isinstance(item, dutlog.Codeword) and not item.fill:
             streams.setdefault(item.profile, []).append(item)
     return streams
 
 
-def match_frames(frames, codewords):
+def starts_frame(frame, data):
+    """Whether data starts with the frame. A few bytes cannot tell one frame from another, since
+    every frame starts with the same FC byte, so at least 16 are needed unless the frame is shorter."""
+    n = min(len(frame), len(data))
+    return n >= min(len(frame), 16) and data[:n] == frame[:n]
+
+
+def match_frames(frames, codewords, lossy=False):
     """The codeword that carries the last byte of each frame, in order, and the problem that stopped
     the walk, if any.
 
     Every generated frame starts with FC 0x00, so a 0xFF where a frame should start is stuffing,
-    which runs to the end of its codeword."""
+    which runs to the end of its codeword. With `lossy` (a run with a core reset) a frame that the
+    model marks as skippable may be missing, and its place in the list is None. A flush then drops
+    the frame it cut, and the walk takes up again at the first frame start of the next codeword."""
     found = []
     index = offset = 0
+    resync = False
     for codeword in codewords:
+        if isinstance(codeword, dutlog.Flush):
+            if offset:
+                if not frames[index].skippable:
+                    return found, f"{codeword.line}: the flush cuts frame {index}, which the model keeps"
+                found.append(None)
+                index += 1
+                offset = 0
+            resync = True
+            continue
         data = codeword.info[2:]
         position = 0
+        if resync:
+            valid, pointer, _ = builder.decode_header(codeword.info)
+            if not valid:
+                continue
+            position = pointer
+            resync = False
         while position < len(data):
             if offset == 0 and data[position] == builder.STUFF:
                 break
             if index >= len(frames):
                 return found, f"{codeword.line}: data byte {position} is beyond the frames the model expects"
+            if offset == 0 and lossy and not starts_frame(frames[index].data, data[position:]):
+                later = index
+                while later < len(frames) and frames[later].skippable \
+                        and not starts_frame(frames[later].data, data[position:]):
+                    later += 1
+                if later < len(frames) and starts_frame(frames[later].data, data[position:]):
+                    found += [None] * (later - index)
+                    index = later
             frame = frames[index].data
             n = min(len(frame) - offset, len(data) - position)
             if data[position:position + n] != frame[offset:offset + n]:
@@ -178,6 +215,14 @@ def match_frames(frames, codewords):
                 found.append(codeword)
                 index += 1
                 offset = 0
+    if lossy and offset:
+        if frames[index].skippable:
+            found.append(None)
+            index += 1
+            offset = 0
+    while lossy and index < len(frames) and frames[index].skippable:
+        found.append(None)
+        index += 1
     if index < len(frames):
         return found, f"{len(frames) - index} frames not found in the codewords"
     return found, None
@@ -224,24 +269,26 @@ def plant(entries, text):
         raise InputError(f"cannot plant {text!r} in the monitor's figures") from None
 
 
-def start_times(prediction, release_ps, ends):
+def start_times(prediction, release_ps, ends, cuts_us=()):
     """Start in ns of every released packet by the specification's rule: the later of its own last
     bit at the pins and the start of the sequence number before it. A number that was never released
     was declared lost, which the engine decides a few cycles before it releases the next packet, so
     the release time stands in for the loss. A predecessor aged out for lack of channel room would
-    be taken as lost too, which no latency scenario has."""
+    be taken as lost too, which no latency scenario has. A core reset (at `cuts_us`) clears the
+    engine's stamps, so the first release after it starts at its own packet."""
     starts = {}
     previous = {}
     for release in prediction.releases:
         pw, seq = release.pw, release.seq
         index = release.delivery.packet.index
         start = ends[index]
-        if pw in previous:
-            before_seq, before_start = previous[pw]
+        epoch = sum(release.time_us >= cut for cut in cuts_us)
+        if pw in previous and previous[pw][2] == epoch:
+            before_seq, before_start, _ = previous[pw]
             start = max(start, before_start)
             if seq != (before_seq + 1) & 0xFFFF:
                 start = max(start, release_ps[(pw, seq)] / 1000.0)
-        previous[pw] = (seq, start)
+        previous[pw] = (seq, start, epoch)
         starts[index] = start
     return starts
 
@@ -395,7 +442,6 @@ def measurement(run_dir):
     ends = packet_ends(run_dir, scenario, late)
     logs = dutlog.read([os.path.join(run_dir, name)
                         for name in ("host.log", "checked.asic0.log", "checked.asic1.log")])
-    streams = {channel: codewords_by_profile(logs.channels[channel]) for channel in logs.channels}
 
     # The frame order of a profile shared by several pseudowires follows the logged release
     # order, as in the checker. The waits are taken from a second prediction with the model's own
@@ -406,32 +452,44 @@ def measurement(run_dir):
     for time, pw, seq, _, _ in logs.releases:
         logged.setdefault(pw, []).append((seq, time / 1e6))
         release_ps.setdefault((pw, seq), time)
-    prediction = predict.predict(scenario, released, 30.0, logged)
-    ideal = predict.predict(scenario, released, 30.0)
+    bench = {"resets": logs.resets, "firsts": logs.firsts, "locks": logs.locks}
+    prediction = predict.predict(scenario, released, 30.0, logged, bench)
+    ideal = predict.predict(scenario, released, 30.0, bench=bench)
     waited = {r.delivery.packet.index for r in ideal.releases if r.time_us > r.delivery.arrival_us + 1e-6}
     pw_of = {d.packet.index: d.pw for d in prediction.deliveries}
-    starts = start_times(prediction, release_ps, ends)
+
+    # A core reset stops both channels until the host has configured the image again and the
+    # framers have locked, and the flush that ends the outage is expected.
+    core_resets = [r for r in prediction.plan.resets if r.domain == resets.CORE]
+    outages = [(1000.0 * r.start_us, 1000.0 * (r.recovered_us + resets.RECOVERY_US)) for r in core_resets]
+    streams = {channel: codewords_by_profile(logs.channels[channel], outages) for channel in logs.channels}
+    starts = start_times(prediction, release_ps, ends, [r.start_us for r in core_resets])
     return types.SimpleNamespace(scenario=scenario, bench_errors=bench_errors, ends=ends, logs=logs, streams=streams,
                                  release_ps=release_ps, prediction=prediction, waited=waited, pw_of=pw_of,
-                                 starts=starts)
+                                 starts=starts, core_resets=core_resets)
 
 
 def monitor_frames(run):
-    """One (pw, latency in us by the monitor's rule, departure in ns, waited) per frame found, and the
-    problems that stopped a profile's walk. 'waited' marks a frame with a packet that waited behind a
-    missing or late predecessor, which the latency table leaves out."""
+    """One (pw, latency in us by the monitor's rule, departure in ns, waited, first packet end in ns)
+    per frame found, the problems that stopped a profile's walk, and the number of frames that a
+    core reset lost. 'waited' marks a frame with a packet that waited behind a missing or late
+    predecessor, which the latency table leaves out."""
     frames_out = []
     problems = []
+    lost = 0
     for (channel, profile), frames in sorted(run.prediction.egress.streams.items()):
         if not frames:
             continue
         if channel not in run.streams:
             problems.append(f"channel {channel} carries {len(frames)} frames but has no ASIC log")
             continue
-        found, problem = match_frames(frames, run.streams[channel].get(profile, []))
+        found, problem = match_frames(frames, run.streams[channel].get(profile, []), bool(run.core_resets))
         if problem:
             problems.append(f"channel {channel} profile {profile}: {problem}")
+        lost += sum(codeword is None for codeword in found)
         for frame, codeword in zip(frames, found):
+            if codeword is None:
+                continue
             last = frame.packets[-1]
             if last not in run.starts:
                 problems.append(f"channel {channel} profile {profile}: packet {last} carries a frame but has no "
@@ -439,8 +497,9 @@ def monitor_frames(run):
                 continue
             departure = codeword.time / 1000.0
             frames_out.append((frame.pw, (departure - run.starts[last]) / 1000.0, departure,
-                               any(p in run.waited for p in frame.packets)))
-    return frames_out, problems
+                               any(p in run.waited for p in frame.packets),
+                               min(run.ends[p] for p in frame.packets)))
+    return frames_out, problems, lost
 
 
 # statistics
@@ -484,6 +543,9 @@ def report(args):
     try:
         run = measurement(run_dir)
         args.measured = run
+        if run.core_resets:
+            raise InputError(f"a core reset at {run.core_resets[0].start_us:.1f} us; the latency table and the "
+                             f"entry comparison cover runs without one, the histograms (--histograms) cover it")
         scenario, bench_errors, ends, streams = run.scenario, run.bench_errors, run.ends, run.streams
         monitor = read_monitor_log(os.path.join(run_dir, "monitor.log")) if args.monitor else None
         if monitor and args.plant:
