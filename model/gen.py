@@ -822,17 +822,42 @@ def reset_core_monitor(directory):
     return case.finish(directory)
 
 
+# Bounds of 11 to 25 us spread the steady traffic's latencies of 11 to 20 us over ten bins, and
+# differ from every default, which the core reset brings back.
+RESET_HISTOGRAM_BOUNDS = tuple(11 + k for k in range(15))
+AFTER_RESET_NS = START_NS + TRAFFIC_NS
+
+
 def reset_core_histogram(directory):
     case = reset_case("reset_core_histogram",
-                      "The traffic and reset of reset_core_monitor, but pseudowire 0's histogram is captured 100 us "
-                      "before the reset, and the host's read with CS_n falling in the first core cycle after the "
-                      "reset ends is bin 3 of that histogram (the bench takes the address from "
-                      "+first_core_address=9403). The reset empties both banks, so the bin must read 0.",
+                      "The traffic and reset of reset_core_monitor, with the bounds set to 11 to 25 us and "
+                      "pseudowire 0's histogram captured 100 us before the reset. The host's read with CS_n falling "
+                      "in the first core cycle after the reset ends is bin 3 of that histogram (the bench takes the "
+                      "address from +first_core_address=9403), and 20 us later it reads every bin of pseudowires 0 "
+                      "and 9. The reset empties both banks and brings back the default bounds, so every bin must "
+                      "read 0. After the steady traffic both pseudowires carry 0.25 Gb/s of frames of 64 to 256 "
+                      "bytes for 400 us, and each is captured twice after the reset. Run with +monitor_dump, the "
+                      "frames that leave after the reset must fill exactly the bins of those captures and the dump, "
+                      "with the default bounds.",
                       seed="reset_core_monitor")
     steady(case)
+    for k, bound in enumerate(RESET_HISTOGRAM_BOUNDS):
+        case.reg(HISTOGRAM_BOUNDS + k, bound, f"histogram bound {k}")
     capture(case, 0, RESET_NS - 100_000)
     soft_reset(case, resets.CORE, RESET_NS, bound=14)
+    for pw in (0, 9):
+        read_bins(case, pw, RESET_NS + 20_000)
     case.reconfigure.append(RESET_NS + 150_000)
+
+    # The added traffic draws from a generator of its own, so that the steady traffic and its
+    # sequence numbers stay those of reset_core_monitor.
+    shared, case.random = case.random, random.Random(f"{case.seed}/after the reset")
+    for n, pw in enumerate((0, 9)):
+        even_stream(case, pw, 0.25e9, 400_000, AFTER_RESET_NS + 5_000 * n, 256)
+    case.random = shared
+    for n, pw in enumerate((0, 9)):
+        capture(case, pw, RESET_NS + 550_000 + 100_000 * n)
+        capture(case, pw, AFTER_RESET_NS + 250_000 + 100_000 * n)
     return case.finish(directory)
 
 

@@ -113,5 +113,5 @@ x ^= x << 5` on 32 bits, starting at the seed), one step a byte, taking the low 
 | histogram_clear_all | CLEAR_ALL under traffic between captures, and a read of an earlier capture after it |
 | histogram_bounds | unsorted and equal histogram bounds, a bound beyond the limit, and bounds changed under traffic |
 | histogram_sweep | the bins of all 64 pseudowires read while both channels carry traffic |
-| reset_core_histogram | a core reset after a capture, with a bin read in the first core cycle after it |
+| reset_core_histogram | a core reset after a capture with bounds of 11 to 25 us, a bin read in the first core cycle after it and every bin of both pseudowires 20 us later, then 400 us of short frames and two captures of each pseudowire, which the frames after the reset must fill with the default bounds |
 | reset_core_counters | the core reset of reset_core_monitor on another seed's traffic, a listed miss on two drop counters |
