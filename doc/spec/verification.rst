@@ -132,6 +132,22 @@ was read, every read of one capture to agree, a bin read before any capture of i
 after CLEAR_ALL to be zero, and the bounds read at the end to be the ones written, clamped to
 32,766. ``--plant PW:BIN:DELTA`` changes a dumped bin first, and the comparison must then fail.
 
+A core reset, which the bench logs as an ``rst`` line of the core domain, empties both banks of
+every pseudowire and brings back the default bounds (Latency monitor, Resets and Histograms). Every
+bin read after it must therefore be zero until its pseudowire's next capture, including the one
+read in the first core cycle after the release, and the frames that leave after it are binned with
+the default bounds. The reset is a boundary like a CLEAR_ALL that runs from its assertion to its
+release: the frames that left before it are in no later capture, and a frame whose codeword left
+within 2 us of that span may be in the next capture or in none. That span is about 4.3 us, so the
+frames left open are those of the codewords that end in it, at most about 1,100 bytes a channel at
+the link's 2 Gb/s. A frame with a packet that reached the pins before the release and a codeword
+that left more than 2 us after it fails the comparison, because the reset clears the reorder
+engine, the builders and the framers. The frames that the model lets the reset lose may be
+missing from the codewords, and the walk over them passes such a frame, while a frame that the
+model keeps must still be found. ``--after-reset N`` also requires a core reset, a bin read after it before
+the next capture, and at least N frames that left after it. ``latency.py --monitor`` refuses a run
+with a core reset, so its entries are not compared.
+
 A capture at a scheduled time meets the frame updates of its pseudowire in the monitor's
 pipeline only by chance. With ``+capture_sync=N`` the bench shifts every CLEAR write and CLEAR_ALL
 write but the last bit, waits for a departure that carries frames of the pseudowire (any
@@ -417,8 +433,10 @@ Scenarios
    * - ``histogram_sweep``
      - the bins of all 64 pseudowires read in one sweep of 3.3 ms while both channels carry traffic
    * - ``reset_core_histogram``
-     - a core reset in mid-traffic with a histogram bin read in the first cycle after it, after a
-       capture that held frames
+     - a core reset in mid-traffic after a capture with bounds of 11 to 25 us, a bin read in the
+       first cycle after it and every bin of both pseudowires 20 us later, which must be zero, and
+       two captures of each pseudowire after it, which with the dump must hold every frame that
+       left after the reset, with the default bounds
    * - ``reset_core_counters``
      - the core reset of ``reset_core_monitor`` on another seed's traffic, where the first releases
        after the reset meet both channels down and are discarded, so the first-dropped counters read
@@ -544,9 +562,10 @@ Not covered yet
   (``tb/top/asic_rate.py``), and nothing checks them on a map of mixed loads. When the model
   loads symbol N (during N, not during N - 1 as the builder's own bench assumes) is an assumption
   about the ASIC.
-* The histogram comparison covers runs without a core reset, and ``reset_core_histogram`` is judged
-  by the model's check of its first read alone. No top-level run reaches a saturated latency or a
-  saturated bin, which the monitor's unit bench covers.
+* The histogram comparison covers one core reset, in ``reset_core_histogram``, where no frame left
+  within 2 us of the reset, so the rule for frames in flight across it has not been exercised at
+  the top level. Its monitor entries are not compared after the reset. No top-level run reaches a
+  saturated latency or a saturated bin, which the monitor's unit bench covers.
 * The monitor comparison runs only on ``latency_monitor``, ``latency_monitor_reads``,
   ``histogram_captures`` and ``histogram_bounds`` in CI. The long latency runs of ``tb/top/cases.py
   DIR latency`` are compared the same way with ``+monitor_dump`` and ``latency.py --monitor
