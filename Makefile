@@ -104,9 +104,9 @@ structures-planted:
 	yosys -q -l $(PLANTED_DIR)/yosys.log -p '$(PLANTED_SCRIPT)'
 	python3 flow/check_structures.py --netlist $(PLANTED_DIR)/synth.json --top planted_crossing
 
-# no cell of one channel's builder, framer or profile buffer fed by the other channel's
+# no net of one channel's builder, framer or profile buffer reaching the other channel's
 channels: $(SYNTH_DIR)/done
-	python3 flow/check_channels.py --netlist $(SYNTH_DIR)/synth.json $(CHANNEL_CHECK)
+	python3 flow/check_channels.py --netlist $(SYNTH_DIR)/synth.json --files $(FILES) $(CHANNEL_CHECK)
 
 units:
 	python3 flow/ooc.py check --lpf $(LPF)
