@@ -210,7 +210,8 @@ CONTROL bit 0 drives ``asic_reset_n`` low. While it is set the link side stays i
 restarts its counts from zero, and the flush after the hunt sets the base.
 
 The two framers share no register and no logic, so a reset of one link domain never reaches the
-other channel. This has to be kept in the netlist as well as in the RTL. Yosys merges registers
+other channel. This has to be kept in the netlist as well as in the RTL, and the channel check of
+the Flow section tests it on every netlist. Yosys merges registers
 with the same clock, reset and inputs, and it had joined the FIFO handshake's ``armed`` register
 (low in reset, high one cycle later) of both framers, the four link FIFOs and both builders into
 one register, so channel 0's framer drove channel 1's across the die. The FIFO's write half

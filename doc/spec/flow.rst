@@ -89,6 +89,114 @@ against the constraint file.
      - 125
      - 166
 
+Channel separation
+------------------
+
+The two channels share no logic apart from the paths that the specification gives them in
+common, and ``make channels`` (``flow/check_channels.py``) checks this on the synthesized
+netlist by its connections. From every cell of one channel's builder, framer and profile
+buffer, it follows every net through any chain of cells, combinational or registered and on
+any pin, and fails where the chain reaches a cell of the other channel's units.
+
+A cell belongs to the units when its source location lies in their RTL. The check reads the
+files and instantiations of ``rtl/files.f``, so a new submodule is covered without an edit. A
+file that other units use as well (``afifo``, ``egress_fifo``, ``sync_bit``, ``reset_sync``)
+counts only for a cell whose wire name puts it in a unit. ``synth_ecp5`` names nearly every
+cell after a wire next to it, so a cell's own name can point to a unit it is not in. The read
+DMA's output registers, for example, are named after the profile buffer inputs they drive. A
+unit cell is therefore placed in a channel by the original wires it drives (those that keep an
+``hdlname``), whose instance path gives the generate index (``core.g_channel[1].framer.``,
+``core.egress_path.g_pb[0].pb.``). About half of the unit cells drive no original wire. We
+place these by their connections, in the channel that reaches them, or else in the channel they
+reach, and follow paths through them like any other cell.
+
+.. list-table:: What fails
+   :header-rows: 1
+
+   * - Finding
+     - Example of its cause
+   * - A cell of one channel is reached from the other.
+     - a wire, or a chain of any length, from one channel's logic into the other's
+   * - A unit cell that no wire name places is reached from both channels, or, reached from
+       neither, feeds both.
+     - the same, ending in a register that synthesis left unnamed
+   * - A unit cell drives wires named in both channels.
+     - equal registers of the two channels that ``opt_merge`` joined into one
+   * - A cell outside the units drives cells of both channels, and is neither a clock that
+       drives only clock pins nor a reset as in the table below.
+     - one register bus stage feeding both profile buffers' decoders
+   * - A unit, the register port or the read DMA is not found, or a read mux answer register
+       feeds anything outside the register port.
+     - a renamed instance, or a wire into the register port that bypasses the read mux
+
+The shared paths are these. Each is a rule on the structure, never a list of cells, so a wire
+added beside a shared path is still followed.
+
+.. list-table:: Shared paths
+   :header-rows: 1
+
+   * - Path
+     - Rule
+     - Reason
+   * - Register bus
+     - A path ends at the read mux's answer registers, which are the registers outside the
+       register port (``spi_port``) that feed it on a data pin. They must feed nothing but the
+       port.
+     - Every unit answers on one bus, and a read reaches the other channel only through the
+       host. Each unit takes the bus through a register stage of its own, so no bus register
+       drives both channels.
+   * - Read DMA
+     - A path ends at any register built from ``read_dma``.
+     - The read DMA serves both channels (Egress section). Its record engine takes one operation
+       at a time and its issuer interleaves the two channels' reads.
+   * - Latency monitor
+     - None. Paths are followed through it.
+     - It takes both channels' records and answers only on the register bus, so its paths end
+       at the read mux.
+   * - Resets
+     - A cell may drive both channels if it is a reset synchronizer (``reset_sync``) or only
+       buffers and inverts synchronizer outputs. Paths into the reset controller are followed.
+     - The core reset and the board reset reach both channels by design (Clock and reset plan).
+   * - Clocks
+     - A cell may drive both channels at clock pins only.
+     - ``core_clk`` runs both channels.
+
+The read DMA rule is the widest. Without it the netlist of the current RTL fails with 11,614
+findings. For example, builder 0's ``chan_down`` register reaches profile buffer 1's
+``res_prof_q`` through the read DMA's down flag, its commit grant and the head of channel 1's
+release queue, and profile buffer 0's ``pb_ready`` reaches profile buffer 1 through the
+issuer's pick between the two channels. The check therefore does not show that the read DMA
+keeps the channels apart. The top-level scenarios that compare the spared channel with a quiet
+twin (``reset_link0``, ``reset_link1``, ``timing_loss_asic1``) show it for a link reset and a
+timing loss only.
+
+On the netlist of the current RTL (88,921 cells, of them 41,585 LUT4 and 40,250 flip-flops)
+the check places 4,977 unit cells of each channel by their wires' names and 4,679 by their
+connections. 50 more, mostly on the units' register read paths, connect to neither channel
+outside the register bus. 38 read mux answer registers and 2,228
+read DMA registers end paths, and the check passes in 4 to 6 s.
+
+Two planted faults must fail, and each bad check also requires the planted pair of cells to
+appear next to each other in a reported path. ``--plant`` feeds the first channel 0 scheduler
+register from a channel 1 builder register. ``--plant-anonymous`` wires a LUT that only channel
+0 reaches into a LUT that leads only to channel 1, both named after no unit and with no generate
+index in their names. On the current netlist that is a latency monitor LUT into the decode
+behind profile buffer 1's bus stage, and the check then reports 5,747 findings in 7 to 12 s,
+since it judges the netlist twice.
+
+The check has these limits.
+
+- Paths through the read DMA are not judged, as above.
+- A LUT that synthesis shared between the channels, fed only from outside them, is found only
+  where it drives unit cells of both channels itself. One level further from the units it looks
+  like shared glue logic.
+- The 50 unit cells that only the register bus connects get no channel. A wire from one channel
+  into one of them is found only if its path goes on into the other channel.
+- RAMs that synthesis mapped carry no source location in the units, so they are followed but
+  never placed. A chain that ends in a RAM is found at the registers behind it.
+- A register port flip-flop that synthesis left without a source location is taken as the
+  port's when only the port and the answer registers feed it.
+
 CI
 --
 
@@ -124,12 +232,13 @@ bench's build folder waits for the bench, so the two never build into one folder
      - the flow stages above
      - 300, 1500, 900, 900
      -
-   * - ``channels``, ``channels-bad``
-     - no cell of a channel's builder, framer or profile buffer fed by the other channel's units
-       (``flow/check_channels.py``), and the same on the netlist with one channel 0 scheduler register
-       wired to channel 1 (``--plant``)
-     - 900, 900
-     -
+   * - ``channels``, ``channels-bad``, ``channels-anonymous-bad``
+     - no chain of cells from one channel's builder, framer or profile buffer into the other
+       channel's, apart from the shared paths (Channel separation above), and the same on the
+       netlist with a planted register wire (``--plant``) and a planted wire between two LUTs
+       named after no channel (``--plant-anonymous``)
+     - 900, 900, 900
+     - 4, 6, 8 after synthesis
    * - ``pins``, ``units``
      - pin check, out-of-context targets
      - 120, 60
