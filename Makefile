@@ -46,7 +46,7 @@ TIMING    = python3 flow/timing_report.py --spec $(CLOCK_PLAN) --netlist $(SYNTH
 
 .PHONY: lint test synth depth pack pins clock-table crossings structures channels units pnr ooc full model bitstream
 .PHONY: frozen regions
-.PHONY: full-pnr full-checks full-rate full-coverage full-netlist full-icarus full-cases full-seeds full-bitstream
+.PHONY: full-pnr full-margin full-checks full-rate full-coverage full-netlist full-icarus full-cases full-seeds full-bitstream
 
 lint:
 	python3 flow/lint.py --files $(FILES) --top $(TOP) --cells '$(CELLS)' --waivers flow/lint_waivers.txt
@@ -177,7 +177,7 @@ $(OOC_DIR)/status:
 FULL_JOBS := 8
 
 full:
-	$(MAKE) -k -j$(FULL_JOBS) full-pnr full-checks full-rate full-coverage full-netlist full-icarus full-bitstream
+	$(MAKE) -k -j$(FULL_JOBS) full-pnr full-margin full-checks full-rate full-coverage full-netlist full-icarus full-bitstream
 
 # The seeds are routed in a make of their own, so nothing else starts a second nextpnr on one of them
 full-seeds: | $(SYNTH_DIR)/done
@@ -186,6 +186,13 @@ full-seeds: | $(SYNTH_DIR)/done
 full-pnr: full-seeds
 	$(TIMING) $(foreach seed,$(SEED) $(OTHER_SEEDS),--run $(PNR_BASE)-seed$(seed))
 	python3 flow/utilization.py --report $(PNR_BASE)-seed$(SEED)/report.json
+
+# A release needs this much setup slack on every clock of every seed, so that the next change
+# does not start a new closure campaign
+MARGIN_NS := 0.3
+
+full-margin: full-seeds
+	$(TIMING) --margin $(MARGIN_NS) $(foreach seed,$(SEED) $(OTHER_SEEDS),--run $(PNR_BASE)-seed$(seed))
 
 full-checks: full-seeds
 	python3 flow/frozen.py --lpf $(LPF) --floorplan $(FLOORPLAN)

@@ -155,9 +155,11 @@ def read_run(directory):
     return run
 
 
-def judge(run, targets, netlist):
-    """Rows of the clock table and whether every clock meets its target."""
+def judge(run, targets, netlist, margin=0.0):
+    """Rows of the clock table, whether every clock meets its target, and whether every clock with
+    fabric paths has at least `margin` ns of setup slack."""
     rows, passed = [], not run["problems"] and not run["errors"]
+    slacks, margin_met = {}, passed
     domains = dict(run["fmax"])
     for clock, target in targets.items():
         names = [clock]
@@ -171,6 +173,8 @@ def judge(run, targets, netlist):
             achieved, constraint = domains[found]
             setup = 1000.0 / target - 1000.0 / achieved
             ok = achieved >= target and constraint >= target * 0.999 and hold == 0
+            slacks[clock] = setup
+            margin_met = margin_met and ok and round(setup, 3) >= margin
             note = "" if constraint >= target * 0.999 else f"nextpnr target {constraint:.2f} MHz"
             rows.append((clock, f"{target:.2f}", f"{achieved:.2f}", f"{setup:.3f}", str(hold), "met" if ok else "MISSED", note))
         elif any(n in run["no_paths"] for n in names):
@@ -189,7 +193,23 @@ def judge(run, targets, netlist):
     for start, end, achieved, verdict, target in run["related"]:
         if verdict != "PASS":
             passed = False
+    run["slacks"] = slacks
+    run["margin_met"] = margin_met and passed
     return rows, passed
+
+
+def print_margin(runs, targets, margin):
+    """Setup slack of every clock on every run beside the margin."""
+    print(f"setup slack in ns against a margin of {margin:.3f} ns")
+    header = ["clock"] + [run["name"] for run in runs] + ["margin"]
+    rows = []
+    for clock in targets:
+        cells = [f"{run['slacks'][clock]:.3f}" if clock in run["slacks"] else "-" for run in runs]
+        held = all(clock not in run["slacks"] or round(run["slacks"][clock], 3) >= margin for run in runs)
+        rows.append([clock] + cells + ["met" if held else "MISSED"])
+    widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
+    for row in [header] + rows:
+        print("  " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
 
 
 def print_run(run, rows, passed):
@@ -215,6 +235,8 @@ def main(argv=None):
     parser.add_argument("--top", default="rphy_top")
     parser.add_argument("--run", action="append", required=True, metavar="DIR",
                         help="folder with report.json, pnr.log and status; the first is the committed seed")
+    parser.add_argument("--margin", type=float, metavar="NS",
+                        help="every run must meet every clock with at least this setup slack")
     arguments = parser.parse_args(argv)
 
     try:
@@ -239,9 +261,15 @@ def main(argv=None):
 
     results = []
     for run in runs:
-        rows, passed = judge(run, targets, netlist)
+        rows, passed = judge(run, targets, netlist, arguments.margin or 0.0)
         print_run(run, rows, passed)
         results.append(passed)
+
+    if arguments.margin is not None:
+        print_margin(runs, targets, arguments.margin)
+        held = sum(run["margin_met"] for run in runs)
+        print(f"margin of {arguments.margin:.3f} ns: {held} of {len(runs)} runs met every clock with it")
+        return 0 if held == len(runs) else 1
 
     # The committed seed must close, and one other seed when several are given
     others = results[1:]

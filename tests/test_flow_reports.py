@@ -56,6 +56,24 @@ class TimingReportTest(Case):
         self.assertEqual(code, 0, output)
         self.assertIn("core_clk", output)
 
+    def test_margin_on_every_run(self):
+        run = self.run_copy("second")
+        code, output = call(timing_report.main, "--lpf", str(CASES / "clocks.lpf"), "--margin", "0.3",
+                            "--run", str(CASES / "run_met"), "--run", str(run))
+        self.assertEqual(code, 0, output)
+        self.assertIn("2 of 2 runs met every clock with it", output)
+
+    def test_margin_missed_on_one_run(self):
+        run = self.run_copy("second")
+        # 75.5 MHz meets 75 MHz with 0.088 ns of slack, below a 0.3 ns margin
+        self.edit(run / "report.json", '"achieved": 216.59', '"achieved": 75.5')
+        code, output = call(timing_report.main, "--lpf", str(CASES / "clocks.lpf"), "--margin", "0.3",
+                            "--run", str(CASES / "run_met"), "--run", str(run))
+        self.assertEqual(code, 1, output)
+        self.assertIn("0.088", output)
+        self.assertIn("MISSED", output)
+        self.assertIn("1 of 2 runs met every clock with it", output)
+
     def test_slow_clock(self):
         run = self.run_copy()
         self.edit(run / "report.json", '"achieved": 216.59', '"achieved": 74.2')
