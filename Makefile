@@ -104,6 +104,38 @@ structures-planted:
 	yosys -q -l $(PLANTED_DIR)/yosys.log -p '$(PLANTED_SCRIPT)'
 	python3 flow/check_structures.py --netlist $(PLANTED_DIR)/synth.json --top planted_crossing
 
+# Gray registers that cross, at most one bit changed per clock, proved by k-induction
+# $(1) folder to run sby in, $(2) folder of the runs, $(3) tasks
+define prove_gray
+	rm -rf $(2); mkdir -p $(2)
+	@passed=0; failed=0; \
+	for task in $(3); do \
+	    (cd $(1) && timeout 600 sby -f -d $(abspath $(2))/$$task formal/gray.sby $$task) > $(2)/$$task.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status = 0 ] && grep -q 'successful proof by k-induction' $(2)/$$task.log; then \
+	        echo "$$task: proved by k-induction"; passed=$$((passed + 1)); \
+	    else \
+	        grep -E 'summary: +(engine_0 .* returned|failed assertion)' $(2)/$$task.log; \
+	        echo "$$task: FAIL, sby status $$status"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed = 0
+endef
+
+GRAY_TASKS := fifo_link fifo_framer fifo_sram retired
+.PHONY: gray gray-planted
+gray:
+	$(call prove_gray,.,$(OUT)/gray,$(GRAY_TASKS))
+
+# the FIFO proofs on a copy of afifo whose pointers are plain binary counts
+GRAY_PLANTED := $(OUT)/gray-planted
+gray-planted:
+	rm -rf $(GRAY_PLANTED)/tree; mkdir -p $(GRAY_PLANTED)/tree/rtl/common
+	sed 's/return value ^ (value >> 1);/return value;/' rtl/common/afifo.sv > $(GRAY_PLANTED)/tree/rtl/common/afifo.sv
+	test $$(diff rtl/common/afifo.sv $(GRAY_PLANTED)/tree/rtl/common/afifo.sv | grep -c '^>') = 1
+	ln -s $(CURDIR)/formal $(CURDIR)/flow $(GRAY_PLANTED)/tree/
+	$(call prove_gray,$(GRAY_PLANTED)/tree,$(GRAY_PLANTED)/runs,fifo_link fifo_framer fifo_sram)
+
 # no cell of one channel's builder, framer or profile buffer fed by the other channel's
 channels: $(SYNTH_DIR)/done
 	python3 flow/check_channels.py --netlist $(SYNTH_DIR)/synth.json $(CHANNEL_CHECK)
