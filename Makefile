@@ -89,20 +89,33 @@ clock-table:
 crossings: $(SYNTH_DIR)/done
 	python3 flow/check_crossings.py --netlist $(SYNTH_DIR)/synth.json
 
-# every crossing built from one of the verified structures
+# every crossing built from its structure, with the counts and bounds of the crossing list
 structures: $(SYNTH_DIR)/done
-	python3 flow/check_structures.py --netlist $(SYNTH_DIR)/synth.json
+	python3 flow/check_structures.py --netlist $(SYNTH_DIR)/synth.json --doc doc/spec/crossings.rst --lpf $(LPF)
 
-# a time-base synchronizer written in place, which the structure check must refuse
-PLANTED_DIR    := $(OUT)/structures-planted
-PLANTED_SCRIPT := read_slang --empty-blackboxes $(CELLS) rtl/sync_bit.sv tests/cases/bad/structures_in_place.sv \
-                  --top planted_crossing; proc; synth_ecp5 $(SYNTH_OPTIONS) -top planted_crossing \
-                  -json $(PLANTED_DIR)/synth.json
-.PHONY: structures-planted
+# planted crossings that the structure check must refuse, each synthesized on its own
+define plant_structure
+	mkdir -p $(1)
+	yosys -q -l $(1)/yosys.log -p 'read_slang --empty-blackboxes $(CELLS) $(2) --top $(3); proc; \
+	    synth_ecp5 $(SYNTH_OPTIONS) -top $(3) -json $(1)/synth.json'
+	python3 flow/check_structures.py --netlist $(1)/synth.json --top $(3)
+endef
+
+.PHONY: structures-planted structures-planted-lut structures-planted-load
+# a time-base synchronizer written in place
 structures-planted:
-	mkdir -p $(PLANTED_DIR)
-	yosys -q -l $(PLANTED_DIR)/yosys.log -p '$(PLANTED_SCRIPT)'
-	python3 flow/check_structures.py --netlist $(PLANTED_DIR)/synth.json --top planted_crossing
+	$(call plant_structure,$(OUT)/structures-planted,rtl/sync_bit.sv tests/cases/bad/structures_in_place.sv,planted_crossing)
+
+# an inverter ahead of the first stage, in a copy of sync_bit that keeps its file name
+structures-planted-lut:
+	mkdir -p $(OUT)/structures-lut/rtl
+	sed 's/meta <= d;/meta <= ~d;/' rtl/sync_bit.sv > $(OUT)/structures-lut/rtl/sync_bit.sv
+	! cmp -s rtl/sync_bit.sv $(OUT)/structures-lut/rtl/sync_bit.sv
+	$(call plant_structure,$(OUT)/structures-lut,$(OUT)/structures-lut/rtl/sync_bit.sv tests/cases/bad/structures_pair.sv,planted_pair)
+
+# a second register on the first stage of an unchanged sync_bit
+structures-planted-load:
+	$(call plant_structure,$(OUT)/structures-load,rtl/sync_bit.sv tests/cases/bad/structures_second_load.sv,planted_second_load)
 
 # Gray registers that cross, at most one bit changed per clock, proved by k-induction
 # $(1) folder to run sby in, $(2) folder of the runs, $(3) tasks
