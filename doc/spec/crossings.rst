@@ -83,23 +83,49 @@ next sampling edge, and near that edge only the foreign bit can move. Bundled da
 because the source holds the word for at least two destination cycles before the
 synchronized request can enable the load.
 
-The check does not prove that a bus is Gray coded. It takes the name as the designer's word,
-and the unit testbenches check the code. Input pins (``spi_*``, ``asic_ret``, ``reset_n``) and
+This check sorts a bus into the Gray code row by its name alone. The structure check below
+accepts a bus only when it is copied from a register that a proof covers. Input pins (``spi_*``, ``asic_ret``, ``reset_n``) and
 the PLL lock outputs are not registers, so their synchronizers are not found by this check.
 
 Common structures
 -----------------
 
-The netlist rules above accept any circuit of the right shape, so they do not show whether a
-crossing was built from code that has been verified as a structure. We therefore build every
-crossing from a few modules, each written once and covered by a testbench, and
-``flow/check_structures.py`` checks the netlist for it. It classifies the crossings with the same
-rules and fails on every crossing that fits no structure. For every other crossing it takes the
-source file of the destination cell (the first stage of a synchronizer, the capture register of
-bundled data, the RAM of a FIFO read, a stage of a reset synchronizer, or the hard cell) and
-fails unless that file is one listed for the crossing's structure. A RAM that Yosys has mapped
-carries only the mapping library as its source location, so it is traced to the cells that drive
-its addresses.
+The rules above sort every crossing into a structure, but they accept a LUT in front of a
+first stage and a first stage that feeds more than its second stage, and they take a bus as Gray
+coded by its name. We therefore build every crossing from a few modules, each written once and
+covered by a testbench or a proof, and ``flow/check_structures.py`` checks the synthesized netlist
+for them. It classifies the crossings with the same rules and fails on every crossing that fits
+none. Every other crossing must then pass the netlist rule of its structure and be built in one of
+the files listed for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Netlist rule of the structure check
+   * - every synchronizer bit (two-stage, gated, Gray code and bus)
+     - the data input of the first stage is the output of one flip-flop of the source clock, with
+       no cell between (not even an inverter LUT), and the output of the first stage goes to
+       exactly one input, the data input of a flip-flop of the destination clock. A port counts
+       as a load, and a gated synchronizer never passes.
+   * - Gray code and bus synchronizers
+     - every bit is copied from a register that ``formal/gray.sby`` proves to change at most one
+       bit per clock (the table below), the register is built in the file listed for it, and all
+       bits of the bus come from the same register of one instance
+   * - FIFO RAM read
+     - the write address of the RAM comes from the write pointer (``wr_bin``) of one FIFO, and
+       that FIFO's ``wr_gray`` crosses to the reading clock as a bus that passes the rules above
+   * - bundled data, asynchronous reset, related clocks, gearing cell, clock control
+     - the classification's rule alone
+
+A failing crossing is printed with its destination cell, its source register, and the cells
+between them or the extra loads. The planted inverter below, for example, is refused as::
+
+    ERROR: level_sync.meta_TRELLIS_FF_Q: two-stage synchronizer clk_a -> clk_b from
+    level_a_TRELLIS_FF_Q: logic between level_a_TRELLIS_FF_Q (net level_a) and the first
+    stage: level_a_LUT4_D (LUT4)
+
+The files of each structure are these.
 
 .. list-table::
    :header-rows: 1
@@ -170,19 +196,114 @@ stored or taken, while the pointers stay Gray coded and cross through two stages
   the write strobe can come straight from a register. The full flag and its synchronized read
   pointer then only feed the testbench's check and are removed by synthesis.
 
-``make structures`` runs the check over the whole netlist. It prints the destination cells of
-each structure and file and closes with a count of cells passed and failed. On the release
-netlist (``6a039133630e86fb``) it failed on 532 cells: the parsers' own Gray synchronizers of
-``now_us`` (64 first stages) and the bundled data that the links built in place (256 capture
-registers in ``rgmii_tx``, 196 in ``link_rx`` and 16 in ``link_control``). With ``sync_bit`` in
-the parser and ``sync_word`` in the links, it passes on all 1,381 cells, and the crossing list
-below is unchanged. A copy of the parser's former synchronizer, two plain flip-flops written in
-place beside a ``sync_bit``, is kept as a planted fault (``make structures-planted``), and the
-check must refuse its 16 first stages and pass the ``sync_bit``.
+Gray code proofs
+~~~~~~~~~~~~~~~~
 
-The check takes the file as the mark of a verified structure. It does not look at which lines of
-the file built a cell, so a plain pair of flip-flops added to ``afifo`` or ``sync_word`` would
-still pass, and such a change is left to review.
+``make gray`` runs the four tasks of ``formal/gray.sby``, each by k-induction in ``sby`` with
+yices to a depth of 24 steps. Both clocks and every input are free (``multiclock on``), and the
+registers of the FIFO start from any value. The wrappers ``formal/afifo_gray.sv`` and
+``formal/retired_gray.sv`` keep the last value of each register at its own clock and assert
+that at most one bit has changed. Helper assertions tie each Gray register to its binary count
+in the unit's own code, which makes the induction close, and they are proved with the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Unit and parameters
+     - Registers proved
+   * - ``fifo_link``
+     - ``afifo``, 1,024 words in block RAM, as in ``link_rx``
+     - ``wr_gray``, ``rd_gray``, ``wr_phase``, ``rd_phase``
+   * - ``fifo_framer``
+     - ``afifo``, 512 words with the block RAM output register, as in the framer
+     - ``wr_gray``, ``rd_gray``, ``wr_phase``, ``rd_phase``
+   * - ``fifo_sram``
+     - ``afifo``, 16 words with ``SHARED_RESET``, ``DIRECT_READ`` and four read copies, as in the
+       SRAM port
+     - ``wr_gray``, ``rd_gray``
+   * - ``retired``
+     - ``sram_port`` with its defaults
+     - ``retired_gray_a``, ``retired_gray_b``
+
+A pointer is checked from the first clear of its side on, since the domain reset at start-up
+clears it before the far side looks. A clear may set a pointer, or a retired count one clock
+later, to zero in one step. The far side is then held by the reset handshake, which the
+``afifo`` and SRAM benches check and the proof does not. A request phase steps one bit from any
+state. On a copy of ``afifo`` whose ``to_gray`` returns its argument, so that both pointers
+count in binary, each of the three FIFO tasks must fail with a counterexample on a pointer step
+(``make gray-planted``, check gray-bad). The tasks take about 15 s together.
+
+Results and planted faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make structures`` prints the passing destination cells of each structure and file, every
+refusal, and a count of cells passed and failed. It also compares the count and bound of every
+row with the crossing list below, as ``make crossings`` does. The routed delays and the Gray
+spread are bounded by ``check_crossings.py`` on a routed run only.
+
+On the netlist of the current RTL (``5636e80478c3b440``) 1,285 cells pass and 96 fail, and the
+check stays in the known misses until the RTL is changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - First stages
+     - Refused because
+     - Change that would pass it
+   * - ``now_gray`` of each link (``ingress_link``) into the parser's ``now_sync``
+     - 64
+     - no proof covers it. ``now_us`` is reset with the core domain alone, so a core reset takes
+       it to zero in one step while the RX domains keep sampling.
+     - reset the time base with the board reset only, and add ``now_gray`` to the proofs
+   * - ``wr_echo`` and ``rd_echo`` of every ``afifo`` with its own handshake
+     - 24
+     - no proof covers them. An echo loads the synchronized far phase, which may have stepped
+       more than once since the last load. A bounded run with domain resets of one cycle, and
+       neither clock more than twice as fast as the other, found an echo that changed both bits
+       in one clock. With ``reset_sync`` ahead of both resets, a 60-step run did not finish in
+       20 minutes.
+     - step the echo one phase at a time toward the synchronized far phase, and add it to the
+       proofs
+   * - ``throttle`` from the global registers into ``sram_clk``
+     - 4
+     - a plain 4-bit bus through ``sync_bit``, which the SRAM section accepts as mixed for one
+       cycle
+     - carry it in a ``sync_word``, as the link settings are
+   * - stop acknowledge of the four link FIFOs (``far_stop_sync`` of ``rd_side``)
+     - 4
+     - a LUT (``stopped && req``) sits between ``req`` in ``rgmii_rxc[i]`` and the first stage
+     - form the acknowledge on the reading side from ``wr_stopped``, which is already a
+       ``core_clk`` signal there, and the synchronized far request (``far_req_sync``)
+
+Three planted faults must each fail the check with their own message, each synthesized on its
+own:
+
+* ``make structures-planted`` (check structures-bad) keeps the parser's former ``now_us``
+  synchronizer, two plain flip-flops written in place beside a ``sync_bit``. Its 16 first stages
+  are built outside a listed file and copy ``now_gray``, which no proof covers, and the
+  ``sync_bit`` passes.
+* ``make structures-planted-lut`` (check structures-lut-bad) puts an inverter ahead of the first
+  stage in a copy of ``sync_bit`` that keeps the name ``rtl/sync_bit.sv``, so the file rule
+  passes and only the netlist rule can refuse it.
+* ``make structures-planted-load`` (check structures-load-bad) adds a register that takes the
+  first stage of an unchanged ``sync_bit`` beside its second stage.
+
+The file-only check that this replaced passed the last two. On the release netlist
+(``6a039133630e86fb``) it had refused 532 cells built in place, which the parser's ``sync_bit``
+and the links' ``sync_word`` removed.
+
+These parts stay unchecked:
+
+* A bus is recognized by the name of its first stages, one name with bit indices. Bits of one
+  value copied through separately named synchronizers are checked as single bits.
+* A register is taken as proved by its name and file. The proofs cover the parameters of the
+  three FIFO users and the SRAM port's defaults, and a new user with other parameters needs its
+  own task.
+* Bundled data, reset stages, related clocks, gearing cells and clock control are judged by the
+  classification and their file, so a LUT ahead of a bundled-data capture register passes.
+* The proofs sample every bit exactly and do not model metastability.
 
 Routed bounds
 -------------

@@ -385,7 +385,10 @@ Clock crossings
 
 Every crossing of the port is one of the common structures, and
 ``flow/check_structures.py`` (``make structures``, over the whole design) fails on
-a crossing of the port that is built anywhere else.
+a crossing of the port that is built anywhere else or breaks the netlist rule of its
+structure. The FIFO pointers and the retired counts are proved to change one bit
+per clock (``make gray``). The ``throttle`` bus is refused by the rule for buses,
+as the Crossings section records.
 
 =============================== ==================== ====================== ============= =====================================
 Signal                          From                 To                     Built by      Structure and bound
