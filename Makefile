@@ -89,20 +89,65 @@ clock-table:
 crossings: $(SYNTH_DIR)/done
 	python3 flow/check_crossings.py --netlist $(SYNTH_DIR)/synth.json
 
-# every crossing built from one of the verified structures
+# every crossing built from its structure, with the counts and bounds of the crossing list
 structures: $(SYNTH_DIR)/done
-	python3 flow/check_structures.py --netlist $(SYNTH_DIR)/synth.json
+	python3 flow/check_structures.py --netlist $(SYNTH_DIR)/synth.json --doc doc/spec/crossings.rst --lpf $(LPF)
 
-# a time-base synchronizer written in place, which the structure check must refuse
-PLANTED_DIR    := $(OUT)/structures-planted
-PLANTED_SCRIPT := read_slang --empty-blackboxes $(CELLS) rtl/sync_bit.sv tests/cases/bad/structures_in_place.sv \
-                  --top planted_crossing; proc; synth_ecp5 $(SYNTH_OPTIONS) -top planted_crossing \
-                  -json $(PLANTED_DIR)/synth.json
-.PHONY: structures-planted
+# planted crossings that the structure check must refuse, each synthesized on its own
+define plant_structure
+	mkdir -p $(1)
+	yosys -q -l $(1)/yosys.log -p 'read_slang --empty-blackboxes $(CELLS) $(2) --top $(3); proc; \
+	    synth_ecp5 $(SYNTH_OPTIONS) -top $(3) -json $(1)/synth.json'
+	python3 flow/check_structures.py --netlist $(1)/synth.json --top $(3)
+endef
+
+.PHONY: structures-planted structures-planted-lut structures-planted-load
+# a time-base synchronizer written in place
 structures-planted:
-	mkdir -p $(PLANTED_DIR)
-	yosys -q -l $(PLANTED_DIR)/yosys.log -p '$(PLANTED_SCRIPT)'
-	python3 flow/check_structures.py --netlist $(PLANTED_DIR)/synth.json --top planted_crossing
+	$(call plant_structure,$(OUT)/structures-planted,rtl/sync_bit.sv tests/cases/bad/structures_in_place.sv,planted_crossing)
+
+# an inverter ahead of the first stage, in a copy of sync_bit that keeps its file name
+structures-planted-lut:
+	mkdir -p $(OUT)/structures-lut/rtl
+	sed 's/meta <= d;/meta <= ~d;/' rtl/sync_bit.sv > $(OUT)/structures-lut/rtl/sync_bit.sv
+	! cmp -s rtl/sync_bit.sv $(OUT)/structures-lut/rtl/sync_bit.sv
+	$(call plant_structure,$(OUT)/structures-lut,$(OUT)/structures-lut/rtl/sync_bit.sv tests/cases/bad/structures_pair.sv,planted_pair)
+
+# a second register on the first stage of an unchanged sync_bit
+structures-planted-load:
+	$(call plant_structure,$(OUT)/structures-load,rtl/sync_bit.sv tests/cases/bad/structures_second_load.sv,planted_second_load)
+
+# Gray registers that cross, at most one bit changed per clock, proved by k-induction
+# $(1) folder to run sby in, $(2) folder of the runs, $(3) tasks
+define prove_gray
+	rm -rf $(2); mkdir -p $(2)
+	@passed=0; failed=0; \
+	for task in $(3); do \
+	    (cd $(1) && timeout 600 sby -f -d $(abspath $(2))/$$task formal/gray.sby $$task) > $(2)/$$task.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status = 0 ] && grep -q 'successful proof by k-induction' $(2)/$$task.log; then \
+	        echo "$$task: proved by k-induction"; passed=$$((passed + 1)); \
+	    else \
+	        grep -E 'summary: +(engine_0 .* returned|failed assertion)' $(2)/$$task.log; \
+	        echo "$$task: FAIL, sby status $$status"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed = 0
+endef
+
+GRAY_TASKS := fifo_link fifo_framer fifo_sram retired
+.PHONY: gray gray-planted
+gray:
+	$(call prove_gray,.,$(OUT)/gray,$(GRAY_TASKS))
+
+# the FIFO proofs on a copy of afifo whose pointers are plain binary counts
+GRAY_PLANTED := $(OUT)/gray-planted
+gray-planted:
+	rm -rf $(GRAY_PLANTED)/tree; mkdir -p $(GRAY_PLANTED)/tree/rtl/common
+	sed 's/return value ^ (value >> 1);/return value;/' rtl/common/afifo.sv > $(GRAY_PLANTED)/tree/rtl/common/afifo.sv
+	test $$(diff rtl/common/afifo.sv $(GRAY_PLANTED)/tree/rtl/common/afifo.sv | grep -c '^>') = 1
+	ln -s $(CURDIR)/formal $(CURDIR)/flow $(GRAY_PLANTED)/tree/
+	$(call prove_gray,$(GRAY_PLANTED)/tree,$(GRAY_PLANTED)/runs,fifo_link fifo_framer fifo_sram)
 
 # no net of one channel's builder, framer or profile buffer reaching the other channel's
 channels: $(SYNTH_DIR)/done
