@@ -3,8 +3,9 @@
 // A seven-stage pipeline finds, among the profiles that may send now, the one whose oldest
 // byte has waited longest. A pick is taken when the packer and the walk have both been idle
 // for the settling time and fewer than six codewords are outstanding. Every outstanding
-// codeword's span in subcarriers is kept, so that fill and stuffing follow how long the ASIC's
-// queue will last rather than how many codewords it holds.
+// codeword's span in subcarriers is kept, so that fill, stuffing and the cover window of the
+// five newest credits follow how long the ASIC's queue will last rather than how many codewords
+// it holds.
 module builder_scheduler
   import rphy_pkg::*;
 (
@@ -53,8 +54,7 @@ module builder_scheduler
 );
 
   localparam int CREDIT      = 6;
-  localparam int SHORT_LIMIT = 3;
-  localparam int SETTLE      = 8;
+  localparam int SETTLE      = 12;
 
   // The queue state of the profile buffer and the wait of each head are registered before any
   // use, so the paths from the profile buffer and the time base end in this first register.
@@ -94,6 +94,8 @@ module builder_scheduler
   logic                      below;
   logic [PROFILES-1:0]       picked;
   logic [PROFILES-1:0]       holds_full;
+  logic [PROFILES-1:0]       fits;
+  logic [10:0]               fit_bytes;
 
   // A full codeword's worth is a constant compare, kept out of the carry chains
   function automatic logic at_least(input logic [16:0] count, input logic [16:0] limit);
@@ -113,6 +115,7 @@ module builder_scheduler
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       full      <= '0;
+      fits      <= '0;
       timed_out <= '0;
       over_age  <= '0;
       very_old  <= '0;
@@ -140,6 +143,8 @@ module builder_scheduler
       any_full <= 1'b0;
       for (int p = 0; p < PROFILES; p++)
         if (holds_full[p] && active[p]) any_full <= 1'b1;
+      for (int p = 0; p < PROFILES; p++)
+        fits[p] <= bytes[p] >= fit_bytes;
       below <= pool_pages_used < watermark_local;
     end
   end
@@ -164,7 +169,6 @@ module builder_scheduler
     return {right.valid, right.age} > {left.valid, left.age} ? right : left;
   endfunction
 
-  logic                short_ok;
   logic                need_fill;
   logic [PROFILES-1:0] may_shorten;
   logic [PROFILES-1:0] eligible;
@@ -178,11 +182,12 @@ module builder_scheduler
   /* verilator lint_on UNUSEDSIGNAL */
 
   // When the ASIC needs fill, every profile with queued bytes is eligible, and one that may not
-  // shorten yet sends its bytes stuffed to full length in place of the fill codeword.
+  // shorten yet, or whose shortened codeword does not fit the cover window, sends its bytes
+  // stuffed to full length in place of the fill codeword.
   always_comb
     for (int p = 0; p < PROFILES; p++) begin
       may_shorten[p] = timed_out[p] && (below || over_age[p] || !any_full);
-      eligible[p]    = full[p] || (may_shorten[p] && short_ok) || (need_fill && live[p]);
+      eligible[p]    = full[p] || (may_shorten[p] && fits[p]) || (need_fill && live[p]);
     end
 
   // A candidate's index resets to the lowest index of its slot, so the bits that the slot fixes
@@ -215,6 +220,7 @@ module builder_scheduler
   logic [3:0]  winner;
   logic        winner_full;
   logic        winner_short;
+  logic        winner_fits;
   logic [10:0] winner_bytes;
   logic [15:0] winner_arrival;
 
@@ -224,6 +230,7 @@ module builder_scheduler
       winner         <= '0;
       winner_full    <= 1'b0;
       winner_short   <= 1'b0;
+      winner_fits    <= 1'b0;
       winner_bytes   <= '0;
       winner_arrival <= '0;
     end else begin
@@ -231,6 +238,7 @@ module builder_scheduler
       winner         <= best.index;
       winner_full    <= full[best.index];
       winner_short   <= may_shorten[best.index];
+      winner_fits    <= fits[best.index];
       winner_bytes   <= bytes[best.index];
       winner_arrival <= arrival[best.index];
     end
@@ -303,9 +311,86 @@ module builder_scheduler
     end
   end
 
+  // Cover window over the five newest credits. An outstanding codeword counts its span up to half
+  // the threshold and a free credit counts half. The window left after a pick, without the new
+  // codeword, becomes the fewest data bytes that a shortened codeword needs to fit (its least span
+  // is its coded bits over 12), and each profile compares its queue with that.
+  logic [15:0]       half;
+  logic [7:0]        in_flight;
+  logic [15:0]       term [8];
+  logic [17:0]       quad [2];
+  logic [15:0]       oldest_term;
+  logic [17:0]       free_half;
+  logic              at_five;
+  logic [18:0]       kept;
+  logic [17:0]       free_half_kept;
+  logic [19:0]       window_base;
+  logic signed [21:0] shortfall;
+  logic [21:0]       shortfall_bits;
+  logic              window_met;
+  logic              window_closed;
+
+  assign half = threshold[16:1];
+
+  always_comb
+    for (int i = 0; i < 8; i++)
+      in_flight[i] = {1'b0, 3'(3'(i) - acked[2:0])} < outstanding;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      for (int i = 0; i < 8; i++) term[i] <= '0;
+      quad           <= '{default: '0};
+      oldest_term    <= '0;
+      free_half      <= '0;
+      at_five        <= 1'b0;
+      kept           <= '0;
+      free_half_kept <= '0;
+      window_base    <= '0;
+      shortfall      <= '0;
+      shortfall_bits <= '0;
+      window_met     <= 1'b0;
+      window_closed  <= 1'b1;
+      fit_bytes      <= 11'h7FF;
+    end else begin
+      for (int i = 0; i < 8; i++)
+        term[i] <= !(in_flight[i] && known[i]) ? 16'd0 :
+                   spans[i] >= 17'(half) ? half : spans[i][15:0];
+
+      quad[0]     <= 18'(term[0]) + 18'(term[1]) + 18'(term[2]) + 18'(term[3]);
+      quad[1]     <= 18'(term[4]) + 18'(term[5]) + 18'(term[6]) + 18'(term[7]);
+      oldest_term <= term[acked[2:0]];
+      at_five     <= outstanding == 4'(CREDIT - 1);
+      case (outstanding)
+        4'd0:    free_half <= {half, 2'b00};
+        4'd1:    free_half <= 18'(half) + {1'b0, half, 1'b0};
+        4'd2:    free_half <= {1'b0, half, 1'b0};
+        4'd3:    free_half <= 18'(half);
+        default: free_half <= '0;
+      endcase
+
+      kept           <= 19'(quad[0]) + 19'(quad[1]) - (at_five ? 19'(oldest_term) : 19'd0);
+      free_half_kept <= free_half;
+      window_base    <= 20'(kept) + 20'(free_half_kept);
+
+      shortfall      <= $signed(22'(threshold)) - $signed(22'(window_base));
+      shortfall_bits <= 22'({shortfall[18:0], 3'b000}) + 22'({shortfall[19:0], 2'b00});
+      window_met     <= shortfall <= 0;
+      window_closed  <= shortfall > $signed(22'(half));
+
+      if (window_met)
+        fit_bytes <= '0;
+      else if (window_closed || shortfall_bits > 22'd16_361)
+        fit_bytes <= 11'h7FF;
+      else if (shortfall_bits <= 22'(CW_PARITY_BITS + 16))
+        fit_bytes <= '0;
+      else
+        fit_bytes <= 11'((shortfall_bits - 22'(CW_PARITY_BITS + 16) + 22'd7) >> 3);
+    end
+  end
+
   // pick
-  logic [1:0] allow;
-  logic [1:0] allow_last;
+  logic       allow;
+  logic       allow_last;
   logic       widened;
   logic       narrowed;
   logic       credit_ok;
@@ -316,39 +401,36 @@ module builder_scheduler
   logic       take_short;
   logic       take_stuffed;
 
-  // Both flags are a cycle late. That is safe because the held span only grows after a walk
-  // ends, and the settling time keeps the next pick eight cycles away from that.
+  // Both flags are a cycle late. That is safe because the settling restarts at every consume
+  // and keeps the next pick twelve cycles away from the end of a walk.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      short_ok  <= 1'b0;
       need_fill <= 1'b0;
       credit_ok <= 1'b0;
     end else begin
-      short_ok  <= short_outstanding < 3'(SHORT_LIMIT) || held < 20'(threshold);
       need_fill <= held < 20'(threshold);
       credit_ok <= outstanding < 4'(CREDIT);
     end
   end
 
-  // A walk that ends just before the settling is over adds its span to the held span only four
-  // cycles later, and the tournament shows the flags that follow six cycles after that. A partial
-  // winner that the current flags no longer allow is therefore not taken, and the settling starts
-  // again, so that a fourth short codeword is not sent stuffed while the held span is above the
-  // threshold.
-  assign narrowed = winner_valid && !winner_full && !(winner_short && short_ok) && !need_fill;
+  // The tournament shows flags six cycles old. A partial winner that the current flags no longer
+  // allow is therefore not taken, and the settling starts again, so that a shortened codeword
+  // that no longer fits the window is not sent stuffed while the held span is above the threshold.
+  assign narrowed = winner_valid && !winner_full && !(winner_short && winner_fits) && !need_fill;
 
   // Every term of the pick is a register. The packer and the walk stay idle and the credit
   // only grows until we pick, and the settling restarts whenever the active set is reloaded,
   // so the winner, its queue and the fill choice are never older than the state they describe.
-  // When a flag that makes more profiles eligible rises and no profile has won yet, the pick is
-  // blocked and the settling starts again, because the tournament needs six cycles to show them
-  // and fill would win meanwhile. A data pick is not held up, so the fill loop stays as budgeted.
-  assign allow        = {short_ok, need_fill};
-  assign widened      = |(allow & ~allow_last) && !winner_valid;
+  // When the fill flag, which makes more profiles eligible, rises and no profile has won yet, the
+  // pick is blocked and the settling starts again, because the tournament needs six cycles to
+  // show them and fill would win meanwhile. A data pick is not held up, so the fill loop stays as
+  // budgeted.
+  assign allow        = need_fill;
+  assign widened      = allow && !allow_last && !winner_valid;
   assign pick         = run && settle == 4'(SETTLE) && credit_ok && !widened && !narrowed;
   assign take_data    = pick && winner_valid;
   assign take_fill    = pick && !winner_valid && need_fill && fill_ok;
-  assign take_short   = take_data && !winner_full && winner_short && short_outstanding < 3'(SHORT_LIMIT);
+  assign take_short   = take_data && !winner_full && winner_short && winner_fits;
   assign take_stuffed = take_data && !winner_full && !take_short;
 
   always_comb begin
@@ -382,7 +464,8 @@ module builder_scheduler
       job_valid <= 1'b0;
 
       allow_last <= allow;
-      if (clear || !accept || job_valid || take_data || take_fill || active_load || widened || narrowed)
+      if (clear || !accept || job_valid || take_data || take_fill || active_load || widened || narrowed ||
+          consume || threshold != threshold_last)
         settle <= '0;
       else if (settle != 4'(SETTLE))
         settle <= settle + 4'd1;

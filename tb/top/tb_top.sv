@@ -411,6 +411,65 @@ module tb_top;
     endtask
 `endif
 
+    // +builder_trace writes builder<c>.trace: one line a pick with the winner's age and kind,
+    // the credit, short count and held span at the pick, and the settled cycles since the last
+    // pick in which a winner waited for credit, a partial winner was refused, a timed-out
+    // profile's shortened codeword did not fit the cover window, or nothing was eligible.
+`ifdef BUS_SCOPE
+    for (genvar c = 0; c < 2; c++) begin : g_builder_trace
+        int trace_file = 0;
+        int credit_wait = 0;
+        int refused = 0;
+        int short_wait = 0;
+        int idle = 0;
+
+        initial
+            if ($test$plusargs("builder_trace"))
+                trace_file = $fopen($sformatf("builder%0d.trace", c), "w");
+
+        always @(posedge `CORE_SCOPE.core_clk)
+            if (trace_file != 0) begin
+                automatic string kind;
+                if (`CORE_SCOPE.g_channel[c].builder.scheduler.take_data ||
+                    `CORE_SCOPE.g_channel[c].builder.scheduler.take_fill) begin
+                    kind = `CORE_SCOPE.g_channel[c].builder.scheduler.take_fill ? "fill" :
+                           `CORE_SCOPE.g_channel[c].builder.scheduler.take_short ? "short" :
+                           `CORE_SCOPE.g_channel[c].builder.scheduler.take_stuffed ? "stuffed" : "full";
+                    $fdisplay(trace_file, "%0d pick %0d %s %0d age %0d out %0d short %0d held %0d thr %0d fill %0d live %04x timed %04x wait %0d refused %0d short_wait %0d idle %0d",
+                              stamp(), `CORE_SCOPE.g_channel[c].builder.scheduler.winner, kind,
+                              `CORE_SCOPE.g_channel[c].builder.scheduler.take_fill ? 0 :
+                                  `CORE_SCOPE.g_channel[c].builder.scheduler.winner_bytes,
+                              16'(`CORE_SCOPE.g_channel[c].builder.scheduler.now_us -
+                                  `CORE_SCOPE.g_channel[c].builder.scheduler.winner_arrival),
+                              `CORE_SCOPE.g_channel[c].builder.scheduler.outstanding,
+                              `CORE_SCOPE.g_channel[c].builder.scheduler.short_outstanding,
+                              `CORE_SCOPE.g_channel[c].builder.scheduler.held,
+                              `CORE_SCOPE.g_channel[c].builder.scheduler.threshold,
+                              `CORE_SCOPE.g_channel[c].builder.scheduler.need_fill,
+                              `CORE_SCOPE.g_channel[c].builder.scheduler.live,
+                              `CORE_SCOPE.g_channel[c].builder.scheduler.timed_out,
+                              credit_wait, refused, short_wait, idle);
+                    credit_wait = 0;
+                    refused = 0;
+                    short_wait = 0;
+                    idle = 0;
+                end else if (`CORE_SCOPE.g_channel[c].builder.scheduler.settle == 4'd8) begin
+                    if (!`CORE_SCOPE.g_channel[c].builder.scheduler.credit_ok &&
+                        `CORE_SCOPE.g_channel[c].builder.scheduler.winner_valid)
+                        credit_wait++;
+                    else if (`CORE_SCOPE.g_channel[c].builder.scheduler.narrowed)
+                        refused++;
+                    else if (!`CORE_SCOPE.g_channel[c].builder.scheduler.winner_valid &&
+                             |(`CORE_SCOPE.g_channel[c].builder.scheduler.may_shorten &
+                               ~`CORE_SCOPE.g_channel[c].builder.scheduler.fits))
+                        short_wait++;
+                    else if (!`CORE_SCOPE.g_channel[c].builder.scheduler.winner_valid)
+                        idle++;
+                end
+            end
+    end
+`endif
+
     // +capture_sync=N holds the last bit of every CLEAR write to a latency monitor entry until a
     // departure that carries frames of that pseudowire reaches the monitor, and clocks it N core
     // cycles later. The capture then meets the departure's frame updates in the monitor's pipeline,
