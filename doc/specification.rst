@@ -197,20 +197,22 @@ at only 4.6 Mb/s (a fill codeword's 16,200 bits take 3.5 ms), so the ASIC's buff
 the channel runs behind a backlog, where two profiles need 50.2 us.
 
 The densest map the link carries (C = 2.23 Gb/s) leaves 0.83 Gb/s for shortened codewords. The Codeword
-builder section bounds the latency there by 29.8 us + T while T is the close timeout, which holds for one
+builder section gives the latency there as 29.8 us + T while T is the close timeout, which holds for one
 and two profiles (39.8 us). From four profiles on, T is set by the builder's cover window, which makes the
 five newest of the ASIC's six codewords span the fill time, so a codeword carries at least 555 bytes on
-average and each profile closes at most every 3.17k us. Those codewords are short on the link, and the
-bound is 23.1 us + T: 35.8 us for four profiles, 42.1 us for six, 48.5 us for eight, 54.8 us for ten and
-73.8 us for sixteen. Closing sixteen profiles every 20.2 us would need C of at least 2.97 Gb/s, more than
-the link carries.
+average and each profile closes about every 3.17k us. Those codewords are short on the link, and the
+section estimates the steady state at 25.1 us + T: 37.8 us for four profiles, 44.1 us for six, 50.5 us
+for eight, 56.8 us for ten and 75.8 us for sixteen. These are estimates, not bounds, and the latency
+runs measure every count below its figure. Closing sixteen profiles every 20.2 us would need C of at
+least 2.97 Gb/s, more than the link carries.
 
 The customer's 1.4 Gb/s a channel and 50 us are therefore in conflict for every mix of two or more
 equally loaded profiles at full load on a map that carries exactly 1.4 Gb/s (three or more even in
-steady state), and for every mix of nine or more on the densest map by the builder's bound. We keep both
-figures. Mixes below these counts must meet 50 us, and so must every mix at 0.5 Gb/s on the densest map
-(sixteen profiles: T = 18.4 us, 48.2 us). The bench measures every count from one to sixteen profiles
-that the latency table lists, and the known issues list the misses with their figures.
+steady state), and for every mix of ten or more on the densest map by the section's estimate. We keep
+both figures. Mixes below these counts must meet 50 us, eight profiles on the densest map among them,
+although the estimate puts eight at 50.5 us, and so must every mix at 0.5 Gb/s on the densest map (sixteen profiles:
+T = 18.4 us, 48.2 us). The bench measures every count of the latency table, and the known issues list
+the misses with their figures.
 
 A burst above the channel's capacity leaves a backlog in the profile buffer, and a frame that arrives
 behind it also waits for the bytes ahead of it, at the channel's full-codeword rate (1.96 Gb/s of data

@@ -170,31 +170,43 @@ A codeword that is already on the link ahead of the fill does not lengthen this 
 any map the link can carry, a codeword lasts at least as long in the ASIC as its transfer takes.
 
 Counting codewords alone is not enough, because six shortened codewords can last less than the
-loop. The builder therefore keeps a cover window over the five newest credits. Each outstanding
-codeword among the five newest counts its span, but at most half the fill threshold, and each of
-the five that is still a free credit counts half the threshold, since a full-length codeword could
-still be sent on it. A codeword whose walk has not ended counts zero. A shortened codeword is
-picked only when the window, taken after the pick with the new codeword counted at its least span,
-reaches the threshold. The least span is the codeword's coded bits divided by 12, the heaviest load
-a subcarrier can hold, so it never exceeds the span that the walk will find on any map. A profile
+loop. The builder therefore keeps a cover window of five terms. With n codewords outstanding, the
+newest min(n, 5) of them each count their span, and each of the other 5 - min(n, 5) terms is a
+free credit, on which a full-length codeword could still be sent. Every term is capped at the
+smaller of half the fill threshold and 1,350 subcarriers, the least span of a full codeword
+(16,200 coded bits at the heaviest load of 12 bits a subcarrier), and a free credit counts the cap.
+No pick is taken until the walk of the codeword before it has ended (Scheduling), so every term
+at a pick is a span that the walk has found. A shortened codeword is picked only when the window,
+taken after the pick with the new codeword counted at its least span, reaches the threshold. The least span is the codeword's coded bits divided by 12, rounded up, so it never
+exceeds the span that the walk will find on any map. On a sparser map it is smaller than the real
+span by the ratio of the loads, so the window asks for more bytes there than the ASIC needs. A profile
 whose shortened codeword does not fit waits while the held span is at or above the threshold, since
 it would only join the ASIC's queue behind the others. When the held span is below the threshold it
 is stuffed to full length (1,779 information bytes, the bytes after the data set to 0xFF).
 
-The window never falls below the threshold, which is what keeps the ASIC from running dry:
+For a fixed threshold the window reaches the threshold at every pick, counting each codeword at
+its least span until its walk ends, which is what keeps the ASIC from running dry:
 
 - a shortened pick is taken only when the window after it reaches the threshold,
-- a full-length pick replaces a term of at most half the threshold by a full codeword's, which is
-  at least half (below),
+- a full-length pick replaces a term of at most the cap by a full codeword's, which is the cap,
 - a consume with five or fewer outstanding replaces the oldest codeword's term by a free credit's
-  half, and a consume with six outstanding leaves the five newest as they are,
-- the end of a walk only raises a term from zero.
+  cap, and a consume with six outstanding leaves the five newest as they are,
+- the end of a walk only raises a term from the least span to the span.
 
 Whenever six codewords are outstanding the window holds exactly the five newest, so the held span
-is at least the threshold and the ASIC cannot run dry while the builder waits for credit. On the
-densest map the link allows (46,700 bits a symbol at 20.94 us, see below) a full codeword lasts
-16,200 / 46,700 x 20.94 = 7.26 us, more than half of the 14.40 us threshold. A FILL_TIME above
-14.5 us would break the second step on that map.
+is at least the threshold and the ASIC cannot run dry while the builder waits for credit. Five caps
+must reach the threshold, which holds for any threshold up to 6,750 subcarriers. Where half the
+threshold is above 1,350, as on the full-rate runs' map (4,096 subcarriers, 1,500 cycles, threshold
+2,949), the window counts a full codeword at 1,350. Its average span over the symbol is longer, but
+a full codeword placed on a run of 12-bit subcarriers spans exactly 1,350.
+
+A rise of the threshold is a change of the rule's premise. With six codewords outstanding the held
+span can be just above the old threshold and below the new one, and no pick can restore it before
+the next consume, so the ASIC can run short by the rise for one loop. A rise of SUBCARRIERS at a
+fixed symbol period also makes the ASIC use subcarriers faster. The host must therefore raise
+FILL_TIME, SUBCARRIERS or SYMBOL_PERIOD only while the channel is down or every profile is
+disabled. A fall only shrinks every term and cap in proportion, so the window still reaches the
+new threshold.
 
 The rule used to be a count. At most three shortened codewords that spanned less than half the
 threshold could be outstanding, and a fourth was stuffed whenever the held span was below the
@@ -207,13 +219,13 @@ profiles with 256-byte payloads at 1.4 Gb/s reached 54 to 59 us against 48.9 us.
 spans lets the queue hold as many shortened codewords as cover the threshold, and stuffing is left
 for the codeword that would otherwise take the last credit too short.
 
-The window follows the stored spans and the threshold continuously. A change of the threshold (a
-write of FILL_TIME, SUBCARRIERS or SYMBOL_PERIOD while the channel runs) caps every term again, so a
-span judged long against the old threshold is judged again against the new one. The sum takes six
-cycles and is turned into the fewest data bytes that a shortened codeword needs to fit, which every
-profile compares with its own queue before the tournament. The settling count therefore starts
-again at every consume and at every change of the threshold, and it lasts twelve cycles, so a pick
-never sees a window older than the credit it takes. STATUS still shows how many outstanding
+The window follows the stored spans and the threshold continuously, and a change of the threshold
+caps every term again. The sum takes six cycles and is turned into the fewest data bytes that a
+shortened codeword needs to fit, which every profile compares with its own queue before the
+tournament. After a consume the comparison shows the new window nine cycles later and the winner
+ten. The settling count therefore starts again at every consume and at every change of the
+threshold, and it lasts twelve cycles, so a pick never sees a window older than the credit it
+takes. STATUS still shows how many outstanding
 shortened codewords span less than half the threshold, a cycle after it changes.
 
 For example, take the case of three full codewords held and three profiles timing out with one
@@ -370,43 +382,50 @@ T bits per second to the data rate R, and the channel's coded capacity C (the ma
 symbol period) must carry it. T is therefore at least 1,984k / (C - R), at least the close
 timeout, and at most the full-codeword fill time 14,216k / R.
 
-The cover window adds a third limit where shortened data codewords alone keep the ASIC's six
-places full, as at 1.4 Gb/s with four or more profiles. The window then makes the five newest span
-the fill time F, so a codeword carries on average at least
-C x F / 5 - 1,984 data bits. That is 4,438 bits (555 bytes) on the densest map with F = 14.40 us,
-and each of k profiles then closes at most every k (C x F / 5 - 1,984) / R, which is 3.17k us at
-1.4 Gb/s. On that map this is longer than 1,984k / (C - R) = 2.39k us, because six codewords of the
-capacity's size would span only 14.3 us. Codewords of this size have a read-in of 1.2 us with the
-settling and a transfer of 2.3 us, so where the window sets T a byte waits at most 12.4 + T + 1.2
-+ 7.2 + 2.3 = 23.1 us + T, the codeword ahead of it on the link being possibly a full-length one.
-On the map that carries exactly 1.4 Gb/s the window's term (1.87k us) stays below the capacity's.
+The cover window adds a third term where shortened data codewords alone keep the ASIC's six
+places full, as at 1.4 Gb/s with four or more profiles on the densest map. The window then makes
+the five newest span the fill time F, so a codeword carries on average at least C x F / 5 - 1,984
+data bits, 4,438 bits (555 bytes) on that map with F = 14.40 us. Six codewords of the capacity's
+size would span only 14.3 us. Each of k profiles then closes about every k (C x F / 5 - 1,984) /
+R, which is 3.17k us at 1.4 Gb/s against 2.39k us from the capacity. That is an estimate of the
+steady state rather than a bound. The window gives the least average size of a codeword, not the
+longest wait, and the arithmetic bounds neither the wait for credit nor the share of codewords that
+go stuffed when the oldest profile's does not fit. With codewords of this size a byte's own
+transfer takes 2.3 us, but the codeword ahead of it on the link can still be a full-length one,
+whose read-in (3.23 us with the settling) and transfer (7.2 us) come first. The estimate is then
+12.4 + T + 3.2 + 7.2 + 2.3 = 25.1 us + T. On the map that carries exactly 1.4 Gb/s the window's
+term (1.87k us) stays below the capacity's.
 
-=========  ==========================  ===================================
-Profiles   C = 1.6 Gb/s (map carries    C = 2.23 Gb/s (densest map
-           exactly 1.4 Gb/s)            the link carries), T and bound
-=========  ==========================  ===================================
+=========  ==========================  =====================================
+Profiles   C = 1.6 Gb/s (map carries    C = 2.23 Gb/s (densest map the link
+           exactly 1.4 Gb/s)            carries): T and the estimate
+=========  ==========================  =====================================
 1          40.0 us                      10 us, 39.8 us
 2          50.2 us (miss)               10 us, 39.8 us
-4          70.6 us (miss)               12.7 us, 35.8 us
-6          91.0 us (miss)               19.0 us, 42.1 us
-8          111 us (miss)                25.4 us, 48.5 us
-10         132 us (miss)                31.7 us, 54.8 us (miss)
-12         152 us (miss)                38.0 us, 61.1 us (miss)
-16         193 us (miss)                50.7 us, 73.8 us (miss)
-=========  ==========================  ===================================
+4          70.6 us (miss)               12.7 us, 37.8 us
+6          91.0 us (miss)               19.0 us, 44.1 us
+8          111 us (miss)                25.4 us, 50.5 us (at the limit)
+10         132 us (miss)                31.7 us, 56.8 us (miss)
+12         152 us (miss)                38.0 us, 63.1 us (miss)
+16         193 us (miss)                50.7 us, 75.8 us (miss)
+=========  ==========================  =====================================
 
-All figures are at R = 1.4 Gb/s. For one and two profiles T is the close timeout and the bound is
-29.8 us + T, and from four profiles on the window sets T and the bound is 23.1 us + T. Sixteen
-equally loaded profiles at 1.4 Gb/s and 50 us are in conflict, and so are nine or more by this
-bound. Closing sixteen profiles every 20.2 us would need C of at least 1.4 + 16 x 1,984 / 20.2 us =
-2.97 Gb/s, more than the densest map the link can carry, and codewords that the ASIC's six places
-could not hold to the fill time. We keep both customer figures and list the miss. At lighter loads
+All figures are at R = 1.4 Gb/s. For one and two profiles T is the close timeout and the figure is
+29.8 us + T, and from four profiles on the window sets T and the figure is 25.1 us + T. Sixteen
+equally loaded profiles at 1.4 Gb/s and 50 us are in conflict. Closing them every 20.2 us would
+need C of at least 1.4 + 16 x 1,984 / 20.2 us = 2.97 Gb/s, more than the densest map the link can
+carry, and codewords that the ASIC's six places could not hold to the fill time. Ten and twelve
+profiles are past 50 us by the estimate, and eight lie at it. The estimate counts a full-length
+codeword ahead of every byte and the window's least average size for every codeword, and the
+latency runs measure all three below their figures, eight profiles below 50 us, so 50 us stays the
+requirement for eight and fewer. We keep both customer figures and list the miss. At lighter loads
 the spare capacity pays for shortened codewords, and every mix whose T is at most 20.2 us meets
 50 us. A burst above capacity adds its backlog at the channel's rate.
 
 Before the cover window this section gave 48.9, 53.7, 58.5 and 68.0 us for eight, ten, twelve
-and sixteen profiles, from 29.8 us + 1,984k / (C - R). That left out the window's term and counted
-full-length transfers for codewords that are shortened to a third of a full one.
+and sixteen profiles, from 29.8 us + 1,984k / (C - R) as a bound. That left out the window's term,
+which the old count of short codewords did not have either, and counted full-length transfers for
+codewords that are shortened to a third of a full one.
 
 Registers
 ---------

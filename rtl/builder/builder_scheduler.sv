@@ -311,19 +311,23 @@ module builder_scheduler
     end
   end
 
-  // Cover window over the five newest credits. An outstanding codeword counts its span up to half
-  // the threshold and a free credit counts half. The window left after a pick, without the new
-  // codeword, becomes the fewest data bytes that a shortened codeword needs to fit (its least span
-  // is its coded bits over 12), and each profile compares its queue with that.
+  // Cover window over the five newest credits. An outstanding codeword counts its span up to the
+  // cap, the smaller of half the threshold and a full codeword's least span, and a free credit
+  // counts the cap. The window left after a pick, without the new codeword, becomes the fewest
+  // data bytes that a shortened codeword needs to fit (its least span is its coded bits over 12),
+  // and each profile compares its queue with that.
+  localparam int FULL_LEAST_SPAN = (CW_CODED_BITS + 11) / 12;
+
   logic [15:0]       half;
+  logic [15:0]       cap;
   logic [7:0]        in_flight;
   logic [15:0]       term [8];
   logic [17:0]       quad [2];
   logic [15:0]       oldest_term;
-  logic [17:0]       free_half;
+  logic [17:0]       free_cap;
   logic              at_five;
   logic [18:0]       kept;
-  logic [17:0]       free_half_kept;
+  logic [17:0]       free_cap_kept;
   logic [19:0]       window_base;
   logic signed [21:0] shortfall;
   logic [21:0]       shortfall_bits;
@@ -331,6 +335,9 @@ module builder_scheduler
   logic              window_closed;
 
   assign half = threshold[16:1];
+
+  always_ff @(posedge core_clk)
+    cap <= half < 16'(FULL_LEAST_SPAN) ? half : 16'(FULL_LEAST_SPAN);
 
   always_comb
     for (int i = 0; i < 8; i++)
@@ -341,10 +348,10 @@ module builder_scheduler
       for (int i = 0; i < 8; i++) term[i] <= '0;
       quad           <= '{default: '0};
       oldest_term    <= '0;
-      free_half      <= '0;
+      free_cap      <= '0;
       at_five        <= 1'b0;
       kept           <= '0;
-      free_half_kept <= '0;
+      free_cap_kept <= '0;
       window_base    <= '0;
       shortfall      <= '0;
       shortfall_bits <= '0;
@@ -354,28 +361,28 @@ module builder_scheduler
     end else begin
       for (int i = 0; i < 8; i++)
         term[i] <= !(in_flight[i] && known[i]) ? 16'd0 :
-                   spans[i] >= 17'(half) ? half : spans[i][15:0];
+                   spans[i] >= 17'(cap) ? cap : spans[i][15:0];
 
       quad[0]     <= 18'(term[0]) + 18'(term[1]) + 18'(term[2]) + 18'(term[3]);
       quad[1]     <= 18'(term[4]) + 18'(term[5]) + 18'(term[6]) + 18'(term[7]);
       oldest_term <= term[acked[2:0]];
       at_five     <= outstanding == 4'(CREDIT - 1);
       case (outstanding)
-        4'd0:    free_half <= {half, 2'b00};
-        4'd1:    free_half <= 18'(half) + {1'b0, half, 1'b0};
-        4'd2:    free_half <= {1'b0, half, 1'b0};
-        4'd3:    free_half <= 18'(half);
-        default: free_half <= '0;
+        4'd0:    free_cap <= {cap, 2'b00};
+        4'd1:    free_cap <= 18'(cap) + {1'b0, cap, 1'b0};
+        4'd2:    free_cap <= {1'b0, cap, 1'b0};
+        4'd3:    free_cap <= 18'(cap);
+        default: free_cap <= '0;
       endcase
 
       kept           <= 19'(quad[0]) + 19'(quad[1]) - (at_five ? 19'(oldest_term) : 19'd0);
-      free_half_kept <= free_half;
-      window_base    <= 20'(kept) + 20'(free_half_kept);
+      free_cap_kept <= free_cap;
+      window_base    <= 20'(kept) + 20'(free_cap_kept);
 
       shortfall      <= $signed(22'(threshold)) - $signed(22'(window_base));
       shortfall_bits <= 22'({shortfall[18:0], 3'b000}) + 22'({shortfall[19:0], 2'b00});
       window_met     <= shortfall <= 0;
-      window_closed  <= shortfall > $signed(22'(half));
+      window_closed  <= shortfall > $signed(22'(cap));
 
       if (window_met)
         fit_bytes <= '0;
