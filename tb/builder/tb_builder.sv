@@ -57,12 +57,27 @@ module tb_builder;
   int failed = 0;
   int shown  = 0;
 
+  // After the first 40, a failure is shown only when no failure of its kind (its text without
+  // the digits) has been shown, so that every kind appears in the log
+  bit shown_kind [string];
+
+  function automatic string kind_of(input string what);
+    string result;
+    result = "";
+    for (int i = 0; i < what.len(); i++)
+      if (what[i] < "0" || what[i] > "9") result = {result, what.substr(i, i)};
+    return result;
+  endfunction
+
   task automatic check(input bit condition, input string what);
+    string kind;
     if (condition) begin
       passed++;
     end else begin
       failed++;
-      if (shown < 40) $display("FAIL at %0t: %s", $time, what);
+      kind = kind_of(what);
+      if (shown < 40 || !shown_kind.exists(kind)) $display("FAIL at %0t: %s", $time, what);
+      shown_kind[kind] = 1'b1;
       shown++;
     end
   endtask
@@ -128,7 +143,8 @@ module tb_builder;
   queued_t given [PROFILES][$];
   int      command_bytes [$];
   int      command_profile [$];
-  int      command_cycle [$];
+  int      command_pick [$];
+  int      command_acked [$];
   int      pool_override = -1;
   int      frames_added [PROFILES];
   int      total_queued;
@@ -167,7 +183,8 @@ module tb_builder;
       end
       command_bytes.delete();
       command_profile.delete();
-      command_cycle.delete();
+      command_pick.delete();
+      command_acked.delete();
       stream_left <= 0;
       qd_valid    <= 1'b0;
       cmd_ready   <= 1'b0;
@@ -180,7 +197,6 @@ module tb_builder;
         stream_left    <= int'(cmd_bytes);
         command_bytes.push_back(int'(cmd_bytes));
         command_profile.push_back(int'(cmd_prof));
-        command_cycle.push_back(cycle);
         cmd_ready      <= 1'b0;
       end
       if (!qd_valid || qd_ready) begin
@@ -367,79 +383,184 @@ module tb_builder;
 
   assign fw_ready = !timing_locked || (cycle % 12 < 5);
 
-  // short codeword rule as seen from the framer
+  // cover window as seen from the framer
+  localparam int CREDIT     = 6;
+  localparam int LEAST_LOAD = 12;      // bits a subcarrier can hold, for a codeword's least span
+  localparam int FILL_LAG   = 1200;    // cycles a fill can wait behind the codewords ahead of it
+
   int threshold_value = -1;
-  bit watch_short = 1'b0;
-  int uniform_bits = 0;
-  int uniform_first = PROFILES;
-  int most_shortened_queued;
-  int most_short_queued;
+  int threshold_first = 1080 * SUBCARRIER_COUNT / PERIOD;
+  int uniform_load [PROFILES];
   int stuffed_checked = 0;
   int stuffed_over = 0;
+  int most_short_queued;
 
-  // threshold rise
-  bit         cw_history [$];
+  // Every codeword since the flush by index, with its span from the reference walk, and every
+  // command with the consumed count that the ASIC model had reported two cycles before its pick.
+  // The pick is two cycles ahead of cmd_valid, and a count reported earlier than two cycles
+  // before it has been taken by the builder, or the settling would have held the pick back.
+  logic [7:0] consumed_past [4];
+  logic       command_seen = 1'b0;
+  int         seen_span [$];
+  bit         seen_shortened [$];
+  bit         seen_full [$];
+  int         seen_profile [$];
+  int         seen_earliest [$];
+  int         seen_ahead [$];
+  int         seen_window [$];
+  int         seen_held [$];
+  int         last_arrival = 0;
+
+  // threshold changes made by the bench, from the FILL_TIME write to the THRESHOLD read-back
+  int change_start [$];
+  int change_end [$];
+  int change_from [$];
+  int change_to [$];
+
+  bit window_case = 1'b0;
+  int window_checked = 0;
+  int cover_checked = 0;
+  int cover_exempt = 0;
+  int fit_checked = 0;
+  int fill_seen = 0;
+
   logic [7:0] consumed_last = 8'd0;
   int         consumed_changed = 0;
-  bit         rise_watch = 1'b0;
-  int         rise_threshold = 0;
-  int         rise_after = 0;
-  int         rise_checked = 0;
 
   always @(posedge clk) begin
     if (consumed != consumed_last) consumed_changed = cycle;
     consumed_last <= consumed;
   end
 
-  // Codewords since the flush that the builder still counts as outstanding, going by the
-  // consumed count it was given, and how many of them went shortened
-  task automatic outstanding_model(output int count, output int shortened);
-    count = (cw_count_since_flush - ((int'(consumed) - consumed_base) & 255)) & 255;
-    shortened = 0;
-    for (int i = cw_history.size() - count; i < cw_history.size(); i++)
-      if (i >= 0 && cw_history[i]) shortened++;
-  endtask
-
-  // The builder's view lags the framer's, so the two only agree after the consumed count has
-  // been steady for a while and with no codeword between its pick and the framer
-  task automatic steady_status(input int us, output bit found, output logic [31:0] data,
-                               output int count, output int shortened);
-    int stop;
-    found = 1'b0;
-    stop = cycle + us * 75;
-    while (!found && cycle < stop) begin
-      bus_read(16'h2009, data);
-      outstanding_model(count, shortened);
-      found = cycle - consumed_changed > 32 && int'(data[11:8]) == count;
+  always @(posedge clk) begin
+    if (!chan_down && cmd_valid && !command_seen) begin
+      command_pick.push_back(cycle - 2);
+      command_acked.push_back(int'(consumed_past[3]));
     end
-  endtask
+    command_seen <= cmd_valid;
+    consumed_past[0] <= consumed;
+    for (int k = 1; k < 4; k++) consumed_past[k] <= consumed_past[k-1];
+  end
 
-  // After the rise every shortened codeword on the uniform map is short, so one picked then may
-  // only go while fewer than three are outstanding
-  task automatic check_rise_pick();
-    int short;
-    longint held;
-    if (!rise_watch || current_cw.fill || current_cw.info_len >= 11'(CW_INFO_BYTES)
-        || command_cycle.size() == 0 || command_cycle[0] <= rise_after)
-      return;
-    short = 0;
-    held = 0;
-    for (int i = 0; i < cw_span.size(); i++) begin
-      if (cw_shortened[i] && 2 * cw_span[i] < rise_threshold) short++;
-      if (i > 0) held += cw_span[i];
-    end
-    rise_checked++;
-    check(short < 3, $sformatf("short rule, threshold rise: shortened seq %0d sent with %0d short codewords and %0d subcarriers held, threshold %0d",
-                               current_cw.seq, short, held, rise_threshold));
-  endtask
-
-  function automatic int span_of(input int info_len, input int bits);
-    return (8 * info_len + 1968 + bits - 1) / bits;
+  // Inside a change the builder may still use either value, so each check takes the one that
+  // cannot fail it wrongly
+  function automatic int threshold_at(input int at, input bit high);
+    int value;
+    value = threshold_first;
+    for (int k = 0; k < change_start.size(); k++)
+      if (at >= change_start[k]) begin
+        if (at > change_end[k]) value = change_to[k];
+        else if (high) value = change_from[k] > change_to[k] ? change_from[k] : change_to[k];
+        else value = change_from[k] < change_to[k] ? change_from[k] : change_to[k];
+      end
+    return value;
   endfunction
 
-  function automatic bit is_short(input int span);
-    return 2 * span < threshold_value;
+  function automatic bit threshold_settled(input int at);
+    for (int k = 0; k < change_start.size(); k++)
+      if (at >= change_start[k] && at <= change_end[k] + 64) return 1'b0;
+    return 1'b1;
   endfunction
+
+  function automatic int span_of(input int info_len, input int load);
+    return (8 * info_len + CW_PARITY_BITS + load - 1) / load;
+  endfunction
+
+  function automatic int capped(input int span, input int half);
+    return span < half ? span : half;
+  endfunction
+
+  // The five newest credits after a pick of codeword `index` with `ahead` codewords outstanding
+  // before it. With six outstanding after the pick the oldest leaves the window, and with fewer
+  // the free credits count half the threshold each. Every earlier walk has ended by the pick.
+  function automatic int window_after(input int index, input int ahead, input int newest, input int half);
+    int total, first;
+    total = capped(newest, half);
+    first = ahead == CREDIT - 1 ? index - (CREDIT - 2) : index - ahead;
+    for (int j = first; j < index; j++) total += capped(seen_span[j], half);
+    if (ahead < CREDIT - 1) total += (CREDIT - 2 - ahead) * half;
+    return total;
+  endfunction
+
+  task automatic judge_pick();
+    int index, span, pick_at, earliest, acked_count, ahead, threshold, data_bytes, window, held;
+    bit fill, shortened, stuffed, exempt;
+    fill      = current_cw.fill;
+    shortened = !fill && current_cw.info_len < 11'(CW_INFO_BYTES);
+    index     = seen_span.size();
+    span      = int'(cw_end[$] - cw_start[$]);
+    if (fill) begin
+      pick_at     = cycle;
+      earliest    = cycle - FILL_LAG;
+      acked_count = int'(consumed);
+      data_bytes  = 0;
+    end else begin
+      pick_at     = command_pick.size() != 0 ? command_pick[0] : cycle;
+      earliest    = command_pick.size() != 0 ? pick_at : cycle - FILL_LAG;
+      acked_count = command_acked.size() != 0 ? command_acked[0] : int'(consumed);
+      data_bytes  = command_bytes.size() != 0 ? command_bytes[0] : 0;
+    end
+    stuffed   = !fill && !shortened && data_bytes < CW_DATA_BYTES;
+    ahead     = (index - acked_count + consumed_base) & 255;
+    seen_span.push_back(span);
+    seen_shortened.push_back(shortened);
+    seen_full.push_back(!shortened);
+    seen_profile.push_back(int'(current_cw.profile));
+    seen_earliest.push_back(earliest);
+    seen_ahead.push_back(ahead);
+    seen_window.push_back(-1);
+    seen_held.push_back(-1);
+    last_arrival = cycle;
+    if (fill) fill_seen++;
+    check(ahead >= 0 && ahead < CREDIT,
+          $sformatf("credit: seq %0d picked with %0d codewords outstanding", current_cw.seq, ahead));
+    if (ahead < 0 || ahead >= CREDIT) return;
+
+    // a shortened pick leaves a window that reaches the threshold
+    threshold = threshold_at(pick_at, 1'b0);
+    if (shortened) begin
+      window = window_after(index, ahead, span_of(int'(current_cw.info_len), LEAST_LOAD), threshold / 2);
+      seen_window[index] = window;
+      window_checked++;
+      check(window >= threshold,
+            $sformatf("cover window: shortened seq %0d of profile %0d (%0d bytes) picked with %0d outstanding and a window of %0d, threshold %0d",
+                      current_cw.seq, current_cw.profile, current_cw.info_len, ahead, window, threshold));
+    end
+
+    // where every frame may shorten, a stuffed codeword is one whose shortened form did not fit
+    if (stuffed && window_case) begin
+      threshold = threshold_at(pick_at, 1'b1);
+      window = window_after(index, ahead, span_of(data_bytes + 2, LEAST_LOAD), threshold / 2);
+      fit_checked++;
+      check(window < threshold,
+            $sformatf("cover window: stuffed seq %0d of profile %0d (%0d data bytes) would have fit with a window of %0d, threshold %0d",
+                      current_cw.seq, current_cw.profile, data_bytes, window, threshold));
+    end
+
+    // Six outstanding: the five newest span the threshold. A rise changes the threshold under
+    // codewords already held, which none of the window's steps covers, so a state is not judged
+    // until its five newest were all picked after the new threshold had taken effect.
+    if (ahead == CREDIT - 1) begin
+      held = 0;
+      for (int j = index - (CREDIT - 2); j <= index; j++) held += seen_span[j];
+      seen_held[index] = held;
+      threshold = threshold_at(earliest, 1'b0);
+      if (threshold_at(pick_at, 1'b0) < threshold) threshold = threshold_at(pick_at, 1'b0);
+      exempt = 1'b0;
+      for (int k = 0; k < change_start.size(); k++)
+        if (change_to[k] > change_from[k] && change_start[k] <= pick_at)
+          for (int j = index - (CREDIT - 2); j <= index; j++)
+            if (seen_earliest[j] <= change_end[k]) exempt = 1'b1;
+      if (exempt) begin
+        cover_exempt++;
+      end else begin
+        cover_checked++;
+        check(held >= threshold,
+              $sformatf("cover window: six outstanding after seq %0d with %0d subcarriers held, threshold %0d",
+                        current_cw.seq, held, threshold));
+      end
+    end
+  endtask
 
   // A stuffed codeword is picked only while the held span is below the threshold. The codewords
   // the ASIC still holds at its arrival are a tail of those outstanding at its pick, so their
@@ -461,27 +582,21 @@ module tb_builder;
   endtask
 
   task automatic note_queued_span();
-    int span, shortened, short;
+    int span, short, load;
     bit is_shortened;
     span = int'(cw_end[$] - cw_start[$]);
     is_shortened = !current_cw.fill && current_cw.info_len < 11'(CW_INFO_BYTES);
     cw_span.push_back(span);
     cw_shortened.push_back(is_shortened);
-    cw_history.push_back(is_shortened);
-    if (!watch_short) return;
 
-    if (is_shortened && int'(current_cw.profile) >= uniform_first)
-      check(span == span_of(int'(current_cw.info_len), uniform_bits),
-            $sformatf("short rule: span %0d of a %0d-byte codeword, expected %0d", span, current_cw.info_len,
-                      span_of(int'(current_cw.info_len), uniform_bits)));
-    shortened = 0;
+    load = uniform_load[current_cw.profile];
+    if (load > 0)
+      check(span == span_of(int'(current_cw.info_len), load),
+            $sformatf("cover window: span %0d of a %0d-byte codeword on a uniform %0d-bit map, expected %0d",
+                      span, current_cw.info_len, load, span_of(int'(current_cw.info_len), load)));
     short = 0;
     for (int i = 0; i < cw_span.size(); i++)
-      if (cw_shortened[i]) begin
-        shortened++;
-        if (is_short(cw_span[i])) short++;
-      end
-    if (shortened > most_shortened_queued) most_shortened_queued = shortened;
+      if (cw_shortened[i] && 2 * cw_span[i] < threshold_value) short++;
     if (short > most_short_queued) most_short_queued = short;
   endtask
 
@@ -502,7 +617,8 @@ module tb_builder;
       check(command_bytes.size() != 0, "codeword without a command");
       expected_length = command_bytes.pop_front();
       check(command_profile.pop_front() == profile, "codeword profile matches its command");
-      void'(command_cycle.pop_front());
+      void'(command_pick.pop_front());
+      void'(command_acked.pop_front());
       stuffed = expected_length < CW_DATA_BYTES && length == CW_INFO_BYTES;
       if (stuffed) received_stuffed++;
       else if (expected_length < CW_DATA_BYTES) received_short++;
@@ -573,9 +689,9 @@ module tb_builder;
           data_left <= (int'(current_cw.info_len) + 7) / 8;
           cw_bytes.delete();
           check_stuffed_pick();
-          check_rise_pick();
           reference_walk(int'(current_cw.profile), 8 * int'(current_cw.info_len) + CW_PARITY_BITS,
                          int'(current_cw.seq));
+          judge_pick();
           note_queued_span();
           compare_descriptors();
           cw_count_since_flush++;
@@ -603,7 +719,8 @@ module tb_builder;
       waiting_restart <= 1'b1;
       consumed_base = asic_consumed;
       cw_count_since_flush = 0;
-      cw_history.delete();
+      seen_span.delete(); seen_shortened.delete(); seen_full.delete(); seen_profile.delete();
+      seen_earliest.delete(); seen_ahead.delete(); seen_window.delete(); seen_held.delete();
     end
     if (waiting_restart && !flush_done && !chan_down) begin
       waiting_restart  <= 1'b0;
@@ -626,25 +743,93 @@ module tb_builder;
     value = int'(data);
   endtask
 
-  task automatic watch_status(input int us, output int most_outstanding, output int most_short);
+  // STATUS against the bench's own count. The builder's view lags the framer's, so the two are
+  // compared only while the consumed count has been steady for a while, every pick has reached
+  // the framer, the newest walk is surely over and no threshold change is in progress.
+  task automatic watch_status(input string label, input int us, output int most_outstanding,
+                              output int most_short, output int readings);
     logic [31:0] data;
-    int stop;
+    int stop, count, short, threshold, wrong;
+    string first_wrong;
     most_outstanding = 0;
     most_short = 0;
+    readings = 0;
+    wrong = 0;
     stop = cycle + us * 75;
     while (cycle < stop) begin
       bus_read(16'h2009, data);
       if (int'(data[11:8]) > most_outstanding) most_outstanding = int'(data[11:8]);
       if (int'(data[14:12]) > most_short) most_short = int'(data[14:12]);
+      count = (seen_span.size() - int'(consumed) + consumed_base) & 255;
+      if (cycle - consumed_changed > 32 && int'(data[11:8]) == count && threshold_settled(cycle)
+          && (seen_span.size() == 0 || cycle - last_arrival > seen_span[$] / 9 + 64)) begin
+        threshold = threshold_at(cycle, 1'b0);
+        short = 0;
+        for (int j = seen_span.size() - count; j < seen_span.size(); j++)
+          if (seen_shortened[j] && 2 * seen_span[j] < threshold) short++;
+        readings++;
+        if (int'(data[14:12]) != short) begin
+          if (wrong == 0)
+            first_wrong = $sformatf("STATUS short %0d with %0d outstanding at %0.3f us, expected %0d (threshold %0d)",
+                                    data[14:12], count, $realtime / 1000.0, short, threshold);
+          wrong++;
+        end
+      end
     end
+    check(wrong == 0, $sformatf("STATUS short count, %s: %0d of %0d steady readings wrong, first %s",
+                                label, wrong, readings, first_wrong));
+  endtask
+
+  // Shortened codewords outstanding as the builder counts them
+  function automatic int shortened_outstanding(input int first);
+    int count, result;
+    count = (seen_span.size() - int'(consumed) + consumed_base) & 255;
+    result = 0;
+    for (int j = seen_span.size() - count; j < seen_span.size(); j++)
+      if (j >= first && seen_shortened[j]) result++;
+    return result;
+  endfunction
+
+  // uniform maps on profiles 8 to 15, written while they are disabled, profile 15 on its own load
+  task automatic uniform_maps(input int load, input int last_load);
+    int rejected, rejected_after;
+    bus_write(16'h2000, 32'h0000_00FF);
+    wait_us(60);
+    read_counter(6, rejected);
+    for (int p = 8; p < PROFILES; p++) begin
+      for (int s = 0; s < 4096; s++) ref_load[p][s] = p == PROFILES - 1 ? last_load : load;
+      write_map(p);
+      uniform_load[p] = p == PROFILES - 1 ? last_load : load;
+    end
+    read_counter(6, rejected_after);
+    check(rejected_after == rejected, $sformatf("cover window: %0d-bit maps of disabled profiles written", load));
+    bus_write(16'h2000, 32'h0000_FFFF);
+    wait_us(60);
+  endtask
+
+  task automatic set_fill_time(input int value);
+    logic [31:0] data;
+    int target, stop;
+    target = value * SUBCARRIER_COUNT / PERIOD;
+    change_from.push_back(change_to.size() != 0 ? change_to[$] : threshold_first);
+    change_to.push_back(target);
+    change_start.push_back(cycle);
+    change_end.push_back(32'h7FFF_FFFF);
+    bus_write(16'h2006, value);
+    stop = cycle + 5 * 75;
+    do bus_read(16'h200A, data); while (int'(data) != target && cycle < stop);
+    change_end[change_end.size() - 1] = cycle;
+    check(int'(data) == target,
+          $sformatf("cover window: THRESHOLD %0d after FILL_TIME %0d, expected %0d", data, value, target));
   endtask
 
   // scenario
   initial begin
     logic [31:0] data;
     int value, count_before, shortened_before, seen_before;
-    int long_min, stuffed_before, underruns_before, most_outstanding, most_short;
-    int count, shortened_count, stop;
+    int long_min, over_min, cover_min, short_max, half, least, full_span, rise_threshold;
+    int stuffed_before, underruns_before, most_outstanding, most_short, readings;
+    int count, first, stop;
     bit found;
     bad_map = $test$plusargs("bad_map");
     bus_addr = '0; bus_wdata = '0; bus_wr = 1'b0; bus_rd = 1'b0;
@@ -787,148 +972,230 @@ module tb_builder;
     for (int t = 0; t < 60; t++) begin add_frame($urandom_range(4, 6), $urandom_range(6, 1500)); wait_us(8); end
     wait_us(300);
 
-    // uniform 8-bit maps on profiles 8 to 15, so that a span follows from the length alone
-    uniform_bits = 8;
-    uniform_first = 8;
-    bus_write(16'h2000, 32'h0000_00FF);
-    wait_us(60);
-    read_counter(6, count_before);
-    for (int p = uniform_first; p < PROFILES; p++) begin
-      for (int s = 0; s < 4096; s++) ref_load[p][s] = uniform_bits;
-      write_map(p);
-    end
-    read_counter(6, value);
-    check(value == count_before, "short rule: maps of disabled profiles written");
-    bus_write(16'h2000, 32'h0000_FFFF);
-    wait_us(60);
-
-    long_min = CW_DATA_BYTES;
-    for (int bytes = CW_DATA_BYTES - 1; bytes > 0; bytes--)
-      if (2 * span_of(bytes + 2, uniform_bits) >= threshold_value) long_min = bytes;
-    $display("short rule: threshold %0d subcarriers, shortened codewords of %0d data bytes span half of it",
-             threshold_value, long_min);
-    check(long_min > 100 && long_min < CW_DATA_BYTES, "short rule: both spans can be made on the uniform map");
-
+    // Cover window. Profiles 8 to 14 get uniform 12-bit maps, the densest a subcarrier holds,
+    // so that a shortened codeword spans exactly its least span, and profile 15 an 8-bit map.
     // Every frame below carries an arrival stamp 12 us old, past the close timeout, so that all
-    // eight profiles may shorten at once and none goes early as stuffing in place of fill.
-    // Shortened codewords that span half the threshold are never held back by the short limit.
-    watch_short = 1'b1;
-    most_shortened_queued = 0;
+    // of them may shorten at once and none goes as stuffing in place of fill for its age.
+    uniform_maps(12, 8);
+    window_case = 1'b1;
+    half = threshold_value / 2;
+    cover_min = CW_DATA_BYTES;
+    short_max = 0;
+    for (int bytes = CW_DATA_BYTES - 1; bytes > 0; bytes--) begin
+      if ((CREDIT - 1) * span_of(bytes + 2, 12) >= threshold_value) cover_min = bytes;
+      if (short_max == 0 && span_of(bytes + 2, 8) < half) short_max = bytes;
+    end
+    $display("cover window: threshold %0d, four short codewords and a new one cover it from %0d data bytes, short up to %0d",
+             threshold_value, cover_min, short_max);
+    check(cover_min + 300 < short_max, "cover window: short codewords that cover the threshold can be made");
+
+    // Short codewords that cover the threshold together all go shortened, more than three held
     most_short_queued = 0;
     stuffed_before = received_stuffed;
     shortened_before = received_short;
     underruns_before = underruns;
-    for (int p = uniform_first; p < PROFILES; p++)
-      add_frame(p, p < uniform_first + 4 ? long_min : $urandom_range(long_min, CW_DATA_BYTES - 1), 12);
-    watch_status(150, most_outstanding, most_short);
-    for (int p = uniform_first; p < PROFILES; p++)
-      check(queue[p].size() == 0, $sformatf("short rule: long shortened profile %0d drained", p));
+    for (int p = 8; p < PROFILES; p++)
+      add_frame(p, $urandom_range(cover_min, cover_min + 300), 12);
+    watch_status("covering", 150, most_outstanding, most_short, readings);
+    for (int p = 8; p < PROFILES; p++)
+      check(queue[p].size() == 0, $sformatf("cover window, covering: profile %0d drained", p));
     check(received_short - shortened_before == 8 && received_stuffed == stuffed_before,
-          $sformatf("short rule: long shortened codewords, %0d of 8 sent shortened and %0d stuffed",
+          $sformatf("cover window, covering: %0d of 8 sent shortened and %0d stuffed",
                     received_short - shortened_before, received_stuffed - stuffed_before));
-    check(most_shortened_queued > 3,
-          $sformatf("short rule: at most %0d long shortened codewords held, expected more than three",
-                    most_shortened_queued));
-    check(most_short <= 1,
-          $sformatf("short rule: STATUS showed %0d short codewords with only long shortened ones sent", most_short));
+    check(most_short_queued > 3,
+          $sformatf("cover window, covering: at most %0d short codewords held, expected more than three", most_short_queued));
+    check(most_short > 3,
+          $sformatf("cover window, covering: STATUS showed at most %0d short, expected more than three", most_short));
+    check(readings > 0, "cover window, covering: a steady STATUS reading");
     check(most_outstanding <= 6,
-          $sformatf("short rule: STATUS showed %0d outstanding with long shortened codewords", most_outstanding));
-    check(underruns == underruns_before, "short rule: no underrun with long shortened codewords");
-    $display("short rule, long: %0d shortened held at most, STATUS outstanding %0d and short %0d at most",
-             most_shortened_queued, most_outstanding, most_short);
+          $sformatf("cover window, covering: STATUS showed %0d outstanding", most_outstanding));
+    check(underruns == underruns_before, "cover window, covering: no underrun");
+    $display("cover window, covering: %0d short held at most, STATUS outstanding %0d and short %0d at most, %0d steady readings",
+             most_short_queued, most_outstanding, most_short, readings);
 
-    // Shortened codewords below half the threshold: three at most, and the fourth waits while
-    // the held span is at or above the threshold, then goes stuffed
-    most_shortened_queued = 0;
-    most_short_queued = 0;
+    // Tiny codewords fill the window with little span, so once it cannot reach the threshold
+    // the rest go stuffed
     stuffed_before = received_stuffed;
     shortened_before = received_short;
     underruns_before = underruns;
-    for (int p = uniform_first; p < PROFILES; p++)
-      add_frame(p, p < uniform_first + 4 ? long_min - 1 : $urandom_range(100, long_min - 1), 12);
-    watch_status(150, most_outstanding, most_short);
-    for (int p = uniform_first; p < PROFILES; p++)
-      check(queue[p].size() == 0, $sformatf("short rule: short profile %0d drained", p));
+    for (int p = 8; p < PROFILES; p++)
+      add_frame(p, $urandom_range(6, 70), 12);
+    watch_status("tiny", 150, most_outstanding, most_short, readings);
+    for (int p = 8; p < PROFILES; p++)
+      check(queue[p].size() == 0, $sformatf("cover window, tiny: profile %0d drained", p));
     check(received_short - shortened_before + received_stuffed - stuffed_before == 8,
-          "short rule: every short profile sent one codeword");
-    check(received_stuffed > stuffed_before, "short rule: no fourth short codeword stuffed");
-    check(most_short_queued <= 3, $sformatf("short rule: %0d short codewords held", most_short_queued));
-    check(most_short == 3, $sformatf("short rule: STATUS showed at most %0d short codewords, expected 3",
-                                     most_short));
-    check(most_outstanding <= 6,
-          $sformatf("short rule: STATUS showed %0d outstanding with short codewords", most_outstanding));
-    check(underruns == underruns_before, "short rule: no underrun with short codewords");
-    $display("short rule, short: %0d shortened, %0d stuffed, %0d short held, STATUS outstanding %0d and short %0d at most",
-             received_short - shortened_before, received_stuffed - stuffed_before, most_short_queued,
-             most_outstanding, most_short);
-    watch_short = 1'b0;
+          "cover window, tiny: every profile sent one codeword");
+    check(received_stuffed > stuffed_before, "cover window, tiny: no tiny codeword went stuffed");
+    check(readings > 0, "cover window, tiny: a steady STATUS reading");
+    check(most_outstanding <= 6, $sformatf("cover window, tiny: STATUS showed %0d outstanding", most_outstanding));
+    check(underruns == underruns_before, "cover window, tiny: no underrun");
+    $display("cover window, tiny: %0d shortened and %0d stuffed, STATUS outstanding %0d and short %0d at most",
+             received_short - shortened_before, received_stuffed - stuffed_before, most_outstanding, most_short);
 
-    // Threshold rise: with long shortened codewords outstanding, FILL_TIME is doubled so that
-    // none of them spans half the new threshold, and every one must count as short again.
-    // A second set of frames then finds three or more short codewords held.
-    rise_threshold = 2 * 1080 * SUBCARRIER_COUNT / PERIOD;
-    check(2 * span_of(CW_INFO_BYTES - 1, uniform_bits) < rise_threshold,
-          "short rule, threshold rise: every shortened codeword is short against the new threshold");
+    // The worked example: three full codewords held and three profiles with one 70-byte frame
+    // each on the 12-bit map. On the densest map a full codeword's transfer (540 cycles) takes
+    // about as long as the ASIC takes to use it (558), and the second pick waits for the fill's
+    // packer slot, so here the next consume came before it. Fill goes on the 8-bit profile 15
+    // instead (837 cycles), which leaves the windows as they are, since every full codeword
+    // counts half the threshold, and changes only the held span. The frames are queued as a fill
+    // codeword reaches the framer, when the idle channel holds three.
+    bus_write(16'h2007, PROFILES - 1);
+    wait_us(100);
+    underruns_before = underruns;
+    count = fill_seen;
+    stop = cycle + 100 * 75;
+    while (fill_seen == count && cycle < stop) @(posedge clk);
+    check(fill_seen != count, "cover window, example: a fill codeword while idle");
+    first = seen_span.size();
+    for (int p = 8; p < 11; p++) add_frame(p, 70, 12);
+    wait_us(60);
+    bus_write(16'h2007, 0);
+    least = span_of(72, LEAST_LOAD);
+    full_span = span_of(CW_INFO_BYTES, 8);
+    check(seen_span.size() > first + 3, "cover window, example: four codewords picked");
+    if (seen_span.size() > first + 3) begin
+      found = seen_ahead[first] == 3;
+      for (int j = first - 3; j < first; j++) found = found && j >= 0 && seen_full[j] && seen_span[j] == full_span;
+      check(found, $sformatf("cover window, example: three full codewords held at the first pick (%0d outstanding)",
+                             seen_ahead[first]));
+      for (int k = 0; k < 3; k++) begin
+        value = (4 - k) * half + (k + 1) * least;
+        check(seen_shortened[first + k] && seen_profile[first + k] >= 8 && seen_profile[first + k] < 11,
+              $sformatf("cover window, example: codeword %0d went shortened", k + 1));
+        check(seen_window[first + k] == value,
+              $sformatf("cover window, example: window %0d after codeword %0d, expected %0d",
+                        seen_window[first + k], k + 1, value));
+      end
+      check(seen_held[first + 2] == 2 * full_span + 3 * least,
+            $sformatf("cover window, example: %0d subcarriers held with six outstanding, expected %0d",
+                      seen_held[first + 2], 2 * full_span + 3 * least));
+
+      // the next codeword is full length, picked at the consume that takes the held span below
+      // the threshold
+      value = 0;
+      for (int consumes = 1; consumes < CREDIT && value == 0; consumes++) begin
+        count = 0;
+        for (int j = first - 2 + consumes; j <= first + 2; j++) count += seen_span[j];
+        if (count < threshold_value) value = CREDIT - consumes;
+      end
+      check(seen_full[first + 3] && seen_ahead[first + 3] == value,
+            $sformatf("cover window, example: next codeword full length %0d, picked with %0d outstanding, expected %0d",
+                      seen_full[first + 3], seen_ahead[first + 3], value));
+      $display("cover window, example: windows %0d, %0d and %0d, held %0d, threshold %0d",
+               seen_window[first], seen_window[first + 1], seen_window[first + 2], seen_held[first + 2],
+               threshold_value);
+    end
+    check(underruns == underruns_before, "cover window, example: no underrun");
+
+    // Fill on the sparse profile 3 spans about 16,200 subcarriers, far more than half the
+    // threshold. Counted at half, it lets three tiny codewords through, and the fourth waits
+    // until the first fill is used and then goes stuffed.
+    bus_write(16'h2007, 3);
+    wait_us(250);
     stuffed_before = received_stuffed;
     shortened_before = received_short;
     underruns_before = underruns;
-    for (int p = uniform_first; p < PROFILES; p++)
-      add_frame(p, $urandom_range(long_min, CW_DATA_BYTES - 1), 12);
+    for (int p = 8; p < PROFILES; p++)
+      add_frame(p, $urandom_range(6, 70), 12);
+    watch_status("sparse fill", 250, most_outstanding, most_short, readings);
+    for (int p = 8; p < PROFILES; p++)
+      check(queue[p].size() == 0, $sformatf("cover window, sparse fill: profile %0d drained", p));
+    check(received_stuffed > stuffed_before, "cover window, sparse fill: no tiny codeword went stuffed");
+    check(most_outstanding <= 6, $sformatf("cover window, sparse fill: STATUS showed %0d outstanding", most_outstanding));
+    check(underruns == underruns_before, "cover window, sparse fill: no underrun");
+    $display("cover window, sparse fill: %0d shortened and %0d stuffed, STATUS outstanding %0d and short %0d at most",
+             received_short - shortened_before, received_stuffed - stuffed_before, most_outstanding, most_short);
+    bus_write(16'h2007, 0);
+    wait_us(250);
 
+    // Threshold rise and restore in mid-traffic. FILL_TIME is doubled (28.8 us), above the
+    // 14.5 us the window's full-length step allows on the densest map, so this part runs on
+    // uniform 6-bit maps with profile 8 as the fill profile, where a full codeword spans 2,700
+    // subcarriers, at least half the doubled threshold.
+    uniform_maps(6, 6);
+    bus_write(16'h2007, 8);
+    wait_us(100);
+    rise_threshold = 2 * 1080 * SUBCARRIER_COUNT / PERIOD;
+    long_min = CW_DATA_BYTES;
+    over_min = CW_DATA_BYTES;
+    for (int bytes = CW_DATA_BYTES - 1; bytes > 0; bytes--) begin
+      if (2 * span_of(bytes + 2, 6) >= threshold_value) long_min = bytes;
+      if (2 * span_of(bytes + 2, 6) >= rise_threshold) over_min = bytes;
+    end
+    $display("cover window, rise: threshold %0d then %0d, shortened codewords of %0d and %0d data bytes span half of each",
+             threshold_value, rise_threshold, long_min, over_min);
+    check(2 * span_of(CW_INFO_BYTES, 6) >= rise_threshold && long_min < over_min && over_min < CW_DATA_BYTES - 20,
+          "cover window, rise: the 6-bit map gives spans on both sides of half the doubled threshold");
+
+    // Every codeword of the first set is long against the default threshold, and those of
+    // profiles 8 to 11 against the doubled one as well
+    stuffed_before = received_stuffed;
+    shortened_before = received_short;
+    underruns_before = underruns;
+    first = seen_span.size();
+    for (int p = 8; p < PROFILES; p++)
+      add_frame(p, p < 12 ? $urandom_range(over_min, CW_DATA_BYTES - 1) : $urandom_range(long_min, over_min - 1), 12);
+    stop = cycle + 100 * 75;
+    while (shortened_outstanding(first) < 4 && cycle < stop) @(posedge clk);
+    check(shortened_outstanding(first) >= 4,
+          $sformatf("cover window, rise: %0d shortened outstanding before the rise, expected four or more",
+                    shortened_outstanding(first)));
+    watch_status("before the rise", 5, most_outstanding, most_short, readings);
+    set_fill_time(2 * 1080);
+    threshold_value = rise_threshold;
+    watch_status("after the rise", 20, most_outstanding, most_short, readings);
+    check(readings > 0, "cover window, after the rise: a steady STATUS reading");
     stop = cycle + 100 * 75;
     found = 1'b0;
     while (!found && cycle < stop) begin
-      steady_status(10, found, data, count, shortened_count);
-      found = found && shortened_count >= 4;
+      @(posedge clk);
+      found = 1'b1;
+      for (int p = 8; p < PROFILES; p++) found = found && queue[p].size() == 0;
     end
-    check(found, $sformatf("short rule, threshold rise: %0d shortened of %0d outstanding, expected four or more",
-                           shortened_count, count));
-    check(data[14:12] <= 3'd1 && data[11:8] > 4'(data[14:12]),
-          $sformatf("short rule, threshold rise: STATUS showed %0d short of %0d outstanding before the rise",
-                    data[14:12], data[11:8]));
-    $display("short rule, threshold rise: %0d shortened of %0d outstanding and STATUS short %0d at %0.3f us",
-             shortened_count, count, data[14:12], $realtime / 1000.0);
+    check(found, "cover window, doubled threshold: the first set drained");
 
-    bus_write(16'h2006, 2 * 1080);
-    threshold_value = rise_threshold;
-    stop = cycle + 5 * 75;
-    do bus_read(16'h200A, data); while (int'(data) != rise_threshold && cycle < stop);
-    check(int'(data) == rise_threshold,
-          $sformatf("short rule, threshold rise: THRESHOLD %0d, expected %0d", data, rise_threshold));
-    steady_status(20, found, data, count, shortened_count);
-    check(found, "short rule, threshold rise: a steady STATUS reading after the write");
-    check(int'(data[14:12]) == shortened_count,
-          $sformatf("short rule, threshold rise: STATUS short %0d with %0d shortened of %0d outstanding at %0.3f us",
-                    data[14:12], shortened_count, count, $realtime / 1000.0));
-    $display("short rule, threshold rise: STATUS short %0d and outstanding %0d, %0d shortened outstanding at %0.3f us",
-             data[14:12], data[11:8], shortened_count, $realtime / 1000.0);
-
-    rise_after = cycle;
-    rise_checked = 0;
-    rise_watch = 1'b1;
-    for (int p = uniform_first; p < PROFILES; p++)
+    // second set at the doubled threshold
+    for (int p = 8; p < PROFILES; p++)
       add_frame(p, $urandom_range(long_min, CW_DATA_BYTES - 1), 12);
-    watch_status(150, most_outstanding, most_short);
-    rise_watch = 1'b0;
-    for (int p = uniform_first; p < PROFILES; p++)
-      check(queue[p].size() == 0, $sformatf("short rule, threshold rise: profile %0d drained", p));
+    watch_status("doubled threshold", 150, most_outstanding, most_short, readings);
+    for (int p = 8; p < PROFILES; p++)
+      check(queue[p].size() == 0, $sformatf("cover window, doubled threshold: profile %0d drained", p));
     check(received_short - shortened_before + received_stuffed - stuffed_before == 16,
-          "short rule, threshold rise: every frame sent in a codeword of its own");
+          "cover window, doubled threshold: every frame sent in a codeword of its own");
     check(most_outstanding <= 6,
-          $sformatf("short rule, threshold rise: STATUS showed %0d outstanding", most_outstanding));
-    check(underruns == underruns_before, "short rule, threshold rise: no underrun");
-    $display("short rule, threshold rise: %0d shortened and %0d stuffed, %0d shortened picked after the rise, STATUS short %0d at most",
-             received_short - shortened_before, received_stuffed - stuffed_before, rise_checked, most_short);
+          $sformatf("cover window, doubled threshold: STATUS showed %0d outstanding", most_outstanding));
 
-    // back to the default fill time, judging stuffing by the higher threshold until the
-    // codewords picked under it have gone
-    bus_write(16'h2006, 1080);
-    stop = cycle + 5 * 75;
-    do bus_read(16'h200A, data); while (int'(data) == rise_threshold && cycle < stop);
-    check(data == 32'(1080 * SUBCARRIER_COUNT / PERIOD),
-          $sformatf("short rule, threshold rise: THRESHOLD %0d after the restore", data));
-    wait_us(30);
-    threshold_value = int'(data);
+    // Third set, short against the doubled threshold and long against the default, still held
+    // when FILL_TIME is restored
+    first = seen_span.size();
+    for (int p = 8; p < PROFILES; p++)
+      add_frame(p, $urandom_range(long_min, over_min - 1), 12);
+    stop = cycle + 100 * 75;
+    while (shortened_outstanding(first) < 4 && cycle < stop) @(posedge clk);
+    check(shortened_outstanding(first) >= 4,
+          $sformatf("cover window, restore: %0d shortened outstanding before the restore, expected four or more",
+                    shortened_outstanding(first)));
+    set_fill_time(1080);
+    watch_status("after the restore", 20, most_outstanding, most_short, readings);
+    check(readings > 0, "cover window, after the restore: a steady STATUS reading");
+
+    // Stuffing is judged by the higher threshold until the codewords picked under it have gone
+    watch_status("restored", 130, most_outstanding, most_short, readings);
+    threshold_value = 1080 * SUBCARRIER_COUNT / PERIOD;
+    for (int p = 8; p < PROFILES; p++)
+      check(queue[p].size() == 0, $sformatf("cover window, restore: profile %0d drained", p));
+    check(received_short - shortened_before + received_stuffed - stuffed_before == 24,
+          "cover window, restore: every frame sent in a codeword of its own");
+    check(underruns == underruns_before, "cover window, rise and restore: no underrun");
+    $display("cover window, rise and restore: %0d shortened and %0d stuffed, STATUS outstanding %0d at most",
+             received_short - shortened_before, received_stuffed - stuffed_before, most_outstanding);
+    bus_write(16'h2007, 0);
+    window_case = 1'b0;
+    wait_us(100);
+
+    $display("cover window: %0d shortened picks, %0d stuffed picks and %0d states of six outstanding judged, %0d of those left out after the rise",
+             window_checked, fit_checked, cover_checked, cover_exempt);
+    check(window_checked > 0 && fit_checked > 0 && cover_checked > 0, "cover window: every check was reached");
 
     read_counter(0, value);
     check(value >= received_cw, "codeword counter");
@@ -937,7 +1204,7 @@ module tb_builder;
              received_cw, received_fill, received_short, received_stuffed, value, max_outstanding);
     check(max_outstanding <= 6, "at most six codewords outstanding");
     check(stuffed_checked > 0 && stuffed_over == 0,
-          $sformatf("short rule: %0d of %0d stuffed codewords arrived with the held span at or above the threshold",
+          $sformatf("stuffing: %0d of %0d stuffed codewords arrived with the held span at or above the threshold",
                     stuffed_over, stuffed_checked));
     check(underruns == 0, "the ASIC never ran dry");
     $display("%0d passed, %0d failed", passed, failed);
