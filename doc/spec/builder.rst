@@ -475,23 +475,37 @@ codewords, the partial-codeword lock-up case above the watermark, the age limit,
 many profiles against the densest fill map, every profile disabled in mid-run (flush once the
 ASIC is drained, a new walk after the enable), and a timing loss in mid-traffic. A walk left
 behind by an ASIC stall is not made here, and the top-level ``asic_stall`` scenario covers it.
-The short codeword limit is checked on uniform 8-bit maps, where a span follows from the length
-alone. Eight shortened codewords that span half the threshold or more must all go shortened with
-more than three of them held in the ASIC model and STATUS never showing more than one short
-codeword. Eight that span less must never leave more than three short codewords outstanding, and
-the fourth must go stuffed. A threshold rise is then made with at least four long shortened
-codewords outstanding and STATUS showing at most one short. FILL_TIME is doubled (threshold 5,228),
-and STATUS must then count every outstanding shortened codeword as short. A second frame on each of
-the eight profiles must not go shortened while three short codewords are held, the ASIC model must
-not run dry, and FILL_TIME is restored afterwards. Every stuffed codeword in the run must reach the
-ASIC model with a held span below the threshold in force. ``make sim`` runs the bench and ``make
+The cover window is checked from what the bench sees. At every shortened pick the bench forms the
+window after the pick from the spans of its reference walk and the consumed count that the ASIC
+model had reported two cycles before the pick, and the window must reach the threshold in force.
+At every pick that leaves six outstanding the five newest must span the threshold. A rise of the
+threshold changes it under codewords already held, which no step of the window covers, so such a
+state is judged only once its five newest were all picked after THRESHOLD showed the new value.
+Where every frame may shorten, a stuffed codeword must be one whose shortened form would not have
+fit. The cases run on uniform maps of profiles 8 to 15 with every frame past the close timeout.
+Eight shortened codewords that span less than half the threshold but cover it together must all go
+shortened with more than three held in the ASIC model, and eight tiny ones must go stuffed once the
+window cannot reach the threshold. The worked example above is run with its fill codewords on an
+8-bit map, because on the densest map a full codeword's transfer takes about as long as the ASIC
+takes to use it and a consume came between the picks. Its windows are the same and its held span
+is 4,686 subcarriers. With the fill on the sparse profile 3, whose codewords span about 16,200
+subcarriers, three tiny codewords go and the fourth goes stuffed once the first fill is used.
+FILL_TIME is then doubled and restored in mid-traffic. The doubled 28.8 us is above the 14.5 us
+that the full-length step allows on the densest map, so this part runs on 6-bit maps with profile
+8 as the fill profile, where a full codeword spans 2,700 subcarriers. STATUS bits [14:12] are
+compared with the bench's count of outstanding shortened codewords that span less than half the
+threshold at every steady reading. The RTL fails this after a change of the threshold, because a
+rise counts every outstanding shortened codeword as short and a fall judges none of them again, and
+the bench keeps the failure. The ASIC model must never run dry, and every stuffed codeword must
+reach it with a held span below the threshold in force. ``make sim`` runs the bench and ``make
 bad`` gives the reference walk a map that differs from the one written, which must fail. ``make
-bad-short`` builds the bench against a copy of the RTL in which every shortened codeword stays
-short, ``make bad-threshold`` against one in which a threshold rise leaves the codewords judged
-long as they were, and ``make bad-stale`` against one whose pick takes a partial winner chosen on
-flags from before the last walk (the pick never refuses a stale winner), which must fail on the
-stuffed codeword check. Each must fail on its own short codeword checks and on no other. This
-bench's ASIC model loads each symbol during the one before it, and the top-level bench's model
-(ASIC link section) loads it during the symbol itself and starts from the first descriptor it
-receives, so the two together cover both readings of the ASIC's timing except the restart lead
-noted above.
+bad-window`` builds the bench against a copy of the RTL in which every timed-out profile's
+shortened codeword fits the window, and ``make bad-cap`` against one that counts an outstanding
+codeword's whole span, and both must fail on the window checks. ``make bad-stale`` builds it
+against a copy whose pick takes a partial winner chosen on flags from before the last walk (the
+pick never refuses a stale winner), which must fail on the stuffed codeword check. None may fail
+on another check except the STATUS count, and the window copy on the underrun checks as well,
+since without the window the tiny codewords run the ASIC model dry. This bench's ASIC model loads
+each symbol during the one before it, and the top-level bench's model (ASIC link section) loads it
+during the symbol itself and starts from the first descriptor it receives, so the two together
+cover both readings of the ASIC's timing except the restart lead noted above.
