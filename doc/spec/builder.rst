@@ -225,8 +225,8 @@ shortened codeword needs to fit, which every profile compares with its own queue
 tournament. After a consume the comparison shows the new window nine cycles later and the winner
 ten. The settling count therefore starts again at every consume and at every change of the
 threshold, and it lasts twelve cycles, so a pick never sees a window older than the credit it
-takes. STATUS still shows how many outstanding
-shortened codewords span less than half the threshold, a cycle after it changes.
+takes. STATUS still shows how many outstanding shortened codewords span less than half the
+threshold in force, two cycles after either changes.
 
 For example, take the case of three full codewords held and three profiles timing out with one
 70-byte frame each, on the densest map (threshold 2,675 subcarriers, half 1,337, a full codeword
@@ -513,9 +513,9 @@ FILL_TIME is then doubled and restored in mid-traffic. The doubled 28.8 us is ab
 that the full-length step allows on the densest map, so this part runs on 6-bit maps with profile
 8 as the fill profile, where a full codeword spans 2,700 subcarriers. STATUS bits [14:12] are
 compared with the bench's count of outstanding shortened codewords that span less than half the
-threshold at every steady reading. The RTL fails this after a change of the threshold, because a
-rise counts every outstanding shortened codeword as short and a fall judges none of them again, and
-the bench keeps the failure. The ASIC model must never run dry, and every stuffed codeword must
+threshold at every steady reading. The first RTL of the window failed this after a change of the
+threshold, because a rise counted every outstanding shortened codeword as short and a fall judged
+none of them again, and the count is now judged continuously. The ASIC model must never run dry, and every stuffed codeword must
 reach it with a held span below the threshold in force. ``make sim`` runs the bench and ``make
 bad`` gives the reference walk a map that differs from the one written, which must fail. ``make
 bad-window`` builds the bench against a copy of the RTL in which every timed-out profile's
@@ -523,7 +523,7 @@ shortened codeword fits the window, and ``make bad-cap`` against one that counts
 codeword's whole span, and both must fail on the window checks. ``make bad-stale`` builds it
 against a copy whose pick takes a partial winner chosen on flags from before the last walk (the
 pick never refuses a stale winner), which must fail on the stuffed codeword check. None may fail
-on another check except the STATUS count, and the window copy on the underrun checks as well,
+on another check, except the window copy on the underrun checks,
 since without the window the tiny codewords run the ASIC model dry. This bench's ASIC model loads
 each symbol during the one before it, and the top-level bench's model (ASIC link section) loads it
 during the symbol itself and starts from the first descriptor it receives, so the two together

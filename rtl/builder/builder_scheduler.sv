@@ -268,7 +268,6 @@ module builder_scheduler
   logic [7:0]  shortened;
   logic [7:0]  long_span;
   logic [16:0] threshold_last;
-  logic        threshold_raised;
   logic [7:0]  known;
   logic [19:0] held_total;
   logic        consume;
@@ -277,7 +276,6 @@ module builder_scheduler
   logic [7:0]  rebase_count;
   logic        span_valid;
   logic [16:0] span_value;
-  logic        span_long;
   logic [16:0] oldest_span;
 
   assign outstanding = 4'(sent - acked);
@@ -294,9 +292,7 @@ module builder_scheduler
       consume_span <= '0;
       span_valid   <= 1'b0;
       span_value   <= '0;
-      span_long    <= 1'b0;
       threshold_last   <= '1;
-      threshold_raised <= 1'b0;
     end else begin
       rebase_taken <= rebase;
       rebase_count <= consumed;
@@ -305,9 +301,7 @@ module builder_scheduler
       consume_span <= spans[acked[2:0]];
       span_valid   <= walk_done;
       span_value   <= walk_span;
-      span_long    <= {walk_span, 1'b0} >= 18'(threshold);
       threshold_last   <= threshold;
-      threshold_raised <= threshold > threshold_last;
     end
   end
 
@@ -463,7 +457,6 @@ module builder_scheduler
       acked             <= '0;
       known             <= '0;
       shortened         <= '0;
-      long_span         <= '0;
       short_outstanding <= '0;
       held_total        <= '0;
       held              <= '0;
@@ -506,7 +499,6 @@ module builder_scheduler
         acked      <= rebase_count;
         known      <= '0;
         shortened  <= '0;
-        long_span  <= '0;
         held_total <= '0;
       end else begin
         logic [19:0] total;
@@ -515,18 +507,13 @@ module builder_scheduler
           sent                 <= sent + 8'd1;
           known[sent[2:0]]     <= 1'b0;
           shortened[sent[2:0]] <= take_short;
-          long_span[sent[2:0]] <= 1'b0;
         end
 
-        // A shortened codeword that covers at least half the fill threshold counts as long as a
-        // full one for the short limit. A rise of the threshold makes every one short again.
         if (span_valid) begin
-          spans[3'(sent - 8'd1)]     <= span_value;
-          known[3'(sent - 8'd1)]     <= 1'b1;
-          long_span[3'(sent - 8'd1)] <= span_long;
+          spans[3'(sent - 8'd1)] <= span_value;
+          known[3'(sent - 8'd1)] <= 1'b1;
           total = total + 20'(span_value);
         end
-        if (threshold_raised) long_span <= '0;
 
         if (consume) begin
           acked <= acked + 8'd1;
@@ -539,6 +526,12 @@ module builder_scheduler
       held <= (sent == acked) ? 20'd0 : held_total - 20'(oldest_span);
     end
   end
+
+  // STATUS counts the outstanding shortened codewords that span less than half the threshold in
+  // force, judged again whenever the threshold changes
+  always_ff @(posedge core_clk)
+    for (int i = 0; i < 8; i++)
+      long_span[i] <= known[i] && {spans[i], 1'b0} >= 18'(threshold);
 
   // Fill threshold in subcarriers, fill_time x N_sc / symbol period, recomputed continuously
   // by shift and subtract so that no multiplier is needed.

@@ -21,32 +21,30 @@ bad: $(OUT)/Vtb_builder
 
 # Planted copies: each builds the bench against a copy of the RTL with one edit, EDIT_<name> run in
 # the copy's folder, and must fail on the checks that FAIL_<name> names and on no other (ONLY_<name>).
-# The STATUS short count is wrong on the RTL itself after a change of the threshold, so its
-# checks may fail in every copy. Without the window the tiny codewords run the ASIC model dry,
+# Without the window the tiny codewords run the ASIC model dry,
 # which is what the window is there to prevent, so the window copy may fail the underrun checks.
 #   window  every timed-out profile's shortened codeword fits the cover window
-#   cap     an outstanding codeword counts its whole span in the window, not at most half the threshold
+#   cap     an outstanding codeword counts its whole span in the window, not at most the cap
 #   stale   the pick takes a partial winner chosen on flags from before the last walk, as before
 #           design review row R2
-KNOWN_FAIL = STATUS short count
 
 EDIT_window = test $$(grep -c '^ *fits\[p\] <= bytes\[p\] >= fit_bytes;$$' builder_scheduler.sv) -eq 1 \
 	    && sed -i "s/^\( *fits\[p\] <= \)bytes\[p\] >= fit_bytes;$$/\11'b1;/" builder_scheduler.sv \
 	    && grep -q "fits\[p\] <= 1'b1;" builder_scheduler.sv
 FAIL_window = cover window: shortened seq
-ONLY_window = cover window\|ran dry\|$(KNOWN_FAIL)
+ONLY_window = cover window\|ran dry
 
-EDIT_cap = test $$(grep -c "spans\[i\] >= 17'(half) ? half : spans\[i\]\[15:0\];$$" builder_scheduler.sv) -eq 1 \
-	    && sed -i "s/spans\[i\] >= 17'(half) ? half : spans\[i\]\[15:0\];$$/spans[i][15:0];/" builder_scheduler.sv \
-	    && ! grep -q "? half : spans" builder_scheduler.sv
+EDIT_cap = test $$(grep -c "spans\[i\] >= 17'(cap) ? cap : spans\[i\]\[15:0\];$$" builder_scheduler.sv) -eq 1 \
+	    && sed -i "s/spans\[i\] >= 17'(cap) ? cap : spans\[i\]\[15:0\];$$/spans[i][15:0];/" builder_scheduler.sv \
+	    && ! grep -q "? cap : spans" builder_scheduler.sv
 FAIL_cap = cover window: shortened seq
-ONLY_cap = cover window\|$(KNOWN_FAIL)
+ONLY_cap = cover window
 
 EDIT_stale = test $$(grep -c '^ *assign narrowed = ' builder_scheduler.sv) -eq 1 \
 	    && sed -i "s/^\( *assign narrowed = \).*;$$/\11'b0;/" builder_scheduler.sv \
 	    && grep -q "assign narrowed = 1'b0;" builder_scheduler.sv
 FAIL_stale = stuffed codewords arrived with the held span
-ONLY_stale = stuffed codewords arrived with the held span\|$(KNOWN_FAIL)
+ONLY_stale = stuffed codewords arrived with the held span
 
 $(PLANTED)/bad-%/Vtb_builder: $(RTL) tb_builder.sv
 	$(if $(EDIT_$*),true,echo "no planted edit named $*"; false)
