@@ -641,3 +641,88 @@ were in the RTL before the change.
        script names the nine cells on 4d9a1a2's netlist (run 34), and its unit test refuses a
        region RAM cell behind a multiplexer. SRAM bench; SRAM out of context 181.59 to 204.54 MHz
        on sram_clk.
+
+Review of the cover window
+==========================
+
+The builder's short codeword count kept eight profiles with 256-byte payloads at 1.4 Gb/s from
+meeting 50 us on release 1.1 (``runs/latency.md``, six to sixteen profiles). The Codeword builder
+section replaced it by the cover window, and one reader who had not written the section took it
+and the requirements and looked for concrete failing cases, with a scratch testbench of the
+scheduler alone. The review stopped at five serious faults (W1 to W5) and two minor ones (W6, W7).
+Each is fixed in the section, and W1 also in the RTL. W8 was found by the builder bench written
+from the revised section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - W1
+     - With N_sc 4,096 and 1,500 cycles a symbol the threshold is 2,949, and half of it (1,474) is
+       more than the 1,350 subcarriers that a full codeword spans on a run of 12-bit subcarriers.
+       A fill, three shortened codewords of 299 subcarriers, one of 578 that fit exactly, and a
+       full codeword on a profile's 12-bit band leave six outstanding with a held span of 2,825.
+     - high
+     - Every term and every free credit is capped at the smaller of half the threshold and 1,350
+       subcarriers, the least span of any full codeword.
+     - Builder bench: the window and the guarantee against the section's cap, and the W1 case
+       with a 12-bit band, which fails on a planted copy capped at half the threshold alone.
+   * - W2
+     - With six outstanding and a held span of 2,439, FILL_TIME is raised from 900 to 1,080
+       cycles and the threshold from 2,178 to 2,614. No pick can restore the cover before the next
+       consume.
+     - high
+     - The guarantee is stated for a fixed threshold, and the host raises FILL_TIME, SUBCARRIERS
+       or SYMBOL_PERIOD only while the channel is down or every profile is disabled. A fall keeps
+       the window.
+     - Builder bench: the host's sequence (disable, drain, raise, enable) with the guarantee from
+       the first pick, and the rise in mid-traffic judged once the five newest follow it.
+   * - W3
+     - The latency figure 23.1 us + T left out the read-in of a full-length codeword ahead on the
+       link (3.23 us), so eight profiles came to 50.5 us, not 48.5 us.
+     - high
+     - The figure is 25.1 us + T, and eight profiles are listed at the limit.
+     - Latency runs of 4, 6, 8, 10, 12 and 16 profiles with 256-byte payloads on the window's
+       RTL (``runs/latency.md``).
+   * - W4
+     - The window's term gives the least average size of a codeword and so the shortest close
+       interval, not the longest, and the arithmetic bounds neither the wait for credit (up to a
+       full codeword's 7.26 us and the 2.57 us report) nor the share of stuffed codewords.
+     - high
+     - The Limits section gives the figures as estimates of the steady state, not bounds, and
+       the latency runs measure them.
+     - The same latency runs, with the scheduler trace's credit wait and stuffed counts.
+   * - W5
+     - The Testbench paragraph and the builder bench still checked the removed limit of three
+       short codewords, and the planted copies changed logic that fed only STATUS.
+     - high
+     - The bench checks the window at every shortened pick and the held span with six
+       outstanding, with planted copies that ignore the window and that leave the terms uncapped.
+     - ``bench-builder``, ``bench-builder-bad-window``, ``bench-builder-bad-cap``,
+       ``bench-builder-bad-stale`` in CI.
+   * - W6
+     - "The window never falls below the threshold" was false between a pick and the end of its
+       walk, and "five newest credits" did not say that the oldest counts while five or fewer are
+       outstanding.
+     - low
+     - The section states the rule at every pick and defines the five terms by the count
+       outstanding.
+     - Text only.
+   * - W7
+     - On a sparser map the least span (coded bits over 12) is below the real span, so the window
+       asks for more bytes than the ASIC needs and stuffs more than on the densest map.
+     - low
+     - The section says so. The latency runs use the densest map.
+     - Open: no latency run on a sparse map.
+   * - W8
+     - The window bench found the STATUS short count wrong after a threshold change: a rise
+       counted every shortened codeword as short and a fall judged none of them again.
+     - low
+     - The count is judged against the threshold in force at every cycle.
+     - Builder bench: STATUS against the bench's count at every steady reading, through a
+       FILL_TIME rise and restore.
