@@ -386,6 +386,7 @@ module tb_builder;
   // cover window as seen from the framer
   localparam int CREDIT     = 6;
   localparam int LEAST_LOAD = 12;      // bits a subcarrier can hold, for a codeword's least span
+  localparam int FULL_LEAST_SPAN = (CW_CODED_BITS + LEAST_LOAD - 1) / LEAST_LOAD;
   localparam int FILL_LAG   = 1200;    // cycles a fill can wait behind the codewords ahead of it
 
   int threshold_value = -1;
@@ -466,19 +467,25 @@ module tb_builder;
     return (8 * info_len + CW_PARITY_BITS + load - 1) / load;
   endfunction
 
-  function automatic int capped(input int span, input int half);
-    return span < half ? span : half;
+  // A term counts at most half the threshold or a full codeword's least span, whichever is less
+  function automatic int window_cap(input int threshold);
+    return threshold / 2 < FULL_LEAST_SPAN ? threshold / 2 : FULL_LEAST_SPAN;
+  endfunction
+
+  function automatic int capped(input int span, input int cap);
+    return span < cap ? span : cap;
   endfunction
 
   // The five newest credits after a pick of codeword `index` with `ahead` codewords outstanding
   // before it. With six outstanding after the pick the oldest leaves the window, and with fewer
-  // the free credits count half the threshold each. Every earlier walk has ended by the pick.
-  function automatic int window_after(input int index, input int ahead, input int newest, input int half);
-    int total, first;
-    total = capped(newest, half);
+  // the free credits count the cap each. Every earlier walk has ended by the pick.
+  function automatic int window_after(input int index, input int ahead, input int newest, input int threshold);
+    int total, first, cap;
+    cap   = window_cap(threshold);
+    total = capped(newest, cap);
     first = ahead == CREDIT - 1 ? index - (CREDIT - 2) : index - ahead;
-    for (int j = first; j < index; j++) total += capped(seen_span[j], half);
-    if (ahead < CREDIT - 1) total += (CREDIT - 2 - ahead) * half;
+    for (int j = first; j < index; j++) total += capped(seen_span[j], cap);
+    if (ahead < CREDIT - 1) total += (CREDIT - 2 - ahead) * cap;
     return total;
   endfunction
 
@@ -519,7 +526,7 @@ module tb_builder;
     // a shortened pick leaves a window that reaches the threshold
     threshold = threshold_at(pick_at, 1'b0);
     if (shortened) begin
-      window = window_after(index, ahead, span_of(int'(current_cw.info_len), LEAST_LOAD), threshold / 2);
+      window = window_after(index, ahead, span_of(int'(current_cw.info_len), LEAST_LOAD), threshold);
       seen_window[index] = window;
       window_checked++;
       check(window >= threshold,
@@ -530,7 +537,7 @@ module tb_builder;
     // where every frame may shorten, a stuffed codeword is one whose shortened form did not fit
     if (stuffed && window_case) begin
       threshold = threshold_at(pick_at, 1'b1);
-      window = window_after(index, ahead, span_of(data_bytes + 2, LEAST_LOAD), threshold / 2);
+      window = window_after(index, ahead, span_of(data_bytes + 2, LEAST_LOAD), threshold);
       fit_checked++;
       check(window < threshold,
             $sformatf("cover window: stuffed seq %0d of profile %0d (%0d data bytes) would have fit with a window of %0d, threshold %0d",
@@ -827,7 +834,7 @@ module tb_builder;
   initial begin
     logic [31:0] data;
     int value, count_before, shortened_before, seen_before;
-    int long_min, over_min, cover_min, short_max, half, least, full_span, rise_threshold;
+    int long_min, over_min, cover_min, short_max, half, cap, least, full_span, rise_threshold;
     int stuffed_before, underruns_before, most_outstanding, most_short, readings;
     int count, first, stop;
     bit found;
@@ -979,6 +986,7 @@ module tb_builder;
     uniform_maps(12, 8);
     window_case = 1'b1;
     half = threshold_value / 2;
+    cap = window_cap(threshold_value);
     cover_min = CW_DATA_BYTES;
     short_max = 0;
     for (int bytes = CW_DATA_BYTES - 1; bytes > 0; bytes--) begin
@@ -1037,7 +1045,7 @@ module tb_builder;
     // about as long as the ASIC takes to use it (558), and the second pick waits for the fill's
     // packer slot, so here the next consume came before it. Fill goes on the 8-bit profile 15
     // instead (837 cycles), which leaves the windows as they are, since every full codeword
-    // counts half the threshold, and changes only the held span. The frames are queued as a fill
+    // counts the cap, and changes only the held span. The frames are queued as a fill
     // codeword reaches the framer, when the idle channel holds three.
     bus_write(16'h2007, PROFILES - 1);
     wait_us(100);
@@ -1059,7 +1067,7 @@ module tb_builder;
       check(found, $sformatf("cover window, example: three full codewords held at the first pick (%0d outstanding)",
                              seen_ahead[first]));
       for (int k = 0; k < 3; k++) begin
-        value = (4 - k) * half + (k + 1) * least;
+        value = (4 - k) * cap + (k + 1) * least;
         check(seen_shortened[first + k] && seen_profile[first + k] >= 8 && seen_profile[first + k] < 11,
               $sformatf("cover window, example: codeword %0d went shortened", k + 1));
         check(seen_window[first + k] == value,
@@ -1087,8 +1095,8 @@ module tb_builder;
     end
     check(underruns == underruns_before, "cover window, example: no underrun");
 
-    // Fill on the sparse profile 3 spans about 16,200 subcarriers, far more than half the
-    // threshold. Counted at half, it lets three tiny codewords through, and the fourth waits
+    // Fill on the sparse profile 3 spans about 16,200 subcarriers, far more than the cap.
+    // Counted at the cap, it lets three tiny codewords through, and the fourth waits
     // until the first fill is used and then goes stuffed.
     bus_write(16'h2007, 3);
     wait_us(250);
