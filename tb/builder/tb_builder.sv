@@ -412,16 +412,19 @@ module tb_builder;
   int         seen_held [$];
   int         last_arrival = 0;
 
-  // threshold changes made by the bench, from the FILL_TIME write to the THRESHOLD read-back
+  // threshold changes made by the bench, from the first register write to the THRESHOLD
+  // read-back, and whether every profile was disabled with nothing outstanding meanwhile
   int change_start [$];
   int change_end [$];
   int change_from [$];
   int change_to [$];
+  bit change_stopped [$];
 
   bit window_case = 1'b0;
   int window_checked = 0;
   int cover_checked = 0;
   int cover_exempt = 0;
+  int cover_exempt_below = 0;
   int fit_checked = 0;
   int fill_seen = 0;
 
@@ -544,9 +547,10 @@ module tb_builder;
                       current_cw.seq, current_cw.profile, data_bytes, window, threshold));
     end
 
-    // Six outstanding: the five newest span the threshold. A rise changes the threshold under
-    // codewords already held, which none of the window's steps covers, so a state is not judged
-    // until its five newest were all picked after the new threshold had taken effect.
+    // Six outstanding: the five newest span the threshold. A rise in mid-traffic changes the
+    // threshold under codewords already held, which none of the window's steps covers, so a
+    // state is not judged until its five newest were all picked after the new threshold had
+    // taken effect. A rise made the host's way, with the channel stopped, leaves nothing out.
     if (ahead == CREDIT - 1) begin
       held = 0;
       for (int j = index - (CREDIT - 2); j <= index; j++) held += seen_span[j];
@@ -555,11 +559,12 @@ module tb_builder;
       if (threshold_at(pick_at, 1'b0) < threshold) threshold = threshold_at(pick_at, 1'b0);
       exempt = 1'b0;
       for (int k = 0; k < change_start.size(); k++)
-        if (change_to[k] > change_from[k] && change_start[k] <= pick_at)
+        if (!change_stopped[k] && change_to[k] > change_from[k] && change_start[k] <= pick_at)
           for (int j = index - (CREDIT - 2); j <= index; j++)
             if (seen_earliest[j] <= change_end[k]) exempt = 1'b1;
       if (exempt) begin
         cover_exempt++;
+        if (held < threshold) cover_exempt_below++;
       end else begin
         cover_checked++;
         check(held >= threshold,
@@ -814,7 +819,7 @@ module tb_builder;
     wait_us(60);
   endtask
 
-  task automatic set_fill_time(input int value);
+  task automatic set_fill_time(input int value, input bit stopped = 1'b0);
     logic [31:0] data;
     int target, stop;
     target = value * SUBCARRIER_COUNT / PERIOD;
@@ -822,6 +827,7 @@ module tb_builder;
     change_to.push_back(target);
     change_start.push_back(cycle);
     change_end.push_back(32'h7FFF_FFFF);
+    change_stopped.push_back(stopped);
     bus_write(16'h2006, value);
     stop = cycle + 5 * 75;
     do bus_read(16'h200A, data); while (int'(data) != target && cycle < stop);
@@ -830,13 +836,38 @@ module tb_builder;
           $sformatf("cover window: THRESHOLD %0d after FILL_TIME %0d, expected %0d", data, value, target));
   endtask
 
+  // The host's stop before a rise of the threshold: every profile disabled, nothing
+  // outstanding, and the builder back at its flush and waiting for an enable
+  task automatic stop_channel(input string label);
+    logic [31:0] data;
+    int stop;
+    idle_expected = 1'b1;
+    bus_write(16'h2000, 32'h0000_0000);
+    stop = cycle + 300 * 75;
+    do bus_read(16'h2009, data); while ((data[11:8] != 4'd0 || data[2:0] != 3'd3) && cycle < stop);
+    check(data[11:8] == 4'd0 && data[2:0] == 3'd3 && chan_down,
+          $sformatf("%s: state %0d with %0d outstanding after every profile was disabled, expected the wait for an enable with none",
+                    label, data[2:0], data[11:8]));
+  endtask
+
+  // The ASIC model is stopped from the flush until the symbol the new walk names, so the
+  // underrun check is back on as soon as the channel is up
+  task automatic start_channel(input logic [15:0] enables, input string label);
+    int stop;
+    bus_write(16'h2000, 32'(enables));
+    stop = cycle + 100 * 75;
+    while (chan_down && cycle < stop) @(posedge clk);
+    idle_expected = 1'b0;
+    check(!chan_down, $sformatf("%s: channel up after the enable", label));
+  endtask
+
   // scenario
   initial begin
     logic [31:0] data;
     int value, count_before, shortened_before, seen_before;
     int long_min, over_min, cover_min, short_max, half, cap, least, full_span, rise_threshold;
     int stuffed_before, underruns_before, most_outstanding, most_short, readings;
-    int count, first, stop;
+    int count, first, stop, exempt_before;
     bit found;
     bad_map = $test$plusargs("bad_map");
     bus_addr = '0; bus_wdata = '0; bus_wr = 1'b0; bus_rd = 1'b0;
@@ -1197,12 +1228,73 @@ module tb_builder;
     check(underruns == underruns_before, "cover window, rise and restore: no underrun");
     $display("cover window, rise and restore: %0d shortened and %0d stuffed, STATUS outstanding %0d at most",
              received_short - shortened_before, received_stuffed - stuffed_before, most_outstanding);
+
+    // The host's sequence for the same rise: every profile disabled, nothing outstanding,
+    // FILL_TIME doubled, the profiles enabled again and the first set queued at once. Every
+    // pick from the first on is judged against the doubled threshold, and no state is left out.
+    stop_channel("cover window, stopped rise");
+    set_fill_time(2 * 1080, 1'b1);
+    threshold_value = rise_threshold;
+    wait_us(30);
+    stuffed_before = received_stuffed;
+    shortened_before = received_short;
+    underruns_before = underruns;
+    exempt_before = cover_exempt;
+    first = seen_span.size();
+    start_channel(16'hFFFF, "cover window, stopped rise");
+    for (int p = 8; p < PROFILES; p++)
+      add_frame(p, p < 12 ? $urandom_range(over_min, CW_DATA_BYTES - 1) : $urandom_range(long_min, over_min - 1), 12);
+    watch_status("stopped rise", 100, most_outstanding, most_short, readings);
+    for (int p = 8; p < PROFILES; p++)
+      add_frame(p, $urandom_range(long_min, CW_DATA_BYTES - 1), 12);
+    watch_status("stopped rise", 100, most_outstanding, most_short, readings);
+    for (int p = 8; p < PROFILES; p++)
+      add_frame(p, $urandom_range(long_min, over_min - 1), 12);
+    watch_status("stopped rise", 150, most_outstanding, most_short, readings);
+    for (int p = 8; p < PROFILES; p++)
+      check(queue[p].size() == 0, $sformatf("cover window, stopped rise: profile %0d drained", p));
+    check(received_short - shortened_before + received_stuffed - stuffed_before == 24,
+          "cover window, stopped rise: every frame sent in a codeword of its own");
+    check(first == 0 && seen_span.size() > 24, "cover window, stopped rise: every pick since the restart seen");
+    count = 0;
+    value = 0;
+    least = 1 << 30;
+    full_span = 1 << 30;
+    for (int j = first; j < seen_span.size(); j++) begin
+      if (seen_ahead[j] == CREDIT - 1) begin
+        count++;
+        if (seen_held[j] < least) least = seen_held[j];
+        check(seen_held[j] >= rise_threshold,
+              $sformatf("cover window, stopped rise: pick %0d left six outstanding with %0d held, threshold %0d",
+                        j, seen_held[j], rise_threshold));
+      end
+      if (seen_shortened[j]) begin
+        value++;
+        if (seen_window[j] < full_span) full_span = seen_window[j];
+        check(seen_window[j] >= rise_threshold,
+              $sformatf("cover window, stopped rise: shortened pick %0d with a window of %0d, threshold %0d",
+                        j, seen_window[j], rise_threshold));
+      end
+    end
+    check(count > 0 && value > 0,
+          $sformatf("cover window, stopped rise: %0d states of six outstanding and %0d shortened picks judged", count, value));
+    check(cover_exempt == exempt_before,
+          $sformatf("cover window, stopped rise: %0d states of six outstanding left out", cover_exempt - exempt_before));
+    check(underruns == underruns_before, "cover window, stopped rise: no underrun");
+    $display("cover window, stopped rise: %0d shortened and %0d stuffed, threshold %0d from the first pick, %0d states of six outstanding with %0d held at least, %0d shortened picks with a window of %0d at least",
+             received_short - shortened_before, received_stuffed - stuffed_before, rise_threshold, count, least,
+             value, full_span);
+
+    // a fall needs no stop
+    set_fill_time(1080);
+    watch_status("after the fall", 130, most_outstanding, most_short, readings);
+    threshold_value = 1080 * SUBCARRIER_COUNT / PERIOD;
     bus_write(16'h2007, 0);
     window_case = 1'b0;
     wait_us(100);
 
-    $display("cover window: %0d shortened picks, %0d stuffed picks and %0d states of six outstanding judged, %0d of those left out after the rise",
-             window_checked, fit_checked, cover_checked, cover_exempt);
+    $display("cover window: %0d shortened picks, %0d stuffed picks and %0d states of six outstanding judged, %0d left out after the rise in mid-traffic, %0d of those below the threshold",
+             window_checked, fit_checked, cover_checked, cover_exempt, cover_exempt_below);
     check(window_checked > 0 && fit_checked > 0 && cover_checked > 0, "cover window: every check was reached");
 
     read_counter(0, value);
