@@ -25,6 +25,8 @@ bad: $(OUT)/Vtb_builder
 # which is what the window is there to prevent, so the window copy may fail the underrun checks.
 #   window  every timed-out profile's shortened codeword fits the cover window
 #   cap     an outstanding codeword counts its whole span in the window, not at most the cap
+#   half    the cap is half the threshold alone, so a full codeword on a 12-bit band leaves six
+#           outstanding below the threshold once half of it passes a full codeword's least span
 #   stale   the pick takes a partial winner chosen on flags from before the last walk, as before
 #           design review row R2
 
@@ -39,6 +41,12 @@ EDIT_cap = test $$(grep -c "spans\[i\] >= 17'(cap) ? cap : spans\[i\]\[15:0\];$$
 	    && ! grep -q "? cap : spans" builder_scheduler.sv
 FAIL_cap = cover window: shortened seq
 ONLY_cap = cover window
+
+EDIT_half = test $$(grep -c "cap <= half < 16'(FULL_LEAST_SPAN) ? half : 16'(FULL_LEAST_SPAN);$$" builder_scheduler.sv) -eq 1 \
+	    && sed -i "s/cap <= half < 16'(FULL_LEAST_SPAN) ? half : 16'(FULL_LEAST_SPAN);$$/cap <= half;/" builder_scheduler.sv \
+	    && grep -q "cap <= half;" builder_scheduler.sv
+FAIL_half = 12-bit band, 619 bytes: six outstanding
+ONLY_half = cover window
 
 EDIT_stale = test $$(grep -c '^ *assign narrowed = ' builder_scheduler.sv) -eq 1 \
 	    && sed -i "s/^\( *assign narrowed = \).*;$$/\11'b0;/" builder_scheduler.sv \

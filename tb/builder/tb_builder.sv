@@ -118,12 +118,18 @@ module tb_builder;
   int ref_load [PROFILES][4096];
   bit bad_map;
 
+  // N_sc and the symbol period in force, changed only while the channel is down
+  int subcarriers   = SUBCARRIER_COUNT;
+  int symbol_cycles = PERIOD;
+
   function automatic int clamp(input int value);
     return value > 12 ? 12 : value;
   endfunction
 
   task automatic write_map(input int profile);
-    for (int k = 0; k < SUBCARRIER_COUNT / 8 + 1; k++) begin
+    int words;
+    words = subcarriers / 8 + 1 > 512 ? 512 : subcarriers / 8 + 1;
+    for (int k = 0; k < words; k++) begin
       logic [31:0] word;
       for (int j = 0; j < 8; j++) word[4*j +: 4] = 4'(ref_load[profile][8*k+j]);
       bus_write(16'h4000 + 16'(512 * profile + k), word);
@@ -244,7 +250,7 @@ module tb_builder;
     flush_done  <= 1'b0;
     if (asic_alive) begin
       tick_timer <= tick_timer + 1;
-      if (tick_timer == PERIOD - 1) begin
+      if (tick_timer >= symbol_cycles - 1) begin
         tick_timer  <= 0;
         asic_symbol <= asic_symbol + 8'd1;
         symbol      <= asic_symbol + 8'd1;
@@ -307,7 +313,7 @@ module tb_builder;
       sum += ref_load[profile][walk_sc] + (bad_map && profile == 1 && walk_sc >= 100 && walk_sc < 200 ? 4 : 0);
       walk_sc++;
       walk_abs++;
-      if (walk_sc == SUBCARRIER_COUNT) begin
+      if (walk_sc == subcarriers) begin
         descriptor_t closed;
         closed.symbol     = 8'(walk_symbol);
         closed.has_first  = walk_first_valid;
@@ -339,9 +345,9 @@ module tb_builder;
   always @(posedge clk) begin
     if (!timing_locked) playing = 1'b0;
     if (playing) begin
-      load_acc = load_acc + SUBCARRIER_COUNT;
-      while (load_acc >= PERIOD) begin
-        load_acc -= PERIOD;
+      load_acc = load_acc + subcarriers;
+      while (load_acc >= symbol_cycles) begin
+        load_acc -= symbol_cycles;
         load_abs++;
         if (cw_end.size() == 0 || !cw_complete[0]) begin
           if (!idle_expected) begin
@@ -819,21 +825,37 @@ module tb_builder;
     wait_us(60);
   endtask
 
-  task automatic set_fill_time(input int value, input bit stopped = 1'b0);
+  // The registers behind the threshold, each written only when it changes. N_sc and the
+  // symbol period are changed only while the channel is down, since the reference walk and
+  // the ASIC model take them at once.
+  int fill_cycles = 1080;
+
+  task automatic set_threshold(input int fill_value, input int subcarrier_value, input int period_value,
+                               input bit stopped);
     logic [31:0] data;
     int target, stop;
-    target = value * SUBCARRIER_COUNT / PERIOD;
+    target = fill_value * subcarrier_value / period_value;
     change_from.push_back(change_to.size() != 0 ? change_to[$] : threshold_first);
     change_to.push_back(target);
     change_start.push_back(cycle);
     change_end.push_back(32'h7FFF_FFFF);
     change_stopped.push_back(stopped);
-    bus_write(16'h2006, value);
+    if (fill_value != fill_cycles) bus_write(16'h2006, fill_value);
+    if (subcarrier_value != subcarriers) bus_write(16'h2004, subcarrier_value);
+    if (period_value != symbol_cycles) bus_write(16'h2005, period_value);
+    fill_cycles = fill_value;
+    subcarriers = subcarrier_value;
+    symbol_cycles = period_value;
     stop = cycle + 5 * 75;
     do bus_read(16'h200A, data); while (int'(data) != target && cycle < stop);
     change_end[change_end.size() - 1] = cycle;
     check(int'(data) == target,
-          $sformatf("cover window: THRESHOLD %0d after FILL_TIME %0d, expected %0d", data, value, target));
+          $sformatf("cover window: THRESHOLD %0d after FILL_TIME %0d, N_sc %0d and %0d cycles a symbol, expected %0d",
+                    data, fill_value, subcarrier_value, period_value, target));
+  endtask
+
+  task automatic set_fill_time(input int value, input bit stopped = 1'b0);
+    set_threshold(value, subcarriers, symbol_cycles, stopped);
   endtask
 
   // The host's stop before a rise of the threshold: every profile disabled, nothing
@@ -861,13 +883,63 @@ module tb_builder;
     check(!chan_down, $sformatf("%s: channel up after the enable", label));
   endtask
 
+  // One round of the band case. The channel is started on profiles 8 to 15, and the frames
+  // are queued as soon as the first fill reaches the framer, so the next five picks are three
+  // 200-byte frames, the closely sized one and the full codeword of profile 13, all made before
+  // the ASIC model starts to use the fill.
+  task automatic band_round(input int tight, input int threshold);
+    int fills, first, stop, short_span, window;
+    bit fits;
+    string label, went, expected;
+    label = $sformatf("cover window, 12-bit band, %0d bytes", tight);
+    fills = fill_seen;
+    start_channel(16'hFF00, label);
+    stop = cycle + 50 * 75;
+    while (fill_seen == fills && cycle < stop) @(posedge clk);
+    first = seen_span.size() - 1;
+    for (int p = 9; p < 12; p++) add_frame(p, 200, 24 - p);
+    add_frame(12, tight, 12);
+    add_frame(13, CW_DATA_BYTES, 11);
+    check(fill_seen != fills && first == 0 && seen_profile[0] == 8,
+          $sformatf("%s: the first pick after the restart is a fill on profile 8", label));
+    stop = cycle + 60 * 75;
+    while (seen_span.size() < first + 6 && cycle < stop) @(posedge clk);
+    check(seen_span.size() >= first + 6, $sformatf("%s: six codewords picked", label));
+    if (first < 0 || seen_span.size() < first + 6) return;
+
+    short_span = span_of(202, LEAST_LOAD);
+    for (int j = first + 1; j < first + 4; j++)
+      check(seen_shortened[j] && seen_profile[j] == j - first + 8 && seen_span[j] == short_span,
+            $sformatf("%s: codeword %0d is a shortened one of profile %0d spanning %0d, expected profile %0d and %0d",
+                      label, j - first, seen_profile[j], seen_span[j], j - first + 8, short_span));
+
+    // The closely sized frame goes shortened only where the window at the section's cap
+    // reaches the threshold, and stuffed otherwise, since the held span is below it
+    window = window_cap(threshold) + 3 * short_span + span_of(tight + 2, LEAST_LOAD);
+    fits = window >= threshold;
+    went = seen_shortened[first + 4] ? "shortened" : "full length";
+    expected = fits ? "shortened" : "stuffed";
+    check(seen_profile[first + 4] == 12 && seen_shortened[first + 4] == fits,
+          $sformatf("%s: the closely sized codeword went %s, expected %s with a window of %0d, threshold %0d",
+                    label, went, expected, window, threshold));
+    check(seen_profile[first + 5] == 13 && seen_full[first + 5] && seen_ahead[first + 5] == CREDIT - 1
+          && seen_span[first + 5] == FULL_LEAST_SPAN,
+          $sformatf("%s: full codeword of profile %0d picked with %0d outstanding and a span of %0d, expected profile 13, five and %0d",
+                    label, seen_profile[first + 5], seen_ahead[first + 5], seen_span[first + 5], FULL_LEAST_SPAN));
+    check(seen_held[first + 5] >= threshold,
+          $sformatf("%s: six outstanding with %0d subcarriers held, threshold %0d", label, seen_held[first + 5], threshold));
+    $display("%s: windows %0d, %0d and %0d, the closely sized codeword %s with a window of %0d, held %0d with six outstanding, threshold %0d",
+             label, seen_window[first + 1], seen_window[first + 2], seen_window[first + 3], went, window,
+             seen_held[first + 5], threshold);
+  endtask
+
   // scenario
   initial begin
     logic [31:0] data;
     int value, count_before, shortened_before, seen_before;
     int long_min, over_min, cover_min, short_max, half, cap, least, full_span, rise_threshold;
     int stuffed_before, underruns_before, most_outstanding, most_short, readings;
-    int count, first, stop, exempt_before;
+    int count, first, stop, exempt_before, least_held, least_window, band_threshold;
     bit found;
     bad_map = $test$plusargs("bad_map");
     bus_addr = '0; bus_wdata = '0; bus_wr = 1'b0; bus_rd = 1'b0;
@@ -1154,7 +1226,7 @@ module tb_builder;
     uniform_maps(6, 6);
     bus_write(16'h2007, 8);
     wait_us(100);
-    rise_threshold = 2 * 1080 * SUBCARRIER_COUNT / PERIOD;
+    rise_threshold = 2 * 1080 * subcarriers / symbol_cycles;
     long_min = CW_DATA_BYTES;
     over_min = CW_DATA_BYTES;
     for (int bytes = CW_DATA_BYTES - 1; bytes > 0; bytes--) begin
@@ -1220,7 +1292,7 @@ module tb_builder;
 
     // Stuffing is judged by the higher threshold until the codewords picked under it have gone
     watch_status("restored", 130, most_outstanding, most_short, readings);
-    threshold_value = 1080 * SUBCARRIER_COUNT / PERIOD;
+    threshold_value = 1080 * subcarriers / symbol_cycles;
     for (int p = 8; p < PROFILES; p++)
       check(queue[p].size() == 0, $sformatf("cover window, restore: profile %0d drained", p));
     check(received_short - shortened_before + received_stuffed - stuffed_before == 24,
@@ -1258,19 +1330,19 @@ module tb_builder;
     check(first == 0 && seen_span.size() > 24, "cover window, stopped rise: every pick since the restart seen");
     count = 0;
     value = 0;
-    least = 1 << 30;
-    full_span = 1 << 30;
+    least_held = 1 << 30;
+    least_window = 1 << 30;
     for (int j = first; j < seen_span.size(); j++) begin
       if (seen_ahead[j] == CREDIT - 1) begin
         count++;
-        if (seen_held[j] < least) least = seen_held[j];
+        if (seen_held[j] < least_held) least_held = seen_held[j];
         check(seen_held[j] >= rise_threshold,
               $sformatf("cover window, stopped rise: pick %0d left six outstanding with %0d held, threshold %0d",
                         j, seen_held[j], rise_threshold));
       end
       if (seen_shortened[j]) begin
         value++;
-        if (seen_window[j] < full_span) full_span = seen_window[j];
+        if (seen_window[j] < least_window) least_window = seen_window[j];
         check(seen_window[j] >= rise_threshold,
               $sformatf("cover window, stopped rise: shortened pick %0d with a window of %0d, threshold %0d",
                         j, seen_window[j], rise_threshold));
@@ -1282,13 +1354,52 @@ module tb_builder;
           $sformatf("cover window, stopped rise: %0d states of six outstanding left out", cover_exempt - exempt_before));
     check(underruns == underruns_before, "cover window, stopped rise: no underrun");
     $display("cover window, stopped rise: %0d shortened and %0d stuffed, threshold %0d from the first pick, %0d states of six outstanding with %0d held at least, %0d shortened picks with a window of %0d at least",
-             received_short - shortened_before, received_stuffed - stuffed_before, rise_threshold, count, least,
-             value, full_span);
+             received_short - shortened_before, received_stuffed - stuffed_before, rise_threshold, count, least_held,
+             value, least_window);
 
     // a fall needs no stop
     set_fill_time(1080);
     watch_status("after the fall", 130, most_outstanding, most_short, readings);
-    threshold_value = 1080 * SUBCARRIER_COUNT / PERIOD;
+    threshold_value = 1080 * subcarriers / symbol_cycles;
+
+    // Where half the threshold is above 1,350, a full codeword on a run of 12-bit subcarriers
+    // spans less than half. The channel is taken to 4,096 subcarriers and 1,500 cycles a
+    // symbol (threshold 2,949) the host's way. Profile 8 keeps its 6-bit map and carries the
+    // fill (2,700 subcarriers), 9 to 12, 14 and 15 get 12-bit maps, and 13 a band of 12-bit
+    // subcarriers from 0 to 2,399 with 9 bits on the rest, wide enough for the full codeword
+    // wherever the round's closely sized codeword leaves it. The first round's frame of 805
+    // bytes fits the window exactly at the cap of 1,350, and the second's of 619 bytes fits
+    // only at half the threshold (1,474).
+    stop_channel("cover window, 12-bit band");
+    set_threshold(1080, 4096, 1500, 1'b1);
+    band_threshold = 1080 * 4096 / 1500;
+    threshold_value = band_threshold;
+    read_counter(6, count_before);
+    for (int p = 8; p < PROFILES; p++) begin
+      for (int s = 0; s < 4096; s++) ref_load[p][s] = p == 8 ? 6 : p != 13 || s < 2400 ? 12 : 9;
+      uniform_load[p] = p == 8 ? 6 : p == 13 ? 0 : 12;
+      write_map(p);
+    end
+    read_counter(6, value);
+    check(value == count_before, "cover window, 12-bit band: maps of the disabled profiles written");
+    wait_us(30);
+    underruns_before = underruns;
+    stuffed_before = received_stuffed;
+    band_round(805, band_threshold);
+    wait_us(150);
+    stop_channel("cover window, 12-bit band");
+    band_round(619, band_threshold);
+    wait_us(150);
+    check(underruns == underruns_before, "cover window, 12-bit band: no underrun");
+    check(received_stuffed == stuffed_before + 1, $sformatf("cover window, 12-bit band: %0d stuffed, expected one",
+                                                            received_stuffed - stuffed_before));
+
+    // back to the bring-up's N_sc and symbol period, the host's way again
+    stop_channel("cover window, 12-bit band");
+    set_threshold(1080, SUBCARRIER_COUNT, PERIOD, 1'b1);
+    threshold_value = threshold_first;
+    wait_us(30);
+    start_channel(16'hFFFF, "cover window, 12-bit band");
     bus_write(16'h2007, 0);
     window_case = 1'b0;
     wait_us(100);
