@@ -496,35 +496,61 @@ ASIC is drained, a new walk after the enable), and a timing loss in mid-traffic.
 behind by an ASIC stall is not made here, and the top-level ``asic_stall`` scenario covers it.
 The cover window is checked from what the bench sees. At every shortened pick the bench forms the
 window after the pick from the spans of its reference walk and the consumed count that the ASIC
-model had reported two cycles before the pick, and the window must reach the threshold in force.
-At every pick that leaves six outstanding the five newest must span the threshold. A rise of the
-threshold changes it under codewords already held, which no step of the window covers, so such a
-state is judged only once its five newest were all picked after THRESHOLD showed the new value.
-Where every frame may shorten, a stuffed codeword must be one whose shortened form would not have
-fit. The cases run on uniform maps of profiles 8 to 15 with every frame past the close timeout.
-Eight shortened codewords that span less than half the threshold but cover it together must all go
+model had reported two cycles before the pick, with every term and free credit capped at the
+smaller of half the threshold and a full codeword's least span, and the window must reach the threshold in force. At
+every pick that leaves six outstanding the five newest must span the threshold. Where every frame
+may shorten, a stuffed codeword must be one whose shortened form would not have fit. STATUS bits
+[14:12] are compared with the bench's count of outstanding shortened codewords that span less than
+half the threshold at every steady reading. The first RTL of the window failed this after a change
+of the threshold, because a rise counted every outstanding shortened codeword as short and a fall
+judged none of them again, and the count is now judged continuously. The ASIC model must never run
+dry, and every stuffed codeword must reach it with a held span below the threshold in force.
+
+The cases run on uniform maps of profiles 8 to 15 with every frame past the close timeout. Eight
+shortened codewords that span less than half the threshold but cover it together must all go
 shortened with more than three held in the ASIC model, and eight tiny ones must go stuffed once the
 window cannot reach the threshold. The worked example above is run with its fill codewords on an
 8-bit map, because on the densest map a full codeword's transfer takes about as long as the ASIC
 takes to use it and a consume came between the picks. Its windows are the same and its held span
 is 4,686 subcarriers. With the fill on the sparse profile 3, whose codewords span about 16,200
 subcarriers, three tiny codewords go and the fourth goes stuffed once the first fill is used.
-FILL_TIME is then doubled and restored in mid-traffic. The doubled 28.8 us is above the 14.5 us
-that the full-length step allows on the densest map, so this part runs on 6-bit maps with profile
-8 as the fill profile, where a full codeword spans 2,700 subcarriers. STATUS bits [14:12] are
-compared with the bench's count of outstanding shortened codewords that span less than half the
-threshold at every steady reading. The first RTL of the window failed this after a change of the
-threshold, because a rise counted every outstanding shortened codeword as short and a fall judged
-none of them again, and the count is now judged continuously. The ASIC model must never run dry, and every stuffed codeword must
-reach it with a held span below the threshold in force. ``make sim`` runs the bench and ``make
-bad`` gives the reference walk a map that differs from the one written, which must fail. ``make
-bad-window`` builds the bench against a copy of the RTL in which every timed-out profile's
-shortened codeword fits the window, and ``make bad-cap`` against one that counts an outstanding
-codeword's whole span, and both must fail on the window checks. ``make bad-stale`` builds it
-against a copy whose pick takes a partial winner chosen on flags from before the last walk (the
-pick never refuses a stale winner), which must fail on the stuffed codeword check. None may fail
-on another check, except the window copy on the underrun checks,
-since without the window the tiny codewords run the ASIC model dry. This bench's ASIC model loads
-each symbol during the one before it, and the top-level bench's model (ASIC link section) loads it
-during the symbol itself and starts from the first descriptor it receives, so the two together
-cover both readings of the ASIC's timing except the restart lead noted above.
+
+FILL_TIME is then doubled and restored in mid-traffic. The host must not raise it so, and the case
+only shows that the builder keeps its other rules through such a rise. The doubled 28.8 us is above the 14.5 us that the full-length
+step allows on the densest map, so this part runs on 6-bit maps with profile 8 as the fill profile,
+where a full codeword spans 2,700 subcarriers. A rise in mid-traffic changes the threshold under
+codewords already held, so a state of six outstanding is judged here only once its five newest were
+all picked after THRESHOLD showed the new value. The same rise is then made the host's way. Every
+profile is disabled, the bench waits until STATUS shows nothing outstanding and the wait for an
+enable, doubles FILL_TIME and enables the profiles again with the first frames queued at once. From
+the first pick on, every window and every state of six outstanding is judged against the doubled
+threshold, and none is left out.
+
+The last case takes the channel the host's way to 4,096 subcarriers and 1,500 cycles a symbol
+(threshold 2,949), where half the threshold (1,474) is above the least span of a full codeword.
+Profile 8 carries fill on a 6-bit map (2,700 subcarriers), profiles 9 to 12 have 12-bit maps, and
+profile 13 has 12 bits on subcarriers 0 to 2,399 and 9 bits on the rest. The channel is restarted
+twice, and each time, as the first fill reaches the framer, the bench queues three 200-byte frames
+(299 subcarriers each), one closely sized frame and a full codeword's worth on profile 13. The six
+codewords are then outstanding before the ASIC model starts on the fill, and the full codeword
+lands on the 12-bit band with a span of exactly 1,350. A frame of 805 bytes (least span 702) fits
+the window exactly, and the held span with six outstanding is exactly 2,949. A frame of 619 bytes (least span 578) fits only
+with the fill counted at half the threshold, so it must go stuffed. A builder that caps at half
+the threshold sends it shortened and is left with six outstanding and 2,825 held. The channel then
+goes back to 3,800 subcarriers and 1,570 cycles.
+
+``make sim`` runs the bench and ``make bad`` gives the reference walk a map that differs from the
+one written, which must fail. The planted copies build the bench against the RTL with one fault.
+``make bad-window`` uses a copy in which every timed-out profile's shortened codeword fits the
+window, and ``make bad-cap`` one that counts an outstanding codeword's whole span, and both must
+fail on the window checks. ``make bad-half`` uses a copy whose cap is half the threshold alone,
+which must fail on the band case's check of six outstanding. ``make bad-stale`` uses a copy whose
+pick takes a partial winner chosen on flags from before the last walk (the pick never refuses a
+stale winner), which must fail on the stuffed codeword check. None may fail on another check,
+except the window copy on the underrun checks, since without the window the tiny codewords run the
+ASIC model dry.
+
+This bench's ASIC model loads each symbol during the one before it, and the top-level bench's model
+(ASIC link section) loads it during the symbol itself and starts from the first descriptor it
+receives, so the two together cover both readings of the ASIC's timing except the restart lead
+noted above.
