@@ -118,12 +118,18 @@ module tb_builder;
   int ref_load [PROFILES][4096];
   bit bad_map;
 
+  // N_sc and the symbol period in force, changed only while the channel is down
+  int subcarriers   = SUBCARRIER_COUNT;
+  int symbol_cycles = PERIOD;
+
   function automatic int clamp(input int value);
     return value > 12 ? 12 : value;
   endfunction
 
   task automatic write_map(input int profile);
-    for (int k = 0; k < SUBCARRIER_COUNT / 8 + 1; k++) begin
+    int words;
+    words = subcarriers / 8 + 1 > 512 ? 512 : subcarriers / 8 + 1;
+    for (int k = 0; k < words; k++) begin
       logic [31:0] word;
       for (int j = 0; j < 8; j++) word[4*j +: 4] = 4'(ref_load[profile][8*k+j]);
       bus_write(16'h4000 + 16'(512 * profile + k), word);
@@ -244,7 +250,7 @@ module tb_builder;
     flush_done  <= 1'b0;
     if (asic_alive) begin
       tick_timer <= tick_timer + 1;
-      if (tick_timer == PERIOD - 1) begin
+      if (tick_timer >= symbol_cycles - 1) begin
         tick_timer  <= 0;
         asic_symbol <= asic_symbol + 8'd1;
         symbol      <= asic_symbol + 8'd1;
@@ -307,7 +313,7 @@ module tb_builder;
       sum += ref_load[profile][walk_sc] + (bad_map && profile == 1 && walk_sc >= 100 && walk_sc < 200 ? 4 : 0);
       walk_sc++;
       walk_abs++;
-      if (walk_sc == SUBCARRIER_COUNT) begin
+      if (walk_sc == subcarriers) begin
         descriptor_t closed;
         closed.symbol     = 8'(walk_symbol);
         closed.has_first  = walk_first_valid;
@@ -339,9 +345,9 @@ module tb_builder;
   always @(posedge clk) begin
     if (!timing_locked) playing = 1'b0;
     if (playing) begin
-      load_acc = load_acc + SUBCARRIER_COUNT;
-      while (load_acc >= PERIOD) begin
-        load_acc -= PERIOD;
+      load_acc = load_acc + subcarriers;
+      while (load_acc >= symbol_cycles) begin
+        load_acc -= symbol_cycles;
         load_abs++;
         if (cw_end.size() == 0 || !cw_complete[0]) begin
           if (!idle_expected) begin
@@ -386,6 +392,7 @@ module tb_builder;
   // cover window as seen from the framer
   localparam int CREDIT     = 6;
   localparam int LEAST_LOAD = 12;      // bits a subcarrier can hold, for a codeword's least span
+  localparam int FULL_LEAST_SPAN = (CW_CODED_BITS + LEAST_LOAD - 1) / LEAST_LOAD;
   localparam int FILL_LAG   = 1200;    // cycles a fill can wait behind the codewords ahead of it
 
   int threshold_value = -1;
@@ -411,16 +418,19 @@ module tb_builder;
   int         seen_held [$];
   int         last_arrival = 0;
 
-  // threshold changes made by the bench, from the FILL_TIME write to the THRESHOLD read-back
+  // threshold changes made by the bench, from the first register write to the THRESHOLD
+  // read-back, and whether every profile was disabled with nothing outstanding meanwhile
   int change_start [$];
   int change_end [$];
   int change_from [$];
   int change_to [$];
+  bit change_stopped [$];
 
   bit window_case = 1'b0;
   int window_checked = 0;
   int cover_checked = 0;
   int cover_exempt = 0;
+  int cover_exempt_below = 0;
   int fit_checked = 0;
   int fill_seen = 0;
 
@@ -466,19 +476,25 @@ module tb_builder;
     return (8 * info_len + CW_PARITY_BITS + load - 1) / load;
   endfunction
 
-  function automatic int capped(input int span, input int half);
-    return span < half ? span : half;
+  // A term counts at most half the threshold or a full codeword's least span, whichever is less
+  function automatic int window_cap(input int threshold);
+    return threshold / 2 < FULL_LEAST_SPAN ? threshold / 2 : FULL_LEAST_SPAN;
+  endfunction
+
+  function automatic int capped(input int span, input int cap);
+    return span < cap ? span : cap;
   endfunction
 
   // The five newest credits after a pick of codeword `index` with `ahead` codewords outstanding
   // before it. With six outstanding after the pick the oldest leaves the window, and with fewer
-  // the free credits count half the threshold each. Every earlier walk has ended by the pick.
-  function automatic int window_after(input int index, input int ahead, input int newest, input int half);
-    int total, first;
-    total = capped(newest, half);
+  // the free credits count the cap each. Every earlier walk has ended by the pick.
+  function automatic int window_after(input int index, input int ahead, input int newest, input int threshold);
+    int total, first, cap;
+    cap   = window_cap(threshold);
+    total = capped(newest, cap);
     first = ahead == CREDIT - 1 ? index - (CREDIT - 2) : index - ahead;
-    for (int j = first; j < index; j++) total += capped(seen_span[j], half);
-    if (ahead < CREDIT - 1) total += (CREDIT - 2 - ahead) * half;
+    for (int j = first; j < index; j++) total += capped(seen_span[j], cap);
+    if (ahead < CREDIT - 1) total += (CREDIT - 2 - ahead) * cap;
     return total;
   endfunction
 
@@ -519,7 +535,7 @@ module tb_builder;
     // a shortened pick leaves a window that reaches the threshold
     threshold = threshold_at(pick_at, 1'b0);
     if (shortened) begin
-      window = window_after(index, ahead, span_of(int'(current_cw.info_len), LEAST_LOAD), threshold / 2);
+      window = window_after(index, ahead, span_of(int'(current_cw.info_len), LEAST_LOAD), threshold);
       seen_window[index] = window;
       window_checked++;
       check(window >= threshold,
@@ -530,16 +546,17 @@ module tb_builder;
     // where every frame may shorten, a stuffed codeword is one whose shortened form did not fit
     if (stuffed && window_case) begin
       threshold = threshold_at(pick_at, 1'b1);
-      window = window_after(index, ahead, span_of(data_bytes + 2, LEAST_LOAD), threshold / 2);
+      window = window_after(index, ahead, span_of(data_bytes + 2, LEAST_LOAD), threshold);
       fit_checked++;
       check(window < threshold,
             $sformatf("cover window: stuffed seq %0d of profile %0d (%0d data bytes) would have fit with a window of %0d, threshold %0d",
                       current_cw.seq, current_cw.profile, data_bytes, window, threshold));
     end
 
-    // Six outstanding: the five newest span the threshold. A rise changes the threshold under
-    // codewords already held, which none of the window's steps covers, so a state is not judged
-    // until its five newest were all picked after the new threshold had taken effect.
+    // Six outstanding: the five newest span the threshold. A rise in mid-traffic changes the
+    // threshold under codewords already held, which none of the window's steps covers, so a
+    // state is not judged until its five newest were all picked after the new threshold had
+    // taken effect. A rise made the host's way, with the channel stopped, leaves nothing out.
     if (ahead == CREDIT - 1) begin
       held = 0;
       for (int j = index - (CREDIT - 2); j <= index; j++) held += seen_span[j];
@@ -548,11 +565,12 @@ module tb_builder;
       if (threshold_at(pick_at, 1'b0) < threshold) threshold = threshold_at(pick_at, 1'b0);
       exempt = 1'b0;
       for (int k = 0; k < change_start.size(); k++)
-        if (change_to[k] > change_from[k] && change_start[k] <= pick_at)
+        if (!change_stopped[k] && change_to[k] > change_from[k] && change_start[k] <= pick_at)
           for (int j = index - (CREDIT - 2); j <= index; j++)
             if (seen_earliest[j] <= change_end[k]) exempt = 1'b1;
       if (exempt) begin
         cover_exempt++;
+        if (held < threshold) cover_exempt_below++;
       end else begin
         cover_checked++;
         check(held >= threshold,
@@ -807,29 +825,121 @@ module tb_builder;
     wait_us(60);
   endtask
 
-  task automatic set_fill_time(input int value);
+  // The registers behind the threshold, each written only when it changes. N_sc and the
+  // symbol period are changed only while the channel is down, since the reference walk and
+  // the ASIC model take them at once.
+  int fill_cycles = 1080;
+
+  task automatic set_threshold(input int fill_value, input int subcarrier_value, input int period_value,
+                               input bit stopped);
     logic [31:0] data;
     int target, stop;
-    target = value * SUBCARRIER_COUNT / PERIOD;
+    target = fill_value * subcarrier_value / period_value;
     change_from.push_back(change_to.size() != 0 ? change_to[$] : threshold_first);
     change_to.push_back(target);
     change_start.push_back(cycle);
     change_end.push_back(32'h7FFF_FFFF);
-    bus_write(16'h2006, value);
+    change_stopped.push_back(stopped);
+    if (fill_value != fill_cycles) bus_write(16'h2006, fill_value);
+    if (subcarrier_value != subcarriers) bus_write(16'h2004, subcarrier_value);
+    if (period_value != symbol_cycles) bus_write(16'h2005, period_value);
+    fill_cycles = fill_value;
+    subcarriers = subcarrier_value;
+    symbol_cycles = period_value;
     stop = cycle + 5 * 75;
     do bus_read(16'h200A, data); while (int'(data) != target && cycle < stop);
     change_end[change_end.size() - 1] = cycle;
     check(int'(data) == target,
-          $sformatf("cover window: THRESHOLD %0d after FILL_TIME %0d, expected %0d", data, value, target));
+          $sformatf("cover window: THRESHOLD %0d after FILL_TIME %0d, N_sc %0d and %0d cycles a symbol, expected %0d",
+                    data, fill_value, subcarrier_value, period_value, target));
+  endtask
+
+  task automatic set_fill_time(input int value, input bit stopped = 1'b0);
+    set_threshold(value, subcarriers, symbol_cycles, stopped);
+  endtask
+
+  // The host's stop before a rise of the threshold: every profile disabled, nothing
+  // outstanding, and the builder back at its flush and waiting for an enable
+  task automatic stop_channel(input string label);
+    logic [31:0] data;
+    int stop;
+    idle_expected = 1'b1;
+    bus_write(16'h2000, 32'h0000_0000);
+    stop = cycle + 300 * 75;
+    do bus_read(16'h2009, data); while ((data[11:8] != 4'd0 || data[2:0] != 3'd3) && cycle < stop);
+    check(data[11:8] == 4'd0 && data[2:0] == 3'd3 && chan_down,
+          $sformatf("%s: state %0d with %0d outstanding after every profile was disabled, expected the wait for an enable with none",
+                    label, data[2:0], data[11:8]));
+  endtask
+
+  // The ASIC model is stopped from the flush until the symbol the new walk names, so the
+  // underrun check is back on as soon as the channel is up
+  task automatic start_channel(input logic [15:0] enables, input string label);
+    int stop;
+    bus_write(16'h2000, 32'(enables));
+    stop = cycle + 100 * 75;
+    while (chan_down && cycle < stop) @(posedge clk);
+    idle_expected = 1'b0;
+    check(!chan_down, $sformatf("%s: channel up after the enable", label));
+  endtask
+
+  // One round of the band case. The channel is started on profiles 8 to 15, and the frames
+  // are queued as soon as the first fill reaches the framer, so the next five picks are three
+  // 200-byte frames, the closely sized one and the full codeword of profile 13, all made before
+  // the ASIC model starts to use the fill.
+  task automatic band_round(input int tight, input int threshold);
+    int fills, first, stop, short_span, window;
+    bit fits;
+    string label, went, expected;
+    label = $sformatf("cover window, 12-bit band, %0d bytes", tight);
+    fills = fill_seen;
+    start_channel(16'hFF00, label);
+    stop = cycle + 50 * 75;
+    while (fill_seen == fills && cycle < stop) @(posedge clk);
+    first = seen_span.size() - 1;
+    for (int p = 9; p < 12; p++) add_frame(p, 200, 24 - p);
+    add_frame(12, tight, 12);
+    add_frame(13, CW_DATA_BYTES, 11);
+    check(fill_seen != fills && first == 0 && seen_profile[0] == 8,
+          $sformatf("%s: the first pick after the restart is a fill on profile 8", label));
+    stop = cycle + 60 * 75;
+    while (seen_span.size() < first + 6 && cycle < stop) @(posedge clk);
+    check(seen_span.size() >= first + 6, $sformatf("%s: six codewords picked", label));
+    if (first < 0 || seen_span.size() < first + 6) return;
+
+    short_span = span_of(202, LEAST_LOAD);
+    for (int j = first + 1; j < first + 4; j++)
+      check(seen_shortened[j] && seen_profile[j] == j - first + 8 && seen_span[j] == short_span,
+            $sformatf("%s: codeword %0d is a shortened one of profile %0d spanning %0d, expected profile %0d and %0d",
+                      label, j - first, seen_profile[j], seen_span[j], j - first + 8, short_span));
+
+    // The closely sized frame goes shortened only where the window at the section's cap
+    // reaches the threshold, and stuffed otherwise, since the held span is below it
+    window = window_cap(threshold) + 3 * short_span + span_of(tight + 2, LEAST_LOAD);
+    fits = window >= threshold;
+    went = seen_shortened[first + 4] ? "shortened" : "full length";
+    expected = fits ? "shortened" : "stuffed";
+    check(seen_profile[first + 4] == 12 && seen_shortened[first + 4] == fits,
+          $sformatf("%s: the closely sized codeword went %s, expected %s with a window of %0d, threshold %0d",
+                    label, went, expected, window, threshold));
+    check(seen_profile[first + 5] == 13 && seen_full[first + 5] && seen_ahead[first + 5] == CREDIT - 1
+          && seen_span[first + 5] == FULL_LEAST_SPAN,
+          $sformatf("%s: full codeword of profile %0d picked with %0d outstanding and a span of %0d, expected profile 13, five and %0d",
+                    label, seen_profile[first + 5], seen_ahead[first + 5], seen_span[first + 5], FULL_LEAST_SPAN));
+    check(seen_held[first + 5] >= threshold,
+          $sformatf("%s: six outstanding with %0d subcarriers held, threshold %0d", label, seen_held[first + 5], threshold));
+    $display("%s: windows %0d, %0d and %0d, the closely sized codeword %s with a window of %0d, held %0d with six outstanding, threshold %0d",
+             label, seen_window[first + 1], seen_window[first + 2], seen_window[first + 3], went, window,
+             seen_held[first + 5], threshold);
   endtask
 
   // scenario
   initial begin
     logic [31:0] data;
     int value, count_before, shortened_before, seen_before;
-    int long_min, over_min, cover_min, short_max, half, least, full_span, rise_threshold;
+    int long_min, over_min, cover_min, short_max, half, cap, least, full_span, rise_threshold;
     int stuffed_before, underruns_before, most_outstanding, most_short, readings;
-    int count, first, stop;
+    int count, first, stop, exempt_before, least_held, least_window, band_threshold;
     bit found;
     bad_map = $test$plusargs("bad_map");
     bus_addr = '0; bus_wdata = '0; bus_wr = 1'b0; bus_rd = 1'b0;
@@ -979,6 +1089,7 @@ module tb_builder;
     uniform_maps(12, 8);
     window_case = 1'b1;
     half = threshold_value / 2;
+    cap = window_cap(threshold_value);
     cover_min = CW_DATA_BYTES;
     short_max = 0;
     for (int bytes = CW_DATA_BYTES - 1; bytes > 0; bytes--) begin
@@ -1037,7 +1148,7 @@ module tb_builder;
     // about as long as the ASIC takes to use it (558), and the second pick waits for the fill's
     // packer slot, so here the next consume came before it. Fill goes on the 8-bit profile 15
     // instead (837 cycles), which leaves the windows as they are, since every full codeword
-    // counts half the threshold, and changes only the held span. The frames are queued as a fill
+    // counts the cap, and changes only the held span. The frames are queued as a fill
     // codeword reaches the framer, when the idle channel holds three.
     bus_write(16'h2007, PROFILES - 1);
     wait_us(100);
@@ -1059,7 +1170,7 @@ module tb_builder;
       check(found, $sformatf("cover window, example: three full codewords held at the first pick (%0d outstanding)",
                              seen_ahead[first]));
       for (int k = 0; k < 3; k++) begin
-        value = (4 - k) * half + (k + 1) * least;
+        value = (4 - k) * cap + (k + 1) * least;
         check(seen_shortened[first + k] && seen_profile[first + k] >= 8 && seen_profile[first + k] < 11,
               $sformatf("cover window, example: codeword %0d went shortened", k + 1));
         check(seen_window[first + k] == value,
@@ -1087,8 +1198,8 @@ module tb_builder;
     end
     check(underruns == underruns_before, "cover window, example: no underrun");
 
-    // Fill on the sparse profile 3 spans about 16,200 subcarriers, far more than half the
-    // threshold. Counted at half, it lets three tiny codewords through, and the fourth waits
+    // Fill on the sparse profile 3 spans about 16,200 subcarriers, far more than the cap.
+    // Counted at the cap, it lets three tiny codewords through, and the fourth waits
     // until the first fill is used and then goes stuffed.
     bus_write(16'h2007, 3);
     wait_us(250);
@@ -1115,7 +1226,7 @@ module tb_builder;
     uniform_maps(6, 6);
     bus_write(16'h2007, 8);
     wait_us(100);
-    rise_threshold = 2 * 1080 * SUBCARRIER_COUNT / PERIOD;
+    rise_threshold = 2 * 1080 * subcarriers / symbol_cycles;
     long_min = CW_DATA_BYTES;
     over_min = CW_DATA_BYTES;
     for (int bytes = CW_DATA_BYTES - 1; bytes > 0; bytes--) begin
@@ -1181,7 +1292,7 @@ module tb_builder;
 
     // Stuffing is judged by the higher threshold until the codewords picked under it have gone
     watch_status("restored", 130, most_outstanding, most_short, readings);
-    threshold_value = 1080 * SUBCARRIER_COUNT / PERIOD;
+    threshold_value = 1080 * subcarriers / symbol_cycles;
     for (int p = 8; p < PROFILES; p++)
       check(queue[p].size() == 0, $sformatf("cover window, restore: profile %0d drained", p));
     check(received_short - shortened_before + received_stuffed - stuffed_before == 24,
@@ -1189,12 +1300,112 @@ module tb_builder;
     check(underruns == underruns_before, "cover window, rise and restore: no underrun");
     $display("cover window, rise and restore: %0d shortened and %0d stuffed, STATUS outstanding %0d at most",
              received_short - shortened_before, received_stuffed - stuffed_before, most_outstanding);
+
+    // The host's sequence for the same rise: every profile disabled, nothing outstanding,
+    // FILL_TIME doubled, the profiles enabled again and the first set queued at once. Every
+    // pick from the first on is judged against the doubled threshold, and no state is left out.
+    stop_channel("cover window, stopped rise");
+    set_fill_time(2 * 1080, 1'b1);
+    threshold_value = rise_threshold;
+    wait_us(30);
+    stuffed_before = received_stuffed;
+    shortened_before = received_short;
+    underruns_before = underruns;
+    exempt_before = cover_exempt;
+    first = seen_span.size();
+    start_channel(16'hFFFF, "cover window, stopped rise");
+    for (int p = 8; p < PROFILES; p++)
+      add_frame(p, p < 12 ? $urandom_range(over_min, CW_DATA_BYTES - 1) : $urandom_range(long_min, over_min - 1), 12);
+    watch_status("stopped rise", 100, most_outstanding, most_short, readings);
+    for (int p = 8; p < PROFILES; p++)
+      add_frame(p, $urandom_range(long_min, CW_DATA_BYTES - 1), 12);
+    watch_status("stopped rise", 100, most_outstanding, most_short, readings);
+    for (int p = 8; p < PROFILES; p++)
+      add_frame(p, $urandom_range(long_min, over_min - 1), 12);
+    watch_status("stopped rise", 150, most_outstanding, most_short, readings);
+    for (int p = 8; p < PROFILES; p++)
+      check(queue[p].size() == 0, $sformatf("cover window, stopped rise: profile %0d drained", p));
+    check(received_short - shortened_before + received_stuffed - stuffed_before == 24,
+          "cover window, stopped rise: every frame sent in a codeword of its own");
+    check(first == 0 && seen_span.size() > 24, "cover window, stopped rise: every pick since the restart seen");
+    count = 0;
+    value = 0;
+    least_held = 1 << 30;
+    least_window = 1 << 30;
+    for (int j = first; j < seen_span.size(); j++) begin
+      if (seen_ahead[j] == CREDIT - 1) begin
+        count++;
+        if (seen_held[j] < least_held) least_held = seen_held[j];
+        check(seen_held[j] >= rise_threshold,
+              $sformatf("cover window, stopped rise: pick %0d left six outstanding with %0d held, threshold %0d",
+                        j, seen_held[j], rise_threshold));
+      end
+      if (seen_shortened[j]) begin
+        value++;
+        if (seen_window[j] < least_window) least_window = seen_window[j];
+        check(seen_window[j] >= rise_threshold,
+              $sformatf("cover window, stopped rise: shortened pick %0d with a window of %0d, threshold %0d",
+                        j, seen_window[j], rise_threshold));
+      end
+    end
+    check(count > 0 && value > 0,
+          $sformatf("cover window, stopped rise: %0d states of six outstanding and %0d shortened picks judged", count, value));
+    check(cover_exempt == exempt_before,
+          $sformatf("cover window, stopped rise: %0d states of six outstanding left out", cover_exempt - exempt_before));
+    check(underruns == underruns_before, "cover window, stopped rise: no underrun");
+    $display("cover window, stopped rise: %0d shortened and %0d stuffed, threshold %0d from the first pick, %0d states of six outstanding with %0d held at least, %0d shortened picks with a window of %0d at least",
+             received_short - shortened_before, received_stuffed - stuffed_before, rise_threshold, count, least_held,
+             value, least_window);
+
+    // a fall needs no stop
+    set_fill_time(1080);
+    watch_status("after the fall", 130, most_outstanding, most_short, readings);
+    threshold_value = 1080 * subcarriers / symbol_cycles;
+
+    // Where half the threshold is above 1,350, a full codeword on a run of 12-bit subcarriers
+    // spans less than half. The channel is taken to 4,096 subcarriers and 1,500 cycles a
+    // symbol (threshold 2,949) the host's way. Profile 8 keeps its 6-bit map and carries the
+    // fill (2,700 subcarriers), 9 to 12, 14 and 15 get 12-bit maps, and 13 a band of 12-bit
+    // subcarriers from 0 to 2,399 with 9 bits on the rest, wide enough for the full codeword
+    // wherever the round's closely sized codeword leaves it. The first round's frame of 805
+    // bytes fits the window exactly at the cap of 1,350, and the second's of 619 bytes fits
+    // only at half the threshold (1,474).
+    stop_channel("cover window, 12-bit band");
+    set_threshold(1080, 4096, 1500, 1'b1);
+    band_threshold = 1080 * 4096 / 1500;
+    threshold_value = band_threshold;
+    read_counter(6, count_before);
+    for (int p = 8; p < PROFILES; p++) begin
+      for (int s = 0; s < 4096; s++) ref_load[p][s] = p == 8 ? 6 : p != 13 || s < 2400 ? 12 : 9;
+      uniform_load[p] = p == 8 ? 6 : p == 13 ? 0 : 12;
+      write_map(p);
+    end
+    read_counter(6, value);
+    check(value == count_before, "cover window, 12-bit band: maps of the disabled profiles written");
+    wait_us(30);
+    underruns_before = underruns;
+    stuffed_before = received_stuffed;
+    band_round(805, band_threshold);
+    wait_us(150);
+    stop_channel("cover window, 12-bit band");
+    band_round(619, band_threshold);
+    wait_us(150);
+    check(underruns == underruns_before, "cover window, 12-bit band: no underrun");
+    check(received_stuffed == stuffed_before + 1, $sformatf("cover window, 12-bit band: %0d stuffed, expected one",
+                                                            received_stuffed - stuffed_before));
+
+    // back to the bring-up's N_sc and symbol period, the host's way again
+    stop_channel("cover window, 12-bit band");
+    set_threshold(1080, SUBCARRIER_COUNT, PERIOD, 1'b1);
+    threshold_value = threshold_first;
+    wait_us(30);
+    start_channel(16'hFFFF, "cover window, 12-bit band");
     bus_write(16'h2007, 0);
     window_case = 1'b0;
     wait_us(100);
 
-    $display("cover window: %0d shortened picks, %0d stuffed picks and %0d states of six outstanding judged, %0d of those left out after the rise",
-             window_checked, fit_checked, cover_checked, cover_exempt);
+    $display("cover window: %0d shortened picks, %0d stuffed picks and %0d states of six outstanding judged, %0d left out after the rise in mid-traffic, %0d of those below the threshold",
+             window_checked, fit_checked, cover_checked, cover_exempt, cover_exempt_below);
     check(window_checked > 0 && fit_checked > 0 && cover_checked > 0, "cover window: every check was reached");
 
     read_counter(0, value);
