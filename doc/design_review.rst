@@ -670,8 +670,11 @@ from the revised section.
      - high
      - Every term and every free credit is capped at the smaller of half the threshold and 1,350
        subcarriers, the least span of any full codeword.
-     - Builder bench: the window and the guarantee against the section's cap, and the W1 case
-       with a 12-bit band, which fails on a planted copy capped at half the threshold alone.
+     - Builder bench: the window and the guarantee against the section's cap, and a case at 4,096
+       subcarriers and 1,500 cycles (threshold 2,949) with a full codeword of span 1,350 on a
+       12-bit band. A 619-byte codeword goes stuffed there (window 2,825) and six outstanding hold
+       3,597, and an 805-byte one fits exactly with 2,949 held. ``bench-builder-bad-half`` caps at
+       half the threshold alone and leaves six outstanding with 2,825 held.
    * - W2
      - With six outstanding and a held span of 2,439, FILL_TIME is raised from 900 to 1,080
        cycles and the threshold from 2,178 to 2,614. No pick can restore the cover before the next
@@ -680,8 +683,11 @@ from the revised section.
      - The guarantee is stated for a fixed threshold, and the host raises FILL_TIME, SUBCARRIERS
        or SYMBOL_PERIOD only while the channel is down or every profile is disabled. A fall keeps
        the window.
-     - Builder bench: the host's sequence (disable, drain, raise, enable) with the guarantee from
-       the first pick, and the rise in mid-traffic judged once the five newest follow it.
+     - Builder bench: the host's sequence (disable, drain, FILL_TIME doubled to a threshold of
+       5,228, enable), with every pick judged from the first: 17 states of six outstanding with at
+       least 8,717 held, 24 shortened picks. The rise in mid-traffic stays as a robustness case,
+       with four states left out, none below the threshold in that run. The builder does not
+       enforce the host's rule.
    * - W3
      - The latency figure 23.1 us + T left out the read-in of a full-length codeword ahead on the
        link (3.23 us), so eight profiles came to 50.5 us, not 48.5 us.
@@ -704,7 +710,8 @@ from the revised section.
      - The bench checks the window at every shortened pick and the held span with six
        outstanding, with planted copies that ignore the window and that leave the terms uncapped.
      - ``bench-builder``, ``bench-builder-bad-window``, ``bench-builder-bad-cap``,
-       ``bench-builder-bad-stale`` in CI.
+       ``bench-builder-bad-half``, ``bench-builder-bad-stale`` in CI. The stale copy is caught by
+       one stuffed codeword of 74, so a change of the bench's timing can hide it.
    * - W6
      - "The window never falls below the threshold" was false between a pick and the end of its
        walk, and "five newest credits" did not say that the oldest counts while five or fewer are
