@@ -231,7 +231,6 @@ module write_dma
   localparam int ENTRY_BITS = 6 + 16 + $bits(desc_t) + 16;
 
   (* ram_style = "distributed" *) logic [ENTRY_BITS-1:0] queue [4 << QUEUE_LOG2];
-  logic                  enqueue;
   desc_t                 new_desc;
   logic [ENTRY_BITS-1:0] new_entry;
 
@@ -259,15 +258,17 @@ module write_dma
                             && skid_status[i] == END_GOOD && hit[i];
   end
 
-  assign enqueue = |enqueue_hot;
   assign new_entry = {pw[b_link], seq[b_link], new_desc, last_tag[b_link]};
 
   logic [QUEUE_LOG2-1:0] b_tail;
 
   assign b_tail = QUEUE_LOG2'(queue_tail[b_link]);
 
+  // An end word is granted only while its queue has room, so the slot at the tail is free. It is
+  // written at every end word and only the tail's advance keeps the entry, which keeps the flush
+  // and the session checks out of the RAM's write enable.
   always_ff @(posedge clk)
-    if (enqueue) queue[{b_link, b_tail}] <= new_entry;
+    if (|b_end_hot) queue[{b_link, b_tail}] <= new_entry;
 
   // frame bookkeeping, one block per link
   always_ff @(posedge clk or negedge reset_n)
