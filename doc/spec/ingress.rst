@@ -136,7 +136,28 @@ register and loaded with the byte as a flag: the preamble and SFD values, the fi
 byte of the link's MAC and both bytes of the expected UDP length. The flags add no cycle, and no path
 into the drop flag, the state or the FIFO word passes through a byte compare. For example, the first
 byte of the destination MAC is judged by the flag ``mac_hit[0]``, which was loaded from a compare with
-the ``MAC`` register in the same cycle as the byte itself.
+the ``MAC`` register in the same cycle as the byte itself. The byte's share of the CRC step is also
+worked out on the way into the input register. The step is linear in the CRC register and the byte, so
+the CRC register is then updated from two registers and never from the byte itself.
+
+The frame flags that enable most of the parser's registers are registers themselves, loaded a cycle
+ahead from the next state and from the valid bit and byte on their way into the input register. They
+hold the same values as the state decode would, cycle for cycle, and simulation stops if they ever
+differ.
+
+.. list-table:: Frame flags
+   :header-rows: 1
+
+   * - Flag
+     - Set while
+   * - ``in_frame``
+     - the state is FRAME and the byte is valid
+   * - ``frame_start``
+     - the state is PREAMBLE and the valid byte is the SFD
+   * - ``frame_end``
+     - the state is FRAME or DISCARD and the valid bit has fallen
+
+A preamble that stops without an SFD ends no frame and makes no event.
 
 A few results are taken a cycle after the byte they depend on, where the frame leaves room for it.
 
@@ -146,6 +167,9 @@ A few results are taken a cycle after the byte they depend on, where the frame l
 * A head word that the link FIFO refused marks the frame dropped a cycle later. Only the frame end
   reads the mark, and it is at least four bytes away.
 * The segment table's verdict is registered a cycle after its last entry, and the FCS always follows.
+* The FCS is compared in four registered parts in the cycle after the frame end, which is the cycle
+  that decides the end status. No byte enters the CRC register between the frame end and the next SFD,
+  so the parts still describe the frame that ended.
 
 None of these steps moves the capture latency or the cycle in which a released RX domain takes its
 first frame.

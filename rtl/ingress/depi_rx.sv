@@ -39,6 +39,7 @@ module depi_rx
   logic        low_zero, version_3, depi_wrong, udp_high, udp_low;
   logic [5:0]  mac_hit;
   logic [15:0] udp_expect;
+  logic [31:0] crc_byte;
 
   always_ff @(posedge clk) begin
     rx_byte    <= rx_byte_in;
@@ -60,6 +61,9 @@ module depi_rx
     udp_low    <= rx_byte_in == udp_expect[7:0];
     for (int k = 0; k < 6; k++)
       mac_hit[k] <= rx_byte_in == mac[47 - 8*k -: 8];
+    // The CRC step is linear in the register and the byte, so the byte's
+    // share is worked out here and the step itself reads the register alone.
+    crc_byte   <= crc32_byte(32'h0, rx_byte_in);
   end
 
   // time base, Gray code from the core
@@ -87,14 +91,32 @@ module depi_rx
   } state_e;
 
   state_e      state;
-  logic        in_frame, frame_end, frame_start;
+  logic        in_frame, frame_end, frame_start, preamble_next;
   logic [31:0] crc;
+  logic [3:0]  fcs_match;
   logic        er_seen;
   logic [10:0] frame_len;
 
-  assign in_frame    = state == FRAME && rx_dv;
-  assign frame_end   = (state == FRAME || state == DISCARD || state == PREAMBLE) && !rx_dv;
-  assign frame_start = state == PREAMBLE && rx_dv && byte_d5;
+  // The frame flags are registered a cycle ahead, from the state's next value
+  // and the valid and byte on their way in, so the many registers that they
+  // enable see a flip-flop and not the state decode.
+  //   in_frame     state == FRAME && rx_dv
+  //   frame_start  state == PREAMBLE && rx_dv && byte_d5
+  //   frame_end    (state == FRAME || state == DISCARD) && !rx_dv
+  // A preamble that stops without an SFD is not a frame and ends nothing.
+  assign preamble_next = rx_dv && ((state == IDLE && link_ok && byte_55)
+                                   || (state == PREAMBLE && !byte_d5 && byte_55));
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      in_frame    <= 1'b0;
+      frame_start <= 1'b0;
+      frame_end   <= 1'b0;
+    end else begin
+      in_frame    <= rx_dv_in && (frame_start || in_frame);
+      frame_start <= rx_dv_in && rx_byte_in == 8'hD5 && preamble_next;
+      frame_end   <= !rx_dv_in && rx_dv && !preamble_next;
+    end
 
   // header parse
   logic        vlan;
@@ -219,9 +241,12 @@ module depi_rx
   lf_end_t     end_body;
 
   logic        long_enough, too_long;
-  logic        fin_fcs_ok, fin_length_ok, fin_table_ok, fin_overflow, fin_er, fin_head, finishing;
+  logic        fin_length_ok, fin_table_ok, fin_overflow, fin_er, fin_head, finishing;
 
-  assign fcs_ok    = crc == CRC_RESIDUE;
+  // No byte enters the CRC between the frame end and the next SFD, so the
+  // compare is registered in four parts in the cycle after the end and read
+  // there by the end status.
+  assign fcs_ok    = &fcs_match;
   assign length_ok = !in_payload && tail == 3'd4 && long_enough && !too_long;
 
   // The end status is decided a cycle after the frame ends, from checks
@@ -233,7 +258,7 @@ module depi_rx
     end else if (fin_er) begin
       end_status = END_BAD;
       end_reason = CNT_RX_ERROR;
-    end else if (!fin_fcs_ok) begin
+    end else if (!fcs_ok) begin
       end_status = END_BAD;
       end_reason = CNT_RX_FCS;
     end else if (!fin_length_ok) begin
@@ -264,7 +289,7 @@ module depi_rx
     if (fin_cut) drop_code = CNT_RX_CUT;
     else if (fin_drop) drop_code = fin_reason;
     else if (fin_er) drop_code = CNT_RX_ERROR;
-    else if (fin_framed && !fin_fcs_ok) drop_code = CNT_RX_FCS;
+    else if (fin_framed && !fcs_ok) drop_code = CNT_RX_FCS;
     else drop_code = CNT_RX_LENGTH;
   end
 
@@ -281,6 +306,7 @@ module depi_rx
     if (!reset_n) begin
       state       <= IDLE;
       crc         <= '1;
+      fcs_match   <= '0;
       er_seen     <= 1'b0;
       frame_len   <= '0;
       vlan        <= 1'b0;
@@ -352,7 +378,6 @@ module depi_rx
       too_long    <= 1'b0;
       finishing   <= 1'b0;
       fin_head    <= 1'b0;
-      fin_fcs_ok  <= 1'b0;
       fin_length_ok <= 1'b0;
       fin_table_ok  <= 1'b0;
       fin_overflow  <= 1'b0;
@@ -415,9 +440,13 @@ module depi_rx
 
       if (rx_dv && rx_er) er_seen <= 1'b1;
 
+      // FCS compare in four parts
+      for (int k = 0; k < 4; k++)
+        fcs_match[k] <= crc[8*k +: 8] == CRC_RESIDUE[8*k +: 8];
+
       // bytes of the frame
       if (in_frame) begin
-        crc  <= crc32_byte(crc, rx_byte);
+        crc  <= crc32_byte(crc, 8'h00) ^ crc_byte;
         prev <= rx_byte;
         // The high byte of each 16-bit field compare is registered with it,
         // so a check on the pair looks at one byte and one flag.
@@ -597,10 +626,9 @@ module depi_rx
 
       // frame end: one end word if the head went out, one event always
       finishing <= 1'b0;
-      if (frame_end && state != PREAMBLE) begin
+      if (frame_end) begin
         finishing     <= 1'b1;
         fin_head      <= ((head_sent && !(w_fail && fifo_word.kind == LF_HEAD)) || head_loads) && !cut;
-        fin_fcs_ok    <= fcs_ok;
         fin_length_ok <= length_ok;
         fin_table_ok  <= table_ok;
         fin_overflow  <= overflow || (w_fail && fifo_word.kind == LF_DATA) || (data_request && head_sent && !w_free);
@@ -676,5 +704,15 @@ module depi_rx
 
   assign event_toggle = toggle;
   assign event_code   = code;
+
+`ifndef SYNTHESIS
+  // The flags registered ahead must agree with the state. Both are cleared by
+  // the reset, so the check needs no reset term.
+  always @(posedge clk)
+    if (in_frame != (state == FRAME && rx_dv)
+        || frame_start != (state == PREAMBLE && rx_dv && byte_d5)
+        || frame_end != ((state == FRAME || state == DISCARD) && !rx_dv))
+      $fatal(1, "depi_rx: registered frame flags differ from the state");
+`endif
 
 endmodule
