@@ -21,10 +21,11 @@ module mdio_master #(
   // MDC at no more than 2.5 MHz
   localparam int HALF = (CORE_MHZ + 4) / 5;
 
-  // The bus is registered on entry, so its decode starts from our own
-  // registers. Writes and reads take effect a cycle later.
-  logic        write_q, read_q;
-  logic [15:0] addr_q;
+  // The bus is registered on entry, with the address already decoded, so
+  // writes and reads take effect a cycle later and start from our own flags.
+  // An address register would be merged with the links' equal ones, and their
+  // decode shared with ours, which made one path through both units.
+  logic        write_q, read_q, command_addr, control_addr;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] wdata_q;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -39,14 +40,10 @@ module mdio_master #(
     end
 
   always_ff @(posedge clk) begin
-    addr_q  <= bus_addr;
-    wdata_q <= bus_wdata;
+    command_addr <= bus_addr == BASE;
+    control_addr <= bus_addr == BASE + 16'd1;
+    wdata_q      <= bus_wdata;
   end
-
-  logic command_addr, control_addr;
-
-  assign command_addr = addr_q == BASE;
-  assign control_addr = addr_q == BASE + 16'd1;
 
   // pad
   logic mdio_out, mdio_drive, mdio_pin, mdio_meta, mdio_in;
