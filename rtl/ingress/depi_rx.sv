@@ -707,11 +707,19 @@ module depi_rx
 
 `ifndef SYNTHESIS
   // The flags registered ahead must agree with the state. Both are cleared by
-  // the reset, so the check needs no reset term.
+  // the reset, and the check starts at the first one, since a randomized
+  // start of the simulation leaves them unrelated until then.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) reset_seen <= 1'b1;
+
   always @(posedge clk)
-    if (in_frame != (state == FRAME && rx_dv)
-        || frame_start != (state == PREAMBLE && rx_dv && byte_d5)
-        || frame_end != ((state == FRAME || state == DISCARD) && !rx_dv))
+    if (reset_seen && (in_frame != (state == FRAME && rx_dv)
+                       || frame_start != (state == PREAMBLE && rx_dv && byte_d5)
+                       || frame_end != ((state == FRAME || state == DISCARD) && !rx_dv)))
       $fatal(1, "depi_rx: registered frame flags differ from the state");
 `endif
 
