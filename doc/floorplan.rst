@@ -234,7 +234,10 @@ from the common ``sync_bit`` and ``sync_word`` in the same places, and the last 
 domain's reset synchronizer, which release 1.0 named under the framer's link and which now drives
 the framer through a kept register of its own, and the SRAM port's pick register, whose one address
 register behind the multiplexer became the write and the read address registers (35 registers that
-synthesis names without a source line, section Distributed RAM in a region).
+synthesis names without a source line, section Distributed RAM in a region). A row with no file
+before lists registers that a file gained in a region. The receive parsers gained 120 named registers
+in ``rx_links`` after release 1.1, for their frame flags registered a cycle ahead, the CRC share of
+each byte and the FCS compare in four parts.
 
 The check was run on these netlists:
 

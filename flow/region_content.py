@@ -137,12 +137,13 @@ def apply_changes(reference, current, changes):
                     continue
                 rows.append((region, "scope", new, "-"))
         else:
+            # registers that a file gained in the region are listed with no file before
             counts = {key: int(value) for name, kind_, key, value in rows if name == region and kind_ == "registers"}
-            if counts.get(old, 0) < count:
+            if old != "-" and counts.get(old, 0) < count:
                 failures.append(f"{region}: listed move of {count} registers from {old} exceeds release 1.0")
                 continue
             rows = [row for row in rows if not (row[0] == region and row[1] == "registers" and row[2] in (old, new))]
-            if counts[old] - count:
+            if old != "-" and counts[old] - count:
                 rows.append((region, "registers", old, str(counts[old] - count)))
             if new != "-":
                 rows.append((region, "registers", new, str(counts.get(new, 0) + count)))

@@ -109,6 +109,37 @@ class RegionContentTest(unittest.TestCase):
         self.assertEqual(result.returncode, 1)
         self.assertIn("is not in the netlist", result.stdout)
 
+    def with_stage(self, bits):
+        """A release with enough unnamed fabric that only the named registers limit the change, and
+        the same design with a pipeline stage of that many named registers."""
+        release, staged = netlist(), netlist()
+        for data in (release, staged):
+            for bit in range(400):
+                data["modules"]["rphy_top"]["cells"][f"core.edge.state_LUT4_Z_{bit}_TRELLIS_FF_DI"] = register("rtl/edge.sv")
+        for bit in range(bits):
+            staged["modules"]["rphy_top"]["cells"][f"core.edge.stage_TRELLIS_FF_Q_{bit}"] = register("rtl/edge.sv")
+        result = self.run_check(self.write(release, "filled.json"), "--write")
+        self.summary.write_text(result.stdout)
+        return self.write(staged, "staged.json")
+
+    def test_listed_added_registers_pass(self):
+        staged = self.with_stage(80)
+        self.changes.write_text("registers\tedge\t-\trtl/edge.sv\t80\ta pipeline stage of 80 bits\n")
+        result = self.run_check(staged)
+        self.assertEqual(result.returncode, 0, result.stdout)
+
+    def test_added_registers_beyond_slack_fail(self):
+        result = self.run_check(self.with_stage(80))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("registers rtl/edge.sv 180, release 1.0 100", result.stdout)
+
+    def test_listed_added_registers_not_seen_fail(self):
+        self.with_stage(80)
+        self.changes.write_text("registers\tedge\t-\trtl/edge.sv\t80\ta pipeline stage of 80 bits\n")
+        result = self.run_check(self.folder / "filled.json")
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("registers rtl/edge.sv 100, release 1.0 180", result.stdout)
+
     def test_change_without_reason_fails(self):
         self.changes.write_text("scope\tedge\tcore.edge.sync\tcore.edge.sync_bit\t \n")
         result = self.run_check(self.folder / "release.json", "--rename", "core.edge.sync.=core.edge.sync_bit.")
