@@ -1005,3 +1005,51 @@ context on the same RTL (`make ooc UNIT=sram SEED=n`, sram_clk target 177.78 MHz
 181.59 and 204.54 MHz on seeds 1 to 3, limited on seed 2 by bank A's issue register far from its
 chip-enable pin as before; the address multiplexer that limited seed 2 earlier is gone. The
 full-rate runs (`make -C tb/top full-rate`) give the same rates as on 4d9a1a2, 1.392 to 1.428 Gb/s.
+
+## Run 36: the parser's registered frame flags and the MDIO master's decoded address
+
+Run 36 placed commit dfa73f3 (synthesis 8653c08619aebf42, place and route key 4a84fe95642565bd), whose
+RTL differs from release 1.1 in the parser's frame flags, CRC byte share and FCS compare and in the
+MDIO master's address decode (`runs/ooc_ingress.md`), with `make full-pnr`, seeds 1 to 4 side by side,
+in 20 minutes. Every seed legalised. Hold is met everywhere, and seeds 1 and 2 meet every clock,
+but seeds 3 and 4 miss core_clk:
+
+| Clock | Target (MHz) | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **78.06** | **77.68** | 74.82 | 74.50 |
+| sram_clk | 133.33 | **159.80** | **154.18** | **170.50** | **164.96** |
+| gtx_clk | 125.00 | **145.62** | **149.75** | **138.89** | **152.28** |
+| link_sclk[0] | 125.00 | **158.30** | **155.13** | **133.17** | **143.25** |
+| link_sclk[1] | 125.00 | **173.01** | **156.20** | **165.56** | **155.21** |
+| rgmii_rxc[0] | 125.00 | **153.94** | **149.03** | **153.80** | **158.88** |
+| rgmii_rxc[1] | 125.00 | **159.90** | **149.61** | **139.22** | **169.09** |
+| rgmii_rxc[2] | 125.00 | **133.73** | **167.79** | **159.46** | **143.74** |
+| rgmii_rxc[3] | 125.00 | **127.50** | **144.49** | **162.13** | **128.83** |
+
+The two receive clocks that release 1.1 left thin on seed 3 now have 1.729 ns (rgmii_rxc[2], 0.268
+before) and 1.498 ns (rgmii_rxc[0], 0.371 before). The requirement of 0.3 ns on every clock and seed
+is still not met. core_clk has 0.523, 0.460, -0.033 and -0.090 ns on seeds 2, 1, 3 and 4, and
+rgmii_rxc[3] 0.157 ns on seed 2 and 0.238 ns on seed 4. None of these paths runs through the changed
+logic:
+
+| Seed | Clock | Path | Delay |
+|---|---|---|---|
+| 3 | core_clk | the SRAM side's flush register at (81,24), 5.88 ns to the write DMA at (11,37), into the write enable of its done queue's LUT RAM at (68,30) | 13.37 ns, 11.74 ns of routing |
+| 4 | core_clk | the write DMA's scanner, from `read_link` through `check_take` (4.09 ns back across 50 columns) into a clock enable of `read_valid` | 13.42 ns, 11.72 ns of routing |
+| 2 | rgmii_rxc[3] | link 3's parser, from a register that synthesis names after `cut` through the segment table's adders into `last_off` | 7.84 ns, 6.34 ns of routing |
+| 4 | rgmii_rxc[3] | link 3's kept domain reset register into the reset of a parser register, `ip_total` | 7.76 ns, 6.95 ns of routing |
+
+```
+Info:   clk-to-q  0.46  0.46 Source core.sram.sram_flush_TRELLIS_FF_Q.Q
+Info:    routing  5.88  6.34 Net core.sram_flush (81,24) -> (11,37)
+Info:      setup  0.33  13.37 Source core.links.dma.queue.0.27$DPRAM_COMB3.WRE
+Info: 1.62 ns logic, 11.74 ns routing                                       (seed 3)
+
+Info:   clk-to-q  0.46  0.46 Source core.links.g_link[3].link.rx_local_reset_TRELLIS_FF_Q.Q
+Info:      setup  0.36  7.76 Source core.links.g_link[3].link.rx.parser.ip_total_TRELLIS_FF_Q.LSR
+Info: 0.82 ns logic, 6.95 ns routing                                        (seed 4)
+```
+
+The margins move by tenths of a nanosecond with placement, as in runs 32 and 35, and release 1.1's
+own seed 3 had only 0.064 ns on core_clk. Utilization on seed 2: 63,171 LUT4 (75.5%), 40,150
+flip-flops (48.0%), 180 of 208 block RAMs.

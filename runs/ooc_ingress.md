@@ -224,3 +224,109 @@ targets 166 MHz on rgmii_rxc and 100 MHz on core_clk:
 | 1 | 203.42 MHz | 157.93 MHz | 211.64 MHz |
 | 2 | 199.08 MHz | 158.50 MHz | 197.75 MHz |
 | 3 | 209.07 MHz | 160.44 MHz | 199.60 MHz |
+
+## Frame flags, CRC byte share and FCS compare registered
+
+Release 1.1 met rgmii_rxc on every seed, but seed 3 left rgmii_rxc[2] and [0] only 0.268 and 0.371 ns
+(129.33 and 131.08 MHz against 125). Both paths ran from the parser's input register across the
+receive region:
+
+```
+Info:   clk-to-q  0.46  0.46 Source core.links.g_link[2].link.rx.parser.rx_dv_TRELLIS_FF_Q.Q
+Info:      logic  0.21  2.73 Source core.links.g_link[2].link.rx.parser.in_frame_LUT4_Z.F
+Info:    routing  3.00  5.73 Net core.links.g_link[2].link.rx.parser.byte_08_TRELLIS_FF_DI_Q_LUT4_B_1_Z[1] (24,53) -> (24,45)
+Info:      setup  0.00  7.73 Source core.links.g_link[2].link.rx.parser.candidate_LUT4_Z_40_D_TRELLIS_FF_Q_CE_LUT4_C_Z_LUT4_Z_8_C_TRELLIS_FF_CE_Q_TRELLIS_FF_Q.CE
+Info: 0.88 ns logic, 6.86 ns routing
+
+Info:   clk-to-q  0.46  0.46 Source core.links.g_link[0].link.rx.parser.rx_byte_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  7.63 Source core.links.g_link[0].link.rx.parser.fcs_ok_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1_D_TRELLIS_FF_Q.DI
+Info: 1.29 ns logic, 6.34 ns routing
+```
+
+The first is the `in_frame` decode (`state == FRAME && rx_dv`) driving the enables of a few hundred
+parser registers. The second ends at a CRC register, not at the FCS compare that the name suggests:
+the flip-flop feeds the compare, and its four LUTs are the CRC step from the input byte.
+
+Commit c04d9dd gives the parser registered frame flags and takes the byte out of the CRC step:
+
+- `in_frame`, `frame_start` and `frame_end` are flip-flops, loaded a cycle ahead from the state's
+  next value and from `rx_dv_in` and `rx_byte_in` on their way into the input register. A simulation
+  check compares them with the state decode every cycle from the first reset on (commit dfa73f3), and
+  it stops the ingress bench when `in_frame` is planted without its `frame_start` term.
+- The CRC step is linear in the register and the byte, so the byte's share (32 bits) is registered with
+  the byte, and the CRC register is updated from itself and that register.
+- The FCS is compared in four registered byte parts in the cycle after the frame end, which is the cycle
+  that decides the end status. No byte enters the CRC before the next SFD, so the parts still hold the
+  frame that ended, and the end word and counter event leave in the same cycles as before.
+
+Frames, drops, counters and their order are unchanged, and no latency moved. A scratch SymbiYosys miter
+of the old and the new parser on free inputs (yices, not committed) found no difference at the FIFO
+and event outputs in the 15 cycles after reset that it reached before it was stopped, which covers
+short frames through their end status and event. Each link gains 38 flip-flops, which `make regions`
+needed listed (`flow/region_changes.tsv`).
+
+`make ooc UNIT=link_rx SEED=n`, targets 166 MHz on rx_clk and 100 MHz on core_clk. "Before" is
+b989cba, whose parser differs from 839ace0's figures in this record (203.42, 199.08 and 209.07 MHz) by
+the link check that 4d9a1a2 moved into the RGMII receiver, outside the unit.
+
+| Seed | rx_clk before | rx_clk after | core_clk before | core_clk after |
+|---|---|---|---|---|
+| 1 | 213.27 MHz | 205.68 MHz | 155.84 MHz | 152.91 MHz |
+| 2 | 195.24 MHz | 203.21 MHz | 158.86 MHz | 157.06 MHz |
+| 3 | 210.13 MHz | 199.64 MHz | 158.18 MHz | 155.79 MHz |
+
+Out of context neither path was ever the limit. The worst rx_clk paths before and after are four LUTs
+into the payload's data word and segment table, from `rx_dv` or a register that synthesis names
+after `cut`, and the spread is placement, as between seeds:
+
+```
+Info:   clk-to-q  0.46  0.46 Source parser.rx_dv_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.12 Source parser.data_body_LUT4_Z_51_B_TRELLIS_FF_Q.DI
+Info: 1.29 ns logic, 3.83 ns routing                                        (before, seed 2)
+
+Info:   clk-to-q  0.46  0.46 Source parser.cut_LUT4_C_D_LUT4_Z_1_D_LUT4_D_1_Z_TRELLIS_FF_DI.Q
+Info:      setup  0.00  5.01 Source parser.last_off_TRELLIS_FF_Q_4.DI
+Info: 1.29 ns logic, 3.72 ns routing                                        (after, seed 3)
+```
+
+On the full netlist (8653c08619aebf42) no parser path is deeper than five levels, as on release 1.1's.
+In a scratch synthesis of the unit with the CRC register kept by name, its step is three to four levels
+rather than the two it needs, because ABC spends the slack of every cone below the netlist's deepest
+path on fewer LUTs, so the gain is in where the paths start rather than in their depth.
+
+On the full device (run 36 of `runs/full_pnr.md`, seeds 1 to 4) the two receive clocks of release 1.1's
+seed 3 have 1.729 ns (rgmii_rxc[2]) and 1.498 ns (rgmii_rxc[0]) of slack where they had 0.268 and 0.371,
+and every rgmii_rxc meets on every seed. rgmii_rxc[3] is now the thin one, 0.157 ns on seed 2 through the
+segment table's adders and 0.238 ns on seed 4 from the link's kept reset register into a parser
+register's reset, and core_clk misses on seeds 3 and 4 in the write DMA. Neither was changed here.
+
+## The links' register bus into the MDIO master
+
+Run 32 missed core_clk by 0.077 ns on seed 4 on a path from the management address through a link
+control's counter RAM and read path into the MDIO master's clock enable. The MDIO master and the four
+link controls each registered the bus address on entry, with equal registers, and synthesis merged them
+into one (`core.links.management.addr_q` in the netlists), so ABC shared the address decodes between the
+units. `flow/logic_depth.py` on release 1.1's netlist (5636e80478c3b440) lists paths of seven levels from
+that register into `mdio_drive` and `mdc` and five into each link's `config_toggle` enable.
+
+Commit b89aa18 decodes the MDIO master's two addresses on the way into its bus register, so the master
+starts from flags of its own, and reads and writes still take effect a cycle after the request. On
+8653c08619aebf42 the deepest path into the master is four levels, from the register port's unit address
+into `command_addr`, and none of its registers is fed from the links' address register any more. The
+links' own read path keeps six levels from their merged address register into the read data register.
+The ingress bench's MDIO write and read case and the top-level scenarios pass. The full device was
+placed with this change in run 36, and no MDIO path is among the worst paths of any seed.
+
+## Checks on commits c04d9dd to b3a78c1
+
+| Check | Result |
+|---|---|
+| `make -C tb/ingress check` | 12 passed (ingress), 9 passed (afifo, Verilator and Icarus), break runs fail as they must, lint clean |
+| `tests/run.py` rows bench-ingress, -ingress-bad, -afifo-bad, -reorder, -reorder-bad, -reorder-queue-bad, -reorder-floor-late | 7 passed, 0 failed |
+| `make -C tb/top build`, `make -C tb/top run JOBS=4` | 37 passed, 0 failed (the first run, on c04d9dd, stopped every scenario on the flag check before the first reset, fixed in dfa73f3) |
+| `make lint` | 0 errors, 0 unwaived warnings |
+| `make regions` | 91 passed with the parsers' gained registers listed, and regions-rename-bad and regions-move-bad still fail |
+| `make synth` | 52,879 LUT4 and 40,384 flip-flops, against 52,737 and 40,250 on release 1.1 |
+
+The four-state check after reset (`make -C tb/top xcheck`) passes on dfa73f3 (2 passed, 0 failed).
+The Icarus smoke scenario, the netlist smoke test and the full-rate runs were not run on these commits.

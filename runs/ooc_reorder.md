@@ -395,3 +395,71 @@ were not seen out of context, where it synthesizes to 8, and the full device
 was not placed and routed again with this change. All runs used `make ooc
 UNIT=reorder SEED=n` with Yosys 0.69 and nextpnr 0.11.1, on a working tree of
 040f026 that was not committed.
+
+## Two rewrites of the pick search, neither kept (runs 26 to 28)
+
+The head pick's search was the deepest logic left in the engine, eight LUTs out of context and
+ten on the full device (`flow/logic_depth.py` on release 1.1's netlist 5636e80478c3b440, whose
+deepest path is eleven). We tried to make it shallower without touching the pick order or the
+three pick cycles, so that the pipeline model would still describe it.
+
+Run 26 is the release RTL (b989cba, the engine unchanged since release 1.1) and gives run 25's
+figures again. Runs 27 and 28 are working trees on b989cba:
+
+* Run 27 applies every exclusion a cycle early. The candidate register leaves out the checked
+  stage as it will be, the current pick and the new pick when it is taken, and a second register
+  holds the part above the round-robin mask, so the search starts at flip-flops and its result
+  feeds back through one AND into the candidate registers.
+* Run 28 moves only the checked stage and the current pick into the candidate registers, still
+  split at the mask, and keeps the new pick in the search's first LUT. The search is written as an index and a one-hot from the
+  same OR flags of groups of 4, 8, 16 and 32, with two-way selects under an OR of half the groups
+  instead of chains of priority muxes.
+
+Both were checked to pick exactly as the release does, cycle for cycle. A scratch SymbiYosys model
+put the release pick and each rewrite side by side on free candidates, R and A occupancy and
+`keep_pick`, and proved by k-induction (depth 3, yices) that the picks, both stages and the masks
+stay equal. A copy of run 27's rewrite whose candidates kept the checked pick failed in the
+basecase at step 5. In simulation a new check compared the candidate registers with the release's
+expression every cycle, and the smoke testbench passed its 97 cases with it. Synthesized alone with
+the flow's options, the release pick is eight levels deep and both rewrites seven (six for the
+search alone, from flip-flops).
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Worst arrival at the search's registers (seeds 1, 2, 3) |
+|---|---|---|---|---|
+| 26 (release RTL) | 113.55 MHz | 112.57 MHz | 113.24 MHz | 8.36, 8.46, 8.83 ns |
+| 27 (all exclusions a cycle early) | 111.09 MHz | 107.94 MHz | 112.11 MHz | 8.85, 9.26, 8.92 ns |
+| 28 (stage exclusions early, tree search) | 109.79 MHz | 115.06 MHz | 117.97 MHz | 9.11, 8.68, 8.39 ns |
+
+The worst paths of runs 26 and 28:
+
+```
+Info:   clk-to-q  0.46  0.46 Source rr_mask_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  8.83 Source pick_hot_TRELLIS_FF_Q_46.DI
+Info: 2.12 ns logic, 6.71 ns routing                                        (run 26, seed 3)
+
+Info:   clk-to-q  0.46  0.46 Source cand_q_TRELLIS_FF_Q_18.Q
+Info:      setup  0.00  9.11 Source pick_q_TRELLIS_FF_Q_1.DI
+Info: 2.12 ns logic, 6.98 ns routing                                        (run 28, seed 1)
+
+Info:   clk-to-q  0.46  0.46 Source branch_w_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  8.69 Source state_mem.0.83$DPRAM_COMB0.WD
+Info: 2.12 ns logic, 6.57 ns routing                                        (run 28, seed 2)
+```
+
+Run 28's seed 1 path is eight LUTs from the candidate register to `pick_q`, so in the unit the
+rewritten search came out as deep as before. The cause is in ABC rather than in the RTL. ABC maps
+for the delay of the netlist's deepest path and then spends the slack of every other cone on fewer
+LUTs, which deepens them up to that delay. The engine keeps other paths of eight levels (the
+arrival check into `arr_stop_q` and the W decision into the state LUT RAM), so in run 28's unit
+netlist the search is eight levels again, and on the full device, with run 28's search, it is ten as
+on the release. A shallower search only lasts if every other path of the netlist is shallower too,
+or if a register bounds it.
+
+The search is a one-cycle recurrence, since each search leaves out the pick that the one before
+made, so a register inside it means either a fourth pick cycle or a search that no longer leaves out
+its own last pick. Both change the pick that the pipeline model describes (its `pick_q` and `chk_q`
+exclusions and the progress bound of 22 cycles), so neither was made. Runs 27 and 28 cost 65 more
+flip-flops each (3,332 against 3,267) and 138 and 115 more LUT4 for no gain, so both were dropped
+and the engine's RTL is unchanged. The full device was
+not placed with either rewrite. All runs used `make ooc UNIT=reorder SEED=n` with Yosys 0.69 and
+nextpnr 0.11.1.
