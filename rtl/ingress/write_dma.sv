@@ -359,15 +359,17 @@ module write_dma
   end
 
   // release scanner
-  // One link per cycle in three stages: the first registers the read address of the link's
-  // oldest entry, the second reads it, the third compares its tag with the retired counts and
-  // hands it over. A link comes round every four cycles, so its head never moves while it is in
-  // the pipeline.
-  logic [1:0]            scan, read_link, check_link;
-  logic                  read_valid, check_valid;
+  // One link per cycle in four stages: the first registers the read address of the link's
+  // oldest entry, the second reads it, the third compares its tag with the retired counts, which
+  // come from the SRAM side across the chip, and the fourth hands it over. A link comes round
+  // every four cycles, and its head moves at the end of the fourth stage, just in time for the
+  // next read of it.
+  logic [1:0]            scan, read_link, check_link, take_link;
+  logic                  read_valid, check_valid, take_valid;
   logic [5:0]            read_addr;
   logic [ENTRY_BITS-1:0] check_entry;
-  logic                  check_retired, check_take, check_drop, out_free;
+  logic [ENTRY_BITS-1:16] take_entry;
+  logic                  check_retired, take_retired, check_take, check_drop, out_free;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]           margin_a, margin_b;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -379,17 +381,23 @@ module write_dma
       read_valid  <= 1'b0;
       check_link  <= '0;
       check_valid <= 1'b0;
+      take_link   <= '0;
+      take_valid  <= 1'b0;
     end else begin
       scan        <= scan + 1'b1;
       read_link   <= scan;
       read_valid  <= queue_head[scan] != queue_tail[scan];
       check_link  <= read_link;
       check_valid <= read_valid;
+      take_link   <= check_link;
+      take_valid  <= check_valid;
     end
 
   always_ff @(posedge clk) begin
-    read_addr   <= {scan, QUEUE_LOG2'(queue_head[scan])};
-    check_entry <= queue[read_addr];
+    read_addr    <= {scan, QUEUE_LOG2'(queue_head[scan])};
+    check_entry  <= queue[read_addr];
+    take_entry   <= check_entry[ENTRY_BITS-1:16];
+    take_retired <= check_retired;
   end
 
   assign margin_a      = retired_count_a - check_entry[15:0];
@@ -399,8 +407,8 @@ module write_dma
   // reorder engine's ready, which is deep in its issue logic, only clears
   // arr_valid. A handover then takes two cycles, far above the arrival rate.
   assign out_free      = !arr_valid;
-  assign check_drop    = check_valid && dropping[check_link];
-  assign check_take    = check_valid && !dropping[check_link] && check_retired && out_free && !sram_flush;
+  assign check_drop    = take_valid && dropping[take_link];
+  assign check_take    = take_valid && !dropping[take_link] && take_retired && out_free && !sram_flush;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -416,15 +424,15 @@ module write_dma
       if (arr_valid && arr_ready) arr_valid <= 1'b0;
 
       if (check_take || check_drop) begin
-        queue_head[check_link]    <= queue_head[check_link] + 1'b1;
-        release_event[check_link] <= 1'b1;
-        release_code[check_link]  <= check_take ? CNT_DMA_GOOD : CNT_DMA_ABORTED;
+        queue_head[take_link]    <= queue_head[take_link] + 1'b1;
+        release_event[take_link] <= 1'b1;
+        release_code[take_link]  <= check_take ? CNT_DMA_GOOD : CNT_DMA_ABORTED;
       end
       if (check_take) arr_valid <= 1'b1;
 
       for (int i = 0; i < 4; i++)
         if (dropping[i] && (queue_head[i] == drop_until[i] ||
-            (check_drop && check_link == 2'(i) && queue_head[i] + 1'b1 == drop_until[i])))
+            (check_drop && take_link == 2'(i) && queue_head[i] + 1'b1 == drop_until[i])))
           dropping[i] <= 1'b0;
 
       // Frames already queued when the SRAM side was reset are dropped one
@@ -438,6 +446,6 @@ module write_dma
     end
 
   always_ff @(posedge clk)
-    if (check_take) {arr_pw, arr_seq, arr_desc} <= check_entry[ENTRY_BITS-1:16];
+    if (check_take) {arr_pw, arr_seq, arr_desc} <= take_entry;
 
 endmodule
