@@ -706,3 +706,72 @@ codewords of 1,190 bytes or more count as long on this map, so they left earlier
 bytes. Each adds 1,984 coded bits to a channel whose data in full codewords already takes 99.7% of
 its coded capacity, so the channel waited for credit 80 to 250 us longer and the frames behind
 the backlog waited with it. This is the conflict's own mechanism, and the row stays in it.
+
+## The cover window (commit 3bafb2e)
+
+Commit 3bafb2e carries the builder's cover window in place of the short codeword count (Codeword
+builder section, Fill, credit and stuffing), after the review of the section (design review rows
+W1 to W8). Its RTL differs from release 1.1 in the builder's scheduler, the write DMA's queue
+write and the merged branches' changes outside the frame path. The whole table ran in a clean
+worktree of 3bafb2e with the procedure above, twelve side by side (3 to 25 minutes each). All 78
+runs passed the model's check with no bench error, so no ASIC model ran dry, and the monitor and
+histogram comparisons passed on every run. The last column is release 1.1 (the 05105f2 table and
+the baseline rows above).
+
+| Profiles | Payload | Load (Gb/s) | Map | Frames | Worst, seeds 1/2/3 (us) | Over 50 us | Release 1.1 |
+|---|---|---|---|---|---|---|---|
+| 1 | 1,460 | 1.4 | 2.23 Gb/s | 1,024 | 34.5/28.1/27.6 | 0 | 34.5/28.8/27.7 |
+| 1 | 256 | 1.4 | 2.23 Gb/s | 2,271 | 23.7/23.3/23.9 | 0 | 23.8/24.0/24.2 |
+| 1 | 1,460 | 0.5 | 2.23 Gb/s | 384 | 25.3/23.3/20.4 | 0 | 25.3/23.3/20.4 |
+| 1 | 256 | 0.5 | 2.23 Gb/s | 835 | 20.4/19.5/20.0 | 0 | 21.6/20.0/19.9 |
+| 2 | 1,460 | 1.4 | 2.23 Gb/s | 1,028 | 28.1/27.2/28.9 | 0 | 29.1/28.9/28.9 |
+| 2 | 256 | 1.4 | 2.23 Gb/s | 2,297 | 26.5/26.2/26.2 | 0 | 31.6/32.4/29.7 |
+| 2 | 1,460 | 0.5 | 2.23 Gb/s | 758 | 24.4/23.2/22.2 | 0 | 25.1/23.1/22.2 |
+| 2 | 256 | 0.5 | 2.23 Gb/s | 840 | 21.7/22.0/20.6 | 0 | 21.7/22.0/21.3 |
+| 4 | 1,460 | 1.4 | 2.23 Gb/s | 1,442 | 30.4/29.3/27.9 | 0 | 31.4/29.2/28.6 |
+| 4 | 256 | 1.4 | 2.23 Gb/s | 2,277 | 28.0/29.9/30.3 | 0 | 38.6/37.6/36.2 |
+| 4 | 1,460 | 0.5 | 2.23 Gb/s | 1,467 | 24.2/25.0/23.2 | 0 | 24.9/25.1/25.3 |
+| 4 | 256 | 0.5 | 2.23 Gb/s | 1,394 | 21.5/21.9/21.5 | 0 | 22.0/21.8/21.2 |
+| 6 | 256 | 1.4 | 2.23 Gb/s | 2,362 | 32.8/34.6/32.2 | 0 | 47.8/48.4/48.6 |
+| 8 | 1,460 | 1.4 | 2.23 Gb/s | 3,069 | 31.0/28.7/29.2 | 0 | 34.8/29.5/32.7 |
+| 8 | 256 | 1.4 | 2.23 Gb/s | 2,827 | 39.2/38.0/40.7 | 0 | 54.0/59.2/56.3 |
+| 10 | 256 | 1.4 | 2.23 Gb/s | 3,585 | 45.2/43.5/46.6 | 0 | 62.9/70.0/68.3 |
+| 12 | 256 | 1.4 | 2.23 Gb/s | 4,349 | 52.4/52.7/52.6 | 19 | 82.2/78.2/72.3 |
+| 16 | 1,460 | 1.4 | 2.23 Gb/s | 5,922 | 30.9/30.5/28.6 | 0 | 34.5/32.7/29.5 |
+| 16 | 256 | 1.4 | 2.23 Gb/s | 5,841 | 64.3/62.5/69.9 | 642 | 90.7/92.6/93.0 |
+| 16 | 1,460 | 0.5 | 2.23 Gb/s | 6,136 | 24.8/24.3/24.7 | 0 | 24.7/25.2/24.3 |
+| 16 | 256 | 0.5 | 2.23 Gb/s | 6,030 | 22.2/22.8/22.3 | 0 | 23.6/23.2/23.7 |
+| 4 (both channels) | 1,460 | 1.4 | 2.23 Gb/s | 3,013 | 40.5/39.2/38.4 | 0 | 38.0/35.4/41.4 |
+| 1 | 1,460 | 1.4 | 1.6 Gb/s | 1,037 | 39.6/38.8/44.1 | 0 | 39.4/38.7/44.0 |
+| 2 | 1,460 | 1.4 | 1.6 Gb/s | 1,065 | 54.0/48.6/60.6 | 23 | 53.9/51.8/58.5 |
+| 4 | 1,460 | 1.4 | 1.6 Gb/s | 1,403 | 85.6/83.0/85.8 | 695 | 96.9/86.3/91.4 |
+| 1 a channel, burst on channel 0 | 1,460 | 1.4 + burst | 2.23 Gb/s | 2,134 | 51.9/37.8/46.3 | 1 | 51.9/37.8/46.3 |
+
+Every mix of one to eight profiles at 1.4 Gb/s on the densest map meets 50 us on every seed, with
+both payloads: eight profiles with 256-byte payloads fell from 54.0 to 59.2 us to 38.0 to 40.7 us,
+and four from 38.6 to 30.3 us at worst. Ten profiles now meet 50 us as well (46.6 us at worst,
+against 70.0 us), and twelve reach 52.7 us (82.2 us). Sixteen profiles with 256-byte payloads
+reach 64.3, 62.5 and 69.9 us against 90.7 to 93.0 us. Seed 3 is 1.9 us above the 68.0 us that the
+section gave before the window and below its steady-state estimate of 75.8 us (25.1 us + 3.17k us).
+Every row that met 50 us on release 1.1 still does, the exact map's single profile at 44.1 us at
+worst (44.0 us before). Two and four profiles on the exact map and the burst stay in the recorded
+conflict (60.6, 85.8 and 51.9 us at worst).
+
+The scheduler trace of seed 1 shows where the time went (first line eight profiles, second
+sixteen, both with 256-byte payloads):
+
+```
+8p 256:  short 489, mean 633 B, age 19.4 us (max 32); stuffed 49; outstanding at a pick 5 (529 of 550);
+         credit wait 7 us, window wait 0 us
+16p 256: short 1,022, mean 635 B, age 36.8 us (max 59); stuffed 103; outstanding at a pick 5 (1,117 of 1,136);
+         credit wait 15 us, window wait 0 us
+```
+
+The channel now runs on its credit: nearly every pick takes the sixth place as the ASIC frees it,
+with the oldest profile's bytes, and the profiles close at about 19 us for eight and 37 us for
+sixteen, near the capacity's 19.1 and 38.2 us. Stuffed codewords fell from 118 to 49 (eight
+profiles) and from 248 to 103 (sixteen), and their bytes go shortened when the window allows.
+What stuffing is left comes when the oldest profile's codeword would not fit the window while the
+held span is below the threshold. Stuffing only as much as the window needs, rather than to full
+length, was tried in a scratch model of the scheduler (not committed) and cut sixteen profiles'
+worst case there from 69 to 55 us, but it makes a new kind of codeword and was not built.
