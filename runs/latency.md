@@ -757,8 +757,9 @@ Every row that met 50 us on release 1.1 still does, the exact map's single profi
 worst (44.0 us before). Two and four profiles on the exact map and the burst stay in the recorded
 conflict (60.6, 85.8 and 51.9 us at worst).
 
-The scheduler trace of seed 1 shows where the time went (first line eight profiles, second
-sixteen, both with 256-byte payloads):
+The scheduler trace of seed 1, taken on 7490460 (the window before its cap, whose runs gave the
+same worst cases, since the cap only differs where half the threshold exceeds 1,350), shows where
+the time went (first line eight profiles, second sixteen, both with 256-byte payloads):
 
 ```
 8p 256:  short 489, mean 633 B, age 19.4 us (max 32); stuffed 49; outstanding at a pick 5 (529 of 550);
