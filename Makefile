@@ -136,7 +136,7 @@ define prove_gray
 endef
 
 GRAY_TASKS := fifo_link fifo_framer fifo_sram retired
-.PHONY: gray gray-planted
+.PHONY: gray gray-planted gray-planted-echo
 gray:
 	$(call prove_gray,.,$(OUT)/gray,$(GRAY_TASKS))
 
@@ -148,6 +148,16 @@ gray-planted:
 	test $$(diff rtl/common/afifo.sv $(GRAY_PLANTED)/tree/rtl/common/afifo.sv | grep -c '^>') = 1
 	ln -s $(CURDIR)/formal $(CURDIR)/flow $(GRAY_PLANTED)/tree/
 	$(call prove_gray,$(GRAY_PLANTED)/tree,$(GRAY_PLANTED)/runs,fifo_link fifo_framer fifo_sram)
+
+# the handshake proofs on a copy of afifo whose echo loads the far phase in one step
+GRAY_ECHO := $(OUT)/gray-planted-echo
+gray-planted-echo:
+	rm -rf $(GRAY_ECHO)/tree; mkdir -p $(GRAY_ECHO)/tree/rtl/common
+	sed 's/echo_count <= {echo_count\[0\], !echo_count\[1\]};/echo_count <= far_phase_sync2;/' rtl/common/afifo.sv \
+	    > $(GRAY_ECHO)/tree/rtl/common/afifo.sv
+	test $$(diff rtl/common/afifo.sv $(GRAY_ECHO)/tree/rtl/common/afifo.sv | grep -c '^>') = 1
+	ln -s $(CURDIR)/formal $(CURDIR)/flow $(GRAY_ECHO)/tree/
+	$(call prove_gray,$(GRAY_ECHO)/tree,$(GRAY_ECHO)/runs,fifo_link fifo_framer)
 
 # no net of one channel's builder, framer or profile buffer reaching the other channel's
 channels: $(SYNTH_DIR)/done

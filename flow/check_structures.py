@@ -37,6 +37,8 @@ PROVEN_GRAY = {
     "rd_gray": AFIFO,
     "wr_phase": AFIFO,
     "rd_phase": AFIFO,
+    "wr_echo": AFIFO,
+    "rd_echo": AFIFO,
     "retired_gray_a": SRAM_PORT,
     "retired_gray_b": SRAM_PORT,
 }

@@ -56,6 +56,7 @@ module afifo_gray #(
   logic        wr_checked = 1'b0, rd_checked = 1'b0;
   logic        wr_restart_last = 1'b0, rd_restart_last = 1'b0;
   logic [1:0]  wr_phase_last = '0, rd_phase_last = '0;
+  logic [1:0]  wr_echo_last = '0, rd_echo_last = '0;
 
   always_ff @(posedge wr_clk) begin
     wr_gray_last    <= fifo.wr_gray;
@@ -63,6 +64,7 @@ module afifo_gray #(
     wr_cleared      <= wr_cleared || fifo.wr_restart;
     wr_checked      <= wr_cleared;
     wr_phase_last   <= fifo.wr_phase;
+    wr_echo_last    <= fifo.wr_echo;
   end
 
   always_ff @(posedge rd_clk) begin
@@ -71,6 +73,7 @@ module afifo_gray #(
     rd_cleared      <= rd_cleared || fifo.rd_restart;
     rd_checked      <= rd_cleared;
     rd_phase_last   <= fifo.rd_phase;
+    rd_echo_last    <= fifo.rd_echo;
   end
 
   // A clear sets the pointer to zero in one step. The reset handshake holds the far side
@@ -91,10 +94,12 @@ module afifo_gray #(
       assert (fifo.rd_gray_step == fifo.to_gray(fifo.rd_bin + 1'b1));
     end
 
-    // request phases of the reset handshake
+    // request phases and echoes of the reset handshake
     if (!SHARED_RESET) begin
       assert (one_step((AW + 1)'(wr_phase_last), (AW + 1)'(fifo.wr_phase)));
       assert (one_step((AW + 1)'(rd_phase_last), (AW + 1)'(fifo.rd_phase)));
+      wr_echo_step: assert (one_step((AW + 1)'(wr_echo_last), (AW + 1)'(fifo.wr_echo)));
+      rd_echo_step: assert (one_step((AW + 1)'(rd_echo_last), (AW + 1)'(fifo.rd_echo)));
     end
   end
 

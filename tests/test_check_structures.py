@@ -294,6 +294,13 @@ class BusTest(unittest.TestCase):
         self.assertEqual(code, 0, output)
         self.assertRegex(output, r"Gray code synchronizer +2  rtl/sync_bit.sv")
 
+    def test_reset_echo_passes(self):
+        netlist = Netlist()
+        netlist.bus("link.fifo.rd_echo", source=AFIFO, stage_source=AFIFO, prefix="echo")
+        code, output = run_check(netlist)
+        self.assertEqual(code, 0, output)
+        self.assertRegex(output, r"bus synchronizer +2  rtl/common/afifo.sv")
+
     def test_gray_count_without_a_proof_fails(self):
         netlist = Netlist()
         netlist.bus("link.now_gray", source="rtl/ingress/ingress_link.sv:94.3-94.60", stage_source=SYNC_BIT)

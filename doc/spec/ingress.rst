@@ -504,7 +504,8 @@ pointer compare off the handshake path.
      - the write domain's reset, asserted asynchronously and released on ``wr_clk``
    * - ``wr_stopped``
      - in
-     - the write clock has stopped (from a clock-loss detector, any domain)
+     - the write clock has stopped, a level of ``rd_clk`` (from a clock-loss detector in the read
+       domain)
    * - ``wr_valid``, ``wr_ready``, ``wr_data``
      - in, out, in
      - write handshake; ``wr_ready`` is low while the FIFO is full or the side is held
@@ -536,15 +537,18 @@ is known to be holding its half.
 
 1. The domain reset sets the side's request at once, asynchronously, and holds the side's own half
    (``wr_ready`` or ``rd_valid`` low).
-2. The far side sees the request through two synchronizer stages. It holds its half, clears its own
-   pointer and, one cycle later, echoes the request's phase.
+2. The far side sees the request through two synchronizer stages. It holds its half and clears its
+   own pointer, and from the next cycle on steps its echo one phase a clock until the echo equals the
+   request's phase.
 3. When the requester sees the echo of its current phase and its domain reset has been released, it
    clears its own pointer and drops the request.
 4. The far side releases its half four cycles after it sees the request drop, and the requester releases
    its half four cycles after dropping the request.
 
 The phase is a two-bit Gray count that every request steps. An echo that was on its way from an earlier
-request therefore never matches a later one. Without the phase, a requester that drops its request and
+request therefore never matches a later one. The echo steps rather than loads, because the far phase
+may have stepped twice since the echo last moved (a request answered while this side's clock was
+stopped, for example), and a load would then change both bits in one clock. Without the phase, a requester that drops its request and
 raises it again before the far side has seen the drop could take the old acknowledge for a new one and
 leave reset while the far side still runs on its old pointer. The four trailing cycles cover a Gray
 sample taken while the far pointer was being cleared, which can be wrong for one cycle, and the register
@@ -554,16 +558,16 @@ While either side is held, both halves show not-ready, so a reset of one domain 
 written before the reset are lost and no word written before it is read after it. A side that leaves
 reset can be accessed in its first cycle.
 
-A side whose clock has stopped cannot echo. When its ``stopped`` input and its own request are both set,
-it answers asynchronously (``stopped_ack``), so the far side completes its own reset without waiting for
-the clock. For the receive links this is the case where a PHY stops RXC: the core domain can be reset and
+A side whose clock has stopped cannot echo. Its ``stopped`` input is a level of the far clock, and the
+far side takes that input, together with the stopped side's request seen through the far side's own
+synchronizer, as the answer to its own request. The request is set asynchronously by the stopped side's domain reset, so the
+far side completes its own reset without waiting for the clock. For the receive links this is the case where a PHY stops RXC: the core domain can be reset and
 leaves reset on time, while the link FIFO's core half stays held (empty) because the RX side's request
 is still up. When RXC returns, the RX side completes its own handshake, clears its pointer and both halves
 are released. The stopped side's pointer does not move while its clock is stopped, so the far side never
-samples it in motion. ``stopped_ack`` is the AND of two signals from different domains and enters a
-synchronizer without a register. It cannot glitch in use, because the reset controller holds the RX
-domain in reset while ``rx_stopped`` is set: the request cannot fall while ``stopped`` is set, and
-``stopped_ack`` only ever falls with ``stopped``.
+samples it in motion. Both terms of the answer are levels of the far clock behind its own synchronizer,
+so no logic sits ahead of a first stage. The reset controller holds the RX domain in reset while
+``rx_stopped`` is set, so the request cannot fall while ``stopped`` is set.
 
 .. list-table:: Afifo bench (tb/ingress/afifo_tb.sv, depth 16)
    :header-rows: 1
@@ -592,7 +596,8 @@ Every word carries an epoch, which the writer steps whenever its half is held, a
 reader fails on a gap, on a word of an old epoch after its half was held, and on a new epoch without a
 hold in between. The paused-clock case fails when the requester does not wait for the echo (the bench
 reads a stale word). The simulators do not model metastability, so the four trailing cycles and the
-one-cycle delay of the echo are argued above and not tested.
+one-cycle delay of the echo are argued above and not tested. That every phase and echo changes one bit
+per clock is proved (Crossings section).
 
 Unit ports
 ----------

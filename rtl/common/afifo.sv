@@ -63,45 +63,44 @@ module afifo #(
   endfunction
 
   // reset handshake
-  logic       wr_req, wr_stop_ack, wr_restart;
+  // A side whose clock has stopped cannot echo, so the far side reads its
+  // stopped input and answers its own request. wr_stopped is therefore a
+  // level of rd_clk, and rd_stopped one of wr_clk.
+  logic       wr_req, wr_restart;
   logic [1:0] wr_phase, wr_echo;
-  logic       rd_req, rd_stop_ack, rd_restart;
+  logic       rd_req, rd_restart;
   logic [1:0] rd_phase, rd_echo;
   logic       wr_side_held, wr_side_clear, wr_side_pending;
   logic       rd_side_held, rd_side_clear, rd_side_pending;
 
   afifo_reset wr_side (
-    .clk             (wr_clk),
-    .reset_n         (wr_reset_n),
-    .stopped         (wr_stopped),
-    .req             (wr_req),
-    .phase           (wr_phase),
-    .echo            (wr_echo),
-    .stopped_ack     (wr_stop_ack),
-    .far_req         (rd_req),
-    .far_phase       (rd_phase),
-    .far_echo        (rd_echo),
-    .far_stopped_ack (rd_stop_ack),
-    .held            (wr_side_held),
-    .clear           (wr_side_clear),
-    .pending         (wr_side_pending)
+    .clk         (wr_clk),
+    .reset_n     (wr_reset_n),
+    .req         (wr_req),
+    .phase       (wr_phase),
+    .echo        (wr_echo),
+    .far_req     (rd_req),
+    .far_phase   (rd_phase),
+    .far_echo    (rd_echo),
+    .far_stopped (rd_stopped),
+    .held        (wr_side_held),
+    .clear       (wr_side_clear),
+    .pending     (wr_side_pending)
   );
 
   afifo_reset rd_side (
-    .clk             (rd_clk),
-    .reset_n         (rd_reset_n),
-    .stopped         (rd_stopped),
-    .req             (rd_req),
-    .phase           (rd_phase),
-    .echo            (rd_echo),
-    .stopped_ack     (rd_stop_ack),
-    .far_req         (wr_req),
-    .far_phase       (wr_phase),
-    .far_echo        (wr_echo),
-    .far_stopped_ack (wr_stop_ack),
-    .held            (rd_side_held),
-    .clear           (rd_side_clear),
-    .pending         (rd_side_pending)
+    .clk         (rd_clk),
+    .reset_n     (rd_reset_n),
+    .req         (rd_req),
+    .phase       (rd_phase),
+    .echo        (rd_echo),
+    .far_req     (wr_req),
+    .far_phase   (wr_phase),
+    .far_echo    (wr_echo),
+    .far_stopped (wr_stopped),
+    .held        (rd_side_held),
+    .clear       (rd_side_clear),
+    .pending     (rd_side_pending)
   );
 
   // A shared handshake leaves both afifo_reset instances without a load, so
@@ -421,17 +420,15 @@ endmodule
 module afifo_reset (
   input  logic       clk,
   input  logic       reset_n,
-  input  logic       stopped,
 
   output logic       req,
   output logic [1:0] phase,
   output logic [1:0] echo,
-  output logic       stopped_ack,
 
   input  logic       far_req,
   input  logic [1:0] far_phase,
   input  logic [1:0] far_echo,
-  input  logic       far_stopped_ack,
+  input  logic       far_stopped,
 
   output logic       held,
   output logic       clear,
@@ -440,14 +437,12 @@ module afifo_reset (
 
   // far side levels
   logic [1:0] far_req_sync;
-  logic [1:0] far_stop_sync;
   logic [1:0] far_phase_sync1, far_phase_sync2;
   logic [1:0] far_echo_sync1, far_echo_sync2;
   logic       far_busy, far_busy_last;
 
   always_ff @(posedge clk) begin
     far_req_sync    <= {far_req_sync[0], far_req};
-    far_stop_sync   <= {far_stop_sync[0], far_stopped_ack};
     far_phase_sync1 <= far_phase;
     far_phase_sync2 <= far_phase_sync1;
     far_echo_sync1  <= far_echo;
@@ -459,25 +454,30 @@ module afifo_reset (
 
   // answer the far request
   // The echo moves one cycle after our pointer was cleared, so the far side
-  // never sees the echo ahead of the cleared pointer.
+  // never sees the echo ahead of the cleared pointer. It steps one phase a
+  // clock toward the far phase rather than loading it, because the far phase
+  // may have stepped twice since the last load, and the far synchronizer must
+  // never see both bits change at once.
   /* verilator lint_off PROCASSINIT */
   logic [1:0] echo_count = 2'b00;
   logic [1:0] phase_count = 2'b00;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk)
-    if (far_busy && far_busy_last) echo_count <= far_phase_sync2;
+    if (far_busy && far_busy_last && echo_count != far_phase_sync2)
+      echo_count <= {echo_count[0], !echo_count[1]};
 
-  assign echo        = echo_count;
-  assign phase       = phase_count;
-  assign stopped_ack = stopped && req;
+  assign echo  = echo_count;
+  assign phase = phase_count;
 
   // own request
   // Every request takes the next phase, so an echo that is still on its way
-  // from an earlier request never matches.
+  // from an earlier request never matches. A far side whose clock has stopped
+  // cannot echo, and its request, set by its domain reset, stands for the
+  // answer.
   logic started, armed, accept;
 
-  assign accept = req && started && (far_echo_sync2 == phase_count || far_stop_sync[1]);
+  assign accept = req && started && (far_echo_sync2 == phase_count || far_stopped && far_busy);
 
   // The arming register is kept and loads reset_n rather than a 1. Otherwise synthesis merges it
   // with every register that leaves the same reset a cycle late, across units, and one flip-flop
