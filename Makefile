@@ -135,19 +135,22 @@ define prove_gray
 	echo "$$passed passed, $$failed failed"; test $$failed = 0
 endef
 
-GRAY_TASKS := fifo_link fifo_framer fifo_sram retired
+GRAY_TASKS := fifo_link fifo_framer fifo_sram retired time_base
 .PHONY: gray gray-planted gray-planted-echo
 gray:
 	$(call prove_gray,.,$(OUT)/gray,$(GRAY_TASKS))
 
-# the FIFO proofs on a copy of afifo whose pointers are plain binary counts
+# the FIFO and time base proofs on copies whose pointers and time base copy are plain binary counts
 GRAY_PLANTED := $(OUT)/gray-planted
 gray-planted:
-	rm -rf $(GRAY_PLANTED)/tree; mkdir -p $(GRAY_PLANTED)/tree/rtl/common
+	rm -rf $(GRAY_PLANTED)/tree; mkdir -p $(GRAY_PLANTED)/tree/rtl/common $(GRAY_PLANTED)/tree/rtl/regs
 	sed 's/return value ^ (value >> 1);/return value;/' rtl/common/afifo.sv > $(GRAY_PLANTED)/tree/rtl/common/afifo.sv
 	test $$(diff rtl/common/afifo.sv $(GRAY_PLANTED)/tree/rtl/common/afifo.sv | grep -c '^>') = 1
+	sed 's/now_gray <= now_us ^ (now_us >> 1);/now_gray <= now_us;/' rtl/regs/timebase.sv > $(GRAY_PLANTED)/tree/rtl/regs/timebase.sv
+	test $$(diff rtl/regs/timebase.sv $(GRAY_PLANTED)/tree/rtl/regs/timebase.sv | grep -c '^>') = 1
 	ln -s $(CURDIR)/formal $(CURDIR)/flow $(GRAY_PLANTED)/tree/
-	$(call prove_gray,$(GRAY_PLANTED)/tree,$(GRAY_PLANTED)/runs,fifo_link fifo_framer fifo_sram)
+	ln -s $(CURDIR)/rtl/reset_sync.sv $(GRAY_PLANTED)/tree/rtl/
+	$(call prove_gray,$(GRAY_PLANTED)/tree,$(GRAY_PLANTED)/runs,fifo_link fifo_framer fifo_sram time_base)
 
 # the handshake proofs on a copy of afifo whose echo loads the far phase in one step
 GRAY_ECHO := $(OUT)/gray-planted-echo

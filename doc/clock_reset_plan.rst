@@ -150,7 +150,17 @@ before the domain itself leaves reset.
 ``sram_clk`` domain's reset, and the ODDRX2F of a channel takes ``link_reset_n[c]`` through its
 framer's register. A third
 ``reset_sync`` (``core.resets.board_sync``) brings the board request into ``core_clk`` for the soft
-reset stretchers and the RESET_STATUS synchronizers, which only a board reset clears.
+reset stretchers, the RESET_STATUS synchronizers and the time base (``core.time_base``), which only
+a board reset clears.
+
+The time base runs in ``core_clk`` but is not reset with the core domain. Each link copies
+``now_us`` into its RX domain as a Gray code, and the parser samples it on every RXC edge, so the
+copy must change at most one bit per clock, which a proof covers. A reset takes the count to zero in
+one step. The board reset is the only reset that does so, and it also resets every RX domain, which
+then stays held until 100 us after the core domain leaves reset, so no parser uses a sample of the
+step. A core reset holds every RX domain in the same way through ``rx_stopped``, so the step that it
+used to make was not used either, but that rested on the loss detector of the ingress unit and not on
+this plan. A core reset now leaves the time base counting, and TIME reads on without a jump.
 
 Every clock crossing resets both of its sides together. A side's domain reset raises a request to the
 far side, and each side leaves reset only after the far side has acknowledged, so a crossing never

@@ -417,8 +417,8 @@ Addresses are 32-bit word addresses. The access column uses these terms.
    * - pulse
      - write only, the write starts an action and the register does not hold the value
 
-Reset values are those after a core reset or a board reset. Fields not named read as zero and are
-ignored on write. Counters are 32 bits and wrap.
+Reset values are those after a core reset or a board reset, except TIME, which only a board reset
+clears. Fields not named read as zero and are ignored on write. Counters are 32 bits and wrap.
 
 .. list-table:: Windows
    :header-rows: 1
@@ -525,7 +525,7 @@ Global registers
      - TIME
      - RO
      - 0
-     - 15:0, the microsecond time base, wraps
+     - 15:0, the microsecond time base, wraps. A board reset clears it, and a core reset does not
    * - 0x0009
      - BUS_ERRORS
      - RO
@@ -1452,7 +1452,7 @@ A board reset (``reset_n`` low) or the loss of lock of any PLL resets every doma
 can also be reset alone through SOFT_RESET, and an RX domain is held by the hardware while its
 RXC is stopped and for 100 us after it returns. A domain reset is asserted at once and released
 on the domain's own clock. Configuration lives in the core domain and survives every reset but
-a core reset and a board reset.
+a core reset and a board reset. The time base (TIME) restarts only with a board reset.
 
 .. list-table:: Outputs while every domain is in reset
    :header-rows: 1

@@ -16,6 +16,7 @@ from check_crossings import (ASYNC_RESET, BUNDLED, BUS, CLOCK_CONTROL, GEARING, 
 SYNC_BIT = "rtl/sync_bit.sv"
 AFIFO = "rtl/common/afifo.sv"
 SRAM_PORT = "rtl/sram/sram_port.sv"
+TIMEBASE = "rtl/regs/timebase.sv"
 VERIFIED = {
     SYNCHRONIZER: [SYNC_BIT, AFIFO],
     SYNCHRONIZER_GATED: [AFIFO],
@@ -41,6 +42,7 @@ PROVEN_GRAY = {
     "rd_echo": AFIFO,
     "retired_gray_a": SRAM_PORT,
     "retired_gray_b": SRAM_PORT,
+    "now_gray": TIMEBASE,
 }
 REGISTER_BIT = re.compile(r"^(?:(?P<instance>.*)\.)?(?P<register>[^.\[\]]+)\[\d+\]$")
 # a FIFO's write pointer, at the write address of its RAM

@@ -66,6 +66,7 @@ module rphy_core
     logic [1:0] link_reset_n;
     logic [8:0] soft_reset;
     logic [8:0] domain_in_reset;
+    logic       board_reset_n;
     logic [3:0] rx_clk;
     logic [3:0] rx_stopped;
 
@@ -84,6 +85,7 @@ module rphy_core
         .rx_reset_n,
         .sram_reset_n,
         .link_reset_n,
+        .board_reset_n,
         .domain_in_reset
     );
 
@@ -96,11 +98,13 @@ module rphy_core
     );
     assign core_reset_n = ~core_reset;
 
+    // The time base restarts with the board reset alone. A core reset leaves it counting, because
+    // every link copies it in Gray code and a jump to zero would change many bits at once.
     logic [15:0] now_us;
 
     timebase time_base (
         .clk     (core_clk),
-        .reset_n (core_reset_n),
+        .reset_n (board_reset_n),
         .now_us
     );
 

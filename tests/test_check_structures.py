@@ -294,6 +294,13 @@ class BusTest(unittest.TestCase):
         self.assertEqual(code, 0, output)
         self.assertRegex(output, r"Gray code synchronizer +2  rtl/sync_bit.sv")
 
+    def test_time_base_copy_passes(self):
+        netlist = Netlist()
+        netlist.bus("link.now_copy.now_gray", source="rtl/regs/timebase.sv:36.16-36.24", stage_source=SYNC_BIT)
+        code, output = run_check(netlist)
+        self.assertEqual(code, 0, output)
+        self.assertRegex(output, r"Gray code synchronizer +2  rtl/sync_bit.sv")
+
     def test_reset_echo_passes(self):
         netlist = Netlist()
         netlist.bus("link.fifo.rd_echo", source=AFIFO, stage_source=AFIFO, prefix="echo")

@@ -446,7 +446,7 @@ Clock crossings
    * - core
      - ``rx_clk[i]``
      - ``now_us``
-     - Gray code register in core, ``sync_bit`` 16 bits wide
+     - Gray code register in core (``timebase_gray``, one per link), ``sync_bit`` 16 bits wide
    * - core
      - ``rx_clk[i]``, ``gtx_clk``
      - MAC, ``ignore_inband``, quanta

@@ -81,6 +81,13 @@ shown to work by ``+plant_stale_read``, which forces one word onto the read-data
 cycle that the port is ready again after a flush. ``reset_sram`` with that plusarg must fail with
 this error.
 
+A third probe, beside the bench's log of domain resets, watches the time base. From one core
+clock to the next ``now_us`` must stay or step by one, except while the board reset holds it,
+because the links copy it into their RX domains as Gray code and a core reset must leave it
+counting. ``reset_core`` with
+``+plant_time_reset``, which forces the count to zero for one cycle at every core reset, must fail
+with that bench error (check bench-top-planted-time).
+
 At the end of a run the bench reads the global registers, the counters of link 0, the first
 session, flow map and reorder entries, the read DMA, profile buffer 0 and the first sixteen
 words of both framers and builders into ``bench.log``. These reads are not in ``host.log``, so

@@ -91,7 +91,7 @@ module ingress_link
   // time base to the RX side as Gray code
   logic [15:0] now_gray;
 
-  always_ff @(posedge core_clk) now_gray <= now_us ^ (now_us >> 1);
+  timebase_gray now_copy (.clk(core_clk), .now_us(now_us), .now_gray(now_gray));
 
   // RXC activity for the loss detector
   // The counter has no reset, because the RX domain is held in reset while

@@ -24,6 +24,7 @@ module reset_ctrl #(
     output logic [3:0] rx_reset_n,
     output logic       sram_reset_n,
     output logic [1:0] link_reset_n,
+    output logic       board_reset_n,
     output logic [8:0] domain_in_reset
 );
 
@@ -37,6 +38,8 @@ module reset_ctrl #(
         .reset_n_in (board_n),
         .reset_n    (board_core_n)
     );
+
+    assign board_reset_n = board_core_n;
 
     // soft reset stretchers
     logic [8:0] hold;

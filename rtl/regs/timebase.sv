@@ -22,3 +22,18 @@ module timebase #(
     end
 
 endmodule
+
+// Gray copy of the time base for a synchronizer in another clock domain
+/* verilator lint_off DECLFILENAME */
+module timebase_gray (
+    input  logic        clk,
+    input  logic [15:0] now_us,
+    output logic [15:0] now_gray
+);
+
+    // Kept, so that synthesis joins the copy neither with another link's nor with a unit's own
+    // register of now_us, whose top bit is the same.
+    (* keep *) always_ff @(posedge clk) now_gray <= now_us ^ (now_us >> 1);
+
+endmodule
+/* verilator lint_on DECLFILENAME */

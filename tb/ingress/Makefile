@@ -1,12 +1,12 @@
 # Ingress smoke benches: make sim, make sim-break (must fail), make icarus (afifo bench), make lint
 ROOT  := $(abspath ../..)
 BUILD := $(ROOT)/build/ingress/tb
-RTL   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/ingress/ingress_pkg.sv $(ROOT)/rtl/sync_bit.sv \
+RTL   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/ingress/ingress_pkg.sv $(ROOT)/rtl/sync_bit.sv $(ROOT)/rtl/regs/timebase.sv \
          $(ROOT)/rtl/common/afifo.sv $(ROOT)/rtl/common/sync_word.sv $(ROOT)/rtl/ingress/rgmii_rx.sv $(ROOT)/rtl/ingress/rgmii_tx.sv \
          $(ROOT)/rtl/ingress/depi_rx.sv $(ROOT)/rtl/ingress/link_rx.sv $(ROOT)/rtl/ingress/link_control.sv $(ROOT)/rtl/ingress/ingress_link.sv \
          $(ROOT)/rtl/ingress/session_table.sv $(ROOT)/rtl/ingress/write_dma.sv $(ROOT)/rtl/ingress/mdio_master.sv \
          $(ROOT)/rtl/ingress/ingress.sv
-SUPPORT := $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/regs/reset_ctrl.sv $(ROOT)/rtl/regs/timebase.sv
+SUPPORT := $(ROOT)/rtl/reset_sync.sv $(ROOT)/rtl/regs/reset_ctrl.sv
 PRIMS := $(addprefix $(ROOT)/tb/prims/,IDDRX1F.sv ODDRX1F.sv DELAYG.sv)
 TB    := $(PRIMS) $(abspath ingress_tb.sv)
 VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style

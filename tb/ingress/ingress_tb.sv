@@ -34,6 +34,7 @@ module ingress_tb;
   logic       core_reset_n, gtx_reset_n, sram_reset_n;
   logic [3:0] rx_reset_n, rx_clk, rx_stopped, link_up;
   logic [1:0] link_reset_n;
+  logic       board_reset_n;
   logic [8:0] domain_in_reset;
   logic [8:0] soft_reset = '0;
 
@@ -52,11 +53,12 @@ module ingress_tb;
     .rx_reset_n      (rx_reset_n),
     .sram_reset_n    (sram_reset_n),
     .link_reset_n    (link_reset_n),
+    .board_reset_n   (board_reset_n),
     .domain_in_reset (domain_in_reset)
   );
 
   logic [15:0] now_us;
-  timebase time_base (.clk(core_clk), .reset_n(core_reset_n), .now_us(now_us));
+  timebase time_base (.clk(core_clk), .reset_n(board_reset_n), .now_us(now_us));
 
   // device
   logic [15:0]        bus_addr = '0;

@@ -403,6 +403,37 @@ module tb_top;
 
     always @(negedge spi_cs_n)
         first_cs_ps = longint'(($realtime - reset_released[0]) * 1000.0);
+
+    // time base: one step at most per core clock, and back to zero only with the board reset
+    // The links copy it into their RX domains as Gray code, so a core reset must leave it counting.
+    // With +plant_time_reset the count is forced to zero for a cycle at every core reset, as when
+    // the time base took the core reset, and this check must report it.
+    logic [15:0] time_last;
+    logic        time_known = 1'b0;
+
+    always @(posedge `CORE_SCOPE.core_clk)
+        if (!`CORE_SCOPE.board_reset_n) begin
+            time_known <= 1'b0;
+        end else begin
+            if (time_known && `CORE_SCOPE.now_us != time_last && `CORE_SCOPE.now_us != time_last + 16'd1)
+                bench_error($sformatf("time base stepped from %0d to %0d outside a board reset", time_last,
+                                      `CORE_SCOPE.now_us));
+            time_last  <= `CORE_SCOPE.now_us;
+            time_known <= 1'b1;
+        end
+
+    initial
+        if ($test$plusargs("plant_time_reset"))
+            forever begin
+                @(negedge `CORE_SCOPE.core_reset_n);
+                if (!`CORE_SCOPE.board_reset_n)
+                    continue;
+                force `CORE_SCOPE.time_base.now_us = 16'd0;
+                @(posedge `CORE_SCOPE.core_clk);
+                #(0.5);
+                release `CORE_SCOPE.time_base.now_us;
+                $fdisplay(bench_log, "# planted: time base zeroed by the core reset at %0t", $time);
+            end
 `else
     int reset_releases [0:8];
 
