@@ -387,8 +387,11 @@ Every crossing of the port is one of the common structures, and
 ``flow/check_structures.py`` (``make structures``, over the whole design) fails on
 a crossing of the port that is built anywhere else or breaks the netlist rule of its
 structure. The FIFO pointers and the retired counts are proved to change one bit
-per clock (``make gray``). The ``throttle`` bus is refused by the rule for buses,
-as the Crossings section records.
+per clock (``make gray``). A copy of ``throttle`` in ``core_clk`` steps a toggle
+whenever the setting changes, and the SRAM side loads the word when the toggle
+arrives and again after each of its holds, so the arbiter never works from a mix
+of two settings. The copy has no reset, so it follows the register through a
+core reset as well.
 
 =============================== ==================== ====================== ============= =====================================
 Signal                          From                 To                     Built by      Structure and bound
@@ -398,7 +401,7 @@ their read pointers             ``sram_clk``         ``core_clk``           ``af
 read-data FIFO pointers         both ways            both ways              ``afifo``     as above
 FIFO storage read               writer's clock       reader's clock         ``afifo``     read two synchronizer cycles after the write
 retired counts A and B          ``sram_clk``         ``core_clk``           ``sync_bit``  16-bit Gray, two stages, bit skew under 7.5 ns
-``throttle``                    ``core_clk``         ``sram_clk``           ``sync_bit``  two stages, a change may be seen mixed for one cycle
+``throttle``                    ``core_clk``         ``sram_clk``           ``sync_word`` word loaded two cycles after its toggle
 reset requests and echoes       both ways            both ways              ``sync_bit``  one bit each, two stages
 write data, release             ``sram_clk``         ``sram_clk_capture``   ``sram_bank`` fixed phase, 5.94 ns, route under 5.34 ns
 captured read data              ``sram_clk_capture`` falling ``sram_clk``   ``sram_bank`` fixed phase, 5.31 ns, route under 4.71 ns

@@ -185,7 +185,29 @@ module sram_port #(
     logic [3:0] slot_cycle;
     logic [4:0] slot_pattern;
 
-    sync_bit #(.WIDTH(4)) throttle_sync (.clk(sram_clk), .reset_n(1'b1), .d(throttle), .q(throttle_sram));
+    // The setting crosses as a word behind a toggle that steps on every change, so sram_clk never
+    // takes a mix of two values. The copy has no reset and follows the register through a core
+    // reset as well, and the SRAM side takes the word again after every hold.
+    /* verilator lint_off PROCASSINIT */
+    logic [3:0] throttle_word   = '0;
+    logic       throttle_toggle = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge core_clk) begin
+        throttle_word <= throttle;
+        if (throttle != throttle_word) throttle_toggle <= !throttle_toggle;
+    end
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    sync_word #(.WIDTH(4), .LOAD_AFTER_RESET(1'b1)) throttle_capture (
+        .clk     (sram_clk),
+        .reset_n (!sram_hold),
+        .toggle  (throttle_toggle),
+        .d       (throttle_word),
+        .q       (throttle_sram),
+        .changed ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     always_ff @(posedge sram_clk) begin
         if (sram_rst)

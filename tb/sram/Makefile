@@ -1,6 +1,6 @@
 # SRAM controller unit checks: make (Verilator smoke test), icarus, planted, planted-skew, stale, lint, ooc
 BUILD ?= ../../build/sram
-RTL := ../../rtl/sync_bit.sv ../../rtl/common/afifo.sv $(addprefix ../../rtl/sram/,sram_port.sv sram_bank.sv sram_ooc.sv)
+RTL := ../../rtl/sync_bit.sv ../../rtl/common/afifo.sv ../../rtl/common/sync_word.sv $(addprefix ../../rtl/sram/,sram_port.sv sram_bank.sv sram_ooc.sv)
 TB := ../prims/ODDRX1F.sv zbt_model.sv tb_sram.sv
 
 .PHONY: all verilator icarus planted planted-skew stale lint ooc
