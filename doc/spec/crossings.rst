@@ -44,19 +44,19 @@ input that a foreign domain reaches.
    * - gated synchronizer
      - as above, but the foreign bit passes a LUT whose other inputs come only from the
        destination domain
-     - the stopped-clock acknowledge of the link FIFO (``stopped && req``)
+     - none (the structure check refuses it)
    * - Gray code synchronizer
      - synchronizer bits whose first stages form one bus, with ``gray`` in a name of the source
        or of the first stage
      - FIFO pointers, retired counts, ``now_us``
    * - bus synchronizer
      - synchronizer bits that form one bus and are not named as Gray code
-     - FIFO reset phase and echo, ``throttle``
+     - FIFO reset phase and echo
    * - bundled data
      - a flip-flop with one foreign bit at its data input and no second stage, whose clock
        enable is reached, within two register stages, by a synchronizer output from the same
        source domain
-     - link settings, framer settings and status, counter event codes
+     - link settings, framer settings and status, counter event codes, SRAM throttle
    * - FIFO RAM read
      - a distributed RAM written in one domain and read at an address from the domain of the
        register it reaches, or a block RAM whose ports run in two domains
@@ -138,12 +138,12 @@ The files of each structure are these.
        pointer copies and the request, phase and echo of its reset handshake
      - every unit bench that uses them, and the ``afifo`` bench with its planted break
    * - gated synchronizer
-     - ``afifo``, the stopped acknowledge of its reset handshake
-     - ``afifo`` bench
+     - none, since the netlist rule refuses it in every file
+     - planted inverter (structures-lut-bad)
    * - bundled data
      - ``sync_word`` (``rtl/common/sync_word.sv``) and ``framer_handshake``
        (``rtl/framer/framer_handshake.sv``)
-     - ingress bench (link settings and counter events), framer bench
+     - ingress bench (link settings and counter events), SRAM bench (throttle), framer bench
    * - FIFO RAM read
      - ``afifo``
      - ``afifo`` bench
@@ -160,16 +160,20 @@ The files of each structure are these.
      - ``clock_gen`` (``rtl/clock_gen.sv``)
      - clock generator bench
 
-The first five rows are the synchronizing structures proper. The last three move data between
-clocks without a synchronizer. Related clocks are timed against their edge-to-edge time, and a
-gearing cell and a clock control input live in hard cells, so each of them has one place in the
-RTL and is listed with its own file.
+The first five rows are the synchronizing structures proper, and the gated synchronizer has no
+user left. The last three move data between clocks without a synchronizer. Related clocks are
+timed against their edge-to-edge time, and a gearing cell and a clock control input live in hard
+cells, so each of them has one place in the RTL and is listed with its own file.
 
 ``sync_bit`` takes a ``WIDTH`` for buses and Gray counts. With ``SYNC_RESET`` it takes its reset
 at the clock edge, because the copy of a Gray pointer is cleared by a register of its own domain
 and not by a domain reset. The DEPI parser of each link copies the Gray-coded ``now_us`` with a
 16-bit ``sync_bit`` whose reset is tied off, as the count is decoded afresh every cycle, and
 decodes it in two register steps behind the second stage. Its cells keep the parser's prefix.
+The Gray code is registered in each link by ``timebase_gray`` (``rtl/regs/timebase.sv``, instance
+``now_copy`` of ``ingress_link``), which is kept. Unkept, synthesis joined the four links' copies
+into one and joined its top bit, which equals ``now_us[15]``, with the latency monitor's register
+of the time base, so the bus was copied from two registers of two files.
 
 ``sync_word`` captures a word that the source holds still before it steps a toggle. The toggle
 crosses through a ``sync_bit``, and the word is loaded when the synchronized toggle moves, by
@@ -177,7 +181,10 @@ which time it has been steady for two destination cycles. With ``LOAD_AFTER_RESE
 cycle after the destination's reset also loads, which picks up a word written while that domain
 was held. The link settings (MAC address and ``ignore_inband`` into each RX domain, MAC address
 and PAUSE quanta into ``gtx_clk``) use it in that mode, and the counter events of each RX domain
-use it with its ``changed`` output to raise the pending event. ``framer_handshake`` differs in
+use it with its ``changed`` output to raise the pending event. The SRAM port carries ``throttle``
+into ``sram_clk`` in it too. A copy of the setting in ``core_clk`` steps the toggle whenever the
+setting changes, including at a core reset, and the SRAM side loads the word again after each of
+its holds. ``framer_handshake`` differs in
 that the source waits for the destination's echo of the toggle before it takes the next word, so
 it stays a module of its own.
 
@@ -199,12 +206,13 @@ stored or taken, while the pointers stay Gray coded and cross through two stages
 Gray code proofs
 ~~~~~~~~~~~~~~~~
 
-``make gray`` runs the four tasks of ``formal/gray.sby``, each by k-induction in ``sby`` with
+``make gray`` runs the five tasks of ``formal/gray.sby``, each by k-induction in ``sby`` with
 yices to a depth of 24 steps. Both clocks and every input are free (``multiclock on``), and the
-registers of the FIFO start from any value. The wrappers ``formal/afifo_gray.sv`` and
-``formal/retired_gray.sv`` keep the last value of each register at its own clock and assert
-that at most one bit has changed. Helper assertions tie each Gray register to its binary count
-in the unit's own code, which makes the induction close, and they are proved with the rest.
+registers of the unit start from any value. The wrappers ``formal/afifo_gray.sv``,
+``formal/retired_gray.sv`` and ``formal/time_gray.sv`` keep the last value of each register at its
+own clock and assert that at most one bit has changed. Helper assertions tie each Gray register to
+its binary count in the unit's own code, which makes the induction close, and they are proved with
+the rest.
 
 .. list-table::
    :header-rows: 1
@@ -214,10 +222,10 @@ in the unit's own code, which makes the induction close, and they are proved wit
      - Registers proved
    * - ``fifo_link``
      - ``afifo``, 1,024 words in block RAM, as in ``link_rx``
-     - ``wr_gray``, ``rd_gray``, ``wr_phase``, ``rd_phase``
+     - ``wr_gray``, ``rd_gray``, ``wr_phase``, ``rd_phase``, ``wr_echo``, ``rd_echo``
    * - ``fifo_framer``
      - ``afifo``, 512 words with the block RAM output register, as in the framer
-     - ``wr_gray``, ``rd_gray``, ``wr_phase``, ``rd_phase``
+     - ``wr_gray``, ``rd_gray``, ``wr_phase``, ``rd_phase``, ``wr_echo``, ``rd_echo``
    * - ``fifo_sram``
      - ``afifo``, 16 words with ``SHARED_RESET``, ``DIRECT_READ`` and four read copies, as in the
        SRAM port
@@ -225,14 +233,30 @@ in the unit's own code, which makes the induction close, and they are proved wit
    * - ``retired``
      - ``sram_port`` with its defaults
      - ``retired_gray_a``, ``retired_gray_b``
+   * - ``time_base``
+     - ``timebase`` with its default of 75 cycles per microsecond, reset through a ``reset_sync``
+       as in ``reset_ctrl``, and ``timebase_gray``
+     - ``now_gray``
 
 A pointer is checked from the first clear of its side on, since the domain reset at start-up
 clears it before the far side looks. A clear may set a pointer, or a retired count one clock
 later, to zero in one step. The far side is then held by the reset handshake, which the
 ``afifo`` and SRAM benches check and the proof does not. A request phase steps one bit from any
-state. On a copy of ``afifo`` whose ``to_gray`` returns its argument, so that both pointers
-count in binary, each of the three FIFO tasks must fail with a counterexample on a pointer step
-(``make gray-planted``, check gray-bad). The tasks take about 15 s together.
+state, and so does an echo, which moves one phase a clock toward the synchronized far phase. The
+time base's Gray copy may go to zero in one step after its reset. That reset is the board reset
+alone, which also resets every RX domain and keeps it held until 100 us after the core domain
+leaves reset (Clock and reset plan), so no running parser samples the step. The proof does not
+cover that part.
+
+Each proof must be seen to fail. On a copy of ``afifo`` whose ``to_gray`` returns its argument,
+so that both pointers count in binary, each of the three FIFO tasks must fail with a
+counterexample on a pointer step, and on a copy of ``timebase_gray`` that registers ``now_us`` in
+binary the ``time_base`` task must fail on ``now_gray_step`` (``make gray-planted``, check
+gray-bad). The time base fails in the induction step, because from the board reset the count
+takes 75 clocks to step, more than the 24 of the base case. On a copy of ``afifo`` whose echo
+loads the synchronized far phase in one step, as it did before the fix below, the two FIFO tasks
+with a handshake of their own must fail on an echo step (``make gray-planted-echo``, check
+gray-echo-bad). The five tasks take about 15 s together.
 
 Results and planted faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,8 +266,37 @@ refusal, and a count of cells passed and failed. It also compares the count and 
 row with the crossing list below, as ``make crossings`` does. The routed delays and the Gray
 spread are bounded by ``check_crossings.py`` on a routed run only.
 
-On the netlist of the current RTL (``5636e80478c3b440``) 1,285 cells pass and 96 fail, and the
-check stays in the known misses until the RTL is changed:
+On the netlist of the current RTL (``52826520f118cef3``) all 1,378 destination cells pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Cells
+     - Built in
+   * - two-stage synchronizer
+     - 76
+     - ``sync_bit`` 64, ``afifo`` 12
+   * - Gray code synchronizer
+     - 249
+     - ``afifo`` 153 (FIFO pointers), ``sync_bit`` 96 (the links' ``now_gray`` and the retired
+       counts)
+   * - bus synchronizer
+     - 48
+     - ``afifo`` (request phases and echoes)
+   * - bundled data
+     - 694
+     - ``sync_word`` 472, ``framer_handshake`` 222
+   * - FIFO RAM read
+     - 63
+     - ``afifo``
+   * - asynchronous reset, related clocks, gearing cell, clock control
+     - 42, 192, 10, 4
+     - ``reset_sync``, ``sram_bank``, ``framer_phy``, ``clock_gen``
+
+The first run of the check, on the netlist of commit b989cba (``5636e80478c3b440``), passed
+1,285 cells and refused 96 in four groups. Each group was fixed in the RTL, and no rule of the
+check was changed.
 
 .. list-table::
    :header-rows: 1
@@ -251,39 +304,44 @@ check stays in the known misses until the RTL is changed:
    * - Crossing
      - First stages
      - Refused because
-     - Change that would pass it
-   * - ``now_gray`` of each link (``ingress_link``) into the parser's ``now_sync``
+     - Fix
+   * - ``now_gray`` of each link into the parser's ``now_sync``
      - 64
-     - no proof covers it. ``now_us`` is reset with the core domain alone, so a core reset takes
-       it to zero in one step while the RX domains keep sampling.
-     - reset the time base with the board reset only, and add ``now_gray`` to the proofs
+     - no proof covered it. ``now_us`` was reset with the core domain, so a core reset took it to
+       zero in one step (while ``rx_stopped`` held every RX domain), and synthesis had joined the
+       copy's top bit with ``now_monitor[15]``.
+     - the time base is reset with the board reset alone (``board_reset_n`` of ``reset_ctrl``),
+       each link keeps its own copy in ``timebase_gray``, and the ``time_base`` task proves it
    * - ``wr_echo`` and ``rd_echo`` of every ``afifo`` with its own handshake
      - 24
-     - no proof covers them. An echo loads the synchronized far phase, which may have stepped
-       more than once since the last load. A bounded run with domain resets of one cycle, and
-       neither clock more than twice as fast as the other, found an echo that changed both bits
-       in one clock. With ``reset_sync`` ahead of both resets, a 60-step run did not finish in
-       20 minutes.
-     - step the echo one phase at a time toward the synchronized far phase, and add it to the
-       proofs
+     - no proof covered them. An echo loaded the synchronized far phase, which may have stepped
+       twice since the last load, and a bounded run with domain resets of one cycle found an echo
+       that changed both bits in one clock.
+     - the echo steps one phase a clock toward the synchronized far phase, and the two FIFO tasks
+       with a handshake prove it
    * - ``throttle`` from the global registers into ``sram_clk``
      - 4
-     - a plain 4-bit bus through ``sync_bit``, which the SRAM section accepts as mixed for one
-       cycle
-     - carry it in a ``sync_word``, as the link settings are
+     - a plain 4-bit bus through ``sync_bit``, which could be taken mixed for one cycle
+     - a copy in ``core_clk`` steps a toggle whenever the setting changes, and a ``sync_word``
+       loads the word into ``sram_clk``
    * - stop acknowledge of the four link FIFOs (``far_stop_sync`` of ``rd_side``)
      - 4
-     - a LUT (``stopped && req``) sits between ``req`` in ``rgmii_rxc[i]`` and the first stage
-     - form the acknowledge on the reading side from ``wr_stopped``, which is already a
-       ``core_clk`` signal there, and the synchronized far request (``far_req_sync``)
+     - a LUT (``stopped && req``) sat between ``req`` in ``rgmii_rxc[i]`` and the first stage
+     - the reading side answers its own request from ``wr_stopped``, a ``core_clk`` level, and its
+       copy of the far request (``far_req_sync``), so the gated synchronizer is gone
+
+The crossing list below changed with these fixes. From ``core_clk`` to ``sram_clk`` the
+throttle's toggle adds a two-stage synchronizer (2 to 3), its word adds a bundled-data row of four
+and the bus synchronizer row of four is gone. The gated synchronizer row of each RX domain is gone
+too.
 
 Three planted faults must each fail the check with their own message, each synthesized on its
 own:
 
 * ``make structures-planted`` (check structures-bad) keeps the parser's former ``now_us``
   synchronizer, two plain flip-flops written in place beside a ``sync_bit``. Its 16 first stages
-  are built outside a listed file and copy ``now_gray``, which no proof covers, and the
-  ``sync_bit`` passes.
+  are built outside a listed file and copy a ``now_gray`` that is not built in
+  ``rtl/regs/timebase.sv``, so no proof covers it, and the ``sync_bit`` passes.
 * ``make structures-planted-lut`` (check structures-lut-bad) puts an inverter ahead of the first
   stage in a copy of ``sync_bit`` that keeps the name ``rtl/sync_bit.sv``, so the file rule
   passes and only the netlist rule can refuse it.
@@ -299,8 +357,12 @@ These parts stay unchecked:
 * A bus is recognized by the name of its first stages, one name with bit indices. Bits of one
   value copied through separately named synchronizers are checked as single bits.
 * A register is taken as proved by its name and file. The proofs cover the parameters of the
-  three FIFO users and the SRAM port's defaults, and a new user with other parameters needs its
-  own task.
+  three FIFO users, the SRAM port's defaults and the time base's default, and a new user with
+  other parameters needs its own task.
+* The steps that the proofs allow, a pointer's or a retired count's clear and the time base's
+  board reset, are safe only because the far side is held then. The benches check the reset
+  handshakes, and nothing checks the board reset's hold of the RX domains beyond the reset
+  scenarios of the top-level bench.
 * Bundled data, reset stages, related clocks, gearing cells and clock control are judged by the
   classification and their file, so a LUT ahead of a bundled-data capture register passes.
 * The proofs sample every bit exactly and do not model metastability.
@@ -462,7 +524,8 @@ counted by RAM or I/O cell. A bus counts one per bit. The Bound column is the ch
 the routed delay of every crossing of the row, and none where the structure is not bounded.
 The Routed column is the worst routed delay of the row on seed 2 of run 27 (release commit
 a536291, netlist ``6a039133630e86fb``), the committed seed. It is a record of that run and is not
-checked. Earlier runs are in the run record of the crossing bounds.
+checked. The two rows that the throttle's fix changed have no routed figure until the next routed
+run. Earlier runs are in the run record of the crossing bounds.
 
 .. csv-table:: Crossings of the synthesized netlist
    :header: Source, Destination, Structure, Count, Bound (ns), Routed (ns)
@@ -502,9 +565,9 @@ checked. Earlier runs are in the run record of the crossing bounds.
    ``core_clk``, ``rgmii_rxc[3]``, bus synchronizer, 4, 8.00, 1.81
    ``core_clk``, ``rgmii_rxc[3]``, bundled data, 49, 8.00, 2.70
    ``core_clk``, ``rgmii_rxc[3]``, asynchronous reset, 3, none,
-   ``core_clk``, ``sram_clk``, two-stage synchronizer, 2, 7.50, 1.29
+   ``core_clk``, ``sram_clk``, two-stage synchronizer, 3, 7.50,
    ``core_clk``, ``sram_clk``, Gray code synchronizer, 10, 7.50, 2.14
-   ``core_clk``, ``sram_clk``, bus synchronizer, 4, 7.50, 3.25
+   ``core_clk``, ``sram_clk``, bundled data, 4, 7.50,
    ``core_clk``, ``sram_clk``, FIFO RAM read, 26, none,
    ``core_clk``, ``sram_clk``, asynchronous reset, 3, none,
    ``gtx_clk``, ``core_clk``, two-stage synchronizer, 5, 13.33, 1.30
@@ -535,25 +598,21 @@ checked. Earlier runs are in the run record of the crossing bounds.
    ``ref_clk``, ``rgmii_rxc[3]``, asynchronous reset, 3, none,
    ``ref_clk``, ``sram_clk``, asynchronous reset, 3, none,
    ``rgmii_rxc[0]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 2.30
-   ``rgmii_rxc[0]``, ``core_clk``, gated synchronizer, 1, 13.33, 3.50
    ``rgmii_rxc[0]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 2.36
    ``rgmii_rxc[0]``, ``core_clk``, bus synchronizer, 4, 13.33, 2.13
    ``rgmii_rxc[0]``, ``core_clk``, bundled data, 4, 13.33, 1.93
    ``rgmii_rxc[0]``, ``core_clk``, FIFO RAM read, 4, none,
    ``rgmii_rxc[1]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 1.57
-   ``rgmii_rxc[1]``, ``core_clk``, gated synchronizer, 1, 13.33, 3.33
    ``rgmii_rxc[1]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 2.13
    ``rgmii_rxc[1]``, ``core_clk``, bus synchronizer, 4, 13.33, 2.69
    ``rgmii_rxc[1]``, ``core_clk``, bundled data, 4, 13.33, 1.29
    ``rgmii_rxc[1]``, ``core_clk``, FIFO RAM read, 4, none,
    ``rgmii_rxc[2]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 1.60
-   ``rgmii_rxc[2]``, ``core_clk``, gated synchronizer, 1, 13.33, 3.63
    ``rgmii_rxc[2]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 1.60
    ``rgmii_rxc[2]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.30
    ``rgmii_rxc[2]``, ``core_clk``, bundled data, 4, 13.33, 1.32
    ``rgmii_rxc[2]``, ``core_clk``, FIFO RAM read, 4, none,
    ``rgmii_rxc[3]``, ``core_clk``, two-stage synchronizer, 8, 13.33, 2.13
-   ``rgmii_rxc[3]``, ``core_clk``, gated synchronizer, 1, 13.33, 5.00
    ``rgmii_rxc[3]``, ``core_clk``, Gray code synchronizer, 11, 13.33, 1.55
    ``rgmii_rxc[3]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.52
    ``rgmii_rxc[3]``, ``core_clk``, bundled data, 4, 13.33, 1.56

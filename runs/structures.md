@@ -51,3 +51,96 @@ with the stopped inputs low did not finish within its 20-minute limit. Neither t
 
 The echo under realistic resets, `now_gray` (no proof written, since a core reset alone breaks the
 property), and the change of each failing group, which was described and not built.
+
+## The four groups fixed
+
+We changed the RTL in commits 09c4786 (reset echo and stop acknowledge of `afifo`), 70f2d6d (time
+base) and 8e9c69e (SRAM throttle), and ran `make synth`, `make structures` and `make gray` on 8e9c69e
+(netlist `52826520f118cef3`, Yosys 0.69+post, SBY 0.68, Yices 2.7.0). No rule of the check changed.
+The proven registers grew by `wr_echo` and `rd_echo` of `afifo` and `now_gray` of
+`rtl/regs/timebase.sv`, each covered by a task of `formal/gray.sby`.
+
+| Check | Cells passed | Cells failed |
+|---|---|---|
+| netlist rules at b989cba (`5636e80478c3b440`) | 1,285 | 96 |
+| netlist rules at 8e9c69e (`52826520f118cef3`) | 1,378 | 0 |
+
+```
+Gray code synchronizer                   153  rtl/common/afifo.sv
+Gray code synchronizer                    96  rtl/sync_bit.sv
+bus synchronizer                          48  rtl/common/afifo.sv
+bundled data                             472  rtl/common/sync_word.sv
+1378 passed, 0 failed
+structures: pass
+```
+
+The cell count fell by three: the four gated first stages and the four throttle bits went, and
+the throttle's toggle (one first stage) and its word (four bundled-data registers) came. The first
+run on the new netlist failed only on the crossing list, with these rows, which the Crossings
+section now holds:
+
+```
+ERROR: core_clk -> sram_clk, two-stage synchronizer: 3 in the netlist, 2 in doc/spec/crossings.rst
+ERROR: core_clk -> sram_clk, bus synchronizer: 0 in the netlist, 4 in doc/spec/crossings.rst
+ERROR: core_clk -> sram_clk, bundled data: 4 in the netlist, 0 in doc/spec/crossings.rst
+ERROR: rgmii_rxc[0] -> core_clk, gated synchronizer: 0 in the netlist, 1 in doc/spec/crossings.rst
+```
+
+Each group and its fix:
+
+- `now_gray`. The time base now takes the board reset alone (`board_reset_n` of `reset_ctrl`), and
+  each link registers its Gray copy in a kept `timebase_gray`. Unkept, synthesis had joined the four
+  links' copies into one and the top bit with `now_monitor[15]`. The copies add 49 flip-flops
+  (40,250 to 40,296 in all with the other changes). Note that the old core reset was not a failure
+  in operation either: it sets `rx_stopped` at once, which holds every RX domain until 100 us after
+  the core, so no running parser used a sample of the step. The change moves that argument from the
+  loss detector to the reset plan, and a core reset no longer clears TIME.
+- `wr_echo` and `rd_echo`. The echo steps one phase a clock toward the synchronized far phase. The
+  afifo bench passed unchanged (every case, Verilator and Icarus), and so did its planted break.
+- `throttle`. A copy in `core_clk` with no reset steps a toggle on every change, and a `sync_word`
+  with `LOAD_AFTER_RESET`, reset by the SRAM side's hold, takes the word into `sram_clk`.
+- The stop acknowledge. The reading side answers its own request from `wr_stopped`, a `core_clk`
+  level, and `far_req_sync`, so `far_stop_sync` and its LUT are gone.
+
+## Gray proofs after the fix
+
+All five tasks closed by k-induction at depth 24 in 13 s together. Planted copies failed as
+follows (`make gray-planted` printed `0 passed, 4 failed`, `make gray-planted-echo` `0 passed, 2
+failed`):
+
+```
+[gray-planted/runs/fifo_link] summary:   failed assertion afifo_gray.rd_pointer_step at afifo_gray.sv:85.7-85.111 step 17
+[gray-planted/runs/fifo_sram] summary:   failed assertion afifo_gray.wr_pointer_step at afifo_gray.sv:83.7-83.111 step 5
+[gray-planted/runs/time_base] summary:   failed assertion time_gray.now_gray_step at time_gray.sv:41.7-41.93
+[gray-planted-echo/runs/fifo_link] summary:   failed assertion afifo_gray.wr_echo_step at afifo_gray.sv:101.7-101.89 step 1
+```
+
+The binary time base copy fails only in the induction step: from the reset the count takes 75
+clocks to step, beyond the 24 steps of the base case. The echo that loads the far phase fails at
+step 1, because the far phase's synchronizer starts two phases from the echo. That shows the
+assertion is live but is not the mechanism of the earlier bounded run, which needed resets of one
+cycle.
+
+## Other checks on the changed RTL
+
+| Check | Result |
+|---|---|
+| afifo, ingress, SRAM and framer benches with their planted rows (10 rows) | 10 passed |
+| top-level `ci.list`, bench without the time base probe | 37 passed, 0 failed |
+| with the time base probe: `reset_core`, `reset_core_counters`, `reset_core_monitor`, `reset_core_histogram`, `reset_board`, `in_order_four_links`, `bench-top-planted-stale` and `bench-top-planted-time` | 8 passed (the plant reported `time base stepped from 1409 to 0 outside a board reset`) |
+| structures, structures-bad, structures-lut-bad, structures-load-bad, crossings, gray, gray-bad, gray-echo-bad, regions and its two plants, channels and its two plants, xcheck and its two plants, lint, units | all pass |
+| planted faults of `tests/faults.tsv` (F7 in `afifo`, F10 in `sram_port` among them) | pass |
+| unit tests of `tests/` | 348 pass |
+
+`make regions` first failed on the SRAM region, which lost `throttle_sync` and gained
+`throttle_capture` with two registers named in `sync_word.sv`. Three rows in
+`flow/region_changes.tsv` list that change, and the check then passed 94 items. The links' new
+`now_copy` instances lie in no region.
+
+## Not checked
+
+No place and route was run on the new netlist, so the routed bounds of the changed rows, the Gray
+spread of the per-link `now_gray` copies and the `core_clk` routes from the time base to each copy
+are not measured, and nothing shows that every clock still meets. The handshake of `afifo` as a
+whole (echo matching, hold timing) is still checked only by the benches, and the hold of every RX
+domain across the board reset, which the time base proof relies on, only by the reset scenarios.
