@@ -168,10 +168,10 @@ its RXC stopped, and leaves it on its own clock after RXC has been stable for 10
 
 Configuration lives in the core domain. It survives every reset except a board reset and a core reset, so no
 link or timing event needs the host. A core reset keeps the maps, SESSION_ID and FLOW_PROFILE, which sit in
-RAM, and returns every other register to its reset value. The time base (TIME) is the exception: only a board
-reset restarts it, and it counts on through a core reset, because each link copies it into its RX domain
-as a Gray code, which must not change more than one bit at a time. A core reset also resets the SPI port, so the host must wait for
-RESET_STATUS bit 0 to clear, about 1 us, and then reconfigure. The reorder engine clears its RAMs for about
+RAM, and returns every other register to its reset value. The time base (TIME) is the exception. Only a board
+reset restarts it, and it counts on through a core reset, because each link copies it into its RX domain as
+a Gray code, which must never change more than one bit at a time. A core reset also resets the SPI port, so
+the host must wait for RESET_STATUS bit 0 to clear, about 1 us, and then reconfigure. The reorder engine clears its RAMs for about
 110 us after a core reset, and the SPI port must not write its table until then.
 
 Every clock crossing resets both of its sides together through a request and acknowledge handshake, and a
