@@ -131,6 +131,7 @@ cycle.
 | structures, structures-bad, structures-lut-bad, structures-load-bad, crossings, gray, gray-bad, gray-echo-bad, regions and its two plants, channels and its two plants, xcheck and its two plants, lint, units | all pass |
 | planted faults of `tests/faults.tsv` (F7 in `afifo`, F10 in `sram_port` among them) | pass |
 | unit tests of `tests/` | 348 pass |
+| four-state smoke run in Icarus (`make -C tb/top icarus`, `smoke_short`), SRAM bench in Icarus | pass, no unknown control output (781 s), 16 passed |
 
 `make regions` first failed on the SRAM region, which lost `throttle_sync` and gained
 `throttle_capture` with two registers named in `sync_word.sv`. Three rows in
