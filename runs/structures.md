@@ -126,8 +126,8 @@ cycle.
 | Check | Result |
 |---|---|
 | afifo, ingress, SRAM and framer benches with their planted rows (10 rows) | 10 passed |
-| top-level `ci.list`, bench without the time base probe | 37 passed, 0 failed |
-| with the time base probe: `reset_core`, `reset_core_counters`, `reset_core_monitor`, `reset_core_histogram`, `reset_board`, `in_order_four_links`, `bench-top-planted-stale` and `bench-top-planted-time` | 8 passed (the plant reported `time base stepped from 1409 to 0 outside a board reset`) |
+| top-level `ci.list` (`make -C tb/top run JOBS=4`), bench with the time base probe | 37 passed, 0 failed, 14 minutes |
+| `bench-top-planted-time` and `bench-top-planted-stale` | pass (the plant reported `time base stepped from 1409 to 0 outside a board reset`) |
 | structures, structures-bad, structures-lut-bad, structures-load-bad, crossings, gray, gray-bad, gray-echo-bad, regions and its two plants, channels and its two plants, xcheck and its two plants, lint, units | all pass |
 | planted faults of `tests/faults.tsv` (F7 in `afifo`, F10 in `sram_port` among them) | pass |
 | unit tests of `tests/` | 348 pass |
