@@ -234,3 +234,29 @@ Info: 2.12 ns logic, 7.26 ns routing
 
 The refusal could be registered beside the winner, one cycle earlier, which the flags' timing
 allows (the pick comes at least five cycles after they settle). That was not done for this release.
+
+## The cover window
+
+Commit 791cfd3 (the builder of release 1.2). The scheduler judges each profile's shortened
+codeword against the cover window, which a pipeline of eight registers turns into the fewest
+data bytes that fit, and the settling lasts twelve cycles. `make ooc UNIT=builder` on seeds 1 to
+3:
+
+| Seed | Result | Achieved | Before (05105f2) |
+|---|---|---|---|
+| 1 | met | 113.46 MHz | 117.12 MHz |
+| 2 | met | 115.21 MHz | 112.84 MHz |
+| 3 | met | 114.08 MHz | 106.54 MHz |
+
+Every seed meets the 100 MHz target. The pick no longer reaches the age flags' clock enables
+through the short count, and the worst paths are spread over the packer's buffer read, the walk's
+symbol issue and a profile's stage-one flags:
+
+```
+seed 1: Source packer.buffer.0.0.DOB7, 5.46 ns logic, 3.35 ns routing
+seed 2: Source placement.issue_symbol_TRELLIS_FF_Q_4.Q, 2.93 ns logic, 5.75 ns routing
+seed 3: Source scheduler.holds_full_..._TRELLIS_FF_DI.Q, 2.12 ns logic, 6.64 ns routing
+```
+
+The first version of the window (7490460, before the cap and the continuous short count) gave
+113.13, 110.71 and 119.03 MHz on the same seeds.
