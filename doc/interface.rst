@@ -1430,7 +1430,7 @@ one address or resource.
    * - Two captures of the same pseudowire
      - The second makes the bank of the first live again and empty, so bins of the first that
        were not read are lost. Every update picked before the first capture has been written by
-       then, since two register requests are at least 67 cycles apart and a bin write lands five
+       then, since two register requests are at least 67 cycles apart and a bin write lands six
        cycles after its pick
    * - Capture in flight when the core domain is reset
      - The reset wins. Both banks of every pseudowire read as zero, the live bits return to bank

@@ -350,7 +350,12 @@ before a capture therefore lands in the captured bank, even if its write comes s
 later, and one picked after it lands in the new live bank. Nothing can be in flight to the new live
 bank when it is emptied, because it last took updates before the previous capture, and the
 register bus brings two requests at least 67 cycles apart (Register bus in Ports and registers)
-against the five cycles from pick to bin write.
+against the six cycles from pick to bin write.
+
+An update looks its live bit up in R. A capture and a bin read use the bank that is not live, and
+they look it up when the request is decoded, the cycle before P, so that the 64-way select of the
+live bits does not lie in front of the empty flags. The bit is still the same in P, because only a
+capture changes it and captures are host requests, which are at least 67 cycles apart.
 
 CLEAR_ALL empties both banks of every pseudowire at the bin path's write stage, and hides every
 older bin result from the bin forwarding, as it does for the entries. An update picked before it
@@ -360,8 +365,10 @@ Update pipeline of the bins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bin update is a second read-modify-write in the same pipeline, ordered by the same pick. Its
-address (bank, pseudowire, bin) needs L and the bin search, so it runs one stage behind the entry
-path and has forwarding of its own.
+address (bank, pseudowire, bin) needs L and the bin search. The count of the bounds below L takes a
+stage of its own (K), so that the bin RAM's address and every forwarding compare start at a
+register. The bin path therefore runs two stages behind the entry path, and a bin write lands six
+cycles after its pick. It has forwarding of its own.
 
 =====  ======================================================================================
 Stage  Bin path
@@ -369,13 +376,14 @@ Stage  Bin path
 P      a capture flips its pseudowire's live bit and sets the empty flag of the new live pair.
        A bound write loads its bound
 R      take the bank, compare L with the 15 bounds
-M1     count the bounds below L into k, present (bank, pseudowire, k) to the bin RAM and
-       (bank, pseudowire) to the valid word RAM
-M2     choose the older count and valid word: the results of the operations two and three
-       ahead on the same address, or the RAM data, or zero when the bin is not valid or a
-       CLEAR_ALL is in W or W2, and register the choice
-W      take the result of the operation right ahead on the same address, or the M2 choice,
-       and add 1, saturating
+K      count the bounds below L into k
+M1     present (bank, pseudowire, k) to the bin RAM and (bank, pseudowire) to the valid word
+       RAM, compare the address with the operations in W and W2
+M2     choose the older count: the result of the operation two or three ahead on the same
+       bin, or the RAM data. Choose the older valid word in the same way, or zero when hidden.
+       Find whether the bin holds a count, and compare the address with the operation in W
+W      take the result of the operation right ahead on the same bin, or the M2 choice, or
+       zero when the bin holds no count, and add 1, saturating
 W2     write the count and the valid word, clear the empty flag. A CLEAR_ALL sets every
        empty flag
 =====  ======================================================================================
@@ -383,14 +391,22 @@ W2     write the count and the valid word, clear the empty flag. A CLEAR_ALL set
 The forwarding works as in the entry path. A count forwards on the whole address, and the valid
 word on (bank, pseudowire), from the youngest operation ahead on that pair. A CLEAR_ALL in between
 hides every older result, and an operation three ahead of a CLEAR_ALL is seen in the empty flags.
-As in the entry path, the compares are made a stage early: in M1 an operation compares its bank and
-pseudowire with the operations in W and W2, which will be two and three ahead in M2, and registers
-the two pair hits together with one bit that hides the RAM data (its pair's empty flag, or a
-CLEAR_ALL in M2, W or W2). M2 then compares only the bin numbers. The record rate is unchanged at one record every two cycles for both channels, so the pipeline
+Every forwarding decision is registered a stage before it is used. In M1 an operation compares its
+address with the operations in W and W2, which will be two and three ahead in M2, and registers the
+two pair hits, the two bin hits and one bit that hides the RAM data (its pair's empty flag, or a
+CLEAR_ALL one to three ahead). In M2 the RAM data then passes a single 2:1 select into the count
+register, because the block RAM's output arrives late in the cycle (about 5 ns after the clock). The
+choice between the two forwarded counts is made ahead of that select. Whether the bin holds a count
+at all is found beside it, from the two bin hits and the bin's bit of the valid word, and applied in
+W, where the forwarded count of the operation right ahead takes precedence over both. A read in M1
+that meets the W2 write of its own address takes that count from the forwarding or is hidden by a
+CLEAR_ALL, so the RAM's data on such a collision is never used and the RAM has no collision logic.
+The record rate is unchanged at one record every two cycles for both channels, so the pipeline
 still never stalls.
 
 Bounds are written in the write's own P cycle, and an update compares in R, the cycle after its
-pick. A bound write therefore applies to exactly the updates picked after it.
+pick. A bound write therefore applies to exactly the updates picked after it. K only counts
+the compare results, so it changes nothing here.
 
 Host access
 ~~~~~~~~~~~

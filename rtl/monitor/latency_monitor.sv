@@ -275,6 +275,11 @@ module latency_monitor
   op_kind_e    host_op_kind;
   logic [5:0]  host_op_pw;
   logic [3:0]  host_op_bin;
+  // A capture empties, and a bin read reads, the bank that is not live. It is looked up from the
+  // request's address, a cycle before the pick, to keep the 64-way select of the live bits off the
+  // empty flags. Only a capture flips a live bit, and requests are at least 67 cycles apart, so the
+  // bit still holds at the pick.
+  logic        host_op_bank;
   logic [15:0] host_op_bound;
   logic        host_wait;
   logic        host_write;
@@ -288,6 +293,7 @@ module latency_monitor
   logic [15:0] bound [BOUNDS];
   logic        bin_answer;
   logic [BIN_WIDTH-1:0] bin_answer_count;
+  logic [PSEUDOWIRES-1:0] live;
 
   function automatic logic [31:0] entry_word(input entry_t value, input logic [2:0] word);
     case (word)
@@ -390,6 +396,10 @@ module latency_monitor
       end
     end
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) host_op_bank <= 1'b0;
+    else host_op_bank <= !live[in_bins ? bus_offset[9:4] : bus_pw];
 
   // counters
   always_ff @(posedge clk or posedge rst) begin
@@ -590,7 +600,8 @@ module latency_monitor
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Histograms: P bank flip, R bank and bound compare, M1 RAM read, M2 choice, W add, W2 write
+  // Histograms: P bank flip, R bank and bound compare, K bin count, M1 RAM read, M2 choice,
+  // W add, W2 write
   // ---------------------------------------------------------------------------------------------
 
   typedef enum logic [1:0] {
@@ -607,9 +618,8 @@ module latency_monitor
     logic [3:0]  bin;
   } bin_op_t;
 
-  bin_op_t bin_pick, bin_r, bin_m1, bin_m2, bin_w;
+  bin_op_t bin_pick, bin_r, bin_k, bin_m1, bin_m2, bin_w;
   logic    capture_p, bound_p;
-  logic [PSEUDOWIRES-1:0]   live;
   logic [2*PSEUDOWIRES-1:0] empty;
 
   assign capture_p = host_taken && host_op_kind == OP_CLEAR;
@@ -620,6 +630,7 @@ module latency_monitor
     bin_pick.valid = grant != '0 || (host_taken && (host_op_kind == OP_BIN_READ || host_op_kind == OP_CLEAR_ALL));
     bin_pick.pw    = pick.pw;
     bin_pick.bin   = host_op_bin;
+    bin_pick.bank  = host_op_bank;
     if (host_taken && host_op_kind == OP_BIN_READ)
       bin_pick.kind = BIN_READ;
     else if (host_taken)
@@ -630,51 +641,70 @@ module latency_monitor
 
   // A capture swaps the banks in its own P cycle, so no update picked after it can reach the
   // captured bank. The new live bank last took updates before the previous capture, which is far
-  // more than the five cycles to the bin write ago, so emptying it here races with nothing.
+  // more than the six cycles to the bin write ago, so emptying it here races with nothing.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       live <= '0;
       for (int i = 0; i < BOUNDS; i++) bound[i] <= 16'(5 * (i + 1));
     end else begin
-      if (capture_p) live[host_op_pw] <= !live[host_op_pw];
+      if (capture_p) live[host_op_pw] <= host_op_bank;
       if (bound_p) bound[host_op_bin] <= host_op_bound;
     end
   end
 
   // bank and bound compare
-  logic [BOUNDS-1:0] below_r, below_m1;
+  logic [BOUNDS-1:0] below_r, below_k;
 
   always_comb
     for (int i = 0; i < BOUNDS; i++) below_r[i] = bound[i] < latency_r;
 
-  // count into k and read
-  logic [3:0]                 bin_k;
-  logic [BIN_ADDRESS-1:0]     bin_raddr;
-  logic [BIN_WIDTH-1:0]       bin_ram_q;
-  logic [BINS-1:0]            valid_word_q;
-  logic                       hidden_m2;
+  // count into k
+  logic [3:0] bin_number;
 
   always_comb begin
-    bin_k = '0;
-    for (int i = 0; i < BOUNDS; i++) bin_k = bin_k + 4'(below_m1[i]);
-    if (bin_m1.kind == BIN_READ) bin_k = bin_m1.bin;
+    bin_number = '0;
+    for (int i = 0; i < BOUNDS; i++) bin_number = bin_number + 4'(below_k[i]);
+    if (bin_k.kind == BIN_READ) bin_number = bin_k.bin;
   end
 
-  assign bin_raddr = {bin_m1.bank, bin_m1.pw, bin_k};
-
-  // results of the two operations ahead in W2 and one past it, for forwarding
+  // results of the operation in W2 and the one past it, for forwarding
   logic                   written_w2, clear_all_w2;
   logic [BIN_ADDRESS-1:0] address_w2;
-  logic [3:0]             bin_w3;
   logic [BIN_WIDTH-1:0]   count_w2, count_w3;
   logic [BINS-1:0]        word_w2, word_w3;
-  logic                   clear_all_w, clear_all_m2_bin, pair_hit2, pair_hit3, bin_hit2, bin_hit3, older_valid;
 
-  (* ram_style = "block" *) logic [BIN_WIDTH-1:0] bin_counts [2**BIN_ADDRESS];
+  // forwarding decisions, each registered a stage ahead of its use
+  logic                   clear_all_m1_bin, clear_all_m2_bin, clear_all_w, clear_all_ahead;
+  logic                   pair_next1, pair_next2, pair_next3, bin_next2, bin_next3;
+  logic                   pair_hit1, pair_hit2, pair_hit3;
+  logic                   bin_hit1, bin_hit2, bin_hit3, forward_m2;
+  logic                   hidden_m2;
+
+  assign clear_all_m1_bin = bin_m1.valid && bin_m1.kind == BIN_CLEAR_ALL;
+  assign clear_all_m2_bin = bin_m2.valid && bin_m2.kind == BIN_CLEAR_ALL;
+  assign clear_all_w      = bin_w.valid && bin_w.kind == BIN_CLEAR_ALL;
+
+  // The operations that will be two and three ahead in M2 are now in W and W2. A CLEAR_ALL between
+  // them and this one hides their results.
+  assign pair_next2 = bin_w.valid && bin_w.kind == BIN_UPDATE && {bin_w.bank, bin_w.pw} == {bin_m1.bank, bin_m1.pw}
+                      && !clear_all_m2_bin;
+  assign pair_next3 = written_w2 && address_w2[BIN_ADDRESS-1:4] == {bin_m1.bank, bin_m1.pw} && !clear_all_m2_bin
+                      && !clear_all_w;
+  assign bin_next2  = pair_next2 && bin_w.bin == bin_m1.bin;
+  assign bin_next3  = pair_next3 && address_w2[3:0] == bin_m1.bin;
+
+  // A read that meets the write of its own address in the same cycle gets the count of the
+  // operation three ahead from the forwarding, or is hidden by a CLEAR_ALL, so the RAM data of a
+  // collision is never used. no_rw_check keeps synthesis from adding its bypass for that case,
+  // which would put a second select behind the RAM output. The unit testbench asserts this on
+  // every collision.
+  (* ram_style = "block", no_rw_check *) logic [BIN_WIDTH-1:0] bin_counts [2**BIN_ADDRESS];
   (* ram_style = "distributed" *) logic [BINS-1:0] valid_words [2*PSEUDOWIRES];
+  logic [BIN_WIDTH-1:0] bin_ram_q;
+  logic [BINS-1:0]      valid_word_q;
 
   always_ff @(posedge clk) begin
-    bin_ram_q    <= bin_counts[bin_raddr];
+    bin_ram_q    <= bin_counts[{bin_m1.bank, bin_m1.pw, bin_m1.bin}];
     valid_word_q <= valid_words[{bin_m1.bank, bin_m1.pw}];
     if (written_w2) begin
       bin_counts[address_w2] <= count_w2;
@@ -684,87 +714,86 @@ module latency_monitor
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      bin_r    <= '0;
-      bin_m1   <= '0;
-      bin_m2   <= '0;
-      below_m1 <= '0;
-      hidden_m2 <= 1'b1;
-      pair_hit2 <= 1'b0;
-      pair_hit3 <= 1'b0;
+      bin_r           <= '0;
+      bin_k           <= '0;
+      bin_m1          <= '0;
+      bin_m2          <= '0;
+      below_k         <= '0;
+      clear_all_ahead <= 1'b0;
+      hidden_m2       <= 1'b1;
+      pair_hit2       <= 1'b0;
+      pair_hit3       <= 1'b0;
+      bin_hit2        <= 1'b0;
+      bin_hit3        <= 1'b0;
+      forward_m2      <= 1'b0;
     end else begin
       bin_r <= bin_pick;
 
-      bin_m1      <= bin_r;
-      bin_m1.bank <= live[bin_r.pw] ^ (bin_r.kind == BIN_READ);
-      below_m1    <= below_r;
+      bin_k   <= bin_r;
+      below_k <= below_r;
+      if (bin_r.kind == BIN_UPDATE) bin_k.bank <= live[bin_r.pw];
+
+      bin_m1          <= bin_k;
+      bin_m1.bin      <= bin_number;
+      // a CLEAR_ALL one to three ahead in M1
+      clear_all_ahead <= clear_all_m1_bin || clear_all_m2_bin || clear_all_w;
 
       bin_m2     <= bin_m1;
-      bin_m2.bin <= bin_k;
-      // The forwarding hits are found a stage early, against the operations that will be two and
-      // three ahead in M2. A CLEAR_ALL now in W2 sets the flags at this edge, after they were
-      // sampled, and one in M2 or W hides both older results.
-      pair_hit2  <= bin_w.valid && bin_w.kind == BIN_UPDATE && {bin_w.bank, bin_w.pw} == {bin_m1.bank, bin_m1.pw}
-                    && !clear_all_m2_bin;
-      pair_hit3  <= written_w2 && address_w2[BIN_ADDRESS-1:4] == {bin_m1.bank, bin_m1.pw} && !clear_all_m2_bin
-                    && !clear_all_w;
-      hidden_m2  <= empty[{bin_m1.bank, bin_m1.pw}] || clear_all_w2 || clear_all_w || clear_all_m2_bin;
+      pair_hit2  <= pair_next2;
+      pair_hit3  <= pair_next3;
+      bin_hit2   <= bin_next2;
+      bin_hit3   <= bin_next3;
+      forward_m2 <= bin_next2 || bin_next3;
+      // A CLEAR_ALL three ahead, now in W2, sets the flags only at this edge
+      hidden_m2  <= empty[{bin_m1.bank, bin_m1.pw}] || clear_all_ahead;
     end
   end
 
   // choose the older count and valid word
-  logic [BINS-1:0]      older_word;
-  logic [BIN_WIDTH-1:0] older_count;
+  (* keep *) logic [BIN_WIDTH-1:0] count_forward;
   logic [BIN_WIDTH-1:0] count_older_w;
-  logic [BINS-1:0]      word_older_w;
-
-  assign clear_all_w      = bin_w.valid && bin_w.kind == BIN_CLEAR_ALL;
-  assign clear_all_m2_bin = bin_m2.valid && bin_m2.kind == BIN_CLEAR_ALL;
-  assign bin_hit2         = pair_hit2 && address_w2[3:0] == bin_m2.bin;
-  assign bin_hit3         = pair_hit3 && bin_w3 == bin_m2.bin;
-
-  always_comb begin
-    if (pair_hit2)      older_word = word_w2;
-    else if (pair_hit3) older_word = word_w3;
-    else if (hidden_m2) older_word = '0;
-    else                older_word = valid_word_q;
-
-    // the bin's own valid bit, selected from each source before the choice
-    if (pair_hit2)      older_valid = word_w2[bin_m2.bin];
-    else if (pair_hit3) older_valid = word_w3[bin_m2.bin];
-    else                older_valid = !hidden_m2 && valid_word_q[bin_m2.bin];
-
-    if (bin_hit2)         older_count = count_w2;
-    else if (bin_hit3)    older_count = count_w3;
-    else if (older_valid) older_count = bin_ram_q;
-    else                  older_count = '0;
-  end
+  logic [BINS-1:0]      word_older_w, bin_bit_w;
+  logic                 valid_older_w;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) bin_w <= '0;
     else bin_w <= bin_m2;
 
+  // The RAM data reaches the count register through one 2:1 select, because the block RAM's
+  // output comes about 5 ns after the clock. The keep holds the choice between the two forwarded
+  // counts in a LUT of its own, ahead of that select. Whether the bin holds a count at all is
+  // decided beside it and applied in W.
+  assign count_forward = bin_hit2 ? count_w2 : count_w3;
+
+  // the operation right ahead is now in W
+  assign pair_next1 = bin_w.valid && bin_w.kind == BIN_UPDATE && {bin_w.bank, bin_w.pw} == {bin_m2.bank, bin_m2.pw};
+
   always_ff @(posedge clk) begin
-    count_older_w <= older_count;
-    word_older_w  <= older_word;
+    count_older_w <= forward_m2 ? count_forward : bin_ram_q;
+
+    valid_older_w <= bin_hit2 || bin_hit3 || (!hidden_m2 && valid_word_q[bin_m2.bin]);
+
+    if (pair_hit2)      word_older_w <= word_w2;
+    else if (pair_hit3) word_older_w <= word_w3;
+    else if (hidden_m2) word_older_w <= '0;
+    else                word_older_w <= valid_word_q;
+
+    pair_hit1 <= pair_next1;
+    bin_hit1  <= pair_next1 && bin_w.bin == bin_m2.bin;
+    bin_bit_w <= BINS'(1) << bin_m2.bin;
   end
 
   // add one, with the result right ahead forwarded
-  logic                 pair_hit1, bin_hit1;
   logic [BIN_WIDTH-1:0] count_w, count_ahead_next, count_older_next;
-  logic [BINS-1:0]      word_w;
 
   function automatic logic [BIN_WIDTH-1:0] bin_increment(input logic [BIN_WIDTH-1:0] value);
     return &value ? value : value + 1'b1;
   endfunction
 
-  assign pair_hit1 = written_w2 && address_w2[BIN_ADDRESS-1:4] == {bin_w.bank, bin_w.pw};
-  assign bin_hit1  = pair_hit1 && address_w2[3:0] == bin_w.bin;
-
   // Both candidates are incremented and the result is chosen after the adders.
   assign count_ahead_next = bin_increment(count_w2);
-  assign count_older_next = bin_increment(count_older_w);
-  assign count_w          = bin_hit1 ? count_w2 : count_older_w;
-  assign word_w           = (pair_hit1 ? word_w2 : word_older_w) | BINS'(1) << bin_w.bin;
+  assign count_older_next = valid_older_w ? bin_increment(count_older_w) : BIN_WIDTH'(1);
+  assign count_w          = bin_hit1 ? count_w2 : valid_older_w ? count_older_w : '0;
 
   assign bin_answer       = bin_w.valid && bin_w.kind == BIN_READ;
   assign bin_answer_count = count_w;
@@ -782,8 +811,7 @@ module latency_monitor
   always_ff @(posedge clk) begin
     address_w2 <= {bin_w.bank, bin_w.pw, bin_w.bin};
     count_w2   <= bin_hit1 ? count_ahead_next : count_older_next;
-    word_w2    <= word_w;
-    bin_w3     <= address_w2[3:0];
+    word_w2    <= (pair_hit1 ? word_w2 : word_older_w) | bin_bit_w;
     count_w3   <= count_w2;
     word_w3    <= word_w2;
   end
@@ -796,7 +824,7 @@ module latency_monitor
       empty <= '1;
     end else begin
       if (written_w2) empty[address_w2[BIN_ADDRESS-1:4]] <= 1'b0;
-      if (capture_p) empty[{!live[host_op_pw], host_op_pw}] <= 1'b1;
+      if (capture_p) empty[{host_op_bank, host_op_pw}] <= 1'b1;
     end
   end
 
