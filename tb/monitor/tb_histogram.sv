@@ -400,6 +400,21 @@ module tb_histogram #(
     step_traffic();
   end
 
+  // The bin RAM is built without a collision bypass, so a read that meets the write of its own
+  // address in the same cycle must take the forwarded count or be hidden when it reaches M2.
+  longint collisions = 0;
+  bit     collision_m2 = 1'b0;
+
+  always @(posedge clk) begin
+    if (collision_m2 && !rst) begin
+      collisions++;
+      check(dut.forward_m2 || dut.hidden_m2,
+            $sformatf("pw %0d bin %0d takes the bin RAM data of a read during its own write", dut.bin_m2.pw,
+                      dut.bin_m2.bin));
+    end
+    collision_m2 = !rst && dut.bin_m1.valid && dut.written_w2
+                   && dut.address_w2 == {dut.bin_m1.bank, dut.bin_m1.pw, dut.bin_m1.bin};
+  end
 
   // Planned records
 
@@ -568,17 +583,18 @@ module tb_histogram #(
     check(held_bins[10][5] == 3, $sformatf("bin 5 of the recycled bank reads %0d after 3 frames", held_bins[10][5]));
   endtask
 
-  // Back-to-back updates of the same bin, or of the same pseudowire and bank, one, two or three
-  // picks apart. The picks alternate between the channels, so entry n of the sequence below is
+  // Back-to-back updates of the same bin, or of the same pseudowire and bank, one to four picks
+  // apart. Three apart is the last result that is forwarded, and four apart the first that the RAM
+  // read must see. The picks alternate between the channels, so entry n of the sequence below is
   // picked n cycles after the first. Every address that repeats gets twelve updates in a row.
   task automatic test_forwarding();
-    for (int variant = 0; variant < 6; variant++) begin
-      int distance = 1 + variant % 3;
-      bit same_bin = variant < 3;
+    for (int variant = 0; variant < 8; variant++) begin
+      int distance = 1 + variant % 4;
+      bit same_bin = variant < 4;
       int total = 900;
       string label = $sformatf("forwarding, %s %0d picks apart", same_bin ? "same bin" : "same bank and pseudowire",
                                distance);
-      if (variant == 0 || variant == 3) clear_all_quiet();
+      if (variant == 0 || variant == 4) clear_all_quiet();
       for (int n = 0; n < total; n++) begin
         int pw;
         int bin;
@@ -957,6 +973,8 @@ module tb_histogram #(
     for (int variant = 0; variant < 9; variant++) test_reset(variant);
 
     check_bus_quiet();
+    check(collisions > 0, "no bin read met the write of its own address");
+    $display("%0d bin reads met the write of their own address", collisions);
     $display("BIN_WIDTH %0d: %0d requests, slowest acknowledge %0d cycles for bins and %0d for other words",
              BIN_WIDTH, requests, bin_ack_worst, ack_worst);
     $display("%0d captures, %0d with a saturated bin, %0d frames measured, %0d cycles", capture_count,
