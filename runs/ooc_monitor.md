@@ -202,3 +202,94 @@ Info:      setup  0.00  9.29 Source g_channel[1].head[0]_TRELLIS_FF_Q_24.CE
 
 The entry bench passes unchanged (36,452 checks). The bin path's own bench and the full-device
 figures are recorded with the upgrade's other runs.
+
+## Histogram pipeline with a bin count stage
+
+In the full place and route of commit b989cba, the monitor held `core_clk`'s worst path on seeds
+2, 3 and 4. On seeds 3 and 2 it ran from `bin_m2` through the select of the bin's bit from the
+forwarded valid words, then through the three-way count choice behind the bin RAM into
+`count_older_w`: 13.27 ns (0.064 ns of slack, 3.03 ns of it one route between rows 88 and 47) and
+13.04 ns. On seed 4 it ran from the host operation's pseudowire through the 64-way select of the
+live bits into the empty flags (12.57 ns, 10.65 ns of it routing). Out of context these paths were
+never the worst, but they arrived late all the same. The bin RAM's address came through the count
+of the bounds below L (7.55 to 8.50 ns), and Yosys had put a collision bypass of 41 flip-flops and
+one more select behind the RAM output.
+
+The bin path now has a stage K of its own, which counts the bounds into k. The bin RAM's address and
+every forwarding compare then start at a register. In M1 an operation compares its whole address
+with the operations in W and W2 and registers the pair hits, the bin hits and their OR, and in M2 it
+compares with the operation in W for W's choice. The RAM data reaches `count_older_w` through one
+2:1 select, with the choice between the two forwarded counts kept in a LUT of its own ahead of it.
+Whether the bin holds a count is registered beside it (`valid_older_w`) and applied in W. The bin
+RAM carries `no_rw_check`, because a read that meets the write of its own address always takes the
+forwarded count of the operation three ahead or is hidden by a CLEAR_ALL. The histogram testbench
+asserts this on every such collision. A capture and a bin read take the bank that is not live from
+the request's address, a cycle before the pick, and the capture writes that bank into the live bit,
+so no 64-way select is left in front of the live bits or the empty flags. A bin write now lands six
+cycles after its pick instead of five, and a bin read is acknowledged one cycle later, within the
+nine cycles that the specification gives. Counts, captures, CLEAR and CLEAR_ALL are unchanged. The
+design was commit bf04627, with the testbench of 169a2ba.
+
+```
+seed 1: Info: Max frequency for clock 'clk': 121.07 MHz (PASS at 100.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 122.80 MHz (PASS at 100.00 MHz)
+seed 3: Info: Max frequency for clock 'clk': 123.23 MHz (PASS at 100.00 MHz)
+```
+
+| Seed | Before | Setup slack | Worst path before | After | Setup slack | Worst path after |
+|---|---|---|---|---|---|---|
+| 1 | 114.61 MHz | 1.275 ns | departure to `head[0]` enable, 8.73 ns | 121.07 MHz | 1.740 ns | entry RAM to `older_m2`, 8.26 ns |
+| 2 | 107.67 MHz | 0.712 ns | `head[0]` to `head[0]` enable, 9.29 ns | 122.80 MHz | 1.857 ns | entry RAM to `older_m2`, 8.14 ns |
+| 3 | 116.65 MHz | 1.427 ns | entry RAM to `older_m2`, 8.57 ns | 123.23 MHz | 1.885 ns | entry RAM to `older_m2`, 8.11 ns |
+
+No hold violation on any seed. The channel side's gain on seeds 1 and 2 is placement, since that
+logic did not change. The latest arrival at the bin path's registers, taken from the detailed net
+timings of the same runs (ns, seeds 1, 2 and 3):
+
+| Registers | Before | After |
+|---|---|---|
+| bin RAM address | 7.55, 8.50, 7.87 | 2.65, 2.90, 2.30 |
+| `count_older_w` | 7.60, 7.94, 8.01 | 6.61, 6.78, 6.40 |
+| empty flags | 7.76, 7.68, 7.78 | 5.75, 6.05, 6.30 |
+| live bits and bounds | 8.24, 8.13, 8.36 | 5.57, 5.99, 5.70 |
+| bin operation, R to M2, without the pick register | 7.03, 7.42, 7.24 | 6.67, 6.25, 6.59 |
+| `host_op_bank` (new) | | 6.53, 6.98, 6.62 |
+
+```
+Info:   clk-to-q  4.85  4.85 Source entries.0.1.DOA3
+Info:      setup  0.00  8.26 Source older_m2_TRELLIS_FF_Q_72.DI
+Info: 5.48 ns logic, 2.78 ns routing
+```
+
+`make depth` on the whole design, counted over the bin path's register inputs: the deepest was
+10 levels before (the RAM's collision bypass behind the count of k), with 9 into `count_older_w` and
+8 into the RAM address, the live bits and the empty flags. It is now 8, into `hidden_m2` (the
+128-way select of the empty flags, unchanged) and `host_op_bank` (the 64-way select of the live
+bits). `count_older_w` takes 2 levels, one of them after the RAM output, against 9 and 3 before,
+the bin's valid bit beside it (`valid_older_w`) 6, and the RAM address none. The monitor's deepest
+paths are now the channel side (10 levels from a record FIFO's read pointer) and the register
+answer (`bus_rdata`, 10), both unchanged.
+
+Size out of context: 3,575 LUT4, 466 CCU2C, 48 TRELLIS_DPR16X4, 2,374 flip-flops and 10 DP16KD,
+against 3,605, 466, 48, 2,374 and 10 before. The whole design after `make synth` has 52,589 LUT4 and
+40,250 flip-flops, against 52,737 and 40,250.
+
+The unit testbench passes on seeds 1 and 2 (36,452 and 36,441 entry checks, 53,943 and 53,891
+histogram checks), with 1,122 and 1,153 bin reads meeting the write of their own address. The
+slowest bin read is acknowledged after 8 cycles. The forwarding case now also updates one bin and
+one pair four picks apart, the first distance that the RAM read must see. Every planted fault of
+the monitor in the checks fails as it must on seed 1, with the number of failures that the
+unchanged RTL does not show: threshold 1,044, bank 62, clearall 159,
+bound 33, binforward 323, saturate 377, and the new binvalid (the forwarded bin hit two ahead left
+out of `valid_older_w`) 164. The faults bank and binforward follow their lines, which moved. The
+entry path's faults, which no check runs, were run by hand and fail too: forward 1,166, stamp 883,
+readclear 88, clearforward 72, hostlast 323 and priority 1,162. The
+top-level checks `latency_monitor`, `latency_monitor_reads`, `histogram_captures`,
+`histogram_clear_all`, `histogram_bounds`, `histogram_sweep`, `reset_core_histogram` and
+`reset_core_monitor` pass with their planted counterparts and the clearing-read build (16 checks).
+`make regions` (90 checks) and `make frozen` (16) pass, and no register of the monitor lies in a
+floorplan region.
+
+Not run: the full place and route on the four seeds, so the 0.3 ns of margin on the whole device is
+not yet shown. The entry table's RAM still has Yosys's collision bypass (150 flip-flops) in front
+of the M1 select, and that path is now the unit's worst on every seed.
