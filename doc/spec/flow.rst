@@ -444,9 +444,13 @@ Release runs
 ``make full`` runs everything a release needs from a clean checkout, and continues past a
 failing step so that every result is seen:
 
-* place and route on the committed seed (1) and three others (2, 3 and 4) side by side,
+* place and route on the committed seed (2) and three others (1, 3 and 4) side by side,
   one core each, with the timing table of all four. The committed seed must meet every
   clock, hold too, and so must at least one of the others.
+* the margin judgement (``full-margin``): every clock of every seed must have at least 0.3 ns
+  of setup slack with hold met, and a table gives each clock's slack on each seed. The margin
+  lets the next change land without a new closure campaign, since a placement moves a path by
+  a few tenths of a nanosecond.
 * the pin check, the out-of-context target check and the clock crossing check on the
   routed design,
 * the full-rate Verilator runs, line coverage of the top-level testbench and its smoke test
