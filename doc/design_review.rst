@@ -548,8 +548,10 @@ of the monitor and is kept in CI as a row that must fail.
 
 The bench also checks what the review did not name: every bin read against the reference model,
 ``bus_ack`` at most nine cycles after a bin read, the port's read of the word after a bin frame,
-back-to-back updates of one bin or one bank and pseudowire one, two and three picks apart
-(planted fault: the forwarding from three ahead disabled, bench-monitor-bad-binforward),
+back-to-back updates of one bin or one bank and pseudowire one to four picks apart (planted
+fault: the forwarding from three ahead disabled, bench-monitor-bad-binforward), every read and
+write of one bin RAM address in one cycle, which release 1.2's pipeline leaves without a bypass
+(planted fault: a count kept from a colliding read, bench-monitor-bad-binvalid),
 saturation at the narrowed width (planted fault: a count that wraps, bench-monitor-bad-saturate),
 and a core reset in mid-traffic with a capture in flight and a bin read, a bound read or a capture
 in the first cycle after it.
@@ -733,3 +735,66 @@ from the revised section.
      - The count is judged against the threshold in force at every cycle.
      - Builder bench: STATUS against the bench's count at every steady reading, through a
        FILL_TIME rise and restore.
+
+Release 1.2 checks
+==================
+
+Three checks of release 1.1 took names or source files as proof, and the top-level histogram
+comparison skipped runs with a core reset. Each was rewritten to follow the netlist or the run,
+with planted faults that the old check passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - An inverter ahead of a synchronizer's first stage written inside the listed synchronizer
+       file, a second register on a first stage, or a plain bus built inside a listed file passed
+       the structure check, which took the destination cell's source file as proof (release 1.1's
+       check gives 1 passed, 0 failed on both planted netlists).
+     - medium
+     - The check reads the netlist: a source register straight into the first stage, one load on
+       it, buses only from registers that ``make gray`` proves change one bit per clock, and FIFO
+       RAM reads only behind their own proven write pointer.
+     - ``structures-lut-bad``, ``structures-load-bad``, ``structures-bad``, ``gray``,
+       ``gray-bad``, ``gray-echo-bad`` and 34 unit tests in CI. On the release's RTL every one of
+       1,378 crossing cells passes.
+   * - C2
+     - The new check refused 96 first stages of release 1.1's RTL: the links' Gray copies of the
+       time base, which a core reset zeroed in one step, the FIFO reset echoes, which could step
+       two phases under one-cycle resets, the SRAM throttle carried as a plain bus, and the link
+       FIFOs' stop acknowledges with a LUT ahead of their first stage. None was shown to fail in
+       operation (the RX domains are held through a core reset, and ``reset_sync`` never makes a
+       one-cycle reset).
+     - low
+     - The time base is reset by the board reset alone, with a kept Gray copy per link, the echo
+       steps one phase a clock, the throttle crosses in a ``sync_word``, and the acknowledge is
+       formed on the reading side.
+     - ``structures`` (1,378 passed), the ``time_base`` proof, ``bench-top-planted-time`` (the
+       bench reports a time base step outside a board reset), the afifo, SRAM and framer benches,
+       and the 37 top-level scenarios.
+   * - C3
+     - The channel check placed cells by name and compared only direct drivers. A wire from a
+       latency monitor LUT reached only from channel 0 into the LUT behind profile buffer 1's bus
+       stage passed with 39,477 passed, 0 failed.
+     - medium
+     - The check follows every net from each channel's builder, framer and profile buffer cells
+       through any chain of cells, placing cells by source file and original wire names or by
+       connectivity, and ends chains only at the register bus's answer registers and the shared
+       read DMA. Only clocks and reset synchronizer outputs may drive both channels.
+     - ``channels``, ``channels-bad``, ``channels-anonymous-bad`` and 18 unit tests in CI. Paths
+       through the read DMA are not judged.
+   * - C4
+     - ``reset_core_histogram`` compared no bins, because the comparison stopped at the flush that
+       ends the channels' outage after a core reset.
+     - low
+     - The comparison treats the reset as a boundary: every bin read after it is empty until its
+       pseudowire's next capture, the bounds return to their defaults, and the frames that leave
+       after it fill exactly the later captures. A frame within 2 us of the reset may be in or out.
+     - ``top/reset_core_histogram`` with ``-bad-capture``, ``-bad-empty`` and ``-no-bins`` in CI.
+       No frame crossed the reset in that run, so the in-flight rule is covered by unit tests only.
