@@ -224,3 +224,19 @@ reported here as cross-domain delays, but out of context they end in fabric
 registers and not in the I/O cells, so their bounds in the interface timing of
 the specification must be checked again in the routed top level. nextpnr-ecp5
 reported no hold analysis for these runs.
+
+## Release 1.2: the throttle in a sync_word
+
+Commit 2cb646b. The throttle setting crosses into `sram_clk` in a `sync_word` behind a toggle,
+in place of a four-bit synchronizer, and the FIFOs' reset echoes step one phase a clock.
+`make ooc UNIT=sram` on seeds 1 to 3:
+
+| Seed | core_clk (target 100) | sram_clk (target 177.78) | Before (ef2c4dd), sram_clk |
+|---|---|---|---|
+| 1 | 130.63 MHz | 218.10 MHz | 193.50 MHz |
+| 2 | 144.53 MHz | 206.53 MHz | 181.59 MHz |
+| 3 | 135.67 MHz | 178.19 MHz | 204.54 MHz |
+
+Every seed meets both targets, seed 3 with 0.013 ns to spare on `sram_clk`. Its worst path runs
+from the port's operation register into a bank with 4.53 ns of routing and 1.08 ns of logic, the
+same register and depth as before, so the seed's placement rather than the change sets it.
