@@ -337,5 +337,5 @@ Commit 2cb646b. The write DMA writes its queue slot at every end word, so the SR
 session checks leave the queue RAM's write enable, and its release scanner compares the tag with
 the retired counts a stage before the handover. `make ooc UNIT=write_dma` on seeds 1 to 3:
 169.81, 177.24 and 168.89 MHz against the 100 MHz target (143.27, 142.61 and 150.24 MHz before).
-On the full device both paths had set core_clk's worst slack (run 36 seed 4, and commit
-a330c611's synthesis seed 4, where the flush reached the queue's write enable in 13.51 ns).
+On the full device both paths had set core_clk's worst slack (run 36 seed 4, and run 37 seed 4,
+where the flush reached the queue's write enable in 13.51 ns, `runs/full_pnr.md`).
