@@ -1053,3 +1053,23 @@ Info: 0.82 ns logic, 6.95 ns routing                                        (see
 The margins move by tenths of a nanosecond with placement, as in runs 32 and 35, and release 1.1's
 own seed 3 had only 0.064 ns on core_clk. Utilization on seed 2: 63,171 LUT4 (75.5%), 40,150
 flip-flops (48.0%), 180 of 208 block RAMs.
+
+## Run 37: the cover window
+
+Run 37 placed commit 791cfd3 (the builder's cover window, before the parser, write DMA, crossing
+and monitor changes; place and route key a330c611e42e0712) with `make full-seeds`, seeds 1 to 4
+side by side, while other runs shared the machine. Every seed legalised and met hold. Setup slack
+(ns) from `flow/timing_report.py --margin 0.3`:
+
+| Clock | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 0.547 | 0.201 | 0.203 | -0.176 |
+| rgmii_rxc[0] | 1.385 | 0.213 | 1.250 | 0.738 |
+| every other clock | 0.508 or more | 0.531 or more | 0.484 or more | 0.568 or more |
+
+Seed 4 missed core_clk on the SRAM side's flush into the write DMA's queue write enable, 13.51 ns
+with 4.61 ns of routing from the SRAM port's register at (80,24) to (13,37). Seeds 1 and 3 had their
+worst core_clk paths in the latency monitor's bin path, seed 2 in the read DMA's record address
+into its block RAM (12.79 ns, 5.32 ns of that one route). Utilization on seed 2: 65,730 logic
+cells (78.6%), 40,966 flip-flops (49.0%), 180 block RAMs; the window's pipeline and the profiles'
+fit compares take about 1,300 cells a builder.
