@@ -1072,4 +1072,4 @@ with 4.61 ns of routing from the SRAM port's register at (80,24) to (13,37). See
 worst core_clk paths in the latency monitor's bin path, seed 2 in the read DMA's record address
 into its block RAM (12.79 ns, 5.32 ns of that one route). Utilization on seed 2: 65,730 logic
 cells (78.6%), 40,966 flip-flops (49.0%), 180 block RAMs; the window's pipeline and the profiles'
-fit compares take about 1,300 cells a builder.
+fit compares take about 1,350 cells a builder (65,730 against release 1.1's 63,025, with no other RTL change).
