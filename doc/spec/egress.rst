@@ -252,7 +252,8 @@ Queues and the read side
 ``q_bytes[p]`` counts the bytes of committed frames not yet read. ``q_time[p]`` is the start stamp of
 the frame at the head, and ``q_frame_start[p]`` is asserted when no byte of that frame has been read. A
 command takes min(``cmd_bytes``, ``q_bytes``) bytes from one profile, and ``q_bytes`` drops by that
-amount two cycles after the command is accepted. ``q_time`` and ``q_frame_start`` are copies of the head
+amount three cycles after the command is accepted (the new count is registered once more on its way to
+the sixteen count registers, which lie beside the builder). ``q_time`` and ``q_frame_start`` are copies of the head
 table that follow it a cycle late, so those of the commanded profile change the cycle after the head is
 written back when the command has finished, and those of an empty queue the cycle after a frame lands in
 it. One command runs at a time, and ``cmd_ready`` is low meanwhile. A command for an empty profile

@@ -327,6 +327,9 @@ module profile_buffer
   logic [16:0] in_com, out_com, in_acc, out_acc, in_new, out_new, bytes_com, bytes_acc, bytes_sel, bytes_bus;
   logic        same_prof;
   logic        com_q, fin_q, acc_q;
+  logic        load_com, load_acc;
+  logic [3:0]  load_com_prof, load_acc_prof;
+  logic [16:0] load_com_bytes, load_acc_bytes;
   logic [3:0]  com_prof, fin_prof, acc_prof;
   logic [11:0] com_len;
   logic [10:0] acc_len;
@@ -1564,6 +1567,12 @@ module profile_buffer
       acc_q    <= 1'b0;
       acc_prof <= '0;
       acc_len  <= '0;
+      load_com       <= 1'b0;
+      load_com_prof  <= '0;
+      load_com_bytes <= '0;
+      load_acc       <= 1'b0;
+      load_acc_prof  <= '0;
+      load_acc_bytes <= '0;
       harr_we    <= 1'b0;
       harr_waddr <= '0;
       harr_wdata <= '0;
@@ -1578,9 +1587,17 @@ module profile_buffer
       acc_q    <= r_sized;
       acc_prof <= r_prof;
       acc_len  <= r_cmd_len;
+      // The new counts are registered once more before the sixteen count registers, which lie
+      // beside the builder, so the subtraction and the spread to them are a cycle each.
+      load_com       <= com_q;
+      load_com_prof  <= com_prof;
+      load_com_bytes <= bytes_com;
+      load_acc       <= acc_q;
+      load_acc_prof  <= acc_prof;
+      load_acc_bytes <= bytes_acc;
       for (int p = 0; p < PROFILES; p++) begin
-        if (com_q && com_prof == 4'(p))      qbytes[p] <= bytes_com;
-        else if (acc_q && acc_prof == 4'(p)) qbytes[p] <= bytes_acc;
+        if (load_com && load_com_prof == 4'(p))      qbytes[p] <= load_com_bytes;
+        else if (load_acc && load_acc_prof == 4'(p)) qbytes[p] <= load_acc_bytes;
       end
 
       // the builder's copies of the heads follow the head table a cycle late

@@ -574,8 +574,13 @@ module latency_monitor
     end
   end
 
-  always_ff @(posedge clk) begin
-    entry_wdata    <= new_m2;
+  // The RAM's write data and the result forwarded to the next update are the same value. They are
+  // kept apart, because joined, the one register sat between the RAM and the update's adders and
+  // the route to the adders took 7.5 ns.
+  always_ff @(posedge clk)
+    entry_wdata <= new_m2;
+
+  (* keep *) always_ff @(posedge clk) begin
     ahead_entry[0] <= new_m2;
     ahead_entry[1] <= ahead_entry[0];
   end
