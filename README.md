@@ -19,7 +19,7 @@ The documents:
 |---|---|
 | `rtl/` | SystemVerilog, listed in build order in `rtl/files.f` |
 | `constraints/` | pins, I/O standards and clock frequencies |
-| `formal/` | the two Murphi models of the reorder engine |
+| `formal/` | the two Murphi models of the reorder engine and the Gray code proofs of the crossings |
 | `model/` | the bit-exact reference model, scenario generator and checker (Python, standard library) |
 | `tb/` | unit benches, the top-level bench and the primitive models |
 | `tests/` | the CI runner, its check list, known misses, planted faults and test inputs |
@@ -35,7 +35,9 @@ make test
 This is what CI runs (`.ci/run`). It lints, runs the unit tests of the flow scripts and the reference
 model, the unit benches with their planted bad inputs, the short top-level scenarios, the crossing check,
 synthesizes the whole design with `synth_ecp5`, packs it for the device, and plants the faults of
-`tests/faults.tsv`. It also compares the constraints and the floorplan tables with release 1.0's
+`tests/faults.tsv`. On the netlist it checks the structure of every crossing (`make structures`), with
+the Gray code proofs of `make gray`, and that no chain of cells joins the two channels (`make channels`),
+each with planted faults that must fail. It also compares the constraints and the floorplan tables with release 1.0's
 (`make frozen`) and the logic in each floorplan region with release 1.0's netlist (`make regions`),
 each with its planted faults (the floorplan's Frozen tables section). It ends with a line
 `N passed, N failed`. A failure listed in `tests/known_misses.tsv`
@@ -51,7 +53,9 @@ make ooc UNIT=reorder
 make model       # the Murphi models (needs the rumur package)
 ```
 
-`make full` places and routes four seeds side by side, checks timing on each, the frozen constraints and
+`make full` places and routes four seeds side by side, checks timing on each and the 0.3 ns setup margin
+of every clock on every seed (`make full-margin`, with a table of each clock's slack by seed), the
+frozen constraints and
 floorplan tables, the logic in each region, the pins, the out-of-context targets and every clock crossing
 against the routed delays, draws the placement, runs the full-rate scenarios, coverage, the netlist smoke
 test and the Icarus four-state run, and packs the bitstream. It starts from an empty `build/` and runs
