@@ -1073,3 +1073,38 @@ worst core_clk paths in the latency monitor's bin path, seed 2 in the read DMA's
 into its block RAM (12.79 ns, 5.32 ns of that one route). Utilization on seed 2: 65,730 logic
 cells (78.6%), 40,966 flip-flops (49.0%), 180 block RAMs; the window's pipeline and the profiles'
 fit compares take about 1,350 cells a builder (65,730 against release 1.1's 63,025, with no other RTL change).
+
+## Runs 38 and 39: the parser, crossing and write DMA changes, then the monitor's bin path
+
+Run 38 placed commit 8f4b5cf (the cover window, the parser's registered flags, the MDIO decode,
+the four crossing fixes and both write DMA changes; key 7f28ad393ffe4e6c), run 39 commit ade48ad
+(the same with the monitor's bin path in stages of its own; key 9a56ef4f803ae6bd), four seeds each,
+side by side with each other and with out-of-context runs. Setup slack (ns):
+
+| Clock | 38: seed 2 | 38: seed 1 | 38: seed 3 | 38: seed 4 | 39: seed 1 | 39: seed 3 | 39: seed 4 |
+|---|---|---|---|---|---|---|---|
+| core_clk | -0.141 | -0.084 | 0.909 | 0.156 | 0.264 | 0.379 | 0.374 |
+| rgmii_rxc[0] | 1.221 | 1.126 | 1.169 | 1.313 | 0.350 | 1.438 | 1.635 |
+| rgmii_rxc[3] | 1.983 | 1.663 | 1.238 | 1.202 | 1.594 | 0.209 | 1.498 |
+| link_sclk[0] | 0.519 | 0.771 | 1.475 | 1.486 | 0.420 | 0.719 | 1.159 |
+| link_sclk[1] | 0.685 | 0.940 | 0.924 | 1.493 | 0.859 | 0.485 | 1.451 |
+
+Every other clock had more than 0.8 ns on every seed of both runs, and hold was met everywhere.
+Run 39's seed 2 did not finish: it reached iteration 10 of the annealing refinement after the
+static placer in about 20 minutes, as the others did, and then logged nothing more for 17 minutes
+while using a full core, where the other seeds ran about 33 iterations in a few minutes. The
+process was stopped, and the stall was not traced (no debug symbols; the legaliser had finished).
+
+The worst paths that remained:
+
+| Run, seed | Clock | Path |
+|---|---|---|
+| 38, 2 | core_clk | profile buffer 1: the byte count RAM's read, the subtraction and the spread to the sixteen count registers, 13.47 ns with 6.57 ns in one route |
+| 38, 4 | core_clk | the same in profile buffer 0, 13.18 ns |
+| 38, 1 | core_clk | the monitor's entry update: the register that synthesis shared between the RAM's write data and the forwarded entry, 7.46 ns from the adders, into `ahead_entry`, 13.42 ns |
+| 39, 1 | core_clk | profile buffer 1's skid into its table word, 13.07 ns |
+| 39, 3 | rgmii_rxc[3] | link 3's kept reset register into the parser's `ip_length`, 6.98 ns of routing from (22,53) to (11,16) |
+
+Commit 7c92b0e registers the profile buffer's new counts once more and keeps the monitor's
+forwarded entry apart from the RAM's write data, and the next commit gives each link's parser a
+reset register of its own with the same timing.
