@@ -119,6 +119,14 @@ module ingress_link
 
   assign rx_local_reset_n = ~rx_local_reset;
 
+  // The parser has a copy of its own with the same timing. From the one register the placer left
+  // link 3's parser 7 ns of routing away, 37 rows from the receiver.
+  logic parser_reset;
+
+  (* keep *) always_ff @(posedge rx_clk or negedge rx_reset_n)
+    if (!rx_reset_n) parser_reset <= 1'b1;
+    else             parser_reset <= 1'b0;
+
   // receive capture
   logic [7:0] rx_byte;
   logic       rx_dv, rx_er;
@@ -141,6 +149,7 @@ module ingress_link
   link_rx rx (
     .rx_clk        (rx_clk),
     .rx_reset_n    (rx_local_reset_n),
+    .parser_reset_n (~parser_reset),
     .rx_stopped    (rx_stopped),
     .rx_byte       (rx_byte),
     .rx_dv         (rx_dv),

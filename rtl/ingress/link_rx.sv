@@ -5,6 +5,7 @@ module link_rx
 (
   input  logic        rx_clk,
   input  logic        rx_reset_n,
+  input  logic        parser_reset_n,
   input  logic        rx_stopped,
   input  logic [7:0]  rx_byte,
   input  logic        rx_dv,
@@ -51,7 +52,7 @@ module link_rx
 
   depi_rx parser (
     .clk          (rx_clk),
-    .reset_n      (rx_reset_n),
+    .reset_n      (parser_reset_n),
     .rx_byte_in   (rx_byte),
     .rx_dv_in     (rx_dv),
     .rx_er_in     (rx_er),
