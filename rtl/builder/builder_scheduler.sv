@@ -340,12 +340,13 @@ module builder_scheduler
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       for (int i = 0; i < 8; i++) term[i] <= '0;
-      quad           <= '{default: '0};
+      quad[0]        <= '0;
+      quad[1]        <= '0;
       oldest_term    <= '0;
-      free_cap      <= '0;
+      free_cap       <= '0;
       at_five        <= 1'b0;
       kept           <= '0;
-      free_cap_kept <= '0;
+      free_cap_kept  <= '0;
       window_base    <= '0;
       shortfall      <= '0;
       shortfall_bits <= '0;

@@ -453,6 +453,7 @@ module tb_top;
         int refused = 0;
         int short_wait = 0;
         int idle = 0;
+        string kind;
 
         initial
             if ($test$plusargs("builder_trace"))
@@ -460,7 +461,6 @@ module tb_top;
 
         always @(posedge `CORE_SCOPE.core_clk)
             if (trace_file != 0) begin
-                automatic string kind;
                 if (`CORE_SCOPE.g_channel[c].builder.scheduler.take_data ||
                     `CORE_SCOPE.g_channel[c].builder.scheduler.take_fill) begin
                     kind = `CORE_SCOPE.g_channel[c].builder.scheduler.take_fill ? "fill" :
