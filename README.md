@@ -70,30 +70,25 @@ stage is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.1 is commit ef2c4dd. It adds the field upgrade, a latency histogram for each pseudowire
-read over SPI, closed again on release 1.0's pins, clock constraints and floorplan tables, which are
-unchanged and checked in CI, and it carries the fixes of the review of release 1.0, the fix of the
-full-rate miss of the first attempt (839ace0) and the fix of the placer stall that held up the
-second (b875dd9). `make full` ran in a fresh clone of ef2c4dd with an empty build folder, every
-stage in that clone, and ended with no failed target (`runs/release.md`): every clock meets, setup
-and hold, on all four seeds with seed 2 committed before the run, and every other check of the
-requirements' release bar passes.
+Release 1.2 is commit 6a6c1ac. It carries the builder's cover window in place of the short
+codeword count, which takes eight profiles with 256-byte payloads at 1.4 Gb/s from 59.2 to 40.7 us
+at worst, the structure of every clock crossing checked in the netlist with Gray code proofs, the
+channel check by the netlist's connections, the histogram comparison across a core reset, and the
+margin work for a 0.3 ns setup margin on every clock of every seed, all on release 1.0's pins,
+clock constraints and floorplan tables, which are unchanged and checked in CI.
 
-The placer stall: nextpnr's static placer legalises a distributed RAM cell with no register of its
-own after every LUT and flip-flop pair, and on the later netlists those pairs had filled every tile
-of the SRAM port's region before nine of the port's FIFO RAM cells came up, so the legaliser
-searched without end (run 34 of `runs/full_pnr.md`, read from the stalled processes). The SRAM port
-now loads every FIFO RAM output into a register directly, and the floorplan script refuses a region
-RAM cell that does not (design review row R6).
+The cover window (Codeword builder section, Fill, credit and stuffing): release 1.1 let at most
+three shortened codewords that spanned less than half the fill threshold be outstanding and
+stuffed the fourth to full length, so at full load with many profiles it spent half of the
+densest map's spare capacity on stuffing and the profiles waited for the rule (`runs/latency.md`,
+six to sixteen profiles). The window counts every outstanding codeword's span, capped at the
+smaller of half the threshold and a full codeword's least span, and a free credit at the cap, and
+takes a shortened codeword only where the five newest would still cover the threshold. The
+section and the requirements were given to a reader who had not written it, whose five serious
+findings are fixed and covered (design review rows W1 to W8).
 
-Release 1.0 is commit a536291 (`runs/release.md`). Figures name the run record they come from, and
-each record names its commit.
-
-CI on commit 1ff223d (`.ci/run` from a fresh clone with an empty HOME) printed `133 passed, 0
-failed` in 9 minutes 47 seconds on this 15-core machine; on the release commit ef2c4dd it printed
-`132 passed, 0 failed` in 10 minutes 34 seconds beside the release run. Since ef2c4dd the RTL is
-unchanged: the later commits add the builder's planted stale-pick copy to CI and change documents
-and run records. The known misses list is empty.
+Release 1.1 is commit ef2c4dd and release 1.0 commit a536291 (`runs/release.md`). Figures name the
+run record they come from, and each record names its commit.
 
 ### Met
 
@@ -143,6 +138,12 @@ and run records. The known misses list is empty.
   | SRAM controller at release 1.1, sram_clk (both heads' addresses registered) | 177.78 | 193.50 | 181.59 | 204.54 | `runs/ooc_sram.md` |
   | codeword builder (candidates reset to their slot) | 100 | 126.84 | 119.57 | 113.90 | `runs/ooc_builder.md` |
   | codeword builder at release 1.1 (short count by span, 05105f2) | 100 | 117.12 | 112.84 | 106.54 | `runs/ooc_builder.md` |
+  | codeword builder at release 1.2 (cover window, 791cfd3) | 100 | 113.46 | 115.21 | 114.08 | `runs/ooc_builder.md` |
+  | write DMA at release 1.2 (queue slot written at every end word, scanner compare staged) | 100 | 169.81 | 177.24 | 168.89 | `runs/ooc_ingress.md` |
+  | SRAM controller at release 1.2, sram_clk (throttle in a sync_word) | 177.78 | 218.10 | 206.53 | 178.19 | `runs/ooc_sram.md` |
+  | latency monitor at release 1.2 (bin path staged, forwarded entry kept apart) | 100 | 120.61 | 123.23 | 117.84 | `runs/ooc_monitor.md` |
+  | profile buffer at release 1.2 (new counts registered once more) | 100 | 119.69 | 113.25 | 114.82 | `runs/ooc_profile_buffer.md` |
+  | link receive logic at release 1.2, rgmii_rxc (registered frame flags, dfa73f3) | 166 | 205.68 | 203.21 | 199.64 | `runs/ooc_ingress.md` |
 
 - Every clock crossing of the netlist is a listed structure (`make crossings`), and every related
   clock crossing is bounded in the routed delays of the release's seed 2 (`runs/release.md`); the

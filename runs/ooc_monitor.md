@@ -293,3 +293,12 @@ floorplan region.
 Not run: the full place and route on the four seeds, so the 0.3 ns of margin on the whole device is
 not yet shown. The entry table's RAM still has Yosys's collision bypass (150 flip-flops) in front
 of the M1 select, and that path is now the unit's worst on every seed.
+
+## The forwarded entry kept apart from the RAM's write data
+
+Commit 7c92b0e. Synthesis had joined the register of the entry RAM's write data with the entry
+forwarded to the next update, since both load the same value, and on run 38's seed 1 the joined
+register sat 7.46 ns of routing from the update's adders. A kept register of its own now holds the
+forwarded entry. `make ooc UNIT=monitor` on seeds 1 to 3: 120.61, 123.23 and 117.84 MHz against
+100 MHz (121.07, 122.80 and 123.23 MHz with the bin path staged alone, 4d676e6). Every seed's
+worst path now starts at the entry RAM's output (`entries.0.2.DOB17`, `entries.0.0.DOB16`).

@@ -314,3 +314,13 @@ SEED=n` with Yosys 0.69 and nextpnr 0.11.1 on a working tree of 040f026 that was
 checked: the full device was not placed and routed, so whether the registered take stays beside the
 writer there is not known. The table check was seen to stop the unit bench on a copy whose table
 tests >= 9 (not kept as a test).
+
+## Release 1.2: the new byte counts registered once more
+
+Commit 7c92b0e. On runs 38's seeds 2 and 4 core_clk's worst path ran from the byte count RAM's
+read through the subtraction and a 6.57 ns route into the sixteen count registers beside the
+builder. The new count and its profile are now registered once more before the count registers,
+so `q_bytes` falls three cycles after a command is accepted instead of two (Egress section).
+`make ooc UNIT=profile_buffer` on seeds 1 to 3: 119.69, 113.25 and 114.82 MHz against 100 MHz
+(118.62, 115.10 and 113.83 MHz before). The worst paths start at the table entry, the read's
+profile register and the pool RAM's output.
