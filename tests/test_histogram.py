@@ -78,6 +78,15 @@ class Feasibility(unittest.TestCase):
             self.assertEqual(histogram.feasible(choices, demands)[0], self.brute_force(frames, demands),
                              (frames, demands))
 
+    def test_negative_count(self):
+        # One frame moved from a bin to another that its latency also allows keeps the sum, but a
+        # count read below zero can never be met, whatever else adds up
+        choices = collections.Counter([frozenset(["a", "b"])])
+        self.assertTrue(histogram.feasible(choices, {"a": 1, "b": 0})[0])
+        ok, reason = histogram.feasible(choices, {"a": 2, "b": -1})
+        self.assertFalse(ok)
+        self.assertIn("below zero", reason)
+
 
 class Compare(unittest.TestCase):
     def judge(self, frames, operations, bounds=histogram.DEFAULT_BOUNDS):

@@ -321,6 +321,9 @@ def feasible(choices, demands):
     that many frames. choices maps a frozenset of nodes to the number of frames that have it; a
     node without a demand takes any number. The demands are filled first and the rest of the frames
     placed after, which never takes a frame away from a demand."""
+    below = sorted(node for node, demand in demands.items() if demand < 0)
+    if below:
+        return False, f"{len(below)} counts read below zero"
     capacity = collections.defaultdict(dict)
     for index, (options, count) in enumerate(choices.items()):
         capacity["source"][("frames", index)] = count
