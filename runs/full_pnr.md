@@ -1108,3 +1108,19 @@ The worst paths that remained:
 Commit 7c92b0e registers the profile buffer's new counts once more and keeps the monitor's
 forwarded entry apart from the RAM's write data, and the next commit gives each link's parser a
 reset register of its own with the same timing.
+
+## Run 40: release 1.2
+
+Run 40 is release 1.2's `make full` in a fresh clone of 6a6c1ac (synthesis 55105b4d8e2b0ea3, place
+and route key 65ae2409abc8c8d6, `runs/release.md`). Every seed met every clock, setup and hold.
+core_clk had 0.295, 0.075, 0.055 and 0.406 ns on seeds 2, 1, 3 and 4, and link_sclk[0] 0.237 and
+0.022 ns on seeds 2 and 3, so only seed 4 kept the 0.3 ns margin on every clock. The profile
+buffer's count path, the monitor's entry update and link 3's parser reset, which runs 38 and 39
+left thin, no longer appear among the worst paths. The thin ones are now the read DMA's record
+address into its block RAM (seeds 1 and 3, also run 37's seed 2), the arrival stage into the
+reorder engine's stop flag (seed 2), and framer 0's formatter (`gen_word` into `gen_slot`, 4.2 to
+4.4 ns of routing, seeds 2 and 3). Each moved by tenths of a nanosecond from run to run, so the
+margin was not reached in three attempts (runs 36, 38 to 39, and this one). Registering the read
+DMA's record address would take a cycle from the record read, and the formatter's and the arrival
+stage's paths are a register to a LUT or two with long routes, which a kept copy near the load
+could shorten. Neither was tried.

@@ -1,5 +1,119 @@
 # Releases
 
+## Release 1.2
+
+Release 1.2 is commit 6a6c1ac: release 1.1 with the builder's cover window (design review rows W1
+to W8), the structure of every crossing checked in the netlist with Gray code proofs and the four
+groups of crossings that check refused fixed (C1, C2), the channel check by connectivity (C3), the
+histogram comparison across a core reset (C4), and the margin work below, on release 1.0's pins,
+clock constraints and floorplan tables. `make full` ran in a fresh clone of 6a6c1ac with an empty
+build folder, so every stage ran in that clone, synthesis (55105b4d8e2b0ea3) and the four
+place-and-route seeds (65ae2409abc8c8d6) included. It ran from 06:55 to 07:36 (41 minutes 13
+seconds, `make -k -j8`), with a CI run of the same commit sharing the machine for its first 14
+minutes and, unknown to the run, the remains of an earlier attempt of the previous commit (c75ad4d,
+stopped after its Icarus build failed on a construct of the window's reset) for about 35. That
+attempt's processes wrote into the same log file, so every figure below is read from the clone's
+own build folder. The run ended with one failed target, `full-margin`: every seed meets every
+clock, setup and hold, but three of the four do not keep 0.3 ns of setup slack on every clock.
+Every other check of the release bar passes. Tools as for release 1.0.
+
+### Timing
+
+The committed seed is 2, fixed before the run. Every seed meets every clock, setup and hold (MHz):
+
+| Clock | Target | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **76.70** | **75.43** | **75.31** | **77.36** |
+| sram_clk | 133.33 | **167.28** | **174.70** | **167.08** | **153.35** |
+| gtx_clk | 125.00 | **136.76** | **164.23** | **150.92** | **159.11** |
+| link_sclk[0] | 125.00 | **128.82** | **137.49** | **125.34** | **151.17** |
+| link_sclk[1] | 125.00 | **132.24** | **145.33** | **136.26** | **144.45** |
+| rgmii_rxc[0] | 125.00 | **145.79** | **140.31** | **144.18** | **151.75** |
+| rgmii_rxc[1] | 125.00 | **146.46** | **162.31** | **173.34** | **153.37** |
+| rgmii_rxc[2] | 125.00 | **155.23** | **143.00** | **165.15** | **146.22** |
+| rgmii_rxc[3] | 125.00 | **150.76** | **147.67** | **169.15** | **163.16** |
+
+```
+committed seed met, 3 of 3 other seeds met
+```
+
+The margin judgement (`make full-margin`, setup slack in ns against 0.3 ns):
+
+```
+  clock             seed2   seed1   seed3   seed4   margin
+  core_clk          0.295   0.075   0.055   0.406   MISSED
+  gtx_clk           0.688   1.911   1.374   1.715   met
+  sram_clk          1.522   1.776   1.515   0.979   met
+  link_sclk[0]      0.237   0.727   0.022   1.385   MISSED
+  link_sclk[1]      0.438   1.119   0.661   1.077   met
+  rgmii_rxc[0]      1.141   0.873   1.064   1.410   met
+  rgmii_rxc[1]      1.172   1.839   2.231   1.480   met
+  rgmii_rxc[2]      1.558   1.007   1.945   1.161   met
+  rgmii_rxc[3]      1.367   1.228   2.088   1.871   met
+margin of 0.300 ns: 1 of 4 runs met every clock with it
+```
+
+Seed 4 keeps the margin on every clock. The paths that break it on the others:
+
+| Seed | Clock | Slack | Path |
+|---|---|---|---|
+| 3 | core_clk | 0.055 ns | the read DMA's commit grant through the record address multiplexer into its record block RAM at (105,70) |
+| 1 | core_clk | 0.075 ns | the read DMA's queue pop through the same multiplexer, 4.04 ns from (63,38) to (63,16), into the record RAM at (62,22) |
+| 2 | core_clk | 0.295 ns | the arrival register stage into the reorder engine's stop flag, 5.38 ns of routing from row 42 to row 86 |
+| 3 | link_sclk[0] | 0.022 ns | framer 0's formatter, `gen_word` into `gen_slot`, 4.37 ns of routing from (21,12) to (5,12) |
+| 2 | link_sclk[0] | 0.237 ns | the same path, 4.22 ns of routing |
+
+The rgmii_rxc clocks, which release 1.1 left at 0.268 and 0.371 ns, have 0.873 ns or more on every
+seed. The margin is the third well-founded attempt that missed, and release 1.2 does not meet it
+(runs 36 to 39 of `runs/full_pnr.md` give the first two).
+
+Utilization on seed 2, and the growth over release 1.1's seed 2:
+
+```
+  LUT4         65923   83640   78.8%
+  FF           41326   83640   49.4%
+  EBR            180     208   86.5%
+  PLL              4       4  100.0%
+  IO             197     259   76.1%
+```
+
+| | Release 1.1 | Release 1.2 | Growth |
+|---|---|---|---|
+| Logic cells | 63,025 | 65,923 | 2,898 |
+| Flip-flops | 40,016 | 41,326 | 1,310 |
+| Block RAMs | 180 | 180 | 0 |
+
+The cover window takes about 1,350 logic cells a builder (run 37), and the parser's registered
+flags, the staged scanner, the monitor's bin stage and kept entry copy, the kept time base copies
+and the profile buffer's count stage most of the rest.
+
+### Checks
+
+| Check | Result |
+|---|---|
+| frozen pins, clocks and floorplan tables | `16 passed, 0 failed` |
+| logic in each region | `95 passed, 0 failed`, with the changes of `flow/region_changes.tsv` |
+| pins | `pin check passed: 197 port bits, 7 banks` |
+| out-of-context targets | every unit's target a third above its clock |
+| crossings, routed on seed 2 | `crossings: pass`; Gray buses 23, worst skew 1.452 ns against 8.000 ns |
+| full rate, four runs | every frame checked, 1.392 to 1.428 Gb/s a channel, every channel at least 1.38 |
+| line coverage, 37 scenarios | `PASS line coverage of rtl/ 93.6% (5137 of 5487 lines), target 90%` |
+| netlist smoke test | `PASS smoke_short (317 s): checker 342 passed, 0 failed` |
+| Icarus four-state smoke run | `PASS smoke_short (1905 s): checker 343 passed, 0 failed` |
+| Icarus planted unknown LED | fails as it must: `FAIL quiet_short (926 s): 20 bench errors` |
+| bitstream | `ecppack --compress` of seed 2, 1,727,745 bytes, not committed |
+| margin of 0.3 ns on every clock and seed | not met, 1 of 4 seeds |
+
+```
+full_rate_2g8: checked.asic0.log 1.393 Gb/s over 1991 us, checked.asic1.log 1.393 Gb/s over 1990 us
+full_rate_burst: checked.asic0.log 1.419 Gb/s over 1985 us, checked.asic1.log 1.428 Gb/s over 1973 us
+full_rate_2g8_70: checked.asic0.log 1.394 Gb/s over 1987 us, checked.asic1.log 1.392 Gb/s over 1986 us
+full_rate_burst_70: checked.asic0.log 1.411 Gb/s over 1997 us, checked.asic1.log 1.415 Gb/s over 1990 us
+```
+
+The four full-rate runs pass the model's check with the cover window. The structure, channel and
+Gray proof checks are CI rows and ran in the CI of this commit, not in `make full`.
+
 ## Release 1.1
 
 Release 1.1 is commit ef2c4dd: release 1.0 with the latency histograms, the margin work and the
