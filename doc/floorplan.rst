@@ -269,40 +269,42 @@ Routed placement
 ================
 
 .. image:: ../runs/placement.png
-   :alt: Placement of release 1.1, seed 2, one dot per placed cell coloured by unit
+   :alt: Placement of release 1.2, seed 2, one dot per placed cell coloured by unit
 
-The picture is the routed placement of release 1.1 (commit ef2c4dd, seed 2, the same as run 35),
-drawn by ``flow/placement_png.py`` at one 4-pixel square per tile. The links (orange) hold the left
-edge, with their receive logic in ``rx_links`` and their transmitters below it. The read DMA and
-profile buffers (green) fill the upper middle and the right, and the reorder engine (red) sits in the
-lower middle. Channel 0's builder (dark purple) is in the lower left and channel 1's (light purple)
-in the lower right. Framer 0 (dark brown) is in the upper left and framer 1 (light brown) on the
-upper right. The SRAM banks and port (blue) line the top and right edges, and the latency monitor
-with its histograms and the register logic are grey.
+The picture is the routed placement of release 1.2 (commit 6a6c1ac, seed 2, run 40), drawn by
+``flow/placement_png.py`` at one 4-pixel square per tile. The links (orange) hold the left edge,
+with their receive logic in ``rx_links`` and their transmitters below it. The read DMA and profile
+buffers (green) fill the upper middle and the right, with the latency monitor and the register
+logic (grey) in the middle of them, and the reorder engine (red) sits in the lower left. Channel
+0's builder (dark purple) lies between the links and the reorder engine, and channel 1's (light
+purple) in the lower right. The framers (brown) keep their regions at the left and right edges,
+and the SRAM banks and port (blue) line the top edge.
 
 Results
 =======
 
-Release 1.1 was placed with these tables, unchanged since release 1.0, by the static placer and
-routed by router2 with its timing-driven ripup, seeds 1 to 4 (``runs/release.md``, run 35 in
-``runs/full_pnr.md``). Every seed meets every clock, setup and hold. Achieved MHz (bold where met):
+Release 1.2 was placed with these tables, unchanged since release 1.0, by the static placer and
+routed by router2 with its timing-driven ripup, seeds 1 to 4 (``runs/release.md``, run 40 in
+``runs/full_pnr.md``). Every seed meets every clock, setup and hold, and seed 4 alone keeps the
+release's 0.3 ns margin on every clock. Achieved MHz (bold where met):
 
 .. csv-table::
    :header: Clock, Target, Seed 1, Seed 2, Seed 3, Seed 4
 
-   ``core_clk``, 75.00, **82.33**, **76.70**, **75.36**, **79.55**
-   ``sram_clk``, 133.33, **164.34**, **150.76**, **170.01**, **167.93**
-   ``gtx_clk``, 125.00, **146.33**, **156.89**, **152.11**, **150.88**
-   ``link_sclk[0]``, 125.00, **146.86**, **149.72**, **144.68**, **149.77**
-   ``link_sclk[1]``, 125.00, **152.49**, **154.75**, **144.70**, **162.05**
-   ``rgmii_rxc[0]``, 125.00, **151.79**, **149.66**, **131.08**, **142.94**
-   ``rgmii_rxc[1]``, 125.00, **139.72**, **150.97**, **150.40**, **164.39**
-   ``rgmii_rxc[2]``, 125.00, **152.18**, **139.00**, **129.33**, **148.21**
-   ``rgmii_rxc[3]``, 125.00, **144.55**, **147.10**, **155.33**, **145.56**
+   ``core_clk``, 75.00, **75.43**, **76.70**, **75.31**, **77.36**
+   ``sram_clk``, 133.33, **174.70**, **167.28**, **167.08**, **153.35**
+   ``gtx_clk``, 125.00, **164.23**, **136.76**, **150.92**, **159.11**
+   ``link_sclk[0]``, 125.00, **137.49**, **128.82**, **125.34**, **151.17**
+   ``link_sclk[1]``, 125.00, **145.33**, **132.24**, **136.26**, **144.45**
+   ``rgmii_rxc[0]``, 125.00, **140.31**, **145.79**, **144.18**, **151.75**
+   ``rgmii_rxc[1]``, 125.00, **162.31**, **146.46**, **173.34**, **153.37**
+   ``rgmii_rxc[2]``, 125.00, **143.00**, **155.23**, **165.15**, **146.22**
+   ``rgmii_rxc[3]``, 125.00, **147.67**, **150.76**, **169.15**, **163.16**
 
+Utilization on seed 2 is 65,923 logic cells (78.8%), 41,326 flip-flops and 180 of 208 block RAMs.
+Release 1.1 (run 35) met every clock on every seed with 63,025 logic cells.
 Release 1.0 (run 27) met on seeds 2, 3 and 4 and missed ``sram_clk`` by 0.023 ns on seed 1, on the
-SRAM write FIFO's read, which now reads through four pointer copies. Utilization on seed 2 is 63,025
-logic cells (75.4%), 40,016 flip-flops and 180 of 208 block RAMs.
+SRAM write FIFO's read, which now reads through four pointer copies.
 
 The static placer's strict legalisation did not always finish with these tables. Runs 28 and 29 (the
 histograms alone) stalled on three seeds of four and on two, the first attempt at release 1.1
@@ -310,8 +312,9 @@ histograms alone) stalled on three seeds of four and on two, the first attempt a
 and 32). Run 34 found the cause: the SRAM port's FIFO RAM cells without a register of their own came
 up for legalisation after every LUT and flip-flop pair and found no free tile in ``sram`` (section
 Distributed RAM in a region). With every RAM output registered, run 35 and the release legalise all
-four seeds in about five minutes. The flow still stops a seed after 110 minutes, and the tables stay
-as they are.
+four seeds in about five minutes. Run 39's seed 2 stopped once more, in the annealing refinement
+after the static placer, and was not traced. The flow still stops a seed after 110 minutes, and
+the tables stay as they are.
 
 Two changes made the pin clocks close on every seed from run 23 on. Each domain reset now drives
 its flip-flops straight from its synchronizer (clock and reset plan), where run 21 had one inverter
