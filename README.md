@@ -75,7 +75,12 @@ codeword count, which takes eight profiles with 256-byte payloads at 1.4 Gb/s fr
 at worst, the structure of every clock crossing checked in the netlist with Gray code proofs, the
 channel check by the netlist's connections, the histogram comparison across a core reset, and the
 margin work for a 0.3 ns setup margin on every clock of every seed, all on release 1.0's pins,
-clock constraints and floorplan tables, which are unchanged and checked in CI.
+clock constraints and floorplan tables, which are unchanged and checked in CI. `make full` ran in a
+fresh clone of 6a6c1ac with an empty build folder, every stage in that clone (`runs/release.md`):
+every clock meets, setup and hold, on all four seeds with seed 2 committed before the run, and every
+other check of the requirements' release bar passes, but the 0.3 ns margin is not met. Only seed 4
+keeps it on every clock; core_clk has 0.055 ns on seed 3 and link_sclk[0] 0.022 ns, after three
+attempts (Open, below).
 
 The cover window (Codeword builder section, Fill, credit and stuffing): release 1.1 let at most
 three shortened codewords that spanned less than half the fill threshold be outstanding and
@@ -89,6 +94,14 @@ findings are fixed and covered (design review rows W1 to W8).
 
 Release 1.1 is commit ef2c4dd and release 1.0 commit a536291 (`runs/release.md`). Figures name the
 run record they come from, and each record names its commit.
+
+CI on commit 6f01c56 (`.ci/run` from a fresh clone with an empty HOME) printed `145 passed, 0
+failed` in 11 minutes 36 seconds on this 15-core machine, beside the release's latency runs. On the
+release commit 6a6c1ac it printed `144 passed, 1 failed` beside the release run: the planted row
+`top/histogram_bounds-bad` passed, because its pair of +1 and -1 landed on bins that no frame could
+reach once the run's bins had moved, and the feasibility check took a count below zero as a lower
+demand. Commit ee29389 refuses such a count, with a unit test. Since 6a6c1ac the RTL is unchanged:
+the later commits change that check, documents and run records. The known misses list is empty.
 
 ### Met
 
@@ -112,16 +125,18 @@ run record they come from, and each record names its commit.
   2,549 logic cells and 3 block RAMs (run 35, the same netlist as the release run). Both readings of
   the requirements' tenth hold: 5,060 LUT4 and 13 block RAMs for a tenth of the specification's
   estimate, 6,047 logic cells and 17 block RAMs for a tenth of release 1.0.
-- Timing closure on release 1.1 (`runs/release.md`, the same netlist and results as run 35 of
-  `runs/full_pnr.md`): all four seeds meet every clock, setup and hold. On the committed seed 2:
-  core_clk 76.70 MHz (0.296 ns of slack, 0.133 ns at release 1.0), sram_clk 150.76, gtx_clk 156.89,
-  link_sclk[0] and [1] 149.72 and 154.75, rgmii_rxc[0] to [3] 149.66, 150.97, 139.00 and 147.10.
-  Utilization on seed 2: 63,025 logic cells with carry and RAM (75.4%), 40,016 flip-flops (47.8%),
-  180 of 208 block RAMs, all four PLLs and 197 I/O. The margin work of this release: the reorder
-  engine's head pick in three stages and the profile buffer's page take registered, a register stage
-  for the write DMA's arrivals (run 28 missed core_clk on that route), four read pointer copies in
-  the SRAM write FIFO, a kept reset register per unit, the ASIC return check in two stages, and
-  every SRAM port FIFO RAM output registered.
+- Timing closure on release 1.2 (`runs/release.md`, run 40 of `runs/full_pnr.md`): all four seeds
+  meet every clock, setup and hold. On the committed seed 2: core_clk 76.70 MHz (0.295 ns of
+  slack), sram_clk 167.28, gtx_clk 136.76, link_sclk[0] and [1] 128.82 and 132.24, rgmii_rxc[0] to
+  [3] 145.79, 146.46, 155.23 and 150.76. Utilization on seed 2: 65,923 logic cells with carry and
+  RAM (78.8%), 41,326 flip-flops (49.4%), 180 of 208 block RAMs, all four PLLs and 197 I/O, 2,898
+  logic cells and no block RAM more than release 1.1. The margin work of this release: the parser's
+  frame flags, CRC share and FCS compare registered (rgmii_rxc from 0.268 ns to 0.873 ns or more on
+  every seed), the MDIO master's address decoded on entry, the monitor's bin count in a stage of its
+  own with every forwarding decision registered and its forwarded entry kept apart from the RAM's
+  write data, the write DMA's queue slot written at every end word and its scanner's compare
+  staged, the profile buffer's new counts registered once more, and a kept reset register for each
+  link's parser. Release 1.1's figures are in `runs/release.md`.
 - Out of context, a third above each clock on seeds 1, 2 and 3 (MHz):
 
   | Unit | Target | Seed 1 | Seed 2 | Seed 3 | Record |
@@ -147,16 +162,27 @@ run record they come from, and each record names its commit.
 
 - Every clock crossing of the netlist is a listed structure (`make crossings`), and every related
   clock crossing is bounded in the routed delays of the release's seed 2 (`runs/release.md`); the
-  Crossings section gives each bound. Every crossing is built from one of the verified structures
-  that the Crossings section lists (`sync_bit`, `afifo`, `sync_word`, `framer_handshake`,
-  `reset_sync`, and the SRAM data, gearing and clock start-up cells), and `make structures` fails
-  on any crossing built elsewhere, as on a planted in-place synchronizer (structures-bad).
+  Crossings section gives each bound. `make structures` checks each crossing's structure in the
+  netlist itself: a first stage fed straight from one source register and loading only its second
+  stage, buses only from registers that `make gray` proves by k-induction change one bit per clock
+  (FIFO pointers, request phases and reset echoes, retired counts and each link's Gray copy of the
+  time base), and FIFO RAM reads only behind their own proven write pointer. All 1,378 crossing
+  cells of release 1.2 pass, and planted faults fail: a LUT ahead of a first stage inside the
+  synchronizer's own file (structures-lut-bad), a second load on a first stage
+  (structures-load-bad), an in-place synchronizer (structures-bad), binary FIFO pointers
+  (gray-bad) and an echo that loads the far phase whole (gray-echo-bad). The check refused 96
+  first stages of release 1.1, now fixed: the time base is reset by the board reset alone, the
+  FIFO reset echo steps one phase a clock, the SRAM throttle crosses in a `sync_word` and the link
+  FIFOs' stop acknowledge is formed on the reading side (design review rows C1 and C2).
 - The pins, clock constraints and floorplan tables are release 1.0's: `make frozen` compares their
   digests with the release's and fails on a planted edit of either file, and `make regions` checks
   that each region holds the same logic, with the changes inside a region listed with their reasons
   in `flow/region_changes.tsv` (the floorplan's Frozen tables section).
-- The two channels share no logic in the netlist (`make channels`, with a planted cross-channel wire
-  that must fail). A loss of ASIC 1's symbol timing and a reset of link domain 1 in mid-traffic
+- No chain of cells in the netlist leads from one channel's builder, framer or profile buffer into
+  the other's, apart from the register bus's answer registers, the shared read DMA, clocks and
+  reset synchronizer outputs (`make channels`, which follows every net, with a planted register
+  wire between the channels and a planted wire between two LUTs named after no channel, both of
+  which must fail and name the planted cells; design review row C3). A loss of ASIC 1's symbol timing and a reset of link domain 1 in mid-traffic
   leave channel 0's codewords and descriptors identical to the same runs without them, as a link 0
   reset does for channel 1.
 - MISO is released while CS_n is high, on the same pin and I/O standard, shown in the four-state
@@ -177,25 +203,29 @@ run record they come from, and each record names its commit.
   with an access in the first cycle after it, link resets and a timing loss that leave the other
   channel unchanged, the latency monitor against the bench's own figures, monitor reads that must not
   disturb the entries, reads in the first cycle after a core reset, the histogram captures, CLEAR_ALL,
-  bound changes and a sweep of all 64 histograms, and the ASIC model's map rate. Each unit bench, the
+  bound changes and a sweep of all 64 histograms, the histograms across a core reset (every bin
+  empty after it, the frames after it in exactly the later captures, with three planted rows that
+  must fail; design review row C4), and the ASIC model's map rate. Each unit bench, the
   monitor's written from its specification, fails on its planted inputs.
-- Latency on the map-rate ASIC model, every row of the table with three seeds, on commit a50f1ad,
-  whose RTL is the first attempt's (839ace0, `runs/latency.md`): every mix at 0.5 Gb/s, every mix
-  of 1 to 16 profiles at 1.4 Gb/s with 1,460-byte payloads and of 1, 2 and 4 profiles with 256-byte
-  payloads on the densest map, and four profiles on each channel at once stay below 50 us (44.0 us at worst, four
-  profiles with 256-byte payloads). In each of the 63 runs the monitor's entries and the histograms
-  read over SPI match the bench's own latencies. The table ran again on commit 05105f2 and on
-  release 1.1 (ef2c4dd, in its clean clone), with the same figures on both: every mix outside the
-  conflict below 50 us (44.0 us at worst, one profile on the map that carries exactly 1.4 Gb/s),
-  four profiles with 256-byte payloads down to 38.6 us, and all 63 comparisons passing.
-- Full rate on release 1.1's clean checkout (`runs/release.md`, the same logs as on 05105f2 and
-  4d9a1a2): all four links at 2.8 Gb/s for 2 ms, with and without a 100 us burst and with the SRAM
-  at full and at 70% efficiency, deliver every frame checked, with no PAUSE and no drop, at 1.392 to
-  1.428 Gb/s a channel (`runs/full_rate.md`). The first attempt (839ace0) missed on channel 0 of the
+- Latency on the map-rate ASIC model with the cover window, every row of the table with three
+  seeds, 78 runs on commit 3bafb2e (`runs/latency.md`, The cover window): every mix of one to ten
+  profiles at 1.4 Gb/s on the densest map meets 50 us with both payloads (eight profiles with
+  256-byte payloads 40.7 us at worst against 59.2 us on release 1.1, ten 46.6 us against 70.0 us),
+  twelve profiles reach 52.7 us (82.2 us before, the Codeword builder section's estimate 63.1 us),
+  and every row that met 50 us on release 1.1 still does (44.1 us at worst, one profile on the exact
+  map). Every run passed the model's check, so no ASIC model ran dry, and in every run the
+  monitor's entries and the histograms read over SPI match the bench's own latencies.
+  The table ran again in release 1.2's clean clone (6a6c1ac), 78 runs all passing the same way:
+  one to ten profiles below 50 us (46.4 us at worst), twelve at 54.8 us and sixteen at 66.7 us at
+  worst, inside the section's figures of before the window (58.5 and 68.0 us).
+- Full rate on release 1.2's clean checkout (`runs/release.md`): all four links at 2.8 Gb/s for 2
+  ms, with and without a 100 us burst and with the SRAM at full and at 70% efficiency, deliver every
+  frame checked, with no PAUSE and no drop, at 1.392 to 1.428 Gb/s a channel, as on release 1.1
+  (`runs/full_rate.md`). The first attempt (839ace0) missed on channel 0 of the
   70% run without a burst, at 1.3795 Gb/s against 1.38 (design review row R1).
-- The 37 scenarios of the coverage list cover 93.5% of the RTL's lines (5,039 of 5,389) against the
-  90% target, on release 1.1's clean checkout (`runs/release.md`).
-- The smoke scenario passes on the synthesized netlist of release 1.1 (342 checks), and in Icarus
+- The 37 scenarios of the coverage list cover 93.6% of the RTL's lines (5,137 of 5,487) against the
+  90% target, on release 1.2's clean checkout (`runs/release.md`).
+- The smoke scenario passes on the synthesized netlist of release 1.2 (342 checks), and in Icarus
   with four-state values (343 checks, no unknown control output from the first ID read on), where a
   planted unknown LED fails as it must (`runs/icarus.md`, `runs/release.md`). The four-state check
   after reset (xcheck) passes in CI, with MISO's release.
@@ -206,10 +236,15 @@ run record they come from, and each record names its commit.
   and a top-level cover), release 1.1's full-rate miss with the review of its fix (R1 to R5), and
   the placer stall (R6), whose floorplan check names the nine RAM cells on 4d9a1a2's netlist and
   whose unit test refuses a region RAM cell behind a multiplexer.
-  The builder bench checks the short codeword limit with long and short shortened codewords, a rise
-  of the fill threshold and every stuffed codeword against the held span, and fails on RTL copies
-  with the old count (bench-builder-bad-short), without the recount on a rise
-  (bench-builder-bad-threshold) and with a pick that takes a stale winner (bench-builder-bad-stale).
+  The review of the cover window (W1 to W8) and release 1.2's rewritten checks (C1 to C4) have
+  theirs too. The builder bench, written from the revised section by a helper who had not written
+  the RTL, checks the window at every shortened pick and the held span with six outstanding,
+  stuffing only where the shortened codeword does not fit, the worked example, a full codeword on
+  a 12-bit band where half the threshold exceeds 1,350 subcarriers, a threshold rise made the
+  host's way and one in mid-traffic, and STATUS's short count. It fails on RTL copies that ignore
+  the window (bench-builder-bad-window), leave its terms uncapped (bench-builder-bad-cap), cap at
+  half the threshold alone (bench-builder-bad-half) and take a stale winner
+  (bench-builder-bad-stale).
 
 ### Open
 
@@ -221,22 +256,35 @@ The known issues, each with its reason:
   (run 34). The floorplan script now refuses such a netlist, but it checks only that rule; another
   kind of cluster that comes late into a full region would still stall until the flow's 110-minute
   limit. The heap placer legalises every seed of the stalled netlists, but its designs did not
-  finish routing in 50 minutes (run 33), so the flow keeps the static placer.
-- **The span rule sends more shortened codewords at full load.** On `full_rate_2g8_70` channel 0
-  sends 258 data codewords where it sent 255, and the ASIC uses the last one 5.1 us later, since
-  each shortened codeword adds 1,984 coded bits. Two profiles on the map that carries exactly 1.4
-  Gb/s, a row of the latency conflict, reach 53.9/51.8/58.5 us on seeds 1 to 3 against
-  51.6/47.0/58.5 us before (`runs/latency.md`). The builder's out-of-context margin fell to 106.54
-  MHz on seed 3 (113.90 before), on the pick path through the refusal of a stale winner, which could
-  be registered a cycle earlier. The threshold-rise case covers a FILL_TIME write only.
-- **Thin timing margins.** On release 1.1 core_clk has 0.064 ns of slack on seed 3, on the latency
-  monitor's histogram count path from a bin compare through five LUTs and 3.03 ns of routing
-  between rows 88 and 47, and 0.296 ns on the committed seed; rgmii_rxc[2] and [0] have 0.268 and
-  0.371 ns on seed 3 (the parser's frame flags, 6.3 to 6.9 ns of routing). Commit 4d9a1a2, whose
-  RTL differs only in the SRAM port's pick register, missed core_clk by 0.077 ns on seed 4 (the
-  links' register bus into the MDIO master, run 32), so the margin moves by tenths of a nanosecond
-  with placement.
-  The reorder engine's pick search is still eight LUTs deep (113 MHz out of context).
+  finish routing in 50 minutes (run 33), so the flow keeps the static placer. Run 39's seed 2
+  stopped in another place: the annealing refinement after the static placer logged nothing for 17
+  minutes after its tenth iteration, where other seeds finish about 33 in a few minutes, and the
+  stall was not traced.
+- **The cover window leaves some stuffing and is conservative on sparse maps.** At full load with
+  sixteen profiles about one data codeword in eleven still goes stuffed to full length, when the
+  oldest profile's shortened codeword would not fit while the held span is below the threshold.
+  Sixteen profiles with 256-byte payloads reach 64.3/62.5/69.9 us on 3bafb2e, seed 3 above the
+  68.0 us that the Codeword builder section gave before the window and below its corrected
+  steady-state estimate of 75.8 us, and 64.3/62.4/66.7 us on the release. Those figures are estimates, not bounds (design review row W4). A codeword stuffed
+  only as far as the window needs cut the worst case to 55 us in a scratch model of the scheduler
+  and was not built. The window counts a codeword's least span at 12 bits a subcarrier, so on a
+  sparser map it asks for more bytes than the ASIC needs, and no latency run uses one (W7). The
+  host must raise FILL_TIME, SUBCARRIERS or SYMBOL_PERIOD only while the channel is stopped, which
+  the builder does not enforce (W2). The builder bench catches its stale-pick copy with one
+  stuffed codeword of 74. The window takes about 1,350 logic cells a builder (run 37).
+- **The 0.3 ns setup margin is not met.** On release 1.2 only seed 4 keeps it on every clock.
+  core_clk has 0.295, 0.075 and 0.055 ns on seeds 2, 1 and 3, on the read DMA's record address into
+  its block RAM (seeds 1 and 3) and the arrival stage into the reorder engine's stop flag (seed 2,
+  5.38 ns of routing), and link_sclk[0] has 0.237 and 0.022 ns on seeds 2 and 3, on framer 0's
+  formatter with 4.2 to 4.4 ns of routing (runs 40 and 36 to 39 of `runs/full_pnr.md`). Three
+  attempts each fixed the paths that the run before named (the parser and the MDIO decode; the
+  monitor's bin path, the write DMA and the crossings; the profile buffer's counts, the monitor's
+  entry copy and the parser's reset), and each time paths elsewhere took their place, so the margin
+  moves by tenths of a nanosecond with placement. Registering the record address (a cycle more on
+  the record read) and kept copies near the loads of the other two were not tried. The reorder
+  engine's pick search is still eight LUTs deep (113 MHz out of context), because ABC maps its cone
+  to the netlist's deepest path; only a register inside the search, which the pipeline model would
+  have to follow, would bound it.
 - **The reorder pipeline model's progress bound moved from 20 to 22 cycles** with the third pick
   cycle, since a head that loses its pick twice reaches W after 21 cycles; the model grew to 2.9
   million states and ran in 183 s, near the five-minute limit (`runs/model.md`).
@@ -246,16 +294,15 @@ The known issues, each with its reason:
   `reset_core_counters` that makes every lower bound 0. ORPHANED, OVERFLOW, GAP_RECORDS,
   AGED_RECORDS and FLOW_DISABLED can lose a count the same way, and their ranges still only widen
   upward; no scenario has shown it (`runs/reset_core_counters.md`).
-- **Latency above 50 us** in the specification's recorded conflict, which the map-rate model shows to
-  be wider than the sixteen-profile case: on the map that carries exactly 1.4 Gb/s two or more loaded
-  profiles miss (47.0 to 58.5 us with two, 85.2 to 94.3 us with four on release 1.1's RTL), sixteen
-  profiles at 1.4 Gb/s with 256-byte payloads reach 99.1 us at best (the capacity's limit is 57.8 us
-  in steady state), and a 100 us burst above a channel's capacity reached 52.0 us. Four profiles with
-  256-byte payloads meet 50 us but exceed the Codeword builder section's bound of 39.8 us (up to
-  44.0 us on release 1.1's RTL), because a frame can wait behind several closing codewords of the
-  other profiles, which the bound does not count.
-- **Utilization above the requirements' estimates**, which we neither pad nor cut to: 63,025 logic
-  cells on release 1.1's seed 2 against 50,600, and 180 block RAMs against 130; the latency monitor
+- **Latency above 50 us** in the specification's recorded conflict, on release 1.2 (the same on
+  the exact map and for the burst as on 3bafb2e): on the map that carries exactly 1.4 Gb/s two
+  loaded profiles reach 54.0/48.6/60.6 us and four 85.6/83.0/85.8 us, twelve profiles with 256-byte
+  payloads on the densest map reach 51.6/54.8/52.6 us and sixteen 64.3/62.4/66.7 us, where the
+  Codeword builder section's estimate puts ten or more past 50 us, and a 100 us burst above a
+  channel's capacity reaches 51.9 us. Eight profiles meet 50 us (40.7 us at worst) although the
+  estimate gives 50.5 us, and 50 us stays their requirement.
+- **Utilization above the requirements' estimates**, which we neither pad nor cut to: 65,923 logic
+  cells on release 1.2's seed 2 against 50,600, and 180 block RAMs against 130; the latency monitor
   takes 10 with its histograms against the plan's 4 + 4.
 - **Weaknesses found in the benches and runs:** the RX reset scenarios place their first-cycle frame
   from release times measured on this bench; the netlist smoke test checks only at the pins; the
@@ -267,13 +314,20 @@ The known issues, each with its reason:
   registers never written may still read unknown there; the SPI port's read-ahead drives an
   unrequested word's bit on MISO after the last bit of each read frame, until CS_n rises, and MISO's
   release after CS_n rises (at most 15 ns) rests on assumed I/O buffer delays.
-- **Weaknesses of the upgrade's checks:** the structure check takes a cell's source file as proof of
-  its structure, so a plain two-flop written inside a listed file would pass; the region check's
-  fabric counts allow half, because Yosys names cells after neighbouring units (release 1.0
-  constrained 166 read DMA flip-flops to the SRAM region by such names alone); the channel check goes
-  by cell names; the histogram unit bench cannot see the pick order, and a bin read within 67 cycles
-  of a capture is never exercised; the top-level histogram comparison does not handle runs with a
-  core reset, and no top-level run saturates a bin.
+- **Weaknesses of the checks:** the structure check recognizes a bus by its first-stage names, a
+  proven register by name and file, and bundled data, reset stages and hard cells by classification
+  and file only, so a LUT ahead of a bundled-data capture register passes; the Gray proofs cover
+  the current FIFO parameter sets and do not model metastability, and a request four phases apart
+  through the stop path is not proven; the channel check does not judge paths through the shared
+  read DMA (11,614 findings there without that exemption), finds a LUT shared between the channels
+  only where it drives both channels' cells directly, and leaves 50 cells that only the register
+  bus reaches without a channel; the region check's fabric counts allow half, because Yosys names
+  cells after neighbouring units, and it now also takes registers that a file gained in a region
+  when they are listed; the histogram unit bench cannot see the pick order, a bin read within 67
+  cycles of a capture is never exercised, and the monitor bench reads internal signal names; the
+  histogram comparison's rule for frames in flight across a core reset is exercised by unit tests
+  only, the monitor's entries are not compared on a run with a core reset, and no top-level run
+  saturates a bin.
 - **The independent review of the architecture changes stopped at two serious faults**, both fixed,
   and four minor findings; it did not reach five.
 - **Assumed figures** in the interface budgets (SRAM data sheet and board, PHY delay mode and the

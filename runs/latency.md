@@ -776,3 +776,49 @@ What stuffing is left comes when the oldest profile's codeword would not fit the
 held span is below the threshold. Stuffing only as much as the window needs, rather than to full
 length, was tried in a scratch model of the scheduler (not committed) and cut sixteen profiles'
 worst case there from 69 to 55 us, but it makes a new kind of codeword and was not built.
+
+## Release 1.2 (commit 6a6c1ac)
+
+Every row was run again, three seeds each, in release 1.2's clean clone (`tb/top` as built there by
+`make full`), with the procedure above, nine side by side while and after `make full` ran. All 78
+runs passed the model's check with no bench error, so no ASIC model ran dry, and the monitor and
+histogram comparisons passed on every run. The release's RTL adds to 3bafb2e the parser's
+registered flags, the monitor's staged bin path and kept entry copy, the profile buffer's count
+stage (`q_bytes` a cycle later), the board-reset time base and the crossing fixes, which move some
+frames by up to 2.1 us. The last column is 3bafb2e's table above.
+
+| Profiles | Payload | Load (Gb/s) | Map | Frames | Worst, seeds 1/2/3 (us) | Over 50 us | Commit 3bafb2e |
+|---|---|---|---|---|---|---|---|
+| 1 | 1,460 | 1.4 | 2.23 Gb/s | 1,024 | 34.6/29.9/27.6 | 0 | 34.5/28.1/27.6 |
+| 1 | 256 | 1.4 | 2.23 Gb/s | 2,271 | 24.5/23.5/23.9 | 0 | 23.7/23.3/23.9 |
+| 1 | 1,460 | 0.5 | 2.23 Gb/s | 384 | 25.3/23.3/20.4 | 0 | 25.3/23.3/20.4 |
+| 1 | 256 | 0.5 | 2.23 Gb/s | 835 | 21.6/20.0/20.0 | 0 | 20.4/19.5/20.0 |
+| 2 | 1,460 | 1.4 | 2.23 Gb/s | 1,028 | 28.1/27.1/30.3 | 0 | 28.1/27.2/28.9 |
+| 2 | 256 | 1.4 | 2.23 Gb/s | 2,297 | 26.5/27.6/24.7 | 0 | 26.5/26.2/26.2 |
+| 2 | 1,460 | 0.5 | 2.23 Gb/s | 758 | 24.4/24.0/22.2 | 0 | 24.4/23.2/22.2 |
+| 2 | 256 | 0.5 | 2.23 Gb/s | 840 | 21.7/22.0/21.9 | 0 | 21.7/22.0/20.6 |
+| 4 | 1,460 | 1.4 | 2.23 Gb/s | 1,442 | 30.4/29.3/29.1 | 0 | 30.4/29.3/27.9 |
+| 4 | 256 | 1.4 | 2.23 Gb/s | 2,277 | 27.3/29.9/27.9 | 0 | 28.0/29.9/30.3 |
+| 4 | 1,460 | 0.5 | 2.23 Gb/s | 1,467 | 24.2/25.0/25.4 | 0 | 24.2/25.0/23.2 |
+| 4 | 256 | 0.5 | 2.23 Gb/s | 1,394 | 21.5/21.9/21.5 | 0 | 21.5/21.9/21.5 |
+| 6 | 256 | 1.4 | 2.23 Gb/s | 2,362 | 32.8/31.3/33.6 | 0 | 32.8/34.6/32.2 |
+| 8 | 1,460 | 1.4 | 2.23 Gb/s | 3,069 | 28.8/28.7/29.4 | 0 | 31.0/28.7/29.2 |
+| 8 | 256 | 1.4 | 2.23 Gb/s | 2,827 | 39.2/38.0/40.7 | 0 | 39.2/38.0/40.7 |
+| 10 | 256 | 1.4 | 2.23 Gb/s | 3,585 | 45.2/43.5/46.4 | 0 | 45.2/43.5/46.6 |
+| 12 | 256 | 1.4 | 2.23 Gb/s | 4,349 | 51.6/54.8/52.6 | 22 | 52.4/52.7/52.6 |
+| 16 | 1,460 | 1.4 | 2.23 Gb/s | 5,922 | 28.1/30.4/28.9 | 0 | 30.9/30.5/28.6 |
+| 16 | 256 | 1.4 | 2.23 Gb/s | 5,841 | 64.3/62.4/66.7 | 641 | 64.3/62.5/69.9 |
+| 16 | 1,460 | 0.5 | 2.23 Gb/s | 6,136 | 24.6/24.3/24.8 | 0 | 24.8/24.3/24.7 |
+| 16 | 256 | 0.5 | 2.23 Gb/s | 6,030 | 22.2/22.8/22.3 | 0 | 22.2/22.8/22.3 |
+| 4 (both channels) | 1,460 | 1.4 | 2.23 Gb/s | 3,013 | 40.5/39.2/38.4 | 0 | 40.5/39.2/38.4 |
+| 1 | 1,460 | 1.4 | 1.6 Gb/s | 1,037 | 39.6/38.8/44.1 | 0 | 39.6/38.8/44.1 |
+| 2 | 1,460 | 1.4 | 1.6 Gb/s | 1,065 | 54.0/48.6/60.6 | 23 | 54.0/48.6/60.6 |
+| 4 | 1,460 | 1.4 | 1.6 Gb/s | 1,403 | 85.6/83.0/85.8 | 695 | 85.6/83.0/85.8 |
+| 1 a channel, burst on channel 0 | 1,460 | 1.4 + burst | 2.23 Gb/s | 2,134 | 51.9/37.8/46.3 | 1 | 51.9/37.8/46.3 |
+
+One to ten profiles at 1.4 Gb/s on the densest map meet 50 us on every seed with both payloads
+(46.4 us at worst, ten profiles), and every row that met 50 us on release 1.1 still does (44.1 us
+at worst, one profile on the exact map). Twelve profiles reach 54.8 us (seed 2) and sixteen 66.7
+us (seed 3), both inside the Codeword builder section's 58.5 and 68.0 us of before the window and
+its estimates of 63.1 and 75.8 us. The exact map's two and four profiles and the burst stay in the
+recorded conflict.
