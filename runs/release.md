@@ -114,6 +114,14 @@ full_rate_burst_70: checked.asic0.log 1.411 Gb/s over 1997 us, checked.asic1.log
 The four full-rate runs pass the model's check with the cover window. The structure, channel and
 Gray proof checks are CI rows and ran in the CI of this commit, not in `make full`.
 
+### Latency
+
+The whole latency table ran in the clone after `make full` had built its bench, 78 runs, three
+seeds each (`runs/latency.md`, Release 1.2). Every run passed the model's check and both monitor
+comparisons. One to ten profiles at 1.4 Gb/s on the densest map stay below 50 us with both payloads
+(46.4 us at worst), every row that met 50 us on release 1.1 still does, and twelve and sixteen
+profiles with 256-byte payloads reach 54.8 and 66.7 us at worst.
+
 ## Release 1.1
 
 Release 1.1 is commit ef2c4dd: release 1.0 with the latency histograms, the margin work and the
