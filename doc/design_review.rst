@@ -587,7 +587,10 @@ were in the RTL before the change.
      - ``make -C tb/top full-rate``: ``full_rate_2g8_70`` channel 0 at 1.394 Gb/s. Builder bench:
        eight shortened codewords of at least half the threshold all go shortened with more than
        three held, STATUS never above one short. Planted fault: every shortened codeword stays
-       short (bench-builder-bad-short).
+       short (bench-builder-bad-short). Release 1.2 replaced the count by the cover window (rows
+       W1 to W8), whose bench case of eight shortened codewords that cover the threshold together
+       takes this place, with the planted copies bench-builder-bad-window and
+       bench-builder-bad-cap.
    * - R2
      - A walk that ends just before the pick's settling is over reaches the held span four cycles
        later and the tournament ten cycles later, so the pick took a partial winner chosen on the
@@ -600,7 +603,8 @@ were in the RTL before the change.
      - Builder bench: every stuffed codeword must reach the ASIC model with the held span below the
        threshold, which failed on the RTL before the fix (35 of 88) and passes after it. A planted
        copy whose pick never refuses a stale winner fails that check alone, 33 of 99 stuffed
-       codewords above the threshold (bench-builder-bad-stale).
+       codewords above the threshold (bench-builder-bad-stale), and 1 of 74 on release 1.2's
+       window bench.
    * - R3
      - The full-rate map's threshold is 2,949 subcarriers, so three shortened codewords of 1,227
        data bytes (1,475 subcarriers) leave the count. A host then writes FILL_TIME 1,400 and the
@@ -608,7 +612,9 @@ were in the RTL before the change.
        six outstanding the held span is 3,697, below the threshold, while the builder waits for
        credit.
      - low
-     - A rise of the threshold makes every outstanding shortened codeword short again.
+     - A rise of the threshold makes every outstanding shortened codeword short again. Release
+       1.2's window caps every term again at a change of the threshold, and the host raises it only
+       while the channel is stopped (row W2).
      - Builder bench: FILL_TIME raised with long shortened codewords outstanding, STATUS then
        counts them as short (see the Testbench paragraph of the builder's specification).
    * - R4
