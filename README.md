@@ -95,8 +95,9 @@ findings are fixed and covered (design review rows W1 to W8).
 Release 1.1 is commit ef2c4dd and release 1.0 commit a536291 (`runs/release.md`). Figures name the
 run record they come from, and each record names its commit.
 
-CI on commit 6f01c56 (`.ci/run` from a fresh clone with an empty HOME) printed `145 passed, 0
-failed` in 11 minutes 36 seconds on this 15-core machine, beside the release's latency runs. On the
+CI on commit 178c42b (`.ci/run` from a fresh clone with an empty HOME) printed `145 passed, 0
+failed` in 10 minutes 10 seconds on this 15-core machine, and on 6f01c56, the last commit that
+changed a check, the same in 11 minutes 36 seconds beside the release's latency runs. On the
 release commit 6a6c1ac it printed `144 passed, 1 failed` beside the release run: the planted row
 `top/histogram_bounds-bad` passed, because its pair of +1 and -1 landed on bins that no frame could
 reach once the run's bins had moved, and the feasibility check took a count below zero as a lower
