@@ -566,6 +566,7 @@ module rphy_core
     logic [CHANNELS-1:0]                     pool_high;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [CHANNELS-1:0]                     chan_down;
+    logic [CHANNELS-1:0]                     fill_wanted;
     logic [CHANNELS-1:0][PROFILES-1:0]       profile_active;
 
     egress egress_path (
@@ -573,6 +574,7 @@ module rphy_core
         .rst             (~core_reset_n),
         .now_us          (now_egress),
         .chan_down,
+        .fill_wanted,
         .profile_active,
         .sram_flush,
         .rel_valid,
@@ -667,6 +669,7 @@ module rphy_core
             .pool_pages_used (pool_used[c]),
             .profile_active  (profile_active[c]),
             .chan_down       (chan_down[c]),
+            .fill_wanted     (fill_wanted[c]),
             .fw_valid        (fw_valid[c]),
             .fw_ready        (fw_ready[c]),
             .fw              (fw[c]),

@@ -45,6 +45,7 @@ qd_tag               in    2x22   pseudowire and start stamp of the first and la
 pool_pages_used      in    9      pages in use in the channel's pool, 0 to 256
 profile_active       out   16     profiles in use, the enable register as taken at a symbol
 chan_down            out   1      channel down, queued frames are to be flushed
+fill_wanted          out   1      held span below the fill threshold, to the profile buffer's reader
 fw_valid             out   1      framer FIFO write
 fw_ready             in    1
 fw                   out   72     ``fw_word_t``
@@ -144,23 +145,31 @@ finishing a codeword and the arrival of a codeword sent because of it.
      - Time
    * - Consumption seen, at most two return messages of 1.28 us and one cycle to register the count
      - 2.57 us
-   * - Pick waits for the read-in of the codeword in progress (224 words, settling and emit
-       pipeline, 242 cycles)
-     - 3.23 us
+   * - Pick waits for the read-in of the codeword in progress (at most 230 cycles, settling and
+       emit pipeline, 248 cycles)
+     - 3.31 us
    * - Transfer of a full codeword (1,792 framed bytes, 2.0 Gb/s)
      - 7.17 us
    * - Framer FIFO crossing, gearing, ASIC input, and margin
-     - 1.43 us
+     - 1.35 us
    * - Total, default fill time
      - 14.40 us
 
 The pick row covers one read-in, either of the codeword in progress or of a data codeword that
 goes in place of fill, because a codeword in progress covers more of the ASIC's time than its own
-read-in takes. The last row was first estimated at 0.62 us (13.55 us in all). The top-level bench's
+read-in takes. A read-in is 230 cycles at most only while fill is wanted. The profile buffer's reader
+spends three to five cycles on every frame's header, so a codeword of short frames reads far more
+slowly than its words (about 1,200 cycles for 296 frames of 6 bytes). The builder therefore asserts
+``fill_wanted`` whenever the held span is below the threshold, and the reader then ends the command at
+the first frame that would take it past the limit (Egress, queues and the read side). The codeword
+keeps the length and span that the walk gave it, and the bytes after the data are stuffed with 0xFF,
+so a frame left behind costs link time but never cover. Above the threshold a read-in can take as long
+as its frames need, because a consume that takes the held span below the threshold raises the flag,
+and the read-in in progress then ends within the pick row's time. The last row was first estimated at 0.62 us (13.55 us in all). The top-level bench's
 map-rate ASIC model then ran dry for 0.14 us once in a latency run, where a data codeword arrived
 13.70 us after the consumption that took the held span below the threshold, so we kept 1.49 us for
 the crossing, the gearing, the ASIC input and margin. The twelve-cycle settling of the cover window
-took four cycles of it. The total stays below the 14.5 us that two
+took four cycles of it, and the read-in limit's page steps and closing six more. The total stays below the 14.5 us that two
 full codewords last on the densest map, which the stuffing rule below relies on. The register
 holds this time in core cycles (1,080). The builder turns it into subcarriers as fill time x N_sc /
 symbol period, by shift and subtract, whenever the registers change. With 3,800 subcarriers and
@@ -267,7 +276,10 @@ arrival      ``qd_arrival`` of the first beat with a frame end, or the oldest fr
 The codeword header comes first, most significant byte on lane 0. Bit 15 is set when a frame
 starts in the codeword, bits 10:0 hold the offset of the first frame start counted from the first
 data byte, and the other bits are zero. A frame continues in the next codeword of its profile.
-Fill codewords have header 0x0000 and all data bytes 0xFF.
+Fill codewords have header 0x0000 and all data bytes 0xFF. In a data codeword, the bytes after the
+last byte that the profile buffer delivered are 0xFF as well. They follow a frame's end, either in a
+codeword stuffed to full length or in one whose read-in the profile buffer ended early (Fill, credit and
+stuffing).
 
 For example, a shortened codeword with 12 data bytes, of which the first 5 end a frame begun in
 the previous codeword and the next 7 are a whole frame, has info_len 14, header 0x8005, and two

@@ -97,6 +97,11 @@ module builder_packer
       if (qd_fs[k]) first_start = 3'(k);
   end
 
+  // The profile buffer can end a command early at a frame start, so the data length is taken from
+  // the beats. Every beat but the last is full, and the bytes after the data go out stuffed.
+  logic [10:0] delivered;
+  assign delivered = {beat, 3'b000} + 11'(qd_cnt);
+
   assign buffer_we    = (read_state == READ_DATA && qd_valid) || read_state == READ_TAIL;
   assign buffer_waddr = {write_slot, beat};
   assign buffer_wdata = read_state == READ_TAIL ? {48'hFFFF_FFFF_FFFF, carry} : {qd_data[47:0], carry};
@@ -161,6 +166,7 @@ module builder_packer
               filling.arrival <= qd_arrival;
             end
             if (qd_last) begin
+              filling.length <= delivered;
               if (qd_cnt > 4'd6) begin
                 read_state <= READ_TAIL;
               end else begin
@@ -200,6 +206,8 @@ module builder_packer
   slot_info_t finished;
   always_comb begin
     finished = filling;
+    if (read_state == READ_DATA && qd_valid && qd_last)
+      finished.length = delivered;
     if (read_state == READ_DATA && qd_valid && qd_fs != 8'd0 && !start_seen)
       finished.header = {1'b1, 4'b0000, beat, first_start};
     if (read_state == READ_DATA && qd_valid && qd_fe != 8'd0 && !end_seen)

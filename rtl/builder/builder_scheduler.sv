@@ -50,7 +50,8 @@ module builder_scheduler
   output logic [3:0]                 outstanding,
   output logic [2:0]                 short_outstanding,
   output logic [19:0]                held,
-  output logic [16:0]                threshold
+  output logic [16:0]                threshold,
+  output logic                       fill_wanted
 );
 
   localparam int CREDIT      = 6;
@@ -414,6 +415,7 @@ module builder_scheduler
       credit_ok <= outstanding < 4'(CREDIT);
     end
   end
+  assign fill_wanted = need_fill;
 
   // The tournament shows flags six cycles old. A partial winner that the current flags no longer
   // allow is therefore not taken, and the settling starts again, so that a shortened codeword

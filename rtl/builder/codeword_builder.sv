@@ -38,6 +38,7 @@ module codeword_builder
   input  logic [8:0]                pool_pages_used,
   output logic [PROFILES-1:0]       profile_active,
   output logic                      chan_down,
+  output logic                      fill_wanted,
 
   output logic                      fw_valid,
   input  logic                      fw_ready,
@@ -255,7 +256,8 @@ module codeword_builder
     .outstanding       (outstanding),
     .short_outstanding (short_outstanding),
     .held              (held),
-    .threshold         (threshold)
+    .threshold         (threshold),
+    .fill_wanted       (fill_wanted)
   );
 
   // Queue data stage. The beats from the profile buffer pass two registers before the packer, so

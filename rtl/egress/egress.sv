@@ -8,6 +8,7 @@ module egress
 
   // channel state from the codeword builders, and the SRAM side's report of dropped reads
   input  logic [CHANNELS-1:0]                chan_down,
+  input  logic [CHANNELS-1:0]                fill_wanted,
   input  logic [CHANNELS-1:0][PROFILES-1:0]  profile_active,
   input  logic        sram_flush,
 
@@ -117,6 +118,7 @@ module egress
       .pb_lo(pb_lo[c]), .pb_cnt(pb_cnt[c]), .pb_last(pb_last[c]),
       .res_prof(res_prof[c]), .res_ok(res_ok[c]), .res_take(res_take[c]),
       .profile_active(profile_active[c]), .chan_down(chan_down[c]),
+      .fill_wanted(fill_wanted[c]),
       .q_bytes(q_bytes[c]), .q_time(q_time[c]), .q_frame_start(q_frame_start[c]),
       .cmd_valid(cmd_valid[c]), .cmd_ready(cmd_ready[c]), .cmd_prof(cmd_prof[c]), .cmd_bytes(cmd_bytes[c]),
       .qd_valid(qd_valid[c]), .qd_ready(qd_ready[c]), .qd_data(qd_data[c]), .qd_cnt(qd_cnt[c]),

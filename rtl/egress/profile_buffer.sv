@@ -32,6 +32,7 @@ module profile_buffer
   // channel state from the codeword builder
   input  logic [PROFILES-1:0] profile_active,
   input  logic        chan_down,
+  input  logic        fill_wanted,
 
   // queues to the codeword builder
   output logic [PROFILES-1:0][16:0] q_bytes,
@@ -64,6 +65,9 @@ module profile_buffer
 );
 
   localparam int MIN_FRAME  = 6;
+  // While fill is wanted a command takes no frame that would end its read-in more than this many
+  // cycles after it was sized (Throughput, read-in limit).
+  localparam int READ_LIMIT = 210;
   localparam int PAGE_WORDS = PAGE_BYTES / 8;
   localparam int POOL_WORDS = PAGES * PAGE_WORDS;
   localparam logic [10:0] RES = 11'(RESERVE_PAGES);
@@ -88,7 +92,7 @@ module profile_buffer
 
   typedef enum logic [2:0] {P_HEAD, P_PREFIX, P_TABLE, P_SETUP, P_DATA, P_SKIP} pstate_e;
   typedef enum logic [2:0] {W_IDLE, W_FLUSH, W_HEADER, W_ROLLBACK, W_REFUND} wstate_e;
-  typedef enum logic [1:0] {R_IDLE, R_START, R_RUN, R_HWAIT} rstate_e;
+  typedef enum logic [2:0] {R_IDLE, R_START, R_RUN, R_HWAIT, R_CHECK, R_REFUND} rstate_e;
 
   typedef struct packed {
     logic        valid;
@@ -332,7 +336,7 @@ module profile_buffer
   logic [16:0] load_com_bytes, load_acc_bytes;
   logic [3:0]  com_prof, fin_prof, acc_prof;
   logic [11:0] com_len;
-  logic [10:0] acc_len;
+  logic [16:0] acc_len;
 
   // reader
   rstate_e     rstate;
@@ -362,6 +366,10 @@ module profile_buffer
   logic [63:0] m3_data;
   logic [2:0]  inflight;
   logic        credit;
+  logic        hurry;
+  logic [7:0]  r_elapsed;
+  logic [10:0] r_budget;
+  logic        r_stop;
 
   // output aligner and FIFO
   logic [63:0]  a_data;
@@ -1411,6 +1419,22 @@ module profile_buffer
     r_left_next    = r_frame_end ? left_less_rem : (r_cmd_end ? 11'd0 : left_less_room);
   end
 
+  // Read-in limit
+  // The count of a command's cycles starts when it is sized. The budget is the bytes that can
+  // still be read within the limit, a cycle old, which the limit's slack allows for.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      hurry     <= 1'b0;
+      r_elapsed <= '0;
+      r_budget  <= '0;
+    end else begin
+      hurry     <= fill_wanted;
+      r_elapsed <= r_sized ? 8'd0 : r_elapsed + {7'd0, r_elapsed != 8'hFF};
+      r_budget  <= (r_elapsed >= 8'(READ_LIMIT)) ? 11'd0 : {8'(READ_LIMIT) - r_elapsed, 3'b000};
+    end
+  end
+  assign r_stop = r_rem > 12'(r_budget) && r_left > r_budget;
+
   // More frames after the one a command ends on
   // The queue's frame count is registered with the commit then being counted, so only the commit of
   // this cycle is added here. A commit waits while the reader moves to a new page, which it never does
@@ -1540,11 +1564,29 @@ module profile_buffer
             if (r_left4 == 4'd0) begin
               rstate <= R_IDLE;
               wb     <= 1'b1;
+            end else if (hurry && !r_drain) begin
+              rstate <= R_CHECK;
             end else begin
               rstate <= R_RUN;
             end
           end
         end
+
+        // While the ASIC waits for a codeword, a frame that would take the read-in past its limit
+        // is left at the head for the next command. The closing beat ends the data, and the
+        // builder stuffs the rest of the codeword.
+        R_CHECK: begin
+          if (r_stop) begin
+            m1.valid <= 1'b1;
+            m1.last  <= 1'b1;
+            wb       <= 1'b1;
+            rstate   <= R_REFUND;
+          end else begin
+            rstate <= R_RUN;
+          end
+        end
+
+        R_REFUND: rstate <= R_IDLE;
 
         default: rstate <= R_IDLE;
       endcase
@@ -1584,9 +1626,9 @@ module profile_buffer
       com_len  <= w_len;
       fin_q    <= r_finish;
       fin_prof <= r_prof;
-      acc_q    <= r_sized;
+      acc_q    <= r_sized || rstate == R_REFUND;
       acc_prof <= r_prof;
-      acc_len  <= r_cmd_len;
+      acc_len  <= (rstate == R_REFUND) ? -{6'd0, r_left} : {6'd0, r_cmd_len};
       // The new counts are registered once more before the sixteen count registers, which lie
       // beside the builder, so the subtraction and the spread to them are a cycle each.
       load_com       <= com_q;
@@ -1668,18 +1710,19 @@ module profile_buffer
   assign out_acc   = bytes_out[acc_prof];
 
   // The new running counts are added up a cycle ahead from the event's own profile and size, which
-  // the count registers then take unchanged. No count changes in between, because commits and
-  // command starts are each at least three cycles apart.
+  // the count registers then take unchanged. No count changes in between, because commits are at
+  // least three cycles apart and the reader's command starts and refunds at least two. A refund
+  // gives back the bytes of a command that the read-in limit ended early.
   always_ff @(posedge clk) begin
     in_new  <= bytes_in[w_fprof] + {5'd0, w_len};
-    out_new <= bytes_out[r_prof] + {6'd0, r_cmd_len};
+    out_new <= bytes_out[r_prof] + ((rstate == R_REFUND) ? -{6'd0, r_left} : {6'd0, r_cmd_len});
   end
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (checks_on && com_q && in_new != in_com + {5'd0, com_len})
       $error("profile_buffer: committed byte count added up too early");
-    if (checks_on && acc_q && out_new != out_acc + {6'd0, acc_len})
+    if (checks_on && acc_q && out_new != out_acc + acc_len)
       $error("profile_buffer: commanded byte count added up too early");
   end
 `endif
