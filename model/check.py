@@ -100,8 +100,6 @@ def check_data(cursor, codeword, report_problem):
             if data[position] == STUFF:
                 if any(b != STUFF for b in data[position:]):
                     return report_problem(f"stuffing at data byte {position} is followed by other bytes")
-                if codeword.info_len != INFO_BYTES:
-                    return report_problem("a shortened codeword carries stuffing")
                 if position == 0:
                     return report_problem("a data codeword carries no data")
                 break

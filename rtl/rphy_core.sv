@@ -551,6 +551,7 @@ module rphy_core
     logic [CHANNELS-1:0]                     cmd_ready;
     logic [CHANNELS-1:0][3:0]                cmd_prof;
     logic [CHANNELS-1:0][10:0]               cmd_bytes;
+    logic [CHANNELS-1:0][7:0]                cmd_limit;
     logic [CHANNELS-1:0]                     qd_valid;
     logic [CHANNELS-1:0]                     qd_ready;
     logic [CHANNELS-1:0][63:0]               qd_data;
@@ -600,6 +601,7 @@ module rphy_core
         .cmd_ready,
         .cmd_prof,
         .cmd_bytes,
+        .cmd_limit,
         .qd_valid,
         .qd_ready,
         .qd_data,
@@ -657,6 +659,7 @@ module rphy_core
             .cmd_ready       (cmd_ready[c]),
             .cmd_prof        (cmd_prof[c]),
             .cmd_bytes       (cmd_bytes[c]),
+            .cmd_limit       (cmd_limit[c]),
             .qd_valid        (qd_valid[c]),
             .qd_ready        (qd_ready[c]),
             .qd_data         (qd_data[c]),

@@ -33,6 +33,8 @@ cmd_valid            out   1      read command to the profile buffer
 cmd_ready            in    1
 cmd_prof             out   4
 cmd_bytes            out   11     1 to 1,777
+cmd_limit            out   8      read-in limit in cycles while fill is wanted (Fill, credit and
+                                  stuffing)
 qd_valid             in    1      queue data beats
 qd_ready             out   1      held high while the channel is down
 qd_data              in    64
@@ -45,7 +47,8 @@ qd_tag               in    2x22   pseudowire and start stamp of the first and la
 pool_pages_used      in    9      pages in use in the channel's pool, 0 to 256
 profile_active       out   16     profiles in use, the enable register as taken at a symbol
 chan_down            out   1      channel down, queued frames are to be flushed
-fill_wanted          out   1      held span below the fill threshold, to the profile buffer's reader
+fill_wanted          out   1      held span less the codeword being read in is below the fill
+                                  threshold, to the profile buffer's reader
 fw_valid             out   1      framer FIFO write
 fw_ready             in    1
 fw                   out   72     ``fw_word_t``
@@ -145,31 +148,45 @@ finishing a codeword and the arrival of a codeword sent because of it.
      - Time
    * - Consumption seen, at most two return messages of 1.28 us and one cycle to register the count
      - 2.57 us
-   * - Pick waits for the read-in of the codeword in progress (at most 230 cycles, settling and
-       emit pipeline, 248 cycles)
-     - 3.31 us
+   * - Pick waits for the read-in of the codeword in progress (at most 234 cycles, settling and
+       emit pipeline, 252 cycles)
+     - 3.36 us
    * - Transfer of a full codeword (1,792 framed bytes, 2.0 Gb/s)
      - 7.17 us
    * - Framer FIFO crossing, gearing, ASIC input, and margin
-     - 1.35 us
+     - 1.30 us
    * - Total, default fill time
      - 14.40 us
 
 The pick row covers one read-in, either of the codeword in progress or of a data codeword that
 goes in place of fill, because a codeword in progress covers more of the ASIC's time than its own
-read-in takes. A read-in is 230 cycles at most only while fill is wanted. The profile buffer's reader
-spends three to five cycles on every frame's header, so a codeword of short frames reads far more
-slowly than its words (about 1,200 cycles for 296 frames of 6 bytes). The builder therefore asserts
-``fill_wanted`` whenever the held span is below the threshold, and the reader then ends the command at
-the first frame that would take it past the limit (Egress, queues and the read side). The codeword
-keeps the length and span that the walk gave it, and the bytes after the data are stuffed with 0xFF,
-so a frame left behind costs link time but never cover. Above the threshold a read-in can take as long
-as its frames need, because a consume that takes the held span below the threshold raises the flag,
-and the read-in in progress then ends within the pick row's time. The last row was first estimated at 0.62 us (13.55 us in all). The top-level bench's
+read-in takes. Both hold only because the read-in is limited while fill is wanted. The profile
+buffer's reader spends three or four cycles on every frame's header, so a codeword of short frames
+reads far more slowly than its words (about 1,200 cycles for 296 frames of 6 bytes, against 545
+cycles that a full codeword lasts on the densest map). The builder asserts ``fill_wanted`` while the
+held span, less the span of the codeword being read in, is below the threshold. That codeword counts
+in the held span once its walk ends, but none of it has reached the ASIC. The reader then ends the
+command at the first frame that would take it past the command's limit (Egress, queues and the read
+side), which ends the read-in within the limit plus 13 cycles. The codeword keeps the length and span
+that the walk gave it, and the bytes after the data are stuffed with 0xFF, so a frame left behind
+costs link time but never cover.
+
+The limit is 210 cycles, or floor(L / 4) + 29 for a codeword of L information bytes where that is
+less. Such a codeword has 8L + 1,968 coded bits and lasts at least (8L + 1,968) / 2,230 us in the ASIC
+on any map that the link carries (Limits), which is more than (8L + 1,968) / 32 = L / 4 + 61.5
+cycles. Less the 18 cycles of settling and emit and the 13 of the limit's bound, every codeword picked
+while fill is wanted is built in less time than the ASIC takes to use it, shortened ones included. A
+run of shortened codewords of short frames would otherwise spend more time in the read-in than it
+adds to the ASIC's queue, which the fill rule cannot make up. The 210-cycle cap applies from 724
+information bytes up.
+
+Above the threshold a read-in can take as long as its frames need, because a consume that takes the
+held span (less the codeword being read in) below the threshold raises the flag, and the read-in in
+progress then ends within the pick row's time. The last row was first estimated at 0.62 us (13.55 us in all). The top-level bench's
 map-rate ASIC model then ran dry for 0.14 us once in a latency run, where a data codeword arrived
 13.70 us after the consumption that took the held span below the threshold, so we kept 1.49 us for
 the crossing, the gearing, the ASIC input and margin. The twelve-cycle settling of the cover window
-took four cycles of it, and the read-in limit's page steps and closing six more. The total stays below the 14.5 us that two
+took four cycles of it, and the read-in limit's page steps and closing ten more. The total stays below the 14.5 us that two
 full codewords last on the densest map, which the stuffing rule below relies on. The register
 holds this time in core cycles (1,080). The builder turns it into subcarriers as fill time x N_sc /
 symbol period, by shift and subtract, whenever the registers change. With 3,800 subcarriers and

@@ -259,19 +259,22 @@ written back when the command has finished, and those of an empty queue the cycl
 it. One command runs at a time, and ``cmd_ready`` is low meanwhile. A command for an empty profile
 returns one beat with ``qd_cnt`` = 0 and ``qd_last``.
 
-A command can end before its bytes are read. While ``fill_wanted[c]`` is asserted (the builder's held
-span is below its fill threshold, so the ASIC needs a codeword soon), the reader looks at each frame
-header it reads within a command and leaves the frame at the head when its bytes, up to what the command
-has left, would take the read-in past 210 cycles from the command's start. The head is written back
-with that frame, the command closes with a beat of ``qd_cnt`` = 0 and ``qd_last``, and the bytes not read
-go back to ``q_bytes`` three cycles after the refund. The first frame of a command is always taken, and
-so is the rest of a frame under way when the flag rises. A frame is taken at cycle e of the command only
-when its words fit in the 210 - e cycles left, and frames in the pool start on a word, so it ends by cycle
-210 plus its page steps (at most eight), and the closing header read, check and refund take five cycles
-more. A command's first frame, or the rest of a frame
-under way, is at most the command's 1,777 bytes, 223 words and seven page steps. The read-in of a command
-that runs or starts while fill is wanted therefore ends within 230 cycles of the later of its start and
-the flag's rise. The check costs each frame one cycle while the flag is asserted.
+A command can end before its bytes are read. Each command carries a limit (``cmd_limit``, in cycles
+from the command's start). While ``fill_wanted[c]`` is asserted (the ASIC needs a codeword soon), the
+reader looks at each frame header it reads within a command and leaves the frame at the head when the
+frame's bytes, up to what the command has left, would take the read-in past the limit. The head is
+written back with that frame, the command's last beat goes out with ``qd_last`` (carrying the bytes
+still held to fill a beat, or none with ``qd_cnt`` = 0), and the bytes not read go back to ``q_bytes``
+three cycles after the refund. The first frame of a command is always taken, and so is the rest of a
+frame under way when the flag rises.
+
+A frame is taken at cycle e only when its words fit in the cycles left, judged a cycle late, and frames
+in the pool start on a word. It therefore ends by the limit plus one cycle and its page steps (at most
+eight), and the closing header read and refund take four more. A command's first frame, or the rest of
+a frame under way, is at most 222 words and seven page steps when another frame follows, and the
+command takes a cycle to start. The read-in of a command that runs or starts while fill is wanted
+therefore ends within the limit plus 13 cycles, and at most 234 cycles, after the later of its start and
+the flag's rise.
 
 The segment table, the free list and the page links are block RAMs (the links twice, one copy for the
 reader and one for the rollback of a discarded frame), each read a cycle ahead (the segment table two
@@ -318,8 +321,8 @@ request per cycle for both channels together. The parser and writer take a cycle
 five more per frame (table entry, segment set-up, last partial word, header, and the wait for the queue
 counts of the previous commit). A channel therefore keeps up with 1.4 Gb/s at 75 MHz for frames of 14
 bytes or more, and a stream of 6-byte frames is handled at about 0.8 Gb/s. The reader spends three
-cycles per frame on the header word, four when any frame committed in the cycle before, five while
-``fill_wanted`` is asserted, and one per page. A full codeword of 6-byte frames takes about 1,200 cycles
+cycles per frame on the header word, four when any frame committed in the cycle before, and one per
+page. A full codeword of 6-byte frames takes about 1,200 cycles
 (16 us) to read, longer than the ASIC takes to use it on a dense map, and the builder takes no pick, fill
 included, until a read-in ends. The read-in limit above keeps the fill loop's budget for every frame
 length.
@@ -421,7 +424,7 @@ Ports
    * - ``fill_wanted``
      - in
      - 2
-     - per channel, the builder's held span is below its fill threshold (read-in limit)
+     - per channel, from its codeword builder, read-in limit in force
    * - ``profile_active``
      - in
      - [2] x 16
@@ -466,10 +469,10 @@ Ports
      - out
      - [2][16] x 17, 16, 1
      - queue state per channel and profile
-   * - ``cmd_valid``, ``cmd_prof``, ``cmd_bytes``
+   * - ``cmd_valid``, ``cmd_prof``, ``cmd_bytes``, ``cmd_limit``
      - in
-     - [2] x 1, 4, 11
-     - read commands
+     - [2] x 1, 4, 11, 8
+     - read commands, with the read-in limit in cycles
    * - ``cmd_ready``
      - out
      - 2

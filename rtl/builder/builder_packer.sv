@@ -25,6 +25,7 @@ module builder_packer
   input  logic        cmd_ready,
   output logic [3:0]  cmd_prof,
   output logic [10:0] cmd_bytes,
+  output logic [7:0]  cmd_limit,
 
   input  logic        qd_valid,
   output logic        qd_ready,
@@ -116,6 +117,7 @@ module builder_packer
     if (!core_reset_n) begin
       read_state <= READ_IDLE;
       cmd_valid  <= 1'b0;
+      cmd_limit  <= '0;
       write_slot <= 1'b0;
       filling    <= '0;
       beat       <= '0;
@@ -130,6 +132,9 @@ module builder_packer
       case (read_state)
         READ_IDLE:
           if (job_valid) begin
+            // A codeword lasts at least (8 info_len + 1,968) / 32 cycles in the ASIC on any map the
+            // link carries. The read-in limit keeps settling, read-in and closing within that.
+            cmd_limit        <= (job_info_len >= 11'd724) ? 8'd210 : 8'(job_info_len >> 2) + 8'd29;
             filling.fill     <= job_fill;
             filling.profile  <= job_profile;
             filling.seq      <= job_seq;

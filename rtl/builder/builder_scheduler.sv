@@ -415,7 +415,22 @@ module builder_scheduler
       credit_ok <= outstanding < 4'(CREDIT);
     end
   end
-  assign fill_wanted = need_fill;
+
+  // The profile buffer limits a read-in while the held span, less the codeword being read in,
+  // is below the threshold. That codeword is the newest and counts in the held span once its
+  // walk ends, but none of it has reached the ASIC.
+  logic [16:0] newest_span;
+  logic        read_wanted;
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      newest_span <= '0;
+      read_wanted <= 1'b1;
+    end else begin
+      newest_span <= (outstanding >= 4'd2 && known[3'(sent - 8'd1)]) ? spans[3'(sent - 8'd1)] : 17'd0;
+      read_wanted <= held - 20'(newest_span) < 20'(threshold);
+    end
+  end
+  assign fill_wanted = read_wanted;
 
   // The tournament shows flags six cycles old. A partial winner that the current flags no longer
   // allow is therefore not taken, and the settling starts again, so that a shortened codeword

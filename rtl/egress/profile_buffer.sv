@@ -42,6 +42,7 @@ module profile_buffer
   output logic        cmd_ready,
   input  logic [3:0]  cmd_prof,
   input  logic [10:0] cmd_bytes,
+  input  logic [7:0]  cmd_limit,
   output logic        qd_valid,
   input  logic        qd_ready,
   output logic [63:0] qd_data,
@@ -65,9 +66,6 @@ module profile_buffer
 );
 
   localparam int MIN_FRAME  = 6;
-  // While fill is wanted a command takes no frame that would end its read-in more than this many
-  // cycles after it was sized (Throughput, read-in limit).
-  localparam int READ_LIMIT = 210;
   localparam int PAGE_WORDS = PAGE_BYTES / 8;
   localparam int POOL_WORDS = PAGES * PAGE_WORDS;
   localparam logic [10:0] RES = 11'(RESERVE_PAGES);
@@ -92,7 +90,7 @@ module profile_buffer
 
   typedef enum logic [2:0] {P_HEAD, P_PREFIX, P_TABLE, P_SETUP, P_DATA, P_SKIP} pstate_e;
   typedef enum logic [2:0] {W_IDLE, W_FLUSH, W_HEADER, W_ROLLBACK, W_REFUND} wstate_e;
-  typedef enum logic [2:0] {R_IDLE, R_START, R_RUN, R_HWAIT, R_CHECK, R_REFUND} rstate_e;
+  typedef enum logic [2:0] {R_IDLE, R_START, R_RUN, R_HWAIT, R_REFUND} rstate_e;
 
   typedef struct packed {
     logic        valid;
@@ -368,6 +366,7 @@ module profile_buffer
   logic        credit;
   logic        hurry;
   logic [7:0]  r_elapsed;
+  logic [7:0]  r_limit;
   logic [10:0] r_budget;
   logic        r_stop;
 
@@ -1426,14 +1425,16 @@ module profile_buffer
     if (rst) begin
       hurry     <= 1'b0;
       r_elapsed <= '0;
+      r_limit   <= '0;
       r_budget  <= '0;
     end else begin
       hurry     <= fill_wanted;
       r_elapsed <= r_sized ? 8'd0 : r_elapsed + {7'd0, r_elapsed != 8'hFF};
-      r_budget  <= (r_elapsed >= 8'(READ_LIMIT)) ? 11'd0 : {8'(READ_LIMIT) - r_elapsed, 3'b000};
+      if (r_accept) r_limit <= cmd_limit;
+      r_budget  <= (r_elapsed >= r_limit) ? 11'd0 : {r_limit - r_elapsed, 3'b000};
     end
   end
-  assign r_stop = r_rem > 12'(r_budget) && r_left > r_budget;
+  assign r_stop = hurry && !r_drain && pool_q2[11:0] > 12'(r_budget) && r_left > r_budget;
 
   // More frames after the one a command ends on
   // The queue's frame count is registered with the commit then being counted, so only the commit of
@@ -1564,25 +1565,17 @@ module profile_buffer
             if (r_left4 == 4'd0) begin
               rstate <= R_IDLE;
               wb     <= 1'b1;
-            end else if (hurry && !r_drain) begin
-              rstate <= R_CHECK;
+            end else if (r_stop) begin
+              // While the ASIC waits for a codeword, a frame that would take the read-in past the
+              // command's limit is left at the head. The closing beat ends the data, and the
+              // builder stuffs the rest of the codeword.
+              m1.valid <= 1'b1;
+              m1.last  <= 1'b1;
+              wb       <= 1'b1;
+              rstate   <= R_REFUND;
             end else begin
               rstate <= R_RUN;
             end
-          end
-        end
-
-        // While the ASIC waits for a codeword, a frame that would take the read-in past its limit
-        // is left at the head for the next command. The closing beat ends the data, and the
-        // builder stuffs the rest of the codeword.
-        R_CHECK: begin
-          if (r_stop) begin
-            m1.valid <= 1'b1;
-            m1.last  <= 1'b1;
-            wb       <= 1'b1;
-            rstate   <= R_REFUND;
-          end else begin
-            rstate <= R_RUN;
           end
         end
 

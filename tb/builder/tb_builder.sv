@@ -45,7 +45,7 @@ module tb_builder;
     .qd_valid (qd_valid), .qd_ready (qd_ready), .qd_data (qd_data), .qd_cnt (qd_cnt),
     .qd_fs (qd_fs), .qd_fe (qd_fe), .qd_last (qd_last), .qd_arrival (qd_arrival),
     .pool_pages_used (pool_pages_used), .profile_active (profile_active), .chan_down (chan_down),
-    .fill_wanted (),
+    .fill_wanted (), .cmd_limit (),
     .fw_valid (fw_valid), .fw_ready (fw_ready), .fw (fw),
     .timing_locked (timing_locked), .symbol_tick (symbol_tick), .symbol (symbol),
     .consumed (consumed), .flush_done (flush_done),

@@ -17,6 +17,7 @@ module tb_egress;
 
   logic [1:0]        chan_down = '0;
   logic [1:0]        fill_wanted = '0;
+  logic [1:0][7:0]   cmd_limit = '{default: 8'd210};
   logic [1:0][15:0]  profile_active = '1;
   logic              sram_flush = 1'b0;
   logic        rel_valid = 1'b0;
