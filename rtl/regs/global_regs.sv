@@ -53,12 +53,13 @@ module global_regs #(
     assign selected = (bus_addr[15:8] == 8'h00);
 
     // lock status crosses from the PLL and reference clock
+    // The copies take no reset, so led[1] shows the locks while the core is held.
     logic [3:0] pll_locked_sync;
 
     for (genvar i = 0; i < 4; i++) begin : g_lock_sync
         sync_bit lock_sync (
             .clk     (clk),
-            .reset_n (reset_n),
+            .reset_n (1'b1),
             .d       (pll_locked[i]),
             .q       (pll_locked_sync[i])
         );
