@@ -759,6 +759,9 @@ descriptor's fields and payload bytes in the stub's retired memory.
      - wrong MAC, IP checksum, UDP port, L2TPv3 version and RX_ER never reach the FIFO, each counter counts one
    * - padded short frame
      - a one-byte segment in a padded 64-byte frame, the pad is not payload
+   * - payloads of none and one byte
+     - IPv4 total lengths of 40 and 41 in padded frames end ``END_BAD`` with no data word for the pad,
+       ``RX_TABLE`` counts two and ``RX_LENGTH`` none
    * - PAUSE on high water
      - with the SRAM stalled, PAUSE frames with quanta and one with zero quanta on the TX pins, their FCS,
        and the ``TX_PAUSE`` counter

@@ -123,7 +123,7 @@ module depi_rx
   logic [17:0] eth_at;
   logic [38:0] ip_at;
   logic [15:0] ip_length;
-  logic        fail_ethernet, fail_ip, fail_upper, length_wrong, payload_one, segments_none;
+  logic        fail_ethernet, fail_ip, fail_upper, length_wrong, payload_one, payload_none, segments_none;
   logic [7:0]  segments_less;
   logic        segments_one;
   logic [12:0] unclaimed_start;
@@ -319,6 +319,7 @@ module depi_rx
       fail_code   <= CNT_RX_LENGTH;
       length_wrong <= 1'b0;
       payload_one  <= 1'b0;
+      payload_none <= 1'b0;
       segments_none <= 1'b0;
       segments_less <= '0;
       segments_one  <= 1'b0;
@@ -481,7 +482,10 @@ module depi_rx
 
         // payload set-up, worked out over the last header bytes
         if (ip_at[5]) payload_len <= ip_total - 11'd40;
-        if (ip_at[6]) payload_one <= payload_len == 11'd1;
+        if (ip_at[6]) begin
+          payload_one  <= payload_len == 11'd1;
+          payload_none <= payload_len == 11'd0;
+        end
         if (ip_at[38]) begin
           segments_less   <= segments - 8'd1;
           segments_one    <= segments == 8'd1;
@@ -524,8 +528,10 @@ module depi_rx
       end
 
       // header done: set up the payload and its segment table
+      // An empty payload never starts, so the padding after it is not taken as
+      // payload and the table that it lacks is judged wrong.
       if (want_head) begin
-        in_payload  <= 1'b1;
+        in_payload  <= !payload_none;
         remaining   <= payload_len;
         last_byte   <= payload_one;
         table_left  <= {segments, 1'b0};

@@ -775,6 +775,26 @@ module ingress_tb;
     drain(20);
     finish_test("padded short frame", errors_at_start);
 
+    // payloads of none and one byte end at or inside the segment table, and the pad is not payload
+    errors_at_start = errors;
+    begin
+      logic [31:0] table_before, length_before;
+      read_counter(3, 11, table_before);
+      read_counter(3, 3, length_before);
+      for (int size = 0; size < 2; size++) begin
+        frame_opts_t o = default_opts(link_mac(3), 32'h1000_0006);
+        int lengths[$];
+        byte_q payload;
+        if (size == 1) payload.push_back(8'h80);
+        expect_frame(3, o, payload, lengths, END_BAD, 6, 0, 0, 0);
+        send_frame(3, make_frame(o, payload, 1), -1);
+      end
+      drain(20);
+      check_counter(3, 11, int'(table_before) + 2, "table");
+      check_counter(3, 3, int'(length_before), "length");
+    end
+    finish_test("payloads of none and one byte", errors_at_start);
+
     // PAUSE: stall the SRAM until link 0 passes high water, then release it
     errors_at_start = errors;
     ready_percent = 0;
