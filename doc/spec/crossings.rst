@@ -179,7 +179,11 @@ of the time base, so the bus was copied from two registers of two files.
 crosses through a ``sync_bit``, and the word is loaded when the synchronized toggle moves, by
 which time it has been steady for two destination cycles. With ``LOAD_AFTER_RESET`` the first
 cycle after the destination's reset also loads, which picks up a word written while that domain
-was held. The link settings (MAC address and ``ignore_inband`` into each RX domain, MAC address
+was held. The toggle's synchronizer and its last level take no reset, so the first cycle after the
+destination's reset compares against the source's present level, and a level left from before the
+reset is no change. Every source keeps its toggle out of its own reset, so a reset of the source
+alone is no change either. The link settings' toggle steps once after a core reset instead,
+because the settings themselves change then. The link settings (MAC address and ``ignore_inband`` into each RX domain, MAC address
 and PAUSE quanta into ``gtx_clk``) use it in that mode, and the counter events of each RX domain
 use it with its ``changed`` output to raise the pending event. The SRAM port carries ``throttle``
 into ``sram_clk`` in it too. A copy of the setting in ``core_clk`` steps the toggle whenever the

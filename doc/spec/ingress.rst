@@ -192,7 +192,11 @@ started is dropped on the RX side (``RX_CUT``) and closed as aborted by the writ
 Counter events cross into the core as a toggle with a code that stays steady until the next event. The
 parser spaces them at least eight cycles apart, so a run of frames shorter than eight bytes merges its
 events and is undercounted. The toggle and its code are left out of the RX domain's reset, because a
-toggle cleared by a reset of that domain alone would reach the core as one more event.
+toggle cleared by a reset of that domain alone would reach the core as one more event. The transmitter's
+toggle for PAUSE frames sent is left out of the ``gtx_clk`` reset for the same reason. On the core side
+the synchronizer of each toggle and its last level keep running through the core reset, so the first
+cycle after it compares against the toggle's present level, and a level left from before the reset
+counts as no event.
 
 A frame on the line while its RX domain is held is lost and counted once at most (``RX_CUT``,
 ``RX_LINK_DOWN`` or ``RX_ERROR``), and a frame whose first byte is sampled on the release edge or later
@@ -269,7 +273,10 @@ Link i owns the words 0x0100 + 0x40i to 0x013F + 0x40i. Reads of unused words re
      - link 0's window only; bit 0 holds ``phy_reset_n`` low
 
 A write to ``MAC_HIGH``, ``MAC_LOW`` or ``CONTROL`` is carried to the RX and TX domains with a toggle and
-takes effect there a few cycles later. The host should write the MAC while the link is idle.
+takes effect there a few cycles later. The host should write the MAC while the link is idle. The toggle
+is left out of the core reset and steps once in the second cycle after it, so the TX domain takes the
+reset values whatever the number of earlier writes. Each domain also loads the values in its first cycle
+out of its own reset.
 
 .. list-table:: Counter codes
    :header-rows: 1
@@ -774,3 +781,6 @@ descriptor's fields and payload bytes in the stub's retired memory.
    * - core reset with one RXC stopped
      - the core leaves reset while link 3 has no RXC, link 3's FIFO stays held, links 0 and 1 deliver
        frames at once, and link 3 delivers after RXC returns
+   * - one side of a counter crossing reset alone
+     - a ``gtx_clk`` reset leaves ``TX_PAUSE`` unchanged, and after a core reset ``RX_GOOD`` and
+       ``TX_PAUSE`` read zero on every link

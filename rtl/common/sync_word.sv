@@ -15,7 +15,12 @@ module sync_word #(
 
     logic toggle_seen, toggle_last, captured;
 
-    sync_bit toggle_sync (.clk(clk), .reset_n(reset_n), .d(toggle), .q(toggle_seen));
+    // The toggle's copy and its last level run through our reset, so the
+    // first cycle out of it compares against the level the source holds now.
+    // A level left from before the reset then counts as no change.
+    sync_bit toggle_sync (.clk(clk), .reset_n(1'b1), .d(toggle), .q(toggle_seen));
+
+    always_ff @(posedge clk) toggle_last <= toggle_seen;
 
     assign changed = toggle_seen != toggle_last;
 
@@ -23,12 +28,10 @@ module sync_word #(
     // picks up a word written while this domain was held.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            toggle_last <= 1'b0;
-            captured    <= 1'b0;
-            q           <= '0;
+            captured <= 1'b0;
+            q        <= '0;
         end else begin
-            toggle_last <= toggle_seen;
-            captured    <= 1'b1;
+            captured <= 1'b1;
             if (changed || (LOAD_AFTER_RESET && !captured))
                 q <= d;
         end

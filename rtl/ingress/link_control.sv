@@ -92,16 +92,17 @@ module link_control
   logic [$clog2(LOSS_CYCLES+1)-1:0]  quiet;
   logic [$clog2(STABLE_CYCLES+1)-1:0] steady;
 
-  sync_bit beat_sync (.clk(clk), .reset_n(reset_n), .d(rx_beat), .q(beat));
+  // The beat's copy runs through our reset, so no step is seen at its release.
+  sync_bit beat_sync (.clk(clk), .reset_n(1'b1), .d(rx_beat), .q(beat));
+
+  always_ff @(posedge clk) beat_last <= beat;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      beat_last  <= 1'b0;
       quiet      <= '0;
       steady     <= '0;
       rx_stopped <= 1'b1;
     end else begin
-      beat_last <= beat;
       if (beat != beat_last) quiet <= '0;
       else if (quiet != LOSS_CYCLES[$bits(quiet)-1:0]) quiet <= quiet + 1'b1;
 
@@ -139,7 +140,6 @@ module link_control
       ignore_inband <= 1'b0;
       high_water    <= 11'd512;
       low_water     <= 11'd256;
-      config_toggle <= 1'b0;
     end else if (write_q && in_window) begin
       case (offset)
         REG_MAC_HIGH: mac[47:32] <= wdata_q[15:0];
@@ -155,9 +155,31 @@ module link_control
         end
         default: ;
       endcase
-      if (offset == REG_MAC_HIGH || offset == REG_MAC_LOW || offset == REG_CONTROL)
-        config_toggle <= !config_toggle;
     end
+
+  // settings toggle to the transmitter and the receiver
+  // The toggle is left out of our reset, since the copies would otherwise see a
+  // reset that clears it as a change only after an odd number of writes. It
+  // steps once in the second cycle out of reset instead, so both copies take
+  // the reset values whatever the earlier writes were.
+  logic config_started, config_started_last;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) config_started <= 1'b0;
+    else          config_started <= 1'b1;
+
+  /* verilator lint_off PROCASSINIT */
+  logic config_step = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    config_started_last <= config_started;
+    if ((config_started && !config_started_last)
+        || (write_q && in_window && (offset == REG_MAC_HIGH || offset == REG_MAC_LOW || offset == REG_CONTROL)))
+      config_step <= !config_step;
+  end
+
+  assign config_toggle = config_step;
 
   // PAUSE water marks, with hysteresis
   // The request is a register because it crosses to gtx_clk.
@@ -185,7 +207,11 @@ module link_control
     .changed (rx_changed)
   );
 
-  sync_bit tx_toggle_sync (.clk(clk), .reset_n(reset_n), .d(tx_sent_toggle), .q(tx_seen));
+  // The transmitter keeps its toggle through its own reset, and our copy and
+  // its last level run through ours, so neither reset alone counts a frame.
+  sync_bit tx_toggle_sync (.clk(clk), .reset_n(1'b1), .d(tx_sent_toggle), .q(tx_seen));
+
+  always_ff @(posedge clk) tx_last <= tx_seen;
 
   // counter RAM, cleared after reset
   // The choice of event is registered, and the next cycle reads, adds and
@@ -243,7 +269,6 @@ module link_control
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       sweep       <= '0;
-      tx_last     <= 1'b0;
       rx_pending  <= 1'b0;
       tx_pending  <= 1'b0;
       end_pending     <= 1'b0;
@@ -252,7 +277,6 @@ module link_control
       release_slot <= '0;
     end else begin
       if (sweeping) sweep <= sweep + 1'b1;
-      tx_last <= tx_seen;
 
       // Each source holds one event. The DMA sources see at most one event
       // every two cycles and are served first.

@@ -84,7 +84,6 @@ module rgmii_tx
       crc          <= '1;
       tx_byte      <= '0;
       tx_en        <= 1'b0;
-      sent_toggle  <= 1'b0;
     end else begin
       if (refresh != '0) refresh <= refresh - 1'b1;
       if (refresh == 21'd1) refresh_due <= 1'b1;
@@ -108,10 +107,8 @@ module rgmii_tx
         end
       end else begin
         index <= index + 1'b1;
-        if (index == 7'(FRAME_BYTES + GAP_BYTES - 1)) begin
-          sending     <= 1'b0;
-          sent_toggle <= !sent_toggle;
-        end
+        if (index == 7'(FRAME_BYTES + GAP_BYTES - 1))
+          sending <= 1'b0;
       end
 
       // output stage
@@ -130,6 +127,19 @@ module rgmii_tx
         if (index_last >= 7'd8 && index_last < 7'd68) crc <= crc32_byte(crc, byte_last);
       end
     end
+
+  // frames sent, to the core's counter
+  // The toggle is left out of our reset, since a toggle cleared by a reset of
+  // this domain alone would reach the core as one more frame.
+  /* verilator lint_off PROCASSINIT */
+  logic sent_step = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge gtx_clk)
+    if (sending && index == 7'(FRAME_BYTES + GAP_BYTES - 1))
+      sent_step <= !sent_step;
+
+  assign sent_toggle = sent_step;
 
   // DDR outputs, TXC forwarded from the 90 degree clock
   ODDRX1F txc_ddr (.SCLK(gtx_clk90), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));

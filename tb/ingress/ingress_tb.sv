@@ -926,6 +926,37 @@ module ingress_tb;
     end
     finish_test("core reset with one RXC stopped", errors_at_start);
 
+    // A reset of one side of a counter crossing counts no event, whatever the parity of the
+    // events before it: a gtx reset leaves TX_PAUSE alone, and a core reset leaves every counter zero.
+    errors_at_start = errors;
+    begin
+      logic [31:0] pause_before;
+      read_counter(0, 15, pause_before);
+      @(negedge core_clk);
+      soft_reset[1] = 1'b1;
+      @(negedge core_clk);
+      soft_reset[1] = 1'b0;
+      wait (!gtx_reset_n);
+      wait (gtx_reset_n);
+      #2000;
+      check_counter(0, 15, int'(pause_before), "PAUSE sent after a gtx reset");
+      @(negedge core_clk);
+      soft_reset[0] = 1'b1;
+      @(negedge core_clk);
+      soft_reset[0] = 1'b0;
+      wait (!core_reset_n);
+      wait (core_reset_n);
+      repeat (100) @(posedge core_clk);
+      for (int link = 0; link < 4; link++) begin
+        check_counter(link, 0, 0, "good frames after a core reset");
+        check_counter(link, 15, 0, "PAUSE sent after a core reset");
+      end
+      configure();
+      wait (rx_reset_n == 4'hF);
+      #3000;
+    end
+    finish_test("one side of a counter crossing reset alone", errors_at_start);
+
     // bad input: a frame expected on the wrong link must fail the bench
     if (corrupt_link >= 0) begin
       errors_at_start = errors;
