@@ -169,6 +169,13 @@ restarts with one side on stale state. The SRAM port holds its two sides in ``sr
 FIFO in its own request and acknowledge logic. A side whose clock has stopped acknowledges from its
 asynchronous reset, so a stopped RXC never holds another domain.
 
+No reset of one domain clears a register of another asynchronously, except where every load of
+that register is cleared with it. The framer's two crossing resets are registers of their own side,
+set from the framer FIFO's hold, so the far domain's reset reaches them through the FIFO's request
+synchronizer (a two-stage synchronizer row of the crossing list, bounded by one destination period).
+A side is cleared from the fourth or fifth edge of its clock after the far reset is asserted, and
+its own domain's reset clears it at once.
+
 Release order
 -------------
 

@@ -1549,8 +1549,8 @@ defined once that clock runs again.
        its edge clock start-up, and the lanes of that channel stay low until then
    * - ASIC link c
      - The lanes and clock of channel c go low at once. The framer FIFO is emptied, ``fw_ready``
-       stays low until its handshake ends, timing is lost at once (IRQ_STATUS bit 8 + c) and the
-       builder of channel c stops. Registers and counters keep their values
+       stays low until its handshake ends, timing is lost within six core cycles (IRQ_STATUS
+       bit 8 + c) and the builder of channel c stops. Registers and counters keep their values
      - After the release the lanes send idle pairs. After four valid symbol starts the framer
        sends its own flush burst, locks on the flush answer (IRQ_STATUS bit 10 + c), and the
        builder sends its flush burst and restarts at symbol S + RESTART_LEAD

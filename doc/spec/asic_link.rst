@@ -188,21 +188,30 @@ flush. Setting START_WORDS to 511 makes the framer wait for whole codewords.
 Resets
 ------
 
-Either domain's reset clears the crossing logic on both sides of the framer at once. The framer
-FIFO has its own two-sided reset handshake, and each side of the framer leaves reset only after
-that handshake has released the FIFO, so neither side starts against the other's stale state.
+Either domain's reset clears the crossing logic on both sides of the framer. The framer FIFO has
+its own two-sided reset handshake, and each side of the framer leaves reset only after that
+handshake has released the FIFO, so neither side starts against the other's stale state. A side
+learns of the far domain's reset only through the FIFO's hold, a register of its own clock, and
+clears its crossing logic from a register (``core_side_reset``, ``link_side_reset``) at an edge of
+that clock. Its own domain's reset clears it at once.
 
 A reset of link domain c alone stops the lanes at once (the gearing is reset, so the lanes and
-clock are held low), empties the framer FIFO, and drops ``timing_locked`` in the core in the same
-moment, because the core side's event registers are reset with it. ``fw_ready`` is low until the
-FIFO handshake ends. A burst cut short is dropped by the ASIC on its CRC or on the alignment
+clock are held low) and empties the framer FIFO. The request of the FIFO's read half passes a
+two-stage synchronizer into ``core_clk`` and sets the write half's hold, which sets
+``core_side_reset`` on the next edge. ``timing_locked`` is therefore low in the core from the
+fourth ``core_clk`` edge after the reset is asserted, or from the fifth when the request reaches the
+first stage too late for the first edge. Both come at most four periods (53 ns) plus that stage's
+setup time after the assertion, and IRQ_STATUS bit 8 + c is set on the next edge. The core side's
+event registers and every register that loads them then see one clean step. ``fw_ready`` is low
+until the FIFO handshake ends. A burst cut short is dropped by the ASIC on its CRC or on the alignment
 check. Afterwards the link side hunts again, and the flush it sends before it locks makes the
 ASIC drop its queue and report a consumed count that is exact, so a full ASIC cannot be
 overfilled afterwards. Registers and counters are in the core and survive.
 
 A reset of the core domain resets the registers to their defaults, clears the counters, and
 resets the whole link side except the gearing, which keeps sending IDLE_A alone, so the ASIC
-loses alignment until the idle pairs return. The link side
+loses alignment until the idle pairs return. The link side is cleared in the same way as the core
+side above, from the fourth or fifth ``link_sclk`` edge after the core reset is asserted. The link side
 then hunts, flushes and locks again as after a link reset, so the builder, which was reset too,
 always starts from an empty ASIC queue.
 
@@ -229,7 +238,7 @@ Signal                          Structure                                       
 ``fw`` words                    framer FIFO, 512 x 72 bits, Gray pointers (2 EBRs)  core to link
 settings                        bundled data, toggle request and acknowledge        core to link
 status and events               bundled data, toggle request and acknowledge        link to core
-crossing resets                 each domain's reset asserted at both sides          both
+crossing resets                 far reset through the FIFO's hold, at an edge       both
 ``asic_ret``                    two-stage synchronizer, 5x oversampling             pin to link
 ==============================  ==================================================  =========
 
@@ -238,7 +247,8 @@ synchronized request moves, so every bit is settled when it is loaded.
 
 The framer builds these from the design's common structures. The FIFO is ``afifo``, every
 synchronizer bit (the return line and each handshake's request and acknowledge) is a
-``sync_bit``, and the crossing resets are ``reset_sync`` stages. ``framer_handshake`` holds the
+``sync_bit``, and the crossing resets follow the FIFO's hold, so they add no crossing of their
+own. ``framer_handshake`` holds the
 two bundled-data words and their toggles around two ``sync_bit`` instances. Its source takes the
 next word only after the far side has echoed the toggle, which the ingress links' one-way
 ``sync_word`` captures do not need, so the two modules are kept apart. ``framer_timing`` is the symbol timing and credit logic and contains no

@@ -64,7 +64,7 @@ input that a foreign domain reaches.
    * - asynchronous reset
      - a foreign signal at an asynchronous reset of a flip-flop whose data input is a
        constant or an earlier stage on the same reset, so the release is synchronized
-     - domain resets, crossing resets of the framer
+     - domain resets
    * - related clocks
      - every foreign source comes from a related domain
      - SRAM write data and release, SRAM read capture
@@ -270,7 +270,7 @@ refusal, and a count of cells passed and failed. It also compares the count and 
 row with the crossing list below, as ``make crossings`` does. The routed delays and the Gray
 spread are bounded by ``check_crossings.py`` on a routed run only.
 
-On the netlist of the current RTL (``52826520f118cef3``) all 1,378 destination cells pass:
+On the netlist of the current RTL (``2160d79067c14b66``) all 1,366 destination cells pass:
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +295,7 @@ On the netlist of the current RTL (``52826520f118cef3``) all 1,378 destination c
      - 63
      - ``afifo``
    * - asynchronous reset, related clocks, gearing cell, clock control
-     - 42, 192, 10, 4
+     - 30, 192, 10, 4
      - ``reset_sync``, ``sram_bank``, ``framer_phy``, ``clock_gen``
 
 The first run of the check, on the netlist of commit b989cba (``5636e80478c3b440``), passed
@@ -498,12 +498,14 @@ before the table is updated.
 ASIC link framer
 ----------------
 
-Each framer builds its crossings from the common structures. The framer FIFO is ``afifo``, every
-synchronizer bit (the return line and the request and acknowledge of each handshake) is a
-``sync_bit``, and the crossing resets are ``reset_sync`` stages. The settings and status words
-cross in ``framer_handshake``, a hold register and a toggle with a ``sync_bit`` each way, which
-the check counts as two-stage synchronizer and bundled-data rows. The framer keeps no FIFO or synchronizer of its own, and ``framer_timing`` (the
-symbol timing and credit logic) contains no crossing.
+Each framer builds its crossings from the common structures. The framer FIFO is ``afifo``, and
+every synchronizer bit (the return line and the request and acknowledge of each handshake) is a
+``sync_bit``. The crossing resets are registers of their own side, set from the FIFO's hold, so the
+far domain's reset reaches them through the FIFO's request synchronizer and adds no row. The
+settings and status words cross in ``framer_handshake``, a hold register and a toggle with a
+``sync_bit`` each way, which the check counts as two-stage synchronizer and bundled-data rows. The
+framer keeps no FIFO or synchronizer of its own, and ``framer_timing`` (the symbol timing and
+credit logic) contains no crossing.
 
 Fixed items
 -----------
@@ -542,13 +544,13 @@ run. Earlier runs are in the run record of the crossing bounds.
    ``core_clk``, ``link_sclk[0]``, bus synchronizer, 4, 8.00, 1.37
    ``core_clk``, ``link_sclk[0]``, bundled data, 38, 8.00, 1.81
    ``core_clk``, ``link_sclk[0]``, FIFO RAM read, 2, none,
-   ``core_clk``, ``link_sclk[0]``, asynchronous reset, 6, none,
+   ``core_clk``, ``link_sclk[0]``, asynchronous reset, 3, none,
    ``core_clk``, ``link_sclk[1]``, two-stage synchronizer, 3, 8.00, 1.30
    ``core_clk``, ``link_sclk[1]``, Gray code synchronizer, 10, 8.00, 1.54
    ``core_clk``, ``link_sclk[1]``, bus synchronizer, 4, 8.00, 1.77
    ``core_clk``, ``link_sclk[1]``, bundled data, 38, 8.00, 2.03
    ``core_clk``, ``link_sclk[1]``, FIFO RAM read, 2, none,
-   ``core_clk``, ``link_sclk[1]``, asynchronous reset, 6, none,
+   ``core_clk``, ``link_sclk[1]``, asynchronous reset, 3, none,
    ``core_clk``, ``rgmii_rxc[0]``, two-stage synchronizer, 2, 8.00, 2.47
    ``core_clk``, ``rgmii_rxc[0]``, Gray code synchronizer, 27, 8.00, 3.43
    ``core_clk``, ``rgmii_rxc[0]``, bus synchronizer, 4, 8.00, 1.85
@@ -579,13 +581,11 @@ run. Earlier runs are in the run record of the crossing bounds.
    ``link_sclk[0]``, ``core_clk``, Gray code synchronizer, 10, 13.33, 1.76
    ``link_sclk[0]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.08
    ``link_sclk[0]``, ``core_clk``, bundled data, 73, 13.33, 1.97
-   ``link_sclk[0]``, ``core_clk``, asynchronous reset, 3, none,
    ``link_sclk[0]``, ``link_eclk[0]``, gearing cell, 5, none,
    ``link_sclk[1]``, ``core_clk``, two-stage synchronizer, 4, 13.33, 1.76
    ``link_sclk[1]``, ``core_clk``, Gray code synchronizer, 10, 13.33, 1.57
    ``link_sclk[1]``, ``core_clk``, bus synchronizer, 4, 13.33, 1.76
    ``link_sclk[1]``, ``core_clk``, bundled data, 73, 13.33, 1.68
-   ``link_sclk[1]``, ``core_clk``, asynchronous reset, 3, none,
    ``link_sclk[1]``, ``link_eclk[1]``, gearing cell, 5, none,
    ``ref_clk``, ``core_clk``, two-stage synchronizer, 2, 13.33, 5.22
    ``ref_clk``, ``core_clk``, asynchronous reset, 6, none,

@@ -119,22 +119,36 @@ module asic_framer
   /* verilator lint_on PINCONNECTEMPTY */
 
   // crossing resets
-  // Either domain's reset clears the crossing logic on both sides at once, and
-  // each side leaves reset only after the FIFO handshake has released it.
+  // Either domain's reset clears the crossing logic on both sides, and each side
+  // leaves reset only after the FIFO handshake has released it. The far domain's
+  // reset reaches each side only through the FIFO's hold, a register of that
+  // side's clock, so the clear lands at one of its edges. An asynchronous clear
+  // from the far domain could cut registers whose loads that clear does not
+  // reset, such as the event outputs ahead of the IRQ capture and the builder.
+  // Both start asserted, as their set value loads at configuration.
+  /* verilator lint_off PROCASSINIT */
+  logic core_side_reset = 1'b1;
+  logic link_side_reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
   logic core_side_reset_n;
   logic link_side_reset_n;
 
-  reset_sync core_side_reset (
-    .clk        (core_clk),
-    .reset_n_in (core_reset_n && link_local_reset_n && !wr_held),
-    .reset_n    (core_side_reset_n)
-  );
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n)
+      core_side_reset <= 1'b1;
+    else
+      core_side_reset <= wr_held;
+  end
 
-  reset_sync link_side_reset (
-    .clk        (link_sclk),
-    .reset_n_in (link_local_reset_n && core_reset_n && !rd_held),
-    .reset_n    (link_side_reset_n)
-  );
+  always_ff @(posedge link_sclk or posedge link_local_reset) begin
+    if (link_local_reset)
+      link_side_reset <= 1'b1;
+    else
+      link_side_reset <= rd_held;
+  end
+
+  assign core_side_reset_n = !core_side_reset;
+  assign link_side_reset_n = !link_side_reset;
 
   // settings to the link side
   link_config_t settings_core;
