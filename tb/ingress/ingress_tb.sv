@@ -775,6 +775,26 @@ module ingress_tb;
     drain(20);
     finish_test("padded short frame", errors_at_start);
 
+    // payloads of none and one byte end at or inside the segment table, and the pad is not payload
+    errors_at_start = errors;
+    begin
+      logic [31:0] table_before, length_before;
+      read_counter(3, 11, table_before);
+      read_counter(3, 3, length_before);
+      for (int size = 0; size < 2; size++) begin
+        frame_opts_t o = default_opts(link_mac(3), 32'h1000_0006);
+        int lengths[$];
+        byte_q payload;
+        if (size == 1) payload.push_back(8'h80);
+        expect_frame(3, o, payload, lengths, END_BAD, 6, 0, 0, 0);
+        send_frame(3, make_frame(o, payload, 1), -1);
+      end
+      drain(20);
+      check_counter(3, 11, int'(table_before) + 2, "table");
+      check_counter(3, 3, int'(length_before), "length");
+    end
+    finish_test("payloads of none and one byte", errors_at_start);
+
     // PAUSE: stall the SRAM until link 0 passes high water, then release it
     errors_at_start = errors;
     ready_percent = 0;
@@ -905,6 +925,37 @@ module ingress_tb;
       drain(20);
     end
     finish_test("core reset with one RXC stopped", errors_at_start);
+
+    // A reset of one side of a counter crossing counts no event, whatever the parity of the
+    // events before it: a gtx reset leaves TX_PAUSE alone, and a core reset leaves every counter zero.
+    errors_at_start = errors;
+    begin
+      logic [31:0] pause_before;
+      read_counter(0, 15, pause_before);
+      @(negedge core_clk);
+      soft_reset[1] = 1'b1;
+      @(negedge core_clk);
+      soft_reset[1] = 1'b0;
+      wait (!gtx_reset_n);
+      wait (gtx_reset_n);
+      #2000;
+      check_counter(0, 15, int'(pause_before), "PAUSE sent after a gtx reset");
+      @(negedge core_clk);
+      soft_reset[0] = 1'b1;
+      @(negedge core_clk);
+      soft_reset[0] = 1'b0;
+      wait (!core_reset_n);
+      wait (core_reset_n);
+      repeat (100) @(posedge core_clk);
+      for (int link = 0; link < 4; link++) begin
+        check_counter(link, 0, 0, "good frames after a core reset");
+        check_counter(link, 15, 0, "PAUSE sent after a core reset");
+      end
+      configure();
+      wait (rx_reset_n == 4'hF);
+      #3000;
+    end
+    finish_test("one side of a counter crossing reset alone", errors_at_start);
 
     // bad input: a frame expected on the wrong link must fail the bench
     if (corrupt_link >= 0) begin
