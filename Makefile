@@ -44,7 +44,7 @@ PNR_BASE := $(OUT)/pnr/$(PNR_KEY)
 CLOCK_PLAN := doc/clock_reset_plan.rst
 TIMING    = python3 flow/timing_report.py --spec $(CLOCK_PLAN) --netlist $(SYNTH_DIR)/synth.json --top $(TOP)
 
-.PHONY: lint test synth depth pack pins clock-table crossings structures channels units pnr ooc full model bitstream
+.PHONY: lint test synth depth pack pins clock-table crossings structures resets channels units pnr ooc full model bitstream
 .PHONY: frozen regions
 .PHONY: full-pnr full-margin full-checks full-rate full-coverage full-netlist full-icarus full-cases full-seeds full-bitstream
 
@@ -116,6 +116,18 @@ structures-planted-lut:
 # a second register on the first stage of an unchanged sync_bit
 structures-planted-load:
 	$(call plant_structure,$(OUT)/structures-load,rtl/sync_bit.sv tests/cases/bad/structures_second_load.sv,planted_second_load)
+
+# asynchronous clears asserted from another clock, against the registers of their domain that sample them
+resets: $(SYNTH_DIR)/done
+	python3 flow/check_resets.py --netlist $(SYNTH_DIR)/synth.json --doc doc/spec/crossings.rst
+
+# event registers cleared from another clock and sampled by a register on its own domain's reset
+RESETS_PLANTED := $(OUT)/resets-planted
+.PHONY: resets-planted
+resets-planted:
+	mkdir -p $(RESETS_PLANTED)
+	yosys -q -l $(RESETS_PLANTED)/yosys.log -p 'read_slang --empty-blackboxes $(CELLS) rtl/reset_sync.sv tests/cases/bad/resets_event_clear.sv --top planted_event_clear; proc; synth_ecp5 $(SYNTH_OPTIONS) -top planted_event_clear -json $(RESETS_PLANTED)/synth.json'
+	python3 flow/check_resets.py --netlist $(RESETS_PLANTED)/synth.json --top planted_event_clear
 
 # Gray registers that cross, at most one bit changed per clock, proved by k-induction
 # $(1) folder to run sby in, $(2) folder of the runs, $(3) tasks

@@ -491,6 +491,123 @@ are checked. ``--verbose`` lists every crossing by its source net and destinatio
 a run is given. The counts change only with the RTL, and a row that moves must be explained
 before the table is updated.
 
+Reset-domain crossings
+----------------------
+
+Every domain's reset is asserted at once and released on the domain's own clock by ``reset_sync``
+(Clock and reset plan). A clear that can be asserted from another clock lands at any point of
+the domain's cycle. That is harmless when every register that samples the cleared registers is
+cleared at the same moment, and a hazard when one of them keeps running, because it can take the
+clear inside its setup window and two loads of one cleared bit can then disagree. A simulator
+applies the clear at a clock edge, so no bench shows this. ``flow/check_resets.py``
+(``make resets``) looks for it in the synthesized netlist.
+
+The check takes every asynchronous clear in the domain D of the registers it clears: the ``LSR``
+of a ``TRELLIS_FF`` in asynchronous mode, the reset of a block RAM or gearing cell in asynchronous
+mode, and the reset of a Yosys ``$adff`` or ``$adffe``, which it first splits into ``TRELLIS_FF``
+cells. It traces the clear back through combinational cells and through the reset stages of D to
+its origins. A reset stage is a flip-flop with an asynchronous clear whose data input carries
+only constants, that clear or an earlier stage on it, as every stage of ``reset_sync`` and the
+framer's ``link_local_reset`` do. An origin is any other register, an input pin or a hard-cell
+output such as a PLL's ``LOCK``. A clear whose origins are all registers of D asserts just after
+an edge of D and is left alone. A clear with an origin outside D is a reset-domain crossing, and
+it passes only if every register or RAM of D that samples a register it clears, through
+combinational cells at a data, clock enable or synchronous reset input, meets one of these:
+
+* the load has an asynchronous clear whose origins include every outside origin of the crossing,
+  so the same assertion clears it,
+* the load has no asynchronous clear, and the crossing comes with every other clear of D that
+  has an origin outside D. The whole domain is then in reset, and a data register may take any
+  value until the release.
+
+The stages of the clear itself are not counted as cleared registers, since their outputs are
+resets. Loads in other clocks are clock crossings, which the checks above cover. A failure names
+the clear, its outside origins and the loads, grouped by register name or, where Yosys made the
+name up, by instance and source line.
+
+An origin listed in the table below is left out of the crossings, for every clear or for the one
+named. A listed origin that asserts none of them fails the check, so the list cannot go stale.
+The board reset is listed because it asserts every domain at once.
+
+.. csv-table:: Listed reset-domain crossings
+   :header: Clear, Origin, Reason
+
+   every, ``reset_n``, the board reset pin
+   every, ``clocks.core_pll.LOCK``, "loss of lock of the core PLL, which enters the board request with the pin"
+   every, ``clocks.sram_pll.LOCK``, "loss of lock of the SRAM PLL, which enters the board request with the pin"
+   every, ``pll_locked[2]``, "the left link's edge clock ready flag in ``ref_clk``, which enters the board request with the pin"
+   every, ``pll_locked[3]``, "the right link's edge clock ready flag in ``ref_clk``, which enters the board request with the pin"
+
+On the netlist of commit f7c5475 (``55105b4d8e2b0ea3``) the check finds these crossings. The
+domain resets pass, since each soft reset is asserted from its stretch counter in ``core_clk`` and
+every clear of the domain comes from the same request. The two crossing resets of each framer fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clear
+     - Domain
+     - Outside origin
+     - Cleared
+     - Unreset loads
+   * - gtx reset (four copies of the last stage's inverter)
+     - ``gtx_clk``
+     - stretch counter of SOFT_RESET bit 1
+     - 366 each
+     - 0
+   * - ``parser_reset`` and ``rx_local_reset`` of link i
+     - ``rgmii_rxc[i]``
+     - stretch counter of bit 2 + i, ``rx_stopped``
+     - 650 and 64
+     - 0
+   * - ``link_local_reset`` of channel c
+     - ``link_sclk[c]``
+     - stretch counter of bit 7 + c
+     - 24
+     - 0
+   * - ``start_reset`` of the edge clock start-up
+     - ``ref_clk``
+     - ``LOCK`` of the link PLL
+     - 5
+     - 0
+   * - ``core_side_reset`` of framer c
+     - ``core_clk``
+     - ``link_local_reset`` (``link_sclk[c]``)
+     - 158
+     - 399
+   * - ``link_side_reset`` of framer c
+     - ``link_sclk[c]``
+     - core reset, stretch counter of bit 7 + c
+     - 686
+     - 181
+
+A reset of link c reaches ``core_side_reset`` through ``link_local_reset`` and clears the event
+registers of ``framer_regs``, the status word and ``cw_done``. The framer's counters, the
+builder's state and ``chan_down``, the latency monitor's departure FIFO, ``timing_last`` and the
+IRQ capture keep running on the core reset and sample them::
+
+    ERROR: core.g_channel[0].framer.core_side_reset.asserted[2] clears 158 registers of core_clk
+    when core.g_channel[0].framer.link_local_reset at rtl/framer/asic_framer.sv:83 (link_sclk[0])
+    asserts it, and 399 registers of core_clk that sample them are not cleared with them:
+    core.chan_down, core.g_channel[0].builder at rtl/builder/codeword_builder.sv:120 (11), ...
+
+The mirror image holds on the link side. A core reset reaches ``link_side_reset`` directly, and
+the framer FIFO's read side (``rd_bin``, ``rd_gray``, ``rd_taken``, ``step_gray``), its block
+RAMs, the skid buffer's data and the lane gearing cells run on ``link_local_reset`` alone.
+
+``make resets-planted`` (check resets-bad) synthesizes a clear of ``clk_a`` event registers
+asserted from a ``clk_b`` register, with a register on the ``clk_a`` reset alone that samples
+them, and the check must refuse it and name that register.
+
+These parts stay unchecked:
+
+* Origins are compared as sets, so a LUT that joins two requests is taken to assert the clear
+  from either of them. A load whose clear needs both requests together is then taken as cleared
+  by either one.
+* A clear asserted from a register of its own domain is not timed. nextpnr does not report the
+  path from that register through the reset stages.
+* The check reads clears by structure and not by polarity, so a set and a clear count alike.
+
 ASIC link framer
 ----------------
 
