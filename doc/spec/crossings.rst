@@ -503,9 +503,9 @@ applies the clear at a clock edge, so no bench shows this. ``flow/check_resets.p
 (``make resets``) looks for it in the synthesized netlist.
 
 The check takes every asynchronous clear in the domain D of the registers it clears: the ``LSR``
-of a ``TRELLIS_FF`` in asynchronous mode, the reset of a block RAM or gearing cell in asynchronous
-mode, and the reset of a Yosys ``$adff`` or ``$adffe``, which it first splits into ``TRELLIS_FF``
-cells. It traces the clear back through combinational cells and through the reset stages of D to
+of a ``TRELLIS_FF`` in asynchronous mode, the reset of a block RAM in asynchronous mode or of a
+gearing cell, and the reset of a Yosys ``$adff`` or ``$adffe``, which it first splits into
+``TRELLIS_FF`` cells. It traces the clear back through combinational cells and through the reset stages of D to
 its origins. A reset stage is a flip-flop with an asynchronous clear whose data input carries
 only constants, that clear or an earlier stage on it, as every stage of ``reset_sync`` and the
 framer's ``link_local_reset`` do. An origin is any other register, an input pin or a hard-cell
