@@ -36,7 +36,7 @@ module latency_monitor
   localparam int BOUNDS      = 15;
   localparam int BINS        = BOUNDS + 1;
   localparam int BIN_ADDRESS = 1 + $clog2(PSEUDOWIRES) + $clog2(BINS);
-  localparam logic [15:0] BOUND_LIMIT = 16'd32766;
+  localparam logic [14:0] BOUND_LIMIT = 15'd32766;
 
   typedef struct packed {
     logic [7:0]  seq;
@@ -239,7 +239,7 @@ module latency_monitor
   logic        request_rd, request_wr;
   logic [11:0] request_offset;
   logic [15:0] request_wdata;
-  logic [15:0] request_bound;
+  logic [14:0] request_bound;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -253,7 +253,7 @@ module latency_monitor
   always_ff @(posedge clk) begin
     request_offset <= bus_addr[11:0];
     request_wdata  <= bus_wdata[15:0];
-    request_bound  <= bus_wdata > 32'(BOUND_LIMIT) ? BOUND_LIMIT : bus_wdata[15:0];
+    request_bound  <= bus_wdata[31:15] != '0 || &bus_wdata[14:0] ? BOUND_LIMIT : bus_wdata[14:0];
   end
 
   logic        in_entries, in_bins, in_bounds;
@@ -267,8 +267,9 @@ module latency_monitor
   assign bus_pw      = bus_offset[8:3];
   assign bus_word    = bus_offset[2:0];
   assign in_bins     = bus_offset[11:10] == 2'b01;
-  assign in_bounds   = bus_offset >= 12'h808 && bus_offset <= 12'h816;
-  assign bound_index = 4'(bus_offset - 12'h808);
+  // 0x808 to 0x816
+  assign in_bounds   = bus_offset[11:5] == 7'h40 && bus_offset[4] != bus_offset[3] && bus_offset[4:0] != 5'h17;
+  assign bound_index = {!bus_offset[3], bus_offset[2:0]};
 
   // a host operation waits here for stage P, and the answer waits for the snapshot
   logic        host_op_valid;
@@ -280,7 +281,7 @@ module latency_monitor
   // empty flags. Only a capture flips a live bit, and requests are at least 67 cycles apart, so the
   // bit still holds at the pick.
   logic        host_op_bank;
-  logic [15:0] host_op_bound;
+  logic [14:0] host_op_bound;
   logic        host_wait;
   logic        host_write;
   logic [2:0]  host_word;
@@ -290,7 +291,7 @@ module latency_monitor
   logic        snapshot_load;
   logic [31:0] dropped_count [CHANNELS];
   logic [31:0] unsent_count [CHANNELS];
-  logic [15:0] bound [BOUNDS];
+  logic [14:0] bound [BOUNDS];
   logic        bin_answer;
   logic [BIN_WIDTH-1:0] bin_answer_count;
   logic [PSEUDOWIRES-1:0] live;
@@ -321,6 +322,11 @@ module latency_monitor
   assign entry_load  = entry_read && (bus_word == 3'd0 || !snapshot_valid || snapshot_pw != bus_pw);
   assign entry_clear = request_wr && in_entries && bus_word == 3'd7 && request_wdata[0];
 
+  // one word select serves the answer and a read of the held snapshot
+  logic [2:0] snapshot_word;
+
+  assign snapshot_word = entry_read && !entry_load && !entry_clear ? bus_word : host_word;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       bus_ack       <= 1'b0;
@@ -342,7 +348,7 @@ module latency_monitor
       if (answer_now) begin
         host_wait <= 1'b0;
         bus_ack   <= 1'b1;
-        if (!host_write) bus_rdata <= entry_word(snapshot, host_word);
+        if (!host_write) bus_rdata <= entry_word(snapshot, snapshot_word);
       end
 
       if (bin_answer) begin
@@ -363,7 +369,7 @@ module latency_monitor
           host_word     <= bus_word;
         end else if (entry_read) begin
           bus_ack   <= 1'b1;
-          bus_rdata <= entry_word(snapshot, bus_word);
+          bus_rdata <= entry_word(snapshot, snapshot_word);
         end else if (request_rd && in_bins) begin
           host_op_valid <= 1'b1;
           host_op_kind  <= OP_BIN_READ;
@@ -389,7 +395,7 @@ module latency_monitor
               12'h803: bus_rdata <= dropped_count[1];
               12'h804: bus_rdata <= unsent_count[0];
               12'h805: bus_rdata <= unsent_count[1];
-              default: bus_rdata <= in_bounds ? {16'd0, bound[bound_index]} : '0;
+              default: bus_rdata <= in_bounds ? {17'd0, bound[bound_index]} : '0;
             endcase
           end
         end
@@ -524,7 +530,9 @@ module latency_monitor
   entry_t update_ahead, update_older;
 
   function automatic logic [31:0] saturating_increment(input logic [31:0] value);
-    return &value ? value : value + 32'd1;
+    logic [32:0] next;
+    next = {1'b0, value} + 33'd1;
+    return next[32] ? value : next[31:0];
   endfunction
 
   function automatic entry_t updated(input entry_t old, input logic [15:0] latency, input logic over);
@@ -650,7 +658,7 @@ module latency_monitor
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       live <= '0;
-      for (int i = 0; i < BOUNDS; i++) bound[i] <= 16'(5 * (i + 1));
+      for (int i = 0; i < BOUNDS; i++) bound[i] <= 15'(5 * (i + 1));
     end else begin
       if (capture_p) live[host_op_pw] <= host_op_bank;
       if (bound_p) bound[host_op_bin] <= host_op_bound;
@@ -660,8 +668,9 @@ module latency_monitor
   // bank and bound compare
   logic [BOUNDS-1:0] below_r, below_k;
 
+  // The latency saturates at 0x7FFF and a bound at 32,766, so 15 bits are compared.
   always_comb
-    for (int i = 0; i < BOUNDS; i++) below_r[i] = bound[i] < latency_r;
+    for (int i = 0; i < BOUNDS; i++) below_r[i] = bound[i] < latency_r[14:0];
 
   // count into k
   logic [3:0] bin_number;
@@ -792,7 +801,9 @@ module latency_monitor
   logic [BIN_WIDTH-1:0] count_w, count_ahead_next, count_older_next;
 
   function automatic logic [BIN_WIDTH-1:0] bin_increment(input logic [BIN_WIDTH-1:0] value);
-    return &value ? value : value + 1'b1;
+    logic [BIN_WIDTH:0] next;
+    next = {1'b0, value} + (BIN_WIDTH + 1)'(1);
+    return next[BIN_WIDTH] ? value : next[BIN_WIDTH-1:0];
   endfunction
 
   // Both candidates are incremented and the result is chosen after the adders.

@@ -29,10 +29,10 @@ HIST_FAULTS := bank clearall bound binforward binvalid saturate
 FAULTS += $(HIST_FAULTS)
 PLANT_bank       := s/bin_k.bank <= live\[bin_r.pw\]/bin_k.bank <= (capture_p \&\& host_op_pw == bin_r.pw) ^ live[bin_r.pw]/
 PLANT_clearall   := s/end else if (clear_all_w2) begin/end else if (clear_all_m2) begin/
-PLANT_bound      := s/request_bound  <= bus_wdata > 32.(BOUND_LIMIT) ? BOUND_LIMIT : bus_wdata/request_bound  <= bus_wdata/
+PLANT_bound      := s/request_bound  <= bus_wdata\[31:15\] != .0 || \&bus_wdata\[14:0\] ? BOUND_LIMIT : bus_wdata/request_bound  <= bus_wdata/
 PLANT_binforward := s/assign bin_next3\( *\)= pair_next3/assign bin_next3\1= 0 \&\& pair_next3/
 PLANT_binvalid   := s/valid_older_w <= bin_hit2 || /valid_older_w <= /
-PLANT_saturate   := s/return \&value ? value : value + 1.b1;/return value + 1;/
+PLANT_saturate   := s/return next\[BIN_WIDTH\] ? value : next\[BIN_WIDTH-1:0\];/return next[BIN_WIDTH-1:0];/
 
 .PHONY: sim sim-entries sim-histogram bad bad-all
 
