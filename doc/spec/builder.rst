@@ -148,13 +148,13 @@ finishing a codeword and the arrival of a codeword sent because of it.
      - Time
    * - Consumption seen, at most two return messages of 1.28 us and one cycle to register the count
      - 2.57 us
-   * - Pick waits for the read-in of the codeword in progress (at most 234 cycles, settling and
-       emit pipeline, 252 cycles)
-     - 3.36 us
+   * - Pick waits for the read-in of the codeword in progress (at most 238 cycles, settling and
+       emit pipeline, 256 cycles)
+     - 3.41 us
    * - Transfer of a full codeword (1,792 framed bytes, 2.0 Gb/s)
      - 7.17 us
    * - Framer FIFO crossing, gearing, ASIC input, and margin
-     - 1.30 us
+     - 1.25 us
    * - Total, default fill time
      - 14.40 us
 
@@ -167,18 +167,19 @@ cycles that a full codeword lasts on the densest map). The builder asserts ``fil
 held span, less the span of the codeword being read in, is below the threshold. That codeword counts
 in the held span once its walk ends, but none of it has reached the ASIC. The reader then ends the
 command at the first frame that would take it past the command's limit (Egress, queues and the read
-side), which ends the read-in within the limit plus 13 cycles. The codeword keeps the length and span
+side), which ends the read-in within the limit plus 20 cycles at the ports. The codeword keeps the length and span
 that the walk gave it, and the bytes after the data are stuffed with 0xFF, so a frame left behind
 costs link time but never cover.
 
-The limit is 210 cycles, or floor(L / 4) + 29 for a codeword of L information bytes where that is
+The limit is 210 cycles, or floor(L / 4) + 23 for a codeword of L information bytes where that is
 less. Such a codeword has 8L + 1,968 coded bits and lasts at least (8L + 1,968) / 2,230 us in the ASIC
 on any map that the link carries (Limits), which is more than (8L + 1,968) / 32 = L / 4 + 61.5
-cycles. Less the 18 cycles of settling and emit and the 13 of the limit's bound, every codeword picked
+cycles. Less the 18 cycles of settling and emit and the 20 of the limit's bound, every codeword picked
 while fill is wanted is built in less time than the ASIC takes to use it, shortened ones included. A
 run of shortened codewords of short frames would otherwise spend more time in the read-in than it
-adds to the ASIC's queue, which the fill rule cannot make up. The 210-cycle cap applies from 724
-information bytes up.
+adds to the ASIC's queue, which the fill rule cannot make up. The 210-cycle cap applies from 748
+information bytes up, and the first frame of a command, which is always taken, never passes a
+codeword's own limit below it.
 
 Above the threshold a read-in can take as long as its frames need, because a consume that takes the
 held span (less the codeword being read in) below the threshold raises the flag, and the read-in in
@@ -186,7 +187,7 @@ progress then ends within the pick row's time. The last row was first estimated 
 map-rate ASIC model then ran dry for 0.14 us once in a latency run, where a data codeword arrived
 13.70 us after the consumption that took the held span below the threshold, so we kept 1.49 us for
 the crossing, the gearing, the ASIC input and margin. The twelve-cycle settling of the cover window
-took four cycles of it, and the read-in limit's page steps and closing ten more. The total stays below the 14.5 us that two
+took four cycles of it, and the read-in's page steps, closing and output stages fourteen more. The total stays below the 14.5 us that two
 full codewords last on the densest map, which the stuffing rule below relies on. The register
 holds this time in core cycles (1,080). The builder turns it into subcarriers as fill time x N_sc /
 symbol period, by shift and subtract, whenever the registers change. With 3,800 subcarriers and

@@ -268,13 +268,16 @@ still held to fill a beat, or none with ``qd_cnt`` = 0), and the bytes not read 
 three cycles after the refund. The first frame of a command is always taken, and so is the rest of a
 frame under way when the flag rises.
 
-A frame is taken at cycle e only when its words fit in the cycles left, judged a cycle late, and frames
-in the pool start on a word. It therefore ends by the limit plus one cycle and its page steps (at most
-eight), and the closing header read and refund take four more. A command's first frame, or the rest of
-a frame under way, is at most 222 words and seven page steps when another frame follows, and the
-command takes a cycle to start. The read-in of a command that runs or starts while fill is wanted
-therefore ends within the limit plus 13 cycles, and at most 234 cycles, after the later of its start and
-the flag's rise.
+The read-in is counted at the ports, from the cycle that accepts the command to the one that offers
+its last beat. The reader starts a cycle after the accept and counts the limit from there. A frame is
+taken only when its words fit in the cycles left, judged a cycle late, and frames in the pool start on
+a word, so its last word is read by the limit plus three cycles and its page steps (at most eight). The
+next header read and its wait take three or four cycles, and the closing beat reaches the port five
+cycles after the stop, so the last beat leaves by the limit plus 20 cycles. A command's first frame, or
+the rest of a frame under way, is at most 222 words and seven page steps when another frame follows,
+which brings the last beat to 238 cycles. The read-in of a command that runs or starts while fill is
+wanted therefore ends within the larger of the limit plus 20 and 238 cycles of the later of its accept
+and the flag's rise.
 
 The segment table, the free list and the page links are block RAMs (the links twice, one copy for the
 reader and one for the rollback of a discarded frame), each read a cycle ahead (the segment table two

@@ -134,7 +134,7 @@ module builder_packer
           if (job_valid) begin
             // A codeword lasts at least (8 info_len + 1,968) / 32 cycles in the ASIC on any map the
             // link carries. The read-in limit keeps settling, read-in and closing within that.
-            cmd_limit        <= (job_info_len >= 11'd724) ? 8'd210 : 8'(job_info_len >> 2) + 8'd29;
+            cmd_limit        <= (job_info_len >= 11'd748) ? 8'd210 : 8'(job_info_len >> 2) + 8'd23;
             filling.fill     <= job_fill;
             filling.profile  <= job_profile;
             filling.seq      <= job_seq;
