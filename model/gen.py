@@ -38,6 +38,7 @@ class Case:
         self.busy = [[] for _ in range(4)]
         self.water = {}
         self.tail_ns = 1_000_000
+        self.symbol_ns = [SYMBOL_NS, SYMBOL_NS]
         self.reconfigure = []
         self.extra_reads = []
 
@@ -96,7 +97,7 @@ class Case:
                          f"channel {channel} profile {profile} buffer enable, quota {regs.PROFILE_QUOTA} pages")
             self.reg(regs.builder(channel, regs.SUBCARRIERS), self.subcarriers, f"channel {channel} subcarriers")
             self.reg(regs.builder(channel, regs.CLOSE_TIMEOUT), 10, f"channel {channel} close timeout")
-            self.reg(regs.builder(channel, regs.SYMBOL_PERIOD), SYMBOL_NS * regs.CORE_MHZ // 1000,
+            self.reg(regs.builder(channel, regs.SYMBOL_PERIOD), self.symbol_ns[channel] * regs.CORE_MHZ // 1000,
                      f"channel {channel} symbol period in core cycles")
             for profile in sorted(profiles):
                 loads = self.loads.get((channel, profile)) or self.map_loads(channel, profile)
@@ -122,13 +123,13 @@ class Case:
 
     def asic_defaults(self):
         for channel in range(2):
-            self.event(0, "ASIC", channel, "symbol", SYMBOL_NS)
+            self.event(0, "ASIC", channel, "symbol", self.symbol_ns[channel])
 
     def codeword_ns(self, channel):
         """Mean time the ASIC takes to use a full codeword, over the channel's maps."""
         profiles = sorted(self.profiles[channel] or {0})
         bits = sum(sum(self.loads[(channel, p)]) for p in profiles) / len(profiles)
-        return int(16200 / bits * SYMBOL_NS)
+        return int(16200 / bits * self.symbol_ns[channel])
 
     # traffic
     def frame(self, length):
@@ -722,6 +723,54 @@ def histogram_sweep(directory):
     return case.finish(directory)
 
 
+# A narrow dense map on short symbols: 12 bits on 534 subcarriers every 3.2 us (240 core cycles) is
+# 2,002 coded bits a microsecond, below the builder's limit of 2,230, and the ASIC uses a full
+# codeword in 8.1 us.
+SHORT_FRAME_SUBCARRIERS = 534
+SHORT_FRAME_LOAD = 12
+SHORT_FRAME_SYMBOL_NS = 3200
+SHORT_FRAME_COUNT = 182
+SHORT_FRAME_PACKETS = 8
+
+
+def short_frames(directory, length=6):
+    """Eight packets of one pseudowire back to back on links 0 and 1, each filled with 182 frames of
+    `length` bytes, into channel 0's only profile."""
+    case = Case(f"short_frames_{length}",
+                f"Eight packets back to back on two links, each with {SHORT_FRAME_COUNT} DOCSIS frames of {length} "
+                f"bytes, into one profile of {SHORT_FRAME_SUBCARRIERS} subcarriers of {SHORT_FRAME_LOAD} bits with "
+                f"{SHORT_FRAME_SYMBOL_NS / 1000:.1f} us symbols. The backlog of short frames must keep the ASIC fed "
+                f"and every descriptor ahead of its symbol (run with +descriptors_on_time).",
+                hold=100, subcarriers=SHORT_FRAME_SUBCARRIERS)
+    case.tail_ns = 100_000
+    case.symbol_ns[0] = SHORT_FRAME_SYMBOL_NS
+
+    # The first full codeword after the flush takes about 10 us to read and send, more than the
+    # default restart lead of two 3.2 us symbols, so the lead is raised to four to keep the
+    # start-up from running the ASIC dry.
+    case.reg(regs.builder(0, regs.RESTART_LEAD), 4, "channel 0 restart lead")
+    case.pseudowire(0, 0, {0: 0})
+    case.loads[(0, 0)] = [SHORT_FRAME_LOAD] * SHORT_FRAME_SUBCARRIERS
+    start = START_NS - 300_000
+    for k in range(SHORT_FRAME_PACKETS):
+        frames = [case.frame(length) for _ in range(SHORT_FRAME_COUNT)]
+        segments = [Segment(1, 1, length, frame, 0) for frame in frames]
+        case.send(start, k % 2, 0, 0, segments, seq="auto").nominal = start + k
+    return case.finish(directory)
+
+
+def board_reset_held(directory):
+    case = Case("board_reset_held",
+                "Run with +board_hold_us=100: the board reset is let go for 100 ns at bring-up and then held for "
+                "100 us, and the LEDs must read 00011 while it is held with every PLL locked. Ten packets of one "
+                "pseudowire follow.", hold=100)
+    case.tail_ns = 100_000
+    case.pseudowire(0, 0, {0: 0})
+    frames = [case.frame(n) for n in case.frame_sizes(10)]
+    case.stream(0, 0, case.pack(frames)[:10], START_NS - 300_000, 10_000)
+    return case.finish(directory)
+
+
 # domain resets
 RESET_NS = START_NS + 700_000
 RESET_GAP_NS = 40_000
@@ -980,7 +1029,7 @@ RESET_CASES = (reset_core, reset_core_monitor, reset_core_histogram, reset_core_
 CASES = (in_order, out_of_order, lost_duplicate_late, bad_frames, split_frames, two_flows, profiles_both_channels,
          codewords_span_symbols, small_behind_large, middle_lost, gap_drops_all_flows, link_down_up, asic_stall,
          timing_loss, latency_monitor, latency_monitor_reads, asic_map_rate, histogram_captures, histogram_clear_all,
-         histogram_bounds, histogram_sweep) + RESET_CASES
+         histogram_bounds, histogram_sweep, board_reset_held, short_frames) + RESET_CASES
 
 
 def main(argv=None):

@@ -771,3 +771,25 @@ descriptor's fields and payload bytes in the stub's retired memory.
    * - core reset with one RXC stopped
      - the core leaves reset while link 3 has no RXC, link 3's FIFO stays held, links 0 and 1 deliver
        frames at once, and link 3 delivers after RXC returns
+
+Four more cases run alone, each after the configuration, with ``make -C tb/ingress case-NAME``.
+
+.. list-table:: Ingress bench cases run alone
+   :header-rows: 1
+
+   * - Name
+     - What it checks
+   * - ``empty_payload``
+     - a DEPI frame with IPv4 total length 40, padded to 64 bytes, counts in ``RX_TABLE`` and not in
+       ``RX_LENGTH``, and puts no data word in the link FIFO and none in the SRAM. With total length 41 the
+       one payload byte ends inside the table, which counts in ``RX_TABLE`` as well
+   * - ``pause_gtx_reset``
+     - a gtx reset 1 us after the first PAUSE frame, with the SRAM stalled and the FIFO above high water.
+       ``TX_PAUSE`` never counts more frames than have started on the wire, and at the end it equals the
+       PAUSE frames seen there
+   * - ``pause_core_reset``
+     - PAUSE episodes with quanta 3, each ending with its zero-quanta PAUSE and an empty FIFO, until an odd
+       number of PAUSE frames has left, then a core reset. ``TX_PAUSE`` reads 0 20 us later
+   * - ``counters_core_reset``
+     - links 0 to 3 take one to four good frames, then a core reset. Once every RX domain has left its
+       hold, all 20 counters of every link read 0

@@ -91,7 +91,9 @@ with that bench error (check bench-top-planted-time).
 At the end of a run the bench reads the global registers, the counters of link 0, the first
 session, flow map and reorder entries, the read DMA, profile buffer 0 and the first sixteen
 words of both framers and builders into ``bench.log``. These reads are not in ``host.log``, so
-the checker never sees them. With ``+monitor_dump`` it also reads, over SPI, the latency monitor's
+the checker never sees them. With ``+descriptors_on_time`` it reads both builders' LATE_SYMBOLS,
+and a nonzero count, or a descriptor that an ASIC model took after its symbol had begun, is a
+bench error. With ``+monitor_dump`` it also reads, over SPI, the latency monitor's
 entry of every pseudowire whose FRAMES is not zero, THRESHOLD, DROPPED and UNSENT into
 ``monitor.log``. Each such entry is captured by a write to CLEAR and read from its snapshot, so the
 dump then holds the bins of that capture, and the dump reads the 16 bins of all 64 pseudowires and
@@ -421,6 +423,13 @@ Scenarios
      - a reset of each domain alone in mid-traffic, and an access in the first cycle after it ends
    * - ``reset_board``
      - the board reset in mid-traffic, and an access in the first core cycle after it ends
+   * - ``board_reset_held``
+     - with ``+board_hold_us=100``, the board reset held for 100 us at bring-up, during which the LEDs
+       must read 00011 from 1 us after every PLL has locked
+   * - ``short_frames_6``
+     - with ``+descriptors_on_time``, a backlog of six-byte frames (eight packets of 182) on a map of
+       534 subcarriers at 12 bits with 3.2 us symbols. The ASIC model must never run dry, no
+       descriptor may reach an ASIC model after its symbol has begun, and LATE_SYMBOLS must read 0
    * - ``reset_core_monitor``
      - a core reset in mid-traffic with a latency monitor read in the first cycle after it
    * - ``timing_loss_asic1``

@@ -56,6 +56,8 @@ module asic_model
   int   last_info_len = 0;
   int   last_info_crc = 0;
   int   last_symbol   = 0;
+  int   late_descriptors = 0;
+  int   late_worst_ns    = 0;
 
   always @* begin
     status.aligned       = aligned;
@@ -75,6 +77,8 @@ module asic_model
     status.last_info_len = last_info_len;
     status.last_info_crc = last_info_crc;
     status.last_symbol   = last_symbol;
+    status.late_descriptors = late_descriptors;
+    status.late_worst_ns    = late_worst_ns;
   end
 
   function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] value);
@@ -206,6 +210,7 @@ module asic_model
     end else if (burst[1] == 8'h02) begin
       last_symbol = burst[2];
       symbols     = symbols + 1;
+      note_late_descriptor(burst[2]);
       if (waiting_start && burst[3][0]) begin
         waiting_start = 1'b0;
         armed         = 1'b1;
@@ -339,6 +344,18 @@ module asic_model
       $readmemh(MAP, map_load);
       forever #(CLOCK_NS / 2.0) tick = !tick;
     end
+
+  // A descriptor must arrive before its symbol begins. The first one after a flush is judged by
+  // the start of use instead, which counts a late one as an underrun.
+  task automatic note_late_descriptor(input logic [7:0] descriptor_symbol);
+    int lead;
+    lead = (int'(descriptor_symbol) - symbol) & 255;
+    if (!waiting_start && reset_n && !control.timing_off && (lead == 0 || lead >= 128)) begin
+      late_descriptors = late_descriptors + 1;
+      if (lead == 0 && symbol_cycle * CLOCK_NS > late_worst_ns)
+        late_worst_ns = symbol_cycle * CLOCK_NS;
+    end
+  endtask
 
   task automatic report_underrun();
     underruns = underruns + 1;

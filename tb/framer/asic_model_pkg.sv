@@ -30,6 +30,8 @@ package asic_model_pkg;
     int   last_info_len;
     int   last_info_crc;  // CRC-32 of the information bytes of the last codeword
     int   last_symbol;
+    int   late_descriptors;  // descriptors of a symbol that had already begun
+    int   late_worst_ns;     // the latest of them into its symbol
   } asic_status_t;
 
 endpackage

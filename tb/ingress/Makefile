@@ -1,4 +1,4 @@
-# Ingress smoke benches: make sim, make sim-break (must fail), make icarus (afifo bench), make lint
+# Ingress smoke benches: make sim, make sim-break (must fail), make case-NAME, make icarus (afifo bench), make lint
 ROOT  := $(abspath ../..)
 BUILD := $(ROOT)/build/ingress/tb
 RTL   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/ingress/ingress_pkg.sv $(ROOT)/rtl/sync_bit.sv $(ROOT)/rtl/regs/timebase.sv \
@@ -29,6 +29,11 @@ sim: $(BUILD)/Vingress_tb
 sim-break: $(BUILD)/Vingress_tb
 	$(BUILD)/Vingress_tb +corrupt_link=1 | tee $(BUILD)/sim_break.log
 	! grep -q "^[0-9]* passed, 0 failed" $(BUILD)/sim_break.log
+
+# one case of the bench alone: make case-empty_payload
+case-%: $(BUILD)/Vingress_tb
+	$(BUILD)/Vingress_tb +case=$* | tee $(BUILD)/case_$*.log
+	grep -q "^1 passed, 0 failed" $(BUILD)/case_$*.log
 
 afifo: $(BUILD)/Vafifo_tb
 	$(BUILD)/Vafifo_tb | tee $(BUILD)/afifo.log

@@ -364,6 +364,18 @@ module ingress_tb;
         end
       end
 
+  // data words into each link FIFO and words written to the SRAM, for the cases that expect none
+  int data_words [4] = '{0, 0, 0, 0};
+  int sram_writes = 0;
+
+  always @(posedge core_clk) begin
+    for (int i = 0; i < 4; i++)
+      if (dut.lf_valid[i] && dut.lf_ready[i] && dut.lf_word[i].kind == LF_DATA)
+        data_words[i]++;
+    if (wr_valid && wr_ready)
+      sram_writes++;
+  end
+
   // SRAM stub: bank A retires 12 cycles after the write, bank B 30 cycles after
   logic [31:0] mem_a [int];
   logic [31:0] mem_b [int];
@@ -603,6 +615,207 @@ module ingress_tb;
 
   int corrupt_link = -1;
 
+  task automatic pulse_soft_reset(input int domain);
+    @(negedge core_clk);
+    soft_reset[domain] = 1'b1;
+    @(negedge core_clk);
+    soft_reset[domain] = 1'b0;
+  endtask
+
+  // PAUSE frames of a link: finished on the wire, and started (one may be on the wire now)
+  function automatic int pause_finished(input int link);
+    return tx_done[link].size();
+  endfunction
+
+  function automatic int pause_started(input int link);
+    return tx_done[link].size() + int'(tx_frame[link].size() > 0);
+  endfunction
+
+  task automatic wait_tx_idle(input int link);
+    while (tx_frame[link].size() > 0 || rgmii_tx_ctl[link])
+      @(negedge gtx_clk);
+    #100;
+  endtask
+
+  // A gtx reset 1 us after the first PAUSE frame of an episode, with the FIFO still above high
+  // water. TX_PAUSE must count the frames on the wire and nothing else, so the PAUSE after the
+  // release adds one and the transmitter's restart adds none.
+  task automatic case_pause_gtx_reset();
+    int errors_at_start = errors;
+    logic [31:0] value;
+    tx_done[0] = {};
+    bus_write(link_reg(0, 3), (32'd4 << 16) | 32'd24);
+    bus_write(link_reg(0, 2), (32'd60 << 16) | 32'd1);
+    ready_percent = 0;
+    fork
+      for (int n = 0; n < 3; n++) good_frame(0, 6, 16'(400 + n), '{1300}, 0, 0, 0);
+      begin
+        wait (tx_done[0].size() == 1);
+        #1000;
+        pulse_soft_reset(1);
+        #100;
+        read_counter(0, 15, value);
+        if (int'(value) > pause_started(0)) begin
+          $display("%t link 0: TX_PAUSE reads %0d after the gtx reset, %0d PAUSE frames started on the wire",
+                   $realtime, value, pause_started(0));
+          errors++;
+        end
+      end
+    join
+    #10000;
+    ready_percent = 90;
+    drain(200);
+    wait_tx_idle(0);
+    #2000;
+    read_counter(0, 15, value);
+    $display("link 0: %0d PAUSE frames on the wire, TX_PAUSE reads %0d", pause_finished(0), value);
+    if (pause_finished(0) < 3 || int'(value) != pause_finished(0)) begin
+      $display("%t link 0: TX_PAUSE reads %0d, expected the %0d PAUSE frames seen on the wire",
+               $realtime, value, pause_finished(0));
+      errors++;
+    end
+    finish_test("TX_PAUSE across a gtx reset", errors_at_start);
+  endtask
+
+  // PAUSE episodes with quanta 3 until an odd number of PAUSE frames has left, each ending with
+  // its zero-quanta PAUSE and an empty FIFO, then a core reset. The reset clears TX_PAUSE and no
+  // PAUSE leaves after it, so TX_PAUSE must read 0.
+  task automatic case_pause_core_reset();
+    int errors_at_start = errors;
+    int episodes = 0;
+    logic [31:0] value;
+    tx_done[0] = {};
+    bus_write(link_reg(0, 3), (32'd4 << 16) | 32'd24);
+    bus_write(link_reg(0, 2), (32'd3 << 16) | 32'd1);
+    do begin
+      ready_percent = 0;
+      fork
+        good_frame(0, 6, 16'(500 + episodes), '{400}, 0, 0, 0);
+        begin
+          wait (tx_frame[0].size() > 0);
+          #(4000 + 800 * episodes);
+        end
+      join
+      ready_percent = 90;
+      drain(50);
+      wait_tx_idle(0);
+      #3000;
+      wait_tx_idle(0);
+      episodes++;
+    end while (pause_finished(0) % 2 == 0 && episodes < 8);
+    bus_read(link_reg(0, 4), value);
+    $display("link 0: %0d PAUSE frames in %0d episodes, FIFO at %0d words", pause_finished(0), episodes,
+             value[26:16]);
+    if (pause_finished(0) % 2 == 0 || value[26:16] != 0 || value[5]) begin
+      $display("%t link 0: no odd PAUSE count with an empty FIFO to start from", $realtime);
+      errors++;
+    end
+    pulse_soft_reset(0);
+    wait (!core_reset_n);
+    wait (core_reset_n);
+    #20000;
+    read_counter(0, 15, value);
+    if (value != 0 || pause_started(0) != pause_finished(0) || pause_finished(0) % 2 == 0) begin
+      $display("%t link 0: TX_PAUSE reads %0d 20 us after a core reset, with %0d PAUSE frames since it",
+               $realtime, value, pause_started(0) - pause_finished(0));
+      errors++;
+    end
+    finish_test("TX_PAUSE after a core reset", errors_at_start);
+  endtask
+
+  // Links 0 to 3 take 1 to 4 good frames, then the core is reset and no frame follows. Once every
+  // RX domain has left its hold, each counter of every link must read its reset value of 0.
+  task automatic case_counters_core_reset();
+    int errors_at_start = errors;
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++)
+      for (int n = 0; n <= i; n++)
+        good_frame(i, 3 * i, 16'(600 + n), '{64}, 0, 0, 0);
+    drain(50);
+    for (int i = 0; i < 4; i++)
+      check_counter(i, 0, i + 1, "RX_GOOD before the reset");
+    pulse_soft_reset(0);
+    wait (!core_reset_n);
+    wait (core_reset_n);
+    wait (rx_reset_n == 4'hF);
+    #10000;
+    for (int i = 0; i < 4; i++)
+      for (int code = 0; code < 20; code++) begin
+        read_counter(i, code, value);
+        if (value != 0) begin
+          $display("%t link %0d: counter %0d reads %0d after a core reset with no frame since", $realtime, i,
+                   code, value);
+          errors++;
+        end
+      end
+    finish_test("link counters after a core reset", errors_at_start);
+  endtask
+
+  // A DEPI frame with IPv4 total length 40 has no payload, so its segment table is wrong (N is 0
+  // and the payload ends before it). It counts in RX_TABLE alone, and its Ethernet padding and FCS
+  // never become data. With total length 41 the single payload byte ends inside the table.
+  task automatic case_empty_payload();
+    int errors_at_start = errors;
+    logic [31:0] table_before, length_before, good_before, value;
+    int data_before, writes_before, arrivals_before;
+    frame_opts_t o = default_opts(link_mac(0), 32'h1000_0000);
+    byte_q empty = {};
+    byte_q single = {8'hC0};
+    for (int total = 40; total <= 41; total++) begin
+      read_counter(0, 11, table_before);
+      read_counter(0, 3, length_before);
+      read_counter(0, 0, good_before);
+      data_before = data_words[0];
+      writes_before = sram_writes;
+      arrivals_before = arrivals;
+      ignore_link[0] = 1'b1;
+      o.seq = 16'(700 + total);
+      if (total == 40)
+        send_frame(0, make_frame(o, empty, 0), -1);
+      else
+        send_frame(0, make_frame(o, single, 1), -1);
+      #20000;
+      ignore_link[0] = 1'b0;
+      read_counter(0, 11, value);
+      if (value != table_before + 1) begin
+        $display("%t link 0: total length %0d: RX_TABLE went from %0d to %0d, expected one more", $realtime,
+                 total, table_before, value);
+        errors++;
+      end
+      read_counter(0, 3, value);
+      if (value != length_before) begin
+        $display("%t link 0: total length %0d: RX_LENGTH went from %0d to %0d, expected no change",
+                 $realtime, total, length_before, value);
+        errors++;
+      end
+      read_counter(0, 0, value);
+      if (value != good_before || arrivals != arrivals_before) begin
+        $display("%t link 0: total length %0d: taken as good", $realtime, total);
+        errors++;
+      end
+      if (total == 40 && (data_words[0] != data_before || sram_writes != writes_before)) begin
+        $display("%t link 0: total length 40: %0d data words into the link FIFO and %0d SRAM writes, expected none",
+                 $realtime, data_words[0] - data_before, sram_writes - writes_before);
+        errors++;
+      end
+    end
+    finish_test("DEPI frame with an empty payload", errors_at_start);
+  endtask
+
+  // One case alone after the configuration, for +case=NAME
+  task automatic run_case(input string name);
+    case (name)
+      "pause_gtx_reset":     case_pause_gtx_reset();
+      "pause_core_reset":    case_pause_core_reset();
+      "counters_core_reset": case_counters_core_reset();
+      "empty_payload":       case_empty_payload();
+      default: begin
+        failed++;
+        $display("FAIL no case named %s", name);
+      end
+    endcase
+  endtask
+
   task automatic configure();
     for (int i = 0; i < 4; i++) begin
       bus_write(link_reg(i, 0), 32'(link_mac(i) >> 32));
@@ -621,6 +834,7 @@ module ingress_tb;
   task automatic run_tests();
     int errors_at_start;
     logic [31:0] value;
+    string case_name;
 
     void'($value$plusargs("corrupt_link=%d", corrupt_link));
 
@@ -631,6 +845,11 @@ module ingress_tb;
     configure();
     wait (rx_reset_n == 4'hF);
     #3000;
+
+    if ($value$plusargs("case=%s", case_name)) begin
+      case_ready = 1'b1;
+      wait (0);
+    end
 
     // registers read back
     errors_at_start = errors;
@@ -927,6 +1146,19 @@ module ingress_tb;
   endtask
 
   initial run_tests();
+
+  // A case run alone has a process of its own. Inlined into run_tests, the cases made that
+  // process big enough to be split across C++ functions, which lost the sync of its fork.
+  logic case_ready = 1'b0;
+
+  initial begin
+    string name;
+    wait (case_ready);
+    void'($value$plusargs("case=%s", name));
+    run_case(name);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
 
   initial begin
     #20ms;

@@ -623,6 +623,63 @@ module tb_top;
     endtask
 `endif
 
+    // +board_hold_us=N: at bring-up the board reset is let go for 100 ns and then held for N us,
+    // and the LEDs must read 00011 while it is held, from 1 us after every PLL has locked.
+    int board_hold_us = 0;
+    int led_samples = 0;
+    int led_wrong = 0;
+
+    initial void'($value$plusargs("board_hold_us=%d", board_hold_us));
+
+`ifdef BUS_SCOPE
+    int locked_cycles = 0;
+
+    always @(posedge ref_clk)
+        if (board_hold_us > 0 && !reset_n) begin
+            locked_cycles = (&dut.pll_locked) ? locked_cycles + 1 : 0;
+            if (locked_cycles > 25) begin
+                led_samples++;
+                if (led !== 5'b00011) begin
+                    if (led_wrong == 0)
+                        bench_error($sformatf("led %b while reset_n is held and every PLL is locked, expected 00011",
+                                              led));
+                    led_wrong++;
+                end
+            end
+        end
+
+    task automatic finish_led_check();
+        $fdisplay(bench_log, "# LEDs sampled %0d times while reset_n was held with every PLL locked, %0d wrong",
+                  led_samples, led_wrong);
+        if (led_samples == 0)
+            bench_error("no LED sample while reset_n was held with every PLL locked");
+    endtask
+`else
+    task automatic finish_led_check();
+        bench_error("+board_hold_us needs the PLL lock outputs of the image's hierarchy");
+    endtask
+`endif
+
+    // +descriptors_on_time: no descriptor may reach an ASIC model after its symbol has begun, and
+    // both builders' LATE_SYMBOLS must read 0 at the end. The builder hears of a symbol start a
+    // return message late, so the ASIC models can see late descriptors that LATE_SYMBOLS misses.
+    logic on_time_check = 1'b0;
+
+    initial on_time_check = $test$plusargs("descriptors_on_time");
+
+    task automatic check_late_symbols();
+        for (int c = 0; c < 2; c++) begin
+            spi_read(16'h2017 + 16'(c * 16'h0400), 1);
+            $fdisplay(bench_log, "# builder %0d LATE_SYMBOLS %0d", c, read_words[0]);
+            if (read_words[0] != 0)
+                bench_error($sformatf("builder %0d LATE_SYMBOLS reads %0d, expected 0", c, read_words[0]));
+        end
+        if (asic0_status.late_descriptors != 0 || asic1_status.late_descriptors != 0)
+            bench_error($sformatf("descriptors after their symbol began: %0d on ASIC 0 (up to %0d ns), %0d on ASIC 1 (up to %0d ns)",
+                                  asic0_status.late_descriptors, asic0_status.late_worst_ns,
+                                  asic1_status.late_descriptors, asic1_status.late_worst_ns));
+    endtask
+
     // host operations
     int          host_file;
     logic [7:0]  kind;
@@ -642,7 +699,16 @@ module tb_top;
     task automatic bring_up();
         int          polls;
         logic [31:0] answer;
-        #(RESET_NS);
+        if (board_hold_us > 0) begin
+            #(1.0);
+            reset_n = 1'b1;
+            #(100.0);
+            reset_n = 1'b0;
+            #(real'(board_hold_us) * 1000.0);
+            finish_led_check();
+        end else begin
+            #(RESET_NS);
+        end
         reset_n = 1'b1;
 
         // register port alive and core out of reset
@@ -808,6 +874,8 @@ module tb_top;
         diagnostic_read(16'h2400, 16, "builder 1");
         if ($test$plusargs("monitor_dump"))
             monitor_dump();
+        if (on_time_check)
+            check_late_symbols();
         finish_run();
     end
 
@@ -1012,9 +1080,10 @@ module tb_top;
     endtask
 
     task automatic asic_summary(input int channel, input asic_status_t status);
-        $fdisplay(bench_log, "# ASIC %0d: aligned %0d, %0d bursts, %0d CRC errors, %0d codewords, %0d symbols, %0d flushes, %0d underruns, %0d overflows, %0d messages",
+        $fdisplay(bench_log, "# ASIC %0d: aligned %0d, %0d bursts, %0d CRC errors, %0d codewords, %0d symbols, %0d flushes, %0d underruns, %0d overflows, %0d messages, %0d late descriptors (worst %0d ns into the symbol)",
                   channel, status.aligned, status.bursts, status.crc_errors, status.codewords, status.symbols,
-                  status.flushes, status.underruns, status.overflows, status.messages);
+                  status.flushes, status.underruns, status.overflows, status.messages, status.late_descriptors,
+                  status.late_worst_ns);
     endtask
 
     task automatic finish_run();

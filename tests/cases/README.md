@@ -114,4 +114,6 @@ x ^= x << 5` on 32 bits, starting at the seed), one step a byte, taking the low 
 | histogram_bounds | unsorted and equal histogram bounds, a bound beyond the limit, and bounds changed under traffic |
 | histogram_sweep | the bins of all 64 pseudowires read while both channels carry traffic |
 | reset_core_histogram | a core reset after a capture with bounds of 11 to 25 us, a bin read in the first core cycle after it and every bin of both pseudowires 20 us later, then 400 us of short frames and two captures of each pseudowire, which the frames after the reset must fill with the default bounds |
+| board_reset_held | run with `+board_hold_us=100`: the board reset held for 100 us at bring-up, during which the LEDs must read 00011 once every PLL is locked |
+| short_frames_6 | run with `+descriptors_on_time`: eight back-to-back packets of 182 six-byte frames into one profile of 534 subcarriers at 12 bits with 3.2 us symbols, which must not run the ASIC model dry or make a descriptor late |
 | reset_core_counters | the core reset of reset_core_monitor on another seed's traffic, a listed miss on two drop counters |
