@@ -6,6 +6,8 @@
 #   run.sh lowquota  a copy of the profile buffer that keeps a quota below a reservation
 #   run.sh early_header   a copy of the profile buffer that reads a header while its commit lands
 #   run.sh late_entry     a copy of the profile buffer whose segment entry runs on while set-up waits
+#   run.sh late_limit     a copy of the profile buffer whose read-in limit is 240 cycles
+#   run.sh no_refund      a copy of the profile buffer that keeps the bytes of a cut command off q_bytes
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${EGRESS_OUT:-$root/build/egress/tb}
@@ -66,6 +68,28 @@ case "$1" in
       "$root/rtl/egress/profile_buffer.sv" > "$profile_buffer"
     if cmp -s "$profile_buffer" "$root/rtl/egress/profile_buffer.sv"; then
       echo "FAIL the segment entry's hold was not found in profile_buffer.sv"
+      exit 1
+    fi
+    ;;
+  late_limit)
+    out=$out-late-limit
+    mkdir -p "$out"
+    profile_buffer=$out/profile_buffer_late_limit.sv
+    sed 's/localparam int READ_LIMIT = 210;/localparam int READ_LIMIT = 240;/' \
+      "$root/rtl/egress/profile_buffer.sv" > "$profile_buffer"
+    if cmp -s "$profile_buffer" "$root/rtl/egress/profile_buffer.sv"; then
+      echo "FAIL the read-in limit was not found in profile_buffer.sv"
+      exit 1
+    fi
+    ;;
+  no_refund)
+    out=$out-no-refund
+    mkdir -p "$out"
+    profile_buffer=$out/profile_buffer_no_refund.sv
+    sed 's/acc_q    <= r_sized || rstate == R_REFUND;/acc_q    <= r_sized;/' \
+      "$root/rtl/egress/profile_buffer.sv" > "$profile_buffer"
+    if cmp -s "$profile_buffer" "$root/rtl/egress/profile_buffer.sv"; then
+      echo "FAIL the refund of a cut command was not found in profile_buffer.sv"
       exit 1
     fi
     ;;

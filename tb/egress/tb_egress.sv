@@ -258,16 +258,28 @@ module tb_egress;
   // ---------------------------------------------------------------------------------------------
   logic [1:0] hold = '0;
   logic [1:0] whole_queue = '0;   // ask for every byte queued, like a builder filling to the queue's end
+  logic [1:0] qd_open = '0;
+
+  // While held, a builder sends only the commands that a scenario asks for.
+  int ask_count [2] = '{0, 0};
+  int ask_prof  [2] = '{0, 0};
+  int ask_bytes [2] = '{0, 0};
 
   for (genvar c = 0; c < 2; c++) begin : g_builder
     int prof = 0;
+    int asked = 0;
     bit busy = 1'b0;
-    assign qd_ready[c] = lfsr[c + 5] | lfsr[c + 9];
+    assign qd_ready[c] = lfsr[c + 5] | lfsr[c + 9] | qd_open[c];
 
     always @(posedge clk) begin
       if (cmd_valid[c] && cmd_ready[c]) begin
         cmd_valid[c] <= 1'b0;
         busy <= 1'b1;
+      end else if (!busy && !cmd_valid[c] && !rst && hold[c] && asked != ask_count[c]) begin
+        cmd_valid[c] <= 1'b1;
+        cmd_prof[c]  <= 4'(ask_prof[c]);
+        cmd_bytes[c] <= 11'(ask_bytes[c]);
+        asked <= asked + 1;
       end else if (!busy && !cmd_valid[c] && !rst && !hold[c]) begin
         if (q_bytes[c][prof] != 0) begin
           cmd_valid[c] <= 1'b1;
@@ -295,6 +307,58 @@ module tb_egress;
           end
         end
         if (qd_last[c]) busy <= 1'b0;
+      end
+    end
+  end
+
+  // Channel 0's command as seen at the ports. Cycles are counted in clock edges, from the edge that
+  // samples cmd_valid and cmd_ready high to the edge that samples the qd_last beat with qd_ready.
+  longint cmd_accepted = 0, cmd_ended = 0, flag_rose = -1;
+  int     cmd_queued = 0, cmd_asked = 0, cmd_delivered = 0, cmd_starts = 0, cmd_ends = 0;
+  int     cmd_partial = 0, cmd_last_cnt = 0, cmd_starts_after_rise = 0;
+  bit     cmd_first_fs = 1'b0, cmd_last_fe = 1'b0, cmd_flag_at_accept = 1'b0, cmd_flag_seen = 1'b0;
+  int     commands_taken = 0, commands_done = 0;
+  bit     flag_q = 1'b0;
+
+  always @(posedge clk) begin
+    if (fill_wanted[0] && !flag_q) flag_rose = cycle;
+    flag_q = fill_wanted[0];
+
+    if (cmd_valid[0] && cmd_ready[0]) begin
+      cmd_accepted = cycle;
+      cmd_queued   = int'(q_bytes[0][cmd_prof[0]]);
+      cmd_asked    = int'(cmd_bytes[0]);
+      cmd_delivered = 0;
+      cmd_starts    = 0;
+      cmd_ends      = 0;
+      cmd_partial   = 0;
+      cmd_starts_after_rise = 0;
+      cmd_first_fs  = 1'b0;
+      cmd_last_fe   = 1'b0;
+      cmd_flag_at_accept = fill_wanted[0];
+      cmd_flag_seen = 1'b0;
+      commands_taken++;
+    end
+    if (fill_wanted[0]) cmd_flag_seen = 1'b1;
+
+    if (qd_valid[0] && qd_ready[0]) begin
+      if (!qd_last[0] && qd_cnt[0] != 4'd8) cmd_partial++;
+      for (int k = 0; k < 8; k++) begin
+        if (k < qd_cnt[0]) begin
+          if (cmd_delivered == 0) cmd_first_fs = qd_fs[0][k];
+          if (qd_fs[0][k]) begin
+            cmd_starts++;
+            if (flag_rose > cmd_accepted && cycle > flag_rose) cmd_starts_after_rise++;
+          end
+          if (qd_fe[0][k]) cmd_ends++;
+          cmd_last_fe = qd_fe[0][k];
+          cmd_delivered++;
+        end
+      end
+      if (qd_last[0]) begin
+        cmd_last_cnt = int'(qd_cnt[0]);
+        cmd_ended    = cycle;
+        commands_done++;
       end
     end
   end
@@ -453,6 +517,159 @@ module tb_egress;
     sram_flush = 1'b0;
     repeat (20) @(negedge clk);
     sram_hold = 1'b0;
+  endtask
+
+  // Read-in limit: frames of profile 4 on channel 0, read with commands of min(1,777, queued) bytes
+  localparam int READIN_PW    = 52;
+  localparam int READIN_PROF  = 4;
+  localparam int READIN_BOUND = 230;
+
+  int readin_lens [$];
+  int readin_next_id = 10000;
+  int rd_commands = 0, rd_flagged = 0, rd_cut = 0, rd_longest = 0, rd_span = 0, rd_bound_bad = 0, rd_shape_bad = 0;
+  bit rd_prev_fe = 1'b1;
+
+  // Queue readin_lens in packets of up to 1,460 bytes, carrying frames over into the next packet.
+  task automatic queue_frames();
+    int room, k, off;
+    room = 1460;
+    k    = 0;
+    off  = 0;
+    while (k < readin_lens.size()) begin
+      int take;
+      take = readin_lens[k] - off;
+      if (take > room - 2) take = room - 2;
+      seg(readin_next_id + k, off, take, off == 0, off + take == readin_lens[k]);
+      room -= 2 + take;
+      off  += take;
+      if (off == readin_lens[k]) begin
+        expect_frame(0, READIN_PW, 0, readin_next_id + k, readin_lens[k]);
+        k++;
+        off = 0;
+      end
+      if (room < 3 || off != 0 || k == readin_lens.size()) begin
+        send(0, READIN_PW, 0, 0);
+        room = 1460;
+      end
+    end
+    readin_next_id += readin_lens.size();
+    readin_lens.delete();
+  endtask
+
+  task automatic readin_fault(string what);
+    $display("  command %0d (%0d of %0d queued, %0d asked): %s", rd_commands, cmd_delivered, cmd_queued,
+             cmd_asked, what);
+  endtask
+
+  // One command of min(bytes, queued) bytes, checked when its last beat has left. The flag rises so
+  // that the edge rise_cycles after the accept samples it, or once rise_bytes have been delivered. A
+  // read-in of frames that all fit in a few words must not be cut before min_cut cycles, since every
+  // frame that fits before the limit is taken.
+  task automatic readin_step(int min_cut, int rise_cycles = -1, int rise_bytes = -1, int bytes = 1777);
+    int     done, taken, want, bad;
+    longint from, took;
+    done  = commands_done;
+    taken = commands_taken;
+    ask_prof[0]  = READIN_PROF;
+    ask_bytes[0] = (q_bytes[0][READIN_PROF] > 17'(bytes)) ? bytes : int'(q_bytes[0][READIN_PROF]);
+    ask_count[0]++;
+    if (rise_cycles >= 0 || rise_bytes >= 0) begin
+      wait (commands_taken != taken);
+      if (rise_cycles >= 0) repeat (rise_cycles - 1) @(posedge clk);
+      else wait (cmd_delivered >= rise_bytes || commands_done != done);
+      @(negedge clk);
+      fill_wanted[0] = 1'b1;
+    end
+    wait (commands_done != done);
+    repeat (8) @(posedge clk);
+    rd_commands++;
+
+    want = (cmd_queued < cmd_asked) ? cmd_queued : cmd_asked;
+    from = (cmd_flag_at_accept || flag_rose < cmd_accepted) ? cmd_accepted : flag_rose;
+    took = cmd_ended - from;
+    bad  = 0;
+    if (int'(cmd_ended - cmd_accepted) > rd_span) rd_span = int'(cmd_ended - cmd_accepted);
+    if (cmd_flag_seen) begin
+      rd_flagged++;
+      if (int'(took) > rd_longest) rd_longest = int'(took);
+      if (took > READIN_BOUND) begin
+        readin_fault($sformatf("read-in took %0d cycles from cycle %0d", took, from - cmd_accepted));
+        rd_bound_bad++;
+      end
+    end
+    if (cmd_delivered > want || (cmd_delivered == 0 && want != 0)) begin
+      readin_fault("wrong byte count");
+      bad++;
+    end
+    if (cmd_delivered < want) begin
+      rd_cut++;
+      if (!cmd_flag_seen) begin
+        readin_fault("cut while fill_wanted was low");
+        bad++;
+      end
+      if (!cmd_last_fe) begin
+        readin_fault("cut inside a frame");
+        bad++;
+      end
+      if (cmd_ends - cmd_starts != (cmd_first_fs ? 0 : 1)) begin
+        readin_fault($sformatf("cut with %0d frame starts and %0d ends", cmd_starts, cmd_ends));
+        bad++;
+      end
+      if (cmd_flag_at_accept && cmd_ended - cmd_accepted < min_cut) begin
+        readin_fault($sformatf("cut after %0d cycles", cmd_ended - cmd_accepted));
+        bad++;
+      end
+    end
+    if (cmd_partial != 0) begin
+      readin_fault($sformatf("%0d beats before the last carry fewer than 8 bytes", cmd_partial));
+      bad++;
+    end
+    if (cmd_delivered != 0 && cmd_first_fs != rd_prev_fe) begin
+      readin_fault($sformatf("first byte has start mark %0d after a command ending with end mark %0d",
+                             cmd_first_fs, rd_prev_fe));
+      bad++;
+    end
+    if (int'(q_bytes[0][READIN_PROF]) != cmd_queued - cmd_delivered) begin
+      readin_fault($sformatf("q_bytes reads %0d after the command", q_bytes[0][READIN_PROF]));
+      bad++;
+    end
+    if ($test$plusargs("readin"))
+      $display("  command %0d: %0d of %0d bytes, %0d cycles (%0d from accept), %0d starts after rise, last beat %0d",
+               rd_commands, cmd_delivered, want, took, cmd_ended - cmd_accepted, cmd_starts_after_rise, cmd_last_cnt);
+    if (cmd_delivered != 0) rd_prev_fe = cmd_last_fe;
+    rd_shape_bad += bad;
+  endtask
+
+  task automatic readin_drain(int min_cut);
+    while (q_bytes[0][READIN_PROF] != 0) readin_step(min_cut);
+  endtask
+
+  task automatic readin_report(string name);
+    if (rd_flagged != 0 && rd_bound_bad == 0) begin
+      passed++;
+      $display("PASS %s: read-in within %0d cycles (%0d commands, %0d cut, longest %0d)", name, READIN_BOUND,
+               rd_commands, rd_cut, rd_longest);
+    end else if (rd_bound_bad != 0) begin
+      failed++;
+      $display("FAIL %s: %0d read-ins over %0d cycles (%0d commands, %0d cut, longest %0d)", name, rd_bound_bad,
+               READIN_BOUND, rd_commands, rd_cut, rd_longest);
+    end
+    if (rd_shape_bad == 0) begin
+      passed++;
+      $display("PASS %s: commands end on frames and q_bytes keeps the rest", name);
+    end else begin
+      failed++;
+      $display("FAIL %s: %0d faults in command ends or q_bytes", name, rd_shape_bad);
+    end
+    check(name, 0);
+    rd_commands  = 0;
+    rd_flagged   = 0;
+    rd_cut       = 0;
+    rd_longest   = 0;
+    rd_span      = 0;
+    rd_bound_bad = 0;
+    rd_shape_bad = 0;
+    rd_prev_fe   = 1'b1;
   endtask
 
   // channel 0's sender for the blocking case runs on its own
@@ -859,6 +1076,145 @@ module tb_egress;
       settle();
       whole_queue[0] = 1'b0;
       check("commands ending where the next frame commits", 0);
+    end
+
+    // Read-in limit. Channel 0's builder is held and sends one command at a time, and takes every
+    // beat at once, so each read-in is timed from the profile buffer alone.
+    begin
+      hold[0]    = 1'b1;
+      qd_open[0] = 1'b1;
+      reg_write(16'h1000 + 16'(READIN_PROF), {7'd0, 9'd160, 16'd1});
+
+      // many 6-byte frames with the flag held high
+      fill_wanted[0] = 1'b1;
+      for (int n = 0; n < 600; n++) readin_lens.push_back(6);
+      queue_frames();
+      settle();
+      readin_drain(200);
+      readin_report("read-in of 6-byte frames");
+
+      for (int n = 0; n < 400; n++) readin_lens.push_back(10);
+      queue_frames();
+      settle();
+      readin_drain(200);
+      readin_report("read-in of 10-byte frames");
+
+      for (int n = 0; n < 200; n++)
+        readin_lens.push_back((n % 50 == 7) ? 2000 : (n % 50 == 31) ? 1300 : (n % 50 == 40) ? 700 : 6 + n % 11);
+      queue_frames();
+      settle();
+      readin_drain(0);
+      readin_report("read-in of short frames mixed with long ones");
+
+      // A long frame at the head is always taken, and the next command starts with the rest of it.
+      readin_lens.push_back(2000);
+      for (int n = 0; n < 40; n++) readin_lens.push_back(6);
+      readin_lens.push_back(1500);
+      for (int n = 0; n < 40; n++) readin_lens.push_back(6);
+      readin_lens.push_back(1777);
+      queue_frames();
+      settle();
+      readin_drain(0);
+      readin_report("read-in of long first frames");
+
+      // A command takes the first 5 bytes of a long frame, and the next one the next 1,777.
+      readin_lens.push_back(2000);
+      readin_lens.push_back(6);
+      queue_frames();
+      settle();
+      readin_step(0, -1, -1, 5);
+      readin_drain(0);
+      readin_report("read-in of the rest of a long frame");
+
+      // A 6-byte frame, then one that just fits or just misses the limit, in every page alignment
+      // the lengths give
+      for (int batch = 0; batch < 4; batch++) begin
+        for (int n = 0; n < 11; n++) begin
+          readin_lens.push_back(6);
+          readin_lens.push_back(1550 + 3 * (11 * batch + n));
+        end
+        queue_frames();
+        settle();
+        readin_drain(0);
+      end
+      readin_report("read-in of frames at the limit");
+
+      // The flag rises 60 cycles into a command of short frames. The limit still counts from the
+      // command's start, so the command runs on to the frame that would pass it.
+      fill_wanted[0] = 1'b0;
+      for (int n = 0; n < 300; n++) readin_lens.push_back(6);
+      queue_frames();
+      settle();
+      readin_step(0, 60);
+      if (rd_cut == 1 && cmd_ended - cmd_accepted >= 200 && cmd_ended - cmd_accepted <= READIN_BOUND) begin
+        passed++;
+        $display("PASS flag rising early in a read-in: cut after %0d cycles", cmd_ended - cmd_accepted);
+      end else begin
+        failed++;
+        $display("FAIL flag rising early in a read-in: %0d cut, ended after %0d cycles, expected 200 to %0d",
+                 rd_cut, cmd_ended - cmd_accepted, READIN_BOUND);
+      end
+      fill_wanted[0] = 1'b0;
+      readin_drain(0);
+      readin_report("flag rising early in a read-in");
+
+      // The flag rises past the limit, inside a long frame. That frame is finished and the command
+      // ends before the next one.
+      for (int n = 0; n < 40; n++) readin_lens.push_back(6);
+      readin_lens.push_back(1200);
+      for (int n = 0; n < 100; n++) readin_lens.push_back(6);
+      queue_frames();
+      settle();
+      readin_step(0, -1, 240 + 800);
+      if (cmd_delivered == 240 + 1200 && cmd_ended - flag_rose > 0) begin
+        passed++;
+        $display("PASS flag rising inside a long frame: ended at its end, %0d cycles after the rise",
+                 cmd_ended - flag_rose);
+      end else begin
+        failed++;
+        $display("FAIL flag rising inside a long frame: %0d bytes delivered, expected %0d", cmd_delivered,
+                 240 + 1200);
+      end
+      fill_wanted[0] = 1'b0;
+      readin_drain(0);
+      readin_report("flag rising inside a long frame");
+
+      // The flag rises past the limit among short frames. The reader runs a few cycles ahead of the
+      // port, so up to two frames that it took before it saw the flag may still leave after the rise.
+      for (int n = 0; n < 400; n++) readin_lens.push_back(6);
+      queue_frames();
+      settle();
+      readin_step(0, 400);
+      if (rd_cut == 1 && cmd_starts_after_rise <= 2) begin
+        passed++;
+        $display("PASS flag rising late in a read-in: %0d frames began after the rise, ended %0d cycles after it",
+                 cmd_starts_after_rise, cmd_ended - flag_rose);
+      end else begin
+        failed++;
+        $display("FAIL flag rising late in a read-in: %0d cut, %0d frames began after the rise", rd_cut,
+                 cmd_starts_after_rise);
+      end
+      fill_wanted[0] = 1'b0;
+      readin_drain(0);
+      readin_report("flag rising late in a read-in");
+
+      // With the flag low, no command is cut however long its read-in.
+      for (int n = 0; n < 600; n++) readin_lens.push_back(6);
+      queue_frames();
+      settle();
+      readin_drain(0);
+      if (rd_cut == 0) begin
+        passed++;
+        $display("PASS no read-in cut while fill is not wanted (longest %0d cycles)", rd_span);
+      end else begin
+        failed++;
+        $display("FAIL %0d read-ins cut while fill is not wanted", rd_cut);
+      end
+      readin_report("6-byte frames with the flag low");
+
+      reg_write(16'h1000 + 16'(READIN_PROF), {7'd0, 9'd64, 16'd1});
+      qd_open[0] = 1'b0;
+      hold[0]    = 1'b0;
     end
 
     if ($test$plusargs("dump")) begin
