@@ -6,7 +6,7 @@
 #   run.sh lowquota  a copy of the profile buffer that keeps a quota below a reservation
 #   run.sh early_header   a copy of the profile buffer that reads a header while its commit lands
 #   run.sh late_entry     a copy of the profile buffer whose segment entry runs on while set-up waits
-#   run.sh late_limit     a copy of the profile buffer whose read-in limit is 240 cycles
+#   run.sh late_limit     a copy of the profile buffer whose read-in limit is 30 cycles above each command's
 #   run.sh no_refund      a copy of the profile buffer that keeps the bytes of a cut command off q_bytes
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -75,7 +75,7 @@ case "$1" in
     out=$out-late-limit
     mkdir -p "$out"
     profile_buffer=$out/profile_buffer_late_limit.sv
-    sed 's/localparam int READ_LIMIT = 210;/localparam int READ_LIMIT = 240;/' \
+    sed "s/if (r_accept) r_limit <= cmd_limit;/if (r_accept) r_limit <= cmd_limit + 8'd30;/" \
       "$root/rtl/egress/profile_buffer.sv" > "$profile_buffer"
     if cmp -s "$profile_buffer" "$root/rtl/egress/profile_buffer.sv"; then
       echo "FAIL the read-in limit was not found in profile_buffer.sv"

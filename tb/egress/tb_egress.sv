@@ -523,7 +523,8 @@ module tb_egress;
   // Read-in limit: frames of profile 4 on channel 0, read with commands of min(1,777, queued) bytes
   localparam int READIN_PW    = 52;
   localparam int READIN_PROF  = 4;
-  localparam int READIN_BOUND = 230;
+  // The specification's bound at the ports: the larger of the limit plus 20 cycles and 238
+  int READIN_BOUND = 238;
 
   int readin_lens [$];
   int readin_next_id = 10000;
@@ -1093,6 +1094,17 @@ module tb_egress;
       settle();
       readin_drain(200);
       readin_report("read-in of 6-byte frames");
+
+      // a command limit of 60 cycles, as a codeword of 148 information bytes gets
+      cmd_limit[0] = 8'd60;
+      READIN_BOUND = 80;
+      for (int n = 0; n < 300; n++) readin_lens.push_back(6);
+      queue_frames();
+      settle();
+      readin_drain(200);
+      readin_report("read-in of 6-byte frames with a limit of 60 cycles");
+      cmd_limit[0] = 8'd210;
+      READIN_BOUND = 238;
 
       for (int n = 0; n < 400; n++) readin_lens.push_back(10);
       queue_frames();
