@@ -143,10 +143,18 @@ class Checker(unittest.TestCase):
         code, output = self.run_check(*self.doctored_codeword(1, stuff))
         self.assertEqual(code, 0, output)
 
-    def test_stuffing_in_shortened_codeword_fails(self):
-        """The model's decision 7: stuffing only in a codeword of full length."""
+    def test_stuffing_after_frame_in_shortened_codeword_accepted(self):
+        """The model's decision 7: a shortened codeword whose read-in ended early is stuffed after
+        its last frame."""
         def stuff(info):
             info.extend([0xFF] * 8)
+        code, output = self.run_check(*self.doctored_codeword(1, stuff))
+        self.assertEqual(code, 0, output)
+
+    def test_stuffing_inside_frame_in_shortened_codeword_fails(self):
+        """The model's decision 7: stuffing starts only at a frame boundary."""
+        def stuff(info):
+            info[-3:] = bytes([0xFF] * 3)
         code, output = self.run_check(*self.doctored_codeword(1, stuff))
         self.assertEqual(code, 1, output)
 

@@ -127,8 +127,9 @@ until a unit section says otherwise.
    pseudowire, as a gap would. It counts only in DOWN_DISCARDS, so a continuation without a held
    head that is released within 300 us of the outage may be missing from both FIRST_DROPPED
    counters. After a core reset the channel stays down until the host has enabled a profile again.
-7. Stuffing (0xFF) may start only at a frame boundary and only in a codeword of full length, and a
-   data codeword carries at least one data byte. A shortened codeword ends at a frame boundary.
+7. Stuffing (0xFF) may start only at a frame boundary, and a data codeword carries at least one data
+   byte. It fills a codeword of full length, or a shortened one whose read-in the profile buffer ended
+   early while the ASIC wanted fill. A shortened codeword ends at a frame boundary.
 8. A loss of timing may drop a frame if any of its packets was released from 300 us before the
    loss to 300 us after the regain. Every other frame must arrive, in order.
 9. A `flush` record in the ASIC log starts a new walk. The first codeword after it must be the
