@@ -139,6 +139,15 @@ class Resets:
         self.stage_memo[cell_name] = clear
         return clear
 
+    def async_clear(self, cell_name):
+        """The asynchronous clear of a flip-flop, or None."""
+        netlist = self.design.netlist
+        cell = netlist.cells[cell_name]
+        if cell["type"] != "TRELLIS_FF" or str(cell["parameters"].get("SRMODE", "")).strip() != "ASYNC":
+            return None
+        clear = netlist.pin_bit(cell_name, "LSR")
+        return None if is_constant(clear) else clear
+
     def cone(self, bit):
         """Register outputs and undriven or hard-cell bits behind a bit, through combinational cells."""
         found = set()
@@ -173,6 +182,11 @@ class Resets:
                     found |= self.origins(clear, domain)
                 else:
                     found.add((netlist.cell_label(cell_name), owner))
+                    # A register of the domain with an asynchronous clear of its own also asserts
+                    # the moment that clear does, whatever its data.
+                    own = self.async_clear(cell_name) if owner == domain else None
+                    if own is not None:
+                        found |= self.origins(own, domain)
             elif start in netlist.port_bits:
                 found.add((netlist.port_bits[start], None))
             elif start in netlist.driver:

@@ -90,6 +90,20 @@ def framer(mended=False, generic=False, unreset_load=False):
     return netlist
 
 
+def cleared_through_register(set_with_event=True):
+    """The framer's event clear again, where the load is cleared by a clk_a register that the same
+    event clear sets at once, as the framer's side registers are, or, when not, by the clk_a reset."""
+    netlist = Netlist()
+    reset_a = netlist.reset_sync("reset_a", "clk_a", PORTS["reset_n"])
+    reset_b = netlist.reset_sync("reset_b", "clk_b", PORTS["reset_n"])
+    running = netlist.register("running_b", "clk_b", PORTS["stop"], clear=reset_b)
+    event_reset = netlist.reset_sync("event_reset", "clk_a", netlist.lut("event_request", [reset_a, running]))
+    event = netlist.register("event_flag", "clk_a", PORTS["data"], clear=event_reset)
+    side = netlist.register("side_clear", "clk_a", PORTS["data"], clear=event_reset if set_with_event else reset_a)
+    netlist.register("seen", "clk_a", netlist.lut("seen_next", [event, PORTS["data"]]), clear=side)
+    return netlist
+
+
 def domain_reset():
     """A clk_a domain reset asserted from a clk_b register, as every domain's soft reset is from
     core_clk, with a reset register and a data register without reset that sample a cleared one."""
@@ -134,6 +148,16 @@ class CrossingTest(unittest.TestCase):
 
     def test_load_without_a_clear_fails_beside_a_partial_clear(self):
         code, output = run_check(framer(unreset_load=True))
+        self.assertEqual(code, 1, output)
+        self.assertRegex(output, r"is not cleared with them: seen\n")
+
+    def test_load_cleared_by_a_register_set_with_the_clear_passes(self):
+        code, output = run_check(cleared_through_register())
+        self.assertEqual(code, 0, output)
+        self.assertIn("resets: pass", output)
+
+    def test_load_cleared_by_a_register_on_the_domain_reset_fails(self):
+        code, output = run_check(cleared_through_register(set_with_event=False))
         self.assertEqual(code, 1, output)
         self.assertRegex(output, r"is not cleared with them: seen\n")
 

@@ -513,7 +513,9 @@ gearing cell, and the reset of a Yosys ``$adff`` or ``$adffe``, which it first s
 its origins. A reset stage is a flip-flop with an asynchronous clear whose data input carries
 only constants, that clear or an earlier stage on it, as every stage of ``reset_sync`` and the
 framer's ``link_local_reset`` do. An origin is any other register, an input pin or a hard-cell
-output such as a PLL's ``LOCK``. A clear whose origins are all registers of D asserts just after
+output such as a PLL's ``LOCK``. A register of D with an asynchronous clear of its own is an origin
+and also passes on the origins of that clear, since it asserts the moment its clear does, as the
+framer's side registers do. A clear whose origins are all registers of D asserts just after
 an edge of D and is left alone. A clear with an origin outside D is a reset-domain crossing, and
 it passes only if every register or RAM of D that samples a register it clears, through
 combinational cells at a data, clock enable or synchronous reset input, meets one of these:
@@ -542,9 +544,10 @@ The board reset is listed because it asserts every domain at once.
    every, ``pll_locked[2]``, "the left link's edge clock ready flag in ``ref_clk``, which enters the board request with the pin"
    every, ``pll_locked[3]``, "the right link's edge clock ready flag in ``ref_clk``, which enters the board request with the pin"
 
-On the netlist of commit f7c5475 (``55105b4d8e2b0ea3``) the check finds these crossings. The
-domain resets pass, since each soft reset is asserted from its stretch counter in ``core_clk`` and
-every clear of the domain comes from the same request. The two crossing resets of each framer fail.
+On the netlist ``8d2c4ead7a736b13`` the check finds these crossings, and every one passes. Each
+domain reset is asserted from its stretch counter in ``core_clk``, and every clear of the domain
+comes from the same request. The framer's side registers are set at once by their own domain's
+reset, so the loads that they clear are cleared with everything the link reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -557,47 +560,30 @@ every clear of the domain comes from the same request. The two crossing resets o
    * - gtx reset (four copies of the last stage's inverter)
      - ``gtx_clk``
      - stretch counter of SOFT_RESET bit 1
-     - 366 each
+     - 362 each
      - 0
    * - ``parser_reset`` and ``rx_local_reset`` of link i
      - ``rgmii_rxc[i]``
      - stretch counter of bit 2 + i, ``rx_stopped``
-     - 650 and 64
+     - 651 and 61
      - 0
-   * - ``link_local_reset`` of channel c
+   * - ``link_local_reset`` and ``link_side_reset`` of channel c
      - ``link_sclk[c]``
-     - stretch counter of bit 7 + c
-     - 24
+     - stretch counter of bit 7 + c, and the core reset for the side register
+     - 25 and 686
      - 0
    * - ``start_reset`` of the edge clock start-up
      - ``ref_clk``
      - ``LOCK`` of the link PLL
      - 5
      - 0
-   * - ``core_side_reset`` of framer c
-     - ``core_clk``
-     - ``link_local_reset`` (``link_sclk[c]``)
-     - 158
-     - 399
-   * - ``link_side_reset`` of framer c
-     - ``link_sclk[c]``
-     - core reset, stretch counter of bit 7 + c
-     - 686
-     - 181
 
-A reset of link c reaches ``core_side_reset`` through ``link_local_reset`` and clears the event
-registers of ``framer_regs``, the status word and ``cw_done``. The framer's counters, the
-builder's state and ``chan_down``, the latency monitor's departure FIFO, ``timing_last`` and the
-IRQ capture keep running on the core reset and sample them::
-
-    ERROR: core.g_channel[0].framer.core_side_reset.asserted[2] clears 158 registers of core_clk
-    when core.g_channel[0].framer.link_local_reset at rtl/framer/asic_framer.sv:83 (link_sclk[0])
-    asserts it, and 399 registers of core_clk that sample them are not cleared with them:
-    core.chan_down, core.g_channel[0].builder at rtl/builder/codeword_builder.sv:120 (11), ...
-
-The mirror image holds on the link side. A core reset reaches ``link_side_reset`` directly, and
-the framer FIFO's read side (``rd_bin``, ``rd_gray``, ``rd_taken``, ``step_gray``), its block
-RAMs, the skid buffer's data and the lane gearing cells run on ``link_local_reset`` alone.
+The framer's crossing resets used to be ``reset_sync`` chains fed from the far side. A reset of
+link c then cleared the event registers of ``framer_regs``, the status word and ``cw_done`` in
+``core_clk`` at any point of the core cycle, while ``timing_last``, the IRQ capture, the builder's
+state and the latency monitor's departure FIFO kept running on the core reset and sampled them.
+On that netlist the check refused both framers with 399 unreset loads in ``core_clk`` and 181 in
+``link_sclk[c]``.
 
 ``make resets-planted`` (check resets-bad) synthesizes a clear of ``clk_a`` event registers
 asserted from a ``clk_b`` register, with a register on the ``clk_a`` reset alone that samples

@@ -1101,7 +1101,7 @@ module tb_egress;
       for (int n = 0; n < 300; n++) readin_lens.push_back(6);
       queue_frames();
       settle();
-      readin_drain(200);
+      readin_drain(50);
       readin_report("read-in of 6-byte frames with a limit of 60 cycles");
       cmd_limit[0] = 8'd210;
       READIN_BOUND = 238;
@@ -1192,13 +1192,14 @@ module tb_egress;
       readin_drain(0);
       readin_report("flag rising inside a long frame");
 
-      // The flag rises past the limit among short frames. The reader runs a few cycles ahead of the
-      // port, so up to two frames that it took before it saw the flag may still leave after the rise.
+      // The flag rises past the limit among short frames. The reader registers the flag and runs
+      // five cycles ahead of the port, so up to three frames that it took before it saw the flag may
+      // still leave after the rise.
       for (int n = 0; n < 400; n++) readin_lens.push_back(6);
       queue_frames();
       settle();
       readin_step(0, 400);
-      if (rd_cut == 1 && cmd_starts_after_rise <= 2) begin
+      if (rd_cut == 1 && cmd_starts_after_rise <= 3) begin
         passed++;
         $display("PASS flag rising late in a read-in: %0d frames began after the rise, ended %0d cycles after it",
                  cmd_starts_after_rise, cmd_ended - flag_rose);
