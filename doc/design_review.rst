@@ -804,3 +804,128 @@ with planted faults that the old check passed.
        after it fill exactly the later captures. A frame within 2 us of the reset may be in or out.
      - ``top/reset_core_histogram`` with ``-bad-capture``, ``-bad-empty`` and ``-no-bins`` in CI.
        No frame crossed the reset in that run, so the in-flight rule is covered by unit tests only.
+
+Release 1.2 defects
+===================
+
+Five faults of release 1.2's RTL were reported with their inputs, each against a rule of the
+interface or the requirements. Each is mended where its pattern occurs and has a test that failed
+on release 1.2's RTL and passes on the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - ``reset_n`` held low for 100 us after the PLLs lock shows ``led`` = 00001, because the four
+       lock synchronizers behind ``led[1]`` took the core reset.
+     - medium
+     - The lock synchronizers take no reset.
+     - ``top/board_reset_held``: the LEDs read 00011 while the board reset is held and every PLL
+       has been locked for 1 us (2,393 wrong samples on release 1.2).
+   * - D2
+     - A toggle crossing whose two sides are reset apart counts a level difference as an event:
+       a gtx reset after one PAUSE gives TX_PAUSE 3 for 2 frames, a core reset after an odd
+       number of PAUSE frames gives 1, and RX_GOOD reads 1 after a core reset on links that had
+       taken an odd number of frames.
+     - high
+     - The destination takes the synchronized level as its reference in its first cycle out of
+       reset (``sync_word``, the PAUSE-sent toggle, the RXC beat detector), and the PAUSE-sent
+       toggle and the settings toggle stay out of their source's reset.
+     - ``bench-ingress-pause-gtx-reset``, ``bench-ingress-pause-core-reset``,
+       ``bench-ingress-counters-core-reset`` (all 20 counters of every link) and the ingress
+       bench's case of one side of a counter crossing reset alone. The gtx case did not fail on
+       release 1.2 in the bench's own stimulus, which depends on the parity of earlier PAUSE
+       frames.
+   * - D3
+     - A reset of link c cleared ``core_clk`` registers (the framer's event registers,
+       ``cw_done``) asynchronously through a ``reset_sync`` fed from ``link_sclk``, while
+       ``timing_last``, the IRQ capture, the builder and the monitor's departure FIFO ran on the
+       core reset and sampled them. A core reset did the same to the link side.
+     - high
+     - Each side's crossing reset is a register of its own clock, set at once by its own reset and
+       at an edge by the framer FIFO's hold. ``timing_locked`` falls from the fourth or fifth core
+       edge after a link reset.
+     - ``make resets``, a netlist check of every asynchronous clear asserted from another clock,
+       which refused both framers on release 1.2 (399 and 181 unreset loads) and passes all 18
+       clears now, with ``resets-bad`` and 17 unit tests. The window of the far reset's four
+       cycles, in which a side can load a default word, has no test.
+   * - D4
+     - A DEPI packet with IPv4 total length 40 wrapped the payload count, wrote padding and FCS
+       to the ring and counted RX_LENGTH.
+     - medium
+     - An empty payload never starts, and the frame counts RX_TABLE.
+     - ``bench-ingress-empty-payload`` (lengths 40 and 41).
+   * - D5
+     - A backlog of 6-byte DOCSIS frames on a map of 2,002 coded bits a microsecond took about
+       1,200 cycles a codeword to read in, and no pick, fill included, is taken meanwhile. The
+       ASIC ran dry for up to 8 us and descriptors were up to 2.5 us late.
+     - high
+     - The read-in limit (Codeword builder, Fill, credit and stuffing, and Egress, queues and the
+       read side). While the held span less the codeword being read in is below the threshold,
+       the profile buffer ends a command at the first frame that would pass the command's limit,
+       and the packer stuffs the rest of the codeword.
+     - ``top/short_frames_6`` with ``+descriptors_on_time`` (an underrun and 21 late descriptors
+       on release 1.2), the egress bench's read-in test with ``bench-egress-late-limit`` and
+       ``bench-egress-no-refund``.
+
+Review of the read-in limit
+===========================
+
+The read-in limit changes the fill loop, so its sections and the requirements were given to a
+reader who had not written them and had not read the RTL. The reader worked cases through them by
+hand and reported two serious and three minor faults of the first version, which used one limit
+of 210 cycles for every command and raised the flag on the held span alone. Each is fixed in the
+sections and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - Three full codewords outstanding on the 534-subcarrier map and a fourth of 6-byte frames
+       in a 16 us read-in. The held span counts that codeword once its walk ends, so the flag
+       rose only when the others fell below the threshold, and the ASIC ran dry for 1.8 us.
+     - high
+     - The flag compares the held span less the span of the codeword being read in.
+     - Builder bench check of ``fill_wanted`` against the bench's own held span (see the run
+       record of the read-in limit).
+   * - L2
+     - Shortened codewords of 6-byte frames read in longer than they last in the ASIC (200 data
+       bytes in 2.92 us against 1.79 us), so a run of them starves the ASIC with the flag up.
+     - high
+     - Each command carries a limit of its own, the smaller of 210 cycles and floor(L / 4) + 23
+       for L information bytes, which keeps settling and read-in within the codeword's least time
+       in the ASIC on any map the link carries.
+     - Egress bench: a limit of 60 cycles gives read-ins within 80. Builder bench check of
+       ``cmd_limit`` at every command.
+   * - L3
+     - The stated 230-cycle bound left out the closing header read, the refund and the output
+       stages. The egress bench measured 235 and 236 cycles at the ports.
+     - low
+     - The bound is counted at the ports: the limit plus 20 cycles, and 238 for a first frame
+       of 222 words followed by a cut. The pick row is 256 cycles (3.41 us) and the margin row
+       1.25 us, so the loop stays 14.40 us.
+     - Egress bench: every read-in with the flag up within its bound (longest 236 at limit 210).
+   * - L4
+     - The section said a cut command closes with an empty beat, which would break the rule that
+       only a command's last beat is short.
+     - low
+     - The last beat carries the bytes still held, and is empty only when the data ended on a
+       beat boundary. The RTL already did so.
+     - Egress bench: every beat before the last carries 8 bytes.
+   * - L5
+     - A check cycle per frame while the flag was up cut 14-byte frames below 1.4 Gb/s.
+     - low
+     - The check is made in the header wait, at no cost in cycles.
+     - Text. The egress bench's read-in times of 6- and 10-byte frames.

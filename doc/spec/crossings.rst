@@ -578,13 +578,6 @@ reset, so the loads that they clear are cleared with everything the link reset c
      - 5
      - 0
 
-The framer's crossing resets used to be ``reset_sync`` chains fed from the far side. A reset of
-link c then cleared the event registers of ``framer_regs``, the status word and ``cw_done`` in
-``core_clk`` at any point of the core cycle, while ``timing_last``, the IRQ capture, the builder's
-state and the latency monitor's departure FIFO kept running on the core reset and sampled them.
-On that netlist the check refused both framers with 399 unreset loads in ``core_clk`` and 181 in
-``link_sclk[c]``.
-
 ``make resets-planted`` (check resets-bad) synthesizes a clear of ``clk_a`` event registers
 asserted from a ``clk_b`` register, with a register on the ``clk_a`` reset alone that samples
 them, and the check must refuse it and name that register.
