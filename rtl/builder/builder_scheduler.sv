@@ -419,14 +419,20 @@ module builder_scheduler
   // The profile buffer limits a read-in while the held span, less the codeword being read in,
   // is below the threshold. That codeword is the newest and counts in the held span once its
   // walk ends, but none of it has reached the ASIC.
+  // The newest span is kept as the walk gives it and cleared at the next pick, a cycle behind
+  // the span table, so that it meets the held span in the same cycle.
+  logic [16:0] newest_walked;
   logic [16:0] newest_span;
   logic        read_wanted;
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      newest_span <= '0;
-      read_wanted <= 1'b1;
+      newest_walked <= '0;
+      newest_span   <= '0;
+      read_wanted   <= 1'b1;
     end else begin
-      newest_span <= (outstanding >= 4'd2 && known[3'(sent - 8'd1)]) ? spans[3'(sent - 8'd1)] : 17'd0;
+      if (rebase_taken || take_data || take_fill) newest_walked <= '0;
+      else if (span_valid)                        newest_walked <= span_value;
+      newest_span <= (outstanding >= 4'd2) ? newest_walked : 17'd0;
       read_wanted <= held - 20'(newest_span) < 20'(threshold);
     end
   end

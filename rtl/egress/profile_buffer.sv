@@ -365,9 +365,7 @@ module profile_buffer
   logic [2:0]  inflight;
   logic        credit;
   logic        hurry;
-  logic [7:0]  r_elapsed;
-  logic [7:0]  r_limit;
-  logic [10:0] r_budget;
+  logic [7:0]  r_cycles;
   logic        r_stop;
 
   // output aligner and FIFO
@@ -1419,22 +1417,19 @@ module profile_buffer
   end
 
   // Read-in limit
-  // The count of a command's cycles starts when it is sized. The budget is the bytes that can
-  // still be read within the limit, a cycle old, which the limit's slack allows for.
+  // The cycles left of a command's limit count down from its accept. A frame fits when its bytes
+  // are at most eight a cycle left.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      hurry     <= 1'b0;
-      r_elapsed <= '0;
-      r_limit   <= '0;
-      r_budget  <= '0;
+      hurry    <= 1'b0;
+      r_cycles <= '0;
     end else begin
-      hurry     <= fill_wanted;
-      r_elapsed <= r_sized ? 8'd0 : r_elapsed + {7'd0, r_elapsed != 8'hFF};
-      if (r_accept) r_limit <= cmd_limit;
-      r_budget  <= (r_elapsed >= r_limit) ? 11'd0 : {r_limit - r_elapsed, 3'b000};
+      hurry <= fill_wanted;
+      if (r_accept)            r_cycles <= cmd_limit;
+      else if (r_cycles != '0) r_cycles <= r_cycles - 8'd1;
     end
   end
-  assign r_stop = hurry && !r_drain && pool_q2[11:0] > 12'(r_budget) && r_left > r_budget;
+  assign r_stop = hurry && !r_drain && pool_q2[11:0] > {1'b0, r_cycles, 3'b000} && r_left > {r_cycles, 3'b000};
 
   // More frames after the one a command ends on
   // The queue's frame count is registered with the commit then being counted, so only the commit of
