@@ -580,6 +580,16 @@ stale winner), which must fail on the stuffed codeword check. None may fail on a
 except the window copy on the underrun checks, since without the window the tiny codewords run the
 ASIC model dry.
 
+Every command's ``cmd_limit`` is compared with 210 cycles, or floor(L / 4) + 23 where that is less,
+for the information bytes L of the codeword it became. ``fill_wanted`` is compared in every cycle
+with the bench's own held span less the newest pick, where at least two codewords are outstanding,
+against the threshold. The output follows that view three to four cycles late, and a cycle is left
+out where a pick's time or a change of the threshold leaves the answer open. In three slow read-ins
+a full codeword is picked with that span at or above the threshold and its beats come one in four
+cycles, and ``fill_wanted`` must rise at the consume that takes the span below it.
+``make bad-wanted`` uses a copy whose ``fill_wanted`` compares the whole held span, and ``make
+bad-limit`` one whose limit is floor(L / 4) + 29. They must fail on these checks alone.
+
 This bench's ASIC model loads each symbol during the one before it, and the top-level bench's model
 (ASIC link section) loads it during the symbol itself and starts from the first descriptor it
 receives, so the two together cover both readings of the ASIC's timing except the restart lead

@@ -22,19 +22,23 @@ bad: $(OUT)/Vtb_builder
 # Planted copies: each builds the bench against a copy of the RTL with one edit, EDIT_<name> run in
 # the copy's folder, and must fail on the checks that FAIL_<name> names and on no other (ONLY_<name>).
 # Without the window the tiny codewords run the ASIC model dry,
-# which is what the window is there to prevent, so the window copy may fail the underrun checks.
+# which is what the window is there to prevent, so the window copy may fail the underrun checks,
+# and the slow read-in, which needs an ASIC model that has not stopped on an underrun.
 #   window  every timed-out profile's shortened codeword fits the cover window
 #   cap     an outstanding codeword counts its whole span in the window, not at most the cap
 #   half    the cap is half the threshold alone, so a full codeword on a 12-bit band leaves six
 #           outstanding below the threshold once half of it passes a full codeword's least span
 #   stale   the pick takes a partial winner chosen on flags from before the last walk, as before
 #           design review row R2
+#   wanted  fill_wanted compares the whole held span with the threshold, leaving in the codeword
+#           being read in
+#   limit   the read-in limit below 210 cycles is floor(L / 4) + 29
 
 EDIT_window = test $$(grep -c '^ *fits\[p\] <= bytes\[p\] >= fit_bytes;$$' builder_scheduler.sv) -eq 1 \
 	    && sed -i "s/^\( *fits\[p\] <= \)bytes\[p\] >= fit_bytes;$$/\11'b1;/" builder_scheduler.sv \
 	    && grep -q "fits\[p\] <= 1'b1;" builder_scheduler.sv
 FAIL_window = cover window: shortened seq
-ONLY_window = cover window\|ran dry
+ONLY_window = cover window\|ran dry\|slow read-in
 
 EDIT_cap = test $$(grep -c "spans\[i\] >= 17'(cap) ? cap : spans\[i\]\[15:0\];$$" builder_scheduler.sv) -eq 1 \
 	    && sed -i "s/spans\[i\] >= 17'(cap) ? cap : spans\[i\]\[15:0\];$$/spans[i][15:0];/" builder_scheduler.sv \
@@ -53,6 +57,18 @@ EDIT_stale = test $$(grep -c '^ *assign narrowed = ' builder_scheduler.sv) -eq 1
 	    && grep -q "assign narrowed = 1'b0;" builder_scheduler.sv
 FAIL_stale = stuffed codewords arrived with the held span
 ONLY_stale = stuffed codewords arrived with the held span
+
+EDIT_wanted = test $$(grep -c "read_wanted <= held - 20'(newest_span) < 20'(threshold);$$" builder_scheduler.sv) -eq 1 \
+	    && sed -i "s/read_wanted <= held - 20'(newest_span) < 20'(threshold);$$/read_wanted <= held < 20'(threshold);/" builder_scheduler.sv \
+	    && grep -q "read_wanted <= held < 20'(threshold);" builder_scheduler.sv
+FAIL_wanted = fill_wanted, slow read-in
+ONLY_wanted = fill_wanted
+
+EDIT_limit = test $$(grep -c "8'(job_info_len >> 2) + 8'd23;$$" builder_packer.sv) -eq 1 \
+	    && sed -i "s/8'(job_info_len >> 2) + 8'd23;$$/8'(job_info_len >> 2) + 8'd29;/" builder_packer.sv \
+	    && grep -q "8'(job_info_len >> 2) + 8'd29;" builder_packer.sv
+FAIL_limit = cmd_limit
+ONLY_limit = cmd_limit
 
 $(PLANTED)/bad-%/Vtb_builder: $(RTL) tb_builder.sv
 	$(if $(EDIT_$*),true,echo "no planted edit named $*"; false)

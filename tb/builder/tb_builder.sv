@@ -22,6 +22,8 @@ module tb_builder;
   logic                      cmd_valid, cmd_ready;
   logic [3:0]                cmd_prof;
   logic [10:0]               cmd_bytes;
+  logic [7:0]                cmd_limit;
+  logic                      fill_wanted;
   logic                      qd_valid, qd_ready, qd_last;
   logic [63:0]               qd_data;
   logic [3:0]                qd_cnt;
@@ -45,7 +47,7 @@ module tb_builder;
     .qd_valid (qd_valid), .qd_ready (qd_ready), .qd_data (qd_data), .qd_cnt (qd_cnt),
     .qd_fs (qd_fs), .qd_fe (qd_fe), .qd_last (qd_last), .qd_arrival (qd_arrival),
     .pool_pages_used (pool_pages_used), .profile_active (profile_active), .chan_down (chan_down),
-    .fill_wanted (), .cmd_limit (),
+    .fill_wanted (fill_wanted), .cmd_limit (cmd_limit),
     .fw_valid (fw_valid), .fw_ready (fw_ready), .fw (fw),
     .timing_locked (timing_locked), .symbol_tick (symbol_tick), .symbol (symbol),
     .consumed (consumed), .flush_done (flush_done),
@@ -115,6 +117,8 @@ module tb_builder;
     data = bus_rdata;
   endtask
 
+  logic [7:0] consumed_last = 8'd0;
+
   // bit-loading maps, as the reference walk sees them
   int ref_load [PROFILES][4096];
   bit bad_map;
@@ -152,6 +156,8 @@ module tb_builder;
   int      command_profile [$];
   int      command_pick [$];
   int      command_acked [$];
+  int      command_limit [$];
+  int      command_read_end [$];
   int      pool_override = -1;
   int      frames_added [PROFILES];
   int      total_queued;
@@ -182,6 +188,15 @@ module tb_builder;
   int stream_profile;
   int stream_left;
 
+  // Slow read-in: the armed profile's next command gets a beat every fourth cycle until
+  // fill_wanted rises, or 24 cycles after the consumed count changes, whichever is first
+  localparam int SLOW_PROFILE = 9;
+  bit slow_armed = 1'b0;
+  bit slow_active = 1'b0;
+  int slow_release;
+  int slow_from [$];
+  int slow_to [$];
+
   always @(posedge clk) begin
     if (chan_down) begin
       for (int p = 0; p < PROFILES; p++) begin
@@ -192,6 +207,10 @@ module tb_builder;
       command_profile.delete();
       command_pick.delete();
       command_acked.delete();
+      command_limit.delete();
+      command_read_end.delete();
+      slow_armed  = 1'b0;
+      slow_active <= 1'b0;
       stream_left <= 0;
       qd_valid    <= 1'b0;
       cmd_ready   <= 1'b0;
@@ -204,11 +223,20 @@ module tb_builder;
         stream_left    <= int'(cmd_bytes);
         command_bytes.push_back(int'(cmd_bytes));
         command_profile.push_back(int'(cmd_prof));
+        command_limit.push_back(int'(cmd_limit));
         cmd_ready      <= 1'b0;
+        if (slow_armed && int'(cmd_prof) == SLOW_PROFILE) begin
+          slow_armed   = 1'b0;
+          slow_active  <= 1'b1;
+          slow_release <= 32'h7FFF_FFFF;
+          slow_from.push_back(cycle);
+        end
       end
+      if (slow_active && consumed != consumed_last && cycle + 24 < slow_release) slow_release <= cycle + 24;
       if (!qd_valid || qd_ready) begin
         qd_valid <= 1'b0;
-        if (stream_left > 0 && $urandom_range(0, 9) != 0) begin
+        if (stream_left > 0 && $urandom_range(0, 9) != 0
+            && (!slow_active || fill_wanted || cycle >= slow_release || cycle % 4 == 0)) begin
           int count;
           logic [63:0] data;
           logic [7:0] starts, ends;
@@ -232,6 +260,11 @@ module tb_builder;
           qd_arrival  <= arrival;
           qd_last     <= count == stream_left;
           stream_left <= stream_left - count;
+          if (count == stream_left) command_read_end.push_back(cycle);
+          if (slow_active && count == stream_left) begin
+            slow_active <= 1'b0;
+            slow_to.push_back(cycle);
+          end
         end
       end
     end
@@ -435,7 +468,6 @@ module tb_builder;
   int fit_checked = 0;
   int fill_seen = 0;
 
-  logic [7:0] consumed_last = 8'd0;
   int         consumed_changed = 0;
 
   always @(posedge clk) begin
@@ -619,6 +651,22 @@ module tb_builder;
     if (short > most_short_queued) most_short_queued = short;
   endtask
 
+  // The read-in limit goes with every command: 210 cycles, or floor(L / 4) + 23 for L
+  // information bytes where that is less
+  int limit_checked = 0;
+  int limit_below = 0;
+  int limit_stuffed = 0;
+
+  task automatic check_limit(input int limit, input int info_len, input int data_bytes);
+    int expected;
+    expected = info_len / 4 + 23 < 210 ? info_len / 4 + 23 : 210;
+    limit_checked++;
+    if (expected < 210) limit_below++;
+    if (info_len == CW_INFO_BYTES && data_bytes < CW_DATA_BYTES) limit_stuffed++;
+    check(limit == expected, $sformatf("cmd_limit %0d with the command of seq %0d (%0d data bytes, %0d information bytes), expected %0d",
+                                       limit, current_cw.seq, data_bytes, info_len, expected));
+  endtask
+
   task automatic codeword_end();
     int length, profile, header, first, expected_header, expected_length, arrival_lane;
     bit fill, stuffed;
@@ -638,6 +686,8 @@ module tb_builder;
       check(command_profile.pop_front() == profile, "codeword profile matches its command");
       void'(command_pick.pop_front());
       void'(command_acked.pop_front());
+      check_limit(command_limit.size() != 0 ? command_limit.pop_front() : -1, length, expected_length);
+      void'(command_read_end.pop_front());
       stuffed = expected_length < CW_DATA_BYTES && length == CW_INFO_BYTES;
       if (stuffed) received_stuffed++;
       else if (expected_length < CW_DATA_BYTES) received_short++;
@@ -667,8 +717,183 @@ module tb_builder;
         check(current_cw.arrival == expected_arrival, "arrival of the oldest frame end");
     end
     cw_complete[cw_complete.size() - 1] = 1'b1;
+    if (wanted_epoch) pick_sent.push_back(cycle);
     received_cw++;
   endtask
+
+  // fill_wanted against the bench's own held span less the newest pick. Every cycle from a flush
+  // answer is recorded and judged later, once the spans of the picks it depends on have reached
+  // the framer. A data pick is exact (two cycles before cmd_valid), and a fill pick lies between
+  // its arrival and FILL_LAG cycles before it, or FILL_EMIT where the framer was idle, and after
+  // the bounds that the packer sets (note_wanted_pick). The consumed count acts in steps at most
+  // every other cycle. A cycle is compared only where every value in that uncertainty, over the
+  // output's latency, gives the same answer.
+  // The output follows this view three to four cycles late. Measured over the whole run, a fixed
+  // delay of 3 or of 4 alone leaves about a hundred cycles wrong, and the window of both none.
+  localparam int WANTED_EARLY = 3;
+  localparam int WANTED_LATE  = 4;
+  localparam int PACKER_SLACK = 4;
+  localparam int FILL_EMIT    = 40;
+
+  bit     wanted_epoch = 1'b0;
+  bit     wanted_lost;
+  int     wanted_start;
+  int     wanted_to;
+  bit     wanted_trace [$];
+  bit     down_trace [$];
+  byte    expect_trace [$];
+  int     step_at [$];
+  int     pick_lo [$];
+  int     pick_hi [$];
+  int     pick_ready [$];
+  int     pick_sent [$];
+  longint span_sum [$];
+  int     consumed_first;
+  int     consumed_steps;
+  int     step_next, lo_next, hi_next;
+  int     wanted_compared = 0;
+  int     wanted_skipped = 0;
+  int     wanted_wrong = 0;
+  string  wanted_first_wrong;
+
+  // per slow read-in: cycles expected low and high, the first expected high and the first rise
+  int     slow_judged = 0;
+  int     slow_expect_low [$];
+  int     slow_expect_high [$];
+  int     slow_first_high [$];
+  int     slow_rise [$];
+
+  task automatic note_wanted_pick();
+    int lo, hi, index;
+    if (!wanted_epoch) return;
+    index = pick_lo.size();
+    if (!current_cw.fill && command_pick.size() != 0 && command_read_end.size() != 0) begin
+      lo = command_pick[0];
+      hi = lo;
+      pick_ready.push_back(command_read_end[0]);
+    end else begin
+      lo = cycle - FILL_LAG;
+      hi = cycle;
+      pick_ready.push_back(-1);
+    end
+
+    // A pick waits for the read-in before it and for a free packer slot, so the codeword two
+    // picks back has left for the framer
+    if (index > 0 && lo <= pick_lo[index - 1]) lo = pick_lo[index - 1] + 1;
+    if (index > 0 && lo <= pick_ready[index - 1]) lo = pick_ready[index - 1] + 1;
+    if (index > 1 && lo < pick_sent[index - 2] - PACKER_SLACK) lo = pick_sent[index - 2] - PACKER_SLACK;
+
+    // A fill that found the framer idle left within the settling and emit pipeline and the
+    // framer's pacing
+    if (current_cw.fill && index > 0 && cycle - pick_sent[index - 1] > FILL_EMIT && lo < cycle - FILL_EMIT)
+      lo = cycle - FILL_EMIT;
+    if (pick_ready[index] < lo) pick_ready[index] = lo;
+    pick_lo.push_back(lo);
+    pick_hi.push_back(hi);
+    for (int j = pick_hi.size() - 2; j >= 0 && pick_hi[j] >= pick_hi[j + 1]; j--) pick_hi[j] = pick_hi[j + 1] - 1;
+    span_sum.push_back(span_sum[$] + longint'(seen_span[$]));
+  endtask
+
+  task automatic judge_wanted(input int limit);
+    for (int t = wanted_to; t < limit && t - wanted_start < wanted_trace.size(); t++) begin
+      int index, consumes, least, most, low, high;
+      byte possible, seen;
+      bit unjudged;
+      longint held;
+      index = t - wanted_start;
+      while (step_next < step_at.size() && step_at[step_next] <= t) step_next++;
+      while (hi_next < pick_hi.size() && pick_hi[hi_next] <= t) hi_next++;
+      while (lo_next < pick_lo.size() && pick_lo[lo_next] <= t) lo_next++;
+      consumes = step_next;
+      possible = 0;
+      if (!down_trace[index]) begin
+        low  = threshold_at(t, 1'b0);
+        high = threshold_at(t, 1'b1);
+        least = hi_next < consumes ? consumes : hi_next;
+        most  = lo_next < least ? least : lo_next;
+        for (int picks = least; picks <= most; picks++) begin
+          held = picks - consumes >= 2 ? span_sum[picks - 1] - span_sum[consumes + 1] : 0;
+          possible |= held < longint'(low) ? 8'd2 : 8'd1;
+          possible |= held < longint'(high) ? 8'd2 : 8'd1;
+        end
+      end
+      expect_trace.push_back(possible);
+      wanted_to = t + 1;
+
+      for (int k = 0; k < slow_from.size(); k++)
+        if (t >= slow_from[k] && (k >= slow_to.size() || t <= slow_to[k])) begin
+          while (slow_expect_low.size() <= k) begin
+            slow_expect_low.push_back(0); slow_expect_high.push_back(0);
+            slow_first_high.push_back(-1); slow_rise.push_back(-1);
+          end
+          if (possible == 1) slow_expect_low[k]++;
+          if (possible == 2) begin
+            slow_expect_high[k]++;
+            if (slow_first_high[k] < 0 && slow_expect_low[k] != 0) slow_first_high[k] = t;
+          end
+          if (slow_rise[k] < 0 && wanted_trace[index] && index > 0 && !wanted_trace[index - 1] && slow_expect_low[k] != 0)
+            slow_rise[k] = t;
+        end
+
+      // the output may show any expectation within its latency
+      if (index < WANTED_LATE) continue;
+      seen = 0;
+      unjudged = 1'b0;
+      for (int d = WANTED_EARLY; d <= WANTED_LATE; d++) begin
+        if (expect_trace[index - d] == 0) unjudged = 1'b1;
+        seen |= expect_trace[index - d];
+      end
+      if (unjudged) continue;
+      if (seen == 3) begin
+        wanted_skipped++;
+      end else begin
+        wanted_compared++;
+        if (seen != (wanted_trace[index] ? 8'd2 : 8'd1)) begin
+          if (wanted_wrong == 0)
+            wanted_first_wrong = $sformatf("%0d at %0.3f us, expected %0d, held less the newest %0d",
+                                           wanted_trace[index], t * 13.334 / 1000.0, seen == 2, held);
+          if (wanted_wrong < 5)
+            $display("fill_wanted %0d at %0.3f us, expected %0d with %0d consumes and %0d to %0d picks, held less the newest %0d, threshold %0d",
+                     wanted_trace[index], t * 13.334 / 1000.0, seen == 2, consumes, least, most, held, low);
+          wanted_wrong++;
+        end
+      end
+    end
+  endtask
+
+  // an epoch runs from a flush answer to the next. After a timing loss, or at the end, a pick
+  // that never reached the framer may follow the last one seen, so it is judged up to that pick.
+  function automatic int wanted_limit(input bit whole);
+    if (whole && !wanted_lost) return cycle;
+    return pick_lo.size() != 0 ? pick_lo[$] : wanted_start;
+  endfunction
+
+  always @(posedge clk) begin
+    int relative;
+    if (flush_done) begin
+      if (wanted_epoch) judge_wanted(wanted_limit(1'b1));
+      wanted_epoch = 1'b1;
+      wanted_lost = 1'b0;
+      wanted_start = cycle + 1;
+      wanted_to = wanted_start;
+      wanted_trace.delete(); down_trace.delete(); expect_trace.delete();
+      step_at.delete(); pick_lo.delete(); pick_hi.delete(); pick_ready.delete(); pick_sent.delete();
+      span_sum.delete();
+      span_sum.push_back(0);
+      consumed_first = int'(consumed);
+      consumed_steps = 0;
+      step_next = 0; lo_next = 0; hi_next = 0;
+    end else if (wanted_epoch) begin
+      wanted_trace.push_back(fill_wanted);
+      down_trace.push_back(chan_down || wanted_lost);
+      relative = (int'(consumed) - consumed_first) & 255;
+      if (relative != (consumed_steps & 255)) begin
+        for (int k = 0; k < ((relative - consumed_steps) & 255); k++) step_at.push_back(cycle + 2 * k);
+        consumed_steps += (relative - consumed_steps) & 255;
+      end
+      if (!timing_locked) wanted_lost = 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
     if (!timing_locked) begin
@@ -711,6 +936,7 @@ module tb_builder;
           reference_walk(int'(current_cw.profile), 8 * int'(current_cw.info_len) + CW_PARITY_BITS,
                          int'(current_cw.seq));
           judge_pick();
+          note_wanted_pick();
           note_queued_span();
           compare_descriptors();
           cw_count_since_flush++;
@@ -1405,6 +1631,44 @@ module tb_builder;
     window_case = 1'b0;
     wait_us(100);
 
+    // Slow read-in. On the idle channel a consume brings a fill pick that leaves three
+    // outstanding, and a full codeword for the 12-bit profile 9 queued just after it is picked
+    // with their span less its own at the threshold or above. Its beats then come slowly until
+    // the next consume takes that span below the threshold, where fill_wanted must rise.
+    underruns_before = underruns;
+    for (int round = 0; round < 3; round++) begin
+      value = int'(consumed);
+      stop = cycle + 20 * 75;
+      while (int'(consumed) == value && cycle < stop) @(posedge clk);
+      repeat (60) @(posedge clk);
+      slow_armed = 1'b1;
+      add_frame(SLOW_PROFILE, CW_DATA_BYTES);
+      stop = cycle + 40 * 75;
+      while ((slow_armed || slow_active) && cycle < stop) @(posedge clk);
+      check(!slow_armed && !slow_active && queue[SLOW_PROFILE].size() == 0,
+            $sformatf("fill_wanted, slow read-in %0d: the codeword was read in", round));
+      wait_us(30);
+    end
+    judge_wanted(wanted_limit(1'b0));
+    count = 0;
+    for (int k = 0; k < slow_to.size(); k++) begin
+      bit rose;
+      if (k >= slow_expect_low.size()) break;
+      rose = slow_first_high[k] >= 0 && slow_rise[k] >= 0 && slow_rise[k] <= slow_first_high[k] + WANTED_LATE
+             && slow_rise[k] >= slow_first_high[k] + WANTED_EARLY;
+      $display("fill_wanted, slow read-in %0d: %0d cycles, %0d expected low and %0d high, below the threshold from %0d and fill_wanted up from %0d cycles in",
+               k, slow_to[k] - slow_from[k], slow_expect_low[k], slow_expect_high[k],
+               slow_first_high[k] < 0 ? -1 : slow_first_high[k] - slow_from[k], slow_rise[k] < 0 ? -1 : slow_rise[k] - slow_from[k]);
+      if (slow_expect_low[k] != 0 && slow_first_high[k] >= 0) begin
+        count++;
+        check(rose, $sformatf("fill_wanted, slow read-in %0d: rose %0d cycles after the held span less the codeword fell below the threshold",
+                              k, slow_rise[k] < 0 ? -1 : slow_rise[k] - slow_first_high[k]));
+      end
+    end
+    check(count >= 2, $sformatf("fill_wanted, slow read-in: %0d of %0d read-ins saw the held span less the codeword fall below the threshold",
+                                count, slow_to.size()));
+    check(underruns == underruns_before, "fill_wanted, slow read-in: no underrun");
+
     $display("cover window: %0d shortened picks, %0d stuffed picks and %0d states of six outstanding judged, %0d left out after the rise in mid-traffic, %0d of those below the threshold",
              window_checked, fit_checked, cover_checked, cover_exempt, cover_exempt_below);
     check(window_checked > 0 && fit_checked > 0 && cover_checked > 0, "cover window: every check was reached");
@@ -1419,6 +1683,15 @@ module tb_builder;
           $sformatf("stuffing: %0d of %0d stuffed codewords arrived with the held span at or above the threshold",
                     stuffed_over, stuffed_checked));
     check(underruns == 0, "the ASIC never ran dry");
+
+    judge_wanted(wanted_limit(1'b0));
+    $display("fill_wanted: %0d cycles compared, %0d left out around a change, %0d wrong",
+             wanted_compared, wanted_skipped, wanted_wrong);
+    check(wanted_compared > 100000 && wanted_wrong == 0,
+          $sformatf("fill_wanted: %0d of %0d compared cycles wrong, first %s", wanted_wrong, wanted_compared, wanted_first_wrong));
+    $display("cmd_limit: %0d commands, %0d below 210 cycles, %0d stuffed", limit_checked, limit_below, limit_stuffed);
+    check(limit_below > 0 && limit_stuffed > 0 && limit_checked > limit_below + limit_stuffed,
+          $sformatf("cmd_limit: %0d commands, %0d below 210 cycles, %0d stuffed", limit_checked, limit_below, limit_stuffed));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
