@@ -164,8 +164,11 @@ read-in takes. Both hold only because the read-in is limited while fill is wante
 buffer's reader spends three or four cycles on every frame's header, so a codeword of short frames
 reads far more slowly than its words (about 1,200 cycles for 296 frames of 6 bytes, against 545
 cycles that a full codeword lasts on the densest map). The builder asserts ``fill_wanted`` while the
-held span, less the span of the codeword being read in, is below the threshold. That codeword counts
-in the held span once its walk ends, but none of it has reached the ASIC. The reader then ends the
+held span, less the span of the newest codeword once its walk has ended, is below the threshold, and
+while fewer than two codewords are outstanding. A pick waits for the packer, so during a read-in
+the newest codeword is the one being read in, which counts in the held span but has not reached
+the ASIC. The flag follows a consume or a walk's end three to four cycles later, which the margin
+row covers. The reader then ends the
 command at the first frame that would take it past the command's limit (Egress, queues and the read
 side), which ends the read-in within the limit plus 20 cycles at the ports. The codeword keeps the length and span
 that the walk gave it, and the bytes after the data are stuffed with 0xFF, so a frame left behind

@@ -269,9 +269,8 @@ three cycles after the refund. The first frame of a command is always taken, and
 frame under way when the flag rises.
 
 The read-in is counted at the ports, from the cycle that accepts the command to the one that offers
-its last beat. The reader starts a cycle after the accept and counts the limit from there. A frame is
-taken only when its words fit in the cycles left, judged a cycle late, and frames in the pool start on
-a word, so its last word is read by the limit plus three cycles and its page steps (at most eight). The
+its last beat. The reader counts the limit down from the accept. A frame is taken only when its words fit in
+the cycles left, and frames in the pool start on a word, so its last word is read by the limit plus three cycles and its page steps (at most eight). The
 next header read and its wait take three or four cycles, and the closing beat reaches the port five
 cycles after the stop, so the last beat leaves by the limit plus 20 cycles. A command's first frame, or
 the rest of a frame under way, is at most 222 words and seven page steps when another frame follows,
