@@ -75,7 +75,7 @@ case "$1" in
     out=$out-late-limit
     mkdir -p "$out"
     profile_buffer=$out/profile_buffer_late_limit.sv
-    sed "s/if (r_accept) r_limit <= cmd_limit;/if (r_accept) r_limit <= cmd_limit + 8'd30;/" \
+    sed "s/if (r_accept)            r_cycles <= cmd_limit;/if (r_accept)            r_cycles <= cmd_limit + 8'd30;/" \
       "$root/rtl/egress/profile_buffer.sv" > "$profile_buffer"
     if cmp -s "$profile_buffer" "$root/rtl/egress/profile_buffer.sv"; then
       echo "FAIL the read-in limit was not found in profile_buffer.sv"
