@@ -313,26 +313,28 @@ module builder_scheduler
   // and each profile compares its queue with that.
   localparam int FULL_LEAST_SPAN = (CW_CODED_BITS + 11) / 12;
 
+  // The cap is at most a full codeword's least span, 1,350, so a term fits in 11 bits and the
+  // sums in the widths below even for an 11-bit cap of 2,047.
   logic [15:0]       half;
-  logic [15:0]       cap;
+  logic [10:0]       cap;
   logic [7:0]        in_flight;
-  logic [15:0]       term [8];
-  logic [17:0]       quad [2];
-  logic [15:0]       oldest_term;
-  logic [17:0]       free_cap;
+  logic [10:0]       term [8];
+  logic [12:0]       quad [2];
+  logic [10:0]       oldest_term;
+  logic [12:0]       free_cap;
   logic              at_five;
-  logic [18:0]       kept;
-  logic [17:0]       free_cap_kept;
-  logic [19:0]       window_base;
-  logic signed [21:0] shortfall;
-  logic [21:0]       shortfall_bits;
+  logic [13:0]       kept;
+  logic [12:0]       free_cap_kept;
+  logic [14:0]       window_base;
+  logic signed [17:0] shortfall;
+  logic [14:0]       shortfall_bits;
   logic              window_met;
   logic              window_closed;
 
   assign half = threshold[16:1];
 
   always_ff @(posedge core_clk)
-    cap <= half < 16'(FULL_LEAST_SPAN) ? half : 16'(FULL_LEAST_SPAN);
+    cap <= half < 16'(FULL_LEAST_SPAN) ? half[10:0] : 11'(FULL_LEAST_SPAN);
 
   always_comb
     for (int i = 0; i < 8; i++)
@@ -356,38 +358,40 @@ module builder_scheduler
       fit_bytes      <= 11'h7FF;
     end else begin
       for (int i = 0; i < 8; i++)
-        term[i] <= !(in_flight[i] && known[i]) ? 16'd0 :
-                   spans[i] >= 17'(cap) ? cap : spans[i][15:0];
+        term[i] <= !(in_flight[i] && known[i]) ? 11'd0 :
+                   (|spans[i][16:11] || spans[i][10:0] >= cap) ? cap : spans[i][10:0];
 
-      quad[0]     <= 18'(term[0]) + 18'(term[1]) + 18'(term[2]) + 18'(term[3]);
-      quad[1]     <= 18'(term[4]) + 18'(term[5]) + 18'(term[6]) + 18'(term[7]);
+      quad[0]     <= 13'(term[0]) + 13'(term[1]) + 13'(term[2]) + 13'(term[3]);
+      quad[1]     <= 13'(term[4]) + 13'(term[5]) + 13'(term[6]) + 13'(term[7]);
       oldest_term <= term[acked[2:0]];
       at_five     <= outstanding == 4'(CREDIT - 1);
       case (outstanding)
         4'd0:    free_cap <= {cap, 2'b00};
-        4'd1:    free_cap <= 18'(cap) + {1'b0, cap, 1'b0};
+        4'd1:    free_cap <= 13'(cap) + {1'b0, cap, 1'b0};
         4'd2:    free_cap <= {1'b0, cap, 1'b0};
-        4'd3:    free_cap <= 18'(cap);
+        4'd3:    free_cap <= 13'(cap);
         default: free_cap <= '0;
       endcase
 
-      kept           <= 19'(quad[0]) + 19'(quad[1]) - (at_five ? 19'(oldest_term) : 19'd0);
+      kept           <= 14'(quad[0]) + 14'(quad[1]) - (at_five ? 14'(oldest_term) : 14'd0);
       free_cap_kept <= free_cap;
-      window_base    <= 20'(kept) + 20'(free_cap_kept);
+      window_base    <= 15'(kept) + 15'(free_cap_kept);
 
-      shortfall      <= $signed(22'(threshold)) - $signed(22'(window_base));
-      shortfall_bits <= 22'({shortfall[18:0], 3'b000}) + 22'({shortfall[19:0], 2'b00});
+      // The coded bits short are needed only while the shortfall is at most the cap, so they are
+      // taken from its low bits. Above the cap no shortened codeword fits.
+      shortfall      <= $signed({1'b0, threshold}) - $signed({3'b000, window_base});
+      shortfall_bits <= {shortfall[10:0], 3'b000} + {1'b0, shortfall[10:0], 2'b00};
       window_met     <= shortfall <= 0;
-      window_closed  <= shortfall > $signed(22'(cap));
+      window_closed  <= shortfall > $signed({7'd0, cap});
 
       if (window_met)
         fit_bytes <= '0;
-      else if (window_closed || shortfall_bits > 22'd16_361)
+      else if (window_closed)
         fit_bytes <= 11'h7FF;
-      else if (shortfall_bits <= 22'(CW_PARITY_BITS + 16))
+      else if (shortfall_bits <= 15'(CW_PARITY_BITS + 16))
         fit_bytes <= '0;
       else
-        fit_bytes <= 11'((shortfall_bits - 22'(CW_PARITY_BITS + 16) + 22'd7) >> 3);
+        fit_bytes <= 11'((shortfall_bits - 15'(CW_PARITY_BITS + 16) + 15'd7) >> 3);
     end
   end
 

@@ -25,7 +25,7 @@ bad: $(OUT)/Vtb_builder
 # which is what the window is there to prevent, so the window copy may fail the underrun checks,
 # and the slow read-in, which needs an ASIC model that has not stopped on an underrun.
 #   window  every timed-out profile's shortened codeword fits the cover window
-#   cap     an outstanding codeword counts its whole span in the window, not at most the cap
+#   cap     an outstanding codeword counts its span, up to the 11-bit term's 2,047, not at most the cap
 #   half    the cap is half the threshold alone, so a full codeword on a 12-bit band leaves six
 #           outstanding below the threshold once half of it passes a full codeword's least span
 #   stale   the pick takes a partial winner chosen on flags from before the last walk, as before
@@ -40,15 +40,15 @@ EDIT_window = test $$(grep -c '^ *fits\[p\] <= bytes\[p\] >= fit_bytes;$$' build
 FAIL_window = cover window: shortened seq
 ONLY_window = cover window\|ran dry\|slow read-in
 
-EDIT_cap = test $$(grep -c "spans\[i\] >= 17'(cap) ? cap : spans\[i\]\[15:0\];$$" builder_scheduler.sv) -eq 1 \
-	    && sed -i "s/spans\[i\] >= 17'(cap) ? cap : spans\[i\]\[15:0\];$$/spans[i][15:0];/" builder_scheduler.sv \
+EDIT_cap = test $$(grep -c "(|spans\[i\]\[16:11\] || spans\[i\]\[10:0\] >= cap) ? cap : spans\[i\]\[10:0\];$$" builder_scheduler.sv) -eq 1 \
+	    && sed -i "s/(|spans\[i\]\[16:11\] || spans\[i\]\[10:0\] >= cap) ? cap : spans\[i\]\[10:0\];$$/|spans[i][16:11] ? 11'h7FF : spans[i][10:0];/" builder_scheduler.sv \
 	    && ! grep -q "? cap : spans" builder_scheduler.sv
 FAIL_cap = cover window: shortened seq
 ONLY_cap = cover window
 
-EDIT_half = test $$(grep -c "cap <= half < 16'(FULL_LEAST_SPAN) ? half : 16'(FULL_LEAST_SPAN);$$" builder_scheduler.sv) -eq 1 \
-	    && sed -i "s/cap <= half < 16'(FULL_LEAST_SPAN) ? half : 16'(FULL_LEAST_SPAN);$$/cap <= half;/" builder_scheduler.sv \
-	    && grep -q "cap <= half;" builder_scheduler.sv
+EDIT_half = test $$(grep -c "cap <= half < 16'(FULL_LEAST_SPAN) ? half\[10:0\] : 11'(FULL_LEAST_SPAN);$$" builder_scheduler.sv) -eq 1 \
+	    && sed -i "s/cap <= half < 16'(FULL_LEAST_SPAN) ? half\[10:0\] : 11'(FULL_LEAST_SPAN);$$/cap <= half[10:0];/" builder_scheduler.sv \
+	    && grep -q "cap <= half\[10:0\];" builder_scheduler.sv
 FAIL_half = 12-bit band, 619 bytes: six outstanding
 ONLY_half = cover window
 
