@@ -226,23 +226,23 @@ Stage  Work
 P      pick a host request first, else the channels' record heads in turn, and
        compute D - S
 R      read the entry, saturate L and compare it with THRESHOLD, find which of
-       the operations two and three ahead hold the same pseudowire
-M1     take the younger of those two results, or the RAM data, or the reset
-       values when the valid bit is clear, register the choice and find
-       whether the operation right ahead holds the same pseudowire
-M2     compute the new entry from both the result right ahead and the M1
-       choice, then take one of them, and load the snapshot
+       the operations one, two and three ahead hold the same pseudowire
+M1     register the new entry of the operation right ahead when it holds the
+       same pseudowire, else the younger of the two older results, or the RAM
+       data, or the reset values when the valid bit is clear
+M2     compute the new entry from the M1 choice and load the snapshot
 W      write the new entry and set the valid bit
 =====  ========================================================================
 
 An operation's read misses the writes of the three operations ahead of it, and their results are
-forwarded. While an operation is in M1, only the operation right ahead (then in M2) has no result
-in a register yet. M1 therefore chooses between the two older results, the RAM output and the
-reset values and registers the choice, which also keeps the block RAM's clock-to-output delay off
-the 48-bit add. M2 updates both the result right ahead and the M1 choice and selects the new entry
-after the adders, to keep the wide select out of the carry chains. Operations on the same
-pseudowire follow each other cycle by cycle, so the pipeline never stalls. A CLEAR_ALL clears the
-valid bits in its M2 cycle and hides every result older than it from the forwarding.
+forwarded. While an operation is in M1, the operation right ahead is in M2 and its result is still
+being computed. M1 takes that result straight from the M2 adders when the pseudowire matches, and
+otherwise one of the two older results, the RAM output or the reset values, and registers the
+choice. Every match is found in R, so the choice has registered selects. M2 then updates one entry, every carry chain of M2 starts at a register, and the wide
+select and the block RAM's clock-to-output delay both stay in front of that register, off the
+48-bit add. Operations on the same pseudowire follow each other cycle by cycle, so the pipeline
+never stalls. A CLEAR_ALL clears the valid bits in its M2 cycle and hides every result older than
+it from the forwarding.
 
 A host request waits at most one cycle for P, and ``bus_ack`` comes at most eight cycles after
 ``bus_rd`` or ``bus_wr``, inside the 16 of the register bus. Registers other than the entries

@@ -318,8 +318,11 @@ module latency_monitor
   // frame. Reads load the snapshot at most, and only a write to CLEAR clears.
   logic entry_read, entry_load, entry_clear;
 
+  // the snapshot holds the request's pseudowire, compared as the request is registered
+  logic request_snapshot;
+
   assign entry_read  = request_rd && in_entries && bus_word <= 3'd6;
-  assign entry_load  = entry_read && (bus_word == 3'd0 || !snapshot_valid || snapshot_pw != bus_pw);
+  assign entry_load  = entry_read && (bus_word == 3'd0 || !request_snapshot);
   assign entry_clear = request_wr && in_entries && bus_word == 3'd7 && request_wdata[0];
 
   // one word select serves the answer and a read of the held snapshot
@@ -474,16 +477,17 @@ module latency_monitor
   logic              clear_all_m1, clear_all_m2;
 
   // forwarding decisions
-  logic   [2:1]      hit_r, hit_m1;
+  logic   [2:0]      hit_r, hit_m1;
   logic              valid_r, valid_m1;
-  logic   [0:0]      hit_m2;
-  entry_t            older_m2;
+  entry_t            old_m2, new_m2;
 
   assign latency_r    = op_r.latency[15] ? 16'h7FFF : op_r.latency;
   assign clear_all_m1 = op_m1.valid && op_m1.kind == OP_CLEAR_ALL;
 
-  // The operations that will be two and three ahead of this one in M2 are now in M2 and W, and
-  // the valid bit takes the write in W now. A CLEAR_ALL among them hides everything older than it.
+  // The operations that will be one, two and three ahead of this one in M2 are now in M1, M2 and
+  // W, and the valid bit takes the write in W now. A CLEAR_ALL among them hides everything older
+  // than it.
+  assign hit_r[0] = op_m1.valid && op_m1.kind != OP_CLEAR_ALL && op_m1.pw == op_r.pw;
   assign hit_r[1] = op_m2.valid && op_m2.kind != OP_CLEAR_ALL && op_m2.pw == op_r.pw && !clear_all_m1;
   assign hit_r[2] = write_valid && entry_waddr == op_r.pw && !clear_all_m2 && !clear_all_m1;
   assign valid_r  = (entry_valid[op_r.pw] || (entry_we && entry_waddr == op_r.pw))
@@ -501,7 +505,6 @@ module latency_monitor
       op_m2    <= '0;
       hit_m1   <= '0;
       valid_m1 <= 1'b0;
-      hit_m2   <= '0;
     end else begin
       op_r <= pick;
 
@@ -512,23 +515,21 @@ module latency_monitor
       valid_m1      <= valid_r;
 
       op_m2 <= op_m1;
-      hit_m2[0] <= op_m2.valid && op_m2.kind != OP_CLEAR_ALL && op_m2.pw == op_m1.pw;
     end
   end
 
-  // Only the operation right ahead can forward into M2. The older results and the RAM data are
-  // chosen in M1 and registered, so every carry chain of M2 starts at a register.
+  // The operation right ahead is in M2 and its new entry is not registered yet. It is taken into
+  // the M2 register straight from the adders, beside the older results and the RAM data, so M2
+  // updates one entry and every carry chain of M2 starts at a register.
   always_ff @(posedge clk) begin
-    if (hit_m1[1])      older_m2 <= ahead_entry[0];
-    else if (hit_m1[2]) older_m2 <= ahead_entry[1];
-    else if (valid_m1)  older_m2 <= ram_q;
-    else                older_m2 <= ENTRY_RESET;
+    if (hit_m1[0])      old_m2 <= new_m2;
+    else if (hit_m1[1]) old_m2 <= ahead_entry[0];
+    else if (hit_m1[2]) old_m2 <= ahead_entry[1];
+    else if (valid_m1)  old_m2 <= ram_q;
+    else                old_m2 <= ENTRY_RESET;
   end
 
   // merge
-  entry_t old_m2, new_m2;
-  entry_t update_ahead, update_older;
-
   function automatic logic [31:0] saturating_increment(input logic [31:0] value);
     logic [32:0] next;
     next = {1'b0, value} + 33'd1;
@@ -548,14 +549,8 @@ module latency_monitor
     return result;
   endfunction
 
-  // Both candidates are updated and the result is chosen after the adders, which keeps the
-  // wide forwarding select off the 48-bit add.
-  assign update_ahead = updated(ahead_entry[0], op_m2.latency, op_m2.over);
-  assign update_older = updated(older_m2, op_m2.latency, op_m2.over);
-
   always_comb begin
-    old_m2 = hit_m2[0] ? ahead_entry[0] : older_m2;
-    new_m2 = hit_m2[0] ? update_ahead : update_older;
+    new_m2 = updated(old_m2, op_m2.latency, op_m2.over);
     if (op_m2.kind == OP_READ)  new_m2 = old_m2;
     if (op_m2.kind == OP_CLEAR) new_m2 = ENTRY_RESET;
   end
@@ -582,9 +577,9 @@ module latency_monitor
     end
   end
 
-  // The RAM's write data and the result forwarded to the next update are the same value. They are
-  // kept apart, because joined, the one register sat between the RAM and the update's adders and
-  // the route to the adders took 7.5 ns.
+  // The RAM's write data and the result forwarded to the M1 select are the same value. They are
+  // kept in separate registers, so that one register does not sit between the RAM's write port
+  // and the select.
   always_ff @(posedge clk)
     entry_wdata <= new_m2;
 
@@ -611,6 +606,13 @@ module latency_monitor
       if (clear_all_m2) snapshot_valid <= 1'b0;
     end
   end
+
+  // The request is matched against the snapshot as it will be in the request's own cycle, so the
+  // compare leaves the answer path and the result is the same as comparing there.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request_snapshot <= 1'b0;
+    else request_snapshot <= (snapshot_load || snapshot_valid) && !clear_all_m2
+                             && (snapshot_load ? op_m2.pw : snapshot_pw) == bus_addr[8:3];
 
   // ---------------------------------------------------------------------------------------------
   // Histograms: P bank flip, R bank and bound compare, K bin count, M1 RAM read, M2 choice,

@@ -17,12 +17,12 @@ HIST_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/t
 FAULT ?= threshold
 FAULTS := threshold forward stamp readclear clearforward hostlast priority
 PLANT_threshold    := s/latency_r > threshold;/latency_r >= threshold;/
-PLANT_forward      := s/hit_m2\[0\] <= op_m2.valid/hit_m2[0] <= 0 \&\& op_m2.valid/
+PLANT_forward      := s/hit_r\[0\] = op_m1.valid/hit_r[0] = 0 \&\& op_m1.valid/
 PLANT_stamp        := s/cw_done_seq\[c\], now_q}/cw_done_seq[c], now_us}/
 PLANT_readclear    := s/(op_m2.kind == OP_READ)  new_m2 = old_m2/(op_m2.kind == OP_READ)  new_m2 = ENTRY_RESET/
-PLANT_clearforward := s/op_m2.kind != OP_CLEAR_ALL \&\& op_m2.pw == op_m1.pw/op_m2.kind == OP_UPDATE \&\& op_m2.pw == op_m1.pw/
+PLANT_clearforward := s/op_m1.kind != OP_CLEAR_ALL \&\& op_m1.pw == op_r.pw/op_m1.kind == OP_UPDATE \&\& op_m1.pw == op_r.pw/
 PLANT_hostlast     := s/if (host_op_valid) begin/if (host_op_valid \&\& !want[0] \&\& !want[1]) begin/
-PLANT_priority     := s/if (hit_m1\[1\])      older_m2/if (hit_m1[2])      older_m2/
+PLANT_priority     := s/if (hit_m1\[1\]) old_m2/if (hit_m1[2]) old_m2/
 
 # planted faults of the histograms, which the histogram bench must catch
 HIST_FAULTS := bank clearall bound binforward binvalid saturate
