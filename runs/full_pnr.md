@@ -1124,3 +1124,46 @@ margin was not reached in three attempts (runs 36, 38 to 39, and this one). Regi
 DMA's record address would take a cycle from the record read, and the formatter's and the arrival
 stage's paths are a register to a LUT or two with long routes, which a kept copy near the load
 could shorten. Neither was tried.
+
+## Run 41: the defects mended, the read-in limit per command
+
+Run 41 placed and routed netlist 8d2c4ead7a736b13 (commit 7e1a0e9: the five defects of release 1.2
+mended, the read-in limit in its second form, the monitor's first trims) on the four seeds, with
+`make full-pnr` and `make full-margin` beside the latency runs and the unit benches. Every seed met
+every clock, setup and hold. Setup slack in ns:
+
+| Clock | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 0.175 | 0.017 | 0.639 | 0.493 |
+| link_sclk[0] | 0.971 | 0.258 | | |
+
+core_clk's thinnest paths were builder 0's `chan_down` into the scheduler's first stage through two
+routes of 3.35 and 2.89 ns (seed 1) and link 0's counter RAM read-modify-write in `link_control`
+(seed 2). Neither is new logic. Utilization on seed 2: 66,327 logic cells, 41,411 flip-flops, 180
+block RAMs, 5,851 cells over release 1.0 (`runs/growth.md`).
+
+## Run 42: the window narrowed, one monitor update
+
+Run 42 placed and routed netlist f354ce50db2dfa7f (commit 4b93396, release 1.3's RTL) the same way.
+Every seed met every clock, setup and hold, and seeds 1 and 4 kept the 0.3 ns margin on every
+clock. Setup slack in ns:
+
+| Clock | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 1.377 | 1.106 | 0.786 | 0.371 |
+| sram_clk | 1.011 | 0.887 | 1.945 | 1.272 |
+| gtx_clk | 0.866 | 1.166 | 1.055 | 1.774 |
+| link_sclk[0] | 0.213 | 0.588 | 0.179 | 0.912 |
+| link_sclk[1] | 1.031 | 0.824 | 1.715 | 0.567 |
+| rgmii_rxc[3] | 2.276 | 0.460 | 1.691 | 1.862 |
+
+```
+margin of 0.300 ns: 2 of 4 runs met every clock with it
+```
+
+core_clk's margin, which release 1.2 missed on three seeds, now holds on all four. Only
+link_sclk[0] misses it: on seed 2 the framer's skid register `head.out_data` into the formatter's
+`gen_slot`, 4.88 ns of routing from (21,19) to (24,11), and on seed 3 the framer FIFO's read side,
+`held` through the take logic into the RAM's read enable at (22,22), 2.94 ns in the last route.
+Utilization on seed 2: 65,410 logic cells, 41,234 flip-flops, 180 block RAMs, 4,934 cells over
+release 1.0.

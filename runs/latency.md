@@ -822,3 +822,53 @@ at worst, one profile on the exact map). Twelve profiles reach 54.8 us (seed 2) 
 us (seed 3), both inside the Codeword builder section's 58.5 and 68.0 us of before the window and
 its estimates of 63.1 and 75.8 us. The exact map's two and four profiles and the burst stay in the
 recorded conflict.
+
+
+## Release 1.3, with the read-in limit
+
+Every row was run again, three seeds each, on commit 4b93396, whose RTL is release 1.3's (the five
+defects mended, the read-in limit, the narrowed cover window and the single monitor update). The
+scenarios came from `python3 tb/top/cases.py DIR latency 1 2 3`, the bench from `make -C tb/top
+build`, and each run went through `tb/top/run.py --seed N` with `+bus_config +monitor_dump` and
+then `tb/top/latency.py RUN --monitor --histograms`, eight side by side beside the place and route
+of run 42. All 78 runs passed the model's check with no bench error, every frame was found (64,790
+in all), and the monitor and histogram comparisons passed on every run. The last column is release
+1.2's clean-clone table above.
+
+| Profiles | Payload | Load (Gb/s) | Map | Worst, seeds 1/2/3 (us) | Frames over 50 us | Release 1.2 |
+|---|---|---|---|---|---|---|
+| 1 | 1,460 | 1.4 | 2.23 Gb/s | 30.3/29.5/27.0 | 0 | 34.6/29.9/27.6 |
+| 1 | 256 | 1.4 | 2.23 Gb/s | 24.3/24.5/24.8 | 0 | 24.5/23.5/23.9 |
+| 1 | 1,460 | 0.5 | 2.23 Gb/s | 22.8/24.1/20.8 | 0 | 25.3/23.3/20.4 |
+| 1 | 256 | 0.5 | 2.23 Gb/s | 21.6/20.2/21.2 | 0 | 21.6/20.0/20.0 |
+| 2 | 1,460 | 1.4 | 2.23 Gb/s | 26.1/26.6/27.4 | 0 | 28.1/27.1/30.3 |
+| 2 | 256 | 1.4 | 2.23 Gb/s | 26.5/26.5/26.9 | 0 | 26.5/27.6/24.7 |
+| 2 | 1,460 | 0.5 | 2.23 Gb/s | 23.1/24.0/23.8 | 0 | 24.4/24.0/22.2 |
+| 2 | 256 | 0.5 | 2.23 Gb/s | 21.4/22.0/21.9 | 0 | 21.7/22.0/21.9 |
+| 4 | 1,460 | 1.4 | 2.23 Gb/s | 29.2/29.3/29.9 | 0 | 30.4/29.3/29.1 |
+| 4 | 256 | 1.4 | 2.23 Gb/s | 28.0/30.0/26.5 | 0 | 27.3/29.9/27.9 |
+| 4 | 1,460 | 0.5 | 2.23 Gb/s | 24.8/22.6/24.2 | 0 | 24.2/25.0/25.4 |
+| 4 | 256 | 0.5 | 2.23 Gb/s | 21.6/21.9/21.5 | 0 | 21.5/21.9/21.5 |
+| 6 | 256 | 1.4 | 2.23 Gb/s | 32.2/34.6/32.3 | 0 | 32.8/31.3/33.6 |
+| 8 | 1,460 | 1.4 | 2.23 Gb/s | 30.7/28.2/29.2 | 0 | 28.8/28.7/29.4 |
+| 8 | 256 | 1.4 | 2.23 Gb/s | 39.2/38.0/39.1 | 0 | 39.2/38.0/40.7 |
+| 10 | 256 | 1.4 | 2.23 Gb/s | 45.1/46.0/46.7 | 0 | 45.2/43.5/46.4 |
+| 12 | 256 | 1.4 | 2.23 Gb/s | 52.4/52.7/52.6 | 19 | 51.6/54.8/52.6 |
+| 16 | 1,460 | 1.4 | 2.23 Gb/s | 28.4/30.2/28.8 | 0 | 28.1/30.4/28.9 |
+| 16 | 256 | 1.4 | 2.23 Gb/s | 64.3/62.5/69.9 | 644 | 64.3/62.4/66.7 |
+| 16 | 1,460 | 0.5 | 2.23 Gb/s | 24.9/24.3/24.9 | 0 | 24.6/24.3/24.8 |
+| 16 | 256 | 0.5 | 2.23 Gb/s | 22.4/22.3/21.3 | 0 | 22.2/22.8/22.3 |
+| 4 (both channels) | 1,460 | 1.4 | 2.23 Gb/s | 34.7/36.3/36.8 | 0 | 40.5/39.2/38.4 |
+| 1 | 1,460 | 1.4 | 1.6 Gb/s | 39.6/38.8/44.2 | 0 | 39.6/38.8/44.1 |
+| 2 | 1,460 | 1.4 | 1.6 Gb/s | 54.2/53.1/60.6 | 31 | 54.0/48.6/60.6 |
+| 4 | 1,460 | 1.4 | 1.6 Gb/s | 85.7/84.3/85.9 | 720 | 85.6/83.0/85.8 |
+| 1 a channel, burst on channel 0 | 1,460 | 1.4 + burst | 2.23 Gb/s | 55.9/37.5/46.8 | 4 | 51.9/37.8/46.3 |
+
+Every row that met 50 us on release 1.2 still does: one to ten profiles at 1.4 Gb/s on the densest
+map with both payloads (46.7 us at worst, ten profiles, seed 3) and the exact map's single profile
+(44.2 us). Twelve profiles reach 52.7 us and sixteen 69.9 us, the same as on 3bafb2e and inside the
+Codeword builder section's estimates of 63.1 and 75.8 us. The burst's seed 1 reached 55.9 us against
+51.9 on release 1.2, inside the recorded conflict. The read-in limit cuts codewords only while the
+held span less the codeword being read in is below the threshold, and in these runs that cost no
+row its result; we did not count the cut codewords, since the checker sees them only as codewords
+ending in stuffing.

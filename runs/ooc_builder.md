@@ -260,3 +260,18 @@ seed 3: Source scheduler.holds_full_..._TRELLIS_FF_DI.Q, 2.12 ns logic, 6.64 ns 
 
 The first version of the window (7490460, before the cap and the continuous short count) gave
 113.13, 110.71 and 119.03 MHz on the same seeds.
+
+## The read-in limit and the narrowed window
+
+The builder now sends the read-in limit with each command and raises `fill_wanted` from the held span
+less the newest codeword, and the cover window's terms and sums are narrowed to the cap's 11 bits
+(`runs/defects.md`, `runs/growth.md`). Same flow, 100 MHz target:
+
+| Commit | Change | Seed 1 | Seed 2 | Seed 3 | LUT4 (CCU2C twice) |
+|---|---|---|---|---|---|
+| d608d5e | the limit's first form | 116.90 | 114.29 | 102.15 | 7,174 |
+| db5006f | limit per command, flag less the newest span | 109.82 | 121.09 | 104.94 | 7,348 |
+| 35f140e | newest span from the walk, window narrowed | 113.78 | 105.14 | stalled | 7,063 |
+
+Seed 3 of 35f140e stayed in the static placer's spreading for 80 minutes of CPU with 22% RAM overlap
+and was stopped; it was not traced. Seed 2's 105.14 MHz is the lowest routed figure of the unit.

@@ -302,3 +302,20 @@ register sat 7.46 ns of routing from the update's adders. A kept register of its
 forwarded entry. `make ooc UNIT=monitor` on seeds 1 to 3: 120.61, 123.23 and 117.84 MHz against
 100 MHz (121.07, 122.80 and 123.23 MHz with the bin path staged alone, 4d676e6). Every seed's
 worst path now starts at the entry RAM's output (`entries.0.2.DOB17`, `entries.0.0.DOB16`).
+
+## One entry update
+
+M2 computes one entry update. The match with the operation right ahead is found in R, and when it
+matches M1 takes M2's new entry from the adders into the register that feeds the adders; the host
+request's snapshot match is registered with the request. The whole design packs 360 logic cells
+smaller (`runs/growth.md`). Same flow, 100 MHz target, before and after run side by side:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 7e1a0e9, before | 107.76 | 105.60 | 114.21 |
+| 49c08f4 | 107.56 | 114.35 | 109.21 |
+
+The worst paths after are the register answer (`request_offset` into `bus_rdata`, seeds 1 and 3)
+and a channel's head register (seed 2). A first version without the registered snapshot match
+reached 96.13 MHz on seed 2 on the unchanged register answer path. The path from the entry RAM into
+the update register is now four LUT levels instead of three.

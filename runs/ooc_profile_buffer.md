@@ -324,3 +324,15 @@ so `q_bytes` falls three cycles after a command is accepted instead of two (Egre
 `make ooc UNIT=profile_buffer` on seeds 1 to 3: 119.69, 113.25 and 114.82 MHz against 100 MHz
 (118.62, 115.10 and 113.83 MHz before). The worst paths start at the table entry, the read's
 profile register and the pool RAM's output.
+
+## The read-in limit
+
+The reader checks each frame header within a command against the command's limit while
+`fill_wanted` is asserted, refunds the bytes of a command it ends early, and counts the limit down
+from the accept (`runs/defects.md`). Same flow, 100 MHz target:
+
+| Commit | Change | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| d608d5e | a check state and a fixed 210-cycle limit | 120.66 | 112.65 | 119.70 |
+| db5006f | the check in the header wait, limit per command | 116.28 | 112.94 | 107.01 |
+| 35f140e | the limit counted down | 118.13 | 121.14 | 119.70 |
