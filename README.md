@@ -37,7 +37,9 @@ model, the unit benches with their planted bad inputs, the short top-level scena
 synthesizes the whole design with `synth_ecp5`, packs it for the device, and plants the faults of
 `tests/faults.tsv`. On the netlist it checks the structure of every crossing (`make structures`), with
 the Gray code proofs of `make gray`, and that no chain of cells joins the two channels (`make channels`),
-each with planted faults that must fail. It also compares the constraints and the floorplan tables with release 1.0's
+and that no asynchronous clear asserted from another clock leaves a register of its domain that
+samples the cleared ones running (`make resets`), each with planted faults that must fail. It also
+compares the constraints and the floorplan tables with release 1.0's
 (`make frozen`) and the logic in each floorplan region with release 1.0's netlist (`make regions`),
 each with its planted faults (the floorplan's Frozen tables section). It ends with a line
 `N passed, N failed`. A failure listed in `tests/known_misses.tsv`
@@ -238,8 +240,7 @@ the later commits change that check, documents and run records. The known misses
   the placer stall (R6), whose floorplan check names the nine RAM cells on 4d9a1a2's netlist and
   whose unit test refuses a region RAM cell behind a multiplexer.
   The review of the cover window (W1 to W8) and release 1.2's rewritten checks (C1 to C4) have
-  theirs too. The builder bench, written from the revised section by a helper who had not written
-  the RTL, checks the window at every shortened pick and the held span with six outstanding,
+  theirs too. The builder bench, written from the revised section apart from the RTL, checks the window at every shortened pick and the held span with six outstanding,
   stuffing only where the shortened codeword does not fit, the worked example, a full codeword on
   a 12-bit band where half the threshold exceeds 1,350 subcarriers, a threshold rise made the
   host's way and one in mid-traffic, and STATUS's short count. It fails on RTL copies that ignore

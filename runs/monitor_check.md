@@ -72,3 +72,11 @@ FAIL monitor pw 5: the monitor counts 69 frames, the bench 190
 The same build also passed `latency_monitor` (81 frames, no difference) and `reset_core_monitor`,
 and the planted figure of `latency_monitor` and the planted read of `reset_core_monitor` still fail.
 Not run: the long latency cases of `tb/top/cases.py` with this change.
+
+## The planted maximum raised to three
+
+On release 1.3's RTL the CI row `top/latency_monitor-bad` passed its planted input: pseudowire 0's
+monitor maximum read 47 us against the bench's 47.594, and 47 + 2 = 49 lies inside the comparison's
+1.5 us above. A plant of +2 fails only where the bench's maximum has a fraction below 0.5, so it
+was not a fault the check must catch. The row now plants +3, which no figure within 1.2 below the
+bench can hide, and on the same run it fails as it must (21 passed, 1 failed).
