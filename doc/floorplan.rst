@@ -283,25 +283,27 @@ and the SRAM banks and port (blue) line the top edge.
 Results
 =======
 
-Release 1.2 was placed with these tables, unchanged since release 1.0, by the static placer and
-routed by router2 with its timing-driven ripup, seeds 1 to 4 (``runs/release.md``, run 40 in
-``runs/full_pnr.md``). Every seed meets every clock, setup and hold, and seed 4 alone keeps the
+Release 1.3 was placed with these tables, unchanged since release 1.0, by the static placer and
+routed by router2 with its timing-driven ripup, seeds 1 to 4 (``runs/release.md``, run 42 in
+``runs/full_pnr.md``). Every seed meets every clock, setup and hold, and seeds 1 and 4 keep the
 release's 0.3 ns margin on every clock. Achieved MHz (bold where met):
 
 .. csv-table::
    :header: Clock, Target, Seed 1, Seed 2, Seed 3, Seed 4
 
-   ``core_clk``, 75.00, **75.43**, **76.70**, **75.31**, **77.36**
-   ``sram_clk``, 133.33, **174.70**, **167.28**, **167.08**, **153.35**
-   ``gtx_clk``, 125.00, **164.23**, **136.76**, **150.92**, **159.11**
-   ``link_sclk[0]``, 125.00, **137.49**, **128.82**, **125.34**, **151.17**
-   ``link_sclk[1]``, 125.00, **145.33**, **132.24**, **136.26**, **144.45**
-   ``rgmii_rxc[0]``, 125.00, **140.31**, **145.79**, **144.18**, **151.75**
-   ``rgmii_rxc[1]``, 125.00, **162.31**, **146.46**, **173.34**, **153.37**
-   ``rgmii_rxc[2]``, 125.00, **143.00**, **155.23**, **165.15**, **146.22**
-   ``rgmii_rxc[3]``, 125.00, **147.67**, **150.76**, **169.15**, **163.16**
+   ``core_clk``, 75.00, **81.79**, **83.64**, **79.70**, **77.15**
+   ``sram_clk``, 133.33, **151.22**, **154.11**, **180.02**, **160.57**
+   ``gtx_clk``, 125.00, **146.33**, **140.17**, **143.99**, **160.62**
+   ``link_sclk[0]``, 125.00, **134.92**, **128.42**, **127.86**, **141.08**
+   ``link_sclk[1]``, 125.00, **139.35**, **143.49**, **159.11**, **134.54**
+   ``rgmii_rxc[0]``, 125.00, **149.37**, **162.50**, **154.08**, **156.45**
+   ``rgmii_rxc[1]``, 125.00, **144.24**, **164.72**, **161.89**, **149.93**
+   ``rgmii_rxc[2]``, 125.00, **147.02**, **149.16**, **159.11**, **149.54**
+   ``rgmii_rxc[3]``, 125.00, **132.63**, **174.70**, **158.50**, **162.92**
 
-Utilization on seed 2 is 65,923 logic cells (78.8%), 41,326 flip-flops and 180 of 208 block RAMs.
+Utilization on seed 2 is 65,410 logic cells (78.2%), 41,234 flip-flops and 180 of 208 block RAMs.
+Release 1.2 (run 40) met every clock on every seed with 65,923 logic cells, and seed 4 alone kept the
+margin.
 Release 1.1 (run 35) met every clock on every seed with 63,025 logic cells.
 Release 1.0 (run 27) met on seeds 2, 3 and 4 and missed ``sram_clk`` by 0.023 ns on seed 1, on the
 SRAM write FIFO's read, which now reads through four pointer copies.

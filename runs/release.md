@@ -1,5 +1,103 @@
 # Releases
 
+## Release 1.3
+
+Release 1.3 is commit 34c87a5: release 1.2 with its five defects mended (design review rows D1 to
+D5, `runs/defects.md`), the read-in limit and its review (L1 to L5), the netlist check of
+reset-domain crossings, and the growth over release 1.0 brought under the requirements' cap
+(`runs/growth.md`), on release 1.0's pins, clock constraints and floorplan tables. No engineering
+change order was made to an earlier layout; the image was placed and routed anew. `make full` ran
+in a fresh clone of 34c87a5 with an empty build folder, so every stage ran in that clone,
+synthesis (f354ce50db2dfa7f) and the four place-and-route seeds (b66b623bb97f5354) included. It ran
+from 02:19 to 02:55 (35 minutes 45 seconds, `make -k -j8`), with a CI run of the same commit
+sharing the machine for its first 14 minutes. It ended with one failed target, `full-margin`. Every
+seed meets every clock, setup and hold, and every other check of the release bar passes. The
+netlist and the place-and-route key are run 42's, and the clone reproduced its figures exactly.
+Tools as for release 1.0.
+
+### Timing
+
+The committed seed is 2, fixed before the run. Every seed meets every clock, setup and hold (MHz):
+
+| Clock | Target | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **83.64** | **81.79** | **79.70** | **77.15** |
+| sram_clk | 133.33 | **154.11** | **151.22** | **180.02** | **160.57** |
+| gtx_clk | 125.00 | **140.17** | **146.33** | **143.99** | **160.62** |
+| link_sclk[0] | 125.00 | **128.42** | **134.92** | **127.86** | **141.08** |
+| link_sclk[1] | 125.00 | **143.49** | **139.35** | **159.11** | **134.54** |
+| rgmii_rxc[0] | 125.00 | **162.50** | **149.37** | **154.08** | **156.45** |
+| rgmii_rxc[1] | 125.00 | **164.72** | **144.24** | **161.89** | **149.93** |
+| rgmii_rxc[2] | 125.00 | **149.16** | **147.02** | **159.11** | **149.54** |
+| rgmii_rxc[3] | 125.00 | **174.70** | **132.63** | **158.50** | **162.92** |
+
+```
+committed seed met, 3 of 3 other seeds met
+```
+
+The margin judgement (`make full-margin`, setup slack in ns against 0.3 ns):
+
+```
+  clock             seed2   seed1   seed3   seed4   margin
+  core_clk          1.377   1.106   0.786   0.371   met
+  gtx_clk           0.866   1.166   1.055   1.774   met
+  sram_clk          1.011   0.887   1.945   1.272   met
+  link_sclk[0]      0.213   0.588   0.179   0.912   MISSED
+  link_sclk[1]      1.031   0.824   1.715   0.567   met
+  rgmii_rxc[0]      1.846   1.305   1.510   1.608   met
+  rgmii_rxc[1]      1.929   1.067   1.823   1.330   met
+  rgmii_rxc[2]      1.296   1.198   1.715   1.313   met
+  rgmii_rxc[3]      2.276   0.460   1.691   1.862   met
+margin of 0.300 ns: 2 of 4 runs met every clock with it
+```
+
+Seeds 1 and 4 keep the margin on every clock, and core_clk keeps it on all four. link_sclk[0]
+misses it on seed 2 (framer 0's skid register into the formatter's `gen_slot`, 4.88 ns of routing)
+and seed 3 (the framer FIFO's read side into its RAM's read enable, 2.94 ns in the last route).
+
+Utilization on seed 2, and the growth over release 1.2's seed 2 and release 1.0's:
+
+```
+  LUT4         65410   83640   78.2%
+  FF           41234   83640   49.3%
+  EBR            180     208   86.5%
+```
+
+| | Release 1.0 | Release 1.2 | Release 1.3 | Over 1.0 |
+|---|---|---|---|---|
+| Logic cells | 60,476 | 65,923 | 65,410 | 4,934 (cap 5,060) |
+| Block RAMs | 177 | 180 | 180 | 3 (cap 13) |
+
+### Checks
+
+| Check | Result |
+|---|---|
+| frozen pins, clocks and floorplan tables | `16 passed, 0 failed` |
+| logic in each region | `97 passed, 0 failed`, with the changes of `flow/region_changes.tsv` |
+| pins | `pin check passed: 197 port bits, 7 banks` |
+| out-of-context targets | every unit's target a third above its clock |
+| crossings, routed on seed 2 | `crossings: pass`; Gray buses 23, worst skew 0.929 ns against 7.500 ns |
+| full rate, four runs | every frame checked, 1.392 to 1.428 Gb/s a channel, every channel at least 1.38 |
+| line coverage, 39 scenarios | `PASS line coverage of rtl/ 93.7% (5193 of 5540 lines), target 90%` |
+| netlist smoke test | `PASS smoke_short (266 s): checker 342 passed, 0 failed` |
+| Icarus four-state smoke run | `PASS smoke_short (1511 s): checker 343 passed, 0 failed` |
+| Icarus planted unknown LED | fails as it must: `FAIL quiet_short (901 s): 20 bench errors` |
+| bitstream | `ecppack --compress` of seed 2, 1,716,451 bytes, not committed |
+| margin of 0.3 ns on every clock and seed | not met, 2 of 4 seeds |
+
+```
+full_rate_2g8: checked.asic0.log 1.392 Gb/s over 1991 us, checked.asic1.log 1.392 Gb/s over 1991 us
+full_rate_burst: checked.asic0.log 1.419 Gb/s over 1985 us, checked.asic1.log 1.428 Gb/s over 1973 us
+full_rate_2g8_70: checked.asic0.log 1.394 Gb/s over 1987 us, checked.asic1.log 1.392 Gb/s over 1986 us
+full_rate_burst_70: checked.asic0.log 1.411 Gb/s over 1997 us, checked.asic1.log 1.415 Gb/s over 1990 us
+```
+
+The structure, channel, reset and Gray proof checks are CI rows and ran in the CI of this commit,
+not in `make full`. That CI printed `157 passed, 1 failed`: the planted row
+`top/latency_monitor-bad` passed its +2 us plant, which the next commit raises to +3
+(`runs/monitor_check.md`). The latency table ran on 4b93396, whose RTL is this commit's
+(`runs/latency.md`, Release 1.3), not in the clone.
+
 ## Release 1.2
 
 Release 1.2 is commit 6a6c1ac: release 1.1 with the builder's cover window (design review rows W1
