@@ -839,24 +839,22 @@ TABLE_TITLE = "Crossings of the synthesized netlist"
 TABLE_COLUMNS = ("Source", "Destination", "Structure", "Count", "Bound (ns)", "Routed (ns)")
 
 
-def read_document(path):
+def csv_table(path, title, columns):
+    """Body rows of the document's csv-table with this title, as (line number, text, fields), after
+    its header has been checked against the columns."""
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
         raise CheckError(f"{path}: {error}")
-    start = None
-    for number, line in enumerate(lines):
-        if line.strip().startswith(".. csv-table::") and TABLE_TITLE in line:
-            start = number
-            break
+    start = next((number for number, line in enumerate(lines)
+                  if line.strip().startswith(".. csv-table::") and title in line), None)
     if start is None:
-        raise CheckError(f"{path}: no csv-table titled '{TABLE_TITLE}'")
-    rows = {}
-    body = False
+        raise CheckError(f"{path}: no csv-table titled '{title}'")
+    rows = []
     for number in range(start + 1, len(lines)):
         line = lines[number]
         if not line.strip():
-            if body:
+            if rows:
                 break
             continue
         if not line.startswith("   "):
@@ -864,26 +862,31 @@ def read_document(path):
         text = line.strip()
         if text.startswith(":header:"):
             header = tuple(next(csv.reader([text[len(":header:"):]], skipinitialspace=True)))
-            if tuple(field.strip() for field in header) != TABLE_COLUMNS:
-                raise CheckError(f"{path}:{number + 1}: table header is not {', '.join(TABLE_COLUMNS)}")
+            if tuple(field.strip() for field in header) != columns:
+                raise CheckError(f"{path}:{number + 1}: table header is not {', '.join(columns)}")
             continue
         if text.startswith(":"):
             continue
-        body = True
-        fields = next(csv.reader([text], skipinitialspace=True))
+        rows.append((number + 1, text, next(csv.reader([text], skipinitialspace=True))))
+    return rows
+
+
+def read_document(path):
+    rows = {}
+    for number, text, fields in csv_table(path, TABLE_TITLE, TABLE_COLUMNS):
         if len(fields) != len(TABLE_COLUMNS):
-            raise CheckError(f"{path}:{number + 1}: unparsed table row, {len(fields)} fields for "
+            raise CheckError(f"{path}:{number}: unparsed table row, {len(fields)} fields for "
                              f"{', '.join(TABLE_COLUMNS)}: {text}")
         source, destination, structure = (field.strip().strip("`") for field in fields[:3])
         if structure not in STRUCTURES:
-            raise CheckError(f"{path}:{number + 1}: unknown structure '{structure}'")
+            raise CheckError(f"{path}:{number}: unknown structure '{structure}'")
         try:
             count = int(fields[3].replace(",", ""))
         except ValueError:
-            raise CheckError(f"{path}:{number + 1}: unparsed count '{fields[3]}'")
+            raise CheckError(f"{path}:{number}: unparsed count '{fields[3]}'")
         key = (source, destination, structure)
         if key in rows:
-            raise CheckError(f"{path}:{number + 1}: row listed twice")
+            raise CheckError(f"{path}:{number}: row listed twice")
         rows[key] = (count, fields[4].strip(), fields[5].strip())
     if not rows:
         raise CheckError(f"{path}: the crossing table is empty")

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Reset-domain crossings of the synthesized netlist: asynchronous clears asserted from another clock."""
 import argparse
-import csv
 import json
 import re
 import sys
@@ -10,7 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_crossings import GENERATED, CheckError, Design, Netlist, domain_order, is_constant  # noqa: E402
+from check_crossings import GENERATED, CheckError, Design, Netlist, csv_table, domain_order, is_constant  # noqa: E402
 
 # listed crossings
 TABLE_TITLE = "Listed reset-domain crossings"
@@ -23,39 +22,14 @@ LIBRARY = re.compile(r"/share/yosys/")
 
 def read_listed(path):
     """Origins whose assertion the document accepts, by clear (or every clear), each with its reason."""
-    try:
-        lines = Path(path).read_text().splitlines()
-    except OSError as error:
-        raise CheckError(f"{path}: {error}")
-    start = next((number for number, line in enumerate(lines)
-                  if line.strip().startswith(".. csv-table::") and TABLE_TITLE in line), None)
-    if start is None:
-        raise CheckError(f"{path}: no csv-table titled '{TABLE_TITLE}'")
     listed = {}
-    body = False
-    for number in range(start + 1, len(lines)):
-        line = lines[number]
-        if not line.strip():
-            if body:
-                break
-            continue
-        if not line.startswith("   "):
-            break
-        text = line.strip()
-        if text.startswith(":header:"):
-            header = tuple(field.strip() for field in next(csv.reader([text[8:]], skipinitialspace=True)))
-            if header != TABLE_COLUMNS:
-                raise CheckError(f"{path}:{number + 1}: table header is not {', '.join(TABLE_COLUMNS)}")
-            continue
-        if text.startswith(":"):
-            continue
-        body = True
-        fields = [field.strip() for field in next(csv.reader([text], skipinitialspace=True))]
+    for number, text, fields in csv_table(path, TABLE_TITLE, TABLE_COLUMNS):
+        fields = [field.strip() for field in fields]
         if len(fields) != len(TABLE_COLUMNS) or not all(fields):
-            raise CheckError(f"{path}:{number + 1}: unparsed row, need a clear, an origin and a reason: {text}")
+            raise CheckError(f"{path}:{number}: unparsed row, need a clear, an origin and a reason: {text}")
         key = (fields[0].strip("`"), fields[1].strip("`"))
         if key in listed:
-            raise CheckError(f"{path}:{number + 1}: {key[1]} at {key[0]} listed twice")
+            raise CheckError(f"{path}:{number}: {key[1]} at {key[0]} listed twice")
         listed[key] = fields[2]
     if not listed:
         raise CheckError(f"{path}: the table of listed crossings is empty")
