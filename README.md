@@ -62,9 +62,10 @@ floorplan tables, the logic in each region, the pins, the out-of-context targets
 against the routed delays, draws the placement, runs the full-rate scenarios, coverage, the netlist smoke
 test and the Icarus four-state run, and packs the bitstream. It starts from an empty `build/` and runs
 every stage in the checkout. Once synthesis is done, the seeds, full rate, coverage, the Icarus runs
-and the netlist test run side by side on about 15 cores. Release 1.1's run took 29 minutes on this
-machine with a CI run sharing it for the first 11 (`runs/release.md`), set by synthesis, the slowest
-seed and the Icarus smoke run (20 minutes) beside them.
+and the netlist test run side by side on about 15 cores. Release 1.3's run took 36 minutes on this
+machine with a CI run sharing it for the first 14 (`runs/release.md`), set by synthesis, the slowest
+seed and the Icarus smoke run (25 minutes) beside them. The latency table of `runs/latency.md` is
+not part of it.
 
 `make pnr` places with the floorplan of `flow/floorplan.py`, and `make depth` lists the deepest logic of
 the synthesized netlist, since nextpnr names no path before routing. `build/` holds every product. Each
@@ -72,39 +73,40 @@ stage is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.2 is commit 6a6c1ac. It carries the builder's cover window in place of the short
-codeword count, which takes eight profiles with 256-byte payloads at 1.4 Gb/s from 59.2 to 40.7 us
-at worst, the structure of every clock crossing checked in the netlist with Gray code proofs, the
-channel check by the netlist's connections, the histogram comparison across a core reset, and the
-margin work for a 0.3 ns setup margin on every clock of every seed, all on release 1.0's pins,
-clock constraints and floorplan tables, which are unchanged and checked in CI. `make full` ran in a
-fresh clone of 6a6c1ac with an empty build folder, every stage in that clone (`runs/release.md`):
-every clock meets, setup and hold, on all four seeds with seed 2 committed before the run, and every
-other check of the requirements' release bar passes, but the 0.3 ns margin is not met. Only seed 4
-keeps it on every clock; core_clk has 0.055 ns on seed 3 and link_sclk[0] 0.022 ns, after three
-attempts (Open, below).
+Release 1.3 is commit 34c87a5. It mends five defects of release 1.2 (design review rows D1 to D5,
+`runs/defects.md`): `led[1]` low while the board reset is held, event toggles that counted phantom
+events when their two domains were reset apart, a link reset that cleared core registers
+asynchronously, a DEPI packet with an empty payload written to the ring, and a backlog of short
+DOCSIS frames that ran the ASIC dry. It adds the netlist check of reset-domain crossings (`make
+resets`), and it brings the image's growth over release 1.0 under the requirements' cap of a tenth
+(`runs/growth.md`). The pins, clock constraints and floorplan tables are release 1.0's, unchanged
+and checked in CI, and the image was placed and routed anew, so no engineering change order or
+patch script belongs to this release. `make full` ran in a fresh clone of 34c87a5 with an empty
+build folder, every stage in that clone (`runs/release.md`): every clock meets, setup and hold, on
+all four seeds with seed 2 committed before the run, and every other check of the requirements'
+release bar passes, but the 0.3 ns margin is met on two seeds of four (Open, below).
 
-The cover window (Codeword builder section, Fill, credit and stuffing): release 1.1 let at most
-three shortened codewords that spanned less than half the fill threshold be outstanding and
-stuffed the fourth to full length, so at full load with many profiles it spent half of the
-densest map's spare capacity on stuffing and the profiles waited for the rule (`runs/latency.md`,
-six to sixteen profiles). The window counts every outstanding codeword's span, capped at the
-smaller of half the threshold and a full codeword's least span, and a free credit at the cap, and
-takes a shortened codeword only where the five newest would still cover the threshold. The
-section and the requirements were given to a reader who had not written it, whose five serious
-findings are fixed and covered (design review rows W1 to W8).
+The short-frame fix is the read-in limit (Codeword builder section, Fill, credit and stuffing, and
+Egress, queues and the read side). A codeword of 6-byte frames took about 1,200 cycles to read in,
+because the profile buffer's reader spends three or four cycles on every frame's header, and the
+builder takes no pick, fill included, until a read-in ends. While the held span, less the codeword
+being read in, is below the fill threshold, the profile buffer now ends a command at the first frame
+that would take it past the command's limit (the smaller of 210 cycles and floor(L / 4) + 23 for L
+information bytes), and the packer stuffs the rest of the codeword. The design was given to a reader
+who had not written it, whose two serious findings shaped the limit per command and the flag (rows
+L1 to L5).
 
-Release 1.1 is commit ef2c4dd and release 1.0 commit a536291 (`runs/release.md`). Figures name the
-run record they come from, and each record names its commit.
+Release 1.2 is commit 6a6c1ac, release 1.1 commit ef2c4dd and release 1.0 commit a536291
+(`runs/release.md`). Figures name the run record they come from, and each record names its commit.
 
-CI on commit 178c42b (`.ci/run` from a fresh clone with an empty HOME) printed `145 passed, 0
-failed` in 10 minutes 10 seconds on this 15-core machine, and on 6f01c56, the last commit that
-changed a check, the same in 11 minutes 36 seconds beside the release's latency runs. On the
-release commit 6a6c1ac it printed `144 passed, 1 failed` beside the release run: the planted row
-`top/histogram_bounds-bad` passed, because its pair of +1 and -1 landed on bins that no frame could
-reach once the run's bins had moved, and the feasibility check took a count below zero as a lower
-demand. Commit ee29389 refuses such a count, with a unit test. Since 6a6c1ac the RTL is unchanged:
-the later commits change that check, documents and run records. The known misses list is empty.
+CI on commit 34c87a5 (`.ci/run` from a fresh clone with an empty HOME) printed `157 passed, 1
+failed` in 13 minutes 54 seconds beside the release run: the planted row `top/latency_monitor-bad`
+passed, because its +2 us plant on a monitor figure lay inside the comparison's 1.5 us tolerance on
+this RTL's run; the next commit plants +3 (`runs/monitor_check.md`). On 480f441, with that plant, it
+printed `158 passed, 0 failed` in 12 minutes 53 seconds, and on 13c64a0, the last commit that
+changed a check (the reset check's table reader), `158 passed, 0 failed` in 12 minutes 41 seconds.
+Later commits change documents only. The figures in this README come from release 1.3's records
+named beside them. The known misses list is empty.
 
 ### Met
 
@@ -123,23 +125,20 @@ the later commits change that check, documents and run records. The known misses
   specification (`tb/monitor/tb_histogram.sv`) passes with five planted faults caught (H1, H2, H4,
   a forwarding miss, a wrapping count), and the top-level scenarios compare the bins read over SPI
   with the bench's own latencies (`runs/histograms_top.md`).
-- The upgrade's size, against release 1.0's seed 2 (60,476 logic cells, 177 block RAMs): the
-  histograms alone add 1,952 logic cells and 4 block RAMs (run 28), and release 1.1 as a whole adds
-  2,549 logic cells and 3 block RAMs (run 35, the same netlist as the release run). Both readings of
-  the requirements' tenth hold: 5,060 LUT4 and 13 block RAMs for a tenth of the specification's
-  estimate, 6,047 logic cells and 17 block RAMs for a tenth of release 1.0.
-- Timing closure on release 1.2 (`runs/release.md`, run 40 of `runs/full_pnr.md`): all four seeds
-  meet every clock, setup and hold. On the committed seed 2: core_clk 76.70 MHz (0.295 ns of
-  slack), sram_clk 167.28, gtx_clk 136.76, link_sclk[0] and [1] 128.82 and 132.24, rgmii_rxc[0] to
-  [3] 145.79, 146.46, 155.23 and 150.76. Utilization on seed 2: 65,923 logic cells with carry and
-  RAM (78.8%), 41,326 flip-flops (49.4%), 180 of 208 block RAMs, all four PLLs and 197 I/O, 2,898
-  logic cells and no block RAM more than release 1.1. The margin work of this release: the parser's
-  frame flags, CRC share and FCS compare registered (rgmii_rxc from 0.268 ns to 0.873 ns or more on
-  every seed), the MDIO master's address decoded on entry, the monitor's bin count in a stage of its
-  own with every forwarding decision registered and its forwarded entry kept apart from the RAM's
-  write data, the write DMA's queue slot written at every end word and its scanner's compare
-  staged, the profile buffer's new counts registered once more, and a kept reset register for each
-  link's parser. Release 1.1's figures are in `runs/release.md`.
+- The upgrade's growth over release 1.0, on seed 2 of each (`runs/growth.md`, `runs/release.md`):
+  release 1.3 has 65,410 logic cells and 180 block RAMs against release 1.0's 60,476 and 177, so
+  it grows by 4,934 logic cells and 3 block RAMs, inside the requirements' tenth of 5,060 LUTs and
+  13 block RAMs. Release 1.2 had grown by 5,447. The monitor's host and count logic was trimmed and
+  its two entry updates made one, and the cover window's terms and sums were narrowed to the cap's
+  11 bits, which more than paid for the about 640 cells of the five mends.
+- Timing closure on release 1.3 (`runs/release.md`, run 42 of `runs/full_pnr.md`): all four seeds
+  meet every clock, setup and hold. On the committed seed 2: core_clk 83.64 MHz (1.377 ns of
+  slack), sram_clk 154.11, gtx_clk 140.17, link_sclk[0] and [1] 128.42 and 143.49, rgmii_rxc[0] to
+  [3] 162.50, 164.72, 149.16 and 174.70. Utilization on seed 2: 65,410 logic cells with carry and
+  RAM (78.2%), 41,234 flip-flops (49.3%), 180 of 208 block RAMs, all four PLLs and 197 I/O. core_clk
+  keeps the 0.3 ns margin on every seed (0.371 ns at least), which it missed on three seeds of
+  release 1.2, and seeds 1 and 4 keep it on every clock. Earlier releases' figures are in
+  `runs/release.md`.
 - Out of context, a third above each clock on seeds 1, 2 and 3 (MHz):
 
   | Unit | Target | Seed 1 | Seed 2 | Seed 3 | Record |
@@ -162,6 +161,9 @@ the later commits change that check, documents and run records. The known misses
   | latency monitor at release 1.2 (bin path staged, forwarded entry kept apart) | 100 | 120.61 | 123.23 | 117.84 | `runs/ooc_monitor.md` |
   | profile buffer at release 1.2 (new counts registered once more) | 100 | 119.69 | 113.25 | 114.82 | `runs/ooc_profile_buffer.md` |
   | link receive logic at release 1.2, rgmii_rxc (registered frame flags, dfa73f3) | 166 | 205.68 | 203.21 | 199.64 | `runs/ooc_ingress.md` |
+  | codeword builder at release 1.3 (read-in limit, window narrowed, 35f140e) | 100 | 113.78 | 105.14 | stopped in placement | `runs/ooc_builder.md` |
+  | profile buffer at release 1.3 (read-in limit, 35f140e) | 100 | 118.13 | 121.14 | 119.70 | `runs/ooc_profile_buffer.md` |
+  | latency monitor at release 1.3 (one entry update, 49c08f4) | 100 | 107.56 | 114.35 | 109.21 | `runs/ooc_monitor.md` |
 
 - Every clock crossing of the netlist is a listed structure (`make crossings`), and every related
   clock crossing is bounded in the routed delays of the release's seed 2 (`runs/release.md`); the
@@ -169,8 +171,8 @@ the later commits change that check, documents and run records. The known misses
   netlist itself: a first stage fed straight from one source register and loading only its second
   stage, buses only from registers that `make gray` proves by k-induction change one bit per clock
   (FIFO pointers, request phases and reset echoes, retired counts and each link's Gray copy of the
-  time base), and FIFO RAM reads only behind their own proven write pointer. All 1,378 crossing
-  cells of release 1.2 pass, and planted faults fail: a LUT ahead of a first stage inside the
+  time base), and FIFO RAM reads only behind their own proven write pointer. All 1,366 crossing
+  cells of release 1.3 pass, and planted faults fail: a LUT ahead of a first stage inside the
   synchronizer's own file (structures-lut-bad), a second load on a first stage
   (structures-load-bad), an in-place synchronizer (structures-bad), binary FIFO pointers
   (gray-bad) and an echo that loads the far phase whole (gray-echo-bad). The check refused 96
@@ -188,6 +190,11 @@ the later commits change that check, documents and run records. The known misses
   which must fail and name the planted cells; design review row C3). A loss of ASIC 1's symbol timing and a reset of link domain 1 in mid-traffic
   leave channel 0's codewords and descriptors identical to the same runs without them, as a link 0
   reset does for channel 1.
+- No asynchronous clear asserted from another clock leaves a register of its domain that samples
+  the cleared registers running (`make resets`, 18 clears on release 1.3, with a planted event clear
+  that must fail and 17 unit tests; design review row D3). The framer's crossing resets are
+  registers of their own side, set at once by their own reset and at an edge by the framer FIFO's
+  hold, so a link reset drops `timing_locked` in the core from the fourth or fifth core edge.
 - MISO is released while CS_n is high, on the same pin and I/O standard, shown in the four-state
   Icarus check with a planted always-driven MISO that fails, and in the pin and bank plan.
 - The clock constraints are checked against the specification's clock plan, and the timing report
@@ -201,34 +208,34 @@ the later commits change that check, documents and run records. The known misses
   each fails (`runs/model.md`). The
   release queue rule (four entries a channel, `rel_ready` only while empty) is one statement in the
   reorder engine's Release port section.
-- The top-level bench passes its 37 short scenarios of the coverage list against the reference
+- The top-level bench passes its 39 short scenarios of the coverage list against the reference
   model, among them a reset of each of the nine clock domains and of the whole board in mid-traffic
   with an access in the first cycle after it, link resets and a timing loss that leave the other
   channel unchanged, the latency monitor against the bench's own figures, monitor reads that must not
   disturb the entries, reads in the first cycle after a core reset, the histogram captures, CLEAR_ALL,
   bound changes and a sweep of all 64 histograms, the histograms across a core reset (every bin
   empty after it, the frames after it in exactly the later captures, with three planted rows that
-  must fail; design review row C4), and the ASIC model's map rate. Each unit bench, the
-  monitor's written from its specification, fails on its planted inputs.
-- Latency on the map-rate ASIC model with the cover window, every row of the table with three
-  seeds, 78 runs on commit 3bafb2e (`runs/latency.md`, The cover window): every mix of one to ten
-  profiles at 1.4 Gb/s on the densest map meets 50 us with both payloads (eight profiles with
-  256-byte payloads 40.7 us at worst against 59.2 us on release 1.1, ten 46.6 us against 70.0 us),
-  twelve profiles reach 52.7 us (82.2 us before, the Codeword builder section's estimate 63.1 us),
-  and every row that met 50 us on release 1.1 still does (44.1 us at worst, one profile on the exact
-  map). Every run passed the model's check, so no ASIC model ran dry, and in every run the
-  monitor's entries and the histograms read over SPI match the bench's own latencies.
-  The table ran again in release 1.2's clean clone (6a6c1ac), 78 runs all passing the same way:
-  one to ten profiles below 50 us (46.4 us at worst), twelve at 54.8 us and sixteen at 66.7 us at
-  worst, inside the section's figures of before the window (58.5 and 68.0 us).
-- Full rate on release 1.2's clean checkout (`runs/release.md`): all four links at 2.8 Gb/s for 2
+  must fail; design review row C4), the ASIC model's map rate, the LEDs while the board reset is
+  held (`board_reset_held`) and a backlog of 6-byte frames on 3.2 us symbols with every descriptor
+  on time (`short_frames_6`). Each unit bench, the monitor's written from its specification, fails
+  on its planted inputs. The tests of the five defects each failed on release 1.2's RTL
+  (`runs/defects.md`).
+- Latency on the map-rate ASIC model, every row of the table with three seeds, 78 runs on commit
+  4b93396, whose RTL is release 1.3's (`runs/latency.md`, Release 1.3): every mix of one to ten
+  profiles at 1.4 Gb/s on the densest map meets 50 us with both payloads (ten profiles 46.7 us at
+  worst, eight with 256-byte payloads 39.2 us), and every row that met 50 us on release 1.2 still
+  does (44.2 us at worst, one profile on the exact map). Twelve profiles reach 52.7 us and sixteen
+  69.9 us, inside the Codeword builder section's estimates of 63.1 and 75.8 us. Every run passed the
+  model's check, so no ASIC model ran dry, and in every run the monitor's entries and the histograms
+  read over SPI match the bench's own latencies. Release 1.2's table is in the same record.
+- Full rate on release 1.3's clean checkout (`runs/release.md`): all four links at 2.8 Gb/s for 2
   ms, with and without a 100 us burst and with the SRAM at full and at 70% efficiency, deliver every
-  frame checked, with no PAUSE and no drop, at 1.392 to 1.428 Gb/s a channel, as on release 1.1
-  (`runs/full_rate.md`). The first attempt (839ace0) missed on channel 0 of the
-  70% run without a burst, at 1.3795 Gb/s against 1.38 (design review row R1).
-- The 37 scenarios of the coverage list cover 93.6% of the RTL's lines (5,137 of 5,487) against the
-  90% target, on release 1.2's clean checkout (`runs/release.md`).
-- The smoke scenario passes on the synthesized netlist of release 1.2 (342 checks), and in Icarus
+  frame checked, with no PAUSE and no drop, at 1.392 to 1.428 Gb/s a channel, as on release 1.2
+  (`runs/full_rate.md`). The first attempt of release 1.1 (839ace0) missed on channel 0 of the 70%
+  run without a burst, at 1.3795 Gb/s against 1.38 (design review row R1).
+- The 39 scenarios of the coverage list cover 93.7% of the RTL's lines (5,193 of 5,540) against the
+  90% target, on release 1.3's clean checkout (`runs/release.md`).
+- The smoke scenario passes on the synthesized netlist of release 1.3 (342 checks), and in Icarus
   with four-state values (343 checks, no unknown control output from the first ID read on), where a
   planted unknown LED fails as it must (`runs/icarus.md`, `runs/release.md`). The four-state check
   after reset (xcheck) passes in CI, with MISO's release.
@@ -247,6 +254,12 @@ the later commits change that check, documents and run records. The known misses
   the window (bench-builder-bad-window), leave its terms uncapped (bench-builder-bad-cap), cap at
   half the threshold alone (bench-builder-bad-half) and take a stale winner
   (bench-builder-bad-stale).
+  Release 1.2's defects (D1 to D5) each have a test that failed on release 1.2's RTL, and the
+  review of the read-in limit (L1 to L5) has its covers in the egress bench's read-in test (the
+  bound at the ports for every frame length, the refund, the head left for the next command, with
+  planted copies of a late limit and a missing refund) and the builder bench's checks of
+  `fill_wanted` and `cmd_limit` (with planted copies of the flag on the whole held span and a
+  limit at + 29).
 
 ### Open
 
@@ -265,28 +278,28 @@ The known issues, each with its reason:
 - **The cover window leaves some stuffing and is conservative on sparse maps.** At full load with
   sixteen profiles about one data codeword in eleven still goes stuffed to full length, when the
   oldest profile's shortened codeword would not fit while the held span is below the threshold.
-  Sixteen profiles with 256-byte payloads reach 64.3/62.5/69.9 us on 3bafb2e, seed 3 above the
-  68.0 us that the Codeword builder section gave before the window and below its corrected
-  steady-state estimate of 75.8 us, and 64.3/62.4/66.7 us on the release. Those figures are estimates, not bounds (design review row W4). A codeword stuffed
+  Sixteen profiles with 256-byte payloads reach 64.3/62.5/69.9 us on release 1.3's RTL, seed 3
+  above the 68.0 us that the Codeword builder section gave before the window and below its
+  corrected steady-state estimate of 75.8 us. Those figures are estimates, not bounds (design review row W4). A codeword stuffed
   only as far as the window needs cut the worst case to 55 us in a scratch model of the scheduler
   and was not built. The window counts a codeword's least span at 12 bits a subcarrier, so on a
   sparser map it asks for more bytes than the ASIC needs, and no latency run uses one (W7). The
   host must raise FILL_TIME, SUBCARRIERS or SYMBOL_PERIOD only while the channel is stopped, which
   the builder does not enforce (W2). The builder bench catches its stale-pick copy with one
   stuffed codeword of 74. The window takes about 1,350 logic cells a builder (run 37).
-- **The 0.3 ns setup margin is not met.** On release 1.2 only seed 4 keeps it on every clock.
-  core_clk has 0.295, 0.075 and 0.055 ns on seeds 2, 1 and 3, on the read DMA's record address into
-  its block RAM (seeds 1 and 3) and the arrival stage into the reorder engine's stop flag (seed 2,
-  5.38 ns of routing), and link_sclk[0] has 0.237 and 0.022 ns on seeds 2 and 3, on framer 0's
-  formatter with 4.2 to 4.4 ns of routing (runs 40 and 36 to 39 of `runs/full_pnr.md`). Three
-  attempts each fixed the paths that the run before named (the parser and the MDIO decode; the
-  monitor's bin path, the write DMA and the crossings; the profile buffer's counts, the monitor's
-  entry copy and the parser's reset), and each time paths elsewhere took their place, so the margin
-  moves by tenths of a nanosecond with placement. Registering the record address (a cycle more on
-  the record read) and kept copies near the loads of the other two were not tried. The reorder
-  engine's pick search is still eight LUTs deep (113 MHz out of context), because ABC maps its cone
-  to the netlist's deepest path; only a register inside the search, which the pipeline model would
-  have to follow, would bound it.
+- **The 0.3 ns setup margin is not met.** On release 1.3 seeds 1 and 4 keep it on every clock,
+  and core_clk keeps it on all four (0.371 ns at least). link_sclk[0] has 0.213 and 0.179 ns on
+  seeds 2 and 3, on framer 0's skid register into the formatter's `gen_slot` (4.88 ns of routing)
+  and the framer FIFO's read side into its RAM's read enable (2.94 ns in the last route; runs 42
+  and 36 to 41 of `runs/full_pnr.md`). Release 1.2's three attempts each fixed the paths that the
+  run before named (the parser and the MDIO decode; the monitor's bin path, the write DMA and the
+  crossings; the profile buffer's counts, the monitor's entry copy and the parser's reset), and
+  each time paths elsewhere took their place, so the margin moves by tenths of a nanosecond with
+  placement. Release 1.3 made no attempt of its own; its core_clk figures moved with the smaller
+  netlist. A kept copy of the skid register near the formatter was not tried. The reorder engine's
+  pick search is still eight LUTs deep (113 MHz out of context), because ABC maps its cone to the
+  netlist's deepest path; only a register inside the search, which the pipeline model would have
+  to follow, would bound it.
 - **The reorder pipeline model's progress bound moved from 20 to 22 cycles** with the third pick
   cycle, since a head that loses its pick twice reaches W after 21 cycles; the model grew to 2.9
   million states and ran in 183 s, near the five-minute limit (`runs/model.md`).
@@ -296,16 +309,34 @@ The known issues, each with its reason:
   `reset_core_counters` that makes every lower bound 0. ORPHANED, OVERFLOW, GAP_RECORDS,
   AGED_RECORDS and FLOW_DISABLED can lose a count the same way, and their ranges still only widen
   upward; no scenario has shown it (`runs/reset_core_counters.md`).
-- **Latency above 50 us** in the specification's recorded conflict, on release 1.2 (the same on
-  the exact map and for the burst as on 3bafb2e): on the map that carries exactly 1.4 Gb/s two
-  loaded profiles reach 54.0/48.6/60.6 us and four 85.6/83.0/85.8 us, twelve profiles with 256-byte
-  payloads on the densest map reach 51.6/54.8/52.6 us and sixteen 64.3/62.4/66.7 us, where the
-  Codeword builder section's estimate puts ten or more past 50 us, and a 100 us burst above a
-  channel's capacity reaches 51.9 us. Eight profiles meet 50 us (40.7 us at worst) although the
-  estimate gives 50.5 us, and 50 us stays their requirement.
-- **Utilization above the requirements' estimates**, which we neither pad nor cut to: 65,923 logic
-  cells on release 1.2's seed 2 against 50,600, and 180 block RAMs against 130; the latency monitor
+- **Latency above 50 us** in the specification's recorded conflict, on release 1.3's RTL
+  (`runs/latency.md`, Release 1.3): on the map that carries exactly 1.4 Gb/s two loaded profiles
+  reach 54.2/53.1/60.6 us and four 85.7/84.3/85.9 us, twelve profiles with 256-byte payloads on the
+  densest map reach 52.4/52.7/52.6 us and sixteen 64.3/62.5/69.9 us, where the Codeword builder
+  section's estimate puts ten or more past 50 us, and a 100 us burst above a channel's capacity
+  reaches 55.9 us on seed 1 (51.9 us on release 1.2). Eight profiles meet 50 us (39.2 us at worst)
+  although the estimate gives 50.5 us, and 50 us stays their requirement.
+- **Utilization above the requirements' estimates**, which we neither pad nor cut to: 65,410 logic
+  cells on release 1.3's seed 2 against 50,600, and 180 block RAMs against 130; the latency monitor
   takes 10 with its histograms against the plan's 4 + 4.
+- **The growth cap holds by 126 cells.** Release 1.3 grows 4,934 logic cells over release 1.0
+  against the cap of 5,060 (`runs/growth.md`), and Yosys's ABC moves the count by 100 to 200 cells
+  between netlists with the same logic, so a small later change can cross it.
+- **Weaknesses of release 1.3's mends:** the framer's far reset takes four cycles to land, and in
+  that window a side can load a default word, which no test covers; the gtx part of the ingress
+  bench's case of one side of a counter crossing reset alone did not fail on release 1.2, since it
+  depends on the parity of earlier PAUSE frames; the read-in limit is exercised at the top level
+  only by `short_frames_6` and whatever the other scenarios cut, and nothing counts the cut
+  codewords; the LED check of `board_reset_held` and the descriptor check of `short_frames_6` were
+  seen to fail only on release 1.2's RTL and have no planted row; the first form of the limit gave
+  one underrun in `histogram_clear_all` that was not traced, and it did not recur with the second.
+- **Late descriptors that LATE_SYMBOLS does not count.** The ASIC model now reports descriptors
+  that reach it after their symbol began. In runs that pass, `in_order_four_links` shows 7 on ASIC
+  1 (up to 711 ns) with LATE_SYMBOLS 0, and `asic_map_rate` 133 on ASIC 0 (up to 15.9 us) with
+  LATE_SYMBOLS 131. Neither was traced, and only `short_frames_6` fails a run on them.
+- **The builder's out-of-context seed 3 stopped in placement** on 35f140e, after 80 minutes of CPU in
+  the static placer's spreading with 22% RAM overlap, and was not traced; seeds 1 and 2 reach 113.78
+  and 105.14 MHz.
 - **Weaknesses found in the benches and runs:** the RX reset scenarios place their first-cycle frame
   from release times measured on this bench; the netlist smoke test checks only at the pins; the
   block RAM model's collision rules and narrow modes were not compared with a vendor model; the
@@ -329,7 +360,9 @@ The known issues, each with its reason:
   cycles of a capture is never exercised, and the monitor bench reads internal signal names; the
   histogram comparison's rule for frames in flight across a core reset is exercised by unit tests
   only, the monitor's entries are not compared on a run with a core reset, and no top-level run
-  saturates a bin.
+  saturates a bin; the reset check compares a clear's origins as sets, so a LUT that needs two
+  requests together is taken as asserting from either, ignores polarity, and takes a register of
+  the domain with an asynchronous clear to assert whenever that clear does.
 - **The independent review of the architecture changes stopped at two serious faults**, both fixed,
   and four minor findings; it did not reach five.
 - **Assumed figures** in the interface budgets (SRAM data sheet and board, PHY delay mode and the
