@@ -1158,7 +1158,7 @@ Offsets from 0x8000 for channel 0 and 0x8100 for channel 1.
      - TIMING_LOSSES
      - WC
      - 0
-     - falls from locked to hunt
+     - falls from locked to hunt, a reset of the link domain not counted
    * - 0x0F
      - DISCARDED
      - WC
@@ -1525,10 +1525,11 @@ defined once that clock runs again.
        release, once its own reset register and the request's synchronizer have passed it, with the
        MAC and quanta taken at release
    * - ``rgmii_rxc[i]``
-     - The link's parser drops the frame in flight (RX_CUT), the link FIFO is emptied through its
-       handshake and the write DMA closes a started frame as aborted (DMA_ABORTED). The in-band
-       status clears, so link i's up bit falls and IRQ_STATUS bit i is set. A PAUSE in force ends
-       with a zero-quanta PAUSE. Other links go on
+     - The link's parser drops the frame in flight, which is counted once at most (RX_CUT,
+       RX_LINK_DOWN or RX_ERROR), the link FIFO is emptied through its handshake and the write DMA
+       closes a started frame as aborted (DMA_ABORTED). The in-band status clears, so link i's up
+       bit falls and IRQ_STATUS bit i is set. A PAUSE in force ends with a zero-quanta PAUSE. Other
+       links go on
      - The parser takes the first frame that starts after the release. Link i's up bit returns
        with the next in-band status, setting IRQ_STATUS bit 4 + i
    * - SRAM

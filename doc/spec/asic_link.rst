@@ -299,7 +299,8 @@ Offset  Name            Bits  Reset     Content
 0x0B    MESSAGES        32    0         valid return messages
 0x0C    RETURN_ERRORS   32    0         return messages failing sync or CRC-8 in framing
 0x0D    COUNT_CORRUPT   32    0         messages thrown away for an impossible count
-0x0E    TIMING_LOSSES   32    0         falls from locked to hunt
+0x0E    TIMING_LOSSES   32    0         falls from locked to hunt, a reset of the link
+                                        domain not counted
 0x0F    DISCARDED       32    0         items dropped from the FIFO without timing
 ======  ==============  ====  ========  =================================================
 

@@ -274,8 +274,8 @@ The credit base is taken only from a flush answer. After timing regain (and afte
 link domain, which the framer reports as a loss of timing) the builder sends ``FW_FLUSH``, waits
 for ``flush_done`` and then sets sent to the ``consumed`` value given with it. Both the
 ``consumed`` count and the flush answer act one cycle after they arrive, and a codeword is
-counted consumed at most every other cycle. A flush that gets
-no answer within four symbols is sent again.
+counted consumed at most every other cycle. A flush with no answer by the fourth symbol tick
+after it was sent is sent again.
 
 Codeword format
 ---------------

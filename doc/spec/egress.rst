@@ -354,7 +354,10 @@ and marks its pseudowire, and the profile buffer discards every packet whose hea
 drains its queues itself. Its reader takes each non-empty queue down with commands of its own and
 sends nothing to the builder, which holds ``cmd_valid`` low anyway, and ``cmd_ready`` stays low.
 Frames drained and frames of discarded packets are counted in ``FLUSHED``. Reads already issued for
-the channel complete normally, and their frames are discarded by the profile buffer.
+the channel complete normally, and their frames are discarded by the profile buffer. Frames that the
+drain has not reached when the builder restarts stay queued and leave after the restart. A frame whose
+head was in a codeword dropped at the loss then sends its tail, which the next codeword's header offset
+skips and the latency monitor counts as a frame.
 
 Take a pseudowire whose packet 7 holds the head of frame X when timing is lost. Packet 8 is released
 while the channel is down and discarded, and packet 9, released after the restart, completes X. The

@@ -33,7 +33,7 @@ leaves reset.
 Parser
 ~~~~~~
 
-The parser works on the byte stream as it arrives. It finds the SFD after any number of preamble bytes,
+The parser works on the byte stream as it arrives. It finds the SFD after one or more preamble bytes,
 computes the FCS over the whole frame, and checks the headers at fixed offsets from the start of the IPv4
 header, after an optional 802.1Q tag. The first failed check names the frame's drop reason. A frame that
 fails a header check never enters the link FIFO. Once the last byte of the DEPI sub-layer header has passed
@@ -86,7 +86,8 @@ payload length is the IPv4 total length less 40, so Ethernet padding is never wr
      - segment count N, then the sequence number
      -
    * - receive error
-     - RX_ER seen before the head word, or a byte other than 0x55 before the SFD
+     - RX_ER seen before the last byte of the DEPI sub-layer header, or a byte other than 0x55 before
+       the SFD
      - ``RX_ERROR``
 
 The UDP checksum is not checked. A frame that has passed the header checks ends with an end word whose
