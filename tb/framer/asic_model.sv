@@ -347,9 +347,15 @@ module asic_model
 
   // A descriptor must arrive before its symbol begins. The first one after a flush is judged by
   // the start of use instead, which counts a late one as an underrun.
+  // +plant_symbols_early=N judges every descriptor as if its symbol began N symbol periods
+  // earlier, which a bench's check of late descriptors must report.
+  int symbols_early = 0;
+
+  initial void'($value$plusargs("plant_symbols_early=%d", symbols_early));
+
   task automatic note_late_descriptor(input logic [7:0] descriptor_symbol);
     int lead;
-    lead = (int'(descriptor_symbol) - symbol) & 255;
+    lead = (int'(descriptor_symbol) - symbol - symbols_early) & 255;
     if (!waiting_start && reset_n && !control.timing_off && (lead == 0 || lead >= 128)) begin
       late_descriptors = late_descriptors + 1;
       if (lead == 0 && symbol_cycle * CLOCK_NS > late_worst_ns)

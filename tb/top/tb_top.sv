@@ -625,11 +625,14 @@ module tb_top;
 
     // +board_hold_us=N: at bring-up the board reset is let go for 100 ns and then held for N us,
     // and the LEDs must read 00011 while it is held, from 1 us after every PLL has locked.
-    int board_hold_us = 0;
-    int led_samples = 0;
-    int led_wrong = 0;
+    // With +plant_led_low, led[1] is forced low for that hold, and every sample must be reported.
+    int   board_hold_us = 0;
+    int   led_samples = 0;
+    int   led_wrong = 0;
+    logic plant_led_low = 1'b0;
 
     initial void'($value$plusargs("board_hold_us=%d", board_hold_us));
+    initial plant_led_low = $test$plusargs("plant_led_low");
 
 `ifdef BUS_SCOPE
     int locked_cycles = 0;
@@ -663,16 +666,22 @@ module tb_top;
     // +descriptors_on_time: no descriptor may reach an ASIC model after its symbol has begun, and
     // both builders' LATE_SYMBOLS must read 0 at the end. The builder hears of a symbol start a
     // return message late, so the ASIC models can see late descriptors that LATE_SYMBOLS misses.
+    // Two plants show the check failing: +plant_late_symbols=N expects N in LATE_SYMBOLS, and
+    // +plant_symbols_early=N makes the ASIC models judge descriptors as if every symbol began N
+    // symbol periods earlier.
     logic on_time_check = 1'b0;
+    int   late_symbols_expected = 0;
 
     initial on_time_check = $test$plusargs("descriptors_on_time");
+    initial void'($value$plusargs("plant_late_symbols=%d", late_symbols_expected));
 
     task automatic check_late_symbols();
         for (int c = 0; c < 2; c++) begin
             spi_read(16'h2017 + 16'(c * 16'h0400), 1);
             $fdisplay(bench_log, "# builder %0d LATE_SYMBOLS %0d", c, read_words[0]);
-            if (read_words[0] != 0)
-                bench_error($sformatf("builder %0d LATE_SYMBOLS reads %0d, expected 0", c, read_words[0]));
+            if (read_words[0] != late_symbols_expected)
+                bench_error($sformatf("builder %0d LATE_SYMBOLS reads %0d, expected %0d", c, read_words[0],
+                                      late_symbols_expected));
         end
         if (asic0_status.late_descriptors != 0 || asic1_status.late_descriptors != 0)
             bench_error($sformatf("descriptors after their symbol began: %0d on ASIC 0 (up to %0d ns), %0d on ASIC 1 (up to %0d ns)",
@@ -704,8 +713,12 @@ module tb_top;
             reset_n = 1'b1;
             #(100.0);
             reset_n = 1'b0;
+            if (plant_led_low)
+                force led[1] = 1'b0;
             #(real'(board_hold_us) * 1000.0);
             finish_led_check();
+            if (plant_led_low)
+                release led[1];
         end else begin
             #(RESET_NS);
         end
