@@ -403,6 +403,46 @@ off by 100 ppm either way, and the skid's enable flop against the enable it stan
 link cycle. ``make sim-break`` flips a bit on lane 1 now and then, and ``make sim-break-enable``
 holds the enable flop high. Both must fail.
 
+``make far-reset`` runs a second bench (``tb_far_reset``) that asserts each domain's reset alone
+at 900 times in mid-traffic, with a 2.6 us symbol and short codewords. The times step by 1 ns over
+96 ns after a take of the status word and after a take of the settings word (one whole handshake
+each), by 2 ns over the end of a return message and the count that follows it, and by 3 ns over
+480 ns from the last write of a 60-byte codeword, which covers its burst start and end. The bench
+includes the core's interrupt capture (``global_regs``). These results are required in every phase:
+
+================================================  ==================================================
+Reset                                             Required
+================================================  ==================================================
+link                                              ``timing_locked`` falls at the fourth
+                                                  ``core_clk`` edge (the fifth for a request that
+                                                  arrives within 0.2 ns of the first), with
+                                                  ``consumed`` and ``symbol`` at zero in that same
+                                                  edge, and rises once, at relock
+link                                              IRQ_STATUS bit 8 is set on the next edge, by one
+                                                  event
+link                                              STATUS reads around the assertion show the locked
+                                                  word or the reset word, never a mix
+link                                              RETURN_ERRORS, COUNT_CORRUPT and TIMING_LOSSES do
+                                                  not move
+core                                              the link side is cleared at the fourth
+                                                  ``link_sclk`` edge (or the fifth, as above), and
+                                                  its settings keep the host's LOSS_PERIOD,
+                                                  CREDIT_WINDOW and START_WORDS until that edge
+both                                              no counter runs ahead of the counts that the link
+                                                  side took into status words (after a core reset,
+                                                  since its own clear), ticks and flush answers
+                                                  pass only while locked, and relock follows
+both                                              a word that a handshake takes within two
+                                                  destination cycles of its hold changing never
+                                                  reaches that side's output
+================================================  ==================================================
+
+The last row stands for the bundled-data rule of the Crossings section. A simulator takes a clean
+word either way, so a word taken that soon after a reset cleared its hold is the one that could
+mix live and reset bits in silicon. The bench also prints, for each sweep, the youngest such word
+and the counts that the link side took and the core never added, which the specification does not
+bound. ``+phases`` prints one line for each phase.
+
 At the top level, ``reset_link0`` resets link domain 0 in mid-traffic, and ``reset_link0_quiet``
 plays the same traffic without the reset. ``tb/top/compare_channel.py`` then requires channel 1's
 codewords, descriptors and events in the two runs to be the same items in the same order, each

@@ -1,4 +1,5 @@
-# Framer smoke bench: make sim, make sim-break and sim-break-enable (must fail), make icarus, make lint
+# Framer smoke bench: make sim, make sim-break and sim-break-enable (must fail), make icarus, make lint,
+# and the far-reset bench: make far-reset
 ROOT  := ../..
 BUILD := $(ROOT)/build/framer/tb
 RTL   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/framer/framer_pkg.sv $(ROOT)/rtl/sync_bit.sv \
@@ -8,7 +9,7 @@ RTL   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/framer/framer_pkg.sv $(ROOT)/rtl/sy
          $(ROOT)/rtl/framer/asic_framer.sv
 TB    := $(addprefix $(ROOT)/tb/prims/,ODDRX2F.sv DELAYG.sv DP16KD.sv) asic_model_pkg.sv asic_model.sv tb_framer.sv
 
-.PHONY: sim sim-break sim-break-enable icarus lint ooc
+.PHONY: sim sim-break sim-break-enable icarus lint ooc far-reset
 
 $(BUILD)/Vtb_framer: $(RTL) $(TB)
 	mkdir -p $(BUILD)
@@ -27,6 +28,21 @@ sim-break: $(BUILD)/Vtb_framer
 sim-break-enable: $(BUILD)/Vtb_framer
 	cd $(BUILD) && ./Vtb_framer +break_enable | tee sim_break_enable.log
 	! grep -q " 0 failed" $(BUILD)/sim_break_enable.log
+
+# Each domain's reset alone, swept across the crossings, with the core's interrupt capture
+FAR_RESET    := $(BUILD)/far_reset
+FAR_RESET_TB := $(addprefix $(ROOT)/tb/prims/,ODDRX2F.sv DELAYG.sv DP16KD.sv) $(ROOT)/rtl/regs/global_regs.sv \
+                asic_model_pkg.sv asic_model.sv tb_far_reset.sv
+
+$(FAR_RESET)/Vtb_far_reset: $(RTL) $(FAR_RESET_TB)
+	mkdir -p $(FAR_RESET)
+	verilator --binary --timing -j 2 --top-module tb_far_reset --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	  -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --Mdir $(FAR_RESET) -o Vtb_far_reset $(RTL) $(FAR_RESET_TB)
+
+far-reset: $(FAR_RESET)/Vtb_far_reset
+	cd $(FAR_RESET) && ./Vtb_far_reset | tee far_reset.log
+	python3 check_log.py $(FAR_RESET)/far_reset_asic0.log
+	grep -q " 0 failed" $(FAR_RESET)/far_reset.log
 
 icarus: $(RTL) $(TB)
 	mkdir -p $(BUILD)
