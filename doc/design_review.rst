@@ -854,7 +854,7 @@ on release 1.2's RTL and passes on the mend.
      - ``make resets``, a netlist check of every asynchronous clear asserted from another clock,
        which refused both framers on release 1.2 (399 and 181 unreset loads) and passes all 18
        clears now, with ``resets-bad`` and 17 unit tests. The window of the far reset's four
-       cycles, in which a side can load a default word, has no test.
+       cycles is row D6.
    * - D4
      - A DEPI packet with IPv4 total length 40 wrapped the payload count, wrote padding and FCS
        to the ring and counted RX_LENGTH.
@@ -873,6 +873,37 @@ on release 1.2's RTL and passes on the mend.
      - ``top/short_frames_6`` with ``+descriptors_on_time`` (an underrun and 21 late descriptors
        on release 1.2), the egress bench's read-in test with ``bench-egress-late-limit`` and
        ``bench-egress-no-refund``.
+
+Release 1.3 defects
+===================
+
+A bench written from the ASIC link section's Resets paragraphs found one more fault in the window
+that D3 left without a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D6
+     - A reset of one framer domain while a status or settings word is on its way clears the
+       handshake's hold register under the far side's load. A link reset 37 ns after a status take
+       cleared the hold 0.13 ns before the core's load edge, so the core took the link side's reset
+       word and ``timing_locked`` fell at the second or third edge instead of the fourth or fifth
+       (294 of 450 phases). After a core reset the link side took the default settings one to three
+       edges before its clear (272 of 450). In silicon such a load can mix live and reset bits.
+     - medium
+     - The destination keeps each word four cycles and drops it if the FIFO's hold has risen
+       meanwhile (ASIC link, Resets). The status word reaches the core four cycles later, which the
+       fill loop's margin row absorbs (1.25 to 1.20 us).
+     - ``bench-framer-far-reset``: 900 resets swept over both handshakes, a return message and a
+       codeword burst (16 failures on release 1.3, 111 checks pass now), and
+       ``bench-framer-far-reset-plant``, which must fail on a kept word replaced before it was
+       passed on.
 
 Review of the read-in limit
 ===========================
@@ -915,7 +946,7 @@ sections and the RTL.
      - low
      - The bound is counted at the ports: the limit plus 20 cycles, and 238 for a first frame
        of 222 words followed by a cut. The pick row is 256 cycles (3.41 us) and the margin row
-       1.25 us, so the loop stays 14.40 us.
+       1.25 us (1.20 us since row D6), so the loop stays 14.40 us.
      - Egress bench: every read-in with the flag up within its bound (longest 236 at limit 210).
    * - L4
      - The section said a cut command closes with an empty beat, which would break the rule that

@@ -167,7 +167,7 @@ CREDIT_WINDOW (default 6) codewords are outstanding. The builder keeps the same 
 count, so this check only matters when the two disagree.
 
 Events reach the core in one status word that crosses through a request and acknowledge
-handshake, about every ten link cycles. It carries ``timing_locked``, the last symbol and consumed
+handshake, about every seven link cycles. It carries ``timing_locked``, the last symbol and consumed
 count, pending tick and flush-done flags and the counter increments. ``timing_locked`` and
 ``consumed`` change in the same ``core_clk`` cycle, so at the rise of ``timing_locked`` the
 consumed value is the new base. A symbol tick and a flush answer are passed on only while locked.
@@ -194,6 +194,13 @@ handshake has released the FIFO, so neither side starts against the other's stal
 learns of the far domain's reset only through the FIFO's hold, a register of its own clock, and
 clears its crossing logic from a register (``core_side_reset``, ``link_side_reset``) at an edge of
 that clock. Its own domain's reset clears it at once.
+
+A reset also clears the hold register of the handshake that its side sources, and a word of that
+handshake may be on its way to the far side at that moment. The far side hears of the reset
+through the FIFO's hold three or four of its cycles later, so it keeps every word it takes for four
+cycles and drops the word if that hold has risen meanwhile. A word loaded while its hold was being
+cleared therefore never reaches the far side's registers, and a far reset changes nothing there
+before the clear described below.
 
 A reset of link domain c alone stops the lanes at once (the gearing is reset, so the lanes and
 clock are held low) and empties the framer FIFO. The request of the FIFO's read half passes a
@@ -243,7 +250,11 @@ crossing resets                 far reset through the FIFO's hold, at an edge   
 ==============================  ==================================================  =========
 
 The bundled data is held in the source for at least two destination cycles before the
-synchronized request moves, so every bit is settled when it is loaded.
+synchronized request moves, so every bit is settled when it is loaded. The destination then keeps
+the word four cycles before passing it on (Resets, above). The source's next word is taken four
+destination cycles after the last at the earliest, because the acknowledge and the request each
+pass a two-stage synchronizer and the source registers its toggle, so a kept word is always passed
+on before the next one replaces it.
 
 The framer builds these from the design's common structures. The FIFO is ``afifo``, every
 synchronizer bit (the return line and each handshake's request and acknowledge) is a
@@ -435,13 +446,17 @@ both                                              no counter runs ahead of the c
 both                                              a word that a handshake takes within two
                                                   destination cycles of its hold changing never
                                                   reaches that side's output
+both                                              a word that a handshake passes on was not
+                                                  replaced by a later take while it was kept
 ================================================  ==================================================
 
 The last row stands for the bundled-data rule of the Crossings section. A simulator takes a clean
 word either way, so a word taken that soon after a reset cleared its hold is the one that could
 mix live and reset bits in silicon. The bench also prints, for each sweep, the youngest such word
 and the counts that the link side took and the core never added, which the specification does not
-bound. ``+phases`` prints one line for each phase.
+bound. ``+phases`` prints one line for each phase. ``make far-reset-plant`` runs the bench on a
+handshake whose source reads the acknowledge without its synchronizer, so the next word comes
+sooner than four cycles after a take, and it must fail on the last row.
 
 At the top level, ``reset_link0`` resets link domain 0 in mid-traffic, and ``reset_link0_quiet``
 plays the same traffic without the reset. ``tb/top/compare_channel.py`` then requires channel 1's

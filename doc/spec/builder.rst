@@ -146,15 +146,16 @@ finishing a codeword and the arrival of a codeword sent because of it.
 
    * - Step
      - Time
-   * - Consumption seen, at most two return messages of 1.28 us and one cycle to register the count
-     - 2.57 us
+   * - Consumption seen, at most two return messages of 1.28 us, the four cycles that the status
+       word is kept (ASIC link, Resets) and one cycle to register the count
+     - 2.62 us
    * - Pick waits for the read-in of the codeword in progress (at most 238 cycles, settling and
        emit pipeline, 256 cycles)
      - 3.41 us
    * - Transfer of a full codeword (1,792 framed bytes, 2.0 Gb/s)
      - 7.17 us
    * - Framer FIFO crossing, gearing, ASIC input, and margin
-     - 1.25 us
+     - 1.20 us
    * - Total, default fill time
      - 14.40 us
 
@@ -190,7 +191,8 @@ progress then ends within the pick row's time. The last row was first estimated 
 map-rate ASIC model then ran dry for 0.14 us once in a latency run, where a data codeword arrived
 13.70 us after the consumption that took the held span below the threshold, so we kept 1.49 us for
 the crossing, the gearing, the ASIC input and margin. The twelve-cycle settling of the cover window
-took four cycles of it, and the read-in's page steps, closing and output stages fourteen more. The total stays below the 14.5 us that two
+took four cycles of it, the read-in's page steps, closing and output stages fourteen more, and the
+four cycles that the status word is kept four more. The total stays below the 14.5 us that two
 full codewords last on the densest map, which the stuffing rule below relies on. The register
 holds this time in core cycles (1,080). The builder turns it into subcarriers as fill time x N_sc /
 symbol period, by shift and subtract, whenever the registers change. With 3,800 subcarriers and

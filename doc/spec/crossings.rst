@@ -270,7 +270,7 @@ refusal, and a count of cells passed and failed. It also compares the count and 
 row with the crossing list below, as ``make crossings`` does. The routed delays and the Gray
 spread are bounded by ``check_crossings.py`` on a routed run only.
 
-On the netlist of the current RTL (``2160d79067c14b66``) all 1,366 destination cells pass:
+On the netlist of the current RTL (``4b8c266d26f7f2d8``) all 1,366 destination cells pass:
 
 .. list-table::
    :header-rows: 1
@@ -600,6 +600,9 @@ every synchronizer bit (the return line and the request and acknowledge of each 
 far domain's reset reaches them through the FIFO's request synchronizer and adds no row. The
 settings and status words cross in ``framer_handshake``, a hold register and a toggle with a
 ``sync_bit`` each way, which the check counts as two-stage synchronizer and bundled-data rows. The
+destination keeps each word in a register of its own clock for four cycles and drops it if the
+FIFO's hold rises meanwhile, so a far reset that clears the hold under a load changes nothing (ASIC
+link, Resets). The
 framer keeps no FIFO or synchronizer of its own, and ``framer_timing`` (the symbol timing and
 credit logic) contains no crossing.
 

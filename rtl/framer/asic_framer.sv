@@ -168,6 +168,7 @@ module asic_framer
     .source_take    (),
     .dest_clk       (link_sclk),
     .dest_reset_n   (link_side_reset_n),
+    .dest_far_held  (rd_held),
     .dest_data      (settings_link),
     .dest_load      ()
   );
@@ -188,6 +189,7 @@ module asic_framer
     .source_take    (status_take),
     .dest_clk       (core_clk),
     .dest_reset_n   (core_side_reset_n),
+    .dest_far_held  (wr_held),
     .dest_data      (status_core),
     .dest_load      (status_load)
   );

@@ -11,6 +11,7 @@ module framer_handshake #(
 
   input  logic             dest_clk,
   input  logic             dest_reset_n,
+  input  logic             dest_far_held,
   output logic [WIDTH-1:0] dest_data,
   output logic             dest_load
 );
@@ -19,6 +20,8 @@ module framer_handshake #(
   logic             acknowledge;
   logic             acknowledge_seen;
   logic             request_seen;
+  logic [WIDTH-1:0] staged;
+  logic [3:0]       staged_age;
   logic [WIDTH-1:0] hold;
 
   // source
@@ -51,17 +54,29 @@ module framer_handshake #(
     .q       (request_seen)
   );
 
+  // A reset of the source clears its request and hold at once, and this side
+  // hears of it through the FIFO's hold three or four cycles later. A word is
+  // therefore kept four cycles and dropped if that hold has risen, so a hold
+  // cleared under the load never reaches dest_data. The next word is taken four
+  // cycles after the last at the earliest (a synchronizer each way and the
+  // source's own register), so a kept word is passed on before it is replaced.
   always_ff @(posedge dest_clk or negedge dest_reset_n) begin
     if (!dest_reset_n) begin
       acknowledge <= 1'b0;
+      staged      <= RESET_VALUE;
+      staged_age  <= '0;
       dest_data   <= RESET_VALUE;
       dest_load   <= 1'b0;
     end else begin
-      dest_load <= request_seen != acknowledge;
+      staged_age <= {staged_age[2:0], request_seen != acknowledge};
       if (request_seen != acknowledge) begin
         acknowledge <= request_seen;
-        dest_data   <= hold;
+        staged      <= hold;
       end
+
+      dest_load <= staged_age[3] && !dest_far_held;
+      if (staged_age[3] && !dest_far_held)
+        dest_data <= staged;
     end
   end
 

@@ -1,5 +1,5 @@
 # Framer smoke bench: make sim, make sim-break and sim-break-enable (must fail), make icarus, make lint,
-# and the far-reset bench: make far-reset
+# and the far-reset bench: make far-reset, and make far-reset-plant (must fail one check)
 ROOT  := ../..
 BUILD := $(ROOT)/build/framer/tb
 RTL   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/framer/framer_pkg.sv $(ROOT)/rtl/sync_bit.sv \
@@ -9,7 +9,7 @@ RTL   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/framer/framer_pkg.sv $(ROOT)/rtl/sy
          $(ROOT)/rtl/framer/asic_framer.sv
 TB    := $(addprefix $(ROOT)/tb/prims/,ODDRX2F.sv DELAYG.sv DP16KD.sv) asic_model_pkg.sv asic_model.sv tb_framer.sv
 
-.PHONY: sim sim-break sim-break-enable icarus lint ooc far-reset
+.PHONY: sim sim-break sim-break-enable icarus lint ooc far-reset far-reset-plant
 
 $(BUILD)/Vtb_framer: $(RTL) $(TB)
 	mkdir -p $(BUILD)
@@ -43,6 +43,23 @@ far-reset: $(FAR_RESET)/Vtb_far_reset
 	cd $(FAR_RESET) && ./Vtb_far_reset | tee far_reset.log
 	python3 check_log.py $(FAR_RESET)/far_reset_asic0.log
 	grep -q " 0 failed" $(FAR_RESET)/far_reset.log
+
+# The same bench on a handshake whose source reads the acknowledge without its synchronizer, so
+# the next word comes before a kept one is passed on. It must fail on exactly that check.
+FAR_PLANT     := $(BUILD)/far_reset_plant
+FAR_PLANT_RTL := $(subst $(ROOT)/rtl/framer/framer_handshake.sv,$(FAR_PLANT)/framer_handshake.sv,$(RTL))
+
+$(FAR_PLANT)/Vtb_far_reset: $(RTL) $(FAR_RESET_TB)
+	mkdir -p $(FAR_PLANT)
+	perl -0pe 's/sync_bit acknowledge_sync \(.*?\);/assign acknowledge_seen = acknowledge;/s' \
+	  $(ROOT)/rtl/framer/framer_handshake.sv > $(FAR_PLANT)/framer_handshake.sv
+	grep -q 'assign acknowledge_seen = acknowledge;' $(FAR_PLANT)/framer_handshake.sv
+	verilator --binary --timing -j 2 --top-module tb_far_reset --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	  -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --Mdir $(FAR_PLANT) -o Vtb_far_reset $(FAR_PLANT_RTL) $(FAR_RESET_TB)
+
+far-reset-plant: $(FAR_PLANT)/Vtb_far_reset
+	cd $(FAR_PLANT) && ./Vtb_far_reset | tee far_reset.log
+	grep -q '^FAIL no kept word replaced before it was passed on ([1-9]' $(FAR_PLANT)/far_reset.log
 
 icarus: $(RTL) $(TB)
 	mkdir -p $(BUILD)

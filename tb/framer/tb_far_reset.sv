@@ -474,6 +474,20 @@ module tb_far_reset;
     settings_output = dut.settings_link;
   end
 
+  // A handshake keeps a taken word four cycles and then passes it on. A word passed on must
+  // not have been replaced by a later take while it was kept.
+  int kept_overwrites = 0;
+
+  always @(posedge core_clk)
+    if (dut.core_side_reset_n && dut.status_crossing.staged_age[3] && !dut.wr_held &&
+        dut.status_crossing.staged_age[2:0] != '0)
+      kept_overwrites++;
+
+  always @(posedge link_sclk)
+    if (dut.link_side_reset_n && dut.settings_crossing.staged_age[3] && !dut.rd_held &&
+        dut.settings_crossing.staged_age[2:0] != '0)
+      kept_overwrites++;
+
   // counts
   // The link side's status words carry every event it counted, so the core's counters can
   // never run ahead of what the link side took. After a core reset they count from zero
@@ -864,6 +878,8 @@ module tb_far_reset;
     sweep("core reset across a return message", 1'b1, AT_MESSAGE, 1264, 1456, 2);
     sweep("core reset across a codeword burst", 1'b1, AT_CODEWORD, 0, 480, 3);
 
+    check($sformatf("no kept word replaced before it was passed on (%0d)", kept_overwrites),
+          kept_overwrites == 0);
     check($sformatf("ASIC took no codeword beyond its six (%0d bursts, %0d CRC errors)", asic.bursts,
                     asic.crc_errors), asic.overflows == 0);
 
