@@ -256,3 +256,17 @@ on seed 4). `make -C tb/framer ooc SEEDS="1 2 3"`, routed figures:
 | 3 | 188.89 MHz | 196.85 MHz | 173.76 MHz |
 
 `make -C tb/framer sim icarus` passes on the same commit.
+
+## Handshake words kept four cycles
+
+Commit d48435f. Each handshake's destination keeps a taken word four cycles before passing it on
+(ASIC link, Resets), which adds 111 flip-flops a channel. `make -C tb/framer ooc SEEDS="1 2 3"`,
+routed figures:
+
+| Seed | link_sclk | core_clk | link_sclk before (05105f2) |
+|---|---|---|---|
+| 1 | 184.40 MHz | 202.80 MHz | 181.19 MHz |
+| 2 | 185.63 MHz | 194.78 MHz | 198.26 MHz |
+| 3 | 188.08 MHz | 204.29 MHz | 188.89 MHz |
+
+Every seed keeps the 166 MHz and 100 MHz targets.
