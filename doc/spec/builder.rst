@@ -329,10 +329,30 @@ to place. The codeword ends on the first subcarrier where the sum reaches its co
 own profile's map, and after subcarrier N_sc - 1 the walk goes on at subcarrier 0 of the next
 symbol.
 
-An ``FW_SYMBOL`` descriptor is queued when the walk passes the last subcarrier of a symbol. It
-carries the symbol number, ``has_first``, and the subcarrier and seq of the first codeword that
-starts in the symbol (both zero without one). Descriptors go out between codewords, so a
-descriptor can reach the framer ahead of the codeword that crosses the end of its symbol.
+Every symbol gets one ``FW_SYMBOL`` descriptor. It carries the symbol number, ``has_first``, and
+the subcarrier and seq of the first codeword that starts in the symbol (both zero without one).
+The descriptor is queued in the cycle in which that first codeword is picked. A symbol in which no
+codeword starts gets its descriptor when the walk passes its last subcarrier. Descriptors go out
+between codewords and ahead of a codeword that waits in the packer, so a descriptor always reaches
+the framer before the codeword that it names.
+
+Descriptors used to be queued only when the walk passed the end of their symbol. The ASIC holds
+little more than the fill threshold, which is shorter than a symbol, so the codeword that crossed
+the end of a symbol was often picked only shortly before that symbol began. A fill codeword goes to
+the framer at once, and the descriptor then waited behind its whole burst. In the top-level bench
+the ASIC model took 7 of 205 descriptors of channel 1 in ``in_order_four_links`` up to 0.73 us after
+their symbol began, and in ``asic_map_rate`` 132 of 160 on channel 0 (3,716 subcarriers of 12 bits)
+up to 15.9 us late. Queued at the pick, the earliest of them reached the model 4.1 us before its
+symbol on channel 0 of ``asic_map_rate`` and 6.9 us before it on channel 1 of
+``in_order_four_links``. Over the 39 CI scenarios the late descriptors fell from 4,638 in 30 runs
+to 141 in 9, of which 129 follow the stall of ``asic_stall``.
+
+A descriptor can still be late when the first codeword of its symbol starts far into the symbol.
+The fill rule picks that codeword only about the fill time before its first subcarrier is due, and
+with the fill time shorter than a symbol that can be after the symbol began. The other 12 late
+descriptors of the CI runs were of this kind, up to 2.6 us late, each naming a codeword picked
+at a held span of zero that started 13.7 us or more into a 20 us symbol of 1,024 subcarriers. LATE_SYMBOLS counted 4 of them. Keeping them in time needs a pick rule that looks at
+the start of the next codeword's symbol rather than at its first subcarrier.
 
 The walk is a seven-stage pipeline (map read, two registers that merge the sixteen maps' read
 words, mask and pair sums, prefix sums, compare, end). The end of a codeword is acted on in the
@@ -352,6 +372,13 @@ no loaded subcarrier never ends a codeword, so the walk also stays less than 100
 the ASIC's last reported symbol, which keeps 8-bit symbol numbers unambiguous. A walk that an ASIC
 stall has left behind the ASIC's symbol reads as 128 or more symbols ahead and is never held.
 Its descriptors are counted in LATE_SYMBOLS.
+
+LATE_SYMBOLS compares the symbol of each descriptor, as it is queued, with the symbol of the last
+tick. The tick reaches the builder up to about 2.6 us after the ASIC's symbol began (two return
+messages and the crossing), and a queued descriptor can still wait behind codewords in the framer
+FIFO. The counter therefore shows a walk that has fallen behind the ASIC, and it does not count a
+descriptor that turns late after it is queued. Only the ASIC knows whether a descriptor came in
+time, and the top-level bench's ASIC model reports every late one.
 
 Maps and enables
 ----------------
@@ -490,7 +517,8 @@ Offset  Name            Bits  Reset    Use
 0x14    SYMBOLS         32    (ro)     descriptors queued
 0x15    FLUSHES         32    (ro)
 0x16    MAP_REJECTS     32    (ro)     map writes dropped
-0x17    LATE_SYMBOLS    32    (ro)     descriptors for a symbol the ASIC had already begun
+0x17    LATE_SYMBOLS    32    (ro)     descriptors queued for the symbol of the last tick or
+                                       an earlier one (Placement)
 ======  ==============  ====  =======  =====================================================
 
 The state field is 0 down, 1 flush, 2 waiting for the flush answer, 3 waiting for a symbol tick
@@ -505,11 +533,12 @@ These figures and behaviours of the ASIC and the framer are assumed and must be 
 - it loads subcarriers at an even rate and counts a codeword consumed once its last subcarrier is
   loaded,
 - it starts the stream at the symbol named in the first descriptor after a flush,
-- it needs a symbol's descriptor before that symbol begins. The first descriptor after a restart is
-  queued only when the walk passes the end of symbol S + restart lead, which on the densest map
-  with full fill codewords is after about three codewords. In the top-level bench it reached the
-  ASIC model 16 us before its symbol began. An ASIC that loads each symbol during the one before
-  would see it about 4 us late, and would need a restart lead of three,
+- it needs a symbol's descriptor before that symbol begins. The first descriptor after a restart,
+  for symbol S + restart lead, is queued with the first codeword, and in the top-level bench it
+  reached the ASIC model 38 us before its symbol began. An ASIC that loads each symbol during the
+  one before would have that one in time, but in steady operation descriptors reached the model as
+  little as 4.1 us ahead of their symbol, so such an ASIC would need the walk to run a symbol
+  further ahead,
 - the framer lowers ``timing_locked`` while its link domain is in reset, drops every word it
   reads while timing is lost, and presents ``consumed`` from the flush answer no later than the
   ``flush_done`` pulse.
@@ -521,7 +550,9 @@ Testbench
 accepts five words in twelve cycles (2.0 Gb/s), and an ASIC model that loads subcarriers at the
 symbol rate, reports its consumed count through 1.28 us messages and flags any codeword that is
 not complete when its first subcarrier is due. A reference walk over the same maps predicts every
-descriptor. The bench checks map write and readback with clamping, a rejected map write, the
+descriptor, and every codeword that starts a symbol must come after the descriptor that names it.
+The RTL that queued descriptors at the end of their symbol failed that check on 408 of 417 such
+codewords. The bench checks map write and readback with clamping, a rejected map write, the
 flush at bring-up, a bring-up with every profile disabled that sends nothing until the host
 enables one and then starts the walk from that tick, fill-only operation, codeword headers, data
 and shortened lengths, fill and stuffing bytes, seq order, descriptors, at most six outstanding
@@ -583,7 +614,10 @@ which must fail on the band case's check of six outstanding. ``make bad-stale`` 
 pick takes a partial winner chosen on flags from before the last walk (the pick never refuses a
 stale winner), which must fail on the stuffed codeword check. None may fail on another check,
 except the window copy on the underrun checks, since without the window the tiny codewords run the
-ASIC model dry.
+ASIC model dry. The model stops at an underrun, so the window copy may also fail the checks of the
+slow read-in and of every profile disabled in mid-run, which need the model running. Where it runs
+dry depends on the timing of every item on the output, and since descriptors leave at the pick it
+does so before the disable.
 
 Every command's ``cmd_limit`` is compared with 210 cycles, or floor(L / 4) + 23 where that is less,
 for the information bytes L of the codeword it became. ``fill_wanted`` is compared in every cycle
@@ -597,5 +631,5 @@ bad-limit`` one whose limit is floor(L / 4) + 29. They must fail on these checks
 
 This bench's ASIC model loads each symbol during the one before it, and the top-level bench's model
 (ASIC link section) loads it during the symbol itself and starts from the first descriptor it
-receives, so the two together cover both readings of the ASIC's timing except the restart lead
-noted above.
+receives, so the two together cover both readings of the ASIC's timing for codewords. Descriptors
+are judged on the top-level model's reading alone (Assumptions).

@@ -382,7 +382,7 @@ Scenarios
    * - Scenario
      - Requirement it covers
    * - ``in_order_four_links``
-     - one pseudowire spread over four links, in order
+     - one pseudowire spread over four links, in order, with ``+descriptors_on_time``
    * - ``out_of_order_four_links``
      - the same, out of order (0 to 90 us of link skew)
    * - ``lost_duplicate_late``
@@ -397,7 +397,7 @@ Scenarios
      - codewords spanning symbols
    * - ``asic_map_rate``
      - full, shortened and fill codewords on uniform maps of 6, 8 and 12 bits, with the ASIC models'
-       use times checked against the maps by ``tb/top/asic_rate.py``
+       use times checked against the maps by ``tb/top/asic_rate.py``, with ``+descriptors_on_time``
    * - ``small_behind_large``
      - a small in-order packet committed behind three 1,500-byte packets at 70% SRAM efficiency
    * - ``middle_of_three_lost``
@@ -568,10 +568,8 @@ Not covered yet
 * The bench has been seen to fail on bad inputs (a planted fault in a copy of ``rgmii_rx``, caught
   by ``make phy``; a capture phase of 165 degrees, caught by the SRAM port check; a doctored
   expectation, ``make planted``). The 23 earlier CI scenarios passed on the fixed-period ASIC
-  model. On the map-rate model only ``profiles_both_channels``, ``codewords_span_symbols``,
-  ``asic_stall``, ``small_behind_large``, ``timing_loss_regain``, ``reset_link0``, ``reset_core``
-  and ``asic_map_rate`` have been run with the current builder, and ``in_order_four_links`` with
-  the builder before its last change. All of them pass, and the others have not been run on it.
+  model. All 39 scenarios of ``ci.list`` have been run on the map-rate model with the builder that
+  queues descriptors at the pick, and they pass.
 * The ASIC model uses codewords at the maps' rate on a bench clock of 10 ns, so a codeword is used
   up to 10 ns after its last subcarrier's time. ``asic_map_rate`` checks the use times of full,
   shortened and fill codewords on three uniform maps against the maps' arithmetic

@@ -3,8 +3,9 @@
 // A codeword is laid on the symbol's data subcarriers in its own profile's bit-loading map,
 // from the subcarrier after the end of the previous codeword. We read one map word (nine
 // subcarriers) a cycle, mask the subcarriers outside the codeword and the symbol, form the
-// prefix sums and compare them with the coded bits still to place. A symbol descriptor is
-// queued once the walk has passed the last subcarrier of its symbol.
+// prefix sums and compare them with the coded bits still to place. A symbol's descriptor is
+// queued at the pick of the first codeword that starts in it, or once the walk has passed the
+// symbol's last subcarrier when no codeword starts there.
 module builder_placement
   import rphy_pkg::*;
 (
@@ -267,18 +268,27 @@ module builder_placement
   assign span_next  = (span_sum > 17'h1FFFF - 17'd9) ? 17'h1FFFF : span_sum + 17'(lanes_used);
   assign span       = span_sum - 17'(span_trim);
 
-  // first codeword start of the walk's current symbol
-  logic        first_valid;
-  logic [12:0] first_subcarrier;
-  logic [15:0] first_seq;
+  // A codeword that starts a symbol queues the symbol's descriptor in the cycle of its pick, so
+  // that the descriptor leaves ahead of the codeword. Queued at the symbol's end instead, it waited
+  // behind a codeword already on its way and could reach the ASIC after the symbol began.
+  logic        first_queued;
+  logic        start_push;
+  logic        end_push;
+
+  assign start_push = job_start && !first_queued && !clear;
+  assign end_push   = symbol_end && !first_queued && !clear;
 
   fw_symbol_t  closed;
   always_comb begin
-    closed            = '0;
-    closed.symbol     = end_tag.symbol;
-    closed.has_first  = first_valid;
-    closed.subcarrier = first_valid ? first_subcarrier : 13'd0;
-    closed.seq        = first_valid ? first_seq : 16'd0;
+    closed = '0;
+    if (start_push) begin
+      closed.symbol     = next_symbol;
+      closed.has_first  = 1'b1;
+      closed.subcarrier = next_base + 13'(next_low);
+      closed.seq        = job_seq;
+    end else begin
+      closed.symbol     = end_tag.symbol;
+    end
   end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -294,14 +304,12 @@ module builder_placement
       next_base        <= '0;
       next_low         <= '0;
       next_count       <= 13'd4096;
-      first_valid      <= 1'b0;
-      first_subcarrier <= '0;
-      first_seq        <= '0;
+      first_queued     <= 1'b0;
     end else begin
       done <= 1'b0;
       if (clear) begin
-        busy        <= 1'b0;
-        first_valid <= 1'b0;
+        busy         <= 1'b0;
+        first_queued <= 1'b0;
         if (restart) begin
           next_symbol <= restart_symbol;
           next_word   <= '0;
@@ -315,11 +323,7 @@ module builder_placement
         remaining    <= job_bits;
         span_sum     <= '0;
         span_trim    <= '0;
-        if (!first_valid) begin
-          first_valid      <= 1'b1;
-          first_subcarrier <= next_base + 13'(next_low);
-          first_seq        <= job_seq;
-        end
+        first_queued <= 1'b1;
       end else begin
         // compare stage
         if (compare_valid) begin
@@ -328,7 +332,7 @@ module builder_placement
         end
 
         // end stage
-        if (symbol_end) first_valid <= 1'b0;
+        if (symbol_end) first_queued <= 1'b0;
         if (kill) begin
           busy      <= 1'b0;
           done      <= 1'b1;
@@ -363,11 +367,11 @@ module builder_placement
   logic        queue_pop;
   logic [7:0]  closed_ahead;
 
-  assign queue_push    = symbol_end && !clear;
+  assign queue_push    = start_push || end_push;
   assign queue_pop     = desc_valid && desc_ready;
   assign desc_valid    = queue_count != 4'd0;
   assign desc          = queue[queue_head];
-  assign closed_ahead  = end_tag.symbol - asic_symbol;
+  assign closed_ahead  = closed.symbol - asic_symbol;
 
   always_ff @(posedge core_clk) begin
     if (queue_push) queue[queue_tail] <= closed;

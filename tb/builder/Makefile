@@ -23,7 +23,8 @@ bad: $(OUT)/Vtb_builder
 # the copy's folder, and must fail on the checks that FAIL_<name> names and on no other (ONLY_<name>).
 # Without the window the tiny codewords run the ASIC model dry,
 # which is what the window is there to prevent, so the window copy may fail the underrun checks,
-# and the slow read-in, which needs an ASIC model that has not stopped on an underrun.
+# and the slow read-in and the disable in mid-run, which need an ASIC model that has not stopped
+# on an underrun.
 #   window  every timed-out profile's shortened codeword fits the cover window
 #   cap     an outstanding codeword counts its span, up to the 11-bit term's 2,047, not at most the cap
 #   half    the cap is half the threshold alone, so a full codeword on a 12-bit band leaves six
@@ -38,7 +39,7 @@ EDIT_window = test $$(grep -c '^ *fits\[p\] <= bytes\[p\] >= fit_bytes;$$' build
 	    && sed -i "s/^\( *fits\[p\] <= \)bytes\[p\] >= fit_bytes;$$/\11'b1;/" builder_scheduler.sv \
 	    && grep -q "fits\[p\] <= 1'b1;" builder_scheduler.sv
 FAIL_window = cover window: shortened seq
-ONLY_window = cover window\|ran dry\|slow read-in
+ONLY_window = cover window\|ran dry\|slow read-in\|profile is disabled\|profile disabled\|after the enable\|after the re-enable
 
 EDIT_cap = test $$(grep -c "(|spans\[i\]\[16:11\] || spans\[i\]\[10:0\] >= cap) ? cap : spans\[i\]\[10:0\];$$" builder_scheduler.sv) -eq 1 \
 	    && sed -i "s/(|spans\[i\]\[16:11\] || spans\[i\]\[10:0\] >= cap) ? cap : spans\[i\]\[10:0\];$$/|spans[i][16:11] ? 11'h7FF : spans[i][10:0];/" builder_scheduler.sv \

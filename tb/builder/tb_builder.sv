@@ -334,6 +334,10 @@ module tb_builder;
   int          max_outstanding = 0;
   bit          restart_pending = 1'b0;
 
+  // last codeword named by a descriptor since the flush, which must come before the codeword
+  int          named_seq = -1;
+  int          named_checks = 0;
+
   task automatic reference_walk(input int profile, input int bits, input int seq);
     int sum;
     if (!walk_first_valid) begin
@@ -912,6 +916,7 @@ module tb_builder;
           playing = 1'b0;
           expected_desc.delete();
           received_desc.delete();
+          named_seq = -1;
           restart_pending = 1'b0;
         end
         FW_SYMBOL: begin
@@ -921,6 +926,7 @@ module tb_builder;
           check(!expect_flush && data_left == 0, "descriptor before the flush or inside a codeword");
           got.symbol = body.symbol; got.has_first = body.has_first;
           got.subcarrier = body.subcarrier; got.seq = body.seq;
+          if (body.has_first) named_seq = int'(body.seq);
           received_desc.push_back(got);
           compare_descriptors();
         end
@@ -933,6 +939,11 @@ module tb_builder;
           data_left <= (int'(current_cw.info_len) + 7) / 8;
           cw_bytes.delete();
           check_stuffed_pick();
+          if (!walk_first_valid) begin
+            named_checks++;
+            check(named_seq == int'(current_cw.seq),
+                  $sformatf("seq %0d starts symbol %0d before its descriptor", current_cw.seq, walk_symbol & 255));
+          end
           reference_walk(int'(current_cw.profile), 8 * int'(current_cw.info_len) + CW_PARITY_BITS,
                          int'(current_cw.seq));
           judge_pick();
@@ -1679,6 +1690,8 @@ module tb_builder;
     $display("codewords %0d, fill %0d, shortened %0d, stuffed %0d, symbol descriptors %0d, max outstanding %0d",
              received_cw, received_fill, received_short, received_stuffed, value, max_outstanding);
     check(max_outstanding <= 6, "at most six codewords outstanding");
+    $display("descriptors: %0d codewords that start a symbol judged", named_checks);
+    check(named_checks > 0, "descriptors: a codeword that starts a symbol was judged");
     check(stuffed_checked > 0 && stuffed_over == 0,
           $sformatf("stuffing: %0d of %0d stuffed codewords arrived with the held span at or above the threshold",
                     stuffed_over, stuffed_checked));

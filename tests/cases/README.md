@@ -92,7 +92,7 @@ x ^= x << 5` on 32 bits, starting at the seed), one step a byte, taking the low 
 
 | Scenario | What it covers |
 |---|---|
-| in_order_four_links | one pseudowire over four links in order, two flows on two profiles |
+| in_order_four_links | one pseudowire over four links in order, two flows on two profiles, run with `+descriptors_on_time` |
 | out_of_order_four_links | the same with 0 to 90 us of link skew |
 | lost_duplicate_late | lost packets, a duplicate behind a gap, a duplicate of a released packet, a late packet |
 | bad_frames | bad FCS, bad segment table, unknown session, wrong MAC, bad IP checksum, wrong port, IPv4 options, VLAN tags |
@@ -106,7 +106,7 @@ x ^= x << 5` on 32 bits, starting at the seed), one step a byte, taking the low 
 | link_down_up | link 2 down for 1 ms in mid-traffic |
 | asic_stall | channel 0's ASIC stalls for 300 us |
 | timing_loss_regain | channel 1 loses symbol timing for 400 us |
-| asic_map_rate | uniform maps of 12 and 6 bits on channel 0 and 8 bits on channel 1, so that the ASIC models' use times can be checked against the maps |
+| asic_map_rate | uniform maps of 12 and 6 bits on channel 0 and 8 bits on channel 1, so that the ASIC models' use times can be checked against the maps, run with `+descriptors_on_time` |
 | timing_loss_asic1 | channel 1 loses symbol timing for 200 us under the steady traffic of the reset cases |
 | reset_link0_quiet, reset_link1_quiet, timing_loss_asic1_quiet | the traffic of reset_link0, reset_link1 and timing_loss_asic1 without the event, for `tb/top/compare_channel.py` on the other channel |
 | histogram_captures | four captures of one pseudowire's latency histogram under traffic, each read with its snapshot and bins |
