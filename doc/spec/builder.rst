@@ -336,23 +336,20 @@ codeword starts gets its descriptor when the walk passes its last subcarrier. De
 between codewords and ahead of a codeword that waits in the packer, so a descriptor always reaches
 the framer before the codeword that it names.
 
-Descriptors used to be queued only when the walk passed the end of their symbol. The ASIC holds
-little more than the fill threshold, which is shorter than a symbol, so the codeword that crossed
-the end of a symbol was often picked only shortly before that symbol began. A fill codeword goes to
-the framer at once, and the descriptor then waited behind its whole burst. In the top-level bench
-the ASIC model took 7 of 205 descriptors of channel 1 in ``in_order_four_links`` up to 0.73 us after
-their symbol began, and in ``asic_map_rate`` 132 of 160 on channel 0 (3,716 subcarriers of 12 bits)
-up to 15.9 us late. Queued at the pick, the earliest of them reached the model 4.1 us before its
-symbol on channel 0 of ``asic_map_rate`` and 6.9 us before it on channel 1 of
-``in_order_four_links``. Over the 39 CI scenarios the late descriptors fell from 4,638 in 30 runs
-to 141 in 9, of which 129 follow the stall of ``asic_stall``.
+The ASIC holds little more than the fill threshold, which is shorter than a symbol, so the first
+codeword of a symbol is often picked only shortly before that symbol begins. Queued at the end of
+the symbol, the descriptor would wait behind that codeword's burst and arrive late. Queued at the
+pick, it reached the top-level bench's ASIC model at least 4.1 us before its symbol on the densest
+map (``asic_map_rate``, channel 0).
 
 A descriptor can still be late when the first codeword of its symbol starts far into the symbol.
 The fill rule picks that codeword only about the fill time before its first subcarrier is due, and
-with the fill time shorter than a symbol that can be after the symbol began. The other 12 late
-descriptors of the CI runs were of this kind, up to 2.6 us late, each naming a codeword picked
-at a held span of zero that started 13.7 us or more into a 20 us symbol of 1,024 subcarriers. LATE_SYMBOLS counted 4 of them. Keeping them in time needs a pick rule that looks at
-the start of the next codeword's symbol rather than at its first subcarrier.
+with the fill time shorter than a symbol that can be after the symbol began. In the 39 CI
+scenarios 12 descriptors were late this way, up to 2.6 us, each naming a codeword picked at a held
+span of zero that started 13.7 us or more into a 20 us symbol of 1,024 subcarriers, and
+LATE_SYMBOLS counted 4 of them. The other late descriptors of those runs, 129, follow the stall of
+``asic_stall``. Keeping them all in time needs a pick rule that looks at the start of the next
+codeword's symbol rather than at its first subcarrier.
 
 The walk is a seven-stage pipeline (map read, two registers that merge the sixteen maps' read
 words, mask and pair sums, prefix sums, compare, end). The end of a codeword is acted on in the
@@ -551,8 +548,7 @@ accepts five words in twelve cycles (2.0 Gb/s), and an ASIC model that loads sub
 symbol rate, reports its consumed count through 1.28 us messages and flags any codeword that is
 not complete when its first subcarrier is due. A reference walk over the same maps predicts every
 descriptor, and every codeword that starts a symbol must come after the descriptor that names it.
-The RTL that queued descriptors at the end of their symbol failed that check on 408 of 417 such
-codewords. The bench checks map write and readback with clamping, a rejected map write, the
+The bench checks map write and readback with clamping, a rejected map write, the
 flush at bring-up, a bring-up with every profile disabled that sends nothing until the host
 enables one and then starts the walk from that tick, fill-only operation, codeword headers, data
 and shortened lengths, fill and stuffing bytes, seq order, descriptors, at most six outstanding
@@ -616,8 +612,7 @@ stale winner), which must fail on the stuffed codeword check. None may fail on a
 except the window copy on the underrun checks, since without the window the tiny codewords run the
 ASIC model dry. The model stops at an underrun, so the window copy may also fail the checks of the
 slow read-in and of every profile disabled in mid-run, which need the model running. Where it runs
-dry depends on the timing of every item on the output, and since descriptors leave at the pick it
-does so before the disable.
+dry depends on the timing of every item on the output, and it does so before the disable.
 
 Every command's ``cmd_limit`` is compared with 210 cycles, or floor(L / 4) + 23 where that is less,
 for the information bytes L of the codeword it became. ``fill_wanted`` is compared in every cycle
