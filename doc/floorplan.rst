@@ -269,13 +269,13 @@ Routed placement
 ================
 
 .. image:: ../runs/placement.png
-   :alt: Placement of release 1.2, seed 2, one dot per placed cell coloured by unit
+   :alt: Placement of release 1.4, seed 2, one dot per placed cell coloured by unit
 
-The picture is the routed placement of release 1.2 (commit 6a6c1ac, seed 2, run 40), drawn by
+The picture is the routed placement of release 1.4 (commit ee5a91b, seed 2, run 43), drawn by
 ``flow/placement_png.py`` at one 4-pixel square per tile. The links (orange) hold the left edge,
 with their receive logic in ``rx_links`` and their transmitters below it. The read DMA and profile
 buffers (green) fill the upper middle and the right, with the latency monitor and the register
-logic (grey) in the middle of them, and the reorder engine (red) sits in the lower left. Channel
+logic (grey) in the middle of them, and the reorder engine (red) sits in the lower left and middle. Channel
 0's builder (dark purple) lies between the links and the reorder engine, and channel 1's (light
 purple) in the lower right. The framers (brown) keep their regions at the left and right edges,
 and the SRAM banks and port (blue) line the top edge.
@@ -283,25 +283,29 @@ and the SRAM banks and port (blue) line the top edge.
 Results
 =======
 
-Release 1.3 was placed with these tables, unchanged since release 1.0, by the static placer and
-routed by router2 with its timing-driven ripup, seeds 1 to 4 (``runs/release.md``, run 42 in
-``runs/full_pnr.md``). Every seed meets every clock, setup and hold, and seeds 1 and 4 keep the
-release's 0.3 ns margin on every clock. Achieved MHz (bold where met):
+Release 1.4 was placed with these tables, unchanged since release 1.0, by the static placer and
+routed by router2 with its timing-driven ripup, seeds 1 to 4 (``runs/release.md``, run 43 in
+``runs/full_pnr.md``). Seeds 1, 2 and 4 meet every clock, setup and hold, and seed 4 keeps the
+release's 0.3 ns margin on every clock. Seed 3 misses ``sram_clk`` by 0.250 ns on bank A's
+half-cycle path from the falling-edge read register into ``rdata``, which the placer put 51 columns
+apart inside ``bank_a``. Achieved MHz (bold where met):
 
 .. csv-table::
    :header: Clock, Target, Seed 1, Seed 2, Seed 3, Seed 4
 
-   ``core_clk``, 75.00, **81.79**, **83.64**, **79.70**, **77.15**
-   ``sram_clk``, 133.33, **151.22**, **154.11**, **180.02**, **160.57**
-   ``gtx_clk``, 125.00, **146.33**, **140.17**, **143.99**, **160.62**
-   ``link_sclk[0]``, 125.00, **134.92**, **128.42**, **127.86**, **141.08**
-   ``link_sclk[1]``, 125.00, **139.35**, **143.49**, **159.11**, **134.54**
-   ``rgmii_rxc[0]``, 125.00, **149.37**, **162.50**, **154.08**, **156.45**
-   ``rgmii_rxc[1]``, 125.00, **144.24**, **164.72**, **161.89**, **149.93**
-   ``rgmii_rxc[2]``, 125.00, **147.02**, **149.16**, **159.11**, **149.54**
-   ``rgmii_rxc[3]``, 125.00, **132.63**, **174.70**, **158.50**, **162.92**
+   ``core_clk``, 75.00, **78.90**, **76.07**, **80.52**, **76.97**
+   ``sram_clk``, 133.33, **169.12**, **161.42**, 129.03, **162.55**
+   ``gtx_clk``, 125.00, **162.55**, **135.46**, **142.03**, **146.11**
+   ``link_sclk[0]``, 125.00, **128.04**, **146.67**, **131.77**, **137.48**
+   ``link_sclk[1]``, 125.00, **149.08**, **138.91**, **136.18**, **130.65**
+   ``rgmii_rxc[0]``, 125.00, **170.42**, **139.28**, **148.72**, **132.52**
+   ``rgmii_rxc[1]``, 125.00, **157.70**, **163.35**, **158.45**, **164.47**
+   ``rgmii_rxc[2]``, 125.00, **155.50**, **162.52**, **162.76**, **171.29**
+   ``rgmii_rxc[3]``, 125.00, **131.44**, **164.47**, **139.14**, **160.85**
 
-Utilization on seed 2 is 65,410 logic cells (78.2%), 41,234 flip-flops and 180 of 208 block RAMs.
+Utilization on seed 2 is 65,467 logic cells (78.3%), 41,414 flip-flops and 180 of 208 block RAMs.
+Release 1.3 (run 42) met every clock on every seed with 65,410 logic cells, and seeds 1 and 4 kept
+the margin.
 Release 1.2 (run 40) met every clock on every seed with 65,923 logic cells, and seed 4 alone kept the
 margin.
 Release 1.1 (run 35) met every clock on every seed with 63,025 logic cells.

@@ -62,9 +62,9 @@ floorplan tables, the logic in each region, the pins, the out-of-context targets
 against the routed delays, draws the placement, runs the full-rate scenarios, coverage, the netlist smoke
 test and the Icarus four-state run, and packs the bitstream. It starts from an empty `build/` and runs
 every stage in the checkout. Once synthesis is done, the seeds, full rate, coverage, the Icarus runs
-and the netlist test run side by side on about 15 cores. Release 1.3's run took 36 minutes on this
-machine with a CI run sharing it for the first 14 (`runs/release.md`), set by synthesis, the slowest
-seed and the Icarus smoke run (25 minutes) beside them. The latency table of `runs/latency.md` is
+and the netlist test run side by side on about 15 cores. Release 1.4's run took 38 minutes on this
+machine with the latency table sharing it (`runs/release.md`), set by synthesis, the slowest seed
+and the Icarus smoke run (26 minutes) beside them. The latency table of `runs/latency.md` is
 not part of it.
 
 `make pnr` places with the floorplan of `flow/floorplan.py`, and `make depth` lists the deepest logic of
@@ -73,40 +73,30 @@ stage is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.3 is commit 34c87a5. It mends five defects of release 1.2 (design review rows D1 to D5,
-`runs/defects.md`): `led[1]` low while the board reset is held, event toggles that counted phantom
-events when their two domains were reset apart, a link reset that cleared core registers
-asynchronously, a DEPI packet with an empty payload written to the ring, and a backlog of short
-DOCSIS frames that ran the ASIC dry. It adds the netlist check of reset-domain crossings (`make
-resets`), and it brings the image's growth over release 1.0 under the requirements' cap of a tenth
-(`runs/growth.md`). The pins, clock constraints and floorplan tables are release 1.0's, unchanged
-and checked in CI, and the image was placed and routed anew, so no engineering change order or
-patch script belongs to this release. `make full` ran in a fresh clone of 34c87a5 with an empty
-build folder, every stage in that clone (`runs/release.md`): every clock meets, setup and hold, on
-all four seeds with seed 2 committed before the run, and every other check of the requirements'
-release bar passes, but the 0.3 ns margin is met on two seeds of four (Open, below).
+Release 1.4 is commit ee5a91b. It mends a fault of release 1.3's framer that a bench written from
+the ASIC link section's Resets paragraphs found (design review row D6, `runs/far_reset.md`): a
+reset of one framer domain while a status or settings word was crossing cleared the word's hold
+under the far side's load, so the core took the link side's reset word two edges early and the link
+side took the default settings before its clear. Each handshake now keeps a taken word four cycles
+and drops it if the far reset has reached the FIFO's hold. It also queues each symbol's descriptor
+at the pick of the symbol's first codeword, so the descriptor leaves ahead of that codeword
+(`runs/late_descriptors.md`); the ASIC models' late descriptors over the CI scenarios fell from
+4,638 to 141, and two more scenarios now fail on any. The pins, clock constraints and floorplan
+tables are release 1.0's, unchanged and checked in CI, and the image was placed and routed anew, so
+no engineering change order or patch script belongs to this release. `make full` ran in a fresh
+clone of ee5a91b with an empty build folder, every stage in that clone (`runs/release.md`): the
+committed seed 2 and seeds 1 and 4 meet every clock, setup and hold, which is the requirements'
+release bar, and seed 3 misses sram_clk by 0.250 ns (Open, below). Every other check of the
+release bar passes, and the 0.3 ns margin is met on one seed of four.
 
-The short-frame fix is the read-in limit (Codeword builder section, Fill, credit and stuffing, and
-Egress, queues and the read side). A codeword of 6-byte frames took about 1,200 cycles to read in,
-because the profile buffer's reader spends three or four cycles on every frame's header, and the
-builder takes no pick, fill included, until a read-in ends. While the held span, less the codeword
-being read in, is below the fill threshold, the profile buffer now ends a command at the first frame
-that would take it past the command's limit (the smaller of 210 cycles and floor(L / 4) + 23 for L
-information bytes), and the packer stuffs the rest of the codeword. The design was given to a reader
-who had not written it, whose two serious findings shaped the limit per command and the flag (rows
-L1 to L5).
+Release 1.3 is commit 34c87a5, release 1.2 commit 6a6c1ac, release 1.1 commit ef2c4dd and release
+1.0 commit a536291 (`runs/release.md`). Figures name the run record they come from, and each record
+names its commit.
 
-Release 1.2 is commit 6a6c1ac, release 1.1 commit ef2c4dd and release 1.0 commit a536291
-(`runs/release.md`). Figures name the run record they come from, and each record names its commit.
-
-CI on commit 34c87a5 (`.ci/run` from a fresh clone with an empty HOME) printed `157 passed, 1
-failed` in 13 minutes 54 seconds beside the release run: the planted row `top/latency_monitor-bad`
-passed, because its +2 us plant on a monitor figure lay inside the comparison's 1.5 us tolerance on
-this RTL's run; the next commit plants +3 (`runs/monitor_check.md`). On 480f441, with that plant, it
-printed `158 passed, 0 failed` in 12 minutes 53 seconds, and on 13c64a0, the last commit that
-changed a check (the reset check's table reader), `158 passed, 0 failed` in 12 minutes 41 seconds.
-Later commits change documents only. The figures in this README come from release 1.3's records
-named beside them. The known misses list is empty.
+CI on commit ee5a91b (`.ci/run` from a fresh clone with an empty HOME) printed `162 passed, 0
+failed` in 14 minutes 42 seconds, beside the latency table of the same RTL. Later commits change records and documents only.
+The figures in this README come from release 1.4's records named beside them, except where an item
+names another release. The known misses list is empty.
 
 ### Met
 
@@ -126,19 +116,20 @@ named beside them. The known misses list is empty.
   a forwarding miss, a wrapping count), and the top-level scenarios compare the bins read over SPI
   with the bench's own latencies (`runs/histograms_top.md`).
 - The upgrade's growth over release 1.0, on seed 2 of each (`runs/growth.md`, `runs/release.md`):
-  release 1.3 has 65,410 logic cells and 180 block RAMs against release 1.0's 60,476 and 177, so
-  it grows by 4,934 logic cells and 3 block RAMs, inside the requirements' tenth of 5,060 LUTs and
-  13 block RAMs. Release 1.2 had grown by 5,447. The monitor's host and count logic was trimmed and
-  its two entry updates made one, and the cover window's terms and sums were narrowed to the cap's
-  11 bits, which more than paid for the about 640 cells of the five mends.
-- Timing closure on release 1.3 (`runs/release.md`, run 42 of `runs/full_pnr.md`): all four seeds
-  meet every clock, setup and hold. On the committed seed 2: core_clk 83.64 MHz (1.377 ns of
-  slack), sram_clk 154.11, gtx_clk 140.17, link_sclk[0] and [1] 128.42 and 143.49, rgmii_rxc[0] to
-  [3] 162.50, 164.72, 149.16 and 174.70. Utilization on seed 2: 65,410 logic cells with carry and
-  RAM (78.2%), 41,234 flip-flops (49.3%), 180 of 208 block RAMs, all four PLLs and 197 I/O. core_clk
-  keeps the 0.3 ns margin on every seed (0.371 ns at least), which it missed on three seeds of
-  release 1.2, and seeds 1 and 4 keep it on every clock. Earlier releases' figures are in
-  `runs/release.md`.
+  release 1.4 has 65,467 logic cells and 180 block RAMs against release 1.0's 60,476 and 177, so
+  it grows by 4,991 logic cells and 3 block RAMs, inside the requirements' tenth of 5,060 LUTs and
+  13 block RAMs. Release 1.2 had grown by 5,447 and release 1.3 by 4,934; the monitor's host and
+  count logic was trimmed and its two entry updates made one, and the cover window's terms and sums
+  were narrowed to the cap's 11 bits, which more than paid for the about 640 cells of release 1.3's
+  mends.
+- Timing closure on release 1.4 (`runs/release.md`, run 43 of `runs/full_pnr.md`): the committed
+  seed 2 and seeds 1 and 4 meet every clock, setup and hold, which is the requirements' bar of the
+  committed seed and one other; seed 3 misses sram_clk (Open). On the committed seed 2: core_clk
+  76.07 MHz (0.188 ns of slack), sram_clk 161.42, gtx_clk 135.46, link_sclk[0] and [1] 146.67 and
+  138.91, rgmii_rxc[0] to [3] 139.28, 163.35, 162.52 and 164.47. Utilization on seed 2: 65,467
+  logic cells with carry and RAM (78.3%), 41,414 flip-flops (49.5%), 180 of 208 block RAMs, all
+  four PLLs and 197 I/O. Seed 4 keeps the 0.3 ns margin on every clock. Release 1.3 met every clock
+  on all four seeds (run 42), and earlier releases' figures are in `runs/release.md`.
 - Out of context, a third above each clock on seeds 1, 2 and 3 (MHz):
 
   | Unit | Target | Seed 1 | Seed 2 | Seed 3 | Record |
@@ -164,6 +155,8 @@ named beside them. The known misses list is empty.
   | codeword builder at release 1.3 (read-in limit, window narrowed, 35f140e) | 100 | 113.78 | 105.14 | stopped in placement | `runs/ooc_builder.md` |
   | profile buffer at release 1.3 (read-in limit, 35f140e) | 100 | 118.13 | 121.14 | 119.70 | `runs/ooc_profile_buffer.md` |
   | latency monitor at release 1.3 (one entry update, 49c08f4) | 100 | 107.56 | 114.35 | 109.21 | `runs/ooc_monitor.md` |
+  | codeword builder at release 1.4 (descriptor queued at the pick, ee5a91b) | 100 | 115.81 | 116.78 | 118.43 | `runs/ooc_builder.md` |
+  | framer, link_sclk (handshake words kept four cycles, d48435f) | 166 | 184.40 | 185.63 | 188.08 | `runs/ooc_framer.md` |
 
 - Every clock crossing of the netlist is a listed structure (`make crossings`), and every related
   clock crossing is bounded in the routed delays of the release's seed 2 (`runs/release.md`); the
@@ -172,7 +165,7 @@ named beside them. The known misses list is empty.
   stage, buses only from registers that `make gray` proves by k-induction change one bit per clock
   (FIFO pointers, request phases and reset echoes, retired counts and each link's Gray copy of the
   time base), and FIFO RAM reads only behind their own proven write pointer. All 1,366 crossing
-  cells of release 1.3 pass, and planted faults fail: a LUT ahead of a first stage inside the
+  cells of release 1.4 pass, and planted faults fail: a LUT ahead of a first stage inside the
   synchronizer's own file (structures-lut-bad), a second load on a first stage
   (structures-load-bad), an in-place synchronizer (structures-bad), binary FIFO pointers
   (gray-bad) and an echo that loads the far phase whole (gray-echo-bad). The check refused 96
@@ -191,10 +184,16 @@ named beside them. The known misses list is empty.
   leave channel 0's codewords and descriptors identical to the same runs without them, as a link 0
   reset does for channel 1.
 - No asynchronous clear asserted from another clock leaves a register of its domain that samples
-  the cleared registers running (`make resets`, 18 clears on release 1.3, with a planted event clear
+  the cleared registers running (`make resets`, 18 clears on release 1.4, with a planted event clear
   that must fail and 17 unit tests; design review row D3). The framer's crossing resets are
   registers of their own side, set at once by their own reset and at an edge by the framer FIFO's
-  hold, so a link reset drops `timing_locked` in the core from the fourth or fifth core edge.
+  hold, so a link reset drops `timing_locked` in the core from the fourth or fifth core edge. Each
+  framer handshake keeps a taken word four cycles and drops it if that hold rises, so a far reset
+  that clears a word's hold under its load changes nothing on the other side:
+  `bench-framer-far-reset` sweeps each domain's reset alone 450 times across both handshakes, a
+  return message and a codeword burst, failed 16 checks on release 1.3's RTL and passes 111 now, and
+  a copy whose next word comes before a kept one leaves must fail (design review row D6,
+  `runs/far_reset.md`).
 - MISO is released while CS_n is high, on the same pin and I/O standard, shown in the four-state
   Icarus check with a planted always-driven MISO that fails, and in the pin and bank plan.
 - The clock constraints are checked against the specification's clock plan, and the timing report
@@ -217,25 +216,26 @@ named beside them. The known misses list is empty.
   empty after it, the frames after it in exactly the later captures, with three planted rows that
   must fail; design review row C4), the ASIC model's map rate, the LEDs while the board reset is
   held (`board_reset_held`) and a backlog of 6-byte frames on 3.2 us symbols with every descriptor
-  on time (`short_frames_6`). Each unit bench, the monitor's written from its specification, fails
+  on time (`short_frames_6`), which `in_order_four_links` and `asic_map_rate` now require too, with
+  planted rows of the LED and descriptor checks that must fail. Each unit bench, the monitor's written from its specification, fails
   on its planted inputs. The tests of the five defects each failed on release 1.2's RTL
   (`runs/defects.md`).
-- Latency on the map-rate ASIC model, every row of the table with three seeds, 78 runs on commit
-  4b93396, whose RTL is release 1.3's (`runs/latency.md`, Release 1.3): every mix of one to ten
-  profiles at 1.4 Gb/s on the densest map meets 50 us with both payloads (ten profiles 46.7 us at
-  worst, eight with 256-byte payloads 39.2 us), and every row that met 50 us on release 1.2 still
-  does (44.2 us at worst, one profile on the exact map). Twelve profiles reach 52.7 us and sixteen
-  69.9 us, inside the Codeword builder section's estimates of 63.1 and 75.8 us. Every run passed the
-  model's check, so no ASIC model ran dry, and in every run the monitor's entries and the histograms
-  read over SPI match the bench's own latencies. Release 1.2's table is in the same record.
-- Full rate on release 1.3's clean checkout (`runs/release.md`): all four links at 2.8 Gb/s for 2
+- Latency on the map-rate ASIC model, every row of the table with three seeds, 78 runs on release
+  1.4's commit ee5a91b (`runs/latency.md`, Release 1.4): every mix of one to ten profiles at 1.4
+  Gb/s on the densest map meets 50 us with both payloads (ten profiles 46.9 us at worst, eight with
+  256-byte payloads 40.8 us), and every row that met 50 us on release 1.3 still does (44.2 us at
+  worst, one profile on the exact map). Twelve profiles reach 52.8 us and sixteen 69.9 us, inside
+  the Codeword builder section's estimates of 63.1 and 75.8 us. Every run passed the model's check,
+  so no ASIC model ran dry, and in every run the monitor's entries and the histograms read over SPI
+  match the bench's own latencies. Earlier releases' tables are in the same record.
+- Full rate on release 1.4's clean checkout (`runs/release.md`): all four links at 2.8 Gb/s for 2
   ms, with and without a 100 us burst and with the SRAM at full and at 70% efficiency, deliver every
-  frame checked, with no PAUSE and no drop, at 1.392 to 1.428 Gb/s a channel, as on release 1.2
-  (`runs/full_rate.md`). The first attempt of release 1.1 (839ace0) missed on channel 0 of the 70%
+  frame checked, with no PAUSE and no drop, at 1.392 to 1.428 Gb/s a channel, as on releases 1.2 and
+  1.3 (`runs/full_rate.md`). The first attempt of release 1.1 (839ace0) missed on channel 0 of the 70%
   run without a burst, at 1.3795 Gb/s against 1.38 (design review row R1).
-- The 39 scenarios of the coverage list cover 93.7% of the RTL's lines (5,193 of 5,540) against the
-  90% target, on release 1.3's clean checkout (`runs/release.md`).
-- The smoke scenario passes on the synthesized netlist of release 1.3 (342 checks), and in Icarus
+- The 39 scenarios of the coverage list cover 93.7% of the RTL's lines (5,196 of 5,543) against the
+  90% target, on release 1.4's clean checkout (`runs/release.md`).
+- The smoke scenario passes on the synthesized netlist of release 1.4 (342 checks), and in Icarus
   with four-state values (343 checks, no unknown control output from the first ID read on), where a
   planted unknown LED fails as it must (`runs/icarus.md`, `runs/release.md`). The four-state check
   after reset (xcheck) passes in CI, with MISO's release.
@@ -254,7 +254,8 @@ named beside them. The known misses list is empty.
   the window (bench-builder-bad-window), leave its terms uncapped (bench-builder-bad-cap), cap at
   half the threshold alone (bench-builder-bad-half) and take a stale winner
   (bench-builder-bad-stale).
-  Release 1.2's defects (D1 to D5) each have a test that failed on release 1.2's RTL, and the
+  Release 1.2's defects (D1 to D5) each have a test that failed on release 1.2's RTL, the far-reset
+  window (D6) one that failed on release 1.3's, and the
   review of the read-in limit (L1 to L5) has its covers in the egress bench's read-in test (the
   bound at the ports for every frame length, the refund, the head left for the next command, with
   planted copies of a late limit and a missing refund) and the builder bench's checks of
@@ -278,7 +279,7 @@ The known issues, each with its reason:
 - **The cover window leaves some stuffing and is conservative on sparse maps.** At full load with
   sixteen profiles about one data codeword in eleven still goes stuffed to full length, when the
   oldest profile's shortened codeword would not fit while the held span is below the threshold.
-  Sixteen profiles with 256-byte payloads reach 64.3/62.5/69.9 us on release 1.3's RTL, seed 3
+  Sixteen profiles with 256-byte payloads reach 66.2/65.3/69.9 us on release 1.4's RTL, seed 3
   above the 68.0 us that the Codeword builder section gave before the window and below its
   corrected steady-state estimate of 75.8 us. Those figures are estimates, not bounds (design review row W4). A codeword stuffed
   only as far as the window needs cut the worst case to 55 us in a scratch model of the scheduler
@@ -287,15 +288,23 @@ The known issues, each with its reason:
   host must raise FILL_TIME, SUBCARRIERS or SYMBOL_PERIOD only while the channel is stopped, which
   the builder does not enforce (W2). The builder bench catches its stale-pick copy with one
   stuffed codeword of 74. The window takes about 1,350 logic cells a builder (run 37).
-- **The 0.3 ns setup margin is not met.** On release 1.3 seeds 1 and 4 keep it on every clock,
-  and core_clk keeps it on all four (0.371 ns at least). link_sclk[0] has 0.213 and 0.179 ns on
-  seeds 2 and 3, on framer 0's skid register into the formatter's `gen_slot` (4.88 ns of routing)
-  and the framer FIFO's read side into its RAM's read enable (2.94 ns in the last route; runs 42
-  and 36 to 41 of `runs/full_pnr.md`). Release 1.2's three attempts each fixed the paths that the
+- **Seed 3 of release 1.4 misses sram_clk by 0.250 ns.** The path is bank A's half-cycle path from
+  the falling-edge read register into `rdata`, which the placer put 51 columns apart inside the
+  `bank_a` region, 3.415 ns of routing against 3.75 ns (run 43). Neither register changed in this
+  release; the placement moved with the two changes. Seeds 2, 1 and 4 meet every clock, so the
+  release bar holds, but release 1.3 met on all four. Nothing keeps the two registers of a bit near
+  each other inside the frozen region, and no attempt was made on it.
+- **The 0.3 ns setup margin is not met.** On release 1.4 seed 4 keeps it on every clock. core_clk
+  has 0.188 ns on seed 2 (the monitor's departure through its pick and grant into an entry's head,
+  10.5 ns of routing), link_sclk[0] 0.190 ns on seed 1 (the formatter's `gen_word` into
+  `gen_slot`), and sram_clk misses on seed 3 (above; run 43 of `runs/full_pnr.md`). On release 1.3
+  seeds 1 and 4 kept it, and link_sclk[0] missed on seeds 2 and 3, on framer 0's skid register into
+  the formatter's `gen_slot` (4.88 ns of routing) and the framer FIFO's read side into its RAM's
+  read enable (runs 42 and 36 to 41). Release 1.2's three attempts each fixed the paths that the
   run before named (the parser and the MDIO decode; the monitor's bin path, the write DMA and the
   crossings; the profile buffer's counts, the monitor's entry copy and the parser's reset), and
   each time paths elsewhere took their place, so the margin moves by tenths of a nanosecond with
-  placement. Release 1.3 made no attempt of its own; its core_clk figures moved with the smaller
+  placement. Releases 1.3 and 1.4 made no attempt of their own, and their figures moved with the
   netlist. A kept copy of the skid register near the formatter was not tried. The reorder engine's
   pick search is still eight LUTs deep (113 MHz out of context), because ABC maps its cone to the
   netlist's deepest path; only a register inside the search, which the pipeline model would have
@@ -309,34 +318,45 @@ The known issues, each with its reason:
   `reset_core_counters` that makes every lower bound 0. ORPHANED, OVERFLOW, GAP_RECORDS,
   AGED_RECORDS and FLOW_DISABLED can lose a count the same way, and their ranges still only widen
   upward; no scenario has shown it (`runs/reset_core_counters.md`).
-- **Latency above 50 us** in the specification's recorded conflict, on release 1.3's RTL
-  (`runs/latency.md`, Release 1.3): on the map that carries exactly 1.4 Gb/s two loaded profiles
-  reach 54.2/53.1/60.6 us and four 85.7/84.3/85.9 us, twelve profiles with 256-byte payloads on the
-  densest map reach 52.4/52.7/52.6 us and sixteen 64.3/62.5/69.9 us, where the Codeword builder
+- **Latency above 50 us** in the specification's recorded conflict, on release 1.4's RTL
+  (`runs/latency.md`, Release 1.4): on the map that carries exactly 1.4 Gb/s two loaded profiles
+  reach 54.3/53.2/60.7 us and four 85.7/83.1/85.9 us, twelve profiles with 256-byte payloads on the
+  densest map reach 52.5/52.8/52.7 us and sixteen 66.2/65.3/69.9 us, where the Codeword builder
   section's estimate puts ten or more past 50 us, and a 100 us burst above a channel's capacity
-  reaches 55.9 us on seed 1 (51.9 us on release 1.2). Eight profiles meet 50 us (39.2 us at worst)
-  although the estimate gives 50.5 us, and 50 us stays their requirement.
-- **Utilization above the requirements' estimates**, which we neither pad nor cut to: 65,410 logic
-  cells on release 1.3's seed 2 against 50,600, and 180 block RAMs against 130; the latency monitor
+  reaches 56.0 us on seed 1 (55.9 us on release 1.3, 51.9 us on release 1.2). Eight profiles meet
+  50 us (40.8 us at worst) although the estimate gives 50.5 us, and 50 us stays their requirement.
+- **Utilization above the requirements' estimates**, which we neither pad nor cut to: 65,467 logic
+  cells on release 1.4's seed 2 against 50,600, and 180 block RAMs against 130; the latency monitor
   takes 10 with its histograms against the plan's 4 + 4.
-- **The growth cap holds by 126 cells.** Release 1.3 grows 4,934 logic cells over release 1.0
+- **The growth cap holds by 69 cells.** Release 1.4 grows 4,991 logic cells over release 1.0
   against the cap of 5,060 (`runs/growth.md`), and Yosys's ABC moves the count by 100 to 200 cells
   between netlists with the same logic, so a small later change can cross it.
-- **Weaknesses of release 1.3's mends:** the framer's far reset takes four cycles to land, and in
-  that window a side can load a default word, which no test covers; the gtx part of the ingress
-  bench's case of one side of a counter crossing reset alone did not fail on release 1.2, since it
-  depends on the parity of earlier PAUSE frames; the read-in limit is exercised at the top level
-  only by `short_frames_6` and whatever the other scenarios cut, and nothing counts the cut
-  codewords; the LED check of `board_reset_held` and the descriptor check of `short_frames_6` were
-  seen to fail only on release 1.2's RTL and have no planted row; the first form of the limit gave
-  one underrun in `histogram_clear_all` that was not traced, and it did not recur with the second.
-- **Late descriptors that LATE_SYMBOLS does not count.** The ASIC model now reports descriptors
-  that reach it after their symbol began. In runs that pass, `in_order_four_links` shows 7 on ASIC
-  1 (up to 711 ns) with LATE_SYMBOLS 0, and `asic_map_rate` 133 on ASIC 0 (up to 15.9 us) with
-  LATE_SYMBOLS 131. Neither was traced, and only `short_frames_6` fails a run on them.
+- **Weaknesses of the mends:** the gtx part of the ingress bench's case of one side of a counter
+  crossing reset alone did not fail on release 1.2, since it depends on the parity of earlier PAUSE
+  frames; the read-in limit is exercised at the top level only by `short_frames_6` and whatever the
+  other scenarios cut, and nothing counts the cut codewords; the first form of the limit gave one
+  underrun in `histogram_clear_all` that was not traced, and it did not recur with the second; the
+  planted rows of the LED and descriptor checks (`top/board_reset_held-bad`,
+  `top/short_frames_6-bad`) force the LED and move the ASIC models' symbol starts in the bench, so
+  real late descriptors in `short_frames_6` were seen only on release 1.2's RTL; the far-reset
+  bench runs on the framer alone, and the counts that a link reset drops with a word in flight are
+  not bounded by the specification (32 codeword bursts, 10 descriptor bursts and 45 messages over
+  its 450 link resets); the new builder bench check that a codeword starting a symbol follows its
+  descriptor was seen to fail only on release 1.3's RTL, with no planted copy.
+- **Descriptors can still reach the ASIC after their symbol began.** A symbol's descriptor is now
+  queued at the pick of the symbol's first codeword (`runs/late_descriptors.md`), which took the
+  ASIC models' late descriptors over the 39 CI scenarios from 4,638 in 30 runs to 141 in 9, and
+  `in_order_four_links` and `asic_map_rate` now run with `+descriptors_on_time`. Of the 141, 129
+  follow the stall of `asic_stall`, as meant. The other 12, up to 2.56 us late, name a codeword
+  picked at a held span of zero that starts 13.7 us or more into a 20 us symbol of 1,024
+  subcarriers, which the fill rule picks only about the fill time before its first subcarrier. A
+  pick rule that measures to the start of that codeword's symbol would keep them in time and was
+  not built. LATE_SYMBOLS compares a descriptor with the last tick when it is queued, so it shows a
+  walk that fell behind and not a descriptor that turns late afterwards; it counted 4 of the 12.
 - **The builder's out-of-context seed 3 stopped in placement** on 35f140e, after 80 minutes of CPU in
-  the static placer's spreading with 22% RAM overlap, and was not traced; seeds 1 and 2 reach 113.78
-  and 105.14 MHz.
+  the static placer's spreading with 22% RAM overlap, and was not traced. On release 1.4's builder
+  all three seeds finished (115.81, 116.78 and 118.43 MHz), so the stall did not recur, and its
+  cause is unknown.
 - **Weaknesses found in the benches and runs:** the RX reset scenarios place their first-cycle frame
   from release times measured on this bench; the netlist smoke test checks only at the pins; the
   block RAM model's collision rules and narrow modes were not compared with a vendor model; the

@@ -1167,3 +1167,42 @@ link_sclk[0] misses it: on seed 2 the framer's skid register `head.out_data` int
 `held` through the take logic into the RAM's read enable at (22,22), 2.94 ns in the last route.
 Utilization on seed 2: 65,410 logic cells, 41,234 flip-flops, 180 block RAMs, 4,934 cells over
 release 1.0.
+
+## Run 43: release 1.4
+
+Run 43 is release 1.4's `make full` in a fresh clone of ee5a91b (synthesis 2602c51b97690ec3, place
+and route key b23a6a3c344fde92): the framer handshakes keep each word four cycles, and a symbol's
+descriptor is queued at its first codeword's pick. The committed seed 2 and seeds 1 and 4 meet every
+clock, setup and hold. Seed 3 misses sram_clk by 0.250 ns, which meets the release bar of the
+committed seed and one other. Setup slack in ns:
+
+| Clock | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 0.188 | 0.659 | 0.913 | 0.341 |
+| sram_clk | 1.305 | 1.587 | **-0.250** | 1.348 |
+| gtx_clk | 0.618 | 1.848 | 0.959 | 1.156 |
+| link_sclk[0] | 1.182 | 0.190 | 0.411 | 0.726 |
+| link_sclk[1] | 0.801 | 1.292 | 0.657 | 0.346 |
+| rgmii_rxc[3] | 1.920 | 0.392 | 0.813 | 1.783 |
+
+```
+committed seed met, 2 of 3 other seeds met
+margin of 0.300 ns: 1 of 4 runs met every clock with it
+```
+
+Seed 3's miss is bank A's half-cycle path from the falling-edge read register into `rdata`, which
+the placer put 51 columns apart inside the `bank_a` region, (61,5) to (10,5), all of it routing:
+
+```
+clk-to-q  0.460  core.bank_a.read_fall_TRELLIS_FF_Q_13 [61, 5]
+routing   3.415  -> core.bank_a.rdata_TRELLIS_FF_Q_4 [10, 5]
+```
+
+Neither register's logic changed in this release; the two changes moved the placement. The region
+is release 1.0's frozen floorplan, so the pair is free to land anywhere along the 109 columns of
+bank A's pins. core_clk's thinnest path on seed 2 runs from monitor channel 1's departure register
+through the pick and grant into an entry's head register (13.145 ns, of which 10.5 ns is routing),
+and link_sclk[0]'s on seed 1 is the formatter's `gen_word` into `gen_slot` path of run 40.
+link_sclk[0] on seed 2, which framer 0's skid path held to 0.213 ns in run 42, has 1.182 ns now.
+Utilization on seed 2: 65,467 logic
+cells, 41,414 flip-flops, 180 block RAMs, 4,991 cells over release 1.0 (`runs/growth.md`).

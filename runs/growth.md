@@ -26,6 +26,8 @@ last cell) and the write halves of the distributed RAMs (2,284).
 | the five defects mended with the read-in limit's second form | 7e1a0e9 | 66,327 | 5,851 |
 | the newest span from the walk, the limit counted down | 2889b3b | 66,166 | 5,690 |
 | the cover window's terms and sums narrowed to the cap's 11 bits, one monitor entry update | 4b93396 | 65,410 | 4,934 |
+| handshake words kept four cycles in both framers | d48435f | 65,403 | 4,927 |
+| a symbol's descriptor queued at its first codeword's pick (release 1.4) | ee5a91b | 65,467 | 4,991 |
 
 The mends of the five defects added about 640 cells, mostly the read-in limit (the flag's span and
 compare in each scheduler, the limit, count, compares and refund in each profile buffer). The
@@ -34,5 +36,9 @@ bits with the same results; the builder alone went from 7,348 to 7,063 (out of c
 monitor's two entry updates, one for the operation right ahead and one for older state, became one
 update whose forwarding choice is made a stage earlier, which saved 360.
 
+The kept handshake words are flip-flops (111 a framer) with their enables, and the descriptor
+change took about 35 cells in the placement on its own (65,445 packed on release 1.3's other RTL).
+Release 1.4's seed 2 routed with 65,467 logic cells, 41,414 flip-flops and 180 block RAMs.
+
 Yosys's ABC moves the whole design's count by 100 to 200 cells from one netlist to the next with
-the same logic, so the 126 cells left under the cap are not a wide margin.
+the same logic, so the 69 cells left under the cap are not a wide margin.

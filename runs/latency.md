@@ -872,3 +872,50 @@ Codeword builder section's estimates of 63.1 and 75.8 us. The burst's seed 1 rea
 held span less the codeword being read in is below the threshold, and in these runs that cost no
 row its result; we did not count the cut codewords, since the checker sees them only as codewords
 ending in stuffing.
+
+## Release 1.4
+
+Every row was run again, three seeds each, on commit ee5a91b (release 1.4: the framer handshakes
+keep each word four cycles, and a symbol's descriptor is queued at its first codeword's pick), the
+same way as for release 1.3, six side by side beside the release's `make full`. All 78 runs passed
+the model's check with no bench error, every frame was found (64,790 in all), and the monitor and
+histogram comparisons passed on every run. The last column is release 1.3's table above.
+
+| Profiles | Payload | Load (Gb/s) | Map | Worst, seeds 1/2/3 (us) | Frames over 50 us | Release 1.3 |
+|---|---|---|---|---|---|---|
+| 1 | 1,460 | 1.4 | 2.23 Gb/s | 30.4/32.2/29.9 | 0 | 30.3/29.5/27.0 |
+| 1 | 256 | 1.4 | 2.23 Gb/s | 25.6/24.2/24.7 | 0 | 24.3/24.5/24.8 |
+| 1 | 1,460 | 0.5 | 2.23 Gb/s | 22.8/22.9/20.9 | 0 | 22.8/24.1/20.8 |
+| 1 | 256 | 0.5 | 2.23 Gb/s | 19.8/20.9/20.8 | 0 | 21.6/20.2/21.2 |
+| 2 | 1,460 | 1.4 | 2.23 Gb/s | 29.2/28.1/28.6 | 0 | 26.1/26.6/27.4 |
+| 2 | 256 | 1.4 | 2.23 Gb/s | 26.6/26.5/25.9 | 0 | 26.5/26.5/26.9 |
+| 2 | 1,460 | 0.5 | 2.23 Gb/s | 23.0/23.3/23.9 | 0 | 23.1/24.0/23.8 |
+| 2 | 256 | 0.5 | 2.23 Gb/s | 22.6/22.2/21.8 | 0 | 21.4/22.0/21.9 |
+| 4 | 1,460 | 1.4 | 2.23 Gb/s | 27.4/29.3/28.5 | 0 | 29.2/29.3/29.9 |
+| 4 | 256 | 1.4 | 2.23 Gb/s | 29.3/30.0/27.6 | 0 | 28.0/30.0/26.5 |
+| 4 | 1,460 | 0.5 | 2.23 Gb/s | 23.6/22.7/23.5 | 0 | 24.8/22.6/24.2 |
+| 4 | 256 | 0.5 | 2.23 Gb/s | 21.7/22.0/21.1 | 0 | 21.6/21.9/21.5 |
+| 6 | 256 | 1.4 | 2.23 Gb/s | 32.3/34.7/33.0 | 0 | 32.2/34.6/32.3 |
+| 8 | 1,460 | 1.4 | 2.23 Gb/s | 29.0/28.7/29.6 | 0 | 30.7/28.2/29.2 |
+| 8 | 256 | 1.4 | 2.23 Gb/s | 39.3/37.2/40.8 | 0 | 39.2/38.0/39.1 |
+| 10 | 256 | 1.4 | 2.23 Gb/s | 44.0/46.9/46.7 | 0 | 45.1/46.0/46.7 |
+| 12 | 256 | 1.4 | 2.23 Gb/s | 52.5/52.8/52.7 | 23 | 52.4/52.7/52.6 |
+| 16 | 1,460 | 1.4 | 2.23 Gb/s | 28.9/29.1/28.8 | 0 | 28.4/30.2/28.8 |
+| 16 | 256 | 1.4 | 2.23 Gb/s | 66.2/65.3/69.9 | 667 | 64.3/62.5/69.9 |
+| 16 | 1,460 | 0.5 | 2.23 Gb/s | 24.8/24.8/25.0 | 0 | 24.9/24.3/24.9 |
+| 16 | 256 | 0.5 | 2.23 Gb/s | 22.7/21.7/21.6 | 0 | 22.4/22.3/21.3 |
+| 4 (both channels) | 1,460 | 1.4 | 2.23 Gb/s | 38.0/35.4/36.7 | 0 | 34.7/36.3/36.8 |
+| 1 | 1,460 | 1.4 | 1.6 Gb/s | 39.7/38.9/44.2 | 0 | 39.6/38.8/44.2 |
+| 2 | 1,460 | 1.4 | 1.6 Gb/s | 54.3/53.2/60.7 | 31 | 54.2/53.1/60.6 |
+| 4 | 1,460 | 1.4 | 1.6 Gb/s | 85.7/83.1/85.9 | 707 | 85.7/84.3/85.9 |
+| 1 a channel, burst on channel 0 | 1,460 | 1.4 + burst | 2.23 Gb/s | 56.0/37.5/46.8 | 4 | 55.9/37.5/46.8 |
+
+Every row that met 50 us on release 1.3 still does, with 46.9 us at worst for ten profiles (seed 2)
+and 44.2 us for the exact map's single profile. The rows past 50 us are the recorded conflict as
+before: twelve profiles 52.8 us, sixteen 69.9 us, two and four profiles on the exact map 60.7 and
+85.9 us, and the burst's seed 1 56.0 us. Most rows moved by less than a microsecond either way. The
+largest moves are two profiles at 1,460 bytes on the densest map (26.1 to 29.2 us on seed 1),
+four profiles on both channels (34.7 to 38.0 us on seed 1) and sixteen profiles at 256 bytes (62.5
+to 65.3 us on seed 2). The 53 ns later status word and the earlier descriptors change when each
+fill pick is taken, so no seed replays its release 1.3 run exactly; the moves were not traced
+further.

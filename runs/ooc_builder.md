@@ -275,3 +275,16 @@ less the newest codeword, and the cover window's terms and sums are narrowed to 
 
 Seed 3 of 35f140e stayed in the static placer's spreading for 80 minutes of CPU with 22% RAM overlap
 and was stopped; it was not traced. Seed 2's 105.14 MHz is the lowest routed figure of the unit.
+
+## Descriptors queued at the pick
+
+Commit ee5a91b (release 1.4) queues a symbol's descriptor at the pick of its first codeword and
+drops the placement's first-start registers (`runs/late_descriptors.md`). `make ooc UNIT=builder
+SEED=n`, 100 MHz target, three seeds side by side:
+
+| Commit | Change | Seed 1 | Seed 2 | Seed 3 | LUT4 (CCU2C twice) |
+|---|---|---|---|---|---|
+| ee5a91b | descriptor queued at the first codeword's pick | 115.81 | 116.78 | 118.43 | 7,097 |
+
+All three seeds finished within eight minutes of their start, so the stall of 35f140e did not
+recur on this netlist; its cause is still unknown.

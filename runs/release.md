@@ -1,5 +1,104 @@
 # Releases
 
+## Release 1.4
+
+Release 1.4 is commit ee5a91b: release 1.3 with the framer handshakes keeping each word four cycles
+so that a far reset never loads a hold cleared under it (design review row D6, `runs/far_reset.md`),
+and each symbol's descriptor queued at the pick of its first codeword (`runs/late_descriptors.md`),
+on release 1.0's pins, clock constraints and floorplan tables. No engineering change order was made
+to an earlier layout; the image was placed and routed anew. `make full` ran in a fresh clone of
+ee5a91b with an empty build folder, every stage in that clone, synthesis (2602c51b97690ec3) and the
+four place-and-route seeds (b23a6a3c344fde92, run 43) included. It ran for 38 minutes 13 seconds
+(`make -k -j8`), with the latency table of the same RTL running beside it. It ended with one failed
+target, `full-margin`. The committed seed 2 and seeds 1 and 4 meet every clock, setup and hold, and
+seed 3 misses sram_clk by 0.250 ns, so the release bar (the committed seed and at least one of
+three others) is met with one seed fewer than release 1.3. Every other check of the release bar
+passes. Tools as for release 1.0.
+
+### Timing
+
+The committed seed is 2, fixed before the run. Achieved MHz, bold where met:
+
+| Clock | Target | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **76.07** | **78.90** | **80.52** | **76.97** |
+| sram_clk | 133.33 | **161.42** | **169.12** | 129.03 | **162.55** |
+| gtx_clk | 125.00 | **135.46** | **162.55** | **142.03** | **146.11** |
+| link_sclk[0] | 125.00 | **146.67** | **128.04** | **131.77** | **137.48** |
+| link_sclk[1] | 125.00 | **138.91** | **149.08** | **136.18** | **130.65** |
+| rgmii_rxc[0] | 125.00 | **139.28** | **170.42** | **148.72** | **132.52** |
+| rgmii_rxc[1] | 125.00 | **163.35** | **157.70** | **158.45** | **164.47** |
+| rgmii_rxc[2] | 125.00 | **162.52** | **155.50** | **162.76** | **171.29** |
+| rgmii_rxc[3] | 125.00 | **164.47** | **131.44** | **139.14** | **160.85** |
+
+```
+committed seed met, 2 of 3 other seeds met
+```
+
+The margin judgement (`make full-margin`, setup slack in ns against 0.3 ns):
+
+```
+  clock             seed2   seed1   seed3   seed4   margin
+  core_clk          0.188   0.659   0.913   0.341   MISSED
+  gtx_clk           0.618   1.848   0.959   1.156   met
+  sram_clk          1.305   1.587   -0.250  1.348   MISSED
+  link_sclk[0]      1.182   0.190   0.411   0.726   MISSED
+  link_sclk[1]      0.801   1.292   0.657   0.346   met
+  rgmii_rxc[0]      0.820   2.132   1.276   0.454   met
+  rgmii_rxc[1]      1.878   1.659   1.689   1.920   met
+  rgmii_rxc[2]      1.847   1.569   1.856   2.162   met
+  rgmii_rxc[3]      1.920   0.392   0.813   1.783   met
+margin of 0.300 ns: 1 of 4 runs met every clock with it
+```
+
+Seed 4 keeps the margin on every clock. Seed 3's sram_clk miss is bank A's half-cycle path from
+the falling-edge read register into `rdata`, placed 51 columns apart (run 43); seed 2's core_clk
+path runs through the monitor's pick and grant, and seed 1's link_sclk[0] path is the formatter's
+`gen_word` into `gen_slot`.
+
+Utilization on seed 2, and the growth over release 1.0's seed 2:
+
+```
+  LUT4         65467   83640   78.3%
+  FF           41414   83640   49.5%
+  EBR            180     208   86.5%
+```
+
+| | Release 1.0 | Release 1.3 | Release 1.4 | Over 1.0 |
+|---|---|---|---|---|
+| Logic cells | 60,476 | 65,410 | 65,467 | 4,991 (cap 5,060) |
+| Block RAMs | 177 | 180 | 180 | 3 (cap 13) |
+
+### Checks
+
+| Check | Result |
+|---|---|
+| frozen pins, clocks and floorplan tables | `16 passed, 0 failed` |
+| logic in each region | `97 passed, 0 failed`, with the changes of `flow/region_changes.tsv` |
+| pins | `pin check passed: 197 port bits, 7 banks` |
+| out-of-context targets | every unit's target a third above its clock |
+| crossings, routed on seed 2 | `crossings: pass`; Gray buses 23, worst skew 1.218 ns against 8.000 ns |
+| full rate, four runs | every frame checked, 1.392 to 1.428 Gb/s a channel, every channel at least 1.38 |
+| line coverage, 39 scenarios | `PASS line coverage of rtl/ 93.7% (5196 of 5543 lines), target 90%` |
+| netlist smoke test | `PASS smoke_short (297 s): checker 342 passed, 0 failed` |
+| Icarus four-state smoke run | `PASS smoke_short (1537 s): checker 343 passed, 0 failed` |
+| Icarus planted unknown LED | fails as it must: `FAIL quiet_short (377 s): 20 bench errors` |
+| bitstream | `ecppack --compress` of seed 2, 1,712,331 bytes, not committed |
+| every clock on the committed seed and one other | met, seeds 2, 1 and 4 |
+| margin of 0.3 ns on every clock and seed | not met, 1 of 4 seeds |
+
+```
+full_rate_2g8: checked.asic0.log 1.392 Gb/s over 1992 us, checked.asic1.log 1.392 Gb/s over 1991 us
+full_rate_burst: checked.asic0.log 1.419 Gb/s over 1985 us, checked.asic1.log 1.428 Gb/s over 1973 us
+full_rate_2g8_70: checked.asic0.log 1.393 Gb/s over 1989 us, checked.asic1.log 1.392 Gb/s over 1986 us
+full_rate_burst_70: checked.asic0.log 1.411 Gb/s over 1997 us, checked.asic1.log 1.415 Gb/s over 1990 us
+```
+
+The structure, channel, reset and Gray proof checks are CI rows and ran in the CI of this commit,
+not in `make full`; `make resets`, `structures`, `crossings` and `channels` also ran on d48435f's
+netlist (18, 1,366, pass and 20,857 passed). The latency table ran on this commit's RTL from the
+working tree beside the run (`runs/latency.md`, Release 1.4), not in the clone.
+
 ## Release 1.3
 
 Release 1.3 is commit 34c87a5: release 1.2 with its five defects mended (design review rows D1 to
