@@ -608,11 +608,14 @@ window, and ``make bad-cap`` one that counts an outstanding codeword's whole spa
 fail on the window checks. ``make bad-half`` uses a copy whose cap is half the threshold alone,
 which must fail on the band case's check of six outstanding. ``make bad-stale`` uses a copy whose
 pick takes a partial winner chosen on flags from before the last walk (the pick never refuses a
-stale winner), which must fail on the stuffed codeword check. None may fail on another check,
-except the window copy on the underrun checks, since without the window the tiny codewords run the
-ASIC model dry. The model stops at an underrun, so the window copy may also fail the checks of the
-slow read-in and of every profile disabled in mid-run, which need the model running. Where it runs
-dry depends on the timing of every item on the output, and it does so before the disable.
+stale winner), which must fail on the stuffed codeword check. ``make bad-order`` uses a copy whose
+descriptor queue is hidden from the packer in the cycle after a push, so a fill codeword that
+starts a symbol can leave ahead of its descriptor, which must fail on the descriptor order check.
+None may fail on another check, except the window copy on the underrun checks, since without the
+window the tiny codewords run the ASIC model dry. The model stops at an underrun, so the window
+copy may also fail the checks of the slow read-in and of every profile disabled in mid-run, which
+need the model running. Where it runs dry depends on the timing of every item on the output, and
+it does so before the disable.
 
 Every command's ``cmd_limit`` is compared with 210 cycles, or floor(L / 4) + 23 where that is less,
 for the information bytes L of the codeword it became. ``fill_wanted`` is compared in every cycle

@@ -34,6 +34,8 @@ bad: $(OUT)/Vtb_builder
 #   wanted  fill_wanted compares the whole held span with the threshold, leaving in the codeword
 #           being read in
 #   limit   the read-in limit below 210 cycles is floor(L / 4) + 29
+#   order   the packer sees no descriptor in the cycle after a push, so a fill codeword that starts
+#           a symbol can leave ahead of its descriptor
 
 EDIT_window = test $$(grep -c '^ *fits\[p\] <= bytes\[p\] >= fit_bytes;$$' builder_scheduler.sv) -eq 1 \
 	    && sed -i "s/^\( *fits\[p\] <= \)bytes\[p\] >= fit_bytes;$$/\11'b1;/" builder_scheduler.sv \
@@ -70,6 +72,12 @@ EDIT_limit = test $$(grep -c "8'(job_info_len >> 2) + 8'd23;$$" builder_packer.s
 	    && grep -q "8'(job_info_len >> 2) + 8'd29;" builder_packer.sv
 FAIL_limit = cmd_limit
 ONLY_limit = cmd_limit
+
+EDIT_order = test $$(grep -c "^ *assign desc_valid    = queue_count != 4'd0;$$" builder_placement.sv) -eq 1 \
+	    && sed -i "s/^\( *assign desc_valid    = queue_count != 4'd0\);$$/\1 \&\& !symbol_queued;/" builder_placement.sv \
+	    && grep -q "assign desc_valid    = queue_count != 4'd0 && !symbol_queued;" builder_placement.sv
+FAIL_order = before its descriptor
+ONLY_order = before its descriptor
 
 $(PLANTED)/bad-%/Vtb_builder: $(RTL) tb_builder.sv
 	$(if $(EDIT_$*),true,echo "no planted edit named $*"; false)
