@@ -899,11 +899,96 @@ that D3 left without a test.
      - medium
      - The destination keeps each word four cycles and drops it if the FIFO's hold has risen
        meanwhile (ASIC link, Resets). The status word reaches the core four cycles later, which the
-       fill loop's margin row absorbs (1.25 to 1.20 us).
+       fill loop's margin row absorbs (row E3).
      - ``bench-framer-far-reset``: 900 resets swept over both handshakes, a return message and a
        codeword burst (16 failures on release 1.3, 111 checks pass now), and
        ``bench-framer-far-reset-plant``, which must fail on a kept word replaced before it was
        passed on.
+
+Review of release 1.4's changes
+===============================
+
+The kept handshake words and the descriptors queued at the pick were given, as sections of the
+specification with the requirements, to a reader who had not written them and did not read the RTL.
+The reader found no serious fault, one medium and eight minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - Nothing said what becomes of a queued descriptor at a loss of timing. A descriptor queued at
+       a pick can wait about 7 us behind a codeword; had it survived the loss it would be the first
+       descriptor after the flush and name a symbol long past.
+     - medium
+     - The builder section states that the queue is emptied with ``chan_down``, which the
+       placement's queue does (its clear is ``chan_down``).
+     - Read in the RTL. No directed case drops timing with a descriptor waiting.
+   * - E2
+     - The Assumptions offered a walk a symbol further ahead for an ASIC that loads each symbol
+       during the one before, which the fill time's 14.5 us cap rules out, and the first
+       descriptor after a restart is in time for such an ASIC only with a restart lead of two.
+     - low
+     - The Assumptions state both: this design does not serve such an ASIC, and the lead must be
+       two or more for the first descriptor.
+     - Document only.
+   * - E3
+     - The fill loop's consumption row left out the receiver's cycles, the wait for the next status
+       word and its crossing (about 0.14 us), and its sum rounded down; the margin row hid the wait
+       for START_WORDS (0.43 us) and a descriptor burst (0.06 us).
+     - low
+     - Consumption row 2.76 us, last row 1.06 us, of which about 0.57 us is left after those two;
+       the total stays 14.40 us.
+     - The latency table of release 1.4: 78 runs, no ASIC model ran dry.
+   * - E4
+     - The four kept cycles have no cycle to spare when the FIFO's reset request reaches the far
+       first stage about one destination period after the cleared hold reaches the load register.
+       The hold then rises one cycle late and a mixed word is passed on a cycle before the side
+       reset clears it. The Crossings section bounds neither route against the other, and the
+       asynchronous reset nets are not bounded at all.
+     - low
+     - None in this release. Keeping the words a fifth cycle would need the echo delayed too (E5).
+     - Listed in the README's known issues. The far-reset bench cannot show it, because its
+       resets reach every register in the same instant.
+   * - E5
+     - The four-cycle spacing between takes holds only if the destination echoes the toggle it
+       loads at the take, and in the status direction it leaves 2.67 ns.
+     - low
+     - The ASIC link section's Crossings says where the echo comes from.
+     - ``bench-framer-far-reset``'s kept-word check and its plant.
+   * - E6
+     - The interface and monitor sections still gave a status word every ten link cycles and a lag
+       of 0.1 us, and the 53 ns of the kept cycles leaves out the request's own route.
+     - low
+     - About every seven link cycles, a lag of up to about 0.2 us, and the monitor's departure
+       delay terms include the kept cycles.
+     - Document only.
+   * - E7
+     - The counts lost at a link reset were not bounded for the host.
+     - low
+     - The interface states the window, about the last 0.15 us of events, at most two bursts and
+       one return message.
+     - ``bench-framer-far-reset`` prints the lost counts of each sweep.
+   * - E8
+     - The order of descriptors and codewords on the lanes was not stated, and a descriptor can go
+       ahead of a codeword that starts in an earlier symbol.
+     - low
+     - The interface's ASIC lanes row and the builder's Placement state the order and that the
+       ASIC matches by seq.
+     - The builder bench's descriptor order check with ``bench-builder-bad-order``.
+   * - E9
+     - "When the walk passes its last subcarrier" left open a codeword that ends exactly on the
+       last subcarrier of a symbol without a start.
+     - low
+     - The end is passed in the walk of the codeword that covers the last subcarrier, one that
+       ends on it included, which is how the placement's end stage raises it.
+     - Read in the RTL. No directed case on a map where codewords end on a symbol's last
+       subcarrier.
 
 Review of the read-in limit
 ===========================
@@ -946,7 +1031,7 @@ sections and the RTL.
      - low
      - The bound is counted at the ports: the limit plus 20 cycles, and 238 for a first frame
        of 222 words followed by a cut. The pick row is 256 cycles (3.41 us) and the margin row
-       1.25 us (1.20 us since row D6), so the loop stays 14.40 us.
+       1.25 us (1.06 us since row D6 and the review of release 1.4's changes), so the loop stays 14.40 us.
      - Egress bench: every read-in with the flag up within its bound (longest 236 at limit 210).
    * - L4
      - The section said a cut command closes with an empty beat, which would break the rule that

@@ -295,7 +295,10 @@ Port protocols
      - See below.
    * - ASIC lanes
      - Idle pairs, bursts and CRC-32 as in the ASIC link section. The two channels are
-       independent.
+       independent. Within a channel, descriptors go out in symbol order and codewords in seq
+       order, and each descriptor goes out before the codeword that it names. A descriptor can
+       go out ahead of a codeword that starts in an earlier symbol, so the ASIC must take the
+       codeword that a descriptor names by its seq.
    * - ASIC return
      - 25 Mb/s NRZ, 32-bit messages, bit 31 first, as in the ASIC link section.
    * - SPI
@@ -1171,7 +1174,10 @@ Offsets from 0x8000 for channel 0 and 0x8100 for channel 1.
      -
 
 STATUS, the counters and the events to the builder come from the link side in one status word
-about every ten link cycles, so they lag the link by up to about 0.1 us. LOSS_PERIOD,
+about every seven link cycles, which the core keeps four cycles before it takes effect, so they
+lag the link by up to about 0.2 us. A link reset loses the events that the link side counted in
+about the last 0.15 us before it (those not yet in a status word and those in a word on its way),
+at most two bursts and one return message. LOSS_PERIOD,
 CREDIT_WINDOW and START_WORDS reach the link side through a handshake.
 
 Latency monitor

@@ -254,7 +254,9 @@ synchronized request moves, so every bit is settled when it is loaded. The desti
 the word four cycles before passing it on (Resets, above). The source's next word is taken four
 destination cycles after the last at the earliest, because the acknowledge and the request each
 pass a two-stage synchronizer and the source registers its toggle, so a kept word is always passed
-on before the next one replaces it.
+on before the next one replaces it. This holds because the acknowledge is the toggle register that
+the destination loads at the take, so the echo starts at the take. In the status direction it
+leaves 2.67 ns, and keeping a word longer would need the echo delayed as well.
 
 The framer builds these from the design's common structures. The FIFO is ``afifo``, every
 synchronizer bit (the return line and each handshake's request and acknowledge) is a

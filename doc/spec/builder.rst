@@ -146,16 +146,19 @@ finishing a codeword and the arrival of a codeword sent because of it.
 
    * - Step
      - Time
-   * - Consumption seen, at most two return messages of 1.28 us, the four cycles that the status
-       word is kept (ASIC link, Resets) and one cycle to register the count
-     - 2.62 us
+   * - Consumption seen, at most two return messages of 1.28 us, the receiver's three link cycles,
+       the wait for the next status word and its crossing (nine link and three core cycles), the
+       four cycles that the core keeps the word (ASIC link, Resets) and one cycle to register the
+       count
+     - 2.76 us
    * - Pick waits for the read-in of the codeword in progress (at most 238 cycles, settling and
        emit pipeline, 256 cycles)
      - 3.41 us
    * - Transfer of a full codeword (1,792 framed bytes, 2.0 Gb/s)
      - 7.17 us
-   * - Framer FIFO crossing, gearing, ASIC input, and margin
-     - 1.20 us
+   * - Framer FIFO crossing (the wait for START_WORDS, 0.43 us), a descriptor burst ahead of the
+       codeword (0.06 us), gearing, ASIC input, and margin
+     - 1.06 us
    * - Total, default fill time
      - 14.40 us
 
@@ -191,8 +194,11 @@ progress then ends within the pick row's time. The last row was first estimated 
 map-rate ASIC model then ran dry for 0.14 us once in a latency run, where a data codeword arrived
 13.70 us after the consumption that took the held span below the threshold, so we kept 1.49 us for
 the crossing, the gearing, the ASIC input and margin. The twelve-cycle settling of the cover window
-took four cycles of it, the read-in's page steps, closing and output stages fourteen more, and the
-four cycles that the status word is kept four more. The total stays below the 14.5 us that two
+took four cycles of it, the read-in's page steps, closing and output stages fourteen more, the four
+cycles that the core keeps the status word four more, and the status word's path to the builder,
+now counted in the first row, 0.14 us, which leaves the last row 1.06 us. The wait for START_WORDS
+and a descriptor burst take 0.49 us of that, so about 0.57 us is left for the gearing, the ASIC
+input and margin. The total stays below the 14.5 us that two
 full codewords last on the densest map, which the stuffing rule below relies on. The register
 holds this time in core cycles (1,080). The builder turns it into subcarriers as fill time x N_sc /
 symbol period, by shift and subtract, whenever the registers change. With 3,800 subcarriers and
@@ -261,8 +267,8 @@ takes. STATUS still shows how many outstanding shortened codewords span less tha
 threshold in force, two cycles after either changes.
 
 For example, take the case of three full codewords held and three profiles timing out with one
-70-byte frame each, on the densest map (threshold 2,675 subcarriers, half 1,337, a full codeword
-1,350). Each shortened codeword has 2,544 coded bits and a least span of 212. The first makes the
+70-byte frame each, on the top-level bench's map-rate map of 3,716 subcarriers at 12 bits in 20 us
+(threshold 2,675 subcarriers, half 1,337, a full codeword 1,350). Each shortened codeword has 2,544 coded bits and a least span of 212. The first makes the
 window 3 x 1,337 + 212 + 1,337 = 5,560, the second 3 x 1,337 + 2 x 212 = 4,435 and the third,
 which takes the sixth credit, 2 x 1,337 + 3 x 212 = 3,310, so all three are sent. The held span is
 then two full codewords and three short ones, 3,336 subcarriers or 17.9 us. After the first full
@@ -332,9 +338,13 @@ symbol.
 Every symbol gets one ``FW_SYMBOL`` descriptor. It carries the symbol number, ``has_first``, and
 the subcarrier and seq of the first codeword that starts in the symbol (both zero without one).
 The descriptor is queued in the cycle in which that first codeword is picked. A symbol in which no
-codeword starts gets its descriptor when the walk passes its last subcarrier. Descriptors go out
-between codewords and ahead of a codeword that waits in the packer, so a descriptor always reaches
-the framer before the codeword that it names.
+codeword starts gets its descriptor when the walk passes its last subcarrier, in the walk of the
+codeword that covers that subcarrier, one that ends on it included. Descriptors go out between
+codewords and ahead of a codeword that waits in the packer, so a descriptor always reaches the
+framer before the codeword that it names. Descriptors stay in symbol order, but one can go out
+ahead of a codeword that starts in an earlier symbol (the codeword whose walk passed the end of a
+symbol without a start, or one still waiting in the packer), so the ASIC matches a descriptor to
+its codeword by seq.
 
 The ASIC holds little more than the fill threshold, which is shorter than a symbol, so the first
 codeword of a symbol is often picked only shortly before that symbol begins. Queued at the end of
@@ -349,7 +359,9 @@ scenarios 12 descriptors were late this way, up to 2.6 us, each naming a codewor
 span of zero that started 13.7 us or more into a 20 us symbol of 1,024 subcarriers, and
 LATE_SYMBOLS counted 4 of them. The other late descriptors of those runs, 129, follow the stall of
 ``asic_stall``. Keeping them all in time needs a pick rule that looks at the start of the next
-codeword's symbol rather than at its first subcarrier.
+codeword's symbol rather than at its first subcarrier. A symbol in which no codeword starts has its
+descriptor queued only once the walk has crossed the whole symbol, which can take a codeword that
+started in the symbol before it, so that descriptor leaves later than the others.
 
 The walk is a seven-stage pipeline (map read, two registers that merge the sixteen maps' read
 words, mask and pair sums, prefix sums, compare, end). The end of a codeword is acted on in the
@@ -400,7 +412,8 @@ Loss of timing
 --------------
 
 When ``timing_locked`` falls the builder stops at once, drops the codeword being read or sent,
-and asserts ``chan_down``. While it is asserted, ``qd_ready`` is high and beats are discarded. The
+and asserts ``chan_down``. The descriptor queue is emptied with it, so a descriptor of a dropped
+codeword never follows the flush. While it is asserted, ``qd_ready`` is high and beats are discarded. The
 framer is expected to drop every word it reads while timing is lost, so a partial codeword never
 reaches the ASIC. When timing returns the builder sends ``FW_FLUSH``, takes the credit base from
 ``flush_done``, and at the next symbol tick (symbol S) at which the enable register holds at least
@@ -533,9 +546,11 @@ These figures and behaviours of the ASIC and the framer are assumed and must be 
 - it needs a symbol's descriptor before that symbol begins. The first descriptor after a restart,
   for symbol S + restart lead, is queued with the first codeword, and in the top-level bench it
   reached the ASIC model 38 us before its symbol began. An ASIC that loads each symbol during the
-  one before would have that one in time, but in steady operation descriptors reached the model as
-  little as 4.1 us ahead of their symbol, so such an ASIC would need the walk to run a symbol
-  further ahead,
+  one before would have that one in time with a restart lead of two or more (with a lead of one it
+  arrives 1.6 to 3.0 us into the symbol before, because the tick reaches the builder that late).
+  In steady operation descriptors reached the model as little as 4.1 us ahead of their symbol, and
+  the walk moves only with the picks, which the fill time (at most 14.5 us, Fill, credit and
+  stuffing) keeps less than a symbol ahead, so this design does not serve such an ASIC,
 - the framer lowers ``timing_locked`` while its link domain is in reset, drops every word it
   reads while timing is lost, and presents ``consumed`` from the flush answer no later than the
   ``flush_done`` pulse.

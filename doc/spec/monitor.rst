@@ -63,9 +63,9 @@ upper half of the CRC), about four link cycles before that word reaches the pins
 in the status word that crosses to the core. A burst sent with a bad CRC after an underrun is not
 counted, since the ASIC drops it. The monitor takes D as ``now_us`` of the cycle before
 ``cw_done`` shows the count, from its own register of the time base. The status word crosses about
-every ten link cycles, so D is later than the last bit at the pins by up to 0.2 us (at most one
-status period of twelve link cycles, the two synchronizer stages and the load, less the four link
-cycles to the pins). When the codeword ends just before a status word is taken, D can be up to
+every seven link cycles, so D is later than the last bit at the pins by up to 0.2 us (at most one
+status period of nine link cycles, the two synchronizer stages and the load, the four cycles that
+the core keeps the word, less the four link cycles to the pins). When the codeword ends just before a status word is taken, D can be up to
 6 ns before the last bit leaves, which the 1 us resolution does not show.
 
 Accuracy

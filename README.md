@@ -252,10 +252,13 @@ names another release. The known misses list is empty.
   a 12-bit band where half the threshold exceeds 1,350 subcarriers, a threshold rise made the
   host's way and one in mid-traffic, and STATUS's short count. It fails on RTL copies that ignore
   the window (bench-builder-bad-window), leave its terms uncapped (bench-builder-bad-cap), cap at
-  half the threshold alone (bench-builder-bad-half) and take a stale winner
-  (bench-builder-bad-stale).
+  half the threshold alone (bench-builder-bad-half), take a stale winner
+  (bench-builder-bad-stale) and let a fill codeword leave ahead of its descriptor
+  (bench-builder-bad-order).
   Release 1.2's defects (D1 to D5) each have a test that failed on release 1.2's RTL, the far-reset
-  window (D6) one that failed on release 1.3's, and the
+  window (D6) one that failed on release 1.3's, the review of release 1.4's changes (E1 to E9, one
+  medium and eight minor findings) has its document fixes and the covers its rows name, with E4
+  left open, and the
   review of the read-in limit (L1 to L5) has its covers in the egress bench's read-in test (the
   bound at the ports for every frame length, the refund, the head left for the next command, with
   planted copies of a late limit and a missing refund) and the builder bench's checks of
@@ -341,8 +344,16 @@ The known issues, each with its reason:
   real late descriptors in `short_frames_6` were seen only on release 1.2's RTL; the far-reset
   bench runs on the framer alone, and the counts that a link reset drops with a word in flight are
   not bounded by the specification (32 codeword bursts, 10 descriptor bursts and 45 messages over
-  its 450 link resets); the new builder bench check that a codeword starting a symbol follows its
-  descriptor was seen to fail only on release 1.3's RTL, with no planted copy.
+  its 450 link resets); the emptying of the descriptor queue at a loss of timing and the end of a
+  symbol on a codeword that ends on its last subcarrier were read in the RTL and have no directed
+  case (design review rows E1 and E9).
+- **The four kept cycles of a framer handshake have no cycle to spare** when the FIFO's reset
+  request reaches the far side's first stage about one period after the cleared hold reaches the
+  load register: the FIFO's hold then rises a cycle late, and a word loaded while its hold was
+  being cleared is passed on one cycle before the side reset clears it (design review row E4).
+  Nothing bounds those two routes against each other, the asynchronous reset nets are not bounded
+  at all, and the far-reset bench cannot show it, since its resets reach every register at once.
+  Keeping a fifth cycle would need the echo delayed too.
 - **Descriptors can still reach the ASIC after their symbol began.** A symbol's descriptor is now
   queued at the pick of the symbol's first codeword (`runs/late_descriptors.md`), which took the
   ASIC models' late descriptors over the 39 CI scenarios from 4,638 in 30 runs to 141 in 9, and

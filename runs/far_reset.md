@@ -48,7 +48,7 @@ the reset was loaded at the same edges as before, from a hold cleared under it.
 | framer out of context, link_sclk (seeds 1 to 3) | 181.19, 198.26, 188.89 MHz | 184.40, 185.63, 188.08 MHz |
 
 The status word reaches the core four cycles (53 ns) later. The fill loop's table now counts them in
-the consumption row (2.62 us) and takes them from the margin row (1.20 us), so the total stays
-14.40 us. Counts that the link side had put in a dropped word are still lost at a link reset, which
+the consumption row and takes them from the margin row, so the total stays 14.40 us (design review
+row E3 gives the rows as they stand). Counts that the link side had put in a dropped word are still lost at a link reset, which
 the specification does not bound; over the 450 link-reset phases on d48435f those were 32 codeword
 bursts, 10 descriptor bursts and 45 messages (23, 9 and 39 on release 1.3).
