@@ -87,14 +87,18 @@ no engineering change order or patch script belongs to this release. `make full`
 clone of ee5a91b with an empty build folder, every stage in that clone (`runs/release.md`): the
 committed seed 2 and seeds 1 and 4 meet every clock, setup and hold, which is the requirements'
 release bar, and seed 3 misses sram_clk by 0.250 ns (Open, below). Every other check of the
-release bar passes, and the 0.3 ns margin is met on one seed of four.
+release bar passes, and the 0.3 ns margin is met on one seed of four. The sections of the two
+changes were then reviewed by a reader who had not written them (design review rows E1 to E9): one
+medium and eight minor findings, fixed in the documents, with E4 left open.
 
 Release 1.3 is commit 34c87a5, release 1.2 commit 6a6c1ac, release 1.1 commit ef2c4dd and release
 1.0 commit a536291 (`runs/release.md`). Figures name the run record they come from, and each record
 names its commit.
 
 CI on commit ee5a91b (`.ci/run` from a fresh clone with an empty HOME) printed `162 passed, 0
-failed` in 14 minutes 42 seconds, beside the latency table of the same RTL. Later commits change records and documents only.
+failed` in 14 minutes 42 seconds, beside the latency table of the same RTL, and on fb118a9, which
+adds the planted copy `bench-builder-bad-order` and the review's document fixes, `163 passed, 0
+failed` in 14 minutes 18 seconds. Later commits change the README only.
 The figures in this README come from release 1.4's records named beside them, except where an item
 names another release. The known misses list is empty.
 
