@@ -616,6 +616,13 @@ with the fill counted at half the threshold, so it must go stuffed. A builder th
 the threshold sends it shortened and is left with six outstanding and 2,825 held. The channel then
 goes back to 3,800 subcarriers and 1,570 cycles.
 
+Timing is dropped one, two, three and six cycles after the pick of a codeword that starts a symbol,
+with the framer model held full so that the descriptor waits behind a full-length codeword, and the
+first descriptor after the flush must be the one for S + restart lead. On uniform maps where a full
+codeword spans exactly two symbols (1,350 subcarriers at 6 bits) or nine (150 subcarriers at 12 bits,
+whose last map word is partly masked), every symbol must get one descriptor in order, with
+``has_first`` clear on the symbols without a start, as the reference walk gives.
+
 ``make sim`` runs the bench and ``make bad`` gives the reference walk a map that differs from the
 one written, which must fail. The planted copies build the bench against the RTL with one fault.
 ``make bad-window`` uses a copy in which every timed-out profile's shortened codeword fits the
@@ -626,10 +633,14 @@ pick takes a partial winner chosen on flags from before the last walk (the pick 
 stale winner), which must fail on the stuffed codeword check. ``make bad-order`` uses a copy whose
 descriptor queue is hidden from the packer in the cycle after a push, so a fill codeword that
 starts a symbol can leave ahead of its descriptor, which must fail on the descriptor order check.
+``make bad-queue`` uses a copy whose descriptor queue keeps its entries through a loss of timing,
+and ``make bad-ending`` one that queues no descriptor for a symbol without a start when a codeword
+ends on its last subcarrier. Each must fail on its own case and may also fail the comparison with
+the reference walk.
 None may fail on another check, except the window copy on the underrun checks, since without the
 window the tiny codewords run the ASIC model dry. The model stops at an underrun, so the window
-copy may also fail the checks of the slow read-in and of every profile disabled in mid-run, which
-need the model running. Where it runs dry depends on the timing of every item on the output, and
+copy may also fail the checks of the slow read-in, of every profile disabled in mid-run and of the
+two descriptor cases, which need the model running. Where it runs dry depends on the timing of every item on the output, and
 it does so before the disable.
 
 Every command's ``cmd_limit`` is compared with 210 cycles, or floor(L / 4) + 23 where that is less,

@@ -23,8 +23,8 @@ bad: $(OUT)/Vtb_builder
 # the copy's folder, and must fail on the checks that FAIL_<name> names and on no other (ONLY_<name>).
 # Without the window the tiny codewords run the ASIC model dry,
 # which is what the window is there to prevent, so the window copy may fail the underrun checks,
-# and the slow read-in and the disable in mid-run, which need an ASIC model that has not stopped
-# on an underrun.
+# and the slow read-in, the disable in mid-run, the timing losses after a pick and the symbol ends,
+# which need an ASIC model that has not stopped on an underrun.
 #   window  every timed-out profile's shortened codeword fits the cover window
 #   cap     an outstanding codeword counts its span, up to the 11-bit term's 2,047, not at most the cap
 #   half    the cap is half the threshold alone, so a full codeword on a 12-bit band leaves six
@@ -36,12 +36,15 @@ bad: $(OUT)/Vtb_builder
 #   limit   the read-in limit below 210 cycles is floor(L / 4) + 29
 #   order   the packer sees no descriptor in the cycle after a push, so a fill codeword that starts
 #           a symbol can leave ahead of its descriptor
+#   queue   the descriptor queue keeps its entries through a loss of timing
+#   ending  a symbol without a start gets its descriptor only from a walk that goes past its last
+#           subcarrier, not from a codeword that ends on it
 
 EDIT_window = test $$(grep -c '^ *fits\[p\] <= bytes\[p\] >= fit_bytes;$$' builder_scheduler.sv) -eq 1 \
 	    && sed -i "s/^\( *fits\[p\] <= \)bytes\[p\] >= fit_bytes;$$/\11'b1;/" builder_scheduler.sv \
 	    && grep -q "fits\[p\] <= 1'b1;" builder_scheduler.sv
 FAIL_window = cover window: shortened seq
-ONLY_window = cover window\|ran dry\|slow read-in\|profile is disabled\|profile disabled\|after the enable\|after the re-enable
+ONLY_window = cover window\|ran dry\|slow read-in\|profile is disabled\|profile disabled\|after the enable\|after the re-enable\|after a pick\|symbol end
 
 EDIT_cap = test $$(grep -c "(|spans\[i\]\[16:11\] || spans\[i\]\[10:0\] >= cap) ? cap : spans\[i\]\[10:0\];$$" builder_scheduler.sv) -eq 1 \
 	    && sed -i "s/(|spans\[i\]\[16:11\] || spans\[i\]\[10:0\] >= cap) ? cap : spans\[i\]\[10:0\];$$/|spans[i][16:11] ? 11'h7FF : spans[i][10:0];/" builder_scheduler.sv \
@@ -78,6 +81,18 @@ EDIT_order = test $$(grep -c "^ *assign desc_valid    = queue_count != 4'd0;$$" 
 	    && grep -q "assign desc_valid    = queue_count != 4'd0 && !symbol_queued;" builder_placement.sv
 FAIL_order = before its descriptor
 ONLY_order = before its descriptor
+
+EDIT_queue = test $$(grep -c "^ *queue_head  <= '0;$$" builder_placement.sv) -eq 1 \
+	    && sed -i "/^ *queue_head  <= '0;$$/,/^ *queue_count <= '0;$$/d" builder_placement.sv \
+	    && ! grep -q "queue_count <= '0;" builder_placement.sv
+FAIL_queue = after a pick: first descriptor after the flush
+ONLY_queue = after a pick\|descriptor
+
+EDIT_ending = test $$(grep -c "^ *assign end_push   = symbol_end && !first_queued && !clear;$$" builder_placement.sv) -eq 1 \
+	    && sed -i "s/^\( *assign end_push   = symbol_end\) && !first_queued && !clear;$$/\1 \&\& !kill \&\& !first_queued \&\& !clear;/" builder_placement.sv \
+	    && grep -q "assign end_push   = symbol_end && !kill && !first_queued && !clear;" builder_placement.sv
+FAIL_ending = symbol end, .*descriptors out of place
+ONLY_ending = symbol end\|descriptor
 
 $(PLANTED)/bad-%/Vtb_builder: $(RTL) tb_builder.sv
 	$(if $(EDIT_$*),true,echo "no planted edit named $*"; false)

@@ -338,6 +338,21 @@ module tb_builder;
   int          named_seq = -1;
   int          named_checks = 0;
 
+  // descriptors, expected descriptors and codeword places recorded for the directed cases
+  bit          record_walk = 1'b0;
+  descriptor_t recorded_desc [$];
+  descriptor_t recorded_expected [$];
+  int          recorded_start [$];
+  int          recorded_end [$];
+  int          recorded_seq [$];
+  bit          recorded_full [$];
+  bit          recorded_fill [$];
+  int          restart_walk_symbol = -1;
+
+  // what the framer saw since the last flush
+  descriptor_t flush_desc [$];
+  int          flush_cw_seq = -1;
+
   task automatic reference_walk(input int profile, input int bits, input int seq);
     int sum;
     if (!walk_first_valid) begin
@@ -358,6 +373,7 @@ module tb_builder;
         closed.subcarrier = walk_first_valid ? walk_first.subcarrier : 13'd0;
         closed.seq        = walk_first_valid ? walk_first.seq : 16'd0;
         expected_desc.push_back(closed);
+        if (record_walk) recorded_expected.push_back(closed);
         walk_first_valid = 1'b0;
         walk_symbol++;
         walk_sc = 0;
@@ -425,7 +441,13 @@ module tb_builder;
   bit          expect_flush = 1'b1;
   int          protocol_errors = 0;
 
-  assign fw_ready = !timing_locked || (cycle % 12 < 5);
+  // The stall holds the framer full from a chosen codeword on, so that a descriptor queued at
+  // the next pick waits behind it
+  bit          framer_stalled = 1'b0;
+  bit          stall_armed = 1'b0;
+  int          stalled_seq = -1;
+
+  assign fw_ready = !timing_locked || (!framer_stalled && cycle % 12 < 5);
 
   // cover window as seen from the framer
   localparam int CREDIT     = 6;
@@ -918,6 +940,8 @@ module tb_builder;
           received_desc.delete();
           named_seq = -1;
           restart_pending = 1'b0;
+          flush_desc.delete();
+          flush_cw_seq = -1;
         end
         FW_SYMBOL: begin
           descriptor_t got;
@@ -928,6 +952,8 @@ module tb_builder;
           got.subcarrier = body.subcarrier; got.seq = body.seq;
           if (body.has_first) named_seq = int'(body.seq);
           received_desc.push_back(got);
+          flush_desc.push_back(got);
+          if (record_walk) recorded_desc.push_back(got);
           compare_descriptors();
         end
         FW_CW: begin
@@ -944,8 +970,23 @@ module tb_builder;
             check(named_seq == int'(current_cw.seq),
                   $sformatf("seq %0d starts symbol %0d before its descriptor", current_cw.seq, walk_symbol & 255));
           end
+          if (flush_cw_seq < 0) flush_cw_seq = int'(current_cw.seq);
+          if (record_walk) begin
+            recorded_start.push_back(walk_sc);
+            recorded_seq.push_back(int'(current_cw.seq));
+            recorded_full.push_back(current_cw.info_len == 11'(CW_INFO_BYTES));
+            recorded_fill.push_back(current_cw.fill);
+          end
           reference_walk(int'(current_cw.profile), 8 * int'(current_cw.info_len) + CW_PARITY_BITS,
                          int'(current_cw.seq));
+          if (record_walk) recorded_end.push_back(walk_sc);
+
+          // a full-length codeword after which the next one starts a symbol
+          if (stall_armed && current_cw.info_len == 11'(CW_INFO_BYTES) && !walk_first_valid) begin
+            stall_armed = 1'b0;
+            stalled_seq = int'(current_cw.seq);
+            framer_stalled <= 1'b1;
+          end
           judge_pick();
           note_wanted_pick();
           note_queued_span();
@@ -986,6 +1027,7 @@ module tb_builder;
       walk_first_valid = 1'b0;
       play_symbol      = walk_symbol;
       restart_pending  = 1'b1;
+      restart_walk_symbol = walk_symbol;
     end
   end
 
@@ -1098,12 +1140,12 @@ module tb_builder;
 
   // The host's stop before a rise of the threshold: every profile disabled, nothing
   // outstanding, and the builder back at its flush and waiting for an enable
-  task automatic stop_channel(input string label);
+  task automatic stop_channel(input string label, input int us = 300);
     logic [31:0] data;
     int stop;
     idle_expected = 1'b1;
     bus_write(16'h2000, 32'h0000_0000);
-    stop = cycle + 300 * 75;
+    stop = cycle + us * 75;
     do bus_read(16'h2009, data); while ((data[11:8] != 4'd0 || data[2:0] != 3'd3) && cycle < stop);
     check(data[11:8] == 4'd0 && data[2:0] == 3'd3 && chan_down,
           $sformatf("%s: state %0d with %0d outstanding after every profile was disabled, expected the wait for an enable with none",
@@ -1171,6 +1213,165 @@ module tb_builder;
              seen_held[first + 5], threshold);
   endtask
 
+  // Timing loss with a descriptor queued behind a codeword on its way. The framer is held full
+  // from a full-length codeword after which the next codeword starts a symbol, so the
+  // descriptor that the next pick queues cannot leave, and timing drops `delay` cycles after
+  // that pick. The first descriptor after the flush must name S + restart lead.
+  task automatic loss_round(input int delay);
+    int stop, pick_cycle, picked_seq, down_cycle, words_left, flushes_before;
+    bit picked;
+    string label;
+    if (delay == 1) label = "timing loss 1 cycle after a pick";
+    else            label = $sformatf("timing loss %0d cycles after a pick", delay);
+    for (int p = 9; p < 13; p++) add_frame(p, CW_DATA_BYTES);
+    stall_armed = 1'b1;
+    stop = cycle + 200 * 75;
+    while (!framer_stalled && cycle < stop) @(posedge clk);
+    check(framer_stalled, $sformatf("%s: a full-length codeword ends before a symbol start", label));
+    if (!framer_stalled) begin
+      stall_armed = 1'b0;
+      return;
+    end
+    idle_expected = 1'b1;
+
+    // The pick strobe is sampled between edges, where the design's registers are steady
+    stop = cycle + 40 * 75;
+    picked = 1'b0;
+    while (!picked && cycle < stop) begin
+      @(negedge clk);
+      picked = dut.job_valid;
+    end
+    pick_cycle = cycle;
+    picked_seq = int'(dut.job_seq);
+    check(picked && picked_seq == (stalled_seq + 1) % 65536,
+          $sformatf("%s: seq %0d picked behind the held seq %0d", label, picked_seq, stalled_seq));
+    repeat (delay) @(negedge clk);
+    check(dut.placement.queue_count != 4'd0, $sformatf("%s: a descriptor waits in the builder as timing drops", label));
+    timing_locked = 1'b0;
+    asic_alive = 1'b0;
+    words_left = data_left;
+    flushes_before = flushes_seen;
+    while (!chan_down && cycle < pick_cycle + delay + 8) @(negedge clk);
+    down_cycle = cycle;
+    check(chan_down && down_cycle == pick_cycle + delay + 1 && words_left > 0,
+          $sformatf("%s: chan_down %0d cycles after the pick with %0d words of seq %0d still to send",
+                    label, down_cycle - pick_cycle, words_left, stalled_seq));
+
+    wait_us(20);
+    framer_stalled <= 1'b0;
+    asic_alive = 1'b1;
+    timing_locked = 1'b1;
+    stop = cycle + 150 * 75;
+    while ((flushes_seen == flushes_before || flush_cw_seq < 0 || flush_desc.size() == 0) && cycle < stop)
+      @(posedge clk);
+    idle_expected = 1'b0;
+    check(flushes_seen == flushes_before + 1 && flush_desc.size() != 0 && flush_cw_seq >= 0,
+          $sformatf("%s: one flush, then a descriptor and a codeword", label));
+    if (flushes_seen == flushes_before || flush_desc.size() == 0 || flush_cw_seq < 0) return;
+    check(int'(flush_desc[0].symbol) == restart_walk_symbol && flush_desc[0].has_first
+          && flush_desc[0].subcarrier == 13'd0 && int'(flush_desc[0].seq) == flush_cw_seq,
+          $sformatf("%s: first descriptor after the flush symbol %0d first %0d sc %0d seq %0d, expected %0d 1 0 %0d",
+                    label, flush_desc[0].symbol, flush_desc[0].has_first, flush_desc[0].subcarrier,
+                    flush_desc[0].seq, restart_walk_symbol, flush_cw_seq));
+    check(flush_cw_seq == (picked_seq + 1) % 65536,
+          $sformatf("%s: seq %0d after the flush, expected %0d", label, flush_cw_seq, (picked_seq + 1) % 65536));
+    $display("%s: seq %0d held with %0d words to send, seq %0d picked, chan_down %0d cycles later, first after the flush symbol %0d seq %0d",
+             label, stalled_seq, words_left, picked_seq, down_cycle - pick_cycle, flush_desc[0].symbol, flush_desc[0].seq);
+    wait_us(100);
+  endtask
+
+  // Full codewords that end exactly on the last subcarrier of a symbol in which none starts. The
+  // channel runs the one profile with a uniform map at N_sc subcarriers, and the span of a full
+  // codeword is a whole number of symbols, so every symbol gets exactly one descriptor, in order,
+  // with has_first set only on the symbols where a codeword starts at subcarrier 0.
+  task automatic boundary_round(input int profile, input int load, input int subcarrier_value,
+                                input int codewords);
+    int span, per_codeword, stop, needed, count, data_codewords, wrong, uniform_before, added;
+    bit uniform;
+    string label, first_wrong;
+    label = $sformatf("symbol end, %0d subcarriers at %0d bits", subcarrier_value, load);
+    span = CW_CODED_BITS / load;
+    per_codeword = span / subcarrier_value;
+    check(CW_CODED_BITS % load == 0 && span % subcarrier_value == 0 && per_codeword >= 2,
+          $sformatf("%s: a full codeword spans %0d subcarriers, a whole number of symbols", label, span));
+    uniform = 1'b1;
+    for (int s = 0; s < subcarrier_value; s++) uniform = uniform && ref_load[profile][s] == load;
+    check(uniform, $sformatf("%s: profile %0d has a uniform map", label, profile));
+    needed = codewords * per_codeword;
+
+    stop_channel(label);
+    set_threshold(fill_cycles, subcarrier_value, symbol_cycles, 1'b1);
+    threshold_value = fill_cycles * subcarrier_value / symbol_cycles;
+    bus_write(16'h2007, profile);
+    uniform_before = uniform_load[profile];
+    uniform_load[profile] = load;
+    recorded_desc.delete(); recorded_expected.delete(); recorded_start.delete(); recorded_end.delete();
+    recorded_seq.delete(); recorded_full.delete(); recorded_fill.delete();
+    record_walk = 1'b1;
+    start_channel(16'(1 << profile), label);
+
+    // two data codewords among the fill
+    stop = cycle + (needed + 8) * symbol_cycles;
+    added = 0;
+    while (recorded_desc.size() < needed && cycle < stop) begin
+      if (added < 2 && recorded_seq.size() > added * codewords / 2) begin
+        add_frame(profile, CW_DATA_BYTES);
+        added++;
+      end
+      wait_us(5);
+    end
+    record_walk = 1'b0;
+
+    // every codeword full length, from subcarrier 0 to the last subcarrier of a symbol
+    count = recorded_desc.size();
+    check(count >= needed, $sformatf("%s: %0d descriptors, expected %0d", label, count, needed));
+    data_codewords = 0;
+    for (int j = 0; j < recorded_seq.size(); j++) begin
+      if (!recorded_fill[j]) data_codewords++;
+      check(recorded_full[j] && recorded_start[j] == 0 && recorded_end[j] == 0,
+            $sformatf("%s: seq %0d full %0d from subcarrier %0d, ending before subcarrier %0d",
+                      label, recorded_seq[j], recorded_full[j], recorded_start[j], recorded_end[j]));
+    end
+    check(data_codewords > 0, $sformatf("%s: a data codeword among the %0d", label, recorded_seq.size()));
+
+    // one descriptor a symbol from S + restart lead, has_first on every per_codeword-th
+    wrong = 0;
+    for (int i = 0; i < count; i++) begin
+      descriptor_t want;
+      want.symbol     = 8'(restart_walk_symbol + i);
+      want.has_first  = i % per_codeword == 0;
+      want.subcarrier = 13'd0;
+      want.seq        = '0;
+      if (want.has_first && i / per_codeword < recorded_seq.size()) want.seq = 16'(recorded_seq[i / per_codeword]);
+      if (recorded_desc[i] != want) begin
+        if (wrong == 0)
+          first_wrong = $sformatf("descriptor %0d symbol %0d first %0d sc %0d seq %0d, expected %0d %0d 0 %0d", i,
+                                  recorded_desc[i].symbol, recorded_desc[i].has_first, recorded_desc[i].subcarrier,
+                                  recorded_desc[i].seq, want.symbol, want.has_first, want.seq);
+        wrong++;
+      end
+    end
+    check(wrong == 0, $sformatf("%s: %0d of %0d descriptors out of place, first %s", label, wrong, count, first_wrong));
+
+    // the reference walk gives the same list
+    wrong = 0;
+    for (int i = 0; i < count && i < recorded_expected.size(); i++)
+      if (recorded_desc[i] != recorded_expected[i]) wrong++;
+    check(recorded_expected.size() >= needed && wrong == 0,
+          $sformatf("%s: reference walk closed %0d symbols, %0d differ", label, recorded_expected.size(), wrong));
+    $display("%s: %0d codewords (%0d data) of %0d symbols each, %0d descriptors from symbol %0d, %0d from the reference walk",
+             label, recorded_seq.size(), data_codewords, per_codeword, count, restart_walk_symbol, recorded_expected.size());
+
+    // the ASIC holds up to six codewords of per_codeword symbols each
+    stop_channel(label, 300 + 6 * per_codeword * symbol_cycles / 75);
+    uniform_load[profile] = uniform_before;
+    set_threshold(fill_cycles, SUBCARRIER_COUNT, symbol_cycles, 1'b1);
+    threshold_value = threshold_first;
+    bus_write(16'h2007, 0);
+    start_channel(16'hFFFF, label);
+    wait_us(100);
+  endtask
+
   // scenario
   initial begin
     logic [31:0] data;
@@ -1178,6 +1379,7 @@ module tb_builder;
     int long_min, over_min, cover_min, short_max, half, cap, least, full_span, rise_threshold;
     int stuffed_before, underruns_before, most_outstanding, most_short, readings;
     int count, first, stop, exempt_before, least_held, least_window, band_threshold;
+    int loss_delays [4] = '{1, 2, 3, 6};
     bit found;
     bad_map = $test$plusargs("bad_map");
     bus_addr = '0; bus_wdata = '0; bus_wr = 1'b0; bus_rd = 1'b0;
@@ -1679,6 +1881,11 @@ module tb_builder;
     check(count >= 2, $sformatf("fill_wanted, slow read-in: %0d of %0d read-ins saw the held span less the codeword fall below the threshold",
                                 count, slow_to.size()));
     check(underruns == underruns_before, "fill_wanted, slow read-in: no underrun");
+
+    // timing loss with a descriptor waiting, and codewords that end on a symbol's last subcarrier
+    foreach (loss_delays[k]) loss_round(loss_delays[k]);
+    boundary_round(8, 6, 1350, 6);
+    boundary_round(0, 12, 150, 3);
 
     $display("cover window: %0d shortened picks, %0d stuffed picks and %0d states of six outstanding judged, %0d left out after the rise in mid-traffic, %0d of those below the threshold",
              window_checked, fit_checked, cover_checked, cover_exempt, cover_exempt_below);
