@@ -928,7 +928,9 @@ The reader found no serious fault, one medium and eight minor ones.
      - medium
      - The builder section states that the queue is emptied with ``chan_down``, which the
        placement's queue does (its clear is ``chan_down``).
-     - Read in the RTL. No directed case drops timing with a descriptor waiting.
+     - The builder bench drops timing one to six cycles after the pick of a codeword that starts
+       a symbol, with its descriptor waiting behind a held codeword, and checks the first
+       descriptor after the flush; ``bench-builder-bad-queue`` (the queue left full) must fail.
    * - E2
      - The Assumptions offered a walk a symbol further ahead for an ASIC that loads each symbol
        during the one before, which the fill time's 14.5 us cap rules out, and the first
@@ -987,8 +989,9 @@ The reader found no serious fault, one medium and eight minor ones.
      - low
      - The end is passed in the walk of the codeword that covers the last subcarrier, one that
        ends on it included, which is how the placement's end stage raises it.
-     - Read in the RTL. No directed case on a map where codewords end on a symbol's last
-       subcarrier.
+     - The builder bench runs full codewords that end on the last subcarrier of symbols without a
+       start (1,350 subcarriers at 6 bits, 150 at 12 bits) and checks one descriptor a symbol
+       against its reference walk; ``bench-builder-bad-ending`` must fail.
 
 Review of the read-in limit
 ===========================

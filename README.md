@@ -257,8 +257,10 @@ names another release. The known misses list is empty.
   host's way and one in mid-traffic, and STATUS's short count. It fails on RTL copies that ignore
   the window (bench-builder-bad-window), leave its terms uncapped (bench-builder-bad-cap), cap at
   half the threshold alone (bench-builder-bad-half), take a stale winner
-  (bench-builder-bad-stale) and let a fill codeword leave ahead of its descriptor
-  (bench-builder-bad-order).
+  (bench-builder-bad-stale), let a fill codeword leave ahead of its descriptor
+  (bench-builder-bad-order), keep the descriptor queue through a loss of timing
+  (bench-builder-bad-queue) or lose the descriptor of a symbol whose last subcarrier ends a codeword
+  (bench-builder-bad-ending).
   Release 1.2's defects (D1 to D5) each have a test that failed on release 1.2's RTL, the far-reset
   window (D6) one that failed on release 1.3's, the review of release 1.4's changes (E1 to E9, one
   medium and eight minor findings) has its document fixes and the covers its rows name, with E4
@@ -348,9 +350,9 @@ The known issues, each with its reason:
   real late descriptors in `short_frames_6` were seen only on release 1.2's RTL; the far-reset
   bench runs on the framer alone, and the counts that a link reset drops with a word in flight are
   not bounded by the specification (32 codeword bursts, 10 descriptor bursts and 45 messages over
-  its 450 link resets); the emptying of the descriptor queue at a loss of timing and the end of a
-  symbol on a codeword that ends on its last subcarrier were read in the RTL and have no directed
-  case (design review rows E1 and E9).
+  its 450 link resets); the builder bench's directed cases of design review rows E1 and E9 hold the
+  framer full rather than slowing it, drop timing only after a pick and not in its cycle, find the
+  pick through three internal signal names, and use uniform maps on one profile.
 - **The four kept cycles of a framer handshake have no cycle to spare** when the FIFO's reset
   request reaches the far side's first stage about one period after the cleared hold reaches the
   load register: the FIFO's hold then rises a cycle late, and a word loaded while its hold was
