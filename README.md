@@ -98,7 +98,9 @@ names its commit.
 CI on commit ee5a91b (`.ci/run` from a fresh clone with an empty HOME) printed `162 passed, 0
 failed` in 14 minutes 42 seconds, beside the latency table of the same RTL, and on fb118a9, which
 adds the planted copy `bench-builder-bad-order` and the review's document fixes, `163 passed, 0
-failed` in 14 minutes 18 seconds. Later commits change the README only.
+failed` in 14 minutes 18 seconds. On 06f6cc4, which adds the builder bench's directed cases of
+rows E1 and E9 with their planted copies, it printed `165 passed, 0 failed` in 14 minutes 36
+seconds. Later commits change the README only.
 The figures in this README come from release 1.4's records named beside them, except where an item
 names another release. The known misses list is empty.
 
