@@ -677,9 +677,11 @@ module depi_rx
   // counter events to the core, at least eight cycles apart
   // Frames shorter than eight bytes can arrive faster than the toggle
   // crosses. Their events are merged, so such bursts are undercounted.
-  // The toggle and its code are left out of the domain reset, since a toggle cleared by a reset
-  // of this domain alone would reach the core as one more event. Every register here starts at
-  // its reset value, as after configuration, so no cycle before the first reset can flip it.
+  // The spacing, the toggle and its code are left out of the domain reset: a toggle cleared by a
+  // reset of this domain alone would reach the core as one more event, and an event that waits out
+  // the spacing belongs to a frame that has ended, so a reset during the wait must not drop it.
+  // Every register here starts at its reset value, as after configuration, so no cycle before the
+  // first reset can flip it.
   logic       event_fire;
   /* verilator lint_off PROCASSINIT */
   logic [2:0] event_gap = '0;
@@ -690,20 +692,13 @@ module depi_rx
 
   assign event_fire = event_waiting && event_gap == 3'd0;
 
-  always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) begin
-      event_gap     <= '0;
-      event_waiting <= 1'b0;
-    end else begin
-      if (event_gap != 3'd0) event_gap <= event_gap - 1'b1;
-      if (event_new && !event_waiting) event_waiting <= 1'b1;
-      if (event_fire) begin
-        event_waiting <= 1'b0;
-        event_gap     <= 3'd7;
-      end
-    end
-
   always_ff @(posedge clk) begin
+    if (event_gap != 3'd0) event_gap <= event_gap - 1'b1;
+    if (event_new && !event_waiting) event_waiting <= 1'b1;
+    if (event_fire) begin
+      event_waiting <= 1'b0;
+      event_gap     <= 3'd7;
+    end
     if (event_new && !event_waiting) code <= {1'b0, event_new_code[3:0]};
     if (event_fire) toggle <= !toggle;
   end

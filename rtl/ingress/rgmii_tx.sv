@@ -68,7 +68,7 @@ module rgmii_tx
   assign start_quanta = start_on ? quanta : 16'h0000;
 
   logic [7:0] tx_byte;
-  logic       tx_en;
+  logic       tx_en, tx_last;
 
   always_ff @(posedge gtx_clk or negedge gtx_reset_n)
     if (!gtx_reset_n) begin
@@ -84,6 +84,7 @@ module rgmii_tx
       crc          <= '1;
       tx_byte      <= '0;
       tx_en        <= 1'b0;
+      tx_last      <= 1'b0;
     end else begin
       if (refresh != '0) refresh <= refresh - 1'b1;
       if (refresh == 21'd1) refresh_due <= 1'b1;
@@ -112,7 +113,8 @@ module rgmii_tx
       end
 
       // output stage
-      tx_en <= byte_live;
+      tx_en   <= byte_live;
+      tx_last <= byte_live && index_last == 7'(FRAME_BYTES - 1);
       if (!byte_live) begin
         tx_byte <= 8'h00;
         crc     <= '1;
@@ -129,6 +131,9 @@ module rgmii_tx
     end
 
   // frames sent, to the core's counter
+  // A frame counts on the edge at which the ODDRX1F registers take its last FCS byte, since from
+  // there a reset of this domain no longer cuts it short. The count reads the same tx_en register
+  // that feeds TX_CTL, so a reset that clears it in time both cuts the frame and skips the count.
   // The toggle is left out of our reset, since a toggle cleared by a reset of
   // this domain alone would reach the core as one more frame.
   /* verilator lint_off PROCASSINIT */
@@ -136,7 +141,7 @@ module rgmii_tx
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge gtx_clk)
-    if (sending && index == 7'(FRAME_BYTES + GAP_BYTES - 1))
+    if (tx_en && tx_last)
       sent_step <= !sent_step;
 
   assign sent_toggle = sent_step;

@@ -1,4 +1,5 @@
-# Ingress smoke benches: make sim, make sim-break (must fail), make case-NAME, make icarus (afifo bench), make lint
+# Ingress smoke benches: make sim, make sim-break (must fail), make case-NAME, make icarus (afifo bench), make lint,
+# and the planted counts: make plant-pause-count and make plant-event-spacing (each must fail its case)
 ROOT  := $(abspath ../..)
 BUILD := $(ROOT)/build/ingress/tb
 RTL   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/ingress/ingress_pkg.sv $(ROOT)/rtl/sync_bit.sv $(ROOT)/rtl/regs/timebase.sv \
@@ -11,7 +12,7 @@ PRIMS := $(addprefix $(ROOT)/tb/prims/,IDDRX1F.sv ODDRX1F.sv DELAYG.sv)
 TB    := $(PRIMS) $(abspath ingress_tb.sv)
 VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: sim sim-break afifo afifo-break icarus lint check
+.PHONY: sim sim-break afifo afifo-break icarus lint check plant-pause-count plant-event-spacing
 
 $(BUILD)/Vingress_tb: $(RTL) $(SUPPORT) $(TB)
 	mkdir -p $(BUILD)
@@ -34,6 +35,40 @@ sim-break: $(BUILD)/Vingress_tb
 case-%: $(BUILD)/Vingress_tb
 	$(BUILD)/Vingress_tb +case=$* | tee $(BUILD)/case_$*.log
 	grep -q "^1 passed, 0 failed" $(BUILD)/case_$*.log
+
+# The PAUSE count of the transmitter stepped at the end of the gap after the frame, so a gtx reset
+# in that gap drops a frame that went out whole. The gap sweep must fail on it.
+PAUSE_PLANT     := $(BUILD)/plant_pause_count
+PAUSE_PLANT_RTL := $(subst $(ROOT)/rtl/ingress/rgmii_tx.sv,$(PAUSE_PLANT)/rgmii_tx.sv,$(RTL))
+
+$(PAUSE_PLANT)/Vingress_tb: $(RTL) $(SUPPORT) $(TB)
+	mkdir -p $(PAUSE_PLANT)
+	perl -pe 's/if \(tx_en && tx_last\)/if (sending && index == 7\x27(FRAME_BYTES + GAP_BYTES - 1))/' \
+	  $(ROOT)/rtl/ingress/rgmii_tx.sv > $(PAUSE_PLANT)/rgmii_tx.sv
+	grep -q 'if (sending && index == 7.(FRAME_BYTES + GAP_BYTES - 1))' $(PAUSE_PLANT)/rgmii_tx.sv
+	verilator $(VFLAGS) --top-module ingress_tb --Mdir $(PAUSE_PLANT)/obj -o $@ $(PAUSE_PLANT_RTL) $(SUPPORT) $(TB)
+
+plant-pause-count: $(PAUSE_PLANT)/Vingress_tb
+	$(PAUSE_PLANT)/Vingress_tb +case=pause_gtx_reset_gap | tee $(PAUSE_PLANT)/case.log
+	grep -q '^FAIL TX_PAUSE with a gtx reset across the gap after a PAUSE frame' $(PAUSE_PLANT)/case.log
+	grep -q 'gtx reset at byte index' $(PAUSE_PLANT)/case.log
+
+# The parser's waiting counter event cleared by the RX domain reset, so a reset while an event
+# waits out the spacing behind another drops a frame that has ended. The RX reset sweep must fail.
+EVENT_PLANT     := $(BUILD)/plant_event_spacing
+EVENT_PLANT_RTL := $(subst $(ROOT)/rtl/ingress/depi_rx.sv,$(EVENT_PLANT)/depi_rx.sv,$(RTL))
+
+$(EVENT_PLANT)/Vingress_tb: $(RTL) $(SUPPORT) $(TB)
+	mkdir -p $(EVENT_PLANT)
+	perl -pe 's/^(\s*)if \(event_new && !event_waiting\) event_waiting <= 1.b1;/$$&\n$$1if (!reset_n) event_waiting <= 1\x27b0;/' \
+	  $(ROOT)/rtl/ingress/depi_rx.sv > $(EVENT_PLANT)/depi_rx.sv
+	grep -q 'if (!reset_n) event_waiting <= 1.b0;' $(EVENT_PLANT)/depi_rx.sv
+	verilator $(VFLAGS) --top-module ingress_tb --Mdir $(EVENT_PLANT)/obj -o $@ $(EVENT_PLANT_RTL) $(SUPPORT) $(TB)
+
+plant-event-spacing: $(EVENT_PLANT)/Vingress_tb
+	$(EVENT_PLANT)/Vingress_tb +case=rx_reset_event_gap | tee $(EVENT_PLANT)/case.log
+	grep -q '^FAIL RX counters with an RX reset across the spacing of two events' $(EVENT_PLANT)/case.log
+	grep -q 'counters grew by 1, expected 2 to 2' $(EVENT_PLANT)/case.log
 
 afifo: $(BUILD)/Vafifo_tb
 	$(BUILD)/Vafifo_tb | tee $(BUILD)/afifo.log

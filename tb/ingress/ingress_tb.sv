@@ -677,6 +677,176 @@ module ingress_tb;
     finish_test("TX_PAUSE across a gtx reset", errors_at_start);
   endtask
 
+  // whole PAUSE frames of a link on the TX pins: 72 bytes from the preamble on, with the right FCS
+  function automatic int pause_whole(input int link);
+    int n = 0;
+    foreach (tx_done[link][k]) begin
+      byte_q f = tx_done[link][k];
+      if (f.size() == 72 && {f[71], f[70], f[69], f[68]} == reference_fcs(f[8:67])) n++;
+    end
+    return n;
+  endfunction
+
+  // byte index of link 0's transmitter when the gtx reset asserts, 84 when it is idle. The
+  // transmitter's registers take their reset value in the NBA region, after this has read them.
+  int gtx_reset_index = -1;
+  always @(negedge gtx_reset_n)
+    gtx_reset_index = dut.g_link[0].link.transmitter.sending ? int'(dut.g_link[0].link.transmitter.index) : 84;
+
+  // A gtx reset swept across the last bytes of a PAUSE frame and the 12 idle bytes after it, with
+  // the SRAM stalled so that link 0 stays above high water and a PAUSE with quanta 3 leaves about
+  // every 0.77 us. In each trial TX_PAUSE must grow by the whole PAUSE frames that left the pins:
+  // a frame whose last FCS byte left before the reset counts, and one that the reset cut short
+  // does not. The sweep must reach every byte index from 64 to 83 and the idle transmitter, and
+  // at the end, with the SRAM moving again and the zero-quanta PAUSE sent, TX_PAUSE equals the
+  // whole PAUSE frames seen on the wire.
+  task automatic case_pause_gtx_reset_gap();
+    int errors_at_start = errors;
+    int trials = 120;
+    int misses = 0;
+    int count_start;
+    bit [84:0] reached = '0;
+    logic [31:0] value;
+    tx_done[0] = {};
+    read_counter(0, 15, value);
+    count_start = int'(value);
+    bus_write(link_reg(0, 3), (32'd4 << 16) | 32'd24);
+    bus_write(link_reg(0, 2), (32'd3 << 16) | 32'd1);
+    ready_percent = 0;
+    for (int n = 0; n < 3; n++) good_frame(0, 6, 16'(800 + n), '{1300}, 0, 0, 0);
+    for (int k = 0; k < trials; k++) begin
+      logic [31:0] count_before, count_after;
+      int whole_before, whole_after, done_before;
+      // quiet point: 150 ns after a PAUSE frame has left, long before the next one ends
+      done_before = tx_done[0].size();
+      wait (tx_done[0].size() > done_before);
+      #150;
+      read_counter(0, 15, count_before);
+      whole_before = pause_whole(0);
+      // the next frame, 60 bytes into it, and a reset up to 180 ns later
+      wait (tx_frame[0].size() >= 60);
+      #((k * 37) % 181);
+      pulse_soft_reset(1);
+      wait (!gtx_reset_n);
+      if (gtx_reset_index >= 0 && gtx_reset_index <= 84) reached[gtx_reset_index] = 1'b1;
+      wait (gtx_reset_n);
+      // the first frame after the release, then the quiet point
+      wait (tx_frame[0].size() > 0);
+      wait (tx_frame[0].size() == 0);
+      #150;
+      read_counter(0, 15, count_after);
+      whole_after = pause_whole(0);
+      if (int'(count_after - count_before) != whole_after - whole_before) begin
+        $display("%t link 0: gtx reset at byte index %0d: TX_PAUSE grew by %0d, whole PAUSE frames on the wire %0d",
+                 $realtime, gtx_reset_index, count_after - count_before, whole_after - whole_before);
+        misses++;
+        errors++;
+      end
+    end
+    $display("link 0: %0d gtx resets across the end of a PAUSE frame, %0d with TX_PAUSE off the wire", trials,
+             misses);
+    for (int n = 64; n <= 84; n++)
+      if (!reached[n]) begin
+        $display("%t link 0: no gtx reset at byte index %0d (84 is the idle transmitter)", $realtime, n);
+        errors++;
+      end
+    ready_percent = 90;
+    drain(400);
+    wait_tx_idle(0);
+    #2000;
+    read_counter(0, 15, value);
+    $display("link 0: %0d whole PAUSE frames on the wire, TX_PAUSE grew by %0d", pause_whole(0),
+             int'(value) - count_start);
+    if (int'(value) - count_start != pause_whole(0)) begin
+      $display("%t link 0: TX_PAUSE grew by %0d, expected the %0d whole PAUSE frames seen on the wire",
+               $realtime, int'(value) - count_start, pause_whole(0));
+      errors++;
+    end
+    finish_test("TX_PAUSE with a gtx reset across the gap after a PAUSE frame", errors_at_start);
+  endtask
+
+  // wire bytes of link 0 as they are, then some idle bytes; returns when RX_CTL falls
+  task automatic send_wire(input int link, input byte_q wire_bytes, input int idle, output realtime ended);
+    foreach (wire_bytes[n]) begin
+      @(posedge phy_clk[link]);
+      rxd_drive[link] = wire_bytes[n][3:0];
+      ctl_drive[link] = 1'b1;
+      @(negedge phy_clk[link]);
+      rxd_drive[link] = wire_bytes[n][7:4];
+    end
+    @(posedge phy_clk[link]);
+    rxd_drive[link] = 4'b1101;
+    ctl_drive[link] = 1'b0;
+    ended = $realtime;
+    for (int n = 0; n < 2 * idle - 1; n++) @(phy_clk[link]);
+  endtask
+
+  task automatic rx_events(input int link, output int total);
+    logic [31:0] value;
+    total = 0;
+    for (int code = 0; code < 15; code++) begin
+      read_counter(link, code, value);
+      total += int'(value);
+    end
+  endtask
+
+  // An RX domain reset of link 0 swept across the ends of two frames whose events come three RXC
+  // cycles apart, so the second waits out the spacing behind the first: a frame to a wrong MAC,
+  // one idle byte, and a preamble byte with its SFD alone. The RX counters of link 0 must grow by
+  // at most one per frame, and by one for each frame whose end has been on the pins for
+  // RX_COUNTED_NS when the reset asserts.
+  localparam realtime RX_COUNTED_NS = 64.0;
+
+  task automatic case_rx_reset_event_gap();
+    int errors_at_start = errors;
+    int trials = 113;
+    int misses = 0;
+    int reached[int];
+    frame_opts_t o = default_opts(48'h0200_5E00_00FF, 32'h1000_0000);
+    int lengths[$] = '{16};
+    byte_q first = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5,
+                    make_frame(o, make_payload(lengths, 0, 0, 0), 1)};
+    byte_q second = {8'h55, 8'hD5};
+    for (int k = 0; k < trials; k++) begin
+      int events_before, events_after, want_min;
+      realtime first_end, second_end, reset_at, lag_first, lag_second;
+      rx_events(0, events_before);
+      fork
+        begin
+          send_wire(0, first, 1, first_end);
+          send_wire(0, second, 12, second_end);
+        end
+        begin
+          #(8.0 * (first.size() - 8) + 2.0 * ((k * 7) % 113));
+          pulse_soft_reset(2);
+          wait (!rx_reset_n[0]);
+          reset_at = $realtime;
+        end
+      join
+      wait (rx_reset_n[0]);
+      #3000;
+      rx_events(0, events_after);
+      lag_first = reset_at - first_end;
+      lag_second = reset_at - second_end;
+      want_min = int'(lag_first >= RX_COUNTED_NS) + int'(lag_second >= RX_COUNTED_NS);
+      if (lag_second >= -64.0 && lag_second < 128.0) reached[int'($floor(lag_second / 8.0))] = 1;
+      if (events_after - events_before < want_min || events_after - events_before > 2) begin
+        $display("%t link 0: RX reset %0.1f ns after the first frame's end and %0.1f ns after the second's: counters grew by %0d, expected %0d to 2",
+                 $realtime, lag_first, lag_second, events_after - events_before, want_min);
+        misses++;
+        errors++;
+      end
+    end
+    $display("link 0: %0d RX resets across the ends of two frames, %0d with the RX counters off", trials, misses);
+    for (int n = -8; n < 16; n++)
+      if (!reached.exists(n)) begin
+        $display("%t link 0: no RX reset between %0d and %0d ns after the second frame's end", $realtime, 8 * n,
+                 8 * n + 8);
+        errors++;
+      end
+    finish_test("RX counters with an RX reset across the spacing of two events", errors_at_start);
+  endtask
+
   // PAUSE episodes with quanta 3 until an odd number of PAUSE frames has left, each ending with
   // its zero-quanta PAUSE and an empty FIFO, then a core reset. The reset clears TX_PAUSE and no
   // PAUSE leaves after it, so TX_PAUSE must read 0.
@@ -806,6 +976,8 @@ module ingress_tb;
   task automatic run_case(input string name);
     case (name)
       "pause_gtx_reset":     case_pause_gtx_reset();
+      "pause_gtx_reset_gap": case_pause_gtx_reset_gap();
+      "rx_reset_event_gap":  case_rx_reset_event_gap();
       "pause_core_reset":    case_pause_core_reset();
       "counters_core_reset": case_counters_core_reset();
       "empty_payload":       case_empty_payload();
