@@ -1048,3 +1048,48 @@ sections and the RTL.
      - low
      - The check is made in the header wait, at no cost in cycles.
      - Text. The egress bench's read-in times of 6- and 10-byte frames.
+
+Release 1.4 defect
+==================
+
+One fault of release 1.4's RTL was reported with its input, against the interface's ``gtx_clk``
+reset row and the ingress bench case ``pause_gtx_reset``. Row D8 has the same cause in the RX
+parser. Each has a test that failed on release 1.4's RTL and passes on the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D7
+     - Link 0 sends PAUSE frames with quanta 3 above high water, and a gtx reset asserts in the 12
+       idle bytes after one of them, at transmitter byte index 80 of 84, about 70 ns after the
+       frame's last FCS byte left TXD. 33 whole PAUSE frames were on the wire and ``TX_PAUSE`` read
+       32, because the frames-sent toggle stepped only at the end of the gap and the reset cleared
+       ``sending`` first.
+     - medium
+     - The toggle steps on the edge at which the TXD and TX_CTL output registers take the last FCS
+       byte, read from the ``tx_en`` register that drives TX_CTL, so a reset that cuts the frame
+       also skips its count and one that comes later cannot (PAUSE transmitter section).
+     - Ingress bench ``pause_gtx_reset_gap`` (``bench-ingress-pause-gtx-reset-gap``): 120 gtx
+       resets from the 60th byte of a PAUSE frame to the end of its gap, every byte index from 64
+       to 83 and the idle transmitter reached, ``TX_PAUSE`` against the whole frames on the pins in
+       each trial and at the end. 54 trials missed on release 1.4 (indices 74 to 83), none now.
+       ``bench-ingress-plant-pause-count`` must fail on the count stepped at the gap's end.
+   * - D8
+     - A frame to a wrong MAC and, one idle byte later, a preamble byte with its SFD alone give
+       two events three RXC cycles apart, so the second waits out the eight-cycle spacing. An RX
+       reset of the link 70 to 103 ns after the second frame's end cleared the waiting event, and
+       the RX counters grew by one instead of two.
+     - low
+     - The spacing registers are left out of the RX domain's reset with the toggle and its code
+       (Link FIFO section of the ingress unit). A frame whose end was on the pins eight RXC cycles
+       before the reset is counted once (interface, ``rgmii_rxc[i]`` reset row).
+     - Ingress bench ``rx_reset_event_gap`` (``bench-ingress-rx-reset-event-gap``): 113 RX resets
+       from 64 ns before the second frame's end to 128 ns after it, every 8 ns step reached. 20
+       trials missed on release 1.4, none now. ``bench-ingress-plant-event-spacing`` must fail on
+       the waiting event cleared by the reset.

@@ -269,9 +269,9 @@ Routed placement
 ================
 
 .. image:: ../runs/placement.png
-   :alt: Placement of release 1.4, seed 2, one dot per placed cell coloured by unit
+   :alt: Placement of release 1.5, seed 2, one dot per placed cell coloured by unit
 
-The picture is the routed placement of release 1.4 (commit ee5a91b, seed 2, run 43), drawn by
+The picture is the routed placement of release 1.5 (commit 1154dcf, seed 2, run 44), drawn by
 ``flow/placement_png.py`` at one 4-pixel square per tile. The links (orange) hold the left edge,
 with their receive logic in ``rx_links`` and their transmitters below it. The read DMA and profile
 buffers (green) fill the upper middle and the right, with the latency monitor and the register
@@ -283,27 +283,28 @@ and the SRAM banks and port (blue) line the top edge.
 Results
 =======
 
-Release 1.4 was placed with these tables, unchanged since release 1.0, by the static placer and
-routed by router2 with its timing-driven ripup, seeds 1 to 4 (``runs/release.md``, run 43 in
-``runs/full_pnr.md``). Seeds 1, 2 and 4 meet every clock, setup and hold, and seed 4 keeps the
-release's 0.3 ns margin on every clock. Seed 3 misses ``sram_clk`` by 0.250 ns on bank A's
-half-cycle path from the falling-edge read register into ``rdata``, which the placer put 51 columns
-apart inside ``bank_a``. Achieved MHz (bold where met):
+Release 1.5 was placed with these tables, unchanged since release 1.0, by the static placer and
+routed by router2 with its timing-driven ripup, seeds 1 to 4 (``runs/release.md``, run 44 in
+``runs/full_pnr.md``). Seeds 1, 2 and 3 meet every clock, setup and hold, and seeds 1 and 3 keep the
+release's 0.3 ns margin on every clock. Seed 4 misses ``core_clk`` by 0.110 ns on profile buffer
+1's output FIFO input, 11.1 ns of it routing. Achieved MHz (bold where met):
 
 .. csv-table::
    :header: Clock, Target, Seed 1, Seed 2, Seed 3, Seed 4
 
-   ``core_clk``, 75.00, **78.90**, **76.07**, **80.52**, **76.97**
-   ``sram_clk``, 133.33, **169.12**, **161.42**, 129.03, **162.55**
-   ``gtx_clk``, 125.00, **162.55**, **135.46**, **142.03**, **146.11**
-   ``link_sclk[0]``, 125.00, **128.04**, **146.67**, **131.77**, **137.48**
-   ``link_sclk[1]``, 125.00, **149.08**, **138.91**, **136.18**, **130.65**
-   ``rgmii_rxc[0]``, 125.00, **170.42**, **139.28**, **148.72**, **132.52**
-   ``rgmii_rxc[1]``, 125.00, **157.70**, **163.35**, **158.45**, **164.47**
-   ``rgmii_rxc[2]``, 125.00, **155.50**, **162.52**, **162.76**, **171.29**
-   ``rgmii_rxc[3]``, 125.00, **131.44**, **164.47**, **139.14**, **160.85**
+   ``core_clk``, 75.00, **79.52**, **77.77**, **79.91**, 74.39
+   ``sram_clk``, 133.33, **158.38**, **134.39**, **173.01**, **162.34**
+   ``gtx_clk``, 125.00, **137.48**, **148.13**, **145.03**, **164.20**
+   ``link_sclk[0]``, 125.00, **141.08**, **138.41**, **130.99**, **144.97**
+   ``link_sclk[1]``, 125.00, **156.91**, **154.97**, **141.36**, **133.53**
+   ``rgmii_rxc[0]``, 125.00, **159.03**, **157.43**, **165.23**, **144.57**
+   ``rgmii_rxc[1]``, 125.00, **173.07**, **154.85**, **155.76**, **139.72**
+   ``rgmii_rxc[2]``, 125.00, **173.43**, **156.72**, **148.06**, **140.21**
+   ``rgmii_rxc[3]``, 125.00, **135.32**, **149.57**, **165.18**, **174.31**
 
-Utilization on seed 2 is 65,467 logic cells (78.3%), 41,414 flip-flops and 180 of 208 block RAMs.
+Utilization on seed 2 is 65,431 logic cells (78.2%), 41,418 flip-flops and 180 of 208 block RAMs.
+Release 1.4 (run 43) met every clock on seeds 1, 2 and 4 with 65,467 logic cells, missed
+``sram_clk`` by 0.250 ns on seed 3, and seed 4 alone kept the margin.
 Release 1.3 (run 42) met every clock on every seed with 65,410 logic cells, and seeds 1 and 4 kept
 the margin.
 Release 1.2 (run 40) met every clock on every seed with 65,923 logic cells, and seed 4 alone kept the

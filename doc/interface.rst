@@ -1525,14 +1525,17 @@ defined once that clock runs again.
        bits 7:4. Each ASIC link hunts for four symbol starts, sends the framer's flush burst, locks
        (IRQ_STATUS bits 11:10) and then carries the builder's flush burst before any codeword
    * - ``gtx_clk``
-     - TX_CTL and TXD go low within one ``gtx_clk`` cycle, cutting any PAUSE frame short on the
-       wire. TXC keeps running
+     - TX_CTL and TXD go low within one ``gtx_clk`` cycle, cutting a PAUSE frame short on the wire
+       unless its last FCS byte has already reached the output registers. A frame cut short is not
+       counted in TX_PAUSE, and a frame that finishes is counted once. TXC keeps running
      - A link still above high water sends a new PAUSE within seven ``gtx_clk`` cycles of the
        release, once its own reset register and the request's synchronizer have passed it, with the
        MAC and quanta taken at release
    * - ``rgmii_rxc[i]``
      - The link's parser drops the frame in flight, which is counted once at most (RX_CUT,
-       RX_LINK_DOWN or RX_ERROR), the link FIFO is emptied through its handshake and the write DMA
+       RX_LINK_DOWN or RX_ERROR). A frame whose end was on the pins eight RXC cycles before the
+       reset asserts is counted once, when RXC returns if it stopped while the frame's event waited
+       for the previous one. The link FIFO is emptied through its handshake and the write DMA
        closes a started frame as aborted (DMA_ABORTED). The in-band status clears, so link i's up
        bit falls and IRQ_STATUS bit i is set. A PAUSE in force ends with a zero-quanta PAUSE. Other
        links go on

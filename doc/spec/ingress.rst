@@ -194,7 +194,10 @@ Counter events cross into the core as a toggle with a code that stays steady unt
 parser spaces them at least eight cycles apart, so a run of frames shorter than eight bytes merges its
 events and is undercounted. The toggle and its code are left out of the RX domain's reset, because a
 toggle cleared by a reset of that domain alone would reach the core as one more event. The transmitter's
-toggle for PAUSE frames sent is left out of the ``gtx_clk`` reset for the same reason. On the core side
+toggle for PAUSE frames sent is left out of the ``gtx_clk`` reset for the same reason. The parser's
+spacing is left out as well, because an event that waits behind the previous one belongs to a frame
+that has already ended. The parser raises a frame's event seven RXC cycles after RX_CTL falls at the
+pins, and only a reset within that time can lose the count of a frame that has ended. On the core side
 the synchronizer of each toggle and its last level keep running through the core reset, so the first
 cycle after it compares against the toggle's present level, and a level left from before the reset
 counts as no event.
@@ -212,6 +215,8 @@ on the data (the PHY's TX delay is off). The link FIFO's read-side count is comp
 water marks. When it reaches ``high_water`` the transmitter sends a PAUSE frame (to 01-80-C2-00-00-01, from
 the link's MAC, opcode 1) with the configured quanta, and repeats it every half quanta while the count
 stays above ``low_water``. When the count falls to ``low_water`` it sends one PAUSE with zero quanta.
+``TX_PAUSE`` counts a frame on the edge at which the TXD and TX_CTL output registers take its last FCS
+byte, read from the register that drives TX_CTL, so a reset cannot cut a counted frame.
 
 With the default marks of 512 and 256 words, a FIFO at high water still has 512 words (4 KB) free. After a
 PAUSE leaves, the link partner may still finish a frame of 1,522 bytes and react within 512 bit times, and
@@ -453,8 +458,9 @@ Resets
      - the link's parser restarts and loses the frame in flight, the link FIFO is reset through the
        handshake, and the write DMA closes the frame as aborted if it had started. Other links go on.
    * - ``gtx_clk``
-     - the PAUSE transmitters stop and restart idle, and a PAUSE in progress is cut short on the wire;
-       a link that is still above high water sends a new PAUSE after the reset
+     - the PAUSE transmitters stop and restart idle, and a PAUSE in progress is cut short on the wire
+       unless its last FCS byte has reached the output registers. A link that is still above high
+       water sends a new PAUSE after the reset
    * - ``core_clk``
      - registers, counters, the session table and the write DMA are reset, every link FIFO is emptied, and
        ``rx_stopped`` holds every RX domain for 100 us
@@ -786,7 +792,7 @@ descriptor's fields and payload bytes in the stub's retired memory.
      - a ``gtx_clk`` reset leaves ``TX_PAUSE`` unchanged, and after a core reset ``RX_GOOD`` and
        ``TX_PAUSE`` read zero on every link
 
-Four more cases run alone, each after the configuration, with ``make -C tb/ingress case-NAME``.
+Six more cases run alone, each after the configuration, with ``make -C tb/ingress case-NAME``.
 
 .. list-table:: Ingress bench cases run alone
    :header-rows: 1
@@ -801,6 +807,20 @@ Four more cases run alone, each after the configuration, with ``make -C tb/ingre
      - a gtx reset 1 us after the first PAUSE frame, with the SRAM stalled and the FIFO above high water.
        ``TX_PAUSE`` never counts more frames than have started on the wire, and at the end it equals the
        PAUSE frames seen there
+   * - ``pause_gtx_reset_gap``
+     - with the SRAM stalled and PAUSE frames with quanta 3 leaving about every 0.77 us, 120 gtx
+       resets swept from the 60th byte of a PAUSE frame to the end of the 12 idle bytes after it.
+       The sweep must reach every transmitter byte index from 64 to 83 and the idle transmitter. In
+       each trial ``TX_PAUSE`` grows by the whole PAUSE frames that left the pins, and at the end it
+       equals the whole PAUSE frames seen there. ``make -C tb/ingress plant-pause-count`` builds the
+       count stepped at the end of the gap, which must fail
+   * - ``rx_reset_event_gap``
+     - 113 RX resets of link 0 swept across the ends of a frame to a wrong MAC and, one idle byte
+       later, a preamble byte with its SFD alone, whose event waits out the spacing behind the
+       first. The RX counters grow by at most one a frame, and by one for each frame whose end was
+       on the pins 64 ns before the reset. Every 8 ns step from 64 ns before the second frame's end
+       to 128 ns after it must be reached. ``make -C tb/ingress plant-event-spacing`` builds the
+       waiting event cleared by the reset, which must fail
    * - ``pause_core_reset``
      - PAUSE episodes with quanta 3, each ending with its zero-quanta PAUSE and an empty FIFO, until an odd
        number of PAUSE frames has left, then a core reset. ``TX_PAUSE`` reads 0 20 us later

@@ -1206,3 +1206,34 @@ and link_sclk[0]'s on seed 1 is the formatter's `gen_word` into `gen_slot` path 
 link_sclk[0] on seed 2, which framer 0's skid path held to 0.213 ns in run 42, has 1.182 ns now.
 Utilization on seed 2: 65,467 logic
 cells, 41,414 flip-flops, 180 block RAMs, 4,991 cells over release 1.0 (`runs/growth.md`).
+
+## Run 44: release 1.5
+
+Run 44 is release 1.5's `make full` in a fresh clone of 1154dcf (synthesis fbf362b41443643d, place
+and route key 0e22055bb65ef7b3): a PAUSE frame counts once its last FCS byte is in the output
+registers, and the RX parser's waiting event is kept through the RX reset (`runs/pause_count.md`).
+The committed seed 2 and seeds 1 and 3 meet every clock, setup and hold. Seed 4 misses core_clk by
+0.110 ns, which meets the release bar of the committed seed and one other. Setup slack in ns:
+
+| Clock | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 0.474 | 0.758 | 0.819 | **-0.110** |
+| sram_clk | 0.059 | 1.186 | 1.720 | 1.340 |
+| gtx_clk | 1.249 | 0.726 | 1.105 | 1.910 |
+| link_sclk[0] | 0.775 | 0.912 | 0.366 | 1.102 |
+| link_sclk[1] | 1.547 | 1.627 | 0.926 | 0.511 |
+| rgmii_rxc[3] | 1.314 | 0.610 | 1.946 | 2.263 |
+
+```
+committed seed met, 2 of 3 other seeds met
+margin of 0.300 ns: 2 of 4 runs met every clock with it
+```
+
+Seed 4's miss is profile buffer 1's output FIFO input, from a carry register at (111,40) to a
+register at (97,49), 13.443 ns with 11.094 ns of routing, two nets of 4.07 and 3.35 ns among them.
+Seed 2's thinnest path is sram_clk's, from the SRAM side's hold register at (78,2) into bank A's
+`issue_release` at (112,7), 7.441 ns with 6.357 ns of routing, and its core_clk path runs from
+profile buffer 0's pool write address into its pool RAM (12.859 ns, 12.173 ns routing). None of
+these registers changed; the two changes are in the ingress links' counters, and the netlist moved
+the placement. Seed 3's sram_clk path of run 43 meets by 1.720 ns now. Utilization on seed 2: 65,431
+logic cells, 41,418 flip-flops, 180 block RAMs, 4,955 cells over release 1.0 (`runs/growth.md`).

@@ -28,6 +28,7 @@ last cell) and the write halves of the distributed RAMs (2,284).
 | the cover window's terms and sums narrowed to the cap's 11 bits, one monitor entry update | 4b93396 | 65,410 | 4,934 |
 | handshake words kept four cycles in both framers | d48435f | 65,403 | 4,927 |
 | a symbol's descriptor queued at its first codeword's pick (release 1.4) | ee5a91b | 65,467 | 4,991 |
+| PAUSE count at the last FCS byte, RX event spacing kept through the RX reset (release 1.5) | 1154dcf | 65,431 | 4,955 |
 
 The mends of the five defects added about 640 cells, mostly the read-in limit (the flag's span and
 compare in each scheduler, the limit, count, compares and refund in each profile buffer). The
@@ -39,6 +40,10 @@ update whose forwarding choice is made a stage earlier, which saved 360.
 The kept handshake words are flip-flops (111 a framer) with their enables, and the descriptor
 change took about 35 cells in the placement on its own (65,445 packed on release 1.3's other RTL).
 Release 1.4's seed 2 routed with 65,467 logic cells, 41,414 flip-flops and 180 block RAMs.
+Release 1.5 adds one flip-flop a link transmitter and swaps the gap-end compare for the last-byte
+flag, and its seed 2 routed with 65,431 logic cells, 41,418 flip-flops and 180 block RAMs (run 44).
+The change itself is about a cell a link, so the 36 cells fewer than release 1.4 come from ABC's
+mapping of the rest, which was not traced.
 
 Yosys's ABC moves the whole design's count by 100 to 200 cells from one netlist to the next with
-the same logic, so the 69 cells left under the cap are not a wide margin.
+the same logic, so the 105 cells left under the cap are not a wide margin.

@@ -919,3 +919,15 @@ four profiles on both channels (34.7 to 38.0 us on seed 1) and sixteen profiles 
 to 65.3 us on seed 2). The 53 ns later status word and the earlier descriptors change when each
 fill pick is taken, so no seed replays its release 1.3 run exactly; the moves were not traced
 further.
+
+## Release 1.5
+
+Every row was run again, three seeds each, on commit 1154dcf (release 1.5: a PAUSE frame counted
+at its last FCS byte, and the RX parser's waiting event kept through the RX reset), the same way as
+for release 1.3, five side by side beside the release's `make full`, with `run.py --timeout 1800`
+because six of the sixteen-profile runs took 672 to 1,469 s. All 78 runs passed the model's check
+with no bench error, 64,790 frames were measured (four runs excluded one frame each behind a late
+predecessor, 10p_14_256_s2, 12p_14_256_s3, 2p_14_exact_s3 and 4p_14_256_s3), and the monitor and
+histogram comparisons passed on every run. In every one of the 26 rows the three worst figures and
+the count over 50 us are identical to release 1.4's table above, as expected of a change that
+touches only the link counters, so the table is not repeated.

@@ -1,5 +1,103 @@
 # Releases
 
+## Release 1.5
+
+Release 1.5 is commit 1154dcf: release 1.4 with a PAUSE frame counted once its last FCS byte is in
+the output registers, so a gtx reset in the gap after it keeps its count (design review row D7),
+and the RX parser's event that waits out the spacing kept through the RX domain's reset (row D8,
+`runs/pause_count.md`), on release 1.0's pins, clock constraints and floorplan tables. No
+engineering change order was made to an earlier layout; the image was placed and routed anew, so no
+ECO or patch script belongs to it. `make full` ran in a fresh clone of 1154dcf with an empty build
+folder, every stage in that clone, synthesis (fbf362b41443643d) and the four place-and-route seeds
+(0e22055bb65ef7b3, run 44) included. It ran from 08:48 to 09:14 (26 minutes, `make -k -j8`), with
+the latency table of the same commit sharing the machine. It ended with one
+failed target, `full-margin`. The committed seed 2 and seeds 1 and 3 meet every clock, setup and
+hold, and seed 4 misses core_clk by 0.110 ns, so the release bar (the committed seed and at least
+one of three others) is met. Every other check of the release bar passes. Tools as for release 1.0.
+
+### Timing
+
+The committed seed is 2, fixed before the run. Achieved MHz, bold where met:
+
+| Clock | Target | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **77.77** | **79.52** | **79.91** | 74.39 |
+| sram_clk | 133.33 | **134.39** | **158.38** | **173.01** | **162.34** |
+| gtx_clk | 125.00 | **148.13** | **137.48** | **145.03** | **164.20** |
+| link_sclk[0] | 125.00 | **138.41** | **141.08** | **130.99** | **144.97** |
+| link_sclk[1] | 125.00 | **154.97** | **156.91** | **141.36** | **133.53** |
+| rgmii_rxc[0] | 125.00 | **157.43** | **159.03** | **165.23** | **144.57** |
+| rgmii_rxc[1] | 125.00 | **154.85** | **173.07** | **155.76** | **139.72** |
+| rgmii_rxc[2] | 125.00 | **156.72** | **173.43** | **148.06** | **140.21** |
+| rgmii_rxc[3] | 125.00 | **149.57** | **135.32** | **165.18** | **174.31** |
+
+```
+committed seed met, 2 of 3 other seeds met
+```
+
+The margin judgement (`make full-margin`, setup slack in ns against 0.3 ns):
+
+```
+  clock             seed2   seed1   seed3   seed4   margin
+  core_clk          0.474   0.758   0.819   -0.110  MISSED
+  gtx_clk           1.249   0.726   1.105   1.910   met
+  sram_clk          0.059   1.186   1.720   1.340   MISSED
+  link_sclk[0]      0.775   0.912   0.366   1.102   met
+  link_sclk[1]      1.547   1.627   0.926   0.511   met
+  rgmii_rxc[0]      1.648   1.712   1.948   1.083   met
+  rgmii_rxc[1]      1.542   2.222   1.580   0.843   met
+  rgmii_rxc[2]      1.619   2.234   1.246   0.868   met
+  rgmii_rxc[3]      1.314   0.610   1.946   2.263   met
+margin of 0.300 ns: 2 of 4 runs met every clock with it
+```
+
+Seeds 1 and 3 keep the margin on every clock. Seed 4's core_clk miss is profile buffer 1's output
+FIFO input (11.1 ns of routing), and seed 2's sram_clk path runs from the SRAM side's hold register
+into bank A's `issue_release`, 34 columns apart (run 44).
+
+Utilization on seed 2, and the growth over release 1.0's seed 2:
+
+```
+  LUT4         65431   83640   78.2%
+  FF           41418   83640   49.5%
+  EBR            180     208   86.5%
+```
+
+| | Release 1.0 | Release 1.4 | Release 1.5 | Over 1.0 |
+|---|---|---|---|---|
+| Logic cells | 60,476 | 65,467 | 65,431 | 4,955 (cap 5,060) |
+| Block RAMs | 177 | 180 | 180 | 3 (cap 13) |
+
+### Checks
+
+| Check | Result |
+|---|---|
+| frozen pins, clocks and floorplan tables | `16 passed, 0 failed` |
+| logic in each region | `97 passed, 0 failed`, with the changes of `flow/region_changes.tsv` |
+| pins | `pin check passed: 197 port bits, 7 banks` |
+| out-of-context targets | every unit's target a third above its clock |
+| crossings, routed on seed 2 | `crossings: pass`; Gray buses 23, worst skew 1.807 ns against 8.000 ns |
+| full rate, four runs | every frame checked, 1.392 to 1.428 Gb/s a channel, every channel at least 1.38 |
+| line coverage, 39 scenarios | `PASS line coverage of rtl/ 93.7% (5193 of 5540 lines), target 90%` |
+| netlist smoke test | `PASS smoke_short (287 s): checker 342 passed, 0 failed` |
+| Icarus four-state smoke run | `PASS smoke_short (853 s): checker 343 passed, 0 failed` |
+| Icarus planted unknown LED | fails as it must: `FAIL quiet_short (225 s): 20 bench errors` |
+| bitstream | `ecppack --compress` of seed 2, 1,713,950 bytes, not committed |
+| every clock on the committed seed and one other | met, seeds 2, 1 and 3 |
+| margin of 0.3 ns on every clock and seed | not met, 2 of 4 seeds |
+
+```
+full_rate_2g8: checked.asic0.log 1.392 Gb/s over 1992 us, checked.asic1.log 1.392 Gb/s over 1991 us
+full_rate_burst: checked.asic0.log 1.419 Gb/s over 1985 us, checked.asic1.log 1.428 Gb/s over 1973 us
+full_rate_2g8_70: checked.asic0.log 1.393 Gb/s over 1989 us, checked.asic1.log 1.392 Gb/s over 1986 us
+full_rate_burst_70: checked.asic0.log 1.411 Gb/s over 1997 us, checked.asic1.log 1.415 Gb/s over 1990 us
+```
+
+The full-rate figures equal release 1.4's, as the change touches only the counters. The structure,
+channel, reset and Gray proof checks are CI rows and ran in the CI of this commit (`169 passed, 0
+failed`), not in `make full`. The latency table ran on this commit beside the run, in a worktree of
+its own (`runs/latency.md`, Release 1.5), and every row is identical to release 1.4's.
+
 ## Release 1.4
 
 Release 1.4 is commit ee5a91b: release 1.3 with the framer handshakes keeping each word four cycles
