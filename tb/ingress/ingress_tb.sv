@@ -240,8 +240,10 @@ module ingress_tb;
     end
   end
 
-  task automatic send_frame(input int link, input byte_q frame, input int error_at);
-    byte_q wire_bytes = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5, frame};
+  // wire bytes as they are, RX_CTL dropped in the second half of byte error_at, then idle bytes.
+  // ended is the time at which RX_CTL fell after the last byte.
+  task automatic send_wire(input int link, input byte_q wire_bytes, input int idle, input int error_at,
+                           output realtime ended);
     foreach (wire_bytes[n]) begin
       @(posedge phy_clk[link]);
       rxd_drive[link] = wire_bytes[n][3:0];
@@ -250,14 +252,16 @@ module ingress_tb;
       rxd_drive[link] = wire_bytes[n][7:4];
       ctl_drive[link] = (n == error_at) ? 1'b0 : 1'b1;
     end
-    for (int n = 0; n < 12; n++) begin
-      @(posedge phy_clk[link]);
-      rxd_drive[link] = 4'b1101;
-      ctl_drive[link] = 1'b0;
-      @(negedge phy_clk[link]);
-      rxd_drive[link] = 4'b1101;
-      ctl_drive[link] = 1'b0;
-    end
+    @(posedge phy_clk[link]);
+    rxd_drive[link] = 4'b1101;
+    ctl_drive[link] = 1'b0;
+    ended = $realtime;
+    for (int n = 0; n < 2 * idle - 1; n++) @(phy_clk[link]);
+  endtask
+
+  task automatic send_frame(input int link, input byte_q frame, input int error_at);
+    realtime ended;
+    send_wire(link, {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5, frame}, 12, error_at, ended);
   endtask
 
   // expected link FIFO words and descriptors
@@ -765,22 +769,6 @@ module ingress_tb;
     finish_test("TX_PAUSE with a gtx reset across the gap after a PAUSE frame", errors_at_start);
   endtask
 
-  // wire bytes of link 0 as they are, then some idle bytes; returns when RX_CTL falls
-  task automatic send_wire(input int link, input byte_q wire_bytes, input int idle, output realtime ended);
-    foreach (wire_bytes[n]) begin
-      @(posedge phy_clk[link]);
-      rxd_drive[link] = wire_bytes[n][3:0];
-      ctl_drive[link] = 1'b1;
-      @(negedge phy_clk[link]);
-      rxd_drive[link] = wire_bytes[n][7:4];
-    end
-    @(posedge phy_clk[link]);
-    rxd_drive[link] = 4'b1101;
-    ctl_drive[link] = 1'b0;
-    ended = $realtime;
-    for (int n = 0; n < 2 * idle - 1; n++) @(phy_clk[link]);
-  endtask
-
   task automatic rx_events(input int link, output int total);
     logic [31:0] value;
     total = 0;
@@ -813,8 +801,8 @@ module ingress_tb;
       rx_events(0, events_before);
       fork
         begin
-          send_wire(0, first, 1, first_end);
-          send_wire(0, second, 12, second_end);
+          send_wire(0, first, 1, -1, first_end);
+          send_wire(0, second, 12, -1, second_end);
         end
         begin
           #(8.0 * (first.size() - 8) + 2.0 * ((k * 7) % 113));
