@@ -95,7 +95,10 @@ changes (rows E1 to E9). Release 1.3 is commit 34c87a5, release 1.2 commit 6a6c1
 names its commit.
 
 CI on commit 1154dcf (`.ci/run` from a fresh clone with an empty HOME) printed `169 passed, 0
-failed` in 17 minutes 32 seconds, beside the latency table of the same commit.
+failed` in 17 minutes 32 seconds, beside the latency table of the same commit, and on 593329f,
+which sends the ingress bench's frames through one wire task, `169 passed, 0 failed` in 15 minutes
+31 seconds. A CI run of b418016 between them stopped when the machine's disk filled with old build
+folders and is not counted. Later commits change the README only.
 The figures in this README come from release 1.5's records named beside them, except where an item
 names another release. The known misses list is empty.
 
