@@ -207,6 +207,17 @@ module link_control
     .changed (rx_changed)
   );
 
+  // A reset of ours clears the counters and sets rx_stopped, which holds the RX domain until RXC
+  // has run for STABLE_US. The parser keeps an event that waits for the crossing through a reset
+  // of its own domain, so while RXC is stopped the event of a frame that ended before our reset can
+  // fire when RXC returns. RX events are therefore taken only once rx_stopped has fallen after our
+  // reset. The parser is held until then and raises no event of its own, so none is lost.
+  logic rx_counting;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)         rx_counting <= 1'b0;
+    else if (!rx_stopped) rx_counting <= 1'b1;
+
   // The transmitter keeps its toggle through its own reset, and our copy and
   // its last level run through ours, so neither reset alone counts a frame.
   sync_bit tx_toggle_sync (.clk(clk), .reset_n(1'b1), .d(tx_sent_toggle), .q(tx_seen));
@@ -294,7 +305,7 @@ module link_control
         release_pending <= 1'b0;
       end
 
-      if (rx_changed) rx_pending <= 1'b1;
+      if (rx_changed && rx_counting) rx_pending <= 1'b1;
       else if (pick_now && !end_pending && !release_pending && rx_pending) rx_pending <= 1'b0;
 
       if (tx_seen != tx_last) tx_pending <= 1'b1;

@@ -1,5 +1,6 @@
 # Ingress smoke benches: make sim, make sim-break (must fail), make case-NAME, make icarus (afifo bench), make lint,
-# and the planted counts: make plant-pause-count and make plant-event-spacing (each must fail its case)
+# and the planted counts: make plant-pause-count, make plant-event-spacing and make plant-core-reset-event
+# (each must fail its case)
 ROOT  := $(abspath ../..)
 BUILD := $(ROOT)/build/ingress/tb
 RTL   := $(ROOT)/rtl/rphy_pkg.sv $(ROOT)/rtl/ingress/ingress_pkg.sv $(ROOT)/rtl/sync_bit.sv $(ROOT)/rtl/regs/timebase.sv \
@@ -12,7 +13,7 @@ PRIMS := $(addprefix $(ROOT)/tb/prims/,IDDRX1F.sv ODDRX1F.sv DELAYG.sv)
 TB    := $(PRIMS) $(abspath ingress_tb.sv)
 VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: sim sim-break afifo afifo-break icarus lint check plant-pause-count plant-event-spacing
+.PHONY: sim sim-break afifo afifo-break icarus lint check plant-pause-count plant-event-spacing plant-core-reset-event
 
 $(BUILD)/Vingress_tb: $(RTL) $(SUPPORT) $(TB)
 	mkdir -p $(BUILD)
@@ -69,6 +70,23 @@ plant-event-spacing: $(EVENT_PLANT)/Vingress_tb
 	$(EVENT_PLANT)/Vingress_tb +case=rx_reset_event_gap | tee $(EVENT_PLANT)/case.log
 	grep -q '^FAIL RX counters with an RX reset across the spacing of two events' $(EVENT_PLANT)/case.log
 	grep -q 'counters grew by 1, expected 2 to 2' $(EVENT_PLANT)/case.log
+
+# The core's count of RX events open from its reset on, so a frame's event kept in the parser while
+# RXC was stopped across a core reset counts in the cleared counters. The core reset sweep must fail.
+STALE_PLANT     := $(BUILD)/plant_core_reset_event
+STALE_PLANT_RTL := $(subst $(ROOT)/rtl/ingress/link_control.sv,$(STALE_PLANT)/link_control.sv,$(RTL))
+
+$(STALE_PLANT)/Vingress_tb: $(RTL) $(SUPPORT) $(TB)
+	mkdir -p $(STALE_PLANT)
+	perl -pe 's/if \(rx_changed && rx_counting\)/if (rx_changed)/' \
+	  $(ROOT)/rtl/ingress/link_control.sv > $(STALE_PLANT)/link_control.sv
+	grep -q 'if (rx_changed) rx_pending' $(STALE_PLANT)/link_control.sv
+	verilator $(VFLAGS) --top-module ingress_tb --Mdir $(STALE_PLANT)/obj -o $@ $(STALE_PLANT_RTL) $(SUPPORT) $(TB)
+
+plant-core-reset-event: $(STALE_PLANT)/Vingress_tb
+	$(STALE_PLANT)/Vingress_tb +case=core_reset_stopped_rxc | tee $(STALE_PLANT)/case.log
+	grep -q '^FAIL link counters after a core reset while RXC is stopped behind a frame' $(STALE_PLANT)/case.log
+	grep -q 'counter 4 reads 1 after the core reset' $(STALE_PLANT)/case.log
 
 afifo: $(BUILD)/Vafifo_tb
 	$(BUILD)/Vafifo_tb | tee $(BUILD)/afifo.log

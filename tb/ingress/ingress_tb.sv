@@ -626,6 +626,13 @@ module ingress_tb;
     soft_reset[domain] = 1'b0;
   endtask
 
+  // a core reset through SOFT_RESET bit 0, returning once the core domain has left it
+  task automatic reset_core();
+    pulse_soft_reset(0);
+    wait (!core_reset_n);
+    wait (core_reset_n);
+  endtask
+
   // PAUSE frames of a link: finished on the wire, and started (one may be on the wire now)
   function automatic int pause_finished(input int link);
     return tx_done[link].size();
@@ -835,6 +842,65 @@ module ingress_tb;
     finish_test("RX counters with an RX reset across the spacing of two events", errors_at_start);
   endtask
 
+  // One frame to a wrong MAC on link 0, then RXC stopped low after the falling edge that follows
+  // the k-th rising edge after the one at which RX_CTL falls, for k from 0 to 24. The RXC-stop hold
+  // takes the RX domain, a core reset follows 5 us after the stop, and RXC returns 20 us after the
+  // reset with no frame. Once link 0's RX domain has left its hold, all 20 counters of link 0 must
+  // read 0, since the reset cleared them after the frame had ended. At least one stop must leave
+  // the frame's event waiting in the parser, and at least one must come after it has crossed.
+  task automatic case_core_reset_stopped_rxc();
+    int errors_at_start = errors;
+    int waiting_stops = 0;
+    int crossed_stops = 0;
+    string waiting_at = "";
+    frame_opts_t o = default_opts(48'h0200_5E00_00FF, 32'h1000_0000);
+    int lengths[$] = '{60};
+    byte_q on_wire = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5,
+                   make_frame(o, make_payload(lengths, 0, 0, 0), 1)};
+    for (int k = 0; k < 25; k++) begin
+      realtime ended;
+      logic [31:0] value;
+      int nonzero = 0;
+      send_wire(0, on_wire, 0, -1, ended);
+      repeat (k) @(posedge phy_clk[0]);
+      @(negedge phy_clk[0]);
+      phy_run[0] = 1'b0;
+      if (dut.g_link[0].link.rx.parser.event_waiting) begin
+        waiting_stops++;
+        waiting_at = {waiting_at, $sformatf(" %0d", k)};
+      end
+      #5000;
+      read_counter(0, 4, value);
+      if (value != 0) crossed_stops++;
+      if (rx_reset_n[0]) begin
+        $display("%t link 0: RX domain not held 5 us after RXC stopped", $realtime);
+        errors++;
+      end
+      reset_core();
+      #20000;
+      phy_run[0] = 1'b1;
+      wait (rx_reset_n[0]);
+      #3000;
+      for (int code = 0; code < 20; code++) begin
+        read_counter(0, code, value);
+        if (value != 0) begin
+          $display("%t link 0: RXC stopped %0d cycles after the frame's end: counter %0d reads %0d after the core reset",
+                   $realtime, k, code, value);
+          nonzero++;
+        end
+      end
+      if (nonzero != 0) errors++;
+    end
+    $display("link 0: 25 RXC stops after a frame's end, %0d with the event waiting (at%s), %0d after it had crossed",
+             waiting_stops, waiting_at, crossed_stops);
+    if (waiting_stops == 0 || crossed_stops == 0) begin
+      $display("%t link 0: the stops did not reach both a waiting and a crossed event", $realtime);
+      errors++;
+    end
+    configure();
+    finish_test("link counters after a core reset while RXC is stopped behind a frame", errors_at_start);
+  endtask
+
   // PAUSE episodes with quanta 3 until an odd number of PAUSE frames has left, each ending with
   // its zero-quanta PAUSE and an empty FIFO, then a core reset. The reset clears TX_PAUSE and no
   // PAUSE leaves after it, so TX_PAUSE must read 0.
@@ -868,9 +934,7 @@ module ingress_tb;
       $display("%t link 0: no odd PAUSE count with an empty FIFO to start from", $realtime);
       errors++;
     end
-    pulse_soft_reset(0);
-    wait (!core_reset_n);
-    wait (core_reset_n);
+    reset_core();
     #20000;
     read_counter(0, 15, value);
     if (value != 0 || pause_started(0) != pause_finished(0) || pause_finished(0) % 2 == 0) begin
@@ -892,9 +956,7 @@ module ingress_tb;
     drain(50);
     for (int i = 0; i < 4; i++)
       check_counter(i, 0, i + 1, "RX_GOOD before the reset");
-    pulse_soft_reset(0);
-    wait (!core_reset_n);
-    wait (core_reset_n);
+    reset_core();
     wait (rx_reset_n == 4'hF);
     #10000;
     for (int i = 0; i < 4; i++)
@@ -966,6 +1028,7 @@ module ingress_tb;
       "pause_gtx_reset":     case_pause_gtx_reset();
       "pause_gtx_reset_gap": case_pause_gtx_reset_gap();
       "rx_reset_event_gap":  case_rx_reset_event_gap();
+      "core_reset_stopped_rxc": case_core_reset_stopped_rxc();
       "pause_core_reset":    case_pause_core_reset();
       "counters_core_reset": case_counters_core_reset();
       "empty_payload":       case_empty_payload();
