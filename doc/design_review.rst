@@ -1093,3 +1093,37 @@ parser. Each has a test that failed on release 1.4's RTL and passes on the mend.
        from 64 ns before the second frame's end to 128 ns after it, every 8 ns step reached. 20
        trials missed on release 1.4, none now. ``bench-ingress-plant-event-spacing`` must fail on
        the waiting event cleared by the reset.
+
+Release 1.5 defect
+==================
+
+One fault of release 1.5's RTL was reported with its input, against the interface's core reset
+row. It came with the mend of row D8. Its test failed on release 1.5's RTL, passes on release 1.4's
+and passes on the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D9
+     - One frame to a wrong MAC on link 0, then RXC stopped low in the one cycle between the raise
+       of the frame's event and its crossing, the RXC-stop hold, a core reset 5 us after the stop,
+       and RXC back 20 us after the reset with no frame. The event, kept through the RX domain's
+       reset since row D8, fired when RXC returned and the core counted it: RX_MAC read 1 after the
+       reset instead of 0.
+     - low
+     - The core takes a link's RX events only once ``rx_stopped`` has fallen after the core reset,
+       which sets it and holds the RX domain until RXC has run for ``STABLE_US``. The parser raises
+       no event of its own meanwhile (Link FIFO section of the ingress unit). A reset of the RX
+       domain alone still keeps the waiting event (interface, ``rgmii_rxc[i]`` reset row).
+     - Ingress bench ``core_reset_stopped_rxc`` (``bench-ingress-core-reset-stopped-rxc``): RXC
+       stopped 0 to 24 cycles after RX_CTL falls, one stop with the event waiting and 18 after it
+       had crossed, all 20 counters of link 0 read after each core reset. On release 1.5's RTL the
+       stop with the waiting event left RX_MAC at 1; none misses on release 1.4's RTL or now.
+       ``bench-ingress-plant-core-reset-event`` must fail on the core taking RX events from its
+       reset on. ``rx_reset_event_gap`` (row D8) still passes.

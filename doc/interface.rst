@@ -1510,10 +1510,11 @@ defined once that clock runs again.
        while CS_n is low. Every register returns to its reset value, with the maps, SESSION_ID and
        FLOW_PROFILE kept. ``irq_n``, ``asic_reset_n`` and ``phy_reset_n`` go high, so a host-held
        ASIC or PHY is released. MDC stops. Every link FIFO is emptied and every RX domain is held
-       for 100 us (RESET_STATUS bits 5:2), so frames arriving meanwhile are lost uncounted. A link
-       that was sending PAUSE sends one PAUSE with zero quanta. The SRAM side stops issuing after
-       its operations in flight, and its queues are emptied. Both framers drop timing, and each
-       gearing sends IDLE_A words alone until the link side leaves reset
+       for 100 us (RESET_STATUS bits 5:2), so frames arriving meanwhile are lost uncounted. A link's
+       counters RX_GOOD to RX_CUT read zero until a frame arrives after the reset, whether or not its
+       RXC ran. A link that was sending PAUSE sends one PAUSE with zero quanta. The SRAM side stops
+       issuing after its operations in flight, and its queues are emptied. Both framers drop timing,
+       and each gearing sends IDLE_A words alone until the link side leaves reset
      - The SPI port takes a frame whose CS_n falls after the reset ends. The host reads ID
        (0x52504859) to see the port back, since a read during the reset returns all zeros. The
        latency monitor answers from its first cycle out of reset, with every entry at its reset
@@ -1534,8 +1535,8 @@ defined once that clock runs again.
    * - ``rgmii_rxc[i]``
      - The link's parser drops the frame in flight, which is counted once at most (RX_CUT,
        RX_LINK_DOWN or RX_ERROR). A frame whose end was on the pins eight RXC cycles before the
-       reset asserts is counted once, when RXC returns if it stopped while the frame's event waited
-       for the previous one. The link FIFO is emptied through its handshake and the write DMA
+       reset asserts is counted once, when RXC returns if RXC stopped before the frame's event had
+       crossed. The link FIFO is emptied through its handshake and the write DMA
        closes a started frame as aborted (DMA_ABORTED). The in-band status clears, so link i's up
        bit falls and IRQ_STATUS bit i is set. A PAUSE in force ends with a zero-quanta PAUSE. Other
        links go on

@@ -200,7 +200,12 @@ that has already ended. The parser raises a frame's event seven RXC cycles after
 pins, and only a reset within that time can lose the count of a frame that has ended. On the core side
 the synchronizer of each toggle and its last level keep running through the core reset, so the first
 cycle after it compares against the toggle's present level, and a level left from before the reset
-counts as no event.
+counts as no event. An event that waits in the parser while RXC is stopped fires when RXC returns, and
+a core reset in between would otherwise count it after the reset. The core reset sets ``rx_stopped``,
+which holds the RX domain until RXC has run for ``STABLE_US``, and the core takes a link's RX events only
+once ``rx_stopped`` has fallen after its reset. The parser is held until then and raises no event of its
+own, so a core reset drops the event of every frame that ended before it, whether or not RXC runs, and a
+reset of the RX domain alone keeps it.
 
 A frame on the line while its RX domain is held is lost and counted once at most (``RX_CUT``,
 ``RX_LINK_DOWN`` or ``RX_ERROR``), and a frame whose first byte is sampled on the release edge or later
@@ -463,7 +468,8 @@ Resets
        water sends a new PAUSE after the reset
    * - ``core_clk``
      - registers, counters, the session table and the write DMA are reset, every link FIFO is emptied, and
-       ``rx_stopped`` holds every RX domain for 100 us
+       ``rx_stopped`` holds every RX domain for 100 us. RX events are taken again once ``rx_stopped`` has
+       fallen
    * - SRAM
      - seen as ``sram_flush``: open frames and queued frames are aborted and counted
 
@@ -792,7 +798,7 @@ descriptor's fields and payload bytes in the stub's retired memory.
      - a ``gtx_clk`` reset leaves ``TX_PAUSE`` unchanged, and after a core reset ``RX_GOOD`` and
        ``TX_PAUSE`` read zero on every link
 
-Six more cases run alone, each after the configuration, with ``make -C tb/ingress case-NAME``.
+Seven more cases run alone, each after the configuration, with ``make -C tb/ingress case-NAME``.
 
 .. list-table:: Ingress bench cases run alone
    :header-rows: 1
@@ -821,6 +827,13 @@ Six more cases run alone, each after the configuration, with ``make -C tb/ingres
        on the pins 64 ns before the reset. Every 8 ns step from 64 ns before the second frame's end
        to 128 ns after it must be reached. ``make -C tb/ingress plant-event-spacing`` builds the
        waiting event cleared by the reset, which must fail
+   * - ``core_reset_stopped_rxc``
+     - 25 trials on link 0: a frame to a wrong MAC, then RXC held low after the falling edge that follows
+       the k-th rising edge after the one at which RX_CTL falls, for k from 0 to 24, a core reset 5 us
+       after the stop and RXC back 20 us after the reset, with no frame. Once the RX domain has left its
+       hold, all 20 counters of link 0 read 0. At least one stop must leave the frame's event waiting in
+       the parser and at least one must come after it has crossed. ``make -C tb/ingress
+       plant-core-reset-event`` builds the core taking RX events from its reset on, which must fail
    * - ``pause_core_reset``
      - PAUSE episodes with quanta 3, each ending with its zero-quanta PAUSE and an empty FIFO, until an odd
        number of PAUSE frames has left, then a core reset. ``TX_PAUSE`` reads 0 20 us later

@@ -57,7 +57,8 @@ cases.
 ## What is left
 
 A waiting RX event now fires when RXC returns if the clock stopped while it waited. If a core reset
-came in between, that frame is counted after the core reset. A frame whose end reaches the pins in
+came in between, that frame was counted after the core reset; the core now drops it
+(`runs/core_reset_event.md`). A frame whose end reaches the pins in
 the last seven RXC cycles before an RX reset can still be lost uncounted, which the interface states.
 The gtx sweep reads the transmitter's byte index through the bench's hierarchical name to show its
 reach, and the sweeps run in the ingress bench only, not at the top level.
