@@ -269,9 +269,9 @@ Routed placement
 ================
 
 .. image:: ../runs/placement.png
-   :alt: Placement of release 1.5, seed 2, one dot per placed cell coloured by unit
+   :alt: Placement of release 1.6, seed 2, one dot per placed cell coloured by unit
 
-The picture is the routed placement of release 1.5 (commit 1154dcf, seed 2, run 44), drawn by
+The picture is the routed placement of release 1.6 (commit 5f3bc85, seed 2, run 45), drawn by
 ``flow/placement_png.py`` at one 4-pixel square per tile. The links (orange) hold the left edge,
 with their receive logic in ``rx_links`` and their transmitters below it. The read DMA and profile
 buffers (green) fill the upper middle and the right, with the latency monitor and the register
@@ -283,26 +283,27 @@ and the SRAM banks and port (blue) line the top edge.
 Results
 =======
 
-Release 1.5 was placed with these tables, unchanged since release 1.0, by the static placer and
-routed by router2 with its timing-driven ripup, seeds 1 to 4 (``runs/release.md``, run 44 in
-``runs/full_pnr.md``). Seeds 1, 2 and 3 meet every clock, setup and hold, and seeds 1 and 3 keep the
-release's 0.3 ns margin on every clock. Seed 4 misses ``core_clk`` by 0.110 ns on profile buffer
-1's output FIFO input, 11.1 ns of it routing. Achieved MHz (bold where met):
+Release 1.6 was placed with these tables, unchanged since release 1.0, by the static placer and
+routed by router2 with its timing-driven ripup, seeds 1 to 4 (``runs/release.md``, run 45 in
+``runs/full_pnr.md``). All four seeds meet every clock, setup and hold, and seed 1 keeps the
+release's 0.3 ns margin on every clock. Achieved MHz (bold where met):
 
 .. csv-table::
    :header: Clock, Target, Seed 1, Seed 2, Seed 3, Seed 4
 
-   ``core_clk``, 75.00, **79.52**, **77.77**, **79.91**, 74.39
-   ``sram_clk``, 133.33, **158.38**, **134.39**, **173.01**, **162.34**
-   ``gtx_clk``, 125.00, **137.48**, **148.13**, **145.03**, **164.20**
-   ``link_sclk[0]``, 125.00, **141.08**, **138.41**, **130.99**, **144.97**
-   ``link_sclk[1]``, 125.00, **156.91**, **154.97**, **141.36**, **133.53**
-   ``rgmii_rxc[0]``, 125.00, **159.03**, **157.43**, **165.23**, **144.57**
-   ``rgmii_rxc[1]``, 125.00, **173.07**, **154.85**, **155.76**, **139.72**
-   ``rgmii_rxc[2]``, 125.00, **173.43**, **156.72**, **148.06**, **140.21**
-   ``rgmii_rxc[3]``, 125.00, **135.32**, **149.57**, **165.18**, **174.31**
+   ``core_clk``, 75.00, **80.30**, **78.09**, **76.38**, **82.77**
+   ``sram_clk``, 133.33, **161.81**, **149.84**, **156.96**, **152.02**
+   ``gtx_clk``, 125.00, **139.18**, **159.64**, **163.72**, **151.58**
+   ``link_sclk[0]``, 125.00, **139.63**, **126.01**, **146.99**, **125.87**
+   ``link_sclk[1]``, 125.00, **140.53**, **148.02**, **156.52**, **141.82**
+   ``rgmii_rxc[0]``, 125.00, **150.29**, **154.04**, **167.93**, **134.48**
+   ``rgmii_rxc[1]``, 125.00, **162.34**, **158.38**, **161.79**, **158.40**
+   ``rgmii_rxc[2]``, 125.00, **132.66**, **128.40**, **134.41**, **159.03**
+   ``rgmii_rxc[3]``, 125.00, **155.42**, **168.52**, **173.49**, **155.28**
 
-Utilization on seed 2 is 65,431 logic cells (78.2%), 41,418 flip-flops and 180 of 208 block RAMs.
+Utilization on seed 2 is 65,489 logic cells (78.3%), 41,422 flip-flops and 180 of 208 block RAMs.
+Release 1.5 (run 44) met every clock on seeds 1, 2 and 3 with 65,431 logic cells, missed
+``core_clk`` by 0.110 ns on seed 4, and seeds 1 and 3 kept the margin.
 Release 1.4 (run 43) met every clock on seeds 1, 2 and 4 with 65,467 logic cells, missed
 ``sram_clk`` by 0.250 ns on seed 3, and seed 4 alone kept the margin.
 Release 1.3 (run 42) met every clock on every seed with 65,410 logic cells, and seeds 1 and 4 kept

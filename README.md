@@ -62,9 +62,9 @@ floorplan tables, the logic in each region, the pins, the out-of-context targets
 against the routed delays, draws the placement, runs the full-rate scenarios, coverage, the netlist smoke
 test and the Icarus four-state run, and packs the bitstream. It starts from an empty `build/` and runs
 every stage in the checkout. Once synthesis is done, the seeds, full rate, coverage, the Icarus runs
-and the netlist test run side by side on about 15 cores. Release 1.5's run took 26 minutes on this
-machine with the latency table sharing it (`runs/release.md`), set by synthesis, the slowest seed
-and the Icarus smoke run beside them. The latency table of `runs/latency.md` is
+and the netlist test run side by side on about 15 cores. Release 1.6's run took 45 minutes on this
+machine with the CI run and the latency table sharing it (`runs/release.md`), set by synthesis, the
+slowest seed and the Icarus smoke run beside them. The latency table of `runs/latency.md` is
 not part of it.
 
 `make pnr` places with the floorplan of `flow/floorplan.py`, and `make depth` lists the deepest logic of
@@ -73,33 +73,32 @@ stage is redone when the content of its inputs changes.
 
 ## Status
 
-Release 1.5 is commit 1154dcf. It mends a fault of release 1.4's PAUSE transmitter (design review
-row D7, `runs/pause_count.md`): the frames-sent toggle stepped only at the end of the 12 idle bytes
-after a PAUSE frame, so a gtx reset in that gap lost the count of a frame that had left the pins
-whole. A PAUSE frame now counts on the edge at which the output registers take its last FCS byte.
-The same cause was in the RX parser (row D8): an event that waited out the eight-cycle spacing
-behind another was cleared by the RX domain's reset after its frame had ended, and the spacing now
-stays out of that reset. Two new ingress bench cases sweep the resets across those windows. On
-release 1.4's RTL they missed 54 of 120 and 20 of 113 trials, and they pass now. The pins, clock
-constraints and floorplan tables are release 1.0's, unchanged and checked in CI, and the image was
-placed and routed anew, so no engineering change order or patch script belongs to this release.
-`make full` ran in a fresh clone of 1154dcf with an empty build folder, every stage in that clone
-(`runs/release.md`): the committed seed 2 and seeds 1 and 3 meet every clock, setup and hold,
-which is the requirements' release bar, and seed 4 misses core_clk by 0.110 ns (Open, below).
-Every other check of the release bar passes, and the 0.3 ns margin is met on two seeds of four.
+Release 1.6 is commit 5f3bc85. It mends a fault of release 1.5 (design review row D9,
+`runs/core_reset_event.md`): the parser's counter event, which release 1.5 keeps through a reset of
+the RX domain, also survived a core reset when RXC stopped in the cycle between the event's raise
+and its crossing, and was counted after the reset when RXC returned. The core now takes a link's
+RX events only once `rx_stopped` has fallen after its reset; the parser is held until then. A new
+ingress bench case stops RXC at each of the 25 cycles after a frame's end across a core reset; it
+fails on release 1.5's RTL and passes now, and release 1.5's RX reset case still passes. The pins,
+clock constraints and floorplan tables are release 1.0's, unchanged and checked in CI, and the
+image was placed and routed anew, so no engineering change order or patch script belongs to this
+release. `make full` ran in a fresh clone of 5f3bc85 with an empty build folder, every stage in
+that clone (`runs/release.md`): all four seeds meet every clock, setup and hold, which is the
+requirements' release bar, and every other check of the release bar passes. The 0.3 ns margin is
+met on one seed of four (Open, below).
 
-Release 1.4 is commit ee5a91b, with the framer handshakes keeping each word four cycles (row D6)
-and each symbol's descriptor queued at the pick of its first codeword, and the review of those
-changes (rows E1 to E9). Release 1.3 is commit 34c87a5, release 1.2 commit 6a6c1ac, release 1.1 commit ef2c4dd and release
-1.0 commit a536291 (`runs/release.md`). Figures name the run record they come from, and each record
-names its commit.
+Release 1.5 is commit 1154dcf, with a PAUSE frame counted once its last FCS byte is in the output
+registers (row D7) and the parser's waiting event kept through the RX reset (row D8). Release 1.4
+is commit ee5a91b, with the framer handshakes keeping each word four cycles (row D6) and each
+symbol's descriptor queued at the pick of its first codeword, and the review of those changes (rows
+E1 to E9). Release 1.3 is commit 34c87a5, release 1.2 commit 6a6c1ac, release 1.1 commit ef2c4dd
+and release 1.0 commit a536291 (`runs/release.md`). Figures name the run record they come from, and
+each record names its commit.
 
-CI on commit 1154dcf (`.ci/run` from a fresh clone with an empty HOME) printed `169 passed, 0
-failed` in 17 minutes 32 seconds, beside the latency table of the same commit, and on 593329f,
-which sends the ingress bench's frames through one wire task, `169 passed, 0 failed` in 15 minutes
-31 seconds. A CI run of b418016 between them stopped when the machine's disk filled with old build
-folders and is not counted. Later commits change the README only.
-The figures in this README come from release 1.5's records named beside them, except where an item
+CI on commit 5f3bc85 (`.ci/run` from a fresh clone with an empty HOME) printed `171 passed, 0
+failed` in 16 minutes 50 seconds, beside the release run.
+Later commits change documents, run records and the placement picture only.
+The figures in this README come from release 1.6's records named beside them, except where an item
 names another release. The known misses list is empty.
 
 ### Met
@@ -120,20 +119,20 @@ names another release. The known misses list is empty.
   a forwarding miss, a wrapping count), and the top-level scenarios compare the bins read over SPI
   with the bench's own latencies (`runs/histograms_top.md`).
 - The upgrade's growth over release 1.0, on seed 2 of each (`runs/growth.md`, `runs/release.md`):
-  release 1.5 has 65,431 logic cells and 180 block RAMs against release 1.0's 60,476 and 177, so
-  it grows by 4,955 logic cells and 3 block RAMs, inside the requirements' tenth of 5,060 LUTs and
+  release 1.6 has 65,489 logic cells and 180 block RAMs against release 1.0's 60,476 and 177, so
+  it grows by 5,013 logic cells and 3 block RAMs, inside the requirements' tenth of 5,060 LUTs and
   13 block RAMs. Release 1.2 had grown by 5,447 and release 1.3 by 4,934; the monitor's host and
   count logic was trimmed and its two entry updates made one, and the cover window's terms and sums
   were narrowed to the cap's 11 bits, which more than paid for the about 640 cells of release 1.3's
   mends.
-- Timing closure on release 1.5 (`runs/release.md`, run 44 of `runs/full_pnr.md`): the committed
-  seed 2 and seeds 1 and 3 meet every clock, setup and hold, which is the requirements' bar of the
-  committed seed and one other; seed 4 misses core_clk (Open). On the committed seed 2: core_clk
-  77.77 MHz (0.474 ns of slack), sram_clk 134.39 (0.059 ns), gtx_clk 148.13, link_sclk[0] and [1]
-  138.41 and 154.97, rgmii_rxc[0] to [3] 157.43, 154.85, 156.72 and 149.57. Utilization on seed 2:
-  65,431 logic cells with carry and RAM (78.2%), 41,418 flip-flops (49.5%), 180 of 208 block RAMs,
-  all four PLLs and 197 I/O. Seeds 1 and 3 keep the 0.3 ns margin on every clock. Release 1.3 met
-  every clock on all four seeds (run 42), and earlier releases' figures are in `runs/release.md`.
+- Timing closure on release 1.6 (`runs/release.md`, run 45 of `runs/full_pnr.md`): all four seeds
+  meet every clock, setup and hold, above the requirements' bar of the committed seed and one
+  other. On the committed seed 2: core_clk 78.09 MHz (0.528 ns of slack), sram_clk 149.84 (0.826
+  ns), gtx_clk 159.64, link_sclk[0] and [1] 126.01 (0.064 ns) and 148.02, rgmii_rxc[0] to [3]
+  154.04, 158.38, 128.40 (0.212 ns) and 168.52. Utilization on seed 2: 65,489 logic cells with
+  carry and RAM (78.3%), 41,422 flip-flops (49.5%), 180 of 208 block RAMs, all four PLLs and 197
+  I/O. Seed 1 keeps the 0.3 ns margin on every clock. Release 1.5 met every clock on seeds 1, 2
+  and 3 (run 44), and earlier releases' figures are in `runs/release.md`.
 - Out of context, a third above each clock on seeds 1, 2 and 3 (MHz):
 
   | Unit | Target | Seed 1 | Seed 2 | Seed 3 | Record |
@@ -169,7 +168,7 @@ names another release. The known misses list is empty.
   stage, buses only from registers that `make gray` proves by k-induction change one bit per clock
   (FIFO pointers, request phases and reset echoes, retired counts and each link's Gray copy of the
   time base), and FIFO RAM reads only behind their own proven write pointer. All 1,366 crossing
-  cells of release 1.5 pass, and planted faults fail: a LUT ahead of a first stage inside the
+  cells of release 1.6 pass, and planted faults fail: a LUT ahead of a first stage inside the
   synchronizer's own file (structures-lut-bad), a second load on a first stage
   (structures-load-bad), an in-place synchronizer (structures-bad), binary FIFO pointers
   (gray-bad) and an echo that loads the far phase whole (gray-echo-bad). The check refused 96
@@ -188,7 +187,7 @@ names another release. The known misses list is empty.
   leave channel 0's codewords and descriptors identical to the same runs without them, as a link 0
   reset does for channel 1.
 - No asynchronous clear asserted from another clock leaves a register of its domain that samples
-  the cleared registers running (`make resets`, 18 clears on release 1.5, with a planted event clear
+  the cleared registers running (`make resets`, 18 clears on release 1.6, with a planted event clear
   that must fail and 17 unit tests; design review row D3). The framer's crossing resets are
   registers of their own side, set at once by their own reset and at an edge by the framer FIFO's
   hold, so a link reset drops `timing_locked` in the core from the fourth or fifth core edge. Each
@@ -230,23 +229,29 @@ names another release. The known misses list is empty.
   bytes of a PAUSE frame and its gap and 113 RX resets across the ends of two close frames
   (`bench-ingress-pause-gtx-reset-gap`, `bench-ingress-rx-reset-event-gap`). On release 1.4's RTL
   they missed 54 and 20 trials, and planted copies of the old count and the old clear must fail.
+- After a core reset a link's RX counters read zero until a frame arrives after it, whether or not
+  its RXC ran, and a reset of the RX domain alone still keeps a frame's waiting event (design
+  review row D9, `runs/core_reset_event.md`). The ingress bench stops RXC at each of the 25 cycles
+  after a frame's end, one of them with the event waiting, across a core reset
+  (`bench-ingress-core-reset-stopped-rxc`). On release 1.5's RTL RX_MAC read 1 at that stop, and a
+  planted copy without the core's gate must fail.
 - Latency on the map-rate ASIC model, every row of the table with three seeds, 78 runs on release
-  1.5's commit 1154dcf, every figure identical to release 1.4's (`runs/latency.md`, Releases 1.4
-  and 1.5): every mix of one to ten profiles at 1.4
+  1.6's commit 5f3bc85, every figure identical to releases 1.4 and 1.5 (`runs/latency.md`, Releases
+  1.4 and 1.6): every mix of one to ten profiles at 1.4
   Gb/s on the densest map meets 50 us with both payloads (ten profiles 46.9 us at worst, eight with
   256-byte payloads 40.8 us), and every row that met 50 us on release 1.3 still does (44.2 us at
   worst, one profile on the exact map). Twelve profiles reach 52.8 us and sixteen 69.9 us, inside
   the Codeword builder section's estimates of 63.1 and 75.8 us. Every run passed the model's check,
   so no ASIC model ran dry, and in every run the monitor's entries and the histograms read over SPI
   match the bench's own latencies. Earlier releases' tables are in the same record.
-- Full rate on release 1.5's clean checkout (`runs/release.md`): all four links at 2.8 Gb/s for 2
+- Full rate on release 1.6's clean checkout (`runs/release.md`): all four links at 2.8 Gb/s for 2
   ms, with and without a 100 us burst and with the SRAM at full and at 70% efficiency, deliver every
   frame checked, with no PAUSE and no drop, at 1.392 to 1.428 Gb/s a channel, as on releases 1.2 to
-  1.4 (`runs/full_rate.md`). The first attempt of release 1.1 (839ace0) missed on channel 0 of the 70%
+  1.5 (`runs/full_rate.md`). The first attempt of release 1.1 (839ace0) missed on channel 0 of the 70%
   run without a burst, at 1.3795 Gb/s against 1.38 (design review row R1).
-- The 39 scenarios of the coverage list cover 93.7% of the RTL's lines (5,193 of 5,540) against the
-  90% target, on release 1.5's clean checkout (`runs/release.md`).
-- The smoke scenario passes on the synthesized netlist of release 1.5 (342 checks), and in Icarus
+- The 39 scenarios of the coverage list cover 93.7% of the RTL's lines (5,196 of 5,543) against the
+  90% target, on release 1.6's clean checkout (`runs/release.md`).
+- The smoke scenario passes on the synthesized netlist of release 1.6 (342 checks), and in Icarus
   with four-state values (343 checks, no unknown control output from the first ID read on), where a
   planted unknown LED fails as it must (`runs/icarus.md`, `runs/release.md`). The four-state check
   after reset (xcheck) passes in CI, with MISO's release.
@@ -270,7 +275,8 @@ names another release. The known misses list is empty.
   (bench-builder-bad-ending).
   Release 1.2's defects (D1 to D5) each have a test that failed on release 1.2's RTL, the far-reset
   window (D6) one that failed on release 1.3's, release 1.4's counts cut by a reset (D7 and D8) each
-  one that failed on release 1.4's, the review of release 1.4's changes (E1 to E9, one
+  one that failed on release 1.4's, release 1.5's event counted after a core reset (D9) one that
+  failed on release 1.5's, the review of release 1.4's changes (E1 to E9, one
   medium and eight minor findings) has its document fixes and the covers its rows name, with E4
   left open, and the
   review of the read-in limit (L1 to L5) has its covers in the egress bench's read-in test (the
@@ -296,7 +302,7 @@ The known issues, each with its reason:
 - **The cover window leaves some stuffing and is conservative on sparse maps.** At full load with
   sixteen profiles about one data codeword in eleven still goes stuffed to full length, when the
   oldest profile's shortened codeword would not fit while the held span is below the threshold.
-  Sixteen profiles with 256-byte payloads reach 66.2/65.3/69.9 us on release 1.5's RTL, seed 3
+  Sixteen profiles with 256-byte payloads reach 66.2/65.3/69.9 us on release 1.6's RTL, seed 3
   above the 68.0 us that the Codeword builder section gave before the window and below its
   corrected steady-state estimate of 75.8 us. Those figures are estimates, not bounds (design review row W4). A codeword stuffed
   only as far as the window needs cut the worst case to 55 us in a scratch model of the scheduler
@@ -305,29 +311,25 @@ The known issues, each with its reason:
   host must raise FILL_TIME, SUBCARRIERS or SYMBOL_PERIOD only while the channel is stopped, which
   the builder does not enforce (W2). The builder bench catches its stale-pick copy with one
   stuffed codeword of 74. The window takes about 1,350 logic cells a builder (run 37).
-- **Seed 4 of release 1.5 misses core_clk by 0.110 ns.** The path is profile buffer 1's output
-  FIFO input, from a carry register at (111,40) to a register at (97,49), 13.443 ns with 11.094 ns
-  of routing, two nets of 4.07 and 3.35 ns among them (run 44). None of its registers changed in
-  this release; the placement moved with the netlist. Seeds 2, 1 and 3 meet every clock, so the
-  release bar holds, but release 1.3 met on all four. Release 1.4's seed 3 missed sram_clk by
-  0.250 ns on bank A's half-cycle read path, which meets by 1.720 ns on release 1.5's seed 3. No
-  attempt was made on either.
-- **The 0.3 ns setup margin is not met.** On release 1.5 seeds 1 and 3 keep it on every clock.
-  sram_clk has 0.059 ns on seed 2 (the SRAM side's hold register into bank A's `issue_release`, 34
-  columns apart, 6.357 ns of routing) and core_clk misses on seed 4 (above; run 44 of
-  `runs/full_pnr.md`). On release 1.4 seed 4 alone kept it, with core_clk at 0.188 ns on seed 2 and
-  link_sclk[0] at 0.190 ns on seed 1 (the formatter's `gen_word` into `gen_slot`, run 43). On release 1.3
-  seeds 1 and 4 kept it, and link_sclk[0] missed on seeds 2 and 3, on framer 0's skid register into
-  the formatter's `gen_slot` (4.88 ns of routing) and the framer FIFO's read side into its RAM's
-  read enable (runs 42 and 36 to 41). Release 1.2's three attempts each fixed the paths that the
-  run before named (the parser and the MDIO decode; the monitor's bin path, the write DMA and the
-  crossings; the profile buffer's counts, the monitor's entry copy and the parser's reset), and
-  each time paths elsewhere took their place, so the margin moves by tenths of a nanosecond with
-  placement. Releases 1.3 to 1.5 made no attempt of their own, and their figures moved with the
-  netlist. A kept copy of the skid register near the formatter was not tried. The reorder engine's
-  pick search is still eight LUTs deep (113 MHz out of context), because ABC maps its cone to the
-  netlist's deepest path; only a register inside the search, which the pipeline model would have
-  to follow, would bound it.
+- **The 0.3 ns setup margin is not met.** On release 1.6 seed 1 alone keeps it on every clock
+  (run 45 of `runs/full_pnr.md`). link_sclk[0] has 0.064 ns on seed 2 and 0.055 ns on seed 4, on
+  framer 0's head register and timing unit (5.6 to 6.9 ns of routing); rgmii_rxc[2] has 0.212 ns on
+  seed 2, from link 2's parser input register into its `data_body` register (6.5 ns of routing);
+  core_clk has 0.241 ns on seed 3, through the latency monitor's bound compare into `bus_rdata`
+  (11.2 ns of routing). None of these registers changed in this release; the placement moved with
+  the netlist. On release 1.5 seeds 1 and 3 kept it, seed 2's sram_clk had 0.059 ns and seed 4
+  missed core_clk by 0.110 ns on profile buffer 1's output FIFO input (run 44), which meets by
+  1.251 ns now. On release 1.4 seed 4 alone kept it (run 43), and on release 1.3 seeds 1 and 4
+  (runs 42 and 36 to 41), where link_sclk[0] missed on framer 0's skid register into the
+  formatter's `gen_slot`. Release 1.2's three attempts each fixed the paths that the run before
+  named (the parser and the MDIO decode; the monitor's bin path, the write DMA and the crossings;
+  the profile buffer's counts, the monitor's entry copy and the parser's reset), and each time
+  paths elsewhere took their place, so the margin moves by tenths of a nanosecond with placement.
+  Releases 1.3 to 1.6 made no attempt of their own, and their figures moved with the netlist. A
+  kept copy of the skid register near the formatter was not tried. The reorder engine's pick search
+  is still eight LUTs deep (113 MHz out of context), because ABC maps its cone to the netlist's
+  deepest path; only a register inside the search, which the pipeline model would have to follow,
+  would bound it.
 - **The reorder pipeline model's progress bound moved from 20 to 22 cycles** with the third pick
   cycle, since a head that loses its pick twice reaches W after 21 cycles; the model grew to 2.9
   million states and ran in 183 s, near the five-minute limit (`runs/model.md`).
@@ -337,23 +339,26 @@ The known issues, each with its reason:
   `reset_core_counters` that makes every lower bound 0. ORPHANED, OVERFLOW, GAP_RECORDS,
   AGED_RECORDS and FLOW_DISABLED can lose a count the same way, and their ranges still only widen
   upward; no scenario has shown it (`runs/reset_core_counters.md`).
-- **Latency above 50 us** in the specification's recorded conflict, on release 1.5's RTL with the
-  same figures as release 1.4's (`runs/latency.md`, Releases 1.4 and 1.5): on the map that carries exactly 1.4 Gb/s two loaded profiles
+- **Latency above 50 us** in the specification's recorded conflict, on release 1.6's RTL with the
+  same figures as release 1.4's (`runs/latency.md`, Releases 1.4 and 1.6): on the map that carries exactly 1.4 Gb/s two loaded profiles
   reach 54.3/53.2/60.7 us and four 85.7/83.1/85.9 us, twelve profiles with 256-byte payloads on the
   densest map reach 52.5/52.8/52.7 us and sixteen 66.2/65.3/69.9 us, where the Codeword builder
   section's estimate puts ten or more past 50 us, and a 100 us burst above a channel's capacity
   reaches 56.0 us on seed 1 (55.9 us on release 1.3, 51.9 us on release 1.2). Eight profiles meet
   50 us (40.8 us at worst) although the estimate gives 50.5 us, and 50 us stays their requirement.
-- **Utilization above the requirements' estimates**, which we neither pad nor cut to: 65,431 logic
-  cells on release 1.5's seed 2 against 50,600, and 180 block RAMs against 130; the latency monitor
+- **Utilization above the requirements' estimates**, which we neither pad nor cut to: 65,489 logic
+  cells on release 1.6's seed 2 against 50,600, and 180 block RAMs against 130; the latency monitor
   takes 10 with its histograms against the plan's 4 + 4.
-- **The growth cap holds by 105 cells.** Release 1.5 grows 4,955 logic cells over release 1.0
-  against the cap of 5,060 (`runs/growth.md`), and Yosys's ABC moves the count by 100 to 200 cells
-  between netlists with the same logic, so a small later change can cross it.
-- **The counts kept through a reset have corners.** An RX event that waits out the parser's
-  spacing when RXC stops fires when RXC returns, so after a core reset in between, that frame counts
-  in the cleared counters. A frame whose end reached the pins in the last seven RXC cycles before
-  an RX reset can still be lost uncounted, as the interface states. The PAUSE count and TX_CTL read
+- **The growth cap holds by 47 cells.** Release 1.6 grows 5,013 logic cells over release 1.0
+  against the cap of 5,060 (`runs/growth.md`), 58 more than release 1.5, of which the change itself
+  is about eight. Yosys's ABC moves the count by 100 to 200 cells between netlists with the same
+  logic, so a small later change can cross it.
+- **The counts kept through a reset have corners.** A frame whose end reached the pins in the last
+  seven RXC cycles before an RX reset can still be lost uncounted, as the interface states. The
+  core's gate on RX events after its reset rests on the parser staying held while `rx_stopped` is
+  set, which the reset controller's request gives and no assertion checks, and the core reset case
+  runs on link 0 of the ingress bench only and finds its waiting stop through the parser's internal
+  name (`runs/core_reset_event.md`). The PAUSE count and TX_CTL read
   the `tx_en` register over different routes, so a gtx reset that clears it within their skew of
   the last byte's edge could split them, and the asynchronous reset nets are not bounded. The gtx
   sweep shows its reach through the transmitter's internal byte index, and neither sweep runs at

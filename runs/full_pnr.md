@@ -1237,3 +1237,38 @@ profile buffer 0's pool write address into its pool RAM (12.859 ns, 12.173 ns ro
 these registers changed; the two changes are in the ingress links' counters, and the netlist moved
 the placement. Seed 3's sram_clk path of run 43 meets by 1.720 ns now. Utilization on seed 2: 65,431
 logic cells, 41,418 flip-flops, 180 block RAMs, 4,955 cells over release 1.0 (`runs/growth.md`).
+
+## Run 45: release 1.6
+
+Run 45 is release 1.6's `make full` in a fresh clone of 5f3bc85 (synthesis 646b8933e6734a66, place
+and route key d334fb2b83427055): the core takes a link's RX events only once `rx_stopped` has
+fallen after its reset (`runs/core_reset_event.md`). All four seeds meet every clock, setup and
+hold (`committed seed met, 3 of 3 other seeds met`). Seed 1 alone keeps the 0.3 ns margin on every
+clock. Setup slack in ns, bold below the margin:
+
+| Clock | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 0.528 | 0.879 | **0.241** | 1.251 |
+| sram_clk | 0.826 | 1.320 | 1.129 | 0.922 |
+| gtx_clk | 1.736 | 0.815 | 1.892 | 1.403 |
+| link_sclk[0] | **0.064** | 0.838 | 1.197 | **0.055** |
+| link_sclk[1] | 1.244 | 0.884 | 1.611 | 0.949 |
+| rgmii_rxc[2] | **0.212** | 0.462 | 0.560 | 1.712 |
+
+```
+committed seed met, 3 of 3 other seeds met
+margin of 0.300 ns: 1 of 4 runs met every clock with it
+```
+
+The paths below the margin, from each seed's report: on seed 2, link_sclk[0] from framer 0's head
+register at (23,24) into the timing unit's lock logic at (25,14), 7.936 ns with 6.852 ns of
+routing (one net of 3.65 ns), and rgmii_rxc[2] from link 2's parser input register `rx_dv` at
+(19,52) into its `data_body` register at (25,41), 7.788 ns with 6.496 ns of routing; on seed 4,
+link_sclk[0] from framer 0's timing unit `consumed` at (27,25) into the head register's
+`out_valid_next` at (30,32), 7.945 ns with 5.642 ns of routing; on seed 3, core_clk from the
+latency monitor's `request_offset` at (58,42) through its bound compare into `bus_rdata` at
+(68,35), 13.092 ns with 11.176 ns of routing. None of these registers changed; the change is one
+register a link in `link_control` and the gate on its RX event, and the netlist moved the
+placement. Run 44's core_clk miss on seed 4 (profile buffer 1's output FIFO input) meets by 1.251
+ns now. Utilization on seed 2: 65,489 logic cells, 41,422 flip-flops, 180 block RAMs, 5,013 cells
+over release 1.0 (`runs/growth.md`).

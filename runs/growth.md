@@ -29,6 +29,7 @@ last cell) and the write halves of the distributed RAMs (2,284).
 | handshake words kept four cycles in both framers | d48435f | 65,403 | 4,927 |
 | a symbol's descriptor queued at its first codeword's pick (release 1.4) | ee5a91b | 65,467 | 4,991 |
 | PAUSE count at the last FCS byte, RX event spacing kept through the RX reset (release 1.5) | 1154dcf | 65,431 | 4,955 |
+| RX events taken once `rx_stopped` has fallen after the core reset (release 1.6) | 5f3bc85 | 65,489 | 5,013 |
 
 The mends of the five defects added about 640 cells, mostly the read-in limit (the flag's span and
 compare in each scheduler, the limit, count, compares and refund in each profile buffer). The
@@ -45,5 +46,10 @@ flag, and its seed 2 routed with 65,431 logic cells, 41,418 flip-flops and 180 b
 The change itself is about a cell a link, so the 36 cells fewer than release 1.4 come from ABC's
 mapping of the rest, which was not traced.
 
+Release 1.6 adds one flip-flop a link in the core's link control and one more input to the RX
+event's pending flag, and its seed 2 routed with 65,489 logic cells, 41,422 flip-flops and 180
+block RAMs (run 45). The change is about two cells a link; the other 50 or so of the 58 cells
+over release 1.5 come from ABC's mapping of the rest, which was not traced.
+
 Yosys's ABC moves the whole design's count by 100 to 200 cells from one netlist to the next with
-the same logic, so the 105 cells left under the cap are not a wide margin.
+the same logic, so the 47 cells left under the cap are not a wide margin.

@@ -1,5 +1,107 @@
 # Releases
 
+## Release 1.6
+
+Release 1.6 is commit 5f3bc85: release 1.5 with the core taking a link's RX events only once
+`rx_stopped` has fallen after its reset, so a core reset drops the event of a frame that ended
+before it even when RXC was stopped with that event waiting (design review row D9,
+`runs/core_reset_event.md`), on release 1.0's pins, clock constraints and floorplan tables. No
+engineering change order was made to an earlier layout; the image was placed and routed anew, so
+no ECO or patch script belongs to it. `make full` ran in a fresh clone of 5f3bc85 with an empty
+build folder, every stage in that clone, synthesis (646b8933e6734a66) and the four place-and-route
+seeds (d334fb2b83427055, run 45) included. It ran from 15:19 to 16:05 (45 minutes, `make -k -j8`),
+with the CI run and the latency table of the same commit sharing the machine. It ended with one
+failed target, `full-margin`. All four seeds meet every clock, setup and hold, so the release bar
+(the committed seed and at least one of three others) is met. Every other check of the release bar
+passes. Tools as for release 1.0.
+
+### Timing
+
+The committed seed is 2, fixed before the run. Achieved MHz, bold where met:
+
+| Clock | Target | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75.00 | **78.09** | **80.30** | **76.38** | **82.77** |
+| sram_clk | 133.33 | **149.84** | **161.81** | **156.96** | **152.02** |
+| gtx_clk | 125.00 | **159.64** | **139.18** | **163.72** | **151.58** |
+| link_sclk[0] | 125.00 | **126.01** | **139.63** | **146.99** | **125.87** |
+| link_sclk[1] | 125.00 | **148.02** | **140.53** | **156.52** | **141.82** |
+| rgmii_rxc[0] | 125.00 | **154.04** | **150.29** | **167.93** | **134.48** |
+| rgmii_rxc[1] | 125.00 | **158.38** | **162.34** | **161.79** | **158.40** |
+| rgmii_rxc[2] | 125.00 | **128.40** | **132.66** | **134.41** | **159.03** |
+| rgmii_rxc[3] | 125.00 | **168.52** | **155.42** | **173.49** | **155.28** |
+
+```
+committed seed met, 3 of 3 other seeds met
+```
+
+The margin judgement (`make full-margin`, setup slack in ns against 0.3 ns):
+
+```
+  clock             seed2   seed1   seed3   seed4   margin
+  core_clk          0.528   0.879   0.241   1.251   MISSED
+  gtx_clk           1.736   0.815   1.892   1.403   met
+  sram_clk          0.826   1.320   1.129   0.922   met
+  link_sclk[0]      0.064   0.838   1.197   0.055   MISSED
+  link_sclk[1]      1.244   0.884   1.611   0.949   met
+  rgmii_rxc[0]      1.508   1.346   2.045   0.564   met
+  rgmii_rxc[1]      1.686   1.840   1.819   1.687   met
+  rgmii_rxc[2]      0.212   0.462   0.560   1.712   MISSED
+  rgmii_rxc[3]      2.066   1.566   2.236   1.560   met
+margin of 0.300 ns: 1 of 4 runs met every clock with it
+```
+
+Seed 1 keeps the margin on every clock. Below it: link_sclk[0] on seeds 2 and 4 (framer 0's head
+register and timing unit, 5.6 to 6.9 ns of routing), rgmii_rxc[2] on seed 2 (link 2's parser input
+register into its `data_body` register) and core_clk on seed 3 (the latency monitor's bound compare
+into `bus_rdata`, 11.2 ns of routing); run 45 names each path.
+
+Utilization on seed 2, and the growth over release 1.0's seed 2:
+
+```
+  LUT4         65489   83640   78.3%
+  FF           41422   83640   49.5%
+  EBR            180     208   86.5%
+```
+
+| | Release 1.0 | Release 1.5 | Release 1.6 | Over 1.0 |
+|---|---|---|---|---|
+| Logic cells | 60,476 | 65,431 | 65,489 | 5,013 (cap 5,060) |
+| Block RAMs | 177 | 180 | 180 | 3 (cap 13) |
+
+### Checks
+
+| Check | Result |
+|---|---|
+| frozen pins, clocks and floorplan tables | `16 passed, 0 failed` |
+| logic in each region | `97 passed, 0 failed`, with the changes of `flow/region_changes.tsv` |
+| pins | `pin check passed: 197 port bits, 7 banks` |
+| out-of-context targets | every unit's target a third above its clock |
+| crossings, routed on seed 2 | `crossings: pass`; Gray buses 23, worst skew 1.268 ns against 8.000 ns |
+| full rate, four runs | every frame checked, 1.392 to 1.428 Gb/s a channel, every channel at least 1.38 |
+| line coverage, 39 scenarios | `PASS line coverage of rtl/ 93.7% (5196 of 5543 lines), target 90%` |
+| netlist smoke test | `PASS smoke_short (352 s): checker 342 passed, 0 failed` |
+| Icarus four-state smoke run | `PASS smoke_short (2089 s): checker 343 passed, 0 failed` |
+| Icarus planted unknown LED | fails as it must: `FAIL quiet_short (1057 s): 20 bench errors` |
+| bitstream | `ecppack --compress` of seed 2, 1,719,875 bytes, not committed |
+| structures, on the clone's netlist after the run | `1366 passed, 0 failed`, `structures: pass` |
+| resets, on the clone's netlist after the run | `18 passed, 0 failed`, `resets: pass` |
+| every clock on the committed seed and one other | met, all four seeds |
+| margin of 0.3 ns on every clock and seed | not met, 1 of 4 seeds |
+
+```
+full_rate_2g8: checked.asic0.log 1.392 Gb/s over 1992 us, checked.asic1.log 1.392 Gb/s over 1991 us
+full_rate_burst: checked.asic0.log 1.419 Gb/s over 1985 us, checked.asic1.log 1.428 Gb/s over 1973 us
+full_rate_2g8_70: checked.asic0.log 1.393 Gb/s over 1989 us, checked.asic1.log 1.392 Gb/s over 1986 us
+full_rate_burst_70: checked.asic0.log 1.411 Gb/s over 1997 us, checked.asic1.log 1.415 Gb/s over 1990 us
+```
+
+The full-rate figures equal release 1.5's, as the change touches only the counters. The
+structure and reset checks are CI rows; they also ran by hand in the release clone after `make
+full`, on its netlist, with the counts above. The CI of this commit gave `171 passed, 0 failed`.
+The latency table ran on this commit beside the run, in a clone of its own (`runs/latency.md`,
+Release 1.6), and every row is identical to releases 1.4 and 1.5.
+
 ## Release 1.5
 
 Release 1.5 is commit 1154dcf: release 1.4 with a PAUSE frame counted once its last FCS byte is in
