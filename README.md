@@ -96,8 +96,8 @@ and release 1.0 commit a536291 (`runs/release.md`). Figures name the run record 
 each record names its commit.
 
 CI on commit 5f3bc85 (`.ci/run` from a fresh clone with an empty HOME) printed `171 passed, 0
-failed` in 16 minutes 50 seconds, beside the release run.
-Later commits change documents, run records and the placement picture only.
+failed` in 16 minutes 50 seconds, beside the release run, and on 1e8fe4d, which records the
+release, `171 passed, 0 failed` in 13 minutes 19 seconds. Later commits change the README only.
 The figures in this README come from release 1.6's records named beside them, except where an item
 names another release. The known misses list is empty.
 
